@@ -145,11 +145,9 @@ module fap_trunk_rx (
     .result_valid(fcs_valid), .result_good(fcs_good)
   );
 
-  logic        table_write;
+  logic        table_write, table_read;
   logic [4:0]  table_index;
-  logic        stage_valid_entry;
-  logic [47:0] stage_address;
-  logic [2:0]  stage_port;
+  logic [51:0] staged_entry, read_entry;
   logic        lookup_valid, lookup_hit;
   logic [2:0]  lookup_port;
   logic        write_hit;
@@ -157,8 +155,8 @@ module fap_trunk_rx (
 
   fap_trunk_rx_lookup u_lookup (
     .clk, .rst_n,
-    .write_en(table_write), .write_index(table_index), .write_valid(stage_valid_entry),
-    .write_address(stage_address), .write_port(stage_port),
+    .write_en(table_write), .write_index(table_index), .write_entry(staged_entry),
+    .read_en(table_read), .read_index(table_index), .read_entry,
     .key_valid(stage1.valid && stage1.sof), .key(data1[47:0]),
     .result_valid(lookup_valid), .result_hit(lookup_hit), .result_port(lookup_port)
   );
@@ -312,71 +310,60 @@ module fap_trunk_rx (
   end
 
   // COUNTERS
-  logic [GLOBAL_COUNTERS-1:0] global_event, global_clear;
-  logic [31:0]                global_value [GLOBAL_COUNTERS];
-  logic [7:0]                 port_no_room;
+  // Bank entry {0, c} is global counter c, {1, 0, p} the frames sent on port p and {1, 1, p} its no-room
+  // drops. The scan covers 32 entries and a register access, at most one in four cycles, holds it for a
+  // cycle, so every entry is updated within 43 cycles. Six pending bits hold an event in each of them.
+  logic [31:0] count_event;
+  logic        count_access;
+  logic [4:0]  count_index;
+  logic [31:0] count_value;
+  logic [7:0]  port_no_room;
+  logic [7:0]  bytes_clear;
+  logic [31:0] bytes_value [8];
 
-  assign global_event = {event_uncorrectable, event_corrected, event_abort, event_miss,
-                         event_oversize, event_runt, event_error, event_fcs, commit_valid, event_frame};
-
-  for (genvar c = 0; c < GLOBAL_COUNTERS; c++) begin : g_counter
-    assign global_clear[c] = write_access && at_counter && addr_counter == 4'(c);
-    fap_counter u_counter (
-      .clk, .rst_n, .event_in(global_event[c]), .clear(global_clear[c]), .value(global_value[c])
-    );
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) port_no_room[p] = event_no_room && event_port == 3'(p);
+    count_event = {port_no_room, sent_valid, 6'd0,
+                   event_uncorrectable, event_corrected, event_abort, event_miss,
+                   event_oversize, event_runt, event_error, event_fcs, commit_valid, event_frame};
   end
 
-  logic [31:0] port_value [8][PORT_COUNTS];
+  assign count_access = access && (at_counter || (at_port_counter && addr_port_counter != 2'd1));
+  assign count_index  = at_port_counter ? {1'b1, reg_addr[3], reg_addr[6:4]} : {1'b0, addr_counter};
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_port_counter
-    logic [PORT_COUNTS-1:0] clear;
+  fap_counter_bank #(.COUNTERS(32), .PENDING_BITS(6)) u_counters (
+    .clk, .rst_n, .event_in(count_event), .access(count_access), .clear(reg_write),
+    .access_index(count_index), .value(count_value)
+  );
 
-    for (genvar c = 0; c < PORT_COUNTS; c++) begin : g_clear
-      assign clear[c] = write_access && at_port_counter && reg_addr[6:4] == 3'(p)
-                     && addr_port_counter == 2'(c);
-    end
+  for (genvar p = 0; p < PORTS; p++) begin : g_bytes
+    assign bytes_clear[p] = write_access && at_port_counter && reg_addr[6:4] == 3'(p)
+                         && addr_port_counter == 2'd1;
 
-    assign port_no_room[p] = event_no_room && event_port == 3'(p);
-
-    fap_counter u_frames (
-      .clk, .rst_n, .event_in(sent_valid[p]), .clear(clear[0]), .value(port_value[p][0])
-    );
     fap_sum_counter u_bytes (
-      .clk, .rst_n, .event_in(sent_valid[p]), .amount(sent_bytes[p]), .clear(clear[1]),
-      .value(port_value[p][1])
-    );
-    fap_counter u_no_room (
-      .clk, .rst_n, .event_in(port_no_room[p]), .clear(clear[2]), .value(port_value[p][2])
+      .clk, .rst_n, .event_in(sent_valid[p]), .amount(sent_bytes[p]), .clear(bytes_clear[p]),
+      .value(bytes_value[p])
     );
   end
 
   // DESTINATION TABLE STAGING
-  // An entry is staged in three registers and written whole by a command. A read command copies an
-  // entry back into the staging registers from a shadow of the table.
+  // An entry is staged in three registers and handed whole to the table by a command. A read command
+  // copies an entry back into the staging registers.
   logic [15:0] staged_high;
   logic [31:0] staged_low;
   logic [2:0]  staged_port;
   logic        staged_valid;
   logic [4:0]  command_index;
-  logic        shadow_read, shadow_loading;
-  logic [51:0] shadow_data;
+  logic        read_loading;
 
   function automatic logic [47:0] wire_order(input logic [47:0] address);
     for (int b = 0; b < 6; b++) wire_order[8*b +: 8] = address[47 - 8*b -: 8];
   endfunction
 
-  assign table_write       = write_access && reg_addr == DEST_COMMAND && reg_wdata[8];
-  assign shadow_read       = write_access && reg_addr == DEST_COMMAND && !reg_wdata[8];
-  assign table_index       = reg_wdata[4:0];
-  assign stage_valid_entry = staged_valid;
-  assign stage_address     = wire_order({staged_high, staged_low});
-  assign stage_port        = staged_port;
-
-  fap_mem_sdp #(.DEPTH(32), .WIDTH(52)) u_shadow (
-    .wr_clk(clk), .wr_en(table_write),
-    .wr_addr(table_index), .wr_data({staged_valid, staged_port, staged_high, staged_low}),
-    .rd_clk(clk), .rd_en(shadow_read), .rd_addr(table_index), .rd_data(shadow_data)
-  );
+  assign table_write  = write_access && reg_addr == DEST_COMMAND && reg_wdata[8];
+  assign table_read   = write_access && reg_addr == DEST_COMMAND && !reg_wdata[8];
+  assign table_index  = reg_wdata[4:0];
+  assign staged_entry = {staged_valid, staged_port, wire_order({staged_high, staged_low})};
 
   // CONTROL REGISTERS
   logic [10:0] cap_words [8];
@@ -388,11 +375,14 @@ module fap_trunk_rx (
       staged_port    <= '0;
       staged_valid   <= 1'b0;
       command_index  <= '0;
-      shadow_loading <= 1'b0;
+      read_loading   <= 1'b0;
       for (int p = 0; p < 8; p++) cap_words[p] <= CAP_RESET;
     end else begin
-      shadow_loading <= shadow_read;
-      if (shadow_loading) {staged_valid, staged_port, staged_high, staged_low} <= shadow_data;
+      read_loading <= table_read;
+      if (read_loading) begin
+        {staged_valid, staged_port} <= read_entry[51:48];
+        {staged_high, staged_low}   <= wire_order(read_entry[47:0]);
+      end
 
       if (write_access) begin
         if (reg_addr == DEST_ADDRESS_HIGH) staged_high <= reg_wdata[15:0];
@@ -426,8 +416,9 @@ module fap_trunk_rx (
     else if (at_cap)                        read_value = {21'd0, cap_words[addr_port]};
     else if (at_port_pages)                 read_value = {24'd0, port_pages[addr_port]};
     else if (at_queued)                     read_value = {24'd0, queued_frames[addr_port]};
-    else if (at_counter)                    read_value = global_value[addr_counter];
-    else if (at_port_counter)               read_value = port_value[reg_addr[6:4]][addr_port_counter];
+    else if (at_counter)                    read_value = count_value;
+    else if (at_port_counter)               read_value = addr_port_counter == 2'd1 ? bytes_value[reg_addr[6:4]]
+                                                                                  : count_value;
     else                                    read_error = 1'b1;
 
     // Status registers refuse writes.
