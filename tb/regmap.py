@@ -18,6 +18,7 @@ def client(port, offset):
 CLIENT_CONTROL = 0x000      # [0] enable
 CLIENT_CLASS = 0x004        # [1:0] class
 CLIENT_STATUS = 0x008       # [1] quiet
+CLIENT_ECC_INJECT = 0x00C   # ingress buffer, layout as ecc_inject()
 CLIENT_COUNTERS = {
     "frames": 0x010,
     "fcs_error": 0x018,
@@ -34,12 +35,20 @@ CLIENT_COUNTERS = {
 # UPLINK
 UPLINK = 0x2000
 UPLINK_COUNTERS = {"fronthaul_frames": 0x010, "backhaul_frames": 0x014, "stomped": 0x020, "calendar_overflow": 0x02C}
+UPLINK_HOLD_INJECT = 0x030
+UPLINK_HOLD_CORRECTED = 0x024
+UPLINK_HOLD_UNCORRECTABLE = 0x028
+UPLINK_READ_CORRECTED = 0x040       # + 8 p, ingress buffer of port p
+UPLINK_READ_UNCORRECTABLE = 0x044   # + 8 p
 
 # QUEUE MANAGER
 QM = 0x3000
 QM_STATUS = 0x000           # [0] ready
 QM_AGE_LIMIT = 0x008        # [19:0] cycles
+QM_ECC_INJECT = 0x00C       # shared buffer, layout as ecc_inject()
 QM_CAP = 0x010              # + 4 q, words
+QM_CORRECTED = 0x058
+QM_UNCORRECTABLE = 0x05C
 QM_DROP = 0x100             # + 0x10 p + 4 r
 QM_DROP_REASONS = ("cap", "full", "unplaceable", "uncorrectable")
 
@@ -91,11 +100,26 @@ def rgmii(port, offset):
 
 RGMII_COUNTERS = {"preamble_error": 0x018, "rx_overflow": 0x01C, "down_drop": 0x020, "tx_underrun": 0x02C}
 
+# ECC INJECTION
+# Positions 0 to 3 lie in code 0 and 4 to 7 in code 1, so two of one code make an uncorrectable word.
+ECC_POSITIONS = (0, 134, 270, 278, 135, 265, 279, 287)
+
+
+def ecc_inject(first, second=None):
+    """Value that arms one flip, or two with second, for the next write of the memory."""
+    value = 1 | (first << 4)
+    if second is not None:
+        value |= 2 | (second << 8)
+    return value
+
+
 # Settings a test case may name in its "registers" entry
-NAMED = {"qm_age_limit": QM + QM_AGE_LIMIT}
+NAMED = {"qm_age_limit": QM + QM_AGE_LIMIT, "qm_ecc_inject": QM + QM_ECC_INJECT,
+         "hold_inject": UPLINK + UPLINK_HOLD_INJECT}
 for _port in range(8):
     NAMED[f"qm_cap{_port}"] = QM + QM_CAP + 4 * _port
     NAMED[f"backhaul_cap{_port}"] = TRUNK_RX + BACKHAUL_CAP + 4 * _port
+    NAMED[f"client_ecc_inject{_port}"] = client(_port, CLIENT_ECC_INJECT)
 
 
 def counter_reads():

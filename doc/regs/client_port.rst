@@ -35,6 +35,15 @@ taken, in the order client error, oversize, runt, FCS error, class refused and b
      - Bit 0 enable, bit 1 quiet (disabled, no frame being received, buffer empty), bit 2 receiving,
        bit 3 buffer empty, bits 5:4 class, bits 25:16 buffer words in use (0 to 512), bits 30:28 port
        number. A write completes with an error.
+   * - 0x00C
+     - ECC_INJECT
+     - RW
+     - 0x00000000
+     - Bit 0 arm, bit 1 double, bits 6:4 first position, bits 10:8 second position. A write with
+       bit 0 set flips the stored bit at the first position, and with bit 1 set also the one at the
+       second, in the next word written into the ingress buffer. Bit 0 reads 1 until that write, and a
+       write with bit 0 clear disarms. The positions are listed under Memory words and ECC in the
+       specification. The uplink counts the result in READ_CORRECTED_p or READ_UNCORRECTABLE_p.
 
 .. list-table:: Counters
    :header-rows: 1

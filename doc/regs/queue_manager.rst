@@ -30,6 +30,13 @@ the cycle of a clear leaves the counter at 1.
      - Bits 19:0 cycles a head may wait (39,063 at reset, 1 ms). A head becomes stale between
        AGE_LIMIT and AGE_LIMIT + 8 cycles after it became the head, is withdrawn from ``qh_valid`` and
        discarded one cycle later unless a commit names it in the withdrawal cycle. 0 disables.
+   * - 0x00C
+     - ECC_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into the next word written into the shared buffer, laid out as the client
+       port's ECC_INJECT. Only the words of accepted frames are written. The result is counted in
+       CORRECTED or UNCORRECTABLE when the word is read.
    * - 0x010 + 4q
      - CAP_q
      - RW

@@ -2,7 +2,7 @@ The uplink sits at 0x2000. A write to a read-only register and an access to any 
 with an error. A counter read or clear acts in the cycle in which the request is taken. A read returns
 the count before that cycle's event, and an event in the cycle of a clear leaves the counter at 1.
 
-.. list-table:: Status
+.. list-table:: Status and control
    :header-rows: 1
    :widths: 8 14 6 10 62
 
@@ -35,6 +35,12 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - 0x00000000
      - Bits 5:0 free slots from two cycles ahead to the next fronthaul slot or the horizon, 0 to 49, as
        used by the decision in the cycle of the read.
+   * - 0x030
+     - HOLD_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into the next word written into the hold line, laid out as the client port's
+       ECC_INJECT. The result is counted in HOLD_CORRECTED or HOLD_UNCORRECTABLE.
 
 .. list-table:: Counters
    :header-rows: 1

@@ -218,7 +218,26 @@ module fap_queue_manager
     end
   end
 
-  fap_ecc_encode u_encode (.word(wr_word), .mem_word(data_wr_data));
+  logic [287:0] encoded;
+
+  fap_ecc_encode u_encode (.word(wr_word), .mem_word(encoded));
+
+  // ECC INJECTION
+  // ECC_INJECT arms one or two bit flips for the next shared buffer write. Only eight stored bits can
+  // be flipped, two word bits and two check bits of each code, which keeps it to eight XOR gates.
+  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
+
+  logic [287:0] inject_mask;
+  logic         inject_double;
+  logic [2:0]   inject_first, inject_second;
+  logic [7:0]   inject_flips;             // positions still to flip, cleared by the write that takes them
+
+  always_comb begin
+    inject_mask = '0;
+    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
+  end
+
+  assign data_wr_data = encoded ^ inject_mask;
 
   assign data_wr_en    = store;
   assign data_wr_addr  = {cell_now, half_now};
@@ -954,6 +973,9 @@ module fap_queue_manager
     end else if (reg_addr == 12'h008) begin
       writable   = 1'b1;
       read_value = {12'd0, age_limit};
+    end else if (reg_addr == 12'h00C) begin
+      writable   = 1'b1;
+      read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0, inject_double, |inject_flips};
     end else if (reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00) begin
       writable   = 1'b1;
       read_value = {20'd0, cap[reg_addr[4:2]]};
@@ -983,6 +1005,24 @@ module fap_queue_manager
         cap[reg_addr[4:2]]          <= reg_wdata[11:0];
         accept_limit[reg_addr[4:2]] <= $signed({1'b0, reg_wdata[11:1]}) - 12'(ACCEPT_CELLS);
       end
+    end
+  end
+
+  // An arming write in the cycle of a buffer write wins, so its flips go into the write after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_double <= 1'b0;
+      inject_first  <= '0;
+      inject_second <= '0;
+      inject_flips  <= '0;
+    end else if (access && reg_write && reg_addr == 12'h00C) begin
+      inject_double <= reg_wdata[1];
+      inject_first  <= reg_wdata[6:4];
+      inject_second <= reg_wdata[10:8];
+      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
+                                    : 8'd0;
+    end else if (data_wr_en) begin
+      inject_flips  <= '0;
     end
   end
 

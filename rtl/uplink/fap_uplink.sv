@@ -123,8 +123,25 @@ module fap_uplink
     end
   end
 
+  // HOLD LINE INJECTION
+  // HOLD_INJECT flips one or two of eight stored bits in the next hold line write. The flips go on
+  // after the check bits that the read mux derived, because a flip ahead of them would be encoded.
+  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
+
+  logic         inject_double;
+  logic [2:0]   inject_first, inject_second;
+  logic [7:0]   inject_flips;          // positions still to flip, cleared by the write that takes them
+  logic [287:0] inject_mask, hold_wr_data;
+
+  always_comb begin
+    inject_mask = '0;
+    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
+  end
+
+  assign hold_wr_data = fh_mem_word ^ inject_mask;
+
   fap_mem_sdp #(.DEPTH(512), .WIDTH(MEM_BITS)) u_hold_line (
-    .wr_clk(clk), .wr_en(fh_word_valid), .wr_addr(hold_ptr), .wr_data(fh_mem_word),
+    .wr_clk(clk), .wr_en(fh_word_valid), .wr_addr(hold_ptr), .wr_data(hold_wr_data),
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(hold_ptr - 9'(HOLD_DELAY)), .rd_data(hold_rd_data)
   );
 
@@ -315,12 +332,13 @@ module fap_uplink
     else if (bh_slot && bh_sof) last_commit <= {10'd0, bh_words, 5'd0, bh_port, 2'd0, bh_gap};
   end
 
-  logic        access, known, writable, trunk_hit, read_hit;
+  logic        access, known, writable, inject_hit, trunk_hit, read_hit;
   logic [31:0] read_value;
 
-  assign access    = reg_req && reg_phase;
-  assign trunk_hit = reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00;
-  assign read_hit  = reg_addr >= 12'h040 && reg_addr < 12'h080 && reg_addr[1:0] == 2'b00;
+  assign access     = reg_req && reg_phase;
+  assign trunk_hit  = reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00;
+  assign inject_hit = reg_addr == 12'h030;
+  assign read_hit   = reg_addr >= 12'h040 && reg_addr < 12'h080 && reg_addr[1:0] == 2'b00;
 
   // Offsets 0x010 to 0x02C hold counters 0 to 7.
   assign trunk_index          = reg_addr[4:2] ^ 3'b100;
@@ -330,13 +348,14 @@ module fap_uplink
 
   always_comb begin
     known      = 1'b1;
-    writable   = trunk_hit || read_hit;
+    writable   = inject_hit || trunk_hit || read_hit;
     read_value = '0;
     case (reg_addr)
       12'h000: read_value = {8'd0, 8'(READ_LEAD), 4'd0, 4'(COMMIT_LEAD), 8'(HOLD_CYCLES)};
       12'h004: read_value = {6'd0, cal_queued, 4'd0, cal_backlog};
       12'h008: read_value = last_commit;
       12'h00C: read_value = {26'd0, gap};
+      12'h030: read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0, inject_double, |inject_flips};
       default: begin
         if (trunk_hit)     read_value = trunk_count;
         else if (read_hit) read_value = reg_addr[2] ? uncorrectable_count : corrected_count;
@@ -367,8 +386,27 @@ module fap_uplink
   assign reg_rdata = rdata_hold;
   assign reg_error = error_hold;
 
+  // An arming write in the cycle of a hold line write wins, so its flips go into the write after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_double <= 1'b0;
+      inject_first  <= '0;
+      inject_second <= '0;
+      inject_flips  <= '0;
+    end else if (access && reg_write && inject_hit) begin
+      inject_double <= reg_wdata[1];
+      inject_first  <= reg_wdata[6:4];
+      inject_second <= reg_wdata[10:8];
+      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
+                                    : 8'd0;
+    end else if (fh_word_valid) begin
+      inject_flips  <= '0;
+    end
+  end
+
   logic unused;
-  assign unused = ^{reg_wdata, qm_rd_valid, bh_word.check, hold_word.check, slot_map[2]};
+  assign unused = ^{reg_wdata[31:11], reg_wdata[7], reg_wdata[3:2], qm_rd_valid, bh_word.check, hold_word.check,
+                    slot_map[2]};
 
 `ifndef SYNTHESIS
   // REFERENCE CALENDAR
