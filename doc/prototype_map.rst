@@ -14,7 +14,7 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 140 DP16KD. The
+size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 146 DP16KD. The
 per-unit figures of a complete synthesis report are not yet recorded.
 
 .. list-table:: Block RAM
@@ -87,10 +87,17 @@ per-unit figures of a complete synthesis report are not yet recorded.
    * - Page links
      - trunk receive
      - 1
-     - 128 × 18
-     - 1 EBR of 1024 × 18
+     - 128 × 19
+     - 1 EBR of 512 × 36
      - 1
      - 1
+   * - Destination CAM slices
+     - trunk receive
+     - 6
+     - 512 × 32
+     - 1 EBR of 512 × 36, two copies of 256 × 32
+     - 1
+     - 6
    * - Record FIFO
      - trace
      - 1
@@ -111,7 +118,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      -
      -
      -
-     - 140
+     - 146
 
 .. list-table:: EBR per unit
    :header-rows: 1
@@ -134,7 +141,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 32
      - 36
    * - Trunk receive and downlink
-     - 17
+     - 23
      - 8
      - 16
    * - Trunk LVDS bridges, both
@@ -154,14 +161,14 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 2
      - 2
    * - Total
-     - 140
+     - 146
      - 136
      - 148
 
-The built total is 140 EBR, 67% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+The built total is 146 EBR, 70% of 208, against the requirements' estimate of 136 (65%). The client ports and the
 queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
-downlink its larger buffer and page links. The crossing FIFOs of the RGMII and LVDS bridges and of the host bridge
-are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
+downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
+and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
 
 Distributed RAM
 ---------------
@@ -204,10 +211,14 @@ The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 eac
      - trunk receive
      - 2
      - 128 × 7
-   * - Destination table copy
+   * - Counter bank
      - trunk receive
      - 1
-     - 32 × 52
+     - 32 × 32
+   * - Destination entry store and the CAM's copy of each entry's address
+     - trunk receive
+     - 2
+     - 32 × 52, 32 × 48
    * - Receive and transmit crossing FIFOs
      - RGMII bridge
      - 16

@@ -923,8 +923,12 @@ Mode changes
   buffer) and the value is 0 or 2. The status bit quiet shows that state. A class write at any other time completes
   with an error and changes nothing. Without this rule, backhaul frames still waiting in a port switched to fronthaul
   would enter the hold line and delay other ports' fronthaul beyond the bound.
-* A destination table entry is written whole in one cycle. A lookup in that cycle sees the old entry and a lookup in
-  any later cycle the new one. A frame keeps the port chosen by its lookup.
+* A destination table entry reaches lookups at the earliest 7 cycles after its command, later while lookups hold the
+  table's read port. Every lookup sees either the old entry or the new one whole, and a frame keeps the port chosen by
+  its lookup. The timing is given with the trunk receive registers.
+* The downlink charges each frame under the class of its port at the frame's start word, and returns its pages under
+  the same class. A class change while frames for that port are buffered therefore never corrupts a frame, but the
+  12-page reserve of the previous paragraphs holds only once those frames have left.
 * A write to a queue cap, the head age limit or a downlink cap applies from the next decision. A frame already
   admitted is never cut.
 * After reset all ports are disabled and set to backhaul, so their class can be set before traffic starts.

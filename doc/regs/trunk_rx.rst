@@ -15,9 +15,7 @@ partial word needs no CRC logic of its own.
 
 The destination address (frame bytes 0 to 5) is compared with all 32 table entries at once. The
 lowest valid entry that matches gives the port. A broadcast or multicast address is forwarded only
-if an entry holds it, and then to that entry's port alone. A table entry is staged in three
-registers and written whole in one cycle by ``DEST_COMMAND``, so a lookup sees either the old or
-the new entry.
+if an entry holds it, and then to that entry's port alone.
 
 Every frame is counted once in ``RX_FRAMES``. A frame that is not forwarded is counted once more,
 under the first reason that applies, in this order:
@@ -34,6 +32,29 @@ under the first reason that applies, in this order:
 A frame of one word is never admitted. It is counted as a miss, an error or a runt. Data words
 outside a frame are ignored and not counted.
 
+Destination table
+~~~~~~~~~~~~~~~~~
+
+The table is held twice. An entry store answers read-back, and a CAM in 6 EBR answers lookups. The
+CAM has one slice per address byte, and bit e of slice s at address b is set when entry e is valid
+and its byte s is b. Each slice keeps two copies of its 256 × 32 bits. Lookups read the active copy,
+and a lookup hits entry e when all six slices show bit e.
+
+An entry is staged in three registers and handed whole to the entry store by a ``DEST_COMMAND``
+write. An update engine then carries it into the CAM in the background. It clears the entry's bits
+at the old address and sets them at the new one in the idle copy, swaps the copies and repeats the
+change in the copy that has become idle. The engine reads a slice only in cycles without a lookup.
+
+* A written entry is visible to read-back at once.
+* It reaches lookups at the earliest 7 cycles after the ``DEST_COMMAND`` write. Each cycle in which a
+  lookup holds the CAM read port adds one cycle, and each entry already waiting adds about 10.
+* Lookups in between see the old entry, whole. A frame keeps the port of its own lookup.
+* An entry written while none is waiting is taken at once. Otherwise waiting entries are taken in
+  rising index order from the one taken last, wrapping after 31. Only the newest value of an entry
+  is used, so two writes to one entry in quick succession can reach lookups as one.
+* After a reset the CAM is cleared over 512 cycles. Lookups miss during that time, and commands
+  written meanwhile wait for it to end.
+
 Downlink buffer
 ~~~~~~~~~~~~~~~
 
@@ -47,18 +68,29 @@ are given back, and the frame joins its port's queue only if every check passed.
 gives back all 6 pages. The read side returns each page as soon as it has read the page's last
 word.
 
-* A port set to fronthaul is admitted while it is charged at most 6 pages, so it holds 12 pages
-  (96 words): one 1522-byte frame in reception and one queued. With eight fronthaul ports two
+* A port set to fronthaul is admitted while its reserve is charged at most 6 pages, so it holds 12
+  pages (96 words): one 1522-byte frame in reception and one queued. With eight fronthaul ports two
   frames for one port can arrive 146 cycles apart while the first has been read only 15 words.
   The first then still holds 5 pages and the second is charged 6, so 11 of the 12 are used.
 * A backhaul port is admitted while its charge plus 6 pages is within its cap (``BACKHAUL_CAP``
-  divided by 8) and the backhaul ports together stay within the shared pool. The shared pool is
-  128 pages less 12 for each fronthaul port.
+  divided by 8) and the shared pool has room for 6 more pages. The shared pool is 128 pages less 12
+  for each fronthaul port.
 
-The class of each port comes from the client port's class register. A class change while a port
-still holds pages moves its charge between the reserve and the shared pool. Should the buffer then
-run out of pages in the middle of a frame, that frame is dropped and counted as no room for its
-port.
+The class of each port comes from the client port's class register. The client port refuses a class
+write only on the grounds of its own receive side, so the class can change while the downlink still
+holds frames for the port. We therefore charge every frame under the class that its port had at the
+frame's start word, and the frame keeps that class through its commit until its last page is
+returned. A class change moves no charge between the reserve and the shared pool.
+
+* A backhaul port's pages all count against the shared pool, including those of frames admitted
+  while it was set to fronthaul.
+* A fronthaul port's frames admitted as backhaul stay in the shared pool until they have left, and
+  only its frames admitted as fronthaul count against its reserve.
+* A fronthaul frame also needs room for 6 more pages in the whole buffer, so at most 122 pages may
+  be charged at its start word. While every frame was admitted under its port's present class this
+  never refuses a frame. After a class change it can refuse fronthaul frames, counted as no room,
+  until the frames of the old class have left, and the buffer never runs out of pages in the middle
+  of a frame.
 
 Read arbiter and client transmitters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,8 +135,8 @@ with an error.
      - POOL_STATUS
      - RO
      - 0x00008080
-     - [7:0] pages not in use, [15:8] shared pool size in pages, [23:16] pages charged to backhaul
-       ports
+     - [7:0] pages not in use, [15:8] shared pool size in pages, [23:16] pages charged to the
+       shared pool
    * - 0x010
      - DEST_ADDRESS_HIGH
      - RW
@@ -212,6 +244,8 @@ Reset
 ~~~~~
 
 A core reset empties the buffer and the queues, clears the table, the staging registers and every
-counter, and sets each cap to 512 words. Frames in flight on the trunk or at a client port are
+counter, and sets each cap to 512 words. The entry store itself keeps its contents through a reset,
+but an entry that has not been written since reads back as zero, so the table reads back as cleared
+at once. The CAM takes the 512 cycles given above. Frames in flight on the trunk or at a client port are
 lost. The first trunk word after reset is taken, and a register access in the first reg_phase cycle
 after reset is served.

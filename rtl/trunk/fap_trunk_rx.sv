@@ -194,11 +194,13 @@ module fap_trunk_rx (
   logic [6:0]   next_write_address, next_write_page;
   logic         commit_valid;
   logic [2:0]   commit_port;
+  logic         commit_fronthaul;
   logic [6:0]   commit_first, commit_last;
   logic [10:0]  commit_bytes;
   logic         free_valid;
   logic [6:0]   free_page;
   logic [2:0]   free_port;
+  logic         free_fronthaul;
   logic         event_frame, event_miss, event_abort, event_error, event_runt, event_oversize,
                 event_fcs, event_no_room;
   logic [2:0]   event_port;
@@ -215,8 +217,8 @@ module fap_trunk_rx (
     .port_is_fronthaul, .cap_pages,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .next_write, .next_address(next_write_address), .next_page(next_write_page),
-    .commit_valid, .commit_port, .commit_first, .commit_last, .commit_bytes,
-    .free_valid, .free_page, .free_port,
+    .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,
+    .free_valid, .free_page, .free_port, .free_fronthaul,
     .event_frame, .event_miss, .event_abort, .event_error, .event_runt, .event_oversize,
     .event_fcs, .event_no_room, .event_port,
     .port_pages, .shared_size, .shared_used, .free_pages
@@ -248,10 +250,10 @@ module fap_trunk_rx (
 
   fap_trunk_rx_read u_read (
     .clk, .rst_n,
-    .commit_valid, .commit_port, .commit_first, .commit_last, .commit_bytes,
+    .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,
     .buffer_read, .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .next_address(next_read_address), .next_page(next_read_page),
-    .free_valid, .free_page, .free_port,
+    .free_valid, .free_page, .free_port, .free_fronthaul,
     .client_room, .client_load, .client_data, .client_eof, .client_last, .client_error,
     .event_corrected, .event_uncorrectable, .queued_frames
   );

@@ -29,11 +29,32 @@ module fap_trunk_rx_lookup #(
   logic [ENTRIES-1:0]    dirty;
   logic                  fetch;
   logic [INDEX_BITS-1:0] entry;
+  logic [INDEX_BITS-1:0] store_index;
+  logic [ENTRY_BITS-1:0] stored_entry;
+
+  assign store_index = read_en ? read_index : entry;
 
   fap_mem_sdp #(.DEPTH(ENTRIES), .WIDTH(ENTRY_BITS)) u_entries (
     .wr_clk(clk), .wr_en(write_en), .wr_addr(write_index), .wr_data(write_entry),
-    .rd_clk(clk), .rd_en(read_en || fetch), .rd_addr(read_en ? read_index : entry), .rd_data(read_entry)
+    .rd_clk(clk), .rd_en(read_en || fetch), .rd_addr(store_index), .rd_data(stored_entry)
   );
+
+  // A reset leaves the store as it was. An entry not written since then reads as zero, so the
+  // table reads back as cleared.
+  logic [ENTRIES-1:0] written;
+  logic               read_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written      <= '0;
+      read_written <= 1'b0;
+    end else begin
+      if (write_en) written[write_index] <= 1'b1;
+      if (read_en || fetch) read_written <= written[store_index];
+    end
+  end
+
+  assign read_entry = read_written ? stored_entry : '0;
 
   // CAM
   // Slice s holds bit e at address {copy, byte s of entry e} for every valid entry e. Lookups read the

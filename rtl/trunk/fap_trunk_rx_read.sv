@@ -5,6 +5,7 @@ module fap_trunk_rx_read (
   // committed frames
   input  logic         commit_valid,
   input  logic [2:0]   commit_port,
+  input  logic         commit_fronthaul,
   input  logic [6:0]   commit_first,
   input  logic [6:0]   commit_last,
   input  logic [10:0]  commit_bytes,
@@ -18,6 +19,7 @@ module fap_trunk_rx_read (
   output logic         free_valid,
   output logic [6:0]   free_page,
   output logic [2:0]   free_port,
+  output logic         free_fronthaul,   // the page is charged to the port's reserve
   // words to the client transmitters, one cycle after the grant
   input  logic [7:0]   client_room,
   output logic [7:0]   client_load,
@@ -36,12 +38,14 @@ module fap_trunk_rx_read (
   localparam int OFFSET_BITS = 3;
 
   typedef struct packed {
+    logic                 fronthaul;
     logic [PAGE_BITS-1:0] page;
     logic [10:0]          bytes;
   } link_t;
 
   // PORT STATE
   logic [7:0]             busy;                    // reading a frame
+  logic [7:0]             fronthaul;               // class of that frame's charge
   logic [PAGE_BITS-1:0]   page [8];
   logic [OFFSET_BITS-1:0] offset [8];
   logic [5:0]             remaining [8];           // words left, the next one included
@@ -51,6 +55,7 @@ module fap_trunk_rx_read (
   logic [7:0]             head_valid;
   logic [PAGE_BITS-1:0]   head_page [8];
   logic [10:0]            head_bytes [8];
+  logic [7:0]             head_fronthaul;
   logic [PAGE_BITS-1:0]   tail [8];                // last page of the newest committed frame
 
   // Frames of one port are linked by the last page of each frame. A frame committed while none is
@@ -62,8 +67,9 @@ module fap_trunk_rx_read (
   link_t link_read_data;
 
   assign link_write            = commit_valid && pending[commit_port] != 0;
-  assign link_write_data.page  = commit_first;
-  assign link_write_data.bytes = commit_bytes;
+  assign link_write_data.fronthaul = commit_fronthaul;
+  assign link_write_data.page      = commit_first;
+  assign link_write_data.bytes     = commit_bytes;
 
   // ARBITER
   // The search starts after the port served last, so every port waits at most seven cycles. The
@@ -83,6 +89,7 @@ module fap_trunk_rx_read (
   logic                   grant_cross;
   logic                   grant_next_frame;
   logic                   grant_from_link;
+  logic                   grant_fronthaul;
 
   always_comb begin
     request = busy & ~operation & client_room;
@@ -99,6 +106,7 @@ module fap_trunk_rx_read (
     grant_cross      = 1'b0;
     grant_next_frame = 1'b0;
     grant_from_link  = 1'b0;
+    grant_fronthaul  = 1'b0;
     for (int p = 0; p < 8; p++) begin
       if (grant[p]) begin
         grant_port       |= 3'(p);
@@ -109,6 +117,7 @@ module fap_trunk_rx_read (
         grant_cross      |= remaining[p] != 6'd1 && offset[p] == '1;
         grant_next_frame |= remaining[p] == 6'd1 && pending[p] != 0;
         grant_from_link  |= remaining[p] == 6'd1 && pending[p] != 0 && !head_valid[p];
+        grant_fronthaul  |= fronthaul[p];
       end
     end
   end
@@ -130,6 +139,7 @@ module fap_trunk_rx_read (
   logic                 op_last;
   logic                 op_cross;
   logic                 op_from_link;
+  logic                 op_fronthaul;
   logic [4:0]           op_last_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,6 +151,7 @@ module fap_trunk_rx_read (
       op_last      <= 1'b0;
       op_cross     <= 1'b0;
       op_from_link <= 1'b0;
+      op_fronthaul <= 1'b0;
       op_last_byte <= '0;
     end else begin
       if (granted) above <= ~(grant | (grant - 1'b1));
@@ -150,6 +161,7 @@ module fap_trunk_rx_read (
       op_last      <= grant_last;
       op_cross     <= grant_cross;
       op_from_link <= grant_from_link;
+      op_fronthaul <= grant_fronthaul;
       op_last_byte <= grant_last_byte;
     end
   end
@@ -186,6 +198,10 @@ module fap_trunk_rx_read (
   assign free_page  = op_page;
   assign free_port  = op_port;
 
+  // The class goes with the operation, because the port may start its next frame before the last
+  // page of this one is returned.
+  assign free_fronthaul = op_fronthaul;
+
   // QUEUE AND READ STATE
   logic [7:0] start_local;
   logic [7:0] commit_here;
@@ -199,9 +215,11 @@ module fap_trunk_rx_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy       <= '0;
-      operation  <= '0;
-      head_valid <= '0;
+      busy           <= '0;
+      fronthaul      <= '0;
+      operation      <= '0;
+      head_valid     <= '0;
+      head_fronthaul <= '0;
       for (int p = 0; p < 8; p++) begin
         page[p]       <= '0;
         offset[p]     <= '0;
@@ -222,9 +240,10 @@ module fap_trunk_rx_read (
         if (commit_here[p]) begin
           tail[p] <= commit_last;
           if (pending[p] == 0) begin
-            head_valid[p] <= 1'b1;
-            head_page[p]  <= commit_first;
-            head_bytes[p] <= commit_bytes;
+            head_valid[p]     <= 1'b1;
+            head_fronthaul[p] <= commit_fronthaul;
+            head_page[p]      <= commit_first;
+            head_bytes[p]     <= commit_bytes;
           end
         end
 
@@ -232,6 +251,7 @@ module fap_trunk_rx_read (
         // frame just finished.
         if (start_local[p] || (grant[p] && grant_next_frame && head_valid[p])) begin
           busy[p]       <= 1'b1;
+          fronthaul[p]  <= head_fronthaul[p];
           head_valid[p] <= 1'b0;
           page[p]       <= head_page[p];
           offset[p]     <= '0;
@@ -249,6 +269,7 @@ module fap_trunk_rx_read (
         if (op_valid && op_port == 3'(p)) begin
           if (op_cross) page[p] <= next_page;
           if (op_from_link) begin
+            fronthaul[p] <= link_read_data.fronthaul;
             page[p]      <= link_read_data.page;
             remaining[p] <= fap_pkg::words_of(link_read_data.bytes);
             last_byte[p] <= 5'(link_read_data.bytes - 11'd1);

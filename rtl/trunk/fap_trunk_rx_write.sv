@@ -29,6 +29,7 @@ module fap_trunk_rx_write (
   // committed frames
   output logic         commit_valid,
   output logic [2:0]   commit_port,
+  output logic         commit_fronthaul, // admitted while its port was set to fronthaul
   output logic [6:0]   commit_first,
   output logic [6:0]   commit_last,
   output logic [10:0]  commit_bytes,
@@ -36,6 +37,7 @@ module fap_trunk_rx_write (
   input  logic         free_valid,
   input  logic [6:0]   free_page,
   input  logic [2:0]   free_port,
+  input  logic         free_fronthaul,
   // events
   output logic         event_frame,
   output logic         event_miss,
@@ -60,10 +62,12 @@ module fap_trunk_rx_write (
   localparam int FRAME_PAGES    = 6;     // charged at a start word, one 1522-byte frame
   localparam int FRAME_WORDS    = FRAME_PAGES * PAGE_WORDS;
   localparam int RESERVED_PAGES = 12;    // held for each fronthaul port
+  localparam int TOTAL_LIMIT    = PAGES - FRAME_PAGES;
 
   // FRAME IN PROGRESS
   logic                 active;
   logic [2:0]           active_port;
+  logic                 active_fronthaul;
   logic [PAGE_BITS-1:0] active_page;
   logic [2:0]           active_pages;
 
@@ -96,6 +100,7 @@ module fap_trunk_rx_write (
 
   // ADMISSION
   logic [7:0] used [8];
+  logic [7:0] shared [8];        // pages of the port's frames admitted as backhaul
   logic [7:0] port_room;
   logic       room;
   logic       abort_now;
@@ -122,6 +127,7 @@ module fap_trunk_rx_write (
   logic                 short_of_pages;
   logic [PAGE_BITS-1:0] page;
   logic [2:0]           pages_now;
+  logic [2:0]           pages_held;
 
   always_comb begin
     in_frame       = admit || (active && !word_abort && word_valid);
@@ -134,6 +140,7 @@ module fap_trunk_rx_write (
     short_of_pages = need_page && !from_spare && !pool_valid;
     page           = !need_page ? active_page : from_spare ? slot[slot_index] : pool_page[0];
     pages_now      = need_page ? page_index + 3'd1 : active_pages;
+    pages_held     = short_of_pages ? page_index : pages_now;
   end
 
   assign buffer_write   = writing && !short_of_pages;
@@ -157,11 +164,12 @@ module fap_trunk_rx_write (
     returned = (ending && good) ? 3'(FRAME_PAGES) - pages_now : 3'(FRAME_PAGES);
   end
 
-  assign commit_valid = ending && good;
-  assign commit_port  = active_port;
-  assign commit_first = slot[slot_base];
-  assign commit_last  = page;
-  assign commit_bytes = {word_index, 5'd0} + 11'(word_last) + 11'd1;
+  assign commit_valid     = ending && good;
+  assign commit_port      = active_port;
+  assign commit_fronthaul = active_fronthaul;
+  assign commit_first     = slot[slot_base];
+  assign commit_last      = page;
+  assign commit_bytes     = {word_index, 5'd0} + 11'(word_last) + 11'd1;
 
   // EVENTS
   // Each dropped frame is counted once: abort, then miss or no room at the start word, then error,
@@ -182,17 +190,19 @@ module fap_trunk_rx_write (
   // FRAME STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active       <= 1'b0;
-      active_port  <= '0;
-      active_page  <= '0;
-      active_pages <= '0;
-      slot_base    <= '0;
-      spare        <= '0;
+      active           <= 1'b0;
+      active_port      <= '0;
+      active_fronthaul <= 1'b0;
+      active_page      <= '0;
+      active_pages     <= '0;
+      slot_base        <= '0;
+      spare            <= '0;
       for (int s = 0; s < 8; s++) slot[s] <= '0;
     end else begin
       if (admit) begin
-        active      <= 1'b1;
-        active_port <= word_port;
+        active           <= 1'b1;
+        active_port      <= word_port;
+        active_fronthaul <= port_is_fronthaul[word_port];
       end else if (abort_now) begin
         active <= 1'b0;
       end
@@ -207,7 +217,10 @@ module fap_trunk_rx_write (
         slot_base <= slot_base + pages_now;
         spare     <= (spare_now > pages_now) ? spare_now - pages_now : 3'd0;
       end else if (short_of_pages || ending) begin
-        spare <= (pages_now > spare_now) ? pages_now : spare_now;
+        // A frame cut for want of a page leaves the slot of that page unfilled, and the slot still
+        // names a page of an earlier frame. It must not become a spare, or the next frame writes
+        // over a page that the read side has still to send.
+        spare <= (pages_held > spare_now) ? pages_held : spare_now;
       end else begin
         spare <= spare_now;
       end
@@ -258,34 +271,60 @@ module fap_trunk_rx_write (
 
   // ACCOUNTING
   // A port is charged a whole frame at its start word, and the unused pages come back at the end
-  // word. The read side returns each page as it leaves it.
+  // word. The read side returns each page as it leaves it. A frame keeps the class it was admitted
+  // with until its last page is back, and its pages are charged and returned under that class, so a
+  // class change never moves a charge between the reserve and the shared pool.
+  logic [7:0] charged;           // all ports
+  logic [7:0] add_here, back_here, free_here;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      add_here[p]  = admit && word_port == 3'(p);
+      back_here[p] = (drop || ending) && active_port == 3'(p);
+      free_here[p] = free_valid && free_port == 3'(p);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < 8; p++) used[p] <= '0;
-    end else begin
+      charged <= '0;
       for (int p = 0; p < 8; p++) begin
-        used[p] <= used[p]
-                 + ((admit && word_port == 3'(p)) ? 8'(FRAME_PAGES) : 8'd0)
-                 - (((drop || ending) && active_port == 3'(p)) ? 8'(returned) : 8'd0)
-                 - ((free_valid && free_port == 3'(p)) ? 8'd1 : 8'd0);
+        used[p]   <= '0;
+        shared[p] <= '0;
+      end
+    end else begin
+      charged <= charged
+               + (admit ? 8'(FRAME_PAGES) : 8'd0)
+               - ((drop || ending) ? 8'(returned) : 8'd0)
+               - 8'(free_valid);
+      for (int p = 0; p < 8; p++) begin
+        used[p]   <= used[p]
+                   + (add_here[p] ? 8'(FRAME_PAGES) : 8'd0)
+                   - (back_here[p] ? 8'(returned) : 8'd0)
+                   - 8'(free_here[p]);
+        shared[p] <= shared[p]
+                   + ((add_here[p] && !port_is_fronthaul[p]) ? 8'(FRAME_PAGES) : 8'd0)
+                   - ((back_here[p] && !active_fronthaul) ? 8'(returned) : 8'd0)
+                   - 8'(free_here[p] && !free_fronthaul);
       end
     end
   end
 
   // Room is registered for every port and lags one cycle, which admission can afford because
   // admitted start words are at least two cycles apart. Back to back they only occur when the first
-  // frame is aborted, and its charge is returned in the cycle the second is admitted. The backhaul
+  // frame is aborted, and its charge is returned in the cycle the second is admitted. The shared
   // charges are summed as a tree to keep the path short.
-  logic [7:0] backhaul_used [8];
+  logic [7:0] pool_charge [8];
   logic [7:0] pair_sum [4];
   logic [7:0] quad_sum [2];
   logic [7:0] shared_sum;
   logic [7:0] reserved_sum;
-  logic [7:0] shared_limit;      // largest backhaul charge that still leaves room for a frame
+  logic [7:0] shared_limit;      // largest shared charge that still leaves room for a frame
 
+  // A fronthaul port draws from the shared pool only for frames admitted before it became one.
   always_comb begin
-    for (int p = 0; p < 8; p++) backhaul_used[p] = port_is_fronthaul[p] ? 8'd0 : used[p];
-    for (int k = 0; k < 4; k++) pair_sum[k] = backhaul_used[2*k] + backhaul_used[2*k+1];
+    for (int p = 0; p < 8; p++) pool_charge[p] = port_is_fronthaul[p] ? shared[p] : used[p];
+    for (int k = 0; k < 4; k++) pair_sum[k] = pool_charge[2*k] + pool_charge[2*k+1];
     for (int k = 0; k < 2; k++) quad_sum[k] = pair_sum[2*k] + pair_sum[2*k+1];
     shared_sum = quad_sum[0] + quad_sum[1];
 
@@ -293,6 +332,9 @@ module fap_trunk_rx_write (
     for (int p = 0; p < 8; p++) if (port_is_fronthaul[p]) reserved_sum += 8'(RESERVED_PAGES);
   end
 
+  // A fronthaul frame also needs room in the whole buffer. This never refuses a frame while every
+  // charge was made under its port's present class. After a class change it holds a reserve back
+  // until the pages of the old class have left, so the buffer cannot run dry in mid-frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_room    <= '0;
@@ -303,7 +345,8 @@ module fap_trunk_rx_write (
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (port_is_fronthaul[p])
-          port_room[p] <= used[p] <= 8'(RESERVED_PAGES - FRAME_PAGES);
+          port_room[p] <= 8'(used[p] - shared[p]) <= 8'(RESERVED_PAGES - FRAME_PAGES)
+                       && charged <= 8'(TOTAL_LIMIT);
         else
           port_room[p] <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p]) && shared_sum <= shared_limit;
       end
