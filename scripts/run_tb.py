@@ -15,13 +15,13 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 import scoreboard  # noqa: E402
 import stimulus    # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "tb")
+BUILD = os.environ.get("FAP_TB_BUILD", os.path.join(ROOT, "build", "tb"))
 CASES = os.path.join(ROOT, "tests", "cases", "tb")
 LISTS = {
     "short": ["models", "ref_model", "short", "r9"],
     "accept": ["accept"],
     "all": ["models", "ref_model", "short", "accept", "r1", "r2", "r3_512", "r3_1522", "bound8", "r4", "r5", "r8",
-            "r9", "downlink", "trace"],
+            "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "bursty", "bunching"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]

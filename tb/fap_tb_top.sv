@@ -25,6 +25,7 @@ module fap_tb_top;
   int          settings_epoch = 0;       // full settings, applied once at start
   int          control_epoch = 0;        // traffic start and PHY clock stops
   logic        rst_pin [2];
+  logic [13:0] reset_seen [2] = '{14'h3FFF, 14'h3FFF};
 
   initial begin
     for (int b = 0; b < 2; b++) begin
@@ -132,6 +133,21 @@ module fap_tb_top;
       .tx_valid(u_top.u_core.trunk_tx_valid), .tx_word(u_top.u_core.trunk_tx_word)
     );
 
+    // Domain resets are only watched, in SOFT_RESET bit order, so the sequencer can act at the pins when one
+    // starts or ends.
+    logic [13:0] domain_rst_n;
+    assign domain_rst_n = {u_top.usb_rst_n, u_top.hram_domain_rst_n, u_top.trunk_rx_rst_n, u_top.trunk_tx_rst_n,
+                           u_top.rgmii_rx_rst_n, u_top.rgmii_tx_rst_n, u_top.core_rst_n};
+
+    always @(domain_rst_n) begin
+      if (configured)
+        for (int d = 0; d < 14; d++)
+          if (domain_rst_n[d] !== reset_seen[b][d]) begin
+            log_line($sformatf("DRST %s %0d %0d %0.3f", board_name(b), d, domain_rst_n[d] === 1'b1, $realtime));
+            reset_seen[b][d] = domain_rst_n[d];
+          end
+    end
+
     always @(settings_epoch) begin
       u_osc.ppm = osc_ppm[b];
       u_osc.phase = 3.0 + 7.0 * b;
@@ -177,6 +193,10 @@ module fap_tb_top;
     if (b == 0) g_board[0].u_usb.trace_read(first, count, status);
     else        g_board[1].u_usb.trace_read(first, count, status);
   endtask
+
+  function automatic logic domain_out_of_reset(input int b, input int d);
+    return b == 0 ? g_board[0].domain_rst_n[d] : g_board[1].domain_rst_n[d];
+  endfunction
 
   function automatic bit phys_idle();
     return g_board[0].g_port[0].u_phy.idle() && g_board[0].g_port[1].u_phy.idle() &&
@@ -225,9 +245,9 @@ module fap_tb_top;
   endtask
 
   task automatic run_command();
-    string board_text, name, expect_text, path;
-    int    b, p, count, lane, direction, first, chunk, value, expected_count;
-    real   number, base, skew, limit, start_delay;
+    string board_text, name, expect_text, path, access_kind, value_text, status_text, label;
+    int    b, p, count, lane, direction, first, chunk, value, expected_count, domain, level;
+    real   number, base, skew, limit, start_delay, interval;
     logic [63:0] seed;
     logic [31:0] address, data, mask, wanted;
     logic [7:0]  status;
@@ -280,6 +300,9 @@ module fap_tb_top;
     end else if (command == "pull") begin
       void'($fscanf(command_fd, "%d", direction));
       u_cable.pull(direction);
+    end else if (command == "slip") begin
+      void'($fscanf(command_fd, "%d %d %f", direction, lane, number));
+      u_cable.shift(direction, lane, number);
     end else if (command == "replace") begin
       void'($fscanf(command_fd, "%d", direction));
       u_cable.replace(direction);
@@ -317,6 +340,17 @@ module fap_tb_top;
     end else if (command == "delay") begin
       void'($fscanf(command_fd, "%f", number));
       #(number);
+    end else if (command == "reset_edge") begin
+      // Wait for a domain to enter (level 0) or leave (level 1) reset, so the next command meets its first cycles.
+      void'($fscanf(command_fd, "%s %d %d %f", board_text, domain, level, limit));
+      b = board_of(board_text);
+      limit = $realtime + limit;
+      while (domain_out_of_reset(b, domain) !== (level != 0) && $realtime < limit) #1;
+      log_line($sformatf("EDGE %s %0d %0d %0.3f", board_text, domain, level, $realtime));
+      if (domain_out_of_reset(b, domain) !== (level != 0)) begin
+        fail($sformatf("domain %0d of %s did not %s reset in time", domain, board_text, level ? "leave" : "enter"));
+        stop("reset edge missing");
+      end
     end else if (command == "quiet") begin
       void'($fscanf(command_fd, "%f %f", number, limit));
       limit = $realtime + limit;
@@ -339,14 +373,34 @@ module fap_tb_top;
       usb_read(b, address[15:0], status, data);
       log_line($sformatf("REGR %s %s %04h %02h %08h %0.3f", board_text, name, address[15:0], status, data,
                          $realtime));
-    end else if (command == "poll") begin
+    end else if (command == "access") begin
+      // Register access with its expected status and, for a read, data; x accepts anything.
+      void'($fscanf(command_fd, "%s %s %h %s %s %s", board_text, access_kind, address, value_text, status_text,
+                    label));
+      b = board_of(board_text);
+      if (access_kind == "w") begin
+        void'($sscanf(value_text, "%h", data));
+        usb_write(b, address[15:0], data, status);
+      end else begin
+        usb_read(b, address[15:0], status, data);
+      end
+      log_line($sformatf("ACCESS %s %s %s %04h %02h %08h %0.3f", board_text, label, access_kind, address[15:0],
+                         status, data, $realtime));
+      if (status_text != "x" && $sscanf(status_text, "%h", value) == 1 && status != value[7:0])
+        fail($sformatf("access %s %s: status %02h, expected %s", board_text, label, status, status_text));
+      if (access_kind == "r" && status == 8'h00 && value_text != "x" && $sscanf(value_text, "%h", wanted) == 1 &&
+          data != wanted)
+        fail($sformatf("access %s %s: read %08h, expected %08h", board_text, label, data, wanted));
+    end else if (command == "poll" || command == "watch") begin
       void'($fscanf(command_fd, "%s %h %h %h %f %s", board_text, address, mask, wanted, limit, name));
+      interval = 2000.0;
+      if (command == "watch") void'($fscanf(command_fd, "%f", interval));
       b = board_of(board_text);
       limit = $realtime + limit;
       do begin
         usb_read(b, address[15:0], status, data);
         if (status == 8'h00 && (data & mask) == wanted) break;
-        #2000;
+        #(interval);
       end while ($realtime < limit);
       log_line($sformatf("POLL %s %s %04h %02h %08h %0.3f", board_text, name, address[15:0], status, data,
                          $realtime));

@@ -41,10 +41,97 @@ class Run:
 
 
 # WINDOWS IN WHICH FRAMES MAY BE LOST
+def marks(run):
+    return {fields[1]: float(fields[2]) for fields in run.kind("MARK")}
+
+
+def domain_edges(run, board, domain, after):
+    # (assert, release) times of one domain's resets that began after a time
+    spans = []
+    start = None
+    for fields in run.kind("DRST"):
+        if fields[1] != board or int(fields[2]) != domain or float(fields[4]) < after:
+            continue
+        if fields[3] == "0" and start is None:
+            start = float(fields[4])
+        elif fields[3] == "1" and start is not None:
+            spans.append((start, float(fields[4])))
+            start = None
+    if start is not None:
+        spans.append((start, 1.0e18))
+    return spans
+
+
+def soft_resets(run):
+    # every reset event of the case with its marks: (board, domain, port, begin, end)
+    found = []
+    times = marks(run)
+    for event in run.settings.get("events", []):
+        if event["do"] != "soft_reset":
+            continue
+        board = event.get("board", "a")
+        tag = f"{board}_{event['domain']}{event.get('port', '')}"
+        begin, end = times.get(f"reset_{tag}_begin"), times.get(f"reset_{tag}_end")
+        if begin is None or end is None:
+            run.error(f"reset {tag} did not run to its end")
+            continue
+        found.append((board, event["domain"], event.get("port"), begin, end))
+    return found
+
+
+def poll_time(run, name, after):
+    times = [float(fields[6]) for fields in run.kind("POLL") if fields[2] == name and fields[4] == "00" and
+             float(fields[6]) >= after]
+    return min(times) if times else None
+
+
 class Windows:
     def __init__(self, run):
         self.ingress = []       # (board, port, start, end): frames sent by that PHY in the window
         self.link = []          # (source board, start, end): frames leaving that board's trunk in the window
+        self.overlap = []       # (board, port, start, end): frames on that PHY's wire at any time in the window
+        self.cut = []           # (board, start, end): a frame on that board's transmit pins may be cut once per port
+        self.link_errors = {board: 0 for board in BOARDS}   # frames the trunk receiver may drop as bad
+        self.core_resets = {board: [] for board in BOARDS}  # probe cycles at which the core entered reset
+        for board, domain, port, begin, end in soft_resets(run):
+            far = other(board)
+            if domain == "core":
+                # the client transmitters are core logic, so a frame on the pins is cut like one of rgmii_tx
+                for assert_time, release in domain_edges(run, board, 0, begin):
+                    self.cut.append((board, assert_time - 15000.0, assert_time))
+                    break
+                for port_number in range(8):
+                    self.ingress.append((board, port_number, begin - 40000.0, end + 2000.0))
+                self.link.append((far, begin - 40000.0, end + 2000.0))
+                self.link_errors[far] += 1
+            elif domain == "rgmii_rx":
+                # Reception restarts at the first frame start after the FIFO handshake, so a frame that began on
+                # the wire before then is in flight.
+                for assert_time, release in domain_edges(run, board, 2 + port, begin):
+                    self.overlap.append((board, port, assert_time - 1000.0, release + 1000.0))
+                    break
+            elif domain == "rgmii_tx":
+                for assert_time, release in domain_edges(run, board, 1, begin):
+                    self.cut.append((board, assert_time - 15000.0, assert_time))
+                    break
+            elif domain in ("trunk_tx", "trunk_rx"):
+                source, receiver = (board, far) if domain == "trunk_tx" else (far, board)
+                relinked = poll_time(run, f"relink_{receiver}", begin)
+                self.link.append((source, begin - 3000.0, (relinked or end) + 3000.0))
+                self.link_errors[receiver] += 1
+        for fields in run.kind("SLIP"):
+            direction, time = int(fields[1]), float(fields[4])
+            source, receiver = ("a", "b") if direction == 0 else ("b", "a")
+            relinked = poll_time(run, f"sliplink_{receiver}_{fields[2]}", time)
+            self.link.append((source, time - 3000.0, (relinked or time) + 3000.0))
+            self.link_errors[receiver] += 2
+        go = [float(fields[1]) for fields in run.kind("GO")]
+        for fields in run.log["CRST"]:
+            if go and fields[2] == "0" and float(fields[3]) >= go[0]:
+                self.core_resets[fields[0]].append(int(fields[1]))
+        if run.kind("PULL"):
+            for board in BOARDS:
+                self.link_errors[board] = 1 << 30
         stops = {}
         for fields in run.kind("PHYCLK"):
             board, port, running, time = fields[1], int(fields[2]), fields[3] == "1", float(fields[4])
@@ -73,6 +160,9 @@ class Windows:
             for item in self.ingress:
                 if item[0] == board and item[1] == port and item[2] <= sent <= item[3]:
                     return True
+            for item in self.overlap:
+                if item[0] == board and item[1] == port and sent >= item[2] and frame["sent_start"] <= item[3]:
+                    return True
         left = frame.get("trunk_time")
         if left is not None:
             for item in self.link:
@@ -80,6 +170,11 @@ class Windows:
                     return True
         return False
 
+    def fronthaul_loss_allowed(self, board):
+        # A core reset loses the fronthaul frames still in the hold line or waiting for it.
+        limit = ref_model.HOLD + 8 * 48 + 64
+        resets = self.core_resets[board]
+        return lambda frame: any(0 <= cycle - frame.arrival <= limit for cycle in resets)
 
 
 # CONFIGURATION
@@ -90,15 +185,25 @@ def port_settings(run, board):
     go = [float(fields[1]) for fields in run.kind("GO")]
     start = go[0] if go else 0.0
     names = {code: name for name, code in regmap.CLASS_CODE.items()}
+    changes = []
     for fields in run.kind("REGW"):
         if fields[1] != board or fields[4] != "00" or float(fields[5]) < start:
             continue
         address, data, time = int(fields[2], 16), int(fields[3], 16), float(fields[5])
         for port in range(8):
             if address == regmap.client(port, regmap.CLIENT_CLASS):
-                settings.change(settings.classes, port, time, names.get(data & 3, "backhaul"))
+                changes.append((time, "class", port, names.get(data & 3, "backhaul")))
             if address == regmap.client(port, regmap.CLIENT_CONTROL):
-                settings.change(settings.enabled, port, time, bool(data & 1))
+                changes.append((time, "enable", port, bool(data & 1)))
+
+    # a core reset returns every port to disabled backhaul
+    for fields in run.kind("DRST"):
+        if fields[1] == board and fields[2] == "0" and fields[3] == "0" and float(fields[4]) >= start:
+            for port in range(8):
+                changes.append((float(fields[4]), "class", port, "backhaul"))
+                changes.append((float(fields[4]), "enable", port, False))
+    for time, kind, port, value in sorted(changes, key=lambda item: item[0]):
+        settings.change(settings.classes if kind == "class" else settings.enabled, port, time, value)
     return settings
 
 
@@ -136,10 +241,17 @@ def check_delivery(run, windows, uplink):
         frame["trunk_time"] = trunk_time.get(f"{frame['hash']:016x}")
 
     delivered = {}
+    cut_by_reset = set()
+    cut_open = []       # (board, port, reset time): a cut frame whose sender has not been found yet
     for fields in run.kind("PRX"):
         board, port, start, length = fields[1], int(fields[2]), float(fields[3]), int(fields[5])
         digest, good, error = fields[6], fields[7] == "1", fields[8] == "1"
         frame = by_hash.get(digest)
+        window = [index for index, item in enumerate(windows.cut) if item[0] == board and item[1] <= start <= item[2]]
+        if (not good or error) and window and (window[0], port) not in cut_by_reset:
+            cut_by_reset.add((window[0], port))
+            cut_open.append((board, port, windows.cut[window[0]][2]))
+            continue
         if frame is None or not good or error:
             run.error(f"{board}{port}: received {'a bad' if not good or error else 'an unknown'} frame of "
                       f"{length} bytes at {start:.1f} ns")
@@ -171,12 +283,20 @@ def check_delivery(run, windows, uplink):
 
     missing = {}
     lost_in_windows = 0
+    window_lost = {}
     for frame in frames:
         digest = f"{frame['hash']:016x}"
         if frame["fate"] != "deliver" or frame["state"] != "sent" or digest in delivered:
             continue
-        if windows.frame_may_be_lost(frame):
+        # the frame cut on the pins left its board's trunk before the reset
+        cut = [item for item in cut_open if item[0] == other(frame["board"]) and item[1] == frame["dest_port"] and
+               frame["trunk_time"] is not None and frame["trunk_time"] <= item[2]]
+        if cut:
+            cut_open.remove(cut[0])
+        if cut or windows.frame_may_be_lost(frame):
             lost_in_windows += 1
+            key = (frame["board"], frame["port"])
+            window_lost[key] = window_lost.get(key, 0) + 1
             continue
         if frame["class"] == "fronthaul":
             run.error(f"fronthaul frame {frame['seq']} of {frame['board']}{frame['port']} was not delivered")
@@ -184,11 +304,13 @@ def check_delivery(run, windows, uplink):
         missing[frame["board"]][frame["port"]] += 1
     run.stats["delivered"] = len(delivered)
     run.stats["lost_in_windows"] = lost_in_windows
+    run.stats["cut_by_reset"] = len(cut_by_reset)
     run.stats["missing"] = missing
+    run.window_lost = window_lost
     return missing, lost_in_windows
 
 
-def check_counters(run, values, missing, lost_in_windows):
+def check_counters(run, values, missing, lost_in_windows, windows):
     frames = run.manifest["frames"]
     tolerance = lost_in_windows + sum(1 for frame in frames if frame["state"] == "cut")
     drops = {}
@@ -216,8 +338,9 @@ def check_counters(run, values, missing, lost_in_windows):
                 values.get((board, f"client{port}.disabled"), 0) + \
                 sum(values.get((board, f"qm{port}.{name}"), 0) for name in regmap.QM_DROP_REASONS)
             drops[f"{board}{port}"] = source_drops
-            if run.settings["classes"][board].get(str(port), "backhaul") == "fronthaul" and source_drops:
-                run.error(f"{board}{port}: fronthaul port dropped {source_drops} frames")
+            allowed = run.window_lost.get((board, port), 0)
+            if run.settings["classes"][board].get(str(port), "backhaul") == "fronthaul" and source_drops > allowed:
+                run.error(f"{board}{port}: fronthaul port dropped {source_drops} frames, {allowed} in reset windows")
             if source_drops > missing.get(board, {}).get(port, 0) + tolerance:
                 run.error(f"{board}{port}: {source_drops} drops counted but only "
                           f"{missing.get(board, {}).get(port, 0)} frames missing")
@@ -231,15 +354,17 @@ def check_counters(run, values, missing, lost_in_windows):
         found_misses = values.get((far, "trunk_rx.miss"), 0)
         total_missing = sum(missing.get(board, {}).values())
         source_total = sum(drops[f"{board}{port}"] for port in range(8))
-        if found_misses > misses or found_misses + source_total < misses - tolerance:
+        if found_misses > misses + tolerance or found_misses + source_total < misses - tolerance:
             run.error(f"{far}: {found_misses} destination misses counted for {misses} frames sent")
-        if not total_missing - tolerance <= source_total + downlink <= total_missing + tolerance:
+        # Every frame missing outside the loss windows must be counted, and a window's losses may be counted too.
+        if not total_missing <= source_total + downlink <= total_missing + tolerance:
             run.error(f"{board} to {far}: {total_missing} frames missing against {source_total} source drops and "
                       f"{downlink} downlink drops")
-        for name in ("fcs_error", "error", "runt", "oversize", "abort"):
-            found = values.get((far, f"trunk_rx.{name}"), 0)
-            if found and not run.kind("PULL"):
-                run.error(f"{far}: trunk receive counted {found} frames for {name}")
+        link_drops = {name: values.get((far, f"trunk_rx.{name}"), 0)
+                      for name in ("fcs_error", "error", "runt", "oversize", "abort")}
+        if sum(link_drops.values()) > windows.link_errors[far]:
+            run.error(f"{far}: trunk receive counted {link_drops}, at most {windows.link_errors[far]} allowed by the "
+                      f"link events")
         for port in range(8):
             for name in ("preamble_error", "rx_overflow", "tx_underrun"):
                 found = values.get((board, f"rgmii{port}.{name}"), 0)
@@ -254,6 +379,92 @@ def check_counters(run, values, missing, lost_in_windows):
             for port, count in ports.items():
                 if f"{board}{port}".startswith(spec) and count:
                     run.error(f"{board}{port}: {count} frames missing where none are allowed")
+
+
+def check_core_resets(run, values):
+    # After a core reset the ports are disabled and the destination table empty until written again, so every
+    # frame lost after release must be counted: as DISABLED at its client port or as a miss at the trunk receiver.
+    delivered = {fields[6] for fields in run.kind("PRX") if fields[7] == "1" and fields[8] == "0"}
+    lost = [frame for frame in run.manifest["frames"] if frame["fate"] == "deliver" and
+            frame.get("state") == "sent" and f"{frame['hash']:016x}" not in delivered]
+    resets = [item for item in soft_resets(run) if item[1] == "core"]
+    for board, domain, port, begin, end in resets:
+        if sum(1 for item in resets if item[0] == board) != 1:
+            run.error(f"{board}: the core reset counts are checked only for one core reset per board")
+            continue
+        edges = domain_edges(run, board, 0, begin)
+        if not edges:
+            run.error(f"{board}: no core reset seen after the SOFT_RESET write")
+            continue
+        release = edges[0][1]
+        counted = sum(values.get((board, f"client{number}.disabled"), 0) for number in range(8))
+        uplink = sum(1 for frame in lost if frame["board"] == board and frame["sent_start"] > release and
+                     frame["trunk_time"] is None)
+        if counted != uplink:
+            run.error(f"{board}: {uplink} frames lost at the client ports after the core reset, {counted} counted "
+                      f"as DISABLED")
+        far = other(board)
+        unknown = sum(1 for frame in run.manifest["frames"] if frame["board"] == far and
+                      frame["fate"] == "unknown_destination")
+        misses = values.get((board, "trunk_rx.miss"), 0) - unknown
+        downlink = [frame["trunk_time"] for frame in lost if frame["board"] == far and frame["trunk_time"] is not None]
+        sure = sum(1 for time in downlink if time > release + 2000.0)
+        unsure = sum(1 for time in downlink if release - 2000.0 <= time <= release + 2000.0)
+        if not sure <= misses <= sure + unsure:
+            run.error(f"{board}: {misses} destination misses after the core reset, {sure} to {sure + unsure} frames "
+                      f"from {far} lost")
+        run.stats[f"core_reset_{board}"] = {"disabled": counted, "misses": misses, "lost_after": uplink + sure}
+
+
+# REGISTER VALUES AND LINK RECOVERY
+def check_values(run, values):
+    # ranges a case sets on counters read at the end and on the accesses of its events
+    accessed = {(fields[1], fields[2]): int(fields[6], 16) for fields in run.kind("ACCESS") if fields[5] == "00"}
+    for key, (low, high) in run.checks.get("values", {}).items():
+        board, name = key.split(".", 1)
+        found = values.get((board, name), accessed.get((board, name)))
+        if found is None:
+            run.error(f"value {key} was never read")
+        elif not low <= found <= high:
+            run.error(f"value {key} is {found}, expected {low} to {high}")
+        run.stats[key] = found
+
+
+def check_slips(run):
+    # Each slip must take the link down by the receiver's own rule and bring it back inside the recovery limit.
+    slips = run.kind("SLIP")
+    expected = sum(1 for event in run.settings.get("events", []) if event["do"] == "slip")
+    if len(slips) != expected:
+        run.error(f"{len(slips)} slips logged for {expected} slip events")
+    period_us = run.checks.get("marker_period_us", 128 * 2195 / 1024 / 85.714)
+    accessed = {(fields[1], fields[2]): int(fields[6], 16) for fields in run.kind("ACCESS") if fields[5] == "00"}
+    for fields in slips:
+        direction, lane, time = int(fields[1]), fields[2], float(fields[4])
+        receiver = "b" if direction == 0 else "a"
+        tag = f"{receiver}_{lane}"
+        down = poll_time(run, f"slipdown_{tag}", time)
+        up = poll_time(run, f"sliplink_{tag}", time)
+        if down is None or up is None:
+            run.error(f"slip on lane {lane} into {receiver}: link down at {down}, up at {up}")
+            continue
+        run.stats[f"slip_{tag}"] = {"down_us": round((down - time) / 1000.0, 2),
+                                    "up_us": round((up - time) / 1000.0, 1)}
+        # 4 missed markers take at most 5 periods, and the register poll adds a few microseconds
+        if down - time > 1000.0 * (5 * period_us + run.checks.get("poll_slack_us", 5.0)):
+            run.error(f"slip into {receiver}: link went down {(down - time) / 1000.0:.1f} us after the slip")
+        if up - time > 10.0e6:
+            run.error(f"slip into {receiver}: link back only {(up - time) / 1.0e6:.2f} ms after the slip")
+        failures = accessed.get((receiver, f"failures_{tag}"))
+        missed = accessed.get((receiver, f"missed_{tag}"))
+        retrains = accessed.get((receiver, f"retrains_{tag}"))
+        if failures is None or missed is None or retrains is None:
+            run.error(f"slip into {receiver}: training counters not read")
+            continue
+        if not (failures >= 16 or missed >= 4):
+            run.error(f"slip into {receiver}: link left lock with {failures} check failures and {missed} missed "
+                      f"markers")
+        if retrains < 1:
+            run.error(f"slip into {receiver}: no retraining counted")
 
 
 # WHOLE RUN
@@ -274,6 +485,7 @@ def check_run(run_dir):
                "work_conserving": run.checks.get("work_conserving", True)}
     uplink = {}
     for board in BOARDS:
+        options["fronthaul_loss_allowed"] = windows.fronthaul_loss_allowed(board)
         result = ref_model.check_board(run.log, board, port_settings(run, board), options)
         uplink[board] = result
         run.errors.extend(result.errors)
@@ -282,9 +494,12 @@ def check_run(run_dir):
     missing, lost = check_delivery(run, windows, uplink)
     values = counters(run)
     if values:
-        check_counters(run, values, missing, lost)
+        check_counters(run, values, missing, lost, windows)
     else:
         run.error("no counters were read")
+    check_values(run, values)
+    check_slips(run)
+    check_core_resets(run, values)
 
     if run.settings.get("trace"):
         for board in BOARDS:
@@ -302,6 +517,24 @@ def check_run(run_dir):
             written = [int(fields[3]) for fields in run.kind("HRAM") if fields[1] == board]
             if not written or written[0] == 0:
                 run.error(f"{board}: no trace burst reached the HyperRAM")
+
+    # closest pair of one port's frames on the trunk, which bunch in the far downlink buffer
+    for board in BOARDS:
+        last = {}
+        spacing = None
+        for frame in sorted(uplink[board].trunk, key=lambda item: item.last):
+            port = frame.client.port
+            if port in last:
+                gap = frame.last - last[port]
+                spacing = gap if spacing is None else min(spacing, gap)
+            last[port] = frame.last
+        run.stats[board]["min_port_spacing"] = spacing if spacing is not None else 1 << 30
+
+    for name, maximum in run.checks.get("at_most", {}).items():
+        board, stat = name.split(".")
+        found = run.stats.get(board, {}).get(stat)
+        if found is None or found > maximum:
+            run.error(f"coverage {name} is {found}, at most {maximum} needed")
 
     for name, minimum in run.checks.get("require", {}).items():
         board, stat = name.split(".")

@@ -10,6 +10,25 @@ BOARDS = ("a", "b")
 BYTE_NS = 8.0
 FRONTHAUL_KINDS = ("ecpri", "roe")
 
+# Registers that reset and slip events use and that regmap does not name yet
+GLOBAL_SCRATCH = regmap.SCRATCH
+SOFT_RESET = regmap.RESET_CONTROL
+CLOCK_LOSS = 0x0014
+LVDS_TX_STATUS = regmap.LVDS_TX + 0x000
+LVDS_RX_MARKERS_MISSED = regmap.LVDS_RX + 0x010
+LVDS_RX_CHECK_FAILURES = regmap.LVDS_RX + 0x014
+LVDS_RX_RETRAINS = regmap.LVDS_RX + 0x020
+EXTRA_REGISTERS = {
+    "lvds_rx.markers_missed": LVDS_RX_MARKERS_MISSED,
+    "lvds_rx.check_failures": LVDS_RX_CHECK_FAILURES,
+    "lvds_rx.retrains": LVDS_RX_RETRAINS,
+}
+for _port in range(8):
+    EXTRA_REGISTERS[f"client{_port}.flushes"] = regmap.client(_port, regmap.CLIENT_COUNTERS["flushes"])
+
+# SOFT_RESET bit of each clock domain; rgmii_rx adds the port number
+DOMAIN_BIT = {"core": 0, "rgmii_tx": 1, "rgmii_rx": 2, "trunk_tx": 10, "trunk_rx": 11, "hram": 12, "usb": 13}
+
 DEFAULTS = {
     "seed": 1,
     "link_timeout_us": 10000.0,
@@ -56,6 +75,12 @@ def other(board):
 
 
 # FRAMES
+class ZeroSource:
+    # filler for frames whose IQ samples are all zero
+    def getrandbits(self, bits):
+        return 0
+
+
 def lengths(spec, random_source):
     if isinstance(spec, (int, float)):
         return int(spec)
@@ -142,8 +167,9 @@ def build_frames(settings):
             else:
                 destination = frames.mac(BOARDS.index(far), frame["dest_port"], frame["variant_index"] % 2)
             tag = (BOARDS.index(board) << 56) | (port << 48) | (frame["stream"] << 32) | frame["variant_index"]
+            filler = ZeroSource() if settings["streams"][frame["stream"]].get("payload") == "zero" else random_source
             data = frames.build(frame["kind"], frame["length"], destination, frames.mac(BOARDS.index(board), port),
-                                frame["vlan"], tag, random_source)
+                                frame["vlan"], tag, filler)
             if frame["fate"] == "bad_fcs":
                 data = frames.corrupt_fcs(data)
             frame["seq"] = (frame["stream"] << 20) | frame["variant_index"]
@@ -181,7 +207,7 @@ def configuration(settings, board):
             index += 1
     for name, value in settings.get("registers", {}).get(board, {}).items():
         writes.append((regmap.NAMED[name], value))
-    if settings["trace"]:
+    if settings["trace"] or settings.get("trace_capture"):
         writes.append((regmap.TRACE + regmap.TRACE_CONTROL, 1))
     for port in range(8):
         if port not in settings["disabled"][board]:
@@ -220,7 +246,93 @@ def event_commands(settings, event):
         return [(at, [f"raw {board} {len(event['request'])} {request} {len(event['answer'])} {answer}"])]
     if kind == "mark":
         return [(at, [f"mark {event['name']}"])]
+    if kind == "access":
+        address = EXTRA_REGISTERS[event["register"]]
+        return [(at, [f"access {board} r {address:04x} x {event.get('status', '00')} {event['name']}"])]
+    if kind == "soft_reset":
+        return [(at, reset_commands(settings, event, board))]
+    if kind == "slip":
+        return [(at, slip_commands(settings, event, direction))]
     raise ValueError(f"unknown event {kind}")
+
+
+def link_poll(board, value, limit_ns, name, interval_ns=None):
+    command = "poll" if interval_ns is None else "watch"
+    line = f"{command} {board} {regmap.LVDS_RX + regmap.LVDS_RX_STATUS:04x} 1 {value} {limit_ns:.0f} {name}"
+    return line if interval_ns is None else f"{line} {interval_ns:.0f}"
+
+
+def reset_commands(settings, event, board):
+    """One domain reset through SOFT_RESET, with accesses during it and in its first cycles after."""
+    domain = event["domain"]
+    bit = DOMAIN_BIT[domain] + (event["port"] if domain == "rgmii_rx" else 0)
+    tag = f"{board}_{domain}{event.get('port', '')}"
+    far = other(board)
+    link_timeout = 1000.0 * settings["link_timeout_us"]
+    hold = 1000.0 * event.get("for_us", 20.0)
+    lines = [f"mark reset_{tag}_begin"]
+
+    # pulsed domains: the request put in during the reset waits and is served after it
+    if domain in ("core", "usb"):
+        lines.append(f"access {board} w {GLOBAL_SCRATCH:04x} 5ca1ab1e 00 scratch_{tag}")
+        lines.append(f"access {board} w {SOFT_RESET:04x} {1 << bit:08x} 00 soft_reset_{tag}")
+        lines.append(f"reset_edge {board} {bit} 0 20000")
+        scratch = "00000000" if domain == "core" else "5ca1ab1e"
+        lines.append(f"access {board} r {GLOBAL_SCRATCH:04x} {scratch} 00 after_{tag}")
+        lines.append(f"access {board} r {SOFT_RESET:04x} 00000000 00 released_{tag}")
+        if domain == "core":
+            for address, value in configuration(settings, board):
+                lines.append(f"write {board} {address:04x} {value:08x} 00")
+        lines.append(f"mark reset_{tag}_end")
+        return lines
+
+    # held domains: the unit behind the domain refuses accesses until release
+    unit = {"rgmii_tx": None, "rgmii_rx": regmap.rgmii(event.get("port", 0), regmap.RGMII_COUNTERS["preamble_error"]),
+            "trunk_tx": LVDS_TX_STATUS, "trunk_rx": regmap.LVDS_RX + regmap.LVDS_RX_STATUS,
+            "hram": regmap.TRACE + regmap.TRACE_CONTROL}[domain]
+    pointer = regmap.TRACE + regmap.TRACE_WRITE_POINTER
+    if domain == "hram":
+        lines.append(f"access {board} r {pointer:04x} x 00 pointer_before_{tag}")
+    lines.append(f"access {board} w {SOFT_RESET:04x} {1 << bit:08x} 00 soft_reset_{tag}")
+    lines.append(f"reset_edge {board} {bit} 0 20000")
+    if unit is not None:
+        lines.append(f"access {board} r {unit:04x} x 01 during_{tag}")
+    lines.append(f"access {board} r {GLOBAL_SCRATCH:04x} x 00 core_during_{tag}")
+    if domain == "trunk_tx":
+        # The far receive unit is held in reset while its clock is lost, so its own registers answer with an error.
+        lines.append(f"watch {far} {CLOCK_LOSS:04x} 100 100 {hold + 50000.0:.0f} clock_lost_{far} 500")
+    lines.append(f"delay {hold:.0f}")
+    lines.append(f"access {board} w {SOFT_RESET:04x} 00000000 00 release_{tag}")
+    lines.append(f"reset_edge {board} {bit} 1 20000")
+    if unit is not None:
+        lines.append(f"access {board} r {unit:04x} x 00 after_{tag}")
+    if domain == "hram":
+        # The ring restarts at record 0 and fills again once the HyperRAM is configured (about 152 us).
+        lines.append(f"access {board} r {pointer:04x} 00000000 00 pointer_after_{tag}")
+        lines.append("delay 250000")
+        lines.append(f"access {board} r {pointer:04x} x 00 pointer_later_{tag}")
+    if domain == "trunk_tx":
+        lines.append(link_poll(far, 1, link_timeout, f"relink_{far}"))
+    elif domain == "trunk_rx":
+        lines.append(link_poll(board, 1, link_timeout, f"relink_{board}"))
+    lines.append(f"mark reset_{tag}_end")
+    return lines
+
+
+def slip_commands(settings, event, direction):
+    """One lane moved by whole bit times on a running link, and the receiver's recovery."""
+    receiver = "b" if direction == 0 else "a"
+    tag = f"{receiver}_{event['lane']}"
+    lines = [f"access {receiver} w {LVDS_RX_MARKERS_MISSED:04x} 00000000 00 clear_missed_{tag}",
+             f"access {receiver} w {LVDS_RX_CHECK_FAILURES:04x} 00000000 00 clear_failures_{tag}",
+             f"access {receiver} w {LVDS_RX_RETRAINS:04x} 00000000 00 clear_retrains_{tag}",
+             f"slip {direction} {event['lane']} {event.get('bits', 1)}",
+             link_poll(receiver, 0, 1000.0 * event.get("down_limit_us", 100.0), f"slipdown_{tag}", 200.0),
+             link_poll(receiver, 1, 1000.0 * settings["link_timeout_us"], f"sliplink_{tag}"),
+             f"access {receiver} r {LVDS_RX_CHECK_FAILURES:04x} x 00 failures_{tag}",
+             f"access {receiver} r {LVDS_RX_MARKERS_MISSED:04x} x 00 missed_{tag}",
+             f"access {receiver} r {LVDS_RX_RETRAINS:04x} x 00 retrains_{tag}"]
+    return lines
 
 
 def commands(settings, run_dir, per_port):
@@ -287,9 +399,15 @@ def commands(settings, run_dir, per_port):
     lines.append(f"quiet {1000.0 * settings['drain_us']:.0f} {1000.0 * (settings['drain_us'] + 2000.0):.0f}")
     if settings["trace"]:
         lines.append(f"delay {1000.0 * settings['trace_flush_us']:.0f}")
+    standard = regmap.counter_reads()
     for board in BOARDS:
-        for name, address in regmap.counter_reads():
+        for name, address in standard:
             lines.append(f"read {board} {address:04x} {name}")
+    known = {name for name, _ in standard}
+    for key in settings["checks"].get("values", {}):
+        board, name = key.split(".", 1)
+        if name not in known and name in EXTRA_REGISTERS:
+            lines.append(f"read {board} {EXTRA_REGISTERS[name]:04x} {name}")
     if settings["trace"]:
         for board in BOARDS:
             lines.append(f"trace {board} {regmap.TRACE + regmap.TRACE_WRITE_POINTER:04x} {settings['trace_chunk']}")
@@ -299,7 +417,8 @@ def commands(settings, run_dir, per_port):
 
 def time_limit_ns(settings, last):
     extra = settings["trace_flush_us"] + 2000.0 if settings["trace"] else 0.0
-    relinks = sum(1 for event in settings["events"] if event["do"] == "pull")
+    relinks = sum(1 for event in settings["events"] if event["do"] in ("pull", "slip") or
+                  event.get("domain") in ("trunk_tx", "trunk_rx"))
     return 1000.0 * (2 * settings["link_timeout_us"] * (1 + relinks) + last / 1000.0 + settings["drain_us"] +
                      2000.0 + extra + 500.0)
 

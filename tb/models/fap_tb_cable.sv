@@ -50,6 +50,14 @@ module fap_tb_cable #(
                        direction == 0 ? delay_ab[lane] : delay_ba[lane]));
   endtask
 
+  // A slip moves one lane by whole bit times while the link runs, as a cable or connector fault would.
+  task automatic shift(input int direction, input int lane, input real bits);
+    if (direction == 0) delay_ab[lane] = delay_ab[lane] + bits * BIT_NS;
+    else                delay_ba[lane] = delay_ba[lane] + bits * BIT_NS;
+    log_line($sformatf("SLIP %0d %0d %0.4f %0.3f", direction, lane,
+                       direction == 0 ? delay_ab[lane] : delay_ba[lane], $realtime));
+  endtask
+
   task automatic pull(input int direction);
     if (direction != 1) connected_ab = 1'b0;
     if (direction != 0) connected_ba = 1'b0;
