@@ -58,6 +58,7 @@ DEST_ADDRESS_HIGH = 0x010   # [15:0] destination address bytes 0 and 1, byte 0 i
 DEST_ADDRESS_LOW = 0x014    # [31:0] bytes 2 to 5, byte 2 in [31:24]
 DEST_PORT = 0x018           # [2:0] port, [8] valid
 DEST_COMMAND = 0x01C        # [4:0] entry, [8] write the staged entry
+TRUNK_RX_ECC_INJECT = 0x020  # downlink buffer, layout as ecc_inject()
 BACKHAUL_CAP = 0x040        # + 4 p
 TABLE_ENTRIES = 32
 TRUNK_RX_COUNTERS = {
@@ -115,7 +116,7 @@ def ecc_inject(first, second=None):
 
 # Settings a test case may name in its "registers" entry
 NAMED = {"qm_age_limit": QM + QM_AGE_LIMIT, "qm_ecc_inject": QM + QM_ECC_INJECT,
-         "hold_inject": UPLINK + UPLINK_HOLD_INJECT}
+         "hold_inject": UPLINK + UPLINK_HOLD_INJECT, "downlink_ecc_inject": TRUNK_RX + TRUNK_RX_ECC_INJECT}
 for _port in range(8):
     NAMED[f"qm_cap{_port}"] = QM + QM_CAP + 4 * _port
     NAMED[f"backhaul_cap{_port}"] = TRUNK_RX + BACKHAUL_CAP + 4 * _port

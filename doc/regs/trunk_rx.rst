@@ -97,7 +97,9 @@ Read arbiter and client transmitters
 
 The read arbiter grants one buffer read per cycle, round robin among the ports whose transmitter
 has room for a word, starting after the port served last. A port waits at most seven cycles. The
-word is corrected and lands in the transmitter two cycles after the grant. ``ECC_CORRECTED`` and
+word is corrected and lands in the transmitter two cycles after the grant. The end of a frame and
+its last byte come from the frame's queue entry. The control bits of the stored word are not used,
+so a flipped err bit on its own never marks a frame. ``ECC_CORRECTED`` and
 ``ECC_UNCORRECTABLE`` count words. A word with an uncorrectable error is sent with every data byte
 replaced by the error character (0xFE with its control bit set), so the PHY ends the frame as bad.
 
@@ -159,6 +161,13 @@ with an error.
      - [4:0] entry index. A write with [8] set writes the staged entry. A write with [8] clear
        copies the entry into the three staging registers, ready for the next access. A read
        returns the last index.
+   * - 0x020
+     - ECC_INJECT
+     - RW
+     - 0
+     - Error injection into the next word written into the downlink buffer, laid out as the client
+       port's ECC_INJECT. Only the words of admitted frames are written. The result is counted in
+       ECC_CORRECTED or ECC_UNCORRECTABLE when the word is read.
    * - 0x040 + 4p
      - BACKHAUL_CAP[p]
      - RW
@@ -243,9 +252,9 @@ with an error.
 Reset
 ~~~~~
 
-A core reset empties the buffer and the queues, clears the table, the staging registers and every
-counter, and sets each cap to 512 words. The entry store itself keeps its contents through a reset,
-but an entry that has not been written since reads back as zero, so the table reads back as cleared
-at once. The CAM takes the 512 cycles given above. Frames in flight on the trunk or at a client port are
-lost. The first trunk word after reset is taken, and a register access in the first reg_phase cycle
-after reset is served.
+A core reset empties the buffer and the queues, clears the table, the staging registers, the
+injection register and every counter, and sets each cap to 512 words. The entry store itself keeps
+its contents through a reset, but an entry that has not been written since reads back as zero, so
+the table reads back as cleared at once. The CAM takes the 512 cycles given above. Frames in
+flight on the trunk or at a client port are lost. The first trunk word after reset is taken, and a
+register access in the first reg_phase cycle after reset is served.

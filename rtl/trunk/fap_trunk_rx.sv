@@ -230,8 +230,25 @@ module fap_trunk_rx (
   logic [287:0] buffer_read_data;
   logic [6:0]   next_read_address, next_read_page;
 
+  // ECC INJECTION
+  // Only eight stored bits can be flipped, two word bits and two check bits of each code, which keeps
+  // the cost to eight XOR gates on the write data.
+  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
+
+  logic         inject_double;
+  logic [2:0]   inject_first, inject_second;
+  logic [7:0]   inject_flips;          // positions still to flip, cleared by the write that takes them
+  logic [287:0] inject_mask, buffer_stored_data;
+
+  always_comb begin
+    inject_mask = '0;
+    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
+  end
+
+  assign buffer_stored_data = buffer_write_data ^ inject_mask;
+
   fap_mem_sdp #(.DEPTH(BUFFER_WORDS), .WIDTH(MEM_BITS)) u_buffer (
-    .wr_clk(clk), .wr_en(buffer_write), .wr_addr(buffer_write_address), .wr_data(buffer_write_data),
+    .wr_clk(clk), .wr_en(buffer_write), .wr_addr(buffer_write_address), .wr_data(buffer_stored_data),
     .rd_clk(clk), .rd_en(buffer_read), .rd_addr(buffer_read_address), .rd_data(buffer_read_data)
   );
 
@@ -278,6 +295,7 @@ module fap_trunk_rx (
   localparam logic [11:0] DEST_ADDRESS_LOW  = 12'h014;
   localparam logic [11:0] DEST_PORT         = 12'h018;
   localparam logic [11:0] DEST_COMMAND      = 12'h01C;
+  localparam logic [11:0] ECC_INJECT        = 12'h020;
   localparam logic [11:0] BACKHAUL_CAP      = 12'h040;   // + 4 * port
   localparam logic [11:0] PORT_PAGES        = 12'h060;   // + 4 * port
   localparam logic [11:0] PORT_QUEUED       = 12'h080;   // + 4 * port
@@ -403,6 +421,28 @@ module fap_trunk_rx (
     for (int p = 0; p < 8; p++) cap_pages[p] = 8'(cap_words[p] >> 3);
   end
 
+  // An arming write in the cycle of a buffer write wins, so its flips go into the write after.
+  logic inject_write;
+
+  assign inject_write = write_access && reg_addr == ECC_INJECT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_double <= 1'b0;
+      inject_first  <= '0;
+      inject_second <= '0;
+      inject_flips  <= '0;
+    end else if (inject_write) begin
+      inject_double <= reg_wdata[1];
+      inject_first  <= reg_wdata[6:4];
+      inject_second <= reg_wdata[10:8];
+      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
+                                    : 8'd0;
+    end else if (buffer_write) begin
+      inject_flips  <= '0;
+    end
+  end
+
   // REGISTER READ
   logic [31:0] read_value;
   logic        read_error;
@@ -415,6 +455,8 @@ module fap_trunk_rx (
     else if (reg_addr == DEST_ADDRESS_LOW)  read_value = staged_low;
     else if (reg_addr == DEST_PORT)         read_value = {23'd0, staged_valid, 5'd0, staged_port};
     else if (reg_addr == DEST_COMMAND)      read_value = {27'd0, command_index};
+    else if (reg_addr == ECC_INJECT)        read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0,
+                                                          inject_double, |inject_flips};
     else if (at_cap)                        read_value = {21'd0, cap_words[addr_port]};
     else if (at_port_pages)                 read_value = {24'd0, port_pages[addr_port]};
     else if (at_queued)                     read_value = {24'd0, queued_frames[addr_port]};
