@@ -1043,6 +1043,24 @@ simulated training times are not those of the image.
        drops.
    * - trace
      - The trace read back through the USB host and the HyperRAM against the trunk and the queue manager's counters.
+   * - reset_core
+     - A core reset alone on each board in turn, with traffic both ways and a register access waiting during the
+       reset. The access is answered after it, the board is configured again and traffic resumes. Frames lost after
+       the release must equal the disabled and miss counts, and neither link retrains.
+   * - reset_domains
+     - On board A, one domain at a time through SOFT_RESET (rgmii_rx of one port, rgmii_tx, trunk_tx, trunk_rx, hram,
+       usb), each in mid-traffic and followed by an access. Each unit answers with an error during its reset and
+       normally after it, the core answers throughout, and only the frames in flight are lost.
+   * - slip
+     - Three one-bit slips of single lanes on running links, on an idle trunk and under fronthaul of zero IQ
+       samples. Each link must drop, retrain with its clock running and be up again within 10 ms, and no frame with a
+       wrong payload may be delivered.
+   * - bursty
+     - Four fronthaul ports send bursts of three 1200-byte frames per radio symbol, with backhaul at under half of the
+       capacity that fronthaul leaves free. No backhaul drop, and every fronthaul delay as the model predicts.
+   * - bunching
+     - Eight fronthaul ports each way, with a late 1522-byte frame followed at once by the port's next frame. No
+       drop in the far downlink buffer.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

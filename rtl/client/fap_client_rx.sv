@@ -384,7 +384,7 @@ module fap_client_rx
 
   assign mem_wr_data = encoded ^ inject_mask;
 
-  fap_mem_sdp #(.DEPTH(INGRESS_WORDS), .WIDTH(MEM_BITS)) u_buffer (
+  fap_mem_sdp #(.DEPTH(INGRESS_WORDS), .WIDTH(MEM_BITS), .CLEAR_IDLE(1'b1)) u_buffer (
     .wr_clk(clk), .wr_en(mem_wr_en), .wr_addr(pack_addr), .wr_data(mem_wr_data),
     .rd_clk(clk), .rd_en(buf_rd_en), .rd_addr(buf_rd_addr), .rd_data(buf_rd_data)
   );

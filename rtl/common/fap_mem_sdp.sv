@@ -1,7 +1,8 @@
 // Simple dual-port memory wrapper: one write port, one read port with one cycle of read latency.
 module fap_mem_sdp #(
-  parameter int DEPTH = 512,
-  parameter int WIDTH = 288
+  parameter int DEPTH      = 512,
+  parameter int WIDTH      = 288,
+  parameter bit CLEAR_IDLE = 1'b0    // rd_data is zero after a cycle without rd_en
 ) (
   input  logic                     wr_clk,
   input  logic                     wr_en,
@@ -14,10 +15,17 @@ module fap_mem_sdp #(
 );
 
 `ifdef FAP_SILICON
+  logic [WIDTH-1:0] macro_data;
+  logic             macro_read;
+
   fap_sram_sdp #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_macro (
     .wr_clk, .wr_en, .wr_addr, .wr_data,
-    .rd_clk, .rd_en, .rd_addr, .rd_data
+    .rd_clk, .rd_en, .rd_addr, .rd_data(macro_data)
   );
+
+  always_ff @(posedge rd_clk) macro_read <= rd_en;
+
+  assign rd_data = (CLEAR_IDLE && !macro_read) ? '0 : macro_data;
 `else
   // Block RAM. No user reads an address in the cycle it is written, so the collision bypass is left out.
   (* no_rw_check *)
@@ -27,8 +35,11 @@ module fap_mem_sdp #(
     if (wr_en) memory[wr_addr] <= wr_data;
   end
 
+  // With CLEAR_IDLE the block RAM's synchronous output reset clears the word, so that several memories
+  // read one at a time can be merged by an OR.
   always_ff @(posedge rd_clk) begin
-    if (rd_en) rd_data <= memory[rd_addr];
+    if (rd_en)           rd_data <= memory[rd_addr];
+    else if (CLEAR_IDLE) rd_data <= '0;
   end
 
 `ifndef SYNTHESIS

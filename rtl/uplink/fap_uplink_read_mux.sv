@@ -199,29 +199,34 @@ module fap_uplink_read_mux
   end
 
   // READ DATA
-  // tag_read describes the word on buf_rd_data, tag_data the registered word in raw.
-  logic [PORTS-1:0] read_select;
+  // tag_read describes the word on buf_rd_data, tag_data the registered word in raw. At most one buffer
+  // is read per cycle and every ingress buffer clears its output after a cycle without a read, so the
+  // words are merged by an OR without selects.
   logic [287:0]     selected, raw;
   fap_word_t        checked;
   logic             corrected, uncorrectable;
 
   always_comb begin
     selected = '0;
-    for (int p = 0; p < PORTS; p++)
-      selected = selected | (buf_rd_data[p] & {288{read_select[p]}});
+    for (int p = 0; p < PORTS; p++) selected = selected | buf_rd_data[p];
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(buf_rd_en))
+    else $error("read mux: two ingress buffers read in one cycle");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_read    <= '0;
-      read_select <= '0;
       tag_data    <= '0;
       desc_read <= '0;
       desc_data <= '0;
       raw       <= '0;
     end else begin
       tag_read    <= tag_issue;
-      read_select <= buf_rd_en;
       tag_data    <= tag_read;
       desc_read <= desc_issue;
       desc_data <= desc_read;
