@@ -820,7 +820,9 @@ except for the core and USB bits, which send one pulse 64 core cycles after the 
      - Reception starts at the next frame start after the FIFO handshake, once the port is up.
    * - rgmii_tx
      - PLL A unlock, SOFT_RESET bit 1
-     - ``tx_ready`` is low on all eight ports. TX_CTL is low at the pins, which cuts the frames on the wire.
+     - ``tx_ready`` is low on all eight ports. TXC keeps running and the pins change only on its edges. TX_CTL
+       goes low a few clocks after the reset asserts, which cuts the frames on the wire. If PLL A loses lock,
+       TXC stops and the pins hold their level until it returns.
      - The downlink transmitters wait, and their queues fill and then drop for no room. The uplink is unaffected.
      - Each bridge discards words up to the next frame start, so a cut frame is not resumed.
    * - trunk_tx
@@ -1061,6 +1063,11 @@ simulated training times are not those of the image.
    * - bunching
      - Eight fronthaul ports each way, with a late 1522-byte frame followed at once by the port's next frame. No
        drop in the far downlink buffer.
+   * - ecc
+     - Single, double and cross-code injections into an ingress buffer of a fronthaul and of a backhaul port, the
+       hold line, the queue manager's buffer and the downlink buffer, each in a quiet period with one known frame
+       through that memory. Each corrected or uncorrectable counter steps by exactly one, and the frame arrives
+       intact, stomped, dropped or as a bad frame on the wire as the ECC rules above give.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import json
 import os
 import sys
 
+import frames as frame_tools
 import ref_model
 import regmap
+import stimulus
 
 BOARDS = ("a", "b")
 
@@ -218,7 +221,7 @@ def counters(run):
 
 
 # END TO END
-def check_delivery(run, windows, uplink):
+def check_delivery(run, windows, uplink, ecc):
     frames = run.manifest["frames"]
     by_hash = {}
     for frame in frames:
@@ -247,6 +250,8 @@ def check_delivery(run, windows, uplink):
         board, port, start, length = fields[1], int(fields[2]), float(fields[3]), int(fields[5])
         digest, good, error = fields[6], fields[7] == "1", fields[8] == "1"
         frame = by_hash.get(digest)
+        if (board, port, fields[3]) in ecc.bad_receptions:
+            continue
         window = [index for index, item in enumerate(windows.cut) if item[0] == board and item[1] <= start <= item[2]]
         if (not good or error) and window and (window[0], port) not in cut_by_reset:
             cut_by_reset.add((window[0], port))
@@ -286,7 +291,7 @@ def check_delivery(run, windows, uplink):
     window_lost = {}
     for frame in frames:
         digest = f"{frame['hash']:016x}"
-        if frame["fate"] != "deliver" or frame["state"] != "sent" or digest in delivered:
+        if frame["fate"] != "deliver" or frame["state"] != "sent" or digest in delivered or digest in ecc.lost:
             continue
         # the frame cut on the pins left its board's trunk before the reset
         cut = [item for item in cut_open if item[0] == other(frame["board"]) and item[1] == frame["dest_port"] and
@@ -310,7 +315,7 @@ def check_delivery(run, windows, uplink):
     return missing, lost_in_windows
 
 
-def check_counters(run, values, missing, lost_in_windows, windows):
+def check_counters(run, values, missing, lost_in_windows, windows, ecc):
     frames = run.manifest["frames"]
     tolerance = lost_in_windows + sum(1 for frame in frames if frame["state"] == "cut")
     drops = {}
@@ -362,6 +367,7 @@ def check_counters(run, values, missing, lost_in_windows, windows):
                       f"{downlink} downlink drops")
         link_drops = {name: values.get((far, f"trunk_rx.{name}"), 0)
                       for name in ("fcs_error", "error", "runt", "oversize", "abort")}
+        link_drops["error"] -= min(link_drops["error"], ecc.stomps[board])
         if sum(link_drops.values()) > windows.link_errors[far]:
             run.error(f"{far}: trunk receive counted {link_drops}, at most {windows.link_errors[far]} allowed by the "
                       f"link events")
@@ -414,6 +420,245 @@ def check_core_resets(run, values):
             run.error(f"{board}: {misses} destination misses after the core reset, {sure} to {sure + unsure} frames "
                       f"from {far} lost")
         run.stats[f"core_reset_{board}"] = {"disabled": counted, "misses": misses, "lost_after": uplink + sure}
+
+
+# ECC INJECTION
+CORE_NS = 25.6
+CONTROL_MARGIN_NS = 1000.0
+HOLD_WRITE_NS = 37 * CORE_NS           # a fronthaul word enters the hold line 37 cycles before its trunk slot
+QUEUE_NS = ref_model.ENQUEUE_SLACK * CORE_NS
+LINK_NS = 5000.0                        # trunk transmit interface to the far downlink buffer, with room
+
+
+class EccInjections:
+    """Injections of the case's ecc events: the frame each one hits, its fate and the counters it moves.
+
+    A flip lands in whichever word of the memory is written next, so each event must show that no other frame was
+    written into the memory between the counter read ahead of the arming write and the end of its target frame.
+    """
+
+    def __init__(self, run):
+        self.run = run
+        self.events = [event for event in run.settings.get("events", []) if event["do"] == "ecc"]
+        self.lost = set()               # client hashes of targets lost on the far side of the trunk
+        self.bad_receptions = set()     # (board, port, start field) of PRX lines of targets sent as bad
+        self.stomps = {board: 0 for board in BOARDS}
+        self.results = []
+        if not self.events:
+            return
+        self.accessed = {(fields[1], fields[2]): (int(fields[6], 16), float(fields[7]), fields[5])
+                         for fields in run.kind("ACCESS")}
+        self.received = [(fields[1], int(fields[2]), float(fields[3]), float(fields[4]), int(fields[5]), fields[6],
+                          fields[7] == "1" and fields[8] == "0", fields[3]) for fields in run.kind("PRX")]
+        self.clients = {board: [frame for frame in run.log["CIN"] if frame.board == board] for board in BOARDS}
+        self.trunk = {board: {} for board in BOARDS}
+        for frame in run.log["TRK"]:
+            self.trunk[frame.board].setdefault(frame.hash, frame)
+        for event in self.events:
+            self.check_event(event)
+        self.patch_log()
+
+    # the model sees an accounted stomp as the frame it was, and an ingress drop as a frame that never queued
+    def patch_log(self):
+        patched = {}
+        for result in self.results:
+            if result["fate"] == "stomped" and result["trunk"] is not None:
+                patched[id(result["trunk"])] = dataclasses.replace(result["trunk"], error=False,
+                                                                    hash=result["client"].hash)
+            if result["fate"] == "dropped" and result["client"] is not None:
+                patched[id(result["client"])] = dataclasses.replace(result["client"], error=True)
+        for kind in ("TRK", "CIN"):
+            self.run.log[kind] = [patched.get(id(item), item) for item in self.run.log[kind]]
+
+    def value(self, board, label):
+        found = self.accessed.get((board, label))
+        if found is None or found[2] != "00":
+            self.run.error(f"ecc: access {label} on {board} missing or refused")
+            return None
+        return found
+
+    def class_of(self, board, port):
+        return self.run.settings["classes"][board].get(str(port), "backhaul")
+
+    def last_time(self, trunk):
+        return trunk.first_time + (trunk.last - trunk.first) * CORE_NS
+
+    def window(self, memory, frame, trunk):
+        """Times between which the frame's words are written into the memory, rounded outwards."""
+        if memory == "ingress":
+            return frame.stamp_time - CONTROL_MARGIN_NS, frame.arrival_time + CONTROL_MARGIN_NS
+        if memory == "hold":
+            if trunk is None:
+                return frame.arrival_time, frame.arrival_time + QUEUE_NS
+            return trunk.first_time - HOLD_WRITE_NS - CONTROL_MARGIN_NS, self.last_time(trunk)
+        if memory == "qm":
+            end = self.last_time(trunk) if trunk is not None else frame.arrival_time + QUEUE_NS
+            return frame.arrival_time, end
+        if trunk is None:
+            return None
+        return trunk.first_time, self.last_time(trunk) + LINK_NS
+
+    def writers(self, memory, board, port):
+        # client frames whose words the memory takes, with their trunk frames
+        source = other(board) if memory == "downlink" else board
+        found = []
+        for frame in self.clients[source]:
+            if memory == "ingress" and frame.port != port:
+                continue
+            if memory == "hold" and self.class_of(source, frame.port) != "fronthaul":
+                continue
+            if memory == "qm" and self.class_of(source, frame.port) == "fronthaul":
+                continue
+            found.append((frame, self.trunk[source].get(frame.hash)))
+        return found
+
+    def passed_on(self, memory, flips, data):
+        # client bytes as an uncorrectable read passes them on: stored data bits of the first word flipped
+        if memory == "downlink":
+            return data
+        changed = bytearray(data)
+        for bit in {regmap.ECC_POSITIONS[position] for position in flips}:
+            if bit < 256:
+                changed[bit // 8] ^= 1 << (bit % 8)
+        return bytes(changed)
+
+    def check_event(self, event):
+        run = self.run
+        name, memory, board = event["name"], event["memory"], event.get("board", "a")
+        expect = event["expect"]
+        tag = f"ecc_{name}"
+        targets = [frame for frame in run.manifest["frames"] if frame["role"] == event["target"]]
+        if len(targets) != 1 or "data" not in targets[0]:
+            run.error(f"ecc {name}: {len(targets)} frames of role {event['target']}, one with its bytes needed")
+            return
+        target = targets[0]
+        source = target["board"]
+        if source != (other(board) if memory == "downlink" else board):
+            run.error(f"ecc {name}: the frame of {source} never passes the {memory} memory of {board}")
+            return
+        data = bytes.fromhex(target["data"])
+        digest = f"{target['hash']:016x}"
+        passed = f"{frame_tools.fnv1a(self.passed_on(memory, event['flips'], data)):016x}"
+        fate = expect["fate"]
+        on_trunk = self.trunk[source].get(passed if fate == "stomped" else digest)
+        client = next((frame for frame in self.clients[source] if frame.hash == digest), None)
+        result = {"name": name, "fate": fate, "client": client, "trunk": on_trunk}
+        self.results.append(result)
+        if fate in ("stomped", "error_on_wire"):
+            self.lost.add(digest)
+        if client is None:
+            run.error(f"ecc {name}: the target frame never reached the core of {source}")
+            return
+
+        # traffic under control
+        opened = self.value(board, f"{tag}_corrected_before")
+        armed = self.value(board, f"{tag}_disarmed" if event.get("disarm") else f"{tag}_armed")
+        fired = self.value(board, f"{tag}_fired")
+        if None in (opened, armed, fired):
+            return
+        span = self.window(memory, client, on_trunk)
+        if span is None:
+            run.error(f"ecc {name}: the target frame never left {source}, so it cannot reach the downlink of {board}")
+            return
+        if span[0] <= armed[1]:
+            run.error(f"ecc {name}: the target frame was written at {span[0]:.0f} ns, before the register was set "
+                      f"at {armed[1]:.0f} ns")
+        for frame, trunk in self.writers(memory, board, event.get("port")):
+            if frame is client:
+                continue
+            other_span = self.window(memory, frame, trunk)
+            if other_span is not None and other_span[1] >= opened[1] and other_span[0] <= span[1]:
+                run.error(f"ecc {name}: the frame of {frame.board}{frame.port} at {frame.stamp_time:.0f} ns was "
+                          f"written into the {memory} memory while the injection was armed")
+        if memory == "ingress":
+            read_out = self.last_time(on_trunk) if on_trunk is not None else client.arrival_time + QUEUE_NS
+        else:
+            read_out = span[1]
+
+        # register read-back
+        value = regmap.ecc_inject(*event["flips"])
+        if armed[0] != (0 if event.get("disarm") else value):
+            run.error(f"ecc {name}: injection register read {armed[0]:08x} after it was set")
+        if fired[0] & 1:
+            run.error(f"ecc {name}: injection register still armed ({fired[0]:08x}) after the frame")
+
+        # fate at the far end
+        far = other(source)
+        destination = (far, target["dest_port"])
+        good = [item for item in self.received if item[0:2] == destination and item[5] == digest and item[6]]
+        if fate == "intact":
+            if not good:
+                run.error(f"ecc {name}: frame not delivered intact to {far}{target['dest_port']}")
+            if on_trunk is not None and on_trunk.error:
+                run.error(f"ecc {name}: frame left {source} with err set")
+        elif good:
+            run.error(f"ecc {name}: frame delivered intact, {fate} expected")
+        if fate == "stomped":
+            if on_trunk is None or not on_trunk.error:
+                run.error(f"ecc {name}: no frame with the flipped word and err set on the trunk of {source}")
+            else:
+                self.stomps[source] += 1
+        if fate == "dropped" and (on_trunk is not None or passed in self.trunk[source]):
+            run.error(f"ecc {name}: frame left {source} on the trunk, a drop in the queue manager expected")
+        if fate == "error_on_wire":
+            bad = [item for item in self.received if item[0:2] == destination and not item[6] and
+                   item[2] > span[0] and item[4] == target["length"]]
+            if not bad:
+                run.error(f"ecc {name}: no bad frame of {target['length']} bytes on {far}{target['dest_port']}")
+            else:
+                self.bad_receptions.add((bad[0][0], bad[0][1], bad[0][7]))
+                read_out = max(read_out, bad[0][3])
+        elif memory == "downlink" and good:
+            read_out = max(read_out, good[0][3])
+
+        # counters around the frame
+        for kind in ("corrected", "uncorrectable"):
+            before = self.value(board, f"{tag}_{kind}_before")
+            after = self.value(board, f"{tag}_{kind}_after")
+            if before is None or after is None:
+                continue
+            if after[1] <= read_out:
+                run.error(f"ecc {name}: {kind} counter read at {after[1]:.0f} ns, before the frame was read out at "
+                          f"{read_out:.0f} ns")
+            if after[0] - before[0] != expect[kind]:
+                run.error(f"ecc {name}: {memory} {kind} counter moved by {after[0] - before[0]}, expected "
+                          f"{expect[kind]}")
+
+    def check_counts(self, values, windows):
+        """Totals at the end: every ECC counter, the stomped frames and their drops, and the queue manager drops."""
+        if not self.events:
+            return
+        run = self.run
+        expected = {}
+        for event in self.events:
+            board = event.get("board", "a")
+            name = stimulus.ecc_memory_name(event["memory"], event.get("port"))
+            for kind in ("corrected", "uncorrectable"):
+                key = (board, f"ecc.{name}.{kind}")
+                expected[key] = expected.get(key, 0) + event["expect"][kind]
+        for board in BOARDS:
+            for name, _ in stimulus.ecc_counter_reads():
+                found = values.get((board, name))
+                if found != expected.get((board, name), 0):
+                    run.error(f"ecc: {board} {name} is {found} at the end, {expected.get((board, name), 0)} expected")
+        for board in BOARDS:
+            stomped = sum(1 for result in self.results if result["fate"] == "stomped" and
+                          result["client"] is not None and result["client"].board == board)
+            if values.get((board, "uplink.stomped")) != stomped:
+                run.error(f"ecc: {board} sent {values.get((board, 'uplink.stomped'))} stomped frames, {stomped} "
+                          f"expected")
+            errors = values.get((other(board), "trunk_rx.error"), 0)
+            if not stomped <= errors <= stomped + windows.link_errors[other(board)]:
+                run.error(f"ecc: {other(board)} dropped {errors} frames for err, {stomped} stomped frames sent")
+            for port in range(8):
+                drops = sum(1 for result in self.results if result["fate"] == "dropped" and
+                            result["client"] is not None and (result["client"].board, result["client"].port) ==
+                            (board, port))
+                found = values.get((board, f"qm{port}.uncorrectable"), 0)
+                if found != drops:
+                    run.error(f"ecc: {board}{port} queue manager dropped {found} frames as uncorrectable, {drops} "
+                              f"expected")
+        run.stats["ecc"] = {result["name"]: result["fate"] for result in self.results}
 
 
 # REGISTER VALUES AND LINK RECOVERY
@@ -481,6 +726,7 @@ def check_run(run_dir):
         return run.errors, run.stats
 
     windows = Windows(run)
+    ecc = EccInjections(run)
     options = {"enqueue_slack": run.checks.get("enqueue_slack", ref_model.ENQUEUE_SLACK),
                "work_conserving": run.checks.get("work_conserving", True)}
     uplink = {}
@@ -491,10 +737,11 @@ def check_run(run_dir):
         run.errors.extend(result.errors)
         run.stats[board] = result.stats
 
-    missing, lost = check_delivery(run, windows, uplink)
+    missing, lost = check_delivery(run, windows, uplink, ecc)
     values = counters(run)
     if values:
-        check_counters(run, values, missing, lost, windows)
+        check_counters(run, values, missing, lost, windows, ecc)
+        ecc.check_counts(values, windows)
     else:
         run.error("no counters were read")
     check_values(run, values)

@@ -26,6 +26,11 @@ EXTRA_REGISTERS = {
 for _port in range(8):
     EXTRA_REGISTERS[f"client{_port}.flushes"] = regmap.client(_port, regmap.CLIENT_COUNTERS["flushes"])
 
+# The downlink buffer counters are not in regmap yet, so their offsets are taken from the trunk receive table here.
+DOWNLINK_ECC_CORRECTED = regmap.TRUNK_RX + 0x120
+DOWNLINK_ECC_UNCORRECTABLE = regmap.TRUNK_RX + 0x124
+ECC_MEMORIES = ("ingress", "hold", "qm", "downlink")
+
 # SOFT_RESET bit of each clock domain; rgmii_rx adds the port number
 DOMAIN_BIT = {"core": 0, "rgmii_tx": 1, "rgmii_rx": 2, "trunk_tx": 10, "trunk_rx": 11, "hram": 12, "usb": 13}
 
@@ -251,6 +256,8 @@ def event_commands(settings, event):
         return [(at, [f"access {board} r {address:04x} x {event.get('status', '00')} {event['name']}"])]
     if kind == "soft_reset":
         return [(at, reset_commands(settings, event, board))]
+    if kind == "ecc":
+        return ecc_commands(event, board, at)
     if kind == "slip":
         return [(at, slip_commands(settings, event, direction))]
     raise ValueError(f"unknown event {kind}")
@@ -317,6 +324,55 @@ def reset_commands(settings, event, board):
         lines.append(link_poll(board, 1, link_timeout, f"relink_{board}"))
     lines.append(f"mark reset_{tag}_end")
     return lines
+
+
+# ECC INJECTION
+def ecc_registers(memory, port=None):
+    """Injection register, corrected and uncorrectable counter of one ECC memory."""
+    if memory == "ingress":
+        return (regmap.client(port, regmap.CLIENT_ECC_INJECT),
+                regmap.UPLINK + regmap.UPLINK_READ_CORRECTED + 8 * port,
+                regmap.UPLINK + regmap.UPLINK_READ_UNCORRECTABLE + 8 * port)
+    if memory == "hold":
+        return (regmap.UPLINK + regmap.UPLINK_HOLD_INJECT, regmap.UPLINK + regmap.UPLINK_HOLD_CORRECTED,
+                regmap.UPLINK + regmap.UPLINK_HOLD_UNCORRECTABLE)
+    if memory == "qm":
+        return regmap.QM + regmap.QM_ECC_INJECT, regmap.QM + regmap.QM_CORRECTED, regmap.QM + regmap.QM_UNCORRECTABLE
+    if memory == "downlink":
+        return regmap.TRUNK_RX + regmap.TRUNK_RX_ECC_INJECT, DOWNLINK_ECC_CORRECTED, DOWNLINK_ECC_UNCORRECTABLE
+    raise ValueError(f"unknown ECC memory {memory}")
+
+
+def ecc_memory_name(memory, port=None):
+    return f"ingress{port}" if memory == "ingress" else memory
+
+
+def ecc_counter_reads():
+    reads = []
+    for memory in ECC_MEMORIES:
+        for port in (range(8) if memory == "ingress" else [None]):
+            _, corrected, uncorrectable = ecc_registers(memory, port)
+            name = ecc_memory_name(memory, port)
+            reads += [(f"ecc.{name}.corrected", corrected), (f"ecc.{name}.uncorrectable", uncorrectable)]
+    return reads
+
+
+def ecc_commands(event, board, at):
+    """Counters before, the arming write and its read-back, then the register and counters once the frame is out."""
+    tag = f"ecc_{event['name']}"
+    inject, corrected, uncorrectable = ecc_registers(event["memory"], event.get("port"))
+    value = regmap.ecc_inject(*event["flips"])
+    arm = [f"access {board} r {corrected:04x} x 00 {tag}_corrected_before",
+           f"access {board} r {uncorrectable:04x} x 00 {tag}_uncorrectable_before",
+           f"access {board} w {inject:04x} {value:08x} 00 {tag}_arm",
+           f"access {board} r {inject:04x} {value:08x} 00 {tag}_armed"]
+    if event.get("disarm"):
+        arm += [f"access {board} w {inject:04x} 00000000 00 {tag}_disarm",
+                f"access {board} r {inject:04x} 00000000 00 {tag}_disarmed"]
+    check = [f"access {board} r {inject:04x} x 00 {tag}_fired",
+             f"access {board} r {corrected:04x} x 00 {tag}_corrected_after",
+             f"access {board} r {uncorrectable:04x} x 00 {tag}_uncorrectable_after"]
+    return [(at, arm), (at + 1000.0 * event["check_after_us"], check)]
 
 
 def slip_commands(settings, event, direction):
@@ -403,6 +459,10 @@ def commands(settings, run_dir, per_port):
     for board in BOARDS:
         for name, address in standard:
             lines.append(f"read {board} {address:04x} {name}")
+    if any(event["do"] == "ecc" for event in settings["events"]):
+        for board in BOARDS:
+            for name, address in ecc_counter_reads():
+                lines.append(f"read {board} {address:04x} {name}")
     known = {name for name, _ in standard}
     for key in settings["checks"].get("values", {}):
         board, name = key.split(".", 1)
@@ -433,10 +493,13 @@ def prepare(case, run_dir, variant=None):
     lines, last = commands(settings, run_dir, per_port)
     with open(os.path.join(run_dir, "commands.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    # The scoreboard needs the bytes of each injection's frame to predict the word an uncorrectable read passes on.
+    targets = {event["target"] for event in settings["events"] if event["do"] == "ecc"}
     manifest = {
         "name": case["name"], "variant": variant, "settings": {k: v for k, v in settings.items() if k != "streams"},
         "streams": settings["streams"],
-        "frames": [{key: value for key, value in frame.items() if key != "data"}
+        "frames": [dict({key: value for key, value in frame.items() if key != "data"},
+                        **({"data": frame["data"].hex()} if frame["role"] in targets else {}))
                    for port_frames in per_port.values() for frame in port_frames],
     }
     with open(os.path.join(run_dir, "manifest.json"), "w") as handle:
