@@ -10,7 +10,9 @@ module fap_rgmii_io (
   output logic       rx_ctl_fall,
 
   input  logic       tx_clk,
+  /* verilator lint_off UNUSEDSIGNAL */    // the transmit cells have no reset
   input  logic       tx_rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] txd_rise,
   input  logic [3:0] txd_fall,
   input  logic       tx_ctl_rise,
@@ -30,11 +32,14 @@ module fap_rgmii_io (
 
   // TRANSMIT
   // TXC leaves edge-aligned with the data through the same cell type. The PHY adds the 2 ns clock delay.
+  // The cells have no reset, because an asynchronous reset would move TXD and TX_CTL at any point of the
+  // TXC period and break the PHY's hold time. In reset the transmit logic presents idle on its own
+  // registers, the cells take it on a clock edge and TXC keeps running.
   for (genvar i = 0; i < 4; i++) begin : g_txd
-    ODDRX1F u_oddr (.SCLK(tx_clk), .RST(!tx_rst_n), .D0(txd_rise[i]), .D1(txd_fall[i]), .Q(rgmii_txd[i]));
+    ODDRX1F u_oddr (.SCLK(tx_clk), .RST(1'b0), .D0(txd_rise[i]), .D1(txd_fall[i]), .Q(rgmii_txd[i]));
   end
 
-  ODDRX1F u_tx_ctl (.SCLK(tx_clk), .RST(!tx_rst_n), .D0(tx_ctl_rise), .D1(tx_ctl_fall), .Q(rgmii_tx_ctl));
-  ODDRX1F u_txc (.SCLK(tx_clk), .RST(!tx_rst_n), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+  ODDRX1F u_tx_ctl (.SCLK(tx_clk), .RST(1'b0), .D0(tx_ctl_rise), .D1(tx_ctl_fall), .Q(rgmii_tx_ctl));
+  ODDRX1F u_txc (.SCLK(tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
 endmodule

@@ -41,6 +41,7 @@ module fap_rgmii_rx
   logic       gmii_dv, gmii_er;
   logic [7:0] gmii_byte;
   logic       gmii_preamble, gmii_sfd, gmii_status, gmii_bad;
+  logic       gmii_take_sfd, gmii_take_preamble;       // RX_DV with SFD or preamble and no RX_ER
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,6 +52,8 @@ module fap_rgmii_rx
       gmii_sfd      <= 1'b0;
       gmii_status   <= 1'b0;
       gmii_bad      <= 1'b0;
+      gmii_take_sfd      <= 1'b0;
+      gmii_take_preamble <= 1'b0;
     end else begin
       gmii_dv       <= rx_ctl_rise;
       gmii_er       <= rx_ctl_rise ^ rx_ctl_fall;
@@ -60,6 +63,8 @@ module fap_rgmii_rx
       gmii_status   <= !rx_ctl_rise && !rx_ctl_fall && rxd_rise == rxd_fall;
       gmii_bad      <= (rx_ctl_rise ^ rx_ctl_fall) ||
                        ({rxd_fall, rxd_rise} != PREAMBLE && {rxd_fall, rxd_rise} != SFD);
+      gmii_take_sfd      <= rx_ctl_rise && rx_ctl_fall && {rxd_fall, rxd_rise} == SFD;
+      gmii_take_preamble <= rx_ctl_rise && rx_ctl_fall && {rxd_fall, rxd_rise} == PREAMBLE;
     end
   end
 
@@ -97,16 +102,17 @@ module fap_rgmii_rx
   logic        abort_pending, abort_pending_next;      // that frame still needs its abort word
   logic        frame_error, frame_error_next;
   logic        up_next;
+  logic        status_good;                            // link and 1000 Mb/s
 
-  logic        write_request, write_frame, write_abort, write_terminate;
+  logic        write_request, write_abort, write_terminate;
+  logic        frame_word;                             // the word written belongs to a frame
+  logic        blocked;                                // lost or flushing, as one register
   logic [35:0] write_word;
   logic        lost_at_start;
   logic        lost, lost_started;                     // a frame word found the FIFO full last clock
-  logic        status_ok;
   logic [7:0]  symbol;
   logic        flushing;                               // FIFO flush seen one clock late, for timing
 
-  assign status_ok = link && speed == SPEED_1000;
   assign symbol    = gmii_er ? XGMII_ERROR : gmii_byte;
 
   always_comb begin
@@ -120,8 +126,6 @@ module fap_rgmii_rx
     abort_pending_next  = abort_pending;
     frame_error_next    = frame_error;
     up_next             = port_up;
-    write_request       = 1'b0;
-    write_frame         = 1'b0;
     write_abort         = 1'b0;
     write_terminate     = 1'b0;
     event_preamble      = 1'b0;
@@ -133,7 +137,7 @@ module fap_rgmii_rx
     // is a flush. That clock writes nothing and ends any frame in progress. A frame of which part went
     // out is closed with an abort word, except after a flush, because the core side then drops the
     // partial frame on rx_flush.
-    if (lost || flushing) begin
+    if (blocked) begin
       mode_next          = MODE_GAP;
       if (gmii_dv) mode_next = MODE_DROP;
       lane_next          = 2'd0;
@@ -155,8 +159,6 @@ module fap_rgmii_rx
           end else if (gmii_sfd) begin
             mode_next        = MODE_DATA;
             lane_next        = 2'd0;
-            write_request    = 1'b1;
-            write_frame      = 1'b1;
             sfd_pending_next = 1'b1;
             started_next     = 1'b1;
           end else begin
@@ -164,11 +166,9 @@ module fap_rgmii_rx
             preamble_count_next = 3'd1;
           end
         end else if (abort_pending) begin
-          write_request = 1'b1;
-          write_abort   = 1'b1;
+          write_abort = 1'b1;
         end else if (lane == 2'd3) begin
-          write_request = port_up;
-          up_next       = status_ok;
+          up_next = status_good;
         end
       end
 
@@ -182,35 +182,21 @@ module fap_rgmii_rx
         end else if (gmii_preamble) begin
           // Preamble beyond seven bytes is dropped, so the SFD word always holds the SFD in lane 3.
           if (preamble_count != 3'd7) preamble_count_next = preamble_count + 1'b1;
-          if (preamble_count == 3'd3) begin
-            write_request = 1'b1;
-            write_frame   = 1'b1;
-            started_next  = 1'b1;
-          end
+          if (preamble_count == 3'd3) started_next = 1'b1;
         end else begin
-          mode_next     = MODE_DATA;
-          lane_next     = 2'd0;
-          write_request = 1'b1;
-          write_frame   = 1'b1;
-          started_next  = 1'b1;
+          mode_next    = MODE_DATA;
+          lane_next    = 2'd0;
+          started_next = 1'b1;
           if (preamble_count < 3'd4) sfd_pending_next = 1'b1;
         end
       end
 
       MODE_DATA: begin
-        if (sfd_pending) begin
-          write_request = 1'b1;
-          write_frame   = 1'b1;
-        end
         if (gmii_dv) begin
           shift_data_next  = {symbol, shift_data[31:8]};
           shift_ctrl_next  = {gmii_er, shift_ctrl[3:1]};
           lane_next        = lane + 1'b1;
           frame_error_next = frame_error || gmii_er;
-          if (lane == 2'd3) begin
-            write_request = 1'b1;
-            write_frame   = 1'b1;
-          end
         end else begin
           mode_next = MODE_GAP;
           lane_next = 2'd0;
@@ -219,8 +205,6 @@ module fap_rgmii_rx
           end else begin
             // The terminate word goes out at once, so a terminate in lane 0 follows its data word by
             // one clock and the client sees the frame end in the next core cycle.
-            write_request   = 1'b1;
-            write_frame     = 1'b1;
             write_terminate = 1'b1;
           end
         end
@@ -233,8 +217,63 @@ module fap_rgmii_rx
         end
       end
     endcase
+  end
 
-    if (write_abort && fifo_wr_ready) abort_pending_next = 1'b0;
+  // WRITE REQUEST
+  // The FIFO write enable drives the FIFO pointer and memory enables, so it is a two-level function of
+  // registers. The mode and lane conditions below are kept in registers of their own, each set from the
+  // current state by its own short equation. Note that the mode is gap in the next clock exactly when
+  // RX_DV is low now.
+  logic in_gap, in_preamble, in_data;   // mode, one-hot
+  logic gap_up;                         // gap with the port up
+  logic gap_lane2_up, gap_lane3;        // gap at lane 2 with the port up, gap at lane 3
+  logic data_lane2;
+  logic preamble_three;                 // preamble, three symbols taken
+  logic write_on_idle;                  // RX_DV low writes a word
+  logic write_always;                   // a word is written whatever the symbol
+  logic start_allowed, sfd_allowed;
+
+  assign start_allowed = gap_up && !abort_pending;
+  assign sfd_allowed   = in_preamble || start_allowed;
+
+  assign write_request = !blocked && (
+      (gmii_take_sfd && sfd_allowed) ||
+      (gmii_take_preamble && preamble_three) ||
+      (!gmii_dv && ((in_gap && abort_pending) || write_on_idle)) ||
+      write_always);
+
+  // A word written in a gap with RX_DV low is an abort or idle word, not part of a frame.
+  assign frame_word = gmii_dv || !in_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_gap         <= 1'b1;
+      in_preamble    <= 1'b0;
+      in_data        <= 1'b0;
+      gap_up         <= 1'b0;
+      gap_lane2_up   <= 1'b0;
+      gap_lane3      <= 1'b0;
+      data_lane2     <= 1'b0;
+      preamble_three <= 1'b0;
+      write_on_idle  <= 1'b0;
+      write_always   <= 1'b0;
+      status_good    <= 1'b0;
+    end else begin
+      in_gap         <= !gmii_dv;
+      in_preamble    <= !blocked && gmii_take_preamble && (in_preamble || start_allowed);
+      in_data        <= !blocked && gmii_dv && (in_data || (gmii_take_sfd && sfd_allowed));
+      gap_up         <= !gmii_dv && ((gap_lane3 && !blocked && !abort_pending) ? status_good : port_up);
+      gap_lane2_up   <= !gmii_dv && !blocked && in_gap && lane == 2'd1 && port_up;
+      gap_lane3      <= !gmii_dv && !blocked && in_gap && lane == 2'd2;
+      data_lane2     <= gmii_dv && !blocked && in_data && lane == 2'd1;
+      preamble_three <= !blocked && gmii_take_preamble && in_preamble && preamble_count == 3'd2;
+      write_on_idle  <= !blocked && ((!gmii_dv && gap_lane2_up) || (gmii_dv && in_data) ||
+                                     (gmii_take_sfd && sfd_allowed));
+      write_always   <= !blocked && ((gmii_take_sfd && start_allowed) ||
+                                     (gmii_take_sfd && in_preamble && !preamble_count[2]) ||
+                                     (gmii_dv && data_lane2));
+      if (gmii_status) status_good <= gmii_byte[0] && gmii_byte[2:1] == SPEED_1000;
+    end
   end
 
   // WRITE DATA
@@ -288,6 +327,7 @@ module fap_rgmii_rx
       lost           <= 1'b0;
       lost_started   <= 1'b0;
       flushing       <= 1'b1;
+      blocked        <= 1'b1;
     end else begin
       mode           <= mode_next;
       lane           <= lane_next;
@@ -297,18 +337,29 @@ module fap_rgmii_rx
       preamble_count <= preamble_count_next;
       sfd_pending    <= sfd_pending_next;
       started        <= started_next;
-      abort_pending  <= abort_pending_next;
+      abort_pending  <= abort_pending_next && !(write_abort && fifo_wr_ready);
       frame_error    <= frame_error_next;
       port_up        <= up_next;
-      lost           <= write_request && write_frame && !fifo_wr_ready && !fifo_wr_flush;
+      lost           <= write_request && frame_word && !fifo_wr_ready && !fifo_wr_flush;
       lost_started   <= started;
       flushing       <= fifo_wr_flush;
+      blocked        <= (write_request && frame_word && !fifo_wr_ready) || fifo_wr_flush;
     end
   end
 
   // EVENTS
-  assign event_frame    = write_terminate && fifo_wr_ready;
-  assign event_rx_error = write_terminate && fifo_wr_ready && frame_error;
+  // Frame ends are counted one clock after their write, so that the FIFO ready, which comes late in the
+  // clock, goes straight into a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_frame    <= 1'b0;
+      event_rx_error <= 1'b0;
+    end else begin
+      event_frame    <= write_terminate && fifo_wr_ready;
+      event_rx_error <= write_terminate && fifo_wr_ready && frame_error;
+    end
+  end
+
   assign event_overflow = lost || lost_at_start;
 
 endmodule

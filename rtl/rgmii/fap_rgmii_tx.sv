@@ -27,7 +27,7 @@ module fap_rgmii_tx
   logic        have_word;
   logic [1:0]  lane;
   logic [31:0] data;
-  logic [3:0]  is_control, is_start, is_term;
+  logic [3:0]  is_control, is_start, is_term, is_idle;
   logic        load;
 
   // LOCAL QUEUE
@@ -38,41 +38,53 @@ module fap_rgmii_tx
   localparam int         QUEUE_WORDS = 4;
   localparam logic [3:0] GAP_SKIP    = 4'd10;    // idle clocks counted before the 12th gap byte
 
-  logic [35:0] queue [QUEUE_WORDS];
-  logic [2:0]  queue_count;
-  logic        queue_push, queue_pop;
-  logic [35:0] head;
-  logic        head_is_start;
-  logic        slot_free;
-  logic        skip_idle;
-  logic [3:0]  gap_bytes;
+  logic [35:0]            queue [QUEUE_WORDS];
+  logic [QUEUE_WORDS-1:0] queue_start;          // entry holds a start word
+  logic [QUEUE_WORDS-1:0] queue_fill;           // bit k: more than k words held
+  logic                   queue_push, queue_pop;
+  logic [35:0]            head;
+  logic                   head_idle;
+  logic                   fifo_start;
+  logic                   slot_ready;           // the word register can load now, or skip its idle lane
+  logic [3:0]             gap_bytes;
+  logic                   gap_full;             // gap_bytes has reached GAP_SKIP
 
-  assign head          = queue[0];
-  assign head_is_start = head[32] && head[7:0] == XGMII_START;
-  assign slot_free     = !have_word || lane == 2'd3 || skip_idle;
-  assign load          = queue_count != '0 && slot_free &&
-                         !(head_is_start && queue_count != 3'(QUEUE_WORDS));
-  assign queue_pop     = load;
-  assign queue_push    = fifo_rd_valid && (queue_count != 3'(QUEUE_WORDS) || queue_pop);
-  assign fifo_rd_en    = queue_push;
+  assign head       = queue[0];
+  assign head_idle  = head[32] && head[7:0] != XGMII_START && head[7:0] != XGMII_TERM;
+  assign fifo_start = fifo_rd_data[32] && fifo_rd_data[7:0] == XGMII_START;
+  assign load       = queue_fill[0] && slot_ready && !(queue_start[0] && !queue_fill[QUEUE_WORDS-1]);
+  assign queue_pop  = load;
+  assign queue_push = fifo_rd_valid && fifo_rd_en;
+
+  // A full queue always has a word to load, so a read needs only a free slot then.
+  assign fifo_rd_en = !queue_fill[QUEUE_WORDS-1] || slot_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-    end else if (fifo_rd_flush) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-    end
+    if (!rst_n)
+      queue_fill <= '0;
+    else if (fifo_rd_flush)
+      queue_fill <= '0;
+    else if (queue_push && !queue_pop)
+      queue_fill <= {queue_fill[QUEUE_WORDS-2:0], 1'b1};
+    else if (queue_pop && !queue_push)
+      queue_fill <= {1'b0, queue_fill[QUEUE_WORDS-1:1]};
   end
+
+  // The entry behind the last word loads the FIFO output whether or not a word is there, which keeps the
+  // FIFO's valid out of the data enables. Only queue_fill says which entries hold words.
+  logic [QUEUE_WORDS-1:0] is_last, is_next;
+
+  assign is_last = queue_fill & ~{1'b0, queue_fill[QUEUE_WORDS-1:1]};
+  assign is_next = {queue_fill[QUEUE_WORDS-2:0], 1'b1} & ~queue_fill;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_WORDS; i++) begin
-      if (queue_pop) begin
-        if (queue_push && 3'(i) == queue_count - 3'd1) queue[i] <= fifo_rd_data;
-        else if (i < QUEUE_WORDS - 1)                queue[i] <= queue[i + 1];
-      end else if (queue_push && 3'(i) == queue_count) begin
-        queue[i] <= fifo_rd_data;
+      if (queue_pop ? is_last[i] : is_next[i]) begin
+        queue[i]       <= fifo_rd_data;
+        queue_start[i] <= fifo_start;
+      end else if (queue_pop && i < QUEUE_WORDS - 1) begin
+        queue[i]       <= queue[i + 1];
+        queue_start[i] <= queue_start[i + 1];
       end
     end
   end
@@ -85,6 +97,7 @@ module fap_rgmii_tx
       is_control <= '0;
       is_start   <= '0;
       is_term    <= '0;
+      is_idle    <= '0;
     end else if (load) begin
       have_word  <= 1'b1;
       lane       <= 2'd0;
@@ -93,6 +106,7 @@ module fap_rgmii_tx
       for (int i = 0; i < 4; i++) begin
         is_start[i] <= head[32 + i] && head[8*i +: 8] == XGMII_START;
         is_term[i]  <= head[32 + i] && head[8*i +: 8] == XGMII_TERM;
+        is_idle[i]  <= head[32 + i] && head[8*i +: 8] != XGMII_START && head[8*i +: 8] != XGMII_TERM;
       end
     end else if (have_word) begin
       have_word  <= lane != 2'd3;
@@ -101,6 +115,7 @@ module fap_rgmii_tx
       is_control <= is_control >> 1;
       is_start   <= is_start >> 1;
       is_term    <= is_term >> 1;
+      is_idle    <= is_idle >> 1;
     end
   end
 
@@ -152,33 +167,39 @@ module fap_rgmii_tx
   // GAP
   // Client words start every frame in lane 0, so the gap they carry is 12 to 15 bytes. Idle bytes beyond
   // the 12th are dropped while a word waits, which keeps a stream of short frames at line rate.
-  logic idle_lane;
+  logic gap_full_next, in_frame_next, have_word_next, idle_next;
 
-  assign idle_lane = have_word && !in_frame && is_control[0] && !is_start[0] && !is_term[0];
-  assign skip_idle = idle_lane && gap_bytes == GAP_SKIP && queue_count != '0;
+  assign gap_full_next  = !in_frame && (gap_full || (!gmii_en && gap_bytes == GAP_SKIP - 4'd1));
+  assign in_frame_next  = have_word && (is_start[0] || (in_frame && !is_term[0]));
+  assign have_word_next = load || (have_word && lane != 2'd3);
+  assign idle_next      = load ? head_idle : is_idle[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       gap_bytes <= GAP_SKIP;
-    else if (in_frame)
-      gap_bytes <= '0;
-    else if (!gmii_en && gap_bytes != GAP_SKIP)
-      gap_bytes <= gap_bytes + 1'b1;
+      gap_full  <= 1'b1;
+    end else begin
+      gap_full <= gap_full_next;
+      if (in_frame)                    gap_bytes <= '0;
+      else if (!gmii_en && !gap_full)  gap_bytes <= gap_bytes + 1'b1;
+    end
+  end
+
+  // The slot is free at the end of a word, or in an idle lane between frames once the gap is complete.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) slot_ready <= 1'b1;
+    else        slot_ready <= !have_word_next || (!load && lane == 2'd2) ||
+                              (!in_frame_next && idle_next && gap_full_next);
   end
 
   // DDR OUTPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      txd_rise    <= '0;
-      txd_fall    <= '0;
-      tx_ctl_rise <= 1'b0;
-      tx_ctl_fall <= 1'b0;
-    end else begin
-      txd_rise    <= gmii_byte[3:0];
-      txd_fall    <= gmii_byte[7:4];
-      tx_ctl_rise <= gmii_en;
-      tx_ctl_fall <= gmii_en ^ gmii_er;
-    end
+  // No reset here. The logic above presents idle while in reset, and these registers take it on the next
+  // clock, so a reset that asserts at any time reaches the pin cells only through a clocked stage.
+  always_ff @(posedge clk) begin
+    txd_rise    <= gmii_byte[3:0];
+    txd_fall    <= gmii_byte[7:4];
+    tx_ctl_rise <= gmii_en;
+    tx_ctl_fall <= gmii_en ^ gmii_er;
   end
 
   assign event_frame    = ends_frame;
