@@ -36,9 +36,10 @@ SEEDS ?= 1 2 3 4
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
-	-$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/$(TOP).json constraints/fap_top.lpf --outputs $(BUILD)/pnr/report-$(SEED).json -- \
+	-$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/$(TOP).json constraints/fap_top.lpf flow/floorplan.py \
+	  --outputs $(BUILD)/pnr/report-$(SEED).json -- \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/$(TOP).json \
-	  --lpf constraints/fap_top.lpf --placer static --seed $(SEED) \
+	  --lpf constraints/fap_top.lpf --pre-place flow/floorplan.py --placer static --seed $(SEED) \
 	  --report $(BUILD)/pnr/report-$(SEED).json --write $(BUILD)/pnr/routed-$(SEED).json \
 	  --textcfg $(BUILD)/pnr/$(TOP)-$(SEED).config --log $(BUILD)/pnr/nextpnr-$(SEED).log
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/nextpnr-$(SEED).log > $(BUILD)/pnr/summary-$(SEED).txt; \
