@@ -47,8 +47,9 @@ of the repository.
      - Requirement 3 is kept as written. The specification derives the largest placeable frame per pattern, and
        requirement 3 stays a known issue for longer frames. Each queue has a cap, and a head that finds no gap within
        the head age limit (1 ms) is discarded and counted as unplaceable.
-     - r3_512 and r3_1522. The bursty eCPRI pattern at under half of the free capacity has no case yet.
-     - both pass with the drops recorded: 9 of 10 and 8 of 8 backhaul frames of 1000 bytes unplaceable, none on other ports; known issue
+     - r3_512 and r3_1522 for the listed misses, bursty for a realistic eCPRI pattern at under half of the free
+       capacity
+     - bursty passes with no drop; r3_512 and r3_1522 pass with the drops recorded: 9 of 10 and 8 of 8 backhaul frames of 1000 bytes unplaceable, none on other ports; known issue
    * - R4
      - high
      - Resetting one side of a Gray-pointer crossing FIFO alone replays stale words. After a cable pull the write
@@ -57,8 +58,9 @@ of the repository.
        takes fronthaul slots.
      - A crossing FIFO resets as a unit, the reader reports empty until both sides are out of reset, and the reader's
        logic drops a partial frame. R13 refines how the far side is cleared.
-     - r4, and the RGMII receive reset in short. No case resets the core domain alone yet.
-     - r4 and short pass; a core reset alone is not written
+     - r4, reset_core (the core domain alone on each board), reset_domains (every other domain alone in turn, each
+       followed by an access), and the RGMII receive reset in short
+     - r4, reset_core, reset_domains and short pass
    * - R5
      - medium
      - A class change in mid-traffic sent backhaul through the hold line. Ten 1518-byte frames waiting on a backhaul
@@ -74,8 +76,9 @@ of the repository.
        and the descriptors had no memory. A ninth EBR per buffer would have cost about 20 EBR.
      - A word holds 256 data bits and 14 control bits under two (144,135) SECDED codes, the same 270 bits as a trunk
        block. Descriptors take one EBR per client port, two entries per descriptor.
-     - No case injects ECC errors yet. The EBR count per unit follows from the memory sizes in the prototype map.
-     - error injection not written
+     - ecc, through the injection registers of the four ECC memories. The EBR count per unit follows from the
+       memory sizes in the prototype map.
+     - ecc passes: 14 injections, every counter step and every frame as specified
    * - R7
      - low
      - Clock-capable pins closed with one spare. Transmit takes 19 of the 20 left A/B pairs, so the third left
@@ -119,8 +122,8 @@ of the repository.
        648 words for eight ports.
      - The downlink buffer is 1024 words (16 EBR) in pages of 8. Each fronthaul port has 12 pages (96 words)
        reserved, and the backhaul ports share the rest under a per-port cap.
-     - downlink. The 336-cycle bunching on eight fronthaul destinations has no case yet.
-     - downlink passes; the bunching case is not written
+     - downlink, and bunching for the 336-cycle case on eight fronthaul destinations
+     - downlink and bunching pass; bunching reaches 906 cycles against 911.55 with no downlink drop
    * - R12
      - high
      - The trunk receiver searched unscrambled blocks for its marker pattern. A constant payload (idle words, zero IQ
@@ -129,9 +132,9 @@ of the repository.
      - All blocks except markers are scrambled by an additive x^58 + x^39 + 1 scrambler restarted at each marker.
        Training restarts after 4 missed markers in a row on any lane or 16 check code failures between two markers,
        with the clock running.
-     - Every case trains both links through the cable model with lane skew while idle words fill the trunk. No case
-       forces a slip on a running link yet.
-     - every case passes with trained links; a forced slip is not written
+     - slip, with one-bit slips of single lanes on running links under an idle trunk and under zero IQ samples, and
+       every case, which trains both links through lane skew
+     - slip passes; each link retrains in 84 to 110 µs
    * - R13
      - high
      - The fix of R4 cleared both pointers of a crossing FIFO asynchronously on a reset of either side. The far
