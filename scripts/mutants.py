@@ -121,9 +121,14 @@ def run(args):
             lines = handle.read().split("\n")
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].strip() != row["original"]:
-            print(f"mutant {row['id']}: line {row['file']}:{row['line']} is gone or changed")
-            missed += 1
-            continue
+            # Edits above a drawn line move it. The row follows its line when the text is still there exactly once.
+            matches = [number for number, text in enumerate(lines) if text.strip() == row["original"]]
+            if len(matches) != 1:
+                print(f"mutant {row['id']}: line {row['file']}:{row['line']} is gone or changed")
+                missed += 1
+                continue
+            index = matches[0]
+            print(f"mutant {row['id']}: line {row['file']}:{row['line']} has moved to line {index + 1}")
         lines[index] = apply(row["operator"], lines[index])
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
