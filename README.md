@@ -18,8 +18,8 @@ and r9, with the model self-test and the reference-model unit tests), synthesis 
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
-machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine (commit 2a1c3dd), most
-of it in the testbench build and cases, synthesis and the planted-fault runs.
+machine image. A run from a clean clone with an empty HOME took 25 minutes on this machine while place-and-route
+runs shared it (commit a399b59), most of it in the testbench build and cases, synthesis and the planted-fault runs.
 
 Other targets:
 
@@ -27,7 +27,7 @@ Other targets:
 |---|---|
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
-| `make pnr SEED=n` | place and route of the whole device on one seed, with a summary per clock |
+| `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, with a summary per clock |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 
@@ -61,39 +61,56 @@ Figures below name the commit and the run record in `runs/` they come from.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | 2a1c3dd, runs/04 |
-| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | 2a1c3dd, runs/04 |
-| Requirement 3: no backhaul drop under half the free capacity | open for long frames under staggered fronthaul | 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports; 64-byte backhaul at 0.6 Gb/s on eight ports: no drop | 2a1c3dd, runs/04 |
-| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | 2a1c3dd, runs/04 |
-| Two-board testbench | 15 of 15 cases pass | short, acceptance pair, R1, R2, both R3 patterns, bound for eight clients, R4, R5, R8, R9, downlink reservation, trace | 2a1c3dd, runs/04 |
+| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | a399b59, runs/07 |
+| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | a399b59, runs/07 |
+| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | a399b59, runs/07 |
+| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | a399b59, runs/07 |
+| Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory | a399b59, runs/07 |
+| Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
-| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | 2a1c3dd, `make mutants` in the CI run |
-| Utilization | fits, above plan | 61,248 of 83,640 LUT-equivalents (73%), 32,835 FF, 140 of 208 EBR (67%) | 2a1c3dd, `make pack` in the CI run; runs/02 for the steps before |
-| Place and route of the whole device | open | placement done; routing did not converge (router1 76,577 arcs left after 4,871 s; router2 24,473 overused wires after 12 iterations) | runs/03 |
-| Units out of context, a third above their clock | met except the RGMII receive logic | uplink 75.6, queue manager 76.7, client port 82.5, trunk receive 55.3 MHz (52); RGMII receive 164.9 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | runs/05 |
+| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | a399b59 and 5760a45, `make mutants` |
+| Utilization | fits, above plan | 58,874 of 83,640 LUTs after packing (70%), 31,158 FF, 146 of 208 EBR (70%) | a399b59, runs/06 (run V) |
+| Place and route of the whole device | open | not routed: with the block RAM floorplan router2 comes down to 2,030 overused wires (seed 2) against 19,291 before it, then rises again; router1 stops gaining at about 52,000 arcs | runs/06 |
+| Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
 
 ## Known issues
 
-- The whole device has not been routed (runs/03). At 72% fill the router does not converge, the RGMII and LVDS
-  bridges are placed far from their banks, and the placer estimates the core clock at 37.3 MHz against 39.06. No
-  bitstream exists, no routed timing per clock, no hold check and no routed bound for the clock crossings.
-- The design is 61,248 LUT-equivalents against the 44,600 planned. The trunk receive unit (15,100 against 5,000) still
-  has separate counters; the queue manager (6,351 against 2,500) and the uplink (7,043 against 5,500) are also above
-  plan (runs/01, runs/02).
+- The whole device is not routed (runs/06), so there is no bitstream, no routed timing per clock, no hold check and
+  no routed bound for the clock crossings. The congestion came from the block RAM rows: the placer filled rows Y22
+  and Y46 with the 288-bit buffers. The committed floorplan spreads every unit's block RAMs over all four rows and
+  brings router2 from 19,291 to about 2,000 overused wires, but it then rises again, and router1 stalls. What is left
+  sits around the trunk receive unit's eight client transmitters and their shared 256-bit word bus.
+- Timing is not closed. On the floorplanned placements the static placer estimates the core clock at 28 to 36 MHz
+  against 39.06 and the RGMII transmit clock at about 81 MHz against 125; the heap placer estimates the core at up to
+  42 MHz but routes worse, and with region constraints it could not legalise the design (runs/06).
+- The design is 58,874 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
+  LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
+  CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
+  encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02).
 - Requirement 3 is not met for backhaul frames longer than the largest gap that staggered fronthaul leaves: 23 words
   (736 bytes) under four ports of 512-byte fronthaul, 18 words (576 bytes) under seven ports of 1522-byte fronthaul.
   Such frames are dropped as unplaceable after the head age limit and counted; other ports do not drop
-  (specification, Backhaul without drops; runs/04).
+  (specification, Backhaul without drops; runs/07).
 - The hold is 52 cycles (133 ns in silicon), below the reference paper's 142 ns and 144 ns, because egress is
   counted at the last word and each fronthaul client costs 48 trunk words against 47.56 in the bound; with eight
   fronthaul clients the margin is 0.6 cycle (specification, Hold).
-- The RGMII receive logic reaches 164.9 MHz out of context against 166 (runs/05).
 - The testbench runs the trunk with a marker every 128 blocks to keep simulation time down; the image uses 1,024 and
-  the full training time (about 0.74 ms typical) is not simulated.
-- Not yet written: ECC error injection in every memory (review R6), a forced lane slip with constant payload (R12),
-  a core-domain reset alone (R4), a bursty eCPRI pattern at under half the free capacity (R3), coverage measurement,
-  the gate-level smoke test and the four-state Icarus run of the whole top.
+  the full training time (about 0.74 ms typical) is not simulated. The slip case reaches the 16-check-failure rule
+  only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
+- The reset cases access a unit about 21 core cycles after its reset ends, not in the first cycle; only the core
+  and USB requests that wait through a reset are served at the first chance.
+- The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
+  written next, so a frame dropped later for another reason moves no counter.
+- After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
+  only once those frames have left, and fronthaul frames can be dropped as no room until then. No testbench case
+  changes a class with frames queued in the downlink; only a unit bench did.
+- A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
+  it off indefinitely.
+- Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
+- Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
+  lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
+  host bridge has no time-out on a partial request.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
