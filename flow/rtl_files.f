@@ -11,6 +11,7 @@ rtl/common/fap_counter.sv
 rtl/common/fap_counter_bank.sv
 rtl/common/fap_ecc_correct.sv
 rtl/common/fap_ecc_encode.sv
+rtl/common/fap_ecc_inject.sv
 rtl/common/fap_mem_sdp.sv
 rtl/common/fap_reset_sync.sv
 rtl/common/fap_sync.sv

@@ -368,19 +368,14 @@ module fap_client_rx
   fap_ecc_encode u_encode (.word(write_word), .mem_word(encoded));
 
   // ECC INJECTION
-  // ECC_INJECT arms one or two bit flips for the next buffer write. Only eight stored bits can be
-  // flipped, two word bits and two check bits of each code, which keeps it to eight XOR gates.
-  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
-
-  logic         inject_double;
-  logic [2:0]   inject_first, inject_second;
-  logic [7:0]   inject_flips;          // positions still to flip, cleared by the write that takes them
+  logic         inject_write;
   logic [287:0] inject_mask;
+  logic [31:0]  inject_status;
 
-  always_comb begin
-    inject_mask = '0;
-    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
-  end
+  fap_ecc_inject u_inject (
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(mem_wr_en),
+    .mask(inject_mask), .status(inject_status)
+  );
 
   assign mem_wr_data = encoded ^ inject_mask;
 
@@ -503,7 +498,7 @@ module fap_client_rx
                          state != RX_IDLE, quiet, enable_q};
         write_refused = 1'b1;
       end
-      ADDR_INJECT: read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0, inject_double, |inject_flips};
+      ADDR_INJECT: read_value = inject_status;
       ADDR_BYTES: read_value = bytes_value;
       default: begin
         address_known = is_counter;
@@ -533,26 +528,6 @@ module fap_client_rx
 
   assign reg_ack = reg_pending && reg_phase;
 
-  // An arming write in the cycle of a buffer write wins, so its flips go into the write after.
-  logic inject_write;
-
   assign inject_write = request && reg_write && reg_addr == ADDR_INJECT;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_double <= 1'b0;
-      inject_first  <= '0;
-      inject_second <= '0;
-      inject_flips  <= '0;
-    end else if (inject_write) begin
-      inject_double <= reg_wdata[1];
-      inject_first  <= reg_wdata[6:4];
-      inject_second <= reg_wdata[10:8];
-      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
-                                    : 8'd0;
-    end else if (mem_wr_en) begin
-      inject_flips  <= '0;
-    end
-  end
 
 endmodule

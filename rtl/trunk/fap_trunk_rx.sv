@@ -231,19 +231,14 @@ module fap_trunk_rx (
   logic [6:0]   next_read_address, next_read_page;
 
   // ECC INJECTION
-  // Only eight stored bits can be flipped, two word bits and two check bits of each code, which keeps
-  // the cost to eight XOR gates on the write data.
-  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
-
-  logic         inject_double;
-  logic [2:0]   inject_first, inject_second;
-  logic [7:0]   inject_flips;          // positions still to flip, cleared by the write that takes them
+  logic         inject_write;
   logic [287:0] inject_mask, buffer_stored_data;
+  logic [31:0]  inject_status;
 
-  always_comb begin
-    inject_mask = '0;
-    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
-  end
+  fap_ecc_inject u_inject (
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(buffer_write),
+    .mask(inject_mask), .status(inject_status)
+  );
 
   assign buffer_stored_data = buffer_write_data ^ inject_mask;
 
@@ -421,27 +416,7 @@ module fap_trunk_rx (
     for (int p = 0; p < 8; p++) cap_pages[p] = 8'(cap_words[p] >> 3);
   end
 
-  // An arming write in the cycle of a buffer write wins, so its flips go into the write after.
-  logic inject_write;
-
   assign inject_write = write_access && reg_addr == ECC_INJECT;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_double <= 1'b0;
-      inject_first  <= '0;
-      inject_second <= '0;
-      inject_flips  <= '0;
-    end else if (inject_write) begin
-      inject_double <= reg_wdata[1];
-      inject_first  <= reg_wdata[6:4];
-      inject_second <= reg_wdata[10:8];
-      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
-                                    : 8'd0;
-    end else if (buffer_write) begin
-      inject_flips  <= '0;
-    end
-  end
 
   // REGISTER READ
   logic [31:0] read_value;
@@ -455,8 +430,7 @@ module fap_trunk_rx (
     else if (reg_addr == DEST_ADDRESS_LOW)  read_value = staged_low;
     else if (reg_addr == DEST_PORT)         read_value = {23'd0, staged_valid, 5'd0, staged_port};
     else if (reg_addr == DEST_COMMAND)      read_value = {27'd0, command_index};
-    else if (reg_addr == ECC_INJECT)        read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0,
-                                                          inject_double, |inject_flips};
+    else if (reg_addr == ECC_INJECT)        read_value = inject_status;
     else if (at_cap)                        read_value = {21'd0, cap_words[addr_port]};
     else if (at_port_pages)                 read_value = {24'd0, port_pages[addr_port]};
     else if (at_queued)                     read_value = {24'd0, queued_frames[addr_port]};

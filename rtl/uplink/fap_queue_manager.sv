@@ -225,17 +225,14 @@ module fap_queue_manager
   // ECC INJECTION
   // ECC_INJECT arms one or two bit flips for the next shared buffer write. Only eight stored bits can
   // be flipped, two word bits and two check bits of each code, which keeps it to eight XOR gates.
-  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
-
+  logic         inject_write;
   logic [287:0] inject_mask;
-  logic         inject_double;
-  logic [2:0]   inject_first, inject_second;
-  logic [7:0]   inject_flips;             // positions still to flip, cleared by the write that takes them
+  logic [31:0]  inject_status;
 
-  always_comb begin
-    inject_mask = '0;
-    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
-  end
+  fap_ecc_inject u_inject (
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(data_wr_en),
+    .mask(inject_mask), .status(inject_status)
+  );
 
   assign data_wr_data = encoded ^ inject_mask;
 
@@ -975,7 +972,7 @@ module fap_queue_manager
       read_value = {12'd0, age_limit};
     end else if (reg_addr == 12'h00C) begin
       writable   = 1'b1;
-      read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0, inject_double, |inject_flips};
+      read_value = inject_status;
     end else if (reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00) begin
       writable   = 1'b1;
       read_value = {20'd0, cap[reg_addr[4:2]]};
@@ -1008,23 +1005,7 @@ module fap_queue_manager
     end
   end
 
-  // An arming write in the cycle of a buffer write wins, so its flips go into the write after.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_double <= 1'b0;
-      inject_first  <= '0;
-      inject_second <= '0;
-      inject_flips  <= '0;
-    end else if (access && reg_write && reg_addr == 12'h00C) begin
-      inject_double <= reg_wdata[1];
-      inject_first  <= reg_wdata[6:4];
-      inject_second <= reg_wdata[10:8];
-      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
-                                    : 8'd0;
-    end else if (data_wr_en) begin
-      inject_flips  <= '0;
-    end
-  end
+  assign inject_write = access && reg_write && reg_addr == 12'h00C;
 
   logic        pending;
   logic [31:0] rdata_hold;

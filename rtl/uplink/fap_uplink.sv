@@ -126,17 +126,14 @@ module fap_uplink
   // HOLD LINE INJECTION
   // HOLD_INJECT flips one or two of eight stored bits in the next hold line write. The flips go on
   // after the check bits that the read mux derived, because a flip ahead of them would be encoded.
-  localparam int FLIP_BIT [8] = '{0, 134, 270, 278, 135, 265, 279, 287};
-
-  logic         inject_double;
-  logic [2:0]   inject_first, inject_second;
-  logic [7:0]   inject_flips;          // positions still to flip, cleared by the write that takes them
+  logic         inject_write;
   logic [287:0] inject_mask, hold_wr_data;
+  logic [31:0]  inject_status;
 
-  always_comb begin
-    inject_mask = '0;
-    for (int k = 0; k < 8; k++) inject_mask[FLIP_BIT[k]] = inject_flips[k];
-  end
+  fap_ecc_inject u_inject (
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(fh_word_valid),
+    .mask(inject_mask), .status(inject_status)
+  );
 
   assign hold_wr_data = fh_mem_word ^ inject_mask;
 
@@ -355,7 +352,7 @@ module fap_uplink
       12'h004: read_value = {6'd0, cal_queued, 4'd0, cal_backlog};
       12'h008: read_value = last_commit;
       12'h00C: read_value = {26'd0, gap};
-      12'h030: read_value = {21'd0, inject_second, 1'b0, inject_first, 2'd0, inject_double, |inject_flips};
+      12'h030: read_value = inject_status;
       default: begin
         if (trunk_hit)     read_value = trunk_count;
         else if (read_hit) read_value = reg_addr[2] ? uncorrectable_count : corrected_count;
@@ -386,23 +383,7 @@ module fap_uplink
   assign reg_rdata = rdata_hold;
   assign reg_error = error_hold;
 
-  // An arming write in the cycle of a hold line write wins, so its flips go into the write after.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_double <= 1'b0;
-      inject_first  <= '0;
-      inject_second <= '0;
-      inject_flips  <= '0;
-    end else if (access && reg_write && inject_hit) begin
-      inject_double <= reg_wdata[1];
-      inject_first  <= reg_wdata[6:4];
-      inject_second <= reg_wdata[10:8];
-      inject_flips  <= reg_wdata[0] ? (8'd1 << reg_wdata[6:4]) | (reg_wdata[1] ? 8'd1 << reg_wdata[10:8] : 8'd0)
-                                    : 8'd0;
-    end else if (fh_word_valid) begin
-      inject_flips  <= '0;
-    end
-  end
+  assign inject_write = access && reg_write && inject_hit;
 
   logic unused;
   assign unused = ^{reg_wdata[31:11], reg_wdata[7], reg_wdata[3:2], qm_rd_valid, bh_word.check, hold_word.check,
