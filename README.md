@@ -18,8 +18,8 @@ and r9, with the model self-test and the reference-model unit tests), synthesis 
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
-machine image. A run from a clean clone with an empty HOME took 25 minutes on this machine while place-and-route
-runs shared it (commit a399b59), most of it in the testbench build and cases, synthesis and the planted-fault runs.
+machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine while place-and-route
+runs shared it (commit a8e6b01), most of it in the testbench build and cases, synthesis and the planted-fault runs.
 
 Other targets:
 
@@ -68,8 +68,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory | a399b59, runs/07 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
-| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | a399b59 and 5760a45, `make mutants` |
-| Utilization | fits, above plan | 58,874 of 83,640 LUTs after packing (70%), 31,158 FF, 146 of 208 EBR (70%) | a399b59, runs/06 (run V) |
+| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | a8e6b01, `make mutants` in the CI run |
+| Utilization | fits, above plan | 58,803 of 83,640 LUTs after packing (70%), 31,158 FF, 146 of 208 EBR (70%) | a8e6b01, `make pack` in the CI run |
 | Place and route of the whole device | open | not routed: with the block RAM floorplan router2 comes down to 2,030 overused wires (seed 2) against 19,291 before it, then rises again; router1 stops gaining at about 52,000 arcs | runs/06 |
 | Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
 
@@ -83,7 +83,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 - Timing is not closed. On the floorplanned placements the static placer estimates the core clock at 28 to 36 MHz
   against 39.06 and the RGMII transmit clock at about 81 MHz against 125; the heap placer estimates the core at up to
   42 MHz but routes worse, and with region constraints it could not legalise the design (runs/06).
-- The design is 58,874 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
+- The design is 58,803 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
   LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
   CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
   encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02).
