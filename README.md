@@ -70,7 +70,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | a8e6b01, `make mutants` in the CI run |
 | Utilization | fits, above plan | 58,803 of 83,640 LUTs after packing (70%), 31,158 FF, 146 of 208 EBR (70%) | a8e6b01, `make pack` in the CI run |
-| Place and route of the whole device | open | not routed: with the block RAM floorplan router2 comes down to 2,030 overused wires (seed 2) against 19,291 before it, then rises again; router1 stops gaining at about 52,000 arcs | runs/06 |
+| Place and route of the whole device | open | not routed: with the block RAM floorplan router2 comes down to 1,875 to 3,293 overused wires on the seeds and settings tried (19,291 before it), then rises again; router1 stops gaining at about 52,000 arcs | runs/06 |
 | Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
 
 ## Known issues
@@ -78,7 +78,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 - The whole device is not routed (runs/06), so there is no bitstream, no routed timing per clock, no hold check and
   no routed bound for the clock crossings. The congestion came from the block RAM rows: the placer filled rows Y22
   and Y46 with the 288-bit buffers. The committed floorplan spreads every unit's block RAMs over all four rows and
-  brings router2 from 19,291 to about 2,000 overused wires, but it then rises again, and router1 stalls. What is left
+  brings router2 from 19,291 to about 2,000 to 3,300 overused wires, but it then rises again, and router1 stalls. What is left
   sits around the trunk receive unit's eight client transmitters and their shared 256-bit word bus.
 - Timing is not closed. On the floorplanned placements the static placer estimates the core clock at 28 to 36 MHz
   against 39.06 and the RGMII transmit clock at about 81 MHz against 125; the heap placer estimates the core at up to
