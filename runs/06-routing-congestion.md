@@ -43,7 +43,7 @@ the ingress buffers (8,444) and their read data on the way to the read mux (5,54
 | Y1, Y2 | a399b59 | as X, trunk receive buffer in Y82 | 6,273 (16), 6,157 (14) | 32.1, 27.0 MHz |
 | W | a399b59 | as Q, `--router2-alt-weights` | 7,461 (25) | 34.6 MHz |
 | N1, N2 | a399b59 | as Q, `--no-tmdriv` | 1,875 (27), 1,965 (22) | 24.1, 24.3 MHz |
-| seeds 3, 4 | a8e6b01 | the committed floorplan (as Q), `make pnr` settings with router2 | 3,293 (21), 2,823 (21) | 34.2, 35.7 MHz |
+| seeds 3, 4 | a8e6b01 | the committed floorplan (as Q), router2 | 3,293 (21), 2,823 (21) | 34.2, 35.7 MHz |
 
 `placement-seed1.png` shows the placement of the committed floorplan on commit a399b59, seed 1 (run V,
 `--no-route`), in the colours of run 03. The clients (blue) sit along rows Y22 and Y46 with the RGMII bridges
