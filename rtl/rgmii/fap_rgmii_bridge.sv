@@ -45,6 +45,15 @@ module fap_rgmii_bridge
   output logic        tx_ctl_fall
 );
 
+  // LOCAL RESETS
+  // The domain resets come from synchronizers in the clock unit, far from the pins. Each bridge releases
+  // its own flops through a synchronizer of its own, so the net that reaches them stays inside the bridge
+  // and only the three flops here load the long one. Assertion stays asynchronous.
+  logic rx_rst_n, tx_rst_n;
+
+  fap_reset_sync u_rx_reset (.clk(rgmii_rx_clk), .rst_n_in(rgmii_rx_rst_n), .rst_n_out(rx_rst_n));
+  fap_reset_sync u_tx_reset (.clk(rgmii_tx_clk), .rst_n_in(rgmii_tx_rst_n), .rst_n_out(tx_rst_n));
+
   // RECEIVE
   logic        rx_fifo_wr_en, rx_fifo_wr_ready, rx_fifo_wr_flush;
   logic [35:0] rx_fifo_wr_data;
@@ -55,7 +64,7 @@ module fap_rgmii_bridge
   logic        rx_event_frame, rx_event_error, rx_event_preamble, rx_event_overflow, rx_event_down;
 
   fap_rgmii_rx u_rx (
-    .clk(rgmii_rx_clk), .rst_n(rgmii_rx_rst_n),
+    .clk(rgmii_rx_clk), .rst_n(rx_rst_n),
     .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
     .fifo_wr_en(rx_fifo_wr_en), .fifo_wr_data(rx_fifo_wr_data),
     .fifo_wr_ready(rx_fifo_wr_ready), .fifo_wr_flush(rx_fifo_wr_flush),
@@ -65,7 +74,7 @@ module fap_rgmii_bridge
   );
 
   fap_async_fifo #(.WIDTH(36), .DEPTH_LOG2(RX_FIFO_DEPTH_LOG2)) u_rx_fifo (
-    .wr_clk(rgmii_rx_clk), .wr_rst_n(rgmii_rx_rst_n),
+    .wr_clk(rgmii_rx_clk), .wr_rst_n(rx_rst_n),
     .wr_en(rx_fifo_wr_en), .wr_data(rx_fifo_wr_data), .wr_ready(rx_fifo_wr_ready),
     .wr_flush(rx_fifo_wr_flush),
     .rd_clk(clk), .rd_rst_n(rst_n),
@@ -97,12 +106,12 @@ module fap_rgmii_bridge
   fap_async_fifo #(.WIDTH(36), .DEPTH_LOG2(TX_FIFO_DEPTH_LOG2)) u_tx_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_en(tx_valid), .wr_data({tx_ctrl, tx_data}), .wr_ready(tx_ready), .wr_flush(tx_fifo_wr_flush),
-    .rd_clk(rgmii_tx_clk), .rd_rst_n(rgmii_tx_rst_n),
+    .rd_clk(rgmii_tx_clk), .rd_rst_n(tx_rst_n),
     .rd_en(tx_fifo_rd_en), .rd_valid(tx_fifo_rd_valid), .rd_data(tx_fifo_rd_data), .rd_flush(tx_fifo_rd_flush)
   );
 
   fap_rgmii_tx u_tx (
-    .clk(rgmii_tx_clk), .rst_n(rgmii_tx_rst_n),
+    .clk(rgmii_tx_clk), .rst_n(tx_rst_n),
     .fifo_rd_valid(tx_fifo_rd_valid), .fifo_rd_data(tx_fifo_rd_data), .fifo_rd_en(tx_fifo_rd_en),
     .fifo_rd_flush(tx_fifo_rd_flush),
     .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
@@ -136,14 +145,14 @@ module fap_rgmii_bridge
 
   for (genvar i = 0; i < 5; i++) begin : g_rx_event
     fap_rgmii_event u_event (
-      .src_clk(rgmii_rx_clk), .src_rst_n(rgmii_rx_rst_n), .src_event(rx_source[i]),
+      .src_clk(rgmii_rx_clk), .src_rst_n(rx_rst_n), .src_event(rx_source[i]),
       .dst_clk(clk), .dst_rst_n(rst_n), .dst_resync(rx_fifo_rd_flush), .dst_event(count_event[i])
     );
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_tx_event
     fap_rgmii_event u_event (
-      .src_clk(rgmii_tx_clk), .src_rst_n(rgmii_tx_rst_n), .src_event(tx_source[i]),
+      .src_clk(rgmii_tx_clk), .src_rst_n(tx_rst_n), .src_event(tx_source[i]),
       .dst_clk(clk), .dst_rst_n(rst_n), .dst_resync(tx_fifo_wr_flush),
       .dst_event(count_event[CNT_TX_FRAMES + i])
     );

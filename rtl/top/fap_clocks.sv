@@ -128,7 +128,17 @@ module fap_clocks (
     );
   end
 
-  assign core_rst_n     = domain_rst_n[0];
+  // The core reset loads about 18,000 flops over the whole device. It runs on a primary clock network,
+  // the sixteenth after the fifteen clocks, so that it takes no fabric routing and reaches every flop
+  // within the network's skew. The buffer carries the active-high reset, which is what the flops' reset
+  // pins take, so no inverter sits after it.
+  logic core_reset, core_reset_global;
+
+  assign core_reset = !domain_rst_n[0];
+
+  DCCA u_core_reset_buffer (.CLKI(core_reset), .CE(1'b1), .CLKO(core_reset_global));
+
+  assign core_rst_n     = !core_reset_global;
   assign rgmii_tx_rst_n = domain_rst_n[1];
   assign rgmii_rx_rst_n = domain_rst_n[9:2];
   assign trunk_tx_rst_n = domain_rst_n[10];
