@@ -91,6 +91,9 @@ Both PLLs take the 25 MHz board oscillator with no reference divider, so their p
   600/2 = 300 MHz for the trunk transmit edge clock and 600/6 = 100 MHz twice for the HyperRAM.
 * The oscillator pin drives the dedicated input of PLL B and reaches PLL A over fabric routing, which keeps a primary
   clock free.
+* The fifteen clocks take fifteen of the device's sixteen primary clock networks. The sixteenth carries the core
+  reset (a DCCA in ``fap_clocks``), which loads about 18,000 flops over the whole device and would otherwise take
+  fabric routing to every tile with a core flop.
 * CLKDIVF divides each 300 MHz edge clock by 3.5 to 85.714 MHz. The trunk serializes 7 bits per lane per fabric cycle
   on both edges of the edge clock (7 × 85.714 = 600 Mb/s per lane).
 
@@ -789,7 +792,9 @@ Resets
 
 Each clock domain has a reset of its own, asserted asynchronously and released on the third edge of its own clock. A
 port whose logic is in reset accepts no transfer. The reset pin resets all domains. The eight RGMII transmit sides
-share the 125 MHz clock and one reset. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
+share the 125 MHz clock and one reset. Each RGMII bridge passes its receive and its transmit reset through a
+synchronizer of its own next to its pins, so its logic leaves reset three edges after the domain does, and the
+domain reset loads only those synchronizers. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
 except for the core and USB bits, which send one pulse 64 core cycles after the write.
 
 .. list-table::

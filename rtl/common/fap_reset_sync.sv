@@ -7,6 +7,9 @@ module fap_reset_sync (
 
   (* async_reg = "true" *) logic [2:0] stages;
 
+  // keep: synchronizers with the same clock and input are separate on purpose, each next to the flops it
+  // releases, and synthesis would otherwise merge them into one.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) stages <= '0;
     else           stages <= {stages[1:0], 1'b1};

@@ -1,7 +1,9 @@
 // RGMII pin cells of one client port: DDR input and output registers and the forwarded transmit clock.
 module fap_rgmii_io (
   input  logic       rx_clk,
+  /* verilator lint_off UNUSEDSIGNAL */    // the receive cells have no reset
   input  logic       rx_rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
   output logic [3:0] rxd_rise,
@@ -24,11 +26,13 @@ module fap_rgmii_io (
 
   // RECEIVE
   // The PHY delays RXC by 2 ns, so the rising edge samples the low nibble and RX_DV in the eye centre.
+  // The cells have no reset: the receive logic behind them is held in reset by the bridge and ignores what
+  // they sample, and a reset here would be one more net from the clock unit to the pins.
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(!rx_rst_n), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  IDDRX1F u_rx_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(!rx_rst_n), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+  IDDRX1F u_rx_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
 
   // TRANSMIT
   // TXC leaves edge-aligned with the data through the same cell type. The PHY adds the 2 ns clock delay.

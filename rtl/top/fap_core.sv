@@ -66,10 +66,29 @@ module fap_core
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   port_is_fronthaul;
 
+  // REGISTER BUS STAGES
+  // Each unit takes the register bus through a flop stage of its own (fap_reg_stage).
+  localparam int CORE_UNITS = 11;
+
+  logic        unit_phase [CORE_UNITS];
+  logic        unit_req   [CORE_UNITS];
+  logic        unit_write [CORE_UNITS];
+  logic [11:0] unit_addr  [CORE_UNITS];
+  logic [31:0] unit_wdata [CORE_UNITS];
+
+  for (genvar u = 0; u < CORE_UNITS; u++) begin : g_reg_stage
+    fap_reg_stage u_stage (
+      .clk, .rst_n, .phase_in(reg_phase), .req_in(reg_req[u]), .write_in(reg_write), .addr_in(reg_addr),
+      .wdata_in(reg_wdata), .phase(unit_phase[u]), .req(unit_req[u]), .write(unit_write[u]), .addr(unit_addr[u]),
+      .wdata(unit_wdata[u])
+    );
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_client
     fap_client_rx #(.PORT(port)) u_client_rx (
       .clk, .rst_n, .now,
-      .reg_phase, .reg_req(reg_req[port]), .reg_write, .reg_addr, .reg_wdata,
+      .reg_phase(unit_phase[port]), .reg_req(unit_req[port]), .reg_write(unit_write[port]), .reg_addr(unit_addr[port]),
+      .reg_wdata(unit_wdata[port]),
       .reg_ack(reg_ack[port]), .reg_error(reg_error[port]), .reg_rdata(reg_rdata[port]),
       .rx_valid(client_rx_valid[port]), .rx_data(client_rx_data[port]), .rx_ctrl(client_rx_ctrl[port]),
       .rx_flush(client_rx_flush[port]),
@@ -99,7 +118,8 @@ module fap_core
 
   fap_uplink u_uplink (
     .clk, .rst_n, .now,
-    .reg_phase, .reg_req(reg_req[UNIT_UPLINK]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_UPLINK]), .reg_req(unit_req[UNIT_UPLINK]), .reg_write(unit_write[UNIT_UPLINK]),
+    .reg_addr(unit_addr[UNIT_UPLINK]), .reg_wdata(unit_wdata[UNIT_UPLINK]),
     .reg_ack(reg_ack[UNIT_UPLINK]), .reg_error(reg_error[UNIT_UPLINK]), .reg_rdata(reg_rdata[UNIT_UPLINK]),
     .cmpl_valid, .cmpl_desc, .head_valid, .head_desc, .head_pop,
     .buf_rd_en, .buf_rd_addr, .buf_rd_data,
@@ -112,7 +132,8 @@ module fap_core
 
   fap_queue_manager u_queue_manager (
     .clk, .rst_n, .now,
-    .reg_phase, .reg_req(reg_req[UNIT_QUEUE]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_QUEUE]), .reg_req(unit_req[UNIT_QUEUE]), .reg_write(unit_write[UNIT_QUEUE]),
+    .reg_addr(unit_addr[UNIT_QUEUE]), .reg_wdata(unit_wdata[UNIT_QUEUE]),
     .reg_ack(reg_ack[UNIT_QUEUE]), .reg_error(reg_error[UNIT_QUEUE]), .reg_rdata(reg_rdata[UNIT_QUEUE]),
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept,
     .qh_valid, .qh_words, .qh_order, .qm_commit, .qm_commit_port,
@@ -123,7 +144,8 @@ module fap_core
   // TRUNK RECEIVE AND DOWNLINK
   fap_trunk_rx u_trunk_rx (
     .clk, .rst_n, .now,
-    .reg_phase, .reg_req(reg_req[UNIT_TRUNK_RX]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_TRUNK_RX]), .reg_req(unit_req[UNIT_TRUNK_RX]), .reg_write(unit_write[UNIT_TRUNK_RX]),
+    .reg_addr(unit_addr[UNIT_TRUNK_RX]), .reg_wdata(unit_wdata[UNIT_TRUNK_RX]),
     .reg_ack(reg_ack[UNIT_TRUNK_RX]), .reg_error(reg_error[UNIT_TRUNK_RX]), .reg_rdata(reg_rdata[UNIT_TRUNK_RX]),
     .rx_valid(trunk_rx_valid), .rx_word(trunk_rx_word), .rx_flush(trunk_rx_flush),
     .tx_valid(client_tx_valid), .tx_data(client_tx_data), .tx_ctrl(client_tx_ctrl), .tx_ready(client_tx_ready),

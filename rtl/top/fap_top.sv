@@ -107,6 +107,23 @@ module fap_top
     .soft_reset, .domain_in_reset, .pll_locked, .clock_loss, .loss_event, .measured
   );
 
+  // REGISTER BUS STAGES
+  // The units outside the core take the register bus through a flop stage each (fap_reg_stage); the core
+  // stages its own units.
+  logic        unit_phase [UNITS];
+  logic        unit_req   [UNITS];
+  logic        unit_write [UNITS];
+  logic [11:0] unit_addr  [UNITS];
+  logic [31:0] unit_wdata [UNITS];
+
+  for (genvar u = UNIT_LVDS_TX; u < UNITS; u++) begin : g_reg_stage
+    fap_reg_stage u_stage (
+      .clk(core_clk), .rst_n(core_rst_n), .phase_in(reg_phase), .req_in(reg_req[u]), .write_in(reg_write),
+      .addr_in(reg_addr), .wdata_in(reg_wdata), .phase(unit_phase[u]), .req(unit_req[u]), .write(unit_write[u]),
+      .addr(unit_addr[u]), .wdata(unit_wdata[u])
+    );
+  end
+
   // Core units share the core reset, so only the bridges and the trace can be in reset alone.
   always_comb begin
     unit_in_reset = '0;
@@ -157,7 +174,9 @@ module fap_top
 
     fap_rgmii_bridge #(.PORT(port)) u_bridge (
       .clk(core_clk), .rst_n(core_rst_n),
-      .reg_phase, .reg_req(reg_req[UNIT_RGMII + port]), .reg_write, .reg_addr, .reg_wdata,
+      .reg_phase(unit_phase[UNIT_RGMII + port]), .reg_req(unit_req[UNIT_RGMII + port]),
+      .reg_write(unit_write[UNIT_RGMII + port]), .reg_addr(unit_addr[UNIT_RGMII + port]),
+      .reg_wdata(unit_wdata[UNIT_RGMII + port]),
       .reg_ack(reg_ack[UNIT_RGMII + port]), .reg_error(reg_error[UNIT_RGMII + port]),
       .reg_rdata(reg_rdata[UNIT_RGMII + port]),
       .rx_valid(client_rx_valid[port]), .rx_data(client_rx_data[port]), .rx_ctrl(client_rx_ctrl[port]),
@@ -190,7 +209,8 @@ module fap_top
   fap_lvds_tx u_lvds_tx (
     .core_clk, .core_rst_n, .core_valid(trunk_tx_valid), .core_word(trunk_tx_word),
     .link_clk(trunk_tx_clk), .link_rst_n(tx_link_rst_n && trunk_tx_rst_n), .lane_bits(tx_lane_bits),
-    .reg_phase, .reg_req(reg_req[UNIT_LVDS_TX]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_LVDS_TX]), .reg_req(unit_req[UNIT_LVDS_TX]), .reg_write(unit_write[UNIT_LVDS_TX]),
+    .reg_addr(unit_addr[UNIT_LVDS_TX]), .reg_wdata(unit_wdata[UNIT_LVDS_TX]),
     .reg_ack(reg_ack[UNIT_LVDS_TX]), .reg_error(reg_error[UNIT_LVDS_TX]), .reg_rdata(reg_rdata[UNIT_LVDS_TX])
   );
 
@@ -223,7 +243,8 @@ module fap_top
     .delay_move, .delay_direction, .delay_load, .delay_cflag, .bitslip,
     .core_clk, .core_rst_n, .core_valid(trunk_rx_valid), .core_word(trunk_rx_word),
     .core_flush(trunk_rx_flush), .link_up(trunk_link_up),
-    .reg_phase, .reg_req(reg_req[UNIT_LVDS_RX]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_LVDS_RX]), .reg_req(unit_req[UNIT_LVDS_RX]), .reg_write(unit_write[UNIT_LVDS_RX]),
+    .reg_addr(unit_addr[UNIT_LVDS_RX]), .reg_wdata(unit_wdata[UNIT_LVDS_RX]),
     .reg_ack(reg_ack[UNIT_LVDS_RX]), .reg_error(reg_error[UNIT_LVDS_RX]), .reg_rdata(reg_rdata[UNIT_LVDS_RX])
   );
 
@@ -261,7 +282,8 @@ module fap_top
 
   fap_trace u_trace (
     .clk(core_clk), .rst_n(core_rst_n), .now,
-    .reg_phase, .reg_req(reg_req[UNIT_TRACE]), .reg_write, .reg_addr, .reg_wdata,
+    .reg_phase(unit_phase[UNIT_TRACE]), .reg_req(unit_req[UNIT_TRACE]), .reg_write(unit_write[UNIT_TRACE]),
+    .reg_addr(unit_addr[UNIT_TRACE]), .reg_wdata(unit_wdata[UNIT_TRACE]),
     .reg_ack(reg_ack[UNIT_TRACE]), .reg_error(reg_error[UNIT_TRACE]), .reg_rdata(reg_rdata[UNIT_TRACE]),
     .frame_valid(trace_frame_valid), .frame_record(trace_frame_record),
     .qm_drop_valid(trace_drop_valid), .qm_drop_port(trace_drop_port), .qm_drop_reason(trace_drop_reason),
