@@ -3,7 +3,7 @@ BUILD     ?= build
 TOP       ?= fap_top
 SEED      ?= 1
 RTL_FILES := $(shell cat flow/rtl_files.f)
-STAGE     := $(PYTHON) scripts/stage.py
+STAGE     := $(PYTHON) scripts/stage.py --stamps $(BUILD)/stamps
 ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test lint pins-check docs-check synth pack pnr full clean

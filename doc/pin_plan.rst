@@ -154,6 +154,15 @@ their stretch or when a block RAM has no site, so a renamed memory cannot slip t
 The bridges are left to the placer. Region constraints that kept them next to their banks needed the heap placer,
 which could not legalise the design with them.
 
+Routing
+-------
+
+``make pnr`` routes with router2 and two settings that differ from nextpnr's defaults: a bounding-box margin of 6
+tiles around each net instead of 3, and a present-congestion weight that grows by 0.5 per iteration instead of 2.0.
+With the defaults the overuse came down to one to three thousand wires and grew again; the wires that kept it up
+lay around the trunk receive unit's client transmitters and client port 5 on the right of the device (runs 06 and
+09). nextpnr takes these settings only from the netlist, so ``scripts/pnr_settings.py`` writes them into a copy.
+
 Pin check
 ---------
 

@@ -292,6 +292,29 @@ Dividers
      - core clock, with ``reg_phase`` high one cycle in four from a 2-bit counter. Each register port takes
        ``reg_phase`` at its boundary and samples requests only in that cycle.
 
+Reset and register bus distribution
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Net
+     - Silicon
+     - Prototype
+   * - Core reset
+     - a buffered reset tree from the core domain's synchronizer
+     - the sixteenth primary clock network, through a DCCA in ``fap_clocks``; the fifteen clocks take the other
+       fifteen
+   * - RGMII transmit and receive resets
+     - one synchronizer per domain
+     - one more synchronizer in each bridge next to its pins (``fap_reset_sync``, marked keep so that synthesis
+       does not merge the eight transmit ones)
+   * - Register bus
+     - driven from the decoder to the units
+     - one flop stage in front of each unit (``fap_reg_stage``), so the bus crosses the device from flop to flop;
+       the stage is also correct RTL for silicon and costs one cycle per access
+
 The prototype clocking has no silicon counterpart. PLL A and PLL B, the two CLKDIVF dividers by 3.5, the edge
 clock buffers and the I/O cells of the RGMII and LVDS bridges are described under Clocks and Trunk link in
 *Fronthaul aggregation port: specification*.

@@ -38,7 +38,7 @@ module fap_rgmii_bridge
   input  logic        rx_ctl_fall,
 
   input  logic        rgmii_tx_clk,
-  input  logic        rgmii_tx_rst_n,
+  input  logic        rgmii_tx_rst_n,     // asynchronous, released here through u_tx_reset
   output logic [3:0]  txd_rise,
   output logic [3:0]  txd_fall,
   output logic        tx_ctl_rise,
@@ -46,9 +46,10 @@ module fap_rgmii_bridge
 );
 
   // LOCAL RESETS
-  // The domain resets come from synchronizers in the clock unit, far from the pins. Each bridge releases
-  // its own flops through a synchronizer of its own, so the net that reaches them stays inside the bridge
-  // and only the three flops here load the long one. Assertion stays asynchronous.
+  // The receive reset comes from its synchronizer in the clock unit, far from the pins, and the transmit reset
+  // as the clock unit's asynchronous request. Each bridge releases its own flops through a synchronizer of its
+  // own, so the net that reaches them stays inside the bridge and only the three flops here load the long one.
+  // Assertion stays asynchronous.
   logic rx_rst_n, tx_rst_n;
 
   fap_reset_sync u_rx_reset (.clk(rgmii_rx_clk), .rst_n_in(rgmii_rx_rst_n), .rst_n_out(rx_rst_n));

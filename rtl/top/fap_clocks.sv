@@ -16,6 +16,7 @@ module fap_clocks (
   input  logic [9:0]  clock_loss,          // core domain, from the clock monitors
   output logic        core_rst_n,
   output logic        rgmii_tx_rst_n,
+  output logic        rgmii_tx_rst_request_n,  // the same reset before its synchronizer, asynchronous
   output logic [7:0]  rgmii_rx_rst_n,
   output logic        trunk_tx_rst_n,
   output logic        trunk_rx_rst_n,
@@ -140,6 +141,10 @@ module fap_clocks (
 
   assign core_rst_n     = !core_reset_global;
   assign rgmii_tx_rst_n = domain_rst_n[1];
+
+  // The eight RGMII bridges synchronize the transmit reset next to their pins. They take the request, not the
+  // synchronized reset, so that no net of the 125 MHz domain runs from here to the edges of the device.
+  assign rgmii_tx_rst_request_n = board_rst_n && domain_lock[1] && !hold[1];
   assign rgmii_rx_rst_n = domain_rst_n[9:2];
   assign trunk_tx_rst_n = domain_rst_n[10];
   assign trunk_rx_rst_n = domain_rst_n[11];

@@ -51,6 +51,7 @@ module fap_top
   logic        core_clk, rgmii_tx_clk, trunk_tx_eclk, hram_clk, hram_clk90;
   logic [1:0]  pll_locked;
   logic        trunk_tx_clk, trunk_rx_clk;
+  logic        rgmii_tx_rst_request_n;
   logic        core_rst_n, rgmii_tx_rst_n, trunk_tx_rst_n, trunk_rx_rst_n, hram_domain_rst_n, usb_rst_n;
   logic [7:0]  rgmii_rx_rst_n;
   logic [13:0] soft_reset, domain_in_reset;
@@ -62,7 +63,7 @@ module fap_top
     .core_clk, .rgmii_tx_clk, .trunk_tx_eclk, .hram_clk, .hram_clk90, .pll_locked,
     .rgmii_rx_clk(rgmii_rxc), .trunk_tx_clk, .trunk_rx_clk, .usb_clk,
     .soft_reset, .clock_loss,
-    .core_rst_n, .rgmii_tx_rst_n, .rgmii_rx_rst_n, .trunk_tx_rst_n, .trunk_rx_rst_n,
+    .core_rst_n, .rgmii_tx_rst_n, .rgmii_tx_rst_request_n, .rgmii_rx_rst_n, .trunk_tx_rst_n, .trunk_rx_rst_n,
     .hram_rst_n(hram_domain_rst_n), .usb_rst_n, .domain_in_reset
   );
 
@@ -185,7 +186,7 @@ module fap_top
       .tx_ready(client_tx_ready[port]),
       .rgmii_rx_clk(rgmii_rxc[port]), .rgmii_rx_rst_n(rgmii_rx_rst_n[port]),
       .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
-      .rgmii_tx_clk, .rgmii_tx_rst_n,
+      .rgmii_tx_clk, .rgmii_tx_rst_n(rgmii_tx_rst_request_n),
       .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall
     );
   end

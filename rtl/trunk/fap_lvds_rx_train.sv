@@ -189,6 +189,32 @@ module fap_lvds_rx_train (
     for (int i = 0; i < LANES; i++) lost[i] = misses[i] == 2'd3 && missing[i];
   end
 
+  // REDUCTIONS AT THE ACTION POINT
+  // The action point reads whether every lane has found its marker. found changes only in the window, at the
+  // action point itself and on a state change that clears it while it is already zero, and the window ends
+  // eight cycles before the action point, so a copy one cycle late holds the same value there. It takes two
+  // LUT levels off the path from found to the move commands.
+  logic all_found, all_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_found <= 1'b0;
+      all_seen  <= 1'b0;
+    end else begin
+      all_found <= &found;
+      all_seen  <= &(lane_seen | found);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The check uses the reset as a clocked disable, which lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !at_action || (all_found == &found && all_seen == &(lane_seen | found)))
+    else $error("lane training: late found reduction differs at the action point");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // STATE MACHINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,7 +292,7 @@ module fap_lvds_rx_train (
             found   <= '0;
             periods <= periods + 4'd1;
             if (periods != '0) begin
-              if (&found) begin
+              if (all_found) begin
                 scan_index <= '0;
                 state      <= ST_SCAN;
               end else if (periods == 4'd8) begin
@@ -373,9 +399,9 @@ module fap_lvds_rx_train (
     retry = 1'b0;
     case (state)
       ST_ACQUIRE: retry = at_action && !coincidence && periods == 4'd7;
-      ST_SLIP:    retry = at_action && periods == 4'd8 && !(&found) && nudges == 2'd2;
-      ST_SCAN:    retry = at_action && scan_index == 4'd15 && !(&(lane_seen | found));
-      ST_ALIGN:   retry = at_action && !(&found && spread < 2'd2);
+      ST_SLIP:    retry = at_action && periods == 4'd8 && !all_found && nudges == 2'd2;
+      ST_SCAN:    retry = at_action && scan_index == 4'd15 && !all_seen;
+      ST_ALIGN:   retry = at_action && !(all_found && spread < 2'd2);
       ST_LOCK:    retry = at_action && !all_aligned;
       ST_VERIFY:  retry = at_marker && (!all_aligned ||
                                         (verify_second && failures >= 5'd16));
@@ -415,9 +441,9 @@ module fap_lvds_rx_train (
         move_count  = start_tap(attempt);
       end
       ST_SLIP: begin
-        move_start  = at_action && periods != '0 && (&found || periods == 4'd8);
-        move_reload = &found;
-        move_count  = &found ? 7'd0 : 7'(NUDGE_STEP);
+        move_start  = at_action && periods != '0 && (all_found || periods == 4'd8);
+        move_reload = all_found;
+        move_count  = all_found ? 7'd0 : 7'(NUDGE_STEP);
         move_enable = ~found;
       end
       ST_SCAN: begin
