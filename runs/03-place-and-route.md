@@ -30,10 +30,12 @@ The placer's estimates (before routing, which the static placer usually beats by
 | hram_clk90 | 228.52 MHz | 100 MHz | PASS |
 | usb_clk | 137.91 MHz | 60 MHz | PASS |
 
-`placement-seed1.png` shows the placement by unit: uplink red, queue manager orange, trunk receive and downlink
+The placement picture of this run (seed 1) showed the placement by unit, in the colours that `placement.png` still
+uses: uplink red, queue manager orange, trunk receive and downlink
 green, client ports blue, RGMII bridges purple, LVDS transmit cyan, LVDS receive magenta, trace and HyperRAM olive,
-host bridge and registers navy, clocks and top glue grey. The RGMII bridges are spread over the whole die, far from
-their banks, which explains the slow 125 MHz domains; the trunk receive unit alone covers most of the upper right.
+host bridge and registers navy, clocks and top glue grey. The RGMII bridges were spread over the whole die, far from
+their banks, which explained the slow 125 MHz domains; the trunk receive unit alone covered most of the upper right.
+The picture was replaced by the routed placement of run 09.
 
 What follows:
 

@@ -45,8 +45,8 @@ the ingress buffers (8,444) and their read data on the way to the read mux (5,54
 | N1, N2 | a399b59 | as Q, `--no-tmdriv` | 1,875 (27), 1,965 (22) | 24.1, 24.3 MHz |
 | seeds 3, 4 | a8e6b01 | the committed floorplan (as Q), router2 | 3,293 (21), 2,823 (21) | 34.2, 35.7 MHz |
 
-`placement-seed1.png` shows the placement of the committed floorplan on commit a399b59, seed 1 (run V,
-`--no-route`), in the colours of run 03. The clients (blue) sit along rows Y22 and Y46 with the RGMII bridges
+The placement picture of this run showed the committed floorplan on commit a399b59, seed 1 (run V, `--no-route`),
+in the colours of run 03; it was replaced by the routed placement of run 09 (`placement.png`). The clients (blue) sat along rows Y22 and Y46 with the RGMII bridges
 (purple) around them, the queue manager (orange) and the uplink (red) on the left of the lower half, and the trunk
 receive unit (green) on the right.
 

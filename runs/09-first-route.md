@@ -1,0 +1,113 @@
+# Run 09: the whole device routes
+
+Flow: `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2` with the block RAM floorplan
+of `flow/floorplan.py` (as in run 06), no allow-fail or allow-unconstrained option. Router2 settings are written into
+the netlist's top-module settings by `scripts/pnr_settings.py`, the only way nextpnr takes them. Overuse is the
+number of overused wires that router2 reports after an iteration. Runs were stopped once the overuse had grown for
+many iterations.
+
+## Causes found
+
+- The core reset was one inverter driving 17,912 flop reset pins over fabric routing, the largest net of the device
+  by far. nextpnr promotes only clocks to the sixteen primary networks and the fifteen clocks left one free. The
+  reset now runs on that sixteenth network through a DCCA in `fap_clocks` (commit 28f62a2).
+- With the default router2 settings (bounding-box margin 3 tiles, present-congestion weight growing by 2.0 per
+  iteration) every run came down to between 1,000 and 3,000 overused wires and then grew again. What grew was the
+  wiring around the trunk receive unit's eight client transmitters and client port 5 on the right of the device.
+  A margin of 6 tiles lets those nets detour, and a weight that grows by 0.5 per iteration stops them from being
+  pushed away from each other faster than the history cost settles. A margin of 10 routed worse; 6 and 8 lay within
+  the spread of two runs of the same setting (797 in one process, 1,184 routed from the written placement).
+
+## Router settings, one placement (seed 3, `--no-tmdriv`, netlist of a8e6b01, routed from the written placement)
+
+| Run | Margin | Weight growth | History weight | Lowest overuse (iteration) |
+|---|---|---|---|---|
+| R3 | 3 | 2.0 | 1.0 | 2,669 (21) |
+| R4 | 4 | 2.0 | 1.0 | 1,681 (25) |
+| R6 | 6 | 2.0 | 1.0 | 1,184 (29) |
+| B6N, placed and routed in one process | 6 | 2.0 | 1.0 | 797 (30) |
+| R8 | 8 | 2.0 | 1.0 | 1,018 (26) |
+| B10N | 10 | 2.0 | 1.0 | 3,597 (21) |
+| R6H | 6 | 2.0 | 2.0 | 2,026 (20) |
+| R6M | 6 | 1.0 | 1.0 | 517 (41) |
+
+## Netlist of 28f62a2 (core reset on a primary network), committed floorplan
+
+| Run | Seed | Timing-driven | Margin | Weight growth | Lowest overuse (iteration) | Result |
+|---|---|---|---|---|---|---|
+| S1 | 3 | yes | 3 | 2.0 | 2,067 (22) | stopped |
+| S2 | 3 | no | 3 | 2.0 | 1,433 (32) | stopped |
+| S3 | 3 | yes | 6 | 1.0 | 252 (63) | stopped |
+| S4 | 3 | no | 6 | 1.0 | 276 (47) | stopped |
+| S5 | 1 | yes | 3 | 2.0 | 2,236 (24) | stopped |
+| S6 | 1 | yes | 6 | 1.0 | 207 (57) | stopped |
+| S7 | 3 | yes | 6 | 0.5 | 0 (270) | routed |
+| S8 | 1 | yes | 6 | 0.5 | 0 (307) | routed |
+
+Moving client port 5's block RAMs to the bottom row (runs F1 to F3) routed no better and pulled its receive logic 70
+tiles from its pins, so the floorplan was kept.
+
+## Routed result (commit 28f62a2, seed 3)
+
+Run P7 repeated S7 with the same netlist, settings and seed and wrote the routed design: the same 270 iterations and
+the same figures, so the flow is repeatable. Placement took about 6 minutes and router2 863 s, 21.8 minutes in all
+while other runs shared the machine. `ecppack --compress` made a 1.56 MB bitstream from it (not committed).
+`placement.png` shows this placement, in the colours of run 03: clients blue, RGMII bridges purple, uplink red,
+queue manager orange, trunk receive green, LVDS transmit cyan, LVDS receive magenta, trace olive, host navy.
+
+| Clock | Fmax, seed 3 | Fmax, seed 1 (S8) | Target |
+|---|---|---|---|
+| core | 30.39 MHz | 33.17 MHz | 39.06 |
+| rgmii_tx | 88.94 | 94.11 | 125 |
+| rgmii_rxc 0 to 7 | 154.6, 138.2, 132.7, 141.1, 138.8, 123.9, 134.8, 152.3 | 150.6, 155.7, 138.5, 166.6, 123.5, 125.0, 145.1, 143.4 | 125 |
+| trunk_rx | 81.35 | 74.78 | 85.71 |
+| trunk_tx | 96.59 | 104.61 | 85.71 |
+| hram | 98.55 | 98.30 | 100 |
+| hram_clk90 | 235.96 | 233.32 | 100 |
+| usb | 123.38 | 127.44 | 60 |
+
+58,909 LUTs (70%), 31,185 FF, 146 EBR, 704 RAMW, 16 of 56 DCCA, 171 I/O. Five clocks fail on seed 3, six on
+seed 1 (rgmii_rxc 4 and 5 miss by 1.2 MHz and 0.003 MHz). nextpnr reported 88 clock-crossing and I/O delay bounds,
+the longest 11.35 ns (asynchronous input to the USB clock). nextpnr-ecp5 0.11 prints no hold analysis, so hold is
+not checked.
+
+Worst paths on seed 3:
+
+- Core: the register bus. The decoder's address flops reach every unit over the whole device (8.0 ns of routing
+  alone) and the unit's decode runs on into its counter bank's read-modify-write in the same cycle, 32.9 ns.
+- RGMII transmit: synthesis had merged the eight bridges' new reset synchronizers into one, whose output ran 8.8 ns
+  to another bridge's flops.
+- RGMII receive 5: the domain reset from the clock unit to the reset pins of the port's input DDR cells, 7.3 ns.
+- Trunk receive: ten LUT levels in the lane training state machine, from whether every lane has found its marker
+  through the retry decision to the delay move commands, 12.3 ns against 11.67.
+- HyperRAM: ten LUT levels from the read strobe capture to the word assembly, 10.15 ns against 10.
+
+## After the routed run
+
+- 7e8d4e6: every unit takes the register bus through a flop stage of its own (`fap_reg_stage`, kept apart in
+  synthesis), the reset synchronizer is marked keep, the RGMII input DDR cells have no reset.
+- 7e8a719: the bridges' transmit synchronizers take the clock unit's asynchronous request; the training state
+  machine reads the all-lanes-found reduction from a copy one cycle late, equal at the action point (asserted).
+
+| Commit | Seed | Core, placer estimate | rgmii_tx | trunk_rx | hram | Router2, lowest overuse (iteration) |
+|---|---|---|---|---|---|---|
+| 28f62a2 | 3 | 29.32 | 80.29 | 93.01 | 91.94 | routed |
+| 28f62a2 | 1 | 32.58 | 89.47 | 96.85 | 89.07 | routed |
+| 7e8d4e6 | 3 | 39.29 | 109.67 | 88.90 | 91.38 | 1,471 (46), then grew |
+| 7e8d4e6 | 1 | 45.19 | 104.78 | 82.64 | 91.80 | 1,460 (51), then grew |
+| 7e8a719 | 1 | 43.64 | 75.15 | 90.62 | 90.04 | 2,420 (40), then grew |
+| 7e8a719 | 2 | 43.39 | 78.94 | 87.80 | 89.47 | 2,532 (40), then grew |
+| 7e8a719 | 3 | 41.98 | 72.07 | 91.80 | 91.21 | 2,965 (54), then grew |
+| 7e8a719 | 4 | 45.64 | 81.21 | 89.47 | 90.04 | 2,559 (47), then grew |
+
+The placer estimates the core clock above its target once the register bus is staged, but neither later netlist
+routed with the settings that routed 28f62a2: the overuse stopped near 1,500 to 3,000 wires and grew. The
+congestion of 7e8a719 (seed 3, a run with heat maps and a weight growth of 0.25, 3,475 at iteration 39) sits
+between block RAM rows Y46 and Y70 on the right, around the client transmitters and the buffers of client ports 4
+and 5. On the two routed runs the routed core clock came out 2 to 4% above the placer's estimate (29.32 to 30.39,
+32.58 to 33.17 MHz), so the core would likely meet 39.06 MHz if 7e8a719 routed, while the trunk receive clock came
+out 13 to 23% below it. The transmit clock would not meet 125 MHz either way: its estimate fell from about 107 to
+about 77 MHz with the request change of 7e8a719. A placement of 7e8a719 (seed 3, `--no-route`) shows why: all eight
+bridges' transmit synchronizers sat together at X59 to X61, Y14 to Y16, next to the shared request, and each drove
+its bridge's reset pins through an inverter 13 to 94 tiles away, a path the 125 MHz clock times. The synchronizer
+had one load, the inverter, against three flops' reset pins on the request net.
