@@ -151,8 +151,11 @@ buffers above and the queue manager below, with the trunk transmit bridge on the
 on the right, next to the trunk receive pairs. The script stops with an error when a unit's block RAMs do not fit
 their stretch or when a block RAM has no site, so a renamed memory cannot slip through.
 
-The bridges are left to the placer. Region constraints that kept them next to their banks needed the heap placer,
-which could not legalise the design with them.
+The bridges are otherwise left to the placer. Region constraints that kept them next to their banks needed the heap
+placer, which could not legalise the design with them. The script does bind the three transmit reset flops of each
+RGMII bridge to the logic tile nearest its TXD0 pin: they load only each other and the bridge's reset pins, all
+eight take one reset request from the clock unit, and left to the placer the first two stayed next to that request
+in the middle of the device, so that the hop to the third crossed it in one 125 MHz cycle (run 09).
 
 Routing
 -------

@@ -308,8 +308,9 @@ Reset and register bus distribution
        fifteen
    * - RGMII transmit and receive resets
      - one synchronizer per domain
-     - one more synchronizer in each bridge next to its pins (``fap_reset_sync``, marked keep so that synthesis
-       does not merge the eight transmit ones)
+     - one more synchronizer in each bridge next to its pins: ``fap_reset_sync`` for receive; for transmit three
+       flops that hold the active-high reset, take the clock unit's request and are placed by
+       ``flow/floorplan.py`` next to the TXD0 pin (both marked keep so that synthesis does not merge them)
    * - Register bus
      - driven from the decoder to the units
      - one flop stage in front of each unit (``fap_reg_stage``), so the bus crosses the device from flop to flop;

@@ -792,9 +792,10 @@ Resets
 
 Each clock domain has a reset of its own, asserted asynchronously and released on the third edge of its own clock. A
 port whose logic is in reset accepts no transfer. The reset pin resets all domains. The eight RGMII transmit sides
-share the 125 MHz clock and one reset. Each RGMII bridge passes its receive and its transmit reset through a
-synchronizer of its own next to its pins, so its logic leaves reset three edges after the domain does, and the
-domain reset loads only those synchronizers. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
+share the 125 MHz clock and one reset. Each RGMII bridge passes its receive reset through a synchronizer of its
+own next to its pins, so its receive logic leaves reset three edges after the domain does, and the domain reset
+loads only that synchronizer. The transmit side synchronizes the clock unit's reset request itself, in three flops
+next to the TXD0 pin, and leaves reset on the third edge, as the domain does. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
 except for the core and USB bits, which send one pulse 64 core cycles after the write.
 
 .. list-table::

@@ -1,6 +1,6 @@
-# Block RAM floorplan for nextpnr-ecp5 --pre-place. The device has four rows of 52 EBR sites (Y22, Y46, Y70 and
-# Y82). Each unit's block RAMs are spread evenly over a stretch of sites of one row, so that the wide buses into
-# them do not crowd one place.
+# Floorplan for nextpnr-ecp5 --pre-place: every block RAM, and the RGMII transmit reset synchronizers. The device
+# has four rows of 52 EBR sites (Y22, Y46, Y70 and Y82). Each unit's block RAMs are spread evenly over a stretch of
+# sites of one row, so that the wide buses into them do not crowd one place.
 import collections
 import re
 
@@ -17,10 +17,15 @@ ROWS = {
 }
 
 sites = collections.defaultdict(list)
+flop_tiles = collections.defaultdict(list)
 for bel in ctx.getBels():  # noqa: F821
-    if str(ctx.getBelType(bel)) == "DP16KD":  # noqa: F821
+    kind = str(ctx.getBelType(bel))  # noqa: F821
+    if kind == "DP16KD":
         location = ctx.getBelLocation(bel)  # noqa: F821
         sites[location.y].append((location.x, str(bel)))
+    elif kind == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)  # noqa: F821
+        flop_tiles[(location.x, location.y)].append((location.z, str(bel)))
 for row in sites.values():
     row.sort()
 
@@ -52,3 +57,32 @@ for y, spans in ROWS.items():
 
 if placed != len(memories):
     raise SystemExit(f"floorplan: {len(memories) - placed} block RAMs have no site")
+
+# TRANSMIT RESET SYNCHRONIZERS
+# Each RGMII bridge's three transmit reset flops go to the logic tile nearest its TXD0 pin. They load nothing but
+# each other and, from the last one, the bridge's reset pins, while all eight take the same reset request from the
+# clock unit; left to the placer, the first two stayed next to that request in the middle of the device and the
+# hop to the third crossed it in one 125 MHz cycle (run 09).
+flops = collections.defaultdict(list)
+pins = {}
+for name, cell in ctx.cells:  # noqa: F821
+    text = str(name).replace("\\", "")
+    match = re.match(r"g_rgmii\[(\d)\]\.u_bridge\.tx_reset", text)
+    if match and str(cell.type) == "TRELLIS_FF":
+        flops[int(match.group(1))].append(str(name))
+    match = re.match(r"rgmii_txd\[(\d+)\]\$tr_io$", text)
+    if match and int(match.group(1)) % 4 == 0:
+        pins[int(match.group(1)) // 4] = cell.attrs["BEL"]
+
+used_tiles = set()
+for port in range(8):
+    if len(flops[port]) != 3 or port not in pins:
+        raise SystemExit(f"floorplan: RGMII port {port} has {len(flops[port])} transmit reset flops and "
+                         f"{'a' if port in pins else 'no'} TXD0 pin")
+    pin_x, pin_y = (int(part[1:]) for part in pins[port].split("/")[:2])
+    tile = min((abs(x - pin_x) + abs(y - pin_y), (x, y)) for (x, y) in flop_tiles if (x, y) not in used_tiles)[1]
+    used_tiles.add(tile)
+    bels = [bel for _, bel in sorted(flop_tiles[tile])][:3]
+    for name, bel in zip(sorted(flops[port]), bels):
+        ctx.cells[name].setAttr("BEL", bel)  # noqa: F821
+    print(f"floorplan: transmit reset flops of RGMII port {port} at {bels[0].rsplit('/', 1)[0]}, pin {pins[port]}")

@@ -50,10 +50,22 @@ module fap_rgmii_bridge
   // as the clock unit's asynchronous request. Each bridge releases its own flops through a synchronizer of its
   // own, so the net that reaches them stays inside the bridge and only the three flops here load the long one.
   // Assertion stays asynchronous.
-  logic rx_rst_n, tx_rst_n;
+  // The transmit synchronizer holds the active-high reset, which is what the flops' reset pins take, so its last
+  // flop drives them with no inverter between. That flop then has about a hundred loads inside the bridge, which
+  // keep it next to them; with an inverter after it, the placer put all eight synchronizers next to the shared
+  // request in the middle of the device.
+  logic       rx_rst_n, tx_rst_n;
+  logic [2:0] tx_reset;
 
   fap_reset_sync u_rx_reset (.clk(rgmii_rx_clk), .rst_n_in(rgmii_rx_rst_n), .rst_n_out(rx_rst_n));
-  fap_reset_sync u_tx_reset (.clk(rgmii_tx_clk), .rst_n_in(rgmii_tx_rst_n), .rst_n_out(tx_rst_n));
+
+  (* keep *)
+  always_ff @(posedge rgmii_tx_clk or negedge rgmii_tx_rst_n) begin
+    if (!rgmii_tx_rst_n) tx_reset <= '1;
+    else                 tx_reset <= {tx_reset[1:0], 1'b0};
+  end
+
+  assign tx_rst_n = !tx_reset[2];
 
   // RECEIVE
   logic        rx_fifo_wr_en, rx_fifo_wr_ready, rx_fifo_wr_flush;

@@ -111,3 +111,12 @@ about 77 MHz with the request change of 7e8a719. A placement of 7e8a719 (seed 3,
 bridges' transmit synchronizers sat together at X59 to X61, Y14 to Y16, next to the shared request, and each drove
 its bridge's reset pins through an inverter 13 to 94 tiles away, a path the 125 MHz clock times. The synchronizer
 had one load, the inverter, against three flops' reset pins on the request net.
+
+## Transmit reset synchronizers placed by the floorplan
+
+The next commit holds each bridge's transmit reset as an active-high value in three flops (so the last one drives
+the bridge's reset pins with no inverter) and binds the three flops to the logic tile nearest the bridge's TXD0 pin
+in `flow/floorplan.py`. A placement of it (seed 3, `--no-route`, run P8) estimates the transmit clock at
+135.26 MHz, against 72.07 on 7e8a719 with the same seed; with the active-high flops alone and the placer choosing
+their place (runs H1 and H3) it was 88.31 and 95.49. The same placement estimates the core at 43.78 MHz, the trunk
+receive clock at 81.21 and the HyperRAM clock at 91.98.
