@@ -19,7 +19,7 @@ and r9, with the model self-test and the reference-model unit tests), synthesis 
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
 machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine while place-and-route
-runs shared it (commit a8e6b01), most of it in the testbench build and cases, synthesis and the planted-fault runs.
+runs shared it (commit 7e8a719), most of it in the testbench build and cases, synthesis and the planted-fault runs.
 
 Other targets:
 
@@ -27,7 +27,7 @@ Other targets:
 |---|---|
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
-| `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, with a summary per clock |
+| `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py` and the router settings of `scripts/pnr_settings.py`, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 
@@ -68,22 +68,32 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory | a399b59, runs/07 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
-| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | a8e6b01, `make mutants` in the CI run |
-| Utilization | fits, above plan | 58,803 of 83,640 LUTs after packing (70%), 31,158 FF, 146 of 208 EBR (70%) | a8e6b01, `make pack` in the CI run |
-| Place and route of the whole device | open | not routed: with the block RAM floorplan router2 comes down to 1,875 to 3,293 overused wires on the seeds and settings tried (19,291 before it), then rises again; router1 stops gaining at about 52,000 arcs | runs/06 |
+| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | 7e8a719, `make mutants` in the CI run |
+| Utilization | fits, above plan | 59,624 of 83,640 LUTs after packing (71%), 31,697 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | 7e8a719, `make pack` in the CI run |
+| Place and route of the whole device | routed once, on an earlier commit | 28f62a2 routes on seeds 3 and 1 (router2, 270 and 307 iterations) with a bitstream from seed 3; the later commits 7e8d4e6 and 7e8a719 did not route on the six seeds tried (overuse stops at 1,460 to 2,965 wires and grows) | runs/09 |
+| Timing of the routed design | open | 28f62a2 seed 3: core 30.39 MHz (39.06), rgmii_tx 88.94 (125), trunk_rx 81.35 (85.71), hram 98.55 (100), RGMII receive port 5 123.93 (125); the other clocks pass; no hold analysis | runs/09 |
+| Timing of the current commit, placer estimate | open | 2357e9d seed 3: core 43.78 MHz, rgmii_tx 135.26, every RGMII receive clock 135.7 or more, trunk_rx 81.21 (fails), hram 91.98 (fails) | runs/09, run P8 |
 | Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
 
 ## Known issues
 
-- The whole device is not routed (runs/06), so there is no bitstream, no routed timing per clock, no hold check and
-  no routed bound for the clock crossings. The congestion came from the block RAM rows: the placer filled rows Y22
-  and Y46 with the 288-bit buffers. The committed floorplan spreads every unit's block RAMs over all four rows and
-  brings router2 from 19,291 to about 2,000 to 3,300 overused wires, but it then rises again, and router1 stalls. What is left
-  sits around the trunk receive unit's eight client transmitters and their shared 256-bit word bus.
-- Timing is not closed. On the floorplanned placements the static placer estimates the core clock at 28 to 36 MHz
-  against 39.06 and the RGMII transmit clock at about 81 MHz against 125; the heap placer estimates the core at up to
-  42 MHz but routes worse, and with region constraints it could not legalise the design (runs/06).
-- The design is 58,803 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
+- The whole device routed on commit 28f62a2 (runs/09) but not on the two later commits, which stage the register
+  bus and change three resets. Their overuse stops at 1,460 to 2,965 wires on six seeds and then grows, between
+  block RAM rows Y46 and Y70 on the right, where the trunk receive unit's eight client transmitters and the buffers
+  of client ports 4 and 5 meet. So the figures of the current commit are placer estimates only, and its bitstream
+  is not built.
+- Timing is not closed. On the routed commit the core clock reaches 30.39 MHz against 39.06: the register bus ran
+  from the decoder's flops over the whole device into each unit's counter bank in one cycle. With the bus staged
+  (7e8d4e6) the placer estimates the core at 37.5 to 45.6 MHz, and on the two routed runs the routed core came out 2
+  to 4% above its estimate. The RGMII transmit clock reached 88.94 MHz against 125: eight reset synchronizers merged
+  into one, then (7e8a719) synchronizers placed next to the shared reset request in the middle of the device. Since
+  2357e9d each bridge's three transmit reset flops sit next to its TXD0 pin and the estimate is 135.26 MHz. The trunk
+  receive clock reached 81.35 MHz against 85.71 through the lane training state machine; 7e8a719 takes two LUT
+  levels off it, but the estimate stays at 81 to 92 MHz and routed figures fell 13 to 23% below the estimate on the
+  routed runs. HyperRAM reached 98.55 MHz against 100 through ten LUT levels of the read capture (estimate about 92
+  on the current commit), and RGMII receive port 5 123.93 MHz through its input cells' reset, which 7e8d4e6 removed.
+  nextpnr-ecp5 0.11 gives no hold analysis, so hold is not checked. All figures: runs/09.
+- The design is 59,624 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
   LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
   CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
   encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02).
