@@ -42,6 +42,8 @@ PNR_SETTINGS := router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeight
 # A seed whose router2 does not converge would run to its 1,000th iteration; it is stopped here instead and its
 # summary says it did not route.
 PNR_TIMEOUT  ?= 5400
+# More nextpnr options, for instance --no-tmdriv (run 09 names the runs that used it).
+PNR_EXTRA    ?=
 
 $(BUILD)/pnr/$(TOP)-settings.json: $(BUILD)/synth/$(TOP).json scripts/pnr_settings.py FORCE
 	mkdir -p $(BUILD)/pnr
@@ -52,7 +54,7 @@ pnr: $(BUILD)/pnr/$(TOP)-settings.json
 	-$(STAGE) pnr-$(SEED) --inputs $(BUILD)/pnr/$(TOP)-settings.json constraints/fap_top.lpf flow/floorplan.py \
 	  --outputs $(BUILD)/pnr/report-$(SEED).json -- \
 	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/pnr/$(TOP)-settings.json \
-	  --lpf constraints/fap_top.lpf --pre-place flow/floorplan.py --placer static --router router2 --seed $(SEED) \
+	  --lpf constraints/fap_top.lpf --pre-place flow/floorplan.py --placer static --router router2 --seed $(SEED) $(PNR_EXTRA) \
 	  --report $(BUILD)/pnr/report-$(SEED).json --write $(BUILD)/pnr/routed-$(SEED).json \
 	  --textcfg $(BUILD)/pnr/$(TOP)-$(SEED).config --log $(BUILD)/pnr/nextpnr-$(SEED).log
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/nextpnr-$(SEED).log > $(BUILD)/pnr/summary-$(SEED).txt; \

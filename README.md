@@ -70,19 +70,22 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | 7e8a719, `make mutants` in the CI run |
 | Utilization | fits, above plan | 59,624 of 83,640 LUTs after packing (71%), 31,697 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | 7e8a719, `make pack` in the CI run |
-| Place and route of the whole device | routed once, on an earlier commit | 28f62a2 routes on seeds 3 and 1 (router2, 270 and 307 iterations) with a bitstream from seed 3; the later commits 7e8d4e6 and 7e8a719 did not route on the six seeds tried (overuse stops at 1,460 to 2,965 wires and grows) | runs/09 |
-| Timing of the routed design | open | 28f62a2 seed 3: core 30.39 MHz (39.06), rgmii_tx 88.94 (125), trunk_rx 81.35 (85.71), hram 98.55 (100), RGMII receive port 5 123.93 (125); the other clocks pass; no hold analysis | runs/09 |
-| Timing of the current commit, placer estimate | open | 2357e9d seed 3: core 43.78 MHz, rgmii_tx 135.26, every RGMII receive clock 135.7 or more, trunk_rx 81.21 (fails), hram 91.98 (fails) | runs/09, run P8 |
+| Place and route of the whole device | routed, timing not met | 2357e9d routes on seed 3 without timing-driven placement (router2, 190 iterations, run N3) and 28f62a2 on seeds 3 and 1 with it (270 and 307 iterations); bitstreams built from both; timing-driven runs of 7e8d4e6, 7e8a719 and 2357e9d did not route (overuse stops at 716 to 2,965 wires and grows) | runs/09 |
+| Timing of the routed design | open | 2357e9d seed 3 (N3): core 33.87 MHz (39.06), rgmii_tx 117.63 (125), trunk_rx 65.66 (85.71), hram 66.77 (100), RGMII receive ports 4 and 6 121.80 and 114.01 (125); 28f62a2 seed 3: core 30.39, rgmii_tx 88.94, trunk_rx 81.35, hram 98.55, RGMII receive 5 123.93; the other clocks pass; no hold analysis | runs/09 |
+| Timing of the current commit with timing-driven placement, placer estimate (not routed) | open | 2357e9d seed 3: core 43.78 MHz, rgmii_tx 135.26, every RGMII receive clock 135.7 or more, trunk_rx 81.21 (fails), hram 91.98 (fails) | runs/09, run P8 |
 | Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
 
 ## Known issues
 
-- The whole device routed on commit 28f62a2 (runs/09) but not on the two later commits, which stage the register
-  bus and change three resets. Their overuse stops at 1,460 to 2,965 wires on six seeds and then grows, between
-  block RAM rows Y46 and Y70 on the right, where the trunk receive unit's eight client transmitters and the buffers
-  of client ports 4 and 5 meet. So the figures of the current commit are placer estimates only, and its bitstream
-  is not built.
-- Timing is not closed. On the routed commit the core clock reaches 30.39 MHz against 39.06: the register bus ran
+- The current commit routes only without timing-driven placement (run N3, seed 3; seed 1 did not), and then its
+  worst paths are mostly routing. With timing weights, the netlists since 28f62a2, which stage the register bus and
+  change three resets, stop at 716 to 2,965 overused wires on the eight seeds and floorplans tried and then grow,
+  between block RAM rows Y46 and Y70 on the right, where the trunk receive unit's eight client transmitters and
+  their 256-bit word bus sit next to the buffers of client ports 4 and 5 (runs/09). A register stage on the word bus
+  per group of ports, to let the transmitters spread, is the next change to try.
+- Timing is not closed. The routed current commit (N3, no timing weights) reaches 33.87 MHz on the core, 117.63 on the
+  RGMII transmit clock, 65.66 on the trunk receive clock and 66.77 on HyperRAM, all routing-bound. On the routed
+  commit 28f62a2 (with timing weights) the core clock reaches 30.39 MHz against 39.06: the register bus ran
   from the decoder's flops over the whole device into each unit's counter bank in one cycle. With the bus staged
   (7e8d4e6) the placer estimates the core at 37.5 to 45.6 MHz, and on the two routed runs the routed core came out 2
   to 4% above its estimate. The RGMII transmit clock reached 88.94 MHz against 125: eight reset synchronizers merged

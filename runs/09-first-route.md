@@ -52,8 +52,7 @@ tiles from its pins, so the floorplan was kept.
 Run P7 repeated S7 with the same netlist, settings and seed and wrote the routed design: the same 270 iterations and
 the same figures, so the flow is repeatable. Placement took about 6 minutes and router2 863 s, 21.8 minutes in all
 while other runs shared the machine. `ecppack --compress` made a 1.56 MB bitstream from it (not committed).
-`placement.png` shows this placement, in the colours of run 03: clients blue, RGMII bridges purple, uplink red,
-queue manager orange, trunk receive green, LVDS transmit cyan, LVDS receive magenta, trace olive, host navy.
+Its placement picture was replaced by that of run N3 below.
 
 | Clock | Fmax, seed 3 | Fmax, seed 1 (S8) | Target |
 |---|---|---|---|
@@ -120,3 +119,37 @@ in `flow/floorplan.py`. A placement of it (seed 3, `--no-route`, run P8) estimat
 135.26 MHz, against 72.07 on 7e8a719 with the same seed; with the active-high flops alone and the placer choosing
 their place (runs H1 and H3) it was 88.31 and 95.49. The same placement estimates the core at 43.78 MHz, the trunk
 receive clock at 81.21 and the HyperRAM clock at 91.98.
+
+Routed on its own netlist (2357e9d, committed floorplan, runs K3 and K1), router2 came down to 1,172 overused wires
+(iteration 47) on seed 3 and 716 (58) on seed 1 and then grew, as the netlists of 7e8d4e6 and 7e8a719 did. Moving
+client ports 4 and 5 four to nine sites to the left in row Y46 (runs G1, G3, H1 and H3, the netlists of 7e8a719
+and 2357e9d) left the overuse at 1,582 to 2,300. In the heat map of K3 at iteration 70 the trunk receive unit's
+client transmitters and their word bus hold 1,385 of the 3,011 overused wire-iterations and the RGMII transmit
+FIFOs 277, the same place as in the runs of 28f62a2 before they converged. That unit's eight transmitters load
+one 256-bit word bus into two 256-bit registers each; spreading them, for instance with a register stage on the
+bus per group of ports, is the next change to try.
+
+## The current commit routed without timing-driven placement (2357e9d, seed 3, run N3)
+
+If the timing-driven placer packs the datapath tighter once the register bus no longer dominates, placing and
+routing without timing weights should route. It did: `nextpnr-ecp5 ... --seed 3 --no-tmdriv` on the netlist of
+2357e9d (`make pnr SEED=3 PNR_EXTRA=--no-tmdriv`) reached no overused wire at iteration 190; seed 1 came down to 300
+(iteration 48) and then grew. The bitstream of N3 was built (1.57 MB, not committed). `placement.png` shows its
+placement: clients blue, RGMII bridges purple, uplink red, queue manager orange, trunk receive green, LVDS transmit
+cyan, LVDS receive magenta, trace and HyperRAM olive, host bridge and registers navy, and grey for cells whose names
+carry no unit (clock unit, register stages, top-level glue and logic that synthesis named after a top-level net).
+
+| Clock | Fmax | Target | Worst path |
+|---|---|---|---|
+| core | 33.87 MHz | 39.06 | trunk receive write port into the destination CAM lookup, 24.8 of 29.5 ns routing |
+| rgmii_tx | 117.63 | 125 | a bridge's transmit FIFO acknowledge into an event synchronizer, 7.6 of 8.5 ns routing |
+| rgmii_rxc 0 to 7 | 130.1, 131.2, 130.8, 128.3, 121.8, 138.3, 114.0, 138.8 | 125 | ports 4 and 6 fail |
+| trunk_rx | 65.66 | 85.71 | lane training into the link-up logic, 13.9 of 15.2 ns routing |
+| trunk_tx | 92.31 | 85.71 | |
+| hram | 66.77 | 100 | HyperRAM strobe logic into the trace's HyperRAM side, 12.1 of 15.0 ns routing |
+| usb | 84.71 | 60 | |
+
+59,559 LUTs (71%), 31,697 FF, 146 EBR, 16 DCCA. 88 crossing and I/O delay bounds, the longest 16.60 ns (an
+asynchronous input to the RGMII transmit clock). Every worst path is mostly routing: without timing weights the
+placer spreads each unit further. The timing-driven runs of the same netlist estimate the core at 43.78 MHz and the
+transmit clock at 135.26 but did not route.
