@@ -18,8 +18,8 @@ and r9, with the model self-test and the reference-model unit tests), synthesis 
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
-machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine while place-and-route
-runs shared it (commit 7e8a719), most of it in the testbench build and cases, synthesis and the planted-fault runs.
+machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine while testbench cases
+shared it (commit c557375), most of it in the testbench build and cases, synthesis and the planted-fault runs.
 
 Other targets:
 
@@ -61,15 +61,15 @@ Figures below name the commit and the run record in `runs/` they come from.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | a399b59, runs/07 |
-| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | a399b59, runs/07 |
-| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | a399b59, runs/07 |
-| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | a399b59, runs/07 |
-| Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory | a399b59, runs/07 |
+| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | 2357e9d, runs/10 |
+| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | 2357e9d, runs/10 |
+| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | 2357e9d, runs/10 |
+| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | 2357e9d, runs/10 |
+| Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | 2357e9d, runs/10 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
-| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | 7e8a719, `make mutants` in the CI run |
-| Utilization | fits, above plan | 59,624 of 83,640 LUTs after packing (71%), 31,697 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | 7e8a719, `make pack` in the CI run |
+| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | c557375, `make mutants` in the CI run |
+| Utilization | fits, above plan | 59,559 of 83,640 LUTs after packing (71%), 31,697 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | c557375, `make pack` in the CI run |
 | Place and route of the whole device | routed, timing not met | 2357e9d routes on seed 3 without timing-driven placement (router2, 190 iterations, run N3) and 28f62a2 on seeds 3 and 1 with it (270 and 307 iterations); bitstreams built from both; timing-driven runs of 7e8d4e6, 7e8a719 and 2357e9d did not route (overuse stops at 716 to 2,965 wires and grows) | runs/09 |
 | Timing of the routed design | open | 2357e9d seed 3 (N3): core 33.87 MHz (39.06), rgmii_tx 117.63 (125), trunk_rx 65.66 (85.71), hram 66.77 (100), RGMII receive ports 4 and 6 121.80 and 114.01 (125); 28f62a2 seed 3: core 30.39, rgmii_tx 88.94, trunk_rx 81.35, hram 98.55, RGMII receive 5 123.93; the other clocks pass; no hold analysis | runs/09 |
 | Timing of the current commit with timing-driven placement, placer estimate (not routed) | open | 2357e9d seed 3: core 43.78 MHz, rgmii_tx 135.26, every RGMII receive clock 135.7 or more, trunk_rx 81.21 (fails), hram 91.98 (fails) | runs/09, run P8 |
@@ -96,7 +96,7 @@ Figures below name the commit and the run record in `runs/` they come from.
   routed runs. HyperRAM reached 98.55 MHz against 100 through ten LUT levels of the read capture (estimate about 92
   on the current commit), and RGMII receive port 5 123.93 MHz through its input cells' reset, which 7e8d4e6 removed.
   nextpnr-ecp5 0.11 gives no hold analysis, so hold is not checked. All figures: runs/09.
-- The design is 59,624 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
+- The design is 59,559 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
   LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
   CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
   encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02).

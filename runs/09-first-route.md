@@ -50,7 +50,7 @@ tiles from its pins, so the floorplan was kept.
 ## Routed result (commit 28f62a2, seed 3)
 
 Run P7 repeated S7 with the same netlist, settings and seed and wrote the routed design: the same 270 iterations and
-the same figures, so the flow is repeatable. Placement took about 6 minutes and router2 863 s, 21.8 minutes in all
+the same figures, so the flow is repeatable. It is the flow that `make pnr` runs from commit 7e8d4e6 on. Placement took about 6 minutes and router2 863 s, 21.8 minutes in all
 while other runs shared the machine. `ecppack --compress` made a 1.56 MB bitstream from it (not committed).
 Its placement picture was replaced by that of run N3 below.
 
@@ -65,10 +65,10 @@ Its placement picture was replaced by that of run N3 below.
 | hram_clk90 | 235.96 | 233.32 | 100 |
 | usb | 123.38 | 127.44 | 60 |
 
-58,909 LUTs (70%), 31,185 FF, 146 EBR, 704 RAMW, 16 of 56 DCCA, 171 I/O. Five clocks fail on seed 3, six on
-seed 1 (rgmii_rxc 4 and 5 miss by 1.2 MHz and 0.003 MHz). nextpnr reported 88 clock-crossing and I/O delay bounds,
-the longest 11.35 ns (asynchronous input to the USB clock). nextpnr-ecp5 0.11 prints no hold analysis, so hold is
-not checked.
+58,909 LUTs (70%), 31,185 FF, 146 EBR, 704 RAMW, 16 of 56 DCCA, 171 I/O. Five clocks fail on seed 3, six on seed 1
+(rgmii_rxc 4 misses by 1.5 MHz, rgmii_rxc 5 by less than 0.01 MHz). nextpnr reported 88 clock-crossing and I/O delay
+bounds, the longest 11.35 ns (asynchronous input to the USB clock). nextpnr-ecp5 0.11 prints no hold analysis, so
+hold is not checked.
 
 Worst paths on seed 3:
 
