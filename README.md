@@ -120,6 +120,9 @@ Figures below name the commit and the run record in `runs/` they come from.
 - A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
   it off indefinitely.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
+- Not run on the current commit: `make full` over four seeds (seeds 3 and 1 were placed and routed with the same
+  flow, with and without timing-driven placement, runs/09), and the out-of-context runs of the RGMII bridge and the
+  LVDS receive unit, which changed since their figures (runs/08 and runs/05).
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
