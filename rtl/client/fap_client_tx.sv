@@ -139,6 +139,18 @@ module fap_client_tx (
 
   // After the last data byte the gap is /T/ and idles up to the end of that lane, then three more
   // lanes. That is at least 12 bytes whatever the lane holds, and exactly 12 for a full lane.
+  phase_e phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      IDLE:     if (generate_lane) phase_next = PREAMBLE;
+      PREAMBLE: if (generate_lane) phase_next = DATA;
+      DATA:     if (emit_data && frame_final) phase_next = GAP;
+      GAP:      if (generate_lane && gap_left == 2'd1) phase_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= IDLE;
@@ -146,16 +158,12 @@ module fap_client_tx (
       gap_term    <= 1'b0;
       frame_words <= '0;
     end else begin
+      phase <= phase_next;
       case (phase)
-        IDLE: if (generate_lane) begin
-          phase       <= PREAMBLE;
-          frame_words <= '0;
-        end
-        PREAMBLE: if (generate_lane) phase <= DATA;
+        IDLE: if (generate_lane) frame_words <= '0;
         DATA: if (emit_data) begin
           if (lane_final && !source_eof) frame_words <= frame_words + 1'b1;
           if (frame_final) begin
-            phase    <= GAP;
             gap_left <= 2'd3;
             gap_term <= lane_bytes == 3'd4;
           end
@@ -163,8 +171,8 @@ module fap_client_tx (
         GAP: if (generate_lane) begin
           gap_term <= 1'b0;
           gap_left <= gap_left - 1'b1;
-          if (gap_left == 2'd1) phase <= IDLE;
         end
+        default: ;
       endcase
     end
   end
@@ -173,17 +181,37 @@ module fap_client_tx (
   assign sent_bytes = {frame_words, 5'd0} + 11'(source_last) + 11'd1;
 
   // WORD MOVES
-  logic bypass;        // H is empty, so lane 0 comes straight from A
-  logic h_free;
-  logic a_to_h;
-  logic a_leaving;
+  logic       bypass;        // H is empty, so lane 0 comes straight from A
+  logic       h_free;
+  logic       a_to_h;
+  logic       a_leaving;
+  logic       a_valid_next, h_valid_next, h_final_next;
+  logic [2:0] a_lanes_next, h_lane_next, h_lanes_next;
 
   always_comb begin
     bypass    = emit_data && !h_valid;
     h_free    = !h_valid || (emit_data && lane_final);
     a_to_h    = a_valid && h_free && !(bypass && lane_final);
     a_leaving = a_valid && (a_to_h || bypass);
-    word_room = !a_valid || a_leaving;
+
+    a_valid_next = word_load || (a_valid && !a_leaving);
+    a_lanes_next = !word_load ? a_lanes : word_eof ? word_last[4:2] : 3'd7;
+
+    h_valid_next = h_valid;
+    h_lane_next  = h_lane;
+    h_lanes_next = h_lanes;
+    h_final_next = h_final;
+    if (a_to_h) begin
+      h_valid_next = 1'b1;
+      h_lane_next  = bypass ? 3'd1 : 3'd0;
+      h_lanes_next = a_lanes;
+      h_final_next = a_lanes == (bypass ? 3'd1 : 3'd0);
+    end else if (h_free) begin
+      h_valid_next = 1'b0;
+    end else if (emit_data) begin
+      h_lane_next  = h_lane + 1'b1;
+      h_final_next = h_lane + 1'b1 == h_lanes;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,22 +223,12 @@ module fap_client_tx (
       h_lanes <= '0;
       h_final <= 1'b0;
     end else begin
-      if (word_load) a_lanes <= word_eof ? word_last[4:2] : 3'd7;
-
-      if (word_load)      a_valid <= 1'b1;
-      else if (a_leaving) a_valid <= 1'b0;
-
-      if (a_to_h) begin
-        h_valid <= 1'b1;
-        h_lane  <= bypass ? 3'd1 : 3'd0;
-        h_lanes <= a_lanes;
-        h_final <= a_lanes == (bypass ? 3'd1 : 3'd0);
-      end else if (h_free) begin
-        h_valid <= 1'b0;
-      end else if (emit_data) begin
-        h_lane  <= h_lane + 1'b1;
-        h_final <= h_lane + 1'b1 == h_lanes;
-      end
+      a_valid <= a_valid_next;
+      a_lanes <= a_lanes_next;
+      h_valid <= h_valid_next;
+      h_lane  <= h_lane_next;
+      h_lanes <= h_lanes_next;
+      h_final <= h_final_next;
     end
   end
 
@@ -230,6 +248,10 @@ module fap_client_tx (
   end
 
   // LANE QUEUE UPDATE
+  logic s_valid_next;
+
+  assign s_valid_next = (!o_valid || pop) ? 1'b0 : s_valid || generate_lane;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       o_valid <= 1'b0;
@@ -237,19 +259,32 @@ module fap_client_tx (
       o_lane  <= '0;
       s_lane  <= '0;
     end else begin
+      s_valid <= s_valid_next;
       if (!o_valid || pop) begin
         if (s_valid) begin
-          o_lane  <= s_lane;
-          s_valid <= 1'b0;
+          o_lane <= s_lane;
         end else if (generate_lane) begin
-          o_lane  <= lane;
+          o_lane <= lane;
         end
         o_valid <= s_valid || generate_lane;
       end else if (generate_lane) begin
-        s_lane  <= lane;
-        s_valid <= 1'b1;
+        s_lane <= lane;
       end
     end
+  end
+
+  // ROOM FOR A WORD
+  // A word may be requested while A is empty or leaving, which depends on registers only. The flag is
+  // computed from their next values and registered, so the reader's arbiter sees a flop and not the
+  // lane logic of eight transmitters spread over the device.
+  function automatic logic room_of(input logic a_full, input logic h_full, input phase_e state,
+                                   input logic s_full, input logic h_ends);
+    room_of = !a_full || !h_full || (state == DATA && !s_full && h_ends);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) word_room <= 1'b1;
+    else        word_room <= room_of(a_valid_next, h_valid_next, phase_next, s_valid_next, h_final_next);
   end
 
 `ifndef SYNTHESIS
@@ -257,6 +292,8 @@ module fap_client_tx (
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !(phase == DATA && !s_valid) || source_valid)
     else $error("client transmit frame ran dry");
+  assert property (@(posedge clk) disable iff (!rst_n) word_room == (!a_valid || a_leaving))
+    else $error("client transmit room flag differs from the word store");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

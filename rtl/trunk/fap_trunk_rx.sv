@@ -260,9 +260,36 @@ module fap_trunk_rx (
   logic         event_corrected, event_uncorrectable;
   logic [7:0]   queued_frames [8];
 
+  // The commit reaches the read side a cycle later. It ends the chain from the lookup through admission and the
+  // FCS check, which would otherwise run on into the arbiter and the buffer read address.
+  logic        queue_valid;
+  logic [2:0]  queue_port;
+  logic        queue_fronthaul;
+  logic [6:0]  queue_first, queue_last;
+  logic [10:0] queue_bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid     <= 1'b0;
+      queue_port      <= '0;
+      queue_fronthaul <= 1'b0;
+      queue_first     <= '0;
+      queue_last      <= '0;
+      queue_bytes     <= '0;
+    end else begin
+      queue_valid     <= commit_valid;
+      queue_port      <= commit_port;
+      queue_fronthaul <= commit_fronthaul;
+      queue_first     <= commit_first;
+      queue_last      <= commit_last;
+      queue_bytes     <= commit_bytes;
+    end
+  end
+
   fap_trunk_rx_read u_read (
     .clk, .rst_n,
-    .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,
+    .commit_valid(queue_valid), .commit_port(queue_port), .commit_fronthaul(queue_fronthaul),
+    .commit_first(queue_first), .commit_last(queue_last), .commit_bytes(queue_bytes),
     .buffer_read, .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .next_address(next_read_address), .next_page(next_read_page),
     .free_valid, .free_page, .free_port, .free_fronthaul,
