@@ -34,27 +34,22 @@ pack: synth
 # A run that misses timing still leaves its log and report; the summary says which clocks failed.
 SEEDS ?= 1 2 3 4
 
-# Router2 with a bounding-box margin of 6 tiles (3 by default) and a present-congestion weight that grows by
-# 0.5 per iteration (2.0 by default): with the defaults the overuse falls to a few hundred wires and then grows
-# again (runs/06, runs/09). nextpnr takes these only from the netlist's settings, so scripts/pnr_settings.py
-# writes them into a copy of it.
-PNR_SETTINGS := router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=0.5
-# A seed whose router2 does not converge would run to its 1,000th iteration; it is stopped here instead and its
-# summary says it did not route.
+# Router1, nextpnr's rip-up router. Router2 brought the overuse of this design down to a few hundred wires within
+# 50 to 90 iterations and then let it grow again, whatever its weights, seeds or floorplans (runs/09, runs/11);
+# router1 finishes in about 25 minutes.
+PNR_ROUTER   ?= router1
+# A seed that does not route is stopped after 90 minutes, and its summary says it did not route.
 PNR_TIMEOUT  ?= 5400
 # More nextpnr options, for instance --no-tmdriv (run 09 names the runs that used it).
 PNR_EXTRA    ?=
 
-$(BUILD)/pnr/$(TOP)-settings.json: $(BUILD)/synth/$(TOP).json scripts/pnr_settings.py FORCE
+pnr: synth
 	mkdir -p $(BUILD)/pnr
-	$(STAGE) pnr-settings --inputs $(BUILD)/synth/$(TOP).json scripts/pnr_settings.py --outputs $@ -- \
-	  $(PYTHON) scripts/pnr_settings.py $(BUILD)/synth/$(TOP).json $@ $(PNR_SETTINGS)
-
-pnr: $(BUILD)/pnr/$(TOP)-settings.json
-	-$(STAGE) pnr-$(SEED) --inputs $(BUILD)/pnr/$(TOP)-settings.json constraints/fap_top.lpf flow/floorplan.py \
+	-$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/$(TOP).json constraints/fap_top.lpf flow/floorplan.py \
 	  --outputs $(BUILD)/pnr/report-$(SEED).json -- \
-	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/pnr/$(TOP)-settings.json \
-	  --lpf constraints/fap_top.lpf --pre-place flow/floorplan.py --placer static --router router2 --seed $(SEED) $(PNR_EXTRA) \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/$(TOP).json \
+	  --lpf constraints/fap_top.lpf --pre-place flow/floorplan.py --placer static --router $(PNR_ROUTER) \
+	  --seed $(SEED) $(PNR_EXTRA) \
 	  --report $(BUILD)/pnr/report-$(SEED).json --write $(BUILD)/pnr/routed-$(SEED).json \
 	  --textcfg $(BUILD)/pnr/$(TOP)-$(SEED).config --log $(BUILD)/pnr/nextpnr-$(SEED).log
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/nextpnr-$(SEED).log > $(BUILD)/pnr/summary-$(SEED).txt; \
@@ -63,7 +58,7 @@ pnr: $(BUILD)/pnr/$(TOP)-settings.json
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/$(TOP)-$(SEED).config $(BUILD)/pnr/$(TOP)-$(SEED).bit
 
-full: $(BUILD)/pnr/$(TOP)-settings.json
+full: synth
 	-$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed-1.json $(BUILD)/pnr/placement-1.png
 	$(MAKE) bitstream SEED=1

@@ -160,11 +160,11 @@ in the middle of the device, so that the hop to the third crossed it in one 125 
 Routing
 -------
 
-``make pnr`` routes with router2 and two settings that differ from nextpnr's defaults: a bounding-box margin of 6
-tiles around each net instead of 3, and a present-congestion weight that grows by 0.5 per iteration instead of 2.0.
-With the defaults the overuse came down to one to three thousand wires and grew again; the wires that kept it up
-lay around the trunk receive unit's client transmitters and client port 5 on the right of the device (runs 06 and
-09). nextpnr takes these settings only from the netlist, so ``scripts/pnr_settings.py`` writes them into a copy.
+``make pnr`` routes with router1, nextpnr's rip-up router, after timing-driven placement with the static placer.
+Router2 brought the overuse down to a few hundred wires within 50 to 90 iterations and then let it grow again on
+every netlist since the register bus was staged, whatever its weights, seeds or floorplan (runs 09 and 11). The
+wires that kept it up lay around the trunk receive unit's client transmitters and the buffers of client ports 4 and
+5 on the right of the device. Router1 routes the same placements in about 25 minutes.
 
 Pin check
 ---------

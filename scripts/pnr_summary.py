@@ -39,7 +39,8 @@ def main():
     if not tables:
         sys.exit("pnr summary: no clock frequency lines in the log")
 
-    routed = "Router2 time" in text and "Program finished normally" in text
+    routed = bool(re.search(r"^Info: Router[12] time", text, re.MULTILINE)) and "Routing complete." in text \
+        and "Program finished normally" in text
     stage = "routed" if routed else "placement estimate"
     failed = 0
     for name, (fmax, verdict, target) in sorted(tables[-1].items()):

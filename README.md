@@ -27,7 +27,7 @@ Other targets:
 |---|---|
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
-| `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py` and the router settings of `scripts/pnr_settings.py`, with a summary per clock; a seed is stopped after 90 minutes |
+| `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 
