@@ -686,11 +686,25 @@ records/s or 95 MB/s. The 8 MiB ring then holds 8,388,608 / 95.2 MB/s = 88 ms of
 
 Records are written in bursts of up to 16 (128 bytes) that never cross a multiple of 16 records. A burst starts when
 enough records wait to reach the next multiple of 16, or when records have waited 4,096 HyperRAM cycles (41 µs). A
-16-record burst keeps CS# low for at most 94 clocks and is followed by at least 5 clocks with CS# high, so capture
-alone can write 128 bytes every 99 clocks, at least 129 MB/s at 100 MHz. This rests on the HyperRAM timing assumed in
-the trace register description and is not yet measured. Readout bursts are served only when no capture burst is
-ready, and a burst in progress is never cut, so capture waits at most one readout burst, under 1 µs or about 12
-records at the highest record rate. The record FIFO holds 1,024 records.
+16-record write keeps CS# low for 83 clocks and is followed by at least 5 clocks with CS# high, so capture alone
+writes 128 bytes every 88 clocks, 145 MB/s at 100 MHz against the 95 MB/s needed. This rests on the HyperRAM timing
+assumed in the trace register description. Readout bursts are served only when no capture burst is ready, and a
+burst in progress is never cut. A 16-record read keeps CS# low for 85 clocks, or 112 when words are missing and the
+burst is padded, so capture waits at most 0.9 µs (1.17 µs after a short read), about 11 (14) records at the highest
+record rate. The record FIFO holds 1,024 records.
+
+The controller sits next to the bank 4 pins and the trace unit's HyperRAM side next to its block RAM, so every
+signal between them is registered at both ends.
+
+* The controller raises ``burst_ready`` three clocks before it can start an access, which is the round trip of a
+  request. The trace unit sends one ``burst_valid`` pulse, and the controller takes it in its first idle cycle.
+* The burst is chosen from sums registered a clock earlier. They cannot be stale, because nothing is in flight while
+  ``burst_ready`` is high, and a simulation assertion compares them with the live values.
+* The controller pulses ``write_pop`` a clock before it needs each record. The trace unit refills its head register
+  three clocks after the pop, one clock before the next pop. Assertions check that every pop finds the head loaded
+  and that the record dropped is the record taken.
+* Read samples pass one flop before the RWDS decode. The search window and the short-read deadline move with them,
+  which lengthens every read by one clock.
 
 The write position in the trace registers is the ring index of the next record to reach the HyperRAM. Records still
 in the record FIFO are not counted in it, so a host reads only below the write position, or the whole ring once it has
@@ -795,7 +809,9 @@ port whose logic is in reset accepts no transfer. The reset pin resets all domai
 share the 125 MHz clock and one reset. Each RGMII bridge passes its receive reset through a synchronizer of its
 own next to its pins, so its receive logic leaves reset three edges after the domain does, and the domain reset
 loads only that synchronizer. The transmit side synchronizes the clock unit's reset request itself, in three flops
-next to the TXD0 pin, and leaves reset on the third edge, as the domain does. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
+next to the TXD0 pin, and leaves reset on the third edge, as the domain does. The HyperRAM controller and the trace unit's HyperRAM side
+each take the HyperRAM domain reset through three flops of their own as an active-high value, so their logic leaves
+reset three edges after the domain does. SOFT_RESET in the global registers holds domain d in reset while its bit d is 1,
 except for the core and USB bits, which send one pulse 64 core cycles after the write.
 
 .. list-table::

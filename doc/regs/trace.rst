@@ -120,4 +120,5 @@ RWDS change 2.5 ns before and after every CK edge. Its assumptions about the dev
 * DQ and RWDS pass a 3 ns input delay and are sampled on the logic clock, so a byte is taken as it stood at the
   pins 4.5 ns after the CK edge that launched it. The device must have driven it by then and hold it past that
   instant by the input cell's hold time.
-* A 16-record burst holds CS# low for at most 94 clocks (0.94 µs), well inside the 4 µs refresh limit.
+* A 16-record write holds CS# low for 83 clocks and a 16-record read for 85, or at most 112 (1.12 µs) when the
+  read is padded, well inside the 4 µs refresh limit.

@@ -3,19 +3,19 @@ module fap_hyperram #(
   parameter int LATENCY         = 5,       // initial latency count written to CR0, 3 to 6
   parameter int RESET_CYCLES    = 200,     // RESET# low time
   parameter int POWER_UP_CYCLES = 15000,   // RESET# high to the first transaction
-  parameter int RECOVERY_CYCLES = 4        // CS# high between transactions
+  parameter int RECOVERY_CYCLES = 4        // CS# high between transactions, 4 to 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
   output logic        memory_ready,
 
   // bursts: a burst never crosses a 16-record boundary
-  input  logic        burst_valid,
+  input  logic        burst_valid,         // one cycle, sent only while burst_ready is high
   input  logic        burst_write,
   input  logic [19:0] burst_record,
   input  logic [4:0]  burst_records,       // 1 to 16
-  output logic        burst_ready,
-  output logic        write_pop,           // write_record is taken this cycle
+  output logic        burst_ready,         // a request may be sent, low again once one is taken
+  output logic        write_pop,           // write_record is taken at the end of this cycle
   input  logic [63:0] write_record,
   output logic        read_valid,
   output logic [63:0] read_record,
@@ -42,10 +42,16 @@ module fap_hyperram #(
   // count starts with tick 3, so with fixed double latency the first data clock is tick 3 + 2 * LATENCY.
   // The output enables reach the pads without the DDR cells' delay, so every enable is held TAIL
   // ticks past the last data it covers, and the read command's enable ends before the data can return.
-  localparam int FIRST_DATA   = 3 + 2 * LATENCY;
-  localparam int TAIL         = 4;
-  localparam int SEARCH_OPEN  = FIRST_DATA + 1;
-  localparam int READ_SLACK   = 16;
+  // Events near the start of an access are decoded from the tick, events near its end from a second
+  // counter that reaches zero at the end of the data clocks, so every decode is a compare with a constant.
+  localparam int FIRST_DATA    = 3 + 2 * LATENCY;
+  localparam int TAIL          = 4;
+  localparam int SEARCH_OPEN   = FIRST_DATA + 2;       // one tick later than at the pins, for the sample flops
+  localparam int READ_SLACK    = 16;
+  localparam int REGISTER_END  = 5;                    // CR0 is sent in tick 4
+  localparam int REGISTER_OE   = REGISTER_END + TAIL;
+  localparam int READ_OE       = FIRST_DATA - TAIL;
+  localparam int POP_PHASE     = (FIRST_DATA - 3) % 4;
   localparam logic [3:0]  LATENCY_CODE = 4'(LATENCY - 5);
   localparam logic [15:0] CR0 = {1'b1, 3'b000, 4'b1111, LATENCY_CODE, 1'b1, 1'b1, 2'b11};
   localparam logic [47:0] CA_CR0_WRITE = 48'h6000_0100_0000;
@@ -56,40 +62,89 @@ module fap_hyperram #(
     $error("fap_hyperram: LATENCY %0d is not 3 to 6", LATENCY);
   end
 
+  if (RECOVERY_CYCLES < 4 || RECOVERY_CYCLES > 8) begin : g_bad_recovery
+    $error("fap_hyperram: RECOVERY_CYCLES %0d is not 4 to 8", RECOVERY_CYCLES);
+  end
+
   typedef enum logic [2:0] {INIT, CONFIGURE, IDLE, ACCESS, RECOVER} state_e;
 
   state_e      state;
   logic [6:0]  tick;
+  logic [7:0]  to_end;                 // ticks to the first tick after the data clocks, signed
   logic        is_write;
   logic        is_register;
-  logic [4:0]  records;
+  logic        reading;
+  logic [4:0]  pops_left;
   logic [47:0] command;
   logic [INIT_BITS-1:0] init_count;
   logic [2:0]  recover_count;
-  logic [63:0] write_shift;
-  logic [1:0]  write_word;
-  logic [6:0]  data_end;               // first tick after the data clocks
-  logic        capture_done;
+  logic        take;
+  logic        leave;
+  logic        capturing;              // words of a read still to come
+  logic        data_over;              // past the data clocks of a read
 
-  assign burst_ready = (state == IDLE);
-  assign data_end    = 7'(FIRST_DATA) + {records, 2'b00};
+  // LOCAL RESET
+  // The domain reset is taken again here as an active-high value, so that the last stage drives the reset
+  // pins of the controller directly. An active-low reset costs an inverter, which the placer can put anywhere.
+  (* keep *) logic [2:0] reset_stages;
+  logic                  local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_stages <= '1;
+    else        reset_stages <= {reset_stages[1:0], 1'b0};
+  end
+
+  assign local_rst_n = !reset_stages[2];
+
+  // REQUEST
+  // Requests come from logic that can sit far from the pins, so they land in flops before any decode.
+  logic        request_seen;
+  logic        request_write;
+  logic [19:0] request_record;
+  logic [4:0]  request_records;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      request_seen    <= 1'b0;
+      request_write   <= 1'b0;
+      request_record  <= '0;
+      request_records <= '0;
+    end else begin
+      request_seen    <= burst_valid;
+      request_write   <= burst_write;
+      request_record  <= burst_record;
+      request_records <= burst_records;
+    end
+  end
+
+  assign take = (state == IDLE) && request_seen;
 
   // SEQUENCE
   // RESET# stays high through a reset of this domain and falls only once CS# has had time to rise
   // through the output cells, so a transaction cut by the reset never sees the device reset under it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    if (reading) leave = !capturing && data_over;
+    else         leave = (state == ACCESS) && (to_end == 8'(-(TAIL + 1)));
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       state         <= INIT;
       init_count    <= '0;
       memory_ready  <= 1'b0;
       io_reset_n    <= 1'b1;
       tick          <= '0;
+      to_end        <= '0;
       is_write      <= 1'b0;
       is_register   <= 1'b0;
-      records       <= '0;
+      reading       <= 1'b0;
       command       <= '0;
       recover_count <= '0;
+      burst_ready   <= 1'b0;
     end else begin
+      tick   <= tick + 1'b1;
+      to_end <= to_end - 1'b1;
+
       case (state)
         INIT: begin
           init_count <= init_count + 1'b1;
@@ -101,33 +156,35 @@ module fap_hyperram #(
         CONFIGURE: begin
           is_write    <= 1'b1;
           is_register <= 1'b1;
-          records     <= '0;
+          reading     <= 1'b0;
           command     <= CA_CR0_WRITE;
           tick        <= '0;
+          to_end      <= 8'(REGISTER_END);
           state       <= ACCESS;
         end
 
-        IDLE: if (burst_valid) begin
-          is_write    <= burst_write;
+        IDLE: if (take) begin
+          is_write    <= request_write;
           is_register <= 1'b0;
-          records     <= burst_records;
-          command     <= {!burst_write, 1'b0, 1'b1, 10'h0, burst_record[19:1], 13'h0, burst_record[0], 2'b00};
+          reading     <= !request_write;
+          command     <= {!request_write, 1'b0, 1'b1, 10'h0, request_record[19:1], 13'h0, request_record[0], 2'b00};
           tick        <= '0;
+          to_end      <= 8'(FIRST_DATA) + {1'b0, request_records, 2'b00};
+          burst_ready <= 1'b0;
           state       <= ACCESS;
         end
 
-        ACCESS: begin
-          tick <= tick + 1'b1;
-          if ((is_register && tick == 7'(5 + TAIL + 1)) ||
-              (!is_register && is_write && tick == data_end + 7'(TAIL + 1)) ||
-              (!is_register && !is_write && capture_done)) begin
-            recover_count <= '0;
-            state         <= RECOVER;
-          end
+        ACCESS: if (leave) begin
+          reading       <= 1'b0;
+          recover_count <= '0;
+          state         <= RECOVER;
         end
 
+        // The request flag is raised three cycles before IDLE, which is the round trip through the flops
+        // at both ends of the request, so a waiting burst is taken in the first IDLE cycle.
         RECOVER: begin
           recover_count <= recover_count + 1'b1;
+          if (recover_count == 3'(RECOVERY_CYCLES - 4)) burst_ready <= 1'b1;
           if (recover_count == 3'(RECOVERY_CYCLES - 1)) begin
             memory_ready <= 1'b1;
             state        <= IDLE;
@@ -139,56 +196,96 @@ module fap_hyperram #(
     end
   end
 
-  // WRITE DATA
-  assign write_pop = (state == ACCESS) && is_write && !is_register &&
-                     (tick >= 7'(FIRST_DATA - 1)) && (tick < data_end - 7'd1) && (write_word == 2'd3);
+  // PIN WINDOWS
+  // Each window flop holds, for the current tick, whether its pin is active. It is set and cleared one
+  // tick ahead from a decode of the tick or of to_end.
+  logic ck_window, dq_oe_window, rwds_oe_window;
+  logic writing_memory;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_shift <= '0;
-      write_word  <= '0;
-    end else if (state != ACCESS || tick < 7'(FIRST_DATA - 1)) begin
-      write_word <= 2'd3;
+  assign writing_memory = is_write && !is_register;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      ck_window      <= 1'b0;
+      dq_oe_window   <= 1'b0;
+      rwds_oe_window <= 1'b0;
+    end else if (state != ACCESS || leave) begin
+      ck_window      <= 1'b0;
+      dq_oe_window   <= 1'b0;
+      rwds_oe_window <= 1'b0;
     end else begin
-      write_word <= write_word + 1'b1;
-      if (write_pop) write_shift <= write_record;
-      else           write_shift <= write_shift >> 16;
+      if (tick == 7'd0)        ck_window <= 1'b1;
+      else if (to_end == 8'd1) ck_window <= 1'b0;
+
+      if (tick == 7'd0)                                 dq_oe_window <= 1'b1;
+      else if (is_register && tick == 7'(REGISTER_OE)) dq_oe_window <= 1'b0;
+      else if (!is_write && tick == 7'(READ_OE))       dq_oe_window <= 1'b0;
+
+      if (writing_memory && tick == 7'(FIRST_DATA - 3)) rwds_oe_window <= 1'b1;
+      else if (to_end == 8'(-TAIL))                     rwds_oe_window <= 1'b0;
+    end
+  end
+
+  // WRITE DATA
+  // A record is taken one tick before the shift register needs it, into a holding register that has no
+  // logic in front of it, because write_record comes from the far side of the interface.
+  logic        data_soon;              // from tick FIRST_DATA - 3 of a memory write
+  logic        pop_due;
+  logic        write_load;
+  logic [63:0] write_hold;
+  logic [63:0] write_shift;
+
+  assign pop_due = writing_memory && data_soon && (pops_left != 0) && (tick[1:0] == 2'(POP_PHASE));
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      data_soon   <= 1'b0;
+      pops_left   <= '0;
+      write_pop   <= 1'b0;
+      write_load  <= 1'b0;
+      write_hold  <= '0;
+      write_shift <= '0;
+    end else begin
+      if (take) begin
+        data_soon <= 1'b0;
+        pops_left <= request_write ? request_records : 5'd0;
+      end else begin
+        if (state == ACCESS && tick == 7'(FIRST_DATA - 4)) data_soon <= 1'b1;
+        if (pop_due) pops_left <= pops_left - 1'b1;
+      end
+      if (leave) data_soon <= 1'b0;
+
+      write_pop  <= pop_due;
+      write_load <= write_pop;
+      if (write_pop) write_hold <= write_record;
+
+      if (write_load) write_shift <= write_hold;
+      else            write_shift <= write_shift >> 16;
     end
   end
 
   // PIN VALUES
-  logic        next_cs_n, next_ck, next_dq_oe, next_rwds_oe;
+  logic [1:0]  word_select;
   logic [15:0] next_dq;
 
-  always_comb begin
-    next_cs_n    = !(state == ACCESS);
-    next_ck      = 1'b0;
-    next_dq_oe   = 1'b0;
-    next_rwds_oe = 1'b0;
-    next_dq      = 16'h0;
-    if (state == ACCESS) begin
-      case (tick)
-        7'd0, 7'd1: next_dq = command[47:32];
-        7'd2:       next_dq = command[31:16];
-        7'd3:       next_dq = command[15:0];
-        default:    next_dq = is_register ? CR0 : write_shift[15:0];
-      endcase
-      if (is_register) begin
-        next_ck    = (tick >= 7'd1) && (tick <= 7'd4);
-        next_dq_oe = (tick >= 7'd1) && (tick <= 7'(4 + TAIL + 1));
-      end else if (is_write) begin
-        next_ck      = (tick >= 7'd1) && (tick < data_end);
-        next_dq_oe   = (tick >= 7'd1);
-        next_rwds_oe = (tick >= 7'(FIRST_DATA - 2)) && (tick <= data_end + 7'(TAIL));
-      end else begin
-        next_ck    = (tick >= 7'd1) && (tick < data_end);
-        next_dq_oe = (tick >= 7'd1) && (tick <= 7'(FIRST_DATA - TAIL));
-      end
-    end
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n)                    word_select <= '0;
+    else if (take || state == CONFIGURE) word_select <= '0;
+    else if (state == ACCESS && (tick == 7'd1 || tick == 7'd2 || tick == 7'd3))
+      word_select <= word_select + 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    case (word_select)
+      2'd0:    next_dq = command[47:32];
+      2'd1:    next_dq = command[31:16];
+      2'd2:    next_dq = command[15:0];
+      default: next_dq = is_register ? CR0 : write_shift[15:0];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       io_cs_n      <= 1'b1;
       io_ck_enable <= 1'b0;
       io_dq_rise   <= '0;
@@ -198,112 +295,188 @@ module fap_hyperram #(
       io_rwds_fall <= 1'b0;
       io_rwds_oe   <= 1'b0;
     end else begin
-      io_cs_n      <= next_cs_n;
-      io_ck_enable <= next_ck;
+      io_cs_n      <= (state != ACCESS);
+      io_ck_enable <= ck_window;
       io_dq_rise   <= next_dq[15:8];
       io_dq_fall   <= next_dq[7:0];
-      io_dq_oe     <= next_dq_oe;
+      io_dq_oe     <= dq_oe_window;
       io_rwds_rise <= 1'b0;
       io_rwds_fall <= 1'b0;
-      io_rwds_oe   <= next_rwds_oe;
+      io_rwds_oe   <= rwds_oe_window;
     end
   end
 
-  // READ CAPTURE
+  // READ SAMPLES
+  // The input cells' outputs go straight into flops, and the strobe decode works on those.
+  logic [7:0] sample_rise, sample_fall, previous_fall;
+  logic       rwds_rise, rwds_fall, previous_rwds_fall;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      sample_rise        <= '0;
+      sample_fall        <= '0;
+      previous_fall      <= '0;
+      rwds_rise          <= 1'b0;
+      rwds_fall          <= 1'b0;
+      previous_rwds_fall <= 1'b0;
+    end else begin
+      sample_rise        <= io_dq_in_rise;
+      sample_fall        <= io_dq_in_fall;
+      previous_fall      <= sample_fall;
+      rwds_rise          <= io_rwds_in_rise;
+      rwds_fall          <= io_rwds_in_fall;
+      previous_rwds_fall <= rwds_fall;
+    end
+  end
+
+  // READ ALIGNMENT
   // RWDS is high with the first byte of every word and low with the second. The first falling RWDS
   // after the search opens marks word 0, which starts either in the rising sample of one cycle or in
   // the falling sample of the cycle before, whatever the round trip through the pins.
   typedef enum logic [1:0] {SEARCH, EVEN, ODD} align_e;
 
   align_e      align;
-  logic [7:0]  previous_fall;
-  logic        previous_rwds_fall;
-  logic        searching;
+  logic        search_window;
+  logic        padding;
+  logic [4:0]  records_left;
+  logic [1:0]  word_index;
+  logic        odd_start, even_start, take_odd;
   logic        word_valid;
   logic [15:0] word;
-  logic [6:0]  words_left;
-  logic [1:0]  word_index;
-  logic [47:0] record_low;
-  logic        padding;
+  logic        last_record;
 
-  assign searching = (state == ACCESS) && !is_write && (tick >= 7'(SEARCH_OPEN)) && (words_left != 0);
+  assign odd_start   = (align == SEARCH) && search_window && previous_rwds_fall && !rwds_rise;
+  assign even_start  = (align == SEARCH) && search_window && rwds_rise && !rwds_fall;
+  assign take_odd    = (align == ODD) || odd_start;
+  assign word_valid  = capturing && !padding && ((align != SEARCH) || odd_start || even_start);
+  assign word        = take_odd ? {previous_fall, sample_rise} : {sample_rise, sample_fall};
+  assign last_record = (records_left == 5'd1);
 
-  always_comb begin
-    word_valid = 1'b0;
-    word       = {io_dq_in_rise, io_dq_in_fall};
-    case (align)
-      EVEN: word_valid = 1'b1;
-      ODD: begin
-        word_valid = 1'b1;
-        word       = {previous_fall, io_dq_in_rise};
-      end
-      default: if (searching) begin
-        if (previous_rwds_fall == 1'b1 && io_rwds_in_rise == 1'b0) begin
-          word_valid = 1'b1;
-          word       = {previous_fall, io_dq_in_rise};
-        end else if (io_rwds_in_rise == 1'b1 && io_rwds_in_fall == 1'b0) begin
-          word_valid = 1'b1;
-        end
-      end
-    endcase
-    if (words_left == 0 || padding) word_valid = 1'b0;
-  end
+  logic        word_valid_q;
+  logic [15:0] word_q;
+  logic        record_end;
+  logic        pad_record;
 
-  assign capture_done = (words_left == 0) && (tick > data_end);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      align              <= SEARCH;
-      previous_fall      <= '0;
-      previous_rwds_fall <= 1'b0;
-      words_left         <= '0;
-      word_index         <= '0;
-      record_low         <= '0;
-      read_valid         <= 1'b0;
-      read_record        <= '0;
-      read_fault         <= 1'b0;
-      padding            <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      align         <= SEARCH;
+      search_window <= 1'b0;
+      data_over     <= 1'b0;
+      capturing     <= 1'b0;
+      padding       <= 1'b0;
+      records_left  <= '0;
+      word_index    <= '0;
+      word_valid_q  <= 1'b0;
+      word_q        <= '0;
+      record_end    <= 1'b0;
+      pad_record    <= 1'b0;
+      read_fault    <= 1'b0;
     end else begin
-      previous_fall      <= io_dq_in_fall;
-      previous_rwds_fall <= io_rwds_in_fall;
-      read_valid         <= 1'b0;
-      read_fault         <= 1'b0;
+      word_valid_q <= word_valid;
+      word_q       <= word;
+      record_end   <= word_valid && (word_index == 2'd3);
+      pad_record   <= padding && capturing;
+      read_fault   <= 1'b0;
 
-      if (state == IDLE && burst_valid && !burst_write) begin
-        words_left <= {burst_records, 2'b00};
-        word_index <= '0;
-        align      <= SEARCH;
-        padding    <= 1'b0;
-      end
+      if (take) begin
+        align         <= SEARCH;
+        search_window <= 1'b0;
+        data_over     <= 1'b0;
+        capturing     <= !request_write;
+        padding       <= 1'b0;
+        records_left  <= request_records;
+        word_index    <= '0;
+      end else begin
+        if (reading && tick == 7'(SEARCH_OPEN - 1)) search_window <= 1'b1;
+        if (to_end == 8'd0)                         data_over     <= 1'b1;
 
-      if (word_valid) begin
-        if (align == SEARCH) begin
-          if (previous_rwds_fall == 1'b1 && io_rwds_in_rise == 1'b0) align <= ODD;
-          else                                                        align <= EVEN;
+        if (word_valid) begin
+          if (align == SEARCH) align <= odd_start ? ODD : EVEN;
+          word_index <= word_index + 1'b1;
+          if (word_index == 2'd3) begin
+            records_left <= records_left - 1'b1;
+            if (last_record) begin
+              capturing <= 1'b0;
+              align     <= SEARCH;
+            end
+          end
         end
-        words_left <= words_left - 1'b1;
-        word_index <= word_index + 1'b1;
-        record_low <= {word, record_low[47:16]};
-        if (word_index == 2'd3) begin
-          read_valid  <= 1'b1;
-          read_record <= {word, record_low};
-        end
-        if (words_left == 7'd1) align <= SEARCH;
-      end
 
-      // Missing words become zero records so the reader still gets every record it asked for.
-      if (state == ACCESS && !is_write && words_left != 0 && tick == data_end + 7'(READ_SLACK)) begin
-        padding    <= 1'b1;
-        read_fault <= 1'b1;
-        align      <= SEARCH;
+        // Missing words become zero records so the reader still gets every record it asked for.
+        if (reading && capturing && to_end == 8'(-(READ_SLACK + 1))) begin
+          padding    <= 1'b1;
+          read_fault <= 1'b1;
+          align      <= SEARCH;
+        end
+        if (padding && capturing) begin
+          records_left <= records_left - 1'b1;
+          word_index   <= '0;
+          if (last_record) capturing <= 1'b0;
+        end
       end
-      if (padding && words_left != 0) begin
-        words_left  <= (words_left - 7'd1) & ~7'd3;
-        word_index  <= '0;
-        read_valid  <= 1'b1;
-        read_record <= '0;
-      end
+      if (leave) search_window <= 1'b0;
     end
   end
+
+  // RECORD ASSEMBLY
+  logic [47:0] record_low;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      record_low  <= '0;
+      read_valid  <= 1'b0;
+      read_record <= '0;
+    end else begin
+      if (word_valid_q) record_low <= {word_q, record_low[47:16]};
+      read_valid <= record_end || pad_record;
+      if (pad_record)      read_record <= '0;
+      else if (record_end) read_record <= {word_q, record_low};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The window flops and the pop are made a tick ahead. These checks compare each of them, at the tick it
+  // is used, with the plain decode of the tick against the end of the data clocks.
+  logic [6:0] check_end;
+  logic       check_pop;
+
+  always_ff @(posedge clk) begin
+    if (state == CONFIGURE) check_end <= 7'(REGISTER_END);
+    else if (take)          check_end <= 7'(FIRST_DATA) + {request_records, 2'b00};
+  end
+
+  assign check_pop = (state == ACCESS) && writing_memory && (tick + 1'b1 >= 7'(FIRST_DATA - 1)) &&
+                     (tick + 1'b1 < check_end - 7'd1) && (2'(tick + 1'b1 - 7'(FIRST_DATA - 1)) == 2'd0);
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   !request_seen || (state == IDLE && burst_ready))
+    else $error("fap_hyperram: burst request seen outside IDLE");
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   !take || (request_records != 5'd0 && 6'(request_record[3:0]) + 6'(request_records) <= 6'd16))
+    else $error("fap_hyperram: burst of %0d records from record %0d crosses a 16-record boundary",
+                request_records, request_record);
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   ck_window == (state == ACCESS && tick >= 7'd1 && tick < check_end))
+    else $error("fap_hyperram: CK window differs from the tick decode at tick %0d", tick);
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   dq_oe_window == (state == ACCESS && tick >= 7'd1 &&
+                                    (writing_memory || tick <= 7'(is_register ? REGISTER_OE : READ_OE))))
+    else $error("fap_hyperram: DQ enable window differs from the tick decode at tick %0d", tick);
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   rwds_oe_window == (state == ACCESS && writing_memory && tick >= 7'(FIRST_DATA - 2) &&
+                                      tick <= check_end + 7'(TAIL)))
+    else $error("fap_hyperram: RWDS enable window differs from the tick decode at tick %0d", tick);
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   write_pop == check_pop)
+    else $error("fap_hyperram: write pop differs from the tick decode at tick %0d", tick);
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   !(state == ACCESS && !reading) || leave == (tick == check_end + 7'(TAIL + 1)))
+    else $error("fap_hyperram: write access ends away from tick %0d", check_end + 7'(TAIL + 1));
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   !(state == ACCESS && reading) || data_over == (tick > check_end))
+    else $error("fap_hyperram: data_over differs from the tick decode at tick %0d", tick);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

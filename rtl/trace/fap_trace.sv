@@ -204,18 +204,32 @@ module fap_trace #(
     end
   end
 
+  // HYPERRAM RESET
+  // The domain reset is taken again here as an active-high value, so that the last stage drives the reset
+  // pins of this side directly. An active-low reset costs an inverter, which the placer can put anywhere.
+  (* keep *) logic [2:0] hram_reset_stages;
+  logic                  hram_local_rst_n;
+
+  always_ff @(posedge hram_clk or negedge hram_rst_n) begin
+    if (!hram_rst_n) hram_reset_stages <= '1;
+    else             hram_reset_stages <= {hram_reset_stages[1:0], 1'b0};
+  end
+
+  assign hram_local_rst_n = !hram_reset_stages[2];
+
   // CROSSING TO THE HYPERRAM DOMAIN
   logic        hram_entry_valid;
   logic        hram_entry_pop;
   logic [64:0] hram_entry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        entry_write_flush, entry_read_flush;   // entries are whole records
+  logic        entry_write_flush;                     // entries are whole records
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        entry_read_flush;
 
   fap_async_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) u_entries (
     .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(fifo_push), .wr_data(fifo_entry),
     .wr_ready(fifo_ready), .wr_flush(entry_write_flush),
-    .rd_clk(hram_clk), .rd_rst_n(hram_rst_n), .rd_en(hram_entry_pop), .rd_valid(hram_entry_valid),
+    .rd_clk(hram_clk), .rd_rst_n(hram_local_rst_n), .rd_en(hram_entry_pop), .rd_valid(hram_entry_valid),
     .rd_data(hram_entry), .rd_flush(entry_read_flush)
   );
 
@@ -372,6 +386,37 @@ module fap_trace #(
   assign fault_event = fault_toggle_core != fault_toggle_seen;
 
   // HYPERRAM DOMAIN
+  // CONTROLLER INPUTS
+  // Every signal from the controller lands in a flop before any logic, because the controller sits at
+  // the pins and this side next to its block RAM.
+  logic        ready_seen;
+  logic        pop_seen;
+  logic        fault_seen;
+  logic        memory_valid_seen;
+  logic [63:0] memory_record_seen;
+
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      ready_seen         <= 1'b0;
+      pop_seen           <= 1'b0;
+      fault_seen         <= 1'b0;
+      memory_valid_seen  <= 1'b0;
+      memory_record_seen <= '0;
+    end else begin
+      ready_seen         <= burst_ready;
+      pop_seen           <= write_pop;
+      fault_seen         <= read_fault;
+      memory_valid_seen  <= memory_read_valid;
+      memory_record_seen <= memory_read_record;
+    end
+  end
+
+  // ENTRY STAGE
+  // The crossing's output is registered before use, so that its distributed memory drives flops only.
+  logic        entry_valid;
+  logic [64:0] entry;
+  logic        entry_take;
+
   // RECORD FIFO
   logic [FIFO_LOG2:0]   fifo_write_pointer;
   logic [FIFO_LOG2:0]   fifo_read_pointer;
@@ -382,14 +427,15 @@ module fap_trace #(
   logic [63:0]          fifo_data;
   logic [FIFO_LOG2+1:0] available;
 
-  // The memory holds one entry more than the count admits, which keeps the full test a compare.
+  // The memory holds one entry more than the count admits, which keeps the full test a bit test.
   // The head is a register behind the block RAM, whose own output is too slow to feed the
-  // controller directly; pops are at least four cycles apart, so a refill takes only two.
-  assign fifo_write = hram_entry_valid && !hram_entry[64] && (available < (FIFO_LOG2+2)'(1 << FIFO_LOG2));
-  assign fifo_read  = (fifo_write_pointer != fifo_read_pointer) && !fifo_read_pending && (!head_valid || write_pop);
+  // controller directly. Pops are four cycles apart and a refill takes three, counted from the pop
+  // as the controller makes it.
+  assign fifo_write = entry_valid && !entry[64] && (available[FIFO_LOG2+1:FIFO_LOG2] == 2'b00);
+  assign fifo_read  = (fifo_write_pointer != fifo_read_pointer) && !fifo_read_pending && (!head_valid || pop_seen);
 
   fap_mem_sdp #(.DEPTH(1 << FIFO_LOG2), .WIDTH(64)) u_records (
-    .wr_clk(hram_clk), .wr_en(fifo_write), .wr_addr(fifo_write_pointer[FIFO_LOG2-1:0]), .wr_data(hram_entry[63:0]),
+    .wr_clk(hram_clk), .wr_en(fifo_write), .wr_addr(fifo_write_pointer[FIFO_LOG2-1:0]), .wr_data(entry[63:0]),
     .rd_clk(hram_clk), .rd_en(fifo_read), .rd_addr(fifo_read_pointer[FIFO_LOG2-1:0]), .rd_data(fifo_data)
   );
 
@@ -402,30 +448,24 @@ module fap_trace #(
   logic                 start_now;
   logic [FLUSH_BITS-1:0] flush_count;
   logic                 flush_due;             // flush time passed or a start marker waits
-  logic [4:0]           write_room;
-  logic [4:0]           write_length;
-  logic                 write_go;
   logic [4:0]           write_left;
 
-  assign start_waiting  = hram_entry_valid && hram_entry[64];
+  assign start_waiting  = entry_valid && entry[64];
   assign start_now      = start_waiting && (available == 0) && (write_left == 0);
-  assign hram_entry_pop = fifo_write || start_now;
-
-  assign write_room   = 5'd16 - {1'b0, write_pointer[3:0]};
-  assign write_length = (available >= (FIFO_LOG2+2)'(write_room)) ? write_room : 5'(available);
-  assign write_go     = (available >= (FIFO_LOG2+2)'(write_room)) || ((available != 0) && flush_due);
+  assign entry_take     = fifo_write || start_now;
+  assign hram_entry_pop = !entry_valid || entry_take;
 
   // READER
   logic                 command_valid;
   logic                 command_pop;
   logic [35:0]          command;
+  logic                 command_held;
+  logic [35:0]          command_entry;
+  logic                 command_take;
   logic [RING_LOG2-1:0] read_next;
   logic [15:0]          read_remaining;
-  logic [4:0]           read_room;
-  logic [4:0]           read_length;
-  logic                 read_go;
   logic                 read_abort;
-  logic [4:0]           read_inflight;
+  logic [5:0]           read_inflight;
   logic [BUFFER_LOG2:0] buffer_write_pointer;
   logic [BUFFER_LOG2:0] buffer_read_pointer;
   logic                 buffer_head_valid;
@@ -438,35 +478,75 @@ module fap_trace #(
   logic [BUFFER_LOG2+1:0] buffer_occupancy;  // buffer, head and records still to come from memory
   logic [63:0]          buffer_head;
 
-  assign read_room        = 5'd16 - {1'b0, read_next[3:0]};
-  assign read_length      = (read_remaining >= 16'(read_room)) ? read_room : 5'(read_remaining);
-  assign read_go          = (read_remaining != 0) && !read_abort &&
-                            (buffer_occupancy <= (BUFFER_LOG2+2)'((1 << BUFFER_LOG2) - 16));
-  assign command_pop      = command_valid && (read_remaining == 0) && !read_abort;
+  assign command_take = command_held && (read_remaining == 0) && !read_abort;
+  assign command_pop  = !command_held || command_take;
 
   // BURST CHOICE
-  // Writes always win, so readout only ever takes what capture leaves. The choice is registered
-  // and dropped for a cycle after each acceptance, which the controller spends in its access anyway.
-  logic burst_accept;
+  // Writes always win, so readout only ever takes what capture leaves. The choice is made from sums
+  // registered a cycle earlier. They cannot have gone stale, because no burst is in flight while the
+  // controller asks for one, so records only arrive and read space only grows.
+  logic [4:0]           write_room;
+  logic [4:0]           read_room;
+  logic                 write_due;
+  logic                 read_due;
+  logic [4:0]           write_length;
+  logic [4:0]           read_length;
+  logic [RING_LOG2-1:0] write_first;
+  logic [RING_LOG2-1:0] read_first;
+  logic                 issued;                // sent, and the controller's ready not yet seen low
+  logic                 issue;
+  logic                 issue_write;
+  logic                 issue_read;
 
-  assign burst_accept = burst_valid && burst_ready;
+  assign write_room = 5'd16 - {1'b0, write_pointer[3:0]};
+  assign read_room  = 5'd16 - {1'b0, read_next[3:0]};
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n) begin
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      write_due    <= 1'b0;
+      write_length <= '0;
+      write_first  <= '0;
+      read_due     <= 1'b0;
+      read_length  <= '0;
+      read_first   <= '0;
+    end else begin
+      write_due    <= (available >= (FIFO_LOG2+2)'(write_room)) || ((available != 0) && flush_due);
+      write_length <= (available >= (FIFO_LOG2+2)'(write_room)) ? write_room : 5'(available);
+      write_first  <= write_pointer;
+      read_due     <= (read_remaining != 0) && (buffer_occupancy <= (BUFFER_LOG2+2)'((1 << BUFFER_LOG2) - 16));
+      read_length  <= (read_remaining >= 16'(read_room)) ? read_room : 5'(read_remaining);
+      read_first   <= read_next;
+    end
+  end
+
+  assign issue       = ready_seen && !issued && (write_due || (read_due && !read_abort));
+  assign issue_write = issue && write_due;
+  assign issue_read  = issue && !write_due;
+
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      issued        <= 1'b0;
       burst_valid   <= 1'b0;
       burst_write   <= 1'b0;
       burst_record  <= '0;
       burst_records <= '0;
     end else begin
-      burst_valid   <= memory_ready && (write_go || read_go) && !burst_accept;
-      burst_write   <= write_go;
-      burst_record  <= write_go ? write_pointer : read_next;
-      burst_records <= write_go ? write_length : read_length;
+      if (!ready_seen) issued <= 1'b0;
+      else if (issue)  issued <= 1'b1;
+
+      burst_valid <= issue;
+      if (issue) begin
+        burst_write   <= write_due;
+        burst_record  <= write_due ? write_first : read_first;
+        burst_records <= write_due ? write_length : read_length;
+      end
     end
   end
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n) begin
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      entry_valid        <= 1'b0;
+      entry              <= '0;
       fifo_write_pointer <= '0;
       fifo_read_pointer  <= '0;
       available          <= '0;
@@ -479,30 +559,37 @@ module fap_trace #(
       flush_due          <= 1'b0;
       write_left         <= '0;
     end else begin
+      if (entry_read_flush) begin
+        entry_valid <= 1'b0;
+      end else if (hram_entry_pop) begin
+        entry_valid <= hram_entry_valid;
+        entry       <= hram_entry;
+      end
+
       if (fifo_write) fifo_write_pointer <= fifo_write_pointer + 1'b1;
       if (fifo_read)  fifo_read_pointer  <= fifo_read_pointer + 1'b1;
-      available <= available + (FIFO_LOG2+2)'(fifo_write) - (FIFO_LOG2+2)'(write_pop);
+      available <= available + (FIFO_LOG2+2)'(fifo_write) - (FIFO_LOG2+2)'(pop_seen);
       fifo_read_pending <= fifo_read;
       if (fifo_read_pending) begin
         head_valid   <= 1'b1;
         write_record <= fifo_data;
-      end else if (write_pop) begin
+      end else if (pop_seen) begin
         head_valid <= 1'b0;
       end
 
-      if (burst_accept && burst_write) write_left <= burst_records;
-      else if (write_pop)                         write_left <= write_left - 1'b1;
+      if (issue_write)   write_left <= write_length;
+      else if (pop_seen) write_left <= write_left - 1'b1;
 
       if (start_now) begin
         write_pointer <= '0;
         wrapped       <= 1'b0;
-      end else if (write_pop) begin
+      end else if (pop_seen) begin
         write_pointer <= write_pointer + 1'b1;
         if (write_pointer == '1) wrapped <= 1'b1;
       end
 
-      if (available == 0 || (burst_accept && burst_write)) flush_count <= '0;
-      else if (flush_count != FLUSH_BITS'(FLUSH_CYCLES))               flush_count <= flush_count + 1'b1;
+      if (available == 0 || issue_write)                  flush_count <= '0;
+      else if (flush_count != FLUSH_BITS'(FLUSH_CYCLES)) flush_count <= flush_count + 1'b1;
       flush_due <= start_waiting || (flush_count == FLUSH_BITS'(FLUSH_CYCLES));
     end
   end
@@ -512,18 +599,20 @@ module fap_trace #(
   // records still arriving from memory are discarded.
   logic response_write_ready;
 
-  assign buffer_write = memory_read_valid && !read_abort;
+  assign buffer_write = memory_valid_seen && !read_abort;
   assign buffer_read  = (buffer_write_pointer != buffer_read_pointer) && !buffer_read_pending &&
                         (!buffer_head_valid || buffer_pop);
   assign buffer_pop   = buffer_head_valid && response_write_ready;
 
   fap_mem_sdp #(.DEPTH(1 << BUFFER_LOG2), .WIDTH(64)) u_buffer (
-    .wr_clk(hram_clk), .wr_en(buffer_write), .wr_addr(buffer_write_pointer[BUFFER_LOG2-1:0]), .wr_data(memory_read_record),
+    .wr_clk(hram_clk), .wr_en(buffer_write), .wr_addr(buffer_write_pointer[BUFFER_LOG2-1:0]), .wr_data(memory_record_seen),
     .rd_clk(hram_clk), .rd_en(buffer_read), .rd_addr(buffer_read_pointer[BUFFER_LOG2-1:0]), .rd_data(buffer_data)
   );
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n) begin
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      command_held         <= 1'b0;
+      command_entry        <= '0;
       read_next            <= '0;
       read_remaining       <= '0;
       read_abort           <= 1'b0;
@@ -536,24 +625,31 @@ module fap_trace #(
       buffer_occupancy     <= '0;
       buffer_popped        <= 1'b0;
     end else begin
+      if (command_read_flush) begin
+        command_held <= 1'b0;
+      end else if (command_pop) begin
+        command_held  <= command_valid;
+        command_entry <= command;
+      end
+
       buffer_popped <= buffer_pop;
       if (read_abort)
         buffer_occupancy <= '0;
       else
-        buffer_occupancy <= buffer_occupancy + (BUFFER_LOG2+2)'(burst_accept && !burst_write ? burst_records : 5'd0)
+        buffer_occupancy <= buffer_occupancy + (BUFFER_LOG2+2)'(issue_read ? read_length : 5'd0)
                             - (BUFFER_LOG2+2)'(buffer_popped);
 
-      if (command_pop) begin
-        read_next      <= command[35:16];
-        read_remaining <= command[15:0];
-      end else if (burst_accept && !burst_write) begin
-        read_next      <= read_next + RING_LOG2'(burst_records);
-        read_remaining <= read_remaining - 16'(burst_records);
+      if (command_take) begin
+        read_next      <= command_entry[35:16];
+        read_remaining <= command_entry[15:0];
+      end else if (issue_read) begin
+        read_next      <= read_next + RING_LOG2'(read_length);
+        read_remaining <= read_remaining - 16'(read_length);
       end
 
-      if (burst_accept && !burst_write)
-        read_inflight <= read_inflight + burst_records - 5'(memory_read_valid);
-      else if (memory_read_valid)
+      if (issue_read)
+        read_inflight <= read_inflight + 6'(read_length) - 6'(memory_valid_seen);
+      else if (memory_valid_seen)
         read_inflight <= read_inflight - 1'b1;
 
       if (response_write_flush || command_read_flush) begin
@@ -582,26 +678,56 @@ module fap_trace #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The controller takes a record a cycle before this side sees the pop, and a burst is sent from sums
+  // registered a cycle before. These checks show both equal to the live values at the point of use.
+  logic [63:0] taken_record;
+
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) taken_record <= '0;
+    else if (write_pop) taken_record <= write_record;
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge hram_clk) disable iff (!hram_local_rst_n)
+                   !write_pop || head_valid)
+    else $error("fap_trace: the controller took a record before the head was loaded");
+  assert property (@(posedge hram_clk) disable iff (!hram_local_rst_n)
+                   !pop_seen || write_record == taken_record)
+    else $error("fap_trace: the head dropped is not the record the controller took");
+  assert property (@(posedge hram_clk) disable iff (!hram_local_rst_n)
+                   !issue_write || (write_first == write_pointer && write_length != 0 &&
+                                    (FIFO_LOG2+2)'(write_length) <= available &&
+                                    write_length <= write_room && write_left == 0))
+    else $error("fap_trace: write burst sent from stale sums");
+  assert property (@(posedge hram_clk) disable iff (!hram_local_rst_n)
+                   !issue_read || (read_first == read_next && read_length != 0 &&
+                                   read_length == ((read_remaining >= 16'(read_room)) ? read_room : 5'(read_remaining)) &&
+                                   buffer_occupancy <= (BUFFER_LOG2+2)'((1 << BUFFER_LOG2) - 16)))
+    else $error("fap_trace: read burst sent from stale sums");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // CROSSINGS FOR READOUT
   fap_async_fifo #(.WIDTH(36), .DEPTH_LOG2(2)) u_commands (
     .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(command_push), .wr_data({read_start, read_count}),
     .wr_ready(command_ready), .wr_flush(command_write_flush),
-    .rd_clk(hram_clk), .rd_rst_n(hram_rst_n), .rd_en(command_pop), .rd_valid(command_valid),
+    .rd_clk(hram_clk), .rd_rst_n(hram_local_rst_n), .rd_en(command_pop), .rd_valid(command_valid),
     .rd_data(command), .rd_flush(command_read_flush)
   );
 
   fap_async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) u_responses (
-    .wr_clk(hram_clk), .wr_rst_n(hram_rst_n), .wr_en(buffer_pop && !read_abort), .wr_data(buffer_head),
+    .wr_clk(hram_clk), .wr_rst_n(hram_local_rst_n), .wr_en(buffer_pop && !read_abort), .wr_data(buffer_head),
     .wr_ready(response_write_ready), .wr_flush(response_write_flush),
     .rd_clk(clk), .rd_rst_n(rst_n), .rd_en(response_pop), .rd_valid(response_valid),
     .rd_data(response_record), .rd_flush(response_flush)
   );
 
   // STATUS AND FAULTS
-  fap_sync u_snapshot_request (.clk(hram_clk), .rst_n(hram_rst_n), .d(snapshot_request), .q(snapshot_request_hram));
+  fap_sync u_snapshot_request (.clk(hram_clk), .rst_n(hram_local_rst_n), .d(snapshot_request), .q(snapshot_request_hram));
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n) begin
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
       snapshot     <= '0;
       snapshot_ack <= 1'b0;
       fault_toggle <= 1'b0;
@@ -610,7 +736,7 @@ module fap_trace #(
         snapshot     <= {wrapped, write_pointer};
         snapshot_ack <= snapshot_request_hram;
       end
-      if (read_fault) fault_toggle <= !fault_toggle;
+      if (fault_seen) fault_toggle <= !fault_toggle;
     end
   end
 
