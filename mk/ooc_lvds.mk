@@ -30,9 +30,15 @@ $(LVDS_BUILD)/%.json: $(LVDS_BUILD)/%.lint
 	  -p "synth_ecp5 -nowidelut -top $* -json $@" \
 	  -p "tee -q -o $(LVDS_BUILD)/$*.stat stat"
 
-$(LVDS_BUILD)/%.report.json: $(LVDS_BUILD)/%.json
+# Each clock gets its own target, because a single --freq would hold the core clock to the link
+# clock's figure and fail it.
+$(LVDS_BUILD)/clocks.py: mk/ooc_lvds.mk
+	mkdir -p $(@D)
+	for clock in $(LVDS_FMAX); do echo "ctx.addClock(\"$${clock%%=*}\", $${clock##*=})"; done > $@
+
+$(LVDS_BUILD)/%.report.json: $(LVDS_BUILD)/%.json $(LVDS_BUILD)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	  --freq 114 --json $< --report $@ --log $(LVDS_BUILD)/$*.pnr.log
+	  --pre-pack $(LVDS_BUILD)/clocks.py --json $< --report $@ --log $(LVDS_BUILD)/$*.pnr.log
 
 # A clock missing from the report, or a report that cannot be read, fails like a slow clock.
 $(LVDS_BUILD)/%.timing: $(LVDS_BUILD)/%.report.json
@@ -43,5 +49,6 @@ $(LVDS_BUILD)/%.timing: $(LVDS_BUILD)/%.report.json
 	[print("%s %-8s %7.2f MHz, %s %.0f" % (sys.argv[1], k, fmax[k]["achieved"] if k in fmax else 0.0, \
 	  "needs" if k in bad else "meets", need[k])) for k in need]; \
 	sys.exit(1 if bad else 0)' $< $(LVDS_FMAX) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	grep -E "LUT4|TRELLIS_FF|CCU2C|DPR16X4" $(LVDS_BUILD)/$*.stat | awk '{printf " %s %s", $$2, $$1} END {print ""}' >> $@.tmp
 	cat $@.tmp
 	mv $@.tmp $@
