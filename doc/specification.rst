@@ -642,6 +642,15 @@ port sees the line rate without pacing, about 4 words in 5 core cycles. Frames p
 needs link and 1000 Mb/s in the PHY's in-band status between frames. A frame that finds the FIFO full is cut and
 closed with an error character.
 
+The receive logic holds each word for one clock in a write stage, so the FIFO's write enable and data come straight
+from registers. A word that finds the FIFO full is seen one clock later. That clock writes nothing, drops the word
+staged behind it and ends the frame, and the error character follows in the first gap clock with room. A frame whose
+first byte arrives before that error character is in the FIFO, including the clock in which it is written, is
+dropped whole and counted in RX_OVERFLOWS. The FIFO's full compare is built from pairs of pointer bits kept apart in
+synthesis, so it maps to two LUT levels wherever the bridge is placed. The two-board testbench never fills the
+receive FIFO, so a bench of the bridge alone (``make unit-rgmii``) runs 3,000 frames against a core clock that stalls,
+with and without resets, and checks every frame and counter.
+
 On transmit, the client words cross to the ``rgmii_tx`` clock through a 16-word FIFO into a four-word queue. A frame's
 start word leaves the queue only when three more words stand behind it. The words cross from the core clock one by one
 and the core side writes faster than the line drains, so three words are enough for the frame never to run dry once it

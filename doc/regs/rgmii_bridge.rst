@@ -49,7 +49,8 @@ either side of their crossing is in reset are not counted.
    * - 0x01C
      - RX_OVERFLOWS
      - WC
-     - Frames cut because the receive FIFO was full. A cut frame is closed with an error character.
+     - Frames cut because the receive FIFO was full. A cut frame is closed with an error character. A frame that
+       begins before that error character is in the FIFO is dropped whole and counted here, whatever its preamble.
    * - 0x020
      - DOWN_DROPS
      - WC

@@ -94,8 +94,37 @@ module fap_async_fifo #(
     .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_at_wr)
   );
 
-  assign wr_ready = !wr_flush &&
-                    (wr_gray != {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]});
+  // FULL COMPARE
+  // The compare is cut into pairs of pointer bits, and each pair and the flush are kept as nets of their own,
+  // so it maps to two LUT levels whatever the write enable brings. The mapper relaxes every path up to the
+  // depth of the slowest one in the netlist, and left whole the compare took four levels beside the 125 MHz
+  // RGMII receive logic.
+  localparam int PAIRS = DEPTH_LOG2 / 2 + 1;
+
+  pointer_t                     wr_full_gray;
+  (* keep *) logic [PAIRS-1:0]  wr_differs;
+  (* keep *) logic              wr_blocked;
+
+  assign wr_full_gray = {~rd_gray_at_wr[DEPTH_LOG2 -: 2], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    localparam int LOW  = 2 * pair;
+    localparam int HIGH = 2 * pair + 1 > DEPTH_LOG2 ? DEPTH_LOG2 : 2 * pair + 1;
+    assign wr_differs[pair] = wr_gray[HIGH:LOW] != wr_full_gray[HIGH:LOW];
+  end
+
+  assign wr_blocked = wr_flush;
+  assign wr_ready   = !wr_blocked && wr_differs != '0;
+
+`ifndef SYNTHESIS
+  // The checks use the reset as a clocked disable, which lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_n && wr_ready != (!wr_flush && wr_gray != wr_full_gray))
+      $error("fap_async_fifo: grouped full compare differs from the plain one");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // READ SIDE
 

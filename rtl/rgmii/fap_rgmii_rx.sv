@@ -105,13 +105,17 @@ module fap_rgmii_rx
   logic        status_good;                            // link and 1000 Mb/s
 
   logic        write_request, write_abort, write_terminate;
-  logic        frame_word;                             // the word written belongs to a frame
+  logic        frame_word;                             // the word chosen belongs to a frame
   logic        blocked;                                // lost or flushing, as one register
   logic [35:0] write_word;
   logic        lost_at_start;
   logic        lost, lost_started;                     // a frame word found the FIFO full last clock
   logic [7:0]  symbol;
   logic        flushing;                               // FIFO flush seen one clock late, for timing
+
+  logic        stage_valid, stage_frame, stage_abort, stage_terminate, stage_error, stage_started;
+  logic [35:0] stage_word;
+  logic        write_accepted;
 
   assign symbol    = gmii_er ? XGMII_ERROR : gmii_byte;
 
@@ -133,10 +137,10 @@ module fap_rgmii_rx
     lost_at_start       = 1'b0;
 
     // FIFO FULL OR FLUSHING
-    // A frame word that finds the FIFO full is noticed one clock later, for the 125 MHz timing, and so
-    // is a flush. That clock writes nothing and ends any frame in progress. A frame of which part went
-    // out is closed with an abort word, except after a flush, because the core side then drops the
-    // partial frame on rx_flush.
+    // A frame word that finds the FIFO full is noticed one clock after its write, for the 125 MHz timing,
+    // and so is a flush. That clock writes nothing, discards the word chosen in the clock before and ends
+    // any frame in progress. A frame of which part went out is closed with an abort word, except after a
+    // flush, because the core side then drops the partial frame on rx_flush.
     if (blocked) begin
       mode_next          = MODE_GAP;
       if (gmii_dv) mode_next = MODE_DROP;
@@ -166,7 +170,7 @@ module fap_rgmii_rx
             preamble_count_next = 3'd1;
           end
         end else if (abort_pending) begin
-          write_abort = 1'b1;
+          write_abort = !stage_abort;
         end else if (lane == 2'd3) begin
           up_next = status_good;
         end
@@ -220,10 +224,10 @@ module fap_rgmii_rx
   end
 
   // WRITE REQUEST
-  // The FIFO write enable drives the FIFO pointer and memory enables, so it is a two-level function of
-  // registers. The mode and lane conditions below are kept in registers of their own, each set from the
-  // current state by its own short equation. Note that the mode is gap in the next clock exactly when
-  // RX_DV is low now.
+  // The mode and lane conditions below are kept in registers of their own, each set from the current state
+  // by its own short equation. Note that the mode is gap in the next clock exactly when RX_DV is low now.
+  // While an abort word waits in the write stage, no other abort or idle word is chosen, so the abort is
+  // never written twice and no idle word enters an open frame.
   logic in_gap, in_preamble, in_data;   // mode, one-hot
   logic gap_up;                         // gap with the port up
   logic gap_lane2_up, gap_lane3;        // gap at lane 2 with the port up, gap at lane 3
@@ -236,7 +240,7 @@ module fap_rgmii_rx
   assign start_allowed = gap_up && !abort_pending;
   assign sfd_allowed   = in_preamble || start_allowed;
 
-  assign write_request = !blocked && (
+  assign write_request = !blocked && !(in_gap && abort_pending && stage_abort) && (
       (gmii_take_sfd && sfd_allowed) ||
       (gmii_take_preamble && preamble_three) ||
       (!gmii_dv && ((in_gap && abort_pending) || write_on_idle)) ||
@@ -277,7 +281,6 @@ module fap_rgmii_rx
   end
 
   // WRITE DATA
-  // Selected apart from the write enable, from few registers, because it feeds the FIFO memory directly.
   always_comb begin
     case (mode)
       MODE_GAP:      write_word = abort_pending ? ABORT_WORD : gmii_dv ? START_WORD : IDLE_WORD;
@@ -308,8 +311,33 @@ module fap_rgmii_rx
     endcase
   end
 
-  assign fifo_wr_en   = write_request;
-  assign fifo_wr_data = write_word;
+  // WRITE STAGE
+  // The chosen word waits one clock in registers before it is written, so the FIFO pointer enable, which
+  // already holds the full compare of the Gray pointers, sees only registers from this side. A word lost to a
+  // full FIFO blocks the next clock, which drops the word staged behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid     <= 1'b0;
+      stage_word      <= IDLE_WORD;
+      stage_frame     <= 1'b0;
+      stage_abort     <= 1'b0;
+      stage_terminate <= 1'b0;
+      stage_error     <= 1'b0;
+      stage_started   <= 1'b0;
+    end else begin
+      stage_valid     <= write_request;
+      stage_word      <= write_word;
+      stage_frame     <= frame_word;
+      stage_abort     <= write_abort;
+      stage_terminate <= write_terminate;
+      stage_error     <= frame_error;
+      stage_started   <= started;
+    end
+  end
+
+  assign fifo_wr_en     = stage_valid && !blocked;
+  assign fifo_wr_data   = stage_word;
+  assign write_accepted = fifo_wr_en && fifo_wr_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,13 +365,13 @@ module fap_rgmii_rx
       preamble_count <= preamble_count_next;
       sfd_pending    <= sfd_pending_next;
       started        <= started_next;
-      abort_pending  <= abort_pending_next && !(write_abort && fifo_wr_ready);
+      abort_pending  <= abort_pending_next && !(stage_abort && write_accepted);
       frame_error    <= frame_error_next;
       port_up        <= up_next;
-      lost           <= write_request && frame_word && !fifo_wr_ready && !fifo_wr_flush;
-      lost_started   <= started;
+      lost           <= fifo_wr_en && stage_frame && !fifo_wr_ready && !fifo_wr_flush;
+      lost_started   <= stage_started;
       flushing       <= fifo_wr_flush;
-      blocked        <= (write_request && frame_word && !fifo_wr_ready) || fifo_wr_flush;
+      blocked        <= (fifo_wr_en && stage_frame && !fifo_wr_ready) || fifo_wr_flush;
     end
   end
 
@@ -355,11 +383,74 @@ module fap_rgmii_rx
       event_frame    <= 1'b0;
       event_rx_error <= 1'b0;
     end else begin
-      event_frame    <= write_terminate && fifo_wr_ready;
-      event_rx_error <= write_terminate && fifo_wr_ready && frame_error;
+      event_frame    <= stage_terminate && write_accepted;
+      event_rx_error <= stage_terminate && write_accepted && stage_error;
     end
   end
 
   assign event_overflow = lost || lost_at_start;
+
+`ifndef SYNTHESIS
+  // FRAMING AT THE FIFO PORT
+  // A frame is open from its accepted start word to its accepted terminate or abort word. The staged flags
+  // and lost_started are made a clock or two before they are used, so each is checked here against what the
+  // FIFO actually took.
+  logic written_start, written_close, written_abort, written_idle, written_error;
+  logic frame_open, frame_error_seen;
+
+  assign written_start = fifo_wr_data == START_WORD;
+  assign written_abort = fifo_wr_data == ABORT_WORD;
+  assign written_idle  = fifo_wr_data == IDLE_WORD;
+
+  always_comb begin
+    written_close = 1'b0;
+    written_error = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (fifo_wr_data[32 + i] && fifo_wr_data[8*i +: 8] == XGMII_TERM)  written_close = 1'b1;
+      if (fifo_wr_data[32 + i] && fifo_wr_data[8*i +: 8] == XGMII_ERROR) written_error = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open       <= 1'b0;
+      frame_error_seen <= 1'b0;
+    end else if (fifo_wr_flush) begin
+      frame_open       <= 1'b0;
+      frame_error_seen <= 1'b0;
+    end else if (write_accepted) begin
+      frame_open       <= written_start || (frame_open && !written_close);
+      frame_error_seen <= !written_start && frame_open && !written_close && (frame_error_seen || written_error);
+    end
+  end
+
+  // The checks use the reset as a clocked disable, which lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (in_gap != (mode == MODE_GAP))
+        $error("fap_rgmii_rx: gap register differs from the mode");
+      if ((write_abort || write_terminate) && !write_request)
+        $error("fap_rgmii_rx: abort or terminate chosen without a write");
+      if (write_accepted && written_start && frame_open)
+        $error("fap_rgmii_rx: start word written into an open frame");
+      if (write_accepted && !written_start && !written_idle && !frame_open)
+        $error("fap_rgmii_rx: frame word written outside a frame");
+      if (write_accepted && written_idle && frame_open)
+        $error("fap_rgmii_rx: idle word written into an open frame");
+      if (fifo_wr_en && stage_frame == (written_idle || stage_abort))
+        $error("fap_rgmii_rx: staged frame flag differs from the word written");
+      if (write_accepted && (stage_abort || stage_terminate) != written_close)
+        $error("fap_rgmii_rx: staged end flags differ from the word written");
+      if (write_accepted && stage_abort && !(written_abort && frame_open && abort_pending && !stage_terminate))
+        $error("fap_rgmii_rx: abort word written with no cut frame open");
+      if (write_accepted && stage_terminate && stage_error != (frame_error_seen || written_error))
+        $error("fap_rgmii_rx: staged error flag differs from the frame written");
+      if (blocked && lost && lost_started != frame_open)
+        $error("fap_rgmii_rx: lost frame recorded as %0s", lost_started ? "started" : "not started");
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
