@@ -36,7 +36,7 @@ SEEDS ?= 1 2 3 4
 
 # Router1, nextpnr's rip-up router. Router2 brought the overuse of this design down to a few hundred wires within
 # 50 to 90 iterations and then let it grow again, whatever its weights, seeds or floorplans (runs/09, runs/11);
-# router1 finishes in about 25 minutes.
+# router1 finishes a seed in 16 to 27 minutes (runs/11, runs/12).
 PNR_ROUTER   ?= router1
 # A seed that does not route is stopped after 90 minutes, and its summary says it did not route.
 PNR_TIMEOUT  ?= 5400

@@ -87,8 +87,8 @@ of the repository.
        the PCLKT3 pin that the forwarded clock leaves, and a receive clock may sit in the neighbouring bank of its
        side.
      - ``make pins-check``, and the full-device place and route
-     - pins-check passes; the device places and routes with every pin on its site (run 09: commit 28f62a2, and
-       2357e9d without timing-driven placement)
+     - pins-check passes; the device places and routes with every pin on its site and every clock meets its target
+       on seeds 1 to 4 (run 12, commit accb55e)
    * - R8
      - medium
      - The reference model predicted egress from the stamp alone. A 1522-byte frame arrives 474 to 476 cycles after

@@ -164,7 +164,7 @@ Routing
 Router2 brought the overuse down to a few hundred wires within 50 to 90 iterations and then let it grow again on
 every netlist since the register bus was staged, whatever its weights, seeds or floorplan (runs 09 and 11). The
 wires that kept it up lay around the trunk receive unit's client transmitters and the buffers of client ports 4 and
-5 on the right of the device. Router1 routes the same placements in about 25 minutes.
+5 on the right of the device. Router1 routes the same placements in 16 to 27 minutes (runs 11 and 12).
 
 Pin check
 ---------

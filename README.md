@@ -14,7 +14,8 @@ make test
 
 It runs the Verilator and read_slang lint of the whole top, the pin check against the Trellis database (and its
 rejected bad cases), the document check, the flow checks on bad input, the CI cases of the two-board testbench (short
-and r9, with the model self-test and the reference-model unit tests), synthesis of the whole design with
+and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
+stalling core clock (`make unit-rgmii`), synthesis of the whole design with
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
@@ -61,45 +62,42 @@ Figures below name the commit and the run record in `runs/` they come from.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | 2357e9d, runs/10 |
-| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | 2357e9d, runs/10 |
-| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | 2357e9d, runs/10 |
-| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | 2357e9d, runs/10 |
-| Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | 2357e9d, runs/10 |
+| Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | accb55e, runs/12 |
+| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | accb55e, runs/12 |
+| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | accb55e, runs/12 |
+| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | accb55e, runs/12 |
+| Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
+| RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | c557375, `make mutants` in the CI run |
-| Utilization | fits, above plan | 59,559 of 83,640 LUTs after packing (71%), 31,697 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | c557375, `make pack` in the CI run |
-| Place and route of the whole device | routed, timing not met | 2357e9d routes on seed 3 without timing-driven placement (router2, 190 iterations, run N3) and 28f62a2 on seeds 3 and 1 with it (270 and 307 iterations); bitstreams built from both; timing-driven runs of 7e8d4e6, 7e8a719 and 2357e9d did not route (overuse stops at 716 to 2,965 wires and grows) | runs/09 |
-| Timing of the routed design | open | 2357e9d seed 3 (N3): core 33.87 MHz (39.06), rgmii_tx 117.63 (125), trunk_rx 65.66 (85.71), hram 66.77 (100), RGMII receive ports 4 and 6 121.80 and 114.01 (125); 28f62a2 seed 3: core 30.39, rgmii_tx 88.94, trunk_rx 81.35, hram 98.55, RGMII receive 5 123.93; the other clocks pass; no hold analysis | runs/09 |
-| Timing of the current commit with timing-driven placement, placer estimate (not routed) | open | 2357e9d seed 3: core 43.78 MHz, rgmii_tx 135.26, every RGMII receive clock 135.7 or more, trunk_rx 81.21 (fails), hram 91.98 (fails) | runs/09, run P8 |
-| Units out of context, a third above their clock | met | uplink 72.6, queue manager 74.4, client port 80.7, trunk receive 52.3 MHz (52); RGMII receive 179.6 and transmit 195.2 MHz (166); LVDS link 121.9 and 154.1 MHz (114) | 5760a45, runs/08; LVDS from runs/05 |
+| Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
+| Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
+| Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12 |
 
 ## Known issues
 
-- The current commit routes only without timing-driven placement (run N3, seed 3; seed 1 did not), and then its
-  worst paths are mostly routing. With timing weights, the netlists since 28f62a2, which stage the register bus and
-  change three resets, stop at 716 to 2,965 overused wires on the eight seeds and floorplans tried and then grow,
-  between block RAM rows Y46 and Y70 on the right, where the trunk receive unit's eight client transmitters and
-  their 256-bit word bus sit next to the buffers of client ports 4 and 5 (runs/09). A register stage on the word bus
-  per group of ports, to let the transmitters spread, is the next change to try.
-- Timing is not closed. The routed current commit (N3, no timing weights) reaches 33.87 MHz on the core, 117.63 on the
-  RGMII transmit clock, 65.66 on the trunk receive clock and 66.77 on HyperRAM, all routing-bound. On the routed
-  commit 28f62a2 (with timing weights) the core clock reaches 30.39 MHz against 39.06: the register bus ran
-  from the decoder's flops over the whole device into each unit's counter bank in one cycle. With the bus staged
-  (7e8d4e6) the placer estimates the core at 37.5 to 45.6 MHz, and on the two routed runs the routed core came out 2
-  to 4% above its estimate. The RGMII transmit clock reached 88.94 MHz against 125: eight reset synchronizers merged
-  into one, then (7e8a719) synchronizers placed next to the shared reset request in the middle of the device. Since
-  2357e9d each bridge's three transmit reset flops sit next to its TXD0 pin and the estimate is 135.26 MHz. The trunk
-  receive clock reached 81.35 MHz against 85.71 through the lane training state machine; 7e8a719 takes two LUT
-  levels off it, but the estimate stays at 81 to 92 MHz and routed figures fell 13 to 23% below the estimate on the
-  routed runs. HyperRAM reached 98.55 MHz against 100 through ten LUT levels of the read capture (estimate about 92
-  on the current commit), and RGMII receive port 5 123.93 MHz through its input cells' reset, which 7e8d4e6 removed.
-  nextpnr-ecp5 0.11 gives no hold analysis, so hold is not checked. All figures: runs/09.
-- The design is 59,559 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,819
+- Router2 does not converge on this design: since the register bus was staged (7e8d4e6) its overuse bottoms out at a
+  few hundred to about 1,300 wires and grows again, with or without timing-driven placement, on every seed, weight
+  growth and floorplan tried, including two copies of the downlink buffer (runs/09 and runs/11). The flow therefore
+  routes with router1, which takes 16 to 27 minutes a seed (runs/11, runs/12). The congested area stays around the
+  trunk receive unit's client transmitters and the buffers of client ports 4 and 5, so a larger design may need that
+  area thinned.
+- Hold is not analysed: nextpnr-ecp5 0.11 prints no hold check.
+- The trunk receive clock has the least routed margin, 13% on seed 2 (96.62 against 85.71 MHz, runs/12). Its worst
+  paths lie inside the LVDS receive unit, whose 18 lanes span about 60 rows of the right edge of the device.
+- The RGMII transmit clock's worst path out of context is a seven-level cone in the transmit queue's gap logic; its
+  out-of-context figure moved between 167.8 and 183.5 MHz with unrelated edits, against a target of 166.
+- A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
+  receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
+- The HyperRAM burst lengths in the specification (83 clocks with CS# low for a 16-record write, 85 for a read, 112
+  for a padded read) come from a simulation of the controller alone with the HyperRAM model, which is not in the
+  repository; the two-board testbench checks the records but not these figures, and probably never pads a read.
+- The design is 59,505 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,859
   LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
   CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
-  encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02).
+  encoder; the queue manager (about 5,800) and the uplink (about 7,000) are also above plan (runs/01, runs/02, runs/12).
 - Requirement 3 is not met for backhaul frames longer than the largest gap that staggered fronthaul leaves: 23 words
   (736 bytes) under four ports of 512-byte fronthaul, 18 words (576 bytes) under seven ports of 1522-byte fronthaul.
   Such frames are dropped as unplaceable after the head age limit and counted; other ports do not drop
@@ -120,9 +118,6 @@ Figures below name the commit and the run record in `runs/` they come from.
 - A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
   it off indefinitely.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
-- Not run on the current commit: `make full` over four seeds (seeds 3 and 1 were placed and routed with the same
-  flow, with and without timing-driven placement, runs/09), and the out-of-context runs of the RGMII bridge and the
-  LVDS receive unit, which changed since their figures (runs/08 and runs/05).
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
