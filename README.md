@@ -19,8 +19,8 @@ stalling core clock (`make unit-rgmii`), synthesis of the whole design with
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
-machine image. A run from a clean clone with an empty HOME took 23.5 minutes on this machine while testbench cases
-shared it (commit c557375), most of it in the testbench build and cases, synthesis and the planted-fault runs.
+machine image. A run from a clean clone with an empty HOME took 24.3 minutes on this machine while other jobs shared
+it (commit accb55e), most of it in the testbench build and cases, synthesis and the planted-fault runs.
 
 Other targets:
 
@@ -70,7 +70,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
-| Planted faults | met | 3 of 3 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check) | c557375, `make mutants` in the CI run |
+| Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
