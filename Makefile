@@ -6,10 +6,16 @@ RTL_FILES := $(shell cat flow/rtl_files.f)
 STAGE     := $(PYTHON) scripts/stage.py --stamps $(BUILD)/stamps
 ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: test lint pins-check docs-check synth pack pnr full clean
+.PHONY: test ci-checks lint pins-check docs-check synth pack pnr full clean
 
-# CI: lint, pin and document checks, the short top-level testbench, synthesis and packing
-test: lint pins-check docs-check flow-checks tb-short unit-rgmii synth pack mutants
+# CI: lint, pin and document checks, the short top-level testbench, synthesis and packing, and the planted faults.
+# The checks share nothing but their inputs, so they run side by side; each one's output is printed when it ends.
+CI_JOBS ?= 8
+
+test:
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: lint pins-check docs-check flow-checks tb-short unit-rgmii synth pack mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps flow/lint.vlt -y sim/ecp5 $(RTL_FILES) --top-module $(TOP)
@@ -82,8 +88,10 @@ docs-check:
 
 # PLANTED FAULTS
 # Each row of tests/mutants.csv is applied to a copy of the tree, and the check it names must fail there.
+MUTANT_JOBS ?= 4
+
 mutants:
-	$(PYTHON) scripts/mutants.py run --build $(BUILD) --python $(PYTHON)
+	$(PYTHON) scripts/mutants.py run --build $(BUILD) --python $(PYTHON) --parallel $(MUTANT_JOBS)
 
 # FLOW CHECKS ON BAD INPUT
 flow-checks:

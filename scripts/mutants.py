@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -99,49 +100,72 @@ def draw(args):
     write_table(rows)
 
 
+def prepare(row, tracked, build):
+    """Copy the tree and plant the row's fault. Returns the copy's root, or None when the line is gone."""
+    root = os.path.abspath(os.path.join(build, "mutants", row["id"]))
+    shutil.rmtree(root, ignore_errors=True)
+    for path in tracked:
+        target = os.path.join(root, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    target = os.path.join(root, row["file"])
+    with open(target) as handle:
+        lines = handle.read().split("\n")
+    index = int(row["line"]) - 1
+    notes = []
+    if index >= len(lines) or lines[index].strip() != row["original"]:
+        # Edits above a drawn line move it. The row follows its line when the text is still there exactly once.
+        matches = [number for number, text in enumerate(lines) if text.strip() == row["original"]]
+        if len(matches) != 1:
+            return None, [f"mutant {row['id']}: line {row['file']}:{row['line']} is gone or changed"]
+        index = matches[0]
+        notes.append(f"mutant {row['id']}: line {row['file']}:{row['line']} has moved to line {index + 1}")
+    lines[index] = apply(row["operator"], lines[index])
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    return root, notes
+
+
+def check(row, tracked, args):
+    root, notes = prepare(row, tracked, args.build)
+    if root is None:
+        return False, notes
+    log = os.path.join(root, "check.log")
+    # The copy's make must not join the job server of a make that called this script.
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "-C", root] + row["check"].split() + [f"PYTHON={args.python}"],
+                                stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    where = f"({row['file']}:{row['line']} {row['operator']})"
+    if result.returncode != 0:
+        return True, notes + [f"mutant {row['id']}: caught by {row['check']} {where}"]
+    return False, notes + [f"mutant {row['id']}: MISSED by {row['check']} {where}, see {log}"]
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutants: the table is empty")
     selected = [row for row in rows if not args.ids or row["id"] in args.ids]
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    caught = missed = 0
+    active = []
     for row in selected:
         if row["status"].startswith("equivalent") or row["status"].startswith("removed"):
             print(f"mutant {row['id']}: {row['status']}, not run")
-            continue
-        root = os.path.abspath(os.path.join(args.build, "mutants", row["id"]))
-        shutil.rmtree(root, ignore_errors=True)
-        for path in tracked:
-            target = os.path.join(root, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(path, target)
-        target = os.path.join(root, row["file"])
-        with open(target) as handle:
-            lines = handle.read().split("\n")
-        index = int(row["line"]) - 1
-        if index >= len(lines) or lines[index].strip() != row["original"]:
-            # Edits above a drawn line move it. The row follows its line when the text is still there exactly once.
-            matches = [number for number, text in enumerate(lines) if text.strip() == row["original"]]
-            if len(matches) != 1:
-                print(f"mutant {row['id']}: line {row['file']}:{row['line']} is gone or changed")
-                missed += 1
-                continue
-            index = matches[0]
-            print(f"mutant {row['id']}: line {row['file']}:{row['line']} has moved to line {index + 1}")
-        lines[index] = apply(row["operator"], lines[index])
-        with open(target, "w") as handle:
-            handle.write("\n".join(lines))
-        log = os.path.join(root, "check.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", root] + row["check"].split() + [f"PYTHON={args.python}"],
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode != 0:
-            caught += 1
-            print(f"mutant {row['id']}: caught by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
         else:
-            missed += 1
-            print(f"mutant {row['id']}: MISSED by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
+            active.append(row)
+    if not active:
+        sys.exit("mutants: no row to run")
+
+    # Each row has its own copy of the tree, so the checks run side by side.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
+        results = list(pool.map(lambda row: check(row, tracked, args), active))
+    caught = missed = 0
+    for ok, notes in results:
+        for note in notes:
+            print(note)
+        caught += ok
+        missed += not ok
     print(f"{caught} passed, {missed} failed")
     return 1 if missed else 0
 
@@ -157,6 +181,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build")
     run_parser.add_argument("--python", default=sys.executable)
+    run_parser.add_argument("--parallel", type=int, default=1, help="rows checked side by side")
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
