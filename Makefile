@@ -94,7 +94,9 @@ mutants:
 	$(PYTHON) scripts/mutants.py run --build $(BUILD) --python $(PYTHON) --parallel $(MUTANT_JOBS)
 
 # FLOW CHECKS ON BAD INPUT
-flow-checks:
+# The summary must pass a good routed log and fail each bad one, and the hold check must flag a hold case.
+flow-checks: hold-case-launch
+	$(PYTHON) scripts/pnr_summary.py tests/cases/flow_good/pnr_routed.log > /dev/null
 	@for bad in tests/cases/flow_bad/pack_*.log; do \
 	  if $(PYTHON) scripts/check_pack.py $$bad >/dev/null 2>&1; then echo "pack check passed bad case $$bad"; exit 1; fi; \
 	  echo "rejected $$bad"; \
