@@ -25,6 +25,10 @@ LISTS = {
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
+# Line coverage: a build of its own (FAP_TB_BUILD must name another folder), and each run writes coverage.dat.
+COVERAGE = os.environ.get("FAP_TB_COVERAGE") == "1"
+if COVERAGE:
+    VERILATOR.append("--coverage-line")
 
 
 def rtl_directories():
@@ -116,6 +120,8 @@ def simulate(binary, case, run_dir, variant, args):
     limit = stimulus.prepare(case, run_dir, variant)
     command = [binary, f"+commands={os.path.join(run_dir, 'commands.txt')}", f"+log={os.path.join(run_dir, 'run.log')}",
                f"+timeout_ns={limit:.0f}"]
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{os.path.join(run_dir, 'coverage.dat')}")
     started = time.time()
     with open(os.path.join(run_dir, "simulator.log"), "w") as log:
         try:
