@@ -376,6 +376,15 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
                 found = values.get((board, f"rgmii{port}.{name}"), 0)
                 if found:
                     run.error(f"{board}{port}: RGMII bridge counted {found} for {name}")
+        # Only a reset of the trunk transmit domain may lose words on their way to the link.
+        trunk_tx_reset = any(event["do"] == "soft_reset" and event["domain"] == "trunk_tx" and
+                             event.get("board", "a") == board for event in run.settings.get("events", []))
+        words_lost = values.get((board, "lvds_tx.words_lost"))
+        run.stats[f"{board}.lvds_tx.words_lost"] = words_lost
+        if words_lost is None:
+            run.error(f"{board}: WORDS_LOST of the trunk transmit bridge was not read")
+        elif words_lost and not trunk_tx_reset:
+            run.error(f"{board}: the trunk transmit bridge counted {words_lost} words lost without a trunk_tx reset")
     run.stats["drops"] = drops
     for spec in run.checks.get("no_drop", []):
         for key, count in drops.items():

@@ -113,12 +113,19 @@ module fap_rgmii_bridge
   // TRANSMIT
   logic        tx_fifo_wr_flush;
   logic        tx_fifo_rd_valid, tx_fifo_rd_en, tx_fifo_rd_flush;
-  logic [35:0] tx_fifo_rd_data;
+  logic [37:0] tx_fifo_rd_data;
   logic        tx_event_frame, tx_event_underrun;
+  logic        tx_start, tx_idle;
 
-  fap_async_fifo #(.WIDTH(36), .DEPTH_LOG2(TX_FIFO_DEPTH_LOG2)) u_tx_fifo (
+  // Lane 0 of each word is classified here on the core clock, which keeps the compares out of the
+  // 125 MHz queue logic behind the FIFO.
+  assign tx_start = tx_ctrl[0] && tx_data[7:0] == XGMII_START;
+  assign tx_idle  = tx_ctrl[0] && tx_data[7:0] != XGMII_START && tx_data[7:0] != XGMII_TERM;
+
+  fap_async_fifo #(.WIDTH(38), .DEPTH_LOG2(TX_FIFO_DEPTH_LOG2)) u_tx_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
-    .wr_en(tx_valid), .wr_data({tx_ctrl, tx_data}), .wr_ready(tx_ready), .wr_flush(tx_fifo_wr_flush),
+    .wr_en(tx_valid), .wr_data({tx_idle, tx_start, tx_ctrl, tx_data}), .wr_ready(tx_ready),
+    .wr_flush(tx_fifo_wr_flush),
     .rd_clk(rgmii_tx_clk), .rd_rst_n(tx_rst_n),
     .rd_en(tx_fifo_rd_en), .rd_valid(tx_fifo_rd_valid), .rd_data(tx_fifo_rd_data), .rd_flush(tx_fifo_rd_flush)
   );

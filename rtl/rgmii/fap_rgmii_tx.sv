@@ -6,7 +6,7 @@ module fap_rgmii_tx
   input  logic        rst_n,
 
   input  logic        fifo_rd_valid,
-  input  logic [35:0] fifo_rd_data,        // {ctrl, data}
+  input  logic [37:0] fifo_rd_data,        // {lane 0 idle, lane 0 start, ctrl, data}
   output logic        fifo_rd_en,
   input  logic        fifo_rd_flush,
 
@@ -40,18 +40,18 @@ module fap_rgmii_tx
 
   logic [35:0]            queue [QUEUE_WORDS];
   logic [QUEUE_WORDS-1:0] queue_start;          // entry holds a start word
+  logic [QUEUE_WORDS-1:0] queue_idle;           // entry's lane 0 holds an idle character
   logic [QUEUE_WORDS-1:0] queue_fill;           // bit k: more than k words held
   logic                   queue_push, queue_pop;
   logic [35:0]            head;
-  logic                   head_idle;
-  logic                   fifo_start;
+  logic                   fifo_start, fifo_idle;
   logic                   slot_ready;           // the word register can load now, or skip its idle lane
   logic [3:0]             gap_bytes;
   logic                   gap_full;             // gap_bytes has reached GAP_SKIP
 
   assign head       = queue[0];
-  assign head_idle  = head[32] && head[7:0] != XGMII_START && head[7:0] != XGMII_TERM;
-  assign fifo_start = fifo_rd_data[32] && fifo_rd_data[7:0] == XGMII_START;
+  assign fifo_start = fifo_rd_data[36];
+  assign fifo_idle  = fifo_rd_data[37];
   assign load       = queue_fill[0] && slot_ready && !(queue_start[0] && !queue_fill[QUEUE_WORDS-1]);
   assign queue_pop  = load;
   assign queue_push = fifo_rd_valid && fifo_rd_en;
@@ -80,11 +80,13 @@ module fap_rgmii_tx
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_WORDS; i++) begin
       if (queue_pop ? is_last[i] : is_next[i]) begin
-        queue[i]       <= fifo_rd_data;
+        queue[i]       <= fifo_rd_data[35:0];
         queue_start[i] <= fifo_start;
+        queue_idle[i]  <= fifo_idle;
       end else if (queue_pop && i < QUEUE_WORDS - 1) begin
         queue[i]       <= queue[i + 1];
         queue_start[i] <= queue_start[i + 1];
+        queue_idle[i]  <= queue_idle[i + 1];
       end
     end
   end
@@ -172,7 +174,7 @@ module fap_rgmii_tx
   assign gap_full_next  = !in_frame && (gap_full || (!gmii_en && gap_bytes == GAP_SKIP - 4'd1));
   assign in_frame_next  = have_word && (is_start[0] || (in_frame && !is_term[0]));
   assign have_word_next = load || (have_word && lane != 2'd3);
-  assign idle_next      = load ? head_idle : is_idle[1];
+  assign idle_next      = load ? queue_idle[0] : is_idle[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

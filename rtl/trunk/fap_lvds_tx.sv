@@ -54,6 +54,8 @@ module fap_lvds_tx #(
 
   // CORE SIDE: REGISTERS
   logic        link_running, link_running_core;
+  logic        crossing_started;          // the FIFO has finished its reset since the core side left reset
+  logic        word_lost;
   logic        words_lost_clear;
   logic [31:0] words_lost;
   logic        reg_pending;
@@ -62,8 +64,18 @@ module fap_lvds_tx #(
     .clk(core_clk), .rst_n(core_rst_n), .d(link_running), .q(link_running_core)
   );
 
+  // The uplink offers a word in every cycle from its first cycle out of reset, while the FIFO takes none until
+  // the link side has started and the reset handshake is over (32 cycles after a clean reset). Idle words
+  // refused before that first start are not counted, because they carry no traffic.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)         crossing_started <= 1'b0;
+    else if (!fifo_wr_flush) crossing_started <= 1'b1;
+  end
+
+  assign word_lost = core_valid && !fifo_wr_ready && (crossing_started || core_word[KIND_LSB +: 2] != KIND_IDLE);
+
   fap_counter u_words_lost (
-    .clk(core_clk), .rst_n(core_rst_n), .event_in(core_valid && !fifo_wr_ready),
+    .clk(core_clk), .rst_n(core_rst_n), .event_in(word_lost),
     .clear(words_lost_clear), .value(words_lost)
   );
 
