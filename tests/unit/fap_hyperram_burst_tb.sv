@@ -1,0 +1,228 @@
+`timescale 1ns/1ps
+// HyperRAM controller alone against the HyperRAM model: burst contents and CS# low time of each burst kind.
+module fap_hyperram_burst_tb;
+  import fap_tb_pkg::*;
+
+  // CLOCKS
+  // The pad CK comes from a second clock 90 degrees after the controller clock, as from PLL B.
+  localparam real PERIOD = 10.0;
+
+  logic clk = 1'b0, clk90 = 1'b0, rst_n = 1'b1;
+
+  always #(PERIOD / 2) clk = !clk;
+
+  initial begin
+    #(PERIOD / 4);
+    forever #(PERIOD / 2) clk90 = !clk90;
+  end
+
+  // CONTROLLER, PADS AND DEVICE
+  logic        memory_ready, burst_ready, burst_valid = 1'b0, burst_write = 1'b0;
+  logic [19:0] burst_record = '0;
+  logic [4:0]  burst_records = '0;
+  logic        write_pop, read_valid, read_fault;
+  logic [63:0] write_record, read_record;
+  logic        io_reset_n, io_cs_n, io_ck_enable, io_dq_oe, io_rwds_rise, io_rwds_fall, io_rwds_oe;
+  logic [7:0]  io_dq_rise, io_dq_fall, io_dq_in_rise, io_dq_in_fall;
+  logic        io_rwds_in_rise, io_rwds_in_fall;
+  logic        hram_ck, hram_ck_n, hram_cs_n, hram_rst_n;
+  wire  [7:0]  hram_dq;
+  wire         hram_rwds;
+  logic        mute = 1'b0;                  // the device never sees CS#, so a read finds no data
+
+  for (genvar i = 0; i < 8; i++) begin : g_pull
+    pulldown (hram_dq[i]);
+  end
+  pulldown (hram_rwds);
+
+  fap_hyperram u_controller (
+    .clk, .rst_n, .memory_ready,
+    .burst_valid, .burst_write, .burst_record, .burst_records, .burst_ready, .write_pop, .write_record,
+    .read_valid, .read_record, .read_fault,
+    .io_reset_n, .io_cs_n, .io_ck_enable, .io_dq_rise, .io_dq_fall, .io_dq_oe,
+    .io_rwds_rise, .io_rwds_fall, .io_rwds_oe, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall
+  );
+
+  fap_hyperram_io u_io (
+    .clk, .clk90, .io_reset_n, .io_cs_n, .io_ck_enable,
+    .io_dq_rise, .io_dq_fall, .io_dq_oe, .io_rwds_rise, .io_rwds_fall, .io_rwds_oe,
+    .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
+    .hram_ck, .hram_ck_n, .hram_cs_n, .hram_rst_n, .hram_dq, .hram_rwds
+  );
+
+  fap_tb_hyperram #(.BOARD(0)) u_device (
+    .ck(hram_ck), .ck_n(hram_ck_n), .cs_n(hram_cs_n || mute), .reset_n(hram_rst_n), .rwds(hram_rwds), .dq(hram_dq)
+  );
+
+  // EXPECTED FIGURES
+  // The defaults are the specification's. A run with a wrong figure on the command line must fail.
+  int expect_write  = 83;                    // 16-record write
+  int expect_read   = 85;                    // 16-record read
+  int expect_padded = 112;                   // 16-record read with no word returned
+  int expect_gap    = 5;                     // CS# high between back-to-back bursts
+  int misses        = 0;
+
+  initial begin
+    void'($value$plusargs("write_clocks=%d", expect_write));
+    void'($value$plusargs("read_clocks=%d", expect_read));
+    void'($value$plusargs("padded_clocks=%d", expect_padded));
+    void'($value$plusargs("gap_clocks=%d", expect_gap));
+  end
+
+  function automatic void miss(input string text);
+    misses++;
+    $display("MISS %s", text);
+  endfunction
+
+  // CS# AT THE PIN
+  // Each access is measured from the fall to the rise of CS#, in controller clocks.
+  real cs_fall = -1.0, cs_rise = -1.0;
+  int  low_clocks [$];
+  int  high_clocks [$];
+
+  function automatic int clocks_between(input real first, input real last);
+    real span;
+    span = (last - first) / PERIOD;
+    if (span - $floor(span + 0.5) > 0.01 || $floor(span + 0.5) - span > 0.01)
+      miss($sformatf("CS# edge %0.3f ns off the clock grid", last));
+    return int'($floor(span + 0.5));
+  endfunction
+
+  always @(negedge hram_cs_n) begin
+    cs_fall = $realtime;
+    if (cs_rise >= 0.0) high_clocks.push_back(clocks_between(cs_rise, cs_fall));
+  end
+
+  always @(posedge hram_cs_n) if (cs_fall >= 0.0) begin
+    cs_rise = $realtime;
+    low_clocks.push_back(clocks_between(cs_fall, cs_rise));
+  end
+
+  // RECORDS
+  function automatic logic [63:0] pattern(input int record);
+    return {16'hA5C3, 16'(record), ~16'(record), 16'(record * 40503)};
+  endfunction
+
+  int write_next = 0;
+
+  assign write_record = pattern(write_next);
+
+  always @(posedge clk) if (write_pop) write_next <= write_next + 1;
+
+  logic [63:0] read_records [$];
+  int          faults = 0;
+
+  always @(posedge clk) begin
+    if (read_valid) read_records.push_back(read_record);
+    if (read_fault) faults++;
+  end
+
+  // BURSTS
+  // The request side is built like the trace unit's: burst_ready lands in a flop and the pulse comes from a
+  // flop, so a request arrives three clocks after burst_ready rises, in the controller's first idle cycle.
+  int          requested = 0, sent = 0;
+  logic        ready_seen = 1'b0;
+  bit          next_write;
+  int          next_record, next_records;
+
+  always @(posedge clk) begin
+    ready_seen  <= burst_ready;
+    burst_valid <= 1'b0;
+    if (ready_seen && requested != sent && !burst_valid) begin
+      burst_valid   <= 1'b1;
+      burst_write   <= next_write;
+      burst_record  <= 20'(next_record);
+      burst_records <= 5'(next_records);
+      sent          <= sent + 1;
+    end
+  end
+
+  // CS# rises at the pin a few clocks after burst_ready, through the output flops.
+  task automatic settle();
+    @(posedge clk);
+    while (!(ready_seen && burst_ready)) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic request(input bit write, input int record, input int records);
+    next_write   = write;
+    next_record  = record;
+    next_records = records;
+    requested++;
+    while (sent != requested) @(posedge clk);
+    while (burst_ready || ready_seen) @(posedge clk);
+  endtask
+
+  task automatic check_clocks(input string kind, input int found, input int expected);
+    $display("BURST %-7s %0d clocks with CS# low (expected %0d)", kind, found, expected);
+    if (found != expected) miss($sformatf("%s burst held CS# low for %0d clocks, expected %0d", kind, found, expected));
+  endtask
+
+  task automatic check_read(input string kind, input int first, input bit zero);
+    if (read_records.size() != 16) miss($sformatf("%s read returned %0d records", kind, read_records.size()));
+    for (int i = 0; i < read_records.size(); i++) begin
+      logic [63:0] wanted;
+      wanted = zero ? 64'd0 : pattern(first + i);
+      if (read_records[i] !== wanted)
+        miss($sformatf("%s read record %0d is %016h, expected %016h", kind, first + i, read_records[i], wanted));
+    end
+    read_records.delete();
+  endtask
+
+  int accesses;
+
+  initial begin
+    #1 rst_n = 1'b0;
+    #(20 * PERIOD) rst_n = 1'b1;
+
+    fork
+      begin
+        #2ms;
+        miss("time-out before the last burst");
+        $display("FAIL");
+        $finish;
+      end
+    join_none
+
+    while (!memory_ready) @(posedge clk);
+    accesses = low_clocks.size();           // the CR0 write
+
+    // Two writes back to back, records 0 to 31
+    request(1'b1, 0, 16);
+    request(1'b1, 16, 16);
+    settle();
+    check_clocks("write", low_clocks[accesses], expect_write);
+    check_clocks("write", low_clocks[accesses + 1], expect_write);
+    $display("BURST gap     %0d clocks with CS# high (expected %0d)", high_clocks[accesses], expect_gap);
+    if (high_clocks[accesses] != expect_gap)
+      miss($sformatf("CS# high for %0d clocks between writes, expected %0d", high_clocks[accesses], expect_gap));
+    if (write_next != 32) miss($sformatf("%0d records popped for two 16-record writes", write_next));
+
+    // A read of the first write
+    request(1'b0, 0, 16);
+    settle();
+    check_clocks("read", low_clocks[accesses + 2], expect_read);
+    check_read("plain", 0, 1'b0);
+    if (faults != 0) miss("a complete read was flagged as a fault");
+
+    // A read that the device never answers is padded with zero records
+    mute = 1'b1;
+    request(1'b0, 16, 16);
+    settle();
+    mute = 1'b0;
+    check_clocks("padded", low_clocks[accesses + 3], expect_padded);
+    check_read("padded", 16, 1'b1);
+    if (faults != 1) miss($sformatf("%0d read faults for one padded read", faults));
+
+    // The second write is still readable
+    request(1'b0, 16, 16);
+    settle();
+    check_read("second", 16, 1'b0);
+
+    if (error_count != 0) miss($sformatf("%0d errors from the HyperRAM model", error_count));
+    if (misses == 0) $display("PASS");
+    else             $display("FAIL");
+    $finish;
+  end
+
+endmodule
