@@ -70,23 +70,23 @@ module fap_rgmii_tx
       queue_fill <= {1'b0, queue_fill[QUEUE_WORDS-1:1]};
   end
 
-  // The entry behind the last word loads the FIFO output whether or not a word is there, which keeps the
-  // FIFO's valid out of the data enables. Only queue_fill says which entries hold words.
-  logic [QUEUE_WORDS-1:0] is_last, is_next;
+  // Every empty entry loads the FIFO output whether or not a word is there, and on a pop each entry takes the
+  // one above it if that one holds a word. Only queue_fill says which entries hold words, so neither the FIFO's
+  // valid nor the fill position reaches the data enables, and the select is one LUT behind the pop.
+  logic [QUEUE_WORDS-1:0] shift_in;
 
-  assign is_last = queue_fill & ~{1'b0, queue_fill[QUEUE_WORDS-1:1]};
-  assign is_next = {queue_fill[QUEUE_WORDS-2:0], 1'b1} & ~queue_fill;
+  assign shift_in = {1'b0, queue_fill[QUEUE_WORDS-1:1]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_WORDS; i++) begin
-      if (queue_pop ? is_last[i] : is_next[i]) begin
-        queue[i]       <= fifo_rd_data[35:0];
-        queue_start[i] <= fifo_start;
-        queue_idle[i]  <= fifo_idle;
-      end else if (queue_pop && i < QUEUE_WORDS - 1) begin
+      if (queue_pop && shift_in[i]) begin
         queue[i]       <= queue[i + 1];
         queue_start[i] <= queue_start[i + 1];
         queue_idle[i]  <= queue_idle[i + 1];
+      end else if (queue_pop || !queue_fill[i]) begin
+        queue[i]       <= fifo_rd_data[35:0];
+        queue_start[i] <= fifo_start;
+        queue_idle[i]  <= fifo_idle;
       end
     end
   end
