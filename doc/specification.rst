@@ -598,6 +598,14 @@ Rate matching
 The transmitter runs from the same oscillator as its core and has room for 39.95 M blocks/s against 39.0625 M
 words/s. It sends a fill block whenever its FIFO is empty, so it needs no other rate matching.
 
+The uplink offers a word in every core cycle and cannot wait. A word that finds the transmit FIFO full or in its
+reset handshake is lost and counted in WORDS_LOST of the transmit bridge. After a clean reset the uplink runs for
+32 core cycles before the link side has started and the handshake is done. Those words are all idle, and counting
+them made both boards read 32 with no traffic lost. Idle words refused before the FIFO first completes its reset
+after a core side reset are therefore not counted, so the counter reads 0 after a clean reset and after a core reset
+alone. Data words are always counted, and once the FIFO has started every refused word counts, so a trunk_tx reset
+in mid-traffic counts all the words it discards.
+
 The receiver drops fill blocks before its FIFO to the core. It keeps an estimate of the FIFO level (16 words) from
 its writes and from tokens that the core side returns for each word read.
 
@@ -656,6 +664,12 @@ start word leaves the queue only when three more words stand behind it. The word
 and the core side writes faster than the line drains, so three words are enough for the frame never to run dry once it
 has begun. A frame that runs dry anyway is cut with TX_ER and counted in TX_UNDERRUNS.
 
+The bridge decodes lane 0 of each word on the core side, and a start flag and an idle flag cross with the word in a
+38-bit FIFO entry. The queue keeps both flags with the word, so the gap logic that decides whether an idle lane can be
+skipped reads them from flops instead of comparing the head word. Every empty queue entry loads the FIFO output, and
+a pop moves each held word down one entry, so the queue's data select is one LUT behind the pop. Neither step adds a
+cycle of latency at the pins.
+
 Client words start every frame in lane 0, so the gap they carry after a frame is 12 to 15 bytes. The bridge drops
 idle bytes beyond the 12th while a word waits, which keeps a stream of 65-byte frames at line rate. The client
 transmit MAC sends a word whenever the bridge FIFO has room and starts a frame as soon as its first downlink word is
@@ -701,6 +715,11 @@ assumed in the trace register description. Readout bursts are served only when n
 burst in progress is never cut. A 16-record read keeps CS# low for 85 clocks, or 112 when words are missing and the
 burst is padded, so capture waits at most 0.9 µs (1.17 µs after a short read), about 11 (14) records at the highest
 record rate. The record FIFO holds 1,024 records.
+
+These burst lengths are measured at the CS# pin by a bench of the controller, its pad cells and the HyperRAM model
+(``make unit-hram``). It writes two 16-record bursts back to back, reads the first back, reads the second with the
+device held off so that the read is padded with zero records, and reads the second again. It checks every record and
+fails on any burst length other than those above.
 
 The controller sits next to the bank 4 pins and the trace unit's HyperRAM side next to its block RAM, so every
 signal between them is registered at both ends.
@@ -1030,7 +1049,8 @@ clocks, cable pulls, class and enable writes). ``scripts/run_tb.py`` builds the 
 case and checks its log with the scoreboard and the reference model of the scheduler (``tb/ref_model.py``). The model
 places every fronthaul frame from its observed stamp and arrival and replays every backhaul decision from the observed
 queue state. It also checks order and content, the counters against the frames sent and, where the case reads the
-trace back, every trace record against the trunk.
+trace back, every trace record against the trunk. WORDS_LOST of the trunk transmit bridge must read 0 on every board
+whose trunk_tx domain the case does not reset.
 
 The testbench is built with ``FAP_LVDS_SIM_MARKER_BLOCKS=128``, which shortens the marker period to 128 blocks
 (275 link cycles) in simulation only, so that the links train quickly. The image always uses 1,024 blocks, and

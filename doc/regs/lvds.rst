@@ -31,8 +31,9 @@ All transmit registers are on the core side.
      - WORDS_LOST
      - RO
      - 0x0
-     - Core words offered while the crossing FIFO could not take them. A write of any value
-       clears it.
+     - Core words offered while the crossing FIFO could not take them. Idle words are not counted
+       until the FIFO has first completed its reset since the core side left reset, so the counter
+       reads 0 after a clean reset. A write of any value clears it.
 
 Receive bridge (base 0x6000)
 ----------------------------

@@ -31,6 +31,7 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
+| `make unit-hram` | the HyperRAM controller alone with the HyperRAM model: burst contents and CS# low clocks of each burst kind, and a run with a wrong figure that must fail |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -68,13 +69,14 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | accb55e, runs/12 |
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
+| HyperRAM controller alone with the HyperRAM model | passes | CS# low for 83 clocks (16-record write), 85 (read) and 112 (padded read), high for 5 between bursts, as specified; every record read back | 680baab, `make unit-hram`, runs/13 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
-| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12 |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 197.04 and transmit 206.53 MHz (166), transmit 212.36 or more on seeds 1 to 3; LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12; RGMII 680baab, runs/13 |
 
 ## Known issues
 
@@ -87,13 +89,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 - Hold is not analysed: nextpnr-ecp5 0.11 prints no hold check.
 - The trunk receive clock has the least routed margin, 13% on seed 2 (96.62 against 85.71 MHz, runs/12). Its worst
   paths lie inside the LVDS receive unit, whose 18 lanes span about 60 rows of the right edge of the device.
-- The RGMII transmit clock's worst path out of context is a seven-level cone in the transmit queue's gap logic; its
-  out-of-context figure moved between 167.8 and 183.5 MHz with unrelated edits, against a target of 166.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
-- The HyperRAM burst lengths in the specification (83 clocks with CS# low for a 16-record write, 85 for a read, 112
-  for a padded read) come from a simulation of the controller alone with the HyperRAM model, which is not in the
-  repository; the two-board testbench checks the records but not these figures, and probably never pads a read.
 - The design is 59,505 LUTs after packing against the 44,600 planned. The trunk receive unit is 11,859
   LUT-equivalents against 5,000 even after its counters went into a bank and its destination table into a block RAM
   CAM, mostly for the eight client transmitters (3,600), the FCS over 256 bits (1,500) and the ECC corrector and
@@ -120,8 +117,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
-- Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
-  lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
-  host bridge has no time-out on a partial request.
+- The register decoder can take a late answer as the answer to the next access to the same unit, and the host
+  bridge has no time-out on a partial request.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
