@@ -93,7 +93,7 @@ PASS reset_domains (1571 s)
 
 | WORDS_LOST, board A / board B | short | reset_core | reset_domains |
 |---|---|---|---|
-| run 04 and later, before | 32 / 32 | not read by the case | 100 or more / not checked |
+| 1bb25ec and earlier | 32 / 32 | not checked | 100 or more / not checked |
 | 0013640 | 0 / 0 | 0 / 0 | 947 / 0 |
 | 680baab | 0 / 0 | 0 / 0 | 947 / 0 |
 
