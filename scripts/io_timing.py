@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+DATABASE = pathlib.Path("/usr/local/share/trellis/database/ECP5/timing/speed_7")
+
+
+class BudgetError(Exception):
+    pass
+
+
+# I/O CELL FIGURES
+# Each entry names a cell type of cells.json, the kind of record and its pins. Values are picoseconds as
+# (minimum, maximum) over the three corners of the database.
+CELL_FIGURES = {
+    "iddrx1f_setup":  ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "setup"),
+    "iddrx1f_hold":   ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "hold"),
+    "iddrx1f_q":      ("IOLOGIC:MODE=IDDRX1F", "IOPath", "CLK", "RXDATA0", None),
+    "oddrx1f_q":      ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", None),
+    "iddrx2f_setup":  ("IOLOGIC:MODE=IDDRX2F", "SetupHold", "DI", "ECLK", "setup"),
+    "iddrx2f_hold":   ("IOLOGIC:MODE=IDDRX2F", "SetupHold", "DI", "ECLK", "hold"),
+    "oddrx2f_q":      ("IOLOGIC:MODE=ODDRX2F", "IOPath", "ECLK", "IOLDO", None),
+    "ireg_setup":     ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "CLK", "setup"),
+    "ireg_hold":      ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "CLK", "hold"),
+    "oreg_q":         ("IOLOGIC:MODE=OREG", "IOPath", "CLK", "IOLDO", None),
+    "tsreg_q":        ("IOLOGIC:MODE=TSREG", "IOPath", "CLK", "IOLTO", None),
+    "lvcmos25_in":    ("PIO:IOTYPE=LVCMOS25", "IOPath", "PAD", "PADDI", None),
+    "lvcmos25_out":   ("PIO:IOTYPE=LVCMOS25", "IOPath", "PADDO", "PAD", None),
+    "lvcmos18_in":    ("PIO:IOTYPE=LVCMOS18", "IOPath", "PAD", "PADDI", None),
+    "lvcmos18_out":   ("PIO:IOTYPE=LVCMOS18", "IOPath", "PADDO", "PAD", None),
+    "lvcmos18_oe":    ("PIO:IOTYPE=LVCMOS18", "IOPath", "PADDT", "PAD", None),
+    "lvcmos33_in":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", None),
+    "lvcmos33_out":   ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDO", "PAD", None),
+    "lvcmos33_oe":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDT", "PAD", None),
+    "lvds_in":        ("PIO:IOTYPE=LVDS", "IOPath", "PAD", "PADDI", None),
+    "lvds_out":       ("PIO:IOTYPE=LVDS", "IOPath", "PADDO", "PAD", None),
+}
+
+# Cells that the design uses and the database does not describe. Their figures are assumed in the budgets.
+ABSENT_CELLS = ["DELAYF", "DELAYG", "IDDR71B", "ODDR71B", "DCCA", "ECLKSYNCB", "CLKDIVF"]
+
+# Words that a primary or edge clock wire class would carry in its name.
+CLOCK_WIRE_WORDS = ("glb", "hpbx", "vptx", "hprx", "pclk", "dcc", "eclk", "clk")
+
+
+def delay_pair(triple, where):
+    if (not isinstance(triple, list) or len(triple) != 3
+            or not all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in triple)):
+        raise BudgetError(f"unparsed entry: {where}: {triple!r} is not three numbers")
+    return (min(triple), max(triple))
+
+
+def clock_pin(record):
+    clock = record.get("clock")
+    if not (isinstance(clock, list) and len(clock) == 2 and clock[0] == "posedge" and isinstance(clock[1], str)):
+        raise BudgetError(f"unparsed entry: clock {clock!r}")
+    return clock[1]
+
+
+def read_cells(path):
+    try:
+        cells = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not isinstance(cells, dict):
+        raise BudgetError(f"unparsed file {path}: not an object of cell types")
+
+    figures = {}
+    for name, (cell, kind, first, second, field) in CELL_FIGURES.items():
+        records = cells.get(cell)
+        if not isinstance(records, list):
+            raise BudgetError(f"missing entry: cell type {cell} ({name})")
+        found = None
+        for record in records:
+            if not isinstance(record, dict) or "type" not in record:
+                raise BudgetError(f"unparsed entry in {cell}: {record!r}")
+            if record["type"] != kind:
+                continue
+            if kind == "SetupHold" and record.get("pin") == first and clock_pin(record) == second:
+                found = delay_pair(record.get(field), f"{cell} {field} {first} to {second}")
+            if kind == "IOPath" and record.get("from_pin") == first and record.get("to_pin") == second:
+                rising = delay_pair(record.get("rising"), f"{cell} {first} to {second} rising")
+                falling = delay_pair(record.get("falling"), f"{cell} {first} to {second} falling")
+                found = (min(rising[0], falling[0]), max(rising[1], falling[1]))
+        if found is None:
+            raise BudgetError(f"missing entry: {cell} {kind} {first} {second} ({name})")
+        figures[name] = found
+    return figures, [cell for cell in ABSENT_CELLS if not any(key.startswith(cell) for key in cells)]
+
+
+def read_interconnect(path):
+    try:
+        wires = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not isinstance(wires, dict) or not wires:
+        raise BudgetError(f"unparsed file {path}: not an object of wire classes")
+    for name, entry in wires.items():
+        if not isinstance(entry, dict) or "delay" not in entry or "fanout" not in entry:
+            raise BudgetError(f"unparsed entry: interconnect {name}: {entry!r}")
+        delay_pair(entry["delay"], f"interconnect {name} delay")
+        delay_pair(entry["fanout"], f"interconnect {name} fanout")
+    clock_classes = [name for name in wires if any(word in name.lower() for word in CLOCK_WIRE_WORDS)]
+    return len(wires), clock_classes
+
+
+# ROUTED FIGURES
+# The last timing summary of a routed nextpnr-ecp5 log, in nanoseconds.
+ROUTED_PATHS = {
+    "usb_in":  ("<async>", "posedge $glbnet$usb_clk$TRELLIS_IO_IN"),
+    "usb_out": ("posedge $glbnet$usb_clk$TRELLIS_IO_IN", "<async>"),
+    "hram_out": ("posedge $glbnet$hram_clk", "<async>"),
+}
+
+MAX_DELAY = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([0-9.]+) ns$")
+
+
+def read_log(path):
+    try:
+        lines = path.read_text(errors="replace").splitlines()
+    except OSError as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not any("Routing globals" in line for line in lines) or not any("Program finished normally" in line
+                                                                        for line in lines):
+        raise BudgetError(f"{path} is not the log of a finished routed run")
+
+    # The log holds a timing summary after placement and another after routing; the last one counts.
+    found = {}
+    for line in lines:
+        if line.startswith("Info: Max delay"):
+            match = MAX_DELAY.match(line)
+            if not match:
+                raise BudgetError(f"unparsed line in {path}: {line}")
+            found[(match.group(1).strip(), match.group(2).strip())] = float(match.group(3))
+
+    figures = {}
+    for name, key in ROUTED_PATHS.items():
+        if key not in found:
+            raise BudgetError(f"missing entry: routed path {key[0]} -> {key[1]} in {path}")
+        figures[name] = found[key]
+    return figures
+
+
+# ASSUMED FIGURES
+# Nanoseconds. Every figure here is outside the database and is marked as assumed in the I/O timing budgets.
+ASSUMED = {
+    "primary_insertion": (1.5, 3.0),     # clock pin input buffer output to an I/O cell or slice clock pin
+    "primary_skew": 0.1,                  # between two I/O cells of one bank on one primary clock, either way
+    "board_skew": 0.1,                    # clock against data trace of one interface, either way
+    "rgmii_cycle": 8.0,
+    "rgmii_duty": 0.45,
+    "rgmii_skew_t": 0.5,                  # TskewT, PHY delay off
+    "rgmii_setup_t": 1.2,                 # TsetupT and TholdT, PHY delay on
+    "lvds_jitter": 0.417,                 # total jitter peak to peak at the receiver, 0.25 UI
+    "lvds_drift": 0.1,                    # phase drift after training, either way
+    "tap": 0.025,                         # DELAYF step
+    "pll_skew": 0.1,                      # between two outputs of one PLL, either way
+    "hram_is": 1.0,
+    "hram_ih": 1.0,
+    "hram_ckd_max": 5.5,
+    "hram_ckdi_min": 0.5,
+    "hram_model_valid": 3.0,              # CK to DQ valid in the HyperRAM model
+    "hram_model_invalid": 1.0,            # CK to DQ invalid in the HyperRAM model
+    "hram_flight": 0.15,                  # one way, FPGA to HyperRAM
+    "usb_period": 16.667,
+    "usb_high_min": 7.5,
+    "usb_tco": (1.0, 7.15),
+    "usb_setup": 8.0,
+    "usb_hold": 0.0,
+    "usb_short_path": 0.875,              # pad to the nearest slice flop
+}
+
+
+def ns(pair):
+    return (pair[0] / 1000.0, pair[1] / 1000.0)
+
+
+def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
+    a = ASSUMED
+    rows = []
+
+    # RGMII RECEIVE
+    # Shift of the sampling clock against the data inside the device, from the pad to the IDDRX1F.
+    pad = ns(cell["lvcmos25_in"])
+    setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
+    pad_to_cell = 0.05
+    shift = (insertion[0] + pad[0] - pad[1] - pad_to_cell, insertion[1] + pad[1] - pad[0] - pad_to_cell)
+    valid = a["rgmii_setup_t"] - a["board_skew"]
+    rows.append(("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
+    if taps is None:
+        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / a["tap"])
+    delayed = (shift[0] - taps * a["tap"], shift[1] - taps * a["tap"])
+    rows.append((f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
+                 valid + delayed[0] - setup, valid - delayed[1] - hold))
+    early = a["rgmii_skew_t"] + a["board_skew"]
+    half = a["rgmii_cycle"] * a["rgmii_duty"]
+    rows.append(("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
+
+    # RGMII TRANSMIT
+    launch = ns(cell["oddrx1f_q"])
+    out = ns(cell["lvcmos25_out"])
+    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + a["primary_skew"] + a["board_skew"]
+    rows.append(("RGMII transmit, PHY delay on, TXC against TXD at the PHY", a["rgmii_skew_t"] - spread,
+                 a["rgmii_skew_t"] - spread))
+
+    # TRUNK
+    unit = 1.0 / 0.6
+    sample = ns(cell["iddrx2f_setup"])[1] + ns(cell["iddrx2f_hold"])[1]
+    eye = unit - a["lvds_jitter"] - sample
+    centring = 8 * a["tap"] / 2
+    side = eye / 2 - centring - a["lvds_drift"]
+    rows.append(("Trunk receive lane after training", side, side))
+
+    # HYPERRAM WRITE
+    launch = ns(cell["oddrx1f_q"])
+    out = ns(cell["lvcmos18_out"])
+    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + a["pll_skew"] + a["primary_skew"] + a["board_skew"] / 2
+    rows.append(("HyperRAM write, DQ and RWDS at CK", 2.5 - spread - a["hram_is"], 2.5 - spread - a["hram_ih"]))
+
+    # HYPERRAM READ
+    # Sample instant at the device pins after the CK edge, modulo the 5 ns byte, for a delay of d.
+    pad = ns(cell["lvcmos18_in"])
+    setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
+    fixed = (pad[0] + launch[0] + out[0], pad[1] + launch[1] + out[1])
+    skew = a["pll_skew"] + a["primary_skew"]
+
+    def read_sample(taps):
+        base = 7.5 - taps * a["tap"] - 2 * a["hram_flight"]
+        return (base - fixed[1] - skew, base - fixed[0] + skew)
+
+    for taps in (120, 127):
+        early, late = read_sample(taps)
+        # The sample falls just after edge k and takes the byte of edge k - 1.
+        rows.append((f"HyperRAM read, {taps} taps, model figures",
+                     early - setup - (a["hram_model_valid"] - 5.0), a["hram_model_invalid"] - late - hold))
+        rows.append((f"HyperRAM read, {taps} taps, assumed device figures",
+                     early - setup - (a["hram_ckd_max"] - 5.0), a["hram_ckdi_min"] - late - hold))
+
+    # USB FIFO
+    pad_in = ns(cell["lvcmos33_in"])
+    clock = (pad_in[0] + insertion[0], pad_in[1] + insertion[1])
+    tco = a["usb_tco"]
+    arrival_late = tco[1] + a["board_skew"] + pad_in[1] + routed["usb_in"]
+    arrival_early = tco[0] - a["board_skew"] + pad_in[0] + a["usb_short_path"]
+    rows.append(("USB FIFO input, slice flops, as built", a["usb_period"] + clock[0] - arrival_late,
+                 arrival_early - clock[1]))
+    ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
+    rows.append(("USB FIFO input, I/O register on the rising edge",
+                 a["usb_period"] + clock[0] - (tco[1] + a["board_skew"] + pad_in[1]) - ireg_setup,
+                 tco[0] - a["board_skew"] + pad_in[0] - clock[1] - ireg_hold))
+    rows.append(("USB FIFO input, I/O register on the falling edge",
+                 a["usb_high_min"] + clock[0] - (tco[1] + a["board_skew"] + pad_in[1]) - ireg_setup,
+                 a["usb_period"] + tco[0] - a["board_skew"] + pad_in[0] - (a["usb_period"] - a["usb_high_min"])
+                 - clock[1] - ireg_hold))
+    oe = ns(cell["lvcmos33_oe"])
+    deadline = a["usb_period"] - a["usb_setup"]
+    rows.append(("USB FIFO output, slice flops, as built",
+                 deadline - (clock[1] + routed["usb_out"] + oe[1] + a["board_skew"]), None))
+    oreg = ns(cell["oreg_q"])
+    out = ns(cell["lvcmos33_out"])
+    rows.append(("USB FIFO output, I/O register",
+                 deadline - (clock[1] + oreg[1] + out[1] + a["board_skew"]),
+                 clock[0] + oreg[0] + out[0] - a["board_skew"] - a["usb_hold"]))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="I/O cell figures of speed grade 7 and the interface margins.")
+    parser.add_argument("--cells", type=pathlib.Path, default=DATABASE / "cells.json")
+    parser.add_argument("--interconnect", type=pathlib.Path, default=DATABASE / "interconnect.json")
+    parser.add_argument("--log", type=pathlib.Path, help="routed nextpnr-ecp5 log for the USB FIFO paths")
+    args = parser.parse_args()
+
+    try:
+        cell, absent = read_cells(args.cells)
+        wire_count, clock_classes = read_interconnect(args.interconnect)
+        routed = read_log(args.log) if args.log else None
+    except BudgetError as error:
+        print(f"io timing: {error}")
+        return 1
+
+    print(f"I/O cells of {args.cells} (ps, minimum and maximum over the corners)")
+    for name, (type_name, kind, first, second, field) in CELL_FIGURES.items():
+        low, high = cell[name]
+        what = f"{field} {first} to {second}" if field else f"{first} to {second}"
+        print(f"  {type_name:22s} {what:24s} {low:6.0f} {high:6.0f}")
+    print(f"  no entry: {', '.join(absent) if absent else 'none'}")
+    print(f"{wire_count} wire classes in {args.interconnect}, "
+          f"{len(clock_classes)} of them on a clock network{': ' + ', '.join(clock_classes) if clock_classes else ''}")
+
+    if routed is None:
+        print("no routed log given, margins not computed")
+        return 0
+
+    print(f"routed paths of {args.log} (ns)")
+    for name, (source, sink) in ROUTED_PATHS.items():
+        print(f"  {source} -> {sink}: {routed[name]:.2f}")
+
+    print("margins (ns) with the assumed figures")
+    failing = 0
+    for label, setup, hold in budgets(cell, routed):
+        closes = setup >= 0 and (hold is None or hold >= 0)
+        failing += not closes
+        hold_text = "     -" if hold is None else f"{hold:6.2f}"
+        print(f"  {label:58s} setup {setup:6.2f}  hold {hold_text}  {'closes' if closes else 'DOES NOT CLOSE'}")
+
+    # The primary clock insertion is the least known figure, so each receive window is also given as the
+    # range of insertion over which it closes.
+    print("RGMII receive windows against the primary clock insertion (ns)")
+    sweep = [step / 100 for step in range(0, 501)]
+    for index in range(3):
+        closing = []
+        for insertion in sweep:
+            label, setup, hold = budgets(cell, routed, (insertion, insertion), taps=85)[index]
+            if setup >= 0 and hold >= 0:
+                closing.append(insertion)
+        span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
+        print(f"  {label:58s} closes for insertion {span}")
+
+    print(f"io timing: {failing} windows do not close")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
