@@ -1,24 +1,41 @@
-IO_TIMING_LOG ?= $(BUILD)/pnr/nextpnr-$(SEED).log
-IO_TIMING_BAD := tests/cases/io_timing_bad
-IO_TIMING_OUT := $(BUILD)/io_timing
+IO_TIMING_LOG  ?= $(BUILD)/pnr/nextpnr-$(SEED).log
+IO_TIMING_BAD  := tests/cases/io_timing_bad
+IO_TIMING_GOOD := tests/cases/io_timing_good
+IO_TIMING_OUT  := $(BUILD)/io_timing
+IO_PROBE       := tests/cases/io_probe
 
-.PHONY: io-timing io-timing-check
+.PHONY: io-timing io-timing-check io-probe
+
+# A PCLK clock with I/O cells and slice flops, routed alone, gives the pad and clock arcs that nextpnr models.
+io-probe:
+	mkdir -p $(IO_TIMING_OUT)
+	yosys -q -p "read_verilog -sv $(IO_PROBE)/probe.v; synth_ecp5 -top probe -json $(IO_TIMING_OUT)/probe.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(IO_TIMING_OUT)/probe.json --lpf $(IO_PROBE)/probe.lpf \
+	  --post-route $(IO_PROBE)/sinks.py --log $(IO_TIMING_OUT)/probe.log > $(IO_TIMING_OUT)/probe.txt 2>&1 || \
+	  { tail -20 $(IO_TIMING_OUT)/probe.txt; exit 1; }
+	grep "^PROBE" $(IO_TIMING_OUT)/probe.txt
 
 # Database figures and the margins of every interface; needs a routed log (make pnr).
-io-timing:
-	mkdir -p $(IO_TIMING_OUT)
-	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_LOG) > $(IO_TIMING_OUT)/margins.txt; \
+io-timing: io-probe
+	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_LOG) --probe $(IO_TIMING_OUT)/probe.txt > $(IO_TIMING_OUT)/margins.txt; \
 	  status=$$?; cat $(IO_TIMING_OUT)/margins.txt; exit $$status
 
-# Database figures alone, then every bad database and log, each of which must fail with its expected message.
+# The database with a good log and probe, then every bad database, log and probe, each of which must fail with
+# its expected message.
 io-timing-check:
 	mkdir -p $(IO_TIMING_OUT)
-	$(PYTHON) scripts/io_timing.py > $(IO_TIMING_OUT)/cells.txt
+	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
+	  > $(IO_TIMING_OUT)/check.txt
+	! $(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log > /dev/null
 	! $(PYTHON) scripts/io_timing.py --cells $(IO_TIMING_OUT)/no_such_file.json > /dev/null
-	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log; do \
+	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log $(IO_TIMING_BAD)/*.txt; do \
 	  expect=$$(cat $${case%.*}.expect); \
-	  case $$case in *.json) option=--cells ;; *) option=--log ;; esac; \
-	  if $(PYTHON) scripts/io_timing.py $$option $$case > $(IO_TIMING_OUT)/bad_case.txt; then \
+	  case $$case in \
+	    *.json) option="--cells $$case" ;; \
+	    *.log)  option="--log $$case --probe $(IO_TIMING_GOOD)/probe.txt" ;; \
+	    *)      option="--log $(IO_TIMING_GOOD)/routed.log --probe $$case" ;; \
+	  esac; \
+	  if $(PYTHON) scripts/io_timing.py $$option > $(IO_TIMING_OUT)/bad_case.txt; then \
 	    cat $(IO_TIMING_OUT)/bad_case.txt; echo "FAIL $$case passed the I/O timing check"; exit 1; fi; \
 	  if ! grep -qF "$$expect" $(IO_TIMING_OUT)/bad_case.txt; then \
 	    cat $(IO_TIMING_OUT)/bad_case.txt; echo "FAIL $$case did not report '$$expect'"; exit 1; fi; \

@@ -36,6 +36,9 @@ CELL_FIGURES = {
     "lvcmos33_in":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", None),
     "lvcmos33_out":   ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDO", "PAD", None),
     "lvcmos33_oe":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDT", "PAD", None),
+    "slice_q":        ("SLOGICB", "IOPath", "CLK", "Q0", None),
+    "slice_setup":    ("SLOGICB", "SetupHold", "M0", "CLK", "setup"),
+    "slice_hold":     ("SLOGICB", "SetupHold", "M0", "CLK", "hold"),
     "lvds_in":        ("PIO:IOTYPE=LVDS", "IOPath", "PAD", "PADDI", None),
     "lvds_out":       ("PIO:IOTYPE=LVDS", "IOPath", "PADDO", "PAD", None),
 }
@@ -145,6 +148,29 @@ def read_log(path):
     return figures
 
 
+# PROBE ROUTE
+# Arc delays in picoseconds from the post-route script of the probe design (make io-probe).
+PROBE_ARCS = ("pad_to_dcc", "primary_network", "pad_to_iologic", "pad_to_slice", "slice_to_pad")
+
+
+def read_probe(path):
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    arcs = {}
+    for line in lines:
+        if line.startswith("PROBE "):
+            fields = line.split()
+            if len(fields) != 3 or not fields[2].isdigit():
+                raise BudgetError(f"unparsed line in {path}: {line}")
+            arcs[fields[1]] = int(fields[2]) / 1000.0
+    for name in PROBE_ARCS:
+        if name not in arcs:
+            raise BudgetError(f"missing entry: probe arc {name} in {path}")
+    return arcs
+
+
 # ASSUMED FIGURES
 # Nanoseconds. Every figure here is outside the database and is marked as assumed in the I/O timing budgets.
 ASSUMED = {
@@ -156,6 +182,7 @@ ASSUMED = {
     "rgmii_skew_t": 0.5,                  # TskewT, PHY delay off
     "rgmii_setup_t": 1.2,                 # TsetupT and TholdT, PHY delay on
     "lvds_jitter": 0.417,                 # total jitter peak to peak at the receiver, 0.25 UI
+    "lvds_duty": 0.083,                   # duty-cycle distortion of the edge clock, 0.05 UI either way
     "lvds_drift": 0.1,                    # phase drift after training, either way
     "tap": 0.025,                         # DELAYF step
     "pll_skew": 0.1,                      # between two outputs of one PLL, either way
@@ -171,7 +198,6 @@ ASSUMED = {
     "usb_tco": (1.0, 7.15),
     "usb_setup": 8.0,
     "usb_hold": 0.0,
-    "usb_short_path": 0.875,              # pad to the nearest slice flop
 }
 
 
@@ -179,7 +205,7 @@ def ns(pair):
     return (pair[0] / 1000.0, pair[1] / 1000.0)
 
 
-def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
+def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None):
     a = ASSUMED
     rows = []
 
@@ -187,7 +213,7 @@ def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
     # Shift of the sampling clock against the data inside the device, from the pad to the IDDRX1F.
     pad = ns(cell["lvcmos25_in"])
     setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
-    pad_to_cell = 0.05
+    pad_to_cell = probe["pad_to_iologic"]
     shift = (insertion[0] + pad[0] - pad[1] - pad_to_cell, insertion[1] + pad[1] - pad[0] - pad_to_cell)
     valid = a["rgmii_setup_t"] - a["board_skew"]
     rows.append(("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
@@ -210,7 +236,7 @@ def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
     # TRUNK
     unit = 1.0 / 0.6
     sample = ns(cell["iddrx2f_setup"])[1] + ns(cell["iddrx2f_hold"])[1]
-    eye = unit - a["lvds_jitter"] - sample
+    eye = unit - a["lvds_jitter"] - sample - a["lvds_duty"]
     centring = 8 * a["tap"] / 2
     side = eye / 2 - centring - a["lvds_drift"]
     rows.append(("Trunk receive lane after training", side, side))
@@ -245,9 +271,10 @@ def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
     clock = (pad_in[0] + insertion[0], pad_in[1] + insertion[1])
     tco = a["usb_tco"]
     arrival_late = tco[1] + a["board_skew"] + pad_in[1] + routed["usb_in"]
-    arrival_early = tco[0] - a["board_skew"] + pad_in[0] + a["usb_short_path"]
-    rows.append(("USB FIFO input, slice flops, as built", a["usb_period"] + clock[0] - arrival_late,
-                 arrival_early - clock[1]))
+    arrival_early = tco[0] - a["board_skew"] + pad_in[0] + probe["pad_to_slice"]
+    slice_setup, slice_hold = ns(cell["slice_setup"])[1], ns(cell["slice_hold"])[1]
+    rows.append(("USB FIFO input, slice flops, as built", a["usb_period"] + clock[0] - arrival_late - slice_setup,
+                 arrival_early - clock[1] - slice_hold))
     ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
     rows.append(("USB FIFO input, I/O register on the rising edge",
                  a["usb_period"] + clock[0] - (tco[1] + a["board_skew"] + pad_in[1]) - ireg_setup,
@@ -260,6 +287,9 @@ def budgets(cell, routed, insertion=ASSUMED["primary_insertion"], taps=None):
     deadline = a["usb_period"] - a["usb_setup"]
     rows.append(("USB FIFO output, slice flops, as built",
                  deadline - (clock[1] + routed["usb_out"] + oe[1] + a["board_skew"]), None))
+    near = ns(cell["slice_q"])[1] + probe["slice_to_pad"]
+    rows.append(("USB FIFO output, slice flop at the probe distance",
+                 deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + a["board_skew"]), None))
     oreg = ns(cell["oreg_q"])
     out = ns(cell["lvcmos33_out"])
     rows.append(("USB FIFO output, I/O register",
@@ -273,12 +303,16 @@ def main():
     parser.add_argument("--cells", type=pathlib.Path, default=DATABASE / "cells.json")
     parser.add_argument("--interconnect", type=pathlib.Path, default=DATABASE / "interconnect.json")
     parser.add_argument("--log", type=pathlib.Path, help="routed nextpnr-ecp5 log for the USB FIFO paths")
+    parser.add_argument("--probe", type=pathlib.Path, help="arc delays of the probe route (make io-probe)")
     args = parser.parse_args()
 
     try:
         cell, absent = read_cells(args.cells)
         wire_count, clock_classes = read_interconnect(args.interconnect)
         routed = read_log(args.log) if args.log else None
+        probe = read_probe(args.probe) if args.probe else None
+        if (routed is None) != (probe is None):
+            raise BudgetError("the margins need both --log and --probe")
     except BudgetError as error:
         print(f"io timing: {error}")
         return 1
@@ -296,13 +330,16 @@ def main():
         print("no routed log given, margins not computed")
         return 0
 
+    print(f"probe route arcs of {args.probe} (ns)")
+    for name in PROBE_ARCS:
+        print(f"  {name}: {probe[name]:.3f}")
     print(f"routed paths of {args.log} (ns)")
     for name, (source, sink) in ROUTED_PATHS.items():
         print(f"  {source} -> {sink}: {routed[name]:.2f}")
 
     print("margins (ns) with the assumed figures")
     failing = 0
-    for label, setup, hold in budgets(cell, routed):
+    for label, setup, hold in budgets(cell, routed, probe):
         closes = setup >= 0 and (hold is None or hold >= 0)
         failing += not closes
         hold_text = "     -" if hold is None else f"{hold:6.2f}"
@@ -315,7 +352,7 @@ def main():
     for index in range(3):
         closing = []
         for insertion in sweep:
-            label, setup, hold = budgets(cell, routed, (insertion, insertion), taps=85)[index]
+            label, setup, hold = budgets(cell, routed, probe, (insertion, insertion), taps=85)[index]
             if setup >= 0 and hold >= 0:
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
