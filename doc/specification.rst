@@ -583,8 +583,8 @@ attempt 53 periods (1.36 ms).
 
 With the bit slip of each lane and the one-word deskew, the receiver absorbs lane-to-lane spread of up to 6 bit
 times: 4 from the cable (2 bit times either way, an assumed cable figure) and up to 2 from different delay taps. It
-needs no help from the host. The tap size of the DELAYF is an assumed device figure and is marked as such in the trunk
-timing budget.
+needs no help from the host. The tap size of the DELAYF is an assumed device figure and is marked as such in *I/O
+timing budgets*, Trunk LVDS.
 
 Once up, training restarts when one lane misses its marker in 4 periods in a row, when 16 blocks between two markers
 fail their check code, or when CONTROL bit 0 of the receive unit is written. A restart lowers ``link_up``, resets the

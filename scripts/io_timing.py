@@ -205,7 +205,7 @@ def ns(pair):
     return (pair[0] / 1000.0, pair[1] / 1000.0)
 
 
-def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None):
+def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
     a = ASSUMED
     rows = []
 
@@ -225,6 +225,11 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     early = a["rgmii_skew_t"] + a["board_skew"]
     half = a["rgmii_cycle"] * a["rgmii_duty"]
     rows.append(("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
+    if taps_off is None:
+        taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / a["tap"])
+    delayed = (shift[0] - taps_off * a["tap"], shift[1] - taps_off * a["tap"])
+    rows.append((f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
+                 delayed[0] - early - setup, half - early - delayed[1] - hold))
 
     # RGMII TRANSMIT
     launch = ns(cell["oddrx1f_q"])
@@ -349,10 +354,10 @@ def main():
     # range of insertion over which it closes.
     print("RGMII receive windows against the primary clock insertion (ns)")
     sweep = [step / 100 for step in range(0, 501)]
-    for index in range(3):
+    for index in range(4):
         closing = []
         for insertion in sweep:
-            label, setup, hold = budgets(cell, routed, probe, (insertion, insertion), taps=85)[index]
+            label, setup, hold = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
             if setup >= 0 and hold >= 0:
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"

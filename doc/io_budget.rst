@@ -1,0 +1,449 @@
+I/O timing budgets
+==================
+
+The port has four kinds of external interface: eight RGMII ports at 125 MHz DDR, the trunk of 18 LVDS lanes and a
+forwarded clock at 600 Mb/s in each direction, the HyperRAM at 100 MHz and the USB FIFO at 60 MHz. nextpnr-ecp5 0.11
+takes no input or output delay constraint, so no tool checks these windows, and the budgets below are the only
+check. Every interface is captured or launched in its own clock, which enters the device on a PCLK pin or comes from
+a PLL and is carried on the primary network (the trunk receive clock drives its edge clock directly).
+
+``make io-timing`` prints the I/O cell figures of speed grade 7 from the Trellis timing database, the pad and clock
+arcs of a small probe design routed alone (``make io-probe``), the routed USB paths from a nextpnr log and every
+margin of this note (``scripts/io_timing.py``). ``make io-timing-check`` runs in CI on the database with a short
+excerpt of that log and rejects bad inputs. The margins below come from the database on this machine and from the
+routed log of commit accb55e, seed 1. The I/O cells, pins and clocks have not changed since that commit. A positive
+margin closes.
+
+Figures that the database does not give
+---------------------------------------
+
+The database describes the I/O registers and buffers but not the clock networks. Its interconnect file has 368
+wire classes and none of them on a clock network, and it has no entry for DELAYF, DELAYG, IDDR71B, ODDR71B, DCCA,
+ECLKSYNCB or CLKDIVF. In the probe route nextpnr models the route from a PCLK pin to its DCC as 0.25 ns and every
+sink of the primary network after it as zero. We therefore assume the insertion delay and skew of the primary
+network. The insertion is the least known figure of this note, and
+each RGMII receive window is also given as the range of insertion over which it closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - Figure
+     - Value
+     - Source
+   * - Primary clock insertion, clock pin input buffer to an I/O cell or slice
+     - 1.5 to 3.0 ns
+     - assumed
+   * - Primary clock skew between two I/O cells of one bank
+     - ±0.1 ns
+     - assumed
+   * - Board skew between the clock and a data trace of one interface
+     - ±0.1 ns
+     - assumed
+   * - DELAYF step
+     - 25 ps
+     - assumed (the same figure as the simulation model of the cell)
+
+RGMII receive
+-------------
+
+Each port captures RXD[3:0] and RX_CTL in IDDRX1F cells clocked by its RXC, which enters a PCLK pin and reaches the
+cells over the primary network. There is no delay cell on the data. The architecture assumes that the PHY delays
+RXC by 2 ns inside (the RGMII-ID option), so that at the PHY pins the data is centred on the clock.
+
+With that delay, RGMII v2.0 (Timing Specifics, Table 2) gives TsetupT = TholdT = 1.2 ns at the PHY and 1.0 ns at
+the receiver. With our board skew the data is valid 1.1 ns before and after every RXC edge at the device pins.
+Inside the device the clock travels through its input buffer and the primary network, and the data through its input
+buffer alone, so the clock reaches the IDDRX1F 1.37 to 3.03 ns after the data. The IDDRX1F needs 0.353 ns of setup and
+0.215 ns of hold. Setup then has 1.1 + 1.37 − 0.353 = 2.11 ns, and hold has 1.1 − 3.03 − 0.215 = −2.15 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Figure
+     - Value
+     - Source
+   * - TsetupT, TholdT (PHY delay on)
+     - 1.2 ns min
+     - RGMII v2.0, Timing Specifics, Table 2
+   * - TskewT (PHY delay off)
+     - ±0.5 ns
+     - RGMII v2.0, Timing Specifics, Table 2
+   * - Internal clock delay of the PHY
+     - 2.0 ns
+     - RGMII v2.0, RGMII-ID option
+   * - Clock period, duty cycle
+     - 8.0 ns, 45% to 55%
+     - RGMII v2.0, Table 2 (Duty_G)
+   * - LVCMOS25 input buffer, PAD to PADDI
+     - 0.857 to 0.940 ns
+     - database
+   * - Pad to IDDRX1F data input
+     - 0.05 ns
+     - probe route
+   * - IDDRX1F setup, hold of DI to CLK
+     - 0.353, 0.215 ns
+     - database
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Case
+     - Setup
+     - Hold
+     - Closes for an insertion of
+   * - PHY delay on, as built
+     - 2.11 ns
+     - −2.15 ns
+     - 0 to 0.85 ns
+   * - PHY delay off, as built
+     - 0.41 ns
+     - −0.25 ns
+     - 1.09 to 2.75 ns
+   * - PHY delay on, DELAYF of 85 taps on RXD and RX_CTL
+     - −0.01 ns
+     - −0.02 ns
+     - 1.52 to 2.97 ns
+   * - PHY delay off, DELAYF of 13 taps on RXD and RX_CTL
+     - 0.09 ns
+     - 0.08 ns
+     - 1.42 to 3.07 ns
+
+With the PHY adding the delay, the receive window does not close. The primary network delays RXC by about as much
+again as the PHY does, so the sampling edge lands behind the data eye and hold fails by 0.6 to 2.2 ns over the
+assumed insertion.
+
+* Keeping the PHY delay needs a DELAYF of about the insertion on each RXD and RX_CTL input. The window then leaves
+  1.63 ns for the insertion less the delay, which is less than the 1.67 ns by which the clock path can vary (the
+  assumed insertion and the buffer corners). The best fixed setting, 85 taps (2.1 ns), misses by 0.02 ns at the ends
+  of the assumed range.
+* Switching the receive clock delay of the PHY off lets the insertion take its place. The window is then 1.83 ns
+  wide, because the PHY launches the data within TskewT of each edge. As built it closes for an insertion up to
+  2.75 ns, and a DELAYF of 13 taps (0.33 ns) centres it, so that it closes over the whole assumed range.
+
+We recommend the second. The PHY is set over MDIO to no receive clock delay and to the 2 ns transmit clock delay
+(or strapped so on the board), and each RXD and RX_CTL input gets a DELAYF of 13 taps. Because the insertion and the
+tap step are both assumed, the DELAYF should be used in its dynamic form, loaded from a register of the RGMII bridge
+with 13 taps after reset, so that a board can be trimmed without a new image. PHY management is not built, so the
+PHY mode cannot be set until it is, and the receive cells and the RGMII bridge are RTL of other work. Neither change
+is made here.
+
+RGMII transmit
+--------------
+
+TXD[3:0], TX_CTL and TXC leave through ODDRX1F cells on ``rgmii_tx_clk`` and LVCMOS25 outputs with fast slew. TXC
+carries the pattern 1, 0, so it leaves edge-aligned with the data, and the PHY adds the 2 ns clock delay. The PHY
+then requires the data at its pins within TskewT (±0.5 ns) of TXC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - Figure
+     - Value
+     - Source
+   * - ODDRX1F clock to output, spread over the corners
+     - 0.861 to 0.865 ns
+     - database
+   * - LVCMOS25 output buffer, PADDO to PAD
+     - 1.841 to 1.844 ns
+     - database
+   * - Primary clock skew, board skew
+     - ±0.1 ns each
+     - assumed
+   * - TskewT at the PHY
+     - ±0.5 ns
+     - RGMII v2.0, Timing Specifics, Table 2
+
+The clock and the data take identical cells, so only the spread of the cells (7 ps), the clock skew between them and
+the board skew separate TXC from TXD, 0.21 ns in all. The margin is 0.5 − 0.21 = 0.29 ns at each edge, and the
+transmit window closes with the PHY adding the delay. No delay cell and no PHY setting is needed.
+
+Trunk LVDS
+----------
+
+Each lane runs at 600 Mb/s, so the unit interval is 1.667 ns. The receiver samples every lane with an IDDR71B on the
+300 MHz edge clock of the forwarded clock, after a DELAYF that training sets to the eye centre (see *Fronthaul
+aggregation port: specification*, Trunk link, Training). The path of the forwarded clock from its PCLK pair to the
+IDDR71B cells is a fixed offset against each lane, and training absorbs it together with the static skew of every
+lane. Only jitter, the sampling aperture, duty-cycle distortion, the centring error and drift after training
+narrow the eye. Both edges of the edge clock sample through one DELAYF setting, so a distorted duty cycle shifts
+every second sample against the first and takes its full size off the eye.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Figure
+     - Value
+     - Source
+   * - Unit interval
+     - 1.667 ns
+     - 600 Mb/s
+   * - Lane-to-lane cable skew
+     - up to 2 UI (3.33 ns) either way
+     - assumed cable figure, from the requirements
+   * - Total jitter at the receiver, transmitter and cable
+     - 0.25 UI (0.417 ns) peak to peak
+     - assumed
+   * - Duty-cycle distortion of the edge clock
+     - 0.05 UI (0.083 ns)
+     - assumed
+   * - Sampling aperture, setup 0.365 plus hold 0.055
+     - 0.420 ns
+     - database, IDDRX2F on ECLK (IDDR71B has no entry)
+   * - DELAYF step
+     - 25 ps
+     - assumed
+   * - Phase drift after training
+     - ±0.1 ns
+     - assumed
+
+The eye that training must find is 1.667 − 0.417 − 0.420 − 0.083 = 0.747 ns, or about 30 taps. The eye scan takes 16
+points 8 taps apart, so the centre it computes from the first and last point inside the eye is within half a step
+(0.1 ns) of the true centre. After drift the margin is 0.373 − 0.1 − 0.1 = 0.17 ns at each edge, and the lane window
+closes.
+
+* The scan spans 120 taps (3.0 ns), which is more than one unit interval plus the eye (2.41 ns), so a whole eye lies
+  inside it at any phase of the forwarded clock.
+* The scan keeps working for a tap step between 20.1 ps (the span still covers 2.41 ns) and 46.7 ps (two scan points
+  still fall inside the eye). The 32-tap move of the SLIP state is 0.8 ns, or half a bit, at 25 ps.
+* Cable skew does not narrow the eye of a lane. After the DELAYF the skew left between lanes is a whole number of
+  bits, which the bit slip of each lane and the one-word deskew absorb (up to 6 bit times, 4 from the cable and 2 from
+  the choice of taps).
+
+HyperRAM
+--------
+
+The controller runs on ``hram_clk`` (100 MHz) and drives CK from the second output of PLL B, ``hram_clk90``, which
+is one VCO cycle and four eighths (1.667 + 0.833 = 2.5 ns) later. DQ and RWDS leave through ODDRX1F cells on
+``hram_clk``, CK and CK# through ODDRX1F cells on ``hram_clk90``, all as LVCMOS18. Read data passes a DELAYF of 120
+taps and is sampled by IDDRX1F cells on ``hram_clk``. RWDS is sampled in the same way and is used only to find the
+word boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Figure
+     - Value
+     - Source
+   * - DQ and RWDS setup and hold to CK, write (tIS, tIH)
+     - 1.0 ns each
+     - assumed, datasheet of a typical 64 Mbit 1.8 V HyperRAM at 100 MHz
+   * - CK to DQ and RWDS valid, read (tCKD)
+     - 1.0 to 5.5 ns
+     - assumed, same datasheet
+   * - CK to DQ invalid, read (tCKDI)
+     - 0.5 ns min
+     - assumed, same datasheet
+   * - CK to DQ valid, invalid in the testbench HyperRAM model
+     - 3.0 ns, 1.0 ns
+     - testbench model
+   * - Board flight time, each way
+     - 0.15 ns
+     - assumed
+   * - Skew between the two PLL B outputs
+     - ±0.1 ns
+     - assumed
+   * - ODDRX1F clock to output
+     - 0.861 to 0.865 ns
+     - database
+   * - LVCMOS18 output buffer, input buffer
+     - 1.520 to 1.794 ns, 1.228 to 1.352 ns
+     - database
+   * - IDDRX1F setup, hold
+     - 0.353, 0.215 ns
+     - database
+
+Writes are centred by the 90-degree clock. DQ changes at a ``hram_clk`` edge and CK moves 2.5 ns later through the
+same kind of cell, so the spread of the output cells (0.28 ns), the PLL skew, the clock skew and half the board skew
+(0.53 ns in all) come off the 2.5 ns. Setup and hold to CK each have 2.5 − 0.53 − 1.0 = 0.97 ns, and the write
+window closes.
+
+Reads do not close. Against CK the assumed device leaves no window at all, because a byte may become valid as late
+as 5.5 ns after its CK edge and the byte before may already have gone 0.5 ns after that edge, 5 ns earlier. That is
+why the device sends RWDS with the data. The design samples on ``hram_clk`` instead, and the instant at which it
+samples the pins, counted from the CK edge at the device, is 7.5 ns less the DELAYF, the two flight times, the CK
+output path and the DQ input path. For 120 taps this is −0.01 to 0.79 ns after the edge, so each sample takes the
+byte launched by the CK edge before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Case
+     - Setup
+     - Hold
+     - Closes
+   * - 120 taps (as built), testbench model figures
+     - 1.64 ns
+     - −0.01 ns
+     - no
+   * - 120 taps, assumed device figures
+     - −0.86 ns
+     - −0.51 ns
+     - no
+   * - 127 taps (the largest), testbench model figures
+     - 1.46 ns
+     - 0.17 ns
+     - yes
+   * - 127 taps, assumed device figures
+     - −1.04 ns
+     - −0.33 ns
+     - no
+
+Note that the trace register description places the sample 4.5 ns after the CK edge. That figure counts the DELAYF
+and the clock phases but neither the cell delays nor the flight times, which move the sample 4.1 ns earlier. Even against the testbench
+model the 120-tap setting has no hold margin, and the bench passes only because its cell models have no delay.
+
+No fixed delay closes the read from datasheet figures. The read capture must follow the device, either by capturing
+DQ on RWDS, as the device intends, or by moving the DELAYF (its LOADN, MOVE and DIRECTION inputs are tied off now)
+in a calibration after reset that reads a known value, such as CR0, at every tap and takes the centre of the taps that
+read it correctly. The margin then depends on the drift of one part after calibration, not on the datasheet spread.
+Until then, 127 taps at least give a positive margin against the model figures. These are RTL changes of other work
+and are not made here.
+
+USB FIFO
+--------
+
+The host bridge talks to a synchronous 245 FIFO whose 60 MHz clock enters a PCLK pin. The FIFO launches RXF#, TXE#
+and read data on its clock's rising edge, and samples OE#, RD#, WR# and write data on the same edge. In the design
+the inputs go from their pad buffers straight into fabric logic, and the outputs come from slice flops, so neither
+uses an I/O register. The routed log gives the longest paths of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure
+     - Value
+     - Source
+   * - Clock period, high and low time
+     - 16.67 ns, 7.5 ns min
+     - assumed, datasheet of a typical USB bridge in synchronous 245 FIFO mode
+   * - Clock to RXF#, TXE# and read data valid
+     - 1.0 to 7.15 ns
+     - assumed, same datasheet
+   * - Setup and hold of OE#, RD#, WR# and write data
+     - 8.0 ns, 0 ns
+     - assumed, same datasheet
+   * - LVCMOS33 input buffer, output buffer, output enable
+     - 0.956 to 1.055, 1.903 to 2.433, 2.158 to 2.783 ns
+     - database
+   * - IREG setup, hold; OREG clock to output
+     - 0.378, 0.285 ns; 1.109 ns
+     - database
+   * - Slice flop clock to output, hold of its M input
+     - 0.379 to 0.460 ns, 0.268 ns
+     - database
+   * - Longest pad to slice flop, ``usb_data[6]`` to ``usb_oe_n``
+     - 11.01 ns
+     - routed, accb55e seed 1
+   * - Longest slice flop to pad, ``usb_data_oe`` to ``usb_data[3]``
+     - 5.90 ns
+     - routed, accb55e seed 1
+   * - Shortest pad to slice flop, slice flop to pad
+     - 0.782 ns, 2.300 ns
+     - probe route
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Case
+     - Setup
+     - Hold
+     - Closes
+   * - Inputs into slice flops, as built
+     - −0.19 ns
+     - −1.68 ns
+     - no
+   * - Inputs in the I/O register, rising edge
+     - 10.44 ns
+     - −2.48 ns
+     - no
+   * - Inputs in the I/O register, falling edge
+     - 1.27 ns
+     - 5.02 ns
+     - yes
+   * - Outputs from slice flops, as built
+     - −4.17 ns
+     - closes
+     - no
+   * - Output from a slice flop as far from its pad as in the probe route
+     - −0.68 ns
+     - closes
+     - no
+   * - Outputs from the I/O register, rising edge
+     - 0.97 ns
+     - 5.37 ns
+     - yes
+
+As built, the USB FIFO does not close in either direction. An output must reach the FIFO 8 ns before the next edge,
+but the clock insertion, the 5.90 ns route and the output-enable buffer take up to 12.8 ns of the 16.67 ns. An input
+that the FIFO launches 7.15 ns after its edge still crosses 11.01 ns of fabric, and the same input can reach a near
+flop before the late clock of the same edge. Output hold always closes, because nothing leaves the device before the
+clock insertion has passed. The log names only the worst output, the data enable, but even a flop placed as near its
+pad as in the probe route misses by 0.68 ns.
+
+The inputs must be taken in I/O registers on the falling edge of the USB clock and the outputs launched from I/O
+registers (OREG, and TSREG for the data enable) on the rising edge. A rising-edge input register does not help,
+because the insertion places its sample inside the 1.0 to 7.15 ns in which the FIFO changes its outputs. With both
+changes the worst margin is 0.97 ns. The bridge must then qualify every byte with the registered RXF# and TXE# of the
+edge that took it, and the falling-edge registers leave it at least 7.5 ns (the low time) to take them into
+rising-edge flops. This is an RTL change of the host bridge and is not made here.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Interface
+     - Setup
+     - Hold
+     - State as built
+   * - RGMII receive, PHY delay on
+     - 2.11 ns
+     - −2.15 ns
+     - does not close, needs the PHY receive delay off and a 13-tap data DELAYF
+   * - RGMII transmit, PHY delay on
+     - 0.29 ns
+     - 0.29 ns
+     - closes
+   * - Trunk receive lane after training
+     - 0.17 ns
+     - 0.17 ns
+     - closes
+   * - HyperRAM write
+     - 0.97 ns
+     - 0.97 ns
+     - closes
+   * - HyperRAM read
+     - −0.86 ns
+     - −0.51 ns
+     - does not close, needs RWDS capture or calibration
+   * - USB FIFO input
+     - −0.19 ns
+     - −1.68 ns
+     - does not close, needs falling-edge I/O registers
+   * - USB FIFO output
+     - −4.17 ns
+     - closes
+     - does not close, needs I/O registers
+
+The trunk transmit side has no budget of its own. The forwarded clock leaves through the same ODDR71B cells as the
+lanes and the receiver trains against it, so only jitter matters, and it is counted at the receiver.
+
+The I/O standards of the constraints match the assumed parts (LVCMOS25 for the RGMII PHYs, LVCMOS18 for the HyperRAM,
+LVCMOS33 for the USB FIFO, LVDS with 100 ohm termination at the trunk receiver). CK# of the HyperRAM is a second
+single-ended output driven in opposite phase, so its crossing with CK moves by up to the 0.28 ns spread of the output
+cells. The constraints carry no input or output delay, because nextpnr-ecp5 0.11 reads none, and hold is not
+analysed by nextpnr at all.
+
+Every assumed figure above must be replaced by a measured or datasheet figure before the image is trusted on a board,
+the primary clock insertion first. Nothing in this note was measured on hardware.

@@ -13,7 +13,8 @@ make test
 ```
 
 It runs the Verilator and read_slang lint of the whole top, the pin check against the Trellis database (and its
-rejected bad cases), the document check, the flow checks on bad input, the CI cases of the two-board testbench (short
+rejected bad cases), the document check, the I/O timing check of the Trellis cell figures (and its rejected bad
+inputs), the flow checks on bad input, the CI cases of the two-board testbench (short
 and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
 stalling core clock (`make unit-rgmii`), synthesis of the whole design with
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
@@ -31,6 +32,7 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
+| `make io-timing` | the I/O cell figures of the Trellis database, a probe route of the pad and clock arcs and every interface margin of the I/O timing budgets, from the routed log of `make pnr` (`IO_TIMING_LOG` names another) |
 | `make unit-hram` | the HyperRAM controller alone with the HyperRAM model: burst contents and CS# low clocks of each burst kind, and a run with a wrong figure that must fail |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
@@ -42,6 +44,8 @@ Build products go to `build/`. A stage runs again only when the content of its i
 - [Design review](doc/design_review.rst): findings R1 to R14 with their fixes and covering tests.
 - [Prototype map](doc/prototype_map.rst): every silicon memory, clock gate and divider and its prototype form.
 - [Pin plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
+- [I/O timing budgets](doc/io_budget.rst): RGMII, trunk, HyperRAM and USB FIFO windows from the Trellis cell figures
+  and marked assumed figures, with the margin at each edge.
 - [Run records](runs/): the runs that decided something.
 
 ## Layout
@@ -119,5 +123,12 @@ Figures below name the commit and the run record in `runs/` they come from.
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
 - The register decoder can take a late answer as the answer to the next access to the same unit, and the host
   bridge has no time-out on a partial request.
+- The I/O timing budgets do not close for three interfaces as built. RGMII receive fails hold by 0.6 to 2.2 ns
+  because the primary network delays RXC on top of the PHY's 2 ns; the PHY receive delay must go off (MDIO, not
+  built) and each data input needs a DELAYF of about 13 taps. HyperRAM reads have no window against CK from datasheet
+  figures, and the 120-tap input delay has no hold margin even against the testbench model; capture on RWDS or a
+  delay calibration is needed. The USB FIFO misses in both directions (output setup by 4.17 ns) because its pins use
+  no I/O registers; inputs need falling-edge I/O registers and outputs rising-edge ones. The primary clock insertion
+  (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB figure are assumed (I/O timing budgets).
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
