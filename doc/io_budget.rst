@@ -21,8 +21,8 @@ The database describes the I/O registers and buffers but not the clock networks.
 wire classes and none of them on a clock network, and it has no entry for DELAYF, DELAYG, IDDR71B, ODDR71B, DCCA,
 ECLKSYNCB or CLKDIVF. In the probe route nextpnr models the route from a PCLK pin to its DCC as 0.25 ns and every
 sink of the primary network after it as zero. We therefore assume the insertion delay and skew of the primary
-network. The insertion is the least known figure of this note, and
-each RGMII receive window is also given as the range of insertion over which it closes.
+network. The insertion is the least known figure of this note, and each RGMII receive window is also given as the
+range of insertion over which it closes.
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,14 @@ every second sample against the first and takes its full size off the eye.
      - assumed
 
 The eye that training must find is 1.667 − 0.417 − 0.420 − 0.083 = 0.747 ns, or about 30 taps. The eye scan takes 16
-points 8 taps apart, so the centre it computes from the first and last point inside the eye is within half a step
-(0.1 ns) of the true centre. After drift the margin is 0.373 − 0.1 − 0.1 = 0.17 ns at each edge, and the lane window
+points 8 taps apart, so the centre it computes from the first and last point inside the eye is within half a step (0.1
+ns) of the true centre. After drift the margin is 0.373 − 0.1 − 0.1 = 0.17 ns at each edge, and the lane window
 closes.
 
-* The scan spans 120 taps (3.0 ns), which is more than one unit interval plus the eye (2.41 ns), so a whole eye lies
-  inside it at any phase of the forwarded clock.
-* The scan keeps working for a tap step between 20.1 ps (the span still covers 2.41 ns) and 46.7 ps (two scan points
-  still fall inside the eye). The 32-tap move of the SLIP state is 0.8 ns, or half a bit, at 25 ps.
+* The scan runs from tap 0 to tap 120 (3.0 ns). The eye that the lane found at its start tap (48 to 72, 1.2 to
+  1.8 ns) reaches at most 0.75 ns either side of it, so it lies wholly inside the scan.
+* The scan keeps working for a tap step between 15.6 ps (tap 48 still lies an eye width above tap 0) and 46.7 ps
+  (two scan points still fall inside the eye). The 32-tap move of the SLIP state is 0.8 ns, or half a bit, at 25 ps.
 * Cable skew does not narrow the eye of a lane. After the DELAYF the skew left between lanes is a whole number of
   bits, which the bit slip of each lane and the one-word deskew absorb (up to 6 bit times, 4 from the cable and 2 from
   the choice of taps).
@@ -295,9 +295,10 @@ byte launched by the CK edge before.
      - −0.33 ns
      - no
 
-Note that the trace register description places the sample 4.5 ns after the CK edge. That figure counts the DELAYF
-and the clock phases but neither the cell delays nor the flight times, which move the sample 4.1 ns earlier. Even against the testbench
-model the 120-tap setting has no hold margin, and the bench passes only because its cell models have no delay.
+Note that *Fronthaul aggregation port: interface* (trace registers, HyperBus use) places the sample 4.5 ns after the
+CK edge. That figure counts the DELAYF and the clock phases but neither the cell delays nor the flight times, which
+move the sample 4.1 ns earlier. Even against the testbench model the 120-tap setting has no hold margin, and the bench
+passes only because its cell models have no delay.
 
 No fixed delay closes the read from datasheet figures. The read capture must follow the device, either by capturing
 DQ on RWDS, as the device intends, or by moving the DELAYF (its LOADN, MOVE and DIRECTION inputs are tied off now)
