@@ -5,7 +5,7 @@ The port has four kinds of external interface: eight RGMII ports at 125 MHz DDR,
 forwarded clock at 600 Mb/s in each direction, the HyperRAM at 100 MHz and the USB FIFO at 60 MHz. nextpnr-ecp5 0.11
 takes no input or output delay constraint, so no tool checks these windows, and the budgets below are the only
 check. Every interface is captured or launched in its own clock, which enters the device on a PCLK pin or comes from
-a PLL and is carried on the primary network (the trunk receive clock drives its edge clock directly).
+a PLL and is carried on the primary network (the trunk lanes run on edge clocks).
 
 ``make io-timing`` prints the I/O cell figures of speed grade 7 from the Trellis timing database, the pad and clock
 arcs of a small probe design routed alone (``make io-probe``), the routed USB paths from a nextpnr log and every
