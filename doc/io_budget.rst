@@ -9,8 +9,9 @@ a PLL and is carried on the primary network (the trunk lanes run on edge clocks)
 
 ``make io-timing`` prints the I/O cell figures of speed grade 7 from the Trellis timing database, the pad and clock
 arcs of a small probe design routed alone (``make io-probe``), the routed USB paths from a nextpnr log and every
-margin of this note (``scripts/io_timing.py``). ``make io-timing-check`` runs in CI on the database with a short
-excerpt of that log and rejects bad inputs. The margins below come from the database on this machine and from the
+margin of this note (``scripts/io_timing.py``). It fails while any window of the design as built does not close,
+which is the case now. ``make io-timing-check`` runs in CI on the database with a short excerpt of that log and
+rejects bad inputs. The margins below come from the database on this machine and from the
 routed log of commit accb55e, seed 1. The I/O cells, pins and clocks have not changed since that commit. A positive
 margin closes.
 

@@ -15,18 +15,22 @@ io-probe:
 	  { tail -20 $(IO_TIMING_OUT)/probe.txt; exit 1; }
 	grep "^PROBE" $(IO_TIMING_OUT)/probe.txt
 
-# Database figures and the margins of every interface; needs a routed log (make pnr).
+# Database figures and the margins of every interface; needs a routed log (make pnr). It fails while a window of
+# the design as built does not close.
 io-timing: io-probe
-	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_LOG) --probe $(IO_TIMING_OUT)/probe.txt > $(IO_TIMING_OUT)/margins.txt; \
+	$(PYTHON) scripts/io_timing.py --strict --log $(IO_TIMING_LOG) --probe $(IO_TIMING_OUT)/probe.txt \
+	  > $(IO_TIMING_OUT)/margins.txt; \
 	  status=$$?; cat $(IO_TIMING_OUT)/margins.txt; exit $$status
 
-# The database with a good log and probe, then every bad database, log and probe, each of which must fail with
-# its expected message.
+# The database with a good log and probe, which must fail in strict mode because the USB paths of accb55e miss,
+# then every bad database, log and probe, each of which must fail with its expected message.
 io-timing-check:
 	mkdir -p $(IO_TIMING_OUT)
 	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
 	  > $(IO_TIMING_OUT)/check.txt
 	! $(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log > /dev/null
+	! $(PYTHON) scripts/io_timing.py --strict --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
+	  > /dev/null
 	! $(PYTHON) scripts/io_timing.py --cells $(IO_TIMING_OUT)/no_such_file.json > /dev/null
 	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log $(IO_TIMING_BAD)/*.txt; do \
 	  expect=$$(cat $${case%.*}.expect); \

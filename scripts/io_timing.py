@@ -206,8 +206,16 @@ def ns(pair):
 
 
 def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
-    a = ASSUMED
+    assumed = ASSUMED
     rows = []
+    built = {"RGMII receive, PHY delay on, as built", "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
+             "Trunk receive lane after training", "HyperRAM write, DQ and RWDS at CK",
+             "HyperRAM read, 120 taps, model figures", "HyperRAM read, 120 taps, assumed device figures",
+             "USB FIFO input, slice flops, as built", "USB FIFO output, slice flops, as built"}
+
+    def row(label, setup, hold):
+        return label, setup, hold, label in built
+
 
     # RGMII RECEIVE
     # Shift of the sampling clock against the data inside the device, from the pad to the IDDRX1F.
@@ -215,91 +223,91 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
     pad_to_cell = probe["pad_to_iologic"]
     shift = (insertion[0] + pad[0] - pad[1] - pad_to_cell, insertion[1] + pad[1] - pad[0] - pad_to_cell)
-    valid = a["rgmii_setup_t"] - a["board_skew"]
-    rows.append(("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
+    valid = assumed["rgmii_setup_t"] - assumed["board_skew"]
+    rows.append(row("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
     if taps is None:
-        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / a["tap"])
-    delayed = (shift[0] - taps * a["tap"], shift[1] - taps * a["tap"])
-    rows.append((f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
+        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / assumed["tap"])
+    delayed = (shift[0] - taps * assumed["tap"], shift[1] - taps * assumed["tap"])
+    rows.append(row(f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
                  valid + delayed[0] - setup, valid - delayed[1] - hold))
-    early = a["rgmii_skew_t"] + a["board_skew"]
-    half = a["rgmii_cycle"] * a["rgmii_duty"]
-    rows.append(("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
+    early = assumed["rgmii_skew_t"] + assumed["board_skew"]
+    half = assumed["rgmii_cycle"] * assumed["rgmii_duty"]
+    rows.append(row("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
     if taps_off is None:
-        taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / a["tap"])
-    delayed = (shift[0] - taps_off * a["tap"], shift[1] - taps_off * a["tap"])
-    rows.append((f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
+        taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / assumed["tap"])
+    delayed = (shift[0] - taps_off * assumed["tap"], shift[1] - taps_off * assumed["tap"])
+    rows.append(row(f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
                  delayed[0] - early - setup, half - early - delayed[1] - hold))
 
     # RGMII TRANSMIT
     launch = ns(cell["oddrx1f_q"])
     out = ns(cell["lvcmos25_out"])
-    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + a["primary_skew"] + a["board_skew"]
-    rows.append(("RGMII transmit, PHY delay on, TXC against TXD at the PHY", a["rgmii_skew_t"] - spread,
-                 a["rgmii_skew_t"] - spread))
+    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + assumed["primary_skew"] + assumed["board_skew"]
+    rows.append(row("RGMII transmit, PHY delay on, TXC against TXD at the PHY", assumed["rgmii_skew_t"] - spread,
+                 assumed["rgmii_skew_t"] - spread))
 
     # TRUNK
     unit = 1.0 / 0.6
     sample = ns(cell["iddrx2f_setup"])[1] + ns(cell["iddrx2f_hold"])[1]
-    eye = unit - a["lvds_jitter"] - sample - a["lvds_duty"]
-    centring = 8 * a["tap"] / 2
-    side = eye / 2 - centring - a["lvds_drift"]
-    rows.append(("Trunk receive lane after training", side, side))
+    eye = unit - assumed["lvds_jitter"] - sample - assumed["lvds_duty"]
+    centring = 8 * assumed["tap"] / 2
+    side = eye / 2 - centring - assumed["lvds_drift"]
+    rows.append(row("Trunk receive lane after training", side, side))
 
     # HYPERRAM WRITE
     launch = ns(cell["oddrx1f_q"])
     out = ns(cell["lvcmos18_out"])
-    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + a["pll_skew"] + a["primary_skew"] + a["board_skew"] / 2
-    rows.append(("HyperRAM write, DQ and RWDS at CK", 2.5 - spread - a["hram_is"], 2.5 - spread - a["hram_ih"]))
+    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + assumed["pll_skew"] + assumed["primary_skew"] + assumed["board_skew"] / 2
+    rows.append(row("HyperRAM write, DQ and RWDS at CK", 2.5 - spread - assumed["hram_is"], 2.5 - spread - assumed["hram_ih"]))
 
     # HYPERRAM READ
     # Sample instant at the device pins after the CK edge, modulo the 5 ns byte, for a delay of d.
     pad = ns(cell["lvcmos18_in"])
     setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
     fixed = (pad[0] + launch[0] + out[0], pad[1] + launch[1] + out[1])
-    skew = a["pll_skew"] + a["primary_skew"]
+    skew = assumed["pll_skew"] + assumed["primary_skew"]
 
     def read_sample(taps):
-        base = 7.5 - taps * a["tap"] - 2 * a["hram_flight"]
+        base = 7.5 - taps * assumed["tap"] - 2 * assumed["hram_flight"]
         return (base - fixed[1] - skew, base - fixed[0] + skew)
 
     for taps in (120, 127):
         early, late = read_sample(taps)
         # The sample falls just after edge k and takes the byte of edge k - 1.
-        rows.append((f"HyperRAM read, {taps} taps, model figures",
-                     early - setup - (a["hram_model_valid"] - 5.0), a["hram_model_invalid"] - late - hold))
-        rows.append((f"HyperRAM read, {taps} taps, assumed device figures",
-                     early - setup - (a["hram_ckd_max"] - 5.0), a["hram_ckdi_min"] - late - hold))
+        rows.append(row(f"HyperRAM read, {taps} taps, model figures",
+                     early - setup - (assumed["hram_model_valid"] - 5.0), assumed["hram_model_invalid"] - late - hold))
+        rows.append(row(f"HyperRAM read, {taps} taps, assumed device figures",
+                     early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
 
     # USB FIFO
     pad_in = ns(cell["lvcmos33_in"])
     clock = (pad_in[0] + insertion[0], pad_in[1] + insertion[1])
-    tco = a["usb_tco"]
-    arrival_late = tco[1] + a["board_skew"] + pad_in[1] + routed["usb_in"]
-    arrival_early = tco[0] - a["board_skew"] + pad_in[0] + probe["pad_to_slice"]
+    tco = assumed["usb_tco"]
+    arrival_late = tco[1] + assumed["board_skew"] + pad_in[1] + routed["usb_in"]
+    arrival_early = tco[0] - assumed["board_skew"] + pad_in[0] + probe["pad_to_slice"]
     slice_setup, slice_hold = ns(cell["slice_setup"])[1], ns(cell["slice_hold"])[1]
-    rows.append(("USB FIFO input, slice flops, as built", a["usb_period"] + clock[0] - arrival_late - slice_setup,
+    rows.append(row("USB FIFO input, slice flops, as built", assumed["usb_period"] + clock[0] - arrival_late - slice_setup,
                  arrival_early - clock[1] - slice_hold))
     ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
-    rows.append(("USB FIFO input, I/O register on the rising edge",
-                 a["usb_period"] + clock[0] - (tco[1] + a["board_skew"] + pad_in[1]) - ireg_setup,
-                 tco[0] - a["board_skew"] + pad_in[0] - clock[1] - ireg_hold))
-    rows.append(("USB FIFO input, I/O register on the falling edge",
-                 a["usb_high_min"] + clock[0] - (tco[1] + a["board_skew"] + pad_in[1]) - ireg_setup,
-                 a["usb_period"] + tco[0] - a["board_skew"] + pad_in[0] - (a["usb_period"] - a["usb_high_min"])
+    rows.append(row("USB FIFO input, I/O register on the rising edge",
+                 assumed["usb_period"] + clock[0] - (tco[1] + assumed["board_skew"] + pad_in[1]) - ireg_setup,
+                 tco[0] - assumed["board_skew"] + pad_in[0] - clock[1] - ireg_hold))
+    rows.append(row("USB FIFO input, I/O register on the falling edge",
+                 assumed["usb_high_min"] + clock[0] - (tco[1] + assumed["board_skew"] + pad_in[1]) - ireg_setup,
+                 assumed["usb_period"] + tco[0] - assumed["board_skew"] + pad_in[0] - (assumed["usb_period"] - assumed["usb_high_min"])
                  - clock[1] - ireg_hold))
     oe = ns(cell["lvcmos33_oe"])
-    deadline = a["usb_period"] - a["usb_setup"]
-    rows.append(("USB FIFO output, slice flops, as built",
-                 deadline - (clock[1] + routed["usb_out"] + oe[1] + a["board_skew"]), None))
+    deadline = assumed["usb_period"] - assumed["usb_setup"]
+    rows.append(row("USB FIFO output, slice flops, as built",
+                 deadline - (clock[1] + routed["usb_out"] + oe[1] + assumed["board_skew"]), None))
     near = ns(cell["slice_q"])[1] + probe["slice_to_pad"]
-    rows.append(("USB FIFO output, slice flop at the probe distance",
-                 deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + a["board_skew"]), None))
+    rows.append(row("USB FIFO output, slice flop at the probe distance",
+                 deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + assumed["board_skew"]), None))
     oreg = ns(cell["oreg_q"])
     out = ns(cell["lvcmos33_out"])
-    rows.append(("USB FIFO output, I/O register",
-                 deadline - (clock[1] + oreg[1] + out[1] + a["board_skew"]),
-                 clock[0] + oreg[0] + out[0] - a["board_skew"] - a["usb_hold"]))
+    rows.append(row("USB FIFO output, I/O register",
+                 deadline - (clock[1] + oreg[1] + out[1] + assumed["board_skew"]),
+                 clock[0] + oreg[0] + out[0] - assumed["board_skew"] - assumed["usb_hold"]))
     return rows
 
 
@@ -309,6 +317,7 @@ def main():
     parser.add_argument("--interconnect", type=pathlib.Path, default=DATABASE / "interconnect.json")
     parser.add_argument("--log", type=pathlib.Path, help="routed nextpnr-ecp5 log for the USB FIFO paths")
     parser.add_argument("--probe", type=pathlib.Path, help="arc delays of the probe route (make io-probe)")
+    parser.add_argument("--strict", action="store_true", help="fail while a window of the design as built is open")
     args = parser.parse_args()
 
     try:
@@ -344,11 +353,14 @@ def main():
 
     print("margins (ns) with the assumed figures")
     failing = 0
-    for label, setup, hold in budgets(cell, routed, probe):
+    as_built = 0
+    for label, setup, hold, built in budgets(cell, routed, probe):
         closes = setup >= 0 and (hold is None or hold >= 0)
-        failing += not closes
+        as_built += built
+        failing += built and not closes
         hold_text = "     -" if hold is None else f"{hold:6.2f}"
-        print(f"  {label:58s} setup {setup:6.2f}  hold {hold_text}  {'closes' if closes else 'DOES NOT CLOSE'}")
+        state = ("closes" if closes else "DOES NOT CLOSE") + (", as built" if built else "")
+        print(f"  {label:58s} setup {setup:6.2f}  hold {hold_text}  {state}")
 
     # The primary clock insertion is the least known figure, so each receive window is also given as the
     # range of insertion over which it closes.
@@ -357,14 +369,14 @@ def main():
     for index in range(4):
         closing = []
         for insertion in sweep:
-            label, setup, hold = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
+            label, setup, hold, _ = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
             if setup >= 0 and hold >= 0:
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
         print(f"  {label:58s} closes for insertion {span}")
 
-    print(f"io timing: {failing} windows do not close")
-    return 0
+    print(f"io timing: {failing} of {as_built} windows of the design as built do not close")
+    return 1 if args.strict and failing else 0
 
 
 if __name__ == "__main__":

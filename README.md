@@ -32,7 +32,7 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
-| `make io-timing` | the I/O cell figures of the Trellis database, a probe route of the pad and clock arcs and every interface margin of the I/O timing budgets, from the routed log of `make pnr` (`IO_TIMING_LOG` names another) |
+| `make io-timing` | the I/O cell figures of the Trellis database, a probe route of the pad and clock arcs and every interface margin of the I/O timing budgets, from the routed log of `make pnr` (`IO_TIMING_LOG` names another); it fails while a window of the design as built is open, as it does now |
 | `make unit-hram` | the HyperRAM controller alone with the HyperRAM model: burst contents and CS# low clocks of each burst kind, and a run with a wrong figure that must fail |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.

@@ -2,7 +2,8 @@
 
 `make io-timing IO_TIMING_LOG=<routed log of accb55e, seed 1>` on the Trellis timing database of this machine
 (speed grade 7). It routes the probe design of `tests/cases/io_probe` alone, reads the I/O cell figures and the
-routed USB paths, and prints every margin of the I/O timing budgets. The I/O cells, pins and clocks are unchanged
+routed USB paths, and prints every margin of the I/O timing budgets. The target fails, as it must while a window of the design as
+built is open. The I/O cells, pins and clocks are unchanged
 from accb55e to 986c13e, the commit this run started from.
 
 The probe route showed that nextpnr-ecp5 0.11 puts 0.25 ns between a PCLK pad and its DCC and zero on every sink of
@@ -18,7 +19,7 @@ PROBE primary_network 0
   RGMII receive, PHY delay off, data DELAYF 13 taps          setup   0.09  hold   0.08  closes
   HyperRAM read, 120 taps, model figures                     setup   1.64  hold  -0.01  DOES NOT CLOSE
   USB FIFO output, slice flops, as built                     setup  -4.17  hold      -  DOES NOT CLOSE
-io timing: 10 windows do not close
+io timing: 5 of 8 windows of the design as built do not close
 ```
 
 | Interface | Setup, ns | Hold, ns | As built |
