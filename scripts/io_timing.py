@@ -216,7 +216,6 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     def row(label, setup, hold):
         return label, setup, hold, label in built
 
-
     # RGMII RECEIVE
     # Shift of the sampling clock against the data inside the device, from the pad to the IDDRX1F.
     pad = ns(cell["lvcmos25_in"])
@@ -229,7 +228,7 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
         taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / assumed["tap"])
     delayed = (shift[0] - taps * assumed["tap"], shift[1] - taps * assumed["tap"])
     rows.append(row(f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
-                 valid + delayed[0] - setup, valid - delayed[1] - hold))
+                    valid + delayed[0] - setup, valid - delayed[1] - hold))
     early = assumed["rgmii_skew_t"] + assumed["board_skew"]
     half = assumed["rgmii_cycle"] * assumed["rgmii_duty"]
     rows.append(row("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
@@ -237,14 +236,14 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
         taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / assumed["tap"])
     delayed = (shift[0] - taps_off * assumed["tap"], shift[1] - taps_off * assumed["tap"])
     rows.append(row(f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
-                 delayed[0] - early - setup, half - early - delayed[1] - hold))
+                    delayed[0] - early - setup, half - early - delayed[1] - hold))
 
     # RGMII TRANSMIT
     launch = ns(cell["oddrx1f_q"])
     out = ns(cell["lvcmos25_out"])
     spread = (launch[1] - launch[0]) + (out[1] - out[0]) + assumed["primary_skew"] + assumed["board_skew"]
-    rows.append(row("RGMII transmit, PHY delay on, TXC against TXD at the PHY", assumed["rgmii_skew_t"] - spread,
-                 assumed["rgmii_skew_t"] - spread))
+    rows.append(row("RGMII transmit, PHY delay on, TXC against TXD at the PHY",
+                    assumed["rgmii_skew_t"] - spread, assumed["rgmii_skew_t"] - spread))
 
     # TRUNK
     unit = 1.0 / 0.6
@@ -257,11 +256,13 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     # HYPERRAM WRITE
     launch = ns(cell["oddrx1f_q"])
     out = ns(cell["lvcmos18_out"])
-    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + assumed["pll_skew"] + assumed["primary_skew"] + assumed["board_skew"] / 2
-    rows.append(row("HyperRAM write, DQ and RWDS at CK", 2.5 - spread - assumed["hram_is"], 2.5 - spread - assumed["hram_ih"]))
+    spread = ((launch[1] - launch[0]) + (out[1] - out[0]) + assumed["pll_skew"] + assumed["primary_skew"]
+              + assumed["board_skew"] / 2)
+    rows.append(row("HyperRAM write, DQ and RWDS at CK",
+                    2.5 - spread - assumed["hram_is"], 2.5 - spread - assumed["hram_ih"]))
 
     # HYPERRAM READ
-    # Sample instant at the device pins after the CK edge, modulo the 5 ns byte, for a delay of d.
+    # Sample instant at the device pins after the CK edge, modulo the 5 ns byte.
     pad = ns(cell["lvcmos18_in"])
     setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
     fixed = (pad[0] + launch[0] + out[0], pad[1] + launch[1] + out[1])
@@ -275,9 +276,10 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
         early, late = read_sample(taps)
         # The sample falls just after edge k and takes the byte of edge k - 1.
         rows.append(row(f"HyperRAM read, {taps} taps, model figures",
-                     early - setup - (assumed["hram_model_valid"] - 5.0), assumed["hram_model_invalid"] - late - hold))
+                        early - setup - (assumed["hram_model_valid"] - 5.0),
+                        assumed["hram_model_invalid"] - late - hold))
         rows.append(row(f"HyperRAM read, {taps} taps, assumed device figures",
-                     early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
+                        early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
 
     # USB FIFO
     pad_in = ns(cell["lvcmos33_in"])
@@ -286,28 +288,32 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     arrival_late = tco[1] + assumed["board_skew"] + pad_in[1] + routed["usb_in"]
     arrival_early = tco[0] - assumed["board_skew"] + pad_in[0] + probe["pad_to_slice"]
     slice_setup, slice_hold = ns(cell["slice_setup"])[1], ns(cell["slice_hold"])[1]
-    rows.append(row("USB FIFO input, slice flops, as built", assumed["usb_period"] + clock[0] - arrival_late - slice_setup,
-                 arrival_early - clock[1] - slice_hold))
+    rows.append(row("USB FIFO input, slice flops, as built",
+                    assumed["usb_period"] + clock[0] - arrival_late - slice_setup,
+                    arrival_early - clock[1] - slice_hold))
     ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
+    register_late = tco[1] + assumed["board_skew"] + pad_in[1]
+    register_early = tco[0] - assumed["board_skew"] + pad_in[0]
     rows.append(row("USB FIFO input, I/O register on the rising edge",
-                 assumed["usb_period"] + clock[0] - (tco[1] + assumed["board_skew"] + pad_in[1]) - ireg_setup,
-                 tco[0] - assumed["board_skew"] + pad_in[0] - clock[1] - ireg_hold))
+                    assumed["usb_period"] + clock[0] - register_late - ireg_setup,
+                    register_early - clock[1] - ireg_hold))
+
+    # The falling edge comes at least one high time after the rising edge and one low time before the next.
     rows.append(row("USB FIFO input, I/O register on the falling edge",
-                 assumed["usb_high_min"] + clock[0] - (tco[1] + assumed["board_skew"] + pad_in[1]) - ireg_setup,
-                 assumed["usb_period"] + tco[0] - assumed["board_skew"] + pad_in[0] - (assumed["usb_period"] - assumed["usb_high_min"])
-                 - clock[1] - ireg_hold))
+                    assumed["usb_high_min"] + clock[0] - register_late - ireg_setup,
+                    assumed["usb_high_min"] + register_early - clock[1] - ireg_hold))
     oe = ns(cell["lvcmos33_oe"])
     deadline = assumed["usb_period"] - assumed["usb_setup"]
     rows.append(row("USB FIFO output, slice flops, as built",
-                 deadline - (clock[1] + routed["usb_out"] + oe[1] + assumed["board_skew"]), None))
+                    deadline - (clock[1] + routed["usb_out"] + oe[1] + assumed["board_skew"]), None))
     near = ns(cell["slice_q"])[1] + probe["slice_to_pad"]
     rows.append(row("USB FIFO output, slice flop at the probe distance",
-                 deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + assumed["board_skew"]), None))
+                    deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + assumed["board_skew"]), None))
     oreg = ns(cell["oreg_q"])
     out = ns(cell["lvcmos33_out"])
     rows.append(row("USB FIFO output, I/O register",
-                 deadline - (clock[1] + oreg[1] + out[1] + assumed["board_skew"]),
-                 clock[0] + oreg[0] + out[0] - assumed["board_skew"] - assumed["usb_hold"]))
+                    deadline - (clock[1] + oreg[1] + out[1] + assumed["board_skew"]),
+                    clock[0] + oreg[0] + out[0] - assumed["board_skew"] - assumed["usb_hold"]))
     return rows
 
 
@@ -337,8 +343,8 @@ def main():
         what = f"{field} {first} to {second}" if field else f"{first} to {second}"
         print(f"  {type_name:22s} {what:24s} {low:6.0f} {high:6.0f}")
     print(f"  no entry: {', '.join(absent) if absent else 'none'}")
-    print(f"{wire_count} wire classes in {args.interconnect}, "
-          f"{len(clock_classes)} of them on a clock network{': ' + ', '.join(clock_classes) if clock_classes else ''}")
+    named = f": {', '.join(clock_classes)}" if clock_classes else ""
+    print(f"{wire_count} wire classes in {args.interconnect}, {len(clock_classes)} of them on a clock network{named}")
 
     if routed is None:
         print("no routed log given, margins not computed")
