@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+DATABASE = pathlib.Path("/usr/local/share/trellis/database/ECP5/timing/speed_7")
+
+
+class BudgetError(Exception):
+    pass
+
+
+# I/O CELL FIGURES
+# Each entry names a cell type of cells.json, the kind of record and its pins. Values are picoseconds as
+# (minimum, maximum) over the three corners of the database.
+CELL_FIGURES = {
+    "iddrx1f_setup":  ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "setup"),
+    "iddrx1f_hold":   ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "hold"),
+    "iddrx1f_q":      ("IOLOGIC:MODE=IDDRX1F", "IOPath", "CLK", "RXDATA0", None),
+    "oddrx1f_q":      ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", None),
+    "iddrx2f_setup":  ("IOLOGIC:MODE=IDDRX2F", "SetupHold", "DI", "ECLK", "setup"),
+    "iddrx2f_hold":   ("IOLOGIC:MODE=IDDRX2F", "SetupHold", "DI", "ECLK", "hold"),
+    "oddrx2f_q":      ("IOLOGIC:MODE=ODDRX2F", "IOPath", "ECLK", "IOLDO", None),
+    "ireg_setup":     ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "CLK", "setup"),
+    "ireg_hold":      ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "CLK", "hold"),
+    "oreg_q":         ("IOLOGIC:MODE=OREG", "IOPath", "CLK", "IOLDO", None),
+    "tsreg_q":        ("IOLOGIC:MODE=TSREG", "IOPath", "CLK", "IOLTO", None),
+    "lvcmos25_in":    ("PIO:IOTYPE=LVCMOS25", "IOPath", "PAD", "PADDI", None),
+    "lvcmos25_out":   ("PIO:IOTYPE=LVCMOS25", "IOPath", "PADDO", "PAD", None),
+    "lvcmos18_in":    ("PIO:IOTYPE=LVCMOS18", "IOPath", "PAD", "PADDI", None),
+    "lvcmos18_out":   ("PIO:IOTYPE=LVCMOS18", "IOPath", "PADDO", "PAD", None),
+    "lvcmos18_oe":    ("PIO:IOTYPE=LVCMOS18", "IOPath", "PADDT", "PAD", None),
+    "lvcmos33_in":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", None),
+    "lvcmos33_out":   ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDO", "PAD", None),
+    "lvcmos33_oe":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDT", "PAD", None),
+    "slice_q":        ("SLOGICB", "IOPath", "CLK", "Q0", None),
+    "slice_setup":    ("SLOGICB", "SetupHold", "M0", "CLK", "setup"),
+    "slice_hold":     ("SLOGICB", "SetupHold", "M0", "CLK", "hold"),
+    "lvds_in":        ("PIO:IOTYPE=LVDS", "IOPath", "PAD", "PADDI", None),
+    "lvds_out":       ("PIO:IOTYPE=LVDS", "IOPath", "PADDO", "PAD", None),
+}
+
+# Cells that the design uses and the database does not describe. Their figures are assumed in the budgets.
+ABSENT_CELLS = ["DELAYF", "DELAYG", "IDDR71B", "ODDR71B", "DCCA", "ECLKSYNCB", "CLKDIVF"]
+
+# Words that a primary or edge clock wire class would carry in its name.
+CLOCK_WIRE_WORDS = ("glb", "hpbx", "vptx", "hprx", "pclk", "dcc", "eclk", "clk")
+
+
+def delay_pair(triple, where):
+    if (not isinstance(triple, list) or len(triple) != 3
+            or not all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in triple)):
+        raise BudgetError(f"unparsed entry: {where}: {triple!r} is not three numbers")
+    return (min(triple), max(triple))
+
+
+def clock_pin(record):
+    clock = record.get("clock")
+    if not (isinstance(clock, list) and len(clock) == 2 and clock[0] == "posedge" and isinstance(clock[1], str)):
+        raise BudgetError(f"unparsed entry: clock {clock!r}")
+    return clock[1]
+
+
+def read_cells(path):
+    try:
+        cells = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not isinstance(cells, dict):
+        raise BudgetError(f"unparsed file {path}: not an object of cell types")
+
+    figures = {}
+    for name, (cell, kind, first, second, field) in CELL_FIGURES.items():
+        records = cells.get(cell)
+        if not isinstance(records, list):
+            raise BudgetError(f"missing entry: cell type {cell} ({name})")
+        found = None
+        for record in records:
+            if not isinstance(record, dict) or "type" not in record:
+                raise BudgetError(f"unparsed entry in {cell}: {record!r}")
+            if record["type"] != kind:
+                continue
+            if kind == "SetupHold" and record.get("pin") == first and clock_pin(record) == second:
+                found = delay_pair(record.get(field), f"{cell} {field} {first} to {second}")
+            if kind == "IOPath" and record.get("from_pin") == first and record.get("to_pin") == second:
+                rising = delay_pair(record.get("rising"), f"{cell} {first} to {second} rising")
+                falling = delay_pair(record.get("falling"), f"{cell} {first} to {second} falling")
+                found = (min(rising[0], falling[0]), max(rising[1], falling[1]))
+        if found is None:
+            raise BudgetError(f"missing entry: {cell} {kind} {first} {second} ({name})")
+        figures[name] = found
+    return figures, [cell for cell in ABSENT_CELLS if not any(key.startswith(cell) for key in cells)]
+
+
+def read_interconnect(path):
+    try:
+        wires = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not isinstance(wires, dict) or not wires:
+        raise BudgetError(f"unparsed file {path}: not an object of wire classes")
+    for name, entry in wires.items():
+        if not isinstance(entry, dict) or "delay" not in entry or "fanout" not in entry:
+            raise BudgetError(f"unparsed entry: interconnect {name}: {entry!r}")
+        delay_pair(entry["delay"], f"interconnect {name} delay")
+        delay_pair(entry["fanout"], f"interconnect {name} fanout")
+    clock_classes = [name for name in wires if any(word in name.lower() for word in CLOCK_WIRE_WORDS)]
+    return len(wires), clock_classes
+
+
+# ROUTED FIGURES
+# The last timing summary of a routed nextpnr-ecp5 log, in nanoseconds.
+ROUTED_PATHS = {
+    "usb_in":  ("<async>", "posedge $glbnet$usb_clk$TRELLIS_IO_IN"),
+    "usb_out": ("posedge $glbnet$usb_clk$TRELLIS_IO_IN", "<async>"),
+    "hram_out": ("posedge $glbnet$hram_clk", "<async>"),
+}
+
+MAX_DELAY = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([0-9.]+) ns$")
+
+
+def read_log(path):
+    try:
+        lines = path.read_text(errors="replace").splitlines()
+    except OSError as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not any("Routing globals" in line for line in lines) or not any("Program finished normally" in line
+                                                                        for line in lines):
+        raise BudgetError(f"{path} is not the log of a finished routed run")
+
+    # The log holds a timing summary after placement and another after routing; the last one counts.
+    found = {}
+    for line in lines:
+        if line.startswith("Info: Max delay"):
+            match = MAX_DELAY.match(line)
+            if not match:
+                raise BudgetError(f"unparsed line in {path}: {line}")
+            found[(match.group(1).strip(), match.group(2).strip())] = float(match.group(3))
+
+    figures = {}
+    for name, key in ROUTED_PATHS.items():
+        if key not in found:
+            raise BudgetError(f"missing entry: routed path {key[0]} -> {key[1]} in {path}")
+        figures[name] = found[key]
+    return figures
+
+
+# PROBE ROUTE
+# Arc delays in picoseconds from the post-route script of the probe design (make io-probe).
+PROBE_ARCS = ("pad_to_dcc", "primary_network", "pad_to_iologic", "pad_to_slice", "slice_to_pad")
+
+
+def read_probe(path):
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    arcs = {}
+    for line in lines:
+        if line.startswith("PROBE "):
+            fields = line.split()
+            if len(fields) != 3 or not fields[2].isdigit():
+                raise BudgetError(f"unparsed line in {path}: {line}")
+            arcs[fields[1]] = int(fields[2]) / 1000.0
+    for name in PROBE_ARCS:
+        if name not in arcs:
+            raise BudgetError(f"missing entry: probe arc {name} in {path}")
+    return arcs
+
+
+# ASSUMED FIGURES
+# Nanoseconds. Every figure here is outside the database and is marked as assumed in the I/O timing budgets.
+ASSUMED = {
+    "primary_insertion": (1.5, 3.0),     # clock pin input buffer output to an I/O cell or slice clock pin
+    "primary_skew": 0.1,                  # between two I/O cells of one bank on one primary clock, either way
+    "board_skew": 0.1,                    # clock against data trace of one interface, either way
+    "rgmii_cycle": 8.0,
+    "rgmii_duty": 0.45,
+    "rgmii_skew_t": 0.5,                  # TskewT, PHY delay off
+    "rgmii_setup_t": 1.2,                 # TsetupT and TholdT, PHY delay on
+    "lvds_jitter": 0.417,                 # total jitter peak to peak at the receiver, 0.25 UI
+    "lvds_duty": 0.083,                   # duty-cycle distortion of the edge clock, 0.05 UI either way
+    "lvds_drift": 0.1,                    # phase drift after training, either way
+    "tap": 0.025,                         # DELAYF step
+    "pll_skew": 0.1,                      # between two outputs of one PLL, either way
+    "hram_is": 1.0,
+    "hram_ih": 1.0,
+    "hram_ckd_max": 5.5,
+    "hram_ckdi_min": 0.5,
+    "hram_model_valid": 3.0,              # CK to DQ valid in the HyperRAM model
+    "hram_model_invalid": 1.0,            # CK to DQ invalid in the HyperRAM model
+    "hram_flight": 0.15,                  # one way, FPGA to HyperRAM
+    "usb_period": 16.667,
+    "usb_high_min": 7.5,
+    "usb_tco": (1.0, 7.15),
+    "usb_setup": 8.0,
+    "usb_hold": 0.0,
+}
+
+
+def ns(pair):
+    return (pair[0] / 1000.0, pair[1] / 1000.0)
+
+
+def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
+    assumed = ASSUMED
+    rows = []
+    built = {"RGMII receive, PHY delay on, as built", "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
+             "Trunk receive lane after training", "HyperRAM write, DQ and RWDS at CK",
+             "HyperRAM read, 120 taps, model figures", "HyperRAM read, 120 taps, assumed device figures",
+             "USB FIFO input, slice flops, as built", "USB FIFO output, slice flops, as built"}
+
+    def row(label, setup, hold):
+        return label, setup, hold, label in built
+
+    # RGMII RECEIVE
+    # Shift of the sampling clock against the data inside the device, from the pad to the IDDRX1F.
+    pad = ns(cell["lvcmos25_in"])
+    setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
+    pad_to_cell = probe["pad_to_iologic"]
+    shift = (insertion[0] + pad[0] - pad[1] - pad_to_cell, insertion[1] + pad[1] - pad[0] - pad_to_cell)
+    valid = assumed["rgmii_setup_t"] - assumed["board_skew"]
+    rows.append(row("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
+    if taps is None:
+        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / assumed["tap"])
+    delayed = (shift[0] - taps * assumed["tap"], shift[1] - taps * assumed["tap"])
+    rows.append(row(f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
+                    valid + delayed[0] - setup, valid - delayed[1] - hold))
+    early = assumed["rgmii_skew_t"] + assumed["board_skew"]
+    half = assumed["rgmii_cycle"] * assumed["rgmii_duty"]
+    rows.append(row("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
+    if taps_off is None:
+        taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / assumed["tap"])
+    delayed = (shift[0] - taps_off * assumed["tap"], shift[1] - taps_off * assumed["tap"])
+    rows.append(row(f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
+                    delayed[0] - early - setup, half - early - delayed[1] - hold))
+
+    # RGMII TRANSMIT
+    launch = ns(cell["oddrx1f_q"])
+    out = ns(cell["lvcmos25_out"])
+    spread = (launch[1] - launch[0]) + (out[1] - out[0]) + assumed["primary_skew"] + assumed["board_skew"]
+    rows.append(row("RGMII transmit, PHY delay on, TXC against TXD at the PHY",
+                    assumed["rgmii_skew_t"] - spread, assumed["rgmii_skew_t"] - spread))
+
+    # TRUNK
+    unit = 1.0 / 0.6
+    sample = ns(cell["iddrx2f_setup"])[1] + ns(cell["iddrx2f_hold"])[1]
+    eye = unit - assumed["lvds_jitter"] - sample - assumed["lvds_duty"]
+    centring = 8 * assumed["tap"] / 2
+    side = eye / 2 - centring - assumed["lvds_drift"]
+    rows.append(row("Trunk receive lane after training", side, side))
+
+    # HYPERRAM WRITE
+    launch = ns(cell["oddrx1f_q"])
+    out = ns(cell["lvcmos18_out"])
+    spread = ((launch[1] - launch[0]) + (out[1] - out[0]) + assumed["pll_skew"] + assumed["primary_skew"]
+              + assumed["board_skew"] / 2)
+    rows.append(row("HyperRAM write, DQ and RWDS at CK",
+                    2.5 - spread - assumed["hram_is"], 2.5 - spread - assumed["hram_ih"]))
+
+    # HYPERRAM READ
+    # Sample instant at the device pins after the CK edge, modulo the 5 ns byte.
+    pad = ns(cell["lvcmos18_in"])
+    setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
+    fixed = (pad[0] + launch[0] + out[0], pad[1] + launch[1] + out[1])
+    skew = assumed["pll_skew"] + assumed["primary_skew"]
+
+    def read_sample(taps):
+        base = 7.5 - taps * assumed["tap"] - 2 * assumed["hram_flight"]
+        return (base - fixed[1] - skew, base - fixed[0] + skew)
+
+    for taps in (120, 127):
+        early, late = read_sample(taps)
+        # The sample falls just after edge k and takes the byte of edge k - 1.
+        rows.append(row(f"HyperRAM read, {taps} taps, model figures",
+                        early - setup - (assumed["hram_model_valid"] - 5.0),
+                        assumed["hram_model_invalid"] - late - hold))
+        rows.append(row(f"HyperRAM read, {taps} taps, assumed device figures",
+                        early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
+
+    # USB FIFO
+    pad_in = ns(cell["lvcmos33_in"])
+    clock = (pad_in[0] + insertion[0], pad_in[1] + insertion[1])
+    tco = assumed["usb_tco"]
+    arrival_late = tco[1] + assumed["board_skew"] + pad_in[1] + routed["usb_in"]
+    arrival_early = tco[0] - assumed["board_skew"] + pad_in[0] + probe["pad_to_slice"]
+    slice_setup, slice_hold = ns(cell["slice_setup"])[1], ns(cell["slice_hold"])[1]
+    rows.append(row("USB FIFO input, slice flops, as built",
+                    assumed["usb_period"] + clock[0] - arrival_late - slice_setup,
+                    arrival_early - clock[1] - slice_hold))
+    ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
+    register_late = tco[1] + assumed["board_skew"] + pad_in[1]
+    register_early = tco[0] - assumed["board_skew"] + pad_in[0]
+    rows.append(row("USB FIFO input, I/O register on the rising edge",
+                    assumed["usb_period"] + clock[0] - register_late - ireg_setup,
+                    register_early - clock[1] - ireg_hold))
+
+    # The falling edge comes at least one high time after the rising edge and one low time before the next.
+    rows.append(row("USB FIFO input, I/O register on the falling edge",
+                    assumed["usb_high_min"] + clock[0] - register_late - ireg_setup,
+                    assumed["usb_high_min"] + register_early - clock[1] - ireg_hold))
+    oe = ns(cell["lvcmos33_oe"])
+    deadline = assumed["usb_period"] - assumed["usb_setup"]
+    rows.append(row("USB FIFO output, slice flops, as built",
+                    deadline - (clock[1] + routed["usb_out"] + oe[1] + assumed["board_skew"]), None))
+    near = ns(cell["slice_q"])[1] + probe["slice_to_pad"]
+    rows.append(row("USB FIFO output, slice flop at the probe distance",
+                    deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + assumed["board_skew"]), None))
+    oreg = ns(cell["oreg_q"])
+    out = ns(cell["lvcmos33_out"])
+    rows.append(row("USB FIFO output, I/O register",
+                    deadline - (clock[1] + oreg[1] + out[1] + assumed["board_skew"]),
+                    clock[0] + oreg[0] + out[0] - assumed["board_skew"] - assumed["usb_hold"]))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="I/O cell figures of speed grade 7 and the interface margins.")
+    parser.add_argument("--cells", type=pathlib.Path, default=DATABASE / "cells.json")
+    parser.add_argument("--interconnect", type=pathlib.Path, default=DATABASE / "interconnect.json")
+    parser.add_argument("--log", type=pathlib.Path, help="routed nextpnr-ecp5 log for the USB FIFO paths")
+    parser.add_argument("--probe", type=pathlib.Path, help="arc delays of the probe route (make io-probe)")
+    parser.add_argument("--strict", action="store_true", help="fail while a window of the design as built is open")
+    args = parser.parse_args()
+
+    try:
+        cell, absent = read_cells(args.cells)
+        wire_count, clock_classes = read_interconnect(args.interconnect)
+        routed = read_log(args.log) if args.log else None
+        probe = read_probe(args.probe) if args.probe else None
+        if (routed is None) != (probe is None):
+            raise BudgetError("the margins need both --log and --probe")
+    except BudgetError as error:
+        print(f"io timing: {error}")
+        return 1
+
+    print(f"I/O cells of {args.cells} (ps, minimum and maximum over the corners)")
+    for name, (type_name, kind, first, second, field) in CELL_FIGURES.items():
+        low, high = cell[name]
+        what = f"{field} {first} to {second}" if field else f"{first} to {second}"
+        print(f"  {type_name:22s} {what:24s} {low:6.0f} {high:6.0f}")
+    print(f"  no entry: {', '.join(absent) if absent else 'none'}")
+    named = f": {', '.join(clock_classes)}" if clock_classes else ""
+    print(f"{wire_count} wire classes in {args.interconnect}, {len(clock_classes)} of them on a clock network{named}")
+
+    if routed is None:
+        print("no routed log given, margins not computed")
+        return 0
+
+    print(f"probe route arcs of {args.probe} (ns)")
+    for name in PROBE_ARCS:
+        print(f"  {name}: {probe[name]:.3f}")
+    print(f"routed paths of {args.log} (ns)")
+    for name, (source, sink) in ROUTED_PATHS.items():
+        print(f"  {source} -> {sink}: {routed[name]:.2f}")
+
+    print("margins (ns) with the assumed figures")
+    failing = 0
+    as_built = 0
+    for label, setup, hold, built in budgets(cell, routed, probe):
+        closes = setup >= 0 and (hold is None or hold >= 0)
+        as_built += built
+        failing += built and not closes
+        hold_text = "     -" if hold is None else f"{hold:6.2f}"
+        state = ("closes" if closes else "DOES NOT CLOSE") + (", as built" if built else "")
+        print(f"  {label:58s} setup {setup:6.2f}  hold {hold_text}  {state}")
+
+    # The primary clock insertion is the least known figure, so each receive window is also given as the
+    # range of insertion over which it closes.
+    print("RGMII receive windows against the primary clock insertion (ns)")
+    sweep = [step / 100 for step in range(0, 501)]
+    for index in range(4):
+        closing = []
+        for insertion in sweep:
+            label, setup, hold, _ = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
+            if setup >= 0 and hold >= 0:
+                closing.append(insertion)
+        span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
+        print(f"  {label:58s} closes for insertion {span}")
+
+    print(f"io timing: {failing} of {as_built} windows of the design as built do not close")
+    return 1 if args.strict and failing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
