@@ -58,30 +58,36 @@ module fap_trunk_rx_lookup #(
 
   // CAM
   // Slice s holds bit e at address {copy, byte s of entry e} for every valid entry e. Lookups read the
-  // active copy, and an entry change is made whole in the other copy before the copies swap.
+  // active copy, and an entry change is made whole in the other copy before the copies swap. The
+  // update engine reads a mirror of the table instead of the CAM, so lookups never hold it up.
   logic               active;
   logic               ready;           // both copies cleared since reset
   logic               lookup_read;
-  logic               cam_read, cam_write;
-  logic [8:0]         cam_read_address [SLICES];
-  logic [8:0]         cam_write_address [SLICES];
+  logic               mirror_read, cam_write;
+  logic               write_copy;
+  logic [7:0]         update_byte [SLICES];
   logic [ENTRIES-1:0] cam_write_data [SLICES];
   logic [ENTRIES-1:0] cam_data [SLICES];
+  logic [ENTRIES-1:0] mirror_data [SLICES];
 
   assign lookup_read = key_valid && ready;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     fap_mem_sdp #(.DEPTH(512), .WIDTH(ENTRIES)) u_slice (
-      .wr_clk(clk), .wr_en(cam_write), .wr_addr(cam_write_address[s]), .wr_data(cam_write_data[s]),
-      .rd_clk(clk), .rd_en(lookup_read || cam_read),
-      .rd_addr(lookup_read ? {active, key[8*s +: 8]} : cam_read_address[s]), .rd_data(cam_data[s])
+      .wr_clk(clk), .wr_en(cam_write), .wr_addr({write_copy, update_byte[s]}), .wr_data(cam_write_data[s]),
+      .rd_clk(clk), .rd_en(lookup_read), .rd_addr({active, key[8*s +: 8]}), .rd_data(cam_data[s])
+    );
+
+    fap_mem_sdp #(.DEPTH(256), .WIDTH(ENTRIES)) u_mirror (
+      .wr_clk(clk), .wr_en(cam_write), .wr_addr(update_byte[s]), .wr_data(cam_write_data[s]),
+      .rd_clk(clk), .rd_en(mirror_read), .rd_addr(update_byte[s]), .rd_data(mirror_data[s])
     );
   end
 
   // UPDATE ENGINE
   // Each copy is changed by two read-modify-writes per slice, one clearing the entry's bit at its old
-  // address and one setting it at the new. The reads take the slice read port only in cycles without a
-  // lookup, so an update is slowed by traffic but never disturbs a lookup.
+  // address and one setting it at the new. The mirror takes the same writes in both passes, so in the
+  // second pass it already holds the final words and the changes leave them as they are.
   typedef enum logic [2:0] {
     CLEAR,
     IDLE,
@@ -110,17 +116,20 @@ module fap_trunk_rx_lookup #(
     end
   end
 
-  assign fetch     = state == IDLE && ready && dirty[entry] && !write_en && !read_en;
-  assign cam_read  = (state == READ_OLD || state == READ_NEW) && !lookup_read;
-  assign cam_write = state == CLEAR || state == WRITE_OLD || state == WRITE_NEW;
+  assign fetch       = state == IDLE && ready && dirty[entry] && !write_en && !read_en;
+  assign mirror_read = state == READ_OLD || state == READ_NEW;
+  assign cam_write   = state == CLEAR || state == WRITE_OLD || state == WRITE_NEW;
+
+  // The sweep writes each mirror address twice, once with each copy bit of the CAM.
+  assign write_copy = state == CLEAR ? sweep[8] : !active;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (state == READ_OLD || state == WRITE_OLD) cam_read_address[s] = {!active, old_address[8*s +: 8]};
-      else                                         cam_read_address[s] = {!active, new_address[8*s +: 8]};
+      if (state == CLEAR)                               update_byte[s] = sweep[7:0];
+      else if (state == READ_OLD || state == WRITE_OLD) update_byte[s] = old_address[8*s +: 8];
+      else                                              update_byte[s] = new_address[8*s +: 8];
 
-      cam_write_address[s] = state == CLEAR ? sweep : cam_read_address[s];
-      cam_write_data[s]    = (cam_data[s] & keep_bits) | set_bits;
+      cam_write_data[s] = (mirror_data[s] & keep_bits) | set_bits;
     end
   end
 
@@ -177,14 +186,17 @@ module fap_trunk_rx_lookup #(
           state                              <= READ_OLD;
         end
 
-        READ_OLD:  if (cam_read) state <= WRITE_OLD;
+        READ_OLD:  state <= WRITE_OLD;
         WRITE_OLD: state <= READ_NEW;
-        READ_NEW:  if (cam_read) state <= WRITE_NEW;
+        READ_NEW:  state <= WRITE_NEW;
 
+        // The search moves on after an update, so an entry that is written again and again cannot hold
+        // back the others. Its newest value waits for the next round.
         WRITE_NEW: begin
           second_copy <= !second_copy;
           state       <= second_copy ? IDLE : READ_OLD;
           if (!second_copy) active <= !active;
+          if (second_copy) entry <= entry + 1'b1;
         end
 
         default: state <= IDLE;
