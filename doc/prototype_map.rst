@@ -98,6 +98,13 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36, two copies of 256 × 32
      - 1
      - 6
+   * - Mirror of the CAM slices, read by the update engine
+     - trunk receive
+     - 6
+     - 256 × 32
+     - 1 EBR of 512 × 36, half used
+     - 1
+     - 6
    * - Record FIFO
      - trace
      - 1
@@ -118,7 +125,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      -
      -
      -
-     - 146
+     - 152
 
 .. list-table:: EBR per unit
    :header-rows: 1
@@ -141,7 +148,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 32
      - 36
    * - Trunk receive and downlink
-     - 23
+     - 29
      - 8
      - 16
    * - Trunk LVDS bridges, both
@@ -161,13 +168,13 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 2
      - 2
    * - Total
-     - 146
+     - 152
      - 136
      - 148
 
-The built total is 146 EBR, 70% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+The built total is 152 EBR, 73% of 208, against the requirements' estimate of 136 (65%). The client ports and the
 queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
-downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
+downlink its larger buffer, its page links and the destination CAM with its mirror. The crossing FIFOs of the RGMII and LVDS bridges
 and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
 
 Distributed RAM

@@ -951,16 +951,20 @@ Mode changes
 * Port enable is sampled at each frame's start word. Enabling takes effect at the next frame start. Disabling lets
   the frame in progress finish, and frames already stored are still sent. Enable applies to the receive side only, and
   the downlink sends to a port whatever its enable.
-* A class write is accepted only while the port is quiet (disabled, with no frame being received and an empty ingress
-  buffer) and the value is 0 or 2. The status bit quiet shows that state. A class write at any other time completes
-  with an error and changes nothing. Without this rule, backhaul frames still waiting in a port switched to fronthaul
-  would enter the hold line and delay other ports' fronthaul beyond the bound.
-* A destination table entry reaches lookups at the earliest 7 cycles after its command, later while lookups hold the
-  table's read port. Every lookup sees either the old entry or the new one whole, and a frame keeps the port chosen by
-  its lookup. The timing is given with the trunk receive registers.
+* A class write is accepted only while the port is quiet and the value is 0 or 2. Quiet means that the port is
+  disabled, receives no frame and has an empty ingress buffer, and that the downlink holds no frame for it and, for a
+  backhaul port, has room in its shared pool for one more reserve. The status bit quiet shows that state. A class
+  write at any other time completes with an error and changes nothing. Without the receive side of this rule,
+  backhaul frames still waiting in a port switched to fronthaul would enter the hold line and delay other ports'
+  fronthaul beyond the bound. Without the downlink side, a port switched to fronthaul would find its 12-page reserve
+  taken by backhaul and its queue still holding backhaul frames, and its fronthaul frames could be dropped as no room
+  until those had left.
+* A destination table entry reaches lookups 7 cycles after its command when the table's update engine is idle, and
+  within 348 cycles in any case, whatever the lookup rate. Every lookup sees either the old entry or the new one
+  whole, and a frame keeps the port chosen by its lookup. The timing is given with the trunk receive registers.
 * The downlink charges each frame under the class of its port at the frame's start word, and returns its pages under
-  the same class. A class change while frames for that port are buffered therefore never corrupts a frame, but the
-  12-page reserve of the previous paragraphs holds only once those frames have left.
+  the same class. A class write accepted while a frame for the port is being admitted therefore never corrupts a
+  frame, and the room kept by the class rule covers the frames admitted under the old class.
 * A write to a queue cap, the head age limit or a downlink cap applies from the next decision. A frame already
   admitted is never cut.
 * After reset all ports are disabled and set to backhaul, so their class can be set before traffic starts.
@@ -1094,11 +1098,25 @@ simulated training times are not those of the image.
    * - bunching
      - Eight fronthaul ports each way, with a late 1522-byte frame followed at once by the port's next frame. No
        drop in the far downlink buffer.
+   * - class_change
+     - Class writes to a disabled backhaul destination on board B. They are refused while the downlink holds frames
+       for it and while backhaul fills the shared pool, and accepted once lower caps let the pool drain. The caps
+       then return and the pool fills again, and fronthaul to the changed port must lose no frame.
+   * - table_update
+     - Minimum-size frames on every port of board A to board B, a start word every two or three cycles, while B's
+       destination table takes a write every 4 µs, its own entries again and spare entries whose addresses share
+       five bytes with them. No frame may be missed, dropped or sent to another port.
    * - ecc
      - Single, double and cross-code injections into an ingress buffer of a fronthaul and of a backhaul port, the
        hold line, the queue manager's buffer and the downlink buffer, each in a quiet period with one known frame
        through that memory. Each corrected or uncorrectable counter steps by exactly one, and the frame arrives
        intact, stomped, dropped or as a bad frame on the wire as the ECC rules above give.
+
+The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
+trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
+entries are written and read back at the register bus rate. It checks every lookup result against the entry values
+that may be visible at that time, that a lone entry reaches lookups after exactly 7 cycles and that an entry written
+with the other 31 waiting reaches them within 348.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

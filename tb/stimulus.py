@@ -245,6 +245,8 @@ def event_commands(settings, event):
         return [(at, [f"write {board} {address:04x} {event['value']:08x} {event.get('expect', '00')}"])]
     if kind == "read":
         return [(at, [f"read {board} {event['address']:04x} {event['name']}"])]
+    if kind == "table_churn":
+        return table_churn(event, board, at)
     if kind == "raw":
         request = " ".join(f"{byte:02x}" for byte in event["request"])
         answer = " ".join(f"{byte:02x}" for byte in event["answer"])
@@ -261,6 +263,25 @@ def event_commands(settings, event):
     if kind == "slip":
         return [(at, slip_commands(settings, event, direction))]
     raise ValueError(f"unknown event {kind}")
+
+
+def table_churn(event, board, at):
+    """Destination table writes in mid-traffic: the board's own entries written again with the values they hold,
+    and spare entries 16 to 31 given addresses that share five bytes with them but that no frame carries."""
+    random_source = random.Random(event.get("seed", 1))
+    timed = []
+    for number in range(event["count"]):
+        when = at + 1000.0 * number * event["every_us"]
+        if number % 2 == 0:
+            index = random_source.randrange(16)
+            port, alias = index // 2, index % 2
+            writes = regmap.table_writes(index, frames.mac(BOARDS.index(board), port, alias), port)
+        else:
+            index = 16 + random_source.randrange(16)
+            spare = frames.mac(BOARDS.index(board), random_source.randrange(8), 2 + random_source.randrange(6))
+            writes = regmap.table_writes(index, spare, random_source.randrange(8), random_source.random() < 0.8)
+        timed.append((when, [f"write {board} {address:04x} {value:08x} 00" for address, value in writes]))
+    return timed
 
 
 def link_poll(board, value, limit_ns, name, interval_ns=None):

@@ -28,13 +28,15 @@ taken, in the order client error, oversize, runt, FCS error, class refused and b
      - 0x00000002
      - Bits 1:0 class, 0 fronthaul or 2 backhaul. A write completes with an error and changes nothing
        unless STATUS.quiet is 1 and the value is 0 or 2. Midhaul (1) is refused until it is supported.
+       The downlink side of the rule is given with the trunk receive registers.
    * - 0x008
      - STATUS
      - RO
-     - 0xP000002A
-     - Bit 0 enable, bit 1 quiet (disabled, no frame being received, buffer empty), bit 2 receiving,
-       bit 3 buffer empty, bits 5:4 class, bits 25:16 buffer words in use (0 to 512), bits 30:28 port
-       number. A write completes with an error.
+     - 0xP000006A
+     - Bit 0 enable, bit 1 quiet (disabled, no frame being received, buffer empty, bit 6 set), bit 2
+       receiving, bit 3 buffer empty, bits 5:4 class, bit 6 downlink ready (no downlink page held for the
+       port and room for a reserve), bits 25:16 buffer words in use (0 to 512), bits 30:28 port number.
+       A write completes with an error.
    * - 0x00C
      - ECC_INJECT
      - RW

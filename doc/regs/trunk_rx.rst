@@ -43,17 +43,29 @@ and a lookup hits entry e when all six slices show bit e.
 An entry is staged in three registers and handed whole to the entry store by a ``DEST_COMMAND``
 write. An update engine then carries it into the CAM in the background. It clears the entry's bits
 at the old address and sets them at the new one in the idle copy, swaps the copies and repeats the
-change in the copy that has become idle. The engine reads a slice only in cycles without a lookup.
+change in the copy that has become idle. The engine reads a mirror of the slices (one more copy of
+256 × 32 bits each, in 6 more EBR) instead of the CAM, so the lookups own the CAM read port and
+never hold an update back.
 
 * A written entry is visible to read-back at once.
-* It reaches lookups at the earliest 7 cycles after the ``DEST_COMMAND`` write. Each cycle in which a
-  lookup holds the CAM read port adds one cycle, and each entry already waiting adds about 10.
+* It reaches lookups exactly 7 cycles after the ``DEST_COMMAND`` write when the engine is idle,
+  and within 348 cycles (8.9 µs on the prototype) in any case, whatever the lookup rate.
 * Lookups in between see the old entry, whole. A frame keeps the port of its own lookup.
 * An entry written while none is waiting is taken at once. Otherwise waiting entries are taken in
   rising index order from the one taken last, wrapping after 31. Only the newest value of an entry
-  is used, so two writes to one entry in quick succession can reach lookups as one.
+  is used, so two writes to one entry in quick succession can reach lookups as one. An entry
+  written again while it is being taken waits for the next round.
 * After a reset the CAM is cleared over 512 cycles. Lookups miss during that time, and commands
-  written meanwhile wait for it to end.
+  written meanwhile wait for it to end, so the bound counts from the end of the clearing.
+
+The bound comes from the engine's cycle counts. Taking an entry costs 10 cycles, one to fetch it
+from the entry store and 9 to change both copies, and the swap falls 6 cycles after the fetch. A
+register access holds the entry store for one cycle, and accesses come at most one in four cycles,
+so a fetch is delayed by one cycle at most. The search moves on by one index after each update, so
+every other entry is taken at most once before the one just written. That gives at most
+31 × (10 + 1) + 7 = 348 cycles. The bench of the table alone (``make unit-lookup``) looks up in
+every cycle and measures 7 cycles for a lone entry and 313 to 315 cycles for an entry written
+just after the search has passed it with the other 31 waiting.
 
 Downlink buffer
 ~~~~~~~~~~~~~~~
@@ -76,21 +88,34 @@ word.
   divided by 8) and the shared pool has room for 6 more pages. The shared pool is 128 pages less 12
   for each fronthaul port.
 
-The class of each port comes from the client port's class register. The client port refuses a class
-write only on the grounds of its own receive side, so the class can change while the downlink still
-holds frames for the port. We therefore charge every frame under the class that its port had at the
-frame's start word, and the frame keeps that class through its commit until its last page is
-returned. A class change moves no charge between the reserve and the shared pool.
+The class of each port comes from the client port's class register. The downlink allows a class
+write to port p (``port_class_ready``) only while no page is charged to the port and, for a
+backhaul port, while the shared pool could give up a reserve now:
+
+    shared charge + 12 + 12 ≤ 128 − 12 F
+
+where F counts the fronthaul ports before the change. The client port folds this into its quiet
+status and refuses the write otherwise. The first 12 pages are the new reserve. The second 12 are a
+margin for backhaul frames admitted under the old shared limit. The flag is computed in the cycle
+before the write is taken, and admission meets the new shared limit three cycles after it, so four
+cycles of admissions use the old limit. Admitted start words are at least two cycles apart, so at
+most two frames (12 pages) slip in. A change to fronthaul therefore finds its reserve free at once.
+
+Every frame is charged under the class that its port had at the frame's start word, and it keeps
+that class until its last page is returned. A frame for the port itself admitted in the cycle of the
+write or the cycle before is therefore charged under the old class, and it queues ahead of the
+port's first fronthaul frame. No test sends one in that window.
 
 * A backhaul port's pages all count against the shared pool, including those of frames admitted
   while it was set to fronthaul.
 * A fronthaul port's frames admitted as backhaul stay in the shared pool until they have left, and
   only its frames admitted as fronthaul count against its reserve.
 * A fronthaul frame also needs room for 6 more pages in the whole buffer, so at most 122 pages may
-  be charged at its start word. While every frame was admitted under its port's present class this
-  never refuses a frame. After a class change it can refuse fronthaul frames, counted as no room,
-  until the frames of the old class have left, and the buffer never runs out of pages in the middle
-  of a frame.
+  be charged at its start word. With the class rule above this never refuses a frame that the
+  port's reserve can take, and the buffer never runs out of pages in the middle of a frame.
+
+Note that a backhaul flood that keeps the shared pool above 104 − 12 F pages holds off every class
+change to fronthaul. Lowering the caps of the flooded ports lets the pool drain.
 
 Read arbiter and client transmitters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

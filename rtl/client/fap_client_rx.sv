@@ -38,7 +38,8 @@ module fap_client_rx
   output logic [287:0] buf_rd_data,
 
   output logic [1:0]   port_class,
-  output logic         port_enable
+  output logic         port_enable,
+  input  logic         class_ready     // the downlink holds nothing for the port and has room for a reserve
 );
 
   localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
@@ -460,7 +461,7 @@ module fap_client_rx
 
   assign buffer_empty = commit_ptr == tail_ptr;
   assign used_words   = commit_ptr - tail_ptr;
-  assign quiet        = !enable_q && state == RX_IDLE && buffer_empty && !final_pending;
+  assign quiet        = !enable_q && state == RX_IDLE && buffer_empty && !final_pending && class_ready;
 
   // REGISTERS
   localparam logic [11:0] ADDR_CONTROL  = 12'h000;
@@ -494,7 +495,7 @@ module fap_client_rx
         write_refused = !quiet || !(reg_wdata[1:0] == CLASS_FRONTHAUL || reg_wdata[1:0] == CLASS_BACKHAUL);
       end
       ADDR_STATUS: begin
-        read_value    = {1'b0, 3'(PORT), 2'd0, used_words, 10'd0, class_q, buffer_empty,
+        read_value    = {1'b0, 3'(PORT), 2'd0, used_words, 9'd0, class_ready, class_q, buffer_empty,
                          state != RX_IDLE, quiet, enable_q};
         write_refused = 1'b1;
       end

@@ -65,6 +65,7 @@ module fap_core
   logic [7:0]   port_enable;        // status only, read through the client registers
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   port_is_fronthaul;
+  logic [7:0]   port_class_ready;
 
   // REGISTER BUS STAGES
   // Each unit takes the register bus through a flop stage of its own (fap_reg_stage).
@@ -95,7 +96,7 @@ module fap_core
       .cmpl_valid(cmpl_valid[port]), .cmpl_desc(cmpl_desc[port]),
       .head_valid(head_valid[port]), .head_desc(head_desc[port]), .head_pop(head_pop[port]),
       .buf_rd_en(buf_rd_en[port]), .buf_rd_addr(buf_rd_addr[port]), .buf_rd_data(buf_rd_data[port]),
-      .port_class(port_class[port]), .port_enable(port_enable[port])
+      .port_class(port_class[port]), .port_enable(port_enable[port]), .class_ready(port_class_ready[port])
     );
 
     assign port_is_fronthaul[port] = (port_class[port] == CLASS_FRONTHAUL);
@@ -149,7 +150,7 @@ module fap_core
     .reg_ack(reg_ack[UNIT_TRUNK_RX]), .reg_error(reg_error[UNIT_TRUNK_RX]), .reg_rdata(reg_rdata[UNIT_TRUNK_RX]),
     .rx_valid(trunk_rx_valid), .rx_word(trunk_rx_word), .rx_flush(trunk_rx_flush),
     .tx_valid(client_tx_valid), .tx_data(client_tx_data), .tx_ctrl(client_tx_ctrl), .tx_ready(client_tx_ready),
-    .port_is_fronthaul
+    .port_is_fronthaul, .port_class_ready
   );
 
 endmodule

@@ -21,7 +21,8 @@ module fap_trunk_rx (
   output logic [31:0]  tx_data [8],
   output logic [3:0]   tx_ctrl [8],
   input  logic [7:0]   tx_ready,
-  input  logic [7:0]   port_is_fronthaul
+  input  logic [7:0]   port_is_fronthaul,
+  output logic [7:0]   port_class_ready     // the downlink allows a class write to port p
 );
 
   import fap_pkg::*;
@@ -214,7 +215,7 @@ module fap_trunk_rx (
     .word_hit(write_hit), .word_port(write_port),
     .word_error(w.error), .word_oversize(w.oversize), .word_runt(w.runt),
     .word_good(fcs_valid && fcs_good),
-    .port_is_fronthaul, .cap_pages,
+    .port_is_fronthaul, .cap_pages, .class_ready(port_class_ready),
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .next_write, .next_address(next_write_address), .next_page(next_write_page),
     .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,

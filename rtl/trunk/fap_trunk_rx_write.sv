@@ -49,6 +49,7 @@ module fap_trunk_rx_write (
   output logic         event_no_room,
   output logic [2:0]   event_port,
   // status
+  output logic [7:0]   class_ready,      // port p may change its class
   output logic [7:0]   port_pages [8],
   output logic [7:0]   shared_size,
   output logic [7:0]   shared_used,
@@ -63,6 +64,7 @@ module fap_trunk_rx_write (
   localparam int FRAME_WORDS    = FRAME_PAGES * PAGE_WORDS;
   localparam int RESERVED_PAGES = 12;    // held for each fronthaul port
   localparam int TOTAL_LIMIT    = PAGES - FRAME_PAGES;
+  localparam int CHANGE_MARGIN  = 2 * FRAME_PAGES;   // admitted with the old class after a change
 
   // FRAME IN PROGRESS
   logic                 active;
@@ -332,12 +334,12 @@ module fap_trunk_rx_write (
     for (int p = 0; p < 8; p++) if (port_is_fronthaul[p]) reserved_sum += 8'(RESERVED_PAGES);
   end
 
-  // A fronthaul frame also needs room in the whole buffer. This never refuses a frame while every
-  // charge was made under its port's present class. After a class change it holds a reserve back
-  // until the pages of the old class have left, so the buffer cannot run dry in mid-frame.
+  // A fronthaul frame also needs room in the whole buffer, so the buffer cannot run dry in mid-frame.
+  // Class changes wait for class_ready, and then this never refuses a frame that its reserve holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_room    <= '0;
+      class_ready  <= '1;
       shared_limit <= '0;
       shared_used  <= '0;
       shared_size  <= 8'(PAGES);
@@ -350,6 +352,16 @@ module fap_trunk_rx_write (
         else
           port_room[p] <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p]) && shared_sum <= shared_limit;
       end
+
+      // CLASS CHANGE
+      // A port may change class only with no page charged to it, and a backhaul port only while the shared
+      // pool can give up a reserve at once. The pool keeps a margin for frames admitted during the four
+      // cycles in which the new class reaches admission.
+      for (int p = 0; p < 8; p++)
+        class_ready[p] <= used[p] == 8'd0
+                       && (port_is_fronthaul[p]
+                           || 9'(shared_sum) + 9'(RESERVED_PAGES + CHANGE_MARGIN) <= 9'(PAGES) - 9'(reserved_sum));
+
       shared_limit <= 8'(PAGES - FRAME_PAGES) - reserved_sum;
       shared_used  <= shared_sum;
       shared_size  <= 8'(PAGES) - reserved_sum;

@@ -15,7 +15,8 @@ make test
 It runs the Verilator and read_slang lint of the whole top, the pin check against the Trellis database (and its
 rejected bad cases), the document check, the flow checks on bad input, the CI cases of the two-board testbench (short
 and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
-stalling core clock (`make unit-rgmii`), synthesis of the whole design with
+stalling core clock (`make unit-rgmii`), the bench of the destination table alone with a lookup in every cycle
+(`make unit-lookup`), synthesis of the whole design with
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
@@ -112,11 +113,12 @@ Figures below name the commit and the run record in `runs/` they come from.
   and USB requests that wait through a reset are served at the first chance.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
   written next, so a frame dropped later for another reason moves no counter.
-- After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
-  only once those frames have left, and fronthaul frames can be dropped as no room until then. No testbench case
-  changes a class with frames queued in the downlink; only a unit bench did.
-- A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
-  it off indefinitely.
+- A class write waits until the downlink holds no frame for the port and its shared pool can give up a reserve, so
+  a backhaul flood that keeps the pool full holds off a change to fronthaul until its caps are lowered. A frame for
+  the port admitted in the cycle of the accepted write or the one before keeps the old class and queues ahead of the
+  port's first fronthaul frame; no test reaches that window (trunk receive registers, Downlink buffer).
+- A start word in every cycle of a trunk receiver is tested only in the bench of the destination table alone
+  (`make unit-lookup`), because the far uplink never sends a frame shorter than two words.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
