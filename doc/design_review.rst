@@ -123,8 +123,11 @@ of the repository.
        648 words for eight ports.
      - The downlink buffer is 1024 words (16 EBR) in pages of 8. Each fronthaul port has 12 pages (96 words)
        reserved, and the backhaul ports share the rest under a per-port cap.
-     - downlink, and bunching for the 336-cycle case on eight fronthaul destinations
-     - downlink and bunching pass; bunching reaches 906 cycles against 911.55 with no downlink drop
+     - downlink, and bunching for the 336-cycle case on eight fronthaul destinations. class_change and
+       class_change_1200 take the reserve right after a class change under a full shared pool.
+     - downlink, bunching and class_change_1200 pass; bunching reaches 906 cycles against 911.55 with no downlink
+       drop. class_change fails: its fronthaul mixes frame lengths, and one 92-byte frame behind a 1478-byte and an
+       813-byte frame finds the 12 pages used, so the reserve is not sized for mixed lengths
    * - R12
      - high
      - The trunk receiver searched unscrambled blocks for its marker pattern. A constant payload (idle words, zero IQ

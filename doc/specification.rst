@@ -629,8 +629,15 @@ The reservation comes from the worst case of one fronthaul stream. With eight fr
 frames then arrive 481.875 − 336 = 146 cycles apart. By then the client transmitter has sent 2.5 cycles of preamble
 and 143 cycles of data, 459 bytes, and the arbiter has read 15 words of the first frame, one word ahead of the
 transmitter. The first frame then still holds 5 pages and the second is charged 6, so 11 of the 12 pages are used.
-The eight reservations take 96 of the 128 pages. Shorter frames need less, because their bunching is limited by the
-same 336 cycles while each frame is smaller. We assume that each fronthaul destination receives one client's stream.
+The eight reservations take 96 of the 128 pages. A stream of shorter frames of one length needs less, because its
+bunching is limited by the same 336 cycles while each frame is smaller. We assume that each fronthaul destination
+receives one client's stream.
+
+A stream that mixes long and short frames can need more than 12 pages. Each frame takes whole pages, a frame in
+reception is charged 6 pages whatever its length, and the short frames that follow a long one arrive while the long
+one is still being sent. In class_change a 1478-byte frame with 2 pages left to send, an 813-byte frame and a 92-byte
+frame held 7 pages when the next 92-byte frame arrived, and that frame was dropped as no room. We have not derived a
+reserve that covers mixed lengths.
 
 
 RGMII speed bridge
@@ -1101,7 +1108,9 @@ simulated training times are not those of the image.
    * - class_change
      - Class writes to a disabled backhaul destination on board B. They are refused while the downlink holds frames
        for it and while backhaul fills the shared pool, and accepted once lower caps let the pool drain. The caps
-       then return and the pool fills again, and fronthaul to the changed port must lose no frame.
+       then return and the pool fills again, and fronthaul of mixed lengths to the changed port must lose no frame.
+   * - class_change_1200
+     - The floods and writes of class_change, with fronthaul of 1200-byte frames to the changed port.
    * - table_update
      - Minimum-size frames on every port of board A to board B, a start word every two or three cycles, while B's
        destination table takes a write every 4 µs, its own entries again and spare entries whose addresses share
