@@ -966,9 +966,9 @@ Mode changes
   fronthaul beyond the bound. Without the downlink side, a port switched to fronthaul would find its 12-page reserve
   taken by backhaul and its queue still holding backhaul frames, and its fronthaul frames could be dropped as no room
   until those had left.
-* A destination table entry reaches lookups 7 cycles after its command when the table's update engine is idle, and
-  within 348 cycles in any case, whatever the lookup rate. Every lookup sees either the old entry or the new one
-  whole, and a frame keeps the port chosen by its lookup. The timing is given with the trunk receive registers.
+* A destination table entry reaches lookups within a bounded time after its command, whatever the lookup rate.
+  Every lookup sees either the old entry or the new one whole, and a frame keeps the port chosen by its lookup. The
+  timing is given with the trunk receive registers.
 * The downlink charges each frame under the class of its port at the frame's start word, and returns its pages under
   the same class. A class write accepted while a frame for the port is being admitted therefore never corrupts a
   frame, and the room kept by the class rule covers the frames admitted under the old class.
@@ -1124,8 +1124,8 @@ simulated training times are not those of the image.
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
 entries are written and read back at the register bus rate. It checks every lookup result against the entry values
-that may be visible at that time, that a lone entry reaches lookups after exactly 7 cycles and that an entry written
-with the other 31 waiting reaches them within 348.
+that may be visible at that time, and that every entry reaches lookups within the times given with the trunk receive
+registers, for a lone entry and for one written with the other 31 waiting.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
