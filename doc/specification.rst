@@ -966,9 +966,9 @@ Mode changes
   fronthaul beyond the bound. Without the downlink side, a port switched to fronthaul would find its 12-page reserve
   taken by backhaul and its queue still holding backhaul frames, and its fronthaul frames could be dropped as no room
   until those had left.
-* A destination table entry reaches lookups within a bounded time after its command, whatever the lookup rate.
-  Every lookup sees either the old entry or the new one whole, and a frame keeps the port chosen by its lookup. The
-  timing is given with the trunk receive registers.
+* A destination table entry reaches lookups 7 cycles after its command when the table's update engine is idle, and
+  within 348 cycles in any case, whatever the lookup rate. Every lookup sees either the old entry or the new one
+  whole, and a frame keeps the port chosen by its lookup. The derivation is given with the trunk receive registers.
 * The downlink charges each frame under the class of its port at the frame's start word, and returns its pages under
   the same class. A class write accepted while a frame for the port is being admitted therefore never corrupts a
   frame, and the room kept by the class rule covers the frames admitted under the old class.
