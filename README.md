@@ -70,7 +70,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | Destination table alone, a lookup in every cycle | passes | 51,189 lookups checked; a lone entry reaches lookups after 7 cycles, one behind 31 waiting after 313 to 315 against the bound of 348 | 6465a5b, `make unit-lookup`, runs/13 |
-| Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching and r5 pass on the same RTL | 6465a5b, runs/13 |
+| Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching, r5, reset_core and ecc pass on the same RTL, the other 15 cases were not run on it | 6465a5b, runs/13 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |

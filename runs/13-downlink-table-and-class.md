@@ -42,7 +42,8 @@ come from the class change. class_change_1200 runs the same floods and writes wi
 
 ## Other cases and units
 
-short, downlink, bunching and r5 pass on the RTL of 6465a5b. class_change_1200 with its POOL_STATUS reads passes,
+short, downlink, bunching, r5, reset_core (whose reconfiguration writes every class after a core reset) and ecc
+pass on the RTL of 6465a5b. The other 15 cases were not run on it. class_change_1200 with its POOL_STATUS reads passes,
 and the reads show the shared pool nearly full while fronthaul reaches B3 under its reserve:
 
 ```
