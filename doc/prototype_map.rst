@@ -14,7 +14,7 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 146 DP16KD. The
+size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 152 DP16KD. The
 per-unit figures of a complete synthesis report are not yet recorded.
 
 .. list-table:: Block RAM
@@ -98,6 +98,13 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36, two copies of 256 × 32
      - 1
      - 6
+   * - Mirror of the CAM slices, read by the update engine
+     - trunk receive
+     - 6
+     - 256 × 32
+     - 1 EBR of 512 × 36, half used
+     - 1
+     - 6
    * - Record FIFO
      - trace
      - 1
@@ -118,7 +125,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      -
      -
      -
-     - 146
+     - 152
 
 .. list-table:: EBR per unit
    :header-rows: 1
@@ -141,7 +148,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 32
      - 36
    * - Trunk receive and downlink
-     - 23
+     - 29
      - 8
      - 16
    * - Trunk LVDS bridges, both
@@ -161,13 +168,13 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 2
      - 2
    * - Total
-     - 146
+     - 152
      - 136
      - 148
 
-The built total is 146 EBR, 70% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+The built total is 152 EBR, 73% of 208, against the requirements' estimate of 136 (65%). The client ports and the
 queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
-downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
+downlink its larger buffer, its page links and the destination CAM with its mirror. The crossing FIFOs of the RGMII and LVDS bridges
 and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
 
 Distributed RAM

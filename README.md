@@ -16,7 +16,8 @@ It runs the Verilator and read_slang lint of the whole top, the pin check agains
 rejected bad cases), the document check, the I/O timing check of the Trellis cell figures (and its rejected bad
 inputs), the flow checks on bad input, the CI cases of the two-board testbench (short
 and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
-stalling core clock (`make unit-rgmii`), synthesis of the whole design with
+stalling core clock (`make unit-rgmii`), the bench of the destination table alone with a lookup in every cycle
+(`make unit-lookup`), synthesis of the whole design with
 `synth_ecp5 -nowidelut`, packing for the device with `nextpnr-ecp5 --pack-only`, and the planted faults of
 `tests/mutants.csv`, each of which a check must catch. CI runs it through `.ci/run`,
 which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the
@@ -74,6 +75,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | HyperRAM controller alone with the HyperRAM model | passes | CS# low for 83 clocks (16-record write), 85 (read) and 112 (padded read), high for 5 between bursts, as specified; every record read back | 680baab, `make unit-hram`, runs/13 |
+| Destination table alone, a lookup in every cycle | passes | 51,189 lookups checked; a lone entry reaches lookups after 7 cycles, one behind 31 waiting after 313 to 315 against the bound of 348 | 6465a5b, `make unit-lookup`, runs/13 |
+| Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching, r5, reset_core and ecc pass on the same RTL, the other 15 cases were not run on it | 6465a5b, runs/13 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
@@ -113,11 +116,16 @@ Figures below name the commit and the run record in `runs/` they come from.
   and USB requests that wait through a reset are served at the first chance.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
   written next, so a frame dropped later for another reason moves no counter.
-- After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
-  only once those frames have left, and fronthaul frames can be dropped as no room until then. No testbench case
-  changes a class with frames queued in the downlink; only a unit bench did.
-- A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
-  it off indefinitely.
+- A class write waits until the downlink holds no frame for the port and its shared pool can give up a reserve, so
+  a backhaul flood that keeps the pool full holds off a change to fronthaul until its caps are lowered. A frame for
+  the port admitted in the cycle of the accepted write or the one before keeps the old class and queues ahead of the
+  port's first fronthaul frame; no test reaches that window (trunk receive registers, Downlink buffer).
+- The 12-page downlink reserve of a fronthaul destination is sized for a stream of one frame length. A stream that
+  mixes lengths can overflow it, because a short frame takes a whole page and arrives while a long one is still
+  being sent: class_change fails on one 92-byte frame dropped as no room behind a 1478-byte and an 813-byte frame
+  (specification, Downlink). class_change_1200, the same case with 1200-byte fronthaul, covers the class change.
+- A start word in every cycle of a trunk receiver is tested only in the bench of the destination table alone
+  (`make unit-lookup`), because the far uplink never sends a frame shorter than two words.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
