@@ -32,6 +32,10 @@ CLIENT_COUNTERS = {
     "flushes": 0x038,
 }
 
+# Reason r of a client port's drop record is the counter at offset 0x018 + 4 r
+CLIENT_DROP_REASONS = tuple(name for name, offset in sorted(CLIENT_COUNTERS.items(), key=lambda item: item[1])
+                            if offset >= 0x018)
+
 # UPLINK
 UPLINK = 0x2000
 UPLINK_COUNTERS = {"fronthaul_frames": 0x010, "backhaul_frames": 0x014, "stomped": 0x020, "calendar_overflow": 0x02C}
@@ -155,9 +159,9 @@ def decode_record(value):
                 "bytes": (value >> 45) & 0x7FF, "gap": (value >> 39) & 0x3F, "offset": (value >> 20) & 0x7FFFF,
                 "egress": value & 0xFFFFF}
     if kind == RECORD_DROP:
-        # [23] set for the queue manager, clear for a client port; [25:24] the queue manager's reason
+        # [23] set for the queue manager, clear for a client port; [27:24] the reason
         return {"type": kind, "cycle": value & 0xFFFFF, "port": (value >> 20) & 0x7, "queue": (value >> 23) & 1,
-                "reason": (value >> 24) & 0x3}
+                "reason": (value >> 24) & 0xF, "rest": value & 0x3FFFFFFFF0000000}
     if kind == RECORD_LOSS:
         return {"type": kind, "cycle": value & 0xFFFFF, "count": (value >> 20) & 0xFFFFFFFF}
     return {"type": kind, "time": value & 0xFFFFFFFF}

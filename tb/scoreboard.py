@@ -712,6 +712,41 @@ def check_slips(run):
             run.error(f"slip into {receiver}: no retraining counted")
 
 
+# TRACE
+def check_client_drop_records(run, board, records, values):
+    """Every drop counted by a client port has one drop record with its reason, unless DROPPED covers it."""
+    found = {}
+    for value in records:
+        record = regmap.decode_record(value)
+        if record["type"] != regmap.RECORD_DROP or record["queue"]:
+            continue
+        if record["reason"] >= len(regmap.CLIENT_DROP_REASONS) or record["rest"]:
+            run.error(f"{board}: client drop record {value:016x} has no valid reason")
+            continue
+        key = (record["port"], regmap.CLIENT_DROP_REASONS[record["reason"]])
+        found[key] = found.get(key, 0) + 1
+    dropped = values.get((board, "trace.dropped"))
+    if dropped is None:
+        run.error(f"{board}: trace DROPPED was not read")
+        return
+    unrecorded = 0
+    for port in range(8):
+        for name in regmap.CLIENT_DROP_REASONS:
+            counted = values.get((board, f"client{port}.{name}"))
+            if counted is None:
+                run.error(f"{board}{port}: counter {name} was not read")
+                continue
+            recorded = found.get((port, name), 0)
+            if recorded > counted:
+                run.error(f"{board}{port}: {recorded} {name} drop records in the trace, {counted} counted")
+            unrecorded += max(0, counted - recorded)
+    if unrecorded > dropped:
+        run.error(f"{board}: {unrecorded} client drops counted without a trace record, {dropped} records dropped")
+    run.stats[f"trace_{board}"]["client_drops"] = {f"{port}.{name}": count for (port, name), count in
+                                                    sorted(found.items())}
+    run.stats[f"trace_{board}"]["dropped"] = dropped
+
+
 # WHOLE RUN
 def check_run(run_dir):
     run = Run(run_dir)
@@ -761,6 +796,7 @@ def check_run(run_dir):
                     if summary["drops"].get(port, 0) != counted:
                         run.error(f"{board}{port}: {summary['drops'].get(port, 0)} drop records in the trace, "
                                   f"{counted} drops counted by the queue manager")
+            check_client_drop_records(run, board, records, values)
             written = [int(fields[3]) for fields in run.kind("HRAM") if fields[1] == board]
             if not written or written[0] == 0:
                 run.error(f"{board}: no trace burst reached the HyperRAM")

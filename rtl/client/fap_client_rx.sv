@@ -29,6 +29,9 @@ module fap_client_rx
   output logic         cmpl_valid,
   output fap_desc_t    cmpl_desc,
 
+  output logic         drop_valid,
+  output logic [3:0]   drop_reason,          // counter offset 0x018 + 4 * reason
+
   output logic         head_valid,
   output fap_desc_t    head_desc,
   input  logic         head_pop,
@@ -448,6 +451,46 @@ module fap_client_rx
     .clk, .rst_n, .event_in(count_event), .access(count_access), .clear(reg_write),
     .access_index(count_index), .value(count_value)
   );
+
+  // DROP STROBE
+  // Two drops are counted in one cycle only when a start character meets a frame's fate, an abort or a missing
+  // SFD. The second waits a cycle here. Between two such pairs lies a cycle that counts no drop, so the holding
+  // register is always free again when the next pair comes.
+  logic [8:0] drop_event;
+  logic [3:0] drop_first, drop_second;
+  logic       drop_held;
+  logic [3:0] drop_held_reason;
+
+  assign drop_event = count_event[CNT_FLUSH:CNT_FCS];
+
+  always_comb begin
+    drop_first  = '0;
+    drop_second = '0;
+    for (int r = 8; r >= 0; r--) if (drop_event[r]) drop_first = 4'(r);
+    for (int r = 0; r <= 8; r++) if (drop_event[r]) drop_second = 4'(r);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_valid       <= 1'b0;
+      drop_reason      <= '0;
+      drop_held        <= 1'b0;
+      drop_held_reason <= '0;
+    end else begin
+      drop_valid       <= drop_held || drop_event != '0;
+      drop_reason      <= drop_held ? drop_held_reason : drop_first;
+      drop_held        <= drop_held ? drop_event != '0 : drop_first != drop_second;
+      drop_held_reason <= drop_held ? drop_first : drop_second;
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $countones(drop_event) <= 2 && !(drop_held && drop_first != drop_second))
+    else $error("fap_client_rx: port %0d lost a drop strobe", PORT);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   fap_sum_counter u_bytes (
     .clk, .rst_n, .event_in(fate_q.good), .amount(cmpl_desc.bytes), .clear(bytes_clear),

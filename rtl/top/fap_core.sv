@@ -38,7 +38,9 @@ module fap_core
   output logic [63:0]  trace_frame_record,
   output logic         trace_drop_valid,
   output logic [2:0]   trace_drop_port,
-  output logic [1:0]   trace_drop_reason
+  output logic [1:0]   trace_drop_reason,
+  output logic [7:0]   trace_client_drop_valid,
+  output logic [3:0]   trace_client_drop_reason [8]
 );
 
   localparam int UNIT_UPLINK   = 8;
@@ -93,6 +95,7 @@ module fap_core
       .rx_valid(client_rx_valid[port]), .rx_data(client_rx_data[port]), .rx_ctrl(client_rx_ctrl[port]),
       .rx_flush(client_rx_flush[port]),
       .cmpl_valid(cmpl_valid[port]), .cmpl_desc(cmpl_desc[port]),
+      .drop_valid(trace_client_drop_valid[port]), .drop_reason(trace_client_drop_reason[port]),
       .head_valid(head_valid[port]), .head_desc(head_desc[port]), .head_pop(head_pop[port]),
       .buf_rd_en(buf_rd_en[port]), .buf_rd_addr(buf_rd_addr[port]), .buf_rd_data(buf_rd_data[port]),
       .port_class(port_class[port]), .port_enable(port_enable[port])

@@ -254,6 +254,8 @@ module fap_top
   logic [63:0] trace_frame_record;
   logic [2:0]  trace_drop_port;
   logic [1:0]  trace_drop_reason;
+  logic [7:0]  trace_client_drop_valid;
+  logic [3:0]  trace_client_drop_reason [8];
   logic [31:0] now;
 
   fap_core u_core (
@@ -264,7 +266,7 @@ module fap_top
     .reg_phase, .reg_req(reg_req[10:0]), .reg_write, .reg_addr, .reg_wdata,
     .reg_ack(reg_ack[10:0]), .reg_error(reg_error[10:0]), .reg_rdata(reg_rdata[0:10]),
     .trace_frame_valid, .trace_frame_record,
-    .trace_drop_valid, .trace_drop_port, .trace_drop_reason
+    .trace_drop_valid, .trace_drop_port, .trace_drop_reason, .trace_client_drop_valid, .trace_client_drop_reason
   );
 
   // TRACE AND HYPERRAM
@@ -276,10 +278,6 @@ module fap_top
   logic        io_reset_n, io_cs_n, io_ck_enable, io_dq_oe, io_rwds_rise, io_rwds_fall, io_rwds_oe;
   logic        io_rwds_in_rise, io_rwds_in_fall;
   logic [7:0]  io_dq_rise, io_dq_fall, io_dq_in_rise, io_dq_in_fall;
-  logic [2:0]  client_drop_reason [8];
-
-  always_comb
-    for (int port = 0; port < 8; port++) client_drop_reason[port] = '0;
 
   fap_trace u_trace (
     .clk(core_clk), .rst_n(core_rst_n), .now,
@@ -288,7 +286,7 @@ module fap_top
     .reg_ack(reg_ack[UNIT_TRACE]), .reg_error(reg_error[UNIT_TRACE]), .reg_rdata(reg_rdata[UNIT_TRACE]),
     .frame_valid(trace_frame_valid), .frame_record(trace_frame_record),
     .qm_drop_valid(trace_drop_valid), .qm_drop_port(trace_drop_port), .qm_drop_reason(trace_drop_reason),
-    .client_drop_valid(8'h00), .client_drop_reason,
+    .client_drop_valid(trace_client_drop_valid), .client_drop_reason(trace_client_drop_reason),
     .read_req(trace_read_req), .read_start(trace_read_start), .read_count(trace_read_count),
     .read_ack(trace_read_ack), .read_error(trace_read_error), .read_valid(trace_read_valid),
     .read_record(trace_read_record), .read_ready(trace_read_ready),

@@ -27,7 +27,7 @@ module fap_trace #(
   input  logic [2:0]  qm_drop_port,
   input  logic [1:0]  qm_drop_reason,
   input  logic [7:0]  client_drop_valid,
-  input  logic [2:0]  client_drop_reason [8],
+  input  logic [3:0]  client_drop_reason [8],
 
   // readout for the host bridge, core domain
   input  logic        read_req,
@@ -87,9 +87,9 @@ module fap_trace #(
 
   always_comb begin
     event_body[0] = frame_record[61:0];
-    event_body[1] = {35'h0, 1'b0, qm_drop_reason, 1'b1, qm_drop_port, now[TIME_BITS-1:0]};
+    event_body[1] = {34'h0, 2'b00, qm_drop_reason, 1'b1, qm_drop_port, now[TIME_BITS-1:0]};
     for (int p = 0; p < 8; p++)
-      event_body[2+p] = {35'h0, client_drop_reason[p], 1'b0, 3'(p), now[TIME_BITS-1:0]};
+      event_body[2+p] = {34'h0, client_drop_reason[p], 1'b0, 3'(p), now[TIME_BITS-1:0]};
   end
 
   assign event_lost = event_in & slot_full & ~slot_grant;
@@ -122,9 +122,10 @@ module fap_trace #(
   end
 
   // MERGE
-  // One entry per cycle goes to the crossing: the start marker, then a loss marker, then the slots
-  // in order. A time extension goes first whenever the next record's upper time bits differ from
-  // the last extension written.
+  // One entry per cycle goes to the crossing, in the order start marker, frame, loss marker, queue
+  // manager drop, client drops. A frame goes ahead of the loss marker so that a storm of drops cannot
+  // crowd frames out. The client ports take turns, starting after the port served last. A time
+  // extension goes first whenever the next record's upper time bits differ from the last one written.
   logic        fifo_ready;
   logic        fifo_push;
   logic [64:0] fifo_entry;
@@ -138,25 +139,46 @@ module fap_trace #(
   logic [63:0] candidate_record;
   logic        need_extension;
   logic [3:0]  lost_now;
+  logic [7:0]  client_full;
+  logic [2:0]  client_turn;
+  logic        client_waiting;
+  logic [2:0]  client_next;
+
+  assign client_full = slot_full[SOURCES-1:2];
 
   always_comb begin
-    candidate        = 1'b0;
+    client_waiting = 1'b0;
+    client_next    = client_turn;
+    for (int k = 7; k >= 0; k--) begin
+      if (client_full[client_turn + 3'(k)]) begin
+        client_waiting = 1'b1;
+        client_next    = client_turn + 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    candidate        = 1'b1;
     candidate_loss   = 1'b0;
     candidate_grant  = '0;
     candidate_time   = now;
     candidate_record = {TYPE_LOSS, 10'h0, lost_since_marker, now[TIME_BITS-1:0]};
-    if (lost_since_marker != 0) begin
-      candidate      = 1'b1;
-      candidate_loss = 1'b1;
+    if (slot_full[0]) begin
+      candidate_grant  = SOURCES'(1);
+      candidate_time   = slot_time[0];
+      candidate_record = {TYPE_FRAME, slot_body[0]};
+    end else if (lost_since_marker != 0) begin
+      candidate_loss   = 1'b1;
+    end else if (slot_full[1]) begin
+      candidate_grant  = SOURCES'(2);
+      candidate_time   = slot_time[1];
+      candidate_record = {TYPE_DROP, slot_body[1]};
+    end else if (client_waiting) begin
+      candidate_grant  = SOURCES'(4) << client_next;
+      candidate_time   = slot_time[2 + int'(client_next)];
+      candidate_record = {TYPE_DROP, slot_body[2 + int'(client_next)]};
     end else begin
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (slot_full[s]) begin
-          candidate          = 1'b1;
-          candidate_grant    = SOURCES'(1) << s;
-          candidate_time     = slot_time[s];
-          candidate_record   = {(s == 0) ? TYPE_FRAME : TYPE_DROP, slot_body[s]};
-        end
-      end
+      candidate        = 1'b0;
     end
   end
 
@@ -188,7 +210,10 @@ module fap_trace #(
       upper_valid       <= 1'b0;
       last_upper        <= '0;
       lost_since_marker <= '0;
+      client_turn       <= '0;
     end else begin
+      if (slot_grant[SOURCES-1:2] != '0) client_turn <= client_next + 3'd1;
+
       if (start_write) begin
         upper_valid <= 1'b0;
       end else if (fifo_push && !start_pending && need_extension) begin
