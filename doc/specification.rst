@@ -669,11 +669,13 @@ strapped configuration.
 Trace
 =====
 
-The trace unit takes one record per frame sent on the trunk, from the uplink in the frame's egress cycle, and one per
-frame that the queue manager drops. It writes them in time order into a ring of 2^20 records (8 MiB) in the HyperRAM.
-The record layouts are given once, in the interface description: the frame record in the table Trace record of the
-uplink registers, and the record types in the table Records of the trace registers. A frame record holds the class,
-port, err flag, length, gap at commit, the delay from the ingress stamp and bits 19:0 of the egress cycle.
+The trace unit takes one record for every uplink frame. A frame sent on the trunk gives a frame record from the
+uplink in its egress cycle, a frame that the queue manager drops gives a drop record with the queue manager's reason,
+and a frame that a client port drops gives a drop record with the client port's reason. The records go into a ring of
+2^20 records (8 MiB) in the HyperRAM. The record layouts are given once, in the interface description: the frame
+record in the table Trace record of the uplink registers, and the record types and drop reasons in the tables of the
+trace registers. A frame record holds the class, port, err flag, length, gap at commit, the delay from the ingress
+stamp and bits 19:0 of the egress cycle.
 
 * Records are taken only while CONTROL bit 0 (enable) of the trace is 1. Setting it starts a new capture, and the ring
   restarts at record 0 once every record of the previous capture is in the HyperRAM. A core reset clears the enable.
@@ -681,26 +683,99 @@ port, err flag, length, gap at commit, the delay from the ingress stamp and bits
   the first record after an enable and ahead of any record whose bits 31:20 differ from the last time record, and it
   takes a cycle of its own. A reader rebuilds a record's cycle from the last time record above it. Time wraps after
   2^32 cycles (110 s), which is longer than the history that the ring holds.
-* Each source owns a holding register in front of the record FIFO. One record per cycle enters the FIFO, in the order
-  loss record, frame, queue manager drop, client drops by port. A record that finds its source's register still full,
-  or arrives while the FIFO is full, is lost and counted in DROPPED, and the next record written is a loss record with
-  the number lost.
-* The client ports have no drop strobe yet, so frames dropped at a client port leave no record, and their counters give
-  the figures.
-* The trace only observes. It never stalls the uplink or the queue manager, so capture cannot change a scheduling
-  decision.
+* The trace only observes. It never stalls the uplink, the queue manager or a client port, so capture cannot change a
+  scheduling decision.
 
-At minimum-size frames a port delivers 1 Gb/s / (84 × 8 bits) = 1.488 M frames/s, so eight ports give 11.9 M
-records/s or 95 MB/s. The 8 MiB ring then holds 8,388,608 / 95.2 MB/s = 88 ms of history.
+Client port drops
+-----------------
+
+Each client port has a drop strobe, ``drop_valid`` with a 4-bit ``drop_reason``, that is high once for every drop
+its counters count. Reason r is the counter at offset 0x018 + 4r, so the nine reasons run from FCS_ERRORS (0) to
+FLUSHES (8). Frames refused on a disabled port and start words with a bad preamble or SFD are drops of the port too,
+and get records like the others.
+
+A port counts two drops in one cycle when a start character ends or refuses something at the same time, for example
+a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS or DISABLED count of the start word
+behind it. The strobe then gives the lower reason first and the second one a cycle later from a holding register.
+Between two such pairs there is always a cycle without a drop, because a frame needs a start word and an SFD word
+that count nothing, so the holding register is free whenever the next pair arrives. A simulation assertion checks
+this. The strobe lags the counters by one cycle.
+
+Record order and loss
+---------------------
+
+Every source owns a holding register in front of the record FIFO: the uplink, the queue manager and each of the
+eight client ports. One record per cycle enters the FIFO, chosen in this order:
+
+* the start marker of a new capture;
+* a frame record;
+* a loss record, when records were lost since the last one;
+* a queue manager drop record;
+* a client drop record, the ports taking turns from the one after the port served last.
+
+Eight ports that drop in one cycle are written over the next eight cycles, or more when frame records come between.
+Each record keeps the cycle of its own strobe, so the ring is in time order for frame records but a drop record can
+follow records a few cycles younger than itself. Frame records go ahead of loss records so that a storm of client
+drops cannot push frame records out.
+
+A record is lost when its source's register still holds the previous record, or when the FIFO is full and nothing
+leaves the registers. Lost records are counted in DROPPED, and the next loss record in the ring carries the number
+lost since the previous one. The datapath never waits for the trace. Every counted drop therefore has exactly one
+drop record with its reason unless DROPPED counted records as lost.
+
+Record rate
+-----------
+
+Every uplink frame gives exactly one record, sent or dropped, so the rate follows from the frame rate of the client
+wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Frames on all eight ports at line rate
+     - Records/s
+     - MB/s
+     - History in 8 MiB
+   * - 64 bytes, sent or dropped
+     - 11.9 M
+     - 95
+     - 88 ms
+   * - 35-byte runts, the shortest that capture keeps up with
+     - 18.2 M
+     - 145
+     - 58 ms
+   * - A frame that ends after its SFD, the worst case
+     - 50.0 M
+     - 400
+     - 58 ms, with losses
+
+At 64 bytes a port delivers 125 MB/s / 84 bytes = 1.488 M frames/s, so eight ports give 11.9 M records/s or 95 MB/s,
+and the ring holds 8,388,608 / 95.2 MB/s = 88 ms of history. Client drops do not raise this figure, because a frame
+that is dropped gives its drop record instead of a frame record.
+
+Only frames shorter than 64 bytes, which the client ports drop as runts or framing errors, give more records. The
+worst case is a frame that ends straight after its SFD, 20 bytes of line time, on every port. That is 6.25 M
+records/s per port, 50 M/s in all, 1.28 records per core cycle. It exceeds both the one record per core cycle that
+enters the FIFO and the 145 MB/s (18.2 M records/s) that capture can write, so records are lost and counted, and
+the ring then fills at the write rate and holds 58 ms. Capture keeps up with every port at line rate down to frames
+of 1e9 / 18.2 M − 20 = 35 bytes.
+
+HyperRAM writes
+---------------
 
 Records are written in bursts of up to 16 (128 bytes) that never cross a multiple of 16 records. A burst starts when
 enough records wait to reach the next multiple of 16, or when records have waited 4,096 HyperRAM cycles (41 µs). A
 16-record write keeps CS# low for 83 clocks and is followed by at least 5 clocks with CS# high, so capture alone
-writes 128 bytes every 88 clocks, 145 MB/s at 100 MHz against the 95 MB/s needed. This rests on the HyperRAM timing
-assumed in the trace register description. Readout bursts are served only when no capture burst is ready, and a
-burst in progress is never cut. A 16-record read keeps CS# low for 85 clocks, or 112 when words are missing and the
-burst is padded, so capture waits at most 0.9 µs (1.17 µs after a short read), about 11 (14) records at the highest
-record rate. The record FIFO holds 1,024 records.
+writes 128 bytes every 88 clocks, 145 MB/s at 100 MHz. This rests on the HyperRAM timing assumed in the trace
+register description. Readout bursts are served only when no capture burst is ready, and a burst in progress is never
+cut. A 16-record read keeps CS# low for 85 clocks, or 112 when words are missing and the burst is padded, so capture
+waits at most 0.9 µs (1.17 µs after a short read), about 11 (14) records at the highest frame record rate. The record
+FIFO holds 1,024 records, which takes about 50 µs to fill in the worst case above.
+
+Note that a readout takes HyperRAM time from capture. At the USB FIFO's 60 MB/s a read burst of 16 records (90
+clocks with the gap) comes every 213 clocks, and capture gets the remaining 123 clocks, 22 records or 84 MB/s. A
+readout while eight ports carry 64-byte frames at line rate therefore loses records, which DROPPED counts.
 
 The controller sits next to the bank 4 pins and the trace unit's HyperRAM side next to its block RAM, so every
 signal between them is registered at both ends.
@@ -983,7 +1058,7 @@ in the interface description.
    * - client port
      - FCS_ERRORS, RUNTS, OVERSIZE, CLIENT_ERRORS, FRAMING_ERRORS, CLASS_REFUSED, BUFFER_FULL, DISABLED, FLUSHES
      - port
-     - none
+     - drop record
    * - RGMII bridge
      - RX_OVERFLOWS, DOWN_DROPS, RX_FLUSHES, TX_UNDERRUNS
      - port
@@ -1076,6 +1151,9 @@ simulated training times are not those of the image.
        drops.
    * - trace
      - The trace read back through the USB host and the HyperRAM against the trunk and the queue manager's counters.
+       Both boards drop frames at their client ports for FCS, runt, oversize, receive error, wrong type, a disabled
+       port and a stopped PHY clock, and each client counter must equal its port's drop records with that reason
+       unless DROPPED covers the difference.
    * - reset_core
      - A core reset alone on each board in turn, with traffic both ways and a register access waiting during the
        reset. The access is answered after it, the board is configured again and traffic resumes. Frames lost after

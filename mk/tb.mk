@@ -35,3 +35,18 @@ unit-rgmii:
 	grep -qx PASS $(BUILD)/unit/rgmii_stall.log
 	$(BUILD)/unit/rgmii/fap_rgmii_overflow_tb +reset=1 > $(BUILD)/unit/rgmii_reset.log 2>&1; tail -4 $(BUILD)/unit/rgmii_reset.log
 	grep -qx PASS $(BUILD)/unit/rgmii_reset.log
+
+# Client port receive alone with framing, preamble, abort, flush, enable and buffer-full cases: every counted drop
+# leaves once on the drop strobe with its reason, pairs of drops in one cycle included. The bench prints PASS or FAIL.
+CLIENT_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv \
+                   rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv rtl/common/fap_sum_counter.sv \
+                   $(sort $(wildcard rtl/client/fap_client_rx*.sv))
+
+.PHONY: unit-client-drop
+unit-client-drop:
+	mkdir -p $(BUILD)/unit
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $(BUILD)/unit/client_drop \
+	  -o fap_client_rx_drop_tb --top-module fap_client_rx_drop_tb $(CLIENT_UNIT_RTL) tests/unit/fap_client_rx_drop_tb.sv \
+	  > $(BUILD)/unit/client_drop_build.log 2>&1 || { tail -20 $(BUILD)/unit/client_drop_build.log; exit 1; }
+	$(BUILD)/unit/client_drop/fap_client_rx_drop_tb > $(BUILD)/unit/client_drop.log 2>&1; tail -12 $(BUILD)/unit/client_drop.log
+	grep -qx PASS $(BUILD)/unit/client_drop.log

@@ -32,7 +32,8 @@ and an access to any other offset complete with an error.
      - DROPPED
      - RC
      - 0x00000000
-     - Records lost before the record FIFO, because the FIFO was full or a source's record was still waiting.
+     - Records lost before the record FIFO, because the FIFO was full or the source's previous record was still
+       waiting. Several can be lost in one cycle.
    * - 0x010
      - CAPTURED
      - RC
@@ -65,8 +66,9 @@ record's bits 19:0.
      - 61:0
      - The uplink's frame record, taken in the frame's egress cycle. Its bits 19:0 are the egress cycle.
    * - 1, drop
-     - 19:0 cycle, 22:20 port, 23 source, 26:24 reason
-     - A frame dropped at a client port (source 0) or by the queue manager (source 1). Other bits are zero.
+     - 19:0 cycle, 22:20 port, 23 source, 27:24 reason
+     - A frame dropped at a client port (source 0) or by the queue manager (source 1), with the reason of the
+       table below. Other bits are zero.
    * - 2, loss
      - 19:0 cycle, 51:20 count
      - Records lost since the previous loss record, saturating. Other bits are zero.
@@ -74,12 +76,53 @@ record's bits 19:0.
      - 31:0
      - ``now``. Other bits are zero.
 
-Each source owns a holding register in front of the record FIFO, and one record a cycle enters the FIFO in the order
-start marker, loss record, frame, queue manager drop, client drops by port. A time record takes a cycle of its own.
-The uplink must give at most one frame record every second cycle, which frames of two or more words guarantee. A
-record that arrives while its source's register still holds one is lost and counted, and so is every record while the
-FIFO is full. The next record written after a loss is a loss record. The FIFO holds 1,024 records in the HyperRAM
-domain behind a 16-record crossing.
+.. list-table:: Drop reasons
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Reason
+     - Client port (source 0)
+     - Queue manager (source 1)
+   * - 0
+     - FCS_ERRORS
+     - CAP
+   * - 1
+     - RUNTS
+     - FULL
+   * - 2
+     - OVERSIZE
+     - UNPLACEABLE
+   * - 3
+     - CLIENT_ERRORS
+     - UNCORRECTABLE
+   * - 4
+     - FRAMING_ERRORS
+     -
+   * - 5
+     - CLASS_REFUSED
+     -
+   * - 6
+     - BUFFER_FULL
+     -
+   * - 7
+     - DISABLED
+     -
+   * - 8
+     - FLUSHES
+     -
+
+A client port's reason r names its counter at offset 0x018 + 4r, and the port gives one record for every count of
+those nine counters. Its record is taken one or two cycles after the count.
+
+Each source (the uplink, the queue manager and each client port) owns a holding register in front of the record FIFO.
+One record a cycle enters the FIFO, in the order start marker, frame, loss record, queue manager drop, client drop.
+The client ports take turns, starting with the port after the one served last. A time record takes a cycle of its
+own. The uplink must give at most one frame record every second cycle, which frames of two or more words guarantee.
+A record that arrives while its source's register still holds one is lost and counted, and so is every record while
+the FIFO is full. A loss record is written before the next drop record after a loss, and frame records can come
+between. Frame records are in time order, but a drop record can follow records younger than itself, so a reader
+that needs time order sorts by the rebuilt cycle. The FIFO holds 1,024 records in the HyperRAM domain behind a
+16-record crossing.
 
 Ring and readout
 ~~~~~~~~~~~~~~~~

@@ -99,8 +99,8 @@ Trace record
 
 Every frame sent on the trunk gives one 64-bit record on ``trace_record``, with ``trace_valid`` high in the
 cycle in which the frame's last word is on ``trunk_tx_word``. Drop records do not pass through the uplink:
-the trace unit forms them from the queue manager's ``drop_valid``, ``drop_port`` and ``drop_reason``, and
-uses type values other than 0.
+the trace unit forms them from the queue manager's ``drop_valid``, ``drop_port`` and ``drop_reason`` and from
+each client port's ``drop_valid`` and ``drop_reason``, and uses type values other than 0.
 
 .. list-table::
    :header-rows: 1
