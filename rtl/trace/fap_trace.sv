@@ -139,20 +139,36 @@ module fap_trace #(
   logic [63:0] candidate_record;
   logic        need_extension;
   logic [3:0]  lost_now;
+  logic        loss_pending;                  // lost_since_marker is not zero
+  logic [SOURCES-1:0] slot_new_upper;
+  logic        now_new_upper;
   logic [7:0]  client_full;
-  logic [2:0]  client_turn;
-  logic        client_waiting;
-  logic [2:0]  client_next;
+  logic [7:0]  client_after;                  // ports after the one served last
+  logic [7:0]  client_first;
+  logic [7:0]  client_pick;
+  logic [61:0] client_body;
+  logic [31:0] client_time;
 
-  assign client_full = slot_full[SOURCES-1:2];
+  // The upper time bits are compared for every slot at once, off the path of the choice.
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      slot_new_upper[s] = !upper_valid || slot_time[s][31:TIME_BITS] != last_upper;
+  end
+
+  assign now_new_upper = !upper_valid || now[31:TIME_BITS] != last_upper;
+
+  // CLIENT TURN
+  assign client_full  = slot_full[SOURCES-1:2];
+  assign client_first = (client_full & client_after) != '0 ? client_full & client_after : client_full;
+  assign client_pick  = client_first & ~(client_first - 8'd1);
 
   always_comb begin
-    client_waiting = 1'b0;
-    client_next    = client_turn;
-    for (int k = 7; k >= 0; k--) begin
-      if (client_full[client_turn + 3'(k)]) begin
-        client_waiting = 1'b1;
-        client_next    = client_turn + 3'(k);
+    client_body = '0;
+    client_time = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (client_pick[p]) begin
+        client_body = client_body | slot_body[2+p];
+        client_time = client_time | slot_time[2+p];
       end
     end
   end
@@ -163,26 +179,28 @@ module fap_trace #(
     candidate_grant  = '0;
     candidate_time   = now;
     candidate_record = {TYPE_LOSS, 10'h0, lost_since_marker, now[TIME_BITS-1:0]};
+    need_extension   = now_new_upper;
     if (slot_full[0]) begin
       candidate_grant  = SOURCES'(1);
       candidate_time   = slot_time[0];
       candidate_record = {TYPE_FRAME, slot_body[0]};
-    end else if (lost_since_marker != 0) begin
+      need_extension   = slot_new_upper[0];
+    end else if (loss_pending) begin
       candidate_loss   = 1'b1;
     end else if (slot_full[1]) begin
       candidate_grant  = SOURCES'(2);
       candidate_time   = slot_time[1];
       candidate_record = {TYPE_DROP, slot_body[1]};
-    end else if (client_waiting) begin
-      candidate_grant  = SOURCES'(4) << client_next;
-      candidate_time   = slot_time[2 + int'(client_next)];
-      candidate_record = {TYPE_DROP, slot_body[2 + int'(client_next)]};
+      need_extension   = slot_new_upper[1];
+    end else if (client_full != '0) begin
+      candidate_grant  = {client_pick, 2'b00};
+      candidate_time   = client_time;
+      candidate_record = {TYPE_DROP, client_body};
+      need_extension   = (client_pick & slot_new_upper[SOURCES-1:2]) != '0;
     end else begin
       candidate        = 1'b0;
     end
   end
-
-  assign need_extension = !upper_valid || (candidate_time[31:TIME_BITS] != last_upper);
 
   always_comb begin
     fifo_push  = 1'b0;
@@ -210,9 +228,10 @@ module fap_trace #(
       upper_valid       <= 1'b0;
       last_upper        <= '0;
       lost_since_marker <= '0;
-      client_turn       <= '0;
+      loss_pending      <= 1'b0;
+      client_after      <= '1;
     end else begin
-      if (slot_grant[SOURCES-1:2] != '0) client_turn <= client_next + 3'd1;
+      if (slot_grant[SOURCES-1:2] != '0) client_after <= ~(8'(client_pick << 1) - 8'd1);
 
       if (start_write) begin
         upper_valid <= 1'b0;
@@ -226,6 +245,11 @@ module fap_trace #(
         lost_since_marker <= lost_since_marker + 32'(lost_now);
       else
         lost_since_marker <= '1;
+
+      if (fifo_push && !start_pending && candidate_loss && !need_extension)
+        loss_pending <= lost_now != '0;
+      else if (lost_now != '0)
+        loss_pending <= 1'b1;
     end
   end
 
