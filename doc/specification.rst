@@ -699,7 +699,10 @@ a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS
 behind it. The strobe then gives the lower reason first and the second one a cycle later from a holding register.
 Between two such pairs there is always a cycle without a drop, because a frame needs a start word and an SFD word
 that count nothing, so the holding register is free whenever the next pair arrives. A simulation assertion checks
-this. The strobe lags the counters by one cycle.
+this. The strobe lags the counters by one cycle. The two-board testbench rarely makes such pairs, so a bench of the
+client port alone (``make unit-client-drop``) sends 20,000 frames with bad preambles and SFDs, aborts, flushes,
+enable writes and a buffer that fills, and checks that every counted drop leaves on the strobe once, in order and
+with its reason.
 
 Record order and loss
 ---------------------
@@ -715,7 +718,7 @@ eight client ports. One record per cycle enters the FIFO, chosen in this order:
 
 Eight ports that drop in one cycle are written over the next eight cycles, or more when frame records come between.
 Each record keeps the cycle of its own strobe, so the ring is in time order for frame records but a drop record can
-follow records a few cycles younger than itself. Frame records go ahead of loss records so that a storm of client
+follow records younger than itself. Frame records go ahead of loss records so that a storm of client
 drops cannot push frame records out.
 
 A record is lost when its source's register still holds the previous record, or when the FIFO is full and nothing
@@ -745,7 +748,7 @@ wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and t
      - 18.2 M
      - 145
      - 58 ms
-   * - A frame that ends after its SFD, the worst case
+   * - A frame that ends after its SFD
      - 50.0 M
      - 400
      - 58 ms, with losses
@@ -754,12 +757,12 @@ At 64 bytes a port delivers 125 MB/s / 84 bytes = 1.488 M frames/s, so eight por
 and the ring holds 8,388,608 / 95.2 MB/s = 88 ms of history. Client drops do not raise this figure, because a frame
 that is dropped gives its drop record instead of a frame record.
 
-Only frames shorter than 64 bytes, which the client ports drop as runts or framing errors, give more records. The
-worst case is a frame that ends straight after its SFD, 20 bytes of line time, on every port. That is 6.25 M
-records/s per port, 50 M/s in all, 1.28 records per core cycle. It exceeds both the one record per core cycle that
-enters the FIFO and the 145 MB/s (18.2 M records/s) that capture can write, so records are lost and counted, and
-the ring then fills at the write rate and holds 58 ms. Capture keeps up with every port at line rate down to frames
-of 1e9 / 18.2 M − 20 = 35 bytes.
+Only frames shorter than 64 bytes, which the client ports drop as runts, framing or receive errors, give more
+records. Capture keeps up with every port at line rate down to frames of 1e9 / 18.2 M − 20 = 35 bytes. A frame that
+ends straight after its SFD takes 20 bytes of line time, which is 6.25 M records/s per port, 50 M/s in all and 1.28
+records per core cycle. A PHY that sends even shorter bursts can go higher still. The worst case is therefore set by
+the trace, not by the ports: one record per core cycle (39 M/s) enters the FIFO and capture writes 145 MB/s (18.2 M
+records/s). Records beyond that are lost and counted, and the ring fills at the write rate and holds 58 ms.
 
 HyperRAM writes
 ---------------

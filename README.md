@@ -30,6 +30,7 @@ Other targets:
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
+| `make unit-client-drop` | the client port receive alone: every counted drop leaves once on the trace drop strobe with its reason |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
@@ -74,7 +75,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
-| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12 |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 MHz (133); trace 162.05 MHz (133) and 81.51 MHz on the core clock (52) with client drop records | accb55e and dbb7f7a, runs/12; trace from 971490b, `make ooc-host` |
 
 ## Known issues
 
@@ -118,7 +119,11 @@ Figures below name the commit and the run record in `runs/` they come from.
 - A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
   it off indefinitely.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
-- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
+- The trace cannot keep every record when all eight ports carry runts shorter than 35 bytes at line rate (up to
+  50 M records/s against the 18.2 M that capture writes), nor at 64-byte frames on all ports while a readout streams
+  at the USB FIFO's full rate (about 84 MB/s left to capture against 95 MB/s). Lost records are counted in DROPPED
+  (specification, Trace). No testbench case loads the trace that far.
+- Not built: PHY management (MDC and MDIO are held idle), clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
   lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
