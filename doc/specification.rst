@@ -1154,9 +1154,9 @@ simulated training times are not those of the image.
        drops.
    * - trace
      - The trace read back through the USB host and the HyperRAM against the trunk and the queue manager's counters.
-       Both boards drop frames at their client ports for FCS, runt, oversize, receive error, wrong type, a disabled
-       port and a stopped PHY clock, and each client counter must equal its port's drop records with that reason
-       unless DROPPED covers the difference.
+       Both boards drop frames at their client ports for FCS, runt, oversize, receive error, wrong type and a
+       disabled port, and each client counter must equal its port's drop records with that reason unless DROPPED
+       covers the difference.
    * - reset_core
      - A core reset alone on each board in turn, with traffic both ways and a register access waiting during the
        reset. The access is answered after it, the board is configured again and traffic resumes. Frames lost after
