@@ -50,3 +50,18 @@ unit-client-drop:
 	  > $(BUILD)/unit/client_drop_build.log 2>&1 || { tail -20 $(BUILD)/unit/client_drop_build.log; exit 1; }
 	$(BUILD)/unit/client_drop/fap_client_rx_drop_tb > $(BUILD)/unit/client_drop.log 2>&1; tail -12 $(BUILD)/unit/client_drop.log
 	grep -qx PASS $(BUILD)/unit/client_drop.log
+
+# Trace capture alone under a storm of records from every source, with a stub HyperRAM controller: every record
+# offered is captured or counted in DROPPED, the loss records add up to DROPPED, frame records survive a burst
+# that the record FIFO holds, and each client port's records keep their order. The bench prints PASS or FAIL.
+TRACE_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_counter.sv \
+                  rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/trace/fap_trace.sv
+
+.PHONY: unit-trace-merge
+unit-trace-merge:
+	mkdir -p $(BUILD)/unit
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $(BUILD)/unit/trace_merge \
+	  -o fap_trace_merge_tb --top-module fap_trace_merge_tb $(TRACE_UNIT_RTL) tests/unit/fap_trace_merge_tb.sv \
+	  > $(BUILD)/unit/trace_merge_build.log 2>&1 || { tail -20 $(BUILD)/unit/trace_merge_build.log; exit 1; }
+	$(BUILD)/unit/trace_merge/fap_trace_merge_tb > $(BUILD)/unit/trace_merge.log 2>&1; tail -6 $(BUILD)/unit/trace_merge.log
+	grep -qx PASS $(BUILD)/unit/trace_merge.log

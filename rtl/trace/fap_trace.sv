@@ -122,10 +122,11 @@ module fap_trace #(
   end
 
   // MERGE
-  // One entry per cycle goes to the crossing, in the order start marker, frame, loss marker, queue
-  // manager drop, client drops. A frame goes ahead of the loss marker so that a storm of drops cannot
-  // crowd frames out. The client ports take turns, starting after the port served last. A time
+  // One entry per cycle goes to the crossing, in the order start marker, frame, queue manager drop,
+  // client drops, loss marker. The client ports take turns, starting after the port served last. A time
   // extension goes first whenever the next record's upper time bits differ from the last one written.
+  // The loss marker comes last because a storm of drops loses records every cycle, and a marker that
+  // went first would then take every free cycle and leave no room for the drop records themselves.
   logic        fifo_ready;
   logic        fifo_push;
   logic [64:0] fifo_entry;
@@ -185,8 +186,6 @@ module fap_trace #(
       candidate_time   = slot_time[0];
       candidate_record = {TYPE_FRAME, slot_body[0]};
       need_extension   = slot_new_upper[0];
-    end else if (loss_pending) begin
-      candidate_loss   = 1'b1;
     end else if (slot_full[1]) begin
       candidate_grant  = SOURCES'(2);
       candidate_time   = slot_time[1];
@@ -197,6 +196,8 @@ module fap_trace #(
       candidate_time   = client_time;
       candidate_record = {TYPE_DROP, client_body};
       need_extension   = (client_pick & slot_new_upper[SOURCES-1:2]) != '0;
+    end else if (loss_pending) begin
+      candidate_loss   = 1'b1;
     end else begin
       candidate        = 1'b0;
     end
