@@ -712,19 +712,26 @@ eight client ports. One record per cycle enters the FIFO, chosen in this order:
 
 * the start marker of a new capture;
 * a frame record;
-* a loss record, when records were lost since the last one;
 * a queue manager drop record;
-* a client drop record, the ports taking turns from the one after the port served last.
+* a client drop record, the ports taking turns from the one after the port served last;
+* a loss record, when records were lost since the last one.
 
 Eight ports that drop in one cycle are written over the next eight cycles, or more when frame records come between.
 Each record keeps the cycle of its own strobe, so the ring is in time order for frame records but a drop record can
-follow records younger than itself. Frame records go ahead of loss records so that a storm of client
-drops cannot push frame records out.
+follow records younger than itself.
 
 A record is lost when its source's register still holds the previous record, or when the FIFO is full and nothing
-leaves the registers. Lost records are counted in DROPPED, and the next loss record in the ring carries the number
-lost since the previous one. The datapath never waits for the trace. Every counted drop therefore has exactly one
-drop record with its reason unless DROPPED counted records as lost.
+leaves the registers. Lost records are counted in DROPPED. A loss record with the number lost since the previous one
+is written in the first cycle in which no other record waits. We put it last because a storm of drops loses records
+in every cycle, and a loss record with priority would then take every free cycle and no drop record would be
+written at all. The datapath never waits for the trace. Every counted drop therefore has exactly one drop record
+with its reason unless DROPPED counted records as lost.
+
+A bench of the trace alone (``make unit-trace-merge``) offers a frame every second cycle, a queue manager drop every
+third and a drop from every client port in every cycle, against a stub of the HyperRAM controller that writes about
+20 M records/s. A burst of 300 cycles loses client records at their holding registers but no frame record, and a
+storm of 20,000 cycles fills the record FIFO. In both, every record offered must be captured or counted in DROPPED,
+the loss records must add up to DROPPED, and each client port's records must stay in cycle order.
 
 Record rate
 -----------

@@ -63,5 +63,5 @@ unit-trace-merge:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $(BUILD)/unit/trace_merge \
 	  -o fap_trace_merge_tb --top-module fap_trace_merge_tb $(TRACE_UNIT_RTL) tests/unit/fap_trace_merge_tb.sv \
 	  > $(BUILD)/unit/trace_merge_build.log 2>&1 || { tail -20 $(BUILD)/unit/trace_merge_build.log; exit 1; }
-	$(BUILD)/unit/trace_merge/fap_trace_merge_tb > $(BUILD)/unit/trace_merge.log 2>&1; tail -6 $(BUILD)/unit/trace_merge.log
+	$(BUILD)/unit/trace_merge/fap_trace_merge_tb > $(BUILD)/unit/trace_merge.log 2>&1; tail -10 $(BUILD)/unit/trace_merge.log
 	grep -qx PASS $(BUILD)/unit/trace_merge.log

@@ -112,17 +112,17 @@ record's bits 19:0.
      -
 
 A client port's reason r names its counter at offset 0x018 + 4r, and the port gives one record for every count of
-those nine counters. Its record is taken one or two cycles after the count.
+those nine counters. Its strobe reaches the trace one or two cycles after the count.
 
 Each source (the uplink, the queue manager and each client port) owns a holding register in front of the record FIFO.
-One record a cycle enters the FIFO, in the order start marker, frame, loss record, queue manager drop, client drop.
+One record a cycle enters the FIFO, in the order start marker, frame, queue manager drop, client drop, loss record.
 The client ports take turns, starting with the port after the one served last. A time record takes a cycle of its
 own. The uplink must give at most one frame record every second cycle, which frames of two or more words guarantee.
 A record that arrives while its source's register still holds one is lost and counted, and so is every record while
-the FIFO is full. A loss record is written before the next drop record after a loss, and frame records can come
-between. Frame records are in time order, but a drop record can follow records younger than itself, so a reader
-that needs time order sorts by the rebuilt cycle. The FIFO holds 1,024 records in the HyperRAM domain behind a
-16-record crossing.
+the FIFO is full. The loss record is written in the first cycle in which no other record waits, with the number lost
+since the previous loss record. Frame records are in time order, but a drop record can follow records younger than
+itself, so a reader that needs time order sorts by the rebuilt cycle. The FIFO holds 1,024 records in the HyperRAM
+domain behind a 16-record crossing.
 
 Ring and readout
 ~~~~~~~~~~~~~~~~
