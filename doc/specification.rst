@@ -699,10 +699,11 @@ a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS
 behind it. The strobe then gives the lower reason first and the second one a cycle later from a holding register.
 Between two such pairs there is always a cycle without a drop, because a frame needs a start word and an SFD word
 that count nothing, so the holding register is free whenever the next pair arrives. A simulation assertion checks
-this. The strobe lags the counters by one cycle. The two-board testbench rarely makes such pairs, so a bench of the
-client port alone (``make unit-client-drop``) sends 20,000 frames with bad preambles and SFDs, aborts, flushes,
-enable writes and a buffer that fills, and checks that every counted drop leaves on the strobe once, in order and
-with its reason.
+this. The strobe lags the counters by one cycle, or by two from a pair until the next cycle without a drop.
+
+The two-board testbench rarely makes such pairs, so a bench of the client port alone (``make unit-client-drop``)
+sends 20,000 frames with bad preambles and SFDs, aborts, flushes, enable writes and a buffer that fills, and checks
+that every counted drop leaves on the strobe once, in order and with its reason.
 
 Record order and loss
 ---------------------

@@ -75,7 +75,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
-| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 MHz (133); trace 162.05 MHz (133) and 81.51 MHz on the core clock (52) with client drop records | accb55e and dbb7f7a, runs/12; trace from 971490b, `make ooc-host` |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 80.30 with the drop strobe, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 MHz (133); trace 151.49 MHz (133) and 83.46 MHz on the core clock (52) with client drop records | accb55e and dbb7f7a, runs/12; client port from a34fd34 (`make ooc-client`) and trace from 8b2442f (`make ooc-host`) |
 
 ## Known issues
 
