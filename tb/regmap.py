@@ -161,7 +161,7 @@ def decode_record(value):
     if kind == RECORD_DROP:
         # [23] set for the queue manager, clear for a client port; [27:24] the reason
         return {"type": kind, "cycle": value & 0xFFFFF, "port": (value >> 20) & 0x7, "queue": (value >> 23) & 1,
-                "reason": (value >> 24) & 0xF, "rest": value & 0x3FFFFFFFF0000000}
+                "reason": (value >> 24) & 0xF}
     if kind == RECORD_LOSS:
         return {"type": kind, "cycle": value & 0xFFFFF, "count": (value >> 20) & 0xFFFFFFFF}
     return {"type": kind, "time": value & 0xFFFFFFFF}

@@ -720,7 +720,7 @@ def check_client_drop_records(run, board, records, values):
         record = regmap.decode_record(value)
         if record["type"] != regmap.RECORD_DROP or record["queue"]:
             continue
-        if record["reason"] >= len(regmap.CLIENT_DROP_REASONS) or record["rest"]:
+        if record["reason"] >= len(regmap.CLIENT_DROP_REASONS) or value & 0x3FFFFFFFF0000000:
             run.error(f"{board}: client drop record {value:016x} has no valid reason")
             continue
         key = (record["port"], regmap.CLIENT_DROP_REASONS[record["reason"]])
