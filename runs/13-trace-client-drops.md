@@ -34,6 +34,8 @@ Testbench, `python3 scripts/run_tb.py run CASES --jobs 2 --parallel 2`:
 | trace | 971490b | pass, 1,290 s |
 | trace | 8b2442f | pass, 1,219 s |
 | short | 8b2442f | pass, 347 s |
+| reset_domains | 8b2442f | pass, 1,200 s |
+| models, ref_model | 8510651 (testbench Python) | pass |
 
 ```
 b2: counter runt is 1, 2 frames were sent for it
