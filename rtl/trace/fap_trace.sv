@@ -27,7 +27,7 @@ module fap_trace #(
   input  logic [2:0]  qm_drop_port,
   input  logic [1:0]  qm_drop_reason,
   input  logic [7:0]  client_drop_valid,
-  input  logic [2:0]  client_drop_reason [8],
+  input  logic [3:0]  client_drop_reason [8],
 
   // readout for the host bridge, core domain
   input  logic        read_req,
@@ -87,9 +87,9 @@ module fap_trace #(
 
   always_comb begin
     event_body[0] = frame_record[61:0];
-    event_body[1] = {35'h0, 1'b0, qm_drop_reason, 1'b1, qm_drop_port, now[TIME_BITS-1:0]};
+    event_body[1] = {34'h0, 2'b00, qm_drop_reason, 1'b1, qm_drop_port, now[TIME_BITS-1:0]};
     for (int p = 0; p < 8; p++)
-      event_body[2+p] = {35'h0, client_drop_reason[p], 1'b0, 3'(p), now[TIME_BITS-1:0]};
+      event_body[2+p] = {34'h0, client_drop_reason[p], 1'b0, 3'(p), now[TIME_BITS-1:0]};
   end
 
   assign event_lost = event_in & slot_full & ~slot_grant;
@@ -122,9 +122,11 @@ module fap_trace #(
   end
 
   // MERGE
-  // One entry per cycle goes to the crossing: the start marker, then a loss marker, then the slots
-  // in order. A time extension goes first whenever the next record's upper time bits differ from
-  // the last extension written.
+  // One entry per cycle goes to the crossing, in the order start marker, frame, queue manager drop,
+  // client drops, loss marker. The client ports take turns, starting after the port served last. A time
+  // extension goes first whenever the next record's upper time bits differ from the last one written.
+  // The loss marker comes last because a storm of drops loses records every cycle, and a marker that
+  // went first would then take every free cycle and leave no room for the drop records themselves.
   logic        fifo_ready;
   logic        fifo_push;
   logic [64:0] fifo_entry;
@@ -138,29 +140,68 @@ module fap_trace #(
   logic [63:0] candidate_record;
   logic        need_extension;
   logic [3:0]  lost_now;
+  logic        loss_pending;                  // lost_since_marker is not zero
+  logic [SOURCES-1:0] slot_new_upper;
+  logic        now_new_upper;
+  logic [7:0]  client_full;
+  logic [7:0]  client_after;                  // ports after the one served last
+  logic [7:0]  client_first;
+  logic [7:0]  client_pick;
+  logic [61:0] client_body;
+  logic [31:0] client_time;
+
+  // The upper time bits are compared for every slot at once, off the path of the choice.
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      slot_new_upper[s] = !upper_valid || slot_time[s][31:TIME_BITS] != last_upper;
+  end
+
+  assign now_new_upper = !upper_valid || now[31:TIME_BITS] != last_upper;
+
+  // CLIENT TURN
+  assign client_full  = slot_full[SOURCES-1:2];
+  assign client_first = (client_full & client_after) != '0 ? client_full & client_after : client_full;
+  assign client_pick  = client_first & ~(client_first - 8'd1);
 
   always_comb begin
-    candidate        = 1'b0;
-    candidate_loss   = 1'b0;
-    candidate_grant  = '0;
-    candidate_time   = now;
-    candidate_record = {TYPE_LOSS, 10'h0, lost_since_marker, now[TIME_BITS-1:0]};
-    if (lost_since_marker != 0) begin
-      candidate      = 1'b1;
-      candidate_loss = 1'b1;
-    end else begin
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (slot_full[s]) begin
-          candidate          = 1'b1;
-          candidate_grant    = SOURCES'(1) << s;
-          candidate_time     = slot_time[s];
-          candidate_record   = {(s == 0) ? TYPE_FRAME : TYPE_DROP, slot_body[s]};
-        end
+    client_body = '0;
+    client_time = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (client_pick[p]) begin
+        client_body = client_body | slot_body[2+p];
+        client_time = client_time | slot_time[2+p];
       end
     end
   end
 
-  assign need_extension = !upper_valid || (candidate_time[31:TIME_BITS] != last_upper);
+  always_comb begin
+    candidate        = 1'b1;
+    candidate_loss   = 1'b0;
+    candidate_grant  = '0;
+    candidate_time   = now;
+    candidate_record = {TYPE_LOSS, 10'h0, lost_since_marker, now[TIME_BITS-1:0]};
+    need_extension   = now_new_upper;
+    if (slot_full[0]) begin
+      candidate_grant  = SOURCES'(1);
+      candidate_time   = slot_time[0];
+      candidate_record = {TYPE_FRAME, slot_body[0]};
+      need_extension   = slot_new_upper[0];
+    end else if (slot_full[1]) begin
+      candidate_grant  = SOURCES'(2);
+      candidate_time   = slot_time[1];
+      candidate_record = {TYPE_DROP, slot_body[1]};
+      need_extension   = slot_new_upper[1];
+    end else if (client_full != '0) begin
+      candidate_grant  = {client_pick, 2'b00};
+      candidate_time   = client_time;
+      candidate_record = {TYPE_DROP, client_body};
+      need_extension   = (client_pick & slot_new_upper[SOURCES-1:2]) != '0;
+    end else if (loss_pending) begin
+      candidate_loss   = 1'b1;
+    end else begin
+      candidate        = 1'b0;
+    end
+  end
 
   always_comb begin
     fifo_push  = 1'b0;
@@ -188,7 +229,11 @@ module fap_trace #(
       upper_valid       <= 1'b0;
       last_upper        <= '0;
       lost_since_marker <= '0;
+      loss_pending      <= 1'b0;
+      client_after      <= '1;
     end else begin
+      if (slot_grant[SOURCES-1:2] != '0) client_after <= ~(8'(client_pick << 1) - 8'd1);
+
       if (start_write) begin
         upper_valid <= 1'b0;
       end else if (fifo_push && !start_pending && need_extension) begin
@@ -201,6 +246,11 @@ module fap_trace #(
         lost_since_marker <= lost_since_marker + 32'(lost_now);
       else
         lost_since_marker <= '1;
+
+      if (fifo_push && !start_pending && candidate_loss && !need_extension)
+        loss_pending <= lost_now != '0;
+      else if (lost_now != '0)
+        loss_pending <= 1'b1;
     end
   end
 

@@ -32,6 +32,7 @@ Other targets:
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
+| `make unit-client-drop` | the client port receive alone: every counted drop leaves once on the trace drop strobe with its reason |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 | `make io-timing` | the I/O cell figures of the Trellis database, a probe route of the pad and clock arcs and every interface margin of the I/O timing budgets, from the routed log of `make pnr` (`IO_TIMING_LOG` names another); it fails while a window of the design as built is open, as it does now |
 | `make unit-hram` | the HyperRAM controller alone with the HyperRAM model: burst contents and CS# low clocks of each burst kind, and a run with a wrong figure that must fail |
@@ -84,6 +85,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
 | Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 197.04 and transmit 206.53 MHz (166), transmit 212.36 or more on seeds 1 to 3; LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12; RGMII 680baab, runs/13 |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 80.30 with the drop strobe, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 MHz (133); trace 151.49 MHz (133) and 83.46 MHz on the core clock (52) with client drop records | accb55e and dbb7f7a, runs/12; client port from a34fd34 (`make ooc-client`) and trace from 8b2442f (`make ooc-host`) |
 
 ## Known issues
 
@@ -127,7 +129,11 @@ Figures below name the commit and the run record in `runs/` they come from.
 - A start word in every cycle of a trunk receiver is tested only in the bench of the destination table alone
   (`make unit-lookup`), because the far uplink never sends a frame shorter than two words.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
-- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
+- The trace cannot keep every record when all eight ports carry runts shorter than 35 bytes at line rate (up to
+  50 M records/s against the 18.2 M that capture writes), nor at 64-byte frames on all ports while a readout streams
+  at the USB FIFO's full rate (about 84 MB/s left to capture against 95 MB/s). Lost records are counted in DROPPED
+  (specification, Trace). No testbench case loads the trace that far.
+- Not built: PHY management (MDC and MDIO are held idle), clock gates (no unit
   instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
 - The register decoder can take a late answer as the answer to the next access to the same unit, and the host
   bridge has no time-out on a partial request.
