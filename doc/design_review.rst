@@ -4,7 +4,8 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first.
+R10 to R14 from the second, which reviewed the changes made after the first. R15 and R16 were listed as known issues
+of the register decoder and the host bridge and are fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
 ``make tb-all`` runs them all; the status column gives the result of their last run, recorded with the run records
@@ -154,6 +155,28 @@ of the repository.
      - A class write is accepted only while the port is disabled, receives no frame and has an empty ingress buffer,
        which the status bit quiet shows. Otherwise it completes with an error and changes nothing.
      - r5, which disables a port whose buffer still holds backhaul and then writes its class
+     - passes
+
+   * - R15
+     - medium
+     - The decoder gave up on an access after 256 phases or when the unit's domain entered reset, and an
+       acknowledge that came later was taken as the answer to the next access to the same unit. No unit answered
+       that late before the MDIO master, whose RESULT read waits up to 260 phases for its frame. The decoder fails
+       that read at 256 phases. A next access to the master issued before the master's acknowledge takes that
+       acknowledge, with the PHY's data, as its own answer, and its own answer is left for the access after it.
+     - The decoder keeps an owed flag per unit. A late acknowledge is discarded and counted in LATE_ANSWERS, and the
+       next access to that unit is not issued until it has come, within the same time-out. The time-out is a
+       register (ACCESS_TIMEOUT, 1,024 phases), long enough for the slowest access, an MDIO RESULT read.
+     - late_answer, which lowers the time-out so that an MDIO RESULT read answers late
+     - passes
+   * - R16
+     - medium
+     - The host bridge waited for the remaining bytes of a partial request without limit. A host that stopped in the
+       middle of a write, for instance after 4 of its 7 bytes, had its next request read as the missing bytes, and
+       every request after that was misaligned until a reset of the USB domain.
+     - A partial request with no byte for 65,536 USB clocks (1.09 ms) is dropped and counted in HOST_TIMEOUTS, and
+       the next byte is read as a code byte.
+     - usb_timeout
      - passes
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest

@@ -291,6 +291,12 @@ Dividers
      - core/4 from ``fap_clock_div`` in the register decoder
      - core clock, with ``reg_phase`` high one cycle in four from a 2-bit counter. Each register port takes
        ``reg_phase`` at its boundary and samples requests only in that cycle.
+   * - MDIO master clock
+     - core/80 from ``fap_clock_div`` in ``fap_mdio``, MDC toggling on each of its edges (2.44 MHz)
+     - core clock, with a phase enable high one cycle in eight from a 3-bit counter (``HALF_PERIOD`` = 8), which
+       gives the same 2.44 MHz MDC. The master's flops take the enable. The register side stays on the register
+       bus, passes a command as a toggle that the master takes at its phase, and reads the master's busy flag and
+       result, which change only at that phase.
 
 Reset and register bus distribution
 ===================================

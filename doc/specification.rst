@@ -662,8 +662,33 @@ transmit MAC sends a word whenever the bridge FIFO has room and starts a frame a
 in hand, because the read arbiter serves a port within seven other grants and delivers two cycles later, before the
 preamble and the first word's eight lanes are out. A simulation assertion checks that no frame runs dry.
 
-The PHY management pins are present but not driven yet. MDC stays low and MDIO is released, so each PHY keeps its
-strapped configuration.
+
+
+PHY management
+==============
+
+The eight PHYs share one MDC and MDIO pair in bank 2, and the PHY of port p answers at address p + 1. The MDIO master
+(``fap_mdio``) is a unit on the register bus at 0x9000 and sends one Clause 22 frame at a time: 32 preamble ones,
+start, opcode, PHY address, register address, turnaround and 16 data bits. The host starts a frame with a COMMAND
+write and reads its outcome from RESULT, which answers when the frame has ended.
+
+MDC comes from a ``fap_clock_div`` by 8 of the core clock, and it changes level at every edge of the divided clock,
+so one MDC period is 16 core cycles: 39.0625 MHz / 16 = 2.44 MHz, inside the 2.5 MHz of Clause 22. A frame takes
+64 × 16 = 1,024 core cycles (26.2 µs), and up to 16 more pass before a new command is taken. In silicon the master
+runs on the divided clock, with the divider set to 80 so that MDC stays at 2.44 MHz from the 390.625 MHz core. The
+register side stays on the register bus and meets the master only at the divided clock's phase. A command passes as a
+toggle that the master takes at its next phase, and the register side counts the master as busy from the COMMAND
+write onwards, so a RESULT read right after the write waits for that frame.
+
+The master drives MDIO from the falling edge of MDC and samples it at the rising edge through a two-flop synchronizer.
+The sample shows the line 51.2 ns before the edge, which leaves a PHY 409.6 − 51.2 = 358.4 ns from the previous rising
+edge against the 300 ns output delay that Clause 22 allows. A read with no PHY at its address finds the line high in
+the turnaround bit, from the pull-up, and returns 0xFFFF with the no-answer bit set.
+
+The RGMII budget assumes that the PHYs add the 2 ns clock delay in both directions. The PHYs take it from their
+strapping at power-up, and the host can set it through the PHY's delay register with a COMMAND write. The design writes
+no PHY register by itself. A core reset cuts a frame in progress, and the PHY drops it, because every frame starts
+with 32 preamble ones.
 
 
 Trace
@@ -788,9 +813,12 @@ response to the host at once instead of waiting for its latency timer.
 * When the USB domain is reset, a request in flight completes on the core side and its answer is discarded. The bridge
   then waits for a code byte.
 
-The bridge has no time-out on a partial request and waits for its remaining bytes. A host that has lost its place in
-the byte stream cannot find it again through the protocol, and only a reset of the USB domain (the reset pin, or a
-stopped USB clock) restarts the bridge at a code byte.
+A request that stops partway is dropped once no byte of it has come for 65,536 USB clocks (1.09 ms at 60 MHz). The
+bridge sends nothing for it, counts it in HOST_TIMEOUTS of the global registers and reads the next byte as a code
+byte. A host that has lost its place in the byte stream therefore waits 1.1 ms with nothing sent and then starts a new
+request. Bytes of a request that resumes after its time-out are read as codes and answered with 0x02, unless one of
+them happens to be a code, so a host must not pause inside a request for as long as the time-out. The USB FIFO
+passes a request on in one transfer, so pauses inside a request are normally a few USB clocks long.
 
 A trace read gets the HyperRAM cycles that capture leaves. The USB FIFO carries at most one byte per USB clock.
 
@@ -801,6 +829,14 @@ Registers
 The register bus runs on core/4 in silicon. On the prototype that divider becomes ``reg_phase``, high one core cycle
 in four, and each register port takes it at its boundary. A unit samples a request only in a cycle with
 ``reg_phase`` high and answers in a later such cycle. All register ports are in the core domain. Unit bases, the bus protocol, counter rules and the register tables are in the interface description.
+
+The decoder waits for an acknowledge for at most ACCESS_TIMEOUT register phases, 1,024 phases (26.2 µs on the
+prototype) after reset. The longest access that a unit answers is a RESULT read of the MDIO master, which waits up to
+1,040 core cycles, 260 phases, for its frame. Every other unit answers within 20 phases, the trunk LVDS units
+included, whose crossing to the link clock gives up after 64 core cycles. An acknowledge that comes after the decoder
+has given up, because of the time-out or because the unit's domain entered reset, is discarded and counted, and the
+next access to that unit is held until it has come. This keeps a late acknowledge from being taken as the answer to
+the next access to the same unit.
 
 The client ports, the RGMII bridges, the uplink and the queue manager keep their event counters in counter banks
 (``fap_counter_bank``). A bank holds its counters in distributed RAM with one read port and updates them in turn from
@@ -1099,6 +1135,19 @@ simulated training times are not those of the image.
        hold line, the queue manager's buffer and the downlink buffer, each in a quiet period with one known frame
        through that memory. Each corrected or uncorrectable counter steps by exactly one, and the frame arrives
        intact, stomped, dropped or as a bad frame on the wire as the ECC rules above give.
+   * - late_answer
+     - The decoder time-out is lowered to 16 phases and a read of the MDIO RESULT register, which waits about 260
+       phases for its frame, times out. An access to the MDIO master within the time-out fails without reaching it.
+       With the time-out back at 1,024 phases, the next access waits for the late answer and returns its own data.
+       LATE_ANSWERS counts both late answers.
+   * - usb_timeout
+     - A read whose last byte comes 500 µs late is served. A read and a write cut partway are dropped after the
+       1.09 ms time-out, counted and without effect, the next request is answered normally, and a stray byte of a
+       dropped request is answered as an unknown code.
+   * - mdio
+     - Registers 2 and 3 of all eight PHYs on both boards, writes and read-back of a PHY's control and delay
+       registers, a read of an absent address (0xFFFF and the no-answer bit) and a COMMAND write refused while a
+       frame runs. The PHY models check the MDC period and its high and low times.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

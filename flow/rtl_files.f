@@ -17,6 +17,8 @@ rtl/common/fap_reset_sync.sv
 rtl/common/fap_sync.sv
 rtl/host/fap_clock_monitor.sv
 rtl/host/fap_host_bridge.sv
+rtl/host/fap_mdio.sv
+rtl/host/fap_mdio_io.sv
 rtl/host/fap_reg_stage.sv
 rtl/host/fap_regs.sv
 rtl/host/fap_usb_io.sv

@@ -1,26 +1,30 @@
 HOST_BUILD := build/host
 HOST_COMMON := rtl/pkg/fap_pkg.sv rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_counter.sv \
-               rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_div.sv
+               rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_div.sv \
+               rtl/common/fap_sum_counter.sv
 ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # Out-of-context targets: module, its file and its clocks in MHz
-HOST_TIMED := fap_regs fap_clock_monitor fap_host_bridge fap_trace fap_hyperram
+HOST_TIMED := fap_regs fap_clock_monitor fap_host_bridge fap_mdio fap_trace fap_hyperram
 HOST_FILE_fap_regs          := rtl/host/fap_regs.sv
 HOST_FILE_fap_clock_monitor := rtl/host/fap_clock_monitor.sv
 HOST_FILE_fap_host_bridge   := rtl/host/fap_host_bridge.sv
+HOST_FILE_fap_mdio          := rtl/host/fap_mdio.sv
 HOST_FILE_fap_trace         := rtl/trace/fap_trace.sv
 HOST_FILE_fap_hyperram      := rtl/trace/fap_hyperram.sv
 HOST_CLOCKS_fap_regs          := clk:52
 HOST_CLOCKS_fap_clock_monitor := clk:52 mon_clk:133
 HOST_CLOCKS_fap_host_bridge   := clk:52 usb_clk:80
+HOST_CLOCKS_fap_mdio          := clk:52
 HOST_CLOCKS_fap_trace         := clk:52 hram_clk:133
 HOST_CLOCKS_fap_hyperram      := clk:133
 
 # Primitive wrappers are synthesized only, because their timing is that of the pads and the PLLs
-HOST_PRIMITIVE := fap_clocks fap_hyperram_io fap_usb_io
+HOST_PRIMITIVE := fap_clocks fap_hyperram_io fap_usb_io fap_mdio_io
 HOST_FILE_fap_clocks      := rtl/top/fap_clocks.sv
 HOST_FILE_fap_hyperram_io := rtl/trace/fap_hyperram_io.sv
 HOST_FILE_fap_usb_io      := rtl/host/fap_usb_io.sv
+HOST_FILE_fap_mdio_io     := rtl/host/fap_mdio_io.sv
 
 .PHONY: ooc-host
 .PRECIOUS: $(HOST_BUILD)/synth/%.json

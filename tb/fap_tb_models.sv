@@ -53,9 +53,13 @@ module fap_tb_models;
   logic [7:0] loop_byte = 8'h00, loop_launch = 8'h00;
   logic       loop_en = 1'b0, loop_er = 1'b0;
 
+  wire phy_mdio;
+
+  pullup (phy_mdio);
+
   fap_tb_rgmii_phy #(.BOARD(0), .PORT(5)) u_phy (
     .phy_rst_n(phy_rst_n), .rxc(phy_rxc), .rx_ctl(phy_rx_ctl), .rxd(phy_rxd),
-    .txc(phy_rxc), .tx_ctl(loop_tx_ctl), .txd(loop_txd)
+    .txc(phy_rxc), .tx_ctl(loop_tx_ctl), .txd(loop_txd), .mdc(1'b0), .mdio(phy_mdio)
   );
 
   always @(posedge phy_rxc) begin

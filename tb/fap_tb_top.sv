@@ -96,7 +96,8 @@ module fap_tb_top;
       fap_tb_rgmii_phy #(.BOARD(b), .PORT(p)) u_phy (
         .phy_rst_n(phy_rst_n),
         .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4 * p +: 4]),
-        .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4 * p +: 4])
+        .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4 * p +: 4]),
+        .mdc(mdc), .mdio(mdio)
       );
 
       always @(settings_epoch) begin

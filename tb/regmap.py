@@ -8,6 +8,9 @@ CLASS_CODE = {"fronthaul": 0, "midhaul": 1, "backhaul": 2}
 ID = 0x0000
 SCRATCH = 0x0004
 RESET_CONTROL = 0x0008
+ACCESS_TIMEOUT = 0x0018     # [15:0] register phases
+LATE_ANSWERS = 0x001C
+HOST_TIMEOUTS = 0x0020
 
 
 # CLIENT PORT p
@@ -100,6 +103,25 @@ def rgmii(port, offset):
 
 
 RGMII_COUNTERS = {"preamble_error": 0x018, "rx_overflow": 0x01C, "down_drop": 0x020, "tx_underrun": 0x02C}
+
+# PHY MANAGEMENT
+MDIO = 0x9000
+MDIO_COMMAND = 0x000        # [31:16] write data, [10] write, [9:5] PHY, [4:0] register
+MDIO_RESULT = 0x004         # [16] no answer, [15:0] data; waits for a frame in progress
+MDIO_STATUS = 0x008         # [16] no answer, [0] busy
+
+
+def phy_address(port):
+    return port + 1
+
+
+def mdio_command(phy, register, data=None):
+    """COMMAND value of a read, or of a write with data."""
+    value = (phy << 5) | register
+    if data is not None:
+        value |= (1 << 10) | (data << 16)
+    return value
+
 
 # ECC INJECTION
 # Positions 0 to 3 lie in code 0 and 4 to 7 in code 1, so two of one code make an uncorrectable word.

@@ -256,6 +256,10 @@ def event_commands(settings, event):
         return [(at, [f"access {board} r {address:04x} x {event.get('status', '00')} {event['name']}"])]
     if kind == "soft_reset":
         return [(at, reset_commands(settings, event, board))]
+    if kind == "host":
+        return [(at, host_commands(event["steps"], board))]
+    if kind == "mdio":
+        return [(at, mdio_commands(event, board))]
     if kind == "ecc":
         return ecc_commands(event, board, at)
     if kind == "slip":
@@ -323,6 +327,59 @@ def reset_commands(settings, event, board):
     elif domain == "trunk_rx":
         lines.append(link_poll(board, 1, link_timeout, f"relink_{board}"))
     lines.append(f"mark reset_{tag}_end")
+    return lines
+
+
+# HOST AND PHY MANAGEMENT
+# Identifier of the PHY model, whose revision field is its port number
+PHY_ID1 = 0x4641
+PHY_ID2 = 0x5070
+
+def host_commands(steps, board):
+    """Register accesses with their expected status and data, raw byte exchanges and delays, in order."""
+    lines = []
+    for step in steps:
+        if "read" in step:
+            expect = step.get("expect", "x")
+            expect = expect if expect == "x" else f"{int(expect, 0):08x}"
+            lines.append(f"access {board} r {int(step['read'], 0):04x} {expect} {step.get('status', '00')} "
+                         f"{step['name']}")
+        elif "write" in step:
+            lines.append(f"access {board} w {int(step['write'], 0):04x} {int(step['value'], 0):08x} "
+                         f"{step.get('status', '00')} {step['name']}")
+        elif "raw" in step:
+            request = " ".join(f"{byte:02x}" for byte in step["raw"])
+            answer = " ".join(f"{byte:02x}" for byte in step.get("answer", []))
+            lines.append(f"raw {board} {len(step['raw'])} {request} {len(step.get('answer', []))} {answer}")
+        elif "delay_us" in step:
+            lines.append(f"delay {1000.0 * step['delay_us']:.0f}")
+        else:
+            raise ValueError(f"unknown host step {step}")
+    return lines
+
+
+def mdio_commands(event, board):
+    """MDIO frames through the COMMAND and RESULT registers, each result checked."""
+    command = regmap.MDIO + regmap.MDIO_COMMAND
+    result = regmap.MDIO + regmap.MDIO_RESULT
+    frames_wanted = list(event.get("frames", []))
+    if event.get("ids"):
+        for port in range(8):
+            frames_wanted += [{"port": port, "register": 2, "expect": PHY_ID1},
+                              {"port": port, "register": 3, "expect": PHY_ID2 | port}]
+    lines = []
+    for number, step in enumerate(frames_wanted):
+        phy = step["phy"] if "phy" in step else regmap.phy_address(step["port"])
+        tag = f"mdio_{board}_{event.get('name', 'frame')}{number}"
+        if "write" in step:
+            value = regmap.mdio_command(phy, step["register"], step["write"])
+            lines.append(f"access {board} w {command:04x} {value:08x} 00 {tag}_command")
+            lines.append(f"access {board} r {result:04x} x 00 {tag}_done")
+        else:
+            value = regmap.mdio_command(phy, step["register"])
+            expected = step["expect"] | (0x10000 if step.get("no_answer") else 0)
+            lines.append(f"access {board} w {command:04x} {value:08x} 00 {tag}_command")
+            lines.append(f"access {board} r {result:04x} {expected:08x} 00 {tag}_result")
     return lines
 
 
@@ -451,7 +508,8 @@ def commands(settings, run_dir, per_port):
 
     # drain, counters and trace
     last = max([frame["intended"] for port_frames in per_port.values() for frame in port_frames] + [0.0])
-    lines.append(f"at_go {last:.1f}")
+    if per_port:
+        lines.append(f"at_go {last:.1f}")
     lines.append(f"quiet {1000.0 * settings['drain_us']:.0f} {1000.0 * (settings['drain_us'] + 2000.0):.0f}")
     if settings["trace"]:
         lines.append(f"delay {1000.0 * settings['trace_flush_us']:.0f}")

@@ -1,9 +1,15 @@
 The decoder takes one host access at a time from the host bridge and issues it to one unit in a ``reg_phase``
 cycle. An access completes with an error, without reaching any unit, when its address is not a multiple of 4, when no
 unit is mapped there, or when the unit's domain is in reset. It also completes with an error when the unit gives no
-acknowledge within 256 register phases (1,024 core cycles) or enters reset while the access waits. The global
-registers sit in the decoder itself. A write to a read-only register and an access to an offset not listed complete
-with an error.
+acknowledge within ACCESS_TIMEOUT register phases (1,024 phases or 4,096 core cycles after reset) or enters reset
+while the access waits. The global registers sit in the decoder itself. A write to a read-only register and an access
+to an offset not listed complete with an error.
+
+Every unit answers each request exactly once, also after the decoder has given up on it. The decoder keeps an owed
+flag per unit, set when it gives up and cleared by that unit's next acknowledge, which it discards and counts in
+LATE_ANSWERS. An access to a unit whose flag is set is not issued until the flag clears, so an answer always belongs
+to its own request. The phases spent waiting for the flag count against ACCESS_TIMEOUT, and an access whose flag is
+still set when the time-out ends completes with an error without reaching the unit.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -46,6 +52,22 @@ with an error.
      - RO
      - 0x00000000
      - Bit m is 1 while clock monitor m declares its clock lost.
+   * - 0x018
+     - ACCESS_TIMEOUT
+     - RW
+     - 0x00000400
+     - Bits 15:0, the register phases that an access may take, from 1 to 65,535. A write of 0 completes with an
+       error and changes nothing. A new value applies from the next access.
+   * - 0x01C
+     - LATE_ANSWERS
+     - RC
+     - 0x00000000
+     - Acknowledges that came after the decoder had given up on their access, each discarded.
+   * - 0x020
+     - HOST_TIMEOUTS
+     - RC
+     - 0x00000000
+     - Partial host requests dropped by the host bridge time-out.
    * - 0x040 + 4m
      - LOSS_COUNT_m
      - RC
@@ -227,3 +249,6 @@ The decoder drives one request bus to all units and a request strobe per unit.
    * - 14 to 21
      - 0x8000 + 0x100 p
      - RGMII bridge p, bits 7:0 of the address
+   * - 22
+     - 0x9000
+     - MDIO master, bits 11:0

@@ -1,5 +1,7 @@
 // USB FIFO host bridge: byte protocol on the USB clock, register and trace requests on the core clock.
-module fap_host_bridge (
+module fap_host_bridge #(
+  parameter int REQUEST_TIMEOUT = 65536    // USB clocks without a byte before a partial request is dropped
+) (
   // FT232H synchronous FIFO, USB domain
   input  logic        usb_clk,
   input  logic        usb_rst_n,
@@ -20,6 +22,7 @@ module fap_host_bridge (
   output logic        host_write,
   output logic [15:0] host_addr,
   output logic [31:0] host_wdata,
+  output logic        host_timeout,        // one cycle per partial request dropped
   input  logic        host_ack,
   input  logic        host_error,
   input  logic [31:0] host_rdata,
@@ -77,8 +80,14 @@ module fap_host_bridge (
   logic [2:0]  needed;               // argument bytes still to read
   logic        byte_taken;
   logic        command_done;
+  logic [$clog2(REQUEST_TIMEOUT)-1:0] silent_clocks;
+  logic        request_expired;
+  logic [1:0]  expired_stretch;
+  logic        expired_level;           // high for four USB clocks, so the core clock samples it
 
-  assign byte_taken = (usb_state == RECEIVE) && !usb_rd_n && !usb_rxf_n;
+  assign byte_taken      = (usb_state == RECEIVE) && !usb_rd_n && !usb_rxf_n;
+  assign request_expired = (usb_state == RECEIVE) && (needed != 0) && !byte_taken &&
+                           (silent_clocks == $bits(silent_clocks)'(REQUEST_TIMEOUT - 1));
 
   function automatic logic known(input logic [7:0] code);
     known = (code == OP_WRITE) || (code == OP_READ) || (code == OP_TRACE);
@@ -141,12 +150,30 @@ module fap_host_bridge (
       records_left   <= '0;
       status_pending <= 1'b0;
       core_lost      <= 1'b0;
+      silent_clocks  <= '0;
+      expired_stretch <= '0;
+      expired_level  <= 1'b0;
     end else begin
       usb_siwu_n <= 1'b1;
+
+      if (request_expired) begin
+        expired_level   <= 1'b1;
+        expired_stretch <= 2'd3;
+      end else if (expired_stretch != 0) begin
+        expired_stretch <= expired_stretch - 1'b1;
+      end else begin
+        expired_level <= 1'b0;
+      end
+
       case (usb_state)
         // OE_N falls a cycle ahead of RD_N, and a byte counts on an edge with RD_N and RXF_N both low.
         // Both stay low until the command is complete, so a FIFO that empties for a while loses nothing.
+        // A partial request that waits REQUEST_TIMEOUT clocks for its next byte is dropped, and the next byte
+        // is read as a code byte.
         RECEIVE: begin
+          if (byte_taken || needed == 0) silent_clocks <= '0;
+          else                           silent_clocks <= silent_clocks + 1'b1;
+
           if (byte_taken) begin
             if (needed == 0) begin
               opcode <= usb_data_in;
@@ -157,7 +184,12 @@ module fap_host_bridge (
               needed    <= needed - 1'b1;
             end
           end
-          if (byte_taken && command_done) begin
+
+          if (request_expired) begin
+            needed   <= '0;
+            usb_rd_n <= 1'b1;
+            usb_oe_n <= 1'b1;
+          end else if (byte_taken && command_done) begin
             usb_rd_n  <= 1'b1;
             usb_oe_n  <= 1'b1;
             usb_state <= DISPATCH;
@@ -240,6 +272,18 @@ module fap_host_bridge (
       default:  command_in = {KIND_TRACE, arguments[15:0], 12'h0, arguments[35:16]};
     endcase
   end
+
+  // TIME-OUT EVENT
+  logic expired_at_core, expired_seen;
+
+  fap_sync u_expired_sync (.clk, .rst_n, .d(expired_level), .q(expired_at_core));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) expired_seen <= 1'b0;
+    else        expired_seen <= expired_at_core;
+  end
+
+  assign host_timeout = expired_at_core && !expired_seen;
 
   // CORE SIDE
   // A response whose USB side was reset meanwhile is still collected, then dropped.

@@ -1,7 +1,7 @@
 // Register bus decoder and the global registers.
 module fap_regs #(
-  parameter int TIMEOUT_PHASES = 256,    // register phases before an unanswered access fails
-  parameter int PULSE_DELAY    = 64      // core cycles from the write to a core or USB reset pulse
+  parameter int UNITS       = 23,
+  parameter int PULSE_DELAY = 64         // core cycles from the write to a core or USB reset pulse
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,15 +16,18 @@ module fap_regs #(
   output logic [31:0] host_rdata,
 
   // register bus to the units
-  output logic        reg_phase,
-  output logic [21:0] reg_req,
-  output logic        reg_write,
-  output logic [11:0] reg_addr,
-  output logic [31:0] reg_wdata,
-  input  logic [21:0] reg_ack,
-  input  logic [21:0] reg_error,
-  input  logic [31:0] reg_rdata [22],
-  input  logic [21:0] unit_in_reset,
+  output logic             reg_phase,
+  output logic [UNITS-1:0] reg_req,
+  output logic             reg_write,
+  output logic [11:0]      reg_addr,
+  output logic [31:0]      reg_wdata,
+  input  logic [UNITS-1:0] reg_ack,
+  input  logic [UNITS-1:0] reg_error,
+  input  logic [31:0]      reg_rdata [UNITS],
+  input  logic [UNITS-1:0] unit_in_reset,
+
+  // host bridge requests discarded for a time-out
+  input  logic        host_timeout,
 
   // clock and reset status and control
   output logic [13:0] soft_reset,
@@ -35,10 +38,9 @@ module fap_regs #(
   input  logic [7:0]  measured [10]
 );
 
-  localparam int UNITS    = 22;
   localparam int MONITORS = 10;
   localparam logic [31:0] ID = 32'h4641_5031;
-  localparam int TIMEOUT_BITS = $clog2(TIMEOUT_PHASES + 1);
+  localparam logic [15:0] TIMEOUT_RESET = 16'd1024;
   localparam int PULSE_BITS   = $clog2(PULSE_DELAY + 1);
 
   // REGISTER PHASE
@@ -69,6 +71,10 @@ module fap_regs #(
           decode_unit  = 1'b1;
           decode_index = 5'(host_addr[15:12] + 4'd6);
         end
+        4'h9: begin
+          decode_unit  = 1'b1;
+          decode_index = 5'd22;
+        end
         default: ;
       endcase
     end
@@ -81,9 +87,15 @@ module fap_regs #(
   logic       target_global;
   logic       target_unit;
   logic [4:0] unit;
-  logic [TIMEOUT_BITS-1:0] waited;
+  logic [15:0] waited;
+  logic [15:0] timeout_phases;
+  logic       timeout_now;
   logic       global_error;
   logic [31:0] global_rdata;
+  logic [UNITS-1:0] owed;               // answers still due from units the decoder stopped waiting for
+  logic [UNITS-1:0] late;
+
+  assign timeout_now = reg_phase && (waited >= timeout_phases - 16'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,25 +124,28 @@ module fap_regs #(
           state         <= ISSUE;
         end
 
+        // An access to a unit that still owes a late answer is held back until that answer has come, so that
+        // the unit's next acknowledge belongs to this access. The wait counts against the time-out.
         ISSUE: if (reg_phase) begin
           if (target_global) begin
             state <= GLOBAL;
-          end else if (!target_unit || unit_in_reset[unit]) begin
+          end else if (!target_unit || unit_in_reset[unit] || (owed[unit] && timeout_now)) begin
             host_error <= 1'b1;
             host_rdata <= '0;
             state      <= RESPOND;
+          end else if (owed[unit]) begin
+            waited <= waited + 1'b1;
           end else begin
             state <= WAIT;
           end
         end
 
-        // A unit that enters reset while it owes an answer never gives one.
         WAIT: begin
           if (reg_ack[unit]) begin
             host_error <= reg_error[unit];
             host_rdata <= reg_error[unit] ? 32'h0 : reg_rdata[unit];
             state      <= RESPOND;
-          end else if (unit_in_reset[unit] || (reg_phase && waited == TIMEOUT_BITS'(TIMEOUT_PHASES - 1))) begin
+          end else if (unit_in_reset[unit] || timeout_now) begin
             host_error <= 1'b1;
             host_rdata <= '0;
             state      <= RESPOND;
@@ -156,7 +171,21 @@ module fap_regs #(
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_request
-    assign reg_req[u] = (state == ISSUE) && reg_phase && target_unit && (unit == 5'(u)) && !unit_in_reset[u];
+    assign reg_req[u] = (state == ISSUE) && reg_phase && target_unit && (unit == 5'(u)) && !unit_in_reset[u] &&
+                        !owed[u];
+  end
+
+  // LATE ANSWERS
+  // Every unit answers each request once, also when it is in reset or answers after the time-out, so a unit
+  // is owed exactly one answer after the decoder gives up on it.
+  logic give_up;
+
+  assign give_up = (state == WAIT) && !reg_ack[unit] && (unit_in_reset[unit] || timeout_now);
+  assign late    = reg_ack & owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) owed <= '0;
+    else        owed <= (owed & ~reg_ack) | (give_up ? UNITS'(1) << unit : '0);
   end
 
   // GLOBAL REGISTERS
@@ -169,6 +198,8 @@ module fap_regs #(
   logic [1:0]  locked_at_core;
   logic [31:0] loss_count [MONITORS];
   logic [MONITORS-1:0] loss_clear;
+  logic [31:0] late_answers, host_timeouts;
+  logic        timeout_write;
 
   fap_sync #(.WIDTH(2)) u_lock_sync (.clk, .rst_n, .d(pll_locked), .q(locked_at_core));
 
@@ -184,6 +215,9 @@ module fap_regs #(
       12'h00C: begin global_rdata = {30'h0, locked_at_core};             global_error = reg_write; end
       12'h010: begin global_rdata = {18'h0, domain_in_reset};            global_error = reg_write; end
       12'h014: begin global_rdata = {22'h0, clock_loss};                 global_error = reg_write; end
+      12'h018: begin global_rdata = {16'h0, timeout_phases};             global_error = reg_write && reg_wdata[15:0] == '0; end
+      12'h01C:       global_rdata = late_answers;
+      12'h020:       global_rdata = host_timeouts;
       12'b0000_01??_??00: begin
         if (reg_addr[5:2] < 4'(MONITORS)) global_rdata = loss_count[reg_addr[5:2]];
         else                              global_error = 1'b1;
@@ -205,8 +239,10 @@ module fap_regs #(
       core_pending <= 1'b0;
       usb_pending  <= 1'b0;
       pulse_wait   <= '0;
+      timeout_phases <= TIMEOUT_RESET;
     end else begin
       if (global_write && reg_addr == 12'h004) scratch <= reg_wdata;
+      if (timeout_write) timeout_phases <= reg_wdata[15:0];
       if (global_write && reg_addr == 12'h008) begin
         reset_level  <= reg_wdata[12:1];
         core_pending <= core_pending || reg_wdata[0];
@@ -220,6 +256,8 @@ module fap_regs #(
     end
   end
 
+  assign timeout_write = global_write && !global_error && reg_addr == 12'h018;
+
   assign pulse_now  = (core_pending || usb_pending) && (pulse_wait == PULSE_BITS'(PULSE_DELAY));
   assign soft_reset = {usb_pending && pulse_now, reset_level, core_pending && pulse_now};
 
@@ -227,5 +265,16 @@ module fap_regs #(
     assign loss_clear[m] = global_write && (reg_addr == 12'h040 + 12'(4 * m));
     fap_counter u_loss (.clk, .rst_n, .event_in(loss_event[m]), .clear(loss_clear[m]), .value(loss_count[m]));
   end
+
+
+  // HOST COUNTERS
+  fap_sum_counter #(.AMOUNT_WIDTH(5)) u_late (
+    .clk, .rst_n, .event_in(|late), .amount(5'($countones(late))), .clear(global_write && reg_addr == 12'h01C),
+    .value(late_answers)
+  );
+
+  fap_counter u_host_timeouts (
+    .clk, .rst_n, .event_in(host_timeout), .clear(global_write && reg_addr == 12'h020), .value(host_timeouts)
+  );
 
 endmodule

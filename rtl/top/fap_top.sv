@@ -41,11 +41,12 @@ module fap_top
   output logic        usb_siwu_n
 );
 
-  localparam int UNITS        = 22;
+  localparam int UNITS        = 23;
   localparam int UNIT_LVDS_TX = 11;
   localparam int UNIT_LVDS_RX = 12;
   localparam int UNIT_TRACE   = 13;
   localparam int UNIT_RGMII   = 14;
+  localparam int UNIT_MDIO    = 22;
 
   // CLOCKS AND RESETS
   logic        core_clk, rgmii_tx_clk, trunk_tx_eclk, hram_clk, hram_clk90;
@@ -91,7 +92,7 @@ module fap_top
   );
 
   // REGISTER DECODER AND HOST BRIDGE
-  logic        host_req, host_write, host_ack, host_error;
+  logic        host_req, host_write, host_ack, host_error, host_timeout;
   logic [15:0] host_addr;
   logic [31:0] host_wdata, host_rdata;
   logic        reg_phase, reg_write;
@@ -100,11 +101,11 @@ module fap_top
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata [UNITS];
 
-  fap_regs u_regs (
+  fap_regs #(.UNITS(UNITS)) u_regs (
     .clk(core_clk), .rst_n(core_rst_n),
     .host_req, .host_write, .host_addr, .host_wdata, .host_ack, .host_error, .host_rdata,
     .reg_phase, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
-    .unit_in_reset,
+    .unit_in_reset, .host_timeout,
     .soft_reset, .domain_in_reset, .pll_locked, .clock_loss, .loss_event, .measured
   );
 
@@ -148,7 +149,7 @@ module fap_top
     .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_oe,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .clk(core_clk), .rst_n(core_rst_n),
-    .host_req, .host_write, .host_addr, .host_wdata, .host_ack, .host_error, .host_rdata,
+    .host_req, .host_write, .host_addr, .host_wdata, .host_timeout, .host_ack, .host_error, .host_rdata,
     .trace_read_req, .trace_read_start, .trace_read_count, .trace_read_ack, .trace_read_error,
     .trace_read_valid, .trace_read_record, .trace_read_ready
   );
@@ -191,9 +192,19 @@ module fap_top
     );
   end
 
-  // PHY management is not driven yet; the PHYs keep their strapped 1000 Mb/s configuration.
-  assign mdc       = 1'b0;
-  assign mdio      = 1'bz;
+  // PHY MANAGEMENT
+  logic mdio_out, mdio_oe, mdio_in;
+
+  fap_mdio u_mdio (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .reg_phase(unit_phase[UNIT_MDIO]), .reg_req(unit_req[UNIT_MDIO]), .reg_write(unit_write[UNIT_MDIO]),
+    .reg_addr(unit_addr[UNIT_MDIO]), .reg_wdata(unit_wdata[UNIT_MDIO]),
+    .reg_ack(reg_ack[UNIT_MDIO]), .reg_error(reg_error[UNIT_MDIO]), .reg_rdata(reg_rdata[UNIT_MDIO]),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
+
+  fap_mdio_io u_mdio_io (.data_out(mdio_out), .data_oe(mdio_oe), .data_in(mdio_in), .mdio);
+
   assign phy_rst_n = board_core_rst_n;
 
   // TRUNK TRANSMIT

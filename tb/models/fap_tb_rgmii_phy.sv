@@ -10,7 +10,9 @@ module fap_tb_rgmii_phy #(
   output logic [3:0] rxd,
   input  logic       txc,
   input  logic       tx_ctl,
-  input  logic [3:0] txd
+  input  logic [3:0] txd,
+  input  logic       mdc,
+  inout  wire        mdio
 );
   import fap_tb_pkg::*;
 
@@ -309,5 +311,131 @@ module fap_tb_rgmii_phy #(
     log_line($sformatf("PRX %s %0d %0.3f %0.3f %0d %016h %0d %0d %0d %0d", board_name(BOARD), PORT, rx_start,
                        $realtime, length, hash, fcs_ok, frame_error, preamble_ok, gap_before));
   endtask
+
+  // MANAGEMENT
+  // Clause 22 slave at address PORT + 1. Registers 1 to 3 are read-only, bits 15 and 9 of register 0 clear
+  // themselves, and register 0x14 holds the RGMII clock delays (bit 1 transmit, bit 0 receive). The RGMII side
+  // above keeps both delays whatever that register says.
+  localparam logic [4:0]  PHY_ADDRESS = 5'(PORT + 1);
+  localparam logic [15:0] ID1 = 16'h4641;
+  localparam logic [15:0] ID2 = 16'h5070 | 16'(PORT);
+
+  real         mdio_delay = 120.0;    // MDC rising edge to MDIO, at most 300 ns
+  logic [15:0] management [32];
+  logic        mdio_drive = 1'b0;
+  logic        mdio_value = 1'b1;
+  int          mdio_frames = 0;
+
+  assign mdio = mdio_drive ? mdio_value : 1'bz;
+
+  task automatic management_reset();
+    foreach (management[i]) management[i] = 16'h0000;
+    management[0]     = 16'h1140;
+    management[1]     = 16'h796D;
+    management[2]     = ID1;
+    management[3]     = ID2;
+    management[5'h14] = 16'h0003;
+  endtask
+
+  initial management_reset();
+
+  always @(negedge phy_rst_n) management_reset();
+
+  // MDC high and low at least 160 ns, period at least 400 ns
+  real mdc_rise = -1.0e9, mdc_fall = -1.0e9;
+
+  always @(mdc) begin
+    if (configured && mdc === 1'b1) begin
+      if ($realtime - mdc_rise < 400.0) fail($sformatf("phy %s%0d: MDC period %0.1f ns", board_name(BOARD), PORT,
+                                                       $realtime - mdc_rise));
+      if ($realtime - mdc_fall < 160.0) fail($sformatf("phy %s%0d: MDC low for %0.1f ns", board_name(BOARD), PORT,
+                                                       $realtime - mdc_fall));
+      mdc_rise = $realtime;
+    end else if (configured && mdc === 1'b0) begin
+      if ($realtime - mdc_rise < 160.0) fail($sformatf("phy %s%0d: MDC high for %0.1f ns", board_name(BOARD), PORT,
+                                                       $realtime - mdc_rise));
+      mdc_fall = $realtime;
+    end
+  end
+
+  // Frame decoding at each rising edge of MDC. The PHY drives its bits mdio_delay after the edge that ends the
+  // previous bit, as a real PHY does.
+  initial begin
+    int   ones, position;
+    logic bit_value;
+    logic [11:0] header;
+    logic [15:0] data;
+    bit   selected, reading;
+    int   mdio_state;               // 0 idle, 1 start, 2 header, 3 turnaround and data
+    mdio_state = 0;
+    ones = 0;
+    forever begin
+      @(posedge mdc);
+      if (phy_rst_n !== 1'b1) begin
+        mdio_state = 0;
+        ones = 0;
+        mdio_drive = 1'b0;
+        continue;
+      end
+      if (mdio === 1'bx) fail($sformatf("phy %s%0d: MDIO unknown at an MDC edge", board_name(BOARD), PORT));
+      bit_value = mdio === 1'b0 ? 1'b0 : 1'b1;
+      case (mdio_state)
+        0: begin
+          if (bit_value) ones++;
+          else if (ones >= 32) mdio_state = 1;
+          else ones = 0;
+        end
+        1: begin
+          ones = 0;
+          header = '0;
+          position = 34;
+          mdio_state = bit_value ? 2 : 0;
+        end
+        2: begin
+          header = {header[10:0], bit_value};
+          position++;
+          if (position == 46) begin
+            selected = header[9:5] == PHY_ADDRESS;
+            reading = header[11:10] == 2'b10;
+            if (header[11:10] != 2'b10 && header[11:10] != 2'b01) selected = 1'b0;
+            data = management[header[4:0]];
+            mdio_state = 3;
+          end
+        end
+        default: begin
+          // position is the bit sampled at this edge; a reading PHY drives the next one
+          if (selected && !reading && position >= 48) data = {data[14:0], bit_value};
+          if (selected && !reading && position == 63) begin
+            if (header[4:0] == 5'd0) management[0] = data & 16'h7DFF;
+            else if (header[4:0] > 5'd3) management[header[4:0]] = data;
+            log_line($sformatf("MDIO %s %0d w %02h %04h %0.3f", board_name(BOARD), PORT, header[4:0], data,
+                               $realtime));
+          end
+          if (selected && reading && position == 63)
+            log_line($sformatf("MDIO %s %0d r %02h %04h %0.3f", board_name(BOARD), PORT, header[4:0],
+                               management[header[4:0]], $realtime));
+          if (selected && reading) begin
+            #(mdio_delay);
+            if (position == 46) begin
+              mdio_drive = 1'b1;
+              mdio_value = 1'b0;
+            end else if (position <= 62) begin
+              mdio_drive = 1'b1;
+              mdio_value = data[62 - position];
+            end else begin
+              mdio_drive = 1'b0;
+              mdio_value = 1'b1;
+            end
+          end
+          if (position == 63) begin
+            mdio_state = 0;
+            ones = 0;
+            mdio_frames++;
+          end
+          position++;
+        end
+      endcase
+    end
+  end
 
 endmodule
