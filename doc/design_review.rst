@@ -174,7 +174,7 @@ of the repository.
      - The host bridge waited for the remaining bytes of a partial request without limit. A host that stopped in the
        middle of a write, for instance after 4 of its 7 bytes, had its next request read as the missing bytes, and
        every request after that was misaligned until a reset of the USB domain.
-     - A partial request with no byte for 65,536 USB clocks (1.09 ms) is dropped and counted in HOST_TIMEOUTS, and
+     - A partial request with no byte for 32,768 USB clocks (546 µs) is dropped and counted in HOST_TIMEOUTS, and
        the next byte is read as a code byte.
      - usb_timeout
      - passes

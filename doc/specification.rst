@@ -813,12 +813,13 @@ response to the host at once instead of waiting for its latency timer.
 * When the USB domain is reset, a request in flight completes on the core side and its answer is discarded. The bridge
   then waits for a code byte.
 
-A request that stops partway is dropped once no byte of it has come for 65,536 USB clocks (1.09 ms at 60 MHz). The
+A request that stops partway is dropped once no byte of it has come for 32,768 USB clocks (546 µs at 60 MHz). The
 bridge sends nothing for it, counts it in HOST_TIMEOUTS of the global registers and reads the next byte as a code
-byte. A host that has lost its place in the byte stream therefore waits 1.1 ms with nothing sent and then starts a new
+byte. A host that has lost its place in the byte stream therefore sends nothing for 0.6 ms and then starts a new
 request. Bytes of a request that resumes after its time-out are read as codes and answered with 0x02, unless one of
-them happens to be a code, so a host must not pause inside a request for as long as the time-out. The USB FIFO
-passes a request on in one transfer, so pauses inside a request are normally a few USB clocks long.
+them happens to be a code, so a host must not pause inside a request for as long as the time-out. The time-out spans
+more than four USB 2.0 microframes of 125 µs, so a request that the host sends in two bulk transfers in successive
+microframes still completes.
 
 A trace read gets the HyperRAM cycles that capture leaves. The USB FIFO carries at most one byte per USB clock.
 
@@ -1141,9 +1142,9 @@ simulated training times are not those of the image.
        With the time-out back at 1,024 phases, the next access waits for the late answer and returns its own data.
        LATE_ANSWERS counts both late answers.
    * - usb_timeout
-     - A read whose last byte comes 500 µs late is served. A read and a write cut partway are dropped after the
-       1.09 ms time-out, counted and without effect, the next request is answered normally, and a stray byte of a
-       dropped request is answered as an unknown code.
+     - A read whose last byte comes 250 µs late is served. A read and a write cut partway are dropped after the
+       546 µs time-out, counted and without effect, the next request is answered normally, and a stray byte of the
+       dropped write is answered as an unknown code.
    * - mdio
      - Registers 2 and 3 of all eight PHYs on both boards, writes and read-back of a PHY's control and delay
        registers, a read of an absent address (0xFFFF and the no-answer bit) and a COMMAND write refused while a

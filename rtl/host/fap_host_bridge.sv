@@ -1,6 +1,6 @@
 // USB FIFO host bridge: byte protocol on the USB clock, register and trace requests on the core clock.
 module fap_host_bridge #(
-  parameter int REQUEST_TIMEOUT = 65536    // USB clocks without a byte before a partial request is dropped
+  parameter int REQUEST_TIMEOUT = 32768    // USB clocks without a byte before a partial request is dropped
 ) (
   // FT232H synchronous FIFO, USB domain
   input  logic        usb_clk,

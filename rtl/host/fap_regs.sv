@@ -181,11 +181,15 @@ module fap_regs #(
   logic give_up;
 
   assign give_up = (state == WAIT) && !reg_ack[unit] && (unit_in_reset[unit] || timeout_now);
-  assign late    = reg_ack & owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) owed <= '0;
-    else        owed <= (owed & ~reg_ack) | (give_up ? UNITS'(1) << unit : '0);
+    if (!rst_n) begin
+      owed <= '0;
+      late <= '0;
+    end else begin
+      owed <= (owed & ~reg_ack) | (give_up ? UNITS'(1) << unit : '0);
+      late <= reg_ack & owed;
+    end
   end
 
   // GLOBAL REGISTERS
