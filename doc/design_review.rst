@@ -171,9 +171,10 @@ of the repository.
      - passes
    * - R16
      - medium
-     - The host bridge waited for the remaining bytes of a partial request without limit. A host that stopped in the
-       middle of a write, for instance after 4 of its 7 bytes, had its next request read as the missing bytes, and
-       every request after that was misaligned until a reset of the USB domain.
+     - The host bridge waited for the remaining bytes of a partial request without limit. A host that stopped after
+       4 of the 7 bytes of a write and then sent a read (52 a1 a0) had the read's three bytes taken as the write's
+       missing data. The bridge wrote that value, which no host had sent, and answered with one status byte where the
+       host waited for five, so the host lost its place in the answers.
      - A partial request with no byte for 32,768 USB clocks (546 µs) is dropped and counted in HOST_TIMEOUTS, and
        the next byte is read as a code byte.
      - usb_timeout

@@ -674,7 +674,7 @@ write and reads its outcome from RESULT, which answers when the frame has ended.
 
 MDC comes from a ``fap_clock_div`` by 8 of the core clock, and it changes level at every edge of the divided clock,
 so one MDC period is 16 core cycles: 39.0625 MHz / 16 = 2.44 MHz, inside the 2.5 MHz of Clause 22. A frame takes
-64 × 16 = 1,024 core cycles (26.2 µs), and up to 16 more pass before a new command is taken. In silicon the master
+64 × 16 = 1,024 core cycles (26.2 µs), and up to 8 more pass before a new command is taken. In silicon the master
 runs on the divided clock, with the divider set to 80 so that MDC stays at 2.44 MHz from the 390.625 MHz core. The
 register side stays on the register bus and meets the master only at the divided clock's phase. A command passes as a
 toggle that the master takes at its next phase, and the register side counts the master as busy from the COMMAND
@@ -687,8 +687,11 @@ the turnaround bit, from the pull-up, and returns 0xFFFF with the no-answer bit 
 
 The RGMII budget assumes that the PHYs add the 2 ns clock delay in both directions. The PHYs take it from their
 strapping at power-up, and the host can set it through the PHY's delay register with a COMMAND write. The design writes
-no PHY register by itself. A core reset cuts a frame in progress, and the PHY drops it, because every frame starts
-with 32 preamble ones.
+no PHY register by itself.
+
+A core reset cuts a frame in progress and releases MDIO. The PHY then holds a partial frame, and the next frame can be
+misread by it, so the host should repeat the first frame after a core reset. No testbench case resets the core during
+a frame.
 
 
 Trace
