@@ -834,7 +834,7 @@ The register bus runs on core/4 in silicon. On the prototype that divider become
 in four, and each register port takes it at its boundary. A unit samples a request only in a cycle with
 ``reg_phase`` high and answers in a later such cycle. All register ports are in the core domain. Unit bases, the bus protocol, counter rules and the register tables are in the interface description.
 
-The decoder waits for an acknowledge for at most ACCESS_TIMEOUT register phases, 1,024 phases (26.2 µs on the
+The decoder waits for an acknowledge for at most ACCESS_TIMEOUT register phases, 1,024 phases (105 µs on the
 prototype) after reset. The longest access that a unit answers is a RESULT read of the MDIO master, which waits up to
 1,040 core cycles, 260 phases, for its frame. Every other unit answers within 20 phases, the trunk LVDS units
 included, whose crossing to the link clock gives up after 64 core cycles. An acknowledge that comes after the decoder
@@ -1145,7 +1145,7 @@ simulated training times are not those of the image.
        With the time-out back at 1,024 phases, the next access waits for the late answer and returns its own data.
        LATE_ANSWERS counts both late answers.
    * - usb_timeout
-     - A read whose last byte comes 250 µs late is served. A read and a write cut partway are dropped after the
+     - A read whose last byte comes 500 µs late is served. A read and a write cut partway are dropped after the
        546 µs time-out, counted and without effect, the next request is answered normally, and a stray byte of the
        dropped write is answered as an unknown code.
    * - mdio

@@ -335,6 +335,7 @@ def reset_commands(settings, event, board):
 PHY_ID1 = 0x4641
 PHY_ID2 = 0x5070
 
+
 def host_commands(steps, board):
     """Register accesses with their expected status and data, raw byte exchanges and delays, in order."""
     lines = []

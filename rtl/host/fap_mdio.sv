@@ -144,14 +144,14 @@ module fap_mdio #(
           mdio_oe      <= 1'b1;
         end
 
-      // rising edge: the PHY takes the bit, or the master takes the PHY's
+      // rising edge, where the PHY or the master takes the bit
       end else if (high_half) begin
         mdc       <= 1'b1;
         high_half <= 1'b0;
         if (frame_read && bit_index == 6'd47) no_answer <= mdio_sampled;
         if (frame_read && bit_index >= 6'd48) read_data <= {read_data[14:0], mdio_sampled};
 
-      // falling edge: next bit, or the end of the frame
+      // falling edge, next bit or end of frame
       end else begin
         mdc       <= 1'b0;
         high_half <= 1'b1;

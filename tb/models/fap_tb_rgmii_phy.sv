@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// RGMII PHY at 1000 Mb/s with a drifting receive clock, a frame source and a transmit frame sink.
+// RGMII PHY at 1000 Mb/s with a drifting receive clock, a frame source, a transmit frame sink and MDIO registers.
 module fap_tb_rgmii_phy #(
   parameter int BOARD = 0,
   parameter int PORT  = 0
