@@ -822,7 +822,8 @@ byte. A host that has lost its place in the byte stream therefore sends nothing 
 request. Bytes of a request that resumes after its time-out are read as codes and answered with 0x02, unless one of
 them happens to be a code, so a host must not pause inside a request for as long as the time-out. The time-out spans
 more than four USB 2.0 microframes of 125 µs, so a request that the host sends in two bulk transfers in successive
-microframes still completes.
+microframes still completes. The time-out event reaches the core as a level held for four USB clocks (66.7 ns), more
+than two core cycles, through a two-flop synchronizer, and the core counts its rising edge.
 
 A trace read gets the HyperRAM cycles that capture leaves. The USB FIFO carries at most one byte per USB clock.
 
