@@ -45,7 +45,7 @@ module fap_client_rx
   localparam logic [15:0] TYPE_VLAN     = 16'h8100;
   localparam logic [15:0] TYPE_ECPRI    = 16'hAEFE;
   localparam logic [15:0] TYPE_ROE      = 16'hFC3D;
-  localparam int          OFFSET_BITS   = 18;    // arrival - stamp as stored in the descriptor queue
+  localparam int          OFFSET_BITS   = 12;    // arrival - stamp as stored in the descriptor queue
 
   // CRC-32, reflected, one byte
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -338,7 +338,15 @@ module fap_client_rx
   end
 
   // POINTERS
-  logic cmpl_good;
+  // A pop comes in the cycle after the frame's last word was read, so the tail follows that read and not the
+  // head's length, which a descriptor error can corrupt.
+  logic       cmpl_good;
+  logic [8:0] last_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)         last_read <= '0;
+    else if (buf_rd_en) last_read <= buf_rd_addr;
+  end
 
   assign cmpl_good = frame_end && fate.good;
 
@@ -356,7 +364,7 @@ module fap_client_rx
       end else if (word_granted) begin
         alloc_ptr  <= alloc_ptr + 1'b1;
       end
-      if (head_pop && head_valid) tail_ptr <= tail_ptr + 10'(head_desc.words);
+      if (head_pop && head_valid) tail_ptr <= tail_ptr + 10'(9'(last_read + 9'd1) - tail_ptr[8:0]);
     end
   end
 
@@ -373,8 +381,8 @@ module fap_client_rx
   logic [31:0]  inject_status;
 
   fap_ecc_inject u_inject (
-    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(mem_wr_en),
-    .mask(inject_mask), .status(inject_status)
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[17:0]), .mem_write(mem_wr_en),
+    .mem_first(mem_wr_word.sof), .mask(inject_mask), .status(inject_status)
   );
 
   assign mem_wr_data = encoded ^ inject_mask;
@@ -406,17 +414,23 @@ module fap_client_rx
     end
   end
 
+  logic        desc_inject_write, desc_corrected, desc_uncorrectable;
+  logic [31:0] desc_inject_status;
+
   fap_client_rx_desc_queue u_queue (
-    .clk, .rst_n,
+    .clk, .rst_n, .port_class(class_q),
     .push(cmpl_valid), .push_desc(cmpl_desc),
-    .head_valid, .head_desc, .head_pop
+    .head_valid, .head_desc, .head_pop,
+    .inject_arm(desc_inject_write), .inject_data(reg_wdata[17:0]), .inject_status(desc_inject_status),
+    .corrected(desc_corrected), .uncorrectable(desc_uncorrectable)
   );
 
   // COUNTERS
   // Entry i of the bank is the counter at offset 0x010 + 4 * i. Entry 1 sits under BYTES_GOOD and never counts.
   typedef enum int {
     CNT_GOOD = 0, CNT_FCS = 2, CNT_RUNT, CNT_OVERSIZE, CNT_CLIENT_ERROR, CNT_FRAMING, CNT_REFUSED,
-    CNT_FULL, CNT_DISABLED, CNT_FLUSH, CNT_ECPRI, CNT_ROE, CNT_COUNT
+    CNT_FULL, CNT_DISABLED, CNT_FLUSH, CNT_ECPRI, CNT_ROE, CNT_DESC_CORRECTED, CNT_DESC_UNCORRECTABLE,
+    CNT_COUNT
   } counter_e;
 
   logic [CNT_COUNT-1:0] count_event;
@@ -440,10 +454,13 @@ module fap_client_rx
     count_event[CNT_FLUSH]        = ev_flush;
     count_event[CNT_ECPRI]        = fate_q.good && ecpri_q;
     count_event[CNT_ROE]          = fate_q.good && roe_q;
+    count_event[CNT_DESC_CORRECTED]     = desc_corrected;
+    count_event[CNT_DESC_UNCORRECTABLE] = desc_uncorrectable;
   end
 
   // A register access holds the update scan for a cycle. With one request at a time, accesses are at least
-  // eight cycles apart, so every counter is updated within 15 cycles and one event per cycle never overflows it.
+  // eight cycles apart, so every counter is updated within 17 cycles. Each counter counts at most once per
+  // frame, so it never collects more than its 15 pending events.
   fap_counter_bank #(.COUNTERS(CNT_COUNT)) u_counters (
     .clk, .rst_n, .event_in(count_event), .access(count_access), .clear(reg_write),
     .access_index(count_index), .value(count_value)
@@ -469,7 +486,8 @@ module fap_client_rx
   localparam logic [11:0] ADDR_INJECT   = 12'h00C;
   localparam logic [11:0] ADDR_BYTES    = 12'h014;
   localparam logic [11:0] ADDR_COUNTERS = 12'h010;
-  localparam logic [11:0] ADDR_ROE      = 12'h040;
+  localparam logic [11:0] ADDR_LAST     = 12'h048;
+  localparam logic [11:0] ADDR_DESC_INJECT = 12'h04C;
 
   logic        request, reg_pending;
   logic [31:0] read_value;
@@ -477,7 +495,7 @@ module fap_client_rx
   logic        is_counter;
 
   assign request      = reg_req && reg_phase;
-  assign is_counter   = reg_addr[1:0] == 2'd0 && reg_addr >= ADDR_COUNTERS && reg_addr <= ADDR_ROE &&
+  assign is_counter   = reg_addr[1:0] == 2'd0 && reg_addr >= ADDR_COUNTERS && reg_addr <= ADDR_LAST &&
                         reg_addr != ADDR_BYTES;
   assign count_index  = reg_addr[5:2] - 4'd4;
   assign count_access = request && is_counter;
@@ -499,6 +517,7 @@ module fap_client_rx
         write_refused = 1'b1;
       end
       ADDR_INJECT: read_value = inject_status;
+      ADDR_DESC_INJECT: read_value = desc_inject_status;
       ADDR_BYTES: read_value = bytes_value;
       default: begin
         address_known = is_counter;
@@ -528,6 +547,7 @@ module fap_client_rx
 
   assign reg_ack = reg_pending && reg_phase;
 
-  assign inject_write = request && reg_write && reg_addr == ADDR_INJECT;
+  assign inject_write      = request && reg_write && reg_addr == ADDR_INJECT;
+  assign desc_inject_write = request && reg_write && reg_addr == ADDR_DESC_INJECT;
 
 endmodule

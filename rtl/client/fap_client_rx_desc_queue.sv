@@ -2,42 +2,48 @@
 module fap_client_rx_desc_queue
   import fap_pkg::*;
 (
-  input  logic      clk,
-  input  logic      rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  port_class,
 
-  input  logic      push,
+  input  logic        push,
   input  fap_desc_t push_desc,
 
-  output logic      head_valid,
-  output fap_desc_t head_desc,
-  input  logic      head_pop
+  output logic        head_valid,
+  output fap_desc_t   head_desc,
+  input  logic        head_pop,
+
+  input  logic        inject_arm,
+  input  logic [17:0] inject_data,
+  output logic [31:0] inject_status,
+  output logic        corrected,            // a stored descriptor was read with a corrected error
+  output logic        uncorrectable         // a stored descriptor was read with an uncorrectable error
 );
 
   // STORED FORMAT
-  // The arrival is kept as an offset from the stamp and the word count is recomputed from the length,
-  // so a descriptor fits 72 bits. The client MAC never completes a frame whose offset does not fit.
-  localparam int OFFSET_BITS = 18;
+  // The arrival is kept as an offset from the stamp, the word count is recomputed from the length and the
+  // class is the port's, which cannot change while the buffer holds a frame. That leaves 64 bits and a
+  // (72,64) code in two entries. The client MAC never completes a frame whose offset does not fit.
+  localparam int OFFSET_BITS = 12;
 
   typedef struct packed {
-    logic [1:0]             class_;
     logic [10:0]            bytes;
     logic [8:0]             addr;
     logic [OFFSET_BITS-1:0] offset;
     logic [31:0]            stamp;
   } stored_t;
 
-  /* verilator lint_off UNUSEDSIGNAL */    // words is recomputed from bytes on the way out
+  /* verilator lint_off UNUSEDSIGNAL */    // words and class are recomputed on the way out
   function automatic stored_t pack(input fap_desc_t desc);
   /* verilator lint_on UNUSEDSIGNAL */
-    pack.class_ = desc.class_;
     pack.bytes  = desc.bytes;
     pack.addr   = desc.addr;
     pack.offset = OFFSET_BITS'(desc.arrival - desc.stamp);
     pack.stamp  = desc.stamp;
   endfunction
 
-  function automatic fap_desc_t unpack(input stored_t stored);
-    unpack.class_  = stored.class_;
+  function automatic fap_desc_t unpack(input stored_t stored, input logic [1:0] class_);
+    unpack.class_  = class_;
     unpack.bytes   = stored.bytes;
     unpack.addr    = stored.addr;
     unpack.words   = words_of(stored.bytes);
@@ -46,7 +52,7 @@ module fap_client_rx_desc_queue
   endfunction
 
   // MEMORY
-  // Entry 2i holds bits [35:0] of descriptor i and entry 2i+1 bits [71:36]. 256 descriptors cover
+  // Entry 2i holds bits [35:0] of code word i and entry 2i+1 bits [71:36]. 256 descriptors cover
   // the 512-word buffer at the two-word minimum frame, so the queue cannot overflow.
   logic        mem_wr_en;
   logic [8:0]  mem_wr_addr;
@@ -76,9 +82,13 @@ module fap_client_rx_desc_queue
   logic        stage_valid;
   logic [35:0] lower_half;
   logic        stage_ready, head_free, take_stage, bypass, fetch_start;
+  logic [65:0] checked;                 // {uncorrectable, corrected, data}
   stored_t     stage;
+  logic        stage_lost;
 
-  assign stage       = {mem_rd_data, lower_half};
+  assign checked     = fap_ecc_pkg::correct64({mem_rd_data, lower_half});
+  assign stage       = checked[63:0];
+  assign stage_lost  = checked[65] && port_class != CLASS_FRONTHAUL;
   assign stage_ready = stage_valid || fetch_state == 2'd2;
   assign head_free   = !head_valid || head_pop;
   assign take_stage  = stage_ready && head_free;
@@ -88,14 +98,21 @@ module fap_client_rx_desc_queue
 
   // WRITE PORT
   // A push takes the write port for two cycles. Completions of one port are at least four cycles apart.
-  stored_t push_stored;
+  stored_t     push_stored;
+  logic [71:0] push_code, inject_mask;
+
+  fap_ecc_inject #(.WIDTH(72), .FLIP_BIT('{0, 21, 42, 63, 64, 66, 69, 71}), .FRAMED(1'b0)) u_inject (
+    .clk, .rst_n, .arm(inject_arm), .arm_data(inject_data), .mem_write(push && !bypass), .mem_first(1'b1),
+    .mask(inject_mask), .status(inject_status)
+  );
 
   assign push_stored = pack(push_desc);
+  assign push_code   = {fap_ecc_pkg::encode64(push_stored), push_stored} ^ inject_mask;
 
   always_comb begin
     mem_wr_en   = 1'b0;
     mem_wr_addr = {wr_index[7:0], 1'b0};
-    mem_wr_data = push_stored[35:0];
+    mem_wr_data = push_code[35:0];
     if (upper_pending) begin
       mem_wr_en   = 1'b1;
       mem_wr_addr = {wr_index[7:0], 1'b1};
@@ -112,7 +129,7 @@ module fap_client_rx_desc_queue
       upper_half    <= '0;
     end else begin
       upper_pending <= push && !bypass;
-      if (push && !bypass) upper_half <= push_stored[71:36];
+      if (push && !bypass) upper_half <= push_code[71:36];
       if (upper_pending)   wr_index <= wr_index + 1'b1;
     end
   end
@@ -145,14 +162,28 @@ module fap_client_rx_desc_queue
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_desc  <= '0;
-    end else if (take_stage) begin
+    end else if (take_stage && !stage_lost) begin
       head_valid <= 1'b1;
-      head_desc  <= unpack(stage);
+      head_desc  <= unpack(stage, port_class);
     end else if (bypass) begin
       head_valid <= 1'b1;
       head_desc  <= push_desc;
     end else if (head_pop) begin
       head_valid <= 1'b0;
+    end
+  end
+
+  // CHECK EVENTS
+  // A backhaul descriptor with an uncorrectable error is dropped here, because its address and length cannot
+  // be trusted. A fronthaul one still becomes the head, since the uplink reads fronthaul frames from its own
+  // copy and uses the head only to pop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected     <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      corrected     <= take_stage && checked[64] && !checked[65];
+      uncorrectable <= take_stage && checked[65];
     end
   end
 

@@ -236,8 +236,8 @@ module fap_trunk_rx (
   logic [31:0]  inject_status;
 
   fap_ecc_inject u_inject (
-    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(buffer_write),
-    .mask(inject_mask), .status(inject_status)
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[17:0]), .mem_write(buffer_write),
+    .mem_first(buffer_write_data[SOF_BIT]), .mask(inject_mask), .status(inject_status)
   );
 
   assign buffer_stored_data = buffer_write_data ^ inject_mask;

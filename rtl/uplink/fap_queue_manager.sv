@@ -230,8 +230,8 @@ module fap_queue_manager
   logic [31:0]  inject_status;
 
   fap_ecc_inject u_inject (
-    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(data_wr_en),
-    .mask(inject_mask), .status(inject_status)
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[17:0]), .mem_write(data_wr_en),
+    .mem_first(wr_word.sof), .mask(inject_mask), .status(inject_status)
   );
 
   assign data_wr_data = encoded ^ inject_mask;

@@ -131,8 +131,8 @@ module fap_uplink
   logic [31:0]  inject_status;
 
   fap_ecc_inject u_inject (
-    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[10:0]), .mem_write(fh_word_valid),
-    .mask(inject_mask), .status(inject_status)
+    .clk, .rst_n, .arm(inject_write), .arm_data(reg_wdata[17:0]), .mem_write(fh_word_valid),
+    .mem_first(fh_mem_word[SOF_BIT]), .mask(inject_mask), .status(inject_status)
   );
 
   assign hold_wr_data = fh_mem_word ^ inject_mask;
