@@ -67,6 +67,18 @@ module fap_queue_manager
     logic [31:0] stamp;
   } frame_t;
 
+  // A ring entry keeps stamp bits 26:0, and the upper bits are taken from the current cycle when the entry
+  // is read, which is exact for frames younger than 2^27 cycles (3.4 s). The 64 bits fit a (72,64) code.
+  localparam int STAMP_BITS = 27;
+
+  typedef struct packed {
+    cell_t                 first;
+    cell_t                 last;
+    logic [5:0]            words;
+    logic [10:0]           order;
+    logic [STAMP_BITS-1:0] stamp;
+  } ring_t;
+
   typedef struct packed {
     cell_t      first;
     cell_t      last;
@@ -96,28 +108,115 @@ module fap_queue_manager
     .rd_clk(clk), .rd_en(data_rd_en), .rd_addr(data_rd_addr), .rd_data(data_rd_data)
   );
 
-  logic  link_wr_en, alloc_rd_en, chase_rd_en;
-  cell_t link_wr_addr, link_wr_data, alloc_rd_addr, alloc_rd_data, chase_rd_addr, chase_rd_data;
+  // Each link carries a (15,10) code.
+  logic        link_wr_en, alloc_rd_en, chase_rd_en;
+  cell_t       link_wr_addr, link_wr_data, alloc_rd_addr, chase_rd_addr;
+  logic [14:0] link_wr_code, alloc_rd_code, chase_rd_code;
 
-  fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(10)) u_link_alloc (
-    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
-    .rd_clk(clk), .rd_en(alloc_rd_en), .rd_addr(alloc_rd_addr), .rd_data(alloc_rd_data)
+  assign link_wr_code = {fap_ecc_pkg::encode10(link_wr_data), link_wr_data};
+
+  fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(15)) u_link_alloc (
+    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_code),
+    .rd_clk(clk), .rd_en(alloc_rd_en), .rd_addr(alloc_rd_addr), .rd_data(alloc_rd_code)
   );
 
-  fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(10)) u_link_chase (
-    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
-    .rd_clk(clk), .rd_en(chase_rd_en), .rd_addr(chase_rd_addr), .rd_data(chase_rd_data)
+  fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(15)) u_link_chase (
+    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_code),
+    .rd_clk(clk), .rd_en(chase_rd_en), .rd_addr(chase_rd_addr), .rd_data(chase_rd_code)
   );
 
   // Descriptor rings, one region of RING_DEPTH entries per queue.
-  logic       ring_wr_en, ring_rd_en;
-  logic [8:0] ring_wr_addr, ring_rd_addr;
-  frame_t     ring_wr_data, ring_rd_data;
+  logic        ring_wr_en, ring_rd_en;
+  logic [8:0]  ring_wr_addr, ring_rd_addr;
+  frame_t      ring_wr_data, ring_rd_data;
+  ring_t       ring_wr_stored;
+  logic [71:0] ring_wr_code, ring_rd_code, ring_inject_mask;
 
-  fap_mem_sdp #(.DEPTH(QUEUES * RING_DEPTH), .WIDTH($bits(frame_t))) u_ring (
-    .wr_clk(clk), .wr_en(ring_wr_en), .wr_addr(ring_wr_addr), .wr_data(ring_wr_data),
-    .rd_clk(clk), .rd_en(ring_rd_en), .rd_addr(ring_rd_addr), .rd_data(ring_rd_data)
+  assign ring_wr_stored = {ring_wr_data.first, ring_wr_data.last, ring_wr_data.words, ring_wr_data.order,
+                           ring_wr_data.stamp[STAMP_BITS-1:0]};
+  assign ring_wr_code   = {fap_ecc_pkg::encode64(ring_wr_stored), ring_wr_stored} ^ ring_inject_mask;
+
+  fap_mem_sdp #(.DEPTH(QUEUES * RING_DEPTH), .WIDTH(72)) u_ring (
+    .wr_clk(clk), .wr_en(ring_wr_en), .wr_addr(ring_wr_addr), .wr_data(ring_wr_code),
+    .rd_clk(clk), .rd_en(ring_rd_en), .rd_addr(ring_rd_addr), .rd_data(ring_rd_code)
   );
+
+  // TABLE CHECKS
+  // LINK_INJECT flips bits of a link as it is read, in the copy that bit 2 names, because a stored link is
+  // read again only after the free list has turned over. RING_INJECT flips bits of a ring entry as written.
+  logic        link_inject_write, ring_inject_write, link_inject_chase;
+  logic [14:0] link_inject_mask, alloc_mask, chase_mask;
+  logic [31:0] link_inject_status, ring_inject_status;
+  logic        alloc_read, chase_read, ring_read;     // the read port shows a word read in the last cycle
+  logic [11:0] alloc_checked, chase_checked;          // {uncorrectable, corrected, link}
+  logic [65:0] ring_checked;
+  cell_t       alloc_rd_data, chase_rd_data;
+  ring_t       ring_stored;
+  logic        alloc_lost, chase_lost, ring_lost;
+
+  fap_ecc_inject #(.WIDTH(15), .FLIP_BIT('{0, 3, 6, 9, 10, 11, 12, 14}), .FRAMED(1'b0)) u_link_inject (
+    .clk, .rst_n, .arm(link_inject_write), .arm_data(reg_wdata[17:0]),
+    .mem_write(link_inject_chase ? chase_rd_en : alloc_rd_en), .mem_first(1'b1),
+    .mask(link_inject_mask), .status(link_inject_status)
+  );
+
+  fap_ecc_inject #(.WIDTH(72), .FLIP_BIT('{0, 21, 42, 63, 64, 66, 69, 71}), .FRAMED(1'b0)) u_ring_inject (
+    .clk, .rst_n, .arm(ring_inject_write), .arm_data(reg_wdata[17:0]), .mem_write(ring_wr_en),
+    .mem_first(1'b1), .mask(ring_inject_mask), .status(ring_inject_status)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_inject_chase <= 1'b0;
+      alloc_read        <= 1'b0;
+      chase_read        <= 1'b0;
+      ring_read         <= 1'b0;
+      alloc_mask        <= '0;
+      chase_mask        <= '0;
+    end else begin
+      if (link_inject_write) link_inject_chase <= reg_wdata[2];
+      alloc_read <= alloc_rd_en;
+      chase_read <= chase_rd_en;
+      ring_read  <= ring_rd_en;
+      if (alloc_rd_en) alloc_mask <= link_inject_chase ? '0 : link_inject_mask;
+      if (chase_rd_en) chase_mask <= link_inject_chase ? link_inject_mask : '0;
+    end
+  end
+
+  assign alloc_checked = fap_ecc_pkg::correct10(alloc_rd_code ^ alloc_mask);
+  assign chase_checked = fap_ecc_pkg::correct10(chase_rd_code ^ chase_mask);
+  assign ring_checked  = fap_ecc_pkg::correct64(ring_rd_code);
+  assign alloc_rd_data = alloc_checked[9:0];
+  assign chase_rd_data = chase_checked[9:0];
+  assign ring_stored   = ring_checked[63:0];
+  assign alloc_lost    = alloc_read && alloc_checked[11];
+  assign chase_lost    = chase_read && chase_checked[11];
+  assign ring_lost     = ring_read && ring_checked[65];
+
+  always_comb begin
+    ring_rd_data       = '0;
+    ring_rd_data.first = ring_stored.first;
+    ring_rd_data.last  = ring_stored.last;
+    ring_rd_data.words = ring_stored.words;
+    ring_rd_data.order = ring_stored.order;
+    ring_rd_data.stamp = {now[31:STAMP_BITS] - 5'(ring_stored.stamp > now[STAMP_BITS-1:0]), ring_stored.stamp};
+  end
+
+  // REBUILD
+  // An uncorrectable link or ring entry leaves the queues and the free list in doubt. The queue manager
+  // then withdraws every head and refuses new frames, lets the frame on the trunk finish, drops every queued
+  // frame as UNCORRECTABLE, one report every other cycle, and builds the free list again.
+  typedef enum logic [1:0] { REBUILD_IDLE, REBUILD_FENCE, REBUILD_DROP, REBUILD_INIT } rebuild_e;
+
+  rebuild_e   rebuild_state;
+  logic       fenced, fence_settled, quiet, rebuild_clear, walk_drop, walk_gap;
+  queue_t     walk_queue;
+  logic [6:0] walk_left;
+  logic [6:0] queue_frames [QUEUES];
+  logic       late_valid;               // a discard waits one cycle for its drop report
+  queue_t     late_queue;
+
+  assign fenced = rebuild_state != REBUILD_IDLE;
 
   // WRITE INPUT
   // The uplink's transfer is registered once at the boundary. The cap and room checks of a first
@@ -181,7 +280,7 @@ module fap_queue_manager
   logic [6:0]  ring_wr_ptr [QUEUES], ring_rd_ptr [QUEUES];
   logic [10:0] order_next;
 
-  logic       sof, eof, accept_sof, store, new_cell, good_eof, bad_eof;
+  logic       sof, eof, accept_sof, store, new_cell, good_eof, bad_eof, lost_eof;
   logic [5:0] sof_cells;
   logic       cap_ok, room_ok;
   cell_t      cell_now;
@@ -198,8 +297,9 @@ module fap_queue_manager
   assign sof_cells  = cells_of(wr_words);
   assign cap_ok     = wr_cap_ok;
   assign room_ok    = wr_room_ok;
-  assign accept_sof = sof && cap_ok && room_ok;
-  assign store      = wr_valid && (sof ? accept_sof : in_store);
+  assign accept_sof = sof && cap_ok && room_ok && !fenced && !alloc_lost;
+  assign store      = wr_valid && (sof ? accept_sof : in_store) && !fenced && !alloc_lost;
+  assign lost_eof   = wr_valid && eof && !sof && in_store && (fenced || alloc_lost);
   assign half_now   = sof ? 1'b0 : !in_half;
   assign new_cell   = !half_now;
   assign cell_now   = sof ? free_head : (in_half ? alloc_rd_data : in_cell);
@@ -211,8 +311,8 @@ module fap_queue_manager
     enqueue_reason = DROP_CAP;
     if (sof && !accept_sof) begin
       enqueue_drop   = 1'b1;
-      enqueue_reason = cap_ok ? DROP_FULL : DROP_CAP;
-    end else if (bad_eof) begin
+      enqueue_reason = (fenced || alloc_lost) ? DROP_UNCORRECTABLE : cap_ok ? DROP_FULL : DROP_CAP;
+    end else if (bad_eof || lost_eof) begin
       enqueue_drop   = 1'b1;
       enqueue_reason = DROP_UNCORRECTABLE;
     end
@@ -351,7 +451,7 @@ module fap_queue_manager
     discard_pick_valid = 1'b0;
     discard_pick       = '0;
     for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (stale[q] && !(qm_commit && qm_commit_port == queue_t'(q)) &&
+      if (stale[q] && !fenced && !(qm_commit && qm_commit_port == queue_t'(q)) &&
           !(commit_go && commit_queue == queue_t'(q))) begin
         discard_pick_valid = 1'b1;
         discard_pick       = queue_t'(q);
@@ -444,7 +544,7 @@ module fap_queue_manager
     pf_start_valid = 1'b0;
     pf_start       = '0;
     for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (head_valid[q] && !head_ready[q] && !prefetching[q]) begin
+      if (head_valid[q] && !head_ready[q] && !prefetching[q] && !fenced) begin
         pf_start_valid = 1'b1;
         pf_start       = queue_t'(q);
       end
@@ -637,7 +737,7 @@ module fap_queue_manager
       out_left   <= out_left - 1'b1;
       out_more   <= out_left != 6'd1;
       out_second <= 1'b0;
-      out_error  <= out_error || (!out_second && read_uncorrectable);
+      out_error  <= out_error || (!out_second && read_uncorrectable) || (chase_lost && tag_read.kind == READ_COMMIT);
     end
   end
 
@@ -654,7 +754,7 @@ module fap_queue_manager
                      (discard_now && discard_queue == queue_t'(q)) ||
                      (!head_valid[q] && next_valid[q]);
       next_move[q] = next_valid[q] && head_load[q];
-      fill_request[q] = (!next_valid[q] || next_move[q]) && !next_pending[q] && ring_count[q] != '0;
+      fill_request[q] = (!next_valid[q] || next_move[q]) && !next_pending[q] && ring_count[q] != '0 && !fenced;
     end
     fill_valid = 1'b0;
     fill_queue = '0;
@@ -724,6 +824,7 @@ module fap_queue_manager
           if (read_uncorrectable) head_error[q] <= 1'b1;
           if (tag_data.mark_ready) head_ready[q] <= 1'b1;
         end
+        if (chase_lost && tag_read.kind == READ_PREFETCH && tag_read.target == queue_t'(q)) head_error[q] <= 1'b1;
         if ((pf_link && pf_queue == queue_t'(q)) || (seq_pf_link && seq_queue == queue_t'(q)))
           head_second[q] <= chase_rd_data;
 
@@ -748,6 +849,20 @@ module fap_queue_manager
                         + ((accept_sof && wr_queue == queue_t'(q)) ? 11'(sof_cells) : 11'd0)
                         - ((bad_eof && in_queue == queue_t'(q)) ? 11'(reserved) : 11'd0)
                         - ((splice && splice_queue == queue_t'(q)) ? 11'(splice_span.cells) : 11'd0);
+      end
+
+      // Rebuild: every queue empty
+      if (rebuild_clear) begin
+        head_valid <= '0;
+        head_ready <= '0;
+        head_error <= '0;
+        next_valid <= '0;
+        stale      <= '0;
+        for (int q = 0; q < QUEUES; q++) begin
+          ring_wr_ptr[q] <= '0;
+          ring_rd_ptr[q] <= '0;
+          occupancy[q]   <= '0;
+        end
       end
     end
   end
@@ -782,6 +897,61 @@ module fap_queue_manager
     end
   end
 
+  // REBUILD SEQUENCE
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) queue_frames[q] = ring_count[q] + 7'(next_valid[q]) + 7'(head_valid[q]);
+  end
+
+  // A commit decided from the heads of the cycle before the fence still arrives, so the queue manager waits
+  // for it and for every read, splice and discard in flight before it counts the frames.
+  assign quiet = fence_settled && !qm_commit && !commit_go && !seq_active && !out_more && !pf_active &&
+                 tag_read.kind == READ_NONE && tag_data.kind == READ_NONE && discard_state == DISCARD_IDLE &&
+                 !commit_free_valid && !discard_free_valid;
+
+  assign walk_drop     = rebuild_state == REBUILD_DROP && walk_left != '0 && !walk_gap &&
+                         !enqueue_drop && !late_valid && !discard_now;
+  assign rebuild_clear = rebuild_state == REBUILD_DROP && walk_left == '0 && !walk_drop &&
+                         walk_queue == queue_t'(QUEUES - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_state <= REBUILD_IDLE;
+      fence_settled <= 1'b0;
+      walk_queue    <= '0;
+      walk_left     <= '0;
+      walk_gap      <= 1'b0;
+    end else begin
+      walk_gap <= walk_drop;
+      case (rebuild_state)
+        REBUILD_IDLE: begin
+          fence_settled <= 1'b0;
+          if (init_done && (alloc_lost || chase_lost || ring_lost)) rebuild_state <= REBUILD_FENCE;
+        end
+        REBUILD_FENCE: begin
+          fence_settled <= 1'b1;
+          if (quiet) begin
+            rebuild_state <= REBUILD_DROP;
+            walk_queue    <= '0;
+            walk_left     <= queue_frames[0];
+          end
+        end
+        REBUILD_DROP: begin
+          if (walk_drop) begin
+            walk_left <= walk_left - 1'b1;
+          end else if (walk_left == '0) begin
+            if (walk_queue == queue_t'(QUEUES - 1)) begin
+              rebuild_state <= REBUILD_INIT;
+            end else begin
+              walk_queue <= walk_queue + 1'b1;
+              walk_left  <= queue_frames[walk_queue + 1'b1];
+            end
+          end
+        end
+        default: if (init_done) rebuild_state <= REBUILD_IDLE;
+      endcase
+    end
+  end
+
   // LIST UPDATE
   // The list holds the reserved cells of the frame being stored, then the unreserved ones. When a
   // frame is appended while no unreserved cell is left, the link after the reserved cells may be
@@ -808,6 +978,14 @@ module fap_queue_manager
       reserved    <= '0;
       after_valid <= 1'b0;
       after_first <= '0;
+    end else if (rebuild_clear) begin
+      init_done   <= 1'b0;
+      init_count  <= '0;
+      free_head   <= '0;
+      free_tail   <= cell_t'(CELLS - 1);
+      free_cells  <= '0;
+      reserved    <= '0;
+      after_valid <= 1'b0;
     end else if (!init_done) begin
       init_count <= init_count + 1'b1;
       if (init_count == 11'(CELLS - 1)) begin
@@ -845,7 +1023,7 @@ module fap_queue_manager
       qm_accept <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++)
-        qm_accept[q] <= init_done && free_cells >= 11'(ACCEPT_CELLS) &&
+        qm_accept[q] <= init_done && !fenced && free_cells >= 11'(ACCEPT_CELLS) &&
                         $signed({1'b0, occupancy[q]}) <= accept_limit[q] &&
                         ring_count[q] <= 7'(RING_DEPTH - ACCEPT_RING);
     end
@@ -854,7 +1032,7 @@ module fap_queue_manager
   // HEAD OUTPUTS
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      qh_valid[q] = head_valid[q] && head_ready[q] && !withdrawn[q];
+      qh_valid[q] = head_valid[q] && head_ready[q] && !withdrawn[q] && !fenced;
       qh_words[q] = head_words[q];
       qh_order[q] = head_order[q];
     end
@@ -862,8 +1040,6 @@ module fap_queue_manager
 
   // DROPS
   // Enqueue drops and discards rarely meet; when they do, the discard is reported one cycle later.
-  logic   late_valid;
-  queue_t late_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -873,7 +1049,7 @@ module fap_queue_manager
       late_valid  <= 1'b0;
       late_queue  <= '0;
     end else begin
-      drop_valid <= enqueue_drop || discard_now || late_valid;
+      drop_valid <= enqueue_drop || discard_now || late_valid || walk_drop;
       late_valid <= 1'b0;
       if (enqueue_drop) begin
         drop_port   <= sof ? wr_queue : in_queue;
@@ -892,23 +1068,30 @@ module fap_queue_manager
       end else if (discard_now) begin
         drop_port   <= discard_queue;
         drop_reason <= DROP_UNPLACEABLE;
+      end else if (walk_drop) begin
+        drop_port   <= walk_queue;
+        drop_reason <= DROP_UNCORRECTABLE;
       end
     end
   end
 
   // COUNTERS
   // A request holds its bank's update scan for one cycle and comes at most once in four cycles. The
-  // shared buffer's read counters can count in every cycle, so they and the frame counters sit in a
-  // bank of four, which updates each of them at least every six cycles. A drop is reported at most
-  // once per frame of two words or more, and discards are further apart, so a drop counter counts at
-  // most every other cycle. A bank of 16 updates it at least every 22 cycles, in which it collects at
-  // most 11 of its 15 pending events.
-  localparam int CNT_FRAMES_IN     = 0;
-  localparam int CNT_FRAMES_OUT    = 1;
-  localparam int CNT_CORRECTED     = 2;
-  localparam int CNT_UNCORRECTABLE = 3;
+  // read counters can count in every cycle, so they and the frame counters sit in a bank of eight,
+  // which updates each of them at least every 11 cycles. A drop is reported at most once per frame of
+  // two words or more, and discards and rebuild reports are further apart, so a drop counter counts at
+  // most every other cycle, with one more report when a frame is lost as a rebuild begins. A bank of 16
+  // updates it at least every 22 cycles, in which it collects at most 12 of its 15 pending events.
+  localparam int CNT_FRAMES_IN          = 0;
+  localparam int CNT_FRAMES_OUT         = 1;
+  localparam int CNT_CORRECTED          = 2;
+  localparam int CNT_UNCORRECTABLE      = 3;
+  localparam int CNT_LINK_CORRECTED     = 4;
+  localparam int CNT_LINK_UNCORRECTABLE = 5;
+  localparam int CNT_RING_CORRECTED     = 6;
+  localparam int CNT_RING_UNCORRECTABLE = 7;
 
-  logic [3:0]          traffic_event;
+  logic [7:0]          traffic_event;
   logic [4*QUEUES-1:0] drop_event;
   logic                traffic_access, drop_low_access, drop_high_access;
   logic [31:0]         traffic_count, drop_low_count, drop_high_count;
@@ -918,13 +1101,18 @@ module fap_queue_manager
     traffic_event[CNT_FRAMES_OUT]    = commit_go;
     traffic_event[CNT_CORRECTED]     = tag_data.kind != READ_NONE && read_corrected;
     traffic_event[CNT_UNCORRECTABLE] = tag_data.kind != READ_NONE && read_uncorrectable;
+    traffic_event[CNT_LINK_CORRECTED]     = (alloc_read && alloc_checked[10]) || (chase_read && chase_checked[10]);
+    traffic_event[CNT_LINK_UNCORRECTABLE] = alloc_lost || chase_lost;
+    traffic_event[CNT_RING_CORRECTED]     = ring_read && ring_checked[64];
+    traffic_event[CNT_RING_UNCORRECTABLE] = ring_lost;
     drop_event = '0;
     if (drop_valid) drop_event[{drop_port, drop_reason}] = 1'b1;
   end
 
-  fap_counter_bank #(.COUNTERS(4)) u_traffic_counters (
+  // 0x050 to 0x06C
+  fap_counter_bank #(.COUNTERS(8)) u_traffic_counters (
     .clk, .rst_n, .event_in(traffic_event), .access(traffic_access), .clear(reg_write),
-    .access_index(reg_addr[3:2]), .value(traffic_count)
+    .access_index(reg_addr[4:2] ^ 3'b100), .value(traffic_count)
   );
 
   // Queues 0 to 3 and 4 to 7, indexed by {queue, reason}
@@ -946,7 +1134,7 @@ module fap_queue_manager
 
   assign access       = reg_req && reg_phase;
   assign status_queue = reg_addr[4:2] - 3'd4;
-  assign traffic_hit  = reg_addr >= 12'h050 && reg_addr < 12'h060 && reg_addr[1:0] == 2'b00;
+  assign traffic_hit  = reg_addr >= 12'h050 && reg_addr < 12'h070 && reg_addr[1:0] == 2'b00;
   assign drop_hit     = reg_addr >= 12'h100 && reg_addr < 12'h180 && reg_addr[1:0] == 2'b00;
 
   assign traffic_access   = access && traffic_hit;
@@ -964,7 +1152,7 @@ module fap_queue_manager
     writable   = 1'b0;
     read_value = '0;
     if (reg_addr == 12'h000) begin
-      read_value = {31'd0, init_done};
+      read_value = {30'd0, fenced, init_done};
     end else if (reg_addr == 12'h004) begin
       read_value = {20'd0, free_cells, 1'b0};
     end else if (reg_addr == 12'h008) begin
@@ -978,6 +1166,12 @@ module fap_queue_manager
       read_value = {20'd0, cap[reg_addr[4:2]]};
     end else if (reg_addr >= 12'h030 && reg_addr < 12'h050 && reg_addr[1:0] == 2'b00) begin
       read_value = {9'd0, status_frames[status_queue], 4'd0, occupancy[status_queue], 1'b0};
+    end else if (reg_addr == 12'h070) begin
+      writable   = 1'b1;
+      read_value = link_inject_status | {29'd0, link_inject_chase, 2'd0};
+    end else if (reg_addr == 12'h074) begin
+      writable   = 1'b1;
+      read_value = ring_inject_status;
     end else if (traffic_hit) begin
       writable   = 1'b1;
       read_value = traffic_count;
@@ -1005,7 +1199,9 @@ module fap_queue_manager
     end
   end
 
-  assign inject_write = access && reg_write && reg_addr == 12'h00C;
+  assign inject_write      = access && reg_write && reg_addr == 12'h00C;
+  assign link_inject_write = access && reg_write && reg_addr == 12'h070;
+  assign ring_inject_write = access && reg_write && reg_addr == 12'h074;
 
   logic        pending;
   logic [31:0] rdata_hold;
