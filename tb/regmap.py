@@ -19,6 +19,9 @@ CLIENT_CONTROL = 0x000      # [0] enable
 CLIENT_CLASS = 0x004        # [1:0] class
 CLIENT_STATUS = 0x008       # [1] quiet
 CLIENT_ECC_INJECT = 0x00C   # ingress buffer, layout as ecc_inject()
+CLIENT_DESC_INJECT = 0x04C  # descriptor queue, layout as ecc_inject()
+CLIENT_DESC_CORRECTED = 0x044
+CLIENT_DESC_UNCORRECTABLE = 0x048
 CLIENT_COUNTERS = {
     "frames": 0x010,
     "fcs_error": 0x018,
@@ -30,6 +33,7 @@ CLIENT_COUNTERS = {
     "buffer_full": 0x030,
     "disabled": 0x034,
     "flushes": 0x038,
+    "desc_uncorrectable": CLIENT_DESC_UNCORRECTABLE,
 }
 
 # UPLINK
@@ -49,6 +53,12 @@ QM_ECC_INJECT = 0x00C       # shared buffer, layout as ecc_inject()
 QM_CAP = 0x010              # + 4 q, words
 QM_CORRECTED = 0x058
 QM_UNCORRECTABLE = 0x05C
+QM_LINK_CORRECTED = 0x060
+QM_LINK_UNCORRECTABLE = 0x064
+QM_RING_CORRECTED = 0x068
+QM_RING_UNCORRECTABLE = 0x06C
+QM_LINK_INJECT = 0x070      # [2] read-out copy, otherwise as ecc_inject()
+QM_RING_INJECT = 0x074
 QM_DROP = 0x100             # + 0x10 p + 4 r
 QM_DROP_REASONS = ("cap", "full", "unplaceable", "uncorrectable")
 
@@ -102,13 +112,15 @@ def rgmii(port, offset):
 RGMII_COUNTERS = {"preamble_error": 0x018, "rx_overflow": 0x01C, "down_drop": 0x020, "tx_underrun": 0x02C}
 
 # ECC INJECTION
-# Positions 0 to 3 lie in code 0 and 4 to 7 in code 1, so two of one code make an uncorrectable word.
+# Positions 0 to 3 lie in code 0 and 4 to 7 in code 1, so two of one code make an uncorrectable word. The
+# descriptor queue, the links and the rings have one code each.
 ECC_POSITIONS = (0, 134, 270, 278, 135, 265, 279, 287)
 
 
-def ecc_inject(first, second=None):
-    """Value that arms one flip, or two with second, for the next write of the memory."""
-    value = 1 | (first << 4)
+def ecc_inject(first, second=None, position=0, select=0):
+    """Value that arms one flip, or two with second, for word `position` of the next frame written into a
+    buffer, or for access `position` after the arming write of a table; select is bit 2."""
+    value = 1 | (first << 4) | (position << 12) | (select << 2)
     if second is not None:
         value |= 2 | (second << 8)
     return value

@@ -342,6 +342,9 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
             source_drops = values.get((board, f"client{port}.buffer_full"), 0) + \
                 values.get((board, f"client{port}.disabled"), 0) + \
                 sum(values.get((board, f"qm{port}.{name}"), 0) for name in regmap.QM_DROP_REASONS)
+            # A backhaul descriptor with an uncorrectable error loses its frame; a fronthaul one does not.
+            if run.settings["classes"][board].get(str(port), "backhaul") != "fronthaul":
+                source_drops += values.get((board, f"client{port}.desc_uncorrectable"), 0)
             drops[f"{board}{port}"] = source_drops
             allowed = run.window_lost.get((board, port), 0)
             if run.settings["classes"][board].get(str(port), "backhaul") == "fronthaul" and source_drops > allowed:
@@ -433,8 +436,10 @@ LINK_NS = 5000.0                        # trunk transmit interface to the far do
 class EccInjections:
     """Injections of the case's ecc events: the frame each one hits, its fate and the counters it moves.
 
-    A flip lands in whichever word of the memory is written next, so each event must show that no other frame was
-    written into the memory between the counter read ahead of the arming write and the end of its target frame.
+    A flip lands in a word of the next frame written into a buffer, or in a later access to a table, so each event
+    must show that no other frame was written into the memory between the counter read ahead of the arming write and
+    the end of its target frame. Frames of the roles an event names as companions are let through, because the
+    event relies on their order (a descriptor reaches its memory only when the frame ahead still holds the head).
     """
 
     def __init__(self, run):
@@ -465,7 +470,7 @@ class EccInjections:
             if result["fate"] == "stomped" and result["trunk"] is not None:
                 patched[id(result["trunk"])] = dataclasses.replace(result["trunk"], error=False,
                                                                     hash=result["client"].hash)
-            if result["fate"] == "dropped" and result["client"] is not None:
+            if result["fate"] in ("dropped", "dropped_desc") and result["client"] is not None:
                 patched[id(result["client"])] = dataclasses.replace(result["client"], error=True)
         for kind in ("TRK", "CIN"):
             self.run.log[kind] = [patched.get(id(item), item) for item in self.run.log[kind]]
@@ -485,6 +490,7 @@ class EccInjections:
 
     def window(self, memory, frame, trunk):
         """Times between which the frame's words are written into the memory, rounded outwards."""
+        memory = {"desc": "ingress", "link": "qm", "ring": "qm"}.get(memory, memory)
         if memory == "ingress":
             return frame.stamp_time - CONTROL_MARGIN_NS, frame.arrival_time + CONTROL_MARGIN_NS
         if memory == "hold":
@@ -500,6 +506,7 @@ class EccInjections:
 
     def writers(self, memory, board, port):
         # client frames whose words the memory takes, with their trunk frames
+        memory = {"desc": "ingress", "link": "qm", "ring": "qm"}.get(memory, memory)
         source = other(board) if memory == "downlink" else board
         found = []
         for frame in self.clients[source]:
@@ -512,14 +519,14 @@ class EccInjections:
             found.append((frame, self.trunk[source].get(frame.hash)))
         return found
 
-    def passed_on(self, memory, flips, data):
-        # client bytes as an uncorrectable read passes them on: stored data bits of the first word flipped
-        if memory == "downlink":
+    def passed_on(self, memory, flips, data, word=0):
+        # client bytes as an uncorrectable read passes them on: stored data bits of the word flipped
+        if memory not in ("ingress", "hold", "qm"):
             return data
         changed = bytearray(data)
         for bit in {regmap.ECC_POSITIONS[position] for position in flips}:
             if bit < 256:
-                changed[bit // 8] ^= 1 << (bit % 8)
+                changed[32 * word + bit // 8] ^= 1 << (bit % 8)
         return bytes(changed)
 
     def check_event(self, event):
@@ -538,13 +545,13 @@ class EccInjections:
             return
         data = bytes.fromhex(target["data"])
         digest = f"{target['hash']:016x}"
-        passed = f"{frame_tools.fnv1a(self.passed_on(memory, event['flips'], data)):016x}"
+        passed = f"{frame_tools.fnv1a(self.passed_on(memory, event['flips'], data, event.get('position', 0))):016x}"
         fate = expect["fate"]
         on_trunk = self.trunk[source].get(passed if fate == "stomped" else digest)
         client = next((frame for frame in self.clients[source] if frame.hash == digest), None)
         result = {"name": name, "fate": fate, "client": client, "trunk": on_trunk}
         self.results.append(result)
-        if fate in ("stomped", "error_on_wire"):
+        if fate in ("stomped", "error_on_wire", "discarded"):
             self.lost.add(digest)
         if client is None:
             run.error(f"ecc {name}: the target frame never reached the core of {source}")
@@ -563,20 +570,22 @@ class EccInjections:
         if span[0] <= armed[1]:
             run.error(f"ecc {name}: the target frame was written at {span[0]:.0f} ns, before the register was set "
                       f"at {armed[1]:.0f} ns")
+        companions = {f"{item['hash']:016x}" for item in run.manifest["frames"]
+                      if item["role"] and item["role"] in event.get("companions", [])}
         for frame, trunk in self.writers(memory, board, event.get("port")):
-            if frame is client:
+            if frame is client or frame.hash in companions:
                 continue
             other_span = self.window(memory, frame, trunk)
             if other_span is not None and other_span[1] >= opened[1] and other_span[0] <= span[1]:
                 run.error(f"ecc {name}: the frame of {frame.board}{frame.port} at {frame.stamp_time:.0f} ns was "
                           f"written into the {memory} memory while the injection was armed")
-        if memory == "ingress":
+        if memory in ("ingress", "desc"):
             read_out = self.last_time(on_trunk) if on_trunk is not None else client.arrival_time + QUEUE_NS
         else:
             read_out = span[1]
 
         # register read-back
-        value = regmap.ecc_inject(*event["flips"])
+        value = stimulus.ecc_value(event)
         if armed[0] != (0 if event.get("disarm") else value):
             run.error(f"ecc {name}: injection register read {armed[0]:08x} after it was set")
         if fired[0] & 1:
@@ -600,6 +609,10 @@ class EccInjections:
                 self.stomps[source] += 1
         if fate == "dropped" and (on_trunk is not None or passed in self.trunk[source]):
             run.error(f"ecc {name}: frame left {source} on the trunk, a drop in the queue manager expected")
+        if fate in ("dropped_desc", "discarded") and on_trunk is not None:
+            run.error(f"ecc {name}: frame left {source} on the trunk, {fate} expected")
+        if fate == "discarded" and client.fcs_ok:
+            run.error(f"ecc {name}: the target frame was received with a good FCS")
         if fate == "error_on_wire":
             bad = [item for item in self.received if item[0:2] == destination and not item[6] and
                    item[2] > span[0] and item[4] == target["length"]]

@@ -29,7 +29,7 @@ for _port in range(8):
 # The downlink buffer counters are not in regmap yet, so their offsets are taken from the trunk receive table here.
 DOWNLINK_ECC_CORRECTED = regmap.TRUNK_RX + 0x120
 DOWNLINK_ECC_UNCORRECTABLE = regmap.TRUNK_RX + 0x124
-ECC_MEMORIES = ("ingress", "hold", "qm", "downlink")
+ECC_MEMORIES = ("ingress", "hold", "qm", "downlink", "desc", "link", "ring")
 
 # SOFT_RESET bit of each clock domain; rgmii_rx adds the port number
 DOMAIN_BIT = {"core": 0, "rgmii_tx": 1, "rgmii_rx": 2, "trunk_tx": 10, "trunk_rx": 11, "hram": 12, "usb": 13}
@@ -117,7 +117,7 @@ def expand_stream(settings, number, stream):
         dither = stream.get("dither_ns", [0.0])
         for index in range(stream["count"]):
             length = lengths(stream.get("length", [64, 1522]), random_source)
-            fate = "deliver"
+            fate = stream.get("fate", "deliver")
             draw = random_source.random()
             for name in ("bad_fcs", "runt", "oversize", "rx_error", "unknown_destination", "wrong_type"):
                 probability = errors.get(name, 0.0)
@@ -340,17 +340,32 @@ def ecc_registers(memory, port=None):
         return regmap.QM + regmap.QM_ECC_INJECT, regmap.QM + regmap.QM_CORRECTED, regmap.QM + regmap.QM_UNCORRECTABLE
     if memory == "downlink":
         return regmap.TRUNK_RX + regmap.TRUNK_RX_ECC_INJECT, DOWNLINK_ECC_CORRECTED, DOWNLINK_ECC_UNCORRECTABLE
+    if memory == "desc":
+        return (regmap.client(port, regmap.CLIENT_DESC_INJECT), regmap.client(port, regmap.CLIENT_DESC_CORRECTED),
+                regmap.client(port, regmap.CLIENT_DESC_UNCORRECTABLE))
+    if memory == "link":
+        return regmap.QM + regmap.QM_LINK_INJECT, regmap.QM + regmap.QM_LINK_CORRECTED, \
+            regmap.QM + regmap.QM_LINK_UNCORRECTABLE
+    if memory == "ring":
+        return regmap.QM + regmap.QM_RING_INJECT, regmap.QM + regmap.QM_RING_CORRECTED, \
+            regmap.QM + regmap.QM_RING_UNCORRECTABLE
     raise ValueError(f"unknown ECC memory {memory}")
 
 
 def ecc_memory_name(memory, port=None):
-    return f"ingress{port}" if memory == "ingress" else memory
+    return f"{memory}{port}" if memory in ("ingress", "desc") else memory
+
+
+def ecc_value(event):
+    """Injection register value of an ecc event."""
+    return regmap.ecc_inject(*event["flips"], position=event.get("position", 0),
+                             select=int(event.get("copy") == "chase"))
 
 
 def ecc_counter_reads():
     reads = []
     for memory in ECC_MEMORIES:
-        for port in (range(8) if memory == "ingress" else [None]):
+        for port in (range(8) if memory in ("ingress", "desc") else [None]):
             _, corrected, uncorrectable = ecc_registers(memory, port)
             name = ecc_memory_name(memory, port)
             reads += [(f"ecc.{name}.corrected", corrected), (f"ecc.{name}.uncorrectable", uncorrectable)]
@@ -361,7 +376,7 @@ def ecc_commands(event, board, at):
     """Counters before, the arming write and its read-back, then the register and counters once the frame is out."""
     tag = f"ecc_{event['name']}"
     inject, corrected, uncorrectable = ecc_registers(event["memory"], event.get("port"))
-    value = regmap.ecc_inject(*event["flips"])
+    value = ecc_value(event)
     arm = [f"access {board} r {corrected:04x} x 00 {tag}_corrected_before",
            f"access {board} r {uncorrectable:04x} x 00 {tag}_uncorrectable_before",
            f"access {board} w {inject:04x} {value:08x} 00 {tag}_arm",

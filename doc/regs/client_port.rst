@@ -39,11 +39,13 @@ taken, in the order client error, oversize, runt, FCS error, class refused and b
      - ECC_INJECT
      - RW
      - 0x00000000
-     - Bit 0 arm, bit 1 double, bits 6:4 first position, bits 10:8 second position. A write with
-       bit 0 set flips the stored bit at the first position, and with bit 1 set also the one at the
-       second, in the next word written into the ingress buffer. Bit 0 reads 1 until that write, and a
-       write with bit 0 clear disarms. The positions are listed under Memory words and ECC in the
-       specification. The uplink counts the result in READ_CORRECTED_p or READ_UNCORRECTABLE_p.
+     - Bit 0 arm, bit 1 double, bits 6:4 first position, bits 10:8 second position, bits 17:12 word
+       position P. A write with bit 0 set flips the stored bit at the first position, and with bit 1 set
+       also the one at the second, in word P of the next frame written into the ingress buffer that has
+       more than P words. Bit 0 reads 1 until that write, and a write with bit 0 clear disarms. The
+       positions are listed under Memory words and ECC in the specification. The uplink counts the result
+       in READ_CORRECTED_p or READ_UNCORRECTABLE_p. A frame dropped at its end (FCS error, for instance)
+       takes the flips, and its words are never read, so no counter moves.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -77,7 +79,8 @@ taken, in the order client error, oversize, runt, FCS error, class refused and b
      - CLIENT_ERRORS
      - WC
      - Frames with a control character other than the terminate inside them, frames cut by a start
-       character, and frames whose reception took 2^18 cycles or more.
+       character, and frames whose reception took 4,096 cycles or more (104.9 us, about 13,100 bytes at
+       line rate).
    * - 0x028
      - FRAMING_ERRORS
      - WC
@@ -107,5 +110,33 @@ taken, in the order client error, oversize, runt, FCS error, class refused and b
      - ROE_FRAMES
      - WC
      - Good frames with EtherType 0xFC3D.
+   * - 0x044
+     - DESC_CORRECTED
+     - WC
+     - Descriptors read from the descriptor queue with a corrected error.
+   * - 0x048
+     - DESC_UNCORRECTABLE
+     - WC
+     - Descriptors read with an uncorrectable error. On a backhaul port the frame is dropped and this is
+       its only count. On a fronthaul port the frame is sent, because the uplink reads it from its own copy.
+
+.. list-table:: Descriptor queue injection
+   :header-rows: 1
+   :widths: 8 16 6 10 60
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x04C
+     - DESC_INJECT
+     - RW
+     - 0x00000000
+     - Laid out as ECC_INJECT. The flips go into the descriptor that is stored after P others have been
+       stored since the write. A descriptor is stored only when the queue is not empty or its head is
+       taken, so the first descriptor after a quiet period goes straight to the head and is not counted.
+       Positions 0 to 3 are stored bits 0, 21, 42 and 63 and positions 4 to 7 check bits 0, 2, 5 and 7 of
+       its (72,64) code, so any two different positions make it uncorrectable.
 
 Any other offset completes with an error.

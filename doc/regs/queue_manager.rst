@@ -17,7 +17,8 @@ the cycle of a clear leaves the counter at 1.
      - RO
      - 0x00000000
      - Bit 0 ready, set 1,024 cycles after reset once the free list is built. ``qm_accept`` is low
-       until then.
+       until then. Bit 1 rebuilding, set from an uncorrectable link or ring entry until the free list is
+       built again (bit 0 is low for the last 1,024 cycles of that time).
    * - 0x004
      - FREE_WORDS
      - RO
@@ -34,8 +35,8 @@ the cycle of a clear leaves the counter at 1.
      - ECC_INJECT
      - RW
      - 0x00000000
-     - Error injection into the next word written into the shared buffer, laid out as the client
-       port's ECC_INJECT. Only the words of accepted frames are written. The result is counted in
+     - Error injection into word P of the next frame written into the shared buffer, laid out as the
+       client port's ECC_INJECT. Only the words of accepted frames are written. The result is counted in
        CORRECTED or UNCORRECTABLE when the word is read.
    * - 0x010 + 4q
      - CAP_q
@@ -44,6 +45,23 @@ the cycle of a clear leaves the counter at 1.
      - Bits 11:0 words queue q may hold, bit 0 ignored (768 at reset, 24 KB). A frame of w words
        takes 2 × ceil(w/2) words. ``qm_accept`` for q is high while the queue holds at most CAP - 112
        words, the shared buffer has 112 free words and the queue's descriptor ring at most 60 frames.
+   * - 0x070
+     - LINK_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into a link as it is read, laid out as the client port's ECC_INJECT, with bit 2
+       selecting the copy (0 allocation, 1 read-out) and bits 17:12 counting the reads of that copy to
+       let pass first. Positions 0 to 3 are link bits 0, 3, 6 and 9, positions 4 to 7 check bits 0, 1,
+       2 and 4. The stored link is not changed. The result is counted in LINK_CORRECTED or
+       LINK_UNCORRECTABLE.
+   * - 0x074
+     - RING_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into a descriptor ring entry as it is written, laid out as LINK_INJECT without
+       bit 2, bits 17:12 counting the ring writes to let pass first. Positions 0 to 3 are entry bits 0,
+       21, 42 and 63, positions 4 to 7 check bits 0, 2, 5 and 7. The result is counted in RING_CORRECTED
+       or RING_UNCORRECTABLE when the entry is read.
    * - 0x030 + 4q
      - QUEUE_q
      - RO
@@ -76,6 +94,23 @@ the cycle of a clear leaves the counter at 1.
      - RC
      - Words read from the shared buffer with an uncorrectable error. The frame leaves with err set on
        its last word.
+   * - 0x060
+     - LINK_CORRECTED
+     - RC
+     - Link reads, of either copy, with a corrected error. A stored error is corrected and counted at every
+       read, because it is not written back.
+   * - 0x064
+     - LINK_UNCORRECTABLE
+     - RC
+     - Link reads with an uncorrectable error. Each starts a rebuild unless one is running.
+   * - 0x068
+     - RING_CORRECTED
+     - RC
+     - Descriptor ring entries read with a corrected error.
+   * - 0x06C
+     - RING_UNCORRECTABLE
+     - RC
+     - Descriptor ring entries read with an uncorrectable error. Each starts a rebuild unless one is running.
    * - 0x100 + 0x10p + 4r
      - DROP_p_r
      - RC
@@ -99,4 +134,5 @@ the cycle of a clear leaves the counter at 1.
      - it was a stale head and was discarded
    * - 3
      - UNCORRECTABLE
-     - its last word came from the uplink with err set, after an uncorrectable ingress buffer read
+     - its last word came from the uplink with err set, after an uncorrectable ingress buffer read, or a
+       rebuild lost it: it was queued, being stored or offered at its first word while the rebuild ran

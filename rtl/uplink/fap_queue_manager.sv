@@ -67,9 +67,14 @@ module fap_queue_manager
     logic [31:0] stamp;
   } frame_t;
 
-  // A ring entry keeps stamp bits 26:0, and the upper bits are taken from the current cycle when the entry
-  // is read, which is exact for frames younger than 2^27 cycles (3.4 s). The 64 bits fit a (72,64) code.
+  // A ring entry keeps stamp bits 26:0, and the upper bits are taken from the current cycle when the frame
+  // becomes the head, which is exact for frames younger than 2^27 cycles (3.4 s). The 64 bits fit a (72,64)
+  // code.
   localparam int STAMP_BITS = 27;
+
+  function automatic logic [31:0] full_stamp(input logic [STAMP_BITS-1:0] stamp, input logic [31:0] cycle);
+    full_stamp = {cycle[31:STAMP_BITS] - 5'(stamp > cycle[STAMP_BITS-1:0]), stamp};
+  endfunction
 
   typedef struct packed {
     cell_t                 first;
@@ -128,7 +133,7 @@ module fap_queue_manager
   // Descriptor rings, one region of RING_DEPTH entries per queue.
   logic        ring_wr_en, ring_rd_en;
   logic [8:0]  ring_wr_addr, ring_rd_addr;
-  frame_t      ring_wr_data, ring_rd_data;
+  frame_t      ring_wr_data;
   ring_t       ring_wr_stored;
   logic [71:0] ring_wr_code, ring_rd_code, ring_inject_mask;
 
@@ -192,15 +197,6 @@ module fap_queue_manager
   assign alloc_lost    = alloc_read && alloc_checked[11];
   assign chase_lost    = chase_read && chase_checked[11];
   assign ring_lost     = ring_read && ring_checked[65];
-
-  always_comb begin
-    ring_rd_data       = '0;
-    ring_rd_data.first = ring_stored.first;
-    ring_rd_data.last  = ring_stored.last;
-    ring_rd_data.words = ring_stored.words;
-    ring_rd_data.order = ring_stored.order;
-    ring_rd_data.stamp = {now[31:STAMP_BITS] - 5'(ring_stored.stamp > now[STAMP_BITS-1:0]), ring_stored.stamp};
-  end
 
   // REBUILD
   // An uncorrectable link or ring entry leaves the queues and the free list in doubt. The queue manager
@@ -404,7 +400,7 @@ module fap_queue_manager
   cell_t             next_first [QUEUES], next_last [QUEUES];
   logic [5:0]        next_words [QUEUES];
   logic [10:0]       next_order [QUEUES];
-  logic [31:0]       next_stamp [QUEUES];
+  logic [STAMP_BITS-1:0] next_stamp [QUEUES];
 
   // Commit, registered at the boundary: words arrive on qm_rd_word from the next cycle. The head of
   // the committed queue cannot change in between, so its first read address is registered with it.
@@ -813,7 +809,7 @@ module fap_queue_manager
           head_last[q]  <= next_last[q];
           head_words[q] <= next_words[q];
           head_order[q] <= next_order[q];
-          head_stamp[q] <= next_stamp[q];
+          head_stamp[q] <= full_stamp(next_stamp[q], now);
           head_since[q] <= now[19:0];
           stale[q]      <= 1'b0;
         end else if (age_scan == queue_t'(q) && head_valid[q] && head_ready[q] &&
@@ -831,11 +827,11 @@ module fap_queue_manager
         // Next
         if (next_pending[q]) begin
           next_valid[q] <= 1'b1;
-          next_first[q] <= ring_rd_data.first;
-          next_last[q]  <= ring_rd_data.last;
-          next_words[q] <= ring_rd_data.words;
-          next_order[q] <= ring_rd_data.order;
-          next_stamp[q] <= ring_rd_data.stamp;
+          next_first[q] <= ring_stored.first;
+          next_last[q]  <= ring_stored.last;
+          next_words[q] <= ring_stored.words;
+          next_order[q] <= ring_stored.order;
+          next_stamp[q] <= ring_stored.stamp;
         end else if (next_move[q]) begin
           next_valid[q] <= 1'b0;
         end
