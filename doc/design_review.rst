@@ -4,7 +4,8 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first.
+R10 to R14 from the second, which reviewed the changes made after the first. R15 was raised later against the built
+design, from its list of known issues, and went through no plan review.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
 ``make tb-all`` runs them all; the status column gives the result of their last run, recorded with the run records
@@ -155,6 +156,21 @@ of the repository.
        which the status bit quiet shows. Otherwise it completes with an error and changes nothing.
      - r5, which disables a port whose buffer still holds backhaul and then writes its class
      - passes
+   * - R15
+     - high
+     - The descriptor queues, the queue manager's links and its descriptor rings are SRAM macros in silicon with no
+       code. Link 200 of the free list points to 201. A flip of bit 3 makes it 193, a cell of a queued frame, so the
+       next frame is written over that frame's words and cell 201 is never handed out again. Both frames reach the
+       far board with a wrong FCS and are dropped there, with nothing at the source to show why. A flipped length in
+       a descriptor moves the ingress buffer's free pointer for good.
+     - A (72,64) code on each stored descriptor and ring entry and a (15,10) code on each link, with injection
+       registers and counters. An uncorrectable link or ring entry makes the queue manager drop every queued frame,
+       counted as UNCORRECTABLE, and build the free list again. An uncorrectable backhaul descriptor drops its frame,
+       and the buffer frees words by the last read, not by a descriptor's length. Memories of 4,096 bits or less are
+       flops in silicon. The calendar queue and the destination CAM slices stay without a code.
+     - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
+       and read-out) and the rings on both boards
+     - see the run records; calendar queue and CAM open
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

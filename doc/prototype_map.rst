@@ -17,9 +17,15 @@ figures below follow from the memory sizes in the RTL and from the form that yos
 size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 146 DP16KD. The
 per-unit figures of a complete synthesis report are not yet recorded.
 
+In silicon ``fap_mem_sdp`` takes an SRAM macro for a memory of more than 4,096 bits and builds a smaller one from
+flops, because a macro that small is mostly periphery. Every macro carries a code, except the two listed as open
+below. The codes and what an uncorrectable entry does are given under Memory words and ECC in *Fronthaul aggregation
+port: specification*. The trace unit and the host bridge exist only on the prototype, so their memories have no
+silicon form.
+
 .. list-table:: Block RAM
    :header-rows: 1
-   :widths: 24 14 7 12 23 8 12
+   :widths: 20 12 6 11 20 6 7 18
 
    * - Memory
      - Unit
@@ -28,6 +34,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - Prototype form
      - EBR each
      - EBR in all
+     - Silicon form and code
    * - Ingress buffer
      - client port
      - 8
@@ -35,6 +42,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 8 EBR of 512 × 36
      - 8
      - 64
+     - macro, two (144,135)
    * - Descriptor queue
      - client port
      - 8
@@ -42,6 +50,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36, two entries per descriptor
      - 1
      - 8
+     - macro, (72,64) per descriptor
    * - Hold line
      - uplink
      - 1
@@ -49,6 +58,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 8 EBR of 512 × 36, 34 words between write and read
      - 8
      - 8
+     - macro, two (144,135)
    * - Calendar queue
      - uplink
      - 1
@@ -56,6 +66,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36
      - 1
      - 1
+     - macro, no code (open)
    * - Shared buffer
      - queue manager
      - 1
@@ -63,20 +74,23 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 32 EBR of 2048 × 9
      - 32
      - 32
+     - macro, two (144,135)
    * - Cell links, allocation and read-out copies
      - queue manager
      - 2
-     - 1024 × 10
+     - 1024 × 15
      - 1 EBR of 1024 × 18
      - 1
      - 2
+     - macro, (15,10)
    * - Descriptor rings
      - queue manager
      - 1
-     - 512 × 69
+     - 512 × 72
      - 2 EBR of 512 × 36
      - 2
      - 2
+     - macro, (72,64)
    * - Downlink buffer
      - trunk receive
      - 1
@@ -84,6 +98,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 16 EBR of 1024 × 18
      - 16
      - 16
+     - macro, two (144,135)
    * - Page links
      - trunk receive
      - 1
@@ -91,6 +106,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36
      - 1
      - 1
+     - flops (2,432 bits)
    * - Destination CAM slices
      - trunk receive
      - 6
@@ -98,6 +114,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 1 EBR of 512 × 36, two copies of 256 × 32
      - 1
      - 6
+     - macro, no code (open)
    * - Record FIFO
      - trace
      - 1
@@ -105,6 +122,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 4 EBR of 1024 × 18
      - 4
      - 4
+     - prototype only
    * - Readout buffer
      - trace
      - 1
@@ -112,6 +130,7 @@ per-unit figures of a complete synthesis report are not yet recorded.
      - 2 EBR of 512 × 36
      - 2
      - 2
+     - prototype only
    * - Total
      -
      -
@@ -119,6 +138,20 @@ per-unit figures of a complete synthesis report are not yet recorded.
      -
      -
      - 146
+     -
+
+The codes cost no EBR. The descriptor queue and the rings make room for their check bits by storing fewer bits
+(the class comes from the port, the arrival offset has 12 bits and a ring entry keeps 27 stamp bits), and a link of
+15 bits still fits a 1024 × 18 EBR.
+
+Two macros have no code yet, and both are listed as known issues:
+
+* The calendar queue holds the fronthaul frames between completion and their first read, and its order fixes the
+  fronthaul slots, so an uncorrectable entry would need a rule for the slots already booked. A code needs 7 more
+  bits per entry and a second EBR on the prototype.
+* The destination CAM slices hold one bit per entry and address slice. A flipped bit makes a lookup hit or miss the
+  wrong entry. The slices can be rebuilt from the entry store, which is flops in silicon, so a periodic rewrite from
+  the store would bound an error's life without a code.
 
 .. list-table:: EBR per unit
    :header-rows: 1
@@ -173,7 +206,9 @@ and of the host bridge are 16 words deep or less and sit in distributed RAM, whi
 Distributed RAM
 ---------------
 
-The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 each) and take no EBR.
+The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 each) and take no EBR. All of them are
+flops in silicon, either because they are written as register arrays (counter banks, head buffer, egress FIFO,
+crossing FIFOs) or because they hold 4,096 bits or less, and none carries a code.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +221,7 @@ The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 eac
    * - Counter bank
      - client port
      - 8
-     - 13 × 32
+     - 15 × 32
    * - Counter bank
      - RGMII bridge
      - 8
@@ -195,10 +230,10 @@ The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 eac
      - uplink
      - 3
      - 8 × 32
-   * - Counter banks (traffic, drops of queues 0 to 3 and 4 to 7)
+   * - Counter banks (traffic and table checks, drops of queues 0 to 3 and 4 to 7)
      - queue manager
      - 3
-     - 4 × 32, 16 × 32, 16 × 32
+     - 8 × 32, 16 × 32, 16 × 32
    * - Egress FIFO
      - uplink
      - 1
@@ -240,9 +275,7 @@ The smaller memories are mapped to distributed RAM (TRELLIS_DPR16X4, 16 × 4 eac
      - 2
      - 4 × 50, 16 × 64
 
-Memories with ECC keep it on the prototype. Only the 288-bit buffers (ingress, hold line, shared buffer, downlink)
-carry the two (144,135) codes. The descriptor queues, the calendar queue, the links, the descriptor rings, the
-counter banks and all FIFOs carry no ECC.
+The RGMII and LVDS bridges, the trace unit and the host bridge exist only on the prototype.
 
 
 Clock gates

@@ -15,17 +15,33 @@ module fap_mem_sdp #(
 );
 
 `ifdef FAP_SILICON
-  logic [WIDTH-1:0] macro_data;
-  logic             macro_read;
+  // A memory of FLOP_BITS or less is mostly periphery as a macro, so it is built from flops and carries no code.
+  localparam int FLOP_BITS = 4096;
 
-  fap_sram_sdp #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_macro (
-    .wr_clk, .wr_en, .wr_addr, .wr_data,
-    .rd_clk, .rd_en, .rd_addr, .rd_data(macro_data)
-  );
+  if (DEPTH * WIDTH <= FLOP_BITS) begin : g_flops
+    logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge rd_clk) macro_read <= rd_en;
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) memory[wr_addr] <= wr_data;
+    end
 
-  assign rd_data = (CLEAR_IDLE && !macro_read) ? '0 : macro_data;
+    always_ff @(posedge rd_clk) begin
+      if (rd_en)           rd_data <= memory[rd_addr];
+      else if (CLEAR_IDLE) rd_data <= '0;
+    end
+  end else begin : g_macro
+    logic [WIDTH-1:0] macro_data;
+    logic             macro_read;
+
+    fap_sram_sdp #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_macro (
+      .wr_clk, .wr_en, .wr_addr, .wr_data,
+      .rd_clk, .rd_en, .rd_addr, .rd_data(macro_data)
+    );
+
+    always_ff @(posedge rd_clk) macro_read <= rd_en;
+
+    assign rd_data = (CLEAR_IDLE && !macro_read) ? '0 : macro_data;
+  end
 `else
   // Block RAM. No user reads an address in the cycle it is written, so the collision bypass is left out.
   (* no_rw_check *)

@@ -293,7 +293,7 @@ module fap_queue_manager
   assign sof_cells  = cells_of(wr_words);
   assign cap_ok     = wr_cap_ok;
   assign room_ok    = wr_room_ok;
-  assign accept_sof = sof && cap_ok && room_ok && !fenced && !alloc_lost;
+  assign accept_sof = sof && cap_ok && room_ok && !fenced;
   assign store      = wr_valid && (sof ? accept_sof : in_store) && !fenced && !alloc_lost;
   assign lost_eof   = wr_valid && eof && !sof && in_store && (fenced || alloc_lost);
   assign half_now   = sof ? 1'b0 : !in_half;
@@ -307,7 +307,7 @@ module fap_queue_manager
     enqueue_reason = DROP_CAP;
     if (sof && !accept_sof) begin
       enqueue_drop   = 1'b1;
-      enqueue_reason = (fenced || alloc_lost) ? DROP_UNCORRECTABLE : cap_ok ? DROP_FULL : DROP_CAP;
+      enqueue_reason = fenced ? DROP_UNCORRECTABLE : cap_ok ? DROP_FULL : DROP_CAP;
     end else if (bad_eof || lost_eof) begin
       enqueue_drop   = 1'b1;
       enqueue_reason = DROP_UNCORRECTABLE;
