@@ -341,7 +341,9 @@ module fap_client_rx
   // A pop comes in the cycle after the frame's last word was read, so the tail follows that read and not the
   // head's length, which a descriptor error can corrupt.
   logic       cmpl_good;
-  logic [8:0] last_read;
+  logic [8:0] last_read, popped_words;
+
+  assign popped_words = last_read + 9'd1 - tail_ptr[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)         last_read <= '0;
@@ -364,7 +366,7 @@ module fap_client_rx
       end else if (word_granted) begin
         alloc_ptr  <= alloc_ptr + 1'b1;
       end
-      if (head_pop && head_valid) tail_ptr <= tail_ptr + 10'(9'(last_read + 9'd1) - tail_ptr[8:0]);
+      if (head_pop && head_valid) tail_ptr <= tail_ptr + 10'(popped_words);
     end
   end
 

@@ -38,7 +38,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
 
 - [Specification](doc/specification.rst): the design and the derivation of its figures.
 - [Interface](doc/interface.rst): pins, core boundaries, registers, and the outcome wherever requests meet.
-- [Design review](doc/design_review.rst): findings R1 to R14 with their fixes and covering tests.
+- [Design review](doc/design_review.rst): findings R1 to R15 with their fixes and covering tests.
 - [Prototype map](doc/prototype_map.rst): every silicon memory, clock gate and divider and its prototype form.
 - [Pin plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
 - [Run records](runs/): the runs that decided something.
@@ -68,7 +68,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | accb55e, runs/12 |
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
-| Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
+| Design review findings | each has a case or run | R1 to R15, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
@@ -110,8 +110,9 @@ Figures below name the commit and the run record in `runs/` they come from.
   only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
 - The reset cases access a unit about 21 core cycles after its reset ends, not in the first cycle; only the core
   and USB requests that wait through a reset are served at the first chance.
-- The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
-  written next, so a frame dropped later for another reason moves no counter.
+- The calendar queue of the uplink and the destination CAM slices of the trunk receive unit are SRAM macros in
+  silicon and carry no check code (prototype map, Memories). Every other macro has one.
+- A corrected error in a link or table entry is not written back, so a stored error counts again at every read.
 - After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
   only once those frames have left, and fronthaul frames can be dropped as no room until then. No testbench case
   changes a class with frames queued in the downlink; only a unit bench did.
@@ -119,7 +120,7 @@ Figures below name the commit and the run record in `runs/` they come from.
   it off indefinitely.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
-  instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
+  instantiates the clock gate wrapper yet).
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
   lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
   host bridge has no time-out on a partial request.
