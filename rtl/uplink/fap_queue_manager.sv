@@ -294,8 +294,8 @@ module fap_queue_manager
   assign cap_ok     = wr_cap_ok;
   assign room_ok    = wr_room_ok;
   assign accept_sof = sof && cap_ok && room_ok && !fenced;
-  assign store      = wr_valid && (sof ? accept_sof : in_store) && !fenced && !alloc_lost;
-  assign lost_eof   = wr_valid && eof && !sof && in_store && (fenced || alloc_lost);
+  assign store      = wr_valid && (sof ? accept_sof : in_store) && !fenced;
+  assign lost_eof   = wr_valid && eof && !sof && in_store && fenced;
   assign half_now   = sof ? 1'b0 : !in_half;
   assign new_cell   = !half_now;
   assign cell_now   = sof ? free_head : (in_half ? alloc_rd_data : in_cell);
@@ -332,7 +332,9 @@ module fap_queue_manager
 
   assign data_wr_data = encoded ^ inject_mask;
 
-  assign data_wr_en    = store;
+  // A word whose cell came from a failed link is not written, because that cell can belong to a frame on the
+  // trunk. The frame is dropped by the rebuild that the failure starts.
+  assign data_wr_en    = store && !alloc_lost;
   assign data_wr_addr  = {cell_now, half_now};
   assign alloc_rd_en   = store && new_cell;
   assign alloc_rd_addr = cell_now;
