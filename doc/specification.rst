@@ -458,7 +458,7 @@ lose cells for good. The queue manager therefore rebuilds:
 
 A rebuild of a full buffer takes at most 1,056 + 1,024 cycles plus the frame on the trunk (54 µs on the prototype).
 Cells are never shared or lost, because no link read before the rebuild survives it. We accept losing up to 64 KB of
-backhaul for a double error in a link, which silicon sees far less often than a single one.
+backhaul for a double error in a link, which needs two upsets in one 15-bit link before it is read.
 
 Error injection
 ~~~~~~~~~~~~~~~

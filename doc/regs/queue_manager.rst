@@ -45,6 +45,12 @@ the cycle of a clear leaves the counter at 1.
      - Bits 11:0 words queue q may hold, bit 0 ignored (768 at reset, 24 KB). A frame of w words
        takes 2 × ceil(w/2) words. ``qm_accept`` for q is high while the queue holds at most CAP - 112
        words, the shared buffer has 112 free words and the queue's descriptor ring at most 60 frames.
+   * - 0x030 + 4q
+     - QUEUE_q
+     - RO
+     - 0x00000000
+     - Bits 11:0 words allocated to queue q. Bits 22:16 frames in the queue, the one being stored
+       included.
    * - 0x070
      - LINK_INJECT
      - RW
@@ -62,12 +68,6 @@ the cycle of a clear leaves the counter at 1.
        bit 2, bits 17:12 counting the ring writes to let pass first. Positions 0 to 3 are entry bits 0,
        21, 42 and 63, positions 4 to 7 check bits 0, 2, 5 and 7. The result is counted in RING_CORRECTED
        or RING_UNCORRECTABLE when the entry is read.
-   * - 0x030 + 4q
-     - QUEUE_q
-     - RO
-     - 0x00000000
-     - Bits 11:0 words allocated to queue q. Bits 22:16 frames in the queue, the one being stored
-       included.
 
 .. list-table:: Counters
    :header-rows: 1

@@ -1,0 +1,56 @@
+# Run 13: codes on the small tables, and the wider ECC case
+
+The descriptor queues, the queue manager's two link copies and its descriptor rings were SRAM macros in silicon with
+no code (design review R15). They now carry a (72,64), a (15,10) and a (72,64) code, and an uncorrectable link or
+ring entry makes the queue manager drop its queued frames and build the free list again. The injection registers
+take a word position, and the ecc case grew from 14 injections on board A to 36 on both boards.
+
+## Units alone
+
+`make ooc-qm ooc-client`, core clock at 52 MHz, routed. LUT-equivalents count LUT4 + 2 CCU2C + 2 DPR16X4 of the
+yosys statistics, as in runs 08 and 12. The figures before come from the RTL of accb55e, synthesized the same way.
+
+| Unit | Commit | LUT-equivalents | FF | EBR | Fmax (target) |
+|---|---|---|---|---|---|
+| Queue manager | accb55e | 5,685 | 2,931 | 36 | 72.79 (52) |
+| Queue manager | 2b661d9 | 7,129 | 3,005 | 36 | 64.37 (52) |
+| Client port receive | accb55e | 1,825 | 825 | 9 | 84.66 (52) |
+| Client port receive | 2b661d9 | 2,234 | 887 | 9 | 62.15 (52) |
+
+Both units meet their target. The queue manager's worst path ran first from the ring read through the stamp
+completion into the next-frame register (55.33 MHz). The completion moved to the head load, where it costs a
+27-bit compare per queue, and a failed allocation link now blocks only the data write, not the free count:
+
+```
+Info: Max frequency for clock 'clk': 64.37 MHz (PASS at 52.00 MHz)
+```
+
+The client port's worst path runs from the descriptor memory through the (72,64) corrector and the arrival adder
+into the head register (62.15 MHz). Each client port grew by about 400 LUT-equivalents, mostly the corrector (174
+LUT4 alone) and the encoder, so the eight ports add about 3,300 and the queue manager about 1,450.
+
+## Testbench
+
+One Verilator build per folder, two cases side by side:
+`FAP_TB_BUILD=... python3 scripts/run_tb.py run CASE --jobs 2`.
+
+```
+PASS short (332 s)
+PASS r9 (733 s)
+PASS r2 (365 s)
+```
+
+A first run of the new ecc case failed with 17 errors, all of one kind:
+
+```
+testbench: command line 253: 70000.0 ns after the traffic start reached only at 72437.2 ns
+```
+
+Both boards' register accesses go through one command stream at about 0.6 µs each, so two events of one slot armed
+at the same time ran late. Every injection check of that run passed. The case now arms one event of a slot at 64 µs
+and the other at 70 µs, and one more background burst keeps the drain after the last check.
+
+## Not run
+
+The other cases of `make tb-all`, the planted faults (`make mutants`), and place and route of the whole device were
+not run on these commits.
