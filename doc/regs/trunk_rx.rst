@@ -165,7 +165,7 @@ with an error.
      - ECC_INJECT
      - RW
      - 0
-     - Error injection into the next word written into the downlink buffer, laid out as the client
+     - Error injection into word P of the next frame written into the downlink buffer, laid out as the client
        port's ECC_INJECT. Only the words of admitted frames are written. The result is counted in
        ECC_CORRECTED or ECC_UNCORRECTABLE when the word is read.
    * - 0x040 + 4p

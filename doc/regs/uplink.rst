@@ -39,7 +39,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - HOLD_INJECT
      - RW
      - 0x00000000
-     - Error injection into the next word written into the hold line, laid out as the client port's
+     - Error injection into word P of the next frame written into the hold line, laid out as the client port's
        ECC_INJECT. The result is counted in HOLD_CORRECTED or HOLD_UNCORRECTABLE.
 
 .. list-table:: Counters
