@@ -170,7 +170,7 @@ of the repository.
        flops in silicon. The calendar queue and the destination CAM slices stay without a code.
      - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
        and read-out) and the rings on both boards
-     - see the run records; calendar queue and CAM open
+     - ecc passes with all 36 injections as specified; calendar queue and CAM slices open
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -29,6 +29,17 @@ The client port's worst path runs from the descriptor memory through the (72,64)
 into the head register (62.15 MHz). Each client port grew by about 400 LUT-equivalents, mostly the corrector (174
 LUT4 alone) and the encoder, so the eight ports add about 3,300 and the queue manager about 1,450.
 
+## Whole device
+
+`make synth pack` on 2b661d9 packs and passes its check. The codes add about 4,900 LUTs to the packed design, in
+line with the units alone, and no EBR:
+
+| | accb55e | 2b661d9 |
+|---|---|---|
+| LUTs after packing (TRELLIS_COMB) | 59,505 (71%) | 64,367 (76%) |
+| FF | 32,442 | 33,020 |
+| EBR | 146 | 146 |
+
 ## Testbench
 
 One Verilator build per folder, two cases side by side:
@@ -38,7 +49,22 @@ One Verilator build per folder, two cases side by side:
 PASS short (332 s)
 PASS r9 (733 s)
 PASS r2 (365 s)
+PASS ecc (1645 s)
 ```
+
+short, r9 and r2 ran on the RTL of 2b661d9, ecc on the same RTL with the case of 65bc9a0. All 36 injections of ecc
+end as specified: 19 frames intact, 6 stomped, 6 dropped in a queue manager (4 of them by a rebuild), 2 dropped
+for their descriptor, 2 sent as bad frames on the wire and 1 discarded for its FCS with no counter moved. The
+table and ring counters at the end, with the stomp counts:
+
+| Counter | A | B |
+|---|---|---|
+| LINK_CORRECTED, LINK_UNCORRECTABLE | 2, 3 | 1, 1 |
+| RING_CORRECTED, RING_UNCORRECTABLE | 1, 1 | 1, 1 |
+| DESC_CORRECTED, DESC_UNCORRECTABLE of port 6 | 1, 1 | 0, 1 |
+| DESC_UNCORRECTABLE of port 2 (fronthaul, frame sent) | 1 | 0 |
+| STOMPED | 4 | 2 |
+| DROP_ERROR of the trunk receive unit | 2 | 4 |
 
 A first run of the new ecc case failed with 17 errors, all of one kind:
 
