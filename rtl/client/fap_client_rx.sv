@@ -339,8 +339,9 @@ module fap_client_rx
 
   // POINTERS
   // A pop comes in the cycle after the frame's last word was read, so the tail follows that read and not the
-  // head's length, which a descriptor error can corrupt.
-  logic       cmpl_good;
+  // head's length, which a descriptor error can corrupt. With no descriptor left, every committed word is free,
+  // which also frees the words of a frame whose descriptor was dropped.
+  logic       cmpl_good, queue_idle;
   logic [8:0] last_read, popped_words;
 
   assign popped_words = last_read + 9'd1 - tail_ptr[8:0];
@@ -366,7 +367,8 @@ module fap_client_rx
       end else if (word_granted) begin
         alloc_ptr  <= alloc_ptr + 1'b1;
       end
-      if (head_pop && head_valid) tail_ptr <= tail_ptr + 10'(popped_words);
+      if (head_pop && head_valid)         tail_ptr <= tail_ptr + 10'(popped_words);
+      else if (queue_idle && !cmpl_valid) tail_ptr <= commit_ptr;
     end
   end
 
@@ -422,7 +424,7 @@ module fap_client_rx
   fap_client_rx_desc_queue u_queue (
     .clk, .rst_n, .port_class(class_q),
     .push(cmpl_valid), .push_desc(cmpl_desc),
-    .head_valid, .head_desc, .head_pop,
+    .head_valid, .head_desc, .head_pop, .idle(queue_idle),
     .inject_arm(desc_inject_write), .inject_data(reg_wdata[17:0]), .inject_status(desc_inject_status),
     .corrected(desc_corrected), .uncorrectable(desc_uncorrectable)
   );

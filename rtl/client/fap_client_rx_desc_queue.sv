@@ -12,6 +12,7 @@ module fap_client_rx_desc_queue
   output logic        head_valid,
   output fap_desc_t   head_desc,
   input  logic        head_pop,
+  output logic        idle,                 // no descriptor stored, staged, at the head or being written
 
   input  logic        inject_arm,
   input  logic [17:0] inject_data,
@@ -92,6 +93,7 @@ module fap_client_rx_desc_queue
   assign stage_ready = stage_valid || fetch_state == 2'd2;
   assign head_free   = !head_valid || head_pop;
   assign take_stage  = stage_ready && head_free;
+  assign idle        = !head_valid && stored_empty && !upper_pending && fetch_state == 2'd0 && !stage_valid;
   assign bypass      = push && head_free && !stage_ready && fetch_state == 2'd0 &&
                        stored_empty && !upper_pending;
   assign fetch_start = !stored_empty && fetch_state != 2'd1 && (!stage_ready || take_stage);
