@@ -554,7 +554,8 @@ The class is the port's, because a class write is refused unless the buffer is e
 4,095 cycles, and the client port ends a frame that takes longer as a client error, so the field cannot overflow. A
 1522-byte frame takes 476 cycles. The port frees buffer words up to the last word read for a popped frame, not by the
 head's length, so a corrupted length cannot move the free pointer. The words of a backhaul frame whose descriptor was
-dropped are freed with the next frame of the port that is read.
+dropped are freed with the next frame of the port that is read, or once no descriptor is left, when the free pointer
+takes the commit pointer.
 
 The queue manager stores data in 1,024 cells of two words. A frame takes its cells from the head of a linked free list,
 and the link memory is kept twice, so that allocation and read-out each have a read port. Each queued frame has a

@@ -16,6 +16,7 @@ yosys statistics, as in runs 08 and 12. The figures before come from the RTL of 
 | Queue manager | 2b661d9 | 7,129 | 3,005 | 36 | 64.37 (52) |
 | Client port receive | accb55e | 1,825 | 825 | 9 | 84.66 (52) |
 | Client port receive | 2b661d9 | 2,234 | 887 | 9 | 62.15 (52) |
+| Client port receive | 6b8f944 | 2,235 | 887 | 9 | 63.91 (52) |
 
 Both units meet their target. The queue manager's worst path ran first from the ring read through the stamp
 completion into the next-frame register (55.33 MHz). The completion moved to the head load, where it costs a
@@ -26,7 +27,9 @@ Info: Max frequency for clock 'clk': 64.37 MHz (PASS at 52.00 MHz)
 ```
 
 The client port's worst path runs from the descriptor memory through the (72,64) corrector and the arrival adder
-into the head register (62.15 MHz). Each client port grew by about 400 LUT-equivalents, mostly the corrector (174
+into the head register (62.15 MHz on 2b661d9). Commit 6b8f944 lets the free pointer take the commit pointer
+whenever no descriptor is left, so that the words of a backhaul frame dropped for its descriptor are not held until
+the port's next frame. Each client port grew by about 400 LUT-equivalents, mostly the corrector (174
 LUT4 alone) and the encoder, so the eight ports add about 3,300 and the queue manager about 1,450.
 
 ## Whole device
