@@ -43,6 +43,18 @@ line with the units alone, and no EBR:
 | FF | 32,442 | 33,020 |
 | EBR | 146 | 146 |
 
+`make pnr SEED=1` on the same netlist (committed flow, router1) routes in 1,884 s of router time on a shared
+machine, and every clock meets its target:
+
+```
+core_clk                        51.92 MHz  target   39.06  PASS  (routed)
+trunk_rx_clk                   105.01 MHz  target   85.73  PASS  (routed)
+88 crossing and I/O delay bounds, the longest <async> -> +rgmii_tx_clk 17.10 ns
+pnr summary: routed, 0 clocks failing
+```
+
+Seed 1 of accb55e gave 52.12 MHz on the core clock. Seeds 2 to 4 were not run.
+
 ## Testbench
 
 One Verilator build per folder, two cases side by side:
@@ -55,7 +67,17 @@ PASS r2 (365 s)
 PASS ecc (1645 s)
 ```
 
-short, r9 and r2 ran on the RTL of 2b661d9, ecc on the same RTL with the case of 65bc9a0. All 36 injections of ecc
+short, r9 and r2 ran on the RTL of 2b661d9, ecc on the same RTL with the case of 65bc9a0. All four ran again on
+the RTL of 6b8f944 and pass:
+
+```
+PASS short (249 s)
+PASS r9 (544 s)
+PASS r2 (209 s)
+PASS ecc (1233 s)
+```
+
+ All 36 injections of ecc
 end as specified: 19 frames intact, 6 stomped, 6 dropped in a queue manager (4 of them by a rebuild), 2 dropped
 for their descriptor, 2 sent as bad frames on the wire and 1 discarded for its FCS with no counter moved. The
 table and ring counters at the end, with the stomp counts:
@@ -81,5 +103,7 @@ and the other at 70 µs, and one more background burst keeps the drain after the
 
 ## Not run
 
-The other cases of `make tb-all`, the planted faults (`make mutants`), and place and route of the whole device were
-not run on these commits.
+The other 17 cases of `make tb-all`, the planted faults (`make mutants`), place and route of 6b8f944 and of seeds
+2 to 4 were not run. The silicon form of `fap_mem_sdp` (flops at 4,096 bits or less) was only linted on its own with
+a stand-in macro, because no flow defines `FAP_SILICON`. No case starts a rebuild with more than one frame queued,
+so the drop walk over several queues is untested.
