@@ -169,7 +169,7 @@ of the repository.
        and the buffer frees words by the last read, not by a descriptor's length. Memories of 4,096 bits or less are
        flops in silicon. The calendar queue and the destination CAM slices stay without a code.
      - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
-       and read-out) and the rings on both boards
+       and read-out) and the rings on both boards, and rebuild, a rebuild with four frames queued
      - ecc passes with all 36 injections as specified; calendar queue and CAM slices open
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest

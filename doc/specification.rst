@@ -1170,6 +1170,10 @@ simulated training times are not those of the image.
        Each corrected or uncorrectable counter steps by exactly the expected amount, the totals match at the end, and
        the frame arrives intact, stomped, dropped at the queue manager or the client port, or as a bad frame on the
        wire as the ECC rules above give.
+   * - rebuild
+     - Four staggered 512-byte fronthaul ports hold four 1000-byte backhaul frames of port 4 in the queue manager. A
+       double flip into the allocation link read of the fifth frame starts a rebuild. The five frames are dropped as
+       UNCORRECTABLE, LINK_UNCORRECTABLE steps by one, and no fronthaul frame moves.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

@@ -549,7 +549,8 @@ class EccInjections:
         fate = expect["fate"]
         on_trunk = self.trunk[source].get(passed if fate == "stomped" else digest)
         client = next((frame for frame in self.clients[source] if frame.hash == digest), None)
-        result = {"name": name, "fate": fate, "client": client, "trunk": on_trunk}
+        result = {"name": name, "fate": fate, "client": client, "trunk": on_trunk,
+                  "queue_drops": expect.get("queue_drops", 1)}
         self.results.append(result)
         if fate in ("stomped", "error_on_wire", "discarded"):
             self.lost.add(digest)
@@ -664,7 +665,8 @@ class EccInjections:
             if not stomped <= errors <= stomped + windows.link_errors[other(board)]:
                 run.error(f"ecc: {other(board)} dropped {errors} frames for err, {stomped} stomped frames sent")
             for port in range(8):
-                drops = sum(1 for result in self.results if result["fate"] == "dropped" and
+                # A rebuild also drops the frames queued at the time, which an event names as queue_drops.
+                drops = sum(result["queue_drops"] for result in self.results if result["fate"] == "dropped" and
                             result["client"] is not None and (result["client"].board, result["client"].port) ==
                             (board, port))
                 found = values.get((board, f"qm{port}.uncorrectable"), 0)

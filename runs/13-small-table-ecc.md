@@ -101,9 +101,20 @@ Both boards' register accesses go through one command stream at about 0.6 µs ea
 at the same time ran late. Every injection check of that run passed. The case now arms one event of a slot at 64 µs
 and the other at 70 µs, and one more background burst keeps the drain after the last check.
 
+The ecc case rebuilds the queue manager only with its target queued. A new case, rebuild, holds four 1000-byte
+frames of port 4 behind staggered 512-byte fronthaul and starts a rebuild from a double flip into the allocation
+link read of the fifth. On 6b8f944, with the scoreboard of this commit:
+
+```
+PASS rebuild (332 s)
+```
+
+DROP_4_UNCORRECTABLE ends at 5 and LINK_UNCORRECTABLE at 1, the sixth frame, which arrives after the rebuild,
+leaves on the trunk once the fronthaul ends, and all 320 fronthaul frames match the model.
+
 ## Not run
 
-The other 17 cases of `make tb-all`, the planted faults (`make mutants`), place and route of 6b8f944 and of seeds
+The other 17 cases of `make tb-all` before rebuild, the planted faults (`make mutants`), place and route of 6b8f944 and of seeds
 2 to 4 were not run. The silicon form of `fap_mem_sdp` (flops at 4,096 bits or less) was only linted on its own with
-a stand-in macro, because no flow defines `FAP_SILICON`. No case starts a rebuild with more than one frame queued,
-so the drop walk over several queues is untested.
+a stand-in macro, because no flow defines `FAP_SILICON`. No case starts a rebuild with frames queued in more than one
+queue, so the drop walk from one queue to the next with frames in both is untested.
