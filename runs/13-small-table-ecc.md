@@ -110,7 +110,7 @@ PASS rebuild (332 s)
 ```
 
 DROP_4_UNCORRECTABLE ends at 5 and LINK_UNCORRECTABLE at 1, the sixth frame, which arrives after the rebuild,
-leaves on the trunk once the fronthaul ends, and all 320 fronthaul frames match the model.
+leaves on the trunk, and all 320 fronthaul frames match the model.
 
 ## Not run
 
