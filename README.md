@@ -43,7 +43,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
 
 - [Specification](doc/specification.rst): the design and the derivation of its figures.
 - [Interface](doc/interface.rst): pins, core boundaries, registers, and the outcome wherever requests meet.
-- [Design review](doc/design_review.rst): findings R1 to R14 with their fixes and covering tests.
+- [Design review](doc/design_review.rst): findings R1 to R15 with their fixes and covering tests.
 - [Prototype map](doc/prototype_map.rst): every silicon memory, clock gate and divider and its prototype form.
 - [Pin plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
 - [I/O timing budgets](doc/io_budget.rst): RGMII, trunk, HyperRAM and USB FIFO windows from the Trellis cell figures
@@ -79,6 +79,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Destination table alone, a lookup in every cycle | passes | 51,189 lookups checked; a lone entry reaches lookups after 7 cycles, one behind 31 waiting after 313 to 315 against the bound of 348 | 6465a5b, `make unit-lookup`, runs/13 |
 | Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching, r5, reset_core and ecc pass on the same RTL, the other 15 cases were not run on it | 6465a5b, runs/13 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
+| Design review findings | each has a case or run | R1 to R15, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
 | Utilization | fits, above plan | 59,505 of 83,640 LUTs after packing (71%), 32,442 FF, 146 of 208 EBR (70%), 16 of 56 DCCA | accb55e, runs/12 |
@@ -144,5 +145,19 @@ Figures below name the commit and the run record in `runs/` they come from.
   delay calibration is needed. The USB FIFO misses in both directions (output setup by 4.17 ns) because its pins use
   no I/O registers; inputs need falling-edge I/O registers and outputs rising-edge ones. The primary clock insertion
   (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB figure are assumed (I/O timing budgets).
+- The calendar queue of the uplink and the destination CAM slices of the trunk receive unit are SRAM macros in
+  silicon and carry no check code (prototype map, Memories). Every other macro has one.
+- A corrected error in a link or table entry is not written back, so a stored error counts again at every read.
+- After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
+  only once those frames have left, and fronthaul frames can be dropped as no room until then. No testbench case
+  changes a class with frames queued in the downlink; only a unit bench did.
+- A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
+  it off indefinitely.
+- Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
+- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
+  instantiates the clock gate wrapper yet).
+- Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
+  lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
+  host bridge has no time-out on a partial request.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
