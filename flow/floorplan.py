@@ -12,7 +12,7 @@ ROWS = {
          (26, 38, r"u_core\.g_client\[4\]\."), (39, 51, r"u_core\.g_client\[5\]\.")],
     70: [(0, 35, r"u_core\.u_queue_manager\."), (36, 51, r"u_core\.u_trunk_rx\.u_buffer\.")],
     # The hold line sits in the middle of the bottom row, below the read mux and the scheduler.
-    82: [(10, 22, r"u_core\.u_uplink\."), (36, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
+    82: [(10, 22, r"u_core\.u_uplink\."), (33, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
          (46, 51, r"u_trace\.")],
 }
 
