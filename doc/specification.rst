@@ -563,7 +563,7 @@ Training
 Each receive lane has a DELAYF in front of an IDDR71B. The training state is in the TRAINING register of the trunk
 LVDS receive unit, and the states run in this order:
 
-#. SETTLE: 16 cycles after the link side reset.
+#. SETTLE: 16 cycles after the unit's own link side reset (see Receive structure).
 #. LOAD and START: every delay is loaded to tap 0 and moved to the start tap of this attempt (64, 56, 72 or 48).
 #. ACQUIRE: all lanes slip their 7-bit word boundary together, once per period, until two lanes show their marker in
    one cycle, which places the search window. An attempt fails after 7 periods without that.
@@ -587,10 +587,45 @@ needs no help from the host. The tap size of the DELAYF is an assumed device fig
 timing budget.
 
 Once up, training restarts when one lane misses its marker in 4 periods in a row, when 16 blocks between two markers
-fail their check code, or when CONTROL bit 0 of the receive unit is written. A restart lowers ``link_up``, resets the
+fail their check code, or when CONTROL bit 0 of the receive unit is written. The failure count restarts at the marker
+check, and a failure reported in that same cycle counts towards the new period. A restart lowers ``link_up``, resets the
 receive FIFO, which raises ``core_flush``, and starts at LOAD. While the link is up, a block whose check code fails or
 whose kind is marker is passed on as a data word with eof and err set, so the frame it belongs to is dropped
 downstream, and it is counted in CHECK_FAILURES.
+
+Receive structure
+-----------------
+
+The 18 receive lanes span about 60 rows of the right edge of the device, so every signal between a lane and the
+centre of the receive unit leaves a flop and enters a flop. Each lane has its own copy of the delay, slip, deskew,
+key and assembly commands, its marker detection, its 15 bits of the block being assembled and its share of the check
+code. The training and the block check sit in the centre and see the lanes only through these registers.
+
+* The unit synchronizes ``link_rst_n`` again in three flops, active high, and the last of them drives the reset pins
+  of the whole link side with no inverter between. The link side leaves reset three link cycles after
+  ``link_rst_n`` rises, and SETTLE counts from there.
+* The training registers each of its inputs (raw and aligned markers, block failures, the retrain request) before
+  using it, and its states are one-hot. The window, the action point and the marker check are decoded one word early
+  and registered.
+* A command reaches the pins or the lane datapath one cycle after the training issues it, and a lane's marker
+  reaches the training's decision two cycles after the lane registers it. The training's period counter therefore
+  runs two words ahead of the lanes' deskewed words. The deskewed marker ends at period word 2, which the counter
+  shows as word 4, and the aligned markers are checked at counter word 6. Before lock the counter is placed so that
+  raw markers reach the training at word 25. The window covers words 21 to 29 and actions come at word 36.
+* Delay moves are registered once more inside the training, and the mover stays busy for 8 cycles after its last
+  move. A state that waits for the mover therefore sees markers sampled with the new taps.
+* The block check copies the lanes' bits and check shares in the cycle after assembly, compares the check code in the
+  next cycle and decides the write in the third, while the copy still holds the block. The write itself is
+  registered once more in front of the FIFO.
+
+A slip of every lane in ACQUIRE reaches the deserializers two cycles after the decision, and a coincidence reaches
+the decision four cycles after the last marker word leaves the deserializer. A coincidence seen in the cycle after the
+decision or in the 7 cycles that follow therefore comes from words taken before that slip, and every lane is one
+position past it. The training then sends 6 more slips, 4 cycles apart, which bring each lane back to the word
+boundary at which the markers coincided, because 7 slips restore it, and places the window as usual. Without this,
+SLIP would need up to 6 more marker periods. The 7-cycle bound comes from the IDDR71B model of the testbench. On the
+device it rests on the same published measurement as the bit order, and no testbench case is known to reach this
+path, because the markers must fall within those 8 cycles of the action point.
 
 Rate matching
 -------------
@@ -599,7 +634,10 @@ The transmitter runs from the same oscillator as its core and has room for 39.95
 words/s. It sends a fill block whenever its FIFO is empty, so it needs no other rate matching.
 
 The receiver drops fill blocks before its FIFO to the core. It keeps an estimate of the FIFO level (16 words) from
-its writes and from tokens that the core side returns for each word read.
+its writes and from tokens that the core side returns for each word read. Writes, returned tokens and the thresholds
+are registered, so a drop decision does not yet see the words decided in the 3 cycles before it. Blocks come at most
+every second cycle, so at most 2 words are missing from the estimate, and the 4 words above the drop threshold absorb
+them. A token counts a cycle late, which errs towards a high estimate.
 
 * The far core may run up to 200 ppm faster. From an estimated level of 12 the receiver drops idle words.
 * The far core may run slower. While the estimate is at or below 4, the core side holds an idle word at the FIFO head,
@@ -1088,6 +1126,11 @@ simulated training times are not those of the image.
      - Three one-bit slips of single lanes on running links, on an idle trunk and under fronthaul of zero IQ
        samples. Each link must drop, retrain with its clock running and be up again within 10 ms, and no frame with a
        wrong payload may be delivered.
+   * - marker_fault
+     - The cable inverts the marker bits of one lane, and nothing else, in 6 marker periods in a row on a running
+       link, once on an idle trunk and once under fronthaul of zero IQ samples. Each receiver must leave lock by the
+       missed-marker rule (MARKERS_MISSED exactly 4, CHECK_FAILURES below 16) within one period of the fourth
+       corrupted marker, be up again within 10 ms and then carry traffic, with no wrong payload delivered.
    * - bursty
      - Four fronthaul ports send bursts of three 1200-byte frames per radio symbol, with backhaul at under half of the
        capacity that fronthaul leaves free. No backhaul drop, and every fronthaul delay as the model predicts.

@@ -303,6 +303,9 @@ module fap_tb_top;
     end else if (command == "slip") begin
       void'($fscanf(command_fd, "%d %d %f", direction, lane, number));
       u_cable.shift(direction, lane, number);
+    end else if (command == "marker_fault") begin
+      void'($fscanf(command_fd, "%d %d %d", direction, lane, value));
+      u_cable.corrupt_markers(direction, lane, value);
     end else if (command == "replace") begin
       void'($fscanf(command_fd, "%d", direction));
       u_cable.replace(direction);

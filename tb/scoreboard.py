@@ -128,6 +128,12 @@ class Windows:
             relinked = poll_time(run, f"sliplink_{receiver}_{fields[2]}", time)
             self.link.append((source, time - 3000.0, (relinked or time) + 3000.0))
             self.link_errors[receiver] += 2
+        for fields in run.kind("MARKERARM"):
+            direction, time = int(fields[1]), float(fields[4])
+            source, receiver = ("a", "b") if direction == 0 else ("b", "a")
+            relinked = poll_time(run, f"mfaultlink_{receiver}_{fields[2]}", time)
+            self.link.append((source, time - 3000.0, (relinked or time) + 3000.0))
+            self.link_errors[receiver] += 2
         go = [float(fields[1]) for fields in run.kind("GO")]
         for fields in run.log["CRST"]:
             if go and fields[2] == "0" and float(fields[3]) >= go[0]:
@@ -712,6 +718,52 @@ def check_slips(run):
             run.error(f"slip into {receiver}: no retraining counted")
 
 
+def check_marker_faults(run):
+    # Markers corrupted alone must take the link down by the missed-marker rule, not the check-failure rule.
+    arms = run.kind("MARKERARM")
+    expected = [event for event in run.settings.get("events", []) if event["do"] == "marker_fault"]
+    if len(arms) != len(expected):
+        run.error(f"{len(arms)} marker faults logged for {len(expected)} marker fault events")
+    period_us = run.checks.get("marker_period_us", 128 * 2195 / 1024 / 85.714)
+    accessed = {(fields[1], fields[2]): int(fields[6], 16) for fields in run.kind("ACCESS") if fields[5] == "00"}
+    for fields in arms:
+        direction, lane, periods, time = int(fields[1]), fields[2], int(fields[3]), float(fields[4])
+        receiver = "b" if direction == 0 else "a"
+        tag = f"{receiver}_{lane}"
+        hits = [float(item[4]) for item in run.kind("MARKERFAULT")
+                if int(item[1]) == direction and item[2] == lane and float(item[4]) >= time]
+        if len(hits) < periods:
+            run.error(f"marker fault into {receiver}: {len(hits)} of {periods} markers corrupted")
+            continue
+        down = poll_time(run, f"mfaultdown_{tag}", time)
+        up = poll_time(run, f"mfaultlink_{tag}", time)
+        if down is None or up is None:
+            run.error(f"marker fault on lane {lane} into {receiver}: link down at {down}, up at {up}")
+            continue
+        fourth = hits[3]
+        run.stats[f"marker_fault_{tag}"] = {"first_us": round((hits[0] - time) / 1000.0, 2),
+                                            "down_after_fourth_us": round((down - fourth) / 1000.0, 2),
+                                            "up_us": round((up - time) / 1000.0, 1)}
+        # the fourth missed marker takes the link down, within a period and the register poll
+        if down < fourth or down - fourth > 1000.0 * (period_us + run.checks.get("poll_slack_us", 5.0)):
+            run.error(f"marker fault into {receiver}: link went down {(down - fourth) / 1000.0:.1f} us after "
+                      f"the fourth corrupted marker")
+        if up - time > 10.0e6:
+            run.error(f"marker fault into {receiver}: link back only {(up - time) / 1.0e6:.2f} ms after the fault")
+        failures = accessed.get((receiver, f"mfailures_{tag}"))
+        missed = accessed.get((receiver, f"mmissed_{tag}"))
+        retrains = accessed.get((receiver, f"mretrains_{tag}"))
+        if failures is None or missed is None or retrains is None:
+            run.error(f"marker fault into {receiver}: training counters not read")
+            continue
+        run.stats[f"marker_fault_{tag}"].update({"missed": missed, "failures": failures, "retrains": retrains})
+        if missed != 4 or failures >= 16:
+            run.error(f"marker fault into {receiver}: link left lock with {failures} check failures and {missed} "
+                      f"missed markers, expected exactly 4 missed markers and fewer than 16 failures")
+        if retrains < 1:
+            run.error(f"marker fault into {receiver}: no retraining counted")
+
+
 # WHOLE RUN
 def check_run(run_dir):
     run = Run(run_dir)
@@ -746,6 +798,7 @@ def check_run(run_dir):
         run.error("no counters were read")
     check_values(run, values)
     check_slips(run)
+    check_marker_faults(run)
     check_core_resets(run, values)
 
     if run.settings.get("trace"):

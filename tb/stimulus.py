@@ -260,6 +260,8 @@ def event_commands(settings, event):
         return ecc_commands(event, board, at)
     if kind == "slip":
         return [(at, slip_commands(settings, event, direction))]
+    if kind == "marker_fault":
+        return [(at, marker_fault_commands(settings, event, direction))]
     raise ValueError(f"unknown event {kind}")
 
 
@@ -391,6 +393,21 @@ def slip_commands(settings, event, direction):
     return lines
 
 
+def marker_fault_commands(settings, event, direction):
+    """One lane's markers corrupted for some periods on a running link, and the receiver's recovery."""
+    receiver = "b" if direction == 0 else "a"
+    tag = f"{receiver}_{event['lane']}"
+    return [f"access {receiver} w {LVDS_RX_MARKERS_MISSED:04x} 00000000 00 clear_mmissed_{tag}",
+            f"access {receiver} w {LVDS_RX_CHECK_FAILURES:04x} 00000000 00 clear_mfailures_{tag}",
+            f"access {receiver} w {LVDS_RX_RETRAINS:04x} 00000000 00 clear_mretrains_{tag}",
+            f"marker_fault {direction} {event['lane']} {event['periods']}",
+            link_poll(receiver, 0, 1000.0 * event.get("down_limit_us", 100.0), f"mfaultdown_{tag}", 200.0),
+            link_poll(receiver, 1, 1000.0 * settings["link_timeout_us"], f"mfaultlink_{tag}"),
+            f"access {receiver} r {LVDS_RX_CHECK_FAILURES:04x} x 00 mfailures_{tag}",
+            f"access {receiver} r {LVDS_RX_MARKERS_MISSED:04x} x 00 mmissed_{tag}",
+            f"access {receiver} r {LVDS_RX_RETRAINS:04x} x 00 mretrains_{tag}"]
+
+
 def commands(settings, run_dir, per_port):
     lines = []
     for board in BOARDS:
@@ -477,7 +494,7 @@ def commands(settings, run_dir, per_port):
 
 def time_limit_ns(settings, last):
     extra = settings["trace_flush_us"] + 2000.0 if settings["trace"] else 0.0
-    relinks = sum(1 for event in settings["events"] if event["do"] in ("pull", "slip") or
+    relinks = sum(1 for event in settings["events"] if event["do"] in ("pull", "slip", "marker_fault") or
                   event.get("domain") in ("trunk_tx", "trunk_rx"))
     return 1000.0 * (2 * settings["link_timeout_us"] * (1 + relinks) + last / 1000.0 + settings["drain_us"] +
                      2000.0 + extra + 500.0)

@@ -41,7 +41,8 @@ STATUS is on the core side. Every other register is on the link side and is reac
 handshake, so its acknowledge comes 8 to 16 core cycles after the request. An access that finds
 the link side in reset or without a clock completes with an error after 64 core cycles. The
 counters and the word-lost flag are reset by the core side reset only. TRAINING and the lane
-registers are reset by the link side reset.
+registers are reset by the link side reset. Both read copies of the training and lane state
+that are one link cycle old.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,8 @@ registers are reset by the link side reset.
      - Meaning
    * - 0
      - SETTLE
-     - Waiting 16 cycles after the link side reset.
+     - Waiting 16 cycles after the unit's own link side reset, which ends three link cycles
+       after ``link_rst_n`` rises.
    * - 1
      - LOAD
      - Delays loaded to tap 0, then moved to the start tap.
@@ -172,4 +174,4 @@ registers are reset by the link side reset.
      - The marker was in place at one eye scan point at least.
    * - 25
      - CFLAG
-     - DELAYF CFLAG now.
+     - DELAYF CFLAG, registered at the lane, two link cycles old.

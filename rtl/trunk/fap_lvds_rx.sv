@@ -44,128 +44,176 @@ module fap_lvds_rx #(
   localparam logic [5:0] WORD_LANES          = 6'h10;   // eighteen lane registers from 0x40
   localparam int         COUNTERS            = 5;
 
+  // LINK SIDE RESET
+  // The link side reset comes through logic from sources far apart on the device, so it is
+  // synchronized again here, active high, and the last of three flops drives the reset pins of
+  // the whole link side with no inverter between. The release comes three link cycles later.
+  // keep: synthesis would otherwise merge the three flops with other copies of the same input.
+  logic [2:0] unit_stages;
+  logic       unit_reset;
+
+  (* keep *)
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) unit_stages <= '1;
+    else             unit_stages <= {unit_stages[1:0], 1'b0};
+  end
+
+  assign unit_reset = unit_stages[2];
+
   // TRAINING
-  logic             block_checked, block_failed;
-  logic             retrain_request;
+  // Signals between the lanes, the training, the block check and the link side registers leave a
+  // flop and enter a flop, because the lanes span the whole right edge of the device.
+  logic             block_failed, retrain_request;
   logic [LANES-1:0] marker_raw, marker_aligned;
-  logic [LANES-1:0] deskew;
-  logic [7:0]       group;
-  logic [3:0]       step;
-  logic             tail;
+  logic [LANES-1:0] move, slip, deskew;
+  logic             load;
+  logic             assemble, marker_block;
+  logic [SCRAMBLER_BITS-1:0] key;
+  logic [2:0]       offset;
   logic             up, datapath_enable, training_start, markers_missed;
   logic [3:0]       state_code;
   logic [1:0]       attempt;
   logic [LANES-1:0] lane_seen;
   logic [3:0]       eye_first [LANES];
   logic [3:0]       eye_last [LANES];
-  logic [2:0]       slips [LANES];
 
   fap_lvds_rx_train u_train (
-    .clk(link_clk), .rst_n(link_rst_n),
-    .marker_raw, .marker_aligned, .block_checked, .block_failed, .retrain_request,
-    .delay_move, .delay_load, .bitslip, .deskew,
-    .group, .step, .tail,
+    .clk(link_clk), .reset(unit_reset),
+    .marker_raw, .marker_aligned, .block_failed, .retrain_request,
+    .move, .load, .slip, .deskew, .key, .assemble, .offset, .marker_block,
     .up, .datapath_enable, .training_start, .markers_missed,
-    .state_code, .attempt, .lane_seen, .eye_first, .eye_last, .slips
+    .state_code, .attempt, .lane_seen, .eye_first, .eye_last
   );
 
   assign delay_direction = {18{DELAY_UP}};
 
   // LANES
-  // The key register runs one word ahead of the deskewed words, so it restarts two words before
-  // the period ends.
-  logic [SCRAMBLER_BITS-1:0] key;
-  logic [6:0]                word0 [LANES];
-  logic [6:0]                word1 [LANES];
-  logic [6:0]                word2 [LANES];
+  // Each lane also forms its share of the check code, so the check after the copy is a short
+  // tree. The masks leave out the check field itself.
+  localparam logic [269:0] LANE_MASK0 = 270'(CHECK_MASK0);
+  localparam logic [269:0] LANE_MASK1 = 270'(CHECK_MASK1);
+  localparam logic [269:0] LANE_MASK2 = 270'(CHECK_MASK2);
+  localparam logic [269:0] LANE_MASK3 = 270'(CHECK_MASK3);
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n)
-      key <= SCRAMBLER_SEED;
-    else if (tail && step == 4'(TAIL_STEPS - 2))
-      key <= SCRAMBLER_SEED;
-    else
-      key <= scrambler_next(key);
-  end
+  logic [14:0]      lane_block [LANES];
+  logic [3:0]       lane_check [LANES];
+  logic [2:0]       slips [LANES];
+  logic [LANES-1:0] cflag;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    fap_lvds_rx_lane #(.MARKER(MARKERS[LANE_BLOCK*i +: LANE_BLOCK])) u_lane (
-      .clk(link_clk), .bits(lane_bits[i]), .delay(deskew[i]), .key(key[3*i +: LANE_WORD]),
-      .marker_raw(marker_raw[i]), .marker_aligned(marker_aligned[i]),
-      .word0(word0[i]), .word1(word1[i]), .word2(word2[i])
+    fap_lvds_rx_lane #(
+      .MARKER(MARKERS[LANE_BLOCK*i +: LANE_BLOCK]),
+      .CHECK({LANE_MASK3[LANE_BLOCK*i +: LANE_BLOCK], LANE_MASK2[LANE_BLOCK*i +: LANE_BLOCK],
+              LANE_MASK1[LANE_BLOCK*i +: LANE_BLOCK], LANE_MASK0[LANE_BLOCK*i +: LANE_BLOCK]})
+    ) u_lane (
+      .clk(link_clk), .reset(unit_reset), .bits(lane_bits[i]), .cflag(delay_cflag[i]),
+      .move_command(move[i]), .load_command(load), .slip_command(slip[i]),
+      .deskew_command(deskew[i]), .key_command(key[3*i +: LANE_WORD]),
+      .assemble_command(assemble), .offset_command(offset),
+      .delay_move(delay_move[i]), .delay_load(delay_load[i]), .bitslip(bitslip[i]),
+      .marker_raw(marker_raw[i]), .marker_aligned(marker_aligned[i]), .block(lane_block[i]),
+      .check(lane_check[i]),
+      .slips(slips[i]), .cflag_seen(cflag[i])
     );
   end
 
-  // BLOCK ASSEMBLY
-  // Block b of a group is complete with word 2b+2 of the group; see the transmit gearbox.
-  logic [2:0]   offset;
-  logic         complete, marker_block;
+  // BLOCK CHECK
+  // The block check keeps copies of the assembly command and the training outputs, kept apart
+  // from the lanes' copies in synthesis. A block is copied from the lanes in the cycle
+  // after assembly, its check code is compared in the cycle after that and the write is decided
+  // in the third cycle, while the copy still holds it.
+  logic         check_assemble, check_marker, check_enable, check_up;
+  logic         taken, copied, compared;
   logic [269:0] block;
+  logic [3:0]   block_check [LANES];
+  logic [3:0]   check_sum;
+  logic         check_ok;
 
-  assign offset       = step[3:1] - 3'd1;
-  assign complete     = !step[0] && step != '0 && offset < (tail ? 3'(TAIL_BLOCKS) : 3'd7);
-  assign marker_block = group == '0 && step == 4'd2;
+  (* keep *)
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
+      check_assemble <= 1'b0;
+      check_marker   <= 1'b0;
+      check_enable   <= 1'b0;
+      check_up       <= 1'b0;
+      taken          <= 1'b0;
+      copied         <= 1'b0;
+      compared       <= 1'b0;
+      check_ok       <= 1'b0;
+    end else begin
+      check_assemble <= assemble;
+      check_marker   <= marker_block;
+      check_enable   <= datapath_enable;
+      check_up       <= up;
+      taken          <= check_assemble && !check_marker && check_enable;
+      copied         <= taken;
+      compared       <= copied;
+      check_ok       <= check_sum == block[269:266];
+    end
+  end
 
   always_ff @(posedge link_clk) begin
-    if (complete) begin
+    if (taken) begin
       for (int i = 0; i < LANES; i++) begin
-        for (int p = 0; p < LANE_WORD; p++) begin
-          block[LANE_BLOCK*i + p]             <= p >= int'(offset) ? word2[i][p] : word0[i][p];
-          block[LANE_BLOCK*i + LANE_WORD + p] <= word1[i][p];
-        end
-        block[LANE_BLOCK*i + LANE_BLOCK - 1] <= word0[i][offset];
+        block[LANE_BLOCK*i +: LANE_BLOCK] <= lane_block[i];
+        block_check[i]                    <= lane_check[i];
       end
     end
   end
 
-  // BLOCK CHECK
-  // The block register holds for at least two cycles, so the check code is compared in the
-  // cycle after assembly and the word is written in the cycle after that.
-  logic checked1, checked2, check_ok;
-
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      checked1 <= 1'b0;
-      checked2 <= 1'b0;
-      check_ok <= 1'b0;
-    end else begin
-      checked1 <= complete && !marker_block && datapath_enable;
-      checked2 <= checked1;
-      check_ok <= check_code(block[265:0]) == block[269:266];
-    end
+  always_comb begin
+    check_sum = '0;
+    for (int i = 0; i < LANES; i++) check_sum = check_sum ^ block_check[i];
   end
+
+`ifndef SYNTHESIS
+  // The check uses the reset as a clocked disable, which lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge link_clk) disable iff (unit_reset)
+                   !copied || check_sum == check_code(block[265:0]))
+    else $error("LVDS receive: the lanes' check code shares differ from the block's check code");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   logic [1:0] kind;
   logic       bad, fill, idle, drop_idle, write_word;
   logic       level_high;
 
-  assign kind          = block[KIND_LSB +: 2];
-  assign bad           = !check_ok || kind == KIND_MARKER;
-  assign fill          = !bad && kind == KIND_FILL;
-  assign idle          = !bad && kind == KIND_IDLE;
-  assign drop_idle     = idle && level_high;
-  assign write_word    = checked2 && up && !fill && !drop_idle;
-  assign block_checked = checked2;
-  assign block_failed  = bad;
+  assign kind       = block[KIND_LSB +: 2];
+  assign bad        = !check_ok || kind == KIND_MARKER;
+  assign fill       = !bad && kind == KIND_FILL;
+  assign idle       = !bad && kind == KIND_IDLE;
+  assign drop_idle  = idle && level_high;
+  assign write_word = compared && check_up && !fill && !drop_idle;
 
   // CROSSING TO THE CORE
-  // The crossing is reset whenever blocks are not being checked, so a lost link flushes it.
+  // The crossing is reset whenever blocks are not being checked, so a lost link flushes it. Its
+  // write port is registered, so the memory, which the core side reads too, may be placed away
+  // from the block check.
   logic         fifo_rst_n;
+  logic         fifo_write;
   logic         fifo_wr_ready, fifo_wr_flush;
   logic [265:0] fifo_wr_data;
   logic         fifo_pop, fifo_valid, fifo_rd_flush;
   logic [265:0] fifo_rd_data;
   logic         token_ready, token_valid;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) fifo_rst_n <= 1'b0;
-    else             fifo_rst_n <= datapath_enable;
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
+      fifo_rst_n <= 1'b0;
+      fifo_write <= 1'b0;
+    end else begin
+      fifo_rst_n <= check_enable;
+      fifo_write <= write_word;
+    end
   end
 
-  assign fifo_wr_data = {bad ? STOMP_PAYLOAD[265:256] : block[265:256], block[255:0]};
+  always_ff @(posedge link_clk) begin
+    if (write_word) fifo_wr_data <= {bad ? STOMP_PAYLOAD[265:256] : block[265:256], block[255:0]};
+  end
 
   fap_async_fifo #(.WIDTH(266), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
-    .wr_clk(link_clk), .wr_rst_n(fifo_rst_n), .wr_en(write_word), .wr_data(fifo_wr_data),
+    .wr_clk(link_clk), .wr_rst_n(fifo_rst_n), .wr_en(fifo_write), .wr_data(fifo_wr_data),
     .wr_ready(fifo_wr_ready), .wr_flush(fifo_wr_flush),
     .rd_clk(core_clk), .rd_rst_n(core_rst_n), .rd_en(fifo_pop), .rd_valid(fifo_valid),
     .rd_data(fifo_rd_data), .rd_flush(fifo_rd_flush)
@@ -173,11 +221,13 @@ module fap_lvds_rx #(
 
   // RATE MATCHING
   // Every word the core reads returns a token to the link side, which keeps an estimate of the
-  // FIFO level. Writes and the thresholds are registered, so the estimate lags by a cycle, which
-  // is less than the two cycles between blocks. Idle words are dropped from LEVEL_HIGH, and the
-  // reader holds an idle word at the head while the estimate is at or below LEVEL_LOW.
+  // FIFO level. Writes, returned tokens and the thresholds are registered, so a drop decision
+  // does not yet see the word decided two or three cycles before it, which the 4 words above
+  // LEVEL_HIGH absorb, and a token counts a cycle late, which errs towards a high estimate. Idle
+  // words are dropped from LEVEL_HIGH, and the reader holds an idle word at the head while the
+  // estimate is at or below LEVEL_LOW.
   logic [FIFO_DEPTH_LOG2:0] level;
-  logic                     written;
+  logic                     written, returned;
   logic                     level_low, level_low_core;
 
   // Tokens are counted, so their data and the flush outputs are not used.
@@ -194,18 +244,20 @@ module fap_lvds_rx #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
       written    <= 1'b0;
+      returned   <= 1'b0;
       level      <= '0;
       level_high <= 1'b0;
       level_low  <= 1'b1;
     end else begin
-      written <= write_word && fifo_wr_ready;
+      written  <= fifo_write && fifo_wr_ready;
+      returned <= token_valid;
       if (fifo_wr_flush)
         level <= '0;
       else
-        level <= level + (FIFO_DEPTH_LOG2+1)'(written) - (FIFO_DEPTH_LOG2+1)'(token_valid);
+        level <= level + (FIFO_DEPTH_LOG2+1)'(written) - (FIFO_DEPTH_LOG2+1)'(returned);
       level_high <= level >= (FIFO_DEPTH_LOG2+1)'(LEVEL_HIGH);
       level_low  <= level <= (FIFO_DEPTH_LOG2+1)'(LEVEL_LOW);
     end
@@ -233,14 +285,34 @@ module fap_lvds_rx #(
 
   logic link_alive, link_alive_core;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) link_alive <= 1'b0;
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) link_alive <= 1'b0;
     else             link_alive <= 1'b1;
   end
 
   fap_sync #(.WIDTH(2)) u_status_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d({link_alive, up}), .q({link_alive_core, link_up})
   );
+
+  // EVENTS
+  // Events are registered where they arise and again at the counters and the training.
+  logic block_bad, block_fill, block_idle_dropped, block_lost;
+
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
+      block_failed       <= 1'b0;
+      block_bad          <= 1'b0;
+      block_fill         <= 1'b0;
+      block_idle_dropped <= 1'b0;
+      block_lost         <= 1'b0;
+    end else begin
+      block_failed       <= compared && bad;
+      block_bad          <= compared && check_up && bad;
+      block_fill         <= compared && check_up && fill;
+      block_idle_dropped <= compared && check_up && drop_idle;
+      block_lost         <= fifo_write && !fifo_wr_ready && !fifo_wr_flush;
+    end
+  end
 
   // COUNTERS
   // Counters run on the link clock, where their events are, and are reset with the core side
@@ -249,25 +321,33 @@ module fap_lvds_rx #(
   logic                count_rst_n;
   logic [COUNTERS-1:0] count_event, count_clear;
   logic [31:0]         count_value [COUNTERS];
-  logic                word_lost, word_lost_clear;
+  logic                word_lost, word_lost_set, word_lost_clear;
 
   fap_reset_sync u_count_reset (
     .clk(link_clk), .rst_n_in(core_rst_n), .rst_n_out(count_rst_n)
   );
 
-  always_ff @(posedge link_clk or negedge count_rst_n) begin
-    if (!count_rst_n)                                        word_lost <= 1'b0;
-    else if (write_word && !fifo_wr_ready && !fifo_wr_flush) word_lost <= 1'b1;
-    else if (word_lost_clear)                                word_lost <= 1'b0;
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
+      count_event   <= '0;
+      word_lost_set <= 1'b0;
+    end else begin
+      count_event   <= {
+        training_start,                                   // retrains
+        block_idle_dropped,                               // idles dropped
+        block_fill,                                       // fill dropped
+        block_bad,                                        // check failures
+        markers_missed                                    // markers missed
+      };
+      word_lost_set <= block_lost;
+    end
   end
 
-  assign count_event = {
-    training_start,                                       // retrains
-    checked2 && up && drop_idle,                          // idles dropped
-    checked2 && up && fill,                               // fill dropped
-    checked2 && up && bad,                                // check failures
-    markers_missed                                        // markers missed
-  };
+  always_ff @(posedge link_clk or negedge count_rst_n) begin
+    if (!count_rst_n)         word_lost <= 1'b0;
+    else if (word_lost_set)   word_lost <= 1'b1;
+    else if (word_lost_clear) word_lost <= 1'b0;
+  end
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     fap_counter u_counter (
@@ -324,7 +404,7 @@ module fap_lvds_rx #(
   fap_lvds_reg_cross #(.LATENCY(2)) u_reg_cross (
     .core_clk, .core_rst_n, .start(cross_start), .write(reg_write), .addr(reg_addr[7:0]),
     .wdata(reg_wdata), .done(cross_done), .error(cross_error), .rdata(cross_rdata),
-    .link_clk, .link_rst_n, .link_req, .link_write, .link_addr, .link_wdata,
+    .link_clk, .link_rst_n(!unit_reset), .link_req, .link_write, .link_addr, .link_wdata,
     .link_error, .link_rdata
   );
 
@@ -344,8 +424,49 @@ module fap_lvds_rx #(
     assign count_clear[c] = link_req && link_write && is_counter && counter_index == 3'(c);
   end
 
-  assign retrain_request = link_req && link_write && link_addr == ADDR_CONTROL && link_wdata[0];
   assign word_lost_clear = link_req && link_write && link_addr == ADDR_CONTROL && link_wdata[1];
+
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) retrain_request <= 1'b0;
+    else             retrain_request <= link_req && link_write && link_addr == ADDR_CONTROL && link_wdata[0];
+  end
+
+  // TRAINING STATUS COPIES
+  // The register view reads copies of the training and lane status, a cycle late, so its
+  // multiplexer does not reach across the device.
+  logic [3:0]       view_state;
+  logic [1:0]       view_attempt;
+  logic             view_up;
+  logic [LANES-1:0] view_seen, view_deskew, view_cflag;
+  logic [3:0]       view_first [LANES];
+  logic [3:0]       view_last [LANES];
+  logic [2:0]       view_slips [LANES];
+
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
+      view_state   <= '0;
+      view_attempt <= '0;
+      view_up      <= 1'b0;
+      view_seen    <= '0;
+      view_deskew  <= '0;
+      view_cflag   <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        view_first[i] <= '0;
+        view_last[i]  <= '0;
+        view_slips[i] <= '0;
+      end
+    end else begin
+      view_state   <= state_code;
+      view_attempt <= attempt;
+      view_up      <= up;
+      view_seen    <= lane_seen;
+      view_deskew  <= deskew;
+      view_cflag   <= cflag;
+      view_first   <= eye_first;
+      view_last    <= eye_last;
+      view_slips   <= slips;
+    end
+  end
 
   // The lane register is gathered in the first response cycle and finished in the second.
   logic        read_lane, read_counter, read_training, read_error;
@@ -355,8 +476,8 @@ module fap_lvds_rx #(
   logic        deskew_q;
   logic        seen_q, cflag_q;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk or posedge unit_reset) begin
+    if (unit_reset) begin
       read_lane     <= 1'b0;
       read_counter  <= 1'b0;
       read_training <= 1'b0;
@@ -379,12 +500,12 @@ module fap_lvds_rx #(
                            ((is_lane || link_addr == ADDR_TRAINING) && !link_write));
         if (is_counter) counter_q <= count_value[counter_index];
         if (is_lane) begin
-          first_q  <= eye_first[lane_index];
-          last_q   <= eye_last[lane_index];
-          slips_q  <= slips[lane_index];
-          deskew_q <= deskew[lane_index];
-          seen_q   <= lane_seen[lane_index];
-          cflag_q  <= delay_cflag[lane_index];
+          first_q  <= view_first[lane_index];
+          last_q   <= view_last[lane_index];
+          slips_q  <= view_slips[lane_index];
+          deskew_q <= view_deskew[lane_index];
+          seen_q   <= view_seen[lane_index];
+          cflag_q  <= view_cflag[lane_index];
         end
       end
       link_error <= read_error;
@@ -394,7 +515,7 @@ module fap_lvds_rx #(
       else if (read_counter)
         link_rdata <= counter_q;
       else if (read_training)
-        link_rdata <= {23'b0, word_lost, 1'b0, up, attempt, state_code};
+        link_rdata <= {23'b0, word_lost, 1'b0, view_up, view_attempt, view_state};
       else
         link_rdata <= '0;
     end

@@ -1,23 +1,21 @@
 // Receive link training: word slip, eye scan, deskew, period lock and link monitoring.
 module fap_lvds_rx_train (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        reset,
   input  logic [17:0] marker_raw,
   input  logic [17:0] marker_aligned,
-  input  logic        block_checked,      // a non-marker block was checked
-  input  logic        block_failed,       // with block_checked: the block is bad
+  input  logic        block_failed,       // one cycle per checked block that failed
   input  logic        retrain_request,
 
-  // input delays and deserializers
-  output logic [17:0] delay_move,
-  output logic [17:0] delay_load,
-  output logic [17:0] bitslip,
+  // commands to the lanes
+  output logic [17:0] move,
+  output logic        load,
+  output logic [17:0] slip,
   output logic [17:0] deskew,             // lanes delayed by one word
-
-  // period position of the deskewed words
-  output logic [7:0]  group,
-  output logic [3:0]  step,
-  output logic        tail,
+  output logic [57:0] key,                // descrambler key of the period word at the counter
+  output logic        assemble,
+  output logic [2:0]  offset,
+  output logic        marker_block,
 
   output logic        up,
   output logic        datapath_enable,    // blocks are checked
@@ -29,15 +27,16 @@ module fap_lvds_rx_train (
   output logic [1:0]  attempt,
   output logic [17:0] lane_seen,
   output logic [3:0]  eye_first [18],
-  output logic [3:0]  eye_last [18],
-  output logic [2:0]  slips [18]
+  output logic [3:0]  eye_last [18]
 );
 
   import fap_lvds_pkg::*;
 
-  localparam int SCAN_STEP  = 8;         // taps between eye scan points, 16 points
-  localparam int SWEEP_STEP = 4;         // taps per sweep step when centring
-  localparam int NUDGE_STEP = 32;        // taps, about half a bit time
+  localparam int SCAN_STEP     = 8;      // taps between eye scan points, 16 points
+  localparam int SWEEP_STEP    = 4;      // taps per sweep step when centring
+  localparam int NUDGE_STEP    = 32;     // taps, about half a bit time
+  localparam int SETTLE_CYCLES = 8;      // after the last delay move, before markers are trusted
+  localparam int SLIP_SHADOW   = 7;      // cycles after a slip in which a coincidence predates it
 
   // Start taps of successive attempts, so that a start in a bad spot is not repeated. They stay
   // near the middle of the range, so that the eye around them is seldom cut off by its ends.
@@ -50,79 +49,178 @@ module fap_lvds_rx_train (
     endcase
   endfunction
 
-  typedef enum logic [3:0] {
-    ST_SETTLE  = 4'd0,
-    ST_LOAD    = 4'd1,
-    ST_START   = 4'd2,
-    ST_ACQUIRE = 4'd3,
-    ST_SLIP    = 4'd4,
-    ST_SCAN    = 4'd5,
-    ST_CENTRE  = 4'd6,
-    ST_ALIGN   = 4'd7,
-    ST_LOCK    = 4'd8,
-    ST_VERIFY  = 4'd9,
-    ST_UP      = 4'd10
-  } state_e;
+  // STATES
+  // One-hot. The numbers in state_code are those of the TRAINING register.
+  localparam int SETTLE  = 0;
+  localparam int LOAD    = 1;
+  localparam int START   = 2;
+  localparam int ACQUIRE = 3;
+  localparam int SLIP    = 4;
+  localparam int SCAN    = 5;
+  localparam int CENTRE  = 6;
+  localparam int ALIGN   = 7;
+  localparam int LOCK    = 8;
+  localparam int VERIFY  = 9;
+  localparam int UP      = 10;
+  localparam int STATES  = 11;
 
-  state_e state;
+  (* fsm_encoding = "none" *) logic [STATES-1:0] state;
+
+  function automatic logic [STATES-1:0] one_hot(input int index);
+    return STATES'(1) << index;
+  endfunction
+
+  // REGISTERED INPUTS
+  logic [LANES-1:0] raw_in, aligned_in;
+  logic             failed_in, retrain_in;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      raw_in     <= '0;
+      aligned_in <= '0;
+      failed_in  <= 1'b0;
+      retrain_in <= 1'b0;
+    end else begin
+      raw_in     <= marker_raw;
+      aligned_in <= marker_aligned;
+      failed_in  <= block_failed;
+      retrain_in <= retrain_request;
+    end
+  end
+
+  logic coincidence, all_aligned;
 
   // PERIOD POSITION
-  // The deskewed marker's last word is at period word 2. Before lock the counter is placed so
-  // that markers fall in a window around word 24 (words 20 to 28), and actions are taken at
-  // word 36.
+  // The counter runs two words ahead of the lanes' deskewed words, because each command is
+  // registered here and again at the lane. The deskewed marker's last word is at period word 2,
+  // which is counter word 4, and the registered aligned markers are looked at in counter word 6.
+  // Before lock the counter is placed so that raw markers reach raw_in around word 25 (window
+  // words 21 to 29), and actions are taken at word 36.
   logic       period_load;
   logic [7:0] period_load_group;
   logic [3:0] period_load_step;
-  logic       at_window, at_action, at_marker;
+  logic [7:0] group;
+  logic [3:0] step;
+  logic       tail, last;
 
-  fap_lvds_period u_period (
-    .clk, .rst_n, .load(period_load), .load_group(period_load_group), .load_step(period_load_step),
-    .group, .step, .tail
-  );
+  assign tail = group == 8'(FULL_GROUPS);
+  assign last = tail && step == 4'(TAIL_STEPS - 1);
 
-  assign at_window = group == 8'd1 && step >= 4'd5 && step <= 4'd13;
-  assign at_action = group == 8'd2 && step == 4'd6;
-  assign at_marker = group == 8'd0 && step == 4'd3;     // word 2, seen through a register
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      group <= '0;
+      step  <= '0;
+    end else if (period_load) begin
+      group <= period_load_group;
+      step  <= period_load_step;
+    end else if (last) begin
+      group <= '0;
+      step  <= '0;
+    end else if (step == 4'(GROUP_STEPS - 1)) begin
+      group <= group + 8'd1;
+      step  <= '0;
+    end else begin
+      step <= step + 4'd1;
+    end
+  end
+
+  // The points are decoded a word early and registered. A load by a failed attempt leads to LOAD,
+  // which looks at none of them, and the other two loads clear them for one cycle.
+  logic at_window, at_action, at_marker;
+  logic placed;
+
+  assign placed = (state[ACQUIRE] && coincidence) || (state[LOCK] && all_aligned);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      at_window <= 1'b0;
+      at_action <= 1'b0;
+      at_marker <= 1'b0;
+    end else begin
+      at_window <= !placed && group == 8'd1 && step >= 4'd5 && step <= 4'd13;
+      at_action <= !placed && group == 8'd2 && step == 4'd5;
+      at_marker <= !placed && group == 8'd0 && step == 4'd5;
+    end
+  end
+
+  // DATAPATH COMMANDS
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      key          <= SCRAMBLER_SEED;
+      assemble     <= 1'b0;
+      offset       <= '0;
+      marker_block <= 1'b0;
+    end else begin
+      key          <= last ? SCRAMBLER_SEED : scrambler_next(key);
+      offset       <= step[3:1] - 3'd1;
+      assemble     <= !step[0] && step != '0 && step[3:1] - 3'd1 < (tail ? 3'(TAIL_BLOCKS) : 3'd7);
+      marker_block <= group == '0 && step == 4'd2;
+    end
+  end
 
   // DELAY MOVES
   // A command optionally loads every lane's delay to tap 0, then sends count moves to the chosen
-  // lanes. Each move is one cycle high and one cycle low.
+  // lanes. Each move is one cycle high and one cycle low. Commands are registered before the
+  // mover takes them. The mover stays busy for SETTLE_CYCLES after its last move, which covers the
+  // lane register, the deserializer and marker detection.
   logic             move_start, move_reload;
   logic [6:0]       move_count;
   logic [LANES-1:0] move_enable;
+  logic             request, request_reload;
+  logic [6:0]       request_count;
+  logic [LANES-1:0] request_lanes;
   logic [1:0]       load_left;
   logic [6:0]       moves_left;
   logic             move_high;
   logic [LANES-1:0] move_lanes;
+  logic [3:0]       settle_left;
   logic             move_busy;
 
-  assign move_busy = load_left != '0 || moves_left != '0 || move_high;
+  assign move_busy = request || load_left != '0 || moves_left != '0 || move_high || settle_left != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_left  <= '0;
-      moves_left <= '0;
-      move_high  <= 1'b0;
-      move_lanes <= '0;
-      delay_move <= '0;
-      delay_load <= '0;
-    end else if (move_start) begin
-      load_left  <= move_reload ? 2'd3 : 2'd0;
-      moves_left <= move_count;
-      move_high  <= 1'b0;
-      move_lanes <= move_enable;
-      delay_move <= '0;
-      delay_load <= move_reload ? '1 : '0;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      request        <= 1'b0;
+      request_reload <= 1'b0;
+      request_count  <= '0;
+      request_lanes  <= '0;
+    end else begin
+      request        <= move_start;
+      request_reload <= move_reload;
+      request_count  <= move_count;
+      request_lanes  <= move_enable;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      load_left   <= '0;
+      moves_left  <= '0;
+      move_high   <= 1'b0;
+      move_lanes  <= '0;
+      settle_left <= '0;
+      move        <= '0;
+      load        <= 1'b0;
+    end else if (request) begin
+      load_left   <= request_reload ? 2'd3 : 2'd0;
+      moves_left  <= request_count;
+      move_high   <= 1'b0;
+      move_lanes  <= request_lanes;
+      settle_left <= 4'(SETTLE_CYCLES);
+      move        <= '0;
+      load        <= request_reload;
     end else if (load_left != '0) begin
       load_left <= load_left - 2'd1;
-      if (load_left == 2'd2) delay_load <= '0;
+      if (load_left == 2'd2) load <= 1'b0;
     end else if (move_high) begin
       move_high  <= 1'b0;
       moves_left <= moves_left - 7'd1;
-      delay_move <= '0;
+      move       <= '0;
     end else if (moves_left != '0) begin
-      move_high  <= 1'b1;
-      delay_move <= move_lanes;
+      move_high <= 1'b1;
+      move      <= move_lanes;
+    end else if (settle_left != '0) begin
+      settle_left <= settle_left - 4'd1;
     end
   end
 
@@ -148,7 +246,6 @@ module fap_lvds_rx_train (
   logic [1:0]       misses [LANES];
   logic [1:0]       spread;
   logic             retry;
-  logic             coincidence;
   logic [LANES-1:0] missing, lost;
 
   // Lanes are taken in groups of three, so the test is a shallow tree.
@@ -163,122 +260,162 @@ module fap_lvds_rx_train (
            (any[3] & (any[4] | any[5])) || (any[4] & any[5]);
   endfunction
 
-  // The coincidence is registered, so it refers to the cycle before.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) coincidence <= 1'b0;
-    else        coincidence <= two_or_more(marker_raw);
-  end
-
-  // The aligned markers are registered, so they are looked at one word after word 2.
-  logic [LANES-1:0] aligned;
-  logic             all_aligned;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aligned     <= '0;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      coincidence <= 1'b0;
       all_aligned <= 1'b0;
+      missing     <= '0;
     end else begin
-      aligned     <= marker_aligned;
-      all_aligned <= &marker_aligned;
+      coincidence <= two_or_more(raw_in);
+      all_aligned <= &aligned_in;
+      missing     <= ~aligned_in;
     end
   end
-
-  assign missing = ~aligned;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) lost[i] = misses[i] == 2'd3 && missing[i];
   end
 
   // REDUCTIONS AT THE ACTION POINT
-  // The action point reads whether every lane has found its marker. found changes only in the window, at the
-  // action point itself and on a state change that clears it while it is already zero, and the window ends
-  // eight cycles before the action point, so a copy one cycle late holds the same value there. It takes two
-  // LUT levels off the path from found to the move commands.
-  logic all_found, all_seen;
+  // found changes only in the window, at the action point itself and on a state change that
+  // clears it while it is already zero, and the window ends seven cycles before the action point,
+  // so a copy one cycle late holds the same value there.
+  logic             all_found, all_seen, any_found;
+  logic [LANES-1:0] found_late;
+  logic             window_late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      all_found <= 1'b0;
-      all_seen  <= 1'b0;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      all_found   <= 1'b0;
+      all_seen    <= 1'b0;
+      any_found   <= 1'b0;
+      found_late  <= '0;
+      window_late <= 1'b0;
     end else begin
-      all_found <= &found;
-      all_seen  <= &(lane_seen | found);
+      all_found   <= &found;
+      all_seen    <= &(lane_seen | found);
+      any_found   <= |found;
+      found_late  <= found;
+      window_late <= at_window;
+    end
+  end
+
+  // Outside SETTLE the period, scan and nudge counts change only at action points and on entry to
+  // a state, at least eight cycles before the next action point, so their compares are registered
+  // as well.
+  logic periods_zero, periods_seven, periods_eight, scan_last, nudges_spent;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      periods_zero  <= 1'b0;
+      periods_seven <= 1'b0;
+      periods_eight <= 1'b0;
+      scan_last     <= 1'b0;
+      nudges_spent  <= 1'b0;
+    end else begin
+      periods_zero  <= periods == '0;
+      periods_seven <= periods == 4'd7;
+      periods_eight <= periods == 4'd8;
+      scan_last     <= scan_index == 4'd15;
+      nudges_spent  <= nudges == 2'd2;
     end
   end
 
 `ifndef SYNTHESIS
   // The check uses the reset as a clocked disable, which lint reports as a mixed reset.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !at_action || (all_found == &found && all_seen == &(lane_seen | found)))
-    else $error("lane training: late found reduction differs at the action point");
+  assert property (@(posedge clk) disable iff (reset)
+                   !at_action || state[SETTLE] || (all_found == &found && all_seen == &(lane_seen | found) &&
+                                  periods_zero == (periods == '0) && periods_seven == (periods == 4'd7) &&
+                                  periods_eight == (periods == 4'd8) && scan_last == (scan_index == 4'd15) &&
+                                  nudges_spent == (nudges == 2'd2)))
+    else $error("lane training: a registered reduction or compare differs at the action point");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
+  // SLIPS IN FLIGHT
+  // A coincidence seen while an ACQUIRE slip of every lane is in its flop, or in the SLIP_SHADOW
+  // cycles after, comes from words taken before that slip, so the lanes are one position past it.
+  // Six more slips, 4 cycles apart, bring them back, because seven slips restore the word
+  // boundary, and the window is placed as usual.
+  logic [SLIP_SHADOW-1:0] slip_history;
+  logic                   slip_shadow;
+  logic [2:0]             slips_owed;
+  logic [1:0]             owed_gap;
+
+  assign slip_shadow = |slip_history || (state[ACQUIRE] && slip[0]);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) slip_history <= '0;
+    else       slip_history <= {slip_history[SLIP_SHADOW-2:0], state[ACQUIRE] && slip[0]};
+  end
+
   // STATE MACHINE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state         <= ST_SETTLE;
-      attempt       <= '0;
-      periods       <= '0;
-      nudges        <= '0;
-      scan_index    <= '0;
-      verify_second <= 1'b0;
-      failures      <= '0;
-      found         <= '0;
-      lane_seen     <= '0;
-      sweep_active  <= 1'b0;
-      sweep_index   <= '0;
-      spread        <= '0;
-      deskew        <= '0;
-      bitslip       <= '0;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state          <= one_hot(SETTLE);
+      attempt        <= '0;
+      periods        <= '0;
+      nudges         <= '0;
+      scan_index     <= '0;
+      verify_second  <= 1'b0;
+      failures       <= '0;
+      found          <= '0;
+      lane_seen      <= '0;
+      sweep_active   <= 1'b0;
+      sweep_index    <= '0;
+      spread         <= '0;
+      deskew         <= '0;
+      slip           <= '0;
+      slips_owed     <= '0;
+      owed_gap       <= '0;
       markers_missed <= 1'b0;
       for (int i = 0; i < LANES; i++) begin
         eye_first[i] <= '0;
         eye_last[i]  <= '0;
-        slips[i]     <= '0;
         misses[i]    <= '0;
       end
     end else begin
-      bitslip        <= '0;
+      slip           <= '0;
       markers_missed <= 1'b0;
 
-      if (block_checked && block_failed && failures != 5'd31) failures <= failures + 5'd1;
+      // A failure in the cycle of the marker counts towards the new period.
+      if (at_marker)                            failures <= {4'b0, failed_in};
+      else if (failed_in && failures != 5'd31) failures <= failures + 5'd1;
 
-      for (int i = 0; i < LANES; i++) begin
-        if (bitslip[i]) slips[i] <= slips[i] == 3'd6 ? 3'd0 : slips[i] + 3'd1;
-      end
-
-      case (state)
-        ST_SETTLE: begin
+      unique case (1'b1)
+        state[SETTLE]: begin
           periods <= periods + 4'd1;
-          if (periods == 4'd15) state <= ST_LOAD;
+          if (periods == 4'd15) state <= one_hot(LOAD);
         end
 
-        ST_LOAD: begin
-          found     <= '0;
-          lane_seen <= '0;
-          periods   <= '0;
-          nudges    <= '0;
-          deskew  <= '0;
+        state[LOAD]: begin
+          found      <= '0;
+          lane_seen  <= '0;
+          periods    <= '0;
+          nudges     <= '0;
+          deskew     <= '0;
+          slips_owed <= '0;
           for (int i = 0; i < LANES; i++) misses[i] <= '0;
-          state <= ST_START;
+          state <= one_hot(START);
         end
 
-        ST_START: begin
-          if (!move_busy) state <= ST_ACQUIRE;
+        state[START]: begin
+          if (!move_busy) state <= one_hot(ACQUIRE);
         end
 
         // All lanes slip together until two of them show their marker in one cycle, which
         // places the window.
-        ST_ACQUIRE: begin
+        state[ACQUIRE]: begin
           if (coincidence) begin
-            periods <= '0;
-            found   <= '0;
-            state   <= ST_SLIP;
+            periods    <= '0;
+            found      <= '0;
+            slips_owed <= slip_shadow ? 3'd6 : 3'd0;
+            owed_gap   <= 2'd1;
+            state      <= one_hot(SLIP);
           end else if (at_action) begin
             periods <= periods + 4'd1;
-            bitslip <= '1;
+            slip    <= '1;
           end
         end
 
@@ -286,28 +423,33 @@ module fap_lvds_rx_train (
         // first action point after the window was placed sees an incomplete window. A lane that
         // has tried all seven positions samples near a bit edge, so its delay moves by half a
         // bit time and the search starts again.
-        ST_SLIP: begin
-          if (at_window) found <= found | marker_raw;
+        state[SLIP]: begin
+          owed_gap <= slips_owed != '0 ? owed_gap + 2'd1 : 2'd0;
+          if (slips_owed != '0 && owed_gap == '0) begin
+            slip       <= '1;
+            slips_owed <= slips_owed - 3'd1;
+          end
+          if (at_window) found <= found | raw_in;
           if (at_action) begin
             found   <= '0;
             periods <= periods + 4'd1;
-            if (periods != '0) begin
+            if (!periods_zero) begin
               if (all_found) begin
                 scan_index <= '0;
-                state      <= ST_SCAN;
-              end else if (periods == 4'd8) begin
+                state      <= one_hot(SCAN);
+              end else if (periods_eight) begin
                 nudges  <= nudges + 2'd1;
                 periods <= 4'd1;
               end else begin
-                bitslip <= ~found;
+                slip <= ~found;
               end
             end
           end
         end
 
         // One eye point per period, taps 0 to 120.
-        ST_SCAN: begin
-          if (at_window) found <= found | marker_raw;
+        state[SCAN]: begin
+          if (at_window) found <= found | raw_in;
           if (at_action) begin
             found <= '0;
             for (int i = 0; i < LANES; i++) begin
@@ -318,62 +460,57 @@ module fap_lvds_rx_train (
               end
             end
             scan_index <= scan_index + 4'd1;
-            if (scan_index == 4'd15) begin
+            if (scan_last) begin
               sweep_index  <= '0;
               sweep_active <= 1'b1;
-              state        <= ST_CENTRE;
+              state        <= one_hot(CENTRE);
             end
           end
         end
 
-        ST_CENTRE: begin
+        state[CENTRE]: begin
           if (move_start) begin
             sweep_index <= sweep_index + 5'd1;
             if (sweep_index == 5'd31) sweep_active <= 1'b0;
           end
           if (!sweep_active && !move_busy) begin
             found  <= '0;
-            deskew <= '0;
             spread <= '0;
-            state  <= ST_ALIGN;
+            state  <= one_hot(ALIGN);
           end
         end
 
         // Lanes whose marker came a word before the last lane's are delayed by one word. The
         // deskew range covers 6 bit times of lane-to-lane spread: 4 from the cable and up to 2
-        // from different delay taps.
-        ST_ALIGN: begin
-          if (at_window) begin
-            found <= found | marker_raw;
-            if (|found && !(&found)) begin
-              deskew <= deskew | found;
-              if (spread != 2'd3) spread <= spread + 2'd1;
-            end
+        // from different delay taps. The lanes seen so far are judged a cycle late, from copies.
+        state[ALIGN]: begin
+          if (at_window) found <= found | raw_in;
+          if (window_late && any_found && !all_found) begin
+            deskew <= deskew | found_late;
+            if (spread != 2'd3) spread <= spread + 2'd1;
           end
-          if (at_action) state <= ST_LOCK;
+          if (at_action) state <= one_hot(LOCK);
         end
 
         // The aligned markers of all lanes fix period word 2.
-        ST_LOCK: begin
+        state[LOCK]: begin
           if (all_aligned) begin
             verify_second <= 1'b0;
-            state         <= ST_VERIFY;
+            state         <= one_hot(VERIFY);
           end
         end
 
         // The key is right from the first marker after lock; the period that follows it must
         // pass the same tests as a running link.
-        ST_VERIFY: begin
+        state[VERIFY]: begin
           if (at_marker) begin
-            failures      <= '0;
             verify_second <= 1'b1;
-            if (verify_second) state <= ST_UP;
+            if (verify_second) state <= one_hot(UP);
           end
         end
 
         default: begin
           if (at_marker) begin
-            failures       <= '0;
             markers_missed <= |missing;
             for (int i = 0; i < LANES; i++) begin
               misses[i] <= missing[i] ? (misses[i] == 2'd3 ? 2'd3 : misses[i] + 2'd1) : 2'd0;
@@ -384,12 +521,12 @@ module fap_lvds_rx_train (
 
       if (retry) begin
         attempt <= attempt + 2'd1;
-        state   <= ST_LOAD;
-      end else if (retrain_request && state != ST_SETTLE) begin
-        state <= ST_LOAD;
-      end else if (state == ST_UP &&
-                   ((at_marker && |lost) || (block_checked && block_failed && failures >= 5'd15))) begin
-        state <= ST_LOAD;
+        state   <= one_hot(LOAD);
+      end else if (retrain_in && !state[SETTLE]) begin
+        state <= one_hot(LOAD);
+      end else if (state[UP] &&
+                   ((at_marker && |lost) || (!at_marker && failed_in && failures >= 5'd15))) begin
+        state <= one_hot(LOAD);
       end
     end
   end
@@ -397,15 +534,14 @@ module fap_lvds_rx_train (
   // FAILED ATTEMPTS
   always_comb begin
     retry = 1'b0;
-    case (state)
-      ST_ACQUIRE: retry = at_action && !coincidence && periods == 4'd7;
-      ST_SLIP:    retry = at_action && periods == 4'd8 && !all_found && nudges == 2'd2;
-      ST_SCAN:    retry = at_action && scan_index == 4'd15 && !all_seen;
-      ST_ALIGN:   retry = at_action && !(all_found && spread < 2'd2);
-      ST_LOCK:    retry = at_action && !all_aligned;
-      ST_VERIFY:  retry = at_marker && (!all_aligned ||
-                                        (verify_second && failures >= 5'd16));
-      default:    retry = 1'b0;
+    unique case (1'b1)
+      state[ACQUIRE]: retry = at_action && !coincidence && periods_seven;
+      state[SLIP]:    retry = at_action && periods_eight && !all_found && nudges_spent;
+      state[SCAN]:    retry = at_action && scan_last && !all_seen;
+      state[ALIGN]:   retry = at_action && !(all_found && spread < 2'd2);
+      state[LOCK]:    retry = at_action && !all_aligned;
+      state[VERIFY]:  retry = at_marker && (!all_aligned || (verify_second && failures >= 5'd16));
+      default:        retry = 1'b0;
     endcase
   end
 
@@ -418,13 +554,13 @@ module fap_lvds_rx_train (
     if (retry) begin
       period_load       = 1'b1;
       period_load_group = 8'(FULL_GROUPS / 2);
-    end else if (state == ST_ACQUIRE && coincidence) begin
+    end else if (state[ACQUIRE] && coincidence) begin
       period_load       = 1'b1;
       period_load_group = 8'd1;
-      period_load_step  = 4'd11;
-    end else if (state == ST_LOCK && all_aligned) begin
+      period_load_step  = 4'd12;
+    end else if (state[LOCK] && all_aligned) begin
       period_load       = 1'b1;
-      period_load_step  = 4'd4;
+      period_load_step  = 4'd7;
     end
   end
 
@@ -434,24 +570,24 @@ module fap_lvds_rx_train (
     move_reload = 1'b0;
     move_count  = '0;
     move_enable = '1;
-    case (state)
-      ST_LOAD: begin
+    unique case (1'b1)
+      state[LOAD]: begin
         move_start  = 1'b1;
         move_reload = 1'b1;
         move_count  = start_tap(attempt);
       end
-      ST_SLIP: begin
-        move_start  = at_action && periods != '0 && (all_found || periods == 4'd8);
+      state[SLIP]: begin
+        move_start  = at_action && !periods_zero && (all_found || periods_eight);
         move_reload = all_found;
         move_count  = all_found ? 7'd0 : 7'(NUDGE_STEP);
         move_enable = ~found;
       end
-      ST_SCAN: begin
+      state[SCAN]: begin
         move_start  = at_action;
-        move_count  = scan_index == 4'd15 ? 7'd0 : 7'(SCAN_STEP);
-        move_reload = scan_index == 4'd15;
+        move_count  = scan_last ? 7'd0 : 7'(SCAN_STEP);
+        move_reload = scan_last;
       end
-      ST_CENTRE: begin
+      state[CENTRE]: begin
         move_start  = sweep_active && !move_busy;
         move_count  = 7'(SWEEP_STEP);
         move_enable = sweep_lanes;
@@ -462,9 +598,20 @@ module fap_lvds_rx_train (
   end
 
   // OUTPUTS
-  assign up              = state == ST_UP;
-  assign datapath_enable = state == ST_VERIFY || state == ST_UP;
-  assign training_start  = state == ST_LOAD;
-  assign state_code      = state;
+  assign up              = state[UP];
+  assign datapath_enable = state[VERIFY] || state[UP];
+  assign training_start  = state[LOAD];
+
+  function automatic logic [3:0] encode(input logic [STATES-1:0] one_hot_state);
+    logic [3:0] code;
+    code = '0;
+    for (int s = 0; s < STATES; s++) if (one_hot_state[s]) code = code | 4'(s);
+    return code;
+  endfunction
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) state_code <= '0;
+    else       state_code <= encode(state);
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Trunk cable between two boards: one delay per lane and direction, and a pull that stops every lane.
+// Trunk cable between two boards: one delay per lane and direction, a pull that stops every lane, and marker faults.
 module fap_tb_cable #(
   parameter int LANES = 19
 ) (
@@ -11,6 +11,9 @@ module fap_tb_cable #(
   output logic [LANES-1:0] a_rx_n
 );
   import fap_tb_pkg::*;
+  import fap_lvds_pkg::marker;
+  import fap_lvds_pkg::PERIOD_CYCLES;
+  import fap_lvds_pkg::LANE_WORD;
 
   localparam real BIT_NS = 1000.0 / 600.0;
 
@@ -19,6 +22,9 @@ module fap_tb_cable #(
   logic connected_ab = 1'b1;
   logic connected_ba = 1'b1;
   logic [LANES-1:0] at_b, at_a;
+  int   fault_lane [2] = '{-1, -1};
+  int   fault_left [2] = '{0, 0};
+  logic fault_flip [2] = '{1'b0, 1'b0};
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -29,11 +35,56 @@ module fap_tb_cable #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     fap_tb_delay_line u_ab (
-      .in(a_tx[lane]), .delay_ns(delay_ab[lane]), .connected(connected_ab), .idle_value(1'b0), .out(at_b[lane])
+      .in(a_tx[lane] ^ (fault_flip[0] && fault_lane[0] == lane)), .delay_ns(delay_ab[lane]), .connected(connected_ab), .idle_value(1'b0), .out(at_b[lane])
     );
     fap_tb_delay_line u_ba (
-      .in(b_tx[lane]), .delay_ns(delay_ba[lane]), .connected(connected_ba), .idle_value(1'b0), .out(at_a[lane])
+      .in(b_tx[lane] ^ (fault_flip[1] && fault_lane[1] == lane)), .delay_ns(delay_ba[lane]), .connected(connected_ba), .idle_value(1'b0), .out(at_a[lane])
     );
+  end
+
+  // MARKER FAULT
+  // The fault inverts the 15 marker bits of one lane in a number of marker periods and leaves every other bit
+  // alone. Bits are counted on the forwarded clock, which changes level at every bit boundary, and sampled in
+  // the middle of the bit. Corruption starts only after two markers have been seen exactly one period apart,
+  // so a marker pattern that scrambled data happens to form is not taken for a marker.
+  localparam longint PERIOD_BITS = longint'(PERIOD_CYCLES) * LANE_WORD;
+
+  for (genvar direction = 0; direction < 2; direction++) begin : g_fault
+    logic        clock_line, data_line;
+    longint      bit_index = 0;
+    longint      start = -1;               // first bit of the last marker seen
+    logic        locked = 1'b0;
+    logic [14:0] history = '0;
+    longint      offset;
+
+    assign clock_line = direction == 0 ? a_tx[LANES-1] : b_tx[LANES-1];
+    assign data_line  = fault_lane[direction] < 0 ? 1'b0 :
+                        direction == 0 ? a_tx[fault_lane[direction]] : b_tx[fault_lane[direction]];
+
+    always @(clock_line) begin
+      bit_index++;
+
+      // corrupt the predicted marker bits
+      offset = locked ? (bit_index - start) % PERIOD_BITS : PERIOD_BITS;
+      fault_flip[direction] = fault_left[direction] > 0 && offset < 15;
+      if (fault_flip[direction] && offset == 0)
+        log_line($sformatf("MARKERFAULT %0d %0d %0d %0.3f", direction, fault_lane[direction],
+                           fault_left[direction], $realtime));
+      if (fault_flip[direction] && offset == 14) fault_left[direction]--;
+
+      // find the marker in the bits sent
+      #(BIT_NS / 2.0);
+      if (fault_left[direction] > 0) begin
+        history = {data_line, history[14:1]};
+        if (history == marker(5'(fault_lane[direction]))) begin
+          if (start >= 0 && bit_index - 14 - start == PERIOD_BITS) locked = 1'b1;
+          if (!locked || (bit_index - 14 - start) % PERIOD_BITS == 0) start = bit_index - 14;
+        end
+      end else begin
+        locked = 1'b0;
+        start  = -1;
+      end
+    end
   end
 
   // A pulled cable leaves both legs of a pair low, which an LVDS receiver reads as a steady level.
@@ -56,6 +107,12 @@ module fap_tb_cable #(
     else                delay_ba[lane] = delay_ba[lane] + bits * BIT_NS;
     log_line($sformatf("SLIP %0d %0d %0.4f %0.3f", direction, lane,
                        direction == 0 ? delay_ab[lane] : delay_ba[lane], $realtime));
+  endtask
+
+  task automatic corrupt_markers(input int direction, input int lane, input int periods);
+    fault_lane[direction] = lane;
+    fault_left[direction] = periods;
+    log_line($sformatf("MARKERARM %0d %0d %0d %0.3f", direction, lane, periods, $realtime));
   endtask
 
   task automatic pull(input int direction);
