@@ -624,8 +624,13 @@ decision or in the 7 cycles that follow therefore comes from words taken before 
 position past it. The training then sends 6 more slips, 4 cycles apart, which bring each lane back to the word
 boundary at which the markers coincided, because 7 slips restore it, and places the window as usual. Without this,
 SLIP would need up to 6 more marker periods. The 7-cycle bound comes from the IDDR71B model of the testbench. On the
-device it rests on the same published measurement as the bit order, and no testbench case is known to reach this
-path, because the markers must fall within those 8 cycles of the action point.
+device it rests on the same published measurement as the bit order. No testbench case is known to reach this path,
+because the markers must fall within those 8 cycles of the action point.
+
+A marker whose words straddle the first word taken after an ACQUIRE slip is seen at neither word boundary. The slip
+comes at the same point of every period, so when the markers sit there (2 of the 2,195 positions), the attempt fails
+after 7 periods and the next attempt, whose action point is half a period away, finds them. That case costs about
+8 periods.
 
 Rate matching
 -------------

@@ -61,7 +61,8 @@ module fap_tb_cable #(
     assign data_line  = fault_lane[direction] < 0 ? 1'b0 :
                         direction == 0 ? a_tx[fault_lane[direction]] : b_tx[fault_lane[direction]];
 
-    always @(clock_line) begin
+    // The process waits inside a bit only while the fault is armed, which keeps the simulation fast otherwise.
+    always @(clock_line) if (fault_left[direction] > 0 || fault_flip[direction]) begin
       bit_index++;
 
       // corrupt the predicted marker bits
@@ -74,13 +75,12 @@ module fap_tb_cable #(
 
       // find the marker in the bits sent
       #(BIT_NS / 2.0);
-      if (fault_left[direction] > 0) begin
-        history = {data_line, history[14:1]};
-        if (history == marker(5'(fault_lane[direction]))) begin
-          if (start >= 0 && bit_index - 14 - start == PERIOD_BITS) locked = 1'b1;
-          if (!locked || (bit_index - 14 - start) % PERIOD_BITS == 0) start = bit_index - 14;
-        end
-      end else begin
+      history = {data_line, history[14:1]};
+      if (history == marker(5'(fault_lane[direction]))) begin
+        if (start >= 0 && bit_index - 14 - start == PERIOD_BITS) locked = 1'b1;
+        if (!locked || (bit_index - 14 - start) % PERIOD_BITS == 0) start = bit_index - 14;
+      end
+      if (fault_left[direction] == 0) begin
         locked = 1'b0;
         start  = -1;
       end

@@ -107,7 +107,8 @@ Figures below name the commit and the run record in `runs/` they come from.
   fronthaul clients the margin is 0.6 cycle (specification, Hold).
 - The testbench runs the trunk with a marker every 128 blocks to keep simulation time down; the image uses 1,024 and
   the full training time (about 0.74 ms typical) is not simulated. The slip case reaches the 16-check-failure rule
-  only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
+  only, because scrambled blocks fail their checks before a marker is missed 4 times; the marker_fault case reaches
+  the 4-missed-marker rule with a cable fault that corrupts one lane's markers alone.
 - The reset cases access a unit about 21 core cycles after its reset ends, not in the first cycle; only the core
   and USB requests that wait through a reset are served at the first chance.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
