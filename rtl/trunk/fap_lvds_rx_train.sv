@@ -272,8 +272,21 @@ module fap_lvds_rx_train (
     end
   end
 
+  // lost_any is taken a cycle early from the aligned markers. misses changes only at the marker
+  // check, so at the marker check lost_any equals |lost.
+  logic             lost_any, fifteen, sixteen;
+  logic [LANES-1:0] lost_early;
+
   always_comb begin
-    for (int i = 0; i < LANES; i++) lost[i] = misses[i] == 2'd3 && missing[i];
+    for (int i = 0; i < LANES; i++) begin
+      lost[i]       = misses[i] == 2'd3 && missing[i];
+      lost_early[i] = misses[i] == 2'd3 && !aligned_in[i];
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) lost_any <= 1'b0;
+    else       lost_any <= |lost_early;
   end
 
   // REDUCTIONS AT THE ACTION POINT
@@ -330,6 +343,11 @@ module fap_lvds_rx_train (
                                   periods_eight == (periods == 4'd8) && scan_last == (scan_index == 4'd15) &&
                                   nudges_spent == (nudges == 2'd2)))
     else $error("lane training: a registered reduction or compare differs at the action point");
+
+  assert property (@(posedge clk) disable iff (reset)
+                   fifteen == (failures >= 5'd15) && sixteen == (failures >= 5'd16) &&
+                   (!(at_marker && state[UP]) || lost_any == |lost))
+    else $error("lane training: a failure flag or the lost-lane flag differs from its count");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
@@ -350,16 +368,17 @@ module fap_lvds_rx_train (
     else       slip_history <= {slip_history[SLIP_SHADOW-2:0], state[ACQUIRE] && slip[0]};
   end
 
-  // STATE MACHINE
+  // STATE ACTIONS
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state          <= one_hot(SETTLE);
       attempt        <= '0;
       periods        <= '0;
       nudges         <= '0;
       scan_index     <= '0;
       verify_second  <= 1'b0;
       failures       <= '0;
+      fifteen        <= 1'b0;
+      sixteen        <= 1'b0;
       found          <= '0;
       lane_seen      <= '0;
       sweep_active   <= 1'b0;
@@ -379,14 +398,21 @@ module fap_lvds_rx_train (
       slip           <= '0;
       markers_missed <= 1'b0;
 
-      // A failure in the cycle of the marker counts towards the new period.
-      if (at_marker)                            failures <= {4'b0, failed_in};
-      else if (failed_in && failures != 5'd31) failures <= failures + 5'd1;
+      // A failure in the cycle of the marker counts towards the new period. fifteen and sixteen
+      // follow failures >= 15 and >= 16 without a compare.
+      if (at_marker) begin
+        failures <= {4'b0, failed_in};
+        fifteen  <= 1'b0;
+        sixteen  <= 1'b0;
+      end else if (failed_in) begin
+        if (failures != 5'd31) failures <= failures + 5'd1;
+        if (failures == 5'd14) fifteen  <= 1'b1;
+        if (fifteen)           sixteen  <= 1'b1;
+      end
 
       unique case (1'b1)
         state[SETTLE]: begin
           periods <= periods + 4'd1;
-          if (periods == 4'd15) state <= one_hot(LOAD);
         end
 
         state[LOAD]: begin
@@ -397,11 +423,6 @@ module fap_lvds_rx_train (
           deskew     <= '0;
           slips_owed <= '0;
           for (int i = 0; i < LANES; i++) misses[i] <= '0;
-          state <= one_hot(START);
-        end
-
-        state[START]: begin
-          if (!move_busy) state <= one_hot(ACQUIRE);
         end
 
         // All lanes slip together until two of them show their marker in one cycle, which
@@ -412,7 +433,6 @@ module fap_lvds_rx_train (
             found      <= '0;
             slips_owed <= slip_shadow ? 3'd6 : 3'd0;
             owed_gap   <= 2'd1;
-            state      <= one_hot(SLIP);
           end else if (at_action) begin
             periods <= periods + 4'd1;
             slip    <= '1;
@@ -436,7 +456,6 @@ module fap_lvds_rx_train (
             if (!periods_zero) begin
               if (all_found) begin
                 scan_index <= '0;
-                state      <= one_hot(SCAN);
               end else if (periods_eight) begin
                 nudges  <= nudges + 2'd1;
                 periods <= 4'd1;
@@ -463,7 +482,6 @@ module fap_lvds_rx_train (
             if (scan_last) begin
               sweep_index  <= '0;
               sweep_active <= 1'b1;
-              state        <= one_hot(CENTRE);
             end
           end
         end
@@ -476,7 +494,6 @@ module fap_lvds_rx_train (
           if (!sweep_active && !move_busy) begin
             found  <= '0;
             spread <= '0;
-            state  <= one_hot(ALIGN);
           end
         end
 
@@ -489,24 +506,17 @@ module fap_lvds_rx_train (
             deskew <= deskew | found_late;
             if (spread != 2'd3) spread <= spread + 2'd1;
           end
-          if (at_action) state <= one_hot(LOCK);
         end
 
         // The aligned markers of all lanes fix period word 2.
         state[LOCK]: begin
-          if (all_aligned) begin
-            verify_second <= 1'b0;
-            state         <= one_hot(VERIFY);
-          end
+          if (all_aligned) verify_second <= 1'b0;
         end
 
         // The key is right from the first marker after lock; the period that follows it must
         // pass the same tests as a running link.
         state[VERIFY]: begin
-          if (at_marker) begin
-            verify_second <= 1'b1;
-            if (verify_second) state <= one_hot(UP);
-          end
+          if (at_marker) verify_second <= 1'b1;
         end
 
         default: begin
@@ -519,16 +529,42 @@ module fap_lvds_rx_train (
         end
       endcase
 
-      if (retry) begin
-        attempt <= attempt + 2'd1;
-        state   <= one_hot(LOAD);
-      end else if (retrain_in && !state[SETTLE]) begin
-        state <= one_hot(LOAD);
-      end else if (state[UP] &&
-                   ((at_marker && |lost) || (!at_marker && failed_in && failures >= 5'd15))) begin
-        state <= one_hot(LOAD);
-      end
+      if (retry) attempt <= attempt + 2'd1;
     end
+  end
+
+  // STATE REGISTER
+  // Each state bit has its own next-state term, so no bit waits for the transition logic of the
+  // others. A failed attempt, a retrain request and a lost link all lead to LOAD.
+  logic [STATES-1:0] enter, leave, state_next;
+  logic              restart, to_load;
+
+  assign restart = (retrain_in && !state[SETTLE]) ||
+                   (state[UP] && ((at_marker && lost_any) || (!at_marker && failed_in && fifteen)));
+  assign to_load = retry || restart;
+
+  always_comb begin
+    enter = '0;
+    leave = '0;
+    leave[SETTLE]  = periods == 4'd15;
+    leave[START]   = !move_busy;
+    leave[ACQUIRE] = coincidence;
+    leave[SLIP]    = at_action && !periods_zero && all_found;
+    leave[SCAN]    = at_action && scan_last;
+    leave[CENTRE]  = !sweep_active && !move_busy;
+    leave[ALIGN]   = at_action;
+    leave[LOCK]    = all_aligned;
+    leave[VERIFY]  = at_marker && verify_second;
+    enter[START]   = state[LOAD];
+    for (int s = ACQUIRE; s <= UP; s++) enter[s] = state[s-1] && leave[s-1];
+
+    for (int s = 0; s < STATES; s++) state_next[s] = !to_load && ((state[s] && !leave[s]) || enter[s]);
+    state_next[LOAD] = to_load || (state[SETTLE] && leave[SETTLE]);
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) state <= one_hot(SETTLE);
+    else       state <= state_next;
   end
 
   // FAILED ATTEMPTS
@@ -540,7 +576,7 @@ module fap_lvds_rx_train (
       state[SCAN]:    retry = at_action && scan_last && !all_seen;
       state[ALIGN]:   retry = at_action && !(all_found && spread < 2'd2);
       state[LOCK]:    retry = at_action && !all_aligned;
-      state[VERIFY]:  retry = at_marker && (!all_aligned || (verify_second && failures >= 5'd16));
+      state[VERIFY]:  retry = at_marker && (!all_aligned || (verify_second && sixteen));
       default:        retry = 1'b0;
     endcase
   end
