@@ -136,9 +136,9 @@ of the repository.
      - slip, with one-bit slips of single lanes on running links under an idle trunk and under zero IQ samples, which
        reach the check-failure rule; marker_fault, whose cable fault corrupts one lane's markers alone and reaches the
        missed-marker rule; and every case, which trains both links through lane skew
-     - slip passes; each link retrains in 84 to 110 µs. marker_fault passes: each receiver misses exactly 4 markers, counts
-       no check failure, drops the link within 1 µs of the fourth corrupted marker and is up again 118 to 120 µs
-       after the fault is armed
+     - slip passes; each link is up again 89 to 94 µs after its slip. marker_fault passes: each receiver misses
+       exactly 4 markers, counts no check failure, drops the link within 1 µs of the fourth corrupted marker and is
+       up again 118 to 120 µs after the fault is armed
    * - R13
      - high
      - The fix of R4 cleared both pointers of a crossing FIFO asynchronously on a reset of either side. The far
