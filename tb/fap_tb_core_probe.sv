@@ -131,6 +131,28 @@ module fap_tb_core_probe #(
   bit          tx_valid_missing = 1'b0;
   int          reset_age = 0;           // cycles since the core left reset
 
+  // TRUNK WORD DUMP
+  // A word is written only when it differs from the word of the cycle before, which keeps idle stretches short
+  // and still fixes the word of every cycle.
+  int             dump_fd = 0;
+  int             dump_lines = 0;
+  logic [269:0]   dump_last = 'x;
+
+  initial begin
+    string folder;
+    if ($value$plusargs("trunk_dump=%s", folder)) begin
+      dump_fd = $fopen($sformatf("%s/trunk_%s.txt", folder, board()), "w");
+      if (dump_fd == 0) fail($sformatf("probe %s: cannot open the trunk dump in %s", board(), folder));
+    end
+  end
+
+  task automatic dump_word(input logic [269:0] word);
+    if (dump_fd == 0 || word === dump_last) return;
+    $fdisplay(dump_fd, "%0d %068h", cycle, word);
+    dump_last = word;
+    dump_lines++;
+  endtask
+
   task automatic trunk_word(input logic [269:0] word);
     logic [1:0] kind;
     logic [4:0] last;
@@ -190,6 +212,8 @@ module fap_tb_core_probe #(
       tx_in_frame = 1'b0;
       tx_pending = 1'b0;
       reset_age = 0;
+      if (dump_fd != 0) $fdisplay(dump_fd, "RESET %0d %0d", cycle, out_of_reset);
+      dump_last = 'x;
     end
 
     if (out_of_reset) begin
@@ -209,6 +233,7 @@ module fap_tb_core_probe #(
         end
       end else begin
         tx_valid_missing = 1'b0;
+        dump_word(tx_word);
         trunk_word(tx_word);
       end
     end
@@ -216,6 +241,11 @@ module fap_tb_core_probe #(
 
   task automatic report();
     log_line($sformatf("PROBE %s %0d %0d %0d", board(), cycle, client_frames, trunk_frames));
+    if (dump_fd != 0) begin
+      $fdisplay(dump_fd, "END %0d %0d", cycle, dump_lines);
+      $fclose(dump_fd);
+      dump_fd = 0;
+    end
   endtask
 
 endmodule

@@ -214,6 +214,9 @@ def configuration(settings, board):
         writes.append((regmap.NAMED[name], value))
     if settings["trace"] or settings.get("trace_capture"):
         writes.append((regmap.TRACE + regmap.TRACE_CONTROL, 1))
+    elif settings.get("trace_capture") is False:
+        # the same write with capture off, so that configuration takes as long as with capture on
+        writes.append((regmap.TRACE + regmap.TRACE_CONTROL, 0))
     for port in range(8):
         if port not in settings["disabled"][board]:
             writes.append((regmap.client(port, regmap.CLIENT_CONTROL), 1))
@@ -440,6 +443,13 @@ def commands(settings, run_dir, per_port):
                      f"{1000.0 * settings['link_timeout_us']:.0f} link_{board}")
     lines.append(f"go_auto {1000.0 * settings['go_margin_us']:.0f} {1000.0 * settings['go_grid_us']:.0f}")
 
+    # domains held in reset on both boards from just before the traffic start until the counters are read
+    held = sum(1 << DOMAIN_BIT[domain] for domain in settings.get("held_resets", []))
+    if held:
+        lines.append(f"at_go {-1000.0 * settings['go_margin_us'] + 1000.0:.1f}")
+        for board in BOARDS:
+            lines.append(f"write {board} {SOFT_RESET:04x} {held:08x} 00")
+
     # events in time order
     timed = []
     for event in settings["events"]:
@@ -455,6 +465,12 @@ def commands(settings, run_dir, per_port):
     lines.append(f"quiet {1000.0 * settings['drain_us']:.0f} {1000.0 * (settings['drain_us'] + 2000.0):.0f}")
     if settings["trace"]:
         lines.append(f"delay {1000.0 * settings['trace_flush_us']:.0f}")
+    if held:
+        for board in BOARDS:
+            lines.append(f"write {board} {SOFT_RESET:04x} 00000000 00")
+            for domain in settings["held_resets"]:
+                lines.append(f"reset_edge {board} {DOMAIN_BIT[domain]} 1 20000")
+        lines.append("delay 2000")
     standard = regmap.counter_reads()
     for board in BOARDS:
         for name, address in standard:
