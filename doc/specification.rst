@@ -1083,7 +1083,14 @@ simulated training times are not those of the image.
    * - reset_domains
      - On board A, one domain at a time through SOFT_RESET (rgmii_rx of one port, rgmii_tx, trunk_tx, trunk_rx, hram,
        usb), each in mid-traffic and followed by an access. Each unit answers with an error during its reset and
-       normally after it, the core answers throughout, and only the frames in flight are lost.
+       normally after it, the core answers throughout, and only the frames in flight are lost. The write that ends
+       a held reset and a read of the unit go out back to back, so the read reaches the decoder in the first
+       register phases after the release.
+   * - trace_compare
+     - The saturated run of accept three times, with trace capture and readout, with capture off, and with the
+       HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.
+       Every trunk word and its core cycle must be equal on both boards in all three runs
+       (``make tb-trace-compare``, outside CI).
    * - slip
      - Three one-bit slips of single lanes on running links, on an idle trunk and under fronthaul of zero IQ
        samples. Each link must drop, retrain with its clock running and be up again within 10 ms, and no frame with a
@@ -1099,6 +1106,17 @@ simulated training times are not those of the image.
        hold line, the queue manager's buffer and the downlink buffer, each in a quiet period with one known frame
        through that memory. Each corrected or uncorrectable counter steps by exactly one, and the frame arrives
        intact, stomped, dropped or as a bad frame on the wire as the ECC rules above give.
+
+Two watches run in every case. Every crossing FIFO logs the first cycle of each side after that side's reset flops
+release, with the transfer offered and accepted there, the cycle in which its clear handshake ends and the cycle of
+its first transfer. A transfer accepted in the first cycle, or while the handshake runs, is an error. The register
+decoder logs every access it issues with the number of core edges since the target's domain and the core left
+reset, and an access refused or served against the rule of the interface description (refused at the first two
+edges, served from the third) is an error.
+
+For trace_compare the probe writes every trunk word with its core cycle, and ``scripts/trace_compare.py`` compares
+the three runs. It fails on any difference and on a dump that is missing, empty or has no end line, which
+``make tb-trace-compare-check`` shows on dumps written for the purpose in ``tests/cases/trunk_dump_bad/``.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

@@ -96,13 +96,18 @@ def lost_records(run_dir, board):
     return None
 
 
+def records_written(run_dir, board):
+    written = [int(fields[2]) for fields in scoreboard.Run(run_dir).kind("HRAM") if fields[1] == board]
+    return written[0] if written else None
+
+
 def run_all(args):
     with open(os.path.join(run_tb.CASES, f"{args.case}.json")) as handle:
         plan = json.load(handle)
     with open(os.path.join(run_tb.CASES, f"{plan['base']}.json")) as handle:
         base = json.load(handle)
-    binary = run_tb.build_top(None, args.jobs)
-    if binary is None:
+    binary = os.path.join(run_tb.BUILD, "obj", "fap_tb") if args.no_build else run_tb.build_top(None, args.jobs)
+    if binary is None or not os.path.exists(binary):
         print(f"build failed, see {run_tb.build_log(None)}")
         return 1
 
@@ -114,9 +119,12 @@ def run_all(args):
         case.update(plan["runs"][names[index]])
         return run_case(binary, case, run_dirs[index], plan["variant"], args.wall_limit)
 
+    # A run left out with --skip keeps the folder of an earlier run, which the checks below read like any other.
+    chosen = [index for index, name in enumerate(names) if name not in args.skip]
     failed = False
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
-        for name, (errors, seconds) in zip(names, pool.map(one, range(len(names)))):
+        for index, (errors, seconds) in zip(chosen, pool.map(one, chosen)):
+            name = names[index]
             print(f"{'PASS' if not errors else 'FAIL'} {args.case}.{name} ({seconds:.0f} s)")
             for line in errors[:10]:
                 print(f"    {line}")
@@ -129,6 +137,15 @@ def run_all(args):
             print(f"{name}: board {board} lost {count} trace records")
             if not count:
                 print(f"    FAIL {name}: board {board} lost no record, so the run shows nothing")
+                failed = True
+
+    for name, boards in plan.get("checks", {}).get("captured", {}).items():
+        run_dir = run_dirs[names.index(name)]
+        for board in boards:
+            count = records_written(run_dir, board)
+            print(f"{name}: board {board} wrote {count} trace bursts to the HyperRAM")
+            if not count:
+                print(f"    FAIL {name}: board {board} wrote no trace burst")
                 failed = True
 
     errors = compare(run_dirs)
@@ -148,6 +165,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--wall-limit", type=float, default=5400.0)
+    parser.add_argument("--skip", action="append", default=[], help="a run not to make again")
+    parser.add_argument("--no-build", action="store_true", help="use the testbench already built")
     args = parser.parse_args()
 
     if args.command == "compare":

@@ -148,6 +148,35 @@ module fap_tb_top;
           end
     end
 
+    // REGISTER ACCESSES AROUND A RELEASE
+    // The decoder sees a domain's reset through a two-flop synchronizer, so an access that it issues at the first
+    // or second core edge after the domain leaves reset is refused and one at the third edge or later is served.
+    int         release_age [14];     // core edges since each domain left reset, 0 while in reset
+    logic [2:0] reset_history [14];   // the domain's reset sampled at this core edge and the two before
+
+    initial for (int d = 0; d < 14; d++) reset_history[d] = '0;
+
+    always @(posedge u_top.core_clk) begin
+      int unit, domain;
+      bit refused;
+      for (int d = 0; d < 14; d++) begin
+        if (domain_rst_n[d] !== 1'b1) release_age[d] = 0;
+        else if (release_age[d] < (1 << 20)) release_age[d]++;
+        reset_history[d] = {reset_history[d][1:0], domain_rst_n[d] === 1'b1};
+      end
+      // The global registers are logged as unit -1.
+      if (u_top.u_regs.state == 3'd1 && u_top.u_regs.reg_phase === 1'b1) begin
+        unit = u_top.u_regs.target_unit === 1'b1 ? int'(u_top.u_regs.unit) : -1;
+        domain = unit < 0 ? 0 : unit_domain(unit);
+        refused = unit >= 0 && u_top.u_regs.unit_in_reset[unit] === 1'b1;
+        log_line($sformatf("REGISSUE %s %0d %0d %0d %0d %0d %0.3f", board_name(b), unit, domain,
+                           release_age[domain], release_age[0], refused, $realtime));
+        if (domain != 0 && refused != !reset_history[domain][2])
+          fail($sformatf("register access to unit %0d of %s %0d core edges after domain %0d left reset was %s",
+                         unit, board_name(b), release_age[domain], domain, refused ? "refused" : "served"));
+      end
+    end
+
     always @(settings_epoch) begin
       u_osc.ppm = osc_ppm[b];
       u_osc.phase = 3.0 + 7.0 * b;
@@ -159,6 +188,20 @@ module fap_tb_top;
       u_hram.power_up = hram_power_up[b];
     end
   end
+
+  // Every crossing FIFO is watched at the release of either side.
+  bind fap_async_fifo fap_tb_fifo_watch u_release_watch (
+    .wr_clk, .wr_rst_n, .wr_en, .wr_ready, .wr_flush, .rd_clk, .rd_rst_n, .rd_en, .rd_valid, .rd_flush
+  );
+
+  // Clock domain of each register unit, in SOFT_RESET bit order; the core units and the global registers are 0.
+  function automatic int unit_domain(input int unit);
+    if (unit == 11) return 10;
+    if (unit == 12) return 11;
+    if (unit == 13) return 12;
+    if (unit >= 14 && unit < 22) return unit - 12;
+    return 0;
+  endfunction
 
   // BOARD ACCESS
   // Generate blocks cannot be indexed at run time, so each request is dispatched by board.
@@ -182,6 +225,13 @@ module fap_tb_top;
   task automatic usb_expect(input int b, input logic [7:0] value);
     if (b == 0) g_board[0].u_usb.expected.push_back(value);
     else        g_board[1].u_usb.expected.push_back(value);
+  endtask
+
+  task automatic usb_collect(input int b, input int count, output bit ok, output logic [7:0] bytes [6]);
+    if (b == 0) g_board[0].u_usb.collect(count, ok);
+    else        g_board[1].u_usb.collect(count, ok);
+    for (int i = 0; i < count && i < 6; i++)
+      bytes[i] = ok ? (b == 0 ? g_board[0].u_usb.answer[i] : g_board[1].u_usb.answer[i]) : 8'hFF;
   endtask
 
   task automatic usb_exchange(input int b);
@@ -391,6 +441,29 @@ module fap_tb_top;
       if (access_kind == "r" && status == 8'h00 && value_text != "x" && $sscanf(value_text, "%h", wanted) == 1 &&
           data != wanted)
         fail($sformatf("access %s %s: read %08h, expected %08h", board_text, label, data, wanted));
+    end else if (command == "release_access") begin
+      // The SOFT_RESET write that ends a held reset and a read of the unit go out back to back, so the read
+      // reaches the decoder in the first register phases after the release.
+      void'($fscanf(command_fd, "%s %h %h %s", board_text, data, address, label));
+      b = board_of(board_text);
+      begin
+        bit ok;
+        logic [7:0] bytes [6];
+        usb_put(b, 8'h57);
+        usb_put(b, 8'h00);
+        usb_put(b, 8'h08);
+        for (int i = 3; i >= 0; i--) usb_put(b, data[8 * i +: 8]);
+        usb_put(b, 8'h52);
+        usb_put(b, address[15:8]);
+        usb_put(b, address[7:0]);
+        usb_collect(b, 6, ok, bytes);
+        log_line($sformatf("ACCESS %s release_%s w 0008 %02h %08h %0.3f", board_text, label, bytes[0], data,
+                           $realtime));
+        log_line($sformatf("ACCESS %s first_%s r %04h %02h %02h%02h%02h%02h %0.3f", board_text, label,
+                           address[15:0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5], $realtime));
+        if (!ok || bytes[0] != 8'h00)
+          fail($sformatf("release write %s %s: status %02h", board_text, label, bytes[0]));
+      end
     end else if (command == "poll" || command == "watch") begin
       void'($fscanf(command_fd, "%s %h %h %h %f %s", board_text, address, mask, wanted, limit, name));
       interval = 2000.0;

@@ -312,7 +312,10 @@ def reset_commands(settings, event, board):
         # The far receive unit is held in reset while its clock is lost, so its own registers answer with an error.
         lines.append(f"watch {far} {CLOCK_LOSS:04x} 100 100 {hold + 50000.0:.0f} clock_lost_{far} 500")
     lines.append(f"delay {hold:.0f}")
-    lines.append(f"access {board} w {SOFT_RESET:04x} 00000000 00 release_{tag}")
+    if unit is not None:
+        lines.append(f"release_access {board} 00000000 {unit:04x} {tag}")
+    else:
+        lines.append(f"access {board} w {SOFT_RESET:04x} 00000000 00 release_{tag}")
     lines.append(f"reset_edge {board} {bit} 1 20000")
     if unit is not None:
         lines.append(f"access {board} r {unit:04x} x 00 after_{tag}")
