@@ -59,8 +59,9 @@ of the repository.
      - A crossing FIFO resets as a unit, the reader reports empty until both sides are out of reset, and the reader's
        logic drops a partial frame. R13 refines how the far side is cleared.
      - r4, reset_core (the core domain alone on each board), reset_domains (every other domain alone in turn, each
-       followed by an access), and the RGMII receive reset in short
-     - r4, reset_core, reset_domains and short pass
+       followed by an access), and the RGMII receive reset in short. In every case the testbench watches each
+       crossing FIFO side in its first cycle after release and while its clear handshake runs.
+     - r4, reset_core, reset_domains and short pass; no transfer was accepted in a first cycle
    * - R5
      - medium
      - A class change in mid-traffic sent backhaul through the hold line. Ten 1518-byte frames waiting on a backhaul

@@ -901,6 +901,71 @@ reset of one side alone would leave the other side's Gray pointer in place and r
 
 If the far clock is stopped, the handshake completes when that clock returns.
 
+First cycles after a release
+----------------------------
+
+Every side of a crossing FIFO starts the clear handshake when its own reset flops release, so a transfer offered in
+its first cycle is never accepted, whatever the far side does. The handshake needs two synchronizer stages each way
+and ends 6 to 13 cycles of the released side's clock after the release. Words that the logic behind a port offers
+until then are handled as while the port was in reset: the trunk transmit FIFO's writer counts them in WORDS_LOST,
+and the RGMII receive logic and the client ports drop the partial frame.
+
+The register decoder sees the reset of each domain other than the core through a two-flop synchronizer on the core
+clock. An access that it samples at the first or second core clock edge after the domain's reset flops release
+completes with an error. From the third edge on it is served. A host request that waited through a core or USB reset
+is taken as soon as the command crossing opens.
+
+We measured these in reset_core and reset_domains, where the testbench logs each release with the cycles that follow
+it. Cycles are counted in the clock of the released side, and cycle 1 is the first edge at which its logic runs.
+
+.. list-table:: First cycles after a release (board A)
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - Domain
+     - Side watched
+     - Handshake ends
+     - First transfer
+     - Register access after the release
+   * - core
+     - core side of all 24 crossings
+     - cycle 6 or 7
+     - cycle 7 to 16
+     - the host read that waited reaches the command crossing in cycle 8 and is served
+   * - rgmii_rx 1
+     - write side of the receive FIFO
+     - cycle 13
+     - cycle 857, the next frame start
+     - read of RX_PREAMBLE_ERRORS 14 core edges after release, served
+   * - rgmii_tx
+     - read side of the eight transmit FIFOs
+     - cycle 12
+     - cycle 16 on the ports with a frame waiting
+     - no register unit in this domain
+   * - trunk_tx
+     - read side of the transmit FIFO
+     - cycle 11
+     - cycle 13
+     - read of STATUS 13 core edges after release, served
+   * - trunk_rx
+     - write side of the receive FIFO, once training releases the link side
+     - cycle 10
+     - cycle 552, after training
+     - read of STATUS 14 core edges after release, served
+   * - hram
+     - read side of the record and command FIFOs
+     - cycle 12
+     - cycle 15
+     - read of CONTROL 13 core edges after release, served
+   * - usb
+     - write side of the command FIFO, read side of the response FIFO
+     - cycle 9
+     - cycle 9, the request that waited
+     - the SCRATCH read that waited is served
+
+In none of these was a transfer accepted in the first cycle. A register access in the two refused core edges was
+not reached, because the host path puts at least 13 core edges between the release write and the next access.
+
 
 Clock loss and recovery
 =======================
@@ -1087,7 +1152,7 @@ simulated training times are not those of the image.
        a held reset and a read of the unit go out back to back, so the read reaches the decoder in the first
        register phases after the release.
    * - trace_compare
-     - The saturated run of accept three times, with trace capture and readout, with capture off, and with the
+     - The saturated run of accept three times, with trace capture on, with capture off, and with the
        HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.
        Every trunk word and its core cycle must be equal on both boards in all three runs
        (``make tb-trace-compare``, outside CI).

@@ -90,6 +90,8 @@ def run_case(binary, case, run_dir, variant, wall_limit):
 
 
 def lost_records(run_dir, board):
+    if not os.path.exists(os.path.join(run_dir, "manifest.json")):
+        return None
     for fields in scoreboard.Run(run_dir).kind("REGR"):
         if fields[1] == board and fields[2] == "trace.dropped" and fields[4] == "00":
             return int(fields[5], 16)
@@ -97,6 +99,8 @@ def lost_records(run_dir, board):
 
 
 def records_written(run_dir, board):
+    if not os.path.exists(os.path.join(run_dir, "manifest.json")):
+        return None
     written = [int(fields[2]) for fields in scoreboard.Run(run_dir).kind("HRAM") if fields[1] == board]
     return written[0] if written else None
 

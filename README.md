@@ -28,6 +28,7 @@ Other targets:
 |---|---|
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
+| `make tb-trace-compare` | the saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal (outside CI) |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
@@ -108,8 +109,11 @@ Figures below name the commit and the run record in `runs/` they come from.
 - The testbench runs the trunk with a marker every 128 blocks to keep simulation time down; the image uses 1,024 and
   the full training time (about 0.74 ms typical) is not simulated. The slip case reaches the 16-check-failure rule
   only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
-- The reset cases access a unit about 21 core cycles after its reset ends, not in the first cycle; only the core
-  and USB requests that wait through a reset are served at the first chance.
+- The reset cases reach a unit's registers 13 or 14 core edges after its domain leaves reset, because the host
+  path puts that many between the release write and the next access. The two edges in which the decoder still
+  refuses an access are never exercised. The testbench checks the first cycle of every crossing FIFO side after a
+  release, but only with the transfers that the logic offers there; no case forces a frame word or a FIFO transfer
+  into that cycle.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
   written next, so a frame dropped later for another reason moves no counter.
 - After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
