@@ -234,6 +234,46 @@ module fap_tb_top;
       bytes[i] = ok ? (b == 0 ? g_board[0].u_usb.answer[i] : g_board[1].u_usb.answer[i]) : 8'hFF;
   endtask
 
+  // A read of a unit put to the decoder in the cycle after it performs a SOFT_RESET write, which is the earliest
+  // cycle in which it can take another access. The host bridge has no request then, so its lines are forced.
+  logic [15:0] forced_address;
+
+`define FAP_TB_READ_BEHIND(TOP) \
+    waited = 0; \
+    do begin \
+      @(posedge TOP.core_clk); \
+      waited++; \
+    end while (!(TOP.u_regs.state == 3'd3 && TOP.u_regs.reg_write === 1'b1 && TOP.u_regs.reg_addr == 12'h008) && \
+               waited < 100000); \
+    @(posedge TOP.core_clk); \
+    #1; \
+    forced_address = address; \
+    force TOP.host_req = 1'b1; \
+    force TOP.host_write = 1'b0; \
+    force TOP.host_addr = forced_address; \
+    @(posedge TOP.core_clk); \
+    #1; \
+    release TOP.host_req; \
+    release TOP.host_write; \
+    release TOP.host_addr; \
+    waited = 0; \
+    do begin \
+      @(posedge TOP.core_clk); \
+      waited++; \
+    end while (TOP.host_ack !== 1'b1 && waited < 100000); \
+    status = TOP.host_ack !== 1'b1 ? 8'hFF : TOP.host_error ? 8'h01 : 8'h00; \
+    data = TOP.host_rdata;
+
+  task automatic read_behind_release(input int b, input logic [15:0] address, output logic [7:0] status,
+                                     output logic [31:0] data);
+    int waited;
+    if (b == 0) begin
+      `FAP_TB_READ_BEHIND(g_board[0].u_top)
+    end else begin
+      `FAP_TB_READ_BEHIND(g_board[1].u_top)
+    end
+  endtask
+
   task automatic usb_exchange(input int b);
     if (b == 0) g_board[0].u_usb.exchange();
     else        g_board[1].u_usb.exchange();
@@ -442,25 +482,26 @@ module fap_tb_top;
           data != wanted)
         fail($sformatf("access %s %s: read %08h, expected %08h", board_text, label, data, wanted));
     end else if (command == "release_access") begin
-      // The SOFT_RESET write that ends a held reset and a read of the unit go out back to back, so the read
-      // reaches the decoder in the first register phases after the release.
+      // The SOFT_RESET write that ends a held reset goes out through the USB host, and a read of the unit is put
+      // to the decoder right behind it, so the read meets the first core edges after the release.
       void'($fscanf(command_fd, "%s %h %h %s", board_text, data, address, label));
       b = board_of(board_text);
       begin
         bit ok;
         logic [7:0] bytes [6];
+        logic [7:0] first_status;
+        logic [31:0] first_data;
         usb_put(b, 8'h57);
         usb_put(b, 8'h00);
         usb_put(b, 8'h08);
         for (int i = 3; i >= 0; i--) usb_put(b, data[8 * i +: 8]);
-        usb_put(b, 8'h52);
-        usb_put(b, address[15:8]);
-        usb_put(b, address[7:0]);
-        usb_collect(b, 6, ok, bytes);
+        read_behind_release(b, address[15:0], first_status, first_data);
+        log_line($sformatf("ACCESS %s first_%s r %04h %02h %08h %0.3f", board_text, label, address[15:0],
+                           first_status, first_data, $realtime));
+        if (first_status == 8'hFF) fail($sformatf("read behind the release %s %s: no answer", board_text, label));
+        usb_collect(b, 1, ok, bytes);
         log_line($sformatf("ACCESS %s release_%s w 0008 %02h %08h %0.3f", board_text, label, bytes[0], data,
                            $realtime));
-        log_line($sformatf("ACCESS %s first_%s r %04h %02h %02h%02h%02h%02h %0.3f", board_text, label,
-                           address[15:0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5], $realtime));
         if (!ok || bytes[0] != 8'h00)
           fail($sformatf("release write %s %s: status %02h", board_text, label, bytes[0]));
       end
