@@ -916,11 +916,14 @@ completes with an error. From the third edge on it is served. A host request tha
 is taken as soon as the command crossing opens.
 
 We measured these in reset_core and reset_domains, where the testbench logs each release with the cycles that follow
-it. Cycles are counted in the clock of the released side, and cycle 1 is the first edge at which its logic runs.
+it. Cycles are counted in the clock of the released side, and cycle 1 is the first edge at which its logic runs. To
+reach the first core edges with a register access, the testbench puts a read of the unit to the decoder in the cycle
+after the decoder performs the release write, by forcing the request lines of the host bridge, which is idle then.
+The host path itself puts at least 13 core edges between the release write and its next access.
 
 .. list-table:: First cycles after a release (board A)
    :header-rows: 1
-   :widths: 14 30 14 14 28
+   :widths: 14 28 13 15 30
 
    * - Domain
      - Side watched
@@ -936,7 +939,7 @@ it. Cycles are counted in the clock of the released side, and cycle 1 is the fir
      - write side of the receive FIFO
      - cycle 13
      - cycle 857, the next frame start
-     - read of RX_PREAMBLE_ERRORS 14 core edges after release, served
+     - RX_PREAMBLE_ERRORS read at core edge 2, refused; at edge 14, served
    * - rgmii_tx
      - read side of the eight transmit FIFOs
      - cycle 12
@@ -946,25 +949,27 @@ it. Cycles are counted in the clock of the released side, and cycle 1 is the fir
      - read side of the transmit FIFO
      - cycle 11
      - cycle 13
-     - read of STATUS 13 core edges after release, served
+     - STATUS read at core edge 1, refused; at edge 13, served
    * - trunk_rx
      - write side of the receive FIFO, once training releases the link side
      - cycle 10
      - cycle 552, after training
-     - read of STATUS 14 core edges after release, served
+     - STATUS read at core edge 2, refused; at edge 14, served
    * - hram
      - read side of the record and command FIFOs
      - cycle 12
      - cycle 15
-     - read of CONTROL 13 core edges after release, served
+     - CONTROL read at core edge 1, refused; at edge 13, served
    * - usb
      - write side of the command FIFO, read side of the response FIFO
      - cycle 9
      - cycle 9, the request that waited
      - the SCRATCH read that waited is served
 
-In none of these was a transfer accepted in the first cycle. A register access in the two refused core edges was
-not reached, because the host path puts at least 13 core edges between the release write and the next access.
+In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
+above gives. No access landed exactly on the third core edge, and no case forces a frame word or a FIFO transfer
+into the first cycle: the watch checks whatever the logic offers there, which was a read request on the transmit
+FIFOs of rgmii_tx and on the record FIFOs of hram, and nothing on the other sides.
 
 
 Clock loss and recovery
@@ -1148,9 +1153,9 @@ simulated training times are not those of the image.
    * - reset_domains
      - On board A, one domain at a time through SOFT_RESET (rgmii_rx of one port, rgmii_tx, trunk_tx, trunk_rx, hram,
        usb), each in mid-traffic and followed by an access. Each unit answers with an error during its reset and
-       normally after it, the core answers throughout, and only the frames in flight are lost. The write that ends
-       a held reset and a read of the unit go out back to back, so the read reaches the decoder in the first
-       register phases after the release.
+       normally after it, the core answers throughout, and only the frames in flight are lost. A read of the unit
+       is put to the decoder right behind the write that ends a held reset, so that it lands in the first core
+       edges after the release, where the decoder refuses it.
    * - trace_compare
      - The saturated run of accept three times, with trace capture on, with capture off, and with the
        HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.

@@ -109,11 +109,11 @@ Figures below name the commit and the run record in `runs/` they come from.
 - The testbench runs the trunk with a marker every 128 blocks to keep simulation time down; the image uses 1,024 and
   the full training time (about 0.74 ms typical) is not simulated. The slip case reaches the 16-check-failure rule
   only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
-- The reset cases reach a unit's registers 13 or 14 core edges after its domain leaves reset, because the host
-  path puts that many between the release write and the next access. The two edges in which the decoder still
-  refuses an access are never exercised. The testbench checks the first cycle of every crossing FIFO side after a
-  release, but only with the transfers that the logic offers there; no case forces a frame word or a FIFO transfer
-  into that cycle.
+- The host path cannot reach a unit's registers sooner than 13 core edges after its domain leaves reset, so
+  reset_domains forces the idle host bridge's request lines to put a read to the decoder at edge 1 or 2, where it
+  is refused. No access lands on edge 3, the first that is served. The testbench checks the first cycle of every
+  crossing FIFO side after a release, but only with the transfers that the logic offers there; no case forces a
+  frame word or a FIFO transfer into that cycle.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
   written next, so a frame dropped later for another reason moves no counter.
 - After a class change with frames for that port still in the downlink buffer, the 12-page fronthaul reserve holds
