@@ -934,7 +934,8 @@ The host path itself puts at least 13 core edges between the release write and i
      - core side of all 24 crossings
      - cycle 6 or 7
      - cycle 7 to 16
-     - the host read that waited reaches the command crossing in cycle 8 and is served
+     - the SCRATCH read that waited leaves the command crossing in cycle 8, is issued at core edge 12 and is
+       served
    * - rgmii_rx 1
      - write side of the receive FIFO
      - cycle 13
@@ -969,7 +970,8 @@ The host path itself puts at least 13 core edges between the release write and i
 In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
 above gives. No access landed exactly on the third core edge, and no case forces a frame word or a FIFO transfer
 into the first cycle: the watch checks whatever the logic offers there, which was a read request on the transmit
-FIFOs of rgmii_tx and on the record FIFOs of hram, and nothing on the other sides.
+FIFOs of rgmii_tx, the record and command FIFOs of hram and the token FIFO of trunk_rx, and nothing on the other
+sides.
 
 
 Clock loss and recovery
