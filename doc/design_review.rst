@@ -61,7 +61,8 @@ of the repository.
      - r4, reset_core (the core domain alone on each board), reset_domains (every other domain alone in turn, each
        followed by an access), and the RGMII receive reset in short. In every case the testbench watches each
        crossing FIFO side in its first cycle after release and while its clear handshake runs.
-     - r4, reset_core, reset_domains and short pass; no transfer was accepted in a first cycle
+     - reset_core, reset_domains and short pass with the watch, and no transfer was accepted in a first cycle; r4
+       passed before the watch was added
    * - R5
      - medium
      - A class change in mid-traffic sent backhaul through the hold line. Ten 1518-byte frames waiting on a backhaul

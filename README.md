@@ -66,7 +66,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | accb55e, runs/12 |
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | accb55e, runs/12 |
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | accb55e, runs/12 |
-| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | accb55e, runs/12 |
+| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk; every trunk word and its cycle on both boards equal with capture on, off and the HyperRAM held in reset (`make tb-trace-compare`) | accb55e, runs/12; 9f2f473, runs/13 |
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
