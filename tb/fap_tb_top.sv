@@ -194,7 +194,7 @@ module fap_tb_top;
     .wr_clk, .wr_rst_n, .wr_en, .wr_ready, .wr_flush, .rd_clk, .rd_rst_n, .rd_en, .rd_valid, .rd_flush
   );
 
-  // Clock domain of each register unit, in SOFT_RESET bit order; the core units and the global registers are 0.
+  // Clock domain of each register unit of fap_top, as a SOFT_RESET bit; 0 for the core units and global registers.
   function automatic int unit_domain(input int unit);
     if (unit == 11) return 10;
     if (unit == 12) return 11;
@@ -235,7 +235,8 @@ module fap_tb_top;
   endtask
 
   // A read of a unit put to the decoder in the cycle after it performs a SOFT_RESET write, which is the earliest
-  // cycle in which it can take another access. The host bridge has no request then, so its lines are forced.
+  // cycle in which it can take another access. Its request lines are forced, which is safe only while the host
+  // bridge has no request of its own, so the sequencer sends nothing else until the answer.
   logic [15:0] forced_address;
 
 `define FAP_TB_READ_BEHIND(TOP) \

@@ -28,10 +28,18 @@ cycle or while a handshake ran. The other figures are in the specification, Rese
 | first host access after a held reset | about 21 core cycles | edge 13 or 14, served |
 | crossing FIFO sides checked at release | none | all 24 per board, every case |
 
+A copy of the tree whose crossing FIFO ignores the clear handshake on the write side (`wr_blocked` tied low, and
+the FIFO's own compare check removed so that it does not stop the run first) fails short with 101 errors, starting
+at power-up:
+
+```
+FAIL short (229 s)
+    testbench: fap_tb_top.g_board[0].u_top.u_host_bridge.u_command.u_release_watch: write side ready during its reset handshake
+```
+
 Not covered: no access lands on edge 3, the first served one, and no case forces a frame word or a FIFO transfer into
 a first cycle. The watch sees a transfer offered there only on the rgmii_tx transmit FIFOs, the hram record and
-command FIFOs and the trunk_rx token FIFO. The REGISSUE rule check has not been seen to fail on a planted fault.
-r4 was not run with the watch.
+command FIFOs and the trunk_rx token FIFO. r4 was not run with the watch.
 
 ## Trace comparison
 
