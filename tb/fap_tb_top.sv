@@ -173,7 +173,8 @@ module fap_tb_top;
                            release_age[domain], release_age[0], refused, $realtime));
         if (domain != 0 && refused != !reset_history[domain][2])
           fail($sformatf("register access to unit %0d of %s %0d core edges after domain %0d left reset was %s",
-                         unit, board_name(b), release_age[domain], domain, refused ? "refused" : "served"));
+                         unit, board_name(b), release_age[domain], domain,
+                         refused ? string'("refused") : string'("served")));
       end
     end
 

@@ -37,6 +37,16 @@ FAIL short (229 s)
     testbench: fap_tb_top.g_board[0].u_top.u_host_bridge.u_command.u_release_watch: write side ready during its reset handshake
 ```
 
+A copy whose decoder never sees the trunk transmit unit in reset (`unit_in_reset[UNIT_LVDS_TX]` tied low), run on
+a shortened reset_domains with the trunk_tx reset alone, fails the decoder check at the access during the reset and
+at the read behind the release (the double space in the message has since been removed):
+
+```
+ERROR 520716.800 register access to unit 11 of a 0 core edges after domain 10 left reset was  served
+ERROR 521077.034 access a during_a_trunk_tx: status 00, expected 01
+ERROR 544678.400 register access to unit 11 of a 1 core edges after domain 10 left reset was  served
+```
+
 Not covered: no access lands on edge 3, the first served one, and no case forces a frame word or a FIFO transfer into
 a first cycle. The watch sees a transfer offered there only on the rgmii_tx transmit FIFOs, the hram record and
 command FIFOs and the trunk_rx token FIFO. r4 was not run with the watch.
