@@ -1161,6 +1161,78 @@ reset of one side alone would leave the other side's Gray pointer in place and r
 
 If the far clock is stopped, the handshake completes when that clock returns.
 
+First cycles after a release
+----------------------------
+
+Every side of a crossing FIFO starts the clear handshake when its own reset flops release, so a transfer offered in
+its first cycle is never accepted, whatever the far side does. The handshake needs two synchronizer stages each way
+and ends 6 to 13 cycles of the released side's clock after the release. Words that the logic behind a port offers
+until then are handled as while the port was in reset: the trunk transmit FIFO's writer counts them in WORDS_LOST,
+and the RGMII receive logic and the client ports drop the partial frame.
+
+The register decoder sees the reset of each domain other than the core through a two-flop synchronizer on the core
+clock. An access that it samples at the first or second core clock edge after the domain's reset flops release
+completes with an error. From the third edge on it is served. A host request that waited through a core or USB reset
+is taken as soon as the command crossing opens.
+
+We measured these in reset_core and reset_domains, where the testbench logs each release with the cycles that follow
+it. Cycles are counted in the clock of the released side, and cycle 1 is the first edge at which its logic runs. To
+reach the first core edges with a register access, the testbench puts a read of the unit to the decoder in the cycle
+after the decoder performs the release write, by forcing the request lines of the host bridge, which is idle then.
+The host path itself puts at least 13 core edges between the release write and its next access.
+
+.. list-table:: First cycles after a release (board A)
+   :header-rows: 1
+   :widths: 14 28 13 15 30
+
+   * - Domain
+     - Side watched
+     - Handshake ends
+     - First transfer
+     - Register access after the release
+   * - core
+     - core side of all 24 crossings
+     - cycle 6 or 7
+     - cycle 7 to 16
+     - the SCRATCH read that waited leaves the command crossing in cycle 8, is issued at core edge 12 and is
+       served
+   * - rgmii_rx 1
+     - write side of the receive FIFO
+     - cycle 13
+     - cycle 857, the next frame start
+     - RX_PREAMBLE_ERRORS read at core edge 2, refused; at edge 14, served
+   * - rgmii_tx
+     - read side of the eight transmit FIFOs
+     - cycle 12
+     - cycle 16 on the ports with a frame waiting
+     - no register unit in this domain
+   * - trunk_tx
+     - read side of the transmit FIFO
+     - cycle 11
+     - cycle 13
+     - STATUS read at core edge 1, refused; at edge 13, served
+   * - trunk_rx
+     - write side of the receive FIFO, once training releases the link side
+     - cycle 10
+     - cycle 552, after training
+     - STATUS read at core edge 2, refused; at edge 14, served
+   * - hram
+     - read side of the record and command FIFOs
+     - cycle 12
+     - cycle 15
+     - CONTROL read at core edge 1, refused; at edge 13, served
+   * - usb
+     - write side of the command FIFO, read side of the response FIFO
+     - cycle 9
+     - cycle 9, the request that waited
+     - the SCRATCH read that waited is served
+
+In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
+above gives. No access landed exactly on the third core edge, and no case forces a frame word or a FIFO transfer
+into the first cycle: the watch checks whatever the logic offers there, which was a read request on the transmit
+FIFOs of rgmii_tx, the record and command FIFOs of hram and the token FIFO of trunk_rx, and nothing on the other
+sides.
+
 
 Clock loss and recovery
 =======================
@@ -1354,7 +1426,14 @@ simulated training times are not those of the image.
    * - reset_domains
      - On board A, one domain at a time through SOFT_RESET (rgmii_rx of one port, rgmii_tx, trunk_tx, trunk_rx, hram,
        usb), each in mid-traffic and followed by an access. Each unit answers with an error during its reset and
-       normally after it, the core answers throughout, and only the frames in flight are lost.
+       normally after it, the core answers throughout, and only the frames in flight are lost. A read of the unit
+       is put to the decoder right behind the write that ends a held reset, so that it lands in the first core
+       edges after the release, where the decoder refuses it.
+   * - trace_compare
+     - The saturated run of accept three times, with trace capture on, with capture off, and with the
+       HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.
+       Every trunk word and its core cycle must be equal on both boards in all three runs
+       (``make tb-trace-compare``, outside CI).
    * - slip
      - Three one-bit slips of single lanes on running links, on an idle trunk and under fronthaul of zero IQ
        samples. Each link must drop, retrain with its clock running and be up again within 10 ms, and no frame with a
@@ -1412,6 +1491,17 @@ trunk receiver. ``make unit-lookup`` therefore runs the destination table alone,
 entries are written and read back at the register bus rate. It checks every lookup result against the entry values
 that may be visible at that time, and that every entry reaches lookups within the times given with the trunk receive
 registers, for a lone entry and for one written with the other 31 waiting.
+
+Two watches run in every case. Every crossing FIFO logs the first cycle of each side after that side's reset flops
+release, with the transfer offered and accepted there, the cycle in which its clear handshake ends and the cycle of
+its first transfer. A transfer accepted in the first cycle, or while the handshake runs, is an error. The register
+decoder logs every access it issues with the number of core edges since the target's domain and the core left
+reset, and an access refused or served against the rule of the interface description (refused at the first two
+edges, served from the third) is an error.
+
+For trace_compare the probe writes every trunk word with its core cycle, and ``scripts/trace_compare.py`` compares
+the three runs. It fails on any difference and on a dump that is missing, empty or has no end line, which
+``make tb-trace-compare-check`` shows on dumps written for the purpose in ``tests/cases/trunk_dump_bad/``.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

@@ -30,6 +30,7 @@ Other targets:
 |---|---|
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
+| `make tb-trace-compare` | the saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal (outside CI) |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make unit-client-drop` | the client port receive alone: every counted drop leaves once on the trace drop strobe with its reason |
@@ -72,7 +73,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle equal with backhaul idle and with 4,000 backhaul frames, and equal to the reference model | accb55e, runs/12 |
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames; hold 52 cycles from arrival, egress at the last word | accb55e, runs/12 |
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: no drop at 40.9% of the trunk; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | accb55e, runs/12 |
-| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk | accb55e, runs/12 |
+| Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk; every trunk word and its cycle on both boards equal with capture on, off and the HyperRAM held in reset (`make tb-trace-compare`) | accb55e, runs/12; 9f2f473, runs/13 |
 | Two-board testbench | 21 of 21 cases pass | the 15 of run 04, and a core reset alone, every other domain reset alone, lane slips on running links, bursty eCPRI, downlink bunching, ECC injection in every ECC memory; the same figures as at a399b59 (runs/07) | accb55e, runs/12 |
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | HyperRAM controller alone with the HyperRAM model | passes | CS# low for 83 clocks (16-record write), 85 (read) and 112 (padded read), high for 5 between bursts, as specified; every record read back | 680baab, `make unit-hram`, runs/13 |
@@ -118,6 +119,12 @@ Figures below name the commit and the run record in `runs/` they come from.
   the 4-missed-marker rule with a cable fault that corrupts one lane's markers alone.
 - The reset cases access a unit about 21 core cycles after its reset ends, not in the first cycle; only the core
   and USB requests that wait through a reset are served at the first chance.
+  only; the 4-missed-marker rule is never reached because scrambled blocks fail their checks first.
+- The host path cannot reach a unit's registers sooner than 13 core edges after its domain leaves reset, so
+  reset_domains forces the idle host bridge's request lines to put a read to the decoder at edge 1 or 2, where it
+  is refused. No access lands on edge 3, the first that is served. The testbench checks the first cycle of every
+  crossing FIFO side after a release, but only with the transfers that the logic offers there; no case forces a
+  frame word or a FIFO transfer into that cycle.
 - The ECC case hits only the first word of a frame and only board A's memories. A flip lands in whichever word is
   written next, so a frame dropped later for another reason moves no counter.
 - A class write waits until the downlink holds no frame for the port and its shared pool can give up a reserve, so
