@@ -4,7 +4,7 @@ OOC_CLIENT_DIR := build/client/ooc
 OOC_DEVICE     := --85k --package CABGA554 --speed 7
 OOC_PKG        := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv
 
-CLIENT_RX_SOURCES := $(OOC_PKG) rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv \
+CLIENT_RX_SOURCES := $(OOC_PKG) rtl/common/fap_clock_gate.sv rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv \
                      rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv rtl/common/fap_sum_counter.sv \
                      $(sort $(wildcard rtl/client/fap_client_rx*.sv))
 RGMII_SOURCES     := $(OOC_PKG) rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_async_fifo.sv \

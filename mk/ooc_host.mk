@@ -1,6 +1,7 @@
 HOST_BUILD := build/host
 HOST_COMMON := rtl/pkg/fap_pkg.sv rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_counter.sv \
-               rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_div.sv
+               rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_div.sv \
+               rtl/common/fap_clock_gate.sv
 ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # Out-of-context targets: module, its file and its clocks in MHz

@@ -64,6 +64,10 @@ module fap_client_rx
   assign port_enable = enable_q;
   assign port_class  = class_q;
 
+  // CLOCK GATE SIGNALS
+  logic gated_clk;
+  logic clock_on;
+
   // INPUT WORD DECODE
   logic       accept;
   logic [7:0] lane [4];
@@ -221,13 +225,13 @@ module fap_client_rx
   assign ev_abort = abort;
 
   // STATE MACHINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= RX_IDLE;
       frame_class_q <= CLASS_RESET;
-    end else if (rx_flush) begin
+    end else if (clock_on && rx_flush) begin
       state <= RX_IDLE;
-    end else if (accept) begin
+    end else if (clock_on && accept) begin
       if (start_char) begin
         state <= start_ok ? RX_SFD : RX_IDLE;
         if (start_ok) frame_class_q <= class_q;
@@ -240,7 +244,7 @@ module fap_client_rx
   end
 
   // FRAME REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
       crc_q   <= '1;
@@ -250,7 +254,7 @@ module fap_client_rx
       vlan_q  <= 1'b0;
       ecpri_q <= 1'b0;
       roe_q   <= 1'b0;
-    end else if (accept && state == RX_SFD && sfd_word) begin
+    end else if (clock_on && accept && state == RX_SFD && sfd_word) begin
       count_q <= '0;
       crc_q   <= '1;
       error_q <= 1'b0;
@@ -258,7 +262,7 @@ module fap_client_rx
       vlan_q  <= 1'b0;
       ecpri_q <= 1'b0;
       roe_q   <= 1'b0;
-    end else if (data_step) begin
+    end else if (clock_on && data_step) begin
       count_q <= frame_bytes;
       crc_q   <= crc_candidate[4];
       if (count_q == '0) stamp_q <= now;
@@ -305,7 +309,7 @@ module fap_client_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_data     <= '0;
       pack_addr     <= '0;
@@ -314,7 +318,7 @@ module fap_client_rx
       pack_sof      <= 1'b0;
       final_pending <= 1'b0;
       final_last    <= '0;
-    end else begin
+    end else if (clock_on) begin
       final_pending <= frame_end && fate.good && data_bytes != 3'd0;
       final_last    <= 5'(frame_bytes - 1'b1);
 
@@ -342,12 +346,12 @@ module fap_client_rx
 
   assign cmpl_good = frame_end && fate.good;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ptr  <= '0;
       commit_ptr <= '0;
       tail_ptr   <= '0;
-    end else begin
+    end else if (clock_on) begin
       if (cmpl_good) begin
         alloc_ptr  <= alloc_ptr + 10'(word_granted);
         commit_ptr <= alloc_ptr + 10'(word_granted);
@@ -380,19 +384,19 @@ module fap_client_rx
   assign mem_wr_data = encoded ^ inject_mask;
 
   fap_mem_sdp #(.DEPTH(INGRESS_WORDS), .WIDTH(MEM_BITS), .CLEAR_IDLE(1'b1)) u_buffer (
-    .wr_clk(clk), .wr_en(mem_wr_en), .wr_addr(pack_addr), .wr_data(mem_wr_data),
+    .wr_clk(gated_clk), .wr_en(mem_wr_en && clock_on), .wr_addr(pack_addr), .wr_data(mem_wr_data),
     .rd_clk(clk), .rd_en(buf_rd_en), .rd_addr(buf_rd_addr), .rd_data(buf_rd_data)
   );
 
   // COMPLETION
   fate_t fate_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmpl_valid <= 1'b0;
       cmpl_desc  <= '0;
       fate_q     <= '0;
-    end else begin
+    end else if (clock_on) begin
       cmpl_valid <= cmpl_good;
       fate_q     <= frame_end ? fate : '0;
       if (frame_end) begin
@@ -407,7 +411,7 @@ module fap_client_rx
   end
 
   fap_client_rx_desc_queue u_queue (
-    .clk, .rst_n,
+    .clk(gated_clk), .clock_on, .rst_n,
     .push(cmpl_valid), .push_desc(cmpl_desc),
     .head_valid, .head_desc, .head_pop
   );
@@ -529,5 +533,15 @@ module fap_client_rx
   assign reg_ack = reg_pending && reg_phase;
 
   assign inject_write = request && reg_write && reg_addr == ADDR_INJECT;
+
+  // CLOCK GATE
+  // The receive datapath runs while the port is enabled and until its last frame has left. A start word on a
+  // disabled port is counted from the input word alone, so it needs no clock.
+  logic clock_request;
+
+  assign clock_request = enable_q || state != RX_IDLE || !buffer_empty || final_pending || cmpl_valid ||
+                         head_valid || fate_q != '0;
+
+  fap_clock_gate u_gate (.clk, .enable(clock_request), .test_enable(1'b0), .gated_clk, .clock_on);
 
 endmodule

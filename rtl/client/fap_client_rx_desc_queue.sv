@@ -2,7 +2,8 @@
 module fap_client_rx_desc_queue
   import fap_pkg::*;
 (
-  input  logic      clk,
+  input  logic      clk,                // gated with the client port receive
+  input  logic      clock_on,
   input  logic      rst_n,
 
   input  logic      push,
@@ -56,8 +57,8 @@ module fap_client_rx_desc_queue
   logic [35:0] mem_rd_data;
 
   fap_mem_sdp #(.DEPTH(512), .WIDTH(36)) u_memory (
-    .wr_clk(clk), .wr_en(mem_wr_en), .wr_addr(mem_wr_addr), .wr_data(mem_wr_data),
-    .rd_clk(clk), .rd_en(mem_rd_en), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
+    .wr_clk(clk), .wr_en(mem_wr_en && clock_on), .wr_addr(mem_wr_addr), .wr_data(mem_wr_data),
+    .rd_clk(clk), .rd_en(mem_rd_en && clock_on), .rd_addr(mem_rd_addr), .rd_data(mem_rd_data)
   );
 
   // POINTERS
@@ -110,7 +111,7 @@ module fap_client_rx_desc_queue
       wr_index      <= '0;
       upper_pending <= 1'b0;
       upper_half    <= '0;
-    end else begin
+    end else if (clock_on) begin
       upper_pending <= push && !bypass;
       if (push && !bypass) upper_half <= push_stored[71:36];
       if (upper_pending)   wr_index <= wr_index + 1'b1;
@@ -129,7 +130,7 @@ module fap_client_rx_desc_queue
       fetch_state <= 2'd0;
       stage_valid <= 1'b0;
       lower_half  <= '0;
-    end else begin
+    end else if (clock_on) begin
       if (fetch_state == 2'd1) begin
         fetch_state <= 2'd2;
         rd_index    <= rd_index + 1'b1;
@@ -145,13 +146,13 @@ module fap_client_rx_desc_queue
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_desc  <= '0;
-    end else if (take_stage) begin
+    end else if (clock_on && take_stage) begin
       head_valid <= 1'b1;
       head_desc  <= unpack(stage);
-    end else if (bypass) begin
+    end else if (clock_on && bypass) begin
       head_valid <= 1'b1;
       head_desc  <= push_desc;
-    end else if (head_pop) begin
+    end else if (clock_on && head_pop) begin
       head_valid <= 1'b0;
     end
   end

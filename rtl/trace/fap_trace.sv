@@ -72,6 +72,10 @@ module fap_trace #(
   logic start_pending;
   logic start_write;
 
+  // CLOCK GATE SIGNALS
+  logic capture_clk, capture_on;            // core side of capture
+  logic record_clk, record_on;              // HyperRAM side of capture
+
   // SOURCE SLOTS
   // Each source owns one slot, and an event that finds its slot still full is lost and counted.
   logic [SOURCES-1:0] event_in;
@@ -94,19 +98,19 @@ module fap_trace #(
 
   assign event_lost = event_in & slot_full & ~slot_grant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) event_lost_seen <= '0;
-    else        event_lost_seen <= event_lost;
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n)          event_lost_seen <= '0;
+    else if (capture_on) event_lost_seen <= event_lost;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
       for (int s = 0; s < SOURCES; s++) begin
         slot_time[s] <= '0;
         slot_body[s] <= '0;
       end
-    end else begin
+    end else if (capture_on) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (start_write) begin
           slot_full[s] <= 1'b0;
@@ -183,12 +187,12 @@ module fap_trace #(
     for (int s = 0; s < SOURCES; s++) lost_now = lost_now + 4'(event_lost_seen[s]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_valid       <= 1'b0;
       last_upper        <= '0;
       lost_since_marker <= '0;
-    end else begin
+    end else if (capture_on) begin
       if (start_write) begin
         upper_valid <= 1'b0;
       end else if (fifo_push && !start_pending && need_extension) begin
@@ -435,8 +439,8 @@ module fap_trace #(
   assign fifo_read  = (fifo_write_pointer != fifo_read_pointer) && !fifo_read_pending && (!head_valid || pop_seen);
 
   fap_mem_sdp #(.DEPTH(1 << FIFO_LOG2), .WIDTH(64)) u_records (
-    .wr_clk(hram_clk), .wr_en(fifo_write), .wr_addr(fifo_write_pointer[FIFO_LOG2-1:0]), .wr_data(entry[63:0]),
-    .rd_clk(hram_clk), .rd_en(fifo_read), .rd_addr(fifo_read_pointer[FIFO_LOG2-1:0]), .rd_data(fifo_data)
+    .wr_clk(record_clk), .wr_en(fifo_write && record_on), .wr_addr(fifo_write_pointer[FIFO_LOG2-1:0]), .wr_data(entry[63:0]),
+    .rd_clk(record_clk), .rd_en(fifo_read && record_on), .rd_addr(fifo_read_pointer[FIFO_LOG2-1:0]), .rd_data(fifo_data)
   );
 
   // RING WRITER
@@ -543,7 +547,7 @@ module fap_trace #(
     end
   end
 
-  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+  always_ff @(posedge record_clk or negedge hram_local_rst_n) begin
     if (!hram_local_rst_n) begin
       entry_valid        <= 1'b0;
       entry              <= '0;
@@ -558,7 +562,7 @@ module fap_trace #(
       flush_count        <= '0;
       flush_due          <= 1'b0;
       write_left         <= '0;
-    end else begin
+    end else if (record_on) begin
       if (entry_read_flush) begin
         entry_valid <= 1'b0;
       end else if (hram_entry_pop) begin
@@ -739,5 +743,26 @@ module fap_trace #(
       if (fault_seen) fault_toggle <= !fault_toggle;
     end
   end
+
+  // CLOCK GATES
+  // Capture runs while it is enabled and until its slots and loss count have gone to the crossing. The
+  // HyperRAM side of capture runs while an entry waits in the crossing or the record FIFO holds records,
+  // and until the burst that empties it has been popped. Readout and the register port stay ungated.
+  logic capture_request, record_request;
+
+  assign capture_request = enable || start_write || start_pending || slot_full != '0 || event_lost_seen != '0 ||
+                           lost_since_marker != '0;
+
+  assign record_request = hram_entry_valid || entry_read_flush || entry_valid || available != '0 || head_valid ||
+                          fifo_read_pending || fifo_write_pointer != fifo_read_pointer || write_left != '0 ||
+                          flush_due || pop_seen;
+
+  fap_clock_gate u_capture_gate (
+    .clk, .enable(capture_request), .test_enable(1'b0), .gated_clk(capture_clk), .clock_on(capture_on)
+  );
+
+  fap_clock_gate u_record_gate (
+    .clk(hram_clk), .enable(record_request), .test_enable(1'b0), .gated_clk(record_clk), .clock_on(record_on)
+  );
 
 endmodule

@@ -84,6 +84,10 @@ module fap_queue_manager
   logic signed [11:0] accept_limit [QUEUES];
   logic [19:0]        age_limit;
 
+  // CLOCK GATE SIGNALS
+  logic gated_clk;
+  logic clock_on;
+
   // MEMORIES
   // The data words sit in cells of two words. Each cell links to the next cell of its frame or of the
   // free list. The link memory is kept twice so that allocation and read-out each have a read port.
@@ -92,21 +96,21 @@ module fap_queue_manager
   logic [287:0] data_wr_data, data_rd_data;
 
   fap_mem_sdp #(.DEPTH(2 * CELLS), .WIDTH(MEM_BITS)) u_data (
-    .wr_clk(clk), .wr_en(data_wr_en), .wr_addr(data_wr_addr), .wr_data(data_wr_data),
-    .rd_clk(clk), .rd_en(data_rd_en), .rd_addr(data_rd_addr), .rd_data(data_rd_data)
+    .wr_clk(gated_clk), .wr_en(data_wr_en && clock_on), .wr_addr(data_wr_addr), .wr_data(data_wr_data),
+    .rd_clk(gated_clk), .rd_en(data_rd_en && clock_on), .rd_addr(data_rd_addr), .rd_data(data_rd_data)
   );
 
   logic  link_wr_en, alloc_rd_en, chase_rd_en;
   cell_t link_wr_addr, link_wr_data, alloc_rd_addr, alloc_rd_data, chase_rd_addr, chase_rd_data;
 
   fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(10)) u_link_alloc (
-    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
-    .rd_clk(clk), .rd_en(alloc_rd_en), .rd_addr(alloc_rd_addr), .rd_data(alloc_rd_data)
+    .wr_clk(gated_clk), .wr_en(link_wr_en && clock_on), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
+    .rd_clk(gated_clk), .rd_en(alloc_rd_en && clock_on), .rd_addr(alloc_rd_addr), .rd_data(alloc_rd_data)
   );
 
   fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(10)) u_link_chase (
-    .wr_clk(clk), .wr_en(link_wr_en), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
-    .rd_clk(clk), .rd_en(chase_rd_en), .rd_addr(chase_rd_addr), .rd_data(chase_rd_data)
+    .wr_clk(gated_clk), .wr_en(link_wr_en && clock_on), .wr_addr(link_wr_addr), .wr_data(link_wr_data),
+    .rd_clk(gated_clk), .rd_en(chase_rd_en && clock_on), .rd_addr(chase_rd_addr), .rd_data(chase_rd_data)
   );
 
   // Descriptor rings, one region of RING_DEPTH entries per queue.
@@ -115,8 +119,8 @@ module fap_queue_manager
   frame_t     ring_wr_data, ring_rd_data;
 
   fap_mem_sdp #(.DEPTH(QUEUES * RING_DEPTH), .WIDTH($bits(frame_t))) u_ring (
-    .wr_clk(clk), .wr_en(ring_wr_en), .wr_addr(ring_wr_addr), .wr_data(ring_wr_data),
-    .rd_clk(clk), .rd_en(ring_rd_en), .rd_addr(ring_rd_addr), .rd_data(ring_rd_data)
+    .wr_clk(gated_clk), .wr_en(ring_wr_en && clock_on), .wr_addr(ring_wr_addr), .wr_data(ring_wr_data),
+    .rd_clk(gated_clk), .rd_en(ring_rd_en && clock_on), .rd_addr(ring_rd_addr), .rd_data(ring_rd_data)
   );
 
   // WRITE INPUT
@@ -136,7 +140,7 @@ module fap_queue_manager
 
   assign incoming_cells = cells_of(qm_wr_desc.words);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid   <= 1'b0;
       wr_queue   <= '0;
@@ -145,7 +149,7 @@ module fap_queue_manager
       wr_stamp   <= '0;
       wr_cap_ok  <= 1'b0;
       wr_room_ok <= 1'b0;
-    end else begin
+    end else if (clock_on) begin
       wr_valid <= qm_wr_valid;
       wr_queue <= qm_wr_port;
       if (qm_wr_valid) wr_word <= qm_wr_word;
@@ -241,7 +245,7 @@ module fap_queue_manager
   assign alloc_rd_en   = store && new_cell;
   assign alloc_rd_addr = cell_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_active <= 1'b0;
       in_store  <= 1'b0;
@@ -253,7 +257,7 @@ module fap_queue_manager
       in_count  <= '0;
       in_stamp  <= '0;
       resolve   <= 1'b0;
-    end else begin
+    end else if (clock_on) begin
       resolve <= good_eof;
       if (sof) begin
         in_active <= 1'b1;
@@ -312,13 +316,13 @@ module fap_queue_manager
   queue_t commit_queue;
   cell_t  commit_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_go     <= 1'b0;
       commit_queue  <= '0;
       commit_long   <= 1'b0;
       commit_second <= '0;
-    end else begin
+    end else if (clock_on) begin
       commit_go     <= qm_commit;
       commit_queue  <= qm_commit_port;
       commit_long   <= head_words[qm_commit_port] > 6'd2;
@@ -375,12 +379,12 @@ module fap_queue_manager
 
   assign discard_now = discard_state == DISCARD_FREE && !discard_free_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_state <= DISCARD_IDLE;
       discard_queue <= '0;
       withdrawn     <= '0;
-    end else begin
+    end else if (clock_on) begin
       case (discard_state)
         DISCARD_IDLE: if (discard_pick_valid) begin
           discard_state <= DISCARD_WITHDRAW;
@@ -499,7 +503,7 @@ module fap_queue_manager
   end
 
   // Commit sequence: words 2 onwards of the committed frame, then the new head's two words.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_active    <= 1'b0;
       seq_data_left <= '0;
@@ -509,7 +513,7 @@ module fap_queue_manager
       seq_pf_cell   <= '0;
       seq_queue     <= '0;
       seq_pf_link   <= 1'b0;
-    end else begin
+    end else if (clock_on) begin
       seq_pf_link <= 1'b0;
       if (commit_go) begin
         logic [5:0] data_left;
@@ -545,14 +549,14 @@ module fap_queue_manager
   end
 
   // Prefetch of heads that did not come with a commit, in cycles the commit sequence leaves free.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_active   <= 1'b0;
       pf_word     <= 1'b0;
       pf_queue    <= '0;
       pf_link     <= 1'b0;
       prefetching <= '0;
-    end else begin
+    end else if (clock_on) begin
       pf_link <= 1'b0;
       if (!pf_active) begin
         if (pf_start_valid) begin
@@ -575,12 +579,12 @@ module fap_queue_manager
   fap_word_t    read_word;
   logic         read_corrected, read_uncorrectable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_read <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
       tag_data <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
       read_raw <= '0;
-    end else begin
+    end else if (clock_on) begin
       tag_read <= tag_issue;
       tag_data <= tag_read;
       read_raw <= data_rd_data;
@@ -597,8 +601,8 @@ module fap_queue_manager
   logic [3:0] buffer_rd_addr;
   fap_word_t  buffer_word;
 
-  always_ff @(posedge clk) begin
-    if (tag_data.kind == READ_PREFETCH) head_buffer[{tag_data.target, tag_data.word}] <= read_word;
+  always_ff @(posedge gated_clk) begin
+    if (clock_on && tag_data.kind == READ_PREFETCH) head_buffer[{tag_data.target, tag_data.word}] <= read_word;
   end
 
   // READ-OUT
@@ -620,20 +624,20 @@ module fap_queue_manager
   assign qm_rd_word  = out_word;
   assign qm_rd_stamp = head_stamp[commit_queue];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_more   <= 1'b0;
       out_left   <= '0;
       out_second <= 1'b0;
       out_queue  <= '0;
       out_error  <= 1'b0;
-    end else if (commit_go) begin
+    end else if (clock_on && commit_go) begin
       out_more   <= 1'b1;
       out_left   <= head_words[commit_queue] - 6'd1;
       out_second <= 1'b1;
       out_queue  <= commit_queue;
       out_error  <= head_error[commit_queue];
-    end else if (out_more) begin
+    end else if (clock_on && out_more) begin
       out_left   <= out_left - 1'b1;
       out_more   <= out_left != 6'd1;
       out_second <= 1'b0;
@@ -670,7 +674,7 @@ module fap_queue_manager
   assign ring_rd_en   = fill_valid;
   assign ring_rd_addr = {fill_queue, ring_rd_ptr[fill_queue][5:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid   <= '0;
       head_ready   <= '0;
@@ -697,7 +701,7 @@ module fap_queue_manager
         ring_rd_ptr[q] <= '0;
         occupancy[q]   <= '0;
       end
-    end else begin
+    end else if (clock_on) begin
       if (good_eof) order_next <= order_next + 1'b1;
       next_pending <= '0;
       if (fill_valid) next_pending[fill_queue] <= 1'b1;
@@ -754,7 +758,7 @@ module fap_queue_manager
 
   // FREED FRAMES
   // A committed frame's cells go back once its last word has been read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_free_valid  <= 1'b0;
       commit_free        <= '0;
@@ -762,7 +766,7 @@ module fap_queue_manager
       discard_free_valid <= 1'b0;
       discard_free       <= '0;
       discard_free_queue <= '0;
-    end else begin
+    end else if (clock_on) begin
       if (splice && splice_from_commit) commit_free_valid <= 1'b0;
       if (commit_go) begin
         commit_free       <= {head_first[commit_queue], head_last[commit_queue],
@@ -798,7 +802,7 @@ module fap_queue_manager
   assign link_wr_addr = !init_done ? init_count[9:0] : free_tail;
   assign link_wr_data = !init_done ? init_count[9:0] + 1'b1 : splice_span.first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_done   <= 1'b0;
       init_count  <= '0;
@@ -808,13 +812,13 @@ module fap_queue_manager
       reserved    <= '0;
       after_valid <= 1'b0;
       after_first <= '0;
-    end else if (!init_done) begin
+    end else if (clock_on && !init_done) begin
       init_count <= init_count + 1'b1;
       if (init_count == 11'(CELLS - 1)) begin
         init_done  <= 1'b1;
         free_cells <= 11'(CELLS);
       end
-    end else begin
+    end else if (clock_on) begin
       free_cells <= accept_sof ? free_base - 11'(sof_cells) : free_base;
 
       if (accept_sof)              reserved <= sof_cells;
@@ -840,6 +844,7 @@ module fap_queue_manager
   end
 
   // ACCEPT
+  // Outside the gate, so that a cap written while the queue manager is stopped reaches qm_accept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       qm_accept <= '0;
@@ -865,14 +870,14 @@ module fap_queue_manager
   logic   late_valid;
   queue_t late_queue;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_valid  <= 1'b0;
       drop_port   <= '0;
       drop_reason <= '0;
       late_valid  <= 1'b0;
       late_queue  <= '0;
-    end else begin
+    end else if (clock_on) begin
       drop_valid <= enqueue_drop || discard_now || late_valid;
       late_valid <= 1'b0;
       if (enqueue_drop) begin
@@ -1028,6 +1033,27 @@ module fap_queue_manager
   assign reg_ack   = pending && reg_phase;
   assign reg_rdata = rdata_hold;
   assign reg_error = error_hold;
+
+  // CLOCK GATE
+  // The queue manager runs while a frame arrives, is stored or is read out, and until the drop report, the
+  // free-list splice and the read pipeline behind the last of them have settled. The uplink's word enables
+  // the clock in the cycle it arrives.
+  logic clock_request;
+  logic ring_busy;
+
+  always_comb begin
+    ring_busy = 1'b0;
+    for (int q = 0; q < QUEUES; q++) ring_busy = ring_busy || ring_count[q] != '0;
+  end
+
+  assign clock_request = !init_done || qm_wr_valid || wr_valid || in_active || resolve || ring_busy ||
+                         head_valid != '0 || next_valid != '0 || next_pending != '0 || prefetching != '0 ||
+                         stale != '0 || commit_go || seq_active || seq_pf_link || pf_active || pf_link ||
+                         out_more || tag_read.kind != READ_NONE || tag_data.kind != READ_NONE ||
+                         commit_free_valid || discard_free_valid || discard_state != DISCARD_IDLE ||
+                         drop_valid || late_valid;
+
+  fap_clock_gate u_gate (.clk, .enable(clock_request), .test_enable(1'b0), .gated_clk, .clock_on);
 
   logic unused;
   assign unused = ^{now[31:20], qm_wr_desc.arrival, qm_wr_desc.class_, qm_wr_desc.bytes, qm_wr_desc.addr,
