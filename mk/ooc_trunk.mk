@@ -2,7 +2,7 @@
 
 OOC_TRUNK_DIR := build/trunk/ooc
 
-TRUNK_RX_SOURCES := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_mem_sdp.sv rtl/common/fap_sum_counter.sv \
+TRUNK_RX_SOURCES := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_mem_sdp.sv rtl/common/fap_sum_counter.sv \
                     rtl/common/fap_counter_bank.sv rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv \
                     $(sort $(wildcard rtl/trunk/fap_trunk_rx*.sv)) rtl/client/fap_client_tx.sv
 

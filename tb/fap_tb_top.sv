@@ -61,6 +61,9 @@ module fap_tb_top;
     .b_tx(lvds_tx_p[1]), .a_rx_p(lvds_rx_p[0]), .a_rx_n(lvds_rx_n[0])
   );
 
+  // CLOCK GATE WATCHES
+  fap_tb_gate_binds u_gate_binds ();
+
   // BOARDS
   for (genvar b = 0; b < 2; b++) begin : g_board
     logic        clk_osc;

@@ -777,6 +777,14 @@ def check_run(run_dir):
             last[port] = frame.last
         run.stats[board]["min_port_spacing"] = spacing if spacing is not None else 1 << 30
 
+    # clock gates that must have closed, and opened again, after configuration
+    gate_lines = {(fields[1], fields[2], fields[3]) for fields in run.kind("GATE")}
+    for step in ("closed", "reopened"):
+        for name in run.checks.get(f"gates_{step}", []):
+            board, unit = name.split(".")
+            if (board, unit, step) not in gate_lines:
+                run.error(f"clock gate {board} {unit} never {step}")
+
     for name, maximum in run.checks.get("at_most", {}).items():
         board, stat = name.split(".")
         found = run.stats.get(board, {}).get(stat)

@@ -21,6 +21,10 @@ module fap_client_tx (
 
   import fap_pkg::*;
 
+  // CLOCK GATE SIGNALS
+  logic gated_clk;
+  logic clock_on;
+
   typedef enum logic [1:0] {
     IDLE,
     PREAMBLE,
@@ -151,13 +155,13 @@ module fap_client_tx (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= IDLE;
       gap_left    <= '0;
       gap_term    <= 1'b0;
       frame_words <= '0;
-    end else begin
+    end else if (clock_on) begin
       phase <= phase_next;
       case (phase)
         IDLE: if (generate_lane) frame_words <= '0;
@@ -214,7 +218,7 @@ module fap_client_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_lanes <= '0;
@@ -222,7 +226,7 @@ module fap_client_tx (
       h_lane  <= '0;
       h_lanes <= '0;
       h_final <= 1'b0;
-    end else begin
+    end else if (clock_on) begin
       a_valid <= a_valid_next;
       a_lanes <= a_lanes_next;
       h_valid <= h_valid_next;
@@ -232,14 +236,14 @@ module fap_client_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
+  always_ff @(posedge gated_clk) begin
+    if (clock_on && word_load) begin
       a_data  <= word_data;
       a_eof   <= word_eof;
       a_last  <= word_last;
       a_error <= word_error;
     end
-    if (a_to_h) begin
+    if (clock_on && a_to_h) begin
       h_data  <= a_data;
       h_eof   <= a_eof;
       h_last  <= a_last;
@@ -252,13 +256,13 @@ module fap_client_tx (
 
   assign s_valid_next = (!o_valid || pop) ? 1'b0 : s_valid || generate_lane;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       o_valid <= 1'b0;
       s_valid <= 1'b0;
       o_lane  <= '0;
       s_lane  <= '0;
-    end else begin
+    end else if (clock_on) begin
       s_valid <= s_valid_next;
       if (!o_valid || pop) begin
         if (s_valid) begin
@@ -282,10 +286,18 @@ module fap_client_tx (
     room_of = !a_full || !h_full || (state == DATA && !s_full && h_ends);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) word_room <= 1'b1;
-    else        word_room <= room_of(a_valid_next, h_valid_next, phase_next, s_valid_next, h_final_next);
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)        word_room <= 1'b1;
+    else if (clock_on) word_room <= room_of(a_valid_next, h_valid_next, phase_next, s_valid_next, h_final_next);
   end
+
+  // CLOCK GATE
+  // The transmitter runs from the word that the reader delivers until the gap after the last frame is out.
+  logic clock_request;
+
+  assign clock_request = word_load || a_valid || h_valid || phase != IDLE || o_valid || s_valid;
+
+  fap_clock_gate u_gate (.clk, .enable(clock_request), .test_enable(1'b0), .gated_clk, .clock_on);
 
 `ifndef SYNTHESIS
   // The check uses the reset as a clocked disable, which lint reports as a mixed reset.
