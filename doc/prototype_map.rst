@@ -248,33 +248,50 @@ counter banks and all FIFOs carry no ECC.
 Clock gates
 ===========
 
-On the prototype ``fap_clock_gate`` passes the parent clock, and its enable goes to the flip-flops of the gated unit
-as a clock enable. The register port of each unit is outside the gate, so registers answer while the unit is gated.
-
-No unit instantiates ``fap_clock_gate`` yet, so the built RTL has no gate to map. The gates below are planned and not
-built.
+Each gated unit holds one ``fap_clock_gate`` and computes its own enable (*Fronthaul aggregation port:
+specification*, Clock gates). With ``FAP_SILICON`` the cell latches the enable while the clock is low and gates the
+clock. On the prototype it passes the parent clock, so the gated always blocks run on the same clock net as the rest
+of the unit, and the cell's ``clock_on`` output is their clock enable. Memory ports behind a gate take ``clock_on``
+in their write and read enables. The register port, the counter banks and the ECC injection register of each unit
+are outside the gate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 62
+   :widths: 30 6 30 34
 
-   * - Gate
+   * - Instance
      - Count
-     - Enable (planned)
-   * - Client port datapath
+     - Enable
+     - Prototype form
+   * - ``u_core.g_client[p].u_client_rx.u_gate``, p = 0 to 7
      - 8
-     - port enabled, or a frame in reception, or the ingress buffer not empty
-   * - Queue manager
+     - port enabled, frame in reception, ingress buffer not empty, last word, completion, counter event or
+       descriptor head pending
+     - core clock; ``clock_on`` on the flops of the receive MAC, packing, pointers and completion, on the ingress
+       buffer write enable and on both ports of the descriptor queue
+   * - ``u_core.u_trunk_rx.g_client[p].u_client_tx.u_gate``, p = 0 to 7
+     - 8
+     - ``word_load``, a word held, lanes or gap going out
+     - core clock; ``clock_on`` on every flop of the transmitter, ``word_room`` included
+   * - ``u_core.u_queue_manager.u_gate``
      - 1
-     - a backhaul port enabled, or a queue not empty, or a transfer in progress
-   * - Trunk receive and downlink
+     - free list being built, ``qm_wr_valid``, a frame arriving, stored, committed or read out, a prefetch, a
+       splice, a discard or a drop report in progress
+     - core clock; ``clock_on`` on every flop except the register file, ``qm_accept`` and the counter banks, and on
+       both ports of the shared buffer, the two link copies and the descriptor rings
+   * - ``u_trace.u_capture_gate``
      - 1
-     - ``link_up``, or a frame in the downlink buffer
-   * - Trace
+     - capture enabled or starting, a source slot full, a loss count pending
+     - core clock; ``clock_on`` on the source slots, the loss count and the time extension state
+   * - ``u_trace.u_record_gate``
      - 1
-     - trace enabled, or the record FIFO not empty
+     - an entry in the crossing or the entry stage, records in the FIFO, a burst not yet popped, a flush due
+     - HyperRAM clock; ``clock_on`` on the entry stage, the record FIFO pointers, its head and the ring writer, and
+       on both ports of the record FIFO
 
-The uplink has no gate, because it drives ``trunk_tx_word`` in every cycle once out of reset.
+The uplink, the trunk receive unit apart from its client transmitters, the speed bridges and the host bridge have
+no gate. The readout side of the trace and its crossings also stay on the parent clocks, because the host reads the
+trace while capture is stopped.
 
 
 Dividers

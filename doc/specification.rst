@@ -100,6 +100,71 @@ Both PLLs take the 25 MHz board oscillator with no reference divider, so their p
 The oscillators of the two boards are assumed to be within 100 ppm of nominal each, so the two cores differ by at most
 200 ppm. The PHY clocks are taken to be within 100 ppm of nominal.
 
+Clock gates
+-----------
+
+Units with long idle times stop their clock: each client port receive, each client transmitter, the queue manager,
+and trace capture on its core side and on its HyperRAM side, 19 gates in all. Each unit holds its own
+``fap_clock_gate`` and derives the enable from its own state and inputs. The register port, the counter banks, the ECC
+injection register and ``qm_accept`` stay on the parent clock, so registers answer and counters count while the unit
+is stopped. In silicon the cell is an integrated clock gate. On the prototype it passes the parent clock, and its
+output ``clock_on`` is the clock enable of every gated flop and memory port.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Gate
+     - Clock
+     - Count
+     - The clock runs while
+   * - client port receive
+     - core
+     - 8
+     - the port is enabled, a frame is in reception, the ingress buffer holds a frame, or a frame's last word,
+       completion strobe, counter event or descriptor head is still in the pipeline
+   * - client transmit
+     - core
+     - 8
+     - a word arrives from the downlink reader, a word is held, or lanes, preamble or gap are still going out
+   * - queue manager
+     - core
+     - 1
+     - the free list is being built, a word arrives from the uplink or is being stored, a queue, head or ring holds a
+       frame, a commit is being read out, a head is prefetched, freed cells are spliced, or a drop is being reported
+   * - trace capture, core side
+     - core
+     - 1
+     - capture is enabled or starting, a source slot is full, or a loss count waits
+   * - trace capture, HyperRAM side
+     - hram
+     - 1
+     - an entry waits in the crossing or the entry stage, the record FIFO holds records, a burst has not popped its
+       last record, or a flush is due
+
+Every enable is an OR of the unit's own flops and of the input that brings it work (``qm_wr_valid``, ``word_load``,
+the crossing's read valid, the port enable bit). The gate cell latches the enable while the clock is low, so an enable
+that rises in cycle t clocks the edge that ends t, and the word that raised it is taken in the cycle it arrives. The
+wake-up latency is therefore zero cycles and no gate needs a lead. An enable falls only when the unit is quiescent:
+no gated flop would change on the next edge and no memory port would be enabled. The testbench checks both in every
+cycle of every case.
+
+These rules keep every frame that the specification keeps:
+
+* A port enable write sets the enable bit on the register port, and the gate opens from the next cycle. Enable is
+  sampled at each start word (see Mode changes), so the first start word after the write finds the clock running.
+* A disabled port keeps its clock until the frame in reception has ended and its last stored frame has left the
+  ingress buffer, so disabling drops only the frames that start after it.
+* A start word on a stopped, disabled port is counted in DISABLED from the input word alone. That frame is dropped
+  with or without the gate.
+* ``qm_accept`` is computed on the parent clock, so a cap written while the queue manager is stopped reaches the
+  uplink at once.
+* The head age scan stops with the queue manager. It matters only while a head is queued, and then the clock runs.
+
+The uplink, the trunk receive unit apart from its client transmitters, the speed bridges and the host bridge are not
+gated. The uplink drives ``trunk_tx_word`` in every cycle, and the trunk receive unit checks and looks up every trunk
+word that arrives.
+
 
 Uplink
 ======
@@ -1032,6 +1097,11 @@ places every fronthaul frame from its observed stamp and arrival and replays eve
 queue state. It also checks order and content, the counters against the frames sent and, where the case reads the
 trace back, every trace record against the trunk.
 
+Every case runs with a watch bound into each gated unit (``tb/fap_tb_gate_binds.sv``). In each cycle in which the
+unit's gate is closed, the watch fails the run if any of the unit's gated flops changes or any of its memory ports is
+enabled. It also logs the first close and the first reopen of each gate after the traffic start, which a case can
+require.
+
 The testbench is built with ``FAP_LVDS_SIM_MARKER_BLOCKS=128``, which shortens the marker period to 128 blocks
 (275 link cycles) in simulation only, so that the links train quickly. The image always uses 1,024 blocks, and
 simulated training times are not those of the image.
@@ -1099,6 +1169,12 @@ simulated training times are not those of the image.
        hold line, the queue manager's buffer and the downlink buffer, each in a quiet period with one known frame
        through that memory. Each corrected or uncorrectable counter steps by exactly one, and the frame arrives
        intact, stomped, dropped or as a bad frame on the wire as the ECC rules above give.
+   * - gates
+     - Port a7 starts disabled and stopped, counts its 8 frames in DISABLED, takes a class write, and delivers its
+       first frame after it is enabled. Fronthaul port a5 is disabled inside the reception of its last 1522-byte
+       frame, which must leave at the modelled cycle, and is enabled again. Backhaul port a6 at line rate is disabled
+       in mid-frame and enabled again. Each listed gate must close after the traffic start, and reopen where work
+       returns.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review

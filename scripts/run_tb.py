@@ -21,7 +21,7 @@ LISTS = {
     "short": ["models", "ref_model", "short", "r9"],
     "accept": ["accept"],
     "all": ["models", "ref_model", "short", "accept", "r1", "r2", "r3_512", "r3_1522", "bound8", "r4", "r5", "r8",
-            "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "bursty", "bunching", "ecc"],
+            "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "bursty", "bunching", "ecc", "gates"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
