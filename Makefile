@@ -8,8 +8,8 @@ ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test lint pins-check docs-check synth pack pnr full clean
 
-# CI: lint, pin and document checks, the short top-level testbench, synthesis and packing
-test: lint pins-check docs-check flow-checks tb-short unit-rgmii synth pack mutants
+# CI: lint of both forms, pin and document checks, the short top-level testbench, synthesis and packing
+test: lint lint-silicon pins-check docs-check flow-checks tb-short unit-rgmii synth pack mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps flow/lint.vlt -y sim/ecp5 $(RTL_FILES) --top-module $(TOP)

@@ -145,9 +145,11 @@ output ``clock_on`` is the clock enable of every gated flop and memory port.
 Every enable is an OR of the unit's own flops and of the input that brings it work (``qm_wr_valid``, ``word_load``,
 the crossing's read valid, the port enable bit). The gate cell latches the enable while the clock is low, so an enable
 that rises in cycle t clocks the edge that ends t, and the word that raised it is taken in the cycle it arrives. The
-wake-up latency is therefore zero cycles and no gate needs a lead. An enable falls only when the unit is quiescent:
-no gated flop would change on the next edge and no memory port would be enabled. The testbench checks both in every
-cycle of every case.
+wake-up latency is therefore zero cycles and no gate needs a lead. An enable falls only when the unit has no frame,
+word or pending event left, so no memory port would be enabled. A few flops would still move with the clock running,
+for example the receive MAC's copy of the last byte count, which follows idle words, but each is rewritten before it
+is next used. The testbench checks in every cycle of every case that a unit's gated flops hold and its memory ports
+stay idle while its gate is closed.
 
 These rules keep every frame that the specification keeps:
 

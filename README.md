@@ -12,7 +12,8 @@ frames only into trunk gaps they fit, so fronthaul delay does not depend on back
 make test
 ```
 
-It runs the Verilator and read_slang lint of the whole top, the pin check against the Trellis database (and its
+It runs the Verilator and read_slang lint of the whole top, in its prototype form and in its silicon form
+(`FAP_SILICON`, with clock gate cells and SRAM macro ports), the pin check against the Trellis database (and its
 rejected bad cases), the document check, the flow checks on bad input, the CI cases of the two-board testbench (short
 and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
 stalling core clock (`make unit-rgmii`), synthesis of the whole design with
@@ -31,6 +32,7 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1, with a summary per clock; a seed is stopped after 90 minutes |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
+| `make lint-silicon` | lint of the silicon form (`FAP_SILICON`): gate cells, divided clocks and SRAM macro ports; part of `make test` |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -118,8 +120,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 - A destination table update waits while lookups hold the CAM's read port, so a start word in every cycle would hold
   it off indefinitely.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
-- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
-  instantiates the clock gate wrapper yet), ECC on the small link and descriptor tables.
+- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, ECC on the small
+  link and descriptor tables.
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
   lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
   host bridge has no time-out on a partial request.
