@@ -71,7 +71,7 @@ each target; seeds 2 and 3 were run by hand with the same options.
 |---|---|---|---|---|---|
 | client port receive | core (52) | 84.66, 83.04, 79.05 | 76.76, 82.74, 77.26 | 1,519, 1,527 | 825, 825 |
 | queue manager | core (52) | 72.79, 73.53, 72.84 | 75.61, 74.65, 75.38 | 4,695, 4,719 | 2,931, 2,931 |
-| trunk receive with client transmitters | core (52) | 59.76, 62.12, 60.38 | 57.65, 61.82, TRUNK3 | 10,241, 10,201 | 8,279, 8,263 |
+| trunk receive with client transmitters | core (52) | 59.76, 62.12, 60.38 | 57.65, 61.82, 59.06 | 10,241, 10,201 | 8,279, 8,263 |
 | trace | core (52), hram (133) | 87.01, 145.20 | 82.21, 153.26 | | |
 
 All figures are in MHz and every run meets its target. The seed-1 figures before the gates equal those of run 12.
@@ -84,8 +84,9 @@ and FCS checks decide `cmpl_good`, which is the clock enable of the buffer point
 to 13.03 ns on seed 1, against 19.23 ns at the target. The mean over the three seeds is 4% lower (78.9 against 82.3
 MHz). The queue manager gained about 3% on every seed and the trace's HyperRAM side 6% on one seed, which is
 placement variation rather than an effect of the gate. The trunk receive unit, whose margin is the smallest, lost
-2.1 MHz on seed 1 and 0.3 MHz on seed 2; its worst path runs from the downlink buffer's read port through the ECC
-correction into a transmitter's word register, as before.
+2.1, 0.3 and 1.3 MHz on the three seeds (2% on the mean). Its worst path runs from the downlink buffer's read port
+through the ECC correction into a transmitter's word register before and after, and the transmitter's enable
+(`clock_on && word_load`) reduces to `word_load`, because `word_load` is one of the terms of `clock_on`.
 
 Not run here: the whole-device synthesis, place and route (`make full`), the other testbench cases and the
 four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
