@@ -86,7 +86,7 @@ MHz). The queue manager gained about 3% on every seed and the trace's HyperRAM s
 placement variation rather than an effect of the gate. The trunk receive unit, whose margin is the smallest, lost
 2.1, 0.3 and 1.3 MHz on the three seeds (2% on the mean). Its worst path runs from the downlink buffer's read port
 through the ECC correction into a transmitter's word register before and after, and the transmitter's enable
-(`clock_on && word_load`) reduces to `word_load`, because `word_load` is one of the terms of `clock_on`.
+(`clock_on && word_load`) is logically `word_load`, because `word_load` is one of the terms of `clock_on`.
 
 Not run here: the whole-device synthesis, place and route (`make full`), the other testbench cases and the
 four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
