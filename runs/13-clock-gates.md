@@ -14,6 +14,16 @@ PASS gates (545 s)
 5 passed, 0 failed
 ```
 
+A second batch on the same build, `run r5 reset_core ecc r1 --parallel 2`:
+
+```
+PASS r5 (799 s)
+PASS reset_core (947 s)
+PASS ecc (837 s)
+PASS r1 (225 s)
+4 passed, 0 failed
+```
+
 No gate watch reported an error in any of the five cases. The watches log the fraction of core cycles from the
 traffic start in which each gate was closed (HyperRAM cycles for the record side):
 
@@ -88,6 +98,6 @@ placement variation rather than an effect of the gate. The trunk receive unit, w
 through the ECC correction into a transmitter's word register before and after, and the transmitter's enable
 (`clock_on && word_load`) is logically `word_load`, because `word_load` is one of the terms of `clock_on`.
 
-Not run here: the whole-device synthesis, place and route (`make full`), the other testbench cases and the
-four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
+Not run here: the whole-device synthesis, place and route (`make full`), the cases accept, r2, r3_512, r3_1522,
+bound8, r4, r8, slip and bursty, and the four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
 because the prototype has no gated clock.
