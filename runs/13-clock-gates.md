@@ -24,6 +24,14 @@ PASS r1 (225 s)
 4 passed, 0 failed
 ```
 
+A third batch, `run downlink bunching --parallel 2`, for the client transmitters:
+
+```
+PASS downlink (664 s)
+PASS bunching (439 s)
+2 passed, 0 failed
+```
+
 No gate watch reported an error in any of the five cases. The watches log the fraction of core cycles from the
 traffic start in which each gate was closed (HyperRAM cycles for the record side):
 
