@@ -3,8 +3,8 @@
 Tree: branch `gates`, RTL of commit 5511866 (19 gates: eight client port receives, eight client transmitters, the
 queue manager, both sides of trace capture). One Verilator build with the gate watches bound into every gated unit,
 then `python3 scripts/run_tb.py run short r9 trace reset_domains gates --jobs 2 --parallel 2` and the batches below,
-rebuilt from the same RTL and testbench. The machine was shared
-with other jobs (load average about 25 on 15 cores), so the wall times below are about twice those of run 10.
+rebuilt from the same RTL and testbench. The machine was shared with other jobs (load average about 25 on 15
+cores), so the wall times below are about twice those of run 10.
 
 ```
 PASS short (508 s)
