@@ -77,7 +77,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Place and route of the whole device | met | the committed flow (`make full`: timing-driven placement, router1) routes seeds 1 to 4 and builds the bitstream of seed 1 | accb55e, runs/12 |
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
 | Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12 |
-| Clock gates | built, 19 gates | 14 of the 20 cases pass (short, r9, trace, reset_domains, gates, r5, reset_core, ecc, r1, downlink, bunching, r8, bound8, r2) with a watch on every gated unit (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; out of context the client port receive is 4% slower on the mean of three seeds (76.76 to 82.74 against 79.05 to 84.66 MHz), the trunk receive 2% slower (57.65 to 61.82 against 59.76 to 62.12 MHz), the queue manager 3% faster, all above 52 MHz | 5511866, runs/13 |
+| Clock gates | built, 19 gates | 17 of the 20 cases pass (all but accept, r4 and slip, which were not run) with a watch on every gated unit (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; out of context the client port receive is 4% slower on the mean of three seeds (76.76 to 82.74 against 79.05 to 84.66 MHz), the trunk receive 2% slower (57.65 to 61.82 against 59.76 to 62.12 MHz), the queue manager 3% faster, all above 52 MHz | 5511866, runs/13 |
 
 ## Known issues
 
@@ -95,8 +95,8 @@ Figures below name the commit and the run record in `runs/` they come from.
   descriptor queue's widths are written out as numbers. A flop added to a gated unit is not watched until it is
   added there. The watches show that a stopped unit holds; that its enable rises early enough is shown only by the
   cases passing.
-- On the gated RTL (5511866) 14 of the 20 cases have been run and pass. The other six (accept, r3_512, r3_1522,
-  r4, slip and bursty) ran last on accb55e, before the gates.
+- On the gated RTL (5511866) 17 of the 20 cases have been run and pass. The other three (accept, r4 and slip) ran
+  last on accb55e, before the gates.
 - The test input of every gate cell is tied low, and the silicon timing of the gate enables is not analysed. The
   trace readout, the HyperRAM controller, the uplink, the trunk receive unit apart from its client transmitters, the
   bridges and the host bridge have no gate.

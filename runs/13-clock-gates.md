@@ -42,6 +42,15 @@ PASS r2 (248 s)
 3 passed, 0 failed
 ```
 
+A fifth batch, `run r3_512 r3_1522 bursty --parallel 2`:
+
+```
+PASS r3_512 (464 s)
+PASS r3_1522 (445 s)
+PASS bursty (345 s)
+3 passed, 0 failed
+```
+
 No gate watch reported an error in any of these cases. The watches count the core cycles from the
 traffic start in which each gate was closed (HyperRAM cycles for the record side):
 
@@ -116,6 +125,6 @@ placement variation rather than an effect of the gate. The trunk receive unit, w
 through the ECC correction into a transmitter's word register before and after, and the transmitter's enable
 (`clock_on && word_load`) is logically `word_load`, because `word_load` is one of the terms of `clock_on`.
 
-Not run here: the whole-device synthesis, place and route (`make full`), the cases accept, r3_512, r3_1522, r4,
-slip and bursty, and the four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
+Not run here: the whole-device synthesis, place and route (`make full`), the cases accept, r4 and slip, and the
+four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
 because the prototype has no gated clock.
