@@ -21,7 +21,7 @@ module fap_tb_gate_queue
   input logic [9:0]             next_last [8],
   input logic [5:0]             next_words [8],
   input logic [10:0]            next_order [8],
-  input logic [31:0]            next_stamp [8],
+  input logic [26:0]            next_stamp [8],
   input logic [6:0]             ring_wr_ptr [8],
   input logic [6:0]             ring_rd_ptr [8],
   input logic [10:0]            occupancy [8],
