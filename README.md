@@ -15,6 +15,9 @@ make test
 It runs the Verilator and read_slang lint of the whole top, the pin check against the Trellis database (and its
 rejected bad cases), the document check, the I/O timing check of the Trellis cell figures (and its rejected bad
 inputs), the flow checks on bad input, the CI cases of the two-board testbench (short
+It runs the Verilator and read_slang lint of the whole top, in its prototype form and in its silicon form
+(`FAP_SILICON`, with clock gate cells and SRAM macro ports), the pin check against the Trellis database (and its
+rejected bad cases), the document check, the flow checks on bad input, the CI cases of the two-board testbench (short
 and r9, with the model self-test and the reference-model unit tests), the bench of the RGMII bridge alone against a
 stalling core clock (`make unit-rgmii`), the bench of the destination table alone with a lookup in every cycle
 (`make unit-lookup`), synthesis of the whole design with
@@ -37,6 +40,7 @@ Other targets:
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 | `make io-timing` | the I/O cell figures of the Trellis database, a probe route of the pad and clock arcs and every interface margin of the I/O timing budgets, from the routed log of `make pnr` (`IO_TIMING_LOG` names another); it fails while a window of the design as built is open, as it does now |
 | `make unit-hram` | the HyperRAM controller alone with the HyperRAM model: burst contents and CS# low clocks of each burst kind, and a run with a wrong figure that must fail |
+| `make lint-silicon` | lint of the silicon form (`FAP_SILICON`): gate cells, divided clocks and SRAM macro ports; part of `make test` |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -88,6 +92,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 | Timing of the routed design | met, hold not analysed | every clock on every seed of accb55e meets its target: core 51.00 to 53.21 MHz (39.06), trunk_rx 96.62 to 103.63 (85.71), trunk_tx 127.06 to 151.26 (85.71), hram 143.60 to 158.63 (100), rgmii_tx 156.37 to 163.03 (125), every RGMII receive clock 155.30 or more (125), usb 137.74 or more (60); 88 clock-crossing and I/O bounds, the longest 17.10 ns (the asynchronous reset request to the RGMII transmit reset flops); nextpnr-ecp5 0.11 prints no hold analysis | accb55e, runs/12 |
 | Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 197.04 and transmit 206.53 MHz (166), transmit 212.36 or more on seeds 1 to 3; LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12; RGMII 680baab, runs/13 |
 | Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 80.30 with the drop strobe, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 MHz (133); trace 151.49 MHz (133) and 83.46 MHz on the core clock (52) with client drop records | accb55e and dbb7f7a, runs/12; client port from a34fd34 (`make ooc-client`) and trace from 8b2442f (`make ooc-host`) |
+| Units out of context, a third above their clock | met | uplink 69.31, queue manager 72.79, client port 84.66, trunk receive 59.76 MHz (52); RGMII receive 204.71 and transmit 183.49 MHz (166); LVDS receive link 128.17 and transmit link 149.28 MHz (114); HyperRAM controller 201.09 and trace 145.20 MHz (133) | accb55e and dbb7f7a, runs/12 |
+| Clock gates | built, 19 gates | 17 of the 20 cases pass (all but accept, r4 and slip, which were not run) with a watch on every gated unit (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; out of context the client port receive is 4% slower on the mean of three seeds (76.76 to 82.74 against 79.05 to 84.66 MHz), the trunk receive 2% slower (57.65 to 61.82 against 59.76 to 62.12 MHz), the queue manager 3% faster, all above 52 MHz | 5511866, runs/13 |
 
 ## Known issues
 
@@ -98,6 +104,18 @@ Figures below name the commit and the run record in `runs/` they come from.
   trunk receive unit's client transmitters and the buffers of client ports 4 and 5, so a larger design may need that
   area thinned.
 - Hold is not analysed: nextpnr-ecp5 0.11 prints no hold check.
+- The clock gate enable costs the client port receive about 4% out of context, because `clock_on` joins the clock
+  enable of its buffer pointers at the end of its deepest cone (reception time and FCS). The target is met with
+  6 ns of slack (runs/13). The whole device has not been placed and routed with the gates.
+- The gate watches of the testbench name each gated unit's flops by hand (`tb/fap_tb_gate_binds.sv`), and the
+  descriptor queue's widths are written out as numbers. A flop added to a gated unit is not watched until it is
+  added there. The watches show that a stopped unit holds; that its enable rises early enough is shown only by the
+  cases passing.
+- On the gated RTL (5511866) 17 of the 20 cases have been run and pass. The other three (accept, r4 and slip) ran
+  last on accb55e, before the gates.
+- The test input of every gate cell is tied low, and the silicon timing of the gate enables is not analysed. The
+  trace readout, the HyperRAM controller, the uplink, the trunk receive unit apart from its client transmitters, the
+  bridges and the host bridge have no gate.
 - The trunk receive clock has the least routed margin, 13% on seed 2 (96.62 against 85.71 MHz, runs/12). Its worst
   paths lie inside the LVDS receive unit, whose 18 lanes span about 60 rows of the right edge of the device.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
@@ -164,6 +182,8 @@ Figures below name the commit and the run record in `runs/` they come from.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
 - Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, clock gates (no unit
   instantiates the clock gate wrapper yet).
+- Not built: PHY management (MDC and MDIO are held idle), client-port drop records in the trace, ECC on the small
+  link and descriptor tables.
 - Both boards count 32 words lost in the trunk transmit bridge after reset, before its link side runs; no frame is
   lost to it. The register decoder can take a late answer as the answer to the next access to the same unit, and the
   host bridge has no time-out on a partial request.
