@@ -1,4 +1,4 @@
-# Run 13: clock gates, testbench and out-of-context timing
+# Run 19: clock gates, testbench and out-of-context timing
 
 Tree: branch `gates`, RTL of commit 5511866 (19 gates: eight client port receives, eight client transmitters, the
 queue manager, both sides of trace capture). One Verilator build with the gate watches bound into every gated unit,

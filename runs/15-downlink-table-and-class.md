@@ -1,4 +1,4 @@
-# Run 13: destination table updates under a lookup in every cycle, class changes of a downlink destination
+# Run 15: destination table updates under a lookup in every cycle, class changes of a downlink destination
 
 ## Destination table
 

@@ -1,4 +1,4 @@
-# Run 13: accesses in the first cycles after each reset, and the trace comparison
+# Run 18: accesses in the first cycles after each reset, and the trace comparison
 
 Tree: the testbench of commit 9f2f473 on the RTL of 1bb25ec, which this run leaves unchanged. Cases were run at
 most two at a time, with `--jobs 2`, while other jobs loaded the machine.

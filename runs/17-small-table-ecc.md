@@ -1,4 +1,4 @@
-# Run 13: codes on the small tables, and the wider ECC case
+# Run 17: codes on the small tables, and the wider ECC case
 
 The descriptor queues, the queue manager's two link copies and its descriptor rings were SRAM macros in silicon with
 no code (design review R17). They now carry a (72,64), a (15,10) and a (72,64) code, and an uncorrectable link or

@@ -1,4 +1,4 @@
-# Run 13: client-port drop records in the trace
+# Run 16: client-port drop records in the trace
 
 The client ports now give the trace a drop strobe with the counter's reason, and the trace merges eight more sources.
 The first version of the merge picked the next client port by rotating the full flags by a 3-bit turn, muxed the
