@@ -71,8 +71,8 @@ def build_top(stand_in, jobs):
 
 def build_models(jobs):
     target = os.path.join(BUILD, "models_obj")
-    command = VERILATOR + ["-j", str(jobs), "--Mdir", target, "-o", "fap_tb_models", "--top-module", "fap_tb_models",
-                           os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]
+    command = VERILATOR + ["-j", str(jobs), "--Mdir", target, "-o", "fap_tb_models", "--top-module", "fap_tb_models"]
+    command += packages() + [os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]
     command += sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
     command.append(os.path.join(ROOT, "tb", "fap_tb_models.sv"))
     os.makedirs(BUILD, exist_ok=True)
