@@ -188,6 +188,9 @@ module fap_trunk_rx (
   end
 
   logic [7:0]   cap_pages [8];
+  logic [7:0]   reserve_pages;
+  logic         reserve_idle;
+  logic [3:0]   fronthaul_ports;
   logic         buffer_write;
   logic [9:0]   buffer_write_address;
   logic [287:0] buffer_write_data;
@@ -215,7 +218,8 @@ module fap_trunk_rx (
     .word_hit(write_hit), .word_port(write_port),
     .word_error(w.error), .word_oversize(w.oversize), .word_runt(w.runt),
     .word_good(fcs_valid && fcs_good),
-    .port_is_fronthaul, .cap_pages, .class_ready(port_class_ready),
+    .port_is_fronthaul, .cap_pages, .reserve_pages, .class_ready(port_class_ready), .reserve_idle,
+    .fronthaul_ports,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .next_write, .next_address(next_write_address), .next_page(next_write_page),
     .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,
@@ -314,6 +318,7 @@ module fap_trunk_rx (
 
   // REGISTER ADDRESSES
   localparam logic [11:0] POOL_STATUS       = 12'h000;
+  localparam logic [11:0] FRONTHAUL_RESERVE = 12'h004;
   localparam logic [11:0] DEST_ADDRESS_HIGH = 12'h010;
   localparam logic [11:0] DEST_ADDRESS_LOW  = 12'h014;
   localparam logic [11:0] DEST_PORT         = 12'h018;
@@ -328,7 +333,8 @@ module fap_trunk_rx (
   localparam int GLOBAL_COUNTERS = 10;
   localparam int PORT_COUNTS     = 3;      // frames sent, bytes sent, no-room drops
 
-  localparam logic [10:0] CAP_RESET = 11'd512;
+  localparam logic [10:0] CAP_RESET     = 11'd512;
+  localparam logic [7:0]  RESERVE_RESET = 8'd12;
 
   // REGISTER DECODE
   logic       access, write_access;
@@ -408,6 +414,24 @@ module fap_trunk_rx (
   assign table_index  = reg_wdata[4:0];
   assign staged_entry = {staged_valid, staged_port, wire_order({staged_high, staged_low})};
 
+  // RESERVE WRITE
+  // A new reserve is taken only while no reserve holds a page, and only if every fronthaul port's
+  // reserve plus the shared charge and two backhaul frames fit the buffer. The product is written as
+  // shifts and adds to keep it out of the multipliers.
+  logic [11:0] reserve_total;
+  logic        reserve_fits;
+  logic        reserve_write;
+  logic        reserve_refused;
+
+  always_comb begin
+    reserve_total = '0;
+    for (int b = 0; b < 4; b++) if (fronthaul_ports[b]) reserve_total += 12'(reg_wdata[7:0]) << b;
+    reserve_fits    = reserve_idle && reserve_total + 12'(shared_used) + 12'd12 <= 12'(PAGES)
+                   && reg_wdata[31:8] == '0;
+    reserve_write   = write_access && reg_addr == FRONTHAUL_RESERVE && reserve_fits;
+    reserve_refused = reg_addr == FRONTHAUL_RESERVE && !reserve_fits;
+  end
+
   // CONTROL REGISTERS
   logic [10:0] cap_words [8];
 
@@ -420,6 +444,7 @@ module fap_trunk_rx (
       command_index  <= '0;
       read_loading   <= 1'b0;
       for (int p = 0; p < 8; p++) cap_words[p] <= CAP_RESET;
+      reserve_pages  <= RESERVE_RESET;
     end else begin
       read_loading <= table_read;
       if (read_loading) begin
@@ -436,6 +461,7 @@ module fap_trunk_rx (
         end
         if (reg_addr == DEST_COMMAND) command_index <= reg_wdata[4:0];
         if (at_cap) cap_words[addr_port] <= reg_wdata[10:0];
+        if (reserve_write) reserve_pages <= reg_wdata[7:0];
       end
     end
   end
@@ -454,6 +480,7 @@ module fap_trunk_rx (
     read_value = '0;
     read_error = 1'b0;
     if (reg_addr == POOL_STATUS)            read_value = {8'd0, shared_used, shared_size, free_pages};
+    else if (reg_addr == FRONTHAUL_RESERVE) read_value = {24'd0, reserve_pages};
     else if (reg_addr == DEST_ADDRESS_HIGH) read_value = {16'd0, staged_high};
     else if (reg_addr == DEST_ADDRESS_LOW)  read_value = staged_low;
     else if (reg_addr == DEST_PORT)         read_value = {23'd0, staged_valid, 5'd0, staged_port};
@@ -468,7 +495,7 @@ module fap_trunk_rx (
     else                                    read_error = 1'b1;
 
     // Status registers refuse writes.
-    if (reg_write && (reg_addr == POOL_STATUS || at_port_pages || at_queued)) read_error = 1'b1;
+    if (reg_write && (reg_addr == POOL_STATUS || at_port_pages || at_queued || reserve_refused)) read_error = 1'b1;
   end
 
   logic        response_pending, response_error;

@@ -19,6 +19,7 @@ module fap_trunk_rx_write (
   // port classes and backhaul caps
   input  logic [7:0]   port_is_fronthaul,
   input  logic [7:0]   cap_pages [8],
+  input  logic [7:0]   reserve_pages,    // reserve of each fronthaul port
   // buffer write
   output logic         buffer_write,
   output logic [9:0]   buffer_address,
@@ -50,6 +51,8 @@ module fap_trunk_rx_write (
   output logic [2:0]   event_port,
   // status
   output logic [7:0]   class_ready,      // port p may change its class
+  output logic         reserve_idle,     // no page is charged to a fronthaul reserve
+  output logic [3:0]   fronthaul_ports,
   output logic [7:0]   port_pages [8],
   output logic [7:0]   shared_size,
   output logic [7:0]   shared_used,
@@ -60,11 +63,10 @@ module fap_trunk_rx_write (
   localparam int PAGE_WORDS     = 8;
   localparam int PAGE_BITS      = 7;
   localparam int OFFSET_BITS    = 3;
-  localparam int FRAME_PAGES    = 6;     // charged at a start word, one 1522-byte frame
+  localparam int FRAME_PAGES    = 6;     // one 1522-byte frame
   localparam int FRAME_WORDS    = FRAME_PAGES * PAGE_WORDS;
-  localparam int RESERVED_PAGES = 12;    // held for each fronthaul port
-  localparam int TOTAL_LIMIT    = PAGES - FRAME_PAGES;
   localparam int CHANGE_MARGIN  = 2 * FRAME_PAGES;   // admitted with the old class after a change
+  localparam int TRANSIT_MARGIN = 4;     // freed pages still on their way to the pool
 
   // FRAME IN PROGRESS
   logic                 active;
@@ -103,19 +105,30 @@ module fap_trunk_rx_write (
   // ADMISSION
   logic [7:0] used [8];
   logic [7:0] shared [8];        // pages of the port's frames admitted as backhaul
-  logic [7:0] port_room;
+  logic [7:0] port_room;         // backhaul: cap and shared pool
+  logic [7:0] reserve_one;       // fronthaul: one more page fits the reserve
+  logic [7:0] reserve_two;       // fronthaul: two more pages fit
+  logic       took_last;         // a reserve page was charged in the previous cycle
+  logic [2:0] took_port;
+  logic [7:0] reserve_room;
   logic       room;
   logic       abort_now;
   logic [2:0] spare_now;
   logic       start;
   logic       admit;
+  logic       new_fronthaul;
 
+  // The reserve flags are registered and miss a page charged in the cycle before. Page takes can be one
+  // cycle apart (an end word that opens a page, then a start word), so that case needs two pages of room.
   always_comb begin
-    room      = port_room[word_port];
-    abort_now = word_abort && active;
-    spare_now = (abort_now && active_pages > spare) ? active_pages : spare;
-    start     = word_valid && word_sof;
-    admit     = start && !word_eof && word_hit && room && (spare_now != 0 || pool_valid);
+    for (int p = 0; p < 8; p++)
+      reserve_room[p] = (took_last && took_port == 3'(p)) ? reserve_two[p] : reserve_one[p];
+    new_fronthaul = port_is_fronthaul[word_port];
+    room          = new_fronthaul ? reserve_room[word_port] : port_room[word_port];
+    abort_now     = word_abort && active;
+    spare_now     = (abort_now && active_pages > spare) ? active_pages : spare;
+    start         = word_valid && word_sof;
+    admit         = start && !word_eof && word_hit && room && (spare_now != 0 || pool_valid);
   end
 
   // PAGE OF EACH WORD
@@ -127,6 +140,11 @@ module fap_trunk_rx_write (
   logic                 from_spare;
   logic                 take_pool;
   logic                 short_of_pages;
+  logic                 over_reserve;
+  logic                 no_page;
+  logic                 take;
+  logic                 frame_fronthaul;
+  logic [2:0]           frame_port;
   logic [PAGE_BITS-1:0] page;
   logic [2:0]           pages_now;
   logic [2:0]           pages_held;
@@ -138,16 +156,21 @@ module fap_trunk_rx_write (
     writing        = in_frame && word_index < 6'(FRAME_WORDS);
     need_page      = writing && word_index[OFFSET_BITS-1:0] == '0;
     from_spare     = page_index < spare_now;
-    take_pool      = need_page && !from_spare && pool_valid;
-    short_of_pages = need_page && !from_spare && !pool_valid;
-    page           = !need_page ? active_page : from_spare ? slot[slot_index] : pool_page[0];
-    pages_now      = need_page ? page_index + 3'd1 : active_pages;
-    pages_held     = short_of_pages ? page_index : pages_now;
+    frame_fronthaul = admit ? new_fronthaul : active_fronthaul;
+    frame_port      = admit ? word_port : active_port;
+    short_of_pages  = need_page && !from_spare && !pool_valid;
+    over_reserve    = need_page && !admit && active_fronthaul && !reserve_room[active_port];
+    no_page         = short_of_pages || over_reserve;
+    take            = need_page && !no_page;
+    take_pool       = take && !from_spare;
+    page            = !need_page ? active_page : from_spare ? slot[slot_index] : pool_page[0];
+    pages_now       = need_page ? page_index + 3'd1 : active_pages;
+    pages_held      = no_page ? page_index : pages_now;
   end
 
-  assign buffer_write   = writing && !short_of_pages;
+  assign buffer_write   = writing && !no_page;
   assign buffer_address = {page, word_index[OFFSET_BITS-1:0]};
-  assign next_write     = need_page && !short_of_pages && page_index != 0;
+  assign next_write     = take && page_index != 0;
   assign next_address   = active_page;
   assign next_page      = page;
 
@@ -159,11 +182,16 @@ module fap_trunk_rx_write (
   logic       drop;
   logic [2:0] returned;
 
+  // A backhaul frame gives back what it did not use of its 6 pages, a fronthaul frame all of its pages
+  // when it is dropped and none when it is committed.
   always_comb begin
-    ending   = in_frame && word_eof && !short_of_pages;
-    good     = !word_error && !word_oversize && !word_runt && word_good;
-    drop     = abort_now || short_of_pages || (ending && !good);
-    returned = (ending && good) ? 3'(FRAME_PAGES) - pages_now : 3'(FRAME_PAGES);
+    ending = in_frame && word_eof && !no_page;
+    good   = !word_error && !word_oversize && !word_runt && word_good;
+    drop   = abort_now || no_page || (ending && !good);
+    if (active_fronthaul)
+      returned = !drop ? 3'd0 : abort_now ? active_pages : pages_held;
+    else
+      returned = (ending && good) ? 3'(FRAME_PAGES) - pages_now : 3'(FRAME_PAGES);
   end
 
   assign commit_valid     = ending && good;
@@ -180,13 +208,13 @@ module fap_trunk_rx_write (
     event_frame    = start;
     event_abort    = abort_now;
     event_miss     = start && !word_hit;
-    event_no_room  = (start && !word_eof && word_hit && !admit) || short_of_pages;
+    event_no_room  = (start && !word_eof && word_hit && !admit) || no_page;
     event_error    = (start && word_eof && word_hit && word_error) || (ending && word_error);
     event_oversize = ending && !word_error && word_oversize;
     event_runt     = (start && word_eof && word_hit && !word_error)
                   || (ending && !word_error && !word_oversize && word_runt);
     event_fcs      = ending && !word_error && !word_oversize && !word_runt && !word_good;
-    event_port     = (start && !short_of_pages) ? word_port : active_port;
+    event_port     = (start && !no_page) ? word_port : active_port;
   end
 
   // FRAME STATE
@@ -209,16 +237,16 @@ module fap_trunk_rx_write (
         active <= 1'b0;
       end
 
-      if (need_page && !short_of_pages) active_page <= page;
+      if (take) active_page <= page;
       if (in_frame) active_pages <= pages_now;
       if (take_pool) slot[slot_index] <= pool_page[0];
 
-      if (short_of_pages || ending) active <= 1'b0;
+      if (no_page || ending) active <= 1'b0;
 
       if (ending && good) begin
         slot_base <= slot_base + pages_now;
         spare     <= (spare_now > pages_now) ? spare_now - pages_now : 3'd0;
-      end else if (short_of_pages || ending) begin
+      end else if (no_page || ending) begin
         // A frame cut for want of a page leaves the slot of that page unfilled, and the slot still
         // names a page of an earlier frame. It must not become a spare, or the next frame writes
         // over a page that the read side has still to send.
@@ -272,16 +300,17 @@ module fap_trunk_rx_write (
   end
 
   // ACCOUNTING
-  // A port is charged a whole frame at its start word, and the unused pages come back at the end
-  // word. The read side returns each page as it leaves it. A frame keeps the class it was admitted
-  // with until its last page is back, and its pages are charged and returned under that class, so a
-  // class change never moves a charge between the reserve and the shared pool.
-  logic [7:0] charged;           // all ports
-  logic [7:0] add_here, back_here, free_here;
+  // A backhaul frame is charged 6 pages at its start word and the unused pages come back at the end
+  // word. A fronthaul frame is charged each page as it takes it. The read side returns each page as
+  // it leaves it. A frame keeps the class it was admitted with until its last page is back, and its
+  // pages are charged and returned under that class, so a class change never moves a charge between
+  // the reserve and the shared pool.
+  logic [7:0] add_here, take_here, back_here, free_here;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      add_here[p]  = admit && word_port == 3'(p);
+      add_here[p]  = admit && !new_fronthaul && word_port == 3'(p);
+      take_here[p] = take && frame_fronthaul && frame_port == 3'(p);
       back_here[p] = (drop || ending) && active_port == 3'(p);
       free_here[p] = free_valid && free_port == 3'(p);
     end
@@ -289,23 +318,23 @@ module fap_trunk_rx_write (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      charged <= '0;
+      took_last <= 1'b0;
+      took_port <= '0;
       for (int p = 0; p < 8; p++) begin
         used[p]   <= '0;
         shared[p] <= '0;
       end
     end else begin
-      charged <= charged
-               + (admit ? 8'(FRAME_PAGES) : 8'd0)
-               - ((drop || ending) ? 8'(returned) : 8'd0)
-               - 8'(free_valid);
+      took_last <= take && frame_fronthaul;
+      took_port <= frame_port;
       for (int p = 0; p < 8; p++) begin
         used[p]   <= used[p]
                    + (add_here[p] ? 8'(FRAME_PAGES) : 8'd0)
+                   + 8'(take_here[p])
                    - (back_here[p] ? 8'(returned) : 8'd0)
                    - 8'(free_here[p]);
         shared[p] <= shared[p]
-                   + ((add_here[p] && !port_is_fronthaul[p]) ? 8'(FRAME_PAGES) : 8'd0)
+                   + (add_here[p] ? 8'(FRAME_PAGES) : 8'd0)
                    - ((back_here[p] && !active_fronthaul) ? 8'(returned) : 8'd0)
                    - 8'(free_here[p] && !free_fronthaul);
       end
@@ -320,8 +349,10 @@ module fap_trunk_rx_write (
   logic [7:0] pair_sum [4];
   logic [7:0] quad_sum [2];
   logic [7:0] shared_sum;
-  logic [7:0] reserved_sum;
-  logic [7:0] shared_limit;      // largest shared charge that still leaves room for a frame
+  logic [8:0] reserved_sum;
+  logic [7:0] shared_limit;      // largest shared charge that still admits a backhaul frame
+  logic [7:0] reserve_used [8];
+  logic [3:0] fronthaul_count;
 
   // A fronthaul port draws from the shared pool only for frames admitted before it became one.
   always_comb begin
@@ -330,28 +361,42 @@ module fap_trunk_rx_write (
     for (int k = 0; k < 2; k++) quad_sum[k] = pair_sum[2*k] + pair_sum[2*k+1];
     shared_sum = quad_sum[0] + quad_sum[1];
 
-    reserved_sum = '0;
-    for (int p = 0; p < 8; p++) if (port_is_fronthaul[p]) reserved_sum += 8'(RESERVED_PAGES);
+    for (int p = 0; p < 8; p++) reserve_used[p] = used[p] - shared[p];
+
+    fronthaul_count = '0;
+    reserved_sum    = '0;
+    for (int p = 0; p < 8; p++)
+      if (port_is_fronthaul[p]) begin
+        fronthaul_count += 4'd1;
+        reserved_sum    += 9'(reserve_pages);
+      end
   end
 
-  // A fronthaul frame also needs room in the whole buffer, so the buffer cannot run dry in mid-frame.
-  // Class changes wait for class_ready, and then this never refuses a frame that its reserve holds.
+  // Backhaul stops 4 pages short of the shared pool size, because a page that the read side has
+  // freed takes two cycles to reach the pool. A fronthaul page within its reserve then always finds
+  // a page in the pool, and the reserves need no check on the whole buffer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_room    <= '0;
+      reserve_one  <= '0;
+      reserve_two  <= '0;
+      reserve_idle <= 1'b1;
       class_ready  <= '1;
       shared_limit <= '0;
       shared_used  <= '0;
       shared_size  <= 8'(PAGES);
       free_pages   <= 8'(PAGES);
+      fronthaul_ports <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        if (port_is_fronthaul[p])
-          port_room[p] <= 8'(used[p] - shared[p]) <= 8'(RESERVED_PAGES - FRAME_PAGES)
-                       && charged <= 8'(TOTAL_LIMIT);
-        else
-          port_room[p] <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p]) && shared_sum <= shared_limit;
+        reserve_one[p] <= 9'(reserve_used[p]) + 9'd1 <= 9'(reserve_pages);
+        reserve_two[p] <= 9'(reserve_used[p]) + 9'd2 <= 9'(reserve_pages);
+        port_room[p]   <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p]) && shared_sum <= shared_limit;
       end
+
+      reserve_idle <= 1'b1;
+      for (int p = 0; p < 8; p++) if (reserve_used[p] != 8'd0) reserve_idle <= 1'b0;
+      fronthaul_ports <= fronthaul_count;
 
       // CLASS CHANGE
       // A port may change class only with no page charged to it, and a backhaul port only while the shared
@@ -360,11 +405,12 @@ module fap_trunk_rx_write (
       for (int p = 0; p < 8; p++)
         class_ready[p] <= used[p] == 8'd0
                        && (port_is_fronthaul[p]
-                           || 9'(shared_sum) + 9'(RESERVED_PAGES + CHANGE_MARGIN) <= 9'(PAGES) - 9'(reserved_sum));
+                           || 10'(shared_sum) + 10'(reserve_pages) + 10'(CHANGE_MARGIN)
+                              <= 10'(PAGES) - 10'(reserved_sum));
 
-      shared_limit <= 8'(PAGES - FRAME_PAGES) - reserved_sum;
+      shared_limit <= 8'(PAGES - FRAME_PAGES - TRANSIT_MARGIN) - 8'(reserved_sum);
       shared_used  <= shared_sum;
-      shared_size  <= 8'(PAGES) - reserved_sum;
+      shared_size  <= 8'(PAGES) - 8'(reserved_sum);
       free_pages   <= 8'(PAGES) - 8'(fresh) + 8'(free_count) + 8'(pool_count) + 8'(pool_pending) + 8'(spare);
     end
   end
