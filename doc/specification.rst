@@ -628,24 +628,113 @@ cycles each, which is 4 bytes per cycle against the 3.2 that a port sends. The f
 accounting of the buffer (1,024 words in 128 pages of 8) and the transmitters are described with the trunk receive
 registers in the interface description.
 
-Each port set to fronthaul keeps 12 pages (96 words) in reserve, room for one 1522-byte frame in reception and one
-queued. The backhaul ports share the other 128 − 12 F pages, each under its own cap (BACKHAUL_CAP, 512 words at
-reset).
+Each port set to fronthaul keeps a reserve of pages (FRONTHAUL_RESERVE, 12 pages at reset) that no other port can
+use. A fronthaul frame is charged each page as it takes it, so a short frame holds one page and not the six of a
+1522-byte frame. The backhaul ports share the other 128 − F × reserve pages, each under its own cap (BACKHAUL_CAP,
+512 words at reset), and a backhaul frame is still charged 6 pages at its start word. The reserve is written while
+the buffer is configured. Its size depends on how many fronthaul ports the far board has, which the downlink cannot
+see.
 
-The reservation comes from the worst case of one fronthaul stream. With eight fronthaul ports on board A, a
-1522-byte frame can wait 7 × 48 = 336 cycles in contention, while the port's next frame waits none. On board B the two
-frames then arrive 481.875 − 336 = 146 cycles apart. By then the client transmitter has sent 2.5 cycles of preamble
-and 143 cycles of data, 459 bytes, and the arbiter has read 15 words of the first frame, one word ahead of the
-transmitter. The first frame then still holds 5 pages and the second is charged 6, so 11 of the 12 pages are used.
-The eight reservations take 96 of the 128 pages. A stream of shorter frames of one length needs less, because its
-bunching is limited by the same 336 cycles while each frame is smaller. We assume that each fronthaul destination
-receives one client's stream.
+Reserve for any mix of lengths
+------------------------------
 
-A stream that mixes long and short frames can need more than 12 pages. Each frame takes whole pages, a frame in
-reception is charged 6 pages whatever its length, and the short frames that follow a long one arrive while the long
-one is still being sent. In class_change a 1478-byte frame with 2 pages left to send, an 813-byte frame and a 92-byte
-frame held 7 pages when the next 92-byte frame arrived, and that frame was dropped as no room. We have not derived a
-reserve that covers mixed lengths.
+We size the reserve for one fronthaul client's stream at up to its line rate, with any mix of lengths from 64 to
+1522 bytes. A frame of L bytes takes τ(L) = (L + 20) / 3.2 cycles of line time, w(L) = ⌈L / 32⌉ trunk words and
+⌈w / 8⌉ pages. The client transmitter on board B sends at exactly the line rate of the client that fed the far
+board, so the downlink holds back only what arrives early against it. Two things make frames arrive early:
+
+* Store and forward. A 1522-byte frame leaves the far client port 476 cycles after its first byte, and a 64-byte
+  frame behind it 26 cycles after its own. The short frames that follow a long one therefore reach board B while the
+  long one has not even started on the wire.
+* Contention on the far board. A frame can wait J = 48 (F − 1) cycles behind the frames of the F − 1 other fronthaul
+  ports, while the frames behind it wait for nothing.
+
+Take a frame k that starts a busy period of the client transmitter, and a later frame m that takes its first page
+at cycle t. The frames between them completed on the far board at least Σ τ apart, frame m reaches board B no
+earlier than its own completion allows, and frame k starts on the wire at most w(k) + 14 + J cycles after its
+completion would have placed it. The line time still to send at t, of frames k to m − 1, is then at most
+
+    R = τ(k) − τ(m) + w(k) + 14 + J cycles.
+
+R is largest for a 1522-byte frame k and a 64-byte frame m, which gives R = 517.6 + J. Frames of 64 bytes hold the
+most pages per cycle of line time (one page per 26.25 cycles), and the frame being sent has already released its
+last page, because the read side runs two words ahead of the transmitter. The frames before m therefore hold at most
+⌊R / 26.25⌋ pages, and m takes one more. We add one page for the phase of the transmitter and the clock drift
+between the boards. A long frame m holds at most 6 pages but leaves R 455 cycles shorter, so it never needs more.
+
+.. list-table:: Reserve for any mix of lengths
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Fronthaul ports on the far board (F)
+     - J (cycles)
+     - R (cycles)
+     - Reserve (pages)
+   * - 1
+     - 0
+     - 517.6
+     - 21
+   * - 2
+     - 48
+     - 565.6
+     - 23
+   * - 3
+     - 96
+     - 613.6
+     - 25
+   * - 4
+     - 144
+     - 661.6
+     - 27
+   * - 5
+     - 192
+     - 709.6
+     - 29
+   * - 6
+     - 240
+     - 757.6
+     - 30
+   * - 7
+     - 288
+     - 805.6
+     - 32
+   * - 8
+     - 336
+     - 853.6
+     - 34
+
+The reserves of all fronthaul destinations, the shared charge and room for two backhaul frames must fit in 128
+pages. The reserve is set before any port is made fronthaul, and each class change to fronthaul is refused unless
+the reserves still fit. With four fronthaul ports on each board every mix is
+covered by a reserve of 27 pages, 108 pages in all, and backhaul keeps a pool of 20. Five or more fronthaul
+destinations with the worst mix do not fit, because the pages are per frame. The 34 pages for eight take 272 of the
+128 pages, and even one fronthaul port on the far board needs 21 pages for each of eight destinations.
+
+Eight fronthaul destinations therefore keep 12 to 14 pages each and carry streams of one length, for which a page
+per frame costs far less:
+
+* For a stream of L-byte frames alone R = w(L) + 14 + J, so the 1522-byte frames of bunching hold 5 pages when the
+  next frame starts, and that frame takes 6 more, 11 of 12 pages.
+* With J = 336 the reset value of 12 pages covers every single length from 83 bytes, and 14 pages (8 × 14 + 12 =
+  124) every length from 67 bytes. Frames of 64 to 66 bytes alone need 15 pages.
+
+The bound also assumes that a client does not send faster than board B's transmitter. A far PHY clock 200 ppm
+faster adds one frame of backlog per 5,000 frames at full line rate, so a stream must pause now and then. Each
+fronthaul destination is assumed to receive one client's stream, and the contention J assumes, as the delay bound
+does, that a frame waits behind at most 48 words of each other fronthaul port.
+
+Out of room
+-----------
+
+A fronthaul frame that needs a page beyond its reserve is cut there. Its pages stay with the write side and are
+reused by the next frame, it is never committed, and it counts once in DROP_NO_ROOM of its port. A frame is never
+cut for want of a free page while it stays within its reserve. Backhaul stops 4 pages short of its shared pool to
+cover the two cycles that a freed page takes to reach the pool, so the reserves alone decide.
+
+In class_change the reserve of 12 pages used to be charged 6 for a 92-byte frame behind a 1478-byte and an 813-byte
+frame, with 7 pages held, so the frame was dropped. Charged as written, that frame takes 8 pages, and the case
+passes with the reset value because its one fronthaul client sends at 90% of the line rate with random lengths.
+reserve_mix runs the worst mix on four destinations with the derived 27 pages.
 
 
 RGMII speed bridge
@@ -1261,6 +1350,11 @@ simulated training times are not those of the image.
        then return and the pool fills again, and fronthaul of mixed lengths to the changed port must lose no frame.
    * - class_change_1200
      - The floods and writes of class_change, with fronthaul of 1200-byte frames to the changed port.
+   * - reserve_mix
+     - Four fronthaul ports each way. Every 60 µs each port sends a 1522-byte frame followed at once by 32 frames of
+       64 bytes, and one port's long frame waits 144 cycles behind the three others in turn. Board B keeps the
+       derived 27 pages per destination, and no fronthaul frame may be dropped. A larger reserve written after the
+       class changes is refused.
    * - table_update
      - Minimum-size frames on every port of board A to board B, a start word every two or three cycles, while B's
        destination table takes a write every 4 µs, its own entries again and spare entries whose addresses share

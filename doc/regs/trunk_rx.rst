@@ -74,29 +74,43 @@ The buffer holds 1024 words of 288 bits (256 data bits, 14 control bits and two 
 16 EBR. It is managed in 128 pages of 8 words. A frame starts on a new page and its pages are
 linked, so a queue is a chain of frames and a frame a chain of pages.
 
-A frame is written as it arrives. At its start word the port is charged 6 pages, enough for 1522
-bytes, and the frame is dropped whole if that charge does not fit. At the end word the unused pages
-are given back, and the frame joins its port's queue only if every check passed. A dropped frame
-gives back all 6 pages. The read side returns each page as soon as it has read the page's last
-word.
+A frame is written as it arrives, and it joins its port's queue at its end word only if every
+check passed. The read side returns each page as soon as it has read the page's last word. The two
+classes are charged differently.
 
-* A port set to fronthaul is admitted while its reserve is charged at most 6 pages, so it holds 12
-  pages (96 words): one 1522-byte frame in reception and one queued. With eight fronthaul ports two
-  frames for one port can arrive 146 cycles apart while the first has been read only 15 words.
-  The first then still holds 5 pages and the second is charged 6, so 11 of the 12 are used.
-* A backhaul port is admitted while its charge plus 6 pages is within its cap (``BACKHAUL_CAP``
-  divided by 8) and the shared pool has room for 6 more pages. The shared pool is 128 pages less 12
-  for each fronthaul port.
+* A fronthaul frame is charged each page when it takes it, at words 0, 8, 16 and so on. It is
+  admitted at its start word, and it keeps each further page, while the pages charged to the
+  port's reserve stay within ``FRONTHAUL_RESERVE``. A frame that needs a page beyond the reserve
+  is cut at that word and counted in ``DROP_NO_ROOM``, and its pages are given back.
+* A backhaul frame is charged 6 pages, enough for 1522 bytes, at its start word. It is admitted
+  while its port's charge plus 6 pages is within the cap (``BACKHAUL_CAP`` divided by 8) and the
+  shared charge is at most the shared pool size less 10 pages. At the end word the unused pages are
+  given back, and a dropped frame gives back all 6.
+
+The shared pool is 128 pages less ``FRONTHAUL_RESERVE`` for each fronthaul port. Backhaul stops 4
+pages short of it because a page freed by the read side reaches the free pool two cycles later, so
+a fronthaul frame within its reserve always finds a free page. The specification derives the
+reserve for one client's stream, 27 pages for any mix of lengths with four fronthaul ports on the
+far board and 12 pages for the 1522-byte frames of eight.
+
+The reserve flags are registered. A page taken in the cycle before is allowed for, because an end
+word that opens a page can be followed at once by a start word. A page freed by the read side is
+seen by admission two cycles later.
+
+``FRONTHAUL_RESERVE`` is set before any port is made fronthaul. A larger value is refused with an
+error while a port is set to fronthaul, and any write is refused while a reserve holds a page. A
+refused write leaves the old value. Each class change to fronthaul then checks that the reserves
+fit, with the rule below, so four destinations can keep 27 pages each and a fifth is refused.
 
 The class of each port comes from the client port's class register. The downlink allows a class
 write to port p (``port_class_ready``) only while no page is charged to the port and, for a
 backhaul port, while the shared pool could give up a reserve now:
 
-    shared charge + 12 + 12 ≤ 128 − 12 F
+    shared charge + reserve + 12 ≤ 128 − F × reserve
 
 where F counts the fronthaul ports before the change. The client port folds this into its quiet
-status and refuses the write otherwise. The first 12 pages are the new reserve. The second 12 are a
-margin for backhaul frames admitted under the old shared limit. The flag is computed in the cycle
+status and refuses the write otherwise. The reserve is kept for the new fronthaul port, and the 12
+pages are a margin for backhaul frames admitted under the old shared limit. The flag is computed in the cycle
 before the write is taken, and admission meets the new shared limit three cycles after it, so four
 cycles of admissions use the old limit. Admitted start words are at least two cycles apart, so at
 most two frames (12 pages) slip in. A change to fronthaul therefore finds its reserve free at once.
@@ -110,12 +124,9 @@ port's first fronthaul frame. No test sends one in that window.
   while it was set to fronthaul.
 * A fronthaul port's frames admitted as backhaul stay in the shared pool until they have left, and
   only its frames admitted as fronthaul count against its reserve.
-* A fronthaul frame also needs room for 6 more pages in the whole buffer, so at most 122 pages may
-  be charged at its start word. With the class rule above this never refuses a frame that the
-  port's reserve can take, and the buffer never runs out of pages in the middle of a frame.
 
-Note that a backhaul flood that keeps the shared pool above 104 − 12 F pages holds off every class
-change to fronthaul. Lowering the caps of the flooded ports lets the pool drain.
+Note that a backhaul flood that keeps the shared charge above 116 − (F + 1) × reserve pages holds
+off every class change to fronthaul. Lowering the caps of the flooded ports lets the pool drain.
 
 Read arbiter and client transmitters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,6 +175,12 @@ with an error.
      - 0x00008080
      - [7:0] pages not in use, [15:8] shared pool size in pages, [23:16] pages charged to the
        shared pool
+   * - 0x004
+     - FRONTHAUL_RESERVE
+     - RW
+     - 12
+     - [7:0] pages kept for each fronthaul port. A write is refused while a reserve holds a page,
+       when bits [31:8] are not zero, or when it raises the value while a port is set to fronthaul.
    * - 0x010
      - DEST_ADDRESS_HIGH
      - RW
@@ -278,7 +295,7 @@ Reset
 ~~~~~
 
 A core reset empties the buffer and the queues, clears the table, the staging registers, the
-injection register and every counter, and sets each cap to 512 words. The entry store itself keeps
+injection register and every counter, sets each cap to 512 words and the reserve to 12 pages. The entry store itself keeps
 its contents through a reset, but an entry that has not been written since reads back as zero, so
 the table reads back as cleared at once. The CAM takes the 512 cycles given above. Frames in
 flight on the trunk or at a client port are lost. The first trunk word after reset is taken, and a

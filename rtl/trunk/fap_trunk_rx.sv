@@ -415,19 +415,15 @@ module fap_trunk_rx (
   assign staged_entry = {staged_valid, staged_port, wire_order({staged_high, staged_low})};
 
   // RESERVE WRITE
-  // A new reserve is taken only while no reserve holds a page, and only if every fronthaul port's
-  // reserve plus the shared charge and two backhaul frames fit the buffer. The product is written as
-  // shifts and adds to keep it out of the multipliers.
-  logic [11:0] reserve_total;
-  logic        reserve_fits;
-  logic        reserve_write;
-  logic        reserve_refused;
+  // The reserve may grow only while no port is set to fronthaul, and each class change then checks
+  // that the reserves still fit. Shrinking it is safe whenever no reserve holds a page.
+  logic reserve_fits;
+  logic reserve_write;
+  logic reserve_refused;
 
   always_comb begin
-    reserve_total = '0;
-    for (int b = 0; b < 4; b++) if (fronthaul_ports[b]) reserve_total += 12'(reg_wdata[7:0]) << b;
-    reserve_fits    = reserve_idle && reserve_total + 12'(shared_used) + 12'd12 <= 12'(PAGES)
-                   && reg_wdata[31:8] == '0;
+    reserve_fits    = reserve_idle && reg_wdata[31:8] == '0
+                   && (fronthaul_ports == 4'd0 || reg_wdata[7:0] <= reserve_pages);
     reserve_write   = write_access && reg_addr == FRONTHAUL_RESERVE && reserve_fits;
     reserve_refused = reg_addr == FRONTHAUL_RESERVE && !reserve_fits;
   end
