@@ -22,7 +22,7 @@ LISTS = {
     "accept": ["accept"],
     "all": ["models", "ref_model", "short", "accept", "r1", "r2", "r3_512", "r3_1522", "bound8", "r4", "r5", "r8",
             "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "bursty", "bunching", "ecc", "class_change",
-            "class_change_1200", "table_update", "late_answer", "usb_timeout", "mdio"],
+            "class_change_1200", "reserve_mix", "table_update", "late_answer", "usb_timeout", "mdio"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
