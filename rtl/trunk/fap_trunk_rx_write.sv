@@ -349,10 +349,45 @@ module fap_trunk_rx_write (
   logic [7:0] pair_sum [4];
   logic [7:0] quad_sum [2];
   logic [7:0] shared_sum;
-  logic [8:0] reserved_sum;
-  logic [7:0] shared_limit;      // largest shared charge that still admits a backhaul frame
   logic [7:0] reserve_used [8];
   logic [3:0] fronthaul_count;
+
+  // RESERVE MULTIPLES
+  // The pool limits for each count of fronthaul ports are registered ahead, so a class change reaches
+  // admission in one cycle. They lag a reserve write by two cycles, which is safe because the reserve
+  // grows only while no port is fronthaul and a smaller reserve leaves the old limits conservative.
+  logic [10:0]        multiple [9];   // k reserves
+  logic signed [11:0] size_for [9];   // shared pool with k fronthaul ports
+  logic signed [11:0] limit_for [9];  // largest shared charge that still admits a backhaul frame
+  logic signed [11:0] change_for [9]; // largest shared charge that lets a port become fronthaul
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 9; k++) begin
+        multiple[k]   <= '0;
+        size_for[k]   <= 12'sd0;
+        limit_for[k]  <= -12'sd1;
+        change_for[k] <= -12'sd1;
+      end
+    end else begin
+      multiple[0] <= '0;
+      multiple[1] <= 11'(reserve_pages);
+      multiple[2] <= 11'(reserve_pages) << 1;
+      multiple[3] <= (11'(reserve_pages) << 1) + 11'(reserve_pages);
+      multiple[4] <= 11'(reserve_pages) << 2;
+      multiple[5] <= (11'(reserve_pages) << 2) + 11'(reserve_pages);
+      multiple[6] <= (11'(reserve_pages) << 2) + (11'(reserve_pages) << 1);
+      multiple[7] <= (11'(reserve_pages) << 3) - 11'(reserve_pages);
+      multiple[8] <= 11'(reserve_pages) << 3;
+
+      for (int k = 0; k < 9; k++) begin
+        size_for[k]  <= 12'(PAGES) - 12'(multiple[k]);
+        limit_for[k] <= 12'(PAGES - FRAME_PAGES - TRANSIT_MARGIN) - 12'(multiple[k]);
+      end
+      for (int k = 0; k < 8; k++) change_for[k] <= 12'(PAGES - CHANGE_MARGIN) - 12'(multiple[k+1]);
+      change_for[8] <= -12'sd1;
+    end
+  end
 
   // A fronthaul port draws from the shared pool only for frames admitted before it became one.
   always_comb begin
@@ -364,12 +399,7 @@ module fap_trunk_rx_write (
     for (int p = 0; p < 8; p++) reserve_used[p] = used[p] - shared[p];
 
     fronthaul_count = '0;
-    reserved_sum    = '0;
-    for (int p = 0; p < 8; p++)
-      if (port_is_fronthaul[p]) begin
-        fronthaul_count += 4'd1;
-        reserved_sum    += 9'(reserve_pages);
-      end
+    for (int p = 0; p < 8; p++) fronthaul_count += 4'(port_is_fronthaul[p]);
   end
 
   // Backhaul stops 4 pages short of the shared pool size, because a page that the read side has
@@ -382,7 +412,6 @@ module fap_trunk_rx_write (
       reserve_two  <= '0;
       reserve_idle <= 1'b1;
       class_ready  <= '1;
-      shared_limit <= '0;
       shared_used  <= '0;
       shared_size  <= 8'(PAGES);
       free_pages   <= 8'(PAGES);
@@ -391,7 +420,8 @@ module fap_trunk_rx_write (
       for (int p = 0; p < 8; p++) begin
         reserve_one[p] <= 9'(reserve_used[p]) + 9'd1 <= 9'(reserve_pages);
         reserve_two[p] <= 9'(reserve_used[p]) + 9'd2 <= 9'(reserve_pages);
-        port_room[p]   <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p]) && shared_sum <= shared_limit;
+        port_room[p]   <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p])
+                       && $signed({4'd0, shared_sum}) <= limit_for[fronthaul_count];
       end
 
       reserve_idle <= 1'b1;
@@ -404,13 +434,10 @@ module fap_trunk_rx_write (
       // cycles in which the new class reaches admission.
       for (int p = 0; p < 8; p++)
         class_ready[p] <= used[p] == 8'd0
-                       && (port_is_fronthaul[p]
-                           || 10'(shared_sum) + 10'(reserve_pages) + 10'(CHANGE_MARGIN)
-                              <= 10'(PAGES) - 10'(reserved_sum));
+                       && (port_is_fronthaul[p] || $signed({4'd0, shared_sum}) <= change_for[fronthaul_count]);
 
-      shared_limit <= 8'(PAGES - FRAME_PAGES - TRANSIT_MARGIN) - 8'(reserved_sum);
       shared_used  <= shared_sum;
-      shared_size  <= 8'(PAGES) - 8'(reserved_sum);
+      shared_size  <= 8'(size_for[fronthaul_count]);
       free_pages   <= 8'(PAGES) - 8'(fresh) + 8'(free_count) + 8'(pool_count) + 8'(pool_pending) + 8'(spare);
     end
   end
