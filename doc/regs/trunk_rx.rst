@@ -95,7 +95,8 @@ far board and 12 pages for the 1522-byte frames of eight.
 
 The reserve flags are registered. A page taken in the cycle before is allowed for, because an end
 word that opens a page can be followed at once by a start word. A page freed by the read side is
-seen by admission two cycles later.
+seen by admission two cycles later. The shared pool limits are kept ready for every count of
+fronthaul ports and follow a reserve write two cycles later.
 
 ``FRONTHAUL_RESERVE`` is set before any port is made fronthaul. A larger value is refused with an
 error while a port is set to fronthaul, and any write is refused while a reserve holds a page. A
@@ -111,7 +112,7 @@ backhaul port, while the shared pool could give up a reserve now:
 where F counts the fronthaul ports before the change. The client port folds this into its quiet
 status and refuses the write otherwise. The reserve is kept for the new fronthaul port, and the 12
 pages are a margin for backhaul frames admitted under the old shared limit. The flag is computed in the cycle
-before the write is taken, and admission meets the new shared limit three cycles after it, so four
+before the write is taken, and admission meets the new shared limit two cycles after it, so three
 cycles of admissions use the old limit. Admitted start words are at least two cycles apart, so at
 most two frames (12 pages) slip in. A change to fronthaul therefore finds its reserve free at once.
 

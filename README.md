@@ -122,10 +122,11 @@ Figures below name the commit and the run record in `runs/` they come from.
   a backhaul flood that keeps the pool full holds off a change to fronthaul until its caps are lowered. A frame for
   the port admitted in the cycle of the accepted write or the one before keeps the old class and queues ahead of the
   port's first fronthaul frame; no test reaches that window (trunk receive registers, Downlink buffer).
-- The 12-page downlink reserve of a fronthaul destination is sized for a stream of one frame length. A stream that
-  mixes lengths can overflow it, because a short frame takes a whole page and arrives while a long one is still
-  being sent: class_change fails on one 92-byte frame dropped as no room behind a 1478-byte and an 813-byte frame
-  (specification, Downlink). class_change_1200, the same case with 1200-byte fronthaul, covers the class change.
+- A downlink reserve cannot cover every mix of frame lengths with more than four fronthaul destinations, because
+  each frame takes whole pages of 8 words: the worst mix (a 1522-byte frame followed by 64-byte frames) needs 21 to
+  34 pages per destination (specification, Downlink), so eight destinations keep 12 to 14 pages and carry streams
+  of one length. FRONTHAUL_RESERVE must be set for the far board's fronthaul ports; its reset value of 12 pages does
+  not cover mixed lengths, and class_change passes with it only because its stream is random at 90% of line rate.
 - A start word in every cycle of a trunk receiver is tested only in the bench of the destination table alone
   (`make unit-lookup`), because the far uplink never sends a frame shorter than two words.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
