@@ -122,13 +122,15 @@ of the repository.
        it, and the next fronthaul frame for any other port is dropped. A fronthaul port alone can need 81 words, when
        a 1522-byte frame waits 336 cycles on board A and the port's next frame follows 146 cycles later, which is
        648 words for eight ports.
-     - The downlink buffer is 1024 words (16 EBR) in pages of 8. Each fronthaul port has 12 pages (96 words)
-       reserved, and the backhaul ports share the rest under a per-port cap.
+     - The downlink buffer is 1024 words (16 EBR) in pages of 8. Each fronthaul port keeps a reserve
+       (FRONTHAUL_RESERVE, 12 pages at reset) and is charged each page as it is written, and the backhaul ports
+       share the rest under a per-port cap. A mix of 1522-byte and 64-byte frames needs 21 to 34 pages per
+       destination, so every mix is covered only up to four fronthaul destinations, with 27 pages each.
      - downlink, and bunching for the 336-cycle case on eight fronthaul destinations. class_change and
-       class_change_1200 take the reserve right after a class change under a full shared pool.
-     - downlink, bunching and class_change_1200 pass; bunching reaches 906 cycles against 911.55 with no downlink
-       drop. class_change fails: its fronthaul mixes frame lengths, and one 92-byte frame behind a 1478-byte and an
-       813-byte frame finds the 12 pages used, so the reserve is not sized for mixed lengths
+       class_change_1200 take the reserve right after a class change under a full shared pool. reserve_mix runs
+       the worst mix on four destinations.
+     - class_change and class_change_1200 pass with pages charged as written. reserve_mix delivers all 1,056
+       frames with 27 pages. Eight destinations with mixed lengths remain uncovered (known issue)
    * - R12
      - high
      - The trunk receiver searched unscrambled blocks for its marker pattern. A constant payload (idle words, zero IQ
