@@ -631,9 +631,9 @@ registers in the interface description.
 Each port set to fronthaul keeps a reserve of pages (FRONTHAUL_RESERVE, 12 pages at reset) that no other port can
 use. A fronthaul frame is charged each page as it takes it, so a short frame holds one page and not the six of a
 1522-byte frame. The backhaul ports share the other 128 − F × reserve pages, each under its own cap (BACKHAUL_CAP,
-512 words at reset), and a backhaul frame is still charged 6 pages at its start word. The reserve is written while
-the buffer is configured. Its size depends on how many fronthaul ports the far board has, which the downlink cannot
-see.
+512 words at reset), and a backhaul frame is still charged 6 pages at its start word. F counts the fronthaul ports of
+this board. The reserve depends on how many fronthaul ports the far board has, which the downlink cannot see, so it
+is a register.
 
 Reserve for any mix of lengths
 ------------------------------
@@ -646,8 +646,8 @@ board, so the downlink holds back only what arrives early against it. Two things
 * Store and forward. A 1522-byte frame leaves the far client port 476 cycles after its first byte, and a 64-byte
   frame behind it 26 cycles after its own. The short frames that follow a long one therefore reach board B while the
   long one has not even started on the wire.
-* Contention on the far board. A frame can wait J = 48 (F − 1) cycles behind the frames of the F − 1 other fronthaul
-  ports, while the frames behind it wait for nothing.
+* Contention on the far board. With N fronthaul ports there, a frame can wait J = 48 (N − 1) cycles behind the
+  frames of the other ports, while the frames behind it wait for nothing.
 
 Take a frame k that starts a busy period of the client transmitter, and a later frame m that takes its first page
 at cycle t. The frames between them completed on the far board at least Σ τ apart, frame m reaches board B no
@@ -666,7 +666,7 @@ between the boards. A long frame m holds at most 6 pages but leaves R 455 cycles
    :header-rows: 1
    :widths: 34 16 16 34
 
-   * - Fronthaul ports on the far board (F)
+   * - Fronthaul ports on the far board (N)
      - J (cycles)
      - R (cycles)
      - Reserve (pages)
@@ -705,10 +705,10 @@ between the boards. A long frame m holds at most 6 pages but leaves R 455 cycles
 
 The reserves of all fronthaul destinations, the shared charge and room for two backhaul frames must fit in 128
 pages. The reserve is set before any port is made fronthaul, and each class change to fronthaul is refused unless
-the reserves still fit. With four fronthaul ports on each board every mix is
-covered by a reserve of 27 pages, 108 pages in all, and backhaul keeps a pool of 20. Five or more fronthaul
-destinations with the worst mix do not fit, because the pages are per frame. The 34 pages for eight take 272 of the
-128 pages, and even one fronthaul port on the far board needs 21 pages for each of eight destinations.
+the reserves still fit. With four fronthaul ports on each board every mix is covered by a reserve of 27 pages, 108
+pages in all, and backhaul keeps a pool of 20. Five or more fronthaul destinations with the worst mix do not fit,
+because the pages are per frame. The 34 pages for eight take 272 of the 128 pages, and even one fronthaul port on
+the far board needs 21 pages for each of eight destinations.
 
 Eight fronthaul destinations therefore keep 12 to 14 pages each and carry streams of one length, for which a page
 per frame costs far less:
