@@ -26,17 +26,18 @@ target of `make ooc-trunk` at 44.8 MHz. The pool limits are now registered for e
 
 | Check | before (48bf379) | after |
 |---|---|---|
-| class_change | 1 frame dropped as no room | pass (1b559bf) |
+| class_change | 1 frame dropped as no room | pass (1b559bf, b9b0df7) |
 | class_change_1200 | pass | pass (1b559bf) |
-| reserve_mix | not present | 1,056 of 1,056 frames delivered, reserve read back 27, shared pool 20 pages, a write of 28 refused (b9b0df7) |
+| reserve_mix | not present | pass: 1,056 of 1,056 frames delivered, 871 of them contended on board A, reserve read back 27, shared pool 20 pages, a write of 28 refused (RTL b9b0df7, case d53617f) |
 | `make ooc-trunk`, Fmax seed 1, target 52 MHz | 55.64 (6465a5b) | 44.78 (241d630), 61.25 (b9b0df7) |
 | LUT4, CCU2C, FF, DP16KD | | 10,537, 873, 8,544, 29 (b9b0df7), no MULT18X18D |
 
 ```
 Info: Max frequency for clock 'clk': 61.25 MHz (PASS at 52.00 MHz)
-REGW b 4004 0000001c 01 114180.567
-REGR b reserve 4004 00 0000001b 114747.257
-REGR b pool 4000 00 00001480 115363.948
+REGW b 4004 0000001b 00 111613.798
+REGW b 4004 0000001c 01 116630.665
+REGR b reserve 4004 00 0000001b 117614.038
+REGR b pool 4000 00 00001480 118647.413
 ```
 
 The first reserve_mix run also failed on its own event times, because register writes 0.25 µs apart could not be
