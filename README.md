@@ -77,7 +77,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | HyperRAM controller alone with the HyperRAM model | passes | CS# low for 83 clocks (16-record write), 85 (read) and 112 (padded read), high for 5 between bursts, as specified; every record read back | 680baab, `make unit-hram`, runs/13 |
 | Destination table alone, a lookup in every cycle | passes | 51,189 lookups checked; a lone entry reaches lookups after 7 cycles, one behind 31 waiting after 313 to 315 against the bound of 348 | 6465a5b, `make unit-lookup`, runs/13 |
-| Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching, r5, reset_core and ecc pass on the same RTL, the other 15 cases were not run on it | 6465a5b, runs/13 |
+| Downlink class change, table updates and reserve | 4 of 4 cases pass | class_change (mixed-length fronthaul, pages now charged as written), class_change_1200, table_update, and reserve_mix (1522-byte frames each followed by 32 of 64 bytes on four fronthaul destinations with a 27-page reserve, 1,056 frames, no drop); short, downlink and bunching pass on the same RTL, the other cases were not run on it | b9b0df7, runs/15 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI testbench cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | accb55e, `make mutants` in a CI run from a clean clone |
