@@ -44,7 +44,13 @@ REGR b pool 4000 00 00001480 118647.413
 The first reserve_mix run also failed on its own event times, because register writes 0.25 µs apart could not be
 issued that fast. The events were spread to 1 µs apart.
 
+## Smaller reserve
+
+The same case with FRONTHAUL_RESERVE at 21 pages, the figure for one fronthaul port on the far board, was run once
+from a copy of the case that is not kept. It fails as it should: 1,008 of 1,056 frames delivered, and DROP_NO_ROOM
+reads 10, 8, 10 and 20 for destinations 0 to 3.
+
 ## Not checked
 
-No register shows the peak page count of a destination, so reserve_mix shows that 27 pages suffice but not how close
-the stream came to them, and no run with a smaller reserve was made to show that it drops.
+No register shows the peak page count of a destination, so reserve_mix shows that 27 pages suffice and 21 do not,
+but not how close the stream came to 27. Reserves of 22 to 26 pages were not run.
