@@ -27,7 +27,7 @@ target of `make ooc-trunk` at 44.8 MHz. The pool limits are now registered for e
 | Check | before (48bf379) | after |
 |---|---|---|
 | class_change | 1 frame dropped as no room | pass (1b559bf, b9b0df7) |
-| class_change_1200 | pass | pass (1b559bf) |
+| class_change_1200 | pass | pass (1b559bf, b9b0df7) |
 | reserve_mix | not present | pass: 1,056 of 1,056 frames delivered, 871 of them contended on board A, reserve read back 27, shared pool 20 pages, a write of 28 refused (RTL b9b0df7, case d53617f) |
 | short, bunching, downlink, table_update | pass | pass (b9b0df7) |
 | `make ooc-trunk`, Fmax seed 1, target 52 MHz | 55.64 (6465a5b) | 44.78 (241d630), 61.25 (b9b0df7) |
