@@ -82,7 +82,7 @@ Figures below name the commit and the run record in `runs/` they come from.
 | RGMII bridge alone against a stalling core clock | passes | 3,000 frames, 711 cut and 407 dropped, every frame and counter checked, with and without resets | accb55e, `make unit-rgmii` |
 | HyperRAM controller alone with the HyperRAM model | passes | CS# low for 83 clocks (16-record write), 85 (read) and 112 (padded read), high for 5 between bursts, as specified; every record read back | 680baab, `make unit-hram`, runs/13 |
 | Destination table alone, a lookup in every cycle | passes | 51,189 lookups checked; a lone entry reaches lookups after 7 cycles, one behind 31 waiting after 313 to 315 against the bound of 348 | 6465a5b, `make unit-lookup`, runs/13 |
-| Downlink class change and table updates | 2 of 3 new cases pass | table_update (3,800 minimum-size frames, a table write every 4 µs, no miss) and class_change_1200 pass; class_change fails on one fronthaul frame of a mixed-length stream (see known issues); short, downlink, bunching, r5, reset_core and ecc pass on the same RTL, the other 15 cases were not run on it | 6465a5b, runs/13 |
+| Downlink class change, table updates and reserve | 4 of 4 cases pass | class_change (mixed-length fronthaul, pages now charged as written), class_change_1200, table_update, and reserve_mix (1522-byte frames each followed by 32 of 64 bytes on four fronthaul destinations with a 27-page reserve, 1,056 frames, no drop); short, downlink and bunching pass on the same RTL, the other cases were not run on it | b9b0df7, runs/15 |
 | Design review findings | each has a case or run | R1 to R14, statuses in the review table | doc/design_review.rst |
 | Design review findings | each has a case or run | R1 to R15, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
@@ -149,10 +149,11 @@ Figures below name the commit and the run record in `runs/` they come from.
   a backhaul flood that keeps the pool full holds off a change to fronthaul until its caps are lowered. A frame for
   the port admitted in the cycle of the accepted write or the one before keeps the old class and queues ahead of the
   port's first fronthaul frame; no test reaches that window (trunk receive registers, Downlink buffer).
-- The 12-page downlink reserve of a fronthaul destination is sized for a stream of one frame length. A stream that
-  mixes lengths can overflow it, because a short frame takes a whole page and arrives while a long one is still
-  being sent: class_change fails on one 92-byte frame dropped as no room behind a 1478-byte and an 813-byte frame
-  (specification, Downlink). class_change_1200, the same case with 1200-byte fronthaul, covers the class change.
+- A downlink reserve cannot cover every mix of frame lengths with more than four fronthaul destinations, because
+  each frame takes whole pages of 8 words: the worst mix (a 1522-byte frame followed by 64-byte frames) needs 21 to
+  34 pages per destination (specification, Downlink), so eight destinations keep 12 to 14 pages and carry streams
+  of one length. FRONTHAUL_RESERVE must be set for the far board's fronthaul ports; its reset value of 12 pages does
+  not cover mixed lengths, and class_change passes with it only because its stream is random at 90% of line rate.
 - A start word in every cycle of a trunk receiver is tested only in the bench of the destination table alone
   (`make unit-lookup`), because the far uplink never sends a frame shorter than two words.
 - Not yet done: coverage measurement, the gate-level smoke test and the four-state Icarus run of the whole top.
