@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R17 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R21 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
@@ -203,6 +203,43 @@ of the repository.
      - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
        and read-out) and the rings on both boards, and rebuild, a rebuild with four frames queued
      - ecc passes with all 36 injections as specified; calendar queue and CAM slices open
+   * - R18
+     - medium
+     - A destination table update read the CAM through the port that lookups use and waited while it was busy. A
+       trunk receiver given a start word in every cycle never let an entry written by the host reach lookups, so a
+       new destination stayed a miss for as long as the traffic lasted.
+     - The update engine reads a mirror of the CAM slices, so lookups keep their port. A lone entry reaches lookups
+       7 cycles after its command and any entry within 348 cycles.
+     - ``make unit-lookup`` (a lookup in every cycle; fails on the previous engine), table_update
+     - passes
+   * - R19
+     - low
+     - After a clean reset both boards read 32 in the WORDS_LOST counter of the trunk transmit bridge although no
+       frame was lost. The uplink sends an idle word in every cycle from its first cycle out of reset, and the
+       crossing refused them until the link side had started.
+     - Idle words refused before the crossing first starts after a core-side reset are not counted. Data words always
+       are.
+     - every case without a trunk_tx reset requires 0; reset_domains keeps its range on board A
+     - passes
+   * - R20
+     - low
+     - The retraining rule on four missed markers was never reached. A cable fault scrambles every block of a lane,
+       so 16 failed checks take the link down before a fourth marker is missed, and the rule had no test.
+     - The cable model can corrupt one lane's marker blocks alone. The rule stays, because such a fault leaves the
+       checks intact and only the marker count sees it.
+     - marker_fault (exactly 4 missed markers, fewer than 16 failed checks, retrain and traffic resumes)
+     - passes
+   * - R21
+     - medium
+     - A frame dropped at its client port (bad FCS, runt, wrong type on a fronthaul port, buffer full and the other
+       counted reasons) left no trace record, so the trace could not account for every uplink frame, and a port that
+       dropped on every frame looked idle in the trace.
+     - Each client port gives the trace a drop strobe with the counter's reason. The trace takes one record per cycle
+       in the order frame, queue manager drop, client drops by port in turn, loss record; records it cannot take are
+       counted in DROPPED.
+     - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
+       ``make unit-trace-merge``
+     - passes
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,
