@@ -40,6 +40,7 @@ unit-rgmii:
 # leaves once on the drop strobe with its reason, pairs of drops in one cycle included. The bench prints PASS or FAIL.
 CLIENT_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv \
                    rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv rtl/common/fap_sum_counter.sv \
+                   rtl/common/fap_clock_gate.sv \
                    $(sort $(wildcard rtl/client/fap_client_rx*.sv))
 
 .PHONY: unit-client-drop
@@ -55,7 +56,7 @@ unit-client-drop:
 # offered is captured or counted in DROPPED, the loss records add up to DROPPED, frame records survive a burst
 # that the record FIFO holds, and each client port's records keep their order. The bench prints PASS or FAIL.
 TRACE_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_counter.sv \
-                  rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/trace/fap_trace.sv
+                  rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_gate.sv rtl/trace/fap_trace.sv
 
 .PHONY: unit-trace-merge
 unit-trace-merge:
