@@ -4,7 +4,9 @@ module fap_rgmii_bridge
 #(
   parameter int PORT               = 0,
   parameter int RX_FIFO_DEPTH_LOG2 = 4,
-  parameter int TX_FIFO_DEPTH_LOG2 = 4
+  parameter int TX_FIFO_DEPTH_LOG2 = 4,
+  parameter int RX_DELAY_TAPS      = 13,
+  parameter bit DELAY_UP           = 1'b0   // DELAYF DIRECTION value that adds delay
 ) (
   input  logic        clk,                 // core
   input  logic        rst_n,
@@ -13,7 +15,7 @@ module fap_rgmii_bridge
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
-  /* verilator lint_off UNUSEDSIGNAL */    // every register here is read-only or a counter
+  /* verilator lint_off UNUSEDSIGNAL */    // only the delay register takes data
   input  logic [31:0] reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
@@ -36,6 +38,9 @@ module fap_rgmii_bridge
   input  logic [3:0]  rxd_fall,
   input  logic        rx_ctl_rise,
   input  logic        rx_ctl_fall,
+  output logic        rx_delay_load,
+  output logic        rx_delay_move,
+  output logic        rx_delay_direction,
 
   input  logic        rgmii_tx_clk,
   input  logic        rgmii_tx_rst_n,     // asynchronous, released here through u_tx_reset
@@ -194,15 +199,19 @@ module fap_rgmii_bridge
 
   // REGISTERS
   localparam logic [11:0] ADDR_STATUS   = 12'h000;
+  localparam logic [11:0] ADDR_RX_DELAY = 12'h004;
   localparam logic [11:0] ADDR_COUNTERS = 12'h010;
   localparam logic [11:0] ADDR_UNDERRUN = 12'h02C;
 
   logic        request, reg_pending;
   logic [31:0] read_value;
-  logic        is_status, is_counter;
+  logic        is_status, is_counter, is_delay;
+  logic [6:0]  delay_setting, delay_taps;
+  logic        delay_moving;
 
   assign request      = reg_req && reg_phase;
   assign is_status    = reg_addr == ADDR_STATUS;
+  assign is_delay     = reg_addr == ADDR_RX_DELAY;
   assign is_counter   = reg_addr[1:0] == 2'd0 && reg_addr >= ADDR_COUNTERS && reg_addr <= ADDR_UNDERRUN;
   assign count_index  = 3'(reg_addr[5:2] - 4'd4);
   assign count_access = request && is_counter;
@@ -212,6 +221,8 @@ module fap_rgmii_bridge
     if (is_status)
       read_value = {1'b0, 3'(PORT), 21'd0, tx_fifo_wr_flush, rx_fifo_rd_flush, up_core, duplex_core,
                     speed_core, link_core};
+    else if (is_delay)
+      read_value = {15'd0, delay_moving, 1'b0, delay_taps, 1'b0, delay_setting};
     else if (is_counter)
       read_value = count_value;
   end
@@ -226,11 +237,53 @@ module fap_rgmii_bridge
       if (request) begin
         reg_pending <= 1'b1;
         reg_rdata   <= read_value;
-        reg_error   <= !is_counter && (!is_status || reg_write);
+        reg_error   <= !is_counter && !is_delay && (!is_status || reg_write);
       end
     end
   end
 
   assign reg_ack = reg_pending && reg_phase;
+
+  // RECEIVE DATA DELAY
+  // The DELAYF cells count their own taps but report only the ends, so the count is kept here and the cells are
+  // stepped one tap at a time towards the setting. DIRECTION is set a cycle ahead of MOVE and held over the
+  // pulse, and each step takes three core cycles. A core reset loads RX_DELAY_TAPS into the cells through LOADN.
+  typedef enum logic [1:0] {DELAY_IDLE, DELAY_RAISE, DELAY_LOWER} delay_state_e;
+
+  delay_state_e delay_state;
+
+  assign delay_moving = delay_state != DELAY_IDLE || delay_taps != delay_setting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_setting      <= 7'(RX_DELAY_TAPS);
+      delay_taps         <= 7'(RX_DELAY_TAPS);
+      delay_state        <= DELAY_IDLE;
+      rx_delay_load      <= 1'b1;
+      rx_delay_move      <= 1'b0;
+      rx_delay_direction <= DELAY_UP;
+    end else begin
+      rx_delay_load <= 1'b0;
+      if (request && is_delay && reg_write) delay_setting <= reg_wdata[6:0];
+
+      case (delay_state)
+        DELAY_IDLE: begin
+          if (!rx_delay_load && delay_taps != delay_setting) begin
+            rx_delay_direction <= delay_setting > delay_taps ? DELAY_UP : !DELAY_UP;
+            delay_state        <= DELAY_RAISE;
+          end
+        end
+        DELAY_RAISE: begin
+          rx_delay_move <= 1'b1;
+          delay_state   <= DELAY_LOWER;
+        end
+        default: begin
+          rx_delay_move <= 1'b0;
+          delay_taps    <= rx_delay_direction == DELAY_UP ? delay_taps + 7'd1 : delay_taps - 7'd1;
+          delay_state   <= DELAY_IDLE;
+        end
+      endcase
+    end
+  end
 
 endmodule

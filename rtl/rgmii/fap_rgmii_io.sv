@@ -1,5 +1,7 @@
 // RGMII pin cells of one client port: DDR input and output registers and the forwarded transmit clock.
-module fap_rgmii_io (
+module fap_rgmii_io #(
+  parameter int RX_DELAY_TAPS = 13          // data delay after LOADN
+) (
   input  logic       rx_clk,
   /* verilator lint_off UNUSEDSIGNAL */    // the receive cells have no reset
   input  logic       rx_rst_n,
@@ -10,6 +12,9 @@ module fap_rgmii_io (
   output logic [3:0] rxd_fall,
   output logic       rx_ctl_rise,
   output logic       rx_ctl_fall,
+  input  logic       rx_delay_load,         // high loads RX_DELAY_TAPS into every data delay
+  input  logic       rx_delay_move,         // one step at the falling edge
+  input  logic       rx_delay_direction,
 
   input  logic       tx_clk,
   /* verilator lint_off UNUSEDSIGNAL */    // the transmit cells have no reset
@@ -25,14 +30,28 @@ module fap_rgmii_io (
 );
 
   // RECEIVE
-  // The PHY delays RXC by 2 ns, so the rising edge samples the low nibble and RX_DV in the eye centre.
+  // The PHY launches the data at the RXC edges and adds no clock delay. The primary network delays RXC by about
+  // 2 ns inside the device, which sets the capture point, and a DELAYF on each data input centres the data on it.
+  // The delays share their controls, which the bridge drives from the core clock, so all five move together.
   // The cells have no reset: the receive logic behind them is held in reset by the bridge and ignores what
   // they sample, and a reset here would be one more net from the clock unit to the pins.
-  for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  logic [4:0] rx_pad, rx_delayed, rx_rise, rx_fall;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] rx_delay_limit;               // the bridge counts the taps itself
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign rx_pad = {rgmii_rx_ctl, rgmii_rxd};
+
+  for (genvar i = 0; i < 5; i++) begin : g_rx
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (
+      .A(rx_pad[i]), .LOADN(!rx_delay_load), .MOVE(rx_delay_move), .DIRECTION(rx_delay_direction),
+      .Z(rx_delayed[i]), .CFLAG(rx_delay_limit[i])
+    );
+    IDDRX1F u_iddr (.D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
   end
 
-  IDDRX1F u_rx_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+  assign {rx_ctl_rise, rxd_rise} = rx_rise;
+  assign {rx_ctl_fall, rxd_fall} = rx_fall;
 
   // TRANSMIT
   // TXC leaves edge-aligned with the data through the same cell type. The PHY adds the 2 ns clock delay.

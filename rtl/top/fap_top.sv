@@ -164,11 +164,12 @@ module fap_top
   for (genvar port = 0; port < 8; port++) begin : g_rgmii
     logic [3:0] rxd_rise, rxd_fall, txd_rise, txd_fall;
     logic       rx_ctl_rise, rx_ctl_fall, tx_ctl_rise, tx_ctl_fall;
+    logic       rx_delay_load, rx_delay_move, rx_delay_direction;
 
     fap_rgmii_io u_io (
       .rx_clk(rgmii_rxc[port]), .rx_rst_n(rgmii_rx_rst_n[port]),
       .rgmii_rxd(rgmii_rxd[4*port +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
-      .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
+      .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall, .rx_delay_load, .rx_delay_move, .rx_delay_direction,
       .tx_clk(rgmii_tx_clk), .tx_rst_n(rgmii_tx_rst_n),
       .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
       .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[port]), .rgmii_txc(rgmii_txc[port])
@@ -186,7 +187,7 @@ module fap_top
       .tx_valid(client_tx_valid[port]), .tx_data(client_tx_data[port]), .tx_ctrl(client_tx_ctrl[port]),
       .tx_ready(client_tx_ready[port]),
       .rgmii_rx_clk(rgmii_rxc[port]), .rgmii_rx_rst_n(rgmii_rx_rst_n[port]),
-      .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
+      .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall, .rx_delay_load, .rx_delay_move, .rx_delay_direction,
       .rgmii_tx_clk, .rgmii_tx_rst_n(rgmii_tx_rst_request_n),
       .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall
     );

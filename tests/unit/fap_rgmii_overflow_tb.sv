@@ -18,6 +18,7 @@ module fap_rgmii_overflow_tb;
     .rx_valid, .rx_data, .rx_ctrl, .rx_flush,
     .tx_valid(1'b0), .tx_data(32'd0), .tx_ctrl(4'd0), .tx_ready,
     .rgmii_rx_clk(rx_clk), .rgmii_rx_rst_n(rx_rst_n), .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
+    .rx_delay_load(), .rx_delay_move(), .rx_delay_direction(),
     .rgmii_tx_clk(tx_clk), .rgmii_tx_rst_n(tx_rst_n), .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall
   );
 
