@@ -1,6 +1,7 @@
 IO_TIMING_LOG  ?= $(BUILD)/pnr/nextpnr-$(SEED).log
 IO_TIMING_BAD  := tests/cases/io_timing_bad
 IO_TIMING_GOOD := tests/cases/io_timing_good
+IO_TIMING_RGMII := tests/cases/io_timing_rgmii
 IO_TIMING_OUT  := $(BUILD)/io_timing
 IO_PROBE       := tests/cases/io_probe
 
@@ -23,7 +24,8 @@ io-timing: io-probe
 	  status=$$?; cat $(IO_TIMING_OUT)/margins.txt; exit $$status
 
 # The database with a good log and probe, which must fail in strict mode because the USB paths of accb55e miss,
-# then every bad database, log and probe, each of which must fail with its expected message.
+# then every bad database, log and probe, each of which must fail with its expected message. A probe with 0.25 ns
+# more on the data path must move the RGMII receive window as built off the assumed insertion range.
 io-timing-check:
 	mkdir -p $(IO_TIMING_OUT)
 	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
@@ -32,6 +34,11 @@ io-timing-check:
 	! $(PYTHON) scripts/io_timing.py --strict --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
 	  > /dev/null
 	! $(PYTHON) scripts/io_timing.py --cells $(IO_TIMING_OUT)/no_such_file.json > /dev/null
+	grep -q "DELAYF 13 taps .* closes for insertion .*, as built$$" $(IO_TIMING_OUT)/check.txt
+	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_RGMII)/probe_late_data.txt \
+	  > $(IO_TIMING_OUT)/rgmii_late.txt
+	grep -q "DELAYF 13 taps .*NOT OVER THE ASSUMED RANGE" $(IO_TIMING_OUT)/rgmii_late.txt
+	@echo "rejected $(IO_TIMING_RGMII)/probe_late_data.txt: RGMII receive window not over the assumed insertion"
 	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log $(IO_TIMING_BAD)/*.txt; do \
 	  expect=$$(cat $${case%.*}.expect); \
 	  case $$case in \

@@ -205,10 +205,15 @@ def ns(pair):
     return (pair[0] / 1000.0, pair[1] / 1000.0)
 
 
-def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
+# Data delay of every RGMII receive input after reset, the RX_DELAY reset value of the bridge
+RGMII_RX_TAPS = 13
+
+
+def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None):
     assumed = ASSUMED
     rows = []
-    built = {"RGMII receive, PHY delay on, as built", "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
+    built = {f"RGMII receive, PHY delay off, data DELAYF {RGMII_RX_TAPS} taps",
+             "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
              "Trunk receive lane after training", "HyperRAM write, DQ and RWDS at CK",
              "HyperRAM read, 120 taps, model figures", "HyperRAM read, 120 taps, assumed device figures",
              "USB FIFO input, slice flops, as built", "USB FIFO output, slice flops, as built"}
@@ -222,21 +227,26 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     setup, hold = ns(cell["iddrx1f_setup"])[1], ns(cell["iddrx1f_hold"])[1]
     pad_to_cell = probe["pad_to_iologic"]
     shift = (insertion[0] + pad[0] - pad[1] - pad_to_cell, insertion[1] + pad[1] - pad[0] - pad_to_cell)
-    valid = assumed["rgmii_setup_t"] - assumed["board_skew"]
-    rows.append(row("RGMII receive, PHY delay on, as built", valid + shift[0] - setup, valid - shift[1] - hold))
-    if taps is None:
-        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / assumed["tap"])
-    delayed = (shift[0] - taps * assumed["tap"], shift[1] - taps * assumed["tap"])
-    rows.append(row(f"RGMII receive, PHY delay on, data DELAYF {taps} taps",
-                    valid + delayed[0] - setup, valid - delayed[1] - hold))
+
+    def delayed(count):
+        return (shift[0] - count * assumed["tap"], shift[1] - count * assumed["tap"])
+
+    # With the PHY delay off the data may change TskewT before or after each RXC edge, and the next edge comes
+    # one low or high time later.
     early = assumed["rgmii_skew_t"] + assumed["board_skew"]
     half = assumed["rgmii_cycle"] * assumed["rgmii_duty"]
-    rows.append(row("RGMII receive, PHY delay off", shift[0] - early - setup, half - early - shift[1] - hold))
-    if taps_off is None:
-        taps_off = round(((shift[0] + shift[1]) / 2 - (setup + half - hold) / 2) / assumed["tap"])
-    delayed = (shift[0] - taps_off * assumed["tap"], shift[1] - taps_off * assumed["tap"])
-    rows.append(row(f"RGMII receive, PHY delay off, data DELAYF {taps_off} taps",
-                    delayed[0] - early - setup, half - early - delayed[1] - hold))
+    for count in (RGMII_RX_TAPS, 0):
+        late, soon = delayed(count)
+        label = f"data DELAYF {count} taps" if count else "no data delay"
+        rows.append(row(f"RGMII receive, PHY delay off, {label}", late - early - setup, half - early - soon - hold))
+
+    # With the PHY delay on the data is valid TsetupT before and TholdT after each edge at the PHY.
+    valid = assumed["rgmii_setup_t"] - assumed["board_skew"]
+    rows.append(row("RGMII receive, PHY delay on, no data delay", valid + shift[0] - setup, valid - shift[1] - hold))
+    if taps is None:
+        taps = round(((shift[0] + shift[1]) / 2 - (setup - hold) / 2) / assumed["tap"])
+    late, soon = delayed(taps)
+    rows.append(row(f"RGMII receive, PHY delay on, data DELAYF {taps} taps", valid + late - setup, valid - soon - hold))
 
     # RGMII TRANSMIT
     launch = ns(cell["oddrx1f_q"])
@@ -369,17 +379,22 @@ def main():
         print(f"  {label:58s} setup {setup:6.2f}  hold {hold_text}  {state}")
 
     # The primary clock insertion is the least known figure, so each receive window is also given as the
-    # range of insertion over which it closes.
+    # range of insertion over which it closes. The window as built must close over the whole assumed range.
     print("RGMII receive windows against the primary clock insertion (ns)")
     sweep = [step / 100 for step in range(0, 501)]
+    low, high = ASSUMED["primary_insertion"]
     for index in range(4):
         closing = []
         for insertion in sweep:
-            label, setup, hold, _ = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
+            label, setup, hold, built = budgets(cell, routed, probe, (insertion, insertion), taps=85)[index]
             if setup >= 0 and hold >= 0:
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
-        print(f"  {label:58s} closes for insertion {span}")
+        covered = bool(closing) and closing[0] <= low and closing[-1] >= high
+        if built and not covered:
+            failing += 1
+        state = (", as built" if built else "") + ("" if covered or not built else ", NOT OVER THE ASSUMED RANGE")
+        print(f"  {label:58s} closes for insertion {span}{state}")
 
     print(f"io timing: {failing} of {as_built} windows of the design as built do not close")
     return 1 if args.strict and failing else 0

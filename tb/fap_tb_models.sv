@@ -62,12 +62,17 @@ module fap_tb_models;
     .txc(phy_rxc), .tx_ctl(loop_tx_ctl), .txd(loop_txd), .mdc(1'b0), .mdio(phy_mdio)
   );
 
+  // The PHY comes out of reset with its receive clock delay off, so the retimer samples a board insertion later.
+  real loop_insertion = 2.25;
+
   always @(posedge phy_rxc) begin
+    #(loop_insertion);
     loop_low = phy_rxd;
     loop_dv = phy_rx_ctl;
   end
 
   always @(negedge phy_rxc) begin
+    #(loop_insertion);
     loop_byte = {phy_rxd, loop_low};
     loop_er_q = phy_rx_ctl ^ loop_dv;
     loop_dv_q = loop_dv;

@@ -96,14 +96,24 @@ module fap_tb_top;
     );
 
     for (genvar p = 0; p < 8; p++) begin : g_port
+      logic       phy_rxc, phy_rx_ctl;
+      logic [3:0] phy_rxd;
+
       fap_tb_rgmii_phy #(.BOARD(b), .PORT(p)) u_phy (
         .phy_rst_n(phy_rst_n),
-        .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4 * p +: 4]),
+        .rxc(phy_rxc), .rx_ctl(phy_rx_ctl), .rxd(phy_rxd),
         .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4 * p +: 4]),
         .mdc(mdc), .mdio(mdio)
       );
 
+      // RXC reaches the receive cells through the primary clock network, which the board model adds here.
+      fap_tb_rgmii_board u_board (
+        .phy_rxc, .phy_rx_ctl, .phy_rxd,
+        .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4 * p +: 4])
+      );
+
       always @(settings_epoch) begin
+        u_board.random_state = phy_seed[b][p] ^ 64'h5bd1e995;
         u_phy.random_state = phy_seed[b][p];
         u_phy.ppm = phy_ppm[b][p];
         u_phy.wander_step = phy_wander_step[b][p];

@@ -134,6 +134,16 @@ class Windows:
             relinked = poll_time(run, f"mfaultlink_{receiver}_{fields[2]}", time)
             self.link.append((source, time - 3000.0, (relinked or time) + 3000.0))
             self.link_errors[receiver] += 2
+        # A case that moves a PHY's receive clock delay or the port's data delay names the marks around it, and
+        # that port's frames on the wire in between may arrive corrupted.
+        self.sampling = []
+        times = marks(run)
+        for board, port, begin, end in run.checks.get("sampling_windows", []):
+            if begin not in times or end not in times:
+                run.error(f"sampling window {board}{port}: mark {begin} or {end} was never reached")
+                continue
+            self.sampling.append((board, port))
+            self.overlap.append((board, port, times[begin], times[end]))
         go = [float(fields[1]) for fields in run.kind("GO")]
         for fields in run.log["CRST"]:
             if go and fields[2] == "0" and float(fields[3]) >= go[0]:
@@ -318,6 +328,8 @@ def check_delivery(run, windows, uplink, ecc):
     run.stats["cut_by_reset"] = len(cut_by_reset)
     run.stats["missing"] = missing
     run.window_lost = window_lost
+    for board, port in windows.sampling:
+        run.stats.setdefault(board, {})[f"sampling_lost{port}"] = window_lost.get((board, port), 0)
     return missing, lost_in_windows
 
 
@@ -383,7 +395,7 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
         for port in range(8):
             for name in ("preamble_error", "rx_overflow", "tx_underrun"):
                 found = values.get((board, f"rgmii{port}.{name}"), 0)
-                if found:
+                if found and not (name == "preamble_error" and (board, port) in windows.sampling):
                     run.error(f"{board}{port}: RGMII bridge counted {found} for {name}")
         # Only a reset of the trunk transmit domain may lose words on their way to the link.
         trunk_tx_reset = any(event["do"] == "soft_reset" and event["domain"] == "trunk_tx" and
@@ -703,6 +715,10 @@ def check_values(run, values):
         elif not low <= found <= high:
             run.error(f"value {key} is {found}, expected {low} to {high}")
         run.stats[key] = found
+    for first, second in run.checks.get("equal", []):
+        found = [values.get(tuple(key.split(".", 1)), accessed.get(tuple(key.split(".", 1)))) for key in (first, second)]
+        if None in found or found[0] != found[1]:
+            run.error(f"value {first} is {found[0]} and {second} is {found[1]}, expected equal")
 
 
 def check_slips(run):

@@ -158,10 +158,28 @@ module fap_tb_rgmii_phy #(
   endtask
 
   // RECEIVE CLOCK AND DATA
-  // Data changes midway between clock edges, which is the 2 ns delay that the PHY adds at 1000 Mb/s. In-band
-  // status in the gap is link, 1000 Mb/s and full duplex.
+  // Bit 0 of register 0x14 is the receive clock delay. With it set, data changes midway between clock edges,
+  // which is the 2 ns delay that the PHY adds at 1000 Mb/s. With it clear, data changes at the clock edges, and
+  // data_skew then stands for TskewT. In-band status in the gap is link, 1000 Mb/s and full duplex.
+  task automatic drive_half(input real clock_time, input real data_time, input logic clock_level,
+                            input logic [3:0] data, input logic ctl);
+    if (data_time <= clock_time) begin
+      wait_until(data_time);
+      rxd = data;
+      rx_ctl = ctl;
+      wait_until(clock_time);
+      rxc = clock_level;
+    end else begin
+      wait_until(clock_time);
+      rxc = clock_level;
+      wait_until(data_time);
+      rxd = data;
+      rx_ctl = ctl;
+    end
+  endtask
+
   initial begin
-    real half, edge_time, next_wander;
+    real half, edge_time, next_wander, lead;
     logic [7:0] data;
     logic dv, er;
     logic [3:0] status;
@@ -200,16 +218,9 @@ module fap_tb_rgmii_phy #(
       half = 4.0 / (1.0 + ppm * 1.0e-6);
       next_symbol(data, dv, er);
       status = {1'b1, 2'b10, link_up};
-      wait_until(edge_time - half / 2.0 + data_skew);
-      rxd = dv ? data[3:0] : status;
-      rx_ctl = dv;
-      wait_until(edge_time);
-      rxc = 1'b1;
-      wait_until(edge_time + half / 2.0 + data_skew);
-      rxd = dv ? data[7:4] : status;
-      rx_ctl = dv ^ er;
-      wait_until(edge_time + half);
-      rxc = 1'b0;
+      lead = management[5'h14][0] ? half / 2.0 : 0.0;
+      drive_half(edge_time, edge_time - lead + data_skew, 1'b1, dv ? data[3:0] : status, dv);
+      drive_half(edge_time + half, edge_time + half - lead + data_skew, 1'b0, dv ? data[7:4] : status, dv ^ er);
       edge_time = edge_time + 2.0 * half;
     end
   end
@@ -314,8 +325,9 @@ module fap_tb_rgmii_phy #(
 
   // MANAGEMENT
   // Clause 22 slave at address PORT + 1. Registers 1 to 3 are read-only, bits 15 and 9 of register 0 clear
-  // themselves, and register 0x14 holds the RGMII clock delays (bit 1 transmit, bit 0 receive). The RGMII side
-  // above keeps both delays whatever that register says.
+  // themselves, and register 0x14 holds the RGMII clock delays (bit 1 transmit, bit 0 receive). Reset leaves the
+  // receive delay off and the transmit delay on, as the board straps them. The transmit sink keeps its 2 ns
+  // whatever bit 1 says.
   localparam logic [4:0]  PHY_ADDRESS = 5'(PORT + 1);
   localparam logic [15:0] ID1 = 16'h4641;
   localparam logic [15:0] ID2 = 16'h5070 | 16'(PORT);
@@ -334,7 +346,7 @@ module fap_tb_rgmii_phy #(
     management[1]     = 16'h796D;
     management[2]     = ID1;
     management[3]     = ID2;
-    management[5'h14] = 16'h0003;
+    management[5'h14] = 16'h0002;
   endtask
 
   initial management_reset();
