@@ -10,10 +10,10 @@ a PLL and is carried on the primary network (the trunk lanes run on edge clocks)
 ``make io-timing`` prints the I/O cell figures of speed grade 7 from the Trellis timing database, the pad and clock
 arcs of a small probe design routed alone (``make io-probe``), the routed USB paths from a nextpnr log and every
 margin of this note (``scripts/io_timing.py``). It fails while any window of the design as built does not close,
-which is the case now. ``make io-timing-check`` runs in CI on the database with a short excerpt of that log and
-rejects bad inputs. The margins below come from the database on this machine and from the
-routed log of commit accb55e, seed 1. The I/O cells, pins and clocks have not changed since that commit. A positive
-margin closes.
+which is the case now for the HyperRAM read and the USB FIFO. ``make io-timing-check`` runs in CI on the database with
+a short excerpt of that log and rejects bad inputs. The margins below come from the database on this machine and from
+the routed log of commit accb55e, seed 1. Since that commit only the RGMII receive inputs have changed, by the DELAYF
+that each now passes, and the routed log is used for the USB paths alone. A positive margin closes.
 
 Figures that the database does not give
 ---------------------------------------
@@ -44,19 +44,28 @@ range of insertion over which it closes.
    * - DELAYF step
      - 25 ps
      - assumed (the same figure as the simulation model of the cell)
+   * - Primary clock insertion in the testbench
+     - 2.25 ns
+     - middle of the assumed range, board model of the testbench
 
 RGMII receive
 -------------
 
 Each port captures RXD[3:0] and RX_CTL in IDDRX1F cells clocked by its RXC, which enters a PCLK pin and reaches the
-cells over the primary network. There is no delay cell on the data. The architecture assumes that the PHY delays
-RXC by 2 ns inside (the RGMII-ID option), so that at the PHY pins the data is centred on the clock.
+cells over the primary network. Every data input passes a DELAYF first. The PHY is strapped with its receive clock
+delay off and its transmit clock delay on, so it launches RXD and RX_CTL within TskewT of each RXC edge, and the
+insertion of the primary network takes the place of the 2 ns that an RGMII-ID PHY would add. The DELAYF cells load
+13 taps (0.33 ns) at reset and can be moved through RX_DELAY of the RGMII bridge (*Fronthaul aggregation port:
+interface*, RGMII bridge registers), so a board can be trimmed without a new image.
 
-With that delay, RGMII v2.0 (Timing Specifics, Table 2) gives TsetupT = TholdT = 1.2 ns at the PHY and 1.0 ns at
-the receiver. With our board skew the data is valid 1.1 ns before and after every RXC edge at the device pins.
-Inside the device the clock travels through its input buffer and the primary network, and the data through its input
-buffer alone, so the clock reaches the IDDRX1F 1.37 to 3.03 ns after the data. The IDDRX1F needs 0.353 ns of setup and
-0.215 ns of hold. Setup then has 1.1 + 1.37 − 0.353 = 2.11 ns, and hold has 1.1 − 3.03 − 0.215 = −2.15 ns.
+Inside the device the clock travels through its input buffer and the primary network, and the data through its
+input buffer, the route to the I/O cell and the DELAYF, so the clock reaches the IDDRX1F 1.37 to 3.03 ns after the
+data without the delay and 1.05 to 2.71 ns after it with 13 taps. The data may change 0.6 ns (TskewT and board skew)
+either side of the edge at the pins, and the following edge comes one low or high time (3.6 ns at 45% duty) later.
+The IDDRX1F needs 0.353 ns of setup and 0.215 ns of hold, which leaves
+
+* setup 1.05 − 0.6 − 0.353 = 0.09 ns,
+* hold 3.6 − 0.6 − 2.71 − 0.215 = 0.08 ns.
 
 .. list-table::
    :header-rows: 1
@@ -95,41 +104,40 @@ buffer alone, so the clock reaches the IDDRX1F 1.37 to 3.03 ns after the data. T
      - Setup
      - Hold
      - Closes for an insertion of
-   * - PHY delay on, as built
-     - 2.11 ns
-     - −2.15 ns
-     - 0 to 0.85 ns
-   * - PHY delay off, as built
-     - 0.41 ns
-     - −0.25 ns
-     - 1.09 to 2.75 ns
-   * - PHY delay on, DELAYF of 85 taps on RXD and RX_CTL
-     - −0.01 ns
-     - −0.02 ns
-     - 1.52 to 2.97 ns
-   * - PHY delay off, DELAYF of 13 taps on RXD and RX_CTL
+   * - PHY delay off, DELAYF of 13 taps (as built)
      - 0.09 ns
      - 0.08 ns
      - 1.42 to 3.07 ns
+   * - PHY delay off, no data delay
+     - 0.41 ns
+     - −0.25 ns
+     - 1.09 to 2.75 ns
+   * - PHY delay on, no data delay
+     - 2.11 ns
+     - −2.15 ns
+     - 0 to 0.85 ns
+   * - PHY delay on, DELAYF of 85 taps
+     - −0.01 ns
+     - −0.02 ns
+     - 1.52 to 2.97 ns
 
-With the PHY adding the delay, the receive window does not close. The primary network delays RXC by about as much
-again as the PHY does, so the sampling edge lands behind the data eye and hold fails by 0.6 to 2.2 ns over the
-assumed insertion.
+As built, the window closes over the whole assumed insertion range of 1.5 to 3.0 ns, with 0.08 ns to spare at the
+long end and 0.08 ns at the short end. ``make io-timing`` fails if the row as built stops covering that range, and
+``make io-timing-check`` shows this on a probe with 0.25 ns more on the data path.
 
-* Keeping the PHY delay needs a DELAYF of about the insertion on each RXD and RX_CTL input. The window then leaves
-  1.63 ns for the insertion less the delay, which is less than the 1.67 ns by which the clock path can vary (the
-  assumed insertion and the buffer corners). The best fixed setting, 85 taps (2.1 ns), misses by 0.02 ns at the ends
-  of the assumed range.
-* Switching the receive clock delay of the PHY off lets the insertion take its place. The window is then 1.83 ns
-  wide, because the PHY launches the data within TskewT of each edge. As built it closes for an insertion up to
-  2.75 ns, and a DELAYF of 13 taps (0.33 ns) centres it, so that it closes over the whole assumed range.
+* The PHY delay must stay off. With it on, the primary network delays RXC by about as much again as the PHY does,
+  the sampling edge lands behind the data eye and hold fails by 0.6 to 2.2 ns over the assumed insertion.
+* With the PHY delay on, the best setting is 85 taps (2.1 ns). The window then leaves 1.63 ns for the insertion less
+  the delay, which is less than the 1.67 ns by which the clock path can vary, so it misses by 0.02 ns at the ends of
+  the assumed range. It is a trim for a board whose PHY cannot be strapped, not a setting for every board.
+* Each tap moves the window by 25 ps (assumed). Once the insertion of a real board is known, RX_DELAY should be set
+  to centre the window on it: the taps that centre it are (insertion − 1.92 ns) / 25 ps for the PHY delay off.
 
-We recommend the second. The PHY is set over MDIO to no receive clock delay and to the 2 ns transmit clock delay
-(or strapped so on the board), and each RXD and RX_CTL input gets a DELAYF of 13 taps. Because the insertion and the
-tap step are both assumed, the DELAYF should be used in its dynamic form, loaded from a register of the RGMII bridge
-with 13 taps after reset, so that a board can be trimmed without a new image. PHY management is not built, so the
-PHY mode cannot be set until it is, and the receive cells and the RGMII bridge are RTL of other work. Neither change
-is made here.
+The testbench reproduces this arrangement. The board model delays RXC by 2.25 ns on its way into the device and shows
+old or new data at random for the IDDRX1F setup and hold after every data edge, so that a sample inside the cell's
+window takes either level (*Fronthaul aggregation port: specification*, Verification). With 13 taps the window is
+met with about 1.9 ns on each side. With the PHY delay on, 13 taps leave the sample 0.075 ns after the data edge and
+fail, and 85 taps pass.
 
 RGMII transmit
 --------------
@@ -409,10 +417,10 @@ Summary
      - Setup
      - Hold
      - State as built
-   * - RGMII receive, PHY delay on
-     - 2.11 ns
-     - −2.15 ns
-     - does not close, needs the PHY receive delay off and a 13-tap data DELAYF
+   * - RGMII receive, PHY delay off, 13 taps
+     - 0.09 ns
+     - 0.08 ns
+     - closes for an insertion of 1.42 to 3.07 ns
    * - RGMII transmit, PHY delay on
      - 0.29 ns
      - 0.29 ns

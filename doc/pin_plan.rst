@@ -98,7 +98,9 @@ RGMII ports
 -----------
 
 All RGMII pins are LVCMOS25, and the transmit outputs are set to fast slew. Each port keeps its receive pins next to
-its receive clock and its transmit pins further along the same bank.
+its receive clock and its transmit pins further along the same bank. The board must strap every PHY with its
+receive clock delay off and its transmit clock delay on, because the device takes the receive clock through the
+primary network and a DELAYF on each data input (*Fronthaul aggregation port: I/O timing budgets*, RGMII receive).
 
 ====  =====  ========  ========================================================
 Port  Side   Banks     Note

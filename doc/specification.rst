@@ -920,6 +920,15 @@ port sees the line rate without pacing, about 4 words in 5 core cycles. Frames p
 needs link and 1000 Mb/s in the PHY's in-band status between frames. A frame that finds the FIFO full is cut and
 closed with an error character.
 
+The PHYs are strapped with their receive clock delay off, so RXD and RX_CTL change at the RXC edges. Each data input
+passes a DELAYF before its IDDRX1F, and RXC reaches the IDDRX1F cells over the primary network, whose insertion
+(assumed 1.5 to 3.0 ns) sets the capture point. The five DELAYF cells of a port share their controls, which the
+bridge drives from the core clock. A core reset holds LOADN low and loads 13 taps, and a write of RX_DELAY then
+steps the cells one tap at a time, with DIRECTION set one cycle before each MOVE pulse and held through it, while the
+bridge counts the taps, because the cells report only their end stops. A reset of the port's rgmii_rx domain leaves
+the delay as it is. The window and the choice of 13 taps are derived in *Fronthaul aggregation port: I/O timing
+budgets*, RGMII receive.
+
 The receive logic holds each word for one clock in a write stage, so the FIFO's write enable and data come straight
 from registers. A word that finds the FIFO full is seen one clock later. That clock writes nothing, drops the word
 staged behind it and ends the frame, and the error character follows in the first gap clock with room. A frame whose
@@ -969,9 +978,10 @@ The sample shows the line 51.2 ns before the edge, which leaves a PHY 409.6 − 
 edge against the 300 ns output delay that Clause 22 allows. A read with no PHY at its address finds the line high in
 the turnaround bit, from the pull-up, and returns 0xFFFF with the no-answer bit set.
 
-The RGMII budget assumes that the PHYs add the 2 ns clock delay in both directions. The PHYs take it from their
-strapping at power-up, and the host can set it through the PHY's delay register with a COMMAND write. The design writes
-no PHY register by itself.
+The PHYs must come out of reset with the receive clock delay off and the 2 ns transmit clock delay on, which the
+board sets by strapping. The host can change either through the PHY's delay register with a COMMAND write. The design
+writes no PHY register by itself. The PHY model of the testbench resets its delay register (0x14) to 0x0002, bit 1
+transmit on and bit 0 receive off, so every case runs in this mode unless it writes the register.
 
 A core reset cuts a frame in progress and releases MDIO. The PHY then holds a partial frame, and the next frame can be
 misread by it, so the host should repeat the first frame after a core reset. No testbench case resets the core during
@@ -1520,6 +1530,11 @@ model that gives every lane its own delay, with up to 2 bit times of skew betwee
 eight RGMII PHY models with drifting clocks, a HyperRAM model and a USB host model. The ECP5 I/O, clock and PLL
 primitives are behavioural models in ``sim/ecp5/`` and belong to the testbench.
 
+Between each PHY model and the device, a board model delays RXC by 2.25 ns, the middle of the assumed insertion of
+the primary network. For 0.568 ns after every RXD or RX_CTL edge (the IDDRX1F setup plus hold) it shows each bit at
+its old or new level at random, and it delays RXC by the 0.215 ns hold time on top, so a sample that violates the
+cell's window after the DELAYF takes either level. The cell models themselves have no window.
+
 A case in ``tests/cases/tb/`` sets the port classes, the traffic streams, register writes and events (stopped PHY
 clocks, cable pulls, class and enable writes). ``scripts/run_tb.py`` builds the testbench with Verilator, runs the
 case and checks its log with the scoreboard and the reference model of the scheduler (``tb/ref_model.py``). The model
@@ -1651,6 +1666,12 @@ simulated training times are not those of the image.
      - Registers 2 and 3 of all eight PHYs on both boards, writes and read-back of a PHY's control and delay
        registers, a read of an absent address (0xFFFF and the no-answer bit) and a COMMAND write refused while a
        frame runs. The PHY models check the MDC period and its high and low times.
+   * - rgmii_rx_delay
+     - PHY a2 has its receive clock delay turned on over MDIO. Its frames are lost with FCS errors while every other
+       port delivers all of its frames. RX_DELAY of a2 is trimmed to 85 taps and a2 delivers again with the PHY delay
+       on, with its FCS error count unchanged from there on. The PHY delay is turned off again, a2 fails with 85 taps
+       and delivers once RX_DELAY is back at 13. At least 8 frames of a2 must be lost inside the two marked windows,
+       and none outside them.
    * - gates
      - Port a7 starts disabled and stopped, counts its 8 frames in DISABLED, takes a class write, and delivers its
        first frame after it is enabled. Fronthaul port a5 is disabled inside the reception of its last 1522-byte

@@ -17,10 +17,11 @@ ooc-client: $(OOC_CLIENT_DIR)/fap_client_rx_pnr.log
 	grep -E "Max frequency for clock" $< | tail -1
 	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4" $(OOC_CLIENT_DIR)/fap_client_rx_stat.txt
 
-ooc-rgmii: $(OOC_CLIENT_DIR)/fap_rgmii_bridge_pnr.log $(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt
+ooc-rgmii: $(OOC_CLIENT_DIR)/fap_rgmii_bridge_pnr.log $(OOC_CLIENT_DIR)/fap_rgmii_io_pnr.log
 	grep -E "Max frequency for clock" $< | tail -3
 	grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4" $(OOC_CLIENT_DIR)/fap_rgmii_bridge_stat.txt
-	grep -E "IDDRX1F|ODDRX1F" $(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt
+	grep -E "IDDRX1F|ODDRX1F|DELAYF" $(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt
+	grep -E "IOLOGIC|SIOLOGIC|TRELLIS_IO" $(OOC_CLIENT_DIR)/fap_rgmii_io_pnr.log | tail -3
 
 # CLIENT PORT RECEIVE, core clock a third above 39.0625 MHz
 $(OOC_CLIENT_DIR)/fap_client_rx.json: $(CLIENT_RX_SOURCES)
@@ -56,11 +57,19 @@ $(OOC_CLIENT_DIR)/fap_rgmii_bridge_pnr.log: $(OOC_CLIENT_DIR)/fap_rgmii_bridge.j
 	  --json $< --report $(OOC_CLIENT_DIR)/fap_rgmii_bridge_report.json --log $@.tmp
 	mv $@.tmp $@
 
-# The pin cells are checked in synthesis only, because an I/O register cannot be placed without its pad.
-$(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt: rtl/rgmii/fap_rgmii_io.sv
+# The pin cells of one port are placed and routed on the pins of port 0, so that a DELAYF that cannot share its
+# I/O cell with the IDDRX1F fails here.
+RGMII_PROBE := tests/cases/rgmii_probe
+
+$(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt: rtl/rgmii/fap_rgmii_io.sv $(RGMII_PROBE)/probe.sv
 	mkdir -p $(@D)
 	yosys -q -l $(OOC_CLIENT_DIR)/fap_rgmii_io_yosys.log \
-	  -p "read_verilog -lib +/ecp5/cells_bb.v" \
-	  -p "read_slang rtl/rgmii/fap_rgmii_io.sv --top fap_rgmii_io" \
-	  -p "synth_ecp5 -nowidelut -top fap_rgmii_io" \
+	  -p "read_slang -v $(ECP5_CELLS) -v flow/ecp5_io_cells.v rtl/rgmii/fap_rgmii_io.sv $(RGMII_PROBE)/probe.sv \
+	      --top rgmii_io_probe" \
+	  -p "synth_ecp5 -nowidelut -top rgmii_io_probe -json $(OOC_CLIENT_DIR)/fap_rgmii_io.json" \
 	  -p "tee -o $@ stat"
+
+$(OOC_CLIENT_DIR)/fap_rgmii_io_pnr.log: $(OOC_CLIENT_DIR)/fap_rgmii_io_stat.txt $(RGMII_PROBE)/probe.lpf
+	nextpnr-ecp5 $(OOC_DEVICE) --json $(OOC_CLIENT_DIR)/fap_rgmii_io.json --lpf $(RGMII_PROBE)/probe.lpf \
+	  --freq 166 --log $@.tmp
+	mv $@.tmp $@

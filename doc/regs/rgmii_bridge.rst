@@ -26,6 +26,25 @@ either side of their crossing is in reset are not counted.
        which clear once both sides of the FIFO are out of reset. Bits 30:28 port number. A write
        completes with an error.
 
+.. list-table:: Receive data delay
+   :header-rows: 1
+   :widths: 8 12 6 10 64
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x004
+     - RX_DELAY
+     - RW
+     - 0x00000D0D
+     - Bits 6:0 the DELAYF setting of RXD[3:0] and RX_CTL in taps (0 to 127), written by the host. Bits 14:8 the
+       setting now in the cells, read-only. Bit 16 moving, read-only, set while the two differ. A core reset loads
+       13 taps into the cells. After a write the cells step one tap every three core cycles (76.8 ns) towards the
+       new setting, so 127 taps take 9.8 µs. A frame received while the cells move can arrive corrupted. The other
+       bits read 0 and are ignored on write.
+
 .. list-table:: Counters
    :header-rows: 1
    :widths: 8 18 6 68
