@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R21 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R22 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
@@ -240,6 +240,16 @@ of the repository.
      - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
        ``make unit-trace-merge``
      - passes
+   * - R22
+     - high
+     - The RGMII receive window did not close. With the PHY adding its 2 ns receive clock delay and the primary
+       network delaying RXC by an assumed 1.5 to 3.0 ns more, the IDDRX1F samples after the data eye, and hold fails
+       by 0.6 to 2.2 ns (I/O timing budgets, RGMII receive).
+     - The PHYs are strapped with the receive clock delay off and the transmit delay on, and every RXD and RX_CTL
+       input passes a DELAYF of 13 taps, which RX_DELAY of the bridge can move. The window closes for an insertion
+       of 1.42 to 3.07 ns. The testbench adds a 2.25 ns insertion and the IDDRX1F window at the pins.
+     - ``make io-timing-check``; rgmii_rx_delay, and every other case in the strapped mode
+     - see run 22
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -80,7 +80,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk (accept, trace); every trunk word and its cycle on both boards equal with capture on, off and the HyperRAM held in reset (`make tb-trace-compare`) | db0632a, runs/21; 9f2f473, runs/18 |
 | Two-board testbench, all 31 entries | 29 of 31 pass on db0632a, the other two pass on 4574800 | models failed to build (its build lacked the design packages, fixed in 33c1855) and class_change dropped one fronthaul frame (the reserve, fixed in 4574800); on 4574800 models, short, reserve_mix, class_change, downlink, bunching and gates were run again and pass | db0632a and 4574800, runs/21 |
 | Benches of units alone | pass | RGMII bridge against a stalling core clock; HyperRAM bursts of 83, 85 and 112 clocks as specified; destination table with a lookup in every cycle (a lone entry after 7 cycles, any within 348); client port drop strobe; trace record merge | `make test`, runs/13, runs/15, runs/16 |
-| Design review findings | each has a case or run | R1 to R21, statuses in the review table | doc/design_review.rst |
+| Design review findings | each has a case or run | R1 to R22, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | c641df0, `make mutants` in a CI run from a clean clone |
 | Utilization | fits, above plan | 66,728 of 83,640 LUTs after packing (79%), 35,231 FF, 152 of 208 EBR (73%), on 4574800 | runs/21 |
@@ -89,7 +89,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Timing of the routed design, hold | no violation reported, coverage limited | nextpnr reports 0 hold violations on every seed; what its check covers is in the known issues | runs/21 |
 | Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 164.55 and 154.32 on the USB clock, MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
-| I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
+| I/O timing budgets | written, two windows open | RGMII receive (PHY receive delay off, 13-tap DELAYF, closes for an insertion of 1.42 to 3.07 ns), RGMII transmit, trunk LVDS and HyperRAM write close; HyperRAM read and the USB FIFO do not (known issues) | runs/14, runs/22 |
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
@@ -105,9 +105,9 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   the launch clock delayed, which is safe, is flagged (`make hold-case-capture` fails and stays as a listed miss).
   This design has no such pair of clocks, and the slice hold time of the database is negative, so the 0 reported
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
-- The I/O timing budgets do not close for three interfaces as built. RGMII receive fails hold by 0.6 to 2.2 ns because
-  the primary network delays RXC on top of the PHY's 2 ns; the PHY's receive delay must be turned off (the MDIO
-  master can now do it) and each data input needs a DELAYF of about 13 taps. HyperRAM reads have no window against CK
+- The I/O timing budgets do not close for two interfaces as built. RGMII receive closes only with the PHYs strapped
+  to no receive clock delay, and its margin is 0.08 ns at each end of the assumed insertion range; a board with a
+  different insertion must be trimmed through RX_DELAY (runs/22). HyperRAM reads have no window against CK
   from datasheet figures, and the 120-tap input delay has no hold margin even against the testbench model; capture on
   RWDS or a delay calibration is needed. The USB FIFO misses in both directions (output setup by 4.17 ns) because its
   pins use no I/O registers. The primary clock insertion (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB
