@@ -130,6 +130,8 @@ long end and 0.08 ns at the short end. ``make io-timing`` fails if the row as bu
 * With the PHY delay on, the best setting is 85 taps (2.1 ns). The window then leaves 1.63 ns for the insertion less
   the delay, which is less than the 1.67 ns by which the clock path can vary, so it misses by 0.02 ns at the ends of
   the assumed range. It is a trim for a board whose PHY cannot be strapped, not a setting for every board.
+* The delay of the DELAYF at 0 taps is not in the database and is taken as zero. A fixed delay of the cell acts like
+  extra taps and uses up the 0.08 ns of hold margin at 3.2 taps, which is one more reason to keep RX_DELAY trimmable.
 * Each tap moves the window by 25 ps (assumed). Once the insertion of a real board is known, RX_DELAY should be set
   to centre the window on it: the taps that centre it are (insertion − 1.92 ns) / 25 ps for the PHY delay off.
 

@@ -95,6 +95,10 @@ module fap_tb_core_probe #(
           rx_hash[port] = FNV_OFFSET;
           rx_crc[port] = 32'hFFFFFFFF;
           rx_tail[port] = '0;
+        end else if (ctrl[0] && data[7:0] == ERROR) begin
+          // a preamble that the bridge found broken ends at once with an error character
+          log_line($sformatf("CPRE %s %0d %0.3f", board(), port, $realtime));
+          rx_state[port] = 0;
         end else begin
           fail($sformatf("probe %s: port %0d word after start is %08h ctrl %b", board(), port, data, ctrl));
           rx_state[port] = 0;
