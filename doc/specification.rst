@@ -1667,9 +1667,10 @@ simulated training times are not those of the image.
        registers, a read of an absent address (0xFFFF and the no-answer bit) and a COMMAND write refused while a
        frame runs. The PHY models check the MDC period and its high and low times.
    * - rgmii_rx_delay
-     - PHY a2 has its receive clock delay turned on over MDIO. Its frames are lost with FCS errors while every other
-       port delivers all of its frames. RX_DELAY of a2 is trimmed to 85 taps and a2 delivers again with the PHY delay
-       on, with its FCS error count unchanged from there on. The PHY delay is turned off again, a2 fails with 85 taps
+     - PHY a2 has its receive clock delay turned on over MDIO. Its frames are lost, counted as preamble errors by the
+       bridge (at least 3) and as FCS errors by the client port (at least 1), while every other port delivers all of
+       its frames. RX_DELAY of a2 is trimmed to 85 taps and a2 delivers again with the PHY delay on, with both counts
+       unchanged from there on. The PHY delay is turned off again, a2 fails with 85 taps
        and delivers once RX_DELAY is back at 13. At least 8 frames of a2 must be lost inside the two marked windows,
        and none outside them.
    * - gates
