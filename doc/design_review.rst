@@ -249,7 +249,7 @@ of the repository.
        input passes a DELAYF of 13 taps, which RX_DELAY of the bridge can move. The window closes for an insertion
        of 1.42 to 3.07 ns. The testbench adds a 2.25 ns insertion and the IDDRX1F window at the pins.
      - ``make io-timing-check``; rgmii_rx_delay, and every other case in the strapped mode
-     - passes (rgmii_rx_delay, short)
+     - passes (rgmii_rx_delay, short, gates, bunching)
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -62,6 +62,7 @@ PASS rgmii_rx_delay (1973 s)
 | short | pass, 0 errors (1236 s) | 1feadfe |
 | rgmii_rx_delay | fail, 7 errors, then pass, 0 errors | 1feadfe, then d0e5a14 |
 | gates | pass, 0 errors (1485 s) | d0e5a14 |
+| bunching | pass, 0 errors (1754 s) | d0e5a14 |
 | mdio | stopped at about 610 µs of 1,600 by us, no error up to there | 1feadfe |
 | `make unit-rgmii` | pass | fe24ea2 |
 
