@@ -1,6 +1,7 @@
-# HyperRAM controller alone with the HyperRAM model. The bench checks the CS# low clocks of each burst kind
-# against the specification's figures and prints PASS or FAIL. A second run expects a wrong write figure and
-# must fail on it.
+# HyperRAM controller alone with the HyperRAM model. The bench checks the read calibration against the model's
+# figures and the CS# low clocks of each burst kind against the specification's, and prints PASS or FAIL. A run
+# with no read window must fail its calibration and recover on a second one. Two runs with a planted wrong
+# expectation, a write figure and a window edge, must fail on it.
 HRAM_UNIT_SOURCES := tb/fap_tb_pkg.sv sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v \
                      rtl/trace/fap_hyperram.sv rtl/trace/fap_hyperram_io.sv tb/models/fap_tb_hyperram.sv \
                      tests/unit/fap_hyperram_burst_tb.sv
@@ -18,3 +19,11 @@ unit-hram:
 	if grep -qx PASS $(HRAM_UNIT_DIR)/wrong_figure.log; then echo "the bench passed a wrong write figure"; exit 1; fi
 	grep -q "^MISS write burst held CS# low for 83 clocks, expected 84" $(HRAM_UNIT_DIR)/wrong_figure.log
 	@echo "rejected a wrong write figure"
+	$(HRAM_UNIT_DIR)/fap_hyperram_burst_tb +hram_valid=5.5 +hram_invalid=0.5 > $(HRAM_UNIT_DIR)/no_window.log 2>&1; \
+	  grep -E "^(CALIBRATION|MISS|ERROR|PASS|FAIL)" $(HRAM_UNIT_DIR)/no_window.log | grep -v "model taps"
+	grep -qx PASS $(HRAM_UNIT_DIR)/no_window.log
+	grep -q "^CALIBRATION reset   failed 1" $(HRAM_UNIT_DIR)/no_window.log
+	$(HRAM_UNIT_DIR)/fap_hyperram_burst_tb +first_offset=2 > $(HRAM_UNIT_DIR)/wrong_window.log 2>&1; true
+	if grep -qx PASS $(HRAM_UNIT_DIR)/wrong_window.log; then echo "the bench passed a wrong window"; exit 1; fi
+	grep -q "^MISS reset calibration window 88 to 127, expected 90 to 129" $(HRAM_UNIT_DIR)/wrong_window.log
+	@echo "rejected a wrong window edge"

@@ -289,6 +289,8 @@ module fap_top
   logic        io_reset_n, io_cs_n, io_ck_enable, io_dq_oe, io_rwds_rise, io_rwds_fall, io_rwds_oe;
   logic        io_rwds_in_rise, io_rwds_in_fall;
   logic [7:0]  io_dq_rise, io_dq_fall, io_dq_in_rise, io_dq_in_fall;
+  logic        calibrate, calibrating, calibration_failed, io_delay_load_n, io_delay_move, io_delay_direction;
+  logic [6:0]  window_first, window_last, delay_tap;
 
   fap_trace u_trace (
     .clk(core_clk), .rst_n(core_rst_n), .now,
@@ -303,20 +305,24 @@ module fap_top
     .read_record(trace_read_record), .read_ready(trace_read_ready),
     .hram_clk, .hram_rst_n(hram_domain_rst_n), .memory_ready, .burst_valid, .burst_write, .burst_record,
     .burst_records, .burst_ready, .write_pop, .write_record,
-    .memory_read_valid, .memory_read_record, .read_fault
+    .memory_read_valid, .memory_read_record, .read_fault,
+    .calibrate, .calibrating, .calibration_failed, .window_first, .window_last, .delay_tap
   );
 
   fap_hyperram u_hyperram (
     .clk(hram_clk), .rst_n(hram_domain_rst_n), .memory_ready,
     .burst_valid, .burst_write, .burst_record, .burst_records, .burst_ready, .write_pop, .write_record,
     .read_valid(memory_read_valid), .read_record(memory_read_record), .read_fault,
+    .calibrate, .calibrating, .calibration_failed, .window_first, .window_last, .delay_tap,
     .io_reset_n, .io_cs_n, .io_ck_enable, .io_dq_rise, .io_dq_fall, .io_dq_oe,
-    .io_rwds_rise, .io_rwds_fall, .io_rwds_oe, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall
+    .io_rwds_rise, .io_rwds_fall, .io_rwds_oe, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
+    .io_delay_load_n, .io_delay_move, .io_delay_direction
   );
 
   fap_hyperram_io u_hyperram_io (
     .clk(hram_clk), .clk90(hram_clk90), .io_reset_n, .io_cs_n, .io_ck_enable,
     .io_dq_rise, .io_dq_fall, .io_dq_oe, .io_rwds_rise, .io_rwds_fall, .io_rwds_oe,
+    .io_delay_load_n, .io_delay_move, .io_delay_direction,
     .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
     .hram_ck, .hram_ck_n, .hram_cs_n, .hram_rst_n, .hram_dq, .hram_rwds
   );

@@ -21,6 +21,14 @@ module fap_hyperram #(
   output logic [63:0] read_record,
   output logic        read_fault,          // a read burst ended short and was padded with zero records
 
+  // read delay calibration
+  input  logic        calibrate,           // one cycle, calibrate again once the current access ends
+  output logic        calibrating,
+  output logic        calibration_failed,  // no tap read CR0 back, the memory stays unusable
+  output logic [6:0]  window_first,        // lowest and highest tap of the chosen window
+  output logic [6:0]  window_last,
+  output logic [6:0]  delay_tap,           // the DELAYF setting
+
   // I/O cells, one CK period per cycle
   output logic        io_reset_n,
   output logic        io_cs_n,
@@ -34,7 +42,10 @@ module fap_hyperram #(
   input  logic [7:0]  io_dq_in_rise,       // sampled on the rising edge
   input  logic [7:0]  io_dq_in_fall,       // sampled on the following falling edge
   input  logic        io_rwds_in_rise,
-  input  logic        io_rwds_in_fall
+  input  logic        io_rwds_in_fall,
+  output logic        io_delay_load_n,
+  output logic        io_delay_move,
+  output logic        io_delay_direction
 );
 
   // TIMELINE
@@ -55,6 +66,8 @@ module fap_hyperram #(
   localparam logic [3:0]  LATENCY_CODE = 4'(LATENCY - 5);
   localparam logic [15:0] CR0 = {1'b1, 3'b000, 4'b1111, LATENCY_CODE, 1'b1, 1'b1, 2'b11};
   localparam logic [47:0] CA_CR0_WRITE = 48'h6000_0100_0000;
+  localparam logic [47:0] CA_CR0_READ  = 48'hE000_0100_0000;
+  localparam logic [63:0] CHECK_RECORD = {4{CR0}};   // the device repeats CR0 while CK runs
   localparam int SETTLE_CYCLES = 8;
   localparam int INIT_BITS = $clog2(SETTLE_CYCLES + RESET_CYCLES + POWER_UP_CYCLES + 1);
 
@@ -66,7 +79,8 @@ module fap_hyperram #(
     $error("fap_hyperram: RECOVERY_CYCLES %0d is not 4 to 8", RECOVERY_CYCLES);
   end
 
-  typedef enum logic [2:0] {INIT, CONFIGURE, IDLE, ACCESS, RECOVER} state_e;
+  typedef enum logic [2:0] {INIT, CONFIGURE, IDLE, ACCESS, RECOVER, DRAIN, CALIBRATE, FAILED} state_e;
+  typedef enum logic [2:0] {LOAD, STEP, CHECK, TALLY, ADVANCE, FINISH} phase_e;
 
   state_e      state;
   logic [6:0]  tick;
@@ -79,6 +93,22 @@ module fap_hyperram #(
   logic [INIT_BITS-1:0] init_count;
   logic [2:0]  recover_count;
   logic        take;
+  logic        check_start;            // a calibration read starts
+  logic        start_access;
+  logic        start_write;
+  logic [4:0]  start_records;
+  logic        calibration_start;
+  logic        calibrate_due;
+  logic        checking;               // the access is a calibration read
+  logic        check_pass;
+  logic [1:0]  drain_count;
+  logic        calibration_finish;
+  phase_e      phase;
+  logic        sweeping;
+  logic [6:0]  delay_target;
+  logic [1:0]  load_count;
+  logic [6:0]  run_first, best_first;
+  logic [7:0]  run_length, best_length;
   logic        leave;
   logic        capturing;              // words of a read still to come
   logic        data_over;              // past the data clocks of a read
@@ -117,7 +147,10 @@ module fap_hyperram #(
     end
   end
 
-  assign take = (state == IDLE) && request_seen;
+  assign take          = (state == IDLE || state == DRAIN) && request_seen;
+  assign start_access  = take || check_start;
+  assign start_write   = take && request_write;
+  assign start_records = take ? request_records : 5'd1;
 
   // SEQUENCE
   // RESET# stays high through a reset of this domain and falls only once CS# has had time to rise
@@ -126,6 +159,13 @@ module fap_hyperram #(
     if (reading) leave = !capturing && data_over;
     else         leave = (state == ACCESS) && (to_end == 8'(-(TAIL + 1)));
   end
+
+  // A calibration starts after the CR0 write, and after a request once no burst can still be on its way.
+  // burst_ready is raised only when no calibration is due, so when RECOVER ends with it low one is.
+  assign calibration_start = (state == RECOVER && recover_count == 3'(RECOVERY_CYCLES - 1) && !burst_ready &&
+                              !calibrating) ||
+                             (state == DRAIN && !take && drain_count == 2'd3) ||
+                             (state == FAILED && calibrate_due);
 
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
@@ -138,12 +178,33 @@ module fap_hyperram #(
       is_write      <= 1'b0;
       is_register   <= 1'b0;
       reading       <= 1'b0;
+      checking      <= 1'b0;
       command       <= '0;
       recover_count <= '0;
+      drain_count   <= '0;
       burst_ready   <= 1'b0;
+      calibrate_due <= 1'b1;
     end else begin
       tick   <= tick + 1'b1;
       to_end <= to_end - 1'b1;
+
+      if (calibrate)              calibrate_due <= 1'b1;
+      else if (calibration_start) calibrate_due <= 1'b0;
+
+      if (start_access) begin
+        is_write    <= start_write;
+        is_register <= 1'b0;
+        reading     <= !start_write;
+        checking    <= check_start;
+        command     <= check_start ? CA_CR0_READ :
+                       {!request_write, 1'b0, 1'b1, 10'h0, request_record[19:1], 13'h0, request_record[0], 2'b00};
+        tick        <= '0;
+        to_end      <= 8'(FIRST_DATA) + {1'b0, start_records, 2'b00};
+        burst_ready <= 1'b0;
+        state       <= ACCESS;
+      end
+
+      if (calibration_start) memory_ready <= 1'b0;
 
       case (state)
         INIT: begin
@@ -157,21 +218,24 @@ module fap_hyperram #(
           is_write    <= 1'b1;
           is_register <= 1'b1;
           reading     <= 1'b0;
+          checking    <= 1'b0;
           command     <= CA_CR0_WRITE;
           tick        <= '0;
           to_end      <= 8'(REGISTER_END);
           state       <= ACCESS;
         end
 
-        IDLE: if (take) begin
-          is_write    <= request_write;
-          is_register <= 1'b0;
-          reading     <= !request_write;
-          command     <= {!request_write, 1'b0, 1'b1, 10'h0, request_record[19:1], 13'h0, request_record[0], 2'b00};
-          tick        <= '0;
-          to_end      <= 8'(FIRST_DATA) + {1'b0, request_records, 2'b00};
-          burst_ready <= 1'b0;
-          state       <= ACCESS;
+        IDLE: if (!take && calibrate_due) begin
+          burst_ready  <= 1'b0;
+          memory_ready <= 1'b0;
+          drain_count  <= '0;
+          state        <= DRAIN;
+        end
+
+        // A request sent on the last burst_ready can still arrive three clocks after it falls.
+        DRAIN: if (!take) begin
+          drain_count <= drain_count + 1'b1;
+          if (calibration_start) state <= CALIBRATE;
         end
 
         ACCESS: if (leave) begin
@@ -184,14 +248,128 @@ module fap_hyperram #(
         // at both ends of the request, so a waiting burst is taken in the first IDLE cycle.
         RECOVER: begin
           recover_count <= recover_count + 1'b1;
-          if (recover_count == 3'(RECOVERY_CYCLES - 4)) burst_ready <= 1'b1;
+          if (recover_count == 3'(RECOVERY_CYCLES - 4) && !calibrating && !calibrate_due) burst_ready <= 1'b1;
           if (recover_count == 3'(RECOVERY_CYCLES - 1)) begin
-            memory_ready <= 1'b1;
-            state        <= IDLE;
+            if (burst_ready) begin
+              memory_ready <= 1'b1;
+              state        <= IDLE;
+            end else begin
+              state <= CALIBRATE;
+            end
           end
         end
 
+        CALIBRATE: if (calibration_failed) state <= FAILED;
+
+        FAILED: if (calibration_start) state <= CALIBRATE;
+
         default: state <= INIT;
+      endcase
+
+      if (calibration_finish) begin
+        recover_count <= '0;
+        state         <= RECOVER;
+      end
+    end
+  end
+
+  // READ CALIBRATION
+  // CR0 is read once at every tap from 0 to 127. The longest run of taps that read it back is the window,
+  // and the DELAYF is loaded and moved to the middle of it. The tap range covers 3.2 ns of the 5 ns byte,
+  // so a window can be cut by either end of the range, and the run at the other end is then shorter.
+  assign check_start        = (state == CALIBRATE) && (phase == CHECK);
+  assign calibration_finish = (state == CALIBRATE) && (phase == FINISH);
+  assign io_delay_direction = 1'b0;      // 0 adds delay
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      phase              <= LOAD;
+      sweeping           <= 1'b0;
+      delay_target       <= '0;
+      load_count         <= '0;
+      delay_tap          <= '0;
+      io_delay_load_n    <= 1'b0;
+      io_delay_move      <= 1'b0;
+      run_first          <= '0;
+      run_length         <= '0;
+      best_first         <= '0;
+      best_length        <= '0;
+      calibrating        <= 1'b0;
+      calibration_failed <= 1'b0;
+      window_first       <= '0;
+      window_last        <= '0;
+    end else if (calibration_start) begin
+      phase              <= LOAD;
+      sweeping           <= 1'b1;
+      delay_target       <= '0;
+      load_count         <= '0;
+      run_length         <= '0;
+      best_length        <= '0;
+      calibrating        <= 1'b1;
+      calibration_failed <= 1'b0;
+    end else if (state == CALIBRATE) begin
+      case (phase)
+        LOAD: begin
+          io_delay_load_n <= 1'b0;
+          io_delay_move   <= 1'b0;
+          delay_tap       <= '0;
+          load_count      <= load_count + 1'b1;
+          if (load_count == 2'd3) begin
+            io_delay_load_n <= 1'b1;
+            phase           <= STEP;
+          end
+        end
+
+        // The cell steps when MOVE falls, so each step takes a high and a low clock.
+        STEP: begin
+          if (io_delay_move) begin
+            io_delay_move <= 1'b0;
+            delay_tap     <= delay_tap + 1'b1;
+          end else if (delay_tap != delay_target) begin
+            io_delay_move <= 1'b1;
+          end else begin
+            phase <= sweeping ? CHECK : FINISH;
+          end
+        end
+
+        CHECK: phase <= TALLY;
+
+        TALLY: begin
+          if (check_pass) begin
+            run_length <= run_length + 1'b1;
+            if (run_length == 8'd0) run_first <= delay_tap;
+            if (run_length + 1'b1 > best_length) begin
+              best_length <= run_length + 1'b1;
+              best_first  <= (run_length == 8'd0) ? delay_tap : run_first;
+            end
+          end else begin
+            run_length <= '0;
+          end
+          phase <= ADVANCE;
+        end
+
+        ADVANCE: begin
+          if (delay_target != 7'd127) begin
+            delay_target <= delay_target + 1'b1;
+            phase        <= STEP;
+          end else if (best_length == 8'd0) begin
+            calibrating        <= 1'b0;
+            calibration_failed <= 1'b1;
+            window_first       <= '0;
+            window_last        <= '0;
+          end else begin
+            sweeping     <= 1'b0;
+            delay_target <= best_first + 7'((best_length - 1'b1) >> 1);
+            window_first <= best_first;
+            window_last  <= 7'(best_first + best_length - 1'b1);
+            load_count   <= '0;
+            phase        <= LOAD;
+          end
+        end
+
+        FINISH: calibrating <= 1'b0;
+
+        default: phase <= LOAD;
       endcase
     end
   end
@@ -246,9 +424,9 @@ module fap_hyperram #(
       write_hold  <= '0;
       write_shift <= '0;
     end else begin
-      if (take) begin
+      if (start_access) begin
         data_soon <= 1'b0;
-        pops_left <= request_write ? request_records : 5'd0;
+        pops_left <= start_write ? start_records : 5'd0;
       end else begin
         if (state == ACCESS && tick == 7'(FIRST_DATA - 4)) data_soon <= 1'b1;
         if (pop_due) pops_left <= pops_left - 1'b1;
@@ -270,7 +448,7 @@ module fap_hyperram #(
 
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n)                    word_select <= '0;
-    else if (take || state == CONFIGURE) word_select <= '0;
+    else if (start_access || state == CONFIGURE) word_select <= '0;
     else if (state == ACCESS && (tick == 7'd1 || tick == 7'd2 || tick == 7'd3))
       word_select <= word_select + 1'b1;
   end
@@ -378,13 +556,13 @@ module fap_hyperram #(
       pad_record   <= padding && capturing;
       read_fault   <= 1'b0;
 
-      if (take) begin
+      if (start_access) begin
         align         <= SEARCH;
         search_window <= 1'b0;
         data_over     <= 1'b0;
-        capturing     <= !request_write;
+        capturing     <= !start_write;
         padding       <= 1'b0;
-        records_left  <= request_records;
+        records_left  <= start_records;
         word_index    <= '0;
       end else begin
         if (reading && tick == 7'(SEARCH_OPEN - 1)) search_window <= 1'b1;
@@ -405,7 +583,7 @@ module fap_hyperram #(
         // Missing words become zero records so the reader still gets every record it asked for.
         if (reading && capturing && to_end == 8'(-(READ_SLACK + 1))) begin
           padding    <= 1'b1;
-          read_fault <= 1'b1;
+          read_fault <= !checking;
           align      <= SEARCH;
         end
         if (padding && capturing) begin
@@ -426,11 +604,16 @@ module fap_hyperram #(
       record_low  <= '0;
       read_valid  <= 1'b0;
       read_record <= '0;
+      check_pass  <= 1'b0;
     end else begin
       if (word_valid_q) record_low <= {word_q, record_low[47:16]};
-      read_valid <= record_end || pad_record;
+      read_valid <= (record_end || pad_record) && !checking;
       if (pad_record)      read_record <= '0;
       else if (record_end) read_record <= {word_q, record_low};
+
+      // calibration reads stay inside the controller
+      if (start_access)                                                       check_pass <= 1'b0;
+      else if (checking && record_end && {word_q, record_low} == CHECK_RECORD) check_pass <= 1'b1;
     end
   end
 
@@ -442,7 +625,7 @@ module fap_hyperram #(
 
   always_ff @(posedge clk) begin
     if (state == CONFIGURE) check_end <= 7'(REGISTER_END);
-    else if (take)          check_end <= 7'(FIRST_DATA) + {request_records, 2'b00};
+    else if (start_access)  check_end <= 7'(FIRST_DATA) + {start_records, 2'b00};
   end
 
   assign check_pop = (state == ACCESS) && writing_memory && (tick + 1'b1 >= 7'(FIRST_DATA - 1)) &&
@@ -450,7 +633,7 @@ module fap_hyperram #(
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!local_rst_n)
-                   !request_seen || (state == IDLE && burst_ready))
+                   !request_seen || (state == IDLE && burst_ready) || state == DRAIN)
     else $error("fap_hyperram: burst request seen outside IDLE");
   assert property (@(posedge clk) disable iff (!local_rst_n)
                    !take || (request_records != 5'd0 && 6'(request_record[3:0]) + 6'(request_records) <= 6'd16))

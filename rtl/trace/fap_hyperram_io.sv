@@ -1,7 +1,5 @@
 // HyperRAM pads: DDR cells on the data and strobe, CK from the 90 degree clock.
-module fap_hyperram_io #(
-  parameter int INPUT_DELAY_TAPS = 120     // input delay taps of 25 ps on DQ and RWDS, up to 127
-) (
+module fap_hyperram_io (
   input  logic       clk,
   input  logic       clk90,
   input  logic       io_reset_n,
@@ -13,6 +11,9 @@ module fap_hyperram_io #(
   input  logic       io_rwds_rise,
   input  logic       io_rwds_fall,
   input  logic       io_rwds_oe,
+  input  logic       io_delay_load_n,     // low loads tap 0
+  input  logic       io_delay_move,       // one tap per pulse
+  input  logic       io_delay_direction,
   output logic [7:0] io_dq_in_rise,
   output logic [7:0] io_dq_in_fall,
   output logic       io_rwds_in_rise,
@@ -41,8 +42,8 @@ module fap_hyperram_io #(
   assign hram_rst_n = io_reset_n;
 
   // DATA AND STROBE
-  // A pad's input and output cells share one clock, so read data is delayed instead: 3 ns moves the
-  // eye of a byte launched 3 to 6 ns after a CK edge onto the clk edge 7.5 ns after it.
+  // A pad's input and output cells share one clock, so read data is delayed instead. The controller
+  // moves all nine delays together to the tap that it calibrated against the device.
   logic [8:0] pad_out;
   logic [8:0] pad_in;
   logic [8:0] pad_rise;
@@ -52,7 +53,7 @@ module fap_hyperram_io #(
   logic [8:0] sample_rise;
   logic [8:0] sample_fall;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] delay_limit;                 // delay cells are loaded once and never moved
+  logic [8:0] delay_limit;                 // the controller counts its own moves
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign pad_rise     = {io_rwds_rise, io_dq_rise};
@@ -61,8 +62,9 @@ module fap_hyperram_io #(
 
   for (genvar i = 0; i < 9; i++) begin : g_pad
     ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(pad_rise[i]), .D1(pad_fall[i]), .Q(pad_out[i]));
-    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) u_delay (
-      .A(pad_in[i]), .LOADN(1'b0), .MOVE(1'b0), .DIRECTION(1'b0), .Z(pad_delayed[i]), .CFLAG(delay_limit[i])
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
+      .A(pad_in[i]), .LOADN(io_delay_load_n), .MOVE(io_delay_move), .DIRECTION(io_delay_direction),
+      .Z(pad_delayed[i]), .CFLAG(delay_limit[i])
     );
     IDDRX1F u_in  (.SCLK(clk), .RST(1'b0), .D(pad_delayed[i]), .Q0(sample_rise[i]), .Q1(sample_fall[i]));
   end

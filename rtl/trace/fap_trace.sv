@@ -52,7 +52,13 @@ module fap_trace #(
   output logic [63:0] write_record,
   input  logic        memory_read_valid,
   input  logic [63:0] memory_read_record,
-  input  logic        read_fault
+  input  logic        read_fault,
+  output logic        calibrate,
+  input  logic        calibrating,
+  input  logic        calibration_failed,
+  input  logic [6:0]  window_first,
+  input  logic [6:0]  window_last,
+  input  logic [6:0]  delay_tap
 );
 
   localparam int SOURCES     = 10;       // frame, queue manager, eight client ports
@@ -132,6 +138,7 @@ module fap_trace #(
   // The loss marker comes last because a storm of drops loses records every cycle, and a marker that
   // went first would then take every free cycle and leave no room for the drop records themselves.
   logic        fifo_ready;
+  logic        fifo_open;                     // crossing has room and the HyperRAM is usable
   logic        fifo_push;
   logic [64:0] fifo_entry;
   logic [31:0] lost_since_marker;
@@ -211,7 +218,7 @@ module fap_trace #(
     fifo_push  = 1'b0;
     fifo_entry = {1'b0, candidate_record};
     slot_grant = '0;
-    if (fifo_ready) begin
+    if (fifo_open) begin
       if (start_pending) begin
         fifo_push  = 1'b1;
         fifo_entry = {1'b1, 64'h0};
@@ -297,6 +304,9 @@ module fap_trace #(
   logic        response_flush;
   logic [63:0] response_record;
   logic        memory_ready_core;
+  logic        memory_usable;
+  logic        calibrate_wait;                        // until the controller has taken the request
+  logic        calibrate_toggle;
   logic        read_busy;
   logic        read_padding;
   logic [15:0] read_left;
@@ -309,7 +319,9 @@ module fap_trace #(
 
   fap_sync u_ready_sync (.clk, .rst_n, .d(memory_ready), .q(memory_ready_core));
 
-  assign command_push = read_req && !read_busy && memory_ready_core && command_ready && (read_count != 0);
+  assign memory_usable = memory_ready_core && !calibrate_wait;
+  assign fifo_open     = fifo_ready && memory_usable;
+  assign command_push  = read_req && !read_busy && memory_usable && command_ready && (read_count != 0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,12 +355,12 @@ module fap_trace #(
   // REGISTERS
   logic        snapshot_request;
   logic        snapshot_ack_core;
-  logic [20:0] snapshot_core;
-  logic [20:0] snapshot;
+  logic [43:0] snapshot_core;
+  logic [43:0] snapshot;
   logic [31:0] dropped;
   logic [31:0] captured;
   logic [31:0] read_faults;
-  logic        captured_clear, dropped_clear, faults_clear;
+  logic        captured_clear, dropped_clear, faults_clear, calibrate_write;
   logic        fault_toggle, fault_toggle_core, fault_toggle_seen;
   logic        fault_event;
   logic        snapshot_request_hram;
@@ -369,6 +381,8 @@ module fap_trace #(
       12'h00C: lookup_data = dropped;
       12'h010: lookup_data = captured;
       12'h014: lookup_data = read_faults;
+      12'h018: begin lookup_data = {6'h0, snapshot_core[43:42], 1'b0, snapshot_core[41:35], 1'b0, snapshot_core[34:28],
+                                    1'b0, snapshot_core[27:21]};                  lookup_error = reg_write && read_busy; end
       default: lookup_error = 1'b1;
     endcase
   end
@@ -377,6 +391,7 @@ module fap_trace #(
   assign dropped_clear  = reg_req && reg_write && (reg_addr == 12'h00C);
   assign captured_clear = reg_req && reg_write && (reg_addr == 12'h010);
   assign faults_clear   = reg_req && reg_write && (reg_addr == 12'h014);
+  assign calibrate_write = reg_req && reg_write && (reg_addr == 12'h018) && !read_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,7 +419,7 @@ module fap_trace #(
       end
 
       if (start_write)    start_pending <= 1'b1;
-      else if (fifo_ready) start_pending <= 1'b0;
+      else if (fifo_open) start_pending <= 1'b0;
 
       // Several sources can lose a record in one cycle, so this count adds more than one.
       if (dropped_clear)                         dropped <= 32'(lost_now);
@@ -438,6 +453,20 @@ module fap_trace #(
   end
 
   assign fault_event = fault_toggle_core != fault_toggle_seen;
+
+  // CALIBRATION REQUEST
+  // Capture and readout stop at the write, before the controller's ready has had time to fall and cross,
+  // and wait for ready to rise again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calibrate_toggle <= 1'b0;
+      calibrate_wait   <= 1'b0;
+    end else begin
+      if (calibrate_write) calibrate_toggle <= !calibrate_toggle;
+      if (calibrate_write)         calibrate_wait <= 1'b1;
+      else if (!memory_ready_core) calibrate_wait <= 1'b0;
+    end
+  end
 
   // HYPERRAM DOMAIN
   // CONTROLLER INPUTS
@@ -777,6 +806,21 @@ module fap_trace #(
     .rd_data(response_record), .rd_flush(response_flush)
   );
 
+  // CALIBRATION
+  logic calibrate_toggle_hram, calibrate_toggle_seen;
+
+  fap_sync u_calibrate_sync (.clk(hram_clk), .rst_n(hram_local_rst_n), .d(calibrate_toggle), .q(calibrate_toggle_hram));
+
+  always_ff @(posedge hram_clk or negedge hram_local_rst_n) begin
+    if (!hram_local_rst_n) begin
+      calibrate_toggle_seen <= 1'b0;
+      calibrate             <= 1'b0;
+    end else begin
+      calibrate_toggle_seen <= calibrate_toggle_hram;
+      calibrate             <= calibrate_toggle_hram != calibrate_toggle_seen;
+    end
+  end
+
   // STATUS AND FAULTS
   fap_sync u_snapshot_request (.clk(hram_clk), .rst_n(hram_local_rst_n), .d(snapshot_request), .q(snapshot_request_hram));
 
@@ -787,7 +831,7 @@ module fap_trace #(
       fault_toggle <= 1'b0;
     end else begin
       if (snapshot_request_hram != snapshot_ack) begin
-        snapshot     <= {wrapped, write_pointer};
+        snapshot     <= {calibration_failed, calibrating, window_last, window_first, delay_tap, wrapped, write_pointer};
         snapshot_ack <= snapshot_request_hram;
       end
       if (fault_seen) fault_toggle <= !fault_toggle;

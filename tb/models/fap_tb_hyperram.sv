@@ -22,6 +22,9 @@ module fap_tb_hyperram #(
   logic [63:0] random_state = 64'd7;
   real tckd_min    = 1.0;       // clock to data invalid, read
   real tckd        = 3.0;       // clock to data and RWDS valid, read
+  real flight      = 0.15;      // board trace, each way
+  real fpga_output = 2.659;     // ODDRX1F and LVCMOS18 output buffer, slowest corner of the database
+  real fpga_input  = 1.352;     // LVCMOS18 input buffer, slowest corner of the database
   real tis         = 1.0;       // input setup to CK
   real tih         = 1.0;       // input hold from CK
   real trwr        = 35.0;      // CS# high between transactions
@@ -43,16 +46,27 @@ module fap_tb_hyperram #(
   assign dq   = dq_oe ? dq_out : 8'hzz;
   assign rwds = rwds_oe ? rwds_out : 1'bz;
 
-  // Read outputs change some time after the CK edge, so they go through a queue of timed updates.
+  // Read outputs change some time after the CK edge, so they go through a queue of timed updates. The
+  // ECP5 cell models have no delay, so the FPGA's CK output path, both board flights and the FPGA's
+  // input buffer are added here, to the read data only. On writes CK and DQ pass equal paths.
   real        update_due[$];
+  real        update_last = 0.0;
   logic [7:0] update_dq[$];
   logic       update_dq_oe[$];
   logic       update_rwds[$];
   logic       update_rwds_oe[$];
   event       update_pushed;
 
+  function automatic real round_trip();
+    return fpga_output + 2.0 * flight + fpga_input;
+  endfunction
+
   task automatic schedule(input real due, input logic [7:0] value, input logic value_oe, input logic strobe,
                           input logic strobe_oe);
+    if (due < update_last)
+      fail($sformatf("%s: read output due at %0.3f ns before one already queued, CK to DQ valid %0.3f and invalid %0.3f ns",
+                     name(), due, tckd, tckd_min));
+    update_last = due;
     update_due.push_back(due);
     update_dq.push_back(value);
     update_dq_oe.push_back(value_oe);
@@ -81,6 +95,7 @@ module fap_tb_hyperram #(
     update_dq_oe.delete();
     update_rwds.delete();
     update_rwds_oe.delete();
+    update_last = 0.0;
     dq_oe = 1'b0;
     rwds_oe = 1'b0;
   endtask
@@ -157,7 +172,7 @@ module fap_tb_hyperram #(
   end
 
   always @(rwds) if (!rwds_oe) begin
-    if (active && edge_index > data_start && !is_read && $realtime - last_sample < tih)
+    if (active && edge_index > data_start && !is_read && !is_register && $realtime - last_sample < tih)
       fail($sformatf("%s: RWDS changed %0.3f ns after a sampling CK edge", name(), $realtime - last_sample));
     last_rwds_change = $realtime;
   end
@@ -233,7 +248,7 @@ module fap_tb_hyperram #(
 
     // write data, masked by RWDS
     else if (!is_read && edge_index >= data_start) begin
-      check_setup(1'b1);
+      check_setup(!is_register);                    // register writes take no mask
       if (is_register) begin
         if (edge_index == data_start) register_value[15:8] = dq;
         else if (edge_index == data_start + 1) begin
@@ -255,8 +270,8 @@ module fap_tb_hyperram #(
         value = memory[byte_address(data_count)];
       end
       random_state = random_next(random_state);
-      schedule($realtime + tckd_min, random_state[7:0], 1'b1, ~rising, 1'b1);
-      schedule($realtime + tckd, value, 1'b1, rising, 1'b1);
+      schedule($realtime + round_trip() + tckd_min, random_state[7:0], 1'b1, ~rising, 1'b1);
+      schedule($realtime + round_trip() + tckd, value, 1'b1, rising, 1'b1);
       data_count++;
     end
 
@@ -294,7 +309,7 @@ module fap_tb_hyperram #(
       data_start = 2 * (2 + latency_clocks * (double_latency ? 2 : 1));
 
     if (is_read)
-      schedule($realtime + tckd, 8'h00, 1'b0, 1'b0, 1'b1);
+      schedule($realtime + round_trip() + tckd, 8'h00, 1'b0, 1'b0, 1'b1);
     else
       schedule($realtime + tckd, 8'h00, 1'b0, 1'b0, 1'b0);
   endtask

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// HyperRAM controller alone against the HyperRAM model: burst contents and CS# low time of each burst kind.
+// HyperRAM controller alone against the HyperRAM model: read calibration, burst contents and CS# low times.
 module fap_hyperram_burst_tb;
   import fap_tb_pkg::*;
 
@@ -29,6 +29,9 @@ module fap_hyperram_burst_tb;
   wire  [7:0]  hram_dq;
   wire         hram_rwds;
   logic        mute = 1'b0;                  // the device never sees CS#, so a read finds no data
+  logic        calibrate = 1'b0, calibrating, calibration_failed;
+  logic [6:0]  window_first, window_last, delay_tap;
+  logic        io_delay_load_n, io_delay_move, io_delay_direction;
 
   for (genvar i = 0; i < 8; i++) begin : g_pull
     pulldown (hram_dq[i]);
@@ -39,14 +42,16 @@ module fap_hyperram_burst_tb;
     .clk, .rst_n, .memory_ready,
     .burst_valid, .burst_write, .burst_record, .burst_records, .burst_ready, .write_pop, .write_record,
     .read_valid, .read_record, .read_fault,
+    .calibrate, .calibrating, .calibration_failed, .window_first, .window_last, .delay_tap,
     .io_reset_n, .io_cs_n, .io_ck_enable, .io_dq_rise, .io_dq_fall, .io_dq_oe,
-    .io_rwds_rise, .io_rwds_fall, .io_rwds_oe, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall
+    .io_rwds_rise, .io_rwds_fall, .io_rwds_oe, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
+    .io_delay_load_n, .io_delay_move, .io_delay_direction
   );
 
   fap_hyperram_io u_io (
     .clk, .clk90, .io_reset_n, .io_cs_n, .io_ck_enable,
     .io_dq_rise, .io_dq_fall, .io_dq_oe, .io_rwds_rise, .io_rwds_fall, .io_rwds_oe,
-    .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
+    .io_delay_load_n, .io_delay_move, .io_delay_direction, .io_dq_in_rise, .io_dq_in_fall, .io_rwds_in_rise, .io_rwds_in_fall,
     .hram_ck, .hram_ck_n, .hram_cs_n, .hram_rst_n, .hram_dq, .hram_rwds
   );
 
@@ -57,12 +62,20 @@ module fap_hyperram_burst_tb;
   // EXPECTED FIGURES
   // The defaults are the specification's. A run with a wrong figure on the command line must fail.
   int expect_write  = 83;                    // 16-record write
-  int expect_read   = 85;                    // 16-record read
+  int expect_read   = 86;                    // 16-record read, one clock of round trip
   int expect_padded = 112;                   // 16-record read with no word returned
   int expect_gap    = 5;                     // CS# high between back-to-back bursts
   int misses        = 0;
 
+  // Device figures of the first calibration, and an offset added to the expected window for a planted miss.
+  real valid_ns     = 3.0;
+  real invalid_ns   = 1.0;
+  int  first_offset = 0;
+
   initial begin
+    void'($value$plusargs("hram_valid=%f", valid_ns));
+    void'($value$plusargs("hram_invalid=%f", invalid_ns));
+    void'($value$plusargs("first_offset=%d", first_offset));
     void'($value$plusargs("write_clocks=%d", expect_write));
     void'($value$plusargs("read_clocks=%d", expect_read));
     void'($value$plusargs("padded_clocks=%d", expect_padded));
@@ -116,6 +129,97 @@ module fap_hyperram_burst_tb;
     if (read_valid) read_records.push_back(read_record);
     if (read_fault) faults++;
   end
+
+  // CALIBRATION
+  // A tap passes when a clock edge of the sample flops falls inside the byte as delayed by the tap. CK rises
+  // at the pin a quarter period after clk, and the model adds the round trip outside the cell models. Taps
+  // within 5 ps of an edge may go either way and are not compared.
+  localparam real TAP_NS = 0.025;
+
+  typedef enum {FAILS, PASSES, MARGINAL} tap_e;
+
+  function automatic tap_e expected_tap(input int tap);
+    real early, late, edge_time;
+    early     = PERIOD / 4 + u_device.round_trip() + u_device.tckd + tap * TAP_NS;
+    late      = PERIOD / 4 + u_device.round_trip() + PERIOD / 2 + u_device.tckd_min + tap * TAP_NS;
+    edge_time = $ceil(early / (PERIOD / 2)) * (PERIOD / 2);
+    if (edge_time - early < 0.005 || (edge_time < late && late - edge_time < 0.005) ||
+        (edge_time >= late && edge_time - late < 0.005))
+      return MARGINAL;
+    return edge_time < late ? PASSES : FAILS;
+  endfunction
+
+  bit seen_pass [128];
+  int seen_count = 0;
+
+  always @(posedge clk)
+    if (u_controller.state == 3'd6 && u_controller.phase == 3'd3) begin      // CALIBRATE, TALLY
+      seen_pass[u_controller.delay_tap] = u_controller.check_pass;
+      seen_count++;
+    end
+
+  task automatic check_calibration(input string kind);
+    int  first = -1, length = 0, run_first = 0, run_length = 0, centre, mismatches = 0;
+    string map = "";
+    tap_e wanted;
+    seen_count = 0;
+    @(posedge clk);
+    while (!calibrating) @(posedge clk);
+    while (calibrating) @(posedge clk);
+    repeat (2) @(posedge clk);
+
+    // longest run of passing taps, marginal taps counted as passing at the ends of a run
+    for (int tap = 0; tap < 128; tap++) begin
+      wanted = expected_tap(tap);
+      map = {map, wanted == PASSES ? "+" : wanted == FAILS ? "." : "?"};
+      if (wanted == PASSES || (wanted == MARGINAL && seen_pass[tap])) begin
+        if (run_length == 0) run_first = tap;
+        run_length++;
+        if (run_length > length) begin
+          length = run_length;
+          first  = run_first;
+        end
+      end else begin
+        run_length = 0;
+      end
+      if (wanted != MARGINAL && seen_pass[tap] != (wanted == PASSES)) mismatches++;
+    end
+    $display("CALIBRATION %-7s valid %0.2f invalid %0.2f ns, round trip %0.3f ns", kind, u_device.tckd,
+             u_device.tckd_min, u_device.round_trip());
+    $display("CALIBRATION %-7s model taps %s", kind, map);
+    if (seen_count != 128) miss($sformatf("%s calibration read %0d taps", kind, seen_count));
+    if (mismatches != 0) miss($sformatf("%s calibration: %0d taps read otherwise than the model predicts", kind, mismatches));
+
+    if (length == 0) begin
+      $display("CALIBRATION %-7s failed %0d (expected 1)", kind, calibration_failed);
+      if (!calibration_failed) miss($sformatf("%s calibration found taps %0d to %0d where none pass", kind,
+                                              window_first, window_last));
+      if (memory_ready || burst_ready) miss($sformatf("%s calibration failed but the memory is offered", kind));
+      return;
+    end
+
+    first  = first + first_offset;
+    centre = first + (length - 1) / 2;
+    $display("CALIBRATION %-7s window %0d to %0d, tap %0d (expected %0d to %0d, tap %0d)", kind, window_first,
+             window_last, delay_tap, first, first + length - 1, centre);
+    if (calibration_failed) miss($sformatf("%s calibration failed", kind));
+    if (window_first != 7'(first) || window_last != 7'(first + length - 1))
+      miss($sformatf("%s calibration window %0d to %0d, expected %0d to %0d", kind, window_first, window_last, first,
+                     first + length - 1));
+    if (delay_tap != 7'(centre)) miss($sformatf("%s calibration tap %0d, expected %0d", kind, delay_tap, centre));
+    if (u_io.g_pad[0].u_delay.tap != centre)
+      miss($sformatf("%s calibration left the delay cell at tap %0d", kind, u_io.g_pad[0].u_delay.tap));
+  endtask
+
+  task automatic recalibrate(input real valid, input real invalid, input string kind);
+    u_device.tckd     = valid;
+    u_device.tckd_min = invalid;
+    @(posedge clk);
+    calibrate <= 1'b1;
+    @(posedge clk);
+    calibrate <= 1'b0;
+    check_calibration(kind);
+  endtask
 
   // BURSTS
   // The request side is built like the trace unit's: burst_ready lands in a flop and the pulse comes from a
@@ -177,15 +281,19 @@ module fap_hyperram_burst_tb;
 
     fork
       begin
-        #2ms;
+        #3ms;
         miss("time-out before the last burst");
         $display("FAIL");
         $finish;
       end
     join_none
 
+    u_device.tckd     = valid_ns;
+    u_device.tckd_min = invalid_ns;
+    check_calibration("reset");
+    if (calibration_failed) recalibrate(3.0, 1.0, "retry");
     while (!memory_ready) @(posedge clk);
-    accesses = low_clocks.size();           // the CR0 write
+    accesses = low_clocks.size();
 
     // Two writes back to back, records 0 to 31
     request(1'b1, 0, 16);
@@ -218,6 +326,13 @@ module fap_hyperram_burst_tb;
     request(1'b0, 16, 16);
     settle();
     check_read("second", 16, 1'b0);
+
+    // Calibrated again with the device answering 2 ns later, and still readable
+    recalibrate(5.0, 2.0, "moved");
+    while (!memory_ready) @(posedge clk);
+    request(1'b0, 16, 16);
+    settle();
+    check_read("moved", 16, 1'b0);
 
     if (error_count != 0) miss($sformatf("%0d errors from the HyperRAM model", error_count));
     if (misses == 0) $display("PASS");
