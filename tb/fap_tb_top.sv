@@ -20,6 +20,8 @@ module fap_tb_top;
   real         usb_tx_stall [2];
   real         usb_ppm [2];
   real         hram_tckd [2];
+  real         hram_tckd_min [2];
+  real         hram_flight [2];
   real         hram_power_up [2];
   real         go_time = -1.0;
   int          settings_epoch = 0;       // full settings, applied once at start
@@ -35,6 +37,8 @@ module fap_tb_top;
       usb_tx_stall[b] = 0.0;
       usb_ppm[b] = b == 0 ? 30.0 : -40.0;
       hram_tckd[b] = 3.0;
+      hram_tckd_min[b] = 1.0;
+      hram_flight[b] = 0.15;
       hram_power_up[b] = 150000.0;
       rst_pin[b] = 1'b0;
       for (int p = 0; p < 8; p++) begin
@@ -190,6 +194,8 @@ module fap_tb_top;
       u_usb.tx_stall = usb_tx_stall[b];
       u_usb.ppm = usb_ppm[b];
       u_hram.tckd = hram_tckd[b];
+      u_hram.tckd_min = hram_tckd_min[b];
+      u_hram.flight = hram_flight[b];
       u_hram.power_up = hram_power_up[b];
     end
   end
@@ -377,10 +383,12 @@ module fap_tb_top;
       usb_tx_stall[b] = base;
       usb_ppm[b] = limit;
     end else if (command == "hram") begin
-      void'($fscanf(command_fd, "%s %f %f", board_text, number, base));
+      void'($fscanf(command_fd, "%s %f %f %f %f", board_text, number, base, limit, skew));
       b = board_of(board_text);
       hram_tckd[b] = number;
       hram_power_up[b] = base;
+      hram_tckd_min[b] = limit;
+      hram_flight[b] = skew;
     end else if (command == "start") begin
       settings_epoch++;
       #1;

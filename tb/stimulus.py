@@ -23,6 +23,7 @@ EXTRA_REGISTERS = {
     "lvds_rx.check_failures": LVDS_RX_CHECK_FAILURES,
     "lvds_rx.retrains": LVDS_RX_RETRAINS,
 }
+EXTRA_REGISTERS["trace.calibration"] = regmap.TRACE + regmap.TRACE_CALIBRATION
 for _port in range(8):
     EXTRA_REGISTERS[f"client{_port}.flushes"] = regmap.client(_port, regmap.CLIENT_COUNTERS["flushes"])
 
@@ -48,7 +49,7 @@ DEFAULTS = {
             "start_delay_us": 2.0},
     "cable": {"base_ns": 5.0, "skew_bits": 2.0},
     "usb": {"rx_stall": 0.0, "tx_stall": 0.0},
-    "hram": {"tckd_ns": 3.0, "power_up_us": 150.0},
+    "hram": {"tckd_ns": 3.0, "power_up_us": 150.0, "tckd_min_ns": 1.0, "flight_ns": 0.15},
     "classes": {"a": {}, "b": {}},
     "disabled": {"a": [], "b": []},
     "streams": [],
@@ -541,7 +542,8 @@ def commands(settings, run_dir, per_port):
         lines.append(f"usb {board} {random_source.getrandbits(63) | 1} {usb['rx_stall']} {usb['tx_stall']} "
                      f"{30.0 if board == 'a' else -40.0}")
         hram = settings["hram"]
-        lines.append(f"hram {board} {hram['tckd_ns']} {1000.0 * hram['power_up_us']:.1f}")
+        lines.append(f"hram {board} {hram['tckd_ns']} {1000.0 * hram['power_up_us']:.1f} {hram['tckd_min_ns']} "
+                     f"{hram['flight_ns']}")
     lines.append("start")
 
     # power-up and configuration

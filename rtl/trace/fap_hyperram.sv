@@ -3,7 +3,8 @@ module fap_hyperram #(
   parameter int LATENCY         = 5,       // initial latency count written to CR0, 3 to 6
   parameter int RESET_CYCLES    = 200,     // RESET# low time
   parameter int POWER_UP_CYCLES = 15000,   // RESET# high to the first transaction
-  parameter int RECOVERY_CYCLES = 4        // CS# high between transactions, 4 to 8
+  parameter int RECOVERY_CYCLES = 4,       // CS# high between transactions, 4 to 8
+  parameter int WINDOW_TAPS     = 16       // shortest run of passing taps that calibration accepts
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +25,7 @@ module fap_hyperram #(
   // read delay calibration
   input  logic        calibrate,           // one cycle, calibrate again once the current access ends
   output logic        calibrating,
-  output logic        calibration_failed,  // no tap read CR0 back, the memory stays unusable
+  output logic        calibration_failed,  // no run of WINDOW_TAPS read CR0 back, the memory stays unusable
   output logic [6:0]  window_first,        // lowest and highest tap of the chosen window
   output logic [6:0]  window_last,
   output logic [6:0]  delay_tap,           // the DELAYF setting
@@ -276,7 +277,8 @@ module fap_hyperram #(
   // READ CALIBRATION
   // CR0 is read once at every tap from 0 to 127. The longest run of taps that read it back is the window,
   // and the DELAYF is loaded and moved to the middle of it. The tap range covers 3.2 ns of the 5 ns byte,
-  // so a window can be cut by either end of the range, and the run at the other end is then shorter.
+  // so a window can be cut by either end of the range. A run shorter than WINDOW_TAPS leaves too little
+  // margin for drift and fails the calibration, so that the trace loses records instead of reading wrong ones.
   assign check_start        = (state == CALIBRATE) && (phase == CHECK);
   assign calibration_finish = (state == CALIBRATE) && (phase == FINISH);
   assign io_delay_direction = 1'b0;      // 0 adds delay
@@ -352,11 +354,11 @@ module fap_hyperram #(
           if (delay_target != 7'd127) begin
             delay_target <= delay_target + 1'b1;
             phase        <= STEP;
-          end else if (best_length == 8'd0) begin
+          end else if (best_length < 8'(WINDOW_TAPS)) begin
             calibrating        <= 1'b0;
             calibration_failed <= 1'b1;
-            window_first       <= '0;
-            window_last        <= '0;
+            window_first       <= (best_length == 8'd0) ? 7'd0 : best_first;
+            window_last        <= (best_length == 8'd0) ? 7'd0 : 7'(best_first + best_length - 1'b1);
           end else begin
             sweeping     <= 1'b0;
             delay_target <= best_first + 7'((best_length - 1'b1) >> 1);

@@ -190,8 +190,8 @@ module fap_hyperram_burst_tb;
     if (seen_count != 128) miss($sformatf("%s calibration read %0d taps", kind, seen_count));
     if (mismatches != 0) miss($sformatf("%s calibration: %0d taps read otherwise than the model predicts", kind, mismatches));
 
-    if (length == 0) begin
-      $display("CALIBRATION %-7s failed %0d (expected 1)", kind, calibration_failed);
+    if (length < 16) begin
+      $display("CALIBRATION %-7s failed %0d (expected 1), longest run %0d taps", kind, calibration_failed, length);
       if (!calibration_failed) miss($sformatf("%s calibration found taps %0d to %0d where none pass", kind,
                                               window_first, window_last));
       if (memory_ready || burst_ready) miss($sformatf("%s calibration failed but the memory is offered", kind));
