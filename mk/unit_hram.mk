@@ -1,6 +1,6 @@
 # HyperRAM controller alone with the HyperRAM model. The bench checks the read calibration against the model's
-# figures and the CS# low clocks of each burst kind against the specification's, and prints PASS or FAIL. A run
-# with no read window must fail its calibration and recover on a second one. Two runs with a planted wrong
+# figures and the CS# low clocks of each burst kind against the specification's, and prints PASS or FAIL. Runs
+# with no read window and with one of 12 taps must fail their calibration and recover on a second one. Two runs with a planted wrong
 # expectation, a write figure and a window edge, must fail on it.
 HRAM_UNIT_SOURCES := tb/fap_tb_pkg.sv sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v \
                      rtl/trace/fap_hyperram.sv rtl/trace/fap_hyperram_io.sv tb/models/fap_tb_hyperram.sv \
@@ -23,6 +23,10 @@ unit-hram:
 	  grep -E "^(CALIBRATION|MISS|ERROR|PASS|FAIL)" $(HRAM_UNIT_DIR)/no_window.log | grep -v "model taps"
 	grep -qx PASS $(HRAM_UNIT_DIR)/no_window.log
 	grep -q "^CALIBRATION reset   failed 1" $(HRAM_UNIT_DIR)/no_window.log
+	$(HRAM_UNIT_DIR)/fap_hyperram_burst_tb +hram_valid=5.2 +hram_invalid=0.5 > $(HRAM_UNIT_DIR)/short_window.log 2>&1; \
+	  grep -E "^CALIBRATION reset   failed" $(HRAM_UNIT_DIR)/short_window.log
+	grep -qx PASS $(HRAM_UNIT_DIR)/short_window.log
+	grep -q "^CALIBRATION reset   failed 1 (expected 1), longest run 12 taps" $(HRAM_UNIT_DIR)/short_window.log
 	$(HRAM_UNIT_DIR)/fap_hyperram_burst_tb +first_offset=2 > $(HRAM_UNIT_DIR)/wrong_window.log 2>&1; true
 	if grep -qx PASS $(HRAM_UNIT_DIR)/wrong_window.log; then echo "the bench passed a wrong window"; exit 1; fi
 	grep -q "^MISS reset calibration window 88 to 127, expected 90 to 129" $(HRAM_UNIT_DIR)/wrong_window.log

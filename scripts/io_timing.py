@@ -193,6 +193,8 @@ ASSUMED = {
     "hram_model_valid": 3.0,              # CK to DQ valid in the HyperRAM model
     "hram_model_invalid": 1.0,            # CK to DQ invalid in the HyperRAM model
     "hram_flight": 0.15,                  # one way, FPGA to HyperRAM
+    "hram_zone": 2.0,                     # one part, first DQ bit leaving to last bit valid, as in the model
+    "hram_drift": 0.1,                    # read timing drift after calibration, either way
     "usb_period": 16.667,
     "usb_high_min": 7.5,
     "usb_tco": (1.0, 7.15),
@@ -205,12 +207,44 @@ def ns(pair):
     return (pair[0] / 1000.0, pair[1] / 1000.0)
 
 
+# HYPERRAM READ CALIBRATION
+# The controller sweeps DELAYF taps 0 to 127 and accepts a run of at least 16 passing taps.
+HRAM_TAPS = 128
+HRAM_WINDOW_TAPS = 16
+HRAM_BYTE = 5.0
+
+
+def hram_window_taps(cell):
+    # Window of one part at the sample flops: the byte less the part's transition zone, the IDDRX1F aperture,
+    # the spread of the input buffers and the board skew of both traces.
+    pad = ns(cell["lvcmos18_in"])
+    window = (HRAM_BYTE - ASSUMED["hram_zone"] - ns(cell["iddrx1f_setup"])[1] - ns(cell["iddrx1f_hold"])[1]
+              - (pad[1] - pad[0]) - 2 * ASSUMED["board_skew"])
+    return math.floor(window / ASSUMED["tap"])
+
+
+def hram_failing_positions(cell):
+    # Positions of the window on the circle of one byte, in taps, at which no run of the swept range is long
+    # enough. The round trip sets the position and is not known, so every position is taken as equally likely.
+    circle = round(HRAM_BYTE / ASSUMED["tap"])
+    window = hram_window_taps(cell)
+    failing = 0
+    for start in range(circle):
+        passing = [(start <= tap < start + window) or (tap < start + window - circle) for tap in range(HRAM_TAPS)]
+        longest = run = 0
+        for bit in passing:
+            run = run + 1 if bit else 0
+            longest = max(longest, run)
+        failing += longest < HRAM_WINDOW_TAPS
+    return failing, circle
+
+
 def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
     assumed = ASSUMED
     rows = []
     built = {"RGMII receive, PHY delay on, as built", "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
              "Trunk receive lane after training", "HyperRAM write, DQ and RWDS at CK",
-             "HyperRAM read, 120 taps, model figures", "HyperRAM read, 120 taps, assumed device figures",
+             "HyperRAM read after calibration, shortest accepted window",
              "USB FIFO input, slice flops, as built", "USB FIFO output, slice flops, as built"}
 
     def row(label, setup, hold):
@@ -275,11 +309,19 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
     for taps in (120, 127):
         early, late = read_sample(taps)
         # The sample falls just after edge k and takes the byte of edge k - 1.
-        rows.append(row(f"HyperRAM read, {taps} taps, model figures",
+        rows.append(row(f"HyperRAM read, fixed {taps} taps, model figures",
                         early - setup - (assumed["hram_model_valid"] - 5.0),
                         assumed["hram_model_invalid"] - late - hold))
-        rows.append(row(f"HyperRAM read, {taps} taps, assumed device figures",
+        rows.append(row(f"HyperRAM read, fixed {taps} taps, assumed device figures",
                         early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
+
+    # Calibration measures the window through the cells themselves, so only the drift after it and the
+    # rounding of the centre are left. The centre of a run of n passing taps is (n - 1) // 2 taps inside it.
+    side = (HRAM_WINDOW_TAPS - 1) // 2 * assumed["tap"] - assumed["hram_drift"]
+    rows.append(row("HyperRAM read after calibration, shortest accepted window", side, side))
+    taps = hram_window_taps(cell)
+    side = (taps - 1) // 2 * assumed["tap"] - assumed["hram_drift"]
+    rows.append(row(f"HyperRAM read after calibration, {taps}-tap window in range", side, side))
 
     # USB FIFO
     pad_in = ns(cell["lvcmos33_in"])
@@ -380,6 +422,11 @@ def main():
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"
         print(f"  {label:58s} closes for insertion {span}")
+
+    lost, circle = hram_failing_positions(cell)
+    print(f"HyperRAM read calibration: taps 0 to {HRAM_TAPS - 1} cover {HRAM_TAPS * ASSUMED['tap']:.2f} of the "
+          f"{HRAM_BYTE:.1f} ns byte; a window of {hram_window_taps(cell)} taps gives no run of {HRAM_WINDOW_TAPS} "
+          f"at {lost} of {circle} round-trip positions ({100.0 * lost / circle:.1f}%), where the HyperRAM is unusable")
 
     print(f"io timing: {failing} of {as_built} windows of the design as built do not close")
     return 1 if args.strict and failing else 0
