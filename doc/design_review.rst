@@ -240,6 +240,18 @@ of the repository.
      - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
        ``make unit-trace-merge``
      - passes
+   * - R22
+     - high
+     - The HyperRAM read window was open. A fixed DELAYF of 120 taps sampled each byte 0.0 to 0.8 ns after the CK
+       edge that ends it, so it had no hold margin even against the testbench model, and against the datasheet
+       spread (CK to DQ valid 1.0 to 5.5 ns, invalid 0.5 ns) no fixed tap closes. The testbench passed only because
+       its cell models have no delay.
+     - The controller calibrates the DELAYF after each reset of its domain, reading CR0 at every tap and setting the
+       middle of the longest passing run, and marks the HyperRAM unusable when no run of 16 taps exists. The
+       HyperRAM model adds the read round trip and takes its CK to DQ figures from the case. The tap range covers
+       only 3.2 of the 5 ns byte, so some round trips leave no accepted window (I/O timing budgets, HyperRAM).
+     - ``make unit-hram``; hram_moved, hram_no_window, trace, trace_compare, reset_domains
+     - see run record 22
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

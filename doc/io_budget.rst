@@ -220,9 +220,10 @@ HyperRAM
 
 The controller runs on ``hram_clk`` (100 MHz) and drives CK from the second output of PLL B, ``hram_clk90``, which
 is one VCO cycle and four eighths (1.667 + 0.833 = 2.5 ns) later. DQ and RWDS leave through ODDRX1F cells on
-``hram_clk``, CK and CK# through ODDRX1F cells on ``hram_clk90``, all as LVCMOS18. Read data passes a DELAYF of 120
-taps and is sampled by IDDRX1F cells on ``hram_clk``. RWDS is sampled in the same way and is used only to find the
-word boundaries.
+``hram_clk``, CK and CK# through ODDRX1F cells on ``hram_clk90``, all as LVCMOS18. Read data passes a DELAYF and is
+sampled by IDDRX1F cells on ``hram_clk``. RWDS is sampled in the same way and is used only to find the word
+boundaries. The controller sets the DELAYF of all nine inputs in a calibration after every reset of its domain
+(*Fronthaul aggregation port: specification*, Trace, HyperRAM read calibration).
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +241,13 @@ word boundaries.
    * - CK to DQ invalid, read (tCKDI)
      - 0.5 ns min
      - assumed, same datasheet
-   * - CK to DQ valid, invalid in the testbench HyperRAM model
+   * - Transition zone of one part, first DQ bit leaving to last bit valid
+     - 2.0 ns
+     - assumed, the same as the testbench model
+   * - Drift of the read timing after calibration
+     - ±0.1 ns
+     - assumed
+   * - CK to DQ valid, invalid in the testbench HyperRAM model (defaults)
      - 3.0 ns, 1.0 ns
      - testbench model
    * - Board flight time, each way
@@ -264,22 +271,24 @@ same kind of cell, so the spread of the output cells (0.28 ns), the PLL skew, th
 (0.53 ns in all) come off the 2.5 ns. Setup and hold to CK each have 2.5 − 0.53 − 1.0 = 0.97 ns, and the write
 window closes.
 
-Reads do not close. Against CK the assumed device leaves no window at all, because a byte may become valid as late
-as 5.5 ns after its CK edge and the byte before may already have gone 0.5 ns after that edge, 5 ns earlier. That is
-why the device sends RWDS with the data. The design samples on ``hram_clk`` instead, and the instant at which it
-samples the pins, counted from the CK edge at the device, is 7.5 ns less the DELAYF, the two flight times, the CK
-output path and the DQ input path. For 120 taps this is −0.01 to 0.79 ns after the edge, so each sample takes the
-byte launched by the CK edge before.
+Read calibration
+~~~~~~~~~~~~~~~~
+
+Against CK the assumed device leaves no read window at all, because a byte may become valid as late as 5.5 ns after
+its CK edge and the byte before may already have gone 0.5 ns after that edge, 5 ns earlier. A fixed DELAYF therefore
+cannot close the read from datasheet figures. The sample instant at the pins, counted from the CK edge at the device,
+is 7.5 ns less the DELAYF, the two flight times, the CK output path and the DQ input path. The table below keeps the
+fixed settings that were considered before calibration.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Case
+   * - Fixed DELAYF, no calibration
      - Setup
      - Hold
      - Closes
-   * - 120 taps (as built), testbench model figures
+   * - 120 taps, testbench model figures
      - 1.64 ns
      - −0.01 ns
      - no
@@ -296,17 +305,46 @@ byte launched by the CK edge before.
      - −0.33 ns
      - no
 
-Note that *Fronthaul aggregation port: interface* (trace registers, HyperBus use) places the sample 4.5 ns after the
-CK edge. That figure counts the DELAYF and the clock phases but neither the cell delays nor the flight times, which
-move the sample 4.1 ns earlier. Even against the testbench model the 120-tap setting has no hold margin, and the bench
-passes only because its cell models have no delay.
+The design now calibrates instead. It reads CR0 at every tap from 0 to 127 and sets the middle of the longest run
+of taps that read it back. Calibration measures through the cells themselves, so it absorbs the part's own tCKD and
+tCKDI, both flight times, the output and input cells, the clock insertion and the PLL skew. What is left:
 
-No fixed delay closes the read from datasheet figures. The read capture must follow the device, either by capturing
-DQ on RWDS, as the device intends, or by moving the DELAYF (its LOADN, MOVE and DIRECTION inputs are tied off now)
-in a calibration after reset that reads a known value, such as CR0, at every tap and takes the centre of the taps that
-read it correctly. The margin then depends on the drift of one part after calibration, not on the datasheet spread.
-Until then, 127 taps at least give a positive margin against the model figures. These are RTL changes of other work
-and are not made here.
+* the drift of the read timing after calibration, ±0.1 ns assumed;
+* the rounding of the centre, since a run of n passing taps puts the chosen tap (n − 1) // 2 taps from its nearer
+  end, and the true edge lies up to one tap beyond the last passing tap.
+
+The controller rejects a run shorter than 16 taps and then marks the calibration failed, so the margin as built is at
+least 7 × 25 ps − 0.1 = 0.075 ns at each edge. A window of one part is 5.0 − 2.0 (transition zone) − 0.568
+(IDDRX1F aperture) − 0.124 (input buffer spread) − 0.2 (board skew) = 2.11 ns, or 84 taps, and when it lies wholly
+inside the tap range the margin is 41 × 25 ps − 0.1 = 0.93 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - After calibration
+     - Setup
+     - Hold
+     - Closes
+   * - Shortest accepted window, 16 taps (as built)
+     - 0.08 ns
+     - 0.08 ns
+     - yes
+   * - Whole 84-tap window inside the tap range
+     - 0.93 ns
+     - 0.93 ns
+     - yes
+
+The weakness is the tap range. Taps 0 to 127 cover 3.2 ns of the 5 ns byte, and where the window falls on the byte
+depends on the round trip, which is not known before the board is measured. When the window straddles the 1.8 ns
+that no tap reaches, the run at each end of the range is short. For an 84-tap window the longest run is below 16
+taps at 19 of the 200 tap positions of the round trip (9.5%), and the HyperRAM is then unusable: the trace counts
+its records as lost and refuses readouts, but never reads wrong data. Such a board would need a second sample phase,
+for example CK moved by half a byte, which the design does not have.
+
+In the testbench the model adds the slowest database figures for the CK output path and the input buffer and both
+flight times, 4.311 ns in all. With the default figures (valid 3.0 ns, invalid 1.0 ns) taps 0 to 7 and 88 to 127
+pass, and calibration sets tap 107. The window is cut at tap 127, so only its lower edge is seen.
 
 USB FIFO
 --------
@@ -425,10 +463,10 @@ Summary
      - 0.97 ns
      - 0.97 ns
      - closes
-   * - HyperRAM read
-     - −0.86 ns
-     - −0.51 ns
-     - does not close, needs RWDS capture or calibration
+   * - HyperRAM read after calibration
+     - 0.08 ns
+     - 0.08 ns
+     - closes for a window of at least 16 taps, otherwise the HyperRAM is marked unusable
    * - USB FIFO input
      - −0.19 ns
      - −1.68 ns

@@ -1092,9 +1092,10 @@ enough records wait to reach the next multiple of 16, or when records have waite
 16-record write keeps CS# low for 83 clocks and is followed by at least 5 clocks with CS# high, so capture alone
 writes 128 bytes every 88 clocks, 145 MB/s at 100 MHz. This rests on the HyperRAM timing assumed in the trace
 register description. Readout bursts are served only when no capture burst is ready, and a burst in progress is never
-cut. A 16-record read keeps CS# low for 85 clocks, or 112 when words are missing and the burst is padded, so capture
-waits at most 0.9 µs (1.17 µs after a short read), about 11 (14) records at the highest frame record rate. The record
-FIFO holds 1,024 records, which takes about 50 µs to fill in the worst case above.
+cut. A 16-record read keeps CS# low for 85 clocks plus the read round trip, which is one clock in the testbench and
+can be two on a board, or 112 when words are missing and the burst is padded, so capture waits at most 0.9 µs (1.17
+µs after a short read), about 11 (14) records at the highest frame record rate. The record FIFO holds 1,024 records,
+which takes about 50 µs to fill in the worst case above.
 
 Note that a readout takes HyperRAM time from capture. At the USB FIFO's 60 MB/s a read burst of 16 records (90
 clocks with the gap) comes every 213 clocks, and capture gets the remaining 123 clocks, 22 records or 84 MB/s. A
@@ -1103,7 +1104,8 @@ readout while eight ports carry 64-byte frames at line rate therefore loses reco
 These burst lengths are measured at the CS# pin by a bench of the controller, its pad cells and the HyperRAM model
 (``make unit-hram``). It writes two 16-record bursts back to back, reads the first back, reads the second with the
 device held off so that the read is padded with zero records, and reads the second again. It checks every record and
-fails on any burst length other than those above.
+fails on any burst length other than 83 clocks for a write, 86 for a read with the model's round trip and 112 for a
+padded read.
 
 The controller sits next to the bank 4 pins and the trace unit's HyperRAM side next to its block RAM, so every
 signal between them is registered at both ends.
@@ -1121,6 +1123,43 @@ signal between them is registered at both ends.
 The write position in the trace registers is the ring index of the next record to reach the HyperRAM. Records still
 in the record FIFO are not counted in it, so a host reads only below the write position, or the whole ring once it has
 wrapped.
+
+HyperRAM read calibration
+-------------------------
+
+Read data is sampled on the controller's own clock after a DELAYF, and no fixed delay closes the read window for
+every device and board (*Fronthaul aggregation port: I/O timing budgets*, HyperRAM). The controller therefore finds
+the delay itself, after the CR0 write that follows every reset of the HyperRAM domain and before it offers the memory
+to the trace.
+
+* It loads tap 0 into the nine DELAYF cells of DQ and RWDS and reads CR0 once at each tap from 0 to 127, moving one
+  tap between reads. A read passes when all four words of a one-record read equal the CR0 value written (0x8F0F),
+  found through the usual RWDS word alignment and within the usual short-read deadline.
+* The window is the longest run of passing taps, the lower one on a tie. A run that touches tap 0 or tap 127 may go
+  on beyond the range, and only the edge inside it is known.
+* With a window of at least 16 taps it loads tap 0 again, moves to tap first + (length − 1) // 2 and raises
+  ``memory_ready``. The margin left at each edge is then at least 7 taps less the drift after calibration.
+* With no run of 16 taps the calibration fails. ``memory_ready`` stays low, the DELAYF stays at tap 127 and the
+  controller waits for a new request.
+
+The sweep and the move to the chosen tap take 46 to 49 µs in the bench (128 reads of about 36 clocks each), so the
+HyperRAM is ready about 200 µs after its domain leaves reset. Calibration reads never reach the trace side. While
+``memory_ready`` is low, for the calibration after a reset, for a failed calibration and for one started by software,
+the trace treats the HyperRAM as in reset: no record enters the record FIFO, every record offered is counted in DROPPED, and a trace read is
+refused. Records already in the record FIFO wait there and are written once a calibration succeeds, so no record is
+ever read back wrong.
+
+A write to CALIBRATION starts a new calibration. The core side stops taking records and readouts at once and holds
+them off until ``memory_ready`` has fallen and risen again. The controller finishes the access in progress, lowers
+``burst_ready``, takes any request still on its way in the next three clocks and then sweeps. The write is refused
+while a readout streams, because that readout would otherwise wait for the memory. The request crosses as a toggle,
+so a core reset that clears the toggle also starts a calibration, which does no harm because a core reset disables
+capture.
+
+CALIBRATION shows the window edges, the tap in use, a running bit and the failed bit, copied from the HyperRAM side
+with the write position. The bench of the controller (``make unit-hram``) checks every tap's result, the window and
+the tap against the figures of the HyperRAM model, a sweep with no window and one with a 12-tap window that must
+fail, a recovery from the failed state and a second calibration with the model's CK to DQ figures moved by 2 ns.
 
 
 Host byte protocol
@@ -1290,8 +1329,8 @@ except for the core and USB bits, which send one pulse 64 core cycles after the 
      - CS# is high. The record crossing reports full to the trace, which counts the lost records in DROPPED.
        Register accesses to the trace complete with an error.
      - A trace read in progress completes with zero records, counted in READ_FAULTS. Scheduling is unaffected.
-     - RESET# is pulsed and the HyperRAM is configured again (about 152 µs). The write position returns to 0 and the
-       history is lost.
+     - RESET# is pulsed, the HyperRAM is configured and its read delay calibrated again (about 200 µs). The write
+       position returns to 0 and the history is lost.
    * - usb
      - clock monitor 9 (USB clock lost), SOFT_RESET bit 13 (a pulse)
      - The USB FIFO strobes are inactive and the data pins are released.
@@ -1590,6 +1629,14 @@ simulated training times are not those of the image.
        normally after it, the core answers throughout, and only the frames in flight are lost. A read of the unit
        is put to the decoder right behind the write that ends a held reset, so that it lands in the first core
        edges after the release, where the decoder refuses it.
+   * - hram_moved
+     - The HyperRAM model of both boards answers 2 ns later than by default (CK to DQ valid 5.0 ns, invalid 2.0 ns).
+       Calibration finds another window, and the trace read back must match the trunk and the counters as in trace.
+   * - hram_no_window
+     - The HyperRAM model of both boards at the assumed device's extremes (valid 5.5 ns, invalid 0.5 ns), where no
+       tap reads CR0 back. CALIBRATION shows the failure after reset and after a calibration started by a write,
+       STATUS shows the HyperRAM not ready, a trace read is refused, CAPTURED stays 0, DROPPED counts the records and
+       traffic is unaffected.
    * - trace_compare
      - The saturated run of accept three times, with trace capture on, with capture off, and with the
        HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.

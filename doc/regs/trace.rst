@@ -1,5 +1,5 @@
-The trace sits at 0x7000. Its registers are in the core domain, and the ring position is copied from the HyperRAM
-domain by a request and acknowledge loop, so it is at most about 20 core cycles old. A write to a read-only register
+The trace sits at 0x7000. Its registers are in the core domain, and the ring position and the calibration state are
+copied from the HyperRAM domain by a request and acknowledge loop, so they are at most about 20 core cycles old. A write to a read-only register
 and an access to any other offset complete with an error.
 
 .. list-table::
@@ -27,7 +27,8 @@ and an access to any other offset complete with an error.
      - STATUS
      - RO
      - 0x00000000
-     - Bit 0 the ring has wrapped, bit 1 the HyperRAM is configured and ready, bit 2 a readout is streaming.
+     - Bit 0 the ring has wrapped, bit 1 the HyperRAM is configured, calibrated and ready, bit 2 a readout is
+       streaming.
    * - 0x00C
      - DROPPED
      - RC
@@ -45,6 +46,14 @@ and an access to any other offset complete with an error.
      - 0x00000000
      - Read bursts that ended short and were completed with zero records, and readouts cut by a HyperRAM
        domain reset.
+   * - 0x018
+     - CALIBRATION
+     - RW
+     - 0x00000000
+     - Read delay calibration. Bits 6:0 the DELAYF tap in use, bits 14:8 and 22:16 the first and last tap of the
+       window found, bit 24 a calibration is running, bit 25 the last calibration failed (no run of 16 passing taps,
+       the window fields then hold the longest run found, or 0 when no tap passed). A write of any value starts a
+       new calibration, and is refused with an error while a readout streams.
 
 Records
 ~~~~~~~
@@ -133,7 +142,8 @@ records have waited 4,096 HyperRAM cycles (41 µs). Capture bursts always go bef
 progress is never cut.
 
 A trace read of n records from record r returns records r to r + n − 1, modulo 2\ :sup:`20`, in order. It is refused
-with status 0x01 when n is 0, when the HyperRAM is not ready or when another readout is streaming. Once accepted it
+with status 0x01 when n is 0, when the HyperRAM is not ready (in reset, being configured or calibrated, or after a
+failed calibration) or when another readout is streaming. Once accepted it
 always delivers n records. Records the memory side can no longer supply because its domain was reset arrive as zero,
 and READ_FAULTS counts the readout. A record at or above WRITE_POINTER reads whatever the HyperRAM held there, which is
 a record of the previous pass of the ring once it has wrapped.
@@ -148,6 +158,9 @@ RWDS change 2.5 ns before and after every CK edge. Its assumptions about the dev
   default drive, latency code 0000 (5 clocks), fixed latency, legacy wrapped bursts. Its command is
   0x600001000000 and its two data bytes follow in the fourth clock with no latency. Reset of the HyperRAM domain
   pulses RESET# again, only after CS# has risen.
+* The read calibration then reads CR0 128 times with the command 0xE00001000000 and four words of data clocks. The
+  device must return CR0 in every word while CK runs, as the testbench model does. Calibration reads stay inside
+  the controller and never reach the trace.
 * A memory access starts with CS# falling a full clock before CK first rises. Clocks 1 to 3 carry the command: bit 47
   is 1 for a read, bit 46 is 0 (memory), bit 45 is 1 (linear burst), bits 44:16 are word address bits 31:3 and bits
   2:0 are word address bits 2:0, other bits zero. The word address of record r is 4r.
@@ -160,8 +173,8 @@ RWDS change 2.5 ns before and after every CK edge. Its assumptions about the dev
   controller ignores RWDS until clock 14, counted from CS# falling as clock 0, and then takes the first fall of RWDS
   as the end of word 0, whichever half of its clock it falls in, so the round trip need not be known to the cycle. A
   read whose words have not all arrived 16 clocks after its data clocks end is completed with zero records.
-* DQ and RWDS pass a 3 ns input delay and are sampled on the logic clock, so a byte is taken as it stood at the
-  pins 4.5 ns after the CK edge that launched it. The device must have driven it by then and hold it past that
-  instant by the input cell's hold time.
-* A 16-record write holds CS# low for 83 clocks and a 16-record read for 85, or at most 112 (1.12 µs) when the
-  read is padded, well inside the 4 µs refresh limit.
+* DQ and RWDS pass a DELAYF set by the calibration and are sampled on the logic clock. The device must leave a
+  window of at least 16 taps (0.4 ns) within the 128 taps, where CR0 reads back correctly at every tap. The budget
+  of this window is in *Fronthaul aggregation port: I/O timing budgets* (HyperRAM).
+* A 16-record write holds CS# low for 83 clocks and a 16-record read for 85 plus the read round trip (86 in the
+  testbench), or at most 112 (1.12 µs) when the read is padded, well inside the 4 µs refresh limit.

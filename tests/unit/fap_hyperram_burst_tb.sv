@@ -162,9 +162,11 @@ module fap_hyperram_burst_tb;
     int  first = -1, length = 0, run_first = 0, run_length = 0, centre, mismatches = 0;
     string map = "";
     tap_e wanted;
+    real started;
     seen_count = 0;
     @(posedge clk);
     while (!calibrating) @(posedge clk);
+    started = $realtime;
     while (calibrating) @(posedge clk);
     repeat (2) @(posedge clk);
 
@@ -184,8 +186,8 @@ module fap_hyperram_burst_tb;
       end
       if (wanted != MARGINAL && seen_pass[tap] != (wanted == PASSES)) mismatches++;
     end
-    $display("CALIBRATION %-7s valid %0.2f invalid %0.2f ns, round trip %0.3f ns", kind, u_device.tckd,
-             u_device.tckd_min, u_device.round_trip());
+    $display("CALIBRATION %-7s valid %0.2f invalid %0.2f ns, round trip %0.3f ns, %0.1f us from %0.1f us", kind,
+             u_device.tckd, u_device.tckd_min, u_device.round_trip(), ($realtime - started) / 1000.0, started / 1000.0);
     $display("CALIBRATION %-7s model taps %s", kind, map);
     if (seen_count != 128) miss($sformatf("%s calibration read %0d taps", kind, seen_count));
     if (mismatches != 0) miss($sformatf("%s calibration: %0d taps read otherwise than the model predicts", kind, mismatches));

@@ -79,7 +79,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: 1,306 backhaul frames, none dropped; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | db0632a, runs/21 |
 | Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk (accept, trace); every trunk word and its cycle on both boards equal with capture on, off and the HyperRAM held in reset (`make tb-trace-compare`) | db0632a, runs/21; 9f2f473, runs/18 |
 | Two-board testbench, all 31 entries | 29 of 31 pass on db0632a, the other two pass on 4574800 | models failed to build (its build lacked the design packages, fixed in 33c1855) and class_change dropped one fronthaul frame (the reserve, fixed in 4574800); on 4574800 models, short, reserve_mix, class_change, downlink, bunching and gates were run again and pass | db0632a and 4574800, runs/21 |
-| Benches of units alone | pass | RGMII bridge against a stalling core clock; HyperRAM bursts of 83, 85 and 112 clocks as specified; destination table with a lookup in every cycle (a lone entry after 7 cycles, any within 348); client port drop strobe; trace record merge | `make test`, runs/13, runs/15, runs/16 |
+| Benches of units alone | pass | RGMII bridge against a stalling core clock; HyperRAM bursts of 83, 86 and 112 clocks as specified and the read calibration against the model's figures; destination table with a lookup in every cycle (a lone entry after 7 cycles, any within 348); client port drop strobe; trace record merge | `make test`, runs/13, runs/15, runs/16 |
 | Design review findings | each has a case or run | R1 to R21, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults | met | 4 of 4 caught (two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone) | c641df0, `make mutants` in a CI run from a clean clone |
@@ -107,9 +107,10 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
 - The I/O timing budgets do not close for three interfaces as built. RGMII receive fails hold by 0.6 to 2.2 ns because
   the primary network delays RXC on top of the PHY's 2 ns; the PHY's receive delay must be turned off (the MDIO
-  master can now do it) and each data input needs a DELAYF of about 13 taps. HyperRAM reads have no window against CK
-  from datasheet figures, and the 120-tap input delay has no hold margin even against the testbench model; capture on
-  RWDS or a delay calibration is needed. The USB FIFO misses in both directions (output setup by 4.17 ns) because its
+  master can now do it) and each data input needs a DELAYF of about 13 taps. HyperRAM reads are now calibrated after
+  each reset of their domain, but the 128 DELAYF taps cover only 3.2 of the 5 ns byte, so for about 9.5% of the
+  possible read round trips no window of 16 taps is found and the HyperRAM is marked unusable (I/O timing budgets,
+  HyperRAM). The USB FIFO misses in both directions (output setup by 4.17 ns) because its
   pins use no I/O registers. The primary clock insertion (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB
   figure are assumed (I/O timing budgets).
 - The design is 66,728 LUTs after packing against the 44,600 planned (runs/21). Above plan: the trunk receive unit
