@@ -63,9 +63,9 @@ module fap_tb_hyperram #(
 
   task automatic schedule(input real due, input logic [7:0] value, input logic value_oe, input logic strobe,
                           input logic strobe_oe);
-    if (due < update_last)
-      fail($sformatf("%s: read output due at %0.3f ns before one already queued, CK to DQ valid %0.3f and invalid %0.3f ns",
-                     name(), due, tckd, tckd_min));
+    // With the valid time later than the next byte's invalid time there is no window, and the byte is replaced
+    // as soon as it appears.
+    if (due < update_last) due = update_last;
     update_last = due;
     update_due.push_back(due);
     update_dq.push_back(value);
