@@ -89,7 +89,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Timing of the routed design, hold | no violation reported, coverage limited | nextpnr reports 0 hold violations on every seed; what its check covers is in the known issues | runs/21 |
 | Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 164.55 and 154.32 on the USB clock, MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
-| I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
+| I/O timing budgets | written, two windows open | RGMII transmit, trunk LVDS, HyperRAM write and the calibrated HyperRAM read close; RGMII receive and the USB FIFO do not (known issues) | runs/14, runs/22 |
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
