@@ -339,6 +339,9 @@ module fap_tb_models;
     bit same;
     int baseline;
     u_hram.power_up = 3000.0;
+    u_hram.fpga_output = 0.0;             // this bench drives the pins itself, without FPGA cells or board
+    u_hram.fpga_input = 0.0;
+    u_hram.flight = 0.0;
     #500;
     hb_reset_n = 1'b1;
     #500;
