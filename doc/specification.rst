@@ -1145,9 +1145,10 @@ to the trace.
 The sweep and the move to the chosen tap take 46 to 49 µs in the bench (128 reads of about 36 clocks each), so the
 HyperRAM is ready about 200 µs after its domain leaves reset. Calibration reads never reach the trace side. While
 ``memory_ready`` is low, for the calibration after a reset, for a failed calibration and for one started by software,
-the trace treats the HyperRAM as in reset: no record enters the record FIFO, every record offered is counted in DROPPED, and a trace read is
-refused. Records already in the record FIFO wait there and are written once a calibration succeeds, so no record is
-ever read back wrong.
+the trace treats the HyperRAM as in reset. No record enters the record FIFO, each source's holding register keeps
+its first record, every later record is counted in DROPPED, and a trace read is refused. Records already in the
+record FIFO or a holding register wait there and are written once a calibration succeeds, so no record is ever read
+back wrong.
 
 A write to CALIBRATION starts a new calibration. The core side stops taking records and readouts at once and holds
 them off until ``memory_ready`` has fallen and risen again. The controller finishes the access in progress, lowers
