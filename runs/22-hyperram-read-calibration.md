@@ -42,9 +42,9 @@ instead of 85, because the round trip delays the last word by one clock.
 
 | Case | Build | Result | Figures |
 |---|---|---|---|
-| hram_moved | 9ff8e20 | PASS (1645 s) | CALIBRATION 0x007F3057 on both boards (taps 48 to 127, tap 87), HyperRAM ready at 205.6 and 206.3 µs, 65 trace records on board A all matched, DROPPED 0 |
+| hram_moved | testbench of 9ff8e20 | PASS (1645 s) | CALIBRATION 0x007F3057 on both boards (taps 48 to 127, tap 87), HyperRAM ready at 205.6 and 206.3 µs, 65 trace records on board A all matched, DROPPED 0 |
 | hram_no_window | eb39c16 | PASS (717 s) | CALIBRATION 0x0200007F after reset and after a calibration started by a write, STATUS 0, trace read refused with status 0x01, CAPTURED 0, DROPPED 98 (A) and 59 (B), no frame lost |
-| trace | eb39c16 | see below | |
+| trace | eb39c16 | PASS (2322 s) | HyperRAM ready at 204.1 and 204.8 µs, 255 (A) and 100 (B) frame records all matched, none lost, DROPPED 0; 146 and 136 read bursts, of which 128 each are the calibration |
 | reset_domains | eb39c16 | see below | |
 
 The first run of hram_no_window failed. The model checked that its read updates were queued in time order, and on
