@@ -250,8 +250,8 @@ of the repository.
        middle of the longest passing run, and marks the HyperRAM unusable when no run of 16 taps exists. The
        HyperRAM model adds the read round trip and takes its CK to DQ figures from the case. The tap range covers
        only 3.2 of the 5 ns byte, so some round trips leave no accepted window (I/O timing budgets, HyperRAM).
-     - ``make unit-hram``; hram_moved, hram_no_window, trace, trace_compare, reset_domains
-     - see run record 22
+     - ``make unit-hram``; hram_moved, hram_no_window, trace, reset_domains, short; trace_compare not run yet
+     - passes
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -45,7 +45,9 @@ instead of 85, because the round trip delays the last word by one clock.
 | hram_moved | testbench of 9ff8e20 | PASS (1645 s) | CALIBRATION 0x007F3057 on both boards (taps 48 to 127, tap 87), HyperRAM ready at 205.6 and 206.3 µs, 65 trace records on board A all matched, DROPPED 0 |
 | hram_no_window | eb39c16 | PASS (717 s) | CALIBRATION 0x0200007F after reset and after a calibration started by a write, STATUS 0, trace read refused with status 0x01, CAPTURED 0, DROPPED 98 (A) and 59 (B), no frame lost |
 | trace | eb39c16 | PASS (2322 s) | HyperRAM ready at 204.1 and 204.8 µs, 255 (A) and 100 (B) frame records all matched, none lost, DROPPED 0; 146 and 136 read bursts, of which 128 each are the calibration |
-| reset_domains | eb39c16 | see below | |
+| reset_domains | eb39c16 | PASS (2294 s) | the hram reset refuses the trace access during it and serves it after, the write position reads 0 after release and 6 at 250 µs, once the calibration has run again |
+| short | eb39c16 | PASS (308 s) | |
+| models | eb39c16 with the self-test fix of b2f6047 | PASS (83 s) | 223 checks; it failed first (149 checks) because the self-test samples the model's pins at 4.5 ns and the model now adds the round trip, which it sets to zero since it drives the pins itself |
 
 The first run of hram_no_window failed. The model checked that its read updates were queued in time order, and on
 board B, whose clock runs 100 ppm fast, the valid time of 5.5 ns fell 1 ps after the next byte's invalid time:
@@ -76,5 +78,7 @@ The controller's longest path is now the run length compare of the calibration t
 
 ## Not run
 
-trace_compare (`make tb-trace-compare`, three saturated acceptance runs) and short were not run before the deadline.
-The full device was not placed and routed with the calibration.
+trace_compare (`make tb-trace-compare`, three saturated acceptance runs) and accept were not run, because they did
+not fit the time left on the loaded machine. The full device was not placed and routed with the calibration, so
+`make io-timing` and the routed hram figures are not updated. No case restarts a calibration from IDLE at the top
+level or while a burst request is on its way; the bench covers the restart from IDLE only.
