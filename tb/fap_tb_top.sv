@@ -25,6 +25,8 @@ module fap_tb_top;
   int          settings_epoch = 0;       // full settings, applied once at start
   int          control_epoch = 0;        // traffic start and PHY clock stops
   logic        rst_pin [2];
+  logic [1:0]  uplink_in_frame;          // a board's uplink is early in a trunk frame
+  logic [1:0]  uplink_mid_frame;         // a board's uplink offers a data word of a frame
   logic [13:0] reset_seen [2] = '{14'h3FFF, 14'h3FFF};
 
   initial begin
@@ -156,6 +158,10 @@ module fap_tb_top;
     // The decoder sees a domain's reset through a two-flop synchronizer, so an access that it issues at the first
     // or second core edge after the domain leaves reset is refused and one at the third edge or later is served.
     int         release_age [14];     // core edges since each domain left reset, 0 while in reset
+    logic [3:0] phase_history = '0;   // reg_phase at the last four core edges, newest in bit 0
+    int         issue_domain = 0;     // domain whose release age the next issue records
+    int         issue_age = -1;
+    int         issue_count = 0;
     logic [2:0] reset_history [14];   // the domain's reset sampled at this core edge and the two before
 
     initial for (int d = 0; d < 14; d++) reset_history[d] = '0;
@@ -163,6 +169,7 @@ module fap_tb_top;
     always @(posedge u_top.core_clk) begin
       int unit, domain;
       bit refused;
+      phase_history = {phase_history[2:0], u_top.u_regs.reg_phase === 1'b1};
       for (int d = 0; d < 14; d++) begin
         if (domain_rst_n[d] !== 1'b1) release_age[d] = 0;
         else if (release_age[d] < (1 << 20)) release_age[d]++;
@@ -175,12 +182,307 @@ module fap_tb_top;
         refused = unit >= 0 && u_top.u_regs.unit_in_reset[unit] === 1'b1;
         log_line($sformatf("REGISSUE %s %0d %0d %0d %0d %0d %0.3f", board_name(b), unit, domain,
                            release_age[domain], release_age[0], refused, $realtime));
+        issue_age = release_age[issue_domain];
+        issue_count++;
         if (domain != 0 && refused != !reset_history[domain][2])
           fail($sformatf("register access to unit %0d of %s %0d core edges after domain %0d left reset was %s",
                          unit, board_name(b), release_age[domain], domain,
                          refused ? string'("refused") : string'("served")));
       end
     end
+
+    // FIRST CYCLE OF EACH UNIT
+    // Each unit's own reset flops are watched, and the first edge at which its logic runs is logged with
+    // whether a frame word was at its pins or its input then. A release that the sequencer timed for a word
+    // fails when none was there, so a change of reset timing cannot pass unseen.
+    bit  word_armed [14];
+    bit  word_done [14];
+    bit  word_seen [14];
+
+    initial for (int d = 0; d < 14; d++) begin
+      word_armed[d] = 1'b0;
+      word_done[d] = 1'b0;
+    end
+
+    task automatic first_word(input int domain, input bit present, input string where);
+      log_line($sformatf("WORDFIRST %s %0d %0d %s %0.3f", board_name(b), domain, present, where, $realtime));
+      if (word_armed[domain]) begin
+        word_seen[domain] = present;
+        word_done[domain] = 1'b1;
+        word_armed[domain] = 1'b0;
+        if (!present)
+          fail($sformatf("%s domain %0d: no frame word in the first cycle of %s", board_name(b), domain, where));
+      end
+    endtask
+
+    // Words in flight at the core input of the client transmitters and of the uplink
+    logic [7:0] tx_mid_frame;
+    logic       trunk_mid_frame;
+
+    assign trunk_mid_frame = u_top.u_core.trunk_tx_valid === 1'b1 && u_top.u_core.trunk_tx_word[257:256] === 2'd1 &&
+                             u_top.u_core.trunk_tx_word[258] === 1'b0;
+    assign uplink_in_frame[b] = u_probe.tx_in_frame && u_probe.tx_words < 24;
+    assign uplink_mid_frame[b] = trunk_mid_frame;
+
+    for (genvar p = 0; p < 8; p++) begin : g_first
+      bit running = 1'b0;
+
+      assign tx_mid_frame[p] = u_top.client_tx_valid[p] === 1'b1 && u_top.client_tx_ctrl[p] === 4'h0;
+
+      always @(posedge u_top.rgmii_rxc[p]) begin
+        if (u_top.g_rgmii[p].u_bridge.rx_rst_n !== 1'b1) running = 1'b0;
+        else if (!running) begin
+          running = 1'b1;
+          first_word(2 + p, rgmii_rx_ctl[p] === 1'b1, $sformatf("rgmii_rx_%0d_at_RX_CTL", p));
+        end
+      end
+    end
+
+    bit tx_running = 1'b0, link_tx_running = 1'b0, link_rx_running = 1'b0, core_running = 1'b0;
+
+    always @(posedge u_top.rgmii_tx_clk) begin
+      if (u_top.g_rgmii[0].u_bridge.tx_rst_n !== 1'b1) tx_running = 1'b0;
+      else if (!tx_running) begin
+        tx_running = 1'b1;
+        first_word(1, tx_mid_frame != '0, "rgmii_tx_at_the_transmit_FIFO_input");
+      end
+    end
+
+    always @(posedge u_top.trunk_tx_clk) begin
+      if (u_top.u_lvds_tx.u_fifo.rd_rst_n !== 1'b1) link_tx_running = 1'b0;
+      else if (!link_tx_running) begin
+        link_tx_running = 1'b1;
+        first_word(10, trunk_mid_frame, "trunk_tx_at_the_transmit_FIFO_input");
+      end
+    end
+
+    // The far board's uplink stands for the words on the cable, a few cycles ahead of this receiver.
+    always @(posedge u_top.trunk_rx_clk) begin
+      if (u_top.u_lvds_rx.unit_reset !== 1'b0) link_rx_running = 1'b0;
+      else if (!link_rx_running) begin
+        link_rx_running = 1'b1;
+        first_word(11, uplink_mid_frame[1 - b], "trunk_rx_at_the_lanes");
+      end
+    end
+
+    always @(posedge u_top.core_clk) begin
+      if (u_top.core_rst_n !== 1'b1) core_running = 1'b0;
+      else if (!core_running) begin
+        core_running = 1'b1;
+        first_word(0, rgmii_rx_ctl !== '0, "core_with_RX_CTL_high_at_a_client_port");
+      end
+    end
+
+    // FORCED RESETS
+    // The testbench holds a domain in reset by forcing its SOFT_RESET bit into the clock unit, so that it can
+    // choose the core edge of the release. The register itself stays 0. The sequencer fills a request and
+    // waits until the process below clears it.
+    int          request_kind = 0;        // 1 release against a frame word, 2 access on the first served edge
+    int          request_domain = 0;
+    int          request_port = 0;
+    real         request_hold = 0.0;
+    logic [15:0] request_address = '0;
+    logic [31:0] request_mask = '0;
+    string       request_expected = "x";
+    string       request_label = "";
+
+    // Client ports wait 1 us into a frame, so the frame is still on the pins when the logic behind the release
+    // starts, about 80 ns later (some 300 ns for the core).
+    always begin : g_forced_release
+      real limit;
+      bit  found, aligned, done;
+      int  domain, waited, count_before, wanted_edge;
+      logic [31:0] wanted, data;
+      logic [7:0] status;
+
+      wait (request_kind != 0);
+      domain = request_domain;
+
+      // RELEASE AGAINST A FRAME WORD
+      if (request_kind == 1) begin
+        force u_top.soft_reset = u_top.u_regs.soft_reset | (14'd1 << domain);
+        limit = $realtime + 20000.0;
+        while (domain_rst_n[domain] === 1'b1 && $realtime < limit) #1;
+        if (domain_rst_n[domain] === 1'b1)
+          fail($sformatf("%s %s: domain %0d did not enter reset", board_name(b), request_label, domain));
+        #(request_hold);
+
+        limit = $realtime + 2.0e6;
+        found = 1'b0;
+        while (!found && $realtime < limit) begin
+          if (domain == 0 || (domain >= 2 && domain < 10)) begin
+            while (rgmii_rx_ctl[request_port] === 1'b1 && $realtime < limit) #1;
+            while (rgmii_rx_ctl[request_port] !== 1'b1 && $realtime < limit) #1;
+            #1000;
+            found = rgmii_rx_ctl[request_port] === 1'b1;
+          end else begin
+            @(posedge u_top.core_clk);
+            found = domain == 1 ? tx_mid_frame != '0 :
+                    domain == 10 ? uplink_in_frame[b] && u_probe.tx_words >= 2 :
+                    domain == 11 ? uplink_in_frame[1 - b] : 1'b1;
+          end
+        end
+        if (!found) fail($sformatf("%s %s: no frame to time the release against", board_name(b), request_label));
+
+        word_done[domain] = 1'b0;
+        word_armed[domain] = 1'b1;
+        release u_top.soft_reset;
+        log_line($sformatf("WORDRELEASE %s %s %0d %0.3f", board_name(b), request_label, domain, $realtime));
+        limit = $realtime + 20000.0;
+        while (domain_rst_n[domain] !== 1'b1 && $realtime < limit) #1;
+        #2000;
+        if (!word_done[domain]) begin
+          fail($sformatf("%s %s: the logic of domain %0d did not start", board_name(b), request_label, domain));
+          word_armed[domain] = 1'b0;
+        end
+      end
+
+      // ACCESS ON THE FIRST SERVED EDGE
+      // The decoder issues only in reg_phase cycles, one core edge in four, so the release is moved by one core
+      // edge per attempt, counted from a register phase, until the third edge after it is a register phase.
+      // The core's own phase divider restarts with it and first marks edge 4, so after a core reset the
+      // request is put to the decoder at edge 3 and issued at edge 4.
+      else begin
+        wanted_edge = domain == 0 ? 4 : 3;
+        done = 1'b0;
+        for (int attempt = 0; attempt < 8 && !done; attempt++) begin
+          force u_top.soft_reset = u_top.u_regs.soft_reset | (14'd1 << domain);
+          limit = $realtime + 20000.0;
+          while (domain_rst_n[domain] === 1'b1 && $realtime < limit) #1;
+          #(request_hold);
+          do @(posedge u_top.core_clk); while (u_top.u_regs.reg_phase !== 1'b1);
+          repeat (attempt) @(posedge u_top.core_clk);
+          #1;
+          release u_top.soft_reset;
+
+          // edge 1 is the first core edge that samples the domain out of reset
+          waited = 0;
+          do begin
+            @(posedge u_top.core_clk);
+            waited++;
+          end while (domain_rst_n[domain] !== 1'b1 && waited < 100000);
+          #0.1;
+          aligned = domain == 0 || phase_history[2];
+          log_line($sformatf("EDGETRY %s %s %0d %0d %0d %0.3f", board_name(b), request_label, domain, attempt,
+                             aligned, $realtime));
+          if (!aligned) continue;
+          done = 1'b1;
+
+          if (domain == 0) begin
+            @(posedge u_top.core_clk);
+            #1;
+          end
+          issue_domain = domain;
+          count_before = issue_count;
+          force u_top.host_req = 1'b1;
+          force u_top.host_write = 1'b0;
+          force u_top.host_addr = request_address;
+          @(posedge u_top.core_clk);
+          #1;
+          release u_top.host_req;
+          release u_top.host_write;
+          release u_top.host_addr;
+          waited = 0;
+          do begin
+            @(posedge u_top.core_clk);
+            waited++;
+          end while (u_top.host_ack !== 1'b1 && waited < 100000);
+          status = u_top.host_ack !== 1'b1 ? 8'hFF : u_top.host_error ? 8'h01 : 8'h00;
+          data = u_top.host_rdata;
+          log_line($sformatf("EDGEACCESS %s %s %0d %0d %0d %04h %02h %08h %0.3f", board_name(b), request_label,
+                             domain, attempt, issue_age, request_address, status, data, $realtime));
+          if (issue_count != count_before + 1 || issue_age != wanted_edge)
+            fail($sformatf("%s %s: access issued at core edge %0d after the release of domain %0d, not %0d",
+                           board_name(b), request_label, issue_age, domain, wanted_edge));
+          if (status != 8'h00)
+            fail($sformatf("%s %s: access at edge %0d refused with status %02h", board_name(b), request_label,
+                           issue_age, status));
+          else if (request_expected != "x" && $sscanf(request_expected, "%h", wanted) == 1 &&
+                   (data & request_mask) != wanted)
+            fail($sformatf("%s %s: read %08h at edge %0d, expected %08h under mask %08h", board_name(b),
+                           request_label, data, issue_age, wanted, request_mask));
+        end
+        if (!done)
+          fail($sformatf("%s %s: no release of domain %0d in 8 put its third core edge on a register phase",
+                         board_name(b), request_label, domain));
+      end
+
+      request_kind = 0;
+    end
+
+    // FORCED FIFO REQUESTS
+    // A request is forced onto one side of a crossing FIFO while that side is in reset and held through its
+    // clear handshake. It is withdrawn in the cycle before the FIFO would take it, so no made-up word enters
+    // the datapath, and the cycle in which the FIFO is first ready to accept is logged instead.
+    localparam int FORCED_FIFOS = 10;
+    bit fifo_armed [FORCED_FIFOS];
+    int fifo_open [FORCED_FIFOS];
+
+    initial for (int i = 0; i < FORCED_FIFOS; i++) begin
+      fifo_armed[i] = 1'b0;
+      fifo_open[i] = 0;
+    end
+
+`define FAP_TB_FIFO_FORCE(INDEX, NAME, FIFO, CLK, RST, REQUEST, OPEN, TAKEN) \
+    always begin : g_force_``NAME \
+      int age; \
+      bit taken_early; \
+      wait (fifo_armed[INDEX] && FIFO.RST !== 1'b1); \
+      force FIFO.REQUEST = 1'b1; \
+      log_line($sformatf("FFORCE %s %s held %0.3f", board_name(b), `"NAME`", $realtime)); \
+      do @(posedge FIFO.CLK); while (FIFO.RST !== 1'b1); \
+      age = 1; \
+      taken_early = 1'b0; \
+      if (FIFO.REQUEST !== 1'b1) \
+        fail($sformatf("%s %s: forced request missing in the first cycle", board_name(b), `"NAME`")); \
+      while (age < 64) begin \
+        if (TAKEN) taken_early = 1'b1; \
+        #0.01; \
+        if (OPEN) break; \
+        @(posedge FIFO.CLK); \
+        age++; \
+      end \
+      release FIFO.REQUEST; \
+      log_line($sformatf("FFORCE %s %s open %0d %0d %0.3f", board_name(b), `"NAME`", age + 1, taken_early, \
+                         $realtime)); \
+      if (taken_early) \
+        fail($sformatf("%s %s: forced request taken during the clear handshake", board_name(b), `"NAME`")); \
+      if (age >= 64) \
+        fail($sformatf("%s %s: not ready 64 cycles after the release", board_name(b), `"NAME`")); \
+      fifo_open[INDEX] = age + 1; \
+      fifo_armed[INDEX] = 1'b0; \
+    end
+
+    `FAP_TB_FIFO_FORCE(0, rgmii_rx1_wr, u_top.g_rgmii[1].u_bridge.u_rx_fifo, wr_clk, wr_rst_n, wr_en,
+                       u_top.g_rgmii[1].u_bridge.u_rx_fifo.wr_ready === 1'b1,
+                       u_top.g_rgmii[1].u_bridge.u_rx_fifo.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(1, trunk_tx_rd, u_top.u_lvds_tx.u_fifo, rd_clk, rd_rst_n, rd_en,
+                       u_top.u_lvds_tx.u_fifo.rd_flush !== 1'b1,
+                       u_top.u_lvds_tx.u_fifo.rd_valid === 1'b1)
+    `FAP_TB_FIFO_FORCE(2, trunk_rx_wr, u_top.u_lvds_rx.u_fifo, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_lvds_rx.u_fifo.wr_ready === 1'b1,
+                       u_top.u_lvds_rx.u_fifo.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(3, hram_responses_wr, u_top.u_trace.u_responses, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_trace.u_responses.wr_ready === 1'b1,
+                       u_top.u_trace.u_responses.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(4, usb_command_wr, u_top.u_host_bridge.u_command, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_host_bridge.u_command.wr_ready === 1'b1,
+                       u_top.u_host_bridge.u_command.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(5, usb_response_rd, u_top.u_host_bridge.u_response, rd_clk, rd_rst_n, rd_en,
+                       u_top.u_host_bridge.u_response.rd_flush !== 1'b1,
+                       u_top.u_host_bridge.u_response.rd_valid === 1'b1)
+    `FAP_TB_FIFO_FORCE(6, core_trunk_tx_wr, u_top.u_lvds_tx.u_fifo, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_lvds_tx.u_fifo.wr_ready === 1'b1,
+                       u_top.u_lvds_tx.u_fifo.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(7, core_rgmii_tx0_wr, u_top.g_rgmii[0].u_bridge.u_tx_fifo, wr_clk, wr_rst_n, wr_en,
+                       u_top.g_rgmii[0].u_bridge.u_tx_fifo.wr_ready === 1'b1,
+                       u_top.g_rgmii[0].u_bridge.u_tx_fifo.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(8, core_hram_commands_wr, u_top.u_trace.u_commands, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_trace.u_commands.wr_ready === 1'b1,
+                       u_top.u_trace.u_commands.wr_ready === 1'b1)
+    `FAP_TB_FIFO_FORCE(9, core_usb_response_wr, u_top.u_host_bridge.u_response, wr_clk, wr_rst_n, wr_en,
+                       u_top.u_host_bridge.u_response.wr_ready === 1'b1,
+                       u_top.u_host_bridge.u_response.wr_ready === 1'b1)
 
     always @(settings_epoch) begin
       u_osc.ppm = osc_ppm[b];
@@ -269,6 +571,17 @@ module fap_tb_top;
     end while (TOP.host_ack !== 1'b1 && waited < 100000); \
     status = TOP.host_ack !== 1'b1 ? 8'hFF : TOP.host_error ? 8'h01 : 8'h00; \
     data = TOP.host_rdata;
+
+`define FAP_TB_FORCED_REQUEST(BOARD) \
+        BOARD.request_domain = domain; \
+        BOARD.request_port = p; \
+        BOARD.request_hold = number; \
+        BOARD.request_address = address[15:0]; \
+        BOARD.request_mask = mask; \
+        BOARD.request_expected = value_text; \
+        BOARD.request_label = label; \
+        BOARD.request_kind = command == "word_release" ? 1 : 2; \
+        wait (BOARD.request_kind == 0);
 
   task automatic read_behind_release(input int b, input logic [15:0] address, output logic [7:0] status,
                                      output logic [31:0] data);
@@ -513,6 +826,30 @@ module fap_tb_top;
                            $realtime));
         if (!ok || bytes[0] != 8'h00)
           fail($sformatf("release write %s %s: status %02h", board_text, label, bytes[0]));
+      end
+    end else if (command == "edge_access" || command == "word_release") begin
+      if (command == "edge_access")
+        void'($fscanf(command_fd, "%s %d %h %s %h %f %s", board_text, domain, address, value_text, mask, number,
+                      label));
+      else
+        void'($fscanf(command_fd, "%s %d %d %f %s", board_text, domain, p, number, label));
+      b = board_of(board_text);
+      if (b == 0) begin
+        `FAP_TB_FORCED_REQUEST(g_board[0])
+      end else begin
+        `FAP_TB_FORCED_REQUEST(g_board[1])
+      end
+    end else if (command == "fifo_arm" || command == "fifo_check") begin
+      void'($fscanf(command_fd, "%s %d", board_text, value));
+      b = board_of(board_text);
+      if (command == "fifo_arm") begin
+        if (b == 0) g_board[0].fifo_armed[value] = 1'b1;
+        else        g_board[1].fifo_armed[value] = 1'b1;
+      end else begin
+        count = b == 0 ? g_board[0].fifo_open[value] : g_board[1].fifo_open[value];
+        log_line($sformatf("FFORCECHECK %s %0d %0d %0.3f", board_text, value, count, $realtime));
+        if ((b == 0 ? g_board[0].fifo_armed[value] : g_board[1].fifo_armed[value]) || count == 0)
+          fail($sformatf("forced request %0d of %s never met a first cycle", value, board_text));
       end
     end else if (command == "poll" || command == "watch") begin
       void'($fscanf(command_fd, "%s %h %h %h %f %s", board_text, address, mask, wanted, limit, name));

@@ -82,6 +82,12 @@ def soft_resets(run):
     return found
 
 
+def event_has_first_cycle(run, board, domain, port):
+    # First-cycle events release their domain several times, and each release may cut a frame.
+    return any(event["do"] == "soft_reset" and event.get("board", "a") == board and event["domain"] == domain and
+               event.get("port") == port and "first_cycle" in event for event in run.settings.get("events", []))
+
+
 def poll_time(run, name, after):
     times = [float(fields[6]) for fields in run.kind("POLL") if fields[2] == name and fields[4] == "00" and
              float(fields[6]) >= after]
@@ -101,8 +107,11 @@ class Windows:
             if domain == "core":
                 # the client transmitters are core logic, so a frame on the pins is cut like one of rgmii_tx
                 for assert_time, release in domain_edges(run, board, 0, begin):
+                    if assert_time > end:
+                        break
                     self.cut.append((board, assert_time - 15000.0, assert_time))
-                    break
+                    if not event_has_first_cycle(run, board, domain, port):
+                        break
                 for port_number in range(8):
                     self.ingress.append((board, port_number, begin - 40000.0, end + 2000.0))
                 self.link.append((far, begin - 40000.0, end + 2000.0))
@@ -111,15 +120,25 @@ class Windows:
                 # Reception restarts at the first frame start after the FIFO handshake, so a frame that began on
                 # the wire before then is in flight.
                 for assert_time, release in domain_edges(run, board, 2 + port, begin):
+                    if assert_time > end:
+                        break
                     self.overlap.append((board, port, assert_time - 1000.0, release + 1000.0))
-                    break
+                    if not event_has_first_cycle(run, board, domain, port):
+                        break
             elif domain == "rgmii_tx":
                 for assert_time, release in domain_edges(run, board, 1, begin):
+                    if assert_time > end:
+                        break
                     self.cut.append((board, assert_time - 15000.0, assert_time))
-                    break
+                    if not event_has_first_cycle(run, board, domain, port):
+                        break
             elif domain in ("trunk_tx", "trunk_rx"):
                 source, receiver = (board, far) if domain == "trunk_tx" else (far, board)
                 relinked = poll_time(run, f"relink_{receiver}", begin)
+                if event_has_first_cycle(run, board, domain, port):
+                    relinked = max([float(fields[6]) for fields in run.kind("POLL") if
+                                    fields[2] == f"relink_{receiver}" and begin <= float(fields[6]) <= end] or [end])
+                    self.link_errors[receiver] += 8
                 self.link.append((source, begin - 3000.0, (relinked or end) + 3000.0))
                 self.link_errors[receiver] += 1
         for fields in run.kind("SLIP"):

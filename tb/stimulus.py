@@ -308,6 +308,8 @@ def reset_commands(settings, event, board):
     link_timeout = 1000.0 * settings["link_timeout_us"]
     hold = 1000.0 * event.get("for_us", 20.0)
     lines = [f"mark reset_{tag}_begin"]
+    if "first_cycle" in event:
+        return lines + first_cycle_commands(settings, event, board, bit, tag)
 
     # pulsed domains: the request put in during the reset waits and is served after it
     if domain in ("core", "usb"):
@@ -355,6 +357,73 @@ def reset_commands(settings, event, board):
         lines.append(link_poll(far, 1, link_timeout, f"relink_{far}"))
     elif domain == "trunk_rx":
         lines.append(link_poll(board, 1, link_timeout, f"relink_{board}"))
+    lines.append(f"mark reset_{tag}_end")
+    return lines
+
+
+# Crossing FIFO sides whose request the testbench can force in their first cycle, numbered as in fap_tb_top
+FORCED_FIFOS = {"rgmii_rx1_wr": 0, "trunk_tx_rd": 1, "trunk_rx_wr": 2, "hram_responses_wr": 3, "usb_command_wr": 4,
+                "usb_response_rd": 5, "core_trunk_tx_wr": 6, "core_rgmii_tx0_wr": 7, "core_hram_commands_wr": 8,
+                "core_usb_response_wr": 9}
+
+# Register read at the first served edge after each domain's release: address, value and mask
+RGMII_STATUS = 0x000
+RGMII_PORT_FIELD = 0x70000000
+
+
+def edge_register(domain, port):
+    if domain == "core":
+        return GLOBAL_SCRATCH, 0, 0xFFFFFFFF
+    if domain == "usb":
+        return GLOBAL_SCRATCH, 0x5CA1AB1E, 0xFFFFFFFF
+    if domain in ("rgmii_rx", "rgmii_tx"):
+        return regmap.rgmii(port, RGMII_STATUS), port << 28, RGMII_PORT_FIELD
+    if domain == "trunk_tx":
+        return regmap.LVDS_TX + 0x004, 0, 0xFFFFFFFF
+    if domain == "trunk_rx":
+        return regmap.LVDS_RX + regmap.LVDS_RX_STATUS, 0, 1
+    return regmap.TRACE + regmap.TRACE_CONTROL, 1, 1
+
+
+def first_cycle_commands(settings, event, board, bit, tag):
+    """A release timed against a frame word, forced FIFO requests in the first cycle, and an access on the
+    first served core edge, each by forcing the domain's SOFT_RESET bit into the clock unit."""
+    domain = event["domain"]
+    port = event.get("port", 0)
+    options = event["first_cycle"]
+    hold = 1000.0 * event.get("for_us", 5.0)
+    link_timeout = 1000.0 * settings["link_timeout_us"]
+    far = other(board)
+    relink = {"trunk_tx": far, "trunk_rx": board}.get(domain)
+    lines = []
+    if domain == "usb":
+        lines.append(f"access {board} w {GLOBAL_SCRATCH:04x} 5ca1ab1e 00 scratch_{tag}")
+    fifos = [FORCED_FIFOS[name] for name in options.get("fifos", [])]
+    for index in fifos:
+        lines.append(f"fifo_arm {board} {index}")
+    if options.get("word"):
+        lines.append(f"word_release {board} {bit} {options.get('word_port', port)} {hold:.0f} word_{tag}")
+    else:
+        lines.append(f"access {board} w {SOFT_RESET:04x} {1 << bit:08x} 00 soft_reset_{tag}")
+        lines.append(f"reset_edge {board} {bit} 0 20000")
+        if domain not in ("core", "usb"):
+            lines.append(f"delay {hold:.0f}")
+            lines.append(f"access {board} w {SOFT_RESET:04x} 00000000 00 release_{tag}")
+    lines.append(f"reset_edge {board} {bit} 1 20000")
+    if relink:
+        lines.append(link_poll(relink, 1, link_timeout, f"relink_{relink}"))
+    lines.append("delay 3000")
+    for index in fifos:
+        lines.append(f"fifo_check {board} {index}")
+    if options.get("edge_access", True):
+        address, value, mask = edge_register(domain, port)
+        lines.append(f"edge_access {board} {bit} {address:04x} {value:08x} {mask:08x} 2000 edge_{tag}")
+        lines.append(f"reset_edge {board} {bit} 1 20000")
+    if relink:
+        lines.append(link_poll(relink, 1, link_timeout, f"relink_{relink}"))
+    if domain == "core":
+        for address, value in configuration(settings, board):
+            lines.append(f"write {board} {address:04x} {value:08x} 00")
     lines.append(f"mark reset_{tag}_end")
     return lines
 
