@@ -299,7 +299,12 @@ module fap_tb_top;
       domain = request_domain;
 
       // RELEASE AGAINST A FRAME WORD
+      // The transmitters stop where the reset finds them, so the RGMII transmit reset is asserted while one of them
+      // is inside a frame, which leaves a data word waiting at its FIFO through the reset.
       if (request_kind == 1) begin
+        limit = $realtime + 1.0e6;
+        if (domain == 1)
+          do @(posedge u_top.core_clk); while (tx_mid_frame == '0 && $realtime < limit);
         force u_top.soft_reset = u_top.u_regs.soft_reset | (14'd1 << domain);
         limit = $realtime + 20000.0;
         while (domain_rst_n[domain] === 1'b1 && $realtime < limit) #1;
