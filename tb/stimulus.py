@@ -410,7 +410,8 @@ def first_cycle_commands(settings, event, board, bit, tag):
             lines.append(f"delay {hold:.0f}")
             lines.append(f"access {board} w {SOFT_RESET:04x} 00000000 00 release_{tag}")
     lines.append(f"reset_edge {board} {bit} 1 20000")
-    if relink:
+    # The receive FIFO's write side leaves reset only once training ends.
+    if domain == "trunk_rx":
         lines.append(link_poll(relink, 1, link_timeout, f"relink_{relink}"))
     lines.append("delay 3000")
     for index in fifos:
