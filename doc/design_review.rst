@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R21 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R22 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
@@ -240,6 +240,19 @@ of the repository.
      - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
        ``make unit-trace-merge``
      - passes
+   * - R22
+     - medium
+     - The requirements ask for an access in the first cycle after each reset ends. The host path reaches a unit no
+       sooner than 13 core edges after its release, so the reset cases put a read to the decoder only at edge 1 or
+       2, where it is refused. No access reached edge 3, the first that is served, and no case put a frame word or
+       a FIFO request into the first cycle of the logic behind a port. A decoder that refused one edge too many, or
+       a FIFO that took a write in its first cycle where normal traffic offers none, would have passed.
+     - The first_cycle case holds each of board A's domains by forcing its SOFT_RESET bit, so that the testbench
+       picks the core edge of the release. It times releases against frame words, forces requests onto one FIFO
+       side per domain pair through the first cycle and the clear handshake, and issues a read exactly on the first
+       served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
+     - first_cycle, with the forced events seen to fail on planted faults (run 22)
+     - STATUS_R22
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -1328,7 +1328,9 @@ and the RGMII receive logic and the client ports drop the partial frame.
 
 The register decoder sees the reset of each domain other than the core through a two-flop synchronizer on the core
 clock. An access that it samples at the first or second core clock edge after the domain's reset flops release
-completes with an error. From the third edge on it is served. A host request that waited through a core or USB reset
+completes with an error. From the third edge on it is served. The decoder issues an access only in a ``reg_phase``
+cycle, one core edge in four. Its phase divider restarts with the core, so after a core reset the first register
+phase is the fourth core edge, and no access is issued sooner. A host request that waited through a core or USB reset
 is taken as soon as the command crossing opens.
 
 We measured these in reset_core and reset_domains, where the testbench logs each release with the cycles that follow
@@ -1384,10 +1386,82 @@ The host path itself puts at least 13 core edges between the release write and i
      - the SCRATCH read that waited is served
 
 In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
-above gives. No access landed exactly on the third core edge, and no case forces a frame word or a FIFO transfer
-into the first cycle: the watch checks whatever the logic offers there, which was a read request on the transmit
-FIFOs of rgmii_tx, the record and command FIFOs of hram and the token FIFO of trunk_rx, and nothing on the other
-sides.
+above gives. In these cases the logic offers a transfer in the first cycle only on the read side of the rgmii_tx
+transmit FIFOs, the hram record and command FIFOs and the trunk_rx token FIFO.
+
+Forced first cycles
+~~~~~~~~~~~~~~~~~~~
+
+The first_cycle and first_cycle_rx cases reach the first cycles that traffic alone does not. Each of board A's
+domains is held in reset
+by forcing its SOFT_RESET bit into the clock unit, so the testbench chooses the core edge of the release. Three
+things are placed against each release:
+
+* A frame word. The release waits until a frame is in progress at the unit: 1 µs into a 1522-byte frame at RX_CTL
+  for an RGMII receive port and for the core, a data word waiting at an RGMII transmit FIFO (the reset is asserted
+  inside a frame for this), a data word early in a frame at the trunk transmit FIFO, and a frame early on the far
+  board's uplink for the trunk receiver. The first cycle of the unit's own reset flops is logged with the word seen
+  there.
+* A FIFO request. The write or read request of one side of a crossing FIFO is forced high while that side is in reset
+  and held through its first cycle and the clear handshake. It is withdrawn in the cycle before the FIFO would take
+  it, so that no made-up word enters the datapath, and the cycle in which the FIFO is first ready is logged.
+* A register read. The release is moved by one core edge per attempt, counted from a register phase, until the
+  third core edge after it is a register phase, and the read is put to the decoder so that it is issued on that
+  edge. At most 16 attempts are made. After a core reset the read is taken at edge 3 and issued at edge 4, the first
+  register phase.
+
+The case fails if a frame word is missing in the first cycle, if a forced request is missing there or is taken
+before the handshake ends, if a FIFO is not ready within 64 cycles of the release, or if a read is issued on another
+edge, is refused or returns another value than the one given below. A change of reset timing therefore makes the case
+fail rather than pass without reaching the cycle. Loss and counters are checked as in the other reset cases.
+
+.. list-table:: Forced first cycles (first_cycle and first_cycle_rx, board A)
+   :header-rows: 1
+   :widths: 11 35 26 28
+
+   * - Domain
+     - Frame word in the first cycle, and outcome
+     - FIFO side forced, first ready cycle
+     - Read on the first served edge
+   * - core
+     - RX_CTL high on port 1. The RGMII receive FIFOs report empty until their handshake ends, the ports are
+       disabled until the board is configured again, and frames that start before then are counted in DISABLED.
+     - write side of the trunk transmit FIFO, of port 0's transmit FIFO, of the readout command FIFO and of the host
+       response FIFO: cycle 6 (transmit FIFO 0) or 7
+     - SCRATCH, taken at edge 3, issued at edge 4, reads 0
+   * - rgmii_rx p (each port alone)
+     - RX_CTL high in the first cycle of the receive logic, inside a frame. No word of that frame is written, the
+       client port has dropped its part at the reset and counted it in FLUSHES, and the next whole frame is
+       accepted.
+     - write side of port 1's receive FIFO: cycle 13
+     - bridge STATUS at edge 3, port number right, bit 5 (receive FIFO flushing) still 1
+   * - rgmii_tx
+     - A data word waiting at a transmit FIFO. The bridge discards words up to the next frame start, so the rest of
+       the cut frame never reaches the pins.
+     - none forced, the read side is offered a transfer by traffic
+     - bridge 0 STATUS at edge 3, port number right
+   * - trunk_tx
+     - A data word of a frame at the transmit FIFO. The FIFO refuses it and WORDS_LOST counts it, and the far
+       receiver retrains and ignores the words that arrive without a start word.
+     - read side of the transmit FIFO: cycle 11
+     - CONTROL at edge 3, reads 0
+   * - trunk_rx
+     - A frame in progress on the far board's uplink. The link trains first, the receive FIFO's write side stays in
+       reset until training releases it, and frames pass from the next start word.
+     - write side of the receive FIFO, in the first cycle after training: cycle 11
+     - STATUS at edge 3, link_up 0
+   * - hram
+     - no frames
+     - write side of the readout response FIFO: cycle 12
+     - trace CONTROL at edge 3, capture enable 1
+   * - usb
+     - no frames
+     - write side of the command FIFO: cycle 9; read side of the response FIFO: cycle 9
+     - SCRATCH at edge 3, the value written before the reset
+
+The trunk receive side of the core (receive FIFO read side and token FIFO write side) is not forced, because both
+requests are one net and a forced pop would also return a token. The core side of the RGMII receive FIFOs is not
+forced either, because its read request is the FIFO's own valid output.
 
 
 Clock loss and recovery
@@ -1590,6 +1664,16 @@ simulated training times are not those of the image.
        normally after it, the core answers throughout, and only the frames in flight are lost. A read of the unit
        is put to the decoder right behind the write that ends a held reset, so that it lands in the first core
        edges after the release, where the decoder refuses it.
+   * - first_cycle
+     - On board A, trunk_tx, trunk_rx, hram, usb, the core and rgmii_tx in turn are held by forcing their SOFT_RESET
+       bits. Each release is timed so that a frame word is at the unit in the first cycle of its logic, one FIFO side
+       per domain pair gets a forced request through its first cycle and clear handshake, and a read is issued
+       exactly on the first served core edge. The forced events must land in their cycles, the FIFOs must not take
+       a request before the handshake ends, the reads must be served with their known values, and only the frames
+       cut by the resets may be lost.
+   * - first_cycle_rx
+     - The same for each RGMII receive port of board A alone, with a 1522-byte frame on its pins at every release,
+       and a forced write request on port 1's receive FIFO.
    * - trace_compare
      - The saturated run of accept three times, with trace capture on, with capture off, and with the
        HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.
@@ -1670,6 +1754,10 @@ its first transfer. A transfer accepted in the first cycle, or while the handsha
 decoder logs every access it issues with the number of core edges since the target's domain and the core left
 reset, and an access refused or served against the rule of the interface description (refused at the first two
 edges, served from the third) is an error.
+
+A third watch logs the first cycle of each unit's own reset flops after a release (the RGMII receive and transmit
+logic, both trunk link sides and the core) with the frame word present at its pins or input then. It fails a run only
+where the sequencer has timed the release against a frame, as first_cycle does.
 
 For trace_compare the probe writes every trunk word with its core cycle, and ``scripts/trace_compare.py`` compares
 the three runs. It fails on any difference and on a dump that is missing, empty or has no end line, which

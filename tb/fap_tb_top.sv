@@ -350,12 +350,15 @@ module fap_tb_top;
       else begin
         wanted_edge = domain == 0 ? 4 : 3;
         done = 1'b0;
-        for (int attempt = 0; attempt < 8 && !done; attempt++) begin
+        for (int attempt = 0; attempt < 16 && !done; attempt++) begin
           force u_top.soft_reset = u_top.u_regs.soft_reset | (14'd1 << domain);
           limit = $realtime + 20000.0;
           while (domain_rst_n[domain] === 1'b1 && $realtime < limit) #1;
           #(request_hold);
-          do @(posedge u_top.core_clk); while (u_top.u_regs.reg_phase !== 1'b1);
+
+          // The phase divider is held in reset with the core, so a core release is not aligned to it.
+          if (domain != 0)
+            do @(posedge u_top.core_clk); while (u_top.u_regs.reg_phase !== 1'b1);
           repeat (attempt) @(posedge u_top.core_clk);
           #1;
           release u_top.soft_reset;
@@ -408,7 +411,7 @@ module fap_tb_top;
                            request_label, data, issue_age, wanted, request_mask));
         end
         if (!done)
-          fail($sformatf("%s %s: no release of domain %0d in 8 put its third core edge on a register phase",
+          fail($sformatf("%s %s: no release of domain %0d in 16 put its third core edge on a register phase",
                          board_name(b), request_label, domain));
       end
 
