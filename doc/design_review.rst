@@ -251,8 +251,8 @@ of the repository.
        picks the core edge of the release. It times releases against frame words, forces requests onto one FIFO
        side per domain pair through the first cycle and the clear handshake, and issues a read exactly on the first
        served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
-     - first_cycle, with the forced events seen to fail on planted faults (run 22)
-     - STATUS_R22
+     - first_cycle and first_cycle_rx, with the forced events seen to fail on planted faults (run 22)
+     - every forced event landed and the planted faults fail; neither case has completed a whole run (run 22)
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

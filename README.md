@@ -135,11 +135,10 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 - The hold is 52 cycles (133 ns in silicon), below the reference paper's 142 ns and 144 ns, because egress is counted
   at the last word and each fronthaul client costs 48 trunk words against 47.56 in the bound; with eight fronthaul
   clients the margin is 0.6 cycle (specification, Hold).
-- Accesses in the first cycle after a reset: the host path cannot reach a unit sooner than 13 core edges after its
-  domain leaves reset, so reset_domains forces the idle host bridge's request lines to put a read to the decoder at
-  edge 1 or 2, where it is refused; no access lands on edge 3, the first that is served. Every crossing FIFO side is
-  watched in its first cycle after a release, but only with the transfers that the logic offers there; no case forces
-  a frame word or a FIFO transfer into that cycle (runs/18).
+- First cycles after a reset: first_cycle and first_cycle_rx force a frame word, a FIFO request and a register read
+  on the first served edge into the first cycles after each of board A's domain resets, and each forced event was
+  seen to fail on a planted fault. Neither case as committed has completed a run yet, reset_domains was not run on
+  this testbench, and the core side of the trunk receive and RGMII receive FIFOs is not forced (runs/22).
 - The testbench runs the trunk with a marker every 128 blocks; the image uses 1,024 and the full training time is not
   simulated. The training's catch-up slips after a marker seen in a slip's shadow are not reached by any case, and a
   marker that straddles the word boundary of an ACQUIRE slip still costs a failed attempt of about 8 periods.
