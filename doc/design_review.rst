@@ -252,7 +252,7 @@ of the repository.
        side per domain pair through the first cycle and the clear handshake, and issues a read exactly on the first
        served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
      - first_cycle and first_cycle_rx, with the forced events seen to fail on planted faults (run 22)
-     - every forced event landed and the planted faults fail; neither case has completed a whole run (run 22)
+     - first_cycle_rx passes; first_cycle has not run whole, and its core event fails a miss count (run 22)
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -114,6 +114,9 @@ class Windows:
                         break
                 for port_number in range(8):
                     self.ingress.append((board, port_number, begin - 40000.0, end + 2000.0))
+                    # A long frame that starts before the enable write lands is dropped whole.
+                    if event_has_first_cycle(run, board, domain, port):
+                        self.overlap.append((board, port_number, begin - 40000.0, end + 2000.0))
                 self.link.append((far, begin - 40000.0, end + 2000.0))
                 self.link_errors[far] += 1
             elif domain == "rgmii_rx":
@@ -439,7 +442,11 @@ def check_core_resets(run, values):
         if not edges:
             run.error(f"{board}: no core reset seen after the SOFT_RESET write")
             continue
-        release = edges[0][1]
+        # A first-cycle event resets the core again before the board is configured. That reset clears the counters,
+        # so they are checked from the last release, and frames lost between the first and the last are not counted.
+        later = [span for span in edges[1:] if span[0] <= end]
+        first_release = edges[0][1]
+        release = later[-1][1] if later else first_release
         counted = sum(values.get((board, f"client{number}.disabled"), 0) for number in range(8))
         uplink = sum(1 for frame in lost if frame["board"] == board and frame["sent_start"] > release and
                      frame["trunk_time"] is None)
@@ -452,7 +459,7 @@ def check_core_resets(run, values):
         misses = values.get((board, "trunk_rx.miss"), 0) - unknown
         downlink = [frame["trunk_time"] for frame in lost if frame["board"] == far and frame["trunk_time"] is not None]
         sure = sum(1 for time in downlink if time > release + 2000.0)
-        unsure = sum(1 for time in downlink if release - 2000.0 <= time <= release + 2000.0)
+        unsure = sum(1 for time in downlink if first_release - 2000.0 <= time <= release + 2000.0)
         if not sure <= misses <= sure + unsure:
             run.error(f"{board}: {misses} destination misses after the core reset, {sure} to {sure + unsure} frames "
                       f"from {far} lost")

@@ -137,8 +137,9 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   clients the margin is 0.6 cycle (specification, Hold).
 - First cycles after a reset: first_cycle and first_cycle_rx force a frame word, a FIFO request and a register read
   on the first served edge into the first cycles after each of board A's domain resets, and each forced event was
-  seen to fail on a planted fault. Neither case as committed has completed a run yet, reset_domains was not run on
-  this testbench, and the core side of the trunk receive and RGMII receive FIFOs is not forced (runs/22).
+  seen to fail on a planted fault. first_cycle_rx passes. first_cycle has not completed a run as committed, and its
+  core event fails the scoreboard's miss count by one frame, which is not explained. reset_domains was not run on this
+  testbench, and the core side of the trunk receive and RGMII receive FIFOs is not forced (runs/22).
 - The testbench runs the trunk with a marker every 128 blocks; the image uses 1,024 and the full training time is not
   simulated. The training's catch-up slips after a marker seen in a slip's shadow are not reached by any case, and a
   marker that straddles the word boundary of an ACQUIRE slip still costs a failed attempt of about 8 periods.
