@@ -82,7 +82,11 @@ was enabled again and was dropped whole as DISABLED. The scoreboard now allows a
 and the stored run no longer reports it. The third is not explained. The event resets the core a second time, 5 µs
 after the first release and before the board is configured, which also clears the miss counter. The scoreboard now
 checks the counters from the last release, and the stored run still shows one frame of board B lost after it that
-the trunk receiver did not count as a miss. The core event of first_cycle will fail on this until it is understood.
+the trunk receiver did not count as a miss. The likely cause, not yet confirmed, is the order of the configuration
+writes: port 5's destination entries were written at 187 µs and its enable only at the end, about 200 µs, so B's
+frame for port 5 that left at 194.8 µs was a hit (TRUNK_RX forwarded 15) and was then dropped for a disabled port
+without a counter that the check reads. reset_core writes the configuration in the same order and can meet this by
+chance. The core event of first_cycle will fail on this until it is settled.
 With the new scoreboard, reset_core and first_cycle_rx still pass on their stored runs.
 
 ## Planted faults
