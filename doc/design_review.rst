@@ -262,6 +262,19 @@ of the repository.
        only 3.2 of the 5 ns byte, so some round trips leave no accepted window (I/O timing budgets, HyperRAM).
      - ``make unit-hram``; hram_moved, hram_no_window, trace, reset_domains, short; trace_compare not run yet
      - passes
+   * - R24
+     - medium
+     - The requirements ask for an access in the first cycle after each reset ends. The host path reaches a unit no
+       sooner than 13 core edges after its release, so the reset cases put a read to the decoder only at edge 1 or
+       2, where it is refused. No access reached edge 3, the first that is served, and no case put a frame word or
+       a FIFO request into the first cycle of the logic behind a port. A decoder that refused one edge too many, or
+       a FIFO that took a write in its first cycle where normal traffic offers none, would have passed.
+     - The first_cycle case holds each of board A's domains by forcing its SOFT_RESET bit, so that the testbench
+       picks the core edge of the release. It times releases against frame words, forces requests onto one FIFO
+       side per domain pair through the first cycle and the clear handshake, and issues a read exactly on the first
+       served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
+     - first_cycle and first_cycle_rx, with the forced events seen to fail on planted faults (run 24)
+     - first_cycle_rx passes; first_cycle has not run whole, and its core event fails a miss count (run 24)
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,
