@@ -33,8 +33,9 @@ synth: $(BUILD)/synth/$(TOP).json
 pack: synth
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/$(TOP).json \
-	  --lpf constraints/fap_top.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
+	  --lpf constraints/fap_top.lpf --pack-only --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/nextpnr.log
 	$(PYTHON) scripts/check_pack.py $(BUILD)/pack/nextpnr.log
+	$(PYTHON) scripts/check_usb_io.py $(BUILD)/pack/packed.json
 
 # FULL DEVICE (outside CI)
 # A run that misses timing still leaves its log and report; the summary says which clocks failed.
@@ -99,6 +100,11 @@ flow-checks: hold-case-launch
 	$(PYTHON) scripts/pnr_summary.py tests/cases/flow_good/pnr_routed.log > /dev/null
 	@for bad in tests/cases/flow_bad/pack_*.log; do \
 	  if $(PYTHON) scripts/check_pack.py $$bad >/dev/null 2>&1; then echo "pack check passed bad case $$bad"; exit 1; fi; \
+	  echo "rejected $$bad"; \
+	done
+	$(PYTHON) scripts/check_usb_io.py tests/cases/flow_good/usb_io_packed.json > /dev/null
+	@for bad in tests/cases/flow_bad/usb_io_*.json; do \
+	  if $(PYTHON) scripts/check_usb_io.py $$bad >/dev/null 2>&1; then echo "USB I/O check passed bad case $$bad"; exit 1; fi; \
 	  echo "rejected $$bad"; \
 	done
 	@for bad in tests/cases/flow_bad/pnr_*.log; do \

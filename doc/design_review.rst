@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R21 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R22 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
@@ -240,6 +240,20 @@ of the repository.
      - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
        ``make unit-trace-merge``
      - passes
+   * - R22
+     - high
+     - The USB FIFO windows were open in both directions. An output must reach the FIFO 8 ns before its edge, but
+       clock insertion, a 5.90 ns route from a slice flop and the output-enable buffer took up to 12.8 ns of the
+       16.67 ns (−4.17 ns). An input launched 7.15 ns after the edge still crossed 11.01 ns of fabric (−0.19 ns
+       setup), and could reach a near flop before the late clock of the same edge (−1.68 ns hold).
+     - Inputs are taken in pad registers on the falling edge, outputs and the data enable leave pad registers on
+       the rising edge, and the bridge acts on the falling-edge registers at the next rising edge, so the handshake
+       is unchanged. Worst margin 0.83 ns (data enable). The half-clock path behind the input registers is taken
+       from the bridge routed alone, because nextpnr times it as a full clock.
+     - ``make pack`` (every USB pin in a pad register), ``make io-timing-check``, ``make ooc-host``; short,
+       late_answer, usb_timeout, usb_throttle, reset_core and reset_domains with the host model launching at
+       7.15 ns behind a 3.0 ns clock insertion
+     - open
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -8,12 +8,12 @@ check. Every interface is captured or launched in its own clock, which enters th
 a PLL and is carried on the primary network (the trunk lanes run on edge clocks).
 
 ``make io-timing`` prints the I/O cell figures of speed grade 7 from the Trellis timing database, the pad and clock
-arcs of a small probe design routed alone (``make io-probe``), the routed USB paths from a nextpnr log and every
-margin of this note (``scripts/io_timing.py``). It fails while any window of the design as built does not close,
-which is the case now. ``make io-timing-check`` runs in CI on the database with a short excerpt of that log and
-rejects bad inputs. The margins below come from the database on this machine and from the
-routed log of commit accb55e, seed 1. The I/O cells, pins and clocks have not changed since that commit. A positive
-margin closes.
+arcs of a small probe design routed alone (``make io-probe``), the routed paths that the budgets use from a nextpnr
+log, the half-clock USB path of the host bridge routed alone (``make ooc-host``) and every margin of this note
+(``scripts/io_timing.py``). It fails while any window of the design as built does not close, which is the case now.
+``make io-timing-check`` runs in CI on the database with short excerpts of those logs and rejects bad inputs. The
+margins below come from the database on this machine and from the routed log of commit accb55e, seed 1, apart from
+the USB FIFO, whose figures are given in its section. A positive margin closes.
 
 Figures that the database does not give
 ---------------------------------------
@@ -312,9 +312,16 @@ USB FIFO
 --------
 
 The host bridge talks to a synchronous 245 FIFO whose 60 MHz clock enters a PCLK pin. The FIFO launches RXF#, TXE#
-and read data on its clock's rising edge, and samples OE#, RD#, WR# and write data on the same edge. In the design
-the inputs go from their pad buffers straight into fabric logic, and the outputs come from slice flops, so neither
-uses an I/O register. The routed log gives the longest paths of both.
+and read data after its clock's rising edge and samples OE#, RD#, WR# and write data on the same edge. Every USB pin
+has its register in the pad cell:
+
+* RXF#, TXE# and the eight data inputs are taken on the falling edge of the USB clock (IREG with the clock inverted).
+* OE#, RD#, WR#, SIWU# and the data outputs leave an OREG on the rising edge, and the data enable a TSREG.
+
+The bridge reads the falling-edge registers at the next rising edge. Its handshake is therefore the same as that
+of a design that samples the pins at the rising edge, and the logic behind the input registers gets half a clock.
+``make pack`` fails when a USB pin of the packed netlist is not taken or driven by a pad register on the right edge
+(``scripts/check_usb_io.py``).
 
 .. list-table::
    :header-rows: 1
@@ -335,20 +342,14 @@ uses an I/O register. The routed log gives the longest paths of both.
    * - LVCMOS33 input buffer, output buffer, output enable
      - 0.956 to 1.055, 1.903 to 2.433, 2.158 to 2.783 ns
      - database
-   * - IREG setup, hold; OREG clock to output
+   * - IREG setup, hold; OREG and TSREG clock to output
      - 0.378, 0.285 ns; 1.109 ns
      - database
-   * - Slice flop clock to output, hold of its M input
-     - 0.379 to 0.460 ns, 0.268 ns
-     - database
-   * - Longest pad to slice flop, ``usb_data[6]`` to ``usb_oe_n``
-     - 11.01 ns
-     - routed, accb55e seed 1
-   * - Longest slice flop to pad, ``usb_data_oe`` to ``usb_data[3]``
-     - 5.90 ns
-     - routed, accb55e seed 1
-   * - Shortest pad to slice flop, slice flop to pad
-     - 0.782 ns, 2.300 ns
+   * - Input register to the bridge logic, bridge routed alone at 80 MHz
+     - 4.49 ns
+     - ``make ooc-host``, seed 1
+   * - Route from a pad cell to a slice
+     - 0.782 ns
      - probe route
 
 .. list-table::
@@ -359,44 +360,61 @@ uses an I/O register. The routed log gives the longest paths of both.
      - Setup
      - Hold
      - Closes
-   * - Inputs into slice flops, as built
-     - −0.19 ns
-     - −1.68 ns
-     - no
+   * - Inputs in the I/O register, falling edge, as built
+     - 1.27 ns
+     - 5.02 ns
+     - yes
    * - Inputs in the I/O register, rising edge
      - 10.44 ns
      - −2.48 ns
      - no
-   * - Inputs in the I/O register, falling edge
-     - 1.27 ns
-     - 5.02 ns
-     - yes
-   * - Outputs from slice flops, as built
-     - −4.17 ns
-     - closes
-     - no
-   * - Output from a slice flop as far from its pad as in the probe route
-     - −0.68 ns
-     - closes
-     - no
-   * - Outputs from the I/O register, rising edge
-     - 0.97 ns
+   * - Outputs and data enable from the I/O registers, as built
+     - 0.83 ns
      - 5.37 ns
      - yes
+   * - Input register to the bridge logic, half a clock, as built
+     - 2.13 ns
+     - 
+     - yes
 
-As built, the USB FIFO does not close in either direction. An output must reach the FIFO 8 ns before the next edge,
-but the clock insertion, the 5.90 ns route and the output-enable buffer take up to 12.8 ns of the 16.67 ns. An input
-that the FIFO launches 7.15 ns after its edge still crosses 11.01 ns of fabric, and the same input can reach a near
-flop before the late clock of the same edge. Output hold always closes, because nothing leaves the device before the
-clock insertion has passed. The log names only the worst output, the data enable, but even a flop placed as near its
-pad as in the probe route misses by 0.68 ns.
+An input that the FIFO launches 7.15 ns after its edge reaches the pad register 1.27 ns before the falling edge,
+even with the shortest clock insertion, and the next change comes 5.02 ns after it. A rising-edge input register
+does not help, because the clock insertion places its sample inside the 1.0 to 7.15 ns in which the FIFO changes
+its outputs. On the output side the data enable is the slowest path, because the output-enable buffer takes 0.35 ns
+longer than the output buffer, so the worst margin is 0.83 ns and not the 0.97 ns of the OREG alone. Output hold
+always closes, because nothing leaves the device before the clock insertion has passed.
 
-The inputs must be taken in I/O registers on the falling edge of the USB clock and the outputs launched from I/O
-registers (OREG, and TSREG for the data enable) on the rising edge. A rising-edge input register does not help,
-because the insertion places its sample inside the 1.0 to 7.15 ns in which the FIFO changes its outputs. With both
-changes the worst margin is 0.97 ns. The bridge must then qualify every byte with the registered RXF# and TXE# of the
-edge that took it, and the falling-edge registers leave it at least 7.5 ns (the low time) to take them into
-rising-edge flops. This is an RTL change of the host bridge and is not made here.
+The half-clock path needs a figure of its own. nextpnr-ecp5 0.11 treats a pad input register as a rising-edge
+register even when its clock is inverted, so in the routed design it checks the path from that register against a
+full clock. We route the host bridge alone, where the same registers sit in slices and the path is checked against
+half a clock. The longest one, from a data input register through five LUTs to the request state, takes 4.49 ns
+(``make ooc-host``, seed 1). In the device the register sits in the pad cell, one pad-to-slice route of 0.78 ns
+further away, so the path takes about 5.27 ns of the 7.5 ns low time less 0.1 ns of clock skew. This figure is an
+estimate built from two runs and is not checked by a tool on the routed design.
+
+Before the registers moved into the pad cells the interface did not close in either direction. The figures below
+come from the routed log of commit accb55e, seed 1, and from this note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Slice flops (accb55e)
+     - Pad registers
+     - Change
+   * - Input setup
+     - −0.19 ns
+     - 1.27 ns
+     - +1.46 ns
+   * - Input hold
+     - −1.68 ns
+     - 5.02 ns
+     - +6.70 ns
+   * - Output setup
+     - −4.17 ns
+     - 0.83 ns
+     - +5.00 ns
 
 Summary
 -------
@@ -430,13 +448,13 @@ Summary
      - −0.51 ns
      - does not close, needs RWDS capture or calibration
    * - USB FIFO input
-     - −0.19 ns
-     - −1.68 ns
-     - does not close, needs falling-edge I/O registers
-   * - USB FIFO output
-     - −4.17 ns
+     - 1.27 ns
+     - 5.02 ns
      - closes
-     - does not close, needs I/O registers
+   * - USB FIFO output
+     - 0.83 ns
+     - 5.37 ns
+     - closes
 
 The trunk transmit side has no budget of its own. The forwarded clock leaves through the same ODDR71B cells as the
 lanes and the receiver trains against it, so only jitter matters, and it is counted at the receiver.

@@ -1202,6 +1202,17 @@ than two core cycles, through a two-flop synchronizer, and the core counts its r
 
 A trace read gets the HyperRAM cycles that capture leaves. The USB FIFO carries at most one byte per USB clock.
 
+The FIFO pins are registered in the pad cells. RXF#, TXE# and read data are taken on the falling edge of the USB
+clock, half a clock after the FIFO launches them, and the bridge logic reads these registers at the next rising
+edge. OE#, RD#, WR#, SIWU#, the data outputs and the data enable leave pad registers on the rising edge. Each of the
+strobes and the data byte is computed once as a next value and stored twice, in the pad register and in a slice
+flop that the bridge logic reads, because a pad register cannot feed the fabric. The byte protocol and its handshake
+are therefore the same as with pins sampled at the rising edge: a byte counts on an edge where the RD# register
+and the RXF# taken half a clock earlier are both low, or where the WR# register and the TXE# taken half a clock
+earlier are both low, so no byte is taken twice or lost when the FIFO runs empty or full in the middle of a
+transfer. The cost is the half clock (at least 7.5 ns) for the logic behind the input registers. nextpnr checks
+that path against a full clock, so its margin is taken from the bridge routed alone (I/O timing budgets, USB FIFO).
+
 
 Registers
 =========
@@ -1533,6 +1544,15 @@ unit's gate is closed, the watch fails the run if any of the unit's gated flops 
 enabled. It also logs the first close and the first reopen of each gate after the traffic start, which a case can
 require.
 
+The USB host model runs the FIFO on its own clock and gives the device that clock 3.0 ns later, which stands for
+the board, the pad and the primary network. It launches RXF#, TXE# and read data 7.15 ns after its rising edge by
+default (a setting from 1.0 to 7.15 ns) and drives random values on them from 1.0 ns after the edge until then. It
+also drives the data bus with random values from OE# falling until the clock to output after the first edge that
+sees OE# low. A device that samples these pins at its own rising edge, inside that window, therefore takes wrong
+flags and bytes. The model fails the run when OE#, RD#, WR# or write data change less than 8 ns before its edge. In
+a zero-delay simulation the device outputs always change at the insertion delay after the edge, so the output setup
+check catches logic that drives a pin combinationally from a FIFO output, not a slow output path.
+
 The testbench is built with ``FAP_LVDS_SIM_MARKER_BLOCKS=128``, which shortens the marker period to 128 blocks
 (275 link cycles) in simulation only, so that the links train quickly. The image always uses 1,024 blocks, and
 simulated training times are not those of the image.
@@ -1647,6 +1667,10 @@ simulated training times are not those of the image.
      - A read whose last byte comes 500 µs late is served. A read and a write cut partway are dropped after the
        546 µs time-out, counted and without effect, the next request is answered normally, and a stray byte of the
        dropped write is answered as an unknown code.
+   * - usb_throttle
+     - RXF# and TXE# stay high on 70% of the USB clocks of both boards. Twelve scratch writes and read-backs whose
+       bytes repeat the request codes, unknown codes and identifier reads, and the full trace of a short run, must
+       all answer as expected, with no byte left over at the host, so no byte is lost or taken twice.
    * - mdio
      - Registers 2 and 3 of all eight PHYs on both boards, writes and read-back of a PHY's control and delay
        registers, a read of an absent address (0xFFFF and the no-answer bit) and a COMMAND write refused while a

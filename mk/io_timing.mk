@@ -17,27 +17,31 @@ io-probe:
 
 # Database figures and the margins of every interface; needs a routed log (make pnr). It fails while a window of
 # the design as built does not close.
-io-timing: io-probe
+io-timing: io-probe $(HOST_BUILD)/ooc/fap_host_bridge.log
 	$(PYTHON) scripts/io_timing.py --strict --log $(IO_TIMING_LOG) --probe $(IO_TIMING_OUT)/probe.txt \
-	  > $(IO_TIMING_OUT)/margins.txt; \
+	  --host-ooc $(HOST_BUILD)/ooc/fap_host_bridge.log > $(IO_TIMING_OUT)/margins.txt; \
 	  status=$$?; cat $(IO_TIMING_OUT)/margins.txt; exit $$status
 
-# The database with a good log and probe, which must fail in strict mode because the USB paths of accb55e miss,
-# then every bad database, log and probe, each of which must fail with its expected message.
+# The database with a good log, probe and bridge log, which must fail in strict mode while the RGMII receive and
+# HyperRAM read windows miss, then every bad database, log, probe and bridge log, each of which must fail with its
+# expected message.
+IO_TIMING_INPUTS := --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
+                    --host-ooc $(IO_TIMING_GOOD)/host_bridge_ooc.log
+
 io-timing-check:
 	mkdir -p $(IO_TIMING_OUT)
-	$(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
-	  > $(IO_TIMING_OUT)/check.txt
+	$(PYTHON) scripts/io_timing.py $(IO_TIMING_INPUTS) > $(IO_TIMING_OUT)/check.txt
 	! $(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log > /dev/null
-	! $(PYTHON) scripts/io_timing.py --strict --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt \
-	  > /dev/null
+	! $(PYTHON) scripts/io_timing.py --log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt > /dev/null
+	! $(PYTHON) scripts/io_timing.py --strict $(IO_TIMING_INPUTS) > /dev/null
 	! $(PYTHON) scripts/io_timing.py --cells $(IO_TIMING_OUT)/no_such_file.json > /dev/null
-	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log $(IO_TIMING_BAD)/*.txt; do \
+	@for case in $(IO_TIMING_BAD)/*.json $(IO_TIMING_BAD)/*.log $(IO_TIMING_BAD)/*.txt $(IO_TIMING_BAD)/*.ooc; do \
 	  expect=$$(cat $${case%.*}.expect); \
 	  case $$case in \
 	    *.json) option="--cells $$case" ;; \
-	    *.log)  option="--log $$case --probe $(IO_TIMING_GOOD)/probe.txt" ;; \
-	    *)      option="--log $(IO_TIMING_GOOD)/routed.log --probe $$case" ;; \
+	    *.log)  option="--log $$case --probe $(IO_TIMING_GOOD)/probe.txt --host-ooc $(IO_TIMING_GOOD)/host_bridge_ooc.log" ;; \
+	    *.ooc)  option="--log $(IO_TIMING_GOOD)/routed.log --probe $(IO_TIMING_GOOD)/probe.txt --host-ooc $$case" ;; \
+	    *)      option="--log $(IO_TIMING_GOOD)/routed.log --probe $$case --host-ooc $(IO_TIMING_GOOD)/host_bridge_ooc.log" ;; \
 	  esac; \
 	  if $(PYTHON) scripts/io_timing.py $$option > $(IO_TIMING_OUT)/bad_case.txt; then \
 	    cat $(IO_TIMING_OUT)/bad_case.txt; echo "FAIL $$case passed the I/O timing check"; exit 1; fi; \

@@ -1,4 +1,5 @@
 HOST_BUILD := build/host
+HOST_SEED  ?= 1
 HOST_COMMON := rtl/pkg/fap_pkg.sv rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_counter.sv \
                rtl/common/fap_mem_sdp.sv rtl/common/fap_async_fifo.sv rtl/common/fap_clock_div.sv \
                rtl/common/fap_sum_counter.sv \
@@ -20,7 +21,8 @@ HOST_CLOCKS_fap_mdio          := clk:52
 HOST_CLOCKS_fap_trace         := clk:52 hram_clk:133
 HOST_CLOCKS_fap_hyperram      := clk:133
 
-# Primitive wrappers are synthesized only, because their timing is that of the pads and the PLLs
+# Primitive wrappers are synthesized only, because their timing is that of the pads and the PLLs. A unit alone has
+# no pads, so its I/O registers are timed as slice flops.
 HOST_PRIMITIVE := fap_clocks fap_hyperram_io fap_usb_io fap_mdio_io
 HOST_FILE_fap_clocks      := rtl/top/fap_clocks.sv
 HOST_FILE_fap_hyperram_io := rtl/trace/fap_hyperram_io.sv
@@ -48,12 +50,12 @@ $(HOST_BUILD)/synth/%.json: $$(HOST_FILE_$$*) $(HOST_COMMON)
 	mkdir -p $(HOST_BUILD)/synth
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps flow/lint.vlt -y sim/ecp5 $(HOST_COMMON) $(HOST_FILE_$*) --top-module $*
 	yosys -q -l $(HOST_BUILD)/synth/$*.log -p "read_slang -v $(ECP5_CELLS) -v flow/ecp5_io_cells.v $(HOST_COMMON) $(HOST_FILE_$*) --top $*; \
-	  synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(HOST_BUILD)/synth/$*.stat stat"
+	  synth_ecp5 -nowidelut -top $*; attrmap -remove syn_useioff; write_json $@; tee -q -o $(HOST_BUILD)/synth/$*.stat stat"
 
 # nextpnr fails without --timing-allow-fail when a clock misses its target, which fails the target
 $(HOST_BUILD)/ooc/%.log: $(HOST_BUILD)/synth/%.json
 	mkdir -p $(HOST_BUILD)/ooc
 	for clock in $(HOST_CLOCKS_$*); do echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})"; done > $(HOST_BUILD)/ooc/$*.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(HOST_SEED) \
 	  --json $< --pre-pack $(HOST_BUILD)/ooc/$*.py --report $(HOST_BUILD)/ooc/$*.json --log $@.partial > /dev/null
 	mv $@.partial $@

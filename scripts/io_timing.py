@@ -114,8 +114,6 @@ def read_interconnect(path):
 # ROUTED FIGURES
 # The last timing summary of a routed nextpnr-ecp5 log, in nanoseconds.
 ROUTED_PATHS = {
-    "usb_in":  ("<async>", "posedge $glbnet$usb_clk$TRELLIS_IO_IN"),
-    "usb_out": ("posedge $glbnet$usb_clk$TRELLIS_IO_IN", "<async>"),
     "hram_out": ("posedge $glbnet$hram_clk", "<async>"),
 }
 
@@ -146,6 +144,43 @@ def read_log(path):
             raise BudgetError(f"missing entry: routed path {key[0]} -> {key[1]} in {path}")
         figures[name] = found[key]
     return figures
+
+
+# HOST BRIDGE ALONE
+# nextpnr times a falling-edge register in a pad cell as if it were clocked on the rising edge, so the routed
+# design never checks the half clock from the USB input registers to the bridge logic. The bridge routed alone
+# has those registers in slices and reports the path on its own.
+HALF_CYCLE_REPORT = "Info: Critical path report for clock 'usb_clk' (negedge -> posedge):"
+PATH_TOTAL = re.compile(r"^Info:\s+\S+\s+([0-9.]+)\s+([0-9.]+) ")
+
+
+def read_host_ooc(path):
+    try:
+        lines = path.read_text(errors="replace").splitlines()
+    except OSError as error:
+        raise BudgetError(f"cannot read {path}: {error}")
+    if not any("Program finished normally" in line for line in lines):
+        raise BudgetError(f"{path} is not the log of a finished run")
+
+    # The last report of the run is the routed one.
+    total = None
+    inside = False
+    for line in lines:
+        if line.startswith("Info: Critical path report"):
+            inside = line.strip() == HALF_CYCLE_REPORT
+            if inside:
+                total = None
+            continue
+        if inside and re.match(r"^Info:\s+(clk-to-q|routing|logic|setup)\s", line):
+            match = PATH_TOTAL.match(line)
+            if not match:
+                raise BudgetError(f"unparsed line in {path}: {line}")
+            total = float(match.group(2))
+        elif inside and re.match(r"^Info: [0-9.]+ ns logic, [0-9.]+ ns routing", line):
+            inside = False
+    if total is None:
+        raise BudgetError(f"missing entry: {HALF_CYCLE_REPORT[6:]} in {path}")
+    return total
 
 
 # PROBE ROUTE
@@ -195,6 +230,7 @@ ASSUMED = {
     "hram_flight": 0.15,                  # one way, FPGA to HyperRAM
     "usb_period": 16.667,
     "usb_high_min": 7.5,
+    "usb_low_min": 7.5,
     "usb_tco": (1.0, 7.15),
     "usb_setup": 8.0,
     "usb_hold": 0.0,
@@ -205,13 +241,14 @@ def ns(pair):
     return (pair[0] / 1000.0, pair[1] / 1000.0)
 
 
-def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
+def budgets(cell, routed, probe, half_cycle, insertion=ASSUMED["primary_insertion"], taps=None, taps_off=None):
     assumed = ASSUMED
     rows = []
     built = {"RGMII receive, PHY delay on, as built", "RGMII transmit, PHY delay on, TXC against TXD at the PHY",
              "Trunk receive lane after training", "HyperRAM write, DQ and RWDS at CK",
              "HyperRAM read, 120 taps, model figures", "HyperRAM read, 120 taps, assumed device figures",
-             "USB FIFO input, slice flops, as built", "USB FIFO output, slice flops, as built"}
+             "USB FIFO input, I/O register on the falling edge", "USB FIFO output and enable, I/O registers",
+             "USB input register to the bridge logic, half a clock"}
 
     def row(label, setup, hold):
         return label, setup, hold, label in built
@@ -282,38 +319,36 @@ def budgets(cell, routed, probe, insertion=ASSUMED["primary_insertion"], taps=No
                         early - setup - (assumed["hram_ckd_max"] - 5.0), assumed["hram_ckdi_min"] - late - hold))
 
     # USB FIFO
+    # The inputs are taken on the falling edge, which comes at least one high time after the rising edge and one
+    # low time before the next.
     pad_in = ns(cell["lvcmos33_in"])
     clock = (pad_in[0] + insertion[0], pad_in[1] + insertion[1])
     tco = assumed["usb_tco"]
-    arrival_late = tco[1] + assumed["board_skew"] + pad_in[1] + routed["usb_in"]
-    arrival_early = tco[0] - assumed["board_skew"] + pad_in[0] + probe["pad_to_slice"]
-    slice_setup, slice_hold = ns(cell["slice_setup"])[1], ns(cell["slice_hold"])[1]
-    rows.append(row("USB FIFO input, slice flops, as built",
-                    assumed["usb_period"] + clock[0] - arrival_late - slice_setup,
-                    arrival_early - clock[1] - slice_hold))
     ireg_setup, ireg_hold = ns(cell["ireg_setup"])[1], ns(cell["ireg_hold"])[1]
     register_late = tco[1] + assumed["board_skew"] + pad_in[1]
     register_early = tco[0] - assumed["board_skew"] + pad_in[0]
+    rows.append(row("USB FIFO input, I/O register on the falling edge",
+                    assumed["usb_high_min"] + clock[0] - register_late - ireg_setup,
+                    assumed["usb_low_min"] + register_early - clock[1] - ireg_hold))
     rows.append(row("USB FIFO input, I/O register on the rising edge",
                     assumed["usb_period"] + clock[0] - register_late - ireg_setup,
                     register_early - clock[1] - ireg_hold))
 
-    # The falling edge comes at least one high time after the rising edge and one low time before the next.
-    rows.append(row("USB FIFO input, I/O register on the falling edge",
-                    assumed["usb_high_min"] + clock[0] - register_late - ireg_setup,
-                    assumed["usb_high_min"] + register_early - clock[1] - ireg_hold))
-    oe = ns(cell["lvcmos33_oe"])
+    # OE#, RD#, WR# and data from OREG, the data enable from TSREG, both on the rising edge.
     deadline = assumed["usb_period"] - assumed["usb_setup"]
-    rows.append(row("USB FIFO output, slice flops, as built",
-                    deadline - (clock[1] + routed["usb_out"] + oe[1] + assumed["board_skew"]), None))
-    near = ns(cell["slice_q"])[1] + probe["slice_to_pad"]
-    rows.append(row("USB FIFO output, slice flop at the probe distance",
-                    deadline - (clock[1] + near + ns(cell["lvcmos33_out"])[1] + assumed["board_skew"]), None))
-    oreg = ns(cell["oreg_q"])
-    out = ns(cell["lvcmos33_out"])
-    rows.append(row("USB FIFO output, I/O register",
-                    deadline - (clock[1] + oreg[1] + out[1] + assumed["board_skew"]),
-                    clock[0] + oreg[0] + out[0] - assumed["board_skew"] - assumed["usb_hold"]))
+    oreg, tsreg = ns(cell["oreg_q"]), ns(cell["tsreg_q"])
+    out, enable = ns(cell["lvcmos33_out"]), ns(cell["lvcmos33_oe"])
+    latest = max(oreg[1] + out[1], tsreg[1] + enable[1])
+    earliest = min(oreg[0] + out[0], tsreg[0] + enable[0])
+    rows.append(row("USB FIFO output and enable, I/O registers",
+                    deadline - (clock[1] + latest + assumed["board_skew"]),
+                    clock[0] + earliest - assumed["board_skew"] - assumed["usb_hold"]))
+
+    # The path of the bridge alone starts in a slice next to its logic. In the device the register sits in the
+    # pad cell, one pad-to-slice route further away.
+    path = half_cycle + probe["pad_to_slice"]
+    rows.append(row("USB input register to the bridge logic, half a clock",
+                    assumed["usb_low_min"] - assumed["primary_skew"] - path, None))
     return rows
 
 
@@ -323,6 +358,8 @@ def main():
     parser.add_argument("--interconnect", type=pathlib.Path, default=DATABASE / "interconnect.json")
     parser.add_argument("--log", type=pathlib.Path, help="routed nextpnr-ecp5 log for the USB FIFO paths")
     parser.add_argument("--probe", type=pathlib.Path, help="arc delays of the probe route (make io-probe)")
+    parser.add_argument("--host-ooc", type=pathlib.Path,
+                        help="log of the host bridge routed alone (make ooc-host) for the half-clock USB path")
     parser.add_argument("--strict", action="store_true", help="fail while a window of the design as built is open")
     args = parser.parse_args()
 
@@ -331,8 +368,9 @@ def main():
         wire_count, clock_classes = read_interconnect(args.interconnect)
         routed = read_log(args.log) if args.log else None
         probe = read_probe(args.probe) if args.probe else None
-        if (routed is None) != (probe is None):
-            raise BudgetError("the margins need both --log and --probe")
+        half_cycle = read_host_ooc(args.host_ooc) if args.host_ooc else None
+        if (routed is None) != (probe is None) or (routed is None) != (half_cycle is None):
+            raise BudgetError("the margins need --log, --probe and --host-ooc together")
     except BudgetError as error:
         print(f"io timing: {error}")
         return 1
@@ -356,11 +394,12 @@ def main():
     print(f"routed paths of {args.log} (ns)")
     for name, (source, sink) in ROUTED_PATHS.items():
         print(f"  {source} -> {sink}: {routed[name]:.2f}")
+    print(f"USB half-clock path of {args.host_ooc}: {half_cycle:.2f} ns")
 
     print("margins (ns) with the assumed figures")
     failing = 0
     as_built = 0
-    for label, setup, hold, built in budgets(cell, routed, probe):
+    for label, setup, hold, built in budgets(cell, routed, probe, half_cycle):
         closes = setup >= 0 and (hold is None or hold >= 0)
         as_built += built
         failing += built and not closes
@@ -375,7 +414,8 @@ def main():
     for index in range(4):
         closing = []
         for insertion in sweep:
-            label, setup, hold, _ = budgets(cell, routed, probe, (insertion, insertion), taps=85, taps_off=13)[index]
+            label, setup, hold, _ = budgets(cell, routed, probe, half_cycle, (insertion, insertion), taps=85,
+                                            taps_off=13)[index]
             if setup >= 0 and hold >= 0:
                 closing.append(insertion)
         span = f"{closing[0]:.2f} to {closing[-1]:.2f}" if closing else "nowhere"

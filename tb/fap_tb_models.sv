@@ -422,6 +422,9 @@ module fap_tb_models;
     .rd_n(bridge_rd_n), .wr_n(bridge_wr_n), .oe_n(bridge_oe_n), .siwu_n(1'b1)
   );
 
+  // The bridge below samples on the rising edge, so it needs the FIFO clock with no insertion.
+  initial u_usb.clock_insertion = 0.0;
+
   function automatic int request_length(input logic [7:0] code);
     case (code)
       8'h52: return 3;

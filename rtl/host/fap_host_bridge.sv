@@ -2,12 +2,12 @@
 module fap_host_bridge #(
   parameter int REQUEST_TIMEOUT = 32768    // USB clocks without a byte before a partial request is dropped
 ) (
-  // FT232H synchronous FIFO, USB domain
+  // FT232H synchronous FIFO, USB domain, straight from and to the pad buffers
   input  logic        usb_clk,
   input  logic        usb_rst_n,
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
-  output logic        usb_data_oe,
+  output logic [7:0]  usb_data_tristate,   // one per pad, high while the FIFO drives the bus
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
   output logic        usb_rd_n,
@@ -71,21 +71,46 @@ module fap_host_bridge #(
     .rd_data(response_out), .rd_flush(response_near_flush)
   );
 
+  // USB SIDE: I/O REGISTERS
+  // RXF#, TXE# and read data are taken in the pad cells on the falling edge, inside the window that the FIFO
+  // holds them stable, and the logic reads them at the next rising edge. That leaves half a clock for the
+  // paths below, but keeps the handshake of a design that samples the pins at the rising edge.
+  logic [7:0] data_fall;
+  logic       rxf_n_fall, txe_n_fall;
+
+  (* syn_useioff *)
+  always_ff @(negedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      data_fall  <= '0;
+      rxf_n_fall <= 1'b1;
+      txe_n_fall <= 1'b1;
+    end else begin
+      data_fall  <= usb_data_in;
+      rxf_n_fall <= usb_rxf_n;
+      txe_n_fall <= usb_txe_n;
+    end
+  end
+
   // USB SIDE: RECEIVE
   typedef enum logic [2:0] {RECEIVE, DISPATCH, AWAIT, SEND, FINISH} usb_state_e;
 
-  usb_state_e  usb_state;
-  logic [7:0]  opcode;
-  logic [47:0] arguments;
-  logic [2:0]  needed;               // argument bytes still to read
+  usb_state_e  usb_state, usb_state_next;
+  logic [7:0]  opcode, opcode_next;
+  logic [47:0] arguments, arguments_next;
+  logic [2:0]  needed, needed_next;    // argument bytes still to read
   logic        byte_taken;
   logic        command_done;
-  logic [$clog2(REQUEST_TIMEOUT)-1:0] silent_clocks;
+  logic [$clog2(REQUEST_TIMEOUT)-1:0] silent_clocks, silent_clocks_next;
   logic        request_expired;
-  logic [1:0]  expired_stretch;
-  logic        expired_level;           // high for four USB clocks, so the core clock samples it
+  logic [1:0]  expired_stretch, expired_stretch_next;
+  logic        expired_level, expired_level_next;   // high for four USB clocks, so the core clock samples it
 
-  assign byte_taken      = (usb_state == RECEIVE) && !usb_rd_n && !usb_rxf_n;
+  // Strobes and the data byte as the pads show them. Each has a twin in a pad cell, and both carry keep so
+  // that synthesis does not merge them, because a flop in a pad cell cannot feed the fabric.
+  logic        rd_n, oe_n, wr_n, data_oe;
+  logic        rd_n_next, oe_n_next, wr_n_next, data_oe_next, siwu_n_next;
+
+  assign byte_taken      = (usb_state == RECEIVE) && !rd_n && !rxf_n_fall;
   assign request_expired = (usb_state == RECEIVE) && (needed != 0) && !byte_taken &&
                            (silent_clocks == $bits(silent_clocks)'(REQUEST_TIMEOUT - 1));
 
@@ -95,7 +120,7 @@ module fap_host_bridge #(
 
   always_comb begin
     if (needed == 0)
-      command_done = !known(usb_data_in);
+      command_done = !known(data_fall);
     else
       command_done = (needed == 3'd1);
   end
@@ -103,16 +128,16 @@ module fap_host_bridge #(
   // USB SIDE: RESPONSE
   // The USB side knows the shape of every response, so it completes one on its own when the core
   // side is reset in the middle of it, and the host never loses its place in the byte stream.
-  logic [63:0] send_bytes;
-  logic [3:0]  send_count;
-  logic [15:0] records_left;
-  logic        status_pending;
-  logic        core_lost;
+  logic [63:0] send_bytes, send_bytes_next;
+  logic [3:0]  send_count, send_count_next;
+  logic [15:0] records_left, records_left_next;
+  logic        status_pending, status_pending_next;
+  logic        core_lost, core_lost_next;
   logic        send_taken;
   logic [63:0] item;
   logic [3:0]  item_bytes;
 
-  assign send_taken = (usb_state == SEND) && !usb_wr_n && !usb_txe_n;
+  assign send_taken = (usb_state == SEND) && !wr_n && !txe_n_fall;
 
   logic [63:0] received;
 
@@ -134,134 +159,202 @@ module fap_host_bridge #(
 
   assign response_pop = (usb_state == AWAIT) && response_valid && !core_lost;
 
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) begin
-      usb_state      <= RECEIVE;
-      usb_rd_n       <= 1'b1;
-      usb_oe_n       <= 1'b1;
-      usb_wr_n       <= 1'b1;
-      usb_siwu_n     <= 1'b1;
-      usb_data_oe    <= 1'b0;
-      opcode         <= '0;
-      arguments      <= '0;
-      needed         <= '0;
-      send_bytes     <= '0;
-      send_count     <= '0;
-      records_left   <= '0;
-      status_pending <= 1'b0;
-      core_lost      <= 1'b0;
-      silent_clocks  <= '0;
-      expired_stretch <= '0;
-      expired_level  <= 1'b0;
-    end else begin
-      usb_siwu_n <= 1'b1;
+  // USB SIDE: NEXT STATE
+  always_comb begin
+    usb_state_next       = usb_state;
+    rd_n_next            = rd_n;
+    oe_n_next            = oe_n;
+    wr_n_next            = wr_n;
+    siwu_n_next          = 1'b1;
+    data_oe_next         = data_oe;
+    opcode_next          = opcode;
+    arguments_next       = arguments;
+    needed_next          = needed;
+    send_bytes_next      = send_bytes;
+    send_count_next      = send_count;
+    records_left_next    = records_left;
+    status_pending_next  = status_pending;
+    core_lost_next       = core_lost;
+    silent_clocks_next   = silent_clocks;
+    expired_stretch_next = expired_stretch;
+    expired_level_next   = expired_level;
 
-      if (request_expired) begin
-        expired_level   <= 1'b1;
-        expired_stretch <= 2'd3;
-      end else if (expired_stretch != 0) begin
-        expired_stretch <= expired_stretch - 1'b1;
-      end else begin
-        expired_level <= 1'b0;
+    if (request_expired) begin
+      expired_level_next   = 1'b1;
+      expired_stretch_next = 2'd3;
+    end else if (expired_stretch != 0) begin
+      expired_stretch_next = expired_stretch - 1'b1;
+    end else begin
+      expired_level_next = 1'b0;
+    end
+
+    case (usb_state)
+      // OE_N falls a cycle ahead of RD_N, and a byte counts on an edge with RD_N and RXF_N both low.
+      // Both stay low until the command is complete, so a FIFO that empties for a while loses nothing.
+      // A partial request that waits REQUEST_TIMEOUT clocks for its next byte is dropped, and the next byte
+      // is read as a code byte.
+      RECEIVE: begin
+        if (byte_taken || needed == 0) silent_clocks_next = '0;
+        else                           silent_clocks_next = silent_clocks + 1'b1;
+
+        if (byte_taken) begin
+          if (needed == 0) begin
+            opcode_next = data_fall;
+            needed_next = (data_fall == OP_WRITE) ? 3'd6 : (data_fall == OP_READ) ? 3'd2 :
+                          (data_fall == OP_TRACE) ? 3'd5 : 3'd0;
+          end else begin
+            arguments_next = {arguments[39:0], data_fall};
+            needed_next    = needed - 1'b1;
+          end
+        end
+
+        if (request_expired) begin
+          needed_next = '0;
+          rd_n_next   = 1'b1;
+          oe_n_next   = 1'b1;
+        end else if (byte_taken && command_done) begin
+          rd_n_next      = 1'b1;
+          oe_n_next      = 1'b1;
+          usb_state_next = DISPATCH;
+        end else if (data_oe) begin
+          rd_n_next = 1'b1;
+          oe_n_next = 1'b1;
+        end else if (oe_n) begin
+          oe_n_next = rxf_n_fall;
+        end else begin
+          rd_n_next = 1'b0;
+        end
+        status_pending_next = 1'b1;
+        core_lost_next      = 1'b0;
       end
 
-      case (usb_state)
-        // OE_N falls a cycle ahead of RD_N, and a byte counts on an edge with RD_N and RXF_N both low.
-        // Both stay low until the command is complete, so a FIFO that empties for a while loses nothing.
-        // A partial request that waits REQUEST_TIMEOUT clocks for its next byte is dropped, and the next byte
-        // is read as a code byte.
-        RECEIVE: begin
-          if (byte_taken || needed == 0) silent_clocks <= '0;
-          else                           silent_clocks <= silent_clocks + 1'b1;
+      DISPATCH: begin
+        if (!known(opcode)) begin
+          send_bytes_next     = {56'h0, STATUS_UNKNOWN};
+          send_count_next     = 4'd1;
+          status_pending_next = 1'b0;
+          records_left_next   = '0;
+          usb_state_next      = SEND;
+        end else if (command_ready) begin
+          records_left_next = (opcode == OP_TRACE) ? arguments[15:0] : 16'h0;
+          usb_state_next    = AWAIT;
+        end
+      end
 
-          if (byte_taken) begin
-            if (needed == 0) begin
-              opcode <= usb_data_in;
-              needed <= (usb_data_in == OP_WRITE) ? 3'd6 : (usb_data_in == OP_READ) ? 3'd2 :
-                        (usb_data_in == OP_TRACE) ? 3'd5 : 3'd0;
-            end else begin
-              arguments <= {arguments[39:0], usb_data_in};
-              needed    <= needed - 1'b1;
-            end
-          end
-
-          if (request_expired) begin
-            needed   <= '0;
-            usb_rd_n <= 1'b1;
-            usb_oe_n <= 1'b1;
-          end else if (byte_taken && command_done) begin
-            usb_rd_n  <= 1'b1;
-            usb_oe_n  <= 1'b1;
-            usb_state <= DISPATCH;
-          end else if (usb_data_oe) begin
-            usb_rd_n <= 1'b1;
-            usb_oe_n <= 1'b1;
-          end else if (usb_oe_n) begin
-            usb_oe_n <= usb_rxf_n;
+      AWAIT: begin
+        if (response_near_flush) core_lost_next = 1'b1;
+        if (response_valid || core_lost) begin
+          send_bytes_next = item;
+          send_count_next = item_bytes;
+          usb_state_next  = SEND;
+          if (status_pending) begin
+            status_pending_next = 1'b0;
+            if (item[7:0] != STATUS_OK) records_left_next = '0;
           end else begin
-            usb_rd_n <= 1'b0;
-          end
-          status_pending <= 1'b1;
-          core_lost      <= 1'b0;
-        end
-
-        DISPATCH: begin
-          if (!known(opcode)) begin
-            send_bytes     <= {56'h0, STATUS_UNKNOWN};
-            send_count     <= 4'd1;
-            status_pending <= 1'b0;
-            records_left   <= '0;
-            usb_state      <= SEND;
-          end else if (command_ready) begin
-            records_left <= (opcode == OP_TRACE) ? arguments[15:0] : 16'h0;
-            usb_state    <= AWAIT;
+            records_left_next = records_left - 1'b1;
           end
         end
+      end
 
-        AWAIT: begin
-          if (response_near_flush) core_lost <= 1'b1;
-          if (response_valid || core_lost) begin
-            send_bytes <= item;
-            send_count <= item_bytes;
-            usb_state  <= SEND;
-            if (status_pending) begin
-              status_pending <= 1'b0;
-              if (item[7:0] != STATUS_OK) records_left <= '0;
-            end else begin
-              records_left <= records_left - 1'b1;
-            end
+      // WR_N stays low while a byte waits, and the byte counts on an edge with TXE_N low.
+      SEND: begin
+        if (response_near_flush) core_lost_next = 1'b1;
+        data_oe_next = 1'b1;
+        if (send_taken) begin
+          send_bytes_next = send_bytes >> 8;
+          send_count_next = send_count - 1'b1;
+          if (send_count == 4'd1) begin
+            wr_n_next = 1'b1;
+            if (records_left != 0) usb_state_next = AWAIT;
+            else                   usb_state_next = FINISH;
           end
+        end else begin
+          wr_n_next = 1'b0;
         end
+      end
 
-        // WR_N stays low while a byte waits, and the byte counts on an edge with TXE_N low.
-        SEND: begin
-          if (response_near_flush) core_lost <= 1'b1;
-          usb_data_oe <= 1'b1;
-          if (send_taken) begin
-            send_bytes <= send_bytes >> 8;
-            send_count <= send_count - 1'b1;
-            if (send_count == 4'd1) begin
-              usb_wr_n  <= 1'b1;
-              if (records_left != 0) usb_state <= AWAIT;
-              else                   usb_state <= FINISH;
-            end
-          end else begin
-            usb_wr_n <= 1'b0;
-          end
-        end
+      FINISH: begin
+        data_oe_next   = 1'b0;
+        siwu_n_next    = 1'b0;
+        usb_state_next = RECEIVE;
+      end
 
-        FINISH: begin
-          usb_data_oe <= 1'b0;
-          usb_siwu_n  <= 1'b0;
-          usb_state   <= RECEIVE;
-        end
+      default: usb_state_next = RECEIVE;
+    endcase
+  end
 
-        default: usb_state <= RECEIVE;
-      endcase
+  // USB SIDE: REGISTERS
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      usb_state       <= RECEIVE;
+      opcode          <= '0;
+      arguments       <= '0;
+      needed          <= '0;
+      send_count      <= '0;
+      records_left    <= '0;
+      status_pending  <= 1'b0;
+      core_lost       <= 1'b0;
+      silent_clocks   <= '0;
+      expired_stretch <= '0;
+      expired_level   <= 1'b0;
+    end else begin
+      usb_state       <= usb_state_next;
+      opcode          <= opcode_next;
+      arguments       <= arguments_next;
+      needed          <= needed_next;
+      send_count      <= send_count_next;
+      records_left    <= records_left_next;
+      status_pending  <= status_pending_next;
+      core_lost       <= core_lost_next;
+      silent_clocks   <= silent_clocks_next;
+      expired_stretch <= expired_stretch_next;
+      expired_level   <= expired_level_next;
     end
   end
 
-  assign usb_data_out = send_bytes[7:0];
+  (* keep *)
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      rd_n       <= 1'b1;
+      oe_n       <= 1'b1;
+      wr_n       <= 1'b1;
+      data_oe    <= 1'b0;
+      send_bytes <= '0;
+    end else begin
+      rd_n       <= rd_n_next;
+      oe_n       <= oe_n_next;
+      wr_n       <= wr_n_next;
+      data_oe    <= data_oe_next;
+      send_bytes <= send_bytes_next;
+    end
+  end
+
+  // Pad cells, rising edge
+  (* syn_useioff, keep *)
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      usb_rd_n     <= 1'b1;
+      usb_oe_n     <= 1'b1;
+      usb_wr_n     <= 1'b1;
+      usb_siwu_n   <= 1'b1;
+      usb_data_out <= '0;
+    end else begin
+      usb_rd_n     <= rd_n_next;
+      usb_oe_n     <= oe_n_next;
+      usb_wr_n     <= wr_n_next;
+      usb_siwu_n   <= siwu_n_next;
+      usb_data_out <= send_bytes_next[7:0];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_tristate
+    (* syn_useioff, keep *)
+    always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+      if (!usb_rst_n) usb_data_tristate[i] <= 1'b1;
+      else            usb_data_tristate[i] <= !data_oe_next;
+    end
+  end
+
   assign command_push = (usb_state == DISPATCH) && known(opcode) && command_ready;
 
   always_comb begin

@@ -1,13 +1,15 @@
-// Bidirectional data pads of the USB FIFO.
+// Pad buffers of the USB FIFO data bus.
 module fap_usb_io (
   input  logic [7:0] data_out,
-  input  logic       data_oe,
+  input  logic [7:0] data_tristate,
   output logic [7:0] data_in,
   inout  wire  [7:0] usb_data
 );
 
-  // Synthesis maps the three-state driver onto the pad buffer.
-  assign usb_data = data_oe ? data_out : 8'bz;
-  assign data_in  = usb_data;
+  // The three-state control enters each buffer unchanged, since an inverter in front of T keeps the
+  // enable register out of the pad cell.
+  for (genvar i = 0; i < 8; i++) begin : g_pad
+    BB u_pad (.I(data_out[i]), .T(data_tristate[i]), .O(data_in[i]), .B(usb_data[i]));
+  end
 
 endmodule

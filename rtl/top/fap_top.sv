@@ -136,17 +136,16 @@ module fap_top
       unit_in_reset[UNIT_RGMII + port] = domain_in_reset[2 + port];
   end
 
-  logic [7:0] usb_data_in, usb_data_out;
-  logic       usb_data_oe;
+  logic [7:0] usb_data_in, usb_data_out, usb_data_tristate;
   logic        trace_read_req, trace_read_ready, trace_read_ack, trace_read_error, trace_read_valid;
   logic [19:0] trace_read_start;
   logic [15:0] trace_read_count;
   logic [63:0] trace_read_record;
 
-  fap_usb_io u_usb_io (.data_out(usb_data_out), .data_oe(usb_data_oe), .data_in(usb_data_in), .usb_data);
+  fap_usb_io u_usb_io (.data_out(usb_data_out), .data_tristate(usb_data_tristate), .data_in(usb_data_in), .usb_data);
 
   fap_host_bridge u_host_bridge (
-    .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_oe,
+    .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_tristate,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .clk(core_clk), .rst_n(core_rst_n),
     .host_req, .host_write, .host_addr, .host_wdata, .host_timeout, .host_ack, .host_error, .host_rdata,

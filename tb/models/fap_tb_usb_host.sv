@@ -20,12 +20,17 @@ module fap_tb_usb_host #(
 
   // CONFIGURATION
   logic [63:0] random_state = 64'd3;
-  real ppm        = 30.0;
-  real tco        = 5.0;        // CLKOUT to RXF#, TXE# and data, at most 7.15 ns
-  real rx_stall   = 0.0;        // chance per cycle that RXF# stays high although bytes wait
-  real tx_stall   = 0.0;        // chance per cycle that TXE# goes high
-  real timeout_ns = 2000000.0;  // for one answer
-  bit  clock_run  = 1'b1;
+  real ppm             = 30.0;
+  real tco             = 7.15;   // CLKOUT to RXF#, TXE# and read data valid, 1.0 to 7.15 ns
+  real clock_insertion = 3.0;    // CLKOUT to the clock of the device's registers
+  real rx_stall        = 0.0;    // chance per cycle that RXF# stays high although bytes wait
+  real tx_stall        = 0.0;    // chance per cycle that TXE# goes high
+  real timeout_ns      = 2000000.0;  // for one answer
+  bit  clock_run       = 1'b1;
+
+  localparam real TCO_MIN   = 1.0;   // outputs hold this long after CLKOUT rises
+  localparam real TCO_MAX   = 7.15;
+  localparam real SETUP_MIN = 8.0;   // OE#, RD#, WR# and write data before CLKOUT rises
 
   // FIFO CONTENT
   logic [7:0] to_device[$];
@@ -41,22 +46,39 @@ module fap_tb_usb_host #(
   endfunction
 
   // CLOCK
+  // The FIFO works on its own CLKOUT. The device sees that edge clock_insertion later, which stands for the
+  // board, the pad and the primary network.
+  logic fifo_clk;
+
   initial begin
     real half, edge_time;
-    usb_clk = 1'b0;
+    fifo_clk = 1'b0;
     wait (configured);
+    if (tco < TCO_MIN || tco > TCO_MAX)
+      fail($sformatf("%s: clock to output %0.2f ns outside %0.2f to %0.2f ns", name(), tco, TCO_MIN, TCO_MAX));
+    if (clock_insertion < 0.0 || clock_insertion > 7.0)
+      fail($sformatf("%s: clock insertion %0.2f ns outside 0 to 7 ns", name(), clock_insertion));
     half = 500.0 / (60.0 * (1.0 + ppm * 1.0e-6));
     edge_time = $realtime + half;
     forever begin
       if (!clock_run) begin
-        usb_clk = 1'b0;
+        fifo_clk = 1'b0;
         wait (clock_run);
         edge_time = $realtime + half;
       end
       #(edge_time - $realtime);
-      usb_clk = ~usb_clk;
+      fifo_clk = ~fifo_clk;
       edge_time = edge_time + half;
     end
+  end
+
+  initial usb_clk = 1'b0;
+
+  always @(fifo_clk) begin
+    logic level;
+    level = fifo_clk;
+    if (clock_insertion > 0.0) #(clock_insertion);
+    usb_clk = level;
   end
 
   // FIFO SIDE
@@ -71,13 +93,42 @@ module fap_tb_usb_host #(
     txe_n = 1'b1;
   end
 
-  always @(posedge usb_clk) begin
+  // Time of the last change of every input that the FIFO samples
+  real rd_changed = 0.0, wr_changed = 0.0, oe_changed = 0.0, data_changed = 0.0;
+
+  always @(rd_n) rd_changed = $realtime;
+  always @(wr_n) wr_changed = $realtime;
+  always @(oe_n) oe_changed = $realtime;
+  always @(usb_data) if (!data_oe) data_changed = $realtime;
+
+  // A change in the same time step as the edge counts as after it, which the hold time of 0 ns allows.
+  function automatic void check_setup(input string signal, input real changed);
+    real lead;
+    lead = $realtime - changed;
+    if (armed && lead > 0.0 && lead < SETUP_MIN)
+      fail($sformatf("%s: %s changed %0.2f ns before CLKOUT, setup is %0.1f ns", name(), signal, lead, SETUP_MIN));
+  endfunction
+
+  function automatic logic [7:0] noise();
     logic [63:0] next;
+    next = random_next(random_state);
+    random_state = next;
+    return next[39:32];
+  endfunction
+
+  always @(posedge fifo_clk) begin
+    logic [63:0] next;
+    logic [7:0] garbage;
     logic rd_active, wr_active, oe_active;
     if (rd_n === 1'b1 && wr_n === 1'b1 && oe_n === 1'b1) armed = 1'b1;
     rd_active = armed && rd_n === 1'b0;
     wr_active = armed && wr_n === 1'b0;
     oe_active = armed && oe_n === 1'b0;
+
+    check_setup("OE#", oe_changed);
+    check_setup("RD#", rd_changed);
+    check_setup("WR#", wr_changed);
+    if (wr_active) check_setup("write data", data_changed);
 
     if (rd_active && !oe_was_low) fail($sformatf("%s: RD# low without OE# low in the cycle before", name()));
     if (wr_active && oe_active) fail($sformatf("%s: WR# and OE# low together", name()));
@@ -98,14 +149,26 @@ module fap_tb_usb_host #(
     next = random_next(random_state);
     random_state = next;
     tx_hold = random_unit(next) < tx_stall;
-    #(tco);
+
+    // Between the hold and the clock to output the outputs carry noise, so a device that samples them there
+    // takes a wrong byte or a wrong flag.
+    #(TCO_MIN);
+    garbage = noise();
+    rxf_n = garbage[0];
+    txe_n = garbage[1];
+    data_out = noise();
+    #(tco - TCO_MIN);
     rxf_n = to_device.size() == 0 || rx_hold;
     txe_n = tx_hold;
-    if (to_device.size() != 0) data_out = to_device[0];
+    data_out = (oe_active && to_device.size() != 0) ? to_device[0] : noise();
   end
 
-  // The FIFO drives the bus while OE# is low, whether or not RD# is low.
-  always @(oe_n) data_oe = armed && oe_n === 1'b0;
+  // The FIFO lets go of the bus as soon as OE# rises, and drives it with noise from OE# falling until the
+  // clock to output after the edge that sees OE# low.
+  always @(oe_n) begin
+    data_oe = armed && oe_n === 1'b0;
+    if (data_oe) data_out = noise();
+  end
 
   // HOST SIDE
   // Requests and answers pass through module queues rather than task arguments, which keeps the model usable in
