@@ -346,8 +346,8 @@ of a design that samples the pins at the rising edge, and the logic behind the i
      - 0.378, 0.285 ns; 1.109 ns
      - database
    * - Input register to the bridge logic, bridge routed alone at 80 MHz
-     - 4.49 ns
-     - ``make ooc-host``, seed 1
+     - 4.49 ns, 5.04 ns
+     - ``make ooc-host``, seeds 1 and 2
    * - Route from a pad cell to a slice
      - 0.782 ns
      - probe route
@@ -373,8 +373,8 @@ of a design that samples the pins at the rising edge, and the logic behind the i
      - 5.37 ns
      - yes
    * - Input register to the bridge logic, half a clock, as built
-     - 2.13 ns
-     - 
+     - 1.58 ns
+     - not applicable
      - yes
 
 An input that the FIFO launches 7.15 ns after its edge reaches the pad register 1.27 ns before the falling edge,
@@ -388,9 +388,11 @@ The half-clock path needs a figure of its own. nextpnr-ecp5 0.11 treats a pad in
 register even when its clock is inverted, so in the routed design it checks the path from that register against a
 full clock. We route the host bridge alone, where the same registers sit in slices and the path is checked against
 half a clock. The longest one, from a data input register through five LUTs to the request state, takes 4.49 ns
-(``make ooc-host``, seed 1). In the device the register sits in the pad cell, one pad-to-slice route of 0.78 ns
-further away, so the path takes about 5.27 ns of the 7.5 ns low time less 0.1 ns of clock skew. This figure is an
-estimate built from two runs and is not checked by a tool on the routed design.
+on seed 1 and 5.04 ns on seed 2 (``make ooc-host``). In the device the register sits in the pad cell, one
+pad-to-slice route of 0.78 ns further away, so the path takes at most about 5.82 ns of the 7.5 ns low time less
+0.1 ns of clock skew, which leaves 1.58 ns (2.13 ns on seed 1, the figure that ``make io-timing`` prints with the
+log of ``make ooc-host``). This margin is an estimate built from two runs and is not checked by a tool on the routed
+design.
 
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below
 come from the routed log of commit accb55e, seed 1, and from this note.
