@@ -20,7 +20,8 @@ and a design routed alone whose hold violation the flow must report), the CI cas
 and r9, with the model self-test and the reference-model unit tests), the benches of units alone (RGMII bridge
 against a stalling core clock, HyperRAM burst lengths, destination table with a lookup in every cycle, client port
 drop strobe, trace record merge), the trunk dump comparison on its good and bad dumps, synthesis of the whole design
-with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only`, and the planted faults of `tests/mutants.csv`,
+with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check that every USB FIFO pin sits in a
+pad register, and the planted faults of `tests/mutants.csv`,
 side by side, each of which a check must catch. CI runs it through `.ci/run`, which installs the Debian packages it
 needs; yosys with read_slang, nextpnr-ecp5, Verilator and Icarus come with the machine image. A run from a clean
 clone with an empty HOME took 11.0 minutes on this machine while other jobs shared it (commit c641df0).
@@ -89,7 +90,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Timing of the routed design, hold | no violation reported, coverage limited | nextpnr reports 0 hold violations on every seed; what its check covers is in the known issues | runs/21 |
 | Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 164.55 and 154.32 on the USB clock, MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
-| I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
+| I/O timing budgets | written, two windows open | RGMII transmit, trunk LVDS, HyperRAM write and the USB FIFO close (USB worst 0.83 ns with pad registers); RGMII receive and HyperRAM read do not (known issues) | runs/14, runs/22 |
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
@@ -109,9 +110,12 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   the primary network delays RXC on top of the PHY's 2 ns; the PHY's receive delay must be turned off (the MDIO
   master can now do it) and each data input needs a DELAYF of about 13 taps. HyperRAM reads have no window against CK
   from datasheet figures, and the 120-tap input delay has no hold margin even against the testbench model; capture on
-  RWDS or a delay calibration is needed. The USB FIFO misses in both directions (output setup by 4.17 ns) because its
-  pins use no I/O registers. The primary clock insertion (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB
-  figure are assumed (I/O timing budgets).
+  RWDS or a delay calibration is needed. The USB FIFO now closes with its pins in pad registers (worst margin 0.83 ns,
+  the data enable), but the half clock from its falling-edge input registers to the bridge logic is an estimate from
+  the bridge routed alone (1.58 ns left on the worse of two seeds), because nextpnr-ecp5 0.11 times a pad register
+  with an inverted clock as a rising-edge register and so checks that path against a full clock in the routed
+  design. The primary clock insertion (1.5 to 3.0 ns) and every PHY, cable, HyperRAM and USB figure are assumed
+  (I/O timing budgets).
 - The design is 66,728 LUTs after packing against the 44,600 planned (runs/21). Above plan: the trunk receive unit
   (about 11,900 LUT-equivalents against 5,000, mostly the eight client transmitters, the FCS over 256 bits and the ECC
   corrector and encoder), the queue manager (7,166 against 2,500, of which the check codes and rebuild took about
