@@ -73,8 +73,9 @@ module fap_host_bridge #(
 
   // USB SIDE: I/O REGISTERS
   // RXF#, TXE# and read data are taken in the pad cells on the falling edge, inside the window that the FIFO
-  // holds them stable, and the logic reads them at the next rising edge. That leaves half a clock for the
-  // paths below, but keeps the handshake of a design that samples the pins at the rising edge.
+  // holds them stable, and the logic reads them at the next rising edge. That keeps the handshake of a design
+  // that samples the pins at the rising edge but leaves half a clock for the paths below. nextpnr times these
+  // pad registers as rising-edge ones, so only the bridge routed alone checks that half clock.
   logic [7:0] data_fall;
   logic       rxf_n_fall, txe_n_fall;
 

@@ -1,0 +1,53 @@
+# Run 22: USB FIFO pins in pad registers
+
+## Cause
+
+The I/O timing budgets of run 14 showed the USB FIFO open in both directions. The inputs went from their pad
+buffers into fabric logic and the outputs came from slice flops, so an output missed the FIFO's 8 ns setup by
+4.17 ns and an input launched late in the cycle missed by 0.19 ns of setup and 1.68 ns of hold.
+
+## Fix
+
+Every USB pin now has its register in the pad cell. nextpnr-ecp5 0.11 packs a `TRELLIS_FF` that carries the
+`syn_useioff` attribute into the IOLOGIC of the pad it feeds or is fed by, and fails the run when it cannot. Three
+things had to be right for all 14 pins to pack:
+
+- The register's clock enable, reset and clock must match every other register of the same pad cell, so the
+  falling-edge input registers have the same asynchronous reset as the output registers.
+- The data enable must reach the pad's T input with no inverter. A three-state `assign` makes synthesis put a LUT
+  in front of T, so the pads are `BB` cells driven by one enable register per pin.
+- Synthesis merges registers with the same input. A pad register and its fabric twin both carry `keep`, because a
+  pad register cannot feed the fabric.
+
+The bridge reads the falling-edge input registers at the next rising edge and computes each strobe once as a next
+value, stored in the pad register and in its fabric twin. The handshake is therefore unchanged.
+
+nextpnr-ecp5 0.11 treats a pad input register with an inverted clock as a rising-edge register. In a probe design
+whose longest path starts at such a register, the routed log reported it under `(posedge -> posedge)` with a full
+clock to spare, so the routed design does not check the half clock behind these registers. The bridge routed alone
+keeps them in slices, where the half clock is checked (`make ooc-host`, which now strips the attribute).
+
+## Results
+
+Commit 244f310 unless noted.
+
+| Check | Before (accb55e or 150d7ce) | After |
+|---|---|---|
+| USB input setup, hold | −0.19, −1.68 ns | 1.27, 5.02 ns |
+| USB output setup | −4.17 ns | 0.83 ns (data enable) |
+| Half clock behind the input registers | none | 1.58 ns (seed 2), 2.13 ns (seed 1), estimate |
+| Host bridge alone, usb_clk (80 MHz target) | 154.32 MHz | 111.26 MHz seed 1, 99.23 MHz seed 2 |
+| USB pins in pad registers (`scripts/check_usb_io.py`) | 0 of 14, 40 problems | 14 of 14 |
+
+```
+fap_host_bridge    LUT4   495  FF   393  EBR  0  DPR16X4  29  clk 166.64 MHz (target 52.00)  usb_clk 111.26 MHz (target 80.00)
+Info: Critical path report for clock 'usb_clk' (negedge -> posedge):
+Info:      setup  0.00  4.49 Source usb_rxf_n_TRELLIS_FF_DI_Q_LUT4_D_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.DI
+USB I/O check: 14 pins, every one taken or driven by an I/O register
+```
+
+The "before" column of the pad register check comes from the bridge of 150d7ce packed alone with the same pins
+(a small wrapper, not committed): every input also reached the fabric and no output came from a pad register.
+
+The usb_clk figure of the bridge alone dropped because its critical path is now a half-clock path: 4.49 ns of the
+6.25 ns that 80 MHz gives it.
