@@ -394,6 +394,11 @@ pad-to-slice route of 0.78 ns further away, so the path takes at most about 5.82
 log of ``make ooc-host``). This margin is an estimate built from two runs and is not checked by a tool on the routed
 design.
 
+None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
+figure. The whole design with the pad registers has been packed (all 14 pins in pad cells) but its place and route
+(``make pnr SEED=1``) had not finished when this note was written, so the USB clock of the routed design and the
+paths into the output registers are not yet confirmed on it.
+
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below
 come from the routed log of commit accb55e, seed 1, and from this note.
 

@@ -51,3 +51,25 @@ The "before" column of the pad register check comes from the bridge of 150d7ce p
 
 The usb_clk figure of the bridge alone dropped because its critical path is now a half-clock path: 4.49 ns of the
 6.25 ns that 80 MHz gives it.
+
+## Testbench
+
+The host model now runs the FIFO on its own clock, gives the device that clock 3.0 ns later, launches RXF#, TXE#
+and read data at 7.15 ns with random values from 1.0 ns until then, and fails a run when OE#, RD#, WR# or write data
+change less than 8 ns before its edge. The model self-test keeps its rising-edge bridge at no insertion.
+
+`python3 scripts/run_tb.py run usb_throttle short models late_answer usb_timeout reset_core reset_domains --jobs 2
+--parallel 2` on the build of 244f310 (the RTL of e081ea6 differs only in a comment):
+
+| Case | Result | Wall time |
+|---|---|---|
+| short | pass, USB bytes in and out 1089 and 961 (a), 1088 and 960 (b), none left over | 744 s |
+| models | pass, 223 checks | 49 s |
+| late_answer | pass | 603 s |
+| usb_throttle, first form | fail: board b's requests at 5 µs were reached only at 28.1 µs | 2943 s |
+
+In the first form of usb_throttle both boards' requests were set at 5 µs, but the command file runs host events in
+turn, so board b's could start only after board a's 23 µs of throttled requests and the testbench flagged the late
+start. Every one of the 48 register accesses returned its status and value, all 96 trace records were read, and
+no answer byte was left over at either host (USB a 1236 in, 1545 out; b 1236 in, 1305 out). The case now starts
+board b's requests at 80 µs and waits 150 µs instead of 1,100 µs for the trace flush, which takes 41 µs.
