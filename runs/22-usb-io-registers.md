@@ -67,9 +67,22 @@ change less than 8 ns before its edge. The model self-test keeps its rising-edge
 | models | pass, 223 checks | 49 s |
 | late_answer | pass | 603 s |
 | usb_throttle, first form | fail: board b's requests at 5 µs were reached only at 28.1 µs | 2943 s |
+| usb_timeout | not finished: cut by the 3,600 s wall limit in its closing counter reads at 1.99 ms; every host step before the cut answered as expected (time-outs counted 1 and 2, scratch unchanged, 0x02 for the stray byte) | 3600 s |
 
 In the first form of usb_throttle both boards' requests were set at 5 µs, but the command file runs host events in
 turn, so board b's could start only after board a's 23 µs of throttled requests and the testbench flagged the late
 start. Every one of the 48 register accesses returned its status and value, all 96 trace records were read, and
 no answer byte was left over at either host (USB a 1236 in, 1545 out; b 1236 in, 1305 out). The case now starts
 board b's requests at 80 µs and waits 150 µs instead of 1,100 µs for the trace flush, which takes 41 µs.
+
+The machine ran at a load of about 34 on 15 cores throughout, so the simulations ran at 0.6 to 1.5 µs of
+simulated time a second. At the time of writing reset_core and reset_domains were still running, the second form of
+usb_throttle waited for a free slot on its own build (8b3d39f), and `make pnr SEED=1` of 244f310 was still routing
+(router1, 33,000 overused wires left after 64 minutes). None of these has a result here.
+
+## Not checked
+
+- The half clock behind the input registers in the routed design: nextpnr does not check it there, and the
+  figure is an estimate from the bridge routed alone plus one pad-to-slice route.
+- A design without the pad registers was not run against the new host model. It would sample RXF#, TXE# and data
+  3.0 ns after the FIFO edge, inside the noise window, but no run shows it failing.
