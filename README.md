@@ -88,7 +88,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Place and route of the whole device | met | `make full` routes seeds 1 to 4 of db0632a and of 4574800 and builds the bitstream of seed 1 | runs/21 |
 | Timing of the routed design, setup | met | every clock on every seed of 4574800 meets its target: core 47.54 to 50.24 MHz (39.06), trunk_rx 108.59 to 122.35 (85.73), trunk_tx 120.66 to 139.92 (85.73), hram 126.68 to 133.30 (100), hram_clk90 144.89 or more (100), rgmii_tx 161.29 to 173.55 (125), every RGMII receive clock 164.69 or more (125), usb 117.27 or more (60); db0632a likewise (core 45.74 to 47.70, trunk_rx 127.15 to 136.20); 88 clock-crossing and I/O bounds, the longest 17.10 ns | runs/21 |
 | Timing of the routed design, hold | no violation reported, coverage limited | nextpnr reports 0 hold violations on every seed; what its check covers is in the known issues | runs/21 |
-| Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 166.64 and 111.26 on the USB clock with its half-clock input paths (99.23 on seed 2, 80 targeted; e081ea6, runs/22), MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
+| Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 166.64 and 111.26 on the USB clock with its half-clock input paths (99.23 on seed 2, 80 targeted; 244f310, runs/22), MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
 | I/O timing budgets | written, two windows open | RGMII transmit, trunk LVDS, HyperRAM write and the USB FIFO close (USB worst 0.83 ns with pad registers); RGMII receive and HyperRAM read do not (known issues) | runs/14, runs/22 |
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
