@@ -67,6 +67,7 @@ change less than 8 ns before its edge. The model self-test keeps its rising-edge
 | models | pass, 223 checks | 49 s |
 | late_answer | pass | 603 s |
 | usb_throttle, first form | fail: board b's requests at 5 µs were reached only at 28.1 µs | 2943 s |
+| reset_core | pass, USB bytes 1671 and 1057 (a), 1674 and 1062 (b), none left over | 2438 s |
 | usb_timeout | not finished: cut by the 3,600 s wall limit in its closing counter reads at 1.99 ms; every host step before the cut answered as expected (time-outs counted 1 and 2, scratch unchanged, 0x02 for the stray byte) | 3600 s |
 
 In the first form of usb_throttle both boards' requests were set at 5 µs, but the command file runs host events in
@@ -76,9 +77,10 @@ no answer byte was left over at either host (USB a 1236 in, 1545 out; b 1236 in,
 board b's requests at 80 µs and waits 150 µs instead of 1,100 µs for the trace flush, which takes 41 µs.
 
 The machine ran at a load of about 34 on 15 cores throughout, so the simulations ran at 0.6 to 1.5 µs of
-simulated time a second. At the time of writing reset_core and reset_domains were still running, the second form of
-usb_throttle waited for a free slot on its own build (8b3d39f), and `make pnr SEED=1` of 244f310 was still routing
-(router1, 33,000 overused wires left after 64 minutes). None of these has a result here.
+simulated time a second. At the time of writing reset_domains was still running, and so was the second form of usb_throttle on
+its own build of 8b3d39f, which had answered all 48 register accesses of both boards with their status and value
+but not yet read the trace. `make pnr SEED=1` of 244f310 was still routing (router1, 28,000 overused wires left
+after 68 minutes). None of these has a final result here.
 
 ## Not checked
 
