@@ -253,7 +253,7 @@ of the repository.
      - ``make pack`` (every USB pin in a pad register), ``make io-timing-check``, ``make ooc-host``; short,
        late_answer, usb_timeout, usb_throttle, reset_core and reset_domains with the host model launching at
        7.15 ns behind a 3.0 ns clock insertion
-     - short, models, late_answer, reset_core pass; the rest not finished
+     - short, models, late_answer, reset_core pass; usb_throttle fails on its own event timing with every answer right; usb_timeout and reset_domains not finished
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -77,9 +77,12 @@ no answer byte was left over at either host (USB a 1236 in, 1545 out; b 1236 in,
 board b's requests at 80 µs and waits 150 µs instead of 1,100 µs for the trace flush, which takes 41 µs.
 
 The machine ran at a load of about 34 on 15 cores throughout, so the simulations ran at 0.6 to 1.5 µs of
-simulated time a second. At the time of writing reset_domains was still running, and so was the second form of usb_throttle on
-its own build of 8b3d39f, which had answered all 48 register accesses of both boards with their status and value
-but not yet read the trace. `make pnr SEED=1` of 244f310 was still routing (router1, 28,000 overused wires left
+simulated time a second. The second form of usb_throttle (8b3d39f, its own build, 646 s) failed in the same way: board b's requests, set
+at 80 µs, were reached only at 103.4 µs, because board a's throttled requests ran until 197 µs this time. Again all
+48 accesses answered with their status and value, all 96 trace records were read and no byte was left over (USB a
+1236 in, 1545 out; b 1236 in, 1305 out). The case still has to be changed so that the two boards' requests cannot
+overlap, for instance by giving board b's a start well after board a's can end. reset_domains was still running at
+the deadline and was stopped. `make pnr SEED=1` of 244f310 was still routing (router1, 28,000 overused wires left
 after 68 minutes). None of these has a final result here.
 
 ## Not checked
