@@ -82,8 +82,9 @@ at 80 µs, were reached only at 103.4 µs, because board a's throttled requests 
 48 accesses answered with their status and value, all 96 trace records were read and no byte was left over (USB a
 1236 in, 1545 out; b 1236 in, 1305 out). The case still has to be changed so that the two boards' requests cannot
 overlap, for instance by giving board b's a start well after board a's can end. reset_domains was still running at
-the deadline and was stopped. `make pnr SEED=1` of 244f310 was still routing (router1, 28,000 overused wires left
-after 68 minutes). None of these has a final result here.
+the deadline and was stopped. `make pnr SEED=1` of 244f310 did not route: the flow's 90-minute time-out stopped router1 at 19:32 with 28,010
+overused wires left after 68 minutes of routing (`pnr summary: not routed`). Whether the machine load alone explains
+this is not known, since earlier seeds routed in 25 to 31 minutes on a quieter machine.
 
 ## Not checked
 
