@@ -275,6 +275,20 @@ of the repository.
        served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
      - first_cycle and first_cycle_rx, with the forced events seen to fail on planted faults (run 24)
      - first_cycle_rx passes; first_cycle has not run whole, and its core event fails a miss count (run 24)
+   * - R25
+     - high
+     - The USB FIFO windows were open in both directions. An output must reach the FIFO 8 ns before its edge, but
+       clock insertion, a 5.90 ns route from a slice flop and the output-enable buffer took up to 12.8 ns of the
+       16.67 ns (−4.17 ns). An input launched 7.15 ns after the edge still crossed 11.01 ns of fabric (−0.19 ns
+       setup), and could reach a near flop before the late clock of the same edge (−1.68 ns hold).
+     - Inputs are taken in pad registers on the falling edge, outputs and the data enable leave pad registers on
+       the rising edge, and the bridge acts on the falling-edge registers at the next rising edge, so the handshake
+       is unchanged. Worst margin 0.83 ns (data enable). The half-clock path behind the input registers is taken
+       from the bridge routed alone, because nextpnr times it as a full clock.
+     - ``make pack`` (every USB pin in a pad register), ``make io-timing-check``, ``make ooc-host``; short,
+       late_answer, usb_timeout, usb_throttle, reset_core and reset_domains with the host model launching at
+       7.15 ns behind a 3.0 ns clock insertion
+     - short, models, late_answer, reset_core pass; usb_throttle fails on its own event timing with every answer right; usb_timeout and reset_domains not finished
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,
