@@ -3,7 +3,7 @@
 OOC_UPLINK_DIR := build/uplink/ooc
 OOC_DEVICE     := --85k --package CABGA554 --speed 7
 OOC_PKG        := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv
-OOC_COMMON     := rtl/common/fap_clock_gate.sv rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv \
+OOC_COMMON     := rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv rtl/common/fap_counter_bank.sv rtl/common/fap_mem_sdp.sv rtl/common/fap_ecc_encode.sv rtl/common/fap_ecc_inject.sv \
                   rtl/common/fap_ecc_correct.sv
 
 UPLINK_SOURCES := $(OOC_PKG) $(OOC_COMMON) rtl/uplink/fap_uplink_calendar.sv rtl/uplink/fap_uplink_read_mux.sv \

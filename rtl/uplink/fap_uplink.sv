@@ -57,6 +57,9 @@ module fap_uplink
   logic [5:0]  cal_words;
   logic [4:0]  cal_last;
   logic [12:0] cal_stamp;
+  logic        cal_bad;
+  logic        cal_inject_write, cal_corrected, cal_uncorrectable;
+  logic [31:0] cal_inject_status;
   logic [11:0] cal_backlog;
   logic [9:0]  cal_queued;
   logic        cal_overflow;
@@ -67,6 +70,9 @@ module fap_uplink
     .slot_map, .horizon_busy,
     .read_valid(cal_read), .read_port(cal_port), .read_addr(cal_addr), .read_sof(cal_sof),
     .read_eof(cal_eof), .read_words(cal_words), .read_last(cal_last), .read_stamp(cal_stamp),
+    .read_bad(cal_bad),
+    .inject_arm(cal_inject_write), .inject_data(reg_wdata[17:0]), .inject_status(cal_inject_status),
+    .corrected_event(cal_corrected), .uncorrectable_event(cal_uncorrectable),
     .backlog(cal_backlog), .queued(cal_queued), .overflow_event(cal_overflow)
   );
 
@@ -150,6 +156,7 @@ module fap_uplink
   // Each fronthaul frame leaves a record at its first read; the trunk output takes it at the first
   // slot of the frame and rebuilds the framing from it.
   typedef struct packed {
+    logic        bad;          // calendar entry uncorrectable
     logic [2:0]  port;
     logic [5:0]  words;
     logic [4:0]  last;
@@ -163,7 +170,7 @@ module fap_uplink
 
   always_ff @(posedge clk) begin
     if (cal_read && cal_sof)
-      egress_fifo[egress_wr] <= {cal_port, cal_words, cal_last, cal_stamp};
+      egress_fifo[egress_wr] <= {cal_bad, cal_port, cal_words, cal_last, cal_stamp};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +209,7 @@ module fap_uplink
     next_err  = 1'b0;
     if (fh_slot) begin
       next_eof       = fh_eof;
-      next_err       = fh_eof && (hold_word.err || hold_uncorrectable || fh_error);
+      next_err       = fh_eof && (hold_word.err || hold_uncorrectable || fh_error || fh_info.bad);
       next_word      = hold_word;
       next_word.kind = KIND_DATA;
       next_word.sof  = fh_new;
@@ -321,6 +328,17 @@ module fap_uplink
     .access_index(reg_addr[5:3]), .value(uncorrectable_count)
   );
 
+  logic [31:0] cal_corrected_count, cal_uncorrectable_count;
+  logic        cal_corrected_clear, cal_uncorrectable_clear;
+
+  fap_counter u_cal_corrected (
+    .clk, .rst_n, .event_in(cal_corrected), .clear(cal_corrected_clear), .value(cal_corrected_count)
+  );
+
+  fap_counter u_cal_uncorrectable (
+    .clk, .rst_n, .event_in(cal_uncorrectable), .clear(cal_uncorrectable_clear), .value(cal_uncorrectable_count)
+  );
+
   // REGISTERS
   logic [31:0] last_commit;
 
@@ -329,12 +347,13 @@ module fap_uplink
     else if (bh_slot && bh_sof) last_commit <= {10'd0, bh_words, 5'd0, bh_port, 2'd0, bh_gap};
   end
 
-  logic        access, known, writable, inject_hit, trunk_hit, read_hit;
+  logic        access, known, writable, inject_hit, trunk_hit, read_hit, calendar_hit;
   logic [31:0] read_value;
 
   assign access     = reg_req && reg_phase;
   assign trunk_hit  = reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00;
   assign inject_hit = reg_addr == 12'h030;
+  assign calendar_hit = reg_addr == 12'h034 || reg_addr == 12'h038 || reg_addr == 12'h03C;
   assign read_hit   = reg_addr >= 12'h040 && reg_addr < 12'h080 && reg_addr[1:0] == 2'b00;
 
   // Offsets 0x010 to 0x02C hold counters 0 to 7.
@@ -345,7 +364,7 @@ module fap_uplink
 
   always_comb begin
     known      = 1'b1;
-    writable   = inject_hit || trunk_hit || read_hit;
+    writable   = inject_hit || trunk_hit || read_hit || calendar_hit;
     read_value = '0;
     case (reg_addr)
       12'h000: read_value = {8'd0, 8'(READ_LEAD), 4'd0, 4'(COMMIT_LEAD), 8'(HOLD_CYCLES)};
@@ -353,6 +372,9 @@ module fap_uplink
       12'h008: read_value = last_commit;
       12'h00C: read_value = {26'd0, gap};
       12'h030: read_value = inject_status;
+      12'h034: read_value = cal_inject_status;
+      12'h038: read_value = cal_corrected_count;
+      12'h03C: read_value = cal_uncorrectable_count;
       default: begin
         if (trunk_hit)     read_value = trunk_count;
         else if (read_hit) read_value = reg_addr[2] ? uncorrectable_count : corrected_count;
@@ -383,7 +405,10 @@ module fap_uplink
   assign reg_rdata = rdata_hold;
   assign reg_error = error_hold;
 
-  assign inject_write = access && reg_write && inject_hit;
+  assign inject_write            = access && reg_write && inject_hit;
+  assign cal_inject_write        = access && reg_write && reg_addr == 12'h034;
+  assign cal_corrected_clear     = access && reg_write && reg_addr == 12'h038;
+  assign cal_uncorrectable_clear = access && reg_write && reg_addr == 12'h03C;
 
   logic unused;
   assign unused = ^{reg_wdata[31:11], reg_wdata[7], reg_wdata[3:2], qm_rd_valid, bh_word.check, hold_word.check,

@@ -21,6 +21,13 @@ module fap_uplink_calendar
   output logic [5:0]            read_words,
   output logic [4:0]            read_last,
   output logic [12:0]           read_stamp,
+  output logic                  read_bad,      // the frame's entry failed its check, send it with err set
+
+  input  logic                  inject_arm,
+  input  logic [17:0]           inject_data,
+  output logic [31:0]           inject_status,
+  output logic                  corrected_event,
+  output logic                  uncorrectable_event,
 
   output logic [11:0]           backlog,       // fronthaul slots booked at or beyond the horizon
   output logic [9:0]            queued,        // frames waiting for their first read
@@ -132,19 +139,81 @@ module fap_uplink_calendar
   end
 
   // DESCRIPTOR QUEUE
-  // One block RAM holds the frames in calendar order. Its read port output is the queue head.
+  // Two block RAMs hold the frames in calendar order, each entry under a shortened (72,64) code, with a
+  // second copy of port, address and word count under its own code. A double error in the entry then
+  // still leaves the fields that keep the booked slots and the ingress buffer in step.
+  typedef struct packed {
+    logic [2:0] port;
+    logic [8:0] addr;
+    logic [5:0] words;
+  } copy_t;
+
+  typedef struct packed {
+    logic [7:0]  copy_check;
+    copy_t       copy;
+    logic [7:0]  entry_check;
+    entry_t      entry;
+  } stored_t;
+
   logic [8:0]  wr_ptr, rd_ptr;
   logic [9:0]  stored;
   logic        head_valid, head_take, fetch;
   entry_t      head;
-  logic [35:0] mem_rd_data;
+  logic        head_bad;
+  stored_t     write_word, read_word;
+  logic [69:0] inject_mask;
 
-  fap_mem_sdp #(.DEPTH(512), .WIDTH(36)) u_queue (
-    .wr_clk(clk), .wr_en(drain_any), .wr_addr(wr_ptr), .wr_data(drain_entry),
-    .rd_clk(clk), .rd_en(fetch), .rd_addr(rd_ptr), .rd_data(mem_rd_data)
+  function automatic copy_t copy_of(input entry_t entry);
+    return '{port: entry.port, addr: entry.frame.addr, words: entry.frame.words};
+  endfunction
+
+  always_comb begin
+    write_word.entry       = drain_entry;
+    write_word.entry_check = fap_ecc_pkg::encode64(64'(drain_entry));
+    write_word.copy        = copy_of(drain_entry);
+    write_word.copy_check  = fap_ecc_pkg::encode64(64'(copy_of(drain_entry)));
+  end
+
+  // QUEUE INJECTION
+  fap_ecc_inject #(.WIDTH(70), .FLIP_BIT('{0, 23, 33, 36, 44, 61, 62, 69}), .FRAMED(1'b0)) u_inject (
+    .clk, .rst_n, .arm(inject_arm), .arm_data(inject_data), .mem_write(drain_any), .mem_first(1'b0),
+    .mask(inject_mask), .status(inject_status)
   );
 
-  assign head  = mem_rd_data;
+  fap_mem_sdp #(.DEPTH(512), .WIDTH(70)) u_queue (
+    .wr_clk(clk), .wr_en(drain_any), .wr_addr(wr_ptr), .wr_data(write_word ^ inject_mask),
+    .rd_clk(clk), .rd_en(fetch), .rd_addr(rd_ptr), .rd_data(read_word)
+  );
+
+  // HEAD CHECK
+  // An entry that fails keeps its slots: port, address and word count come from the copy, and the frame
+  // leaves with err set because its last byte count and stamp cannot be trusted.
+  logic [65:0] entry_checked, copy_checked;
+  entry_t      entry_fixed;
+  copy_t       copy_fixed;
+  logic        entry_failed, copy_failed, any_corrected;
+
+  assign entry_checked = fap_ecc_pkg::correct64({read_word.entry_check, 28'd0, read_word.entry});
+  assign copy_checked  = fap_ecc_pkg::correct64({read_word.copy_check, 46'd0, read_word.copy});
+  assign entry_fixed   = entry_checked[35:0];
+  assign copy_fixed    = copy_checked[17:0];
+  assign entry_failed  = entry_checked[65];
+  assign copy_failed   = copy_checked[65];
+  assign any_corrected = entry_checked[64] || copy_checked[64] || copy_failed;
+
+  logic unused_check;
+  assign unused_check = ^{entry_checked[63:36], copy_checked[63:18]};
+
+  always_comb begin
+    head     = entry_fixed;
+    head_bad = entry_failed;
+    if (entry_failed && !copy_failed) begin
+      head.port        = copy_fixed.port;
+      head.frame.addr  = copy_fixed.addr;
+      head.frame.words = copy_fixed.words;
+    end
+  end
+
   assign fetch = stored != '0 && (!head_valid || head_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +233,16 @@ module fap_uplink_calendar
 
   assign queued = stored + 10'(head_valid);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected_event     <= 1'b0;
+      uncorrectable_event <= 1'b0;
+    end else begin
+      corrected_event     <= head_take && !entry_failed && any_corrected;
+      uncorrectable_event <= head_take && entry_failed;
+    end
+  end
+
   // READ CURSOR
   // The reader follows the slot map READ_LEAD+1 cycles ahead of the trunk: the k-th fronthaul slot
   // carries the k-th fronthaul word in calendar order, so no slot number is stored with a frame.
@@ -173,6 +252,7 @@ module fap_uplink_calendar
   logic [5:0] cur_left, cur_words;
   logic [4:0] cur_last;
   logic [12:0] cur_stamp;
+  logic       cur_bad;
   logic       cur_done;
 
   assign read_valid = slot_map[READ_LEAD+1];
@@ -183,6 +263,7 @@ module fap_uplink_calendar
   assign read_words = cur_words;
   assign read_last  = cur_last;
   assign read_stamp = cur_stamp;
+  assign read_bad   = cur_bad;
 
   assign cur_done  = read_valid && cur_left == 6'd1;
   assign head_take = head_valid && (!cur_valid || cur_done);
@@ -197,6 +278,7 @@ module fap_uplink_calendar
       cur_words <= '0;
       cur_last  <= '0;
       cur_stamp <= '0;
+      cur_bad   <= 1'b0;
     end else if (head_take) begin
       cur_valid <= 1'b1;
       cur_sof   <= 1'b1;
@@ -206,6 +288,7 @@ module fap_uplink_calendar
       cur_words <= head.frame.words;
       cur_last  <= head.frame.last;
       cur_stamp <= head.frame.stamp;
+      cur_bad   <= head_bad;
     end else if (cur_done) begin
       cur_valid <= 1'b0;
       cur_sof   <= 1'b0;
@@ -239,6 +322,10 @@ module fap_uplink_calendar
     else $error("fronthaul slot without a frame at the read cursor");
   assert property (@(posedge clk) disable iff (!rst_n) ahead >= -12'sd1)
     else $error("fronthaul slot count below -1");
+
+  // Both codes failing needs three flipped bits or more, and the word count may then be wrong.
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_take && entry_failed && copy_failed))
+    else $error("fronthaul calendar entry and its copy both uncorrectable");
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
