@@ -151,6 +151,8 @@ module fap_trunk_rx (
   logic [51:0] staged_entry, read_entry;
   logic        lookup_valid, lookup_hit;
   logic [2:0]  lookup_port;
+  logic        table_check, table_repair, table_inject_write;
+  logic [31:0] table_inject_status;
   logic        write_hit;
   logic [2:0]  write_port;
 
@@ -159,7 +161,9 @@ module fap_trunk_rx (
     .write_en(table_write), .write_index(table_index), .write_entry(staged_entry),
     .read_en(table_read), .read_index(table_index), .read_entry,
     .key_valid(stage1.valid && stage1.sof), .key(data1[47:0]),
-    .result_valid(lookup_valid), .result_hit(lookup_hit), .result_port(lookup_port)
+    .result_valid(lookup_valid), .result_hit(lookup_hit), .result_port(lookup_port),
+    .result_error(table_check), .repair_event(table_repair),
+    .inject_arm(table_inject_write), .inject_data(reg_wdata[17:0]), .inject_status(table_inject_status)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,13 +328,14 @@ module fap_trunk_rx (
   localparam logic [11:0] DEST_PORT         = 12'h018;
   localparam logic [11:0] DEST_COMMAND      = 12'h01C;
   localparam logic [11:0] ECC_INJECT        = 12'h020;
+  localparam logic [11:0] TABLE_INJECT      = 12'h024;
   localparam logic [11:0] BACKHAUL_CAP      = 12'h040;   // + 4 * port
   localparam logic [11:0] PORT_PAGES        = 12'h060;   // + 4 * port
   localparam logic [11:0] PORT_QUEUED       = 12'h080;   // + 4 * port
   localparam logic [11:0] COUNTERS          = 12'h100;   // + 4 * counter
   localparam logic [11:0] PORT_COUNTERS     = 12'h200;   // + 16 * port + 4 * counter
 
-  localparam int GLOBAL_COUNTERS = 10;
+  localparam int GLOBAL_COUNTERS = 12;
   localparam int PORT_COUNTS     = 3;      // frames sent, bytes sent, no-room drops
 
   localparam logic [10:0] CAP_RESET     = 11'd512;
@@ -372,7 +377,7 @@ module fap_trunk_rx (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) port_no_room[p] = event_no_room && event_port == 3'(p);
-    count_event = {port_no_room, sent_valid, 6'd0,
+    count_event = {port_no_room, sent_valid, 4'd0, table_repair, table_check,
                    event_uncorrectable, event_corrected, event_abort, event_miss,
                    event_oversize, event_runt, event_error, event_fcs, commit_valid, event_frame};
   end
@@ -466,7 +471,8 @@ module fap_trunk_rx (
     for (int p = 0; p < 8; p++) cap_pages[p] = 8'(cap_words[p] >> 3);
   end
 
-  assign inject_write = write_access && reg_addr == ECC_INJECT;
+  assign inject_write       = write_access && reg_addr == ECC_INJECT;
+  assign table_inject_write = write_access && reg_addr == TABLE_INJECT;
 
   // REGISTER READ
   logic [31:0] read_value;
@@ -482,6 +488,7 @@ module fap_trunk_rx (
     else if (reg_addr == DEST_PORT)         read_value = {23'd0, staged_valid, 5'd0, staged_port};
     else if (reg_addr == DEST_COMMAND)      read_value = {27'd0, command_index};
     else if (reg_addr == ECC_INJECT)        read_value = inject_status;
+    else if (reg_addr == TABLE_INJECT)      read_value = table_inject_status;
     else if (at_cap)                        read_value = {21'd0, cap_words[addr_port]};
     else if (at_port_pages)                 read_value = {24'd0, port_pages[addr_port]};
     else if (at_queued)                     read_value = {24'd0, queued_frames[addr_port]};

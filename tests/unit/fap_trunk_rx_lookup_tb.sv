@@ -1,11 +1,14 @@
 // Destination table alone, with a lookup in every cycle while entries are written and read back.
-module fap_trunk_rx_lookup_tb;
+module fap_trunk_rx_lookup_tb #(
+  parameter bit CHECK = 1'b1
+);
 
   localparam int ENTRIES      = 32;
   localparam int FIRST_SEEN   = 7;      // a lone command reaches lookups this many cycles after it
   localparam int BOUND        = 348;    // the latest any command may reach lookups
   localparam int CLEAR_CYCLES = 512;
   localparam int STRESS       = 40000;
+  localparam int REPAIR_BOUND = 20;     // a failed lookup's words are rewritten in both copies by then
 
   typedef struct packed {
     int          written;
@@ -25,15 +28,17 @@ module fap_trunk_rx_lookup_tb;
   logic [51:0] read_entry;
   logic        key_valid = 1'b0;
   logic [47:0] key = '0;
-  logic        result_valid, result_hit;
+  logic        result_valid, result_hit, result_error, repair_event;
   logic [2:0]  result_port;
+  logic [31:0] inject_status;
 
   always #5 clk = !clk;
 
-  fap_trunk_rx_lookup u_dut (
+  fap_trunk_rx_lookup #(.CHECK(CHECK)) u_dut (
     .clk, .rst_n,
     .write_en, .write_index, .write_entry, .read_en, .read_index, .read_entry,
-    .key_valid, .key, .result_valid, .result_hit, .result_port
+    .key_valid, .key, .result_valid, .result_hit, .result_port, .result_error, .repair_event,
+    .inject_arm(1'b0), .inject_data(18'd0), .inject_status
   );
 
   // MODEL
@@ -46,6 +51,12 @@ module fap_trunk_rx_lookup_tb;
   int       lookups = 0;
   int       read_pending = -1;
   int       released = 0;          // cycle in which the last reset ended
+
+  // planted faults: a failed lookup is allowed only while one is in the slices
+  bit          planted = 1'b0;
+  int          failed_lookups = 0;
+  int          repairs = 0;
+  int          last_repair = -1;
 
   // the first lookup of the watched address that shows the watched port
   logic [47:0] watch_key = '1;
@@ -104,15 +115,28 @@ module fap_trunk_rx_lookup_tb;
       end else begin
         done = pending.pop_front();
         lookups++;
-        if (watch_seen < 0 && done.key == watch_key && result_hit && result_port == watch_port)
-          watch_seen = done.cycle;
-        if (!possible(done.key, result_hit, result_port, done.cycle)) begin
-          if (errors < 20)
-            $display("FAIL lookup of %012h in cycle %0d: hit %0b port %0d fits no table state",
-                     done.key, done.cycle, result_hit, result_port);
-          errors++;
+        if (result_error) begin
+          failed_lookups++;
+          if (!planted || result_hit) begin
+            $display("FAIL lookup of %012h in cycle %0d failed its check with %s", done.key, done.cycle,
+                     planted ? "a hit" : "no fault planted");
+            errors++;
+          end
+        end else begin
+          if (watch_seen < 0 && done.key == watch_key && result_hit && result_port == watch_port)
+            watch_seen = done.cycle;
+          if (!possible(done.key, result_hit, result_port, done.cycle)) begin
+            if (errors < 20)
+              $display("FAIL lookup of %012h in cycle %0d: hit %0b port %0d fits no table state",
+                       done.key, done.cycle, result_hit, result_port);
+            errors++;
+          end
         end
       end
+    end
+    if (repair_event) begin
+      repairs++;
+      last_repair = cycle;
     end
     if (read_pending >= 0) begin
       if (read_entry != newest(read_pending)) begin
@@ -197,6 +221,74 @@ module fap_trunk_rx_lookup_tb;
     watch_seen = -1;
   endtask
 
+  // FAULTS
+  // A bit of a stored slice word is flipped through the hierarchy, as an upset would.
+  function automatic void flip(int s, logic [8:0] address, int bit_index);
+    case (s)
+      0: u_dut.g_slice[0].u_slice.memory[address][bit_index] ^= 1'b1;
+      1: u_dut.g_slice[1].u_slice.memory[address][bit_index] ^= 1'b1;
+      2: u_dut.g_slice[2].u_slice.memory[address][bit_index] ^= 1'b1;
+      3: u_dut.g_slice[3].u_slice.memory[address][bit_index] ^= 1'b1;
+      4: u_dut.g_slice[4].u_slice.memory[address][bit_index] ^= 1'b1;
+      default: u_dut.g_slice[5].u_slice.memory[address][bit_index] ^= 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [35:0] stored_word(int s, logic [8:0] address);
+    case (s)
+      0: return u_dut.g_slice[0].u_slice.memory[address];
+      1: return u_dut.g_slice[1].u_slice.memory[address];
+      2: return u_dut.g_slice[2].u_slice.memory[address];
+      3: return u_dut.g_slice[3].u_slice.memory[address];
+      4: return u_dut.g_slice[4].u_slice.memory[address];
+      default: return u_dut.g_slice[5].u_slice.memory[address];
+    endcase
+  endfunction
+
+  // Both copies of every word that a key reads must be equal and carry good parity.
+  function automatic bit words_sound(logic [47:0] address);
+    for (int s = 0; s < 6; s++) begin
+      logic [35:0] word0, word1;
+      word0 = stored_word(s, {1'b0, address[8*s +: 8]});
+      word1 = stored_word(s, {1'b1, address[8*s +: 8]});
+      if (word0 != word1) return 1'b0;
+      for (int b = 0; b < 4; b++) if (^word0[8*b +: 8] != word0[32 + b]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Lookups of the key in every cycle from the planted fault until its words are sound again.
+  task automatic expect_repair(string name, logic [47:0] address, int bound);
+    int start, failures;
+    start    = cycle;
+    failures = failed_lookups;
+    for (int t = 0; t < bound && !words_sound(address); t++) begin
+      drive_lookup(address);
+      step();
+    end
+    idle_inputs();
+
+    // A lookup that failed during the repair asks for a second one, which must end before the next fault.
+    repeat (2 * REPAIR_BOUND) step();
+    planted = 1'b0;
+    if (!words_sound(address)) begin
+      $display("FAIL %s: words of %012h not rewritten within %0d cycles", name, address, bound);
+      errors++;
+    end else if (failed_lookups == failures) begin
+      $display("FAIL %s: no lookup reported the planted fault", name);
+      errors++;
+    end else begin
+      $display("%s: %0d failed lookups, words rewritten %0d cycles after the fault was planted", name,
+               failed_lookups - failures, last_repair - start);
+    end
+  endtask
+
+  task automatic settle(int e, logic [51:0] value);
+    int ignored;
+    measure(e, value, 1'b0, ignored);
+    repeat (BOUND) step();
+  endtask
+
   task automatic reset_dut();
     idle_inputs();
     rst_n <= 1'b0;
@@ -264,6 +356,54 @@ module fap_trunk_rx_lookup_tb;
       step();
     end
     $display("stress: %0d cycles with a lookup in each", STRESS);
+
+    // PLANTED FAULTS
+    // Entry 5 holds the watched address and entry 2, a lower one with another port, a second address.
+    // Without the check the first fault gives a miss and the second sends the frame to entry 2's port.
+    begin
+      logic [47:0] address, other_address;
+      logic        copy;
+      idle_inputs();
+      step();
+      for (int i = 0; i < ENTRIES; i++) begin
+        drive_command(i, '0);
+        step();
+        idle_inputs();
+        repeat (3) step();
+      end
+      repeat (BOUND + 8) step();
+      address       = fresh_address();
+      other_address = fresh_address();
+      settle(2, {1'b1, 3'd6, other_address});
+      settle(5, {1'b1, 3'd1, address});
+
+      copy    = u_dut.active;
+      planted = 1'b1;
+      flip(0, {copy, address[7:0]}, 5);
+      expect_repair("own bit cleared in the active copy", address, REPAIR_BOUND + 8);
+
+      copy    = u_dut.active;
+      planted = 1'b1;
+      for (int s = 0; s < 6; s++) flip(s, {copy, address[8*s +: 8]}, 2);
+      expect_repair("entry 2 set in every slice of the active copy", address, REPAIR_BOUND + 8);
+
+      copy    = u_dut.active;
+      planted = 1'b1;
+      flip(1, {copy, address[15:8]}, 33);
+      expect_repair("parity bit of the active copy", address, REPAIR_BOUND + 8);
+
+      // A fault in the idle copy shows after the next update swaps the copies.
+      copy    = u_dut.active;
+      planted = 1'b1;
+      flip(3, {!copy, address[31:24]}, 5);
+      settle(9, {1'b1, 3'd3, fresh_address()});
+      expect_repair("own bit cleared in the idle copy", address, REPAIR_BOUND + 8);
+
+      if (repairs == 0 || failed_lookups == 0) begin
+        $display("FAIL planted faults: %0d failed lookups, %0d repairs", failed_lookups, repairs);
+        errors++;
+      end
+    end
 
     // FULL ROUND
     // After a reset, entries 1 to 31 are written during the clearing and entry 0 just after it, when the
