@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R21 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R22 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
@@ -202,13 +202,14 @@ of the repository.
        flops in silicon. The calendar queue and the destination CAM slices stay without a code.
      - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
        and read-out) and the rings on both boards, and rebuild, a rebuild with four frames queued
-     - ecc passes with all 36 injections as specified; calendar queue and CAM slices open
+     - ecc passes with all 36 injections as specified; calendar queue and CAM slices under R22
    * - R18
      - medium
      - A destination table update read the CAM through the port that lookups use and waited while it was busy. A
        trunk receiver given a start word in every cycle never let an entry written by the host reach lookups, so a
        new destination stayed a miss for as long as the traffic lasted.
-     - The update engine reads a mirror of the CAM slices, so lookups keep their port. A lone entry reaches lookups
+     - The update engine never reads the CAM through the lookup port, so lookups keep it. It first read a mirror of
+       the slices and, since R22, rebuilds each word from a flop record of the entries. A lone entry reaches lookups
        7 cycles after its command and any entry within 348 cycles.
      - ``make unit-lookup`` (a lookup in every cycle; fails on the previous engine), table_update
      - passes
@@ -240,6 +241,21 @@ of the repository.
      - trace (client drops on both boards checked against the counters); ``make unit-client-drop`` and
        ``make unit-trace-merge``
      - passes
+
+   * - R22
+     - medium
+     - Three SRAM macros had no code (R17 left them open). A double error in a calendar queue entry changes the port
+       or word count of a fronthaul frame whose slots are booked, so the ingress read, the client port's pop and
+       every later fronthaul slot fall out of step. One flipped bit in a CAM slice word turns a miss into a hit on a
+       lower entry and sends the frame to that entry's port, and a flip in the mirror was copied into the CAM by the
+       next update.
+     - Calendar entries carry a (72,64) code and a coded copy of port, first word and words in a second EBR. An
+       uncorrectable entry keeps its slots from the copy and leaves with err set. CAM slice words carry byte parity
+       in their spare bits. A failed lookup is a miss, counted in TABLE_CHECK, and its words are rewritten in both
+       copies within 20 cycles from the flop record of each entry, which also replaces the mirror.
+     - ecc (calendar and CAM injections on both boards); ``make unit-lookup`` with stored faults, and
+       ``make unit-lookup-unchecked``, which must fail
+     - see the run records
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -62,11 +62,11 @@ silicon form.
    * - Calendar queue
      - uplink
      - 1
-     - 512 × 36
-     - 1 EBR of 512 × 36
-     - 1
-     - 1
-     - macro, no code (open)
+     - 512 × 70
+     - 2 EBR of 512 × 36
+     - 2
+     - 2
+     - macro, (72,64) over the entry and (72,64) over a copy of port, address and words
    * - Shared buffer
      - queue manager
      - 1
@@ -110,19 +110,11 @@ silicon form.
    * - Destination CAM slices
      - trunk receive
      - 6
-     - 512 × 32
-     - 1 EBR of 512 × 36, two copies of 256 × 32
+     - 512 × 36
+     - 1 EBR of 512 × 36, two copies of 256 × 36
      - 1
      - 6
-     - macro, no code (open)
-   * - Mirror of the CAM slices, read by the update engine
-     - trunk receive
-     - 6
-     - 256 × 32
-     - 1 EBR of 512 × 36, half used
-     - 1
-     - 6
-     - macro, no code (open)
+     - macro, even parity per byte, repaired from the flop record
    * - Record FIFO
      - trace
      - 1
@@ -145,23 +137,18 @@ silicon form.
      -
      -
      -
-     - 152
+     - 147
      -
 
 The codes cost no EBR. The descriptor queue and the rings make room for their check bits by storing fewer bits
 (the class comes from the port, the arrival offset has 12 bits and a ring entry keeps 27 stamp bits), and a link of
 15 bits still fits a 1024 × 18 EBR.
 
-Three macros have no code yet, and all are listed as known issues:
-
-* The calendar queue holds the fronthaul frames between completion and their first read, and its order fixes the
-  fronthaul slots, so an uncorrectable entry would need a rule for the slots already booked. A code needs 7 more
-  bits per entry and a second EBR on the prototype.
-* The destination CAM slices hold one bit per entry and address slice. A flipped bit makes a lookup hit or miss the
-  wrong entry. The slices can be rebuilt from the entry store, which is flops in silicon, so a periodic rewrite from
-  the store would bound an error's life without a code.
-* The mirror of the CAM slices is read only by the update engine, so a flipped bit there can make an update skip or
-  clear the wrong slice bit. The same rewrite from the entry store would cover it.
+Every macro now has a code. The calendar queue gets a second EBR for a copy of the fields that keep a frame's slots,
+because its 36-bit entry cannot shed the 7 bits that a SECDED code needs. The destination CAM keeps its byte parity in
+the four spare bits of each 36-bit EBR word. The CAM has no mirror of its slices, because the update engine rebuilds
+every word it writes from the CAM's record of each entry (32 × 49 bits, flops in silicon and on the prototype). That
+record replaces the 6 EBR that a mirror took, and the calendar copy adds one.
 
 .. list-table:: EBR per unit
    :header-rows: 1
@@ -176,7 +163,7 @@ Three macros have no code yet, and all are listed as known issues:
      - 8
      - 9
    * - Fronthaul hold line and scheduler
-     - 9
+     - 10
      - 8
      - 8
    * - Backhaul queue manager
@@ -184,7 +171,7 @@ Three macros have no code yet, and all are listed as known issues:
      - 32
      - 36
    * - Trunk receive and downlink
-     - 29
+     - 23
      - 8
      - 16
    * - Trunk LVDS bridges, both
@@ -204,13 +191,13 @@ Three macros have no code yet, and all are listed as known issues:
      - 2
      - 2
    * - Total
-     - 152
+     - 147
      - 136
      - 148
 
-The built total is 152 EBR, 73% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+The built total is 147 EBR, 71% of 208, against the requirements' estimate of 136 (65%). The client ports and the
 queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
-downlink its larger buffer, its page links and the destination CAM with its mirror. The crossing FIFOs of the RGMII and LVDS bridges
+downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
 and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
 
 Distributed RAM
@@ -247,7 +234,7 @@ crossing FIFOs) or because they hold 4,096 bits or less, and none carries a code
    * - Egress FIFO
      - uplink
      - 1
-     - 32 × 27
+     - 32 × 28
    * - Head buffer, words 0 and 1 of each head
      - queue manager
      - 1
@@ -260,10 +247,10 @@ crossing FIFOs) or because they hold 4,096 bits or less, and none carries a code
      - trunk receive
      - 1
      - 32 × 32
-   * - Destination entry store and the CAM's copy of each entry's address
+   * - Destination entry store
      - trunk receive
-     - 2
-     - 32 × 52, 32 × 48
+     - 1
+     - 32 × 52
    * - Receive and transmit crossing FIFOs
      - RGMII bridge
      - 16

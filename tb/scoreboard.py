@@ -364,7 +364,7 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
                     values.get((far, f"downlink{port}.no_room"), 0):
                 run.error(f"{far}{port}: fronthaul destination dropped frames for a full downlink queue")
         misses = sum(1 for frame in frames if frame["board"] == board and frame["fate"] == "unknown_destination"
-                     and frame["state"] == "sent")
+                     and frame["state"] == "sent") + ecc.table_misses[board]
         found_misses = values.get((far, "trunk_rx.miss"), 0)
         total_missing = sum(missing.get(board, {}).values())
         source_total = sum(drops[f"{board}{port}"] for port in range(8))
@@ -463,6 +463,7 @@ class EccInjections:
         self.lost = set()               # client hashes of targets lost on the far side of the trunk
         self.bad_receptions = set()     # (board, port, start field) of PRX lines of targets sent as bad
         self.stomps = {board: 0 for board in BOARDS}
+        self.table_misses = {board: 0 for board in BOARDS}    # by source board
         self.results = []
         if not self.events:
             return
@@ -505,8 +506,8 @@ class EccInjections:
 
     def window(self, memory, frame, trunk):
         """Times between which the frame's words are written into the memory, rounded outwards."""
-        memory = {"desc": "ingress", "link": "qm", "ring": "qm"}.get(memory, memory)
-        if memory == "ingress":
+        memory = {"desc": "ingress", "link": "qm", "ring": "qm", "cam": "downlink"}.get(memory, memory)
+        if memory in ("ingress", "calendar"):
             return frame.stamp_time - CONTROL_MARGIN_NS, frame.arrival_time + CONTROL_MARGIN_NS
         if memory == "hold":
             if trunk is None:
@@ -521,13 +522,13 @@ class EccInjections:
 
     def writers(self, memory, board, port):
         # client frames whose words the memory takes, with their trunk frames
-        memory = {"desc": "ingress", "link": "qm", "ring": "qm"}.get(memory, memory)
+        memory = {"desc": "ingress", "link": "qm", "ring": "qm", "cam": "downlink"}.get(memory, memory)
         source = other(board) if memory == "downlink" else board
         found = []
         for frame in self.clients[source]:
             if memory == "ingress" and frame.port != port:
                 continue
-            if memory == "hold" and self.class_of(source, frame.port) != "fronthaul":
+            if memory in ("hold", "calendar") and self.class_of(source, frame.port) != "fronthaul":
                 continue
             if memory == "qm" and self.class_of(source, frame.port) == "fronthaul":
                 continue
@@ -555,7 +556,7 @@ class EccInjections:
             return
         target = targets[0]
         source = target["board"]
-        if source != (other(board) if memory == "downlink" else board):
+        if source != (other(board) if memory in ("downlink", "cam") else board):
             run.error(f"ecc {name}: the frame of {source} never passes the {memory} memory of {board}")
             return
         data = bytes.fromhex(target["data"])
@@ -567,7 +568,7 @@ class EccInjections:
         result = {"name": name, "fate": fate, "client": client, "trunk": on_trunk,
                   "queue_drops": expect.get("queue_drops", 1)}
         self.results.append(result)
-        if fate in ("stomped", "error_on_wire", "discarded"):
+        if fate in ("stomped", "error_on_wire", "discarded", "table_miss"):
             self.lost.add(digest)
         if client is None:
             run.error(f"ecc {name}: the target frame never reached the core of {source}")
@@ -637,6 +638,8 @@ class EccInjections:
             else:
                 self.bad_receptions.add((bad[0][0], bad[0][1], bad[0][7]))
                 read_out = max(read_out, bad[0][3])
+        elif fate == "table_miss":
+            self.table_misses[source] += 1
         elif memory == "downlink" and good:
             read_out = max(read_out, good[0][3])
 

@@ -29,7 +29,7 @@ for _port in range(8):
 # The downlink buffer counters are not in regmap yet, so their offsets are taken from the trunk receive table here.
 DOWNLINK_ECC_CORRECTED = regmap.TRUNK_RX + 0x120
 DOWNLINK_ECC_UNCORRECTABLE = regmap.TRUNK_RX + 0x124
-ECC_MEMORIES = ("ingress", "hold", "qm", "downlink", "desc", "link", "ring")
+ECC_MEMORIES = ("ingress", "hold", "qm", "downlink", "desc", "link", "ring", "calendar", "cam")
 
 # SOFT_RESET bit of each clock domain; rgmii_rx adds the port number
 DOMAIN_BIT = {"core": 0, "rgmii_tx": 1, "rgmii_rx": 2, "trunk_tx": 10, "trunk_rx": 11, "hram": 12, "usb": 13}
@@ -436,6 +436,13 @@ def ecc_registers(memory, port=None):
     if memory == "ring":
         return regmap.QM + regmap.QM_RING_INJECT, regmap.QM + regmap.QM_RING_CORRECTED, \
             regmap.QM + regmap.QM_RING_UNCORRECTABLE
+    if memory == "calendar":
+        return (regmap.UPLINK + regmap.UPLINK_CAL_INJECT, regmap.UPLINK + regmap.UPLINK_CAL_CORRECTED,
+                regmap.UPLINK + regmap.UPLINK_CAL_UNCORRECTABLE)
+    if memory == "cam":
+        # the CAM has no correction: a failed lookup counts as uncorrectable and its repair as corrected
+        return (regmap.TRUNK_RX + regmap.TRUNK_RX_TABLE_INJECT, regmap.TRUNK_RX + regmap.TRUNK_RX_TABLE_REPAIR,
+                regmap.TRUNK_RX + regmap.TRUNK_RX_TABLE_CHECK)
     raise ValueError(f"unknown ECC memory {memory}")
 
 

@@ -37,19 +37,23 @@ Destination table
 
 The table is held twice. An entry store answers read-back, and a CAM in 6 EBR answers lookups. The
 CAM has one slice per address byte, and bit e of slice s at address b is set when entry e is valid
-and its byte s is b. Each slice keeps two copies of its 256 × 32 bits. Lookups read the active copy,
+and its byte s is b. Each slice keeps two copies of its 256 words. Lookups read the active copy,
 and a lookup hits entry e when all six slices show bit e.
 
+A slice word is 36 bits: the 32 entry bits and, in bits 35:32, even parity over each of their four
+bytes. The spare bits of the 512 × 36 EBR hold it, so the check costs no memory.
+
 An entry is staged in three registers and handed whole to the entry store by a ``DEST_COMMAND``
-write. An update engine then carries it into the CAM in the background. It clears the entry's bits
-at the old address and sets them at the new one in the idle copy, swaps the copies and repeats the
-change in the copy that has become idle. The engine reads a mirror of the slices (one more copy of
-256 × 32 bits each, in 6 more EBR) instead of the CAM, so the lookups own the CAM read port and
-never hold an update back.
+write. An update engine then carries it into the CAM in the background. It writes the slice words at
+the entry's old address and at its new one in the idle copy, swaps the copies and repeats the writes
+in the copy that has become idle. Every word it writes is rebuilt from the CAM's own record of each
+entry (the address and valid flag that the CAM holds, 32 × 49 flops), never read back from a slice,
+so the lookups own the CAM read port and a bad stored word is never carried into a new one.
 
 * A written entry is visible to read-back at once.
 * It reaches lookups exactly 7 cycles after the ``DEST_COMMAND`` write when the engine is idle,
-  and within 348 cycles (8.9 µs on the prototype) in any case, whatever the lookup rate.
+  and within 348 cycles (8.9 µs on the prototype) when no repair runs meanwhile, whatever the
+  lookup rate. Each repair that starts in that time adds 9 cycles.
 * Lookups in between see the old entry, whole. A frame keeps the port of its own lookup.
 * An entry written while none is waiting is taken at once. Otherwise waiting entries are taken in
   rising index order from the one taken last, wrapping after 31. Only the newest value of an entry
@@ -66,6 +70,61 @@ every other entry is taken at most once before the one just written. That gives 
 31 × (10 + 1) + 7 = 348 cycles. The bench of the table alone (``make unit-lookup``) looks up in
 every cycle and measures 7 cycles for a lone entry and 313 to 315 cycles for an entry written
 just after the search has passed it with the other 31 waiting.
+
+Slice parity
+~~~~~~~~~~~~
+
+Every lookup checks the parity of the six words it reads. A lookup with a bad byte in any of them
+is a miss: the frame is dropped and counted in ``DROP_MISS``, and the lookup is counted in
+``TABLE_CHECK``. It is never delivered to a port, because a single flipped bit can turn a miss into
+a hit on another entry.
+
+The failed lookup's key is then repaired. The engine takes it ahead of any waiting entry, writes the
+six rebuilt words at the key's bytes in the idle copy, swaps and writes them in the other copy, and
+counts one ``TABLE_REPAIR``. Only one key waits for repair. A lookup that fails while one is waiting
+is counted and dropped, and the next lookup that reads its word asks again.
+
+* Both copies of a failed lookup's words are rewritten within 20 cycles of that lookup: up to 9
+  cycles for an update in progress and 10 for the repair.
+* A bad word that no lookup reads stays until an update writes that address or a lookup finds it.
+  Two flips in one byte of a word pass the parity, so a word left bad for long can still send a
+  frame to a wrong port.
+* ``TABLE_INJECT`` flips bits on the read side, for one lookup, and leaves the stored words as they
+  were. The repair that follows rewrites them unchanged.
+
+.. list-table:: TABLE_INJECT positions
+   :header-rows: 1
+
+   * - Position
+     - Slice
+     - Word bit
+   * - 0
+     - 0
+     - 0 (entry 0)
+   * - 1
+     - 0
+     - 31 (entry 31)
+   * - 2
+     - 0
+     - 32 (parity of entry bits 7:0)
+   * - 3
+     - 1
+     - 8 (entry 8)
+   * - 4
+     - 2
+     - 16 (entry 16)
+   * - 5
+     - 3
+     - 35 (parity of entry bits 31:24)
+   * - 6
+     - 4
+     - 24 (entry 24)
+   * - 7
+     - 5
+     - 7 (entry 7)
+
+Positions 0 and 2 together flip a data bit and the parity of its byte, so the lookup passes the
+check with entry 0 changed. No other pair shares a byte.
 
 Downlink buffer
 ~~~~~~~~~~~~~~~
@@ -211,6 +270,12 @@ with an error.
      - Error injection into word P of the next frame written into the downlink buffer, laid out as the client
        port's ECC_INJECT. Only the words of admitted frames are written. The result is counted in
        ECC_CORRECTED or ECC_UNCORRECTABLE when the word is read.
+   * - 0x024
+     - TABLE_INJECT
+     - RW
+     - 0
+     - Flips on the CAM slice words read by the lookup after P others, laid out as the client port's
+       ECC_INJECT, with the positions of the slice parity table. The stored words are not changed.
    * - 0x040 + 4p
      - BACKHAUL_CAP[p]
      - RW
@@ -276,6 +341,16 @@ with an error.
      - RC
      - 0
      - buffer words read with an uncorrectable error
+   * - 0x128
+     - TABLE_CHECK
+     - RC
+     - 0
+     - lookups that read a CAM slice word with bad parity, each also counted in DROP_MISS
+   * - 0x12C
+     - TABLE_REPAIR
+     - RC
+     - 0
+     - repairs of a failed lookup's slice words, both copies
    * - 0x200 + 16p
      - TX_FRAMES[p]
      - RC
@@ -296,7 +371,7 @@ Reset
 ~~~~~
 
 A core reset empties the buffer and the queues, clears the table, the staging registers, the
-injection register and every counter, sets each cap to 512 words and the reserve to 12 pages. The entry store itself keeps
+injection registers and every counter, sets each cap to 512 words and the reserve to 12 pages. The entry store itself keeps
 its contents through a reset, but an entry that has not been written since reads back as zero, so
 the table reads back as cleared at once. The CAM takes the 512 cycles given above. Frames in
 flight on the trunk or at a client port are lost. The first trunk word after reset is taken, and a

@@ -41,6 +41,13 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - 0x00000000
      - Error injection into word P of the next frame written into the hold line, laid out as the client port's
        ECC_INJECT. The result is counted in HOLD_CORRECTED or HOLD_UNCORRECTABLE.
+   * - 0x034
+     - CAL_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into the calendar queue entry written after P others, laid out as the client port's
+       ECC_INJECT, with the positions of the calendar entry table. The result is counted in CAL_CORRECTED
+       or CAL_UNCORRECTABLE when the entry is taken by the read cursor.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -85,6 +92,16 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - Cycles with a fronthaul calendar overflow: a completion onto a port whose previous completion
        is still waiting to be ordered, a full descriptor queue, or more than 1536 booked slots.
        Never counts in operation within the specification.
+   * - 0x038
+     - CAL_CORRECTED
+     - RC
+     - Calendar entries taken with an error that left the frame intact: a corrected error in either
+       code, or an uncorrectable copy under a good entry. An entry counts once.
+   * - 0x03C
+     - CAL_UNCORRECTABLE
+     - RC
+     - Calendar entries taken with an uncorrectable error in the entry's own code. The frame keeps its
+       slots and leaves with err set.
    * - 0x040 + 8p
      - READ_CORRECTED_p
      - RC
@@ -93,6 +110,41 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - READ_UNCORRECTABLE_p
      - RC
      - Words read from the ingress buffer of port p with an uncorrectable error.
+
+Calendar entry
+~~~~~~~~~~~~~~
+
+A calendar queue entry is 70 bits in two EBR. The entry holds port, first buffer word, words, the last
+word's byte count less one and stamp bits 12:0. The copy repeats port, first word and words. Each part
+has the (72,64) code of the buffers' descriptors, shortened by zero bits that are not stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Bits
+     - Field
+     - Position
+     - Injection
+   * - 35:0
+     - entry: port (35:33), addr (32:24), words (23:18), last (17:13), stamp (12:0)
+     - 0, 1, 2
+     - bit 0 (stamp), bit 23 (words), bit 33 (port)
+   * - 43:36
+     - check bits of the entry
+     - 3
+     - bit 36
+   * - 61:44
+     - copy: port (61:59), addr (58:50), words (49:44)
+     - 4, 5
+     - bit 44 (words), bit 61 (port)
+   * - 69:62
+     - check bits of the copy
+     - 6, 7
+     - bits 62 and 69
+
+Two positions among 0 to 3 make the entry uncorrectable, and two among 4 to 7 the copy. One of each
+gives two corrected parts, counted once.
 
 Trace record
 ~~~~~~~~~~~~
