@@ -148,9 +148,9 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   there. The test input of every gate cell is tied low and the silicon timing of the enables is not analysed. The
   trace readout, the HyperRAM controller, the uplink, the trunk receive unit apart from its client transmitters, the
   bridges and the host bridge have no gate.
-- The calendar queue of the uplink, the destination CAM slices and their mirror are SRAM macros in silicon without a
-  check code (prototype map). A corrected error is not written back, and an uncorrectable link or ring entry drops
-  every queued backhaul frame, not only the affected queue's.
+- A corrected error is not written back, and an uncorrectable link or ring entry drops every queued backhaul frame,
+  not only the affected queue's. The destination CAM rewrites a bad slice word only when a lookup finds it or an update writes
+  its address, so a word that no lookup reads can collect a second flip in one byte, which its parity misses.
 - The trace cannot keep every record when all eight ports carry runts shorter than 35 bytes at line rate, nor at
   64-byte frames on all ports while a readout streams at the USB FIFO's full rate; lost records are counted in DROPPED
   (specification, Trace). No testbench case loads the trace that far.
