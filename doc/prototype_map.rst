@@ -14,7 +14,9 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gives the same total of 152 DP16KD. The
+size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gave 152 DP16KD before the calendar
+copy and the removal of the CAM mirror. The out-of-context syntheses of the uplink (10 DP16KD) and of the trunk
+receive unit (23 DP16KD) give the 147 below, and the whole design has not been synthesized again since. The
 per-unit figures of a complete synthesis report are not yet recorded.
 
 In silicon ``fap_mem_sdp`` takes an SRAM macro for a memory of more than 4,096 bits and builds a smaller one from

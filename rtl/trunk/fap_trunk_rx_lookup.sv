@@ -257,23 +257,28 @@ module fap_trunk_rx_lookup #(
 
   // MATCH
   // A lookup during the sweep after reset misses, as it would in the cleared table.
-  logic key_seen;
-  logic match_valid;
+  logic        key_seen;
+  logic        match_valid;
+  logic [47:0] read_key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       key_seen    <= 1'b0;
       match_valid <= 1'b0;
+      read_key    <= '0;
       lookup_key  <= '0;
     end else begin
       key_seen    <= key_valid;
       match_valid <= lookup_read;
-      if (lookup_read) lookup_key <= key;
+      if (lookup_read) read_key <= key;
+      if (match_valid) lookup_key <= read_key;
     end
   end
 
   // LOOKUP CHECK
-  // The flips go onto the read data only, so the stored words stay as they were.
+  // The parity is registered beside the match and gates the hit after the flop, because the match tree
+  // already fills the cycle after the block RAM. The injected flips reach the parity alone. A failed check
+  // forces a miss, so a flip on the match path would change nothing.
   logic [SLICES*WORD_BITS-1:0] inject_mask;
   logic [ENTRIES-1:0]          cam_data [SLICES];
   logic [SLICES*4-1:0]         byte_bad;
@@ -288,16 +293,20 @@ module fap_trunk_rx_lookup #(
     for (int s = 0; s < SLICES; s++) begin
       logic [WORD_BITS-1:0] word;
       word        = cam_word[s] ^ inject_mask[WORD_BITS*s +: WORD_BITS];
-      cam_data[s] = word[ENTRIES-1:0];
+      cam_data[s] = cam_word[s][ENTRIES-1:0];
       for (int b = 0; b < ENTRIES / 8; b++) byte_bad[4*s + b] = ^word[8*b +: 8] ^ word[ENTRIES + b];
     end
   end
 
-  assign check_failed = CHECK && match_valid && |byte_bad;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) check_failed <= 1'b0;
+    else        check_failed <= CHECK && match_valid && |byte_bad;
+  end
 
   // LOWEST MATCHING ENTRY
   // The pick is a balanced tree, node n over nodes 2n and 2n+1 with entry e at leaf ENTRIES + e, because
   // it follows the block RAM output in the same cycle. A chain of and-or terms missed the clock.
+  logic       match_hit;
   logic       tree_hit  [1:2*ENTRIES-1];
   logic [2:0] tree_port [1:2*ENTRIES-1];
 
@@ -316,15 +325,16 @@ module fap_trunk_rx_lookup #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result_hit   <= 1'b0;
+      match_hit    <= 1'b0;
       result_port  <= '0;
-      result_error <= 1'b0;
     end else begin
       result_valid <= key_seen;
-      result_hit   <= tree_hit[1] && !check_failed;
+      match_hit    <= tree_hit[1];
       result_port  <= tree_port[1];
-      result_error <= check_failed;
     end
   end
+
+  assign result_hit   = match_hit && !check_failed;
+  assign result_error = check_failed;
 
 endmodule
