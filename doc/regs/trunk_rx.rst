@@ -74,8 +74,9 @@ just after the search has passed it with the other 31 waiting.
 Slice parity
 ~~~~~~~~~~~~
 
-Every lookup checks the parity of the six words it reads. A lookup with a bad byte in any of them
-is a miss: the frame is dropped and counted in ``DROP_MISS``, and the lookup is counted in
+Every lookup checks the parity of the six words it reads. The check is registered beside the match
+and gates the hit after the flop, so the result keeps its two cycles. A lookup with a bad byte in any
+of the words is a miss: the frame is dropped and counted in ``DROP_MISS``, and the lookup is counted in
 ``TABLE_CHECK``. It is never delivered to a port, because a single flipped bit can turn a miss into
 a hit on another entry.
 
@@ -84,13 +85,13 @@ six rebuilt words at the key's bytes in the idle copy, swaps and writes them in 
 counts one ``TABLE_REPAIR``. Only one key waits for repair. A lookup that fails while one is waiting
 is counted and dropped, and the next lookup that reads its word asks again.
 
-* Both copies of a failed lookup's words are rewritten within 20 cycles of that lookup: up to 9
-  cycles for an update in progress and 10 for the repair.
+* Both copies of a failed lookup's words are rewritten within 24 cycles of that lookup: 3 cycles to
+  the registered check, up to 10 for an update in progress and 10 for the repair.
 * A bad word that no lookup reads stays until an update writes that address or a lookup finds it.
   Two flips in one byte of a word pass the parity, so a word left bad for long can still send a
   frame to a wrong port.
-* ``TABLE_INJECT`` flips bits on the read side, for one lookup, and leaves the stored words as they
-  were. The repair that follows rewrites them unchanged.
+* ``TABLE_INJECT`` flips bits of the words that one lookup reads, as seen by the parity check, and
+  leaves the stored words as they were. The repair that follows rewrites them unchanged.
 
 .. list-table:: TABLE_INJECT positions
    :header-rows: 1
