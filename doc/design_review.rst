@@ -253,7 +253,7 @@ of the repository.
        uncorrectable entry keeps its slots from the copy and leaves with err set. CAM slice words carry byte parity
        in their spare bits. A failed lookup is a miss, counted in TABLE_CHECK, and its words are rewritten in both
        copies within 24 cycles from the flop record of each entry, which also replaces the mirror.
-     - ecc (calendar and CAM injections on both boards); ``make unit-lookup`` with stored faults, and
+     - ecc_tables (calendar and CAM injections on both boards); ``make unit-lookup`` with stored faults, and
        ``make unit-lookup-unchecked``, which must fail
      - see the run records
 

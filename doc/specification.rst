@@ -1646,17 +1646,20 @@ simulated training times are not those of the image.
        destination table takes a write every 4 µs, its own entries again and spare entries whose addresses share
        five bytes with them. No frame may be missed, dropped or sent to another port.
    * - ecc
-     - 44 injections on both boards, each in a quiet period with one known frame through the memory: single,
+     - 36 injections on both boards, each in a quiet period with one known frame through the memory: single,
        double and cross-code flips into the ingress buffers of fronthaul and backhaul ports, the hold line, the queue
        manager's buffer and the downlink buffers, most of them into a word after the first; single and double flips
        into the descriptor queues of both classes, both link copies (at allocation, at prefetch and during a
-       read-out) and the descriptor rings; a single flip, a double flip in the entry, one flip in each code and a
-       double flip in the copy of calendar queue entries on both boards; read-side flips into the destination CAM
-       slices of both boards; a flip into a frame then dropped for a bad FCS; and a disarmed injection.
+       read-out) and the descriptor rings; a flip into a frame then dropped for a bad FCS; and a disarmed injection.
        Each corrected or uncorrectable counter steps by exactly the expected amount, the totals match at the end, and
-       the frame arrives intact, stomped, dropped at the queue manager or the client port, as a bad frame on the
-       wire, or as a destination miss at the far board (TABLE_CHECK and TABLE_REPAIR step by one) as the rules above
-       give.
+       the frame arrives intact, stomped, dropped at the queue manager or the client port, or as a bad frame on the
+       wire as the ECC rules above give.
+   * - ecc_tables
+     - Eight injections in the manner of ecc into the calendar queue (a single flip, two flips in the entry on each
+       board, one flip in each code, two flips in the copy) and the destination CAM (read-side flips into one slice,
+       two slices and a parity bit). An uncorrectable entry's frame keeps its modelled slot and leaves stomped, the
+       other calendar events leave it intact, and CAL_CORRECTED or CAL_UNCORRECTABLE steps by one. A failed lookup
+       drops its frame as a destination miss at the far board, and TABLE_CHECK and TABLE_REPAIR step by one.
    * - rebuild
      - Four staggered 512-byte fronthaul ports hold four 1000-byte backhaul frames of port 4 in the queue manager. A
        double flip into the allocation link read of the fifth frame starts a rebuild. The five frames are dropped as
