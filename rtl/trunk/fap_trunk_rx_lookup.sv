@@ -76,6 +76,7 @@ module fap_trunk_rx_lookup #(
   logic               cam_write;
   logic               write_copy;
   logic [7:0]         update_byte [SLICES];
+  logic [7:0]         compare_byte [SLICES];     // update_byte of the next read state
   logic [ENTRIES-1:0] rebuilt [SLICES];
   logic [ENTRIES-1:0] rebuilt_word [SLICES];
   logic [WORD_BITS-1:0] cam_write_data [SLICES];
@@ -145,7 +146,7 @@ module fap_trunk_rx_lookup #(
       else                                              update_byte[s] = new_address[8*s +: 8];
 
       for (int e = 0; e < ENTRIES; e++)
-        rebuilt[s][e] = cam_valid[e] && cam_address[e][8*s +: 8] == update_byte[s];
+        rebuilt[s][e] = cam_valid[e] && cam_address[e][8*s +: 8] == compare_byte[s];
 
       cam_write_data[s] = with_parity((rebuilt_word[s] & keep_bits) | set_bits);
     end
@@ -155,6 +156,15 @@ module fap_trunk_rx_lookup #(
     if (state == READ_OLD || state == READ_NEW)
       for (int s = 0; s < SLICES; s++) rebuilt_word[s] <= rebuilt[s];
   end
+
+  // The old address is also kept in a memory, because a 32-way read of the flop record costs more than the
+  // memory's LUT RAM. The compare bytes are registered so that their selection is not copied into every compare.
+  logic [47:0] held_address;
+
+  fap_mem_sdp #(.DEPTH(ENTRIES), .WIDTH(48)) u_held (
+    .wr_clk(clk), .wr_en(state == WRITE_NEW && second_copy && !repairing), .wr_addr(entry), .wr_data(new_address),
+    .rd_clk(clk), .rd_en(fetch), .rd_addr(entry), .rd_data(held_address)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,6 +185,7 @@ module fap_trunk_rx_lookup #(
       old_address    <= '0;
       port_update    <= 1'b0;
       cam_valid      <= '0;
+      for (int s = 0; s < SLICES; s++) compare_byte[s] <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_port[e]  <= '0;
         cam_address[e] <= '0;
@@ -217,6 +228,7 @@ module fap_trunk_rx_lookup #(
               second_copy    <= 1'b0;
               old_address    <= repair_key;
               new_address    <= repair_key;
+              for (int s = 0; s < SLICES; s++) compare_byte[s] <= repair_key[8*s +: 8];
               state          <= READ_OLD;
             end
             if (write_en && dirty == '0) entry <= write_index;
@@ -226,14 +238,20 @@ module fap_trunk_rx_lookup #(
 
         LOAD: begin
           {new_valid, new_port, new_address} <= read_entry;
-          old_address                        <= cam_address[entry];
+          old_address                        <= held_address;
+          for (int s = 0; s < SLICES; s++) compare_byte[s] <= held_address[8*s +: 8];
           second_copy                        <= 1'b0;
           repairing                          <= 1'b0;
           state                              <= READ_OLD;
         end
 
         READ_OLD:  state <= WRITE_OLD;
-        WRITE_OLD: state <= READ_NEW;
+
+        WRITE_OLD: begin
+          state <= READ_NEW;
+          for (int s = 0; s < SLICES; s++) compare_byte[s] <= new_address[8*s +: 8];
+        end
+
         READ_NEW:  state <= WRITE_NEW;
 
         // The search moves on after an update, so an entry that is written again and again cannot hold
@@ -242,6 +260,7 @@ module fap_trunk_rx_lookup #(
           second_copy <= !second_copy;
           state       <= second_copy ? IDLE : READ_OLD;
           if (!second_copy) active <= !active;
+          for (int s = 0; s < SLICES; s++) compare_byte[s] <= old_address[8*s +: 8];
           if (second_copy && !repairing) begin
             entry              <= entry + 1'b1;
             cam_address[entry] <= new_address;
