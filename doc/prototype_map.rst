@@ -249,10 +249,10 @@ crossing FIFOs) or because they hold 4,096 bits or less, and none carries a code
      - trunk receive
      - 1
      - 32 × 32
-   * - Destination entry store
+   * - Destination entry store and the CAM's copy of each entry's address
      - trunk receive
-     - 1
-     - 32 × 52
+     - 2
+     - 32 × 52, 32 × 48
    * - Receive and transmit crossing FIFOs
      - RGMII bridge
      - 16
