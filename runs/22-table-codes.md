@@ -1,0 +1,50 @@
+# Run 22: check codes on the calendar queue and the destination CAM
+
+## Cause
+
+Three SRAM macros had no code: the uplink's calendar queue, the six destination CAM slices and the mirror of the
+slices that the update engine read. A double error in a calendar entry changes the port or word count of a fronthaul
+frame whose slots are already booked. One flipped bit in a slice word can turn a miss into a hit on a lower entry and
+send the frame to another port.
+
+## Fix
+
+- Calendar queue. Each entry keeps its 36 bits under a (72,64) code shortened to 44 stored bits, and a copy of port,
+  first word and words under a second one (26 bits), 70 bits in two EBR. An entry whose own code fails is read with
+  the copy's fields, keeps its slots and leaves with err set. CAL_INJECT (0x2034), CAL_CORRECTED and
+  CAL_UNCORRECTABLE.
+- CAM slices. Even parity per byte in the four spare bits of each 36-bit word. The parity is registered beside the
+  match and gates the hit after the flop. A failed lookup is a miss, counted in DROP_MISS and TABLE_CHECK, and its
+  key's six words are rewritten in both copies from a flop record of each entry's address and valid flag
+  (TABLE_REPAIR). TABLE_INJECT (0x4024) flips bits as the parity check sees them.
+- The update engine rebuilds every word it writes from that record, so the mirror and its 6 EBR are gone.
+
+The first CAM version checked the parity in the same cycle as the match tree and took the injection flips onto the
+match path. `make ooc-trunk` then placed at 47.02 and 46.83 MHz (seeds 1 and 2, post-placement estimate, 90dd511),
+and both runs were stopped before routing. The check was registered in 1e4d2c9. The rebuild compares also took
+3,400 LUTs in the lookup alone until the compare bytes were registered a state ahead and the old address was read
+from the held-address memory again (cd8d564, 2,400 LUTs above the old lookup). On cd8d564 the placement estimate is
+57.37 and 59.09 MHz.
+
+## Results
+
+| Check | before (150d7ce) | after (RTL cd8d564) |
+|---|---|---|
+| `make ooc-uplink`, seeds 1 and 2 (52 MHz) | 67.01 (db0632a, seed 1) | 65.04 and 70.20, 10 DP16KD, 5,304 LUT4, 2,847 FF |
+| `make ooc-trunk`, seeds 1 and 2 (52 MHz) | 52.95 (db0632a), 61.81 (4574800) | see below |
+| trunk receive LUT4, FF, DP16KD | 10,537, 8,544, 29 (b9b0df7) | 12,959, 10,585, 23 |
+| `make unit-lookup` | pass | pass: 51,260 lookups, lone entry 7 cycles, full round 315 (bound 348), four planted faults each failing 8 lookups and repaired |
+| `make unit-lookup-unchecked` | not present | fails as it must: 117 errors, first a miss of a valid entry |
+| `make lint`, `make lint-silicon`, document check | pass | pass |
+
+```
+Info: Max frequency for clock 'clk': 65.04 MHz (PASS at 52.00 MHz)
+Info: Max frequency for clock 'clk': 70.20 MHz (PASS at 52.00 MHz)
+own bit cleared in the active copy: 8 failed lookups, words rewritten 21 cycles after the fault was planted
+lookups checked: 51260, worst lone 7, worst full round 315 (bound 348)
+```
+
+## Not run or not checked
+
+- The whole design was not synthesized or routed. The EBR total of 147 comes from the out-of-context syntheses of the
+  two changed units.
