@@ -255,7 +255,8 @@ of the repository.
        copies within 24 cycles from the flop record of each entry, which also replaces the mirror.
      - ecc_tables (calendar and CAM injections on both boards); ``make unit-lookup`` with stored faults, and
        ``make unit-lookup-unchecked``, which must fail
-     - see the run records
+     - unit benches pass and the unchecked bench fails as it must; ecc_tables met all 8 events but failed on its
+       own end scheduling, fixed and not yet run again
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

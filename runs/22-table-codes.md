@@ -43,6 +43,20 @@ ACCESS b ecc_b_cam_two_slices_uncorrectable_after r 4128 00 00000001 307854.981
 
 A CAM event now never shares a quiet period with a calendar event of the other board.
 
+The second run (case 3a0d4fa's events, RTL cd8d564) passed all eight events: every counter stepped by exactly one
+as expected and every frame met its fate. It still failed on one line, because the background traffic ended before
+the last event's check reads, and the end-of-run block was then scheduled at 476 µs, behind the check at 496 µs:
+
+```
+FAIL ecc_tables (1040 s)
+    testbench: command line 319: 476000.0 ns after the traffic start reached only at 497867.0 ns
+ACCESS b ecc_b_cam_parity_corrected_after r 412c 00 00000002 607250.290
+ACCESS b ecc_b_cam_parity_uncorrectable_after r 4128 00 00000002 607866.981
+```
+
+The background streams now run one burst longer, which puts the end block at 524.75 µs. That version of the case has
+not been run.
+
 ## Results
 
 | Check | before (150d7ce) | after (RTL cd8d564) |
@@ -54,6 +68,8 @@ A CAM event now never shares a quiet period with a calendar event of the other b
 | `make unit-lookup-unchecked` | not present | fails as it must: 117 errors, first a miss of a valid entry |
 | `make lint`, `make lint-silicon`, document check | pass | pass |
 | short | pass | pass (1,078 s, tb build of cd8d564) |
+| table_update | pass | pass (911 s, cd8d564) |
+| ecc_tables | not present | all 8 events as expected, one scheduling error of the case itself (above); the fixed case not run |
 | rebuild | pass | pass on 90dd511 (the calendar and the unregistered CAM check), not run on cd8d564 |
 | ecc | pass | not run to the end on any commit of this change (stopped at 375 µs on 90dd511 to free the machine) |
 
