@@ -43,7 +43,7 @@ ACCESS b ecc_b_cam_two_slices_uncorrectable_after r 4128 00 00000001 307854.981
 
 A CAM event now never shares a quiet period with a calendar event of the other board.
 
-The second run (case 3a0d4fa's events, RTL cd8d564) passed all eight events: every counter stepped by exactly one
+The second run (case 3045578, RTL cd8d564) passed all eight events: every counter stepped by exactly one
 as expected and every frame met its fate. It still failed on one line, because the background traffic ended before
 the last event's check reads, and the end-of-run block was then scheduled at 476 µs, behind the check at 496 µs:
 
