@@ -24,7 +24,7 @@ LISTS = {
             "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "marker_fault", "bursty", "bunching",
             "ecc", "rebuild", "class_change", "class_change_1200", "table_update", "reserve_mix", "late_answer",
             "usb_timeout", "mdio", "gates", "rgmii_rx_delay", "hram_moved", "hram_no_window", "first_cycle",
-            "first_cycle_rx", "usb_throttle"],
+            "first_cycle_rx", "usb_throttle", "ecc_tables"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
