@@ -62,7 +62,11 @@ module fap_tb_top;
   );
 
   // CLOCK GATE WATCHES
+  // FAP_TB_PINS builds the pin-level mode for a netlist, which has none of the names that the probe, the gate
+  // and FIFO watches and the reset watches reach into.
+`ifndef FAP_TB_PINS
   fap_tb_gate_binds u_gate_binds ();
+`endif
 
   // BOARDS
   for (genvar b = 0; b < 2; b++) begin : g_board
@@ -129,6 +133,7 @@ module fap_tb_top;
       .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
     );
 
+`ifndef FAP_TB_PINS
     // The probe sees only the core's boundary ports.
     fap_tb_core_probe #(.BOARD(b)) u_probe (
       .clk(u_top.u_core.clk), .rst_n(u_top.u_core.rst_n),
@@ -181,6 +186,7 @@ module fap_tb_top;
                          refused ? string'("refused") : string'("served")));
       end
     end
+`endif
 
     always @(settings_epoch) begin
       u_osc.ppm = osc_ppm[b];
@@ -194,10 +200,12 @@ module fap_tb_top;
     end
   end
 
+`ifndef FAP_TB_PINS
   // Every crossing FIFO is watched at the release of either side.
   bind fap_async_fifo fap_tb_fifo_watch u_release_watch (
     .wr_clk, .wr_rst_n, .wr_en, .wr_ready, .wr_flush, .rd_clk, .rd_rst_n, .rd_en, .rd_valid, .rd_flush
   );
+`endif
 
   // Clock domain of each register unit of fap_top, as a SOFT_RESET bit; 0 for the core units and global registers.
   function automatic int unit_domain(input int unit);
@@ -273,11 +281,17 @@ module fap_tb_top;
   task automatic read_behind_release(input int b, input logic [15:0] address, output logic [7:0] status,
                                      output logic [31:0] data);
     int waited;
+`ifdef FAP_TB_PINS
+    fail("a read behind a release needs the design hierarchy, which the pin-level mode has not");
+    status = 8'hFF;
+    data = '0;
+`else
     if (b == 0) begin
       `FAP_TB_READ_BEHIND(g_board[0].u_top)
     end else begin
       `FAP_TB_READ_BEHIND(g_board[1].u_top)
     end
+`endif
   endtask
 
   task automatic usb_exchange(input int b);
@@ -291,7 +305,12 @@ module fap_tb_top;
   endtask
 
   function automatic logic domain_out_of_reset(input int b, input int d);
+`ifdef FAP_TB_PINS
+    fail("a domain reset edge needs the design hierarchy, which the pin-level mode has not");
+    return 1'bx;
+`else
     return b == 0 ? g_board[0].domain_rst_n[d] : g_board[1].domain_rst_n[d];
+`endif
   endfunction
 
   function automatic bit phys_idle();
@@ -310,8 +329,10 @@ module fap_tb_top;
     g_board[1].u_usb.report();
     g_board[0].u_hram.report();
     g_board[1].u_hram.report();
+`ifndef FAP_TB_PINS
     g_board[0].u_probe.report();
     g_board[1].u_probe.report();
+`endif
   endtask
 
   // SEQUENCER
@@ -386,6 +407,9 @@ module fap_tb_top;
       #1;
       configured = 1'b1;
       log_line($sformatf("START %0.3f", $realtime));
+`ifdef FAP_TB_PINS
+      log_line("LEVEL pins");
+`endif
     end
 
     // board pins and cable

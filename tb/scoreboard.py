@@ -841,9 +841,15 @@ def check_run(run_dir):
     options = {"enqueue_slack": run.checks.get("enqueue_slack", ref_model.ENQUEUE_SLACK),
                "work_conserving": run.checks.get("work_conserving", True)}
     uplink = {}
+    # A pin-level run has no core probe, so the uplink is judged only by what reaches the far PHYs.
+    pins = ["LEVEL", "pins"] in run.kind("LEVEL")
+    run.stats["level"] = "pins" if pins else "core"
     for board in BOARDS:
         options["fronthaul_loss_allowed"] = windows.fronthaul_loss_allowed(board)
-        result = ref_model.check_board(run.log, board, port_settings(run, board), options)
+        if pins:
+            result = ref_model.Result(stats={"uplink_model": "not run"})
+        else:
+            result = ref_model.check_board(run.log, board, port_settings(run, board), options)
         uplink[board] = result
         run.errors.extend(result.errors)
         run.stats[board] = result.stats

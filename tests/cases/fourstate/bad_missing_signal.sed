@@ -1,0 +1,1 @@
+/^SIGNAL mdio_oe /d

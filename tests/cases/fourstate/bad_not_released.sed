@@ -1,0 +1,1 @@
+s/^DOMAIN trunk_rx .*/DOMAIN trunk_rx -1.000/

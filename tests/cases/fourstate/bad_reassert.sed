@@ -1,0 +1,2 @@
+/^END/i\
+REASSERT trunk_rx 6000.000

@@ -1,0 +1,2 @@
+/^END/i\
+SIGNAL mdc core 5500
