@@ -41,7 +41,7 @@ def plant(args):
     with open(args.netlist) as handle:
         text = handle.read()
     driver = re.compile(r"(  LUT4 #\(\n    \.INIT\(16'h)([0-9a-f]{4})(\)\n  \) [^\n]+\n(?:    \.[A-D]\([^\n]*\n)*"
-                        r"    \.Z\(" + re.escape(args.net) + r" \)\n)")
+                        r"    \.Z\(" + re.escape(args.net) + r" ?\)\n)")
     found = list(driver.finditer(text))
     if len(found) != 1:
         sys.exit(f"netsim: {len(found)} LUT4 cells drive {args.net}, one is needed")

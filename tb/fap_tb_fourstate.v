@@ -4,7 +4,7 @@ module fap_tb_fourstate;
 
   // BOARD CLOCKS AND RESET
   reg clk_osc = 1'b0;
-  reg rst_n_pin = 1'b0;
+  reg rst_n_pin;
   reg usb_clk = 1'b0;
   reg [7:0] rgmii_rxc = 8'h00;
 
@@ -22,11 +22,18 @@ module fap_tb_fourstate;
     end
   endgenerate
 
-  real reset_release_ns;
+  // The pin is pulsed low once every clock runs. A reset that is low from time zero gives an event-driven
+  // simulator no edge on the asynchronous resets, and flops behind a stopped clock would never load.
+  real reset_assert_ns, reset_release_ns;
+  reg  armed = 1'b0;
 
   initial begin
-    if (!$value$plusargs("reset_release_ns=%f", reset_release_ns)) reset_release_ns = 500.0;
-    #(reset_release_ns) rst_n_pin = 1'b1;
+    rst_n_pin = 1'b1;
+    if (!$value$plusargs("reset_assert_ns=%f", reset_assert_ns)) reset_assert_ns = 4000.0;
+    if (!$value$plusargs("reset_release_ns=%f", reset_release_ns)) reset_release_ns = 5000.0;
+    #(reset_assert_ns) rst_n_pin = 1'b0;
+    armed = 1'b1;
+    #(reset_release_ns - reset_assert_ns) rst_n_pin = 1'b1;
   end
 
   // IDLE INPUTS
@@ -95,17 +102,20 @@ module fap_tb_fourstate;
     releases[domain] = 0;
   end
 
-  // A second reset of a domain after its first release is reported, because the samples after it would be
-  // judged against the first release.
+  // A release counts only when a domain leaves reset after the pin pulse began. A second reset after that is
+  // reported, because the samples after it would be judged against the first release.
+  reg [DOMAINS-1:0] released_before = {DOMAINS{1'b0}};
+
   always @(released) begin
     for (domain = 0; domain < DOMAINS; domain = domain + 1)
-      if (released[domain] && release_time[domain] < 0.0) begin
+      if (armed && released[domain] && !released_before[domain] && release_time[domain] < 0.0) begin
         release_time[domain] = $realtime;
         releases[domain] = 1;
       end else if (!released[domain] && release_time[domain] >= 0.0 && releases[domain] == 1) begin
         releases[domain] = 2;
         $fdisplay(log_fd, "REASSERT %0s %0.3f", domain_name(domain), $realtime);
       end
+    released_before = released;
   end
 
   // SAMPLED OUTPUTS
@@ -231,7 +241,7 @@ module fap_tb_fourstate;
             if (first_unknown[index] < 0.0) first_unknown[index] = $realtime;
           end
         end
-      if (!all_released && &released) begin
+      if (!all_released && armed && &released) begin
         all_released = 1'b1;
         last_release = $realtime;
         $fdisplay(log_fd, "RELEASED %0.3f", $realtime);
