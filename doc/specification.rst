@@ -1678,3 +1678,95 @@ the three runs. It fails on any difference and on a dump that is missing, empty 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
 and the run records.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs the short case with the synthesized netlist in place of the RTL on both boards. Yosys
+writes the netlist from the synthesis JSON (``read_json``, ``write_verilog``), and Verilator builds it with the Yosys
+ECP5 cell models (``cells_sim.v``, and ``simcells.v`` for the three-state drivers) and the models in ``sim/ecp5/``
+for the primitives that synthesis keeps (PLL, DDR and 7:1 gearing cells, input delays, edge clock cells and the
+reset buffer). The one I/O buffer that synthesis keeps, on MDIO, uses ``sim/ecp5/TRELLIS_IO.v``, because Verilator
+does not accept the Yosys model's test for Z on its enable.
+
+A netlist keeps none of the hierarchy that the probe and the watches reach into, so the testbench is built with
+``FAP_TB_PINS`` and checks only what the pins, the cable and the models see. The run log then says ``LEVEL pins``,
+and the scoreboard skips the reference model of the scheduler and says so in its statistics.
+
+.. list-table:: Checks of short at pin level
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Checked
+     - Left out
+   * - Every frame received at each PHY model: content, FCS, destination, no duplicate, order within each flow
+     - The uplink against the reference model: ingress and egress cycles, trunk order and content
+   * - Every frame meant for delivery arrives, or is lost inside a stated window (the stopped PHY clock)
+     - The trunk word dump and trunk_tx_valid at the core boundary
+   * - Drop, error and miss counters read over USB against the frames sent, and no drop on the fronthaul ports
+     - Domain reset edges and the decoder's accesses around a release
+   * - Register accesses and the raw host exchange with their expected answers
+     - The crossing FIFO watches and the clock gate watches
+   * - Errors raised by the PHY, USB host, HyperRAM and cable models
+     -
+
+Cases that wait for a domain reset edge or force the host bridge behind a release (reset_domains, reset_core) fail
+in this mode, because those commands need the hierarchy. The netlist is simulated without delays, and its flops
+start at their configured values, so the run checks the logic of synthesis, not its timing or its X behaviour.
+
+``make netlist-smoke-planted`` inverts the LUT in front of one transmit data flop of RGMII port 2 in a copy of the
+netlist and passes only if the smoke test then fails.
+
+Four-state run
+--------------
+
+``make four-state`` runs one board at rest under Icarus and checks that no output pin or pad enable is unknown after
+its domain leaves reset. The RTL is converted with Yosys (``read_slang``, ``proc``, ``bwmuxmap`` and
+``write_verilog``) and nothing else, so a flop without a reset and every memory word start as X. The synthesized
+netlist cannot be used for this because the Yosys flop model starts every flop at its reset value, as the device's
+configuration does.
+
+The bench (``tb/fap_tb_fourstate.v``) drives the 25 MHz oscillator, the eight RGMII receive clocks at 125 MHz with
+their own phases and the 60 MHz USB clock. The PHYs send nothing (RX_CTL and RXD low), the USB FIFO has no byte and
+has room, weak pulls hold MDIO high and the HyperRAM bus low, and the trunk is looped back to the board's own
+receiver, so the receive domain gets a forwarded clock. The reset pin is high at start and pulsed low from 4 µs to
+5 µs, after both PLLs have locked. A reset pin low from time zero gives an event-driven simulator no edge on the
+asynchronous resets, and the synchronizers of domains whose clocks stop in reset would never load.
+
+Every signal is sampled each nanosecond from its domain's first release after the pulse until 5 µs after the last
+release. A sample with any bit X or Z fails the run. A domain that enters reset again after its release also fails.
+
+.. list-table:: Signals of the four-state run
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Signals
+     - Domain
+     - Release
+   * - rgmii_txc, rgmii_tx_ctl, rgmii_txd (8, 8, 32)
+     - rgmii_tx
+     - rgmii_tx_rst_n
+   * - mdc, mdio, the MDIO pad enable, led[3:1]
+     - core
+     - core_rst_n
+   * - phy_rst_n, led[0]
+     - board
+     - the board reset synchronizer
+   * - lvds_tx_p, 18 lanes and the forwarded clock
+     - trunk_tx
+     - trunk_tx_rst_n
+   * - hram_ck, hram_ck_n, hram_cs_n, hram_rst_n, hram_dq, hram_rwds and the DQ and RWDS pad enables
+     - hram
+     - the HyperRAM domain reset
+   * - usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb_data and its pad enable
+     - usb
+     - usb_rst_n
+
+The trunk_rx domain has no output pin of its own but must also be released. ``scripts/check_fourstate.py`` fails on
+a missing log, an unparsed line, a missing signal or domain, too few samples, a run that hit its time limit and any
+unknown sample. ``make four-state-logs`` shows it rejecting each bad case in ``tests/cases/fourstate/``, every one
+an edit of its own example log, and ``make four-state-planted`` removes the reset of mdio_oe in a copy of the MDIO
+master and passes only if the check then fails on mdio_oe and mdio and on nothing else.
+
+The run covers the board at rest. The HyperRAM controller waits 150 µs after reset before its first transaction, so
+no HyperRAM transfer, register access or frame is simulated.
