@@ -61,6 +61,9 @@ def build(args):
     command = run_tb.VERILATOR + ["+define+FAP_TB_PINS", "-Wno-MODDUP", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                                   "-j", str(args.jobs), "--Mdir", args.obj, "-o", "fap_tb", "--top-module",
                                   "fap_tb_top", "-I" + os.path.join(datdir, "ecp5")]
+    # At -Os the C++ of the testbench root, whose eval functions hold every netlist trigger, took over an hour;
+    # -O1 compiles it in minutes.
+    command += ["-MAKEFLAGS", f"OPT_FAST={args.opt}", "-MAKEFLAGS", f"OPT_GLOBAL={args.opt}"]
     command += run_tb.packages() + [os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]
     # The project's TRELLIS_IO model is given as a source file, so it takes the place of the library model.
     command += [os.path.abspath(args.netlist), os.path.join(ROOT, "sim", "ecp5", "TRELLIS_IO.v")]
@@ -135,6 +138,7 @@ def main():
     building.add_argument("netlist")
     building.add_argument("--obj", required=True)
     building.add_argument("--jobs", type=int, default=2)
+    building.add_argument("--opt", default="-O1", help="gcc optimization of the generated C++")
 
     running = commands.add_parser("run")
     running.add_argument("cases", nargs="+")

@@ -1,0 +1,93 @@
+# Run 25: the synthesized netlist in the two-board testbench, and the four-state run of the whole top
+
+Tree: the RTL of 150d7ce, which this run leaves unchanged, with the pin-level mode of the testbench, `mk/netsim.mk`
+and the four-state bench added on top. The machine was shared with other jobs throughout (load average 30 to 35 on
+15 cores), so every wall time below is long.
+
+## Four-state run
+
+`make four-state` converts the RTL with `read_slang`, `proc`, `bwmuxmap` and `write_verilog`, compiles it under
+Icarus 13 with `tb/fap_tb_fourstate.v` and runs one board at rest until 5 µs after its last domain release.
+`bwmuxmap` is needed because `write_verilog` leaves `$bwmux` cells as instances that Icarus cannot resolve.
+
+The first attempt held the reset pin low from time zero and released it at 500 ns, before either PLL had locked.
+Most outputs then stayed unknown for the whole run:
+
+```
+SIGNAL rgmii_tx_ctl[0] rgmii_tx 5710 5710 2636.137
+SIGNAL mdc core 5674 5674 2672.137
+SIGNAL lvds_tx_p[0] trunk_tx 5279 4871 3475.137
+SIGNAL hram_rst_n hram 5706 5706 2640.137
+SIGNAL led[3:1] core 5674 5674 2672.137
+```
+
+The cause is in the simulation, not the design. The asynchronous reset input of every reset synchronizer is the pin
+ANDed with a PLL lock, and the PLL model drives its lock low at time zero, so the only falling edge comes in the
+first time step, before the flops' processes wait on it. The synchronizers of domains whose clock starts only at
+lock then leave reset from X, never through 0, and the flops behind them are never reset. On the device every flop
+starts at its configured value, and in silicon the reset is a level, so neither sees this. The bench now keeps the
+pin high at start and pulses it low from 4 µs to 5 µs, after both PLLs have locked, and counts a release only when
+a domain leaves reset after the pulse began.
+
+With the pulse, no output or pad enable is unknown at any sample after its domain's release:
+
+```
+every domain released at 5782.1 ns
+  rgmii_tx  released at   5020.000 ns
+  hram      released at   5020.000 ns
+  usb       released at   5041.465 ns
+  core      released at   5052.000 ns
+  board     released at   5052.000 ns
+  trunk_tx  released at   5523.333 ns
+  trunk_rx  released at   5781.667 ns
+87 signals, 491481 samples
+four-state check passed
+```
+
+| | pin low from time zero | pin pulsed after lock |
+|---|---|---|
+| signals with unknown samples after release | 66 of 87 | 0 of 87 |
+| samples checked | not kept | 491,481 |
+| simulated time | 8.3 µs | 10.8 µs |
+
+`make four-state-planted` removes the reset of mdio_oe from a copy of the MDIO master (`fap_mdio.sv`) and runs the
+same flow. The check fails on exactly the two signals that the flop drives, and on nothing else:
+
+```
+caught signal mdio: 5731 of 5731 samples unknown, the first at 5052.137 ns
+caught signal mdio_oe: 5731 of 5731 samples unknown, the first at 5052.137 ns
+planted unknown caught
+```
+
+`make four-state-logs` runs the check on its example log, which passes, and rejects a missing log and ten bad
+cases, each the example with one sed edit (`tests/cases/fourstate/`): empty, no RUN line, no END line, a time-limit
+line, an unparsed line, a missing signal, a domain never released, a domain reset again, too few samples and one
+unknown sample.
+
+Times: the conversion takes 6 s, the Icarus compile 5 to 13 minutes depending on the load, and the run 28 s
+(10 s of CPU). `make four-state-planted` took 17.0 minutes.
+
+Not covered:
+
+- The board is at rest. No frame, register access or MDIO frame runs, and the HyperRAM controller waits 150 µs
+  after reset, so no HyperRAM transfer starts. Outputs are known in their idle state only.
+- Memory words start as X in the converted RTL. Nothing reads a memory in this run, so this says nothing about
+  reads of unwritten words.
+- The converted RTL is more pessimistic than the SystemVerilog: an `if` on X takes the else branch in the RTL, while
+  the mux that `proc` writes for it passes X. It is closer to the hardware for that reason.
+- The 25 MHz oscillator, the PHY clocks and the USB clock have no drift, and the trunk is looped back with no skew.
+- A reset held from power-on is not simulated, for the reason given above.
+
+## Netlist smoke test
+
+`make netlist-smoke` writes the netlist from `build/synth/fap_top.json` (81 MB of Verilog, 91,315 cells: 50,741
+LUT4, 35,231 TRELLIS_FF, 4,278 CCU2C, 712 TRELLIS_DPR16X4, 152 DP16KD, 17 three-state drivers and the kept
+primitives), builds the two-board testbench on it with `FAP_TB_PINS` and runs short.
+
+Two problems had to be worked around before it built. Verilator rejects the Yosys TRELLIS_IO model ("Unsupported:
+tristate in top-level IO: 'T'") because of its test for Z on T, so `sim/ecp5/TRELLIS_IO.v` takes its place. The
+Yosys `cells_sim.v` includes `cells_ff.vh` and `cells_io.vh` twice, so MODDUP is turned off for the build. The
+three-state drivers (`$_TBUF_`) come from the Yosys `simcells.v`.
+
+Verilator took about 10 minutes to read the netlist and write 188 MB of C++, 161 MB of it for the netlist module.
+The C++ compile with `--jobs 2` took RESULT.
