@@ -65,8 +65,10 @@ def build(args):
     # -O1 compiles it in minutes.
     command += ["-MAKEFLAGS", f"OPT_FAST={args.opt}", "-MAKEFLAGS", f"OPT_GLOBAL={args.opt}"]
     command += run_tb.packages() + [os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]
-    # The project's TRELLIS_IO model is given as a source file, so it takes the place of the library model.
-    command += [os.path.abspath(args.netlist), os.path.join(ROOT, "sim", "ecp5", "TRELLIS_IO.v")]
+    # The project's TRELLIS_IO and DP16KD models are given as source files, so they take the place of the library
+    # models. The Yosys DP16KD has ports and parameters only.
+    command += [os.path.abspath(args.netlist), os.path.join(ROOT, "sim", "ecp5", "TRELLIS_IO.v"),
+                os.path.join(ROOT, "sim", "ecp5", "DP16KD.v")]
     command += ["-v", os.path.join(datdir, "ecp5", "cells_sim.v"), "-v", os.path.join(datdir, "simcells.v")]
     for directory in (os.path.join(ROOT, "sim", "ecp5"), os.path.join(ROOT, "tb"), os.path.join(ROOT, "tb", "models")):
         command += ["-y", directory]
