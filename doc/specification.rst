@@ -1686,8 +1686,10 @@ Netlist smoke test
 writes the netlist from the synthesis JSON (``read_json``, ``write_verilog``), and Verilator builds it with the Yosys
 ECP5 cell models (``cells_sim.v``, and ``simcells.v`` for the three-state drivers) and the models in ``sim/ecp5/``
 for the primitives that synthesis keeps (PLL, DDR and 7:1 gearing cells, input delays, edge clock cells and the
-reset buffer). The one I/O buffer that synthesis keeps, on MDIO, uses ``sim/ecp5/TRELLIS_IO.v``, because Verilator
-does not accept the Yosys model's test for Z on its enable.
+reset buffer). Two cells use models of their own. The Yosys DP16KD has ports and parameters only, so
+``sim/ecp5/DP16KD.v`` models the block RAM in the modes that synthesis uses (widths 9, 18 and 36, NOREG, the three
+write modes and both reset modes). The one I/O buffer that synthesis keeps, on MDIO, uses ``sim/ecp5/TRELLIS_IO.v``,
+because Verilator does not accept the Yosys model's test for Z on its enable.
 
 A netlist keeps none of the hierarchy that the probe and the watches reach into, so the testbench is built with
 ``FAP_TB_PINS`` and checks only what the pins, the cable and the models see. The run log then says ``LEVEL pins``,

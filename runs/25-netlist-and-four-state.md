@@ -84,10 +84,31 @@ Not covered:
 LUT4, 35,231 TRELLIS_FF, 4,278 CCU2C, 712 TRELLIS_DPR16X4, 152 DP16KD, 17 three-state drivers and the kept
 primitives), builds the two-board testbench on it with `FAP_TB_PINS` and runs short.
 
-Two problems had to be worked around before it built. Verilator rejects the Yosys TRELLIS_IO model ("Unsupported:
-tristate in top-level IO: 'T'") because of its test for Z on T, so `sim/ecp5/TRELLIS_IO.v` takes its place. The
-Yosys `cells_sim.v` includes `cells_ff.vh` and `cells_io.vh` twice, so MODDUP is turned off for the build. The
-three-state drivers (`$_TBUF_`) come from the Yosys `simcells.v`.
+Three problems had to be worked around before it built and ran:
 
-Verilator took about 10 minutes to read the netlist and write 188 MB of C++, 161 MB of it for the netlist module.
-The C++ compile with `--jobs 2` took RESULT.
+- Verilator rejects the Yosys TRELLIS_IO model ("Unsupported: tristate in top-level IO: 'T'") because of its test
+  for Z on T, so `sim/ecp5/TRELLIS_IO.v` takes its place. The Yosys `cells_sim.v` includes `cells_ff.vh` and
+  `cells_io.vh` twice, so MODDUP is turned off for the build.
+- At -Os the C++ file that holds the testbench root took over an hour of wall time without finishing, while the
+  other half of the netlist compiled in 33 minutes. At -O1 the whole C++ compile took 15 minutes (10.8 minutes of
+  CPU), so the build now passes OPT_FAST and OPT_GLOBAL of -O1.
+- The first run of short on the netlist delivered no frame at all. Links trained and registers answered over USB,
+  but board A's uplink sent 4 of its 69 good fronthaul frames, and board B counted each of them as a miss of its
+  destination table:
+
+```
+REGR a client0.frames 1010 00 00000015 884182.808
+REGR a trunk_rx.frames 4100 00 00000004 987329.713
+REGR a trunk_rx.miss 4118 00 00000004 991146.266
+REGR a uplink.fronthaul_frames 2010 00 00000004 992446.227
+FAIL short at pin level (811 s)
+    135 errors in 811 s
+    fronthaul frame 0 of a0 was not delivered
+```
+
+The cause was the cell library, not the design. The DP16KD of the Yosys `cells_sim.v` declares the ports and
+parameters and has no body, so every block RAM of the netlist read 0. `sim/ecp5/DP16KD.v` now models the block RAM
+in the modes that synthesis used here: 98 memories at width 36 in the pseudo dual-port mode, 32 at width 9 and 22
+at width 18, all NOREG, 54 of them READBEFOREWRITE, with synchronous or asynchronous output reset.
+
+RESULT
