@@ -1,4 +1,4 @@
-.PHONY: netlist netlist-smoke netlist-smoke-planted four-state four-state-planted four-state-logs
+.PHONY: netlist netlist-bram netlist-smoke netlist-smoke-planted four-state four-state-planted four-state-logs
 
 # NETLIST SMOKE TEST
 # The synthesized netlist of both boards in the two-board testbench, pin level only, on the short case.
@@ -12,7 +12,7 @@ $(NETSIM)/fap_top_netlist.v: $(BUILD)/synth/$(TOP).json
 
 netlist: $(NETSIM)/fap_top_netlist.v
 
-netlist-smoke: $(NETSIM)/fap_top_netlist.v
+netlist-smoke: $(NETSIM)/fap_top_netlist.v netlist-bram
 	FAP_TB_BUILD=$(abspath $(NETSIM))/tb $(PYTHON) scripts/netsim.py build $< --obj $(NETSIM)/tb/obj --jobs $(NETSIM_JOBS)
 	FAP_TB_BUILD=$(abspath $(NETSIM))/tb $(PYTHON) scripts/netsim.py run $(NETSIM_CASE) --binary $(NETSIM)/tb/obj/fap_tb
 
@@ -76,3 +76,19 @@ four-state-logs:
 	    echo "four-state check passed $$edit"; exit 1; fi; \
 	  echo "rejected $$edit"; \
 	done
+
+# BLOCK RAM MODEL
+# The DP16KD model against the RTL of each block RAM shape that synthesis gives the design. The bench prints PASS
+# or FAIL.
+netlist-bram:
+	mkdir -p $(NETSIM)/bram
+	yosys -q -l $(NETSIM)/bram/synth.log -p "read_slang tests/cases/netsim/bram_modes.sv --top bram_modes; \
+	  synth_ecp5 -nowidelut -top bram_modes; rename bram_modes bram_modes_netlist; \
+	  write_verilog -noattr $(NETSIM)/bram/bram_modes_netlist.v"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-SPECIFYIGN -j 2 \
+	  --Mdir $(NETSIM)/bram/obj -o fap_bram_model_tb --top-module fap_bram_model_tb \
+	  -I$(shell yosys-config --datdir)/ecp5 sim/ecp5/DP16KD.v tests/cases/netsim/bram_modes.sv \
+	  $(NETSIM)/bram/bram_modes_netlist.v -v $(shell yosys-config --datdir)/ecp5/cells_sim.v \
+	  tests/unit/fap_bram_model_tb.sv > $(NETSIM)/bram/build.log 2>&1 || { tail -20 $(NETSIM)/bram/build.log; exit 1; }
+	$(NETSIM)/bram/obj/fap_bram_model_tb > $(NETSIM)/bram/run.log 2>&1; tail -12 $(NETSIM)/bram/run.log
+	grep -qx PASS $(NETSIM)/bram/run.log
