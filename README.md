@@ -40,6 +40,8 @@ Other targets:
 | `make lint-silicon` | lint of the silicon form alone |
 | `make unit-rgmii unit-hram unit-lookup unit-client-drop unit-trace-merge` | the benches of units alone that `make test` runs |
 | `make hold-case-launch hold-case-capture` | the two hold cases routed alone; the capture case is a listed miss of nextpnr (see known issues) |
+| `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
+| `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -159,6 +161,9 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   configure the PHYs itself, and the PHY model's RGMII timing ignores its delay bits.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
-- Not yet done: coverage over every case, the gate-level smoke test and the four-state Icarus run of the whole top.
+- Not yet done: coverage over every case.
+- The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe and the
+  watches need the design hierarchy, and the netlist runs without delays (runs/25). The four-state run covers one
+  board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/25).
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.

@@ -1,7 +1,8 @@
 # Run 25: the synthesized netlist in the two-board testbench, and the four-state run of the whole top
 
 Tree: the RTL of 150d7ce, which this run leaves unchanged, with the pin-level mode of the testbench, `mk/netsim.mk`
-and the four-state bench added on top. The machine was shared with other jobs throughout (load average 30 to 35 on
+and the four-state bench added on top. The four-state figures come from the bench of 29e864a (`make four-state` ran
+on d1443af), and the netlist figures from the models and scripts of ce9c249, which f7834a7 leaves unchanged. The machine was shared with other jobs throughout (load average 30 to 35 on
 15 cores), so every wall time below is long.
 
 ## Four-state run
@@ -84,7 +85,7 @@ Not covered:
 LUT4, 35,231 TRELLIS_FF, 4,278 CCU2C, 712 TRELLIS_DPR16X4, 152 DP16KD, 17 three-state drivers and the kept
 primitives), builds the two-board testbench on it with `FAP_TB_PINS` and runs short.
 
-Three problems had to be worked around before it built and ran:
+Three problems had to be solved before it built and ran:
 
 - Verilator rejects the Yosys TRELLIS_IO model ("Unsupported: tristate in top-level IO: 'T'") because of its test
   for Z on T, so `sim/ecp5/TRELLIS_IO.v` takes its place. The Yosys `cells_sim.v` includes `cells_ff.vh` and
@@ -111,4 +112,63 @@ parameters and has no body, so every block RAM of the netlist read 0. `sim/ecp5/
 in the modes that synthesis used here: 98 memories at width 36 in the pseudo dual-port mode, 32 at width 9 and 22
 at width 18, all NOREG, 54 of them READBEFOREWRITE, with synchronous or asynchronous output reset.
 
-RESULT
+`make netlist-bram` checks the model first. It synthesizes `tests/cases/netsim/bram_modes.sv`, which holds one
+memory of each shape (512 x 36 with four byte enables, 2048 x 9 with a separate read port, 1024 x 18 with byte
+enables and an asynchronous output reset), and compares the netlist with the RTL over 40,000 cycles of random
+accesses. It passes with 0 mismatches, and a copy of the model that treats READBEFOREWRITE as NORMAL fails at
+cycle 4.
+
+With the model, short passes on the netlist of both boards, with the same deliveries as the RTL run of the same
+tree:
+
+```
+PASS short at pin level (866 s)
+    0 errors in 866 s
+```
+
+| | netlist, empty DP16KD | netlist, DP16KD model | RTL, same testbench |
+|---|---|---|---|
+| result | FAIL, 135 errors | PASS | PASS |
+| frames delivered at the PHYs | 0 | 274 | 274 |
+| frames lost in the stopped-clock window | not reached | 15 | 15 |
+| drops counted, missing frames | 0 delivered, all missing | none | none |
+| wall time of the run | 811 s | 866 s | 268 s |
+
+The planted netlist inverts the LUT in front of `txd_rise[2]` of RGMII port 2 (INIT ccce to 3331). The same run
+fails with 122 errors, all at port 2 of either board, where the preamble bits change from 0x55 to 0x51:
+
+```
+FAIL short at pin level (815 s)
+    122 errors in 815 s
+    testbench: phy a2: transmit frame without 7 preamble bytes and SFD (74 bytes, 51 51 51 51 51 51 51 d1 06)
+    testbench: phy b2: transmit frame without 7 preamble bytes and SFD (171 bytes, 51 51 51 51 51 51 51 d1 06)
+```
+
+The good and the planted build and run were the two steps of `make netlist-smoke` and `make
+netlist-smoke-planted`, run by hand side by side. Each build took 23 minutes (about 15 to read the netlist and
+write the C++, 8 to compile it at -O1), and each run of short 14 minutes, so `make netlist-smoke` takes about 40
+minutes after synthesis (8.5 minutes) on this machine under this load. The RTL testbench was built and short run
+again on the same tree to show that the pin-level mode leaves the normal build unchanged.
+
+Checks of short at pin level:
+
+- kept: every frame received at each PHY model (content, FCS, destination, no duplicate, order within each flow),
+  every frame meant for delivery delivered or lost in a stated window, the drop, error and miss counters read over
+  USB against the frames sent, register accesses and the raw host exchange with their answers, and every error
+  raised by the PHY, USB host, HyperRAM and cable models;
+- left out: the uplink against the scheduler reference model (ingress and egress cycles, trunk order and
+  content), the trunk word dump and trunk_tx_valid at the core boundary, the domain reset edges and the decoder's
+  accesses around a release, the crossing FIFO watches and the clock gate watches.
+
+Not covered:
+
+- The netlist runs without delays, so nothing here checks timing. Its flops start at their reset values, as the
+  configured device does, so it says nothing about unknowns either.
+- The fronthaul egress cycles and the scheduling decisions are not compared with the model at pin level. A netlist
+  fault that only moves a frame in time, without changing what reaches a PHY or a counter, would pass.
+- Only short was run. reset_core and reset_domains cannot run at pin level, and no other case was tried on the
+  netlist.
+- The DP16KD model covers the modes that synthesis uses here. Output registers, chip select decoding and mixed
+  widths between 1, 2 or 4 and 9 or more are not modelled.
+- `make netlist-smoke` and `make netlist-smoke-planted` were not run end to end from make in one go; their steps
+  were run by hand as described above.
