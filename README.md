@@ -93,6 +93,8 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
 | I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
+| Netlist smoke test | passes at pin level | short on the synthesized netlist of both boards: 274 frames delivered as in the RTL run, 0 errors; the planted LUT fault fails with 122 errors; the checks that need the design hierarchy are left out | ce9c249, runs/25 |
+| Four-state run | passes at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught | 29e864a, runs/25 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
 ## Known issues
