@@ -170,5 +170,8 @@ Not covered:
   netlist.
 - The DP16KD model covers the modes that synthesis uses here. Output registers, chip select decoding and mixed
   widths between 1, 2 or 4 and 9 or more are not modelled.
-- `make netlist-smoke` and `make netlist-smoke-planted` were not run end to end from make in one go; their steps
-  were run by hand as described above.
+- `make netlist-smoke` was then run from make on d25e46d and passed (`PASS short at pin level (808 s)`, 13.5
+  minutes in all), but Verilator found its inputs unchanged and skipped the C++ build, so that run did not time a
+  fresh build. `make netlist-smoke-planted` was not run from make; its steps were run by hand as described above.
+- The planted net is named as synthesis named it. A synthesis that names it differently makes the plant step fail
+  with "0 LUT4 cells drive", so the target then fails and NETSIM_PLANT_NET must be set again.
