@@ -182,7 +182,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
 - Not yet done: coverage over every case.
 - The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe and the
-  watches need the design hierarchy, and the netlist runs without delays (runs/25). The four-state run covers one
-  board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/25).
+  watches need the design hierarchy, and the netlist runs without delays (runs/27). The four-state run covers one
+  board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27).
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.

@@ -1,4 +1,4 @@
-# Run 25: the synthesized netlist in the two-board testbench, and the four-state run of the whole top
+# Run 27: the synthesized netlist in the two-board testbench, and the four-state run of the whole top
 
 Tree: the RTL of 150d7ce, which this run leaves unchanged, with the pin-level mode of the testbench, `mk/netsim.mk`
 and the four-state bench added on top. The four-state figures come from the bench of 29e864a (`make four-state` ran
