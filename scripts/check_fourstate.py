@@ -18,7 +18,7 @@ def expected_signals():
                   "hram_ck": "hram", "hram_ck_n": "hram", "hram_cs_n": "hram", "hram_rst_n": "hram",
                   "hram_dq_oe": "hram", "hram_rwds_oe": "hram", "hram_dq": "hram", "hram_rwds": "hram",
                   "usb_rd_n": "usb", "usb_wr_n": "usb", "usb_oe_n": "usb", "usb_siwu_n": "usb",
-                  "usb_data_oe": "usb", "usb_data": "usb", "led[0]": "board", "led[3:1]": "core"})
+                  "usb_data_tristate": "usb", "usb_data": "usb", "led[0]": "board", "led[3:1]": "core"})
     return names
 
 
