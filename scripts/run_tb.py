@@ -105,7 +105,10 @@ def test_models(args):
         return False, build_errors(os.path.join(BUILD, "build_models.log"))
     run_dir = os.path.join(BUILD, "runs", "models")
     os.makedirs(run_dir, exist_ok=True)
-    output = subprocess.run([binary, f"+run_dir={run_dir}"], capture_output=True, text=True, timeout=600)
+    command = [binary, f"+run_dir={run_dir}"]
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{os.path.join(run_dir, 'coverage.dat')}")
+    output = subprocess.run(command, capture_output=True, text=True, timeout=600)
     passed = "MODELS PASS" in output.stdout
     return passed, [line for line in output.stdout.splitlines() if line.startswith(("models:", "FAIL", "MODELS"))]
 
