@@ -13,5 +13,6 @@ The documents of the port, in the order in which they are usually read:
 * ``prototype_map.rst``, the prototype form of every silicon memory, clock gate and divider, with the EBR count.
 * ``pin_plan.rst``, the pin and bank plan with the generated pin table.
 * ``io_budget.rst``, the timing budget of every external interface, with its assumed figures and margins.
+* ``coverage.rst``, the line coverage of the RTL by the testbench cases, with the cause of every uncovered block.
 
 The register tables of the units are in ``regs/`` and are included by the interface description.

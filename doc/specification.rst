@@ -1657,6 +1657,13 @@ simulated training times are not those of the image.
        frame, which must leave at the modelled cycle, and is enabled again. Backhaul port a6 at line rate is disabled
        in mid-frame and enabled again. Each listed gate must close after the traffic start, and reopen where work
        returns.
+   * - cov_registers
+     - The register map of board A against the interface description. Every register of every unit (client port
+       and RGMII bridge 0 and 7) reads with status 00 and the value that configuration leaves where one is fixed.
+       A write to a read-only register, an offset past the end of a unit, an unaligned address and an address
+       with no unit complete with status 01, a counter reads 0 after a clearing write, and a read-write register
+       reads back a written value and is restored. The clock monitors must measure inside their limits, and
+       traffic on every port afterwards must be delivered and counted exactly.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
@@ -1677,4 +1684,5 @@ the three runs. It fails on any difference and on a dump that is missing, empty 
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
-and the run records.
+and the run records. ``make tb-coverage`` runs every case on a build with line coverage and reports the RTL lines
+that they cover, as the line coverage description gives.

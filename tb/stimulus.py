@@ -271,6 +271,8 @@ def event_commands(settings, event):
         return [(at, slip_commands(settings, event, direction))]
     if kind == "marker_fault":
         return [(at, marker_fault_commands(settings, event, direction))]
+    if kind == "register_sweep":
+        return [(at, register_sweep_commands(event, board))]
     raise ValueError(f"unknown event {kind}")
 
 
@@ -506,6 +508,114 @@ def marker_fault_commands(settings, event, direction):
             f"access {receiver} r {LVDS_RX_CHECK_FAILURES:04x} x 00 mfailures_{tag}",
             f"access {receiver} r {LVDS_RX_MARKERS_MISSED:04x} x 00 mmissed_{tag}",
             f"access {receiver} r {LVDS_RX_RETRAINS:04x} x 00 mretrains_{tag}"]
+
+
+# REGISTER SWEEP
+# Each register as (offset, name, kind, value). Kinds: ro is read and refused on write, keep is read only, rw is
+# read, written with the value after its name and restored, clear is written to clear and read back as 0, volatile
+# is cleared the same way but may count again at once. A value of None accepts anything on the read.
+SWEEP_UNITS = {
+    "global": (0x0000, [
+        (0x000, "id", "ro", 0x46415031), (0x004, "scratch", "rw", (0, 0x5CA1AB1E)),
+        (0x008, "soft_reset", "keep", 0), (0x00C, "pll_status", "ro", 3), (0x010, "domain_reset", "ro", 0),
+        (0x014, "clock_loss", "ro", 0), (0x018, "access_timeout", "rw", (0x400, 0x7FF)),
+        (0x01C, "late_answers", "clear", 0), (0x020, "host_timeouts", "clear", 0)]
+        + [(0x040 + 4 * m, f"loss_count{m}", "clear", None) for m in range(10)]
+        + [(0x080 + 4 * m, f"measured{m}", "ro", None) for m in range(10)],
+        [0x024, 0x068, 0x0A8, 0x0C0]),
+    "client": (0x1000, [
+        (0x000, "control", "keep", 1), (0x004, "class", "refused", 2), (0x008, "status", "ro", None),
+        (0x00C, "ecc_inject", "rw", (0, 0x0))]
+        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x010, 0x04C, 4)]
+        + [(0x04C, "desc_inject", "rw", (0, 0x0))],
+        [0x050, 0x0FC]),
+    "uplink": (0x2000, [
+        (0x000, "parameters", "ro", 0x00280234), (0x004, "calendar", "ro", None), (0x008, "last_commit", "ro", None),
+        (0x00C, "gap", "ro", None), (0x010, "fh_frames", "clear", 0), (0x014, "bh_frames", "clear", 0),
+        (0x018, "no_fit", "volatile", None), (0x01C, "idle_words", "volatile", None), (0x020, "stomped", "clear", 0),
+        (0x024, "hold_corrected", "clear", 0), (0x028, "hold_uncorrectable", "clear", 0),
+        (0x02C, "calendar_overflow", "clear", 0), (0x030, "hold_inject", "rw", (0, 0x0))]
+        + [(0x040 + 4 * index, f"read{index}", "clear", 0) for index in range(16)],
+        [0x034, 0x080, 0xFFC]),
+    "qm": (0x3000, [
+        (0x000, "status", "ro", None), (0x004, "free_words", "ro", None), (0x008, "age_limit", "rw", (0x9897, 0x1234)),
+        (0x00C, "ecc_inject", "rw", (0, 0x0))]
+        + [(0x010 + 4 * q, f"cap{q}", "rw", (0x300, 0x155)) for q in range(8)]
+        + [(0x030 + 4 * q, f"queue{q}", "ro", None) for q in range(8)]
+        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x050, 0x070, 4)]
+        + [(0x070, "link_inject", "rw", (0, 0x0)), (0x074, "ring_inject", "rw", (0, 0x0))]
+        + [(0x100 + 0x10 * port + 4 * reason, f"drop{port}_{reason}", "clear", 0)
+           for port in range(8) for reason in range(4)],
+        [0x078, 0x0FC, 0x180]),
+    "trunk_rx": (0x4000, [
+        (0x000, "pool_status", "ro", None), (0x004, "fronthaul_reserve", "keep", 12),
+        (0x010, "dest_address_high", "keep", None), (0x014, "dest_address_low", "keep", None),
+        (0x018, "dest_port", "keep", None), (0x01C, "dest_command", "keep", None),
+        (0x020, "ecc_inject", "rw", (0, 0x0))]
+        + [(0x040 + 4 * port, f"backhaul_cap{port}", "rw", (512, 300)) for port in range(8)]
+        + [(0x060 + 4 * port, f"port_pages{port}", "ro", None) for port in range(8)]
+        + [(0x080 + 4 * port, f"port_queued{port}", "ro", None) for port in range(8)]
+        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x100, 0x128, 4)]
+        + [(0x200 + 16 * port + 4 * index, f"tx{port}_{index}", "clear", 0) for port in range(8) for index in range(3)],
+        [0x024, 0x0A0, 0x128, 0x20C, 0x280]),
+    "lvds_tx": (0x5000, [
+        (0x000, "status", "ro", 1), (0x004, "control", "keep", 0), (0x008, "words_lost", "clear", 0)],
+        [0x00C, 0x100]),
+    "lvds_rx": (0x6000, [
+        (0x000, "status", "ro", 3), (0x004, "training", "ro", None), (0x008, "control", "keep", 0)]
+        + [(0x010 + 4 * index, f"counter{index}", "volatile", None) for index in range(5)]
+        + [(0x040 + 4 * lane, f"lane{lane}", "ro", None) for lane in range(18)],
+        [0x00C, 0x024, 0x088, 0x100]),
+    "trace": (0x7000, [
+        (0x000, "control", "keep", 0), (0x004, "write_pointer", "ro", None), (0x008, "status", "ro", None),
+        (0x00C, "dropped", "clear", 0), (0x010, "captured", "clear", 0), (0x014, "read_faults", "clear", 0)],
+        [0x018, 0x0FC]),
+    "rgmii": (0x8000, [(0x000, "status", "ro", None)]
+              + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x010, 0x030, 4)],
+              [0x004, 0x030]),
+    "mdio": (0x9000, [(0x000, "command", "keep", 0), (0x004, "result", "ro", 0), (0x008, "status", "ro", 0)],
+             [0x00C]),
+}
+# Addresses that no unit answers: unaligned, past the eighth client port and RGMII bridge, and above the MDIO master
+SWEEP_UNMAPPED = [0x0002, 0x1001, 0x1800, 0x8800, 0xA000, 0xF000]
+
+
+def register_sweep_commands(event, board):
+    """Every register of the listed units: read status and value, refused writes, clears and read-back."""
+    lines = []
+    for unit in event.get("units", list(SWEEP_UNITS)):
+        base, registers, unknown = SWEEP_UNITS[unit]
+        copies = event.get("ports", [0]) if unit in ("client", "rgmii") else [None]
+        for copy in copies:
+            start = base + (0x100 * copy if copy is not None else 0)
+            prefix = f"sweep_{board}_{unit}{'' if copy is None else copy}"
+            for offset, name, kind, value in registers:
+                address = start + offset
+                label = f"{prefix}_{name}"
+                if kind == "rw":
+                    value, probe = value
+                    lines += [f"access {board} r {address:04x} {value:08x} 00 {label}",
+                              f"access {board} w {address:04x} {probe:08x} 00 {label}_write",
+                              f"access {board} r {address:04x} {probe:08x} 00 {label}_readback",
+                              f"access {board} w {address:04x} {value:08x} 00 {label}_restore"]
+                    continue
+                expect = "x" if value is None else f"{value:08x}"
+                lines.append(f"access {board} r {address:04x} {expect} 00 {label}")
+                if kind == "ro":
+                    lines.append(f"access {board} w {address:04x} 00000000 01 {label}_refused")
+                elif kind == "refused":
+                    lines.append(f"access {board} w {address:04x} {value:08x} 01 {label}_refused")
+                elif kind in ("clear", "volatile"):
+                    lines += [f"access {board} w {address:04x} 00000000 00 {label}_clear",
+                              f"access {board} r {address:04x} {'x' if kind == 'volatile' else '00000000'} 00 "
+                              f"{label}_cleared"]
+            for offset in unknown:
+                lines += [f"access {board} r {start + offset:04x} x 01 {prefix}_unknown{offset:03x}",
+                          f"access {board} w {start + offset:04x} 00000000 01 {prefix}_unknown{offset:03x}_write"]
+    for address in event.get("unmapped", SWEEP_UNMAPPED):
+        lines += [f"access {board} r {address:04x} x 01 sweep_{board}_unmapped{address:04x}",
+                  f"access {board} w {address:04x} 00000000 01 sweep_{board}_unmapped{address:04x}_write"]
+    return lines
 
 
 def commands(settings, run_dir, per_port):

@@ -1,0 +1,81 @@
+=========================================
+Fronthaul aggregation port: line coverage
+=========================================
+
+The release needs the two-board testbench to cover at least 90% of the RTL lines. We measure it with Verilator line
+coverage on a build of the testbench of its own, run every case of the list ``all`` of ``scripts/run_tb.py`` on it and
+merge the coverage files of all runs. Every uncovered block of lines is listed below with its cause.
+
+Measurement
+===========
+
+``make tb-coverage`` builds the testbench with ``FAP_TB_COVERAGE=1``, which adds ``--coverage-line`` to the Verilator
+command and gives each run its own ``coverage.dat``. It runs the cases four at a time into ``build/coverage/runs`` and
+then calls ``scripts/coverage_report.py``, which merges the files with ``verilator_coverage --write``, annotates the
+sources and counts the lines.
+
+* Only the files below ``rtl/`` are counted, in the prototype form that the testbench builds. ``FAP_SILICON`` and
+  ``SYNTHESIS`` are not defined, so the silicon forms of the clock gate, the clock divider and the memory wrapper carry
+  no coverage point. ``tb/`` and ``sim/`` are not counted.
+* A line counts when Verilator put a coverage point on it, and it is covered when any point on it was hit in any
+  run. Packages and files that hold only continuous assignments and instances carry no point and add no line.
+* A module with procedural code that no case elaborates would have no annotated copy. Each of its lines that ends a
+  statement then counts as missed. No module is in that state today.
+* A block is a run of missed lines with no covered line between them. Lines without a point do not break a block.
+
+The report stops without a figure (exit status 2) when the coverage file of a run of the list is missing, empty,
+holds no coverage point or is older than the coverage build. A case that fails its scoreboard still leaves its
+coverage, which is counted, and the report names the case. The report fails (exit status 1) when the total is below
+90% or when an uncovered block has no cause in ``doc/coverage_causes.csv``. ``make coverage-report-check`` runs it on
+the three bad run folders of ``tests/cases/coverage_bad/`` (a run missing, an empty file, a file without a point) and
+fails unless each is refused.
+
+Report format
+-------------
+
+The report prints one row per RTL file and the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - file
+     - path below the repository root
+   * - lines
+     - lines that carry a coverage point
+   * - covered
+     - those of them hit in at least one run
+   * - per cent
+     - covered over lines, or ``-`` for a file without a point, followed by ``no coverage point`` or
+       ``not elaborated`` where that applies
+
+``build/coverage/report/uncovered.txt`` holds one line per uncovered block, with four fields separated by tabs: the
+block as ``file:first-last``, the number of missed lines in it, the cause and the reason. A block without a listed
+cause has ``no cause listed`` and its first source line instead. The merged coverage file and the annotated sources
+stay in the same folder and are not committed.
+
+Causes
+======
+
+Each row of ``doc/coverage_causes.csv`` gives a file, a line range, a cause and a reason, and it explains every
+uncovered block that lies wholly inside its range. The line numbers belong to the RTL that was measured, so a change
+to a listed file moves its rows and the report then names the blocks it can no longer explain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cause
+     - Meaning
+   * - no case
+     - The logic is reachable, but no case of the list drives it there.
+   * - unreachable
+     - No input sequence reaches the line in this design, for the reason given.
+   * - elaboration
+     - A constant function, evaluated once at elaboration. Verilator places points on its body that no run hits.
+   * - prototype form
+     - A line of the prototype form that the prototype never exercises, such as a default of a fully decoded case.
+   * - testbench limit
+     - The line can be reached only by an input that the testbench cannot produce.
