@@ -1664,6 +1664,11 @@ simulated training times are not those of the image.
        with no unit complete with status 01, a counter reads 0 after a clearing write, and a read-write register
        reads back a written value and is restored. The clock monitors must measure inside their limits, and
        traffic on every port afterwards must be delivered and counted exactly.
+   * - cov_trace_storm
+     - Trace capture on, and runts of 24 to 28 bytes at line rate on all eight ports of board A for about 550 µs,
+       about 22 M drop records/s against the 17.5 M/s that the HyperRAM takes. Every runt is counted in RUNTS,
+       DROPPED must be above zero, and the frames that follow on every port and the traffic of board B must be
+       delivered as the model predicts.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while

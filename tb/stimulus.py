@@ -126,7 +126,7 @@ def expand_stream(settings, number, stream):
                     break
                 draw -= probability
             if fate == "runt":
-                length = random_source.randint(40, 63)
+                length = random_source.randint(*stream.get("runt_length", (40, 63)))
             elif fate == "oversize":
                 length = random_source.randint(1523, 1600)
             kind = stream.get("kind", "ipv4")
