@@ -580,6 +580,21 @@ SWEEP_UNITS = {
 SWEEP_UNMAPPED = [0x0002, 0x1001, 0x1800, 0x8800, 0xA000, 0xF000]
 
 
+def table_readback(board, base):
+    # Entries 0 and 15 hold the board's own addresses of ports 0 and 7 after configuration.
+    lines = []
+    for index in (0, 15):
+        port, alias = index // 2, index % 2
+        address = frames.mac(BOARDS.index(board), port, alias)
+        expected = [(regmap.DEST_ADDRESS_HIGH, int.from_bytes(address[0:2], "big")),
+                    (regmap.DEST_ADDRESS_LOW, int.from_bytes(address[2:6], "big")),
+                    (regmap.DEST_PORT, (1 << 8) | port), (regmap.DEST_COMMAND, index)]
+        lines.append(f"access {board} w {base + regmap.DEST_COMMAND:04x} {index:08x} 00 sweep_{board}_entry{index}_load")
+        lines += [f"access {board} r {base + offset:04x} {value:08x} 00 sweep_{board}_entry{index}_{offset:03x}"
+                  for offset, value in expected]
+    return lines
+
+
 def register_sweep_commands(event, board):
     """Every register of the listed units: read status and value, refused writes, clears and read-back."""
     lines = []
@@ -612,6 +627,8 @@ def register_sweep_commands(event, board):
             for offset in unknown:
                 lines += [f"access {board} r {start + offset:04x} x 01 {prefix}_unknown{offset:03x}",
                           f"access {board} w {start + offset:04x} 00000000 01 {prefix}_unknown{offset:03x}_write"]
+            if unit == "trunk_rx":
+                lines += table_readback(board, start)
     for address in event.get("unmapped", SWEEP_UNMAPPED):
         lines += [f"access {board} r {address:04x} x 01 sweep_{board}_unmapped{address:04x}",
                   f"access {board} w {address:04x} 00000000 01 sweep_{board}_unmapped{address:04x}_write"]
