@@ -1662,8 +1662,9 @@ simulated training times are not those of the image.
        and RGMII bridge 0 and 7) reads with status 00 and the value that configuration leaves where one is fixed.
        A write to a read-only register, an offset past the end of a unit, an unaligned address and an address
        with no unit complete with status 01, a counter reads 0 after a clearing write, and a read-write register
-       reads back a written value and is restored. The clock monitors must measure inside their limits, and
-       traffic on every port afterwards must be delivered and counted exactly.
+       reads back a written value and is restored. Entries 0 and 15 of the destination table read back, a trace
+       read of zero records is refused, the clock monitors must measure inside their limits, and traffic on every
+       port afterwards must be delivered and counted exactly.
    * - cov_trace_storm
      - Trace capture on, and runts of 24 to 28 bytes at line rate on all eight ports of board A for about 550 µs,
        about 22 M drop records/s against the 17.5 M/s that the HyperRAM takes. Every runt is counted in RUNTS,
