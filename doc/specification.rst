@@ -1670,6 +1670,11 @@ simulated training times are not those of the image.
        about 22 M drop records/s against the 17.5 M/s that the HyperRAM takes. Every runt is counted in RUNTS,
        DROPPED must be above zero, and the frames that follow on every port and the traffic of board B must be
        delivered as the model predicts.
+   * - cov_pull_access
+     - A read of the link-side TRAINING register of board A sent just as both directions of the cable are pulled
+       must complete with status 01, whether the crossing gives up or the clock monitor has put the receive domain
+       in reset. During the pull CLOCK_LOSS shows monitor 8 only and TRAINING is still refused. After the links
+       train again LOSS_COUNT_8 reads exactly 1, TRAINING answers, and traffic on every port is delivered.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
