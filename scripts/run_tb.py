@@ -23,8 +23,7 @@ LISTS = {
     "all": ["models", "ref_model", "short", "accept", "r1", "r2", "r3_512", "r3_1522", "bound8", "r4", "r5", "r8",
             "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "marker_fault", "bursty", "bunching",
             "ecc", "rebuild", "class_change", "class_change_1200", "table_update", "reserve_mix", "late_answer",
-            "usb_timeout", "mdio", "gates", "cov_registers", "cov_trace_storm",
-            "cov_pull_access"],
+            "usb_timeout", "mdio", "gates", "cov_registers", "cov_trace_storm", "cov_pull_access"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
