@@ -589,7 +589,8 @@ def table_readback(board, base):
         expected = [(regmap.DEST_ADDRESS_HIGH, int.from_bytes(address[0:2], "big")),
                     (regmap.DEST_ADDRESS_LOW, int.from_bytes(address[2:6], "big")),
                     (regmap.DEST_PORT, (1 << 8) | port), (regmap.DEST_COMMAND, index)]
-        lines.append(f"access {board} w {base + regmap.DEST_COMMAND:04x} {index:08x} 00 sweep_{board}_entry{index}_load")
+        command = base + regmap.DEST_COMMAND
+        lines.append(f"access {board} w {command:04x} {index:08x} 00 sweep_{board}_entry{index}_load")
         lines += [f"access {board} r {base + offset:04x} {value:08x} 00 sweep_{board}_entry{index}_{offset:03x}"
                   for offset, value in expected]
     return lines
