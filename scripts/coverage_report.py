@@ -11,7 +11,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MARK = re.compile(r"^([ %~])(\d{6,}) ")
 CAUSES = os.path.join(ROOT, "doc", "coverage_causes.csv")
-CAUSE_KINDS = ("no case", "unreachable", "elaboration", "prototype form", "testbench limit")
+CAUSE_KINDS = ("no case", "not run", "unreachable", "elaboration", "tool", "testbench limit")
 
 
 def expected_runs(list_name):
