@@ -70,12 +70,20 @@ to a listed file moves its rows and the report then names the blocks it can no l
    * - Cause
      - Meaning
    * - no case
-     - The logic is reachable, but no case of the list drives it there.
+     - The logic is reachable, but no measured case drives it there.
+   * - not run
+     - A case of the list reaches the block, but that case was not among the runs measured.
    * - unreachable
      - No input sequence reaches the line in this design, for the reason given.
    * - elaboration
-     - A constant function, evaluated once at elaboration. Verilator places points on its body that no run hits.
-   * - prototype form
-     - A line of the prototype form that the prototype never exercises, such as a default of a fully decoded case.
+     - The body of a constant function, evaluated once at elaboration. Verilator places points on it that no run
+       hits.
+   * - tool
+     - The line runs, but Verilator counts no hit on it.
    * - testbench limit
-     - The line can be reached only by an input that the testbench cannot produce.
+     - The line needs an input that the testbench models cannot produce, or a run far longer than a case.
+
+.. csv-table:: Uncovered blocks
+   :file: coverage_causes.csv
+   :header-rows: 1
+   :widths: 26 8 12 54

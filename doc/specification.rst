@@ -1673,8 +1673,9 @@ simulated training times are not those of the image.
    * - cov_pull_access
      - A read of the link-side TRAINING register of board A sent just as both directions of the cable are pulled
        must complete with status 01, whether the crossing gives up or the clock monitor has put the receive domain
-       in reset. During the pull CLOCK_LOSS shows monitor 8 only and TRAINING is still refused. After the links
-       train again LOSS_COUNT_8 reads exactly 1, TRAINING answers, and traffic on every port is delivered.
+       in reset. During the pull CLOCK_LOSS shows monitor 8 only, and TRAINING and the core-side STATUS are refused
+       because the receive domain is in reset. After the links train again LOSS_COUNT_8 reads exactly 1, TRAINING
+       answers, and traffic on every port is delivered.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
