@@ -1,6 +1,7 @@
 # LINE COVERAGE (outside CI)
 # Every case of the list all on a build with Verilator line coverage, merged over the files of rtl/. Four cases run
-# side by side, which takes about an hour and a quarter.
+# side by side. From the case times of an idle machine that is about an hour and a half, and three to five times
+# that when other simulations share the cores.
 COVERAGE_BUILD    ?= $(BUILD)/coverage
 COVERAGE_PARALLEL ?= 4
 COVERAGE_WALL     ?= 7200
