@@ -56,6 +56,64 @@ block as ``file:first-last``, the number of missed lines in it, the cause and th
 cause has ``no cause listed`` and its first source line instead. The merged coverage file and the annotated sources
 stay in the same folder and are not committed.
 
+Results
+=======
+
+We measured the RTL of 150d7ce. Under the load of the shared machine each case took three to five times its usual
+time, so by the release deadline 17 of the 32 runs of the list had finished. The report therefore gives no figure for
+the whole list, and the table below was made with ``--expect`` naming the runs that finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14
+
+   * - Folder
+     - Lines
+     - Covered
+     - Per cent
+   * - client
+     - 421
+     - 420
+     - 99.8
+   * - common
+     - 124
+     - 124
+     - 100.0
+   * - host
+     - 422
+     - 416
+     - 98.6
+   * - rgmii
+     - 376
+     - 356
+     - 94.7
+   * - top
+     - 30
+     - 30
+     - 100.0
+   * - trace
+     - 541
+     - 526
+     - 97.2
+   * - trunk
+     - 1332
+     - 1286
+     - 96.5
+   * - uplink
+     - 974
+     - 949
+     - 97.4
+   * - total
+     - 4220
+     - 4107
+     - 97.3
+
+The runs measured are short, r1, r3_512, r3_1522, bound8, the idle run of accept, reset_core, reset_domains, slip,
+marker_fault, ecc, late_answer, usb_timeout, mdio, cov_registers, cov_trace_storm and cov_pull_access. short alone
+covers 87.3%, and the fourteen older cases among them 96.5%. The missing runs are listed in the run record. A
+release must run ``make tb-coverage`` on its own RTL, which gives the figure over the whole list and fails if a
+block has no cause.
+
 Causes
 ======
 
