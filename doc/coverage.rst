@@ -12,7 +12,9 @@ Measurement
 ``make tb-coverage`` builds the testbench with ``FAP_TB_COVERAGE=1``, which adds ``--coverage-line`` to the Verilator
 command and gives each run its own ``coverage.dat``. It runs the cases four at a time into ``build/coverage/runs`` and
 then calls ``scripts/coverage_report.py``, which merges the files with ``verilator_coverage --write``, annotates the
-sources and counts the lines.
+sources and counts the lines. ``COVERAGE_PARALLEL`` sets the number of cases side by side. From the case times of an
+idle machine the target takes about an hour and a half. With other simulations on the cores each case took three to
+five times as long in our measurement.
 
 * Only the files below ``rtl/`` are counted, in the prototype form that the testbench builds. ``FAP_SILICON`` and
   ``SYNTHESIS`` are not defined, so the silicon forms of the clock gate, the clock divider and the memory wrapper carry
@@ -53,8 +55,9 @@ The report prints one row per RTL file and the total.
 
 ``build/coverage/report/uncovered.txt`` holds one line per uncovered block, with four fields separated by tabs: the
 block as ``file:first-last``, the number of missed lines in it, the cause and the reason. A block without a listed
-cause has ``no cause listed`` and its first source line instead. The merged coverage file and the annotated sources
-stay in the same folder and are not committed.
+cause has ``no cause listed`` and its first source line instead. A row of the cause list that explains no block is
+printed as a note, so that rows can be removed once a case covers their lines. The merged coverage file and the
+annotated sources stay in the same folder and are not committed.
 
 Results
 =======
