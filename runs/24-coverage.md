@@ -34,7 +34,7 @@ never elaborated (6 lines).
 
 ## Result
 
-17 of the 33 runs finished before this record was written. Over them the RTL line coverage is 97.3%, above the
+19 of the 33 runs finished before this record was written. Over them the RTL line coverage is 97.3%, above the
 90% target. `make coverage-report` refuses to give a figure while runs of the list are missing, so the figures below
 come from `scripts/coverage_report.py --expect` with the runs that finished.
 
@@ -43,7 +43,7 @@ rtl/rgmii/fap_rgmii_rx.sv                           234      214   91.5%
 rtl/trace/fap_trace.sv                              324      317   97.8%
 rtl/trunk/fap_lvds_rx_train.sv                      332      321   96.7%
 rtl/uplink/fap_queue_manager.sv                     576      554   96.2%
-uncovered lines by cause: elaboration 20, no case 45, not run 12, testbench limit 23, tool 4, unreachable 9
+uncovered lines by cause: elaboration 20, no case 50, not run 7, testbench limit 23, tool 4, unreachable 9
 RTL line coverage: 4107 of 4220 lines, 97.3% (target 90%)
 ```
 
@@ -52,15 +52,17 @@ RTL line coverage: 4107 of 4220 lines, 97.3% (target 90%)
 | short alone | 3,685 of 4,220 | 87.3% |
 | 14 older cases (short, r1, r3_512, r3_1522, bound8, accept idle run, reset_core, reset_domains, slip, marker_fault, ecc, late_answer, usb_timeout, mdio) | 4,072 | 96.5% |
 | the same and the three new cases | 4,107 | 97.3% |
+| the same, trace and gates (19 runs) | 4,107 | 97.3% |
 
 The earlier 89.0% for short (3,290 of 3,698 lines) was measured on an RTL with 522 fewer counted lines. Every
-uncovered block has a cause in `doc/coverage_causes.csv`: 32 blocks, of
-which 12 lines wait for cases that were not measured (r4 and trace), 45 lines are reachable but driven by no measured
-case, and the rest are state register defaults, constant functions, one Verilator artefact and inputs that the
+uncovered block has a cause in `doc/coverage_causes.csv`: 36 blocks, of
+which 7 lines wait for r4, which was not measured, 50 lines are reachable but driven by no measured case, and the
+rest are state register defaults, constant functions, one Verilator artefact and inputs that the
 testbench models cannot make.
 
-Not measured: r4 (stopped, see above), the saturated run of accept, r2, r5, r8, r9, downlink, trace, bursty,
-bunching, rebuild, class_change, class_change_1200, table_update, reserve_mix and gates.
+Not measured: r4 (stopped, see above), the saturated run of accept, r2, r5, r8, r9, downlink, bursty, bunching,
+rebuild, class_change, class_change_1200, table_update and reserve_mix. r2, class_change, table_update and downlink
+were still running when this record was written.
 
 ## New cases
 
@@ -90,7 +92,14 @@ No RTL defect was found. Every register of board A read, refused and cleared as 
   expected CAP and FULL drops. None came, because the read mux holds a frame back in its ingress buffer while
   `qm_accept` is low (the drops were BUFFER_FULL), as the specification says, and the frames of port 7 that waited
   behind the full buffer broke the reference model's assumption that a backhaul frame reaches its queue within 450
-  cycles of its arrival (4,266 pick and idle-slot errors). A second version without the raised cap was still running
-  when this record was written. CAP and FULL are reached only after a cap is lowered under a transfer, and no case
-  does that.
+  cycles of its arrival (4,266 pick and idle-slot errors). A second version with the reset caps dropped 11 frames of
+  each long-frame port as BUFFER_FULL and still failed: 30 pick errors from the same assumption, since frames held
+  in the ingress buffer reach the queue thousands of cycles after their arrival, and 10 frames of each short-frame
+  port lost in the far downlink (counted), because the two long-frame bursts filled its shared pool when the fronthaul
+  ended. Neither failure shows an RTL fault. The case needs a reference model that knows `qm_accept` and a far side
+  that does not fill, and there was no time to rerun it. CAP and FULL are reached only after a cap is lowered under a
+  transfer, and no case does that.
+- trace dropped no frame at the queue manager in this run, so its check of queue manager drop records against the
+  counters compared zero with zero, and the drop record path of the trace unit (fap_trace.sv lines 193 to 197) is
+  reached by no measured case.
 - The coverage data of the runs and the annotated sources are not committed.
