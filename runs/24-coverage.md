@@ -55,10 +55,9 @@ RTL line coverage: 4107 of 4220 lines, 97.3% (target 90%)
 | the same, trace and gates (19 runs) | 4,107 | 97.3% |
 
 The earlier 89.0% for short (3,290 of 3,698 lines) was measured on an RTL with 522 fewer counted lines. Every
-uncovered block has a cause in `doc/coverage_causes.csv`: 36 blocks, of
-which 7 lines wait for r4, which was not measured, 50 lines are reachable but driven by no measured case, and the
-rest are state register defaults, constant functions, one Verilator artefact and inputs that the
-testbench models cannot make.
+uncovered block has a cause in `doc/coverage_causes.csv`. Of the 36 blocks, 7 lines wait for r4, which was not
+measured, and 50 lines are reachable but driven by no measured case. The rest are state register defaults, constant
+functions, one Verilator artefact and inputs that the testbench models cannot make.
 
 Not measured: r4 (stopped, see above), the saturated run of accept, r2, r5, r8, r9, downlink, bursty, bunching,
 rebuild, class_change, class_change_1200, table_update and reserve_mix. r2, class_change, table_update and downlink
@@ -83,7 +82,7 @@ No RTL defect was found. Every register of board A read, refused and cleared as 
 
 ## Not checked
 
-- The figure over the whole list was not measured: 16 of 33 runs are missing. A release must run `make tb-coverage`
+- The figure over the whole list was not measured: 14 of 33 runs are missing. A release must run `make tb-coverage`
   on its own RTL. From the case times of run 21 that takes about an hour and a half at four side by side on an idle
   machine. Under the load of this run it took three to five times as long per case.
 - cov_trace_storm adds no line, because reset_domains already loses trace records while the HyperRAM domain is held in
