@@ -63,7 +63,7 @@ Results
 =======
 
 We measured the RTL of 150d7ce. Under the load of the shared machine each case took three to five times its usual
-time, so when this was written 19 of the 33 runs of the list had finished. The report therefore gives no figure for
+time, so when this was written 20 of the 33 runs of the list had finished. The report therefore gives no figure for
 the whole list, and the table below was made with ``--expect`` naming the runs that finished.
 
 .. list-table::
@@ -112,7 +112,7 @@ the whole list, and the table below was made with ``--expect`` naming the runs t
      - 97.3
 
 The runs measured are short, r1, r3_512, r3_1522, bound8, the idle run of accept, reset_core, reset_domains, slip,
-marker_fault, ecc, trace, gates, late_answer, usb_timeout, mdio, cov_registers, cov_trace_storm and cov_pull_access.
+marker_fault, ecc, trace, gates, r2, late_answer, usb_timeout, mdio, cov_registers, cov_trace_storm and cov_pull_access.
 short alone covers 87.3%, and the older cases among them without the three new ones 96.5%. The missing runs are listed in the run record. A
 release must run ``make tb-coverage`` on its own RTL, which gives the figure over the whole list and fails if a
 block has no cause.

@@ -92,7 +92,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Units out of context, a third above their clock | met | uplink 67.01, queue manager 58.85, client port receive 63.79 (63.79 on 4574800), trunk receive 52.95 (61.81 on 4574800) MHz (52); RGMII receive 197.04, transmit 206.53 MHz (166); LVDS receive link 170.74 and transmit link 137.76 MHz (114); HyperRAM controller 201.09, trace 148.99 and 83.97 on the core clock, register decoder 91.59, host bridge 164.55 and 154.32 on the USB clock, MDIO master 188.29 MHz | db0632a, runs/21; client port and trunk receive also 4574800 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case (state flops hold and memories idle while a gate is closed); a planted missing enable is caught; the gates case passes | db0632a, runs/19, runs/21 |
 | I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
-| Line coverage | met on the runs that finished, list not complete | 97.3% of the RTL lines (4,107 of 4,220) over 19 of the 33 runs of the list, every uncovered block with its cause (line coverage description); the other 14 runs did not finish on the loaded machine | 150d7ce RTL, runs/24 |
+| Line coverage | met on the runs that finished, list not complete | 97.3% of the RTL lines (4,107 of 4,220) over 20 of the 33 runs of the list, every uncovered block with its cause (line coverage description); the other 13 runs did not finish on the loaded machine | 150d7ce RTL, runs/24 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
 ## Known issues
@@ -161,7 +161,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   configure the PHYs itself, and the PHY model's RGMII timing ignores its delay bits.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
-- Not yet done: coverage over the whole case list in one run (14 of its 33 runs, r4 among them, have not been
+- Not yet done: coverage over the whole case list in one run (13 of its 33 runs, r4 among them, have not been
   measured, runs/24), the gate-level smoke test and the four-state Icarus run of the whole top.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.

@@ -34,7 +34,7 @@ never elaborated (6 lines).
 
 ## Result
 
-19 of the 33 runs finished before this record was written. Over them the RTL line coverage is 97.3%, above the
+20 of the 33 runs finished before this record was written. Over them the RTL line coverage is 97.3%, above the
 90% target. `make coverage-report` refuses to give a figure while runs of the list are missing, so the figures below
 come from `scripts/coverage_report.py --expect` with the runs that finished.
 
@@ -52,16 +52,16 @@ RTL line coverage: 4107 of 4220 lines, 97.3% (target 90%)
 | short alone | 3,685 of 4,220 | 87.3% |
 | 14 older cases (short, r1, r3_512, r3_1522, bound8, accept idle run, reset_core, reset_domains, slip, marker_fault, ecc, late_answer, usb_timeout, mdio) | 4,072 | 96.5% |
 | the same and the three new cases | 4,107 | 97.3% |
-| the same, trace and gates (19 runs) | 4,107 | 97.3% |
+| the same, trace, gates and r2 (20 runs) | 4,107 | 97.3% |
 
 The earlier 89.0% for short (3,290 of 3,698 lines) was measured on an RTL with 522 fewer counted lines. Every
 uncovered block has a cause in `doc/coverage_causes.csv`. Of the 36 blocks, 7 lines wait for r4, which was not
 measured, and 50 lines are reachable but driven by no measured case. The rest are state register defaults, constant
 functions, one Verilator artefact and inputs that the testbench models cannot make.
 
-Not measured: r4 (stopped, see above), the saturated run of accept, r2, r5, r8, r9, downlink, bursty, bunching,
-rebuild, class_change, class_change_1200, table_update and reserve_mix. r2, class_change, table_update and downlink
-were still running when this record was written.
+Not measured: r4 (stopped, see above), the saturated run of accept, r5, r8, r9, downlink, bursty, bunching,
+rebuild, class_change, class_change_1200, table_update and reserve_mix. rebuild, class_change, table_update and
+downlink were still running when this record was written.
 
 ## New cases
 
@@ -82,7 +82,7 @@ No RTL defect was found. Every register of board A read, refused and cleared as 
 
 ## Not checked
 
-- The figure over the whole list was not measured: 14 of 33 runs are missing. A release must run `make tb-coverage`
+- The figure over the whole list was not measured: 13 of 33 runs are missing. A release must run `make tb-coverage`
   on its own RTL. From the case times of run 21 that takes about an hour and a half at four side by side on an idle
   machine. Under the load of this run it took three to five times as long per case.
 - cov_trace_storm adds no line, because reset_domains already loses trace records while the HyperRAM domain is held in
