@@ -15,5 +15,6 @@ The documents of the port, in the order in which they are usually read:
 * ``io_budget.rst``, the timing budget of every external interface, with its assumed figures and margins.
 * ``handoff.rst``, the clock and reset plan with the resources of the routed device, every clock crossing with its
   bound and routed figure (``crossing_table.rst``, generated), the floorplan and what the timing sign-off covers.
+* ``coverage.rst``, the line coverage of the RTL by the testbench cases, with the cause of every uncovered block.
 
 The register tables of the units are in ``regs/`` and are included by the interface description.

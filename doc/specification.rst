@@ -1861,6 +1861,25 @@ simulated training times are not those of the image.
        frame, which must leave at the modelled cycle, and is enabled again. Backhaul port a6 at line rate is disabled
        in mid-frame and enabled again. Each listed gate must close after the traffic start, and reopen where work
        returns.
+   * - cov_registers
+     - The register map of board A against the interface description. Every register of every unit (client port
+       and RGMII bridge 0 and 7) reads with status 00 and the value that configuration leaves where one is fixed.
+       A write to a read-only register, an offset past the end of a unit, an unaligned address and an address
+       with no unit complete with status 01, a counter reads 0 after a clearing write, and a read-write register
+       reads back a written value and is restored. Entries 0 and 15 of the destination table read back, a trace
+       read of zero records is refused, the clock monitors must measure inside their limits, and traffic on every
+       port afterwards must be delivered and counted exactly.
+   * - cov_trace_storm
+     - Trace capture on, and runts of 24 to 28 bytes at line rate on all eight ports of board A for about 550 µs,
+       about 22 M drop records/s against the 17.5 M/s that the HyperRAM takes. Every runt is counted in RUNTS,
+       DROPPED must be above zero, and the frames that follow on every port and the traffic of board B must be
+       delivered as the model predicts.
+   * - cov_pull_access
+     - A read of the link-side TRAINING register of board A sent just as both directions of the cable are pulled
+       must complete with status 01, whether the crossing gives up or the clock monitor has put the receive domain
+       in reset. During the pull CLOCK_LOSS shows monitor 8 only, and TRAINING and the core-side STATUS are refused
+       because the receive domain is in reset. After the links train again LOSS_COUNT_8 reads exactly 1, TRAINING
+       answers, and traffic on every port is delivered.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
@@ -1888,7 +1907,8 @@ the three runs. It fails on any difference and on a dump that is missing, empty 
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
-and the run records.
+and the run records. ``make tb-coverage`` runs every case on a build with line coverage and reports the RTL lines
+that they cover, as the line coverage description gives.
 
 Netlist smoke test
 ------------------

@@ -24,7 +24,7 @@ LISTS = {
             "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "marker_fault", "bursty", "bunching",
             "ecc", "rebuild", "class_change", "class_change_1200", "table_update", "reserve_mix", "late_answer",
             "usb_timeout", "mdio", "gates", "rgmii_rx_delay", "hram_moved", "hram_no_window", "first_cycle",
-            "first_cycle_rx", "usb_throttle", "ecc_tables"],
+            "first_cycle_rx", "usb_throttle", "ecc_tables", "cov_registers", "cov_trace_storm", "cov_pull_access"],
 }
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
@@ -106,7 +106,10 @@ def test_models(args):
         return False, build_errors(os.path.join(BUILD, "build_models.log"))
     run_dir = os.path.join(BUILD, "runs", "models")
     os.makedirs(run_dir, exist_ok=True)
-    output = subprocess.run([binary, f"+run_dir={run_dir}"], capture_output=True, text=True, timeout=600)
+    command = [binary, f"+run_dir={run_dir}"]
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{os.path.join(run_dir, 'coverage.dat')}")
+    output = subprocess.run(command, capture_output=True, text=True, timeout=600)
     passed = "MODELS PASS" in output.stdout
     return passed, [line for line in output.stdout.splitlines() if line.startswith(("models:", "FAIL", "MODELS"))]
 

@@ -1,0 +1,150 @@
+=========================================
+Fronthaul aggregation port: line coverage
+=========================================
+
+The release needs the two-board testbench to cover at least 90% of the RTL lines. We measure it with Verilator line
+coverage on a build of the testbench of its own, run every case of the list ``all`` of ``scripts/run_tb.py`` on it and
+merge the coverage files of all runs. Every uncovered block of lines is listed below with its cause.
+
+Measurement
+===========
+
+``make tb-coverage`` builds the testbench with ``FAP_TB_COVERAGE=1``, which adds ``--coverage-line`` to the Verilator
+command and gives each run its own ``coverage.dat``. It runs the cases four at a time into ``build/coverage/runs`` and
+then calls ``scripts/coverage_report.py``, which merges the files with ``verilator_coverage --write``, annotates the
+sources and counts the lines. ``COVERAGE_PARALLEL`` sets the number of cases side by side. From the case times of an
+idle machine the target takes about an hour and a half. With other simulations on the cores each case took three to
+five times as long in our measurement.
+
+* Only the files below ``rtl/`` are counted, in the prototype form that the testbench builds. ``FAP_SILICON`` and
+  ``SYNTHESIS`` are not defined, so the silicon forms of the clock gate, the clock divider and the memory wrapper carry
+  no coverage point. ``tb/`` and ``sim/`` are not counted.
+* A line counts when Verilator put a coverage point on it, and it is covered when any point on it was hit in any
+  run. Packages and files that hold only continuous assignments and instances carry no point and add no line.
+* A module with procedural code that no case elaborates would have no annotated copy. Each of its lines that ends a
+  statement then counts as missed. No module is in that state today.
+* A block is a run of missed lines with no covered line between them. Lines without a point do not break a block.
+
+The report stops without a figure (exit status 2) when the coverage file of a run of the list is missing, empty,
+holds no coverage point or is older than the coverage build. A case that fails its scoreboard still leaves its
+coverage, which is counted, and the report names the case. The report fails (exit status 1) when the total is below
+90% or when an uncovered block has no cause in ``doc/coverage_causes.csv``. ``make coverage-report-check`` runs it on
+the three bad run folders of ``tests/cases/coverage_bad/`` (a run missing, an empty file, a file without a point) and
+fails unless each is refused.
+
+Report format
+-------------
+
+The report prints one row per RTL file and the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - file
+     - path below the repository root
+   * - lines
+     - lines that carry a coverage point
+   * - covered
+     - those of them hit in at least one run
+   * - per cent
+     - covered over lines, or ``-`` for a file without a point, followed by ``no coverage point`` or
+       ``not elaborated`` where that applies
+
+``build/coverage/report/uncovered.txt`` holds one line per uncovered block, with four fields separated by tabs: the
+block as ``file:first-last``, the number of missed lines in it, the cause and the reason. A block without a listed
+cause has ``no cause listed`` and its first source line instead. A row of the cause list that explains no block is
+printed as a note, so that rows can be removed once a case covers their lines. The merged coverage file and the
+annotated sources stay in the same folder and are not committed.
+
+Results
+=======
+
+We measured the RTL of 150d7ce. Under the load of the shared machine each case took three to five times its usual
+time, so when this was written 20 of the 33 runs of the list had finished. The report therefore gives no figure for
+the whole list, and the table below was made with ``--expect`` naming the runs that finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14
+
+   * - Folder
+     - Lines
+     - Covered
+     - Per cent
+   * - client
+     - 421
+     - 420
+     - 99.8
+   * - common
+     - 124
+     - 124
+     - 100.0
+   * - host
+     - 422
+     - 416
+     - 98.6
+   * - rgmii
+     - 376
+     - 356
+     - 94.7
+   * - top
+     - 30
+     - 30
+     - 100.0
+   * - trace
+     - 541
+     - 526
+     - 97.2
+   * - trunk
+     - 1332
+     - 1286
+     - 96.5
+   * - uplink
+     - 974
+     - 949
+     - 97.4
+   * - total
+     - 4220
+     - 4107
+     - 97.3
+
+The runs measured are short, r1, r3_512, r3_1522, bound8, the idle run of accept, reset_core, reset_domains, slip,
+marker_fault, ecc, trace, gates, r2, late_answer, usb_timeout, mdio, cov_registers, cov_trace_storm and cov_pull_access.
+short alone covers 87.3%, and the older cases among them without the three new ones 96.5%. The missing runs are listed in the run record. A
+release must run ``make tb-coverage`` on its own RTL, which gives the figure over the whole list and fails if a
+block has no cause.
+
+Causes
+======
+
+Each row of ``doc/coverage_causes.csv`` gives a file, a line range, a cause and a reason, and it explains every
+uncovered block that lies wholly inside its range. The line numbers belong to the RTL that was measured, so a change
+to a listed file moves its rows and the report then names the blocks it can no longer explain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cause
+     - Meaning
+   * - no case
+     - The logic is reachable, but no measured case drives it there.
+   * - not run
+     - A case of the list reaches the block, but that case was not among the runs measured.
+   * - unreachable
+     - No input sequence reaches the line in this design, for the reason given.
+   * - elaboration
+     - The body of a constant function, evaluated once at elaboration. Verilator places points on it that no run
+       hits.
+   * - tool
+     - The line runs, but Verilator counts no hit on it.
+   * - testbench limit
+     - The line needs an input that the testbench models cannot produce, or a run far longer than a case.
+
+.. csv-table:: Uncovered blocks
+   :file: coverage_causes.csv
+   :header-rows: 1
+   :widths: 26 8 12 54

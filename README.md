@@ -55,6 +55,8 @@ Build products go to `build/`. A stage runs again only when the content of its i
 - [Pin plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
 - [I/O timing budgets](doc/io_budget.rst): RGMII, trunk, HyperRAM and USB FIFO windows from the Trellis cell figures
   and marked assumed figures, with the margin at each edge.
+- [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
+  uncovered block.
 - [Run records](runs/): the runs that decided something.
 
 ## Layout
@@ -100,6 +102,8 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Line coverage | measured on one case only | short alone covers 89.0% of the RTL lines; `make tb-coverage` over every case has not been run | 7f88898 |
 | Netlist smoke test | passes at pin level | short on the synthesized netlist of both boards: 274 frames delivered as in the RTL run, 0 errors; the planted LUT fault fails with 122 errors; the checks that need the design hierarchy are left out | ce9c249, runs/25 |
 | Four-state run | passes at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught | 29e864a, runs/25 |
+| I/O timing budgets | written, three windows open | RGMII transmit, trunk LVDS and HyperRAM write close; RGMII receive, HyperRAM read and the USB FIFO do not (known issues) | runs/14 |
+| Line coverage | met on the runs that finished, list not complete | 97.3% of the RTL lines (4,107 of 4,220) over 20 of the 33 runs of the list, every uncovered block with its cause (line coverage description); the other 13 runs did not finish on the loaded machine | 150d7ce RTL, runs/24 |
 | CI | under twenty minutes | 11.0 minutes from a clean clone with an empty HOME, every check side by side | c641df0 |
 
 ## Known issues
@@ -184,5 +188,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 - The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe and the
   watches need the design hierarchy, and the netlist runs without delays (runs/27). The four-state run covers one
   board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27).
+- Not yet done: coverage over the whole case list in one run (13 of its 33 runs, r4 among them, have not been
+  measured, runs/28), the gate-level smoke test and the four-state Icarus run of the whole top.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
