@@ -152,6 +152,10 @@ module fap_tb_top;
           end
     end
 
+    // Trunk link state, for training and relink times.
+    always @(u_top.trunk_link_up)
+      if (configured) log_line($sformatf("LINK %s %0d %0.3f", board_name(b), u_top.trunk_link_up === 1'b1, $realtime));
+
     // REGISTER ACCESSES AROUND A RELEASE
     // The decoder sees a domain's reset through a two-flop synchronizer, so an access that it issues at the first
     // or second core edge after the domain leaves reset is refused and one at the third edge or later is served.

@@ -956,3 +956,229 @@ def main():
 
 if __name__ == "__main__":
     sys.exit(main())
+
+
+# FULL-LENGTH RUNS
+# Line rate of a gigabit client in frames per ms for n-byte frames, which take n + 20 bytes of line time.
+LINE_BYTES_PER_MS = 125000.0
+CORE_CYCLES_PER_MS = 39062.5
+RATE_TOLERANCE = 0.001
+TRACE_RING_BYTES = 8 * 1024 * 1024
+RECOVERY_LIMIT_MS = 10.0
+
+
+def line_frames_per_ms(length):
+    return LINE_BYTES_PER_MS / (length + 20)
+
+
+def rate_of(items):
+    """Frames and bytes per ms over (time in ns, bytes) items, first start to last start."""
+    items = sorted(items)
+    if len(items) < 2 or items[-1][0] <= items[0][0]:
+        return None
+    span = items[-1][0] - items[0][0]
+    return {"frames": len(items), "span_ms": round(span / 1.0e6, 4),
+            "frames_per_ms": (len(items) - 1) * 1.0e6 / span,
+            "bytes_per_ms": sum(length for _, length in items[:-1]) * 1.0e6 / span}
+
+
+def long_events(path):
+    wanted = ("PTX", "PRX", "CIN", "TRK", "REGR", "POLL", "DRST", "PULL", "REPLACE", "PHYCLK", "LINK", "GO",
+              "FINISH", "START")
+    events = {name: [] for name in wanted}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] in events:
+                events[fields[0]].append(fields)
+    return events
+
+
+def long_figures(run_dir):
+    """Rates, trunk load, fronthaul delay, trace record rate and recovery times of a full-length run, with the
+    errors of those figures against their limits."""
+    with open(os.path.join(run_dir, "manifest.json")) as handle:
+        manifest = json.load(handle)
+    settings = manifest["settings"]
+    plan = settings.get("long", {})
+    figures = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}}
+    errors = []
+    path = os.path.join(run_dir, "run.log")
+    if not os.path.exists(path):
+        return figures, ["the simulation wrote no event log"]
+    events = long_events(path)
+    if not events["FINISH"] or events["FINISH"][-1][3] != "finished":
+        errors.append("the simulation did not finish")
+    go = float(events["GO"][0][1]) if events["GO"] else None
+    if go is None:
+        return figures, errors + ["traffic never started"]
+
+    # ports: offered at the PHY, taken in at the core, delivered at the far port
+    frame_bytes = plan.get("frame_bytes")
+    sent = {}
+    for fields in events["PTX"]:
+        sent.setdefault((fields[1], int(fields[2])), []).append((float(fields[4]), int(fields[3])))
+    lengths = {(frame["board"], frame["port"], frame["seq"]): frame["length"] for frame in manifest["frames"]}
+    core = {}
+    for fields in events["CIN"]:
+        if fields[7] == "1" and fields[8] == "0":
+            core.setdefault((fields[1], int(fields[2])), []).append((float(fields[11]), int(fields[5])))
+    received = {}
+    for fields in events["PRX"]:
+        if fields[7] == "1" and fields[8] == "0" and fields[9] == "1":
+            received.setdefault((fields[1], int(fields[2])), []).append((float(fields[3]), int(fields[5])))
+    for (board, port), items in sorted(sent.items()):
+        offered = rate_of([(time, lengths[(board, port, seq)]) for time, seq in items])
+        row = {"offered": offered, "core": rate_of(core.get((board, port), [])),
+               "delivered": rate_of(received.get((other(board), port), []))}
+        figures["ports"][f"{board}{port}"] = row
+        if frame_bytes is None:
+            continue
+        line = line_frames_per_ms(frame_bytes)
+        row["line_frames_per_ms"] = line
+        for where in ("offered", "core", "delivered"):
+            found = row[where]
+            if found is None:
+                errors.append(f"{board}{port}: no {where} rate")
+                continue
+            found["ratio"] = found["frames_per_ms"] / line
+            if abs(found["ratio"] - 1.0) > RATE_TOLERANCE:
+                errors.append(f"{board}{port}: {where} {found['frames_per_ms']:.2f} frames/ms against "
+                              f"{line:.2f} at line rate")
+            if found["span_ms"] < plan.get("length_ms", 0.0) * (1.0 - RATE_TOLERANCE):
+                errors.append(f"{board}{port}: {where} frames span {found['span_ms']} ms, "
+                              f"{plan['length_ms']} ms needed")
+
+    # trunk: data words of each uplink board against its core cycles
+    for board in plan.get("uplink", ""):
+        frames = [fields for fields in events["TRK"] if fields[1] == board and float(fields[9]) >= go]
+        if len(frames) < 2:
+            errors.append(f"{board}: no trunk traffic")
+            continue
+        first, last = int(frames[0][2]), int(frames[-1][3])
+        words = sum(int(fields[4]) for fields in frames)
+        rate = rate_of([(float(fields[9]), int(fields[5])) for fields in frames])
+        row = dict(rate, load=words / (last - first + 1), words=words, cycles=last - first + 1)
+        figures["trunk"][board] = row
+        if frame_bytes is not None:
+            ports = len([key for key in sent if key[0] == board])
+            expected = ports * line_frames_per_ms(frame_bytes) * ((frame_bytes + 31) // 32) / CORE_CYCLES_PER_MS
+            row["expected_load"] = expected
+            row["line_frames_per_ms"] = ports * line_frames_per_ms(frame_bytes)
+            if abs(row["load"] / expected - 1.0) > RATE_TOLERANCE:
+                errors.append(f"{board}: trunk load {row['load']:.4f} against {expected:.4f} at line rate")
+            if abs(row["frames_per_ms"] / row["line_frames_per_ms"] - 1.0) > RATE_TOLERANCE:
+                errors.append(f"{board}: trunk {row['frames_per_ms']:.1f} frames/ms against "
+                              f"{row['line_frames_per_ms']:.1f}")
+        if "trunk_load" in plan and row["load"] < plan["trunk_load"] - 0.001:
+            errors.append(f"{board}: trunk load {row['load']:.4f}, {plan['trunk_load']} needed")
+
+    # fronthaul delay, from the egress that the model confirmed
+    result_path = os.path.join(run_dir, "result.json")
+    if os.path.exists(result_path):
+        with open(result_path) as handle:
+            result = json.load(handle)
+        for board, egress in result["egress"].items():
+            if not egress:
+                continue
+            delays = [last - stamp for stamp, arrival, first, last in egress.values()]
+            holds = [first - arrival for stamp, arrival, first, last in egress.values()]
+            bound_cycles = result["stats"][board]["bound"]
+            figures["delay"][board] = {"frames": len(delays), "min": min(delays), "max": max(delays),
+                                       "hold_min": min(holds), "hold_max": max(holds), "bound": bound_cycles}
+            if max(delays) > bound_cycles:
+                errors.append(f"{board}: fronthaul delay {max(delays)} cycles above the bound {bound_cycles}")
+            if min(holds) != ref_model.HOLD:
+                errors.append(f"{board}: shortest hold {min(holds)} cycles, {ref_model.HOLD} expected")
+    else:
+        errors.append("the scoreboard wrote no result")
+
+    # trace: ring position and DROPPED sampled during the traffic
+    if plan.get("trace"):
+        board = plan["trace"]
+        samples = {}
+        for fields in events["REGR"]:
+            if fields[1] != board or "_" not in fields[2]:
+                continue
+            name, _, number = fields[2].rpartition("_")
+            if not number.isdigit():
+                continue
+            if fields[4] != "00":
+                errors.append(f"{board}: sample {fields[2]} read with status {fields[4]}")
+            samples.setdefault(name, []).append((float(fields[6]), int(fields[5], 16)))
+        final_dropped = [int(fields[5], 16) for fields in events["REGR"]
+                         if fields[1] == board and fields[2] == "trace.dropped"]
+        traffic_end = max(float(fields[5]) for fields in events["PTX"] if fields[1] == board)
+        pointer = [item for item in samples.get("trace_pointer", []) if go + 0.5e6 <= item[0] <= traffic_end]
+        if len(pointer) < 2:
+            errors.append(f"{board}: fewer than two trace pointer samples during the traffic")
+        else:
+            records = sum((later[1] - earlier[1]) % (1 << 20) for earlier, later in zip(pointer, pointer[1:]))
+            span = pointer[-1][0] - pointer[0][0]
+            frames = sum(1 for fields in events["CIN"] if fields[1] == board and
+                         pointer[0][0] <= float(fields[11]) < pointer[-1][0])
+            record_rate = records * 1.0e9 / span
+            history = TRACE_RING_BYTES / (8 * record_rate) * 1.0e3
+            dropped = sum(value for _, value in samples.get("trace_dropped", [])) + sum(final_dropped)
+            figures["trace"][board] = {"span_ms": round(span / 1.0e6, 3), "records": records,
+                                       "records_per_s": record_rate, "bytes_per_s": 8 * record_rate,
+                                       "frames_at_core": frames, "history_ms": history, "dropped": dropped,
+                                       "samples": len(samples.get("trace_dropped", []))}
+            if not final_dropped:
+                errors.append(f"{board}: DROPPED was not read at the end")
+            if dropped:
+                errors.append(f"{board}: the trace dropped {dropped} records")
+            if frames == 0 or abs(records / frames - 1.0) > 0.005:
+                errors.append(f"{board}: {records} trace records for {frames} frames at the core")
+            if span < plan.get("trace_ms", plan.get("length_ms", 0.0)) * 1.0e6 * 0.9:
+                errors.append(f"{board}: trace rate measured over {span / 1.0e6:.2f} ms only")
+
+    # training and recovery, from the link state and the PHY clocks
+    if plan.get("recovery"):
+        links = [(fields[1], fields[2] == "1", float(fields[3])) for fields in events["LINK"]]
+        releases = [(fields[1], float(fields[4])) for fields in events["DRST"] if fields[2] == "11" and
+                    fields[3] == "1"]
+        for board in BOARDS:
+            ups = [time for name, up, time in links if name == board and up]
+            before = [time for name, time in releases if name == board and ups and time < ups[0]]
+            if not ups or not before:
+                errors.append(f"{board}: no link up after power-up")
+                continue
+            figures["training"][board] = {"ms": (ups[0] - before[-1]) / 1.0e6}
+        for fields in events["REPLACE"]:
+            direction, replaced = int(fields[1]), float(fields[2])
+            pulled = max(float(item[2]) for item in events["PULL"] if float(item[2]) <= replaced)
+            receivers = {0: ["b"], 1: ["a"], 2: ["a", "b"]}[direction]
+            for board in receivers:
+                ups = [time for name, up, time in links if name == board and up and time > replaced]
+                downs = [time for name, up, time in links if name == board and not up and pulled <= time]
+                if not ups:
+                    errors.append(f"{board}: link never back after the cable pull")
+                    continue
+                releases_after = [time for name, time in releases if name == board and replaced <= time <= ups[0]]
+                figures["recovery"][f"pull_{board}"] = {
+                    "down_us": (downs[0] - pulled) / 1.0e3 if downs else None,
+                    "ms": (ups[0] - replaced) / 1.0e6,
+                    "training_ms": (ups[0] - releases_after[-1]) / 1.0e6 if releases_after else None}
+        starts = [(fields[1], int(fields[2]), float(fields[4])) for fields in events["PHYCLK"] if fields[3] == "1"]
+        for board, port, started in starts:
+            domain = [float(fields[4]) for fields in events["DRST"] if fields[1] == board and
+                      int(fields[2]) == 2 + port and fields[3] == "1" and float(fields[4]) >= started]
+            taken = [float(fields[11]) for fields in events["CIN"] if fields[1] == board and
+                     int(fields[2]) == port and float(fields[11]) >= started]
+            if not taken:
+                errors.append(f"{board}{port}: no frame reached the core after its PHY clock returned")
+                continue
+            figures["recovery"][f"phy_{board}{port}"] = {
+                "domain_us": (domain[0] - started) / 1.0e3 if domain else None,
+                "ms": (min(taken) - started) / 1.0e6}
+        expected = len(events["REPLACE"]) and sum(len({0: "b", 1: "a", 2: "ab"}[int(fields[1])])
+                                                  for fields in events["REPLACE"])
+        if not events["REPLACE"] or not starts:
+            errors.append("the run has no cable pull or no PHY clock restart")
+        if len([key for key in figures["recovery"] if key.startswith("pull")]) != expected:
+            errors.append("a relink time is missing")
+        for key, row in list(figures["training"].items()) + list(figures["recovery"].items()):
+            if row["ms"] > RECOVERY_LIMIT_MS:
+                errors.append(f"{key}: {row['ms']:.3f} ms against the {RECOVERY_LIMIT_MS} ms limit")
+    return figures, errors

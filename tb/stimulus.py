@@ -271,7 +271,30 @@ def event_commands(settings, event):
         return [(at, slip_commands(settings, event, direction))]
     if kind == "marker_fault":
         return [(at, marker_fault_commands(settings, event, direction))]
+    if kind == "sample":
+        return sample_commands(event, board, at)
     raise ValueError(f"unknown event {kind}")
+
+
+# REGISTER SAMPLES
+SAMPLED_REGISTERS = {
+    "trace_pointer": regmap.TRACE + regmap.TRACE_WRITE_POINTER,
+    "trace_dropped": regmap.TRACE + regmap.TRACE_DROPPED,
+    "trace_captured": regmap.TRACE + 0x010,
+    "trace_status": regmap.TRACE + 0x008,
+    "link_status": regmap.LVDS_RX + regmap.LVDS_RX_STATUS,
+    "training": regmap.LVDS_RX + 0x004,
+}
+
+
+def sample_commands(event, board, at):
+    """Reads of a few registers at a fixed interval, each named with its register and sample number."""
+    timed = []
+    for number in range(event["count"]):
+        when = at + 1000.0 * number * event["every_us"]
+        timed.append((when, [f"read {board} {SAMPLED_REGISTERS[name]:04x} {name}_{number}"
+                             for name in event["registers"]]))
+    return timed
 
 
 def table_churn(event, board, at):
