@@ -1675,6 +1675,55 @@ For trace_compare the probe writes every trunk word with its core cycle, and ``s
 the three runs. It fails on any difference and on a dump that is missing, empty or has no end line, which
 ``make tb-trace-compare-check`` shows on dumps written for the purpose in ``tests/cases/trunk_dump_bad/``.
 
+Full-length runs
+----------------
+
+The stated rates are shown by four cases that run far longer than the others, outside CI. ``make tb-long`` builds
+the testbench twice, once with the simulation marker period of 128 blocks and once with the image's 1,024, runs the
+four cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
+Both builds leave out coverage and the trunk word dump. Every run must first pass all the checks of an ordinary case
+(every frame accounted for, every fronthaul egress cycle as the model predicts, the counters), and the summary then
+fails on a missing run, a missing figure or a figure outside its limit.
+
+.. list-table:: Full-length cases
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Case
+     - Traffic
+     - Figures and limits
+   * - long_min64
+     - 20 ms of 64-byte frames at line rate on every port of board A to its mirror port of board B, ports 0 to 3 as
+       fronthaul and 4 to 7 as backhaul. Trace capture is on, and WRITE_POINTER, CAPTURED and DROPPED of board A are
+       read every millisecond.
+     - Rate at the PHY, at the core and at the far port. Trace record rate against the frames taken in at the core,
+       DROPPED, and the history of the ring computed from the measured rate.
+   * - long_max1522
+     - 10 ms of 1522-byte frames at line rate on every port both ways, board A as fronthaul and board B as backhaul.
+     - Rate at every port, trunk load in both directions.
+   * - long_trunk65
+     - 10 ms of 65-byte frames at line rate on eight fronthaul ports of board A, the highest fronthaul load.
+     - Trunk load of 90.35% at line rate, and at least 90.26% with the tolerance below. Every fronthaul delay
+       inside the bound.
+   * - long_train
+     - The marker period of 1,024 blocks. Both links train from power-up, then traffic runs both ways through a
+       stopped PHY clock on ports a6 and b2 and a cable pull in both directions.
+     - Training time, relink time after the cable returns and the time from a PHY clock's return to the port's next
+       frame at the core, each at most 10 ms.
+
+A port's rate is taken from the first to the last frame start of its traffic and must lie within 0.1% of the line
+rate, 125,000 / (n + 20) frames per ms for n-byte frames. The PHY clocks drift by at most 100 ppm, so 0.1% leaves
+room only for that drift. The trunk load is the share of core cycles that carry a data word, and must match the sum
+of the ports' line rates within the same 0.1%. The trace must drop no record, and its record count over the sampled
+span must equal the frames at the core within 0.5%, because a frame and its record can fall on either side of a
+sample. The history is the ring's 8 MiB over the measured record bytes per second and must lie between 87 and 89 ms.
+In every case the shortest hold of a fronthaul frame must be exactly 52 cycles and the longest delay must stay
+inside the bound.
+
+``make tb-long-check`` runs the summary in a few seconds on figures of finished runs in ``tests/cases/long_good/``,
+and again with each excerpt of ``tests/cases/long_bad/`` put in place of its run's figures. Each excerpt must be
+rejected.
+
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
 and the run records.

@@ -10,7 +10,7 @@ RUNS = {
     "long_max1522": {"length_ms": 10.0, "ports": [f"{board}{port}" for board in "ab" for port in range(8)],
                      "trunk": ["a", "b"], "delay": ["a"]},
     "long_trunk65": {"length_ms": 10.0, "ports": [f"a{port}" for port in range(8)], "trunk": ["a"], "delay": ["a"],
-                     "trunk_load": 0.9035},
+                     "trunk_load": 0.9026},
     "long_train": {"marker": 1024, "delay": ["a", "b"], "training": ["a", "b"],
                    "recovery": ["pull_a", "pull_b", "phy_a6", "phy_b2"]},
 }
@@ -35,7 +35,7 @@ def parse(path):
                 continue
             kind = words[0]
             try:
-                if kind in ("CASE", "COMMIT"):
+                if kind in ("CASE", "COMMIT", "SCRIPTS"):
                     log[kind.lower()] = words[1]
                 elif kind in ("MARKER", "WALL_S"):
                     log[kind.lower()] = int(words[1])

@@ -37,7 +37,11 @@ def build(marker_blocks, jobs, fast=False):
     run_tb.VERILATOR = flags + (FAST if fast else [])
     run_tb.BUILD = variant_dir(marker_blocks)
     started = time.time()
+    source = commit()
     binary = run_tb.build_top(None, jobs)
+    if binary:
+        with open(os.path.join(variant_dir(marker_blocks), "commit.txt"), "w") as handle:
+            handle.write(source + "\n")
     print(f"marker {marker_blocks}: {'built' if binary else 'build failed'} in {time.time() - started:.0f} s, "
           f"log {run_tb.build_log(False)}")
     return binary is not None
@@ -51,8 +55,17 @@ def commit():
     return name + ("+dirty" if dirty.stdout.strip() else "")
 
 
-def write_figures(path, case, plan, marker_blocks, wall, errors, figures, finish):
-    lines = [f"CASE {case}", f"COMMIT {commit()}", f"MARKER {marker_blocks}", f"WALL_S {wall:.0f}"]
+def build_commit(marker_blocks):
+    try:
+        with open(os.path.join(variant_dir(marker_blocks), "commit.txt")) as handle:
+            return handle.read().strip()
+    except OSError:
+        return "unknown"
+
+
+def write_figures(path, case, plan, marker_blocks, wall, errors, figures, finish, scripts):
+    lines = [f"CASE {case}", f"COMMIT {build_commit(marker_blocks)}", f"SCRIPTS {scripts}", f"MARKER {marker_blocks}",
+             f"WALL_S {wall:.0f}"]
     if "length_ms" in plan:
         lines.append(f"LENGTH_MS {plan['length_ms']:g}")
     if finish is not None:
@@ -113,6 +126,7 @@ def run_case(name, wall_limit, length_ms=None):
         case = json.load(handle)
     marker_blocks = case.get("long", {}).get("marker_blocks", 128)
     binary = binary_path(marker_blocks)
+    scripts = commit()
     label = name if length_ms is None else f"{name}.{length_ms:g}ms"
     if length_ms is not None:
         case = shortened(case, length_ms)
@@ -123,7 +137,8 @@ def run_case(name, wall_limit, length_ms=None):
     if not os.path.exists(binary):
         os.makedirs(os.path.dirname(figures_path), exist_ok=True)
         write_figures(figures_path, name, case.get("long", {}), marker_blocks, 0.0, [f"no testbench binary {binary}"],
-                      {key: {} for key in ("ports", "trunk", "delay", "trace", "training", "recovery")}, None)
+                      {key: {} for key in ("ports", "trunk", "delay", "trace", "training", "recovery")}, None,
+                      scripts)
         return False
     args = types.SimpleNamespace(wall_limit=wall_limit)
     started = time.time()
@@ -135,8 +150,37 @@ def run_case(name, wall_limit, length_ms=None):
             os.path.exists(os.path.join(run_dir, "run.log")) else []:
         finish = float(line[1])
     os.makedirs(os.path.dirname(figures_path), exist_ok=True)
-    lines = write_figures(figures_path, name, case.get("long", {}), marker_blocks, wall, errors + long_errors, figures, finish)
+    with open(os.path.join(run_dir, "wall_s.txt"), "w") as handle:
+        handle.write(f"{wall:.0f}\n")
+    lines = write_figures(figures_path, name, case.get("long", {}), marker_blocks, wall, errors + long_errors,
+                          figures, finish, scripts)
     print(f"{label}: simulation {elapsed:.0f} s, with checks {wall:.0f} s")
+    for line in lines:
+        print(f"    {line}")
+    return not errors and not long_errors
+
+
+def figures_again(name, length_ms, wall):
+    """Figures of a finished run written again from its run folder, without simulating."""
+    with open(os.path.join(run_tb.CASES, f"{name}.json")) as handle:
+        case = json.load(handle)
+    marker_blocks = case.get("long", {}).get("marker_blocks", 128)
+    label = name if length_ms is None else f"{name}.{length_ms:g}ms"
+    if length_ms is not None:
+        case = shortened(case, length_ms)
+    run_dir = os.path.join(BUILD, "runs", label)
+    figures_path = os.path.join(BUILD, "runs" if length_ms is None else f"runs_{length_ms:g}ms", f"{name}.long.log")
+    errors, _ = scoreboard.check_run(run_dir)
+    figures, long_errors = scoreboard.long_figures(run_dir)
+    finish = None
+    for line in scoreboard.long_events(os.path.join(run_dir, "run.log"))["FINISH"]:
+        finish = float(line[1])
+    if wall is None:
+        with open(os.path.join(run_dir, "wall_s.txt")) as handle:
+            wall = float(handle.read())
+    os.makedirs(os.path.dirname(figures_path), exist_ok=True)
+    lines = write_figures(figures_path, name, case.get("long", {}), marker_blocks, wall, errors + long_errors,
+                          figures, finish, commit())
     for line in lines:
         print(f"    {line}")
     return not errors and not long_errors
@@ -144,16 +188,20 @@ def run_case(name, wall_limit, length_ms=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Build and run the full-length testbench cases.")
-    parser.add_argument("command", choices=["build", "run"])
+    parser.add_argument("command", choices=["build", "run", "figures"])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--marker", type=int, default=128, help="marker period in blocks of the build")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--fast", action="store_true", help="build with -O3")
+    parser.add_argument("--wall", type=float, help="wall time in seconds of a run whose figures are written again")
     parser.add_argument("--wall-limit", type=float, default=4.0 * 3600, help="seconds per simulation")
     parser.add_argument("--length-ms", type=float, help="run only this much traffic, in a folder of its own")
     args = parser.parse_args()
     if args.command == "build":
         return 0 if build(args.marker, args.jobs, args.fast) else 1
+    if args.command == "figures":
+        results = [figures_again(name, args.length_ms, args.wall) for name in args.cases]
+        return 0 if all(results) else 1
     results = [run_case(name, args.wall_limit, args.length_ms) for name in (args.cases or CASES)]
     return 0 if all(results) else 1
 

@@ -983,13 +983,14 @@ def rate_of(items):
 
 
 def long_events(path):
-    wanted = ("PTX", "PRX", "CIN", "TRK", "REGR", "POLL", "DRST", "PULL", "REPLACE", "PHYCLK", "LINK", "GO",
-              "FINISH", "START")
+    # Field counts guard against the cut last line of a log whose simulation was stopped.
+    wanted = {"PTX": 6, "PRX": 11, "CIN": 13, "TRK": 10, "REGR": 7, "POLL": 7, "DRST": 5, "PULL": 3, "REPLACE": 3,
+              "PHYCLK": 5, "LINK": 4, "GO": 2, "FINISH": 4, "START": 2}
     events = {name: [] for name in wanted}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if fields and fields[0] in events:
+            if fields and fields[0] in events and len(fields) >= wanted[fields[0]]:
                 events[fields[0]].append(fields)
     return events
 
@@ -1055,10 +1056,11 @@ def long_figures(run_dir):
         if len(frames) < 2:
             errors.append(f"{board}: no trunk traffic")
             continue
-        first, last = int(frames[0][2]), int(frames[-1][3])
-        words = sum(int(fields[4]) for fields in frames)
+        # first word to first word, so the last frame's words are left out
+        cycles = int(frames[-1][2]) - int(frames[0][2])
+        words = sum(int(fields[4]) for fields in frames[:-1])
         rate = rate_of([(float(fields[9]), int(fields[5])) for fields in frames])
-        row = dict(rate, load=words / (last - first + 1), words=words, cycles=last - first + 1)
+        row = dict(rate, load=words / cycles, words=words, cycles=cycles)
         figures["trunk"][board] = row
         if frame_bytes is not None:
             ports = len([key for key in sent if key[0] == board])
@@ -1070,7 +1072,7 @@ def long_figures(run_dir):
             if abs(row["frames_per_ms"] / row["line_frames_per_ms"] - 1.0) > RATE_TOLERANCE:
                 errors.append(f"{board}: trunk {row['frames_per_ms']:.1f} frames/ms against "
                               f"{row['line_frames_per_ms']:.1f}")
-        if "trunk_load" in plan and row["load"] < plan["trunk_load"] - 0.001:
+        if "trunk_load" in plan and row["load"] < plan["trunk_load"]:
             errors.append(f"{board}: trunk load {row['load']:.4f}, {plan['trunk_load']} needed")
 
     # fronthaul delay, from the egress that the model confirmed
@@ -1108,7 +1110,7 @@ def long_figures(run_dir):
             samples.setdefault(name, []).append((float(fields[6]), int(fields[5], 16)))
         final_dropped = [int(fields[5], 16) for fields in events["REGR"]
                          if fields[1] == board and fields[2] == "trace.dropped"]
-        traffic_end = max(float(fields[5]) for fields in events["PTX"] if fields[1] == board)
+        traffic_end = max([float(fields[5]) for fields in events["PTX"] if fields[1] == board] + [go])
         pointer = [item for item in samples.get("trace_pointer", []) if go + 0.5e6 <= item[0] <= traffic_end]
         if len(pointer) < 2:
             errors.append(f"{board}: fewer than two trace pointer samples during the traffic")
