@@ -1,22 +1,25 @@
 # FULL-LENGTH RUNS (outside CI)
-# Both builds of the fast testbench variant, every full-length case side by side, then the table of figures.
+# Both builds of the testbench with -O3, every full-length case side by side, then the table of figures.
 # A case that fails still leaves its figures, and the summary then fails on them.
 LONG_BUILD    ?= $(abspath $(BUILD))/long
 LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train
 LONG_PARALLEL ?= 5
-LONG_RUN      := FAP_TB_BUILD=$(LONG_BUILD) $(TB_PYTHON) scripts/run_long.py
+LONG_RUN       = FAP_TB_BUILD=$(LONG_BUILD) $(TB_PYTHON) scripts/run_long.py
 
 .PHONY: tb-long tb-long-build tb-long-summary tb-long-check
 
-tb-long:
-	$(MAKE) -j2 long-build-128 long-build-1024
+tb-long: tb-long-build
 	-$(MAKE) -k -j$(LONG_PARALLEL) $(addprefix long-run-,$(LONG_CASES))
 	$(MAKE) tb-long-summary
 
+tb-long-build:
+	$(MAKE) -j2 long-build-128 long-build-1024
+
 long-build-%:
-	$(LONG_RUN) build --marker $* --jobs 2
+	$(LONG_RUN) build --marker $* --fast --jobs 2
 
 long-run-%:
+	mkdir -p $(LONG_BUILD)
 	$(LONG_RUN) run $* > $(LONG_BUILD)/$*.out 2>&1; status=$$?; tail -4 $(LONG_BUILD)/$*.out; exit $$status
 
 tb-long-summary:
@@ -25,9 +28,9 @@ tb-long-summary:
 # The summary must pass the committed figures of the full-length runs, and fail with each bad excerpt put in
 # place of its run's figures.
 tb-long-check:
-	$(TB_PYTHON) scripts/long_summary.py tests/cases/long_good > /dev/null
+	$(TB_PYTHON) scripts/long_summary.py --length-from-log tests/cases/long_good > /dev/null
 	@for bad in tests/cases/long_bad/*/; do \
-	  if $(TB_PYTHON) scripts/long_summary.py tests/cases/long_good $$bad >/dev/null 2>&1; then \
+	  if $(TB_PYTHON) scripts/long_summary.py --length-from-log tests/cases/long_good $$bad >/dev/null 2>&1; then \
 	    echo "long summary passed bad case $$bad"; exit 1; fi; \
 	  echo "rejected $$bad"; \
 	done

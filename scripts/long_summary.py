@@ -22,7 +22,9 @@ TRACE_HISTORY_MS = (87.0, 89.0)
 
 
 def fields_of(words):
-    return {words[i]: words[i + 1] for i in range(0, len(words) - 1, 2)}
+    if len(words) % 2:
+        raise ValueError("a name without its value")
+    return {words[i]: words[i + 1] for i in range(0, len(words), 2)}
 
 
 def parse(path):
@@ -124,7 +126,7 @@ def check(name, need, log, length_from_log=False):
             problems.append(f"{board}: DROPPED {row['dropped']:.0f}")
         if row["frames_at_core"] <= 0 or abs(row["records"] / row["frames_at_core"] - 1.0) > TRACE_TOLERANCE:
             problems.append(f"{board}: {row['records']:.0f} records for {row['frames_at_core']:.0f} frames")
-        if row["span_ms"] < need["length_ms"] * 0.9:
+        if row["span_ms"] < need["length_ms"] - 1.0:
             problems.append(f"{board}: record rate measured over {row['span_ms']} ms")
         if not TRACE_HISTORY_MS[0] <= row["history_ms"] <= TRACE_HISTORY_MS[1]:
             problems.append(f"{board}: history {row['history_ms']:.2f} ms")

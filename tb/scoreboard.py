@@ -1132,7 +1132,8 @@ def long_figures(run_dir):
                 errors.append(f"{board}: the trace dropped {dropped} records")
             if frames == 0 or abs(records / frames - 1.0) > 0.005:
                 errors.append(f"{board}: {records} trace records for {frames} frames at the core")
-            if span < plan.get("trace_ms", plan.get("length_ms", 0.0)) * 1.0e6 * 0.9:
+            # The rate is taken from 0.5 ms after the start, and the samples may miss up to 0.5 ms at the end.
+            if span < (plan.get("length_ms", 0.0) - 1.0) * 1.0e6:
                 errors.append(f"{board}: trace rate measured over {span / 1.0e6:.2f} ms only")
 
     # training and recovery, from the link state and the PHY clocks

@@ -32,6 +32,8 @@ Other targets:
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make tb-trace-compare` | the saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal |
+| `make tb-long` | the full-length cases at line rate, the trunk at 90.4% and the image's marker period, side by side on a testbench build of their own, and the table of their figures against their limits (hours) |
+| `make tb-long-check` | the summary of the full-length runs on committed figures and on each bad excerpt, in a few seconds |
 | `make tb-coverage` | every case on a build with Verilator line coverage, and the RTL line coverage with each uncovered block |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream of seed 1 and a placement picture |
