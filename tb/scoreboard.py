@@ -147,7 +147,13 @@ class Windows:
             if not running:
                 stops[(board, port)] = time
             elif (board, port) in stops:
-                self.ingress.append((board, port, stops.pop((board, port)) - 1000.0, time + 60000.0))
+                stopped = stops.pop((board, port))
+                self.ingress.append((board, port, stopped - 1000.0, time + 60000.0))
+                # A frame that began on the wire before the receive domain left reset is in flight, however late
+                # it ends.
+                for assert_time, release in domain_edges(run, board, 2 + port, stopped):
+                    self.overlap.append((board, port, stopped - 1000.0, release + 1000.0))
+                    break
         pulls = {}
         for fields in run.kind("PULL"):
             pulls[int(fields[1])] = float(fields[2])
