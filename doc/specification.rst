@@ -1721,8 +1721,8 @@ In every case the shortest hold of a fronthaul frame must be exactly 52 cycles a
 inside the bound.
 
 ``make tb-long-check`` runs the summary in a few seconds on figures of finished runs in ``tests/cases/long_good/``,
-and again with each excerpt of ``tests/cases/long_bad/`` put in place of its run's figures. Each excerpt must be
-rejected.
+each held to the traffic length in its own log, and again with each excerpt of ``tests/cases/long_bad/`` put in place
+of its run's figures. Each excerpt must be rejected.
 
 ``make tb-short`` runs the models' self-test, the reference model's self-test and short, and is part of CI.
 ``make tb-accept`` runs accept, and ``make tb-all`` every case. The results of the last run are in the design review
