@@ -81,6 +81,7 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, open for long frames under staggered fronthaul | bursty: 1,306 backhaul frames, none dropped; 1000-byte backhaul frames: 9 of 10 (four ports of 512-byte fronthaul) and 8 of 8 (seven ports of 1522-byte fronthaul) dropped as unplaceable, no drop on other ports | db0632a, runs/21 |
 | Requirement 4: trace never changes a decision | met in simulation | the trace read back through USB and HyperRAM matches the trunk (accept, trace); every trunk word and its cycle on both boards equal with capture on, off and the HyperRAM held in reset (`make tb-trace-compare`) | db0632a, runs/21; 9f2f473, runs/18 |
 | Two-board testbench, all 31 entries | 29 of 31 pass on db0632a, the other two pass on 4574800 | models failed to build (its build lacked the design packages, fixed in 33c1855) and class_change dropped one fronthaul frame (the reserve, fixed in 4574800); on 4574800 models, short, reserve_mix, class_change, downlink, bunching and gates were run again and pass | db0632a and 4574800, runs/21 |
+| Full-length runs at the stated rates (`make tb-long`) | 3 of 4 at full length and passing; long_min64 ran 14 ms of its 20 ms | every port within 0.01% of line rate at 64 (long_min64), 65 and 1522 bytes; trunk load 90.350% for eight ports of 65-byte fronthaul over 10 ms; trace 11.904 M records/s (95.23 MB/s) with DROPPED 0 over 14 ms, 88.08 ms of history from the measured rate; training 0.72 and 0.79 ms and relink 0.74 and 0.77 ms at the image's 1,024-block marker period, port back 54 µs after a PHY clock returns | 150d7ce (RTL of 4574800), runs/23 |
 | Benches of units alone | pass | RGMII bridge against a stalling core clock; HyperRAM bursts of 83, 85 and 112 clocks as specified; destination table with a lookup in every cycle (a lone entry after 7 cycles, any within 348); client port drop strobe; trace record merge | `make test`, runs/13, runs/15, runs/16 |
 | Design review findings | each has a case or run | R1 to R21, statuses in the review table | doc/design_review.rst |
 | Pin plan | met | 171 ports, 209 of 259 pins, 0 violations; 11 bad constraint files rejected | `make pins-check` |
@@ -142,8 +143,8 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   edge 1 or 2, where it is refused; no access lands on edge 3, the first that is served. Every crossing FIFO side is
   watched in its first cycle after a release, but only with the transfers that the logic offers there; no case forces
   a frame word or a FIFO transfer into that cycle (runs/18).
-- The testbench runs the trunk with a marker every 128 blocks; the image uses 1,024 and the full training time is not
-  simulated. The training's catch-up slips after a marker seen in a slip's shadow are not reached by any case, and a
+- The testbench runs the trunk with a marker every 128 blocks; the image uses 1,024, which only long_train runs
+  (runs/23). The training's catch-up slips after a marker seen in a slip's shadow are not reached by any case, and a
   marker that straddles the word boundary of an ACQUIRE slip still costs a failed attempt of about 8 periods.
 - Clock gates: the gate enable costs the client port receive about 4% out of context (runs/19). The gate watches name
   each gated unit's flops by hand (`tb/fap_tb_gate_binds.sv`), so a flop added later is not watched until it is added
@@ -161,6 +162,8 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   configure the PHYs itself, and the PHY model's RGMII timing ignores its delay bits.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
+- long_min64 must run 20 ms of minimum-size frames for the trace, and ran only 14 ms to its end in the time there was (runs/23). The trace ring has
+  never wrapped in simulation, and its 88 ms of history is computed from the measured record rate.
 - Not yet done: coverage over every case, the gate-level smoke test and the four-state Icarus run of the whole top.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
