@@ -59,11 +59,15 @@ ports' line rates: 90.350% against 90.353% for eight ports of 65-byte fronthaul,
 ports of 1522-byte frames each way. Every fronthaul frame of every run left in the cycle that the model predicts, and
 the shortest hold was 52 cycles in every run.
 
-long_min64 ran 14 ms of 64-byte frames on all eight ports of board A. Between the first and the last sample of the write pointer, 13.3 ms apart, the trace wrote 158,327 records, one for each of the 158,327 frames taken in at the core. That is 11.904 M records/s or 95.23 MB/s. DROPPED read 0 in each of its 21 samples and at the end, so no record was lost. The 8 MiB ring therefore holds 8,388,608 / 95.23 MB/s = 88.08 ms of history, as the specification gives. The delay of its 83,440 fronthaul frames was 72 to 75 cycles.
+long_min64 ran 14 ms of 64-byte frames on all eight ports of board A. Between the first and the last sample of the
+write pointer, 13.3 ms apart, the trace wrote 158,327 records, one for each of the 158,327 frames taken in at the
+core. That is 11.904 M records/s or 95.23 MB/s. DROPPED read 0 in each of its 21 samples and at the end, so no record
+was lost. The 8 MiB ring therefore holds 8,388,608 / 95.23 MB/s = 88.08 ms of history, as the specification gives. The
+delay of its 83,440 fronthaul frames was 72 to 75 cycles.
 
 long_train trained both links from power-up in 0.794 ms (board A) and 0.717 ms (board B) from the release of the
-trunk_rx domain, close to the typical 0.74 ms (29 periods) of the specification. After both directions of the cable were
-pulled for 100 µs, the receivers saw the clock loss within 1.9 µs and were up again 0.768 and 0.742 ms after the
+trunk_rx domain, close to the typical 0.74 ms (29 periods) of the specification. After both directions of the cable
+were pulled for 100 µs, the receivers saw the clock loss within 1.9 µs and were up again 0.768 and 0.742 ms after the
 cable returned, of which the training itself took 0.715 and 0.690 ms. After a PHY clock was stopped for 100 µs, the
 port's receive domain left reset 54.4 µs (a6) and 53.5 µs (b2) after the clock returned, and the next frame reached
 the core after 66 and 86 µs. Every figure is far inside the 10 ms of the requirement.
