@@ -1679,9 +1679,9 @@ Full-length runs
 ----------------
 
 The stated rates are shown by four cases that run far longer than the others, outside CI. ``make tb-long`` builds
-the testbench twice, once with the simulation marker period of 128 blocks and once with the image's 1,024, runs the
-four cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
-Both builds leave out coverage and the trunk word dump. Every run must first pass all the checks of an ordinary case
+the testbench twice with ``-O3``, once with the simulation marker period of 128 blocks and once with the image's
+1,024, runs the four cases side by side through ``scripts/run_long.py`` and prints their figures with
+``scripts/long_summary.py``. Both builds leave out coverage and the trunk word dump. Every run must first pass all the checks of an ordinary case
 (every frame accounted for, every fronthaul egress cycle as the model predicts, the counters), and the summary then
 fails on a missing run, a missing figure or a figure outside its limit.
 
@@ -1712,8 +1712,8 @@ fails on a missing run, a missing figure or a figure outside its limit.
        frame at the core, each at most 10 ms.
 
 A port's rate is taken from the first to the last frame start of its traffic and must lie within 0.1% of the line
-rate, 125,000 / (n + 20) frames per ms for n-byte frames. The PHY clocks drift by at most 100 ppm, so 0.1% leaves
-room only for that drift. The trunk load is the share of core cycles that carry a data word, and must match the sum
+rate, 125,000 / (n + 20) frames per ms for n-byte frames. The PHY clocks are at most 100 ppm off, a tenth of the
+tolerance. The trunk load is the share of core cycles that carry a data word, and must match the sum
 of the ports' line rates within the same 0.1%. The trace must drop no record, and its record count over the sampled
 span must equal the frames at the core within 0.5%, because a frame and its record can fall on either side of a
 sample. The history is the ring's 8 MiB over the measured record bytes per second and must lie between 87 and 89 ms.
