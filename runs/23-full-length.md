@@ -31,6 +31,7 @@ long_train run had already started on a standard build at 1,024 blocks.
 | long_trunk65 | -O3, 128 | 10 ms | 10 ms | 10.38 ms | 85 min | 8.2 | pass |
 | long_max1522 | -O3, 128 | 10 ms | 10 ms | 10.41 ms | 103 min | 9.9 | pass |
 | long_min64 | -O3, 128 | 20 ms | 14 ms | 14.39 ms | 111 min | 7.7 | passes at 14 ms, length not reached |
+| long_min64 | -O3, 128 | 20 ms | 20 ms | 12.0 ms | 92 min | 7.7 | stopped, would have ended near 22:00 |
 | long_min64 | -Os, 128 | 20 ms | 3 ms | 3.37 ms | 42 min | 12.5 | passes at 3 ms |
 | long_train | -Os, 1,024 | 3 ms (set here) | 3 ms | 4.24 ms | 60 min | 14.2 | 1 error, passes after the scoreboard fix below |
 
@@ -96,8 +97,11 @@ the measured release (03d2a38), and checked the same log again. The run then pas
 ## What failed or was not reached
 
 - long_min64 did not reach its 20 ms. It passes at 14 ms, which was the longest that could be planned to finish once
-  the speed was known. At the 6 to 8 minutes per simulated millisecond of the `-O3` build on this
-  machine, the full 20 ms take about 2.5 to 3 hours with the checks.
+  the speed was known. A run of the full 20 ms, started when the 10 ms runs were nearly done, reached 12.0 ms in
+  92 minutes and was stopped, because it could not end before the release. Its 12 samples of DROPPED up to 11 ms all
+  read 0, and its trace wrote 11.905 M records/s over 10 ms, but it has no final counters and no scoreboard result.
+  At the 6 to 8 minutes per simulated millisecond of the `-O3` build on this machine, the full 20 ms take about 2.5 to
+  3 hours with the checks.
 - Each line-rate case sends one way through the two boards, so long_min64 covers the uplink of board A and the
   downlink of board B at 64 bytes, and long_trunk65 the same at 65 bytes. Only long_max1522 carries traffic both ways.
   The uplink of board B and the downlink of board A were not run at 64 bytes.
