@@ -31,7 +31,7 @@ long_train run had already started on a standard build at 1,024 blocks.
 | long_trunk65 | -O3, 128 | 10 ms | 10 ms | 10.38 ms | 85 min | 8.2 | pass |
 | long_max1522 | -O3, 128 | 10 ms | 10 ms | 10.41 ms | 103 min | 9.9 | pass |
 | long_min64 | -O3, 128 | 20 ms | 14 ms | 14.39 ms | 111 min | 7.7 | passes at 14 ms, length not reached |
-| long_min64 | -O3, 128 | 20 ms | 20 ms | 12.0 ms | 92 min | 7.7 | stopped, would have ended near 22:00 |
+| long_min64 | -O3, 128 | 20 ms | 20 ms | 12.0 ms | 92 min | 7.7 | stopped at 12.0 ms, about an hour short |
 | long_min64 | -Os, 128 | 20 ms | 3 ms | 3.37 ms | 42 min | 12.5 | passes at 3 ms |
 | long_train | -Os, 1,024 | 3 ms (set here) | 3 ms | 4.24 ms | 60 min | 14.2 | 1 error, passes after the scoreboard fix below |
 
