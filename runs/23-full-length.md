@@ -73,6 +73,24 @@ cable returned, of which the training itself took 0.715 and 0.690 ms. After a PH
 port's receive domain left reset 54.4 µs (a6) and 53.5 µs (b2) after the clock returned, and the next frame reached
 the core after 66 and 86 µs. Every figure is far inside the 10 ms of the requirement.
 
+`make tb-long-check` runs the summary on the figures of the four finished runs in `tests/cases/long_good/`, each held
+to its own traffic length, and with each bad excerpt of `tests/cases/long_bad/` in place of its run. It passes the
+good set and rejects every excerpt in about 3 s:
+
+```
+python3 scripts/long_summary.py --length-from-log tests/cases/long_good > /dev/null
+rejected tests/cases/long_bad/cut_line/
+rejected tests/cases/long_bad/ended_early/
+rejected tests/cases/long_bad/missing_delay/
+rejected tests/cases/long_bad/missing_length/
+rejected tests/cases/long_bad/missing_run/
+rejected tests/cases/long_bad/rate_low/
+rejected tests/cases/long_bad/short_marker/
+rejected tests/cases/long_bad/slow_relink/
+rejected tests/cases/long_bad/trace_dropped/
+rejected tests/cases/long_bad/trunk_load_low/
+```
+
 ## Failure in long_train and its fix
 
 long_train first failed with one error:
