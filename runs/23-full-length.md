@@ -115,7 +115,7 @@ the measured release (03d2a38), and checked the same log again. The run then pas
 ## What failed or was not reached
 
 - long_min64 did not reach its 20 ms. It passes at 14 ms, which was the longest that could be planned to finish once
-  the speed was known. A run of the full 20 ms, started when the 10 ms runs were nearly done, reached 12.0 ms in
+  the speed was known. A run of the full 20 ms, started when the 10 ms runs were past half way, reached 12.0 ms in
   92 minutes and was stopped, because it could not end before the release. Its 12 samples of DROPPED up to 11 ms all
   read 0, and its trace wrote 11.905 M records/s over 10 ms, but it has no final counters and no scoreboard result.
   At the 6 to 8 minutes per simulated millisecond of the `-O3` build on this machine, the full 20 ms take about 2.5 to
