@@ -162,8 +162,9 @@ this round but the downlink reserve; 4574800 adds it and is the RTL of the curre
   configure the PHYs itself, and the PHY model's RGMII timing ignores its delay bits.
 - A frame that begins on an RGMII port while the error character of a cut frame is still waiting for room in the
   receive FIFO is dropped whole and counted in RX_OVERFLOWS. Only the bench of the bridge alone fills that FIFO.
-- long_min64 must run 20 ms of minimum-size frames for the trace, and ran only 14 ms to its end in the time there was (runs/23). The trace ring has
-  never wrapped in simulation, and its 88 ms of history is computed from the measured record rate.
+- long_min64 must run 20 ms of minimum-size frames for the trace, and ran only 14 ms to its end in the time there
+  was (runs/23). The trace ring has never wrapped in simulation, and its 88 ms of history is computed from the
+  measured record rate.
 - Not yet done: coverage over every case, the gate-level smoke test and the four-state Icarus run of the whole top.
 - The bit order of ODDR71B and IDDR71B and the DELAYF direction are taken from a published board measurement, not from
   vendor documentation; the models and the RTL follow the same assumption.
