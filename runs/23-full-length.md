@@ -137,6 +137,7 @@ the measured release (03d2a38), and checked the same log again. The run then pas
 - long_train is the only run at the image's marker period, and it ran on the `-Os` build. The other runs train at
   128 blocks, as every other case does.
 - The figures of long_train come from the scoreboard as fixed after the run. The fix loosens the loss window after a
-  stopped PHY clock, so it applies to every case with a PHY clock stop (short, r4). Neither was run again.
+  stopped PHY clock, so it applies to every case with a PHY clock stop. short was run again on a standard build of
+  the final tree and passes (270 s); r4 was not run again.
 - `make tb-long` as committed, with both `-O3` builds and all four full lengths in one go, was not run from a clean
   checkout. Its parts were run as described above.
