@@ -1,3 +1,5 @@
+# The host bridge routed alone (mk/ooc_host.mk, read after this file) gives the USB half-clock path.
+HOST_BUILD     ?= build/host
 IO_TIMING_LOG  ?= $(BUILD)/pnr/nextpnr-$(SEED).log
 IO_TIMING_BAD  := tests/cases/io_timing_bad
 IO_TIMING_GOOD := tests/cases/io_timing_good
