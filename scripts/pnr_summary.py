@@ -85,7 +85,15 @@ def main():
         failed += 1
 
     if routed:
-        crossings = [m for m in (CROSS.match(line) for line in lines) if m]
+        # The routed crossing table is the last run of consecutive "Max delay" lines; the one before is the placer's.
+        crossings, previous = [], False
+        for line in lines:
+            match = CROSS.match(line)
+            if match and not previous:
+                crossings = []
+            if match:
+                crossings.append(match)
+            previous = bool(match)
         if not crossings:
             sys.exit("pnr summary: routed log without clock crossing delays")
         worst = max(crossings, key=lambda m: float(m.group(3)))
