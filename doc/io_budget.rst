@@ -444,9 +444,9 @@ log of ``make ooc-host``). This margin is an estimate built from two runs and is
 design.
 
 None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
-figure. The whole design with the pad registers has been packed (all 14 pins in pad cells), but its first place and
-route (``make pnr SEED=1``) was stopped by the flow's time-out before routing converged, so the USB clock of the
-routed design and the paths into the output registers are not yet confirmed on it.
+figure. The whole design with the pad registers routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
+clock at 95.26 to 103.94 MHz against 60 (run record ``runs/30-release.md``); the paths into the output registers are
+inside that clock and met.
 
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below
 come from the routed log of commit accb55e, seed 1, and from this note.

@@ -14,14 +14,12 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. A run of ``synth_ecp5`` up to its memory mapping, on the whole design, gave 152 DP16KD before the calendar
-copy and the removal of the CAM mirror. The out-of-context syntheses of the uplink (10 DP16KD) and of the trunk
-receive unit (23 DP16KD) give the 147 below, and the whole design has not been synthesized again since. The
-per-unit figures of a complete synthesis report are not yet recorded.
+size. The whole design as released, synthesized, placed and routed (run record ``runs/30-release.md``), takes the
+147 DP16KD below; the per-unit counts come from the memory sizes and from the out-of-context syntheses of the
+uplink (10 DP16KD) and of the trunk receive unit (23 DP16KD).
 
 In silicon ``fap_mem_sdp`` takes an SRAM macro for a memory of more than 4,096 bits and builds a smaller one from
-flops, because a macro that small is mostly periphery. Every macro carries a code, except the two listed as open
-below. The codes and what an uncorrectable entry does are given under Memory words and ECC in *Fronthaul aggregation
+flops, because a macro that small is mostly periphery. Every macro carries a code. The codes and what an uncorrectable entry does are given under Memory words and ECC in *Fronthaul aggregation
 port: specification*. The trace unit and the host bridge exist only on the prototype, so their memories have no
 silicon form.
 
