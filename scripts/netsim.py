@@ -18,6 +18,7 @@ HIERARCHY_CHECKS = [
     "domain reset edges (DRST) and register accesses around a release (REGISSUE)",
     "crossing FIFO watches at each release",
     "clock gate watches",
+    "first-cycle watches and the forced releases, FIFO requests and edge accesses of first_cycle and first_cycle_rx",
 ]
 PIN_CHECKS = [
     "every frame received at each PHY: content, FCS, destination, no duplicate, order per flow",

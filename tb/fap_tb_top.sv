@@ -215,6 +215,8 @@ module fap_tb_top;
     end
 `endif
 
+`ifndef FAP_TB_PINS
+    // The first-cycle watches and forced events below need the design hierarchy; the pin-level mode has none.
     // FIRST CYCLE OF EACH UNIT
     // Each unit's own reset flops are watched, and the first edge at which its logic runs is logged with
     // whether a frame word was at its pins or its input then. A release that the sequencer timed for a word
@@ -515,6 +517,7 @@ module fap_tb_top;
     `FAP_TB_FIFO_FORCE(9, core_usb_response_wr, u_top.u_host_bridge.u_response, wr_clk, wr_rst_n, wr_en,
                        u_top.u_host_bridge.u_response.wr_ready === 1'b1,
                        u_top.u_host_bridge.u_response.wr_ready === 1'b1)
+`endif
 
     always @(settings_epoch) begin
       u_osc.ppm = osc_ppm[b];
@@ -888,14 +891,21 @@ module fap_tb_top;
       else
         void'($fscanf(command_fd, "%s %d %d %f %s", board_text, domain, p, number, label));
       b = board_of(board_text);
+`ifdef FAP_TB_PINS
+      fail($sformatf("%s needs the design hierarchy, which the pin-level mode has not", command));
+`else
       if (b == 0) begin
         `FAP_TB_FORCED_REQUEST(g_board[0])
       end else begin
         `FAP_TB_FORCED_REQUEST(g_board[1])
       end
+`endif
     end else if (command == "fifo_arm" || command == "fifo_check") begin
       void'($fscanf(command_fd, "%s %d", board_text, value));
       b = board_of(board_text);
+`ifdef FAP_TB_PINS
+      fail($sformatf("%s needs the design hierarchy, which the pin-level mode has not", command));
+`else
       if (command == "fifo_arm") begin
         if (b == 0) g_board[0].fifo_armed[value] = 1'b1;
         else        g_board[1].fifo_armed[value] = 1'b1;
@@ -905,6 +915,7 @@ module fap_tb_top;
         if ((b == 0 ? g_board[0].fifo_armed[value] : g_board[1].fifo_armed[value]) || count == 0)
           fail($sformatf("forced request %0d of %s never met a first cycle", value, board_text));
       end
+`endif
     end else if (command == "poll" || command == "watch") begin
       void'($fscanf(command_fd, "%s %h %h %h %f %s", board_text, address, mask, wanted, limit, name));
       interval = 2000.0;
