@@ -801,6 +801,10 @@ module fap_tb_top;
         fail($sformatf("command line %0d: %0.1f ns after the traffic start reached only at %0.1f ns", line_number,
                        number, $realtime - go_time));
       wait_until(go_time + number);
+    end else if (command == "after_go") begin
+      // The drain waits for the end of the traffic, or for the last event if that ran later.
+      void'($fscanf(command_fd, "%f", number));
+      if ($realtime < go_time + number) wait_until(go_time + number);
     end else if (command == "at") begin
       void'($fscanf(command_fd, "%f", number));
       if ($realtime > number + 0.0005)

@@ -333,19 +333,31 @@ def check_delivery(run, windows, uplink, ecc):
     missing = {}
     lost_in_windows = 0
     window_lost = {}
+    run.cut_frames = set()
+    unexplained = []
     for frame in frames:
         digest = f"{frame['hash']:016x}"
         if frame["fate"] != "deliver" or frame["state"] != "sent" or digest in delivered or digest in ecc.lost:
             continue
-        # the frame cut on the pins left its board's trunk before the reset
+        if windows.frame_may_be_lost(frame):
+            lost_in_windows += 1
+            key = (frame["board"], frame["port"])
+            window_lost[key] = window_lost.get(key, 0) + 1
+            continue
+        unexplained.append(frame)
+    # A frame cut on the pins is the last one of its destination that left the far trunk before the reset. Frames
+    # that another window explains do not take the cut, so it goes to the latest frame that none explains.
+    for frame in sorted(unexplained, key=lambda item: -(item["trunk_time"] or 0.0)):
         cut = [item for item in cut_open if item[0] == other(frame["board"]) and item[1] == frame["dest_port"] and
                frame["trunk_time"] is not None and frame["trunk_time"] <= item[2]]
         if cut:
             cut_open.remove(cut[0])
-        if cut or windows.frame_may_be_lost(frame):
+            run.cut_frames.add(f"{frame['hash']:016x}")
             lost_in_windows += 1
             key = (frame["board"], frame["port"])
             window_lost[key] = window_lost.get(key, 0) + 1
+    for frame in unexplained:
+        if f"{frame['hash']:016x}" in run.cut_frames:
             continue
         if frame["class"] == "fronthaul":
             run.error(f"fronthaul frame {frame['seq']} of {frame['board']}{frame['port']} was not delivered")
@@ -449,8 +461,10 @@ def check_core_resets(run, values):
     # After a core reset the ports are disabled and the destination table empty until written again, so every
     # frame lost after release must be counted: as DISABLED at its client port or as a miss at the trunk receiver.
     delivered = {fields[6] for fields in run.kind("PRX") if fields[7] == "1" and fields[8] == "0"}
+    # A frame cut on the pins by a reset of another domain is not lost to the core reset.
     lost = [frame for frame in run.manifest["frames"] if frame["fate"] == "deliver" and
-            frame.get("state") == "sent" and f"{frame['hash']:016x}" not in delivered]
+            frame.get("state") == "sent" and f"{frame['hash']:016x}" not in delivered and
+            f"{frame['hash']:016x}" not in getattr(run, "cut_frames", set())]
     resets = [item for item in soft_resets(run) if item[1] == "core"]
     for board, domain, port, begin, end in resets:
         if sum(1 for item in resets if item[0] == board) != 1:

@@ -807,10 +807,11 @@ def commands(settings, run_dir, per_port):
         lines.append(f"at_go {offset:.1f}")
         lines.extend(event_lines)
 
-    # drain, counters and trace
+    # drain, counters and trace: after the last frame is sent, or after the last event where that ran longer. An
+    # event that starts late still fails its own at_go.
     last = max([frame["intended"] for port_frames in per_port.values() for frame in port_frames] + [0.0])
     if per_port:
-        lines.append(f"at_go {last:.1f}")
+        lines.append(f"after_go {last:.1f}")
     lines.append(f"quiet {1000.0 * settings['drain_us']:.0f} {1000.0 * (settings['drain_us'] + 2000.0):.0f}")
     if settings["trace"]:
         lines.append(f"delay {1000.0 * settings['trace_flush_us']:.0f}")
