@@ -635,9 +635,11 @@ SWEEP_UNITS = {
         (0x00C, "gap", "ro", None), (0x010, "fh_frames", "clear", 0), (0x014, "bh_frames", "clear", 0),
         (0x018, "no_fit", "volatile", None), (0x01C, "idle_words", "volatile", None), (0x020, "stomped", "clear", 0),
         (0x024, "hold_corrected", "clear", 0), (0x028, "hold_uncorrectable", "clear", 0),
-        (0x02C, "calendar_overflow", "clear", 0), (0x030, "hold_inject", "rw", (0, 0x0))]
+        (0x02C, "calendar_overflow", "clear", 0), (0x030, "hold_inject", "rw", (0, 0x0)),
+        (0x034, "cal_inject", "rw", (0, 0x0)), (0x038, "cal_corrected", "clear", 0),
+        (0x03C, "cal_uncorrectable", "clear", 0)]
         + [(0x040 + 4 * index, f"read{index}", "clear", 0) for index in range(16)],
-        [0x034, 0x080, 0xFFC]),
+        [0x080, 0xFFC]),
     "qm": (0x3000, [
         (0x000, "status", "ro", None), (0x004, "free_words", "ro", None), (0x008, "age_limit", "rw", (0x9897, 0x1234)),
         (0x00C, "ecc_inject", "rw", (0, 0x0))]
@@ -652,13 +654,13 @@ SWEEP_UNITS = {
         (0x000, "pool_status", "ro", None), (0x004, "fronthaul_reserve", "keep", 12),
         (0x010, "dest_address_high", "keep", None), (0x014, "dest_address_low", "keep", None),
         (0x018, "dest_port", "keep", None), (0x01C, "dest_command", "keep", None),
-        (0x020, "ecc_inject", "rw", (0, 0x0))]
+        (0x020, "ecc_inject", "rw", (0, 0x0)), (0x024, "table_inject", "rw", (0, 0x0))]
         + [(0x040 + 4 * port, f"backhaul_cap{port}", "rw", (512, 300)) for port in range(8)]
         + [(0x060 + 4 * port, f"port_pages{port}", "ro", None) for port in range(8)]
         + [(0x080 + 4 * port, f"port_queued{port}", "ro", None) for port in range(8)]
-        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x100, 0x128, 4)]
+        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x100, 0x130, 4)]
         + [(0x200 + 16 * port + 4 * index, f"tx{port}_{index}", "clear", 0) for port in range(8) for index in range(3)],
-        [0x024, 0x0A0, 0x128, 0x20C, 0x280]),
+        [0x028, 0x0A0, 0x130, 0x20C, 0x280]),
     "lvds_tx": (0x5000, [
         (0x000, "status", "ro", 1), (0x004, "control", "keep", 0), (0x008, "words_lost", "clear", 0)],
         [0x00C, 0x100]),
@@ -669,11 +671,12 @@ SWEEP_UNITS = {
         [0x00C, 0x024, 0x088, 0x100]),
     "trace": (0x7000, [
         (0x000, "control", "keep", 0), (0x004, "write_pointer", "ro", None), (0x008, "status", "ro", None),
-        (0x00C, "dropped", "clear", 0), (0x010, "captured", "clear", 0), (0x014, "read_faults", "clear", 0)],
-        [0x018, 0x0FC]),
-    "rgmii": (0x8000, [(0x000, "status", "ro", None)]
+        (0x00C, "dropped", "clear", 0), (0x010, "captured", "clear", 0), (0x014, "read_faults", "clear", 0),
+        (0x018, "calibration", "keep", None)],
+        [0x01C, 0x0FC]),
+    "rgmii": (0x8000, [(0x000, "status", "ro", None), (0x004, "rx_delay", "keep", 0x00000D0D)]
               + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x010, 0x030, 4)],
-              [0x004, 0x030]),
+              [0x008, 0x030]),
     "mdio": (0x9000, [(0x000, "command", "keep", 0), (0x004, "result", "ro", 0), (0x008, "status", "ro", 0)],
              [0x00C]),
 }
