@@ -202,14 +202,14 @@ of the repository.
        flops in silicon. The calendar queue and the destination CAM slices stay without a code.
      - ecc, with single and double injections into the descriptor queues, both link copies (allocation, prefetch
        and read-out) and the rings on both boards, and rebuild, a rebuild with four frames queued
-     - ecc passes with all 36 injections as specified; calendar queue and CAM slices under R22
+     - ecc passes with all 36 injections as specified; calendar queue and CAM slices under R26
    * - R18
      - medium
      - A destination table update read the CAM through the port that lookups use and waited while it was busy. A
        trunk receiver given a start word in every cycle never let an entry written by the host reach lookups, so a
        new destination stayed a miss for as long as the traffic lasted.
      - The update engine never reads the CAM through the lookup port, so lookups keep it. It first read a mirror of
-       the slices and, since R22, rebuilds each word from a flop record of the entries. A lone entry reaches lookups
+       the slices and, since R26, rebuilds each word from a flop record of the entries. A lone entry reaches lookups
        7 cycles after its command and any entry within 348 cycles.
      - ``make unit-lookup`` (a lookup in every cycle; fails on the previous engine), table_update
      - passes
@@ -250,7 +250,7 @@ of the repository.
        input passes a DELAYF of 13 taps, which RX_DELAY of the bridge can move. The window closes for an insertion
        of 1.42 to 3.07 ns. The testbench adds a 2.25 ns insertion and the IDDRX1F window at the pins.
      - ``make io-timing-check``; rgmii_rx_delay, and every other case in the strapped mode
-     - passes (rgmii_rx_delay, short, gates, bunching)
+     - passes on the release RTL (run 30)
    * - R23
      - high
      - The HyperRAM read window was open. A fixed DELAYF of 120 taps sampled each byte 0.0 to 0.8 ns after the CK
@@ -261,8 +261,8 @@ of the repository.
        middle of the longest passing run, and marks the HyperRAM unusable when no run of 16 taps exists. The
        HyperRAM model adds the read round trip and takes its CK to DQ figures from the case. The tap range covers
        only 3.2 of the 5 ns byte, so some round trips leave no accepted window (I/O timing budgets, HyperRAM).
-     - ``make unit-hram``; hram_moved, hram_no_window, trace, reset_domains, short; trace_compare not run yet
-     - passes
+     - ``make unit-hram``; hram_moved, hram_no_window, trace, reset_domains, short; ``make tb-trace-compare``
+     - passes on the release RTL (run 30); no window for 9.5% of round trips stays open
    * - R24
      - medium
      - The requirements ask for an access in the first cycle after each reset ends. The host path reaches a unit no
@@ -275,7 +275,7 @@ of the repository.
        side per domain pair through the first cycle and the clear handshake, and issues a read exactly on the first
        served edge. Each forced event is logged with its cycle and fails the case if it misses that cycle.
      - first_cycle and first_cycle_rx, with the forced events seen to fail on planted faults (run 24)
-     - first_cycle_rx passes; first_cycle has not run whole, and its core event fails a miss count (run 24)
+     - both pass on the release RTL after two testbench fixes (run 30); board A only
    * - R25
      - high
      - The USB FIFO windows were open in both directions. An output must reach the FIFO 8 ns before its edge, but
@@ -289,7 +289,8 @@ of the repository.
      - ``make pack`` (every USB pin in a pad register), ``make io-timing-check``, ``make ooc-host``; short,
        late_answer, usb_timeout, usb_throttle, reset_core and reset_domains with the host model launching at
        7.15 ns behind a 3.0 ns clock insertion
-     - short, models, late_answer, reset_core pass; usb_throttle fails on its own event timing with every answer right; usb_timeout and reset_domains not finished
+     - pass on the release RTL (run 30); usb_throttle after a fix of its drain schedule; the half clock is
+       checked only in the bridge routed alone
    * - R26
      - medium
      - Three SRAM macros had no code (R17 left them open). A double error in a calendar queue entry changes the port
@@ -303,8 +304,8 @@ of the repository.
        copies within 24 cycles from the flop record of each entry, which also replaces the mirror.
      - ecc_tables (calendar and CAM injections on both boards); ``make unit-lookup`` with stored faults, and
        ``make unit-lookup-unchecked``, which must fail
-     - unit benches pass and the unchecked bench fails as it must; ecc_tables met all 8 events but failed on its
-       own end scheduling, fixed and not yet run again
+     - unit benches pass and the unchecked bench fails as it must; ecc_tables, ecc and rebuild pass on the
+       release RTL (run 30)
 
 R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
 placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,

@@ -437,14 +437,16 @@ list it as a known issue. Two rules keep such frames from hurting other ports:
      - Drops on other ports
    * - 4 × 512-byte fronthaul (r3_512)
      - ten 1000-byte frames on port 4, 64 to 736-byte frames on ports 5 to 7 at 0.3 of line rate
-     - not yet measured
-     - not yet measured
+     - 9 of 10 dropped as unplaceable
+     - none; 121 backhaul frames delivered
    * - 7 × 1522-byte fronthaul (r3_1522)
      - eight 1000-byte frames on port 7
-     - not yet measured
+     - 8 of 8 dropped as unplaceable
      - no other backhaul port
 
-The figures will come from the cases r3_512 and r3_1522 (see Verification). No run of them has passed yet.
+The figures come from the cases r3_512 and r3_1522 (see Verification) on the release RTL (run record
+``runs/30-release.md``). Each of the 121 backhaul commits of r3_512, the one 1000-byte frame that was placed among
+them, matched the pick of the reference model.
 
 Memory words and ECC
 --------------------
