@@ -80,6 +80,10 @@ def parse_log(path):
     log = {"CIN": [], "TRK": [], "CRST": [], "CLK": [], "CFLUSH": [], "other": []}
     with open(path) as handle:
         for line in handle:
+            # A line without its newline is the cut end of a simulation that was stopped; the run's own checks
+            # report that it did not finish.
+            if not line.endswith("\n"):
+                break
             fields = line.split()
             if not fields:
                 continue
