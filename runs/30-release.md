@@ -249,23 +249,31 @@ list ran beside it. The runs simulated at 20 to 30 minutes per millisecond, two 
 |---|---|---|---|
 | long_trunk65 | pass | 10.38 ms in 216 min | every port 0.99991 to 1.00003 of line rate; trunk 11,764 frames/ms, 90.35% load; fronthaul delay 73 to 92 cycles against 911.55 |
 | long_train | pass | 4.24 ms in 100 min, marker every 1,024 blocks | training 0.794 ms (A) and 0.717 ms (B); relink 0.768 and 0.742 ms after a cable pull; PHY clock stop: port domain back 54.4 and 53.4 µs after the clock, next frame at 0.066 and 0.086 ms |
-| long_max1522 | stopped by the four-hour wall limit at 8.0 ms of 10 | 8.0 ms in 240 min | none: the summary finds no complete log |
-| long_min64 | stopped by hand at 5.9 ms of 20 | 5.9 ms in 130 min | none |
+| long_max1522 | fail: stopped by the four-hour wall limit | 8.0 ms of 10 in 240 min | over the 7.9 ms sent: every port 0.99995 to 1.00000 of line rate both ways, trunk 79.69% and 79.68% |
+| long_min64 | fail: stopped by hand; trace DROPPED 1,089 | 5.9 ms of 20 in 130 min | over 5.8 ms: every port 0.99991 to 1.00001 of line rate, trunk 60.95%; trace 11.904 M records/s (95.23 MB/s), 88.09 ms of history at that rate |
 
 ```
-run           commit   marker  sim ms  wall min  frames/ms per port  of line rate      trunk frames/ms and load  fronthaul delay min-max/bound  trace  training and recovery ms
-long_trunk65  1e22f5f  128     10.38   216       1470.45..1470.63    0.99991..1.00003  a:11764/90.35%            a:73-92/912                    -      -
-long_train    1e22f5f  1024    4.24    100       -                   -                 -                         a:72-232/626 b:73-233/626      -      a:0.794 b:0.717 phy_a6:0.066 phy_b2:0.086 pull_a:0.768 pull_b:0.742
-FAIL long_min64: no log
-FAIL long_max1522: no log
-long runs: 2 failures
+run           commit   marker  sim ms  wall min  frames/ms per port  of line rate      trunk frames/ms and load   fronthaul delay min-max/bound  trace                                   training and recovery ms
+long_min64    1e22f5f  128     0.00    130       1487.96..1488.10    0.99991..1.00001  a:11904/60.95%             -                              a:11.904M/s 95.23MB/s drop 5445 88.1ms  -
+long_max1522  1e22f5f  128     0.00    240       81.06               0.99995..1.00000  a:649/79.69% b:649/79.68%  -                              -                                       -
+long_trunk65  1e22f5f  128     10.38   216       1470.45..1470.63    0.99991..1.00003  a:11764/90.35%             a:73-92/912                    -                                       -
+long_train    1e22f5f  1024    4.24    100       -                   -                 -                          a:72-232/626 b:73-233/626      -                                       a:0.794 b:0.717 phy_a6:0.066 phy_b2:0.086 pull_a:0.768 pull_b:0.742
 ```
 
 long_trunk65 and long_train give the figures of run 29 on the release RTL. long_min64 was stopped at 5.9 ms when it
 was clear that, at 22 minutes per simulated millisecond, its 20 ms could not end in the time there was, and
-long_max1522 reached the runner's four-hour wall limit at 8.0 ms. The runner then failed on the cut last line of
-each log, so neither left figures. Their figures on the RTL of 150d7ce are in run 29: long_max1522 at full length,
-long_min64 over 14 of its 20 ms.
+long_max1522 reached the runner's four-hour wall limit at 8.0 ms. The runner first failed on the cut last line of
+each log and left no figures; the log parser now stops at a line without its newline (c5c91bf), and
+`scripts/run_long.py figures` wrote the figures above from the stored runs, each still failing on its short span and
+unfinished simulation.
+
+long_min64 also shows a fault of the case, not of the RTL. DROPPED read 0x441 (1,089 records) at 1.11 ms and the
+same at every later sample: the trace lost its first 1,089 records because the case starts traffic before the
+HyperRAM is calibrated. Since the calibration of run 23, records offered before it ends are counted as lost, as
+specified, and cases with a readout poll the ready bit first, but long_min64 only captures, so it does not wait. In
+run 29, before the calibration, DROPPED stayed 0 over 14 ms. The case must wait for the ready bit too; it has not
+been changed or run again. The summary's `drop 5445` adds the six cumulative samples of the counter where it should
+take the last; it fails the run either way.
 
 ## Line coverage
 
