@@ -1192,7 +1192,8 @@ def long_figures(run_dir):
                          pointer[0][0] <= float(fields[11]) < pointer[-1][0])
             record_rate = records * 1.0e9 / span
             history = TRACE_RING_BYTES / (8 * record_rate) * 1.0e3
-            dropped = sum(value for _, value in samples.get("trace_dropped", [])) + sum(final_dropped)
+            # DROPPED counts on until a write clears it, so the last reading holds every loss
+            dropped = max([value for _, value in samples.get("trace_dropped", [])] + final_dropped + [0])
             figures["trace"][board] = {"span_ms": round(span / 1.0e6, 3), "records": records,
                                        "records_per_s": record_rate, "bytes_per_s": 8 * record_rate,
                                        "frames_at_core": frames, "history_ms": history, "dropped": dropped,

@@ -788,8 +788,9 @@ def commands(settings, run_dir, per_port):
     for board in BOARDS:
         lines.append(f"poll {board} {regmap.LVDS_RX + regmap.LVDS_RX_STATUS:04x} 1 1 "
                      f"{1000.0 * settings['link_timeout_us']:.0f} link_{board}")
-    if settings["trace"]:
-        # records offered before the HyperRAM is calibrated are counted as lost, so a readout case waits for it
+    if settings["trace"] or settings.get("wait_hram_ready"):
+        # records offered before the HyperRAM is calibrated are counted as lost, so a readout case waits for it, and
+        # so does a capture-only case that counts every record
         for board in BOARDS:
             lines.append(f"poll {board} {regmap.TRACE + regmap.TRACE_STATUS:04x} 2 2 1000000 hram_ready_{board}")
     lines.append(f"go_auto {1000.0 * settings['go_margin_us']:.0f} {1000.0 * settings['go_grid_us']:.0f}")
