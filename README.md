@@ -228,8 +228,8 @@ Verification:
   the downlink of board A were not run at 64 bytes (runs/29).
 - long_min64 starts its traffic before the HyperRAM read calibration ends, so on the release RTL the trace counted
   its first 1,089 records in DROPPED, as specified for records offered before calibration; cases with a readout
-  wait for the ready bit, this capture-only case does not. The case has not been changed or run again, and the
-  summary adds the cumulative DROPPED samples where it should take the last (runs/30).
+  wait for the ready bit, and this capture-only case did not. It now waits too (418049a) but has not been run again
+  (runs/30).
 - long_min64 has never run its 20 ms of minimum-size frames to the end: it ran 14 ms on the RTL of 150d7ce
   (runs/29), and on the release RTL it was stopped at 5.9 ms, at 22 minutes per simulated millisecond, to leave the
   cores to the testbench (runs/30). The trace ring has never wrapped in simulation, and its 88 ms of history is

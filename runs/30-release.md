@@ -271,9 +271,9 @@ long_min64 also shows a fault of the case, not of the RTL. DROPPED read 0x441 (1
 same at every later sample: the trace lost its first 1,089 records because the case starts traffic before the
 HyperRAM is calibrated. Since the calibration of run 23, records offered before it ends are counted as lost, as
 specified, and cases with a readout poll the ready bit first, but long_min64 only captures, so it does not wait. In
-run 29, before the calibration, DROPPED stayed 0 over 14 ms. The case must wait for the ready bit too; it has not
-been changed or run again. The summary's `drop 5445` adds the six cumulative samples of the counter where it should
-take the last; it fails the run either way.
+run 29, before the calibration, DROPPED stayed 0 over 14 ms. The case now waits for the ready bit too (418049a); it
+has not been run again. The summary's `drop 5445` above added the six cumulative samples of the counter; the figures
+now take the last reading (1,089 on the stored run, which still fails).
 
 ## Line coverage
 
