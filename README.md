@@ -30,9 +30,9 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 37.1 minutes
-on this machine (commit e5b83d3, runs/30), most of it the r9 case; that is over the twenty minutes aimed at (known
-issues).
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 40.5 minutes
+on this machine with nothing else running (commit 68658af, runs/30), most of it the r9 case; that is over the
+twenty minutes aimed at (known issues).
 
 Other targets:
 
@@ -115,7 +115,7 @@ machine, not as one `make release`.
 | Design review findings | each has a case or run | R1 to R26, statuses in the review table | doc/design_review.rst |
 | Pin and bank plan | met | 171 ports, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults (`make mutants`) | met | 4 of 4 caught: two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone | `make test`, e5b83d3, runs/30 |
-| CI | passes; over its twenty-minute aim | 37.1 minutes from a clean clone with an empty HOME, every check side by side; r9 alone 2,028 s, short 864 s | e5b83d3, runs/30 |
+| CI | passes; over its twenty-minute aim | 40.5 minutes from a clean clone with an empty HOME on an idle machine, every check side by side; r9 alone 2,202 s, short 907 s (37.1 minutes on e5b83d3) | 68658af, runs/30 |
 
 ## Known issues
 
@@ -203,10 +203,10 @@ Function:
 
 Verification:
 
-- CI takes 37.1 minutes from a clean clone (e5b83d3), against twenty aimed at and 12.9 minutes for the CI of an
-  earlier tree (150d7ce). The two CI cases now simulate three to four times slower than before the RGMII receive
+- CI takes 40.5 minutes from a clean clone on an idle machine (68658af), against twenty aimed at and 12.9 minutes
+  for the CI of an earlier tree (150d7ce). The two CI cases now simulate three to four times slower than before the RGMII receive
   delay, the HyperRAM read round trip, the USB FIFO clocking of the host model and the first-cycle watches were
-  added to the testbench: r9 took 2,028 s, most of it with nothing else running. A profile of r9 puts about 60% of
+  added to the testbench: r9 took 2,202 s with nothing else running. A profile of r9 puts about 60% of
   the time in Verilator's active-region evaluation and the scheduling of the testbench's timed processes, and 5% in
   the design's flops (runs/30). Which model costs most has not been measured.
 

@@ -300,7 +300,10 @@ real	37m4.554s
 rc 0
 ```
 
-It passes, but takes 37.1 minutes against the twenty aimed at. r9 is the critical path: it ran from the 4th to the
+It passes, but takes 37.1 minutes against the twenty aimed at. A last dry run on 68658af, whose later commits
+change the log parser, the long_min64 case, the long figures and documents, passed in 40.5 minutes on a machine
+with nothing else running (`real 40m28.281s`, `PASS short (907 s)`, `PASS r9 (2202 s)`, 4 of 4 planted faults
+caught), so the time is the testbench's own and not the load's. r9 is the critical path: it ran from the 4th to the
 37th minute, the last quarter of an hour with nothing else on the machine. An earlier dry run, on 9a0ade1 under a load of
 13 to 17, took 41.2 minutes with r9 at 2,222 s; a third one was cut when its r9 was stopped by mistake with the
 testbench duplicates of this run, and is not counted.
