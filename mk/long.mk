@@ -1,5 +1,5 @@
 # FULL-LENGTH RUNS (outside CI)
-# Both builds of the testbench with -O3, every full-length case side by side, then the table of figures.
+# Both builds of the testbench, every full-length case side by side, then the table of figures.
 # A case that fails still leaves its figures, and the summary then fails on them.
 LONG_BUILD    ?= $(abspath $(BUILD))/long
 LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train
@@ -16,7 +16,7 @@ tb-long-build:
 	$(MAKE) -j2 long-build-128 long-build-1024
 
 long-build-%:
-	$(LONG_RUN) build --marker $* --fast --jobs 2
+	$(LONG_RUN) build --marker $* --jobs 2
 
 long-run-%:
 	mkdir -p $(LONG_BUILD)

@@ -1,5 +1,5 @@
 TB_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
-TB_JOBS   ?= 4
+TB_JOBS   ?= 8
 
 .PHONY: tb-build tb-short tb-accept tb-all tb-models
 

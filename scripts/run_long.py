@@ -17,10 +17,6 @@ import scoreboard  # noqa: E402
 BUILD = run_tb.BUILD
 CASES = ["long_min64", "long_max1522", "long_trunk65", "long_train"]
 
-# Optional faster variant: -O3 on the evaluation code. Never -march=native, which gcc 12 miscompiles on some hosts.
-FAST = ["-O3", "-MAKEFLAGS", "OPT_FAST=-O3"]
-
-
 def variant_dir(marker_blocks):
     return os.path.join(BUILD, f"m{marker_blocks}")
 
@@ -29,12 +25,12 @@ def binary_path(marker_blocks):
     return os.path.join(variant_dir(marker_blocks), "obj", "fap_tb")
 
 
-def build(marker_blocks, jobs, fast=False):
+def build(marker_blocks, jobs):
     flags = [flag for flag in run_tb.VERILATOR if not flag.startswith("+define+FAP_LVDS_SIM_MARKER_BLOCKS")]
     flags = [flag for flag in flags if flag != "--coverage-line"]
     if marker_blocks != 1024:
         flags.append(f"+define+FAP_LVDS_SIM_MARKER_BLOCKS={marker_blocks}")
-    run_tb.VERILATOR = flags + (FAST if fast else [])
+    run_tb.VERILATOR = flags
     run_tb.BUILD = variant_dir(marker_blocks)
     started = time.time()
     source = commit()
@@ -192,13 +188,12 @@ def main():
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--marker", type=int, default=128, help="marker period in blocks of the build")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--fast", action="store_true", help="build with -O3")
     parser.add_argument("--wall", type=float, help="wall time in seconds of a run whose figures are written again")
     parser.add_argument("--wall-limit", type=float, default=4.0 * 3600, help="seconds per simulation")
     parser.add_argument("--length-ms", type=float, help="run only this much traffic, in a folder of its own")
     args = parser.parse_args()
     if args.command == "build":
-        return 0 if build(args.marker, args.jobs, args.fast) else 1
+        return 0 if build(args.marker, args.jobs) else 1
     if args.command == "figures":
         results = [figures_again(name, args.length_ms, args.wall) for name in args.cases]
         return 0 if all(results) else 1

@@ -26,8 +26,10 @@ LISTS = {
             "usb_timeout", "mdio", "gates", "rgmii_rx_delay", "hram_moved", "hram_no_window", "first_cycle",
             "first_cycle_rx", "usb_throttle", "ecc_tables", "cov_registers", "cov_trace_storm", "cov_pull_access"],
 }
+# -O3 on the evaluation code instead of Verilator's -Os made the two-board testbench about 1.5 times faster for some
+# 70 s more compile time. Never -march=native, which gcc 12 miscompiles on some hosts.
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-Wno-ZERODLY", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
+             "-Wno-ZERODLY", "-O3", "-MAKEFLAGS", "OPT_FAST=-O3", "+define+FAP_LVDS_SIM_MARKER_BLOCKS=128"]
 # Line coverage: a build of its own (FAP_TB_BUILD must name another folder), and each run writes coverage.dat.
 COVERAGE = os.environ.get("FAP_TB_COVERAGE") == "1"
 if COVERAGE:

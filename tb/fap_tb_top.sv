@@ -321,7 +321,9 @@ module fap_tb_top;
       logic [31:0] wanted, data;
       logic [7:0] status;
 
-      wait (request_kind != 0);
+      // An event control, not wait (request_kind != 0): Verilator resumes a process that waits on an expression at
+      // every time step of the simulation.
+      while (request_kind == 0) @(request_kind);
       domain = request_domain;
 
       // RELEASE AGAINST A FRAME WORD
@@ -461,7 +463,7 @@ module fap_tb_top;
     always begin : g_force_``NAME \
       int age; \
       bit taken_early; \
-      wait (fifo_armed[INDEX] && FIFO.RST !== 1'b1); \
+      while (!(fifo_armed[INDEX] && FIFO.RST !== 1'b1)) @(fifo_armed[INDEX] or FIFO.RST); \
       force FIFO.REQUEST = 1'b1; \
       log_line($sformatf("FFORCE %s %s held %0.3f", board_name(b), `"NAME`", $realtime)); \
       do @(posedge FIFO.CLK); while (FIFO.RST !== 1'b1); \
@@ -620,7 +622,7 @@ module fap_tb_top;
         BOARD.request_expected = value_text; \
         BOARD.request_label = label; \
         BOARD.request_kind = command == "word_release" ? 1 : 2; \
-        wait (BOARD.request_kind == 0);
+        while (BOARD.request_kind != 0) @(BOARD.request_kind);
 
   task automatic read_behind_release(input int b, input logic [15:0] address, output logic [7:0] status,
                                      output logic [31:0] data);

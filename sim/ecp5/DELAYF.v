@@ -38,20 +38,28 @@ module DELAYF #(
     tail            = 0;
   end
 
+  event pushed;
+
   always @(A) begin
     due[tail]   = $realtime + tap * STEP_NS;
     level[tail] = A;
     tail        = (tail + 1) % DEPTH;
+    -> pushed;
   end
 
+  // The drain sleeps on the event while the queue is empty. Verilator resumes a process that waits on an
+  // expression, such as wait (head != tail), at every time step of the whole simulation.
   always begin
-    wait (head != tail);
-    wait_ns = due[head] - $realtime;
-    /* verilator lint_off ZERODLY */
-    if (wait_ns > 0.0) #(wait_ns);
-    /* verilator lint_on ZERODLY */
-    Z    = level[head];
-    head = (head + 1) % DEPTH;
+    if (head == tail)
+      @(pushed);
+    else begin
+      wait_ns = due[head] - $realtime;
+      /* verilator lint_off ZERODLY */
+      if (wait_ns > 0.0) #(wait_ns);
+      /* verilator lint_on ZERODLY */
+      Z    = level[head];
+      head = (head + 1) % DEPTH;
+    end
   end
 
   always @(posedge MOVE) direction_taken <= DIRECTION;
