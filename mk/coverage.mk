@@ -13,7 +13,7 @@ COVERAGE_WALL     ?= 7200
 tb-coverage:
 	mkdir -p $(COVERAGE_BUILD)
 	-FAP_TB_COVERAGE=1 FAP_TB_BUILD=$(abspath $(COVERAGE_BUILD)) $(TB_PYTHON) scripts/run_tb.py run --list all \
-	  --jobs 2 --parallel $(COVERAGE_PARALLEL) --wall-limit $(COVERAGE_WALL) > $(COVERAGE_BUILD).log 2>&1; \
+	  --jobs $(TB_JOBS) --parallel $(COVERAGE_PARALLEL) --wall-limit $(COVERAGE_WALL) > $(COVERAGE_BUILD).log 2>&1; \
 	  grep -E "^(PASS|FAIL) |passed," $(COVERAGE_BUILD).log
 	$(MAKE) coverage-report
 
