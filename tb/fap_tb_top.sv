@@ -321,9 +321,7 @@ module fap_tb_top;
       logic [31:0] wanted, data;
       logic [7:0] status;
 
-      // An event control, not wait (request_kind != 0): Verilator resumes a process that waits on an expression at
-      // every time step of the simulation.
-      while (request_kind == 0) @(request_kind);
+      wait (request_kind != 0);
       domain = request_domain;
 
       // RELEASE AGAINST A FRAME WORD
@@ -463,7 +461,7 @@ module fap_tb_top;
     always begin : g_force_``NAME \
       int age; \
       bit taken_early; \
-      while (!(fifo_armed[INDEX] && FIFO.RST !== 1'b1)) @(fifo_armed[INDEX] or FIFO.RST); \
+      wait (fifo_armed[INDEX] && FIFO.RST !== 1'b1); \
       force FIFO.REQUEST = 1'b1; \
       log_line($sformatf("FFORCE %s %s held %0.3f", board_name(b), `"NAME`", $realtime)); \
       do @(posedge FIFO.CLK); while (FIFO.RST !== 1'b1); \
@@ -622,7 +620,7 @@ module fap_tb_top;
         BOARD.request_expected = value_text; \
         BOARD.request_label = label; \
         BOARD.request_kind = command == "word_release" ? 1 : 2; \
-        while (BOARD.request_kind != 0) @(BOARD.request_kind);
+        wait (BOARD.request_kind == 0);
 
   task automatic read_behind_release(input int b, input logic [15:0] address, output logic [7:0] status,
                                      output logic [31:0] data);
