@@ -10,11 +10,10 @@ Measurement
 ===========
 
 ``make tb-coverage`` builds the testbench with ``FAP_TB_COVERAGE=1``, which adds ``--coverage-line`` to the Verilator
-command and gives each run its own ``coverage.dat``. It runs the cases four at a time into ``build/coverage/runs`` and
+command and gives each run its own ``coverage.dat``. It runs the cases eight at a time into ``build/coverage/runs`` and
 then calls ``scripts/coverage_report.py``, which merges the files with ``verilator_coverage --write``, annotates the
-sources and counts the lines. ``COVERAGE_PARALLEL`` sets the number of cases side by side. From the case times of an
-idle machine the target takes about an hour and a half. With other simulations on the cores each case took three to
-five times as long in our measurement.
+sources and counts the lines. ``COVERAGE_PARALLEL`` sets the number of cases side by side. With eight side by side
+the list took 64 minutes after a build of a few minutes (run record 31).
 
 * Only the files below ``rtl/`` are counted, in the prototype form that the testbench builds. ``FAP_SILICON`` and
   ``SYNTHESIS`` are not defined, so the silicon forms of the clock gate, the clock divider and the memory wrapper carry
@@ -62,9 +61,13 @@ annotated sources stay in the same folder and are not committed.
 Results
 =======
 
-We measured the RTL of 150d7ce. Under the load of the shared machine each case took three to five times its usual
-time, so when this was written 20 of the 33 runs of the list had finished. The report therefore gives no figure for
-the whole list, and the table below was made with ``--expect`` naming the runs that finished.
+We measured the release RTL (9ab1445) over every run of the list ``all``: 40 runs, the acceptance pair counting as
+two and ``ref_model`` carrying no coverage. ``make tb-coverage COVERAGE_PARALLEL=8 COVERAGE_WALL=14400`` ran on the
+testbench of c999062, eight cases side by side. 39 runs passed their scoreboards in 64 minutes after the build
+(accept 3,147 s and r4 3,073 s the longest). first_cycle and first_cycle_rx did not start their events on that
+testbench, whose event controls 8fc256c took back, and were stopped; they ran again on a coverage build of 8fc256c
+and passed, and their coverage files took the place of the stopped ones. The RTL of both builds is the same. The
+report then passes with every uncovered block explained (run record 31).
 
 .. list-table::
    :header-rows: 1
@@ -83,39 +86,36 @@ the whole list, and the table below was made with ``--expect`` naming the runs t
      - 124
      - 100.0
    * - host
-     - 422
-     - 416
-     - 98.6
+     - 482
+     - 476
+     - 98.8
    * - rgmii
-     - 376
-     - 356
-     - 94.7
+     - 401
+     - 392
+     - 97.8
    * - top
      - 30
      - 30
      - 100.0
    * - trace
-     - 541
-     - 526
-     - 97.2
-   * - trunk
-     - 1332
-     - 1286
+     - 660
+     - 637
      - 96.5
+   * - trunk
+     - 1,385
+     - 1,340
+     - 96.8
    * - uplink
-     - 974
-     - 949
-     - 97.4
+     - 1,000
+     - 980
+     - 98.0
    * - total
-     - 4220
-     - 4107
-     - 97.3
+     - 4,503
+     - 4,399
+     - 97.7
 
-The runs measured are short, r1, r3_512, r3_1522, bound8, the idle run of accept, reset_core, reset_domains, slip,
-marker_fault, ecc, trace, gates, r2, late_answer, usb_timeout, mdio, cov_registers, cov_trace_storm and cov_pull_access.
-short alone covers 87.3%, and the older cases among them without the three new ones 96.5%. The missing runs are listed in the run record. A
-release must run ``make tb-coverage`` on its own RTL, which gives the figure over the whole list and fails if a
-block has no cause.
+The uncovered lines by cause: 55 no case, 20 elaboration, 15 testbench limit, 10 unreachable and 4 tool. The first
+measurement, on 150d7ce over 20 of the 33 runs of its list, gave 97.3% (run record 28).
 
 Causes
 ======

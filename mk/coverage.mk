@@ -1,10 +1,9 @@
 # LINE COVERAGE (outside CI)
-# Every case of the list all on a build with Verilator line coverage, merged over the files of rtl/. Four cases run
-# side by side. From the case times of an idle machine that is about an hour and a half, and three to five times
-# that when other simulations share the cores.
+# Every case of the list all on a build with Verilator line coverage, merged over the files of rtl/. Eight cases run
+# side by side, which took 64 minutes after the build (runs/31).
 COVERAGE_BUILD    ?= $(BUILD)/coverage
-COVERAGE_PARALLEL ?= 4
-COVERAGE_WALL     ?= 7200
+COVERAGE_PARALLEL ?= 8
+COVERAGE_WALL     ?= 14400
 
 .PHONY: tb-coverage coverage-report coverage-report-check
 

@@ -30,9 +30,9 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 40.5 minutes
-on this machine with nothing else running (commit 68658af, runs/30), most of it the r9 case; that is over the
-twenty minutes aimed at (known issues).
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 14.5 minutes
+on this machine (commit 8fc256c, runs/31) with other simulations beside it; the longest step is the r9 case at 542 s
+after a testbench build of about five minutes.
 
 Other targets:
 
@@ -100,7 +100,7 @@ machine, not as one `make release`.
 | Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare`: every trunk word and its cycle on both boards equal with capture on, off and with the HyperRAM held in reset (16,919 and 15,637 word changes; 4,199 and 1,279 records lost in the third run); the trace read back matches the trunk in accept and trace | runs/30 |
 | Two-board testbench, all 41 entries | met: every entry passes | 41 of 41 on the release RTL: the model self-test, the reference-model tests and 39 cases; first_cycle, usb_throttle and cov_registers only after three testbench fixes (the drain schedule, the attribution of a frame cut by a reset, the register sweep) that change no RTL; every stored run checked again with the final scoreboard | runs/30 |
 | Full-length runs at the stated rates (`make tb-long`) | 2 of 4 on the release RTL; on an earlier RTL 3 of 4 at full length | release RTL: long_trunk65 passes (eight ports of 65-byte fronthaul for 10 ms, trunk load 90.35%, every port within 0.01% of line rate, delay 73 to 92 cycles) and long_train passes (training 0.794 and 0.717 ms at the image's 1,024-block marker period, relink 0.768 and 0.742 ms after a cable pull, a port back 54 µs after its PHY clock returns, all against 10 ms); long_max1522 stopped by its four-hour wall limit at 8.0 of 10 ms (every port within 0.005% of line rate both ways up to then), long_min64 stopped at 5.9 of 20 ms (trace 11.904 M records/s, but 1,089 records lost before the HyperRAM was calibrated, a fault of the case). On 150d7ce long_max1522 passed at full length and long_min64 ran 14 ms: trace 11.904 M records/s with DROPPED 0, 88.08 ms of history computed from that rate | runs/30, runs/29 |
-| Line coverage (`make tb-coverage`) | open on the release RTL; met on an earlier RTL over part of the list | 97.3% of the RTL lines (4,107 of 4,220) over 20 of the 33 runs of the list then, every uncovered block with its cause | 150d7ce, runs/28 |
+| Line coverage (`make tb-coverage`) | met | 97.7% of the RTL lines (4,399 of 4,503) over all 40 runs of the list on the release RTL, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); 97.3% over 20 of 33 runs on 150d7ce before | c999062 and 8fc256c, runs/31 |
 | Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 1,120 s; the planted LUT fault fails with 122 errors | runs/30 |
 | Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught | runs/27, runs/30 |
 | Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 and no allow-fail option; the bitstream of seed 1 packs (1.70 MB) | runs/30 |
@@ -115,7 +115,7 @@ machine, not as one `make release`.
 | Design review findings | each has a case or run | R1 to R26, statuses in the review table | doc/design_review.rst |
 | Pin and bank plan | met | 171 ports, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults (`make mutants`) | met | 4 of 4 caught: two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone | `make test`, e5b83d3, runs/30 |
-| CI | passes; over its twenty-minute aim | 40.5 minutes from a clean clone with an empty HOME on an idle machine, every check side by side; r9 alone 2,202 s, short 907 s (37.1 minutes on e5b83d3) | 68658af, runs/30 |
+| CI | met | 14.5 minutes from a clean clone with an empty HOME, every check side by side, 4 of 4 planted faults caught; r9 542 s and short 245 s, against 2,202 s and 907 s before the DELAYF model stopped waiting on an expression | 8fc256c, runs/31 |
 
 ## Known issues
 
@@ -203,12 +203,14 @@ Function:
 
 Verification:
 
-- CI takes 40.5 minutes from a clean clone on an idle machine (68658af), against twenty aimed at and 12.9 minutes
-  for the CI of an earlier tree (150d7ce). The two CI cases now simulate three to four times slower than before the RGMII receive
-  delay, the HyperRAM read round trip, the USB FIFO clocking of the host model and the first-cycle watches were
-  added to the testbench: r9 took 2,202 s with nothing else running. A profile of r9 puts about 60% of
-  the time in Verilator's active-region evaluation and the scheduling of the testbench's timed processes, and 5% in
-  the design's flops (runs/30). Which model costs most has not been measured.
+- The testbench spends its time on the number of time steps, not on the design: every trunk lane has its own cable
+  delay and DELAYF tap, and each of the sixteen RGMII receive clocks its own frequency offset, each a step of its
+  own, and every step evaluates about 1,000 triggers. The full-length cases run at 9 to 14 minutes per simulated
+  millisecond on e6f598e (runs/31). The slowdown to 40.5 minutes of CI in runs/30 came from the DELAYF model
+  waiting on an expression, which Verilator resumes at every time step, in all 134 cells; it now waits on an event.
+  The 22 first-cycle event processes of the testbench still wait on expressions and cost about 15%: with event
+  controls in their place first_cycle and first_cycle_rx never started their events, for a reason in Verilator that
+  was not found (runs/31).
 
 - The first-cycle cases force their events on board A only, and the core side of the trunk receive and RGMII
   receive FIFOs is not forced (runs/24). On the release RTL first_cycle and usb_throttle first failed on the
