@@ -88,7 +88,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
 ## Release 1.0
 
 Release 1.0 is the RTL of commit 9ab1445. Later commits change only the testbench, scripts, checks and documents.
-Its figures come from the release record `runs/30-release.md`, which names the tree of each run; the routed runs used
+Its figures come from the release records `runs/30-release.md` and `runs/31-testbench-speed.md`, which name the tree of each run; the routed runs used
 e186dc8, whose RTL differs from 9ab1445 in one comment. The steps of `make release` were run one by one on this
 machine, not as one `make release`.
 
@@ -98,11 +98,11 @@ machine, not as one `make release`.
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair | runs/30 |
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, not met for long frames under staggered fronthaul | bursty: 1,306 backhaul frames, none dropped; 1000-byte backhaul frames: 9 of 10 dropped as unplaceable under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), no drop on any other port | runs/30 |
 | Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare`: every trunk word and its cycle on both boards equal with capture on, off and with the HyperRAM held in reset (16,919 and 15,637 word changes; 4,199 and 1,279 records lost in the third run); the trace read back matches the trunk in accept and trace | runs/30 |
-| Two-board testbench, all 41 entries | met: every entry passes | 41 of 41 on the release RTL: the model self-test, the reference-model tests and 39 cases; first_cycle, usb_throttle and cov_registers only after three testbench fixes (the drain schedule, the attribution of a frame cut by a reset, the register sweep) that change no RTL; every stored run checked again with the final scoreboard | runs/30 |
-| Full-length runs at the stated rates (`make tb-long`) | 2 of 4 on the release RTL; on an earlier RTL 3 of 4 at full length | release RTL: long_trunk65 passes (eight ports of 65-byte fronthaul for 10 ms, trunk load 90.35%, every port within 0.01% of line rate, delay 73 to 92 cycles) and long_train passes (training 0.794 and 0.717 ms at the image's 1,024-block marker period, relink 0.768 and 0.742 ms after a cable pull, a port back 54 µs after its PHY clock returns, all against 10 ms); long_max1522 stopped by its four-hour wall limit at 8.0 of 10 ms (every port within 0.005% of line rate both ways up to then), long_min64 stopped at 5.9 of 20 ms (trace 11.904 M records/s, but 1,089 records lost before the HyperRAM was calibrated, a fault of the case). On 150d7ce long_max1522 passed at full length and long_min64 ran 14 ms: trace 11.904 M records/s with DROPPED 0, 88.08 ms of history computed from that rate | runs/30, runs/29 |
+| Two-board testbench, all 41 entries | met: every entry passes | 41 of 41 on the release RTL with the testbench of 8fc256c, in about an hour ten side by side (runs/31); 41 of 41 on the release testbench, three of them after testbench fixes that change no RTL (runs/30) | 8fc256c, runs/31, runs/30 |
+| Full-length runs at the stated rates (`make tb-long`) | met: 4 of 4 on the release RTL | long_min64 20 ms of 64-byte frames on every port: every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.08 ms of history at that rate; long_max1522 10 ms of 1522-byte frames both ways: every port within 0.005%, trunk 79.69% and 79.68%; long_trunk65: trunk load 90.35%, delay 73 to 92 cycles against 911.55; long_train at the 1,024-block marker period: training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms after a cable pull, a port's next frame 0.066 and 0.086 ms after its PHY clock returns, all against 10 ms | e6f598e, runs/31 |
 | Line coverage (`make tb-coverage`) | met | 97.7% of the RTL lines (4,399 of 4,503) over all 40 runs of the list on the release RTL, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); 97.3% over 20 of 33 runs on 150d7ce before | c999062 and 8fc256c, runs/31 |
-| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 1,120 s; the planted LUT fault fails with 122 errors | runs/30 |
-| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught | runs/27, runs/30 |
+| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors (1,021 s on e6f598e, 1,120 s on the release testbench); the planted LUT fault fails with 122 errors | runs/31, runs/30 |
+| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught (again on e6f598e with the changed DELAYF model) | runs/27, runs/30, runs/31 |
 | Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 and no allow-fail option; the bitstream of seed 1 packs (1.70 MB) | runs/30 |
 | Routed timing, setup, every clock of the specification by name | met on all four seeds | core 49.90 to 51.78 MHz (39.06), rgmii_tx 157.23 to 162.15 (125), lowest RGMII receive clock 158.03 to 173.22 (125), trunk_tx 137.32 to 146.61 (85.73), trunk_rx 102.80 to 122.59 (85.73), hram 109.23 to 135.03 (100), hram_clk90 196.08 or more (100), usb 95.26 to 103.94 (60) | runs/30 |
 | Routed timing, hold | 0 violations on every seed, coverage of the check limited | nextpnr's check covers register paths inside a clock without clock skew (known issues); a hold violation in a design routed alone fails the flow | runs/30, `make flow-checks` |
@@ -205,7 +205,7 @@ Verification:
 
 - The testbench spends its time on the number of time steps, not on the design: every trunk lane has its own cable
   delay and DELAYF tap, and each of the sixteen RGMII receive clocks its own frequency offset, each a step of its
-  own, and every step evaluates about 1,000 triggers. The full-length cases run at 9 to 14 minutes per simulated
+  own, and every step evaluates about 1,000 triggers. The full-length cases ran at 8.5 to 13 minutes per simulated
   millisecond on e6f598e (runs/31). The slowdown to 40.5 minutes of CI in runs/30 came from the DELAYF model
   waiting on an expression, which Verilator resumes at every time step, in all 134 cells; it now waits on an event.
   The 22 first-cycle event processes of the testbench still wait on expressions and cost about 15%: with event
@@ -225,19 +225,12 @@ Verification:
 - The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe, the watches
   and the first-cycle events need the design hierarchy, and the netlist runs without delays (runs/27). The four-state
   run covers one board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27, runs/30).
-- long_max1522 on the release RTL stopped at its four-hour wall limit at 8.0 of its 10 ms; its full-length figures
-  are from 150d7ce (runs/29, runs/30). Each line-rate case sends one way through the two boards except long_max1522, so the uplink of board B and
-  the downlink of board A were not run at 64 bytes (runs/29).
-- long_min64 starts its traffic before the HyperRAM read calibration ends, so on the release RTL the trace counted
-  its first 1,089 records in DROPPED, as specified for records offered before calibration; cases with a readout
-  wait for the ready bit, and this capture-only case did not. It now waits too (418049a) but has not been run again
-  (runs/30).
-- long_min64 has never run its 20 ms of minimum-size frames to the end: it ran 14 ms on the RTL of 150d7ce
-  (runs/29), and on the release RTL it was stopped at 5.9 ms, at 22 minutes per simulated millisecond, to leave the
-  cores to the testbench (runs/30). The trace ring has never wrapped in simulation, and its 88 ms of history is
-  computed from the record rate measured over 13.3 ms.
-- Line coverage was not measured on the release RTL. The figure, 97.3% of the RTL lines, comes from 20 of the 33
-  runs of the list on the RTL of 150d7ce (runs/28); the table codes, the HyperRAM calibration and the USB pad
-  registers came later, and the 13 runs that did not finish then, r4 among them, were never measured. A run of
-  `make tb-coverage` on the release RTL was started and stopped to leave the cores to the testbench and the
-  full-length runs (runs/30).
+- Each line-rate case sends one way through the two boards except long_max1522, so the uplink of board B and the
+  downlink of board A were not run at 64 bytes (runs/29).
+- The trace ring has never wrapped in simulation: long_min64 runs 20 ms, and its 88 ms of history is computed from
+  the record rate measured over 19 ms (runs/31).
+- The coverage figure merges two testbench builds of the same RTL: first_cycle and first_cycle_rx did not start their
+  events on the testbench of c999062 and were measured on a coverage build of 8fc256c (runs/31). 55 uncovered lines
+  are reachable logic that no case drives, each listed with its cause in doc/coverage_causes.csv, among them a
+  CALIBRATION write to a working HyperRAM.
+- `make release` has not been run as one target; its steps were run one by one (runs/30, runs/31).

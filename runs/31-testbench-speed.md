@@ -151,3 +151,63 @@ block and were removed, among them the preamble errors, the abort word at a full
 frame with the next one waiting (r9) and an admitted frame cut by a link flush (r4). The frame that starts while its
 RGMII port is down, listed as "not run" before, is still not reached with r4 and first_cycle_rx measured, and is
 now listed as no case. doc/coverage.rst has the table by folder.
+
+## Whole testbench list
+
+`FAP_TB_BUILD=build/tbfast python3 scripts/run_tb.py run --list all --jobs 8 --parallel 10 --wall-limit 7200` on
+8fc256c (plus uncommitted document edits), from 07:20, beside long_min64 and the end of long_max1522:
+
+| Case | Wall s | | Case | Wall s | | Case | Wall s |
+|---|---|---|---|---|---|---|---|
+| models | 21 | | reset_core | 653 | | mdio | 818 |
+| ref_model | 1 | | reset_domains | 1,224 | | gates | 351 |
+| short | 233 | | slip | 551 | | rgmii_rx_delay | 361 |
+| accept | 2,687 | | marker_fault | 554 | | hram_moved | 746 |
+| r1 | 245 | | bursty | 433 | | hram_no_window | 335 |
+| r2 | 228 | | bunching | 442 | | first_cycle | 423 |
+| r3_512 | 469 | | ecc | 1,292 | | first_cycle_rx | 330 |
+| r3_1522 | 441 | | rebuild | 413 | | usb_throttle | 367 |
+| bound8 | 344 | | class_change | 845 | | ecc_tables | 390 |
+| r4 | 2,686 | | class_change_1200 | 838 | | cov_registers | 559 |
+| r5 | 571 | | table_update | 377 | | cov_trace_storm | 450 |
+| r8 | 363 | | reserve_mix | 427 | | cov_pull_access | 344 |
+| r9 | 555 | | late_answer | 183 | | | |
+| downlink | 736 | | usb_timeout | 947 | | | |
+| trace | 1,052 | | | | | | |
+
+```
+41 passed, 0 failed
+```
+
+Every entry passes, in about an hour with ten side by side, against 9,862 s for r4 alone in runs/30.
+
+## Netlist smoke test and four-state run
+
+`make netlist-smoke NETSIM_JOBS=4` on e6f598e, whose netlist build uses the changed DELAYF model:
+`PASS short at pin level (1021 s)`, 38 minutes with the build. The planted netlist was not run again (runs/30: 122
+errors). `make four-state four-state-planted` on e6f598e is under "Same results" above.
+
+## Full-length runs
+
+The four cases of `make tb-long`, each started by hand with
+`FAP_TB_BUILD=build/long python3 scripts/run_long.py run <case> --wall-limit 16200` at 05:22, on the two builds of
+`make tb-long-build` of e6f598e. The figure logs say `SCRIPTS e6f598e+dirty`: the tree then held an uncommitted
+edit of `mk/coverage.mk`, committed as c999062. No long case uses the first-cycle events that 8fc256c changed back.
+`python3 scripts/long_summary.py build/long/runs`:
+
+```
+run           commit   marker  sim ms  wall min  frames/ms per port  of line rate      trunk frames/ms and load   fronthaul delay min-max/bound  trace                                training and recovery ms
+long_min64    e6f598e  128     20.50   173       1487.96..1488.10    0.99991..1.00000  a:11903/60.95%             a:72-75/721                    a:11.905M/s 95.24MB/s drop 0 88.1ms  -
+long_max1522  e6f598e  128     10.41   131       81.06               0.99995..1.00000  a:648/79.69% b:649/79.68%  a:573-580/912                  -                                    -
+long_trunk65  e6f598e  128     10.38   95        1470.45..1470.63    0.99991..1.00003  a:11764/90.35%             a:73-92/912                    -                                    -
+long_train    e6f598e  1024    4.24    46        -                   -                 -                          a:72-232/626 b:73-233/626      -                                    a:0.794 b:0.717 phy_a6:0.066 phy_b2:0.086 pull_a:0.768 pull_b:0.742
+long runs: all figures inside their limits
+```
+
+All four pass on the release RTL. long_min64 ran its 20 ms for the first time: with the wait for the HyperRAM
+calibration (418049a), DROPPED stays 0 over 21 samples in 19 ms, 226,192 records against 226,186 frames at the
+core, 11.905 M records/s and 88.08 ms of history at that rate. long_max1522 reaches its 10 ms, which the release
+testbench could not in four hours (runs/30). Four runs side by side took 46 to 173 minutes, 8.5 to 13 minutes per
+simulated millisecond, beside the coverage run, the netlist smoke test and the testbench list.
+
+`make release` was not run as one target; its steps were run one by one as above and in runs/30.
