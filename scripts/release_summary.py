@@ -16,6 +16,7 @@ FIGURES = {
     "netlist-smoke": r"^(PASS|FAIL) |planted netlist|netlist smoke",
     "four-state": r"(?i)four-state|unknown|planted",
     "tb-long": r"(?i)^(PASS|FAIL) |long summary|miss",
+    "synth": r"End of script|^stage",
 }
 
 
