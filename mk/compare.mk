@@ -2,11 +2,12 @@
 
 # Runs side by side (make release takes three).
 COMPARE_PARALLEL ?= 2
+COMPARE_WALL     ?= 5400
 
 # The saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and
 # its cycle must be equal on both boards. Outside CI: a build and three long runs, two at a time.
 tb-trace-compare: tb-trace-compare-check
-	$(TB_PYTHON) scripts/trace_compare.py run trace_compare --jobs 2 --parallel $(COMPARE_PARALLEL)
+	$(TB_PYTHON) scripts/trace_compare.py run trace_compare --jobs 2 --parallel $(COMPARE_PARALLEL) --wall-limit $(COMPARE_WALL)
 
 # The comparison on dumps written for it: the good pair must pass and every bad one must fail.
 tb-trace-compare-check:

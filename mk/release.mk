@@ -5,10 +5,12 @@
 #
 # The full-length runs are the longest step (long_min64 alone about three hours), so they start first and keep the
 # normal priority, as do the routed seeds, which stop at PNR_TIMEOUT. The three testbench batches run at nice 10 and
-# take the cores that are left. Steps that share a build folder are ordered: synthesis before the steps that read
-# its netlist, the routed log of seed 1 and the host bridge's out-of-context log before the I/O budgets, and the CI
-# checks (which build the netlist BRAM models and the four-state logs) before the netlist and four-state steps. The
-# list and the trace comparison build the testbench in folders of their own, apart from CI's build/tb.
+# take the cores that are left; as they wait for cores, their wall-clock limit is four hours a simulation (one hour
+# for the list and an hour and a half for the trace comparison when run alone). Steps that share a build folder are
+# ordered: synthesis before the steps that read its netlist, the routed log of seed 1 and the host bridge's
+# out-of-context log before the I/O budgets, and the CI checks (which build the netlist BRAM models and the
+# four-state logs) before the netlist and four-state steps. The list and the trace comparison build the testbench in
+# folders of their own, apart from CI's build/tb.
 RELEASE       := $(BUILD)/release
 RELEASE_STEPS := tb-long synth full test tb-all tb-coverage tb-trace-compare ooc netlist-smoke four-state io-timing
 RELEASE_JOBS  ?= $(words $(RELEASE_STEPS))
@@ -25,8 +27,8 @@ release_target_netlist-smoke    := netlist-smoke netlist-smoke-planted
 release_target_four-state       := four-state
 release_target_io-timing        := io-timing
 
-release_env_tb-all              := FAP_TB_BUILD=$(abspath $(RELEASE))/tb-all
-release_env_tb-trace-compare    := FAP_TB_BUILD=$(abspath $(RELEASE))/tb-compare COMPARE_PARALLEL=3
+release_env_tb-all              := FAP_TB_BUILD=$(abspath $(RELEASE))/tb-all TB_ALL_WALL=14400
+release_env_tb-trace-compare    := FAP_TB_BUILD=$(abspath $(RELEASE))/tb-compare COMPARE_PARALLEL=3 COMPARE_WALL=14400
 release_nice_tb-all             := nice -n 10
 release_nice_tb-coverage        := nice -n 10
 release_nice_tb-trace-compare   := nice -n 10

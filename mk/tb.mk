@@ -1,5 +1,7 @@
 TB_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
 TB_JOBS   ?= 8
+# Wall-clock limit of one simulation of the list; make release raises it, as its steps share the machine.
+TB_ALL_WALL ?= 3600
 
 .PHONY: tb-build tb-short tb-accept tb-all tb-models
 
@@ -14,7 +16,7 @@ tb-accept:
 	$(TB_PYTHON) scripts/run_tb.py run --list accept --jobs $(TB_JOBS)
 
 tb-all:
-	$(TB_PYTHON) scripts/run_tb.py run --list all --jobs $(TB_JOBS) --parallel 7
+	$(TB_PYTHON) scripts/run_tb.py run --list all --jobs $(TB_JOBS) --parallel 7 --wall-limit $(TB_ALL_WALL)
 
 tb-models:
 	$(TB_PYTHON) scripts/run_tb.py run models ref_model
