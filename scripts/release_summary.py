@@ -6,16 +6,17 @@ import sys
 
 # Lines worth quoting from each step's log
 FIGURES = {
-    "test": r"^(PASS|FAIL) |mutants?:|caught",
-    "full": r"pnr summary:|^core_clk|^trunk_rx_clk|^hold:|misses$|capture pins",
+    # The lookup bench without its check codes must fail; its FAIL lines are expected and not quoted.
+    "test": r"^(PASS|FAIL) (?!lookup)|mutants?:|caught|^\d+ passed, \d+ failed",
+    "full": r"pnr summary:|^core_clk|^trunk_rx_clk|misses$|capture pins",
     "ooc": r"Max frequency for clock",
     "tb-all": r"^(PASS|FAIL) ",
-    "tb-coverage": r"(?i)total|^(FAIL) ",
+    "tb-coverage": r"^RTL line coverage|^uncovered lines by cause|^(FAIL) ",
     "io-timing": r"^io timing:",
     "tb-trace-compare": r"^(PASS|FAIL) ",
     "netlist-smoke": r"^(PASS|FAIL) |planted netlist|netlist smoke",
     "four-state": r"(?i)four-state|unknown|planted",
-    "tb-long": r"(?i)^(PASS|FAIL) |long summary|miss",
+    "tb-long": r"^long_\w+ +[0-9a-f]{7}|^long runs:|RESULT FAIL",
     "synth": r"End of script|^stage",
 }
 

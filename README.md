@@ -38,7 +38,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about 3.5 hours, runs/32) |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make tb-trace-compare` | the saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal |
@@ -70,7 +70,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/30-release.md` is the release record.
+- [Run records](runs/): the runs that decided something; `runs/30-release.md` is the release record and `runs/32-make-release.md` the run of `make release` as one target.
 
 ## Layout
 
@@ -88,34 +88,35 @@ Build products go to `build/`. A stage runs again only when the content of its i
 ## Release 1.0
 
 Release 1.0 is the RTL of commit 9ab1445. Later commits change only the testbench, scripts, checks and documents.
-Its figures come from the release records `runs/30-release.md` and `runs/31-testbench-speed.md`, which name the tree of each run; the routed runs used
-e186dc8, whose RTL differs from 9ab1445 in one comment. The steps of `make release` were run one by one on this
-machine, not as one `make release`.
+Its figures come from the release records `runs/30-release.md` and `runs/31-testbench-speed.md`, which name the
+tree of each run; the routed runs used e186dc8, whose RTL differs from 9ab1445 in one comment. `make release` then
+ran as one target from a clean clone of 1cd5b7d, whose RTL is that of 9ab1445, and every step passed with the same
+figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 | Item | State | Figure | Source |
 |---|---|---|---|
 | Requirement 1: fronthaul egress independent of backhaul | met in simulation | acceptance pair: every fronthaul egress cycle on both boards equal with backhaul idle and with 4,000 (board A) and 1,200 (board B) backhaul frames, and equal to the reference model; 4,200 and 1,280 trace records read back and matched | runs/30 |
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair | runs/30 |
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern, not met for long frames under staggered fronthaul | bursty: 1,306 backhaul frames, none dropped; 1000-byte backhaul frames: 9 of 10 dropped as unplaceable under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), no drop on any other port | runs/30 |
-| Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare`: every trunk word and its cycle on both boards equal with capture on, off and with the HyperRAM held in reset (16,919 and 15,637 word changes; 4,199 and 1,279 records lost in the third run); the trace read back matches the trunk in accept and trace | runs/30 |
-| Two-board testbench, all 41 entries | met: every entry passes | 41 of 41 on the release RTL with the testbench of 8fc256c, in about an hour ten side by side (runs/31); 41 of 41 on the release testbench, three of them after testbench fixes that change no RTL (runs/30) | 8fc256c, runs/31, runs/30 |
-| Full-length runs at the stated rates (`make tb-long`) | met: 4 of 4 on the release RTL | long_min64 20 ms of 64-byte frames on every port: every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.08 ms of history at that rate; long_max1522 10 ms of 1522-byte frames both ways: every port within 0.005%, trunk 79.69% and 79.68%; long_trunk65: trunk load 90.35%, delay 73 to 92 cycles against 911.55; long_train at the 1,024-block marker period: training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms after a cable pull, a port's next frame 0.066 and 0.086 ms after its PHY clock returns, all against 10 ms | e6f598e, runs/31 |
-| Line coverage (`make tb-coverage`) | met | 97.7% of the RTL lines (4,399 of 4,503) over all 40 runs of the list on the release RTL, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); 97.3% over 20 of 33 runs on 150d7ce before | c999062 and 8fc256c, runs/31 |
-| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors (1,021 s on e6f598e, 1,120 s on the release testbench); the planted LUT fault fails with 122 errors | runs/31, runs/30 |
-| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught (again on e6f598e with the changed DELAYF model) | runs/27, runs/30, runs/31 |
-| Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 and no allow-fail option; the bitstream of seed 1 packs (1.70 MB) | runs/30 |
-| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 49.90 to 51.78 MHz (39.06), rgmii_tx 157.23 to 162.15 (125), lowest RGMII receive clock 158.03 to 173.22 (125), trunk_tx 137.32 to 146.61 (85.73), trunk_rx 102.80 to 122.59 (85.73), hram 109.23 to 135.03 (100), hram_clk90 196.08 or more (100), usb 95.26 to 103.94 (60) | runs/30 |
-| Routed timing, hold | 0 violations on every seed, coverage of the check limited | nextpnr's check covers register paths inside a clock without clock skew (known issues); a hold violation in a design routed alone fails the flow | runs/30, `make flow-checks` |
-| Clock crossings | met, no miss | 121 crossings (4,250 capture pins, 18 from pads), each with its synchronizer and bound; worst on any seed: Gray pointer skew 0.98 ns against 8.00, handshake level 1.88 against 8.00, register payload 9.03 against 11.67, phase-aligned 1.28 against 7.50 | runs/30, doc/crossing_table.rst |
-| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 8 windows open; RGMII receive 0.09 ns setup and 0.08 ns hold; HyperRAM read calibrated, with no window for 9.5% of round trips; USB worst 0.83 ns | runs/30, runs/22, runs/23, runs/25 |
-| Units out of context, a third above their clock | met | uplink 65.04, queue manager 58.85, client port receive 63.79, trunk receive 59.82 and 60.49 (52); RGMII receive 174.76 and transmit 213.49 (166); LVDS receive 170.74, transmit 137.76 (114); HyperRAM controller 170.56, trace 150.53 (133) | runs/30, runs/26 |
-| Utilization | fits, above plan | 70,403 of 83,640 LUTs after packing (84%) against 44,600 planned, 37,702 FF, 147 of 208 EBR (71%), 103 IOLOGIC, 48 SIOLOGIC, 16 of 56 DCCA | runs/30 |
+| Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare`: every trunk word and its cycle on both boards equal with capture on, off and with the HyperRAM held in reset (16,919 and 15,637 word changes; 4,199 and 1,279 records lost in the third run); the trace read back matches the trunk in accept and trace | runs/30, runs/32 |
+| Two-board testbench, all 41 entries | met: every entry passes | 41 of 41 on the release RTL with the testbench of 8fc256c, in about an hour ten side by side (runs/31); 41 of 41 on the release testbench, three of them after testbench fixes that change no RTL (runs/30) | 8fc256c, runs/31, runs/30, runs/32 |
+| Full-length runs at the stated rates (`make tb-long`) | met: 4 of 4 on the release RTL | long_min64 20 ms of 64-byte frames on every port: every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.08 ms of history at that rate; long_max1522 10 ms of 1522-byte frames both ways: every port within 0.005%, trunk 79.69% and 79.68%; long_trunk65: trunk load 90.35%, delay 73 to 92 cycles against 911.55; long_train at the 1,024-block marker period: training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms after a cable pull, a port's next frame 0.066 and 0.086 ms after its PHY clock returns, all against 10 ms | e6f598e, runs/31, runs/32 |
+| Line coverage (`make tb-coverage`) | met | 97.7% of the RTL lines (4,399 of 4,503) over all 40 runs of the list on one coverage build of 1cd5b7d in `make release`, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the same figure over two builds in runs/31 | 1cd5b7d, runs/32, runs/31 |
+| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors (837 s in make release on 1cd5b7d, 1,021 s on e6f598e, 1,120 s on the release testbench); the planted LUT fault fails with 122 errors | runs/31, runs/30, runs/32 |
+| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples after their domains' release, none unknown; a flop without its reset is caught (again on e6f598e with the changed DELAYF model) | runs/27, runs/30, runs/31, runs/32 |
+| Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 and no allow-fail option; the bitstream of seed 1 packs (1.70 MB) | runs/30, runs/32 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 49.90 to 51.78 MHz (39.06), rgmii_tx 157.23 to 162.15 (125), lowest RGMII receive clock 158.03 to 173.22 (125), trunk_tx 137.32 to 146.61 (85.73), trunk_rx 102.80 to 122.59 (85.73), hram 109.23 to 135.03 (100), hram_clk90 196.08 or more (100), usb 95.26 to 103.94 (60) | runs/30, runs/32 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited | nextpnr's check covers register paths inside a clock without clock skew (known issues); a hold violation in a design routed alone fails the flow | runs/30, `make flow-checks`, runs/32 |
+| Clock crossings | met, no miss | 121 crossings (4,250 capture pins, 18 from pads), each with its synchronizer and bound; worst on any seed: Gray pointer skew 0.98 ns against 8.00, handshake level 1.88 against 8.00, register payload 9.03 against 11.67, phase-aligned 1.28 against 7.50 | runs/30, doc/crossing_table.rst, runs/32 |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 8 windows open; RGMII receive 0.09 ns setup and 0.08 ns hold; HyperRAM read calibrated, with no window for 9.5% of round trips; USB worst 0.83 ns | runs/30, runs/22, runs/23, runs/25, runs/32 |
+| Units out of context, a third above their clock | met | uplink 65.04, queue manager 58.85, client port receive 63.79, trunk receive 59.82 and 60.49 (52); RGMII receive 174.76 and transmit 213.49 (166); LVDS receive 170.74, transmit 137.76 (114); HyperRAM controller 170.56, trace 150.53 (133) | runs/30, runs/26, runs/32 |
+| Utilization | fits, above plan | 70,403 of 83,640 LUTs after packing (84%) against 44,600 planned, 37,702 FF, 147 of 208 EBR (71%), 103 IOLOGIC, 48 SIOLOGIC, 16 of 56 DCCA | runs/30, runs/32 |
 | Benches of units alone (`make test`) | met | RGMII bridge against a stalling core clock; HyperRAM bursts of 83, 86 and 112 clocks and the read calibration against the model; destination table with a lookup in every cycle (a lone entry after 7 cycles, any within 348) and with stored faults, and without its check codes, which must fail; client port drop strobe; trace record merge | `make test`, e5b83d3, runs/30 |
 | Clock gates | built, 19 gates | a watch on every gated unit in every case; a planted missing enable is caught; the gates case passes | runs/19, runs/30 |
 | Design review findings | each has a case or run | R1 to R26, statuses in the review table | doc/design_review.rst |
 | Pin and bank plan | met | 171 ports, 0 violations; 11 bad constraint files rejected | `make pins-check` |
 | Planted faults (`make mutants`) | met | 4 of 4 caught: two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone | `make test`, e5b83d3, runs/30 |
-| CI | met | 14.5 minutes from a clean clone with an empty HOME, every check side by side, 4 of 4 planted faults caught; r9 542 s and short 245 s, against 2,202 s and 907 s before the DELAYF model stopped waiting on an expression | 8fc256c, runs/31 |
+| CI | met | 14.7 minutes (880 s) from a clean clone of 1cd5b7d with an empty HOME beside two full-length runs, 4 of 4 planted faults caught (runs/32); 14.5 minutes on 8fc256c; r9 542 s and short 245 s, against 2,202 s and 907 s before the DELAYF model stopped waiting on an expression | 1cd5b7d, runs/32, 8fc256c, runs/31 |
 
 ## Known issues
 
@@ -229,8 +230,5 @@ Verification:
   downlink of board A were not run at 64 bytes (runs/29).
 - The trace ring has never wrapped in simulation: long_min64 runs 20 ms, and its 88 ms of history is computed from
   the record rate measured over 19 ms (runs/31).
-- The coverage figure merges two testbench builds of the same RTL: first_cycle and first_cycle_rx did not start their
-  events on the testbench of c999062 and were measured on a coverage build of 8fc256c (runs/31). 55 uncovered lines
-  are reachable logic that no case drives, each listed with its cause in doc/coverage_causes.csv, among them a
-  CALIBRATION write to a working HyperRAM.
-- `make release` has not been run as one target; its steps were run one by one (runs/30, runs/31).
+- 55 uncovered lines are reachable logic that no case drives, each listed with its cause in
+  doc/coverage_causes.csv, among them a CALIBRATION write to a working HyperRAM (runs/31, runs/32).
