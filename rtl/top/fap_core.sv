@@ -125,6 +125,7 @@ module fap_core
   logic [31:0]      qm_rd_stamp;
   logic [7:0]       qh_midhaul;
   logic [7:0]       qh_young;
+  logic [7:0]       qh_held;
   logic [2:0]       qm_mh_slot;
 
   fap_uplink u_uplink (
@@ -135,8 +136,8 @@ module fap_core
     .cmpl_valid, .cmpl_desc, .head_valid, .head_desc, .head_pop,
     .buf_rd_en, .buf_rd_addr, .buf_rd_data,
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qm_commit, .qm_commit_port, .qm_mh_slot,
-    .port_midhaul(port_is_midhaul),
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held, .qm_commit, .qm_commit_port,
+    .qm_mh_slot, .port_midhaul(port_is_midhaul),
     .qm_rd_valid, .qm_rd_word, .qm_rd_stamp,
     .trunk_tx_valid, .trunk_tx_word,
     .trace_valid(trace_frame_valid), .trace_record(trace_frame_record)
@@ -148,7 +149,7 @@ module fap_core
     .reg_addr(unit_addr[UNIT_QUEUE]), .reg_wdata(unit_wdata[UNIT_QUEUE]),
     .reg_ack(reg_ack[UNIT_QUEUE]), .reg_error(reg_error[UNIT_QUEUE]), .reg_rdata(reg_rdata[UNIT_QUEUE]),
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young,
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
     .port_midhaul(port_is_midhaul), .queue_idle,
     .qm_commit, .qm_commit_port, .qm_mh_slot,
     .qm_rd_valid, .qm_rd_word, .qm_rd_stamp,

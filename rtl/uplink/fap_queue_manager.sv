@@ -31,6 +31,7 @@ module fap_queue_manager
   output logic [10:0]      qh_order [8],
   output logic [7:0]       qh_midhaul,
   output logic [7:0]       qh_young,
+  output logic [7:0]       qh_held,
 
   input  logic [7:0]       port_midhaul,
   output logic [7:0]       queue_idle,
@@ -582,13 +583,14 @@ module fap_queue_manager
   // commit leaves its queue's next head to the prefetch, so back-to-back backhaul cannot starve it.
   logic       midhaul_waiting, commit_follow;
 
-  // Midhaul queues are served oldest head first, each with its head or, once the head is in, the frame
-  // behind it, and backhaul heads only when no midhaul frame waits. The oldest head is committed first,
-  // and the frame behind it is the one needed next. A next frame is read into the bank
+  // Midhaul frames are read oldest first by their own enqueue order, each queue offering its head or, once
+  // the head is in, the frame behind it, and backhaul heads only when no midhaul frame waits. The next frame
+  // of an old head can be younger than another queue's head, which is then needed first. A next frame is read into the bank
   // that its head does not use, so that it is ready as soon as it moves up. Under a midhaul frame that
   // takes every slot the read port is free only for the two cycles before the next commit, so the choice
   // of a midhaul frame stays open until its word 0 is read.
   logic [QUEUES-1:0] head_wanted, next_wanted, midhaul_wanted;
+  logic [10:0]       wanted_order [QUEUES];     // order of the frame that a queue would read
   logic              midhaul_pick_valid, midhaul_pick_next;
   queue_t            midhaul_pick;
 
@@ -613,13 +615,14 @@ module fap_queue_manager
       next_wanted[q]    = next_valid[q] && !next_ready[q] && queue_midhaul[q] && head_valid[q] && !head_load[q] &&
                           !(pf_active && pf_next && pf_word && pf_queue == queue_t'(q)) && !fenced;
       midhaul_wanted[q] = (head_wanted[q] && queue_midhaul[q]) || next_wanted[q];
+      wanted_order[q]   = head_wanted[q] ? head_order[q] : next_order[q];
     end
     for (int k = 0; k < 4; k++)
       pair[k] = older_pick('{midhaul_wanted[2*k], queue_t'(2*k)}, '{midhaul_wanted[2*k+1], queue_t'(2*k+1)},
-                           head_order[2*k], head_order[2*k+1]);
+                           wanted_order[2*k], wanted_order[2*k+1]);
     for (int k = 0; k < 2; k++)
-      quad[k] = older_pick(pair[2*k], pair[2*k+1], head_order[pair[2*k].index], head_order[pair[2*k+1].index]);
-    best               = older_pick(quad[0], quad[1], head_order[quad[0].index], head_order[quad[1].index]);
+      quad[k] = older_pick(pair[2*k], pair[2*k+1], wanted_order[pair[2*k].index], wanted_order[pair[2*k+1].index]);
+    best               = older_pick(quad[0], quad[1], wanted_order[quad[0].index], wanted_order[quad[1].index]);
     midhaul_pick_valid = best.valid;
     midhaul_pick       = best.index;
     midhaul_pick_next  = !head_wanted[best.index];
@@ -1353,6 +1356,7 @@ module fap_queue_manager
       qh_valid[q] = head_valid[q] && head_ready[q] && !withdrawn[q] && !fenced &&
                     !(commit_go && commit_midhaul && commit_queue == queue_t'(q));
       qh_young[q] = young[q] && head_valid[q];
+      qh_held[q]  = queue_midhaul[q] && head_valid[q] && !head_ready[q] && !young[q] && !fenced;
       qh_words[q] = head_words[q];
       qh_order[q] = head_order[q];
     end

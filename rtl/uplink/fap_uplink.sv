@@ -36,6 +36,7 @@ module fap_uplink
   input  logic [10:0]      qh_order [8],
   input  logic [7:0]       qh_midhaul,
   input  logic [7:0]       qh_young,
+  input  logic [7:0]       qh_held,
   output logic             qm_commit,
   output logic [2:0]       qm_commit_port,
   output logic [2:0]       qm_mh_slot,
@@ -111,7 +112,7 @@ module fap_uplink
   fap_uplink_scheduler u_scheduler (
     .clk, .rst_n,
     .slot_map, .horizon_busy,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young,
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
     .qm_commit, .qm_commit_port, .qm_mh_slot,
     .out_valid(bh_slot), .out_sof(bh_sof), .out_eof(bh_eof), .out_port(bh_port),
     .out_words(bh_words), .out_gap(bh_gap),

@@ -13,6 +13,7 @@ module fap_uplink_scheduler
   input  logic [10:0]            qh_order [PORTS],
   input  logic [PORTS-1:0]       qh_midhaul,
   input  logic [PORTS-1:0]       qh_young,
+  input  logic [PORTS-1:0]       qh_held,
 
   output logic                   qm_commit,
   output logic [2:0]             qm_commit_port,
@@ -79,6 +80,7 @@ module fap_uplink_scheduler
   // sign of the 11-bit difference of two order numbers is their enqueue order. older[q][p] marks
   // head p as older than head q.
   logic [PORTS-1:0] head_backhaul, head_midhaul, head_young;
+  logic             held;           // an old midhaul head is still being read in
   logic [5:0]       head_words [PORTS];
   logic [PORTS-1:0] older [PORTS];
 
@@ -87,6 +89,7 @@ module fap_uplink_scheduler
       head_backhaul <= '0;
       head_midhaul  <= '0;
       head_young    <= '0;
+      held          <= 1'b0;
       for (int q = 0; q < PORTS; q++) begin
         head_words[q] <= '0;
         older[q]      <= '0;
@@ -95,6 +98,7 @@ module fap_uplink_scheduler
       head_backhaul <= qh_valid & ~qh_midhaul;
       head_midhaul  <= qh_valid & qh_midhaul;
       head_young    <= qh_young;
+      held          <= |qh_held;
       for (int q = 0; q < PORTS; q++) begin
         head_words[q] <= qh_words[q];
         for (int p = 0; p < PORTS; p++) begin
@@ -118,6 +122,8 @@ module fap_uplink_scheduler
   // DECISION
   // A commit needs the slots from t+2 on free of the open frame, backhaul or midhaul. The oldest
   // valid midhaul head goes first with no gap test, unless it is young and a backhaul head fits.
+  // Backhaul also waits while a midhaul head that is no longer young has its first words read in,
+  // because a backhaul frame let through that gap would delay it by a whole frame.
   logic             allow, allow_bh;
   logic [5:0]       block;
   logic [PORTS-1:0] fit, pick, mh_pick;
@@ -133,7 +139,7 @@ module fap_uplink_scheduler
     mh_pick_words = '0;
     mh_pick_port  = '0;
     for (int q = 0; q < PORTS; q++)
-      fit[q] = allow && head_backhaul[q] && head_words[q] < gap;
+      fit[q] = allow && !held && head_backhaul[q] && head_words[q] < gap;
     for (int q = 0; q < PORTS; q++) begin
       pick[q]    = fit[q] && !(|(fit & older[q]));
       mh_pick[q] = head_midhaul[q] && !(|(head_midhaul & older[q]));
@@ -156,7 +162,7 @@ module fap_uplink_scheduler
   assign qm_commit      = any_fit || (allow && any_midhaul);
   assign qm_commit_port = (any_midhaul && !yield_now) ? mh_pick_port : pick_port;
 
-  assign no_fit_event = allow && gap != '0 && (|head_backhaul) && !any_fit && !mh_commit;
+  assign no_fit_event = allow && !held && gap != '0 && (|head_backhaul) && !any_fit && !mh_commit;
   assign yield_event  = yield_now;
 
   // TRUNK OCCUPANCY

@@ -29,7 +29,7 @@ module fap_queue_manager_tb;
   logic [269:0]     qm_wr_word = '0;
   fap_desc_t        qm_wr_desc = '0;
   logic [7:0]       qm_accept;
-  logic [7:0]       qh_valid, qh_midhaul, qh_young, queue_idle;
+  logic [7:0]       qh_valid, qh_midhaul, qh_young, qh_held, queue_idle;
   logic [5:0]       qh_words [8];
   logic [10:0]      qh_order [8];
   logic [7:0]       port_midhaul = 0;
@@ -46,7 +46,7 @@ module fap_queue_manager_tb;
   fap_queue_manager dut (
     .clk, .rst_n, .now, .reg_phase, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept, .qh_valid, .qh_words, .qh_order, .qh_midhaul,
-    .qh_young, .port_midhaul, .queue_idle, .qm_commit, .qm_commit_port, .qm_mh_slot, .qm_rd_valid, .qm_rd_word,
+    .qh_young, .qh_held, .port_midhaul, .queue_idle, .qm_commit, .qm_commit_port, .qm_mh_slot, .qm_rd_valid, .qm_rd_word,
     .qm_rd_stamp, .drop_valid, .drop_port, .drop_reason
   );
 

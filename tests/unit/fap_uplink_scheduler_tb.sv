@@ -14,7 +14,7 @@ module fap_uplink_scheduler_tb;
   // bench both see the values of the cycle that the edge ends.
   logic [HOLD_CYCLES-2:1] slot_map = '0;
   logic                   horizon_busy = 1'b0;
-  logic [7:0]             qh_valid = '0, qh_midhaul = '0, qh_young = '0;
+  logic [7:0]             qh_valid = '0, qh_midhaul = '0, qh_young = '0, qh_held = '0;
   logic [5:0]             qh_words [8];
   logic [10:0]            qh_order [8];
   logic                   qm_commit;
