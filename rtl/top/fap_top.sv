@@ -1,7 +1,9 @@
 // Device top of the prototype: clocks, I/O cells, speed bridges, host bridge, trace and the core.
 module fap_top
   import fap_pkg::*;
-(
+#(
+  parameter int TRACE_RING_LOG2 = 20
+) (
   // BOARD
   input  logic        clk_osc,
   input  logic        rst_n_pin,
@@ -293,7 +295,7 @@ module fap_top
   logic        ck_shifted, io_ck_delay_load_n, io_ck_delay_move;
   logic [6:0]  window_first, window_last, delay_tap;
 
-  fap_trace u_trace (
+  fap_trace #(.RING_LOG2(TRACE_RING_LOG2)) u_trace (
     .clk(core_clk), .rst_n(core_rst_n), .now,
     .reg_phase(unit_phase[UNIT_TRACE]), .reg_req(unit_req[UNIT_TRACE]), .reg_write(unit_write[UNIT_TRACE]),
     .reg_addr(unit_addr[UNIT_TRACE]), .reg_wdata(unit_wdata[UNIT_TRACE]),

@@ -1,6 +1,7 @@
 // Trace capture: record merge on the core clock, ring writes and readout on the HyperRAM clock.
 module fap_trace #(
-  parameter int FLUSH_CYCLES = 4096      // HyperRAM cycles before a partial burst is written
+  parameter int FLUSH_CYCLES = 4096,     // HyperRAM cycles before a partial burst is written
+  parameter int RING_LOG2    = 20        // ring entries; smaller only in testbench builds that wrap the ring
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -64,7 +65,6 @@ module fap_trace #(
 
   localparam int SOURCES     = 10;       // frame, queue manager, eight client ports
   localparam int TIME_BITS   = 20;
-  localparam int RING_LOG2   = 20;
   localparam int FIFO_LOG2   = 10;
   localparam int BUFFER_LOG2 = 9;
   localparam int FLUSH_BITS  = $clog2(FLUSH_CYCLES + 1);
