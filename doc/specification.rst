@@ -700,14 +700,16 @@ set to midhaul, the buffer keeps a midhaul reserve of MIDHAUL_RESERVE words (512
 
 The heads change in three ways.
 
-* Prefetch order. The read port serves commit reads first, as before. Of the heads that wait for their words 0 and
-  1, a midhaul head goes ahead of every backhaul head, so a run of back-to-back backhaul commits cannot keep a
-  midhaul head from becoming eligible. A queue's next midhaul head is to be valid on ``qh_valid`` no later than 4
-  cycles after the commit of the frame ahead of it. As built, the next frame of a midhaul queue is read ahead into
-  a second head buffer bank and is valid 2 cycles after the commit when its words were read before it, which holds
-  whenever midhaul has the free slots to itself. Under random fronthaul the read port can be too busy: in the bench
-  of the queue manager with 40% fronthaul, frames longer than 3 words waited up to 44 cycles, 8 of 260 commits more
-  than 4. The delay bound below counts 2 lost slots per frame of the burst and so does not cover that.
+* Prefetch order. The read port serves commit reads first, as before. Of the frames that wait for their words 0
+  and 1, midhaul frames go ahead of every backhaul head, oldest first by their own enqueue order, so a run of
+  back-to-back backhaul commits cannot keep a midhaul head from becoming eligible. A midhaul queue offers its head
+  or, once the head is in, the frame behind it, which is read into a second head buffer bank and moves up ready.
+  Under a midhaul frame that takes every free slot, the read port is free only in the two cycles before the next
+  commit, and these read the oldest frame that is not yet in, which is the one needed after the next commit.
+  A frame that is stored too late for them becomes valid 2 cycles after the earliest cycle in which it could have
+  been committed, which is the loss that the delay bound counts for each frame of the burst.
+* Hold flag. ``qh_held[q]`` is high while head q is a midhaul head whose words 0 and 1 are still being read and
+  whose ``qh_young`` is low. The scheduler commits no backhaul frame while one is high (see Scheduler).
 * Yield flag. ``qh_young[q]`` is high while head q is a midhaul head whose stamp is fewer than MIDHAUL_YIELD cycles
   old (128 at reset). It is registered, so the scheduler sees the age of the cycle before.
 * Age limit. A midhaul head that is still uncommitted MIDHAUL_AGE_LIMIT cycles after it became the head
@@ -729,7 +731,8 @@ backhaul frame or its idle word and no midhaul word still waits for a slot at t 
 * Yield. When the oldest valid midhaul head has ``qh_young`` set and a backhaul head fits the gap, that backhaul
   head is committed instead, by the rule of Backhaul placement.
 * When no midhaul head is valid, backhaul is committed by the rule of Backhaul placement, with its idle word after
-  it.
+  it, unless a bit of ``qh_held`` was high in the cycle before. A backhaul frame let into the cycles in which an old
+  midhaul head is read in would delay that head by a whole frame after its yield had run out.
 
 The words of a midhaul frame committed in cycle t take every free slot from t + 2 on, in order. A free slot is one
 that the calendar does not give to fronthaul and that is not the forced idle slot below. The slot map already holds
@@ -858,7 +861,10 @@ word) after a latency:
   idle slot, and 2 (M + 1) the slots lost while a queue's next head is prefetched. Y is the yield. A yield in cycle t
   needs the oldest valid midhaul head O to be younger than Y, and O is X or older than X, so its stamp precedes its
   enqueue, which precedes X's enqueue. Every yield that delays X therefore comes before X's enqueue plus Y, and the
-  last backhaul frame it lets ahead is the one that the 49 counts.
+  last backhaul frame it lets ahead is the one that the 49 counts. A backhaul commit while no midhaul head is
+  valid needs every head that is being read in to be young. X's own queue then has a young head, which is X or
+  older than X, or no head at all, which lasts at most 11 cycles after X's enqueue (ring read and head move, behind
+  up to seven other queues). Such a commit too comes before X's enqueue plus Y.
 
 The two servers in a row serve the stream at rate R after T1 + T2, so a stream with burst 48 M at rate 0.113 M waits
 at most T1 + T2 + 48 M / R, provided 0.113 M < R, which is the rate condition 0.113 (F + M) < 1 with 0.001 to spare.

@@ -75,7 +75,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - NO_FIT
      - RC
      - Cycles in which a commit was allowed, the gap was not zero, at least one backhaul head was valid,
-       none fitted and no midhaul head was committed.
+       none fitted, no midhaul head was committed and none was held (see ``qh_held``).
    * - 0x01C
      - IDLE_WORDS
      - RC
