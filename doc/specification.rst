@@ -730,6 +730,10 @@ backhaul frame or its idle word and no midhaul word still waits for a slot at t 
   is committed, unless the yield below applies. It needs no gap.
 * Yield. When the oldest valid midhaul head has ``qh_young`` set and a backhaul head fits the gap, that backhaul
   head is committed instead, by the rule of Backhaul placement.
+* While the oldest valid midhaul head has ``qh_young`` set and slot t + 2 is a fronthaul slot (the gap is zero),
+  nothing is committed. The head's first word would wait for the next free slot in any case, and a commit during a
+  fronthaul burst would take the following gap before a backhaul head could be fitted to it, so the yield would
+  never apply. The deferred head takes the same slots when it is committed at the start of the gap.
 * When no midhaul head is valid, backhaul is committed by the rule of Backhaul placement, with its idle word after
   it, unless a bit of ``qh_held`` was high in the cycle before. A backhaul frame let into the cycles in which an old
   midhaul head is read in would delay that head by a whole frame after its yield had run out.

@@ -124,12 +124,14 @@ module fap_uplink_scheduler
   // valid midhaul head goes first with no gap test, unless it is young and a backhaul head fits.
   // Backhaul also waits while a midhaul head that is no longer young has its first words read in,
   // because a backhaul frame let through that gap would delay it by a whole frame.
+  // A young midhaul head is not committed while slot t+2 is fronthaul. Its first word would wait for the
+  // next free slot anyway, and the commit would take that gap before a backhaul head could be fitted to it.
   logic             allow, allow_bh;
   logic [5:0]       block;
   logic [PORTS-1:0] fit, pick, mh_pick;
   logic [5:0]       pick_words, mh_pick_words;
   logic [2:0]       pick_port, mh_pick_port;
-  logic             any_midhaul, any_fit, young, yield_now, mh_commit;
+  logic             any_midhaul, any_fit, young, yield_now, defer, mh_commit;
 
   assign allow = allow_bh && unplaced == '0 && announce[2:1] == '0;
 
@@ -156,10 +158,11 @@ module fap_uplink_scheduler
 
   assign any_midhaul    = |head_midhaul;
   assign any_fit        = |fit;
+  assign defer          = young && gap == '0;
   assign young          = |(mh_pick & head_young);
   assign yield_now      = young && any_fit;
-  assign mh_commit      = allow && any_midhaul && !yield_now;
-  assign qm_commit      = any_fit || (allow && any_midhaul);
+  assign mh_commit      = allow && any_midhaul && !yield_now && !defer;
+  assign qm_commit      = any_fit || mh_commit;
   assign qm_commit_port = (any_midhaul && !yield_now) ? mh_pick_port : pick_port;
 
   assign no_fit_event = allow && !held && gap != '0 && (|head_backhaul) && !any_fit && !mh_commit;
