@@ -108,6 +108,11 @@ flow-checks: hold-case-launch
 	@if env PATH=/nonexistent /bin/bash scripts/prerequisites.sh >/dev/null 2>&1; then \
 	  echo "prerequisites check passed with no tools on the path"; exit 1; fi; echo "rejected an empty path"
 	$(PYTHON) scripts/pnr_summary.py tests/cases/flow_good/pnr_routed.log > /dev/null
+	$(PYTHON) scripts/midhaul_fixed_path.py tests/cases/fixed_path_good/run.log > /dev/null
+	@for bad in tests/cases/fixed_path_bad/*.log; do \
+	  if $(PYTHON) scripts/midhaul_fixed_path.py $$bad >/dev/null 2>&1; then echo "fixed path check passed bad case $$bad"; exit 1; fi; \
+	  echo "rejected $$bad"; \
+	done
 	@for bad in tests/cases/flow_bad/pack_*.log; do \
 	  if $(PYTHON) scripts/check_pack.py $$bad >/dev/null 2>&1; then echo "pack check passed bad case $$bad"; exit 1; fi; \
 	  echo "rejected $$bad"; \

@@ -3,7 +3,7 @@ TB_JOBS   ?= 8
 # Wall-clock limit of one simulation of the list; make release raises it, as its steps share the machine.
 TB_ALL_WALL ?= 3600
 
-.PHONY: tb-build tb-short tb-accept tb-all tb-models
+.PHONY: tb-build tb-short tb-accept tb-all tb-models tb-fixed-path
 
 # The build and every run go below build/tb. A test whose RTL is missing fails at the build.
 tb-build:
@@ -20,6 +20,12 @@ tb-all:
 
 tb-models:
 	$(TB_PYTHON) scripts/run_tb.py run models ref_model
+
+# The fixed path of the midhaul delay derivation, from the lone frames of the midhaul cases of the list.
+TB_RUNS ?= $(if $(FAP_TB_BUILD),$(FAP_TB_BUILD),$(BUILD)/tb)/runs
+
+tb-fixed-path:
+	$(TB_PYTHON) scripts/midhaul_fixed_path.py $(TB_RUNS)/mh_smoke/run.log $(TB_RUNS)/mh_bound_65/run.log
 
 # RGMII receive bridge alone against a stalling core clock: every frame delivered whole, cut or dropped, and the
 # counters agree. The two-board testbench never fills the receive FIFO. The bench prints PASS or FAIL.
