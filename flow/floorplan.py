@@ -86,3 +86,31 @@ for port in range(8):
     for name, bel in zip(sorted(flops[port]), bels):
         ctx.cells[name].setAttr("BEL", bel)  # noqa: F821
     print(f"floorplan: transmit reset flops of RGMII port {port} at {bels[0].rsplit('/', 1)[0]}, pin {pins[port]}")
+
+# HYPERRAM CK ENABLE
+# The CK enable flop on the falling edge of hram_clk90 and the inverter for CK# feed the ODDR cells of the CK pads
+# half a cycle later (5 ns). With the CK delay cells in the pads the placer left them mid-device, 7 ns away, so they
+# go to the logic tile nearest the CK pad.
+enable_flop = enable_inverter = ck_pin = None
+for name, cell in ctx.cells:  # noqa: F821
+    text = str(name).replace("\\", "")
+    if text == "u_hyperram_io.ck_enable_late_TRELLIS_FF_Q" and str(cell.type) == "TRELLIS_FF":
+        enable_flop = str(name)
+    if text.startswith("u_hyperram_io.u_ck_n_D0_LUT4") and str(cell.type) == "TRELLIS_COMB":
+        enable_inverter = str(name)
+    if text == "hram_ck$tr_io":
+        ck_pin = cell.attrs["BEL"]
+if enable_flop is None or enable_inverter is None or ck_pin is None:
+    raise SystemExit(f"floorplan: CK enable flop {enable_flop}, inverter {enable_inverter}, CK pin {ck_pin}")
+
+comb_tiles = collections.defaultdict(list)
+for bel in ctx.getBels():  # noqa: F821
+    if str(ctx.getBelType(bel)) == "TRELLIS_COMB":  # noqa: F821
+        location = ctx.getBelLocation(bel)  # noqa: F821
+        comb_tiles[(location.x, location.y)].append((location.z, str(bel)))
+pin_x, pin_y = (int(part[1:]) for part in ck_pin.split("/")[:2])
+tile = min((abs(x - pin_x) + abs(y - pin_y), (x, y)) for (x, y) in flop_tiles
+           if (x, y) not in used_tiles and (x, y) in comb_tiles)[1]
+ctx.cells[enable_flop].setAttr("BEL", sorted(flop_tiles[tile])[0][1])  # noqa: F821
+ctx.cells[enable_inverter].setAttr("BEL", sorted(comb_tiles[tile])[-1][1])  # noqa: F821
+print(f"floorplan: HyperRAM CK enable at X{tile[0]}/Y{tile[1]}, pin {ck_pin}")

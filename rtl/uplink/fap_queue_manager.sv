@@ -1351,12 +1351,22 @@ module fap_queue_manager
   assign qh_midhaul = queue_midhaul;
 
   // HEAD OUTPUTS
+  // In the cycle after a midhaul commit the committed head still fills the registers and is masked, so the
+  // frame behind it is held from here unless it is young. Backhaul would otherwise see no midhaul head there.
+  logic [QUEUES-1:0] held_behind;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      held_behind[q] = commit_go && commit_midhaul && commit_queue == queue_t'(q) &&
+                       (next_valid[q] ? !young_next[q] : ring_count[q] != '0);
+  end
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       qh_valid[q] = head_valid[q] && head_ready[q] && !withdrawn[q] && !fenced &&
                     !(commit_go && commit_midhaul && commit_queue == queue_t'(q));
       qh_young[q] = young[q] && head_valid[q];
-      qh_held[q]  = queue_midhaul[q] && head_valid[q] && !head_ready[q] && !young[q] && !fenced;
+      qh_held[q]  = ((queue_midhaul[q] && head_valid[q] && !head_ready[q] && !young[q]) || held_behind[q]) && !fenced;
       qh_words[q] = head_words[q];
       qh_order[q] = head_order[q];
     end
