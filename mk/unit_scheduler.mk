@@ -1,6 +1,8 @@
 # Trunk scheduler alone against a random fronthaul calendar and a model of the queue heads: every commit is the
-# reference pick, midhaul words take the free slots in order as announced, and idle words keep their spacing. It runs
-# with queues 0 to 3 set to midhaul and with none. The bench prints PASS or FAIL.
+# reference pick with the hold on qh_held and the deferral of a young midhaul head, no backhaul frame is committed
+# while a held bit was high, a deferred head starts in the slot that an earlier commit would have given it, midhaul
+# words take the free slots in order as announced, and idle words keep their spacing. It runs with queues 0 to 3 set
+# to midhaul and with none. The bench prints PASS or FAIL.
 SCHEDULER_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/uplink/fap_uplink_scheduler.sv
 
 .PHONY: unit-scheduler unit-scheduler-planted
@@ -18,18 +20,27 @@ unit-scheduler:
 	  tail -5 $(BUILD)/unit/scheduler_backhaul.log
 	grep -qx PASS $(BUILD)/unit/scheduler_backhaul.log
 
-# The same bench on a copy of the scheduler whose yield is inverted, a fault that no assertion of the scheduler sees;
-# the bench must fail.
-unit-scheduler-planted:
-	mkdir -p $(BUILD)/unit/scheduler_planted
-	sed 's/assign yield_now      = young \&\& any_fit;/assign yield_now      = !young \&\& any_fit;/' \
-	  rtl/uplink/fap_uplink_scheduler.sv \
-	  > $(BUILD)/unit/scheduler_planted/fap_uplink_scheduler.sv
-	! cmp -s rtl/uplink/fap_uplink_scheduler.sv $(BUILD)/unit/scheduler_planted/fap_uplink_scheduler.sv
+# Copies of the scheduler with a fault that no assertion of the scheduler sees, and on each the bench must fail:
+# the yield inverted, backhaul no longer held back by qh_held, and a young midhaul head committed while the gap is
+# zero.
+SCHEDULER_PLANTED     := yield hold defer
+SCHEDULER_PLANT_yield := s/assign yield_now      = young \&\& any_fit;/assign yield_now      = !young \&\& any_fit;/
+SCHEDULER_PLANT_hold  := s/fit\[q\] = allow \&\& !held \&\& head_backhaul\[q\]/fit[q] = allow \&\& head_backhaul[q]/
+SCHEDULER_PLANT_defer := s/assign defer          = young \&\& gap == .0;/assign defer          = 1'b0;/
+
+.PHONY: $(addprefix unit-scheduler-planted-,$(SCHEDULER_PLANTED))
+
+unit-scheduler-planted: $(addprefix unit-scheduler-planted-,$(SCHEDULER_PLANTED))
+
+$(addprefix unit-scheduler-planted-,$(SCHEDULER_PLANTED)): unit-scheduler-planted-%:
+	mkdir -p $(BUILD)/unit/scheduler_planted_$*
+	sed "$(SCHEDULER_PLANT_$*)" rtl/uplink/fap_uplink_scheduler.sv > $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv
+	! cmp -s rtl/uplink/fap_uplink_scheduler.sv $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-	  --Mdir $(BUILD)/unit/scheduler_planted/obj -o fap_uplink_scheduler_tb --top-module fap_uplink_scheduler_tb \
-	  rtl/pkg/fap_pkg.sv $(BUILD)/unit/scheduler_planted/fap_uplink_scheduler.sv tests/unit/fap_uplink_scheduler_tb.sv \
-	  > $(BUILD)/unit/scheduler_planted_build.log 2>&1 || { tail -20 $(BUILD)/unit/scheduler_planted_build.log; exit 1; }
-	$(BUILD)/unit/scheduler_planted/obj/fap_uplink_scheduler_tb +midhaul=0F > $(BUILD)/unit/scheduler_planted.log 2>&1; \
-	  tail -5 $(BUILD)/unit/scheduler_planted.log
-	grep -qx FAIL $(BUILD)/unit/scheduler_planted.log
+	  --Mdir $(BUILD)/unit/scheduler_planted_$*/obj -o fap_uplink_scheduler_tb --top-module fap_uplink_scheduler_tb \
+	  rtl/pkg/fap_pkg.sv $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv tests/unit/fap_uplink_scheduler_tb.sv \
+	  > $(BUILD)/unit/scheduler_planted_$*/build.log 2>&1 || { tail -20 $(BUILD)/unit/scheduler_planted_$*/build.log; exit 1; }
+	$(BUILD)/unit/scheduler_planted_$*/obj/fap_uplink_scheduler_tb +midhaul=0F > $(BUILD)/unit/scheduler_planted_$*.log 2>&1; \
+	  tail -5 $(BUILD)/unit/scheduler_planted_$*.log
+	grep -qx FAIL $(BUILD)/unit/scheduler_planted_$*.log
+	@echo "the bench rejected the planted fault $*"

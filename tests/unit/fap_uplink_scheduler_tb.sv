@@ -76,7 +76,8 @@ module fap_uplink_scheduler_tb;
 
   // QUEUE HEADS
   // Frames carry their enqueue order and stamp. The next head is shown one to four cycles after the
-  // commit of the frame ahead of it.
+  // commit of the frame ahead of it, and one midhaul head in four takes up to 15 cycles to be read in.
+  // A midhaul head that is stored but not shown, and not young, drives qh_held.
   typedef struct {
     int          id;
     int          words;
@@ -92,11 +93,17 @@ module fap_uplink_scheduler_tb;
   int          shown_id [8];                   // head on qh_valid in the sampled cycle
   int          view_id [8];                    // head the scheduler registered from the cycle before
   logic [7:0]  view_valid = '0, view_young = '0;
+  bit          view_held = 1'b0;
   logic [5:0]  view_words [8];
   logic [10:0] view_order [8];
 
   function automatic bit older(input logic [10:0] a, input logic [10:0] b);
     return $signed(11'(a - b)) < 0;
+  endfunction
+
+  function automatic int read_in(input int q);
+    if (midhaul_set[q] && $urandom % 4 == 0) return now + $urandom_range(6, 16);
+    return now + $urandom_range(2, 5);
   endfunction
 
   // TRUNK MODEL
@@ -106,6 +113,7 @@ module fap_uplink_scheduler_tb;
     int port;
     int sent;
     int committed;
+    int first_slot;              // slot of word 0 after a deferral, 0 if none is expected
   } open_t;
 
   open_t bh_frame, mh_frame;
@@ -116,9 +124,16 @@ module fap_uplink_scheduler_tb;
   logic [2:0] announce_before = '0;
   bit    mh_commit_before = 1'b0, fh_before = 1'b0;
 
+  // DEFERRAL
+  // A young midhaul head deferred while slot t+2 is fronthaul must take, once committed, the first free
+  // slot that a commit in the first deferred cycle would have given it. A forced idle slot in between
+  // moves the words, so such a frame is not compared.
+  int defer_id = -1, defer_slot = 0, defer_forced = 0;
+
   // COVERAGE
   int commits_mh = 0, commits_bh = 0, yields = 0, forced = 0, forced_events = 0, cuts = 0, abutting = 0;
   int longest_idle_gap = 0;
+  int deferrals = 0, deferred_commits = 0, deferred_compared = 0, deferred_yields = 0, held_blocks = 0;
 
   function automatic int first_pending_commit();
     if (mh_frame.sent < mh_frame.words) return mh_frame.committed;
@@ -128,7 +143,7 @@ module fap_uplink_scheduler_tb;
 
   task automatic check_cycle();
     int  slot, pending;
-    bit  fh, allowed, any_fit, any_mh, young;
+    bit  fh, allowed, any_fit, any_mh, young, defer, held_fit;
     int  expect_port, oldest_mh, oldest_fit;
     logic [7:0] fits;
 
@@ -170,6 +185,12 @@ module fap_uplink_scheduler_tb;
         end
       end
       if (slot < mh_frame.committed + 2) error("midhaul word ahead of its commit lead");
+      if (mh_frame.sent == 0 && mh_frame.first_slot != 0) begin
+        if (slot != mh_frame.first_slot)
+          error($sformatf("deferred midhaul frame starts in slot %0d, an earlier commit gave slot %0d", slot,
+                          mh_frame.first_slot));
+        deferred_compared++;
+      end
       if (mh_sof != (mh_frame.sent == 0)) error("midhaul start word out of place");
       if (mh_eof != (mh_frame.sent + 1 == mh_frame.words)) error("midhaul end word out of place");
       if (mh_port != 3'(mh_frame.port)) error("midhaul word of another queue");
@@ -193,11 +214,13 @@ module fap_uplink_scheduler_tb;
     if (forced_idle_event) forced_events++;
 
     // DECISION
-    // The reference decision from the heads that the scheduler registered in the cycle before.
+    // The reference decision from the heads that the scheduler registered in the cycle before. Backhaul
+    // waits while a held bit was high, and a young oldest midhaul head waits while the gap is zero.
     allowed = bh_idle <= now + 1 && bh_frame.sent == bh_frame.words && mh_announced == mh_committed &&
               last_mh_slot <= now + 1;
     fits       = '0;
     any_mh     = 1'b0;
+    held_fit   = 1'b0;
     oldest_mh  = -1;
     oldest_fit = -1;
     for (int q = 0; q < 8; q++) begin
@@ -206,26 +229,45 @@ module fap_uplink_scheduler_tb;
         if (oldest_mh < 0 || older(view_order[q], view_order[oldest_mh])) oldest_mh = q;
       end
       if (allowed && view_valid[q] && !midhaul_set[q] && int'(view_words[q]) + 1 <= int'(gap)) begin
-        fits[q] = 1'b1;
-        if (oldest_fit < 0 || older(view_order[q], view_order[oldest_fit])) oldest_fit = q;
+        if (view_held) begin
+          held_fit = 1'b1;
+        end else begin
+          fits[q] = 1'b1;
+          if (oldest_fit < 0 || older(view_order[q], view_order[oldest_fit])) oldest_fit = q;
+        end
       end
     end
     any_fit = fits != '0;
     young   = any_mh && view_young[oldest_mh];
+    defer   = young && gap == '0;
     expect_port = -1;
-    if (allowed && any_mh && !(young && any_fit)) expect_port = oldest_mh;
-    else if (any_fit)                               expect_port = oldest_fit;
+    if (allowed && any_mh && !(young && any_fit) && !defer) expect_port = oldest_mh;
+    else if (any_fit)                                         expect_port = oldest_fit;
 
     if (qm_commit != (expect_port >= 0))
-      error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, fit %b)", qm_commit, expect_port >= 0,
-                      allowed, any_mh, fits));
+      error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b)",
+                      qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits));
     else if (qm_commit && int'(qm_commit_port) != expect_port)
       error($sformatf("commit of queue %0d, expected %0d", qm_commit_port, expect_port));
+    if (qm_commit && !midhaul_set[qm_commit_port] && view_held) error("backhaul commit while qh_held was high");
     if (yield_event != (qm_commit && any_mh && !midhaul_set[qm_commit_port])) error("yield event");
-    if (no_fit_event != (allowed && gap != '0 && (view_valid & ~8'(midhaul_set)) != '0 && !any_fit &&
+    if (no_fit_event != (allowed && !view_held && gap != '0 && (view_valid & ~8'(midhaul_set)) != '0 && !any_fit &&
                          !(qm_commit && midhaul_set[qm_commit_port]))) error("no-fit event");
     if (gap != 6'(model_gap)) error($sformatf("gap %0d, expected %0d", gap, model_gap));
     if (yield_event) yields++;
+    if (held_fit && !(allowed && any_mh && !young)) held_blocks++;
+
+    // The first free slot from t+2 on, which a commit now would give word 0, kept from the first cycle
+    // of a deferral of this head.
+    if (allowed && any_mh && defer && view_id[oldest_mh] != defer_id) begin
+      int k;
+      k = 2;
+      while (k < HORIZON && busy[k]) k++;
+      defer_id     = view_id[oldest_mh];
+      defer_slot   = now + k;
+      defer_forced = forced_events;
+    end
+    if (allowed && any_mh && defer) deferrals++;
 
     // COMMIT
     if (qm_commit) begin
@@ -234,16 +276,24 @@ module fap_uplink_scheduler_tb;
         error("commit of a head the scheduler did not see");
       end else begin
         frame = queue[qm_commit_port].pop_front();
-        if (queue[qm_commit_port].size() > 0) queue[qm_commit_port][0].ready = now + $urandom_range(2, 5);
+        if (queue[qm_commit_port].size() > 0) queue[qm_commit_port][0].ready = read_in(qm_commit_port);
         if (midhaul_set[qm_commit_port]) begin
-          mh_waiting.push_back('{frame.id, frame.words, int'(qm_commit_port), 0, now});
+          int first_slot;
+          first_slot = 0;
+          if (frame.id == defer_id) begin
+            deferred_commits++;
+            if (forced_events == defer_forced && !forced_idle_event) first_slot = defer_slot;
+          end
+          mh_waiting.push_back('{frame.id, frame.words, int'(qm_commit_port), 0, now, first_slot});
           mh_committed += frame.words;
           commits_mh++;
         end else begin
-          bh_frame = '{frame.id, frame.words, int'(qm_commit_port), 0, now};
+          if (defer_id >= 0) deferred_yields++;
+          bh_frame = '{frame.id, frame.words, int'(qm_commit_port), 0, now, 0};
           commits_bh++;
         end
       end
+      defer_id = -1;
     end
     mh_commit_before = qm_commit && midhaul_set[qm_commit_port];
     announce_before  = qm_mh_slot;
@@ -261,6 +311,7 @@ module fap_uplink_scheduler_tb;
       view_order[q] = qh_order[q];
       view_id[q]    = shown_id[q];
     end
+    view_held = qh_held != '0;
     model_gap = free_run();
 
     for (int q = 0; q < 8; q++) begin
@@ -270,20 +321,23 @@ module fap_uplink_scheduler_tb;
         frame.words = midhaul_set[q] ? $urandom_range(2, 48) : $urandom_range(2, 30);
         frame.order = order_next;
         frame.stamp = now - $urandom_range(0, 200);
-        frame.ready = now + $urandom_range(2, 5);
+        frame.ready = read_in(q);
         order_next++;
         queue[q].push_back(frame);
       end
     end
 
     for (int q = 0; q < 8; q++) begin
-      bit shown;
-      shown = queue[q].size() > 0 && queue[q][0].ready <= now + 1;
+      bit stored, shown, young;
+      stored = queue[q].size() > 0;
+      shown  = stored && queue[q][0].ready <= now + 1;
+      young  = stored && midhaul_set[q] && now + 1 - queue[q][0].stamp < 128;
       shown_id[q]    = shown ? queue[q][0].id : -1;
       qh_valid[q]   <= shown;
       qh_words[q]   <= shown ? 6'(queue[q][0].words) : 6'd0;
       qh_order[q]   <= shown ? queue[q][0].order : 11'd0;
-      qh_young[q]   <= shown && midhaul_set[q] && now + 1 - queue[q][0].stamp < 128;
+      qh_young[q]   <= young;
+      qh_held[q]    <= stored && midhaul_set[q] && !shown && !young;
       qh_midhaul[q] <= midhaul_set[q];
     end
 
@@ -316,16 +370,19 @@ module fap_uplink_scheduler_tb;
       shown_id[q] = -1;
       view_id[q]  = -1;
     end
-    bh_frame = '{-1, 0, 0, 0, 0};
-    mh_frame = '{-1, 0, 0, 0, 0};
+    bh_frame = '{-1, 0, 0, 0, 0, 0};
+    mh_frame = '{-1, 0, 0, 0, 0, 0};
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (cycles + 1) @(posedge clk);
     $display("commits: midhaul %0d, backhaul %0d, yields %0d; forced idle %0d (%0d chosen), cuts %0d, abutting %0d",
              commits_mh, commits_bh, yields, forced, forced_events, cuts, abutting);
     $display("longest stretch without an idle word: %0d slots", longest_idle_gap);
+    $display("deferral cycles %0d, deferred heads committed %0d (%0d slots compared), yields after a deferral %0d; backhaul fits held back %0d",
+             deferrals, deferred_commits, deferred_compared, deferred_yields, held_blocks);
     if (forced_events < forced || forced_events > forced + 1) error("forced idle words and choices disagree");
-    if (midhaul_set != 0 && (commits_mh < 100 || yields < 10 || forced < 3 || cuts < 100 || abutting < 10))
+    if (midhaul_set != 0 && (commits_mh < 100 || yields < 10 || forced < 3 || cuts < 100 || abutting < 10 ||
+                             deferred_compared < 20 || deferred_yields < 10 || held_blocks < 50))
       error("a case the bench must reach was not reached");
     if (midhaul_set == 0 && (commits_mh != 0 || forced_events != 0)) error("midhaul activity without midhaul");
     $display("errors %0d", errors);
