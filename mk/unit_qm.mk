@@ -1,13 +1,29 @@
 # Queue manager alone between a behavioural uplink. The bench checks every committed word against its slot and
-# content, the yield flag, queue_idle, the midhaul reserve and age limit, a rebuild under a midhaul read-out and
-# the next head after a midhaul commit, and prints PASS or FAIL. A run with no midhaul port compares every output
-# in every cycle with the queue manager of release 1.0, taken from its commit. A copy of the RTL that reads a
-# midhaul frame one word per cycle, without waiting for its slots, must fail.
+# content, the yield and hold flags, queue_idle, the midhaul reserve and age limit, a rebuild under a midhaul read-out,
+# and prints PASS or FAIL. Its scheduler holds backhaul back while a qh_held bit was high and defers a young midhaul
+# head while slot t+2 is fronthaul. A run with no midhaul port compares every output in every cycle with the queue
+# manager of release 1.0, taken from its commit. A copy of the RTL that reads a midhaul frame one word per cycle,
+# without waiting for its slots, must fail.
 #
-# The next midhaul head is valid within 4 cycles of a commit when midhaul takes every free slot, which the run with
-# no fronthaul checks. Under random fronthaul, short frames of one queue committed a few cycles apart leave the
-# read port too few free cycles, and the later heads are late: unit-qm prints those figures without failing on
-# them, and unit-qm-next, which fails on them, is a listed miss.
+# The premises of the midhaul delay bound are checked in every phase that meets its assumptions: at a backhaul commit
+# in t every stored midhaul frame has t < enqueue + MIDHAUL_YIELD, a midhaul queue with a stored frame shows some
+# head (qh_valid, qh_held or qh_young) by 11 cycles after its enqueue, and at most 2 cycles are lost between two
+# midhaul commits (a commit allowed, no midhaul head valid and a midhaul frame stored for 12 cycles or more). The
+# +bound runs add saturated backhaul and fresh midhaul at up to line rate, with a backlog of 64-byte frames every
+# 10,000 cycles. unit-qm prints the lost cycles and the cycle after a midhaul commit without failing on them.
+# unit-qm-next fails on them and is a listed miss, with the RTL as it stands:
+#
+# - In the cycle after a midhaul commit the committed queue shows no head, because qh_valid is masked while
+#   qh_held stays low for the committed head. After a 2-word frame the next commit is decided from that cycle, so
+#   a backhaul frame is committed ahead of the queue's next frame, which may be ready. Seed 1: 121 such backhaul
+#   commits, the frame stored up to 842 cycles (MIDHAUL_YIELD 128); outside that cycle the worst is 99.
+# - A prefetch of a queue's next frame that is under way when the frame moves up is dropped and started again as
+#   a head read one cycle later, and a backhaul prefetch chosen before a midhaul head appeared keeps the read port.
+#   Up to 5 cycles are lost before a midhaul commit (seed 6), 3 in the runs of unit-qm.
+#
+# The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
+# condition (flag check), qh_held never raised (backhaul commits against the yield window), and a descriptor ring
+# read only every eighth cycle (queue with no head).
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
@@ -15,9 +31,10 @@ QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_cloc
                    rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv
 QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module fap_queue_manager_tb -o fap_queue_manager_tb
-QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|LATE|MISS|DONE|PASS|FAIL)"
+QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|MISS|DONE|PASS|FAIL)"
+QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100 +lost_info +after_commit_info
 
-.PHONY: unit-qm unit-qm-next
+.PHONY: unit-qm unit-qm-next unit-qm-planted
 
 $(QM_UNIT_DIR)/obj/fap_queue_manager_tb: $(QM_UNIT_COMMON) rtl/uplink/fap_queue_manager.sv tests/unit/fap_queue_manager_tb.sv
 	mkdir -p $(QM_UNIT_DIR)
@@ -29,13 +46,16 @@ $(QM_UNIT_DIR)/obj/fap_queue_manager_tb: $(QM_UNIT_COMMON) rtl/uplink/fap_queue_
 	  > $(QM_UNIT_DIR)/build.log 2>&1 || { tail -20 $(QM_UNIT_DIR)/build.log; exit 1; }
 
 unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
-	$< +seed=1 +no_next_check > $(QM_UNIT_DIR)/mixed.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/mixed.log
+	$< +seed=1 +lost_info +after_commit_info > $(QM_UNIT_DIR)/mixed.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/mixed.log
 	grep -qx PASS $(QM_UNIT_DIR)/mixed.log
-	$< +seed=2 +front=70 +first_only +no_next_check > $(QM_UNIT_DIR)/first_only.log 2>&1; \
+	$< +seed=2 +front=70 +first_only +lost_info +after_commit_info > $(QM_UNIT_DIR)/first_only.log 2>&1; \
 	  $(QM_UNIT_LINES) $(QM_UNIT_DIR)/first_only.log
 	grep -qx PASS $(QM_UNIT_DIR)/first_only.log
-	$< +seed=5 +front=0 > $(QM_UNIT_DIR)/no_fronthaul.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/no_fronthaul.log
+	$< +seed=5 +front=0 +lost_info +after_commit_info > $(QM_UNIT_DIR)/no_fronthaul.log 2>&1; \
+	  $(QM_UNIT_LINES) $(QM_UNIT_DIR)/no_fronthaul.log
 	grep -qx PASS $(QM_UNIT_DIR)/no_fronthaul.log
+	$< $(QM_BOUND_RUN) > $(QM_UNIT_DIR)/bound.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/bound.log
+	grep -qx PASS $(QM_UNIT_DIR)/bound.log
 	$< +seed=3 +release > $(QM_UNIT_DIR)/release.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/release.log
 	grep -qx PASS $(QM_UNIT_DIR)/release.log
 	mkdir -p $(QM_UNIT_DIR)/planted
@@ -46,11 +66,38 @@ unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$(QM_UNIT_BUILD) --Mdir $(QM_UNIT_DIR)/planted/obj $(QM_UNIT_COMMON) $(QM_UNIT_DIR)/planted/fap_queue_manager.sv \
 	  $(QM_UNIT_DIR)/fap_queue_manager_release.sv tests/unit/fap_queue_manager_tb.sv \
 	  > $(QM_UNIT_DIR)/planted/build.log 2>&1 || { tail -20 $(QM_UNIT_DIR)/planted/build.log; exit 1; }
-	$(QM_UNIT_DIR)/planted/obj/fap_queue_manager_tb +seed=1 +no_next_check > $(QM_UNIT_DIR)/planted.log 2>&1; true
+	$(QM_UNIT_DIR)/planted/obj/fap_queue_manager_tb +seed=1 > $(QM_UNIT_DIR)/planted.log 2>&1; true
 	if grep -qx PASS $(QM_UNIT_DIR)/planted.log; then echo "the bench passed a read-out that ignores the slots"; exit 1; fi
 	grep -q "^MISS .*qm_rd_valid" $(QM_UNIT_DIR)/planted.log
 	@echo "rejected a midhaul read-out that ignores qm_mh_slot"
 
 unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
-	$< +seed=1 > $(QM_UNIT_DIR)/next.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next.log
+	$< +seed=1 +bound +yield=100 +backhaul=100 > $(QM_UNIT_DIR)/next.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next.log
+	$< +seed=9 +bound +front=60 > $(QM_UNIT_DIR)/next_front60.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_front60.log
 	grep -qx PASS $(QM_UNIT_DIR)/next.log
+	grep -qx PASS $(QM_UNIT_DIR)/next_front60.log
+
+QM_PLANTED     := young hold fill
+QM_PLANT_young := s/qh_held\[q\]  = queue_midhaul\[q\] \&\& head_valid\[q\] \&\& !head_ready\[q\] \&\& !young\[q\] \&\&/qh_held[q]  = queue_midhaul[q] \&\& head_valid[q] \&\& !head_ready[q] \&\&/
+QM_PLANT_hold  := s/qh_held\[q\]  = queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
+QM_PLANT_fill  := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
+QM_CAUGHT_young := held [1-9]
+QM_CAUGHT_hold  := backhaul commit [1-9]
+QM_CAUGHT_fill  := no head [1-9]
+
+.PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
+
+unit-qm-planted: $(addprefix unit-qm-planted-,$(QM_PLANTED))
+
+$(addprefix unit-qm-planted-,$(QM_PLANTED)): unit-qm-planted-%: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
+	mkdir -p $(QM_UNIT_DIR)/planted_$*
+	sed "$(QM_PLANT_$*)" rtl/uplink/fap_queue_manager.sv > $(QM_UNIT_DIR)/planted_$*/fap_queue_manager.sv
+	! cmp -s rtl/uplink/fap_queue_manager.sv $(QM_UNIT_DIR)/planted_$*/fap_queue_manager.sv
+	$(QM_UNIT_BUILD) --Mdir $(QM_UNIT_DIR)/planted_$*/obj $(QM_UNIT_COMMON) $(QM_UNIT_DIR)/planted_$*/fap_queue_manager.sv \
+	  $(QM_UNIT_DIR)/fap_queue_manager_release.sv tests/unit/fap_queue_manager_tb.sv \
+	  > $(QM_UNIT_DIR)/planted_$*/build.log 2>&1 || { tail -20 $(QM_UNIT_DIR)/planted_$*/build.log; exit 1; }
+	$(QM_UNIT_DIR)/planted_$*/obj/fap_queue_manager_tb $(QM_BOUND_RUN) > $(QM_UNIT_DIR)/planted_$*.log 2>&1; \
+	  grep -E "^(PREMISE misses|PASS|FAIL)" $(QM_UNIT_DIR)/planted_$*.log
+	grep -qx FAIL $(QM_UNIT_DIR)/planted_$*.log
+	grep -Eq "^PREMISE misses: .*$(QM_CAUGHT_$*)" $(QM_UNIT_DIR)/planted_$*.log
+	@echo "the bench rejected the planted fault $*"
