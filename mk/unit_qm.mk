@@ -13,17 +13,20 @@
 # 10,000 cycles. unit-qm prints the lost cycles and the cycle after a midhaul commit without failing on them.
 # unit-qm-next fails on them and is a listed miss, with the RTL as it stands:
 #
-# - In the cycle after a midhaul commit the committed queue shows no head, because qh_valid is masked while
-#   qh_held stays low for the committed head. After a 2-word frame the next commit is decided from that cycle, so
-#   a backhaul frame is committed ahead of the queue's next frame, which may be ready. Seed 1: 121 such backhaul
-#   commits, the frame stored up to 842 cycles (MIDHAUL_YIELD 128); outside that cycle the worst is 99.
-# - A prefetch of a queue's next frame that is under way when the frame moves up is dropped and started again as
-#   a head read one cycle later, and a backhaul prefetch chosen before a midhaul head appeared keeps the read port.
-#   Up to 5 cycles are lost before a midhaul commit (seed 6), 3 in the runs of unit-qm.
+# - In the cycle after a midhaul commit the committed queue shows no head, because qh_valid is masked for it and
+#   qh_held stays low while the committed head is still in the registers. After a 2-word frame the next commit is
+#   decided from that cycle, so a backhaul frame is committed ahead of the queue's next frame, even one that is
+#   ready in the second bank. Seed 1: 121 such commits, the frame stored up to 842 cycles against a MIDHAUL_YIELD
+#   of 128. Seed 9: 50 commits, up to 1,698 cycles. Every other backhaul commit lies inside the window (worst 99).
+# - A next-frame prefetch whose word 1 is read in the cycle in which the frame moves up is dropped, and the frame
+#   is read again as a head after an idle cycle, so 3 cycles are lost before its commit. A backhaul prefetch chosen
+#   before a midhaul head appears also keeps the read port, which loses 5 cycles in the +bound run of unit-qm
+#   (seed 6, cycle 2112). +trace_from and +trace_to show both.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), and a descriptor ring
-# read only every eighth cycle (queue with no head).
+# read only every eighth cycle (queue with no head). The lost-cycle check has no planted copy, because it already
+# fails on the RTL in unit-qm-next.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
