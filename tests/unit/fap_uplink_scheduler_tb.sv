@@ -76,7 +76,7 @@ module fap_uplink_scheduler_tb;
 
   // QUEUE HEADS
   // Frames carry their enqueue order and stamp. The next head is shown one to four cycles after the
-  // commit of the frame ahead of it, and one midhaul head in four takes up to 15 cycles to be read in.
+  // commit of the frame ahead of it, and one midhaul head in four takes 6 to 16 cycles to be read in.
   // A midhaul head that is stored but not shown, and not young, drives qh_held.
   typedef struct {
     int          id;
