@@ -706,10 +706,14 @@ The heads change in three ways.
   or, once the head is in, the frame behind it, which is read into a second head buffer bank and moves up ready.
   Under a midhaul frame that takes every free slot, the read port is free only in the two cycles before the next
   commit, and these read the oldest frame that is not yet in, which is the one needed after the next commit.
-  A frame that is stored too late for them becomes valid 2 cycles after the earliest cycle in which it could have
-  been committed, which is the loss that the delay bound counts for each frame of the burst.
+  Three things can still keep the frame needed next from being valid in the first cycle that allows its commit.
+  It was stored too late for the two free read cycles (2 slots lost). It moved up while its word 1 was being read
+  into the other bank, and is read again as a head (3 slots). A backhaul head prefetch had started before it was
+  wanted and ends first (3 slots). The delay bound counts all three, 8 slots, for each frame of the burst.
 * Hold flag. ``qh_held[q]`` is high while head q is a midhaul head whose words 0 and 1 are still being read and
-  whose ``qh_young`` is low. The scheduler commits no backhaul frame while one is high (see Scheduler).
+  whose ``qh_young`` is low. In the cycle after a midhaul commit the committed head still fills the head registers
+  and is masked from ``qh_valid``, so ``qh_held[q]`` is then high when the frame behind it is stored and not young,
+  or is still in the descriptor ring. The scheduler commits no backhaul frame while a bit is high (see Scheduler).
 * Yield flag. ``qh_young[q]`` is high while head q is a midhaul head whose stamp is fewer than MIDHAUL_YIELD cycles
   old (128 at reset). It is registered, so the scheduler sees the age of the cycle before.
 * Age limit. A midhaul head that is still uncommitted MIDHAUL_AGE_LIMIT cycles after it became the head
@@ -728,8 +732,9 @@ backhaul frame or its idle word and no midhaul word still waits for a slot at t 
 
 * When a commit is allowed and at least one midhaul head is valid, the oldest valid midhaul head by enqueue order
   is committed, unless the yield below applies. It needs no gap.
-* Yield. When the oldest valid midhaul head has ``qh_young`` set and a backhaul head fits the gap, that backhaul
-  head is committed instead, by the rule of Backhaul placement.
+* Yield. When the oldest valid midhaul head has ``qh_young`` set, a backhaul head fits the gap and no bit of
+  ``qh_held`` was high in the cycle before, that backhaul head is committed instead, by the rule of Backhaul
+  placement.
 * While the oldest valid midhaul head has ``qh_young`` set and slot t + 2 is a fronthaul slot (the gap is zero),
   nothing is committed. The head's first word would wait for the next free slot in any case, and a commit during a
   fronthaul burst would take the following gap before a backhaul head could be fitted to it, so the yield would
@@ -861,8 +866,8 @@ word) after a latency:
 
 * Read mux: T1 = (48 F + 48 + 3 (M + 1)) / R. The 48 is one backhaul transfer that started before X became
   eligible, and 3 (M + 1) the read cycles lost when a port's next frame follows its own, for the frames of the burst.
-* Trunk: T2 = Y + (48 F + 49 + 1 + 2 (M + 1)) / R. The 49 is one backhaul frame and its idle word, the 1 the forced
-  idle slot, and 2 (M + 1) the slots lost while a queue's next head is prefetched. Y is the yield. A yield in cycle t
+* Trunk: T2 = Y + (48 F + 49 + 1 + 8 (M + 1)) / R. The 49 is one backhaul frame and its idle word, the 1 the forced
+  idle slot, and 8 (M + 1) the slots lost while the next frame is read in (see Queue manager). Y is the yield. A yield in cycle t
   needs the oldest valid midhaul head O to be younger than Y, and O is X or older than X, so its stamp precedes its
   enqueue, which precedes X's enqueue. Every yield that delays X therefore comes before X's enqueue plus Y, and the
   last backhaul frame it lets ahead is the one that the 49 counts. A backhaul commit while no midhaul head is
@@ -889,45 +894,45 @@ gives our worst case
    * - 4
      - 2
      - 1,890.3
-     - 1,707.6
-     - 182.7
+     - 1,740.5
+     - 149.8
    * - 4
      - 4
      - 2,244.2
-     - 1,901.3
-     - 342.9
+     - 1,956.1
+     - 288.1
    * - 4
      - 1
      - 1,713.4
-     - 1,610.7
-     - 102.6
+     - 1,632.7
+     - 80.7
    * - 1
      - 7
      - 1,642.1
-     - 1,267.3
-     - 374.8
+     - 1,321.5
+     - 320.6
    * - 2
      - 6
      - 1,784.2
-     - 1,416.9
-     - 367.4
+     - 1,471.2
+     - 313.0
    * - 0
      - 8
      - 1,532.1
-     - 1,151.5
-     - 380.6
+     - 1,205.6
+     - 326.5
    * - 6
      - 2
      - 3,348.7
-     - 3,066.6
-     - 282.0
+     - 3,122.6
+     - 226.0
    * - 7
      - 1
      - 4,794.5
-     - 4,596.5
-     - 198.0
+     - 4,654.0
+     - 140.4
 
-The worst case is at or below the target for every F and M, and the margin is 183 cycles for F = 4 and M = 2. The
+The worst case is at or below the target for every F and M, and the margin is 150 cycles for F = 4 and M = 2. The
 target counts every midhaul frame of the burst in both servers, while a FIFO stream pays its burst once, which is
 where most of the margin comes from. The lost cycles per frame are counted for the frames of the burst alone. A
 long backlog of 64-byte frames from one port with no other midhaul head waiting would lose 3 read cycles per frame,
@@ -2316,7 +2321,7 @@ simulated training times are not those of the image.
    * - mh_bound_1522, mh_bound_65, mh_bound_512
      - Four fronthaul ports bunched at 1522 bytes, of 65 bytes, or of 512 bytes staggered, two midhaul ports at line
        rate with frames of 64 to 1522 bytes and two saturated backhaul ports. Every midhaul delay must lie at or below
-       W_MH(4, 2) = 1,707.6 cycles, with no midhaul drop and no MH_LATE count. In mh_bound_1522 one of the midhaul
+       W_MH(4, 2) = 1,740.5 cycles, with no midhaul drop and no MH_LATE count. In mh_bound_1522 one of the midhaul
        ports sends 1522-byte frames at the burst period instead, each ending 57 cycles before a burst, because a
        burst can only cut a midhaul frame committed before its buffer reads begin 40 cycles ahead of its slots.
    * - mh_bound_65x4

@@ -16,6 +16,7 @@ FIXED_TARGET = 55.47     # 142 ns
 WORDS_PER_CYCLE = 3 / 26.5625   # 65-byte frames at line rate
 FRAME = 48
 YIELD = 128
+PREFETCH_LOSS = 8        # slots lost per frame while the next frame is read in
 SHOWN = [(4, 2), (4, 4), (4, 1), (1, 7), (2, 6), (0, 8), (6, 2), (7, 1)]
 
 
@@ -28,7 +29,7 @@ def worst(f, m, y=YIELD):
     if WORDS_PER_CYCLE * m >= rate:
         return float("inf")
     read_mux = (FRAME * f + FRAME + 3 * (m + 1)) / rate
-    trunk = y + (FRAME * f + 49 + 1 + 2 * (m + 1)) / rate
+    trunk = y + (FRAME * f + 49 + 1 + PREFETCH_LOSS * (m + 1)) / rate
     return RECEPTION + FIXED_PATH + read_mux + trunk + FRAME * m / rate
 
 
