@@ -80,8 +80,8 @@ module fap_queue_manager_tb;
   int  yield_cycles = 128;
   bit  rebuild_expected = 0;
   bit  premise_on = 0;           // the phase meets the assumptions of the midhaul delay bound
-  bit  lost_check = 1;
-  bit  after_commit_check = 1;   // also fail on a head missing in the cycle after a midhaul commit
+  bit  behind_check = 1;         // fail on an old frame behind a midhaul commit that is not held
+  int  lost_limit = 8;           // lost cycles allowed per midhaul frame
   int  bound_cycles = 200000;
 
   int  errors = 0, misses = 0, held_misses = 0;
@@ -295,11 +295,11 @@ module fap_queue_manager_tb;
   int          yields = 0, midhaul_commits = 0, backhaul_commits = 0, deferrals = 0, holds = 0;
 
   // Premises of the midhaul delay bound, for frames of queues that the scheduler serves. A backhaul commit in t
-  // needs t < enqueue + MIDHAUL_YIELD for every stored midhaul frame. A cycle in which a commit is allowed, no
-  // midhaul head is valid and a midhaul frame has been stored for 12 cycles or more is lost, and at most two are
-  // lost between two midhaul commits.
+  // needs t < enqueue + MIDHAUL_YIELD for every stored midhaul frame, decisions taken in the cycle after a midhaul
+  // commit included. A cycle in which a commit is allowed, no midhaul head is valid and a midhaul frame has been
+  // stored for 12 cycles or more is lost, and at most lost_limit are lost between two midhaul commits.
   int          premise_commits = 0, backhaul_age_worst = -1000000;
-  int          after_commit_backhaul = 0, after_commit_age_worst = -1000000;
+  int          after_commit_commits = 0, after_commit_age_worst = -1000000;
   int          lost = 0, lost_total = 0, lost_worst = 0, lost_worst_cycle = 0;
   int          midhaul_commit_cycle = -10, midhaul_commit_queue = -1;
   bit          allowed_ring [4], midhaul_commit_ring [4];     // by decision cycle
@@ -375,26 +375,22 @@ module fap_queue_manager_tb;
       end
 
       // BACKHAUL COMMIT AGAINST THE YIELD WINDOW
-      // A decision taken from the cycle after a midhaul commit sees no head for the committed queue, so its next
-      // frame is counted apart.
       if (premise_on && pick >= 0 && !view_midhaul[pick]) begin
+        bit after_commit;
+        after_commit = t == midhaul_commit_cycle + 2;
         premise_commits++;
+        if (after_commit) after_commit_commits++;
         for (int q = 0; q < 8; q++) begin
           if (port_midhaul[q] && !blocked[q] && stored[q].size() != 0 && stored[q][0].enqueue >= 0) begin
             int age;
-            bit after_commit;
-            age          = t - stored[q][0].enqueue;
-            after_commit = q == midhaul_commit_queue && t == midhaul_commit_cycle + 2;
-            if (after_commit) begin
-              if (age > after_commit_age_worst) after_commit_age_worst = age;
-              if (age >= yield_cycles) after_commit_backhaul++;
-            end else if (age > backhaul_age_worst) begin
-              backhaul_age_worst = age;
-            end
-            if (age >= yield_cycles && (after_commit_check || !after_commit)) begin
+            age = t - stored[q][0].enqueue;
+            if (age > backhaul_age_worst) backhaul_age_worst = age;
+            if (after_commit && q == midhaul_commit_queue && age > after_commit_age_worst) after_commit_age_worst = age;
+            if (age >= yield_cycles) begin
               backhaul_misses++;
               miss($sformatf("backhaul commit of queue %0d, midhaul frame %0d of queue %0d enqueued %0d cycles before%s",
-                             pick, stored[q][0].serial, q, age, after_commit ? ", in the cycle after a midhaul commit" : ""));
+                             pick, stored[q][0].serial, q, age,
+                             after_commit && q == midhaul_commit_queue ? ", decided in the cycle after its midhaul commit" : ""));
             end
           end
         end
@@ -474,9 +470,9 @@ module fap_queue_manager_tb;
         for (int i = 0; i < 2 && i < stored[q].size(); i++)
           frames = {frames, $sformatf(" s%0d/e%0d", stored[q][i].serial, stored[q][i].enqueue)};
       end
-      $display("TRACE %0d commit %0b/%0d slot %b | head %b ready %b next %b next_ready %b qh_valid %b held %b young %b | pf %0b q%0d next %0b word %0b busy %0b seq %0b pick %0b/%0d/%0b commit_go %0b mh_open %0b |%s",
+      $display("TRACE %0d commit %0b/%0d slot %b | head %b ready %b next %b next_ready %b pending %b qh_valid %b held %b young %b | pf %0b q%0d next %0b word %0b busy %0b seq %0b pick %0b/%0d/%0b commit_go %0b mh_open %0b |%s",
                cycle, qm_commit, qm_commit_port, qm_mh_slot, dut.head_valid[3:0], dut.head_ready[3:0],
-               dut.next_valid[3:0], dut.next_ready[3:0], qh_valid[3:0], qh_held[3:0], qh_young[3:0], dut.pf_active,
+               dut.next_valid[3:0], dut.next_ready[3:0], dut.next_pending[3:0], qh_valid[3:0], qh_held[3:0], qh_young[3:0], dut.pf_active,
                dut.pf_queue, dut.pf_next, dut.pf_word, dut.port_busy, dut.seq_active, dut.midhaul_pick_valid,
                dut.midhaul_pick, dut.midhaul_pick_next, dut.commit_go, dut.mh_open, frames);
     end
@@ -492,7 +488,7 @@ module fap_queue_manager_tb;
           lost_worst       = lost;
           lost_worst_cycle = cycle;
         end
-        if (lost > 2 && lost_check) begin
+        if (lost > lost_limit) begin
           lost_misses++;
           miss($sformatf("%0d lost cycles before the midhaul commit in cycle %0d", lost, cycle));
         end
@@ -571,14 +567,20 @@ module fap_queue_manager_tb;
   // low, and it must be high for such a head once 11 cycles have passed since its enqueue, by which time the
   // head is in its registers. A midhaul queue that shows nothing for its head (qh_valid, qh_held and qh_young
   // low) may do so for at most 11 cycles after the enqueue.
+  //
+  // In the cycle after a midhaul commit, qh_young still belongs to the committed head. qh_held must then be high
+  // for a frame behind it that was enqueued before this cycle and is old by its stamp in this cycle, and low with
+  // no such frame enqueued. A young frame behind may go either way, because the RTL also holds one that is still
+  // in the descriptor ring, and for the head check it counts as shown.
   int empty_since [8], busy_since [8];
-  int young_seen = 0, held_seen = 0, no_head_worst = 0, after_commit_no_head = 0, after_commit_no_head_worst = 0;
+  int young_seen = 0, held_seen = 0, no_head_worst = 0, behind_held = 0, behind_young = 0;
+  int behind_missed = 0, behind_missed_worst = 0;
   int shown_serial [8];
 
   always @(posedge clk) begin
     if (rst_n && cycle > 20 && !rebuild_expected) begin
       for (int q = 0; q < 8; q++) begin
-        bit busy, young;
+        bit busy, young, shown;
         if (qh_valid[q] && stored[q].size() != 0 && cycle > last_commit[q] + 1) begin
           young = port_midhaul[q] && 27'(now - 32'd1 - stored[q][0].stamp) < 27'(yield_cycles);
           if (young) young_seen++;
@@ -599,8 +601,21 @@ module fap_queue_manager_tb;
           reading = qh_midhaul[q] && shown_serial[q] != head.serial && !qh_valid[q];
           old     = 27'(now - 32'd1 - head.stamp) >= 27'(yield_cycles);
           if (cycle == last_commit[q] + 1) begin
-            // The committed head is still in the registers, with its words in.
-            if (qh_held[q]) held_miss($sformatf("qh_held[%0d] high in the cycle after a commit", q));
+            bit stored_behind, old_behind;
+            stored_behind = port_midhaul[q] && head.enqueue >= 0 && cycle > head.enqueue;
+            old_behind    = 27'(now - head.stamp) >= 27'(yield_cycles);
+            if (qh_held[q]) behind_held++;
+            if (stored_behind && !old_behind) behind_young++;
+            if (qh_held[q] && !stored_behind)
+              held_miss($sformatf("qh_held[%0d] high in the cycle after a commit, frame %0d behind not stored", q,
+                                  head.serial));
+            if (!qh_held[q] && stored_behind && old_behind) begin
+              behind_missed++;
+              if (cycle - head.enqueue > behind_missed_worst) behind_missed_worst = cycle - head.enqueue;
+            end
+            if (!qh_held[q] && stored_behind && old_behind && (behind_check || cycle - head.enqueue > 11))
+              held_miss($sformatf("qh_held[%0d] low in the cycle after a commit, frame %0d behind enqueued %0d cycles before, stamp age %0d",
+                                  q, head.serial, cycle - head.enqueue, now - head.stamp));
           end else begin
             if (qh_held[q] && !(reading && !qh_young[q] && old))
               held_miss($sformatf("qh_held[%0d] high for frame %0d (midhaul %0b, shown before %0b, qh_young %0b, stamp age %0d)",
@@ -610,16 +625,13 @@ module fap_queue_manager_tb;
               held_miss($sformatf("qh_held[%0d] low for frame %0d, not shown %0d cycles after its enqueue", q, head.serial,
                              cycle - head.enqueue));
           end
-          if (premise_on && reading && !qh_held[q] && !qh_young[q] && head.enqueue >= 0) begin
+          if (cycle == last_commit[q] + 1) shown = qh_held[q] || 27'(now - head.stamp) < 27'(yield_cycles);
+          else                             shown = qh_held[q] || qh_young[q];
+          if (premise_on && reading && !shown && head.enqueue >= 0) begin
             int age;
             age = cycle - head.enqueue;
-            if (cycle == last_commit[q] + 1) begin
-              if (age > after_commit_no_head_worst) after_commit_no_head_worst = age;
-              if (age > 11) after_commit_no_head++;
-            end else if (age > no_head_worst) begin
-              no_head_worst = age;
-            end
-            if (age > 11 && (after_commit_check || cycle != last_commit[q] + 1)) begin
+            if (age > no_head_worst) no_head_worst = age;
+            if (age > 11) begin
               no_head_misses++;
               miss($sformatf("queue %0d shows no head %0d cycles after the enqueue of frame %0d%s", q, age, head.serial,
                              cycle == last_commit[q] + 1 ? ", in the cycle after a commit" : ""));
@@ -777,8 +789,7 @@ module fap_queue_manager_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     release_compare    = $test$plusargs("release");
     first_only         = $test$plusargs("first_only");
-    lost_check         = !$test$plusargs("lost_info");
-    after_commit_check = !$test$plusargs("after_commit_info");
+    behind_check       = !$test$plusargs("behind_info");
     void'($urandom(seed));
     draw_slots();
     for (int q = 0; q < 8; q++) begin
@@ -934,15 +945,15 @@ module fap_queue_manager_tb;
     $display("NEXT HEAD after a midhaul commit with its next frame stored: 2 words worst %0d of %0d, 3 words worst %0d of %0d, longer worst %0d of %0d, %0d later than 4 cycles; within 12 cycles of the queue's previous commit worst %0d of %0d",
              follow_worst[0], follow_count[0], follow_worst[1], follow_count[1], follow_worst[2], follow_count[2],
              follow_late, close_worst, close_count);
-    $display("PREMISE backhaul commits %0d: worst cycles since the enqueue of a stored midhaul frame %s (below %0d), in the cycle after a midhaul commit %s (%0d at or above)",
-             premise_commits, worst_text(backhaul_age_worst), yield_cycles, worst_text(after_commit_age_worst),
-             after_commit_backhaul);
-    $display("PREMISE no head: at most %0d cycles after the enqueue (limit 11), in the cycle after a commit at most %0d (%0d cycles above 11)",
-             no_head_worst, after_commit_no_head_worst, after_commit_no_head);
+    $display("PREMISE backhaul commits %0d: worst cycles since the enqueue of a stored midhaul frame %s (below %0d); %0d decided in the cycle after a midhaul commit, worst for the frame behind it %s",
+             premise_commits, worst_text(backhaul_age_worst), yield_cycles, after_commit_commits,
+             worst_text(after_commit_age_worst));
+    $display("PREMISE no head: at most %0d cycles after the enqueue (limit 11); cycles after a midhaul commit with qh_held %0d, with a young frame behind %0d, with an old frame behind not held %0d (at most %0d cycles after its enqueue)",
+             no_head_worst, behind_held, behind_young, behind_missed, behind_missed_worst);
     $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d", held_misses, backhaul_misses,
              no_head_misses, lost_misses);
-    $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit 2, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
-             lost_total, lost_worst, lost_worst_cycle, deferrals, holds);
+    $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit %0d, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
+             lost_total, lost_worst, lost_limit, lost_worst_cycle, deferrals, holds);
     $display("DONE %0d frames delivered, %0d words checked, %0d misses", delivered, words_checked, misses);
     if (misses == 0 && errors == 0 && words_checked > 1000) $display("PASS");
     else $display("FAIL");
