@@ -25,7 +25,8 @@
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
-# only every eighth cycle (queue with no head). No planted copy has yet driven the lost-cycle check above its limit.
+# only every eighth cycle (queue with no head), qh_held without its term for the frame behind a midhaul commit
+# (flag check or backhaul commits). No planted copy has yet driven the lost-cycle check above its limit.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
@@ -79,13 +80,15 @@ unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	grep -qx PASS $(QM_UNIT_DIR)/next.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_front60.log
 
-QM_PLANTED      := young hold fill
+QM_PLANTED      := young hold fill behind
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/
 QM_PLANT_hold   := s/qh_held\[q\]  = ((queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
 QM_PLANT_fill   := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
+QM_PLANT_behind := s/ || held_behind\[q\]) \&\& !fenced;/) \&\& !fenced;/
 QM_CAUGHT_young  := held [1-9]
 QM_CAUGHT_hold   := backhaul commit [1-9]
 QM_CAUGHT_fill   := no head [1-9]
+QM_CAUGHT_behind := (held [1-9]|backhaul commit [1-9])
 
 .PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
 
