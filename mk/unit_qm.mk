@@ -10,18 +10,9 @@
 # head (qh_valid, qh_held or qh_young) by 11 cycles after its enqueue, and at most 8 cycles are lost between two
 # midhaul commits (a commit allowed, no midhaul head valid and a midhaul frame stored for 12 cycles or more). The
 # cycle after a midhaul commit is checked like any other. There qh_held must be high for an old frame behind the
-# committed one that is already enqueued, and a young frame behind counts as shown. The +bound runs add saturated
-# backhaul and fresh midhaul at up to line rate, with a backlog of 64-byte frames every 10,000 cycles. unit-qm
-# counts without failing on them the old frames behind a midhaul commit that are not held within 11 cycles of their
-# enqueue, and unit-qm-next fails on them.
-#
-# unit-qm-next is a listed miss and stays out of ci-checks. The RTL leaves qh_held low in the cycle after a midhaul
-# commit while the frame behind is between the descriptor ring and the next-frame register (next_pending), because
-# held_behind looks only at next_valid and ring_count. An old frame enqueued 2 or 3 cycles before is then not held:
-# 3 cycles in the seed 9 run (cycles 36788, 36862 and 65065), 6 in the seed 5 run of unit-qm. The premises of the
-# bound still hold there, since such a frame is inside the 11 cycles of a queue with no head. Both runs of
-# unit-qm-next meet every other check: backhaul commits at most 96 and 97 cycles after a stored midhaul frame's
-# enqueue, no head for at most 4 cycles, at most 5 and 3 lost cycles per frame.
+# committed one that is already enqueued or still on its way from the descriptor ring, and a young frame behind
+# counts as shown. The +bound runs add saturated backhaul and fresh midhaul at up to line rate, with a backlog of
+# 64-byte frames every 10,000 cycles. unit-qm-next runs two of them, one with 60% fronthaul.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
@@ -35,7 +26,7 @@ QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_cloc
 QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module fap_queue_manager_tb -o fap_queue_manager_tb
 QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|MISS|DONE|PASS|FAIL)"
-QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100 +behind_info
+QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100
 
 .PHONY: unit-qm unit-qm-next unit-qm-planted
 
@@ -49,12 +40,12 @@ $(QM_UNIT_DIR)/obj/fap_queue_manager_tb: $(QM_UNIT_COMMON) rtl/uplink/fap_queue_
 	  > $(QM_UNIT_DIR)/build.log 2>&1 || { tail -20 $(QM_UNIT_DIR)/build.log; exit 1; }
 
 unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
-	$< +seed=1 +behind_info > $(QM_UNIT_DIR)/mixed.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/mixed.log
+	$< +seed=1 > $(QM_UNIT_DIR)/mixed.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/mixed.log
 	grep -qx PASS $(QM_UNIT_DIR)/mixed.log
-	$< +seed=2 +front=70 +first_only +behind_info > $(QM_UNIT_DIR)/first_only.log 2>&1; \
+	$< +seed=2 +front=70 +first_only > $(QM_UNIT_DIR)/first_only.log 2>&1; \
 	  $(QM_UNIT_LINES) $(QM_UNIT_DIR)/first_only.log
 	grep -qx PASS $(QM_UNIT_DIR)/first_only.log
-	$< +seed=5 +front=0 +behind_info > $(QM_UNIT_DIR)/no_fronthaul.log 2>&1; \
+	$< +seed=5 +front=0 > $(QM_UNIT_DIR)/no_fronthaul.log 2>&1; \
 	  $(QM_UNIT_LINES) $(QM_UNIT_DIR)/no_fronthaul.log
 	grep -qx PASS $(QM_UNIT_DIR)/no_fronthaul.log
 	$< $(QM_BOUND_RUN) > $(QM_UNIT_DIR)/bound.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/bound.log

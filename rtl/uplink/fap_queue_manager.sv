@@ -1358,7 +1358,7 @@ module fap_queue_manager
   always_comb begin
     for (int q = 0; q < QUEUES; q++)
       held_behind[q] = commit_go && commit_midhaul && commit_queue == queue_t'(q) &&
-                       (next_valid[q] ? !young_next[q] : ring_count[q] != '0);
+                       (next_valid[q] ? !young_next[q] : next_pending[q] || ring_count[q] != '0);
   end
 
   always_comb begin
