@@ -9,11 +9,14 @@ COMPARE_WALL     ?= 5400
 tb-trace-compare: tb-trace-compare-check
 	$(TB_PYTHON) scripts/trace_compare.py run trace_compare --jobs 2 --parallel $(COMPARE_PARALLEL) --wall-limit $(COMPARE_WALL)
 
-# The comparison on dumps written for it: the good pair must pass and every bad one must fail.
+# The comparison on dumps written for it: the good pair must pass and every bad one must fail. Both are held to
+# holding midhaul words, as the comparison with its midhaul ports is.
 tb-trace-compare-check:
-	$(TB_PYTHON) scripts/trace_compare.py compare tests/cases/trunk_dump_good/one tests/cases/trunk_dump_good/two
+	$(TB_PYTHON) scripts/trace_compare.py compare --midhaul tests/cases/trunk_dump_good/one tests/cases/trunk_dump_good/two
 	@for bad in tests/cases/trunk_dump_bad/*; do \
-	  if $(TB_PYTHON) scripts/trace_compare.py compare $$bad/one $$bad/two >/dev/null 2>&1; then \
-	    echo "trunk dump compare passed bad case $$bad"; exit 1; fi; \
-	  echo "rejected $$bad"; \
+	  result=$$($(TB_PYTHON) scripts/trace_compare.py compare --midhaul $$bad/one $$bad/two 2>&1 | tail -1); \
+	  case "$$result" in \
+	    "FAIL trunk words equal"*) echo "rejected $$bad";; \
+	    *) echo "trunk dump compare did not reject bad case $$bad: $$result"; exit 1;; \
+	  esac; \
 	done

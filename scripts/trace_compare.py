@@ -21,6 +21,10 @@ BOARDS = ("a", "b")
 
 
 # TRUNK DUMPS
+KIND_MIDHAUL = 3
+KIND_DIGIT = 3      # the hex digit of word bits 259:256, whose low two bits are the kind
+
+
 def read_dump(path):
     """Lines of one board's trunk dump without its END line, or an error text."""
     if not os.path.exists(path):
@@ -46,15 +50,35 @@ def read_dump(path):
     return words, None
 
 
-def compare(run_dirs):
-    """Differences between the trunk dumps of several runs, board by board."""
+def midhaul_words(path):
+    """Cycles whose trunk word is of kind 3 in one dump. A line holds its word until the next line, a reset or the
+    end. None for a dump that read_dump rejects."""
+    words, error = read_dump(path)
+    if error:
+        return None
+    with open(path) as handle:
+        end = int(handle.read().splitlines()[-1].split()[1])
+    count = 0
+    marks = [(int(line.split()[1]) if line.startswith("RESET") else int(line.split()[0]), line) for line in words]
+    for (cycle, line), (following, _) in zip(marks, marks[1:] + [(end + 1, "END")]):
+        if not line.startswith("RESET") and int(line.split()[1][KIND_DIGIT], 16) & 3 == KIND_MIDHAUL:
+            count += following - cycle
+    return count
+
+
+def compare(run_dirs, midhaul=False):
+    """Differences between the trunk dumps of several runs, board by board. With midhaul, a dump without a kind 3
+    word is an error too, since the comparison would then say nothing about midhaul."""
     errors = []
     for board in BOARDS:
         dumps = []
         for run_dir in run_dirs:
-            words, error = read_dump(os.path.join(run_dir, f"trunk_{board}.txt"))
+            path = os.path.join(run_dir, f"trunk_{board}.txt")
+            words, error = read_dump(path)
             if error:
                 errors.append(error)
+            elif midhaul and not midhaul_words(path):
+                errors.append(f"{path} holds no kind 3 word")
             dumps.append(words)
         if any(words is None for words in dumps):
             continue
@@ -118,8 +142,10 @@ def run_all(args):
     names = list(plan["runs"])
     run_dirs = [os.path.join(run_tb.BUILD, "runs", f"{args.case}.{name}") for name in names]
 
+    # The plan's traffic replaces the base case's classes and streams in every run.
     def one(index):
         case = copy.deepcopy(base)
+        case.update(copy.deepcopy(plan.get("traffic", {})))
         case.update(plan["runs"][names[index]])
         return run_case(binary, case, run_dirs[index], plan["variant"], args.wall_limit)
 
@@ -152,10 +178,14 @@ def run_all(args):
                 print(f"    FAIL {name}: board {board} wrote no trace burst")
                 failed = True
 
-    errors = compare(run_dirs)
+    midhaul = bool(plan.get("checks", {}).get("midhaul_words"))
+    errors = compare(run_dirs, midhaul)
     for board in BOARDS:
-        counts = [len(read_dump(os.path.join(run_dir, f"trunk_{board}.txt"))[0] or []) for run_dir in run_dirs]
+        paths = [os.path.join(run_dir, f"trunk_{board}.txt") for run_dir in run_dirs]
+        counts = [len(read_dump(path)[0] or []) for path in paths]
         print(f"board {board}: {' '.join(f'{name} {count}' for name, count in zip(names, counts))} word changes")
+        print(f"board {board}: {' '.join(f'{name} {midhaul_words(path)}' for name, path in zip(names, paths))} "
+              f"kind 3 words")
     print(f"{'PASS' if not errors else 'FAIL'} trunk words equal in {', '.join(names)}")
     for line in errors[:20]:
         print(f"    {line}")
@@ -171,12 +201,16 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=5400.0)
     parser.add_argument("--skip", action="append", default=[], help="a run not to make again")
     parser.add_argument("--no-build", action="store_true", help="use the testbench already built")
-    args = parser.parse_args()
+    parser.add_argument("--midhaul", action="store_true", help="compare: every dump must hold kind 3 words")
+    args = parser.parse_intermixed_args()
 
     if args.command == "compare":
         if len(args.items) < 2:
             parser.error("name at least two run folders")
-        errors = compare(args.items)
+        errors = compare(args.items, args.midhaul)
+        for board in BOARDS:
+            counts = [midhaul_words(os.path.join(item, f"trunk_{board}.txt")) for item in args.items]
+            print(f"board {board}: {' '.join(str(count) for count in counts)} kind 3 words")
         for line in errors[:20]:
             print(line)
         print(f"{'PASS' if not errors else 'FAIL'} trunk words equal in {len(args.items)} runs")
