@@ -18,7 +18,7 @@ import scoreboard  # noqa: E402
 import stimulus    # noqa: E402
 
 BUILD = run_tb.BUILD
-CASES = ["long_min64", "long_max1522", "long_trunk65", "long_train"]
+CASES = ["long_min64", "long_max1522", "long_trunk65", "long_train", "long_midhaul"]
 
 # WALL-CLOCK LIMITS
 # A run is stopped when its simulated time has not moved for STALL_S, or when its finish, projected from its own
@@ -155,6 +155,15 @@ def write_figures(path, case, plan, marker_blocks, wall, errors, figures, finish
     for board, row in sorted(figures["delay"].items()):
         lines.append(f"DELAY {board} frames {row['frames']} min {row['min']} max {row['max']} hold_min "
                      f"{row['hold_min']} hold_max {row['hold_max']} bound {row['bound']}")
+    for board, row in sorted(figures["midhaul"].items()):
+        counted = " ".join(f"{name} {row[name]}" for name in ("mh_frames", "mh_cuts", "yields", "forced_idle",
+                                                               "late_counted") if name in row)
+        lines.append(f"MIDHAUL {board} frames {row['frames']} sent {row['sent']} min {row['min']} max {row['max']} "
+                     f"late {row['late']} over_worst {row['over_worst']} bound {row['bound']} target "
+                     f"{row['target']} worst {row['worst']} {counted}".rstrip())
+    for key, row in sorted(figures["drops"].items()):
+        counts = " ".join(f"{name} {value}" for name, value in row.items() if name != "class")
+        lines.append(f"DROPS {key} class {row['class']} {counts}")
     for board, row in sorted(figures["trace"].items()):
         lines.append(f"TRACE {board} span_ms {row['span_ms']} records {row['records']} frames_at_core "
                      f"{row['frames_at_core']} records_per_s {row['records_per_s']:.0f} bytes_per_s "
@@ -352,8 +361,8 @@ def run_case(name, limits, length_ms=None):
     if not os.path.exists(binary):
         os.makedirs(os.path.dirname(figures_path), exist_ok=True)
         write_figures(figures_path, name, case.get("long", {}), marker_blocks, 0.0, [f"no testbench binary {binary}"],
-                      {key: {} for key in ("ports", "trunk", "delay", "trace", "training", "recovery")}, None,
-                      scripts)
+                      {key: {} for key in ("ports", "trunk", "delay", "trace", "training", "recovery", "midhaul",
+                                           "drops")}, None, scripts)
         return False
     started = time.time()
     errors, elapsed = simulate(binary, case, run_dir, limits)

@@ -1211,8 +1211,8 @@ def rate_of(items):
 
 def long_events(path):
     # Field counts guard against the cut last line of a log whose simulation was stopped.
-    wanted = {"PTX": 6, "PRX": 11, "CIN": 13, "TRK": 10, "REGR": 7, "POLL": 7, "DRST": 5, "PULL": 3, "REPLACE": 3,
-              "PHYCLK": 5, "LINK": 4, "GO": 2, "FINISH": 4, "START": 2}
+    wanted = {"PTX": 6, "PRX": 11, "CIN": 13, "TRK": 10, "TMH": 10, "REGR": 7, "POLL": 7, "DRST": 5, "PULL": 3,
+              "REPLACE": 3, "PHYCLK": 5, "LINK": 4, "GO": 2, "FINISH": 4, "START": 2}
     events = {name: [] for name in wanted}
     with open(path) as handle:
         for line in handle:
@@ -1229,7 +1229,8 @@ def long_figures(run_dir):
         manifest = json.load(handle)
     settings = manifest["settings"]
     plan = settings.get("long", {})
-    figures = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}}
+    figures = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}, "midhaul": {},
+               "drops": {}}
     errors = []
     path = os.path.join(run_dir, "run.log")
     if not os.path.exists(path):
@@ -1262,14 +1263,31 @@ def long_figures(run_dir):
         figures["ports"][f"{board}{port}"] = row
         if frame_bytes is None:
             continue
-        line = line_frames_per_ms(frame_bytes)
+        # Mixed lengths: the line rate in frames is taken from the mean length of the frames that the offered rate
+        # counts, which are all but the last.
+        if frame_bytes == "mixed":
+            if offered is None:
+                errors.append(f"{board}{port}: no offered rate")
+                continue
+            counted = [lengths[(board, port, seq)] for _, seq in sorted(items)[:-1]]
+            line = line_frames_per_ms(sum(counted) / len(counted))
+        else:
+            line = line_frames_per_ms(frame_bytes)
         row["line_frames_per_ms"] = line
         for where in ("offered", "core", "delivered"):
+            if where == "delivered" and f"{board}{port}" in plan.get("saturated", []):
+                continue
             found = row[where]
             if found is None:
                 errors.append(f"{board}{port}: no {where} rate")
                 continue
             found["ratio"] = found["frames_per_ms"] / line
+            # A frame reaches the far port after a delay that grows with its length and its wait for the trunk,
+            # up to some 50 us for midhaul, so with mixed lengths the far port is judged by its count of frames.
+            if where == "delivered" and frame_bytes == "mixed":
+                if found["frames"] != offered["frames"]:
+                    errors.append(f"{board}{port}: {found['frames']} of {offered['frames']} frames delivered")
+                continue
             if abs(found["ratio"] - 1.0) > RATE_TOLERANCE:
                 errors.append(f"{board}{port}: {where} {found['frames_per_ms']:.2f} frames/ms against "
                               f"{line:.2f} at line rate")
@@ -1287,9 +1305,12 @@ def long_figures(run_dir):
         cycles = int(frames[-1][2]) - int(frames[0][2])
         words = sum(int(fields[4]) for fields in frames[:-1])
         rate = rate_of([(float(fields[9]), int(fields[5])) for fields in frames])
+        # midhaul words count by the frame's first word, as the data frames do
+        words += sum(int(fields[4]) for fields in events["TMH"] if fields[1] == board and
+                     int(frames[0][2]) <= int(fields[2]) < int(frames[-1][2]))
         row = dict(rate, load=words / cycles, words=words, cycles=cycles)
         figures["trunk"][board] = row
-        if frame_bytes is not None:
+        if isinstance(frame_bytes, int):
             ports = len([key for key in sent if key[0] == board])
             expected = ports * line_frames_per_ms(frame_bytes) * ((frame_bytes + 31) // 32) / CORE_CYCLES_PER_MS
             row["expected_load"] = expected
@@ -1321,6 +1342,11 @@ def long_figures(run_dir):
                 errors.append(f"{board}: shortest hold {min(holds)} cycles, {ref_model.HOLD} expected")
     else:
         errors.append("the scoreboard wrote no result")
+
+    # midhaul delay, stamp to last word, and the drop counters of every uplink port
+    values = {(fields[1], fields[2]): int(fields[5], 16) for fields in events["REGR"] if fields[4] == "00"}
+    for board in plan.get("midhaul", ""):
+        errors += midhaul_figures(board, manifest, events, values, figures)
 
     # trace: ring position and DROPPED sampled during the traffic
     if plan.get("trace"):
@@ -1413,3 +1439,59 @@ def long_figures(run_dir):
             if row["ms"] > RECOVERY_LIMIT_MS:
                 errors.append(f"{key}: {row['ms']:.3f} ms against the {RECOVERY_LIMIT_MS} ms limit")
     return figures, errors
+
+
+def midhaul_figures(board, manifest, events, values, figures):
+    """Midhaul delays of one uplink board from the probe's client and trunk lines, the uplink's midhaul counters,
+    and the drops of each of its ports by reason. Returns the errors."""
+    errors = []
+    settings = manifest["settings"]
+    classes = {port: stimulus.port_class(settings, board, port) for port in range(8)}
+    midhaul = [port for port in range(8) if classes[port] == "midhaul"]
+    fronthaul = [port for port in range(8) if classes[port] == "fronthaul"]
+    stamps = {fields[6]: int(fields[3]) for fields in events["CIN"] if fields[1] == board and
+              int(fields[2]) in midhaul and fields[7] == "1" and fields[8] == "0"}
+    delays = [int(fields[3]) - stamps[fields[7]] for fields in events["TMH"] if fields[1] == board and
+              fields[7] in stamps]
+    registers = settings.get("registers", {}).get(board, {})
+    bound_cycles = registers.get("midhaul_bound", ref_model.MIDHAUL_BOUND)
+    yield_cycles = registers.get("qm_midhaul_yield", ref_model.MIDHAUL_YIELD)
+    target = ref_model.midhaul_target(len(fronthaul), len(midhaul), yield_cycles)
+    worst = ref_model.midhaul_worst(len(fronthaul), len(midhaul), yield_cycles)
+    if not delays:
+        return [f"{board}: no midhaul frame reached the trunk"]
+    row = {"frames": len(delays), "sent": len(stamps), "min": min(delays), "max": max(delays),
+           "late": sum(1 for delay in delays if delay > bound_cycles),
+           "over_worst": sum(1 for delay in delays if delay > worst), "bound": bound_cycles,
+           "target": round(target, 1), "worst": round(worst, 1)}
+    if row["frames"] != row["sent"]:
+        errors.append(f"{board}: {row['sent']} midhaul frames at the core, {row['frames']} on the trunk")
+    if row["late"]:
+        errors.append(f"{board}: {row['late']} midhaul frames above MIDHAUL_BOUND {bound_cycles}, longest {row['max']}")
+    if row["over_worst"]:
+        errors.append(f"{board}: {row['over_worst']} midhaul frames above the worst case {worst:.1f}")
+    for name in ("mh_frames", "mh_cuts", "yields", "forced_idle"):
+        found = values.get((board, f"uplink.{name}"))
+        if found is None:
+            errors.append(f"{board}: {name.upper()} was not read")
+        else:
+            row[name] = found
+    late = [values.get((board, f"uplink.mh_late{port}")) for port in range(8)]
+    if None in late:
+        errors.append(f"{board}: MH_LATE was not read on every port")
+    else:
+        row["late_counted"] = sum(late)
+        if row["late_counted"]:
+            errors.append(f"{board}: MH_LATE counts {late}")
+    figures["midhaul"][board] = row
+
+    # A drop on a fronthaul or midhaul port is already an error of the run, so only the figures are kept here.
+    reasons = ("buffer_full", "disabled") + regmap.QM_DROP_REASONS
+    for port in range(8):
+        found = {name: values.get((board, f"client{port}.{name}" if name in ("buffer_full", "disabled") else
+                                   f"qm{port}.{name}")) for name in reasons}
+        if None in found.values():
+            errors.append(f"{board}{port}: a drop counter was not read")
+            continue
+        figures["drops"][f"{board}{port}"] = dict(found, **{"class": classes[port]})
+    return errors
