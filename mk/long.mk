@@ -2,7 +2,7 @@
 # Both builds of the testbench, every full-length case side by side, then the table of figures.
 # A case that fails still leaves its figures, and the summary then fails on them.
 LONG_BUILD    ?= $(abspath $(BUILD))/long
-LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train
+LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train long_midhaul
 LONG_PARALLEL ?= 5
 LONG_RUN       = FAP_TB_BUILD=$(LONG_BUILD) $(TB_PYTHON) scripts/run_long.py
 
@@ -32,13 +32,16 @@ tb-long-summary:
 	$(TB_PYTHON) scripts/long_summary.py $(LONG_BUILD)/runs
 
 # The summary must pass the committed figures of the full-length runs, and fail with each bad excerpt put in
-# place of its run's figures. The wall-clock limits must stop stand-in runs that stall, run too slowly, run too
-# long or write a line that is not a time, and let a steady one finish.
+# place of its run's figures, on its own failure line rather than by a crash. The wall-clock limits must stop
+# stand-in runs that stall, run too slowly, run too long or write a line that is not a time, and let a steady one
+# finish.
 tb-long-check:
 	FAP_TB_BUILD=$(abspath $(BUILD))/long-check $(TB_PYTHON) scripts/run_long.py check-limits tests/cases/long_limits.json
 	$(TB_PYTHON) scripts/long_summary.py --length-from-log tests/cases/long_good > /dev/null
 	@for bad in tests/cases/long_bad/*/; do \
-	  if $(TB_PYTHON) scripts/long_summary.py --length-from-log tests/cases/long_good $$bad >/dev/null 2>&1; then \
-	    echo "long summary passed bad case $$bad"; exit 1; fi; \
-	  echo "rejected $$bad"; \
+	  result=$$($(TB_PYTHON) scripts/long_summary.py --length-from-log tests/cases/long_good $$bad 2>&1 | tail -1); \
+	  case "$$result" in \
+	    "long runs: "*" failures") echo "rejected $$bad";; \
+	    *) echo "long summary did not reject bad case $$bad: $$result"; exit 1;; \
+	  esac; \
 	done

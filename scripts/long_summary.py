@@ -13,11 +13,18 @@ RUNS = {
                      "trunk_load": 0.9026},
     "long_train": {"marker": 1024, "delay": ["a", "b"], "training": ["a", "b"],
                    "recovery": ["pull_a", "pull_b", "phy_a6", "phy_b2"]},
+    "long_midhaul": {"length_ms": 10.0, "ports": [f"a{port}" for port in range(8)], "saturated": ["a6", "a7"],
+                     "delivered_by_count": True,
+                     "delay": ["a"], "midhaul": {"a": {"bound": 1890, "worst": 1707.6}},
+                     "drops": [f"a{port}" for port in range(8)], "no_drop": [f"a{port}" for port in range(6)]},
 }
 RATE_TOLERANCE = 0.001
 TRACE_TOLERANCE = 0.005
 HOLD = 52
 RECOVERY_LIMIT_MS = 10.0
+MIDHAUL_FIELDS = ("frames", "sent", "min", "max", "late", "over_worst", "bound", "target", "worst", "mh_frames",
+                  "mh_cuts", "yields", "forced_idle", "late_counted")
+DROP_REASONS = ("buffer_full", "disabled", "cap", "full", "unplaceable", "uncorrectable")
 TRACE_HISTORY_MS = (87.0, 89.0)
 
 
@@ -28,8 +35,8 @@ def fields_of(words):
 
 
 def parse(path):
-    log = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}, "errors": [],
-           "unparsed": []}
+    log = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}, "midhaul": {},
+           "drops": {}, "errors": [], "unparsed": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -46,7 +53,11 @@ def parse(path):
                 elif kind == "PORT":
                     values = {key: float(value) for key, value in fields_of(words[3:]).items()}
                     log["ports"].setdefault(words[1], {})[words[2]] = values
-                elif kind in ("TRUNK", "DELAY", "TRACE", "TRAINING", "RECOVERY"):
+                elif kind == "DROPS":
+                    fields = fields_of(words[2:])
+                    values = {key: float(value) for key, value in fields.items() if key != "class"}
+                    log["drops"][words[1]] = dict(values, **{"class": fields["class"]})
+                elif kind in ("TRUNK", "DELAY", "TRACE", "TRAINING", "RECOVERY", "MIDHAUL"):
                     values = {key: float(value) for key, value in fields_of(words[2:]).items()}
                     log[kind.lower()][words[1]] = values
                 elif kind == "ERROR":
@@ -83,9 +94,16 @@ def check(name, need, log, length_from_log=False):
     # rates at each port and on the trunk
     for port in need.get("ports", []):
         for where in ("offered", "core", "delivered"):
+            if where == "delivered" and port in need.get("saturated", []):
+                continue
             row = log["ports"].get(port, {}).get(where)
             if row is None or "line_frames_per_ms" not in row:
                 problems.append(f"{port}: no {where} rate")
+                continue
+            if where == "delivered" and need.get("delivered_by_count"):
+                offered = log["ports"][port].get("offered", {}).get("frames")
+                if row["frames"] != offered:
+                    problems.append(f"{port}: {row['frames']:.0f} of {offered} frames delivered")
                 continue
             ratio = row["frames_per_ms"] / row["line_frames_per_ms"]
             if abs(ratio - 1.0) > RATE_TOLERANCE:
@@ -115,6 +133,42 @@ def check(name, need, log, length_from_log=False):
             problems.append(f"{board}: fronthaul delay {row['max']:.0f} above the bound {row['bound']}")
         if row["hold_min"] != HOLD:
             problems.append(f"{board}: shortest hold {row['hold_min']:.0f} cycles, {HOLD} expected")
+
+    # midhaul delay against MIDHAUL_BOUND and the design worst case, and the counters behind it
+    for board, limits in need.get("midhaul", {}).items():
+        row = log["midhaul"].get(board)
+        if row is None:
+            problems.append(f"{board}: no midhaul figures")
+            continue
+        absent = [name for name in MIDHAUL_FIELDS if name not in row]
+        if absent:
+            problems.append(f"{board}: no midhaul {', '.join(absent)}")
+            continue
+        if row["frames"] <= 0:
+            problems.append(f"{board}: no midhaul frame on the trunk")
+        if row["frames"] != row["sent"] or row["mh_frames"] != row["frames"]:
+            problems.append(f"{board}: {row['sent']:.0f} midhaul frames at the core, {row['frames']:.0f} on the "
+                            f"trunk, MH_FRAMES {row['mh_frames']:.0f}")
+        if row["bound"] != limits["bound"]:
+            problems.append(f"{board}: MIDHAUL_BOUND {row['bound']:.0f}, {limits['bound']} expected")
+        if row["max"] > limits["bound"] or row["late"]:
+            problems.append(f"{board}: midhaul delay up to {row['max']:.0f} cycles, {row['late']:.0f} frames above "
+                            f"the bound {limits['bound']}")
+        if row["max"] > limits["worst"] or row["over_worst"]:
+            problems.append(f"{board}: midhaul delay up to {row['max']:.0f} cycles above the worst case "
+                            f"{limits['worst']}")
+        if row["late_counted"]:
+            problems.append(f"{board}: MH_LATE counts {row['late_counted']:.0f} frames")
+
+    # drops by reason; only the listed ports must have none
+    for port in need.get("drops", []):
+        row = log["drops"].get(port)
+        absent = [name for name in DROP_REASONS if row is None or name not in row]
+        if absent:
+            problems.append(f"{port}: no drop count {', '.join(absent)}")
+        elif port in need.get("no_drop", []) and any(row[name] for name in DROP_REASONS):
+            problems.append(f"{port}: {row['class']} port dropped " +
+                            ", ".join(f"{row[name]:.0f} {name}" for name in DROP_REASONS if row[name]))
 
     # trace
     for board in need.get("trace", []):
@@ -149,11 +203,12 @@ def span(values, digits):
     return f"{low:.{digits}f}" if round(low, digits) == round(high, digits) else f"{low:.{digits}f}..{high:.{digits}f}"
 
 
-def row_of(name, log):
-    ratios = [row["frames_per_ms"] / row["line_frames_per_ms"] for port in log["ports"].values()
-              for row in port.values() if "line_frames_per_ms" in row]
-    rates = [row["frames_per_ms"] for port in log["ports"].values() for row in port.values()
-             if "line_frames_per_ms" in row]
+def row_of(name, log, need):
+    # far ports judged by their count of frames show no rate here
+    shown = [row for port in log["ports"].values() for where, row in port.items()
+             if "line_frames_per_ms" in row and not (where == "delivered" and need.get("delivered_by_count"))]
+    ratios = [row["frames_per_ms"] / row["line_frames_per_ms"] for row in shown]
+    rates = [row["frames_per_ms"] for row in shown]
     trunk = " ".join(f"{board}:{row['frames_per_ms']:.0f}/{100 * row['load']:.2f}%"
                      for board, row in sorted(log["trunk"].items()))
     delay = " ".join(f"{board}:{row['min']:.0f}-{row['max']:.0f}/{row['bound']:.0f}"
@@ -163,9 +218,14 @@ def row_of(name, log):
                      for board, row in sorted(log["trace"].items()))
     times = " ".join(f"{key}:{row['ms']:.3f}" for key, row in
                      sorted(log["training"].items()) + sorted(log["recovery"].items()))
+    midhaul = " ".join(f"{board}:{row.get('min', 0):.0f}-{row.get('max', 0):.0f}/{row.get('bound', 0):.0f} "
+                       f"W{row.get('worst', 0):g}" for board, row in sorted(log["midhaul"].items()))
+    drops = " ".join(f"{port}:" + (",".join(f"{reason} {row[reason]:.0f}" for reason in DROP_REASONS
+                                             if row.get(reason)) or "0")
+                     for port, row in sorted(log["drops"].items()) if row["class"] == "backhaul")
     return [name, log.get("commit", "-"), str(log.get("marker", "-")), f"{log.get('sim_ms', 0):.2f}",
             f"{log.get('wall_s', 0) / 60:.0f}", span(rates, 2), span(ratios, 5), trunk or "-", delay or "-",
-            trace or "-", times or "-"]
+            midhaul or "-", drops or "-", trace or "-", times or "-"]
 
 
 def logs_in(folders):
@@ -188,18 +248,21 @@ def main():
     parser.add_argument("folders", nargs="+", help="folders with one <run>.long.log per run, later ones first")
     parser.add_argument("--length-from-log", action="store_true",
                         help="hold each run to the traffic length in its own log instead of the stated one")
+    parser.add_argument("--run", action="append", choices=sorted(RUNS),
+                        help="check only this run, for a shortened trial (all runs by default)")
     args = parser.parse_args()
     header = ["run", "commit", "marker", "sim ms", "wall min", "frames/ms per port", "of line rate",
-              "trunk frames/ms and load", "fronthaul delay min-max/bound", "trace", "training and recovery ms"]
+              "trunk frames/ms and load", "fronthaul delay min-max/bound", "midhaul delay min-max/bound",
+              "backhaul drops", "trace", "training and recovery ms"]
     rows = [header]
     failures = []
     paths = logs_in(args.folders)
-    for name in RUNS:
+    for name in args.run or RUNS:
         if name not in paths:
             failures.append(f"{name}: no log")
             continue
         log = parse(paths[name])
-        rows.append(row_of(name, log))
+        rows.append(row_of(name, log, RUNS[name]))
         failures += [f"{name}: {text}" for text in check(name, RUNS[name], log, args.length_from_log)]
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     for row in rows:
