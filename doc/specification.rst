@@ -2208,8 +2208,9 @@ simulated training times are not those of the image.
    * - trace_compare
      - The saturated run of accept three times, with trace capture on, with capture off, and with the
        HyperRAM domain of both boards held in reset from just before the traffic start, so that records are lost.
-       Every trunk word and its core cycle must be equal on both boards in all three runs
-       (``make tb-trace-compare``, outside CI).
+       Ports 4 and 5 of both boards carry midhaul of 64 to 1522 bytes at line rate in place of accept's backhaul,
+       and their traffic ends where accept's does. Every trunk word and its core cycle must be equal on both boards
+       in all three runs, and each board's dump must hold midhaul words (``make tb-trace-compare``, outside CI).
    * - slip
      - Three one-bit slips of single lanes on running links, on an idle trunk and under fronthaul of zero IQ
        samples. Each link must drop, retrain with its clock running and be up again within 10 ms, and no frame with a
@@ -2372,15 +2373,16 @@ logic, both trunk link sides and the core) with the frame word present at its pi
 where the sequencer has timed the release against a frame, as first_cycle does.
 
 For trace_compare the probe writes every trunk word with its core cycle, and ``scripts/trace_compare.py`` compares
-the three runs. It fails on any difference and on a dump that is missing, empty or has no end line, which
-``make tb-trace-compare-check`` shows on dumps written for the purpose in ``tests/cases/trunk_dump_bad/``.
+the three runs and counts the cycles that carry a kind 3 word. It fails on any difference and on a dump that is
+missing, empty, has no end line or holds no kind 3 word, which ``make tb-trace-compare-check`` shows on dumps
+written for the purpose in ``tests/cases/trunk_dump_bad/``.
 
 Full-length runs
 ----------------
 
-The stated rates are shown by four cases that run far longer than the others, outside CI. ``make tb-long`` builds
+The stated rates are shown by five cases that run far longer than the others, outside CI. ``make tb-long`` builds
 the testbench twice, once with the simulation marker period of 128 blocks and once with the image's 1,024, runs the
-four cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
+five cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
 Both builds leave out coverage and the trunk word dump. Every run must first pass all the checks of an ordinary case
 (every frame accounted for, every fronthaul egress cycle as the model predicts, the counters), and the summary then
 fails on a missing run, a missing figure or a figure outside its limit.
@@ -2410,11 +2412,20 @@ fails on a missing run, a missing figure or a figure outside its limit.
        stopped PHY clock on ports a6 and b2 and a cable pull in both directions.
      - Training time, relink time after the cable returns and the time from a PHY clock's return to the port's next
        frame at the core, each at most 10 ms.
+   * - long_midhaul
+     - 10 ms on board A of ports 0 to 3 as fronthaul and 4 and 5 as midhaul, with frames of 64 to 1522 bytes at
+       line rate, and ports 6 and 7 as saturated backhaul of the same lengths, to the mirror ports of board B,
+       whose ports 4 and 5 are midhaul destinations.
+     - Rate at every port at the PHY and at the core, and at the far port for fronthaul and midhaul. Every midhaul
+       delay at or below MIDHAUL_BOUND (1,890 cycles) and W_MH(4, 2), every midhaul frame on the trunk and counted
+       in MH_FRAMES, MH_LATE 0 on every port, and no drop on a fronthaul or midhaul port. Backhaul drops are
+       reported by reason.
 
 A port's rate is taken from the first to the last frame start of its traffic and must lie within 0.1% of the line
-rate, 125,000 / (n + 20) frames per ms for n-byte frames. The PHY clocks are at most 100 ppm off, a tenth of the
-tolerance. The trunk load is the share of core cycles that carry a data word, and must match the sum
-of the ports' line rates within the same 0.1%. The trace must drop no record, and its record count over the sampled
+rate, 125,000 / (n + 20) frames per ms for n-byte frames, where n is the mean length of the counted frames when the
+lengths are mixed. The PHY clocks are at most 100 ppm off, a tenth of the
+tolerance. The trunk load is the share of core cycles that carry a data or midhaul word, and where every port sends
+one length it must match the sum of the ports' line rates within the same 0.1%. The trace must drop no record, and its record count over the sampled
 span must equal the frames at the core within 0.5%, because a frame and its record can fall on either side of a
 sample. The history is the ring's 8 MiB over the measured record bytes per second and must lie between 87 and 89 ms.
 In every case the shortest hold of a fronthaul frame must be exactly 52 cycles and the longest delay must stay

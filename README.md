@@ -45,8 +45,8 @@ Other targets:
 | `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about 3.5 hours, runs/32); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
-| `make tb-trace-compare` | the saturated acceptance run with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal |
-| `make tb-long` | the full-length cases at line rate, the trunk at 90.4% and the image's marker period, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
+| `make tb-trace-compare` | the saturated acceptance run, with midhaul on ports 4 and 5 of both boards, with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal, and each dump must hold midhaul words |
+| `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period and the three classes together, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
 | `make tb-coverage` | every case on a build with Verilator line coverage, and the RTL line coverage with each uncovered block and its cause |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1 and its crossing table |
@@ -140,6 +140,7 @@ are yet repeated on this RTL.
 | Benches of units alone | met | `make unit-lvds` (64 marker periods of cut midhaul, no check failure or retrain; kind 3 stomps), `make unit-qm` (read-out on announced slots, reserve, ages, release 1.0 equivalence), `make unit-scheduler` (every pick, slot and idle spacing over 400,000 cycles), `make unit-trunk-mh` (21 directed cases and 1,000 mixed frames, every page returned), `make unit-hram` (all 200 read round trips calibrate); each has a planted copy that fails | `make test`, runs/33, runs/35 |
 | Units out of context, a third above their clock | met | uplink 65.94 (52), queue manager 58.59 (52), trunk receive 59.81 (52), LVDS receive 171.23 and transmit 145.62 (114), HyperRAM controller 169.20 (133) MHz | runs/33, runs/35, unit records of the merge commits |
 | Growth in LUT-equivalents against release 1.0 | above plan | uplink 7,820 (6,410), queue manager 9,508 (7,166), trunk receive 15,616 (14,967): about 4,400 more, so the device should be near 89% | runs/33, runs/35 |
+| Full-length run and trace comparison with midhaul | not met | long_midhaul (10 ms) not run whole; its 1.5 ms trial ran at 0.15 simulated ms per minute (about 75 minutes for 10 ms) with every midhaul delay at most 814 cycles, MH_LATE 0 and no drop, and failed on 281 scheduler decisions of e8e80c2 that the model does not know yet; trace_compare: every trunk word equal in its three runs, 5,110 and 7,091 cycles of midhaul words, each run failing on the same decisions | runs/37 |
 | CI with midhaul | met | 14.2 minutes from a clean clone of 0e61c21 with an empty HOME, with the benches of the queue manager, scheduler, trunk receive and LVDS bridges and their planted copies; 4 of 4 planted faults caught | 0e61c21 |
 
 ## Known issues
@@ -205,8 +206,12 @@ Function:
     neither page return bank is free, which needs two midhaul drops within a few cycles.
   - No top-level case has exercised the yield (YIELDS read 0 on board A in every midhaul case; only mh_smoke's
     board B and the scheduler's own bench yield), nor a forced idle word (only the scheduler's bench forces them).
-  - The midhaul cases are not yet in `make tb-all`, the coverage run, the trace comparison or the full-length runs,
-    and seven of them passed only after their stimulus, the testbench or the model was fixed (runs/36).
+  - The midhaul cases are not yet in `make tb-all` or the coverage run, and seven of them passed only after their
+    stimulus, the testbench or the model was fixed (runs/36).
+  - The reference model does not know the hold on `qh_held` or the deferral of a young midhaul head while slot
+    t + 2 is fronthaul (e8e80c2), so long_midhaul and the three trace_compare runs fail on the scheduler's decisions
+    (runs/37). The good figures of long_midhaul in `tests/cases/long_good/` are those of its trial with these errors
+    taken out.
 
 Verification:
 
