@@ -3,6 +3,10 @@ import argparse
 import os
 import sys
 
+import midhaul_bound
+
+MIDHAUL_WORST = round(midhaul_bound.worst(4, 2), 1)
+
 # Every run that a release needs, with the figures that its log must hold.
 RUNS = {
     "long_min64": {"length_ms": 20.0, "ports": [f"a{port}" for port in range(8)], "trunk": ["a"], "delay": ["a"],
@@ -15,7 +19,7 @@ RUNS = {
                    "recovery": ["pull_a", "pull_b", "phy_a6", "phy_b2"]},
     "long_midhaul": {"length_ms": 10.0, "ports": [f"a{port}" for port in range(8)], "saturated": ["a6", "a7"],
                      "delivered_by_count": True,
-                     "delay": ["a"], "midhaul": {"a": {"bound": 1890, "worst": 1707.6}},
+                     "delay": ["a"], "midhaul": {"a": {"bound": 1890, "worst": MIDHAUL_WORST}},
                      "drops": [f"a{port}" for port in range(8)], "no_drop": [f"a{port}" for port in range(6)]},
 }
 RATE_TOLERANCE = 0.001

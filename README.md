@@ -140,7 +140,7 @@ are yet repeated on this RTL.
 | Benches of units alone | met | `make unit-lvds` (64 marker periods of cut midhaul, no check failure or retrain; kind 3 stomps), `make unit-qm` (read-out on announced slots, reserve, ages, release 1.0 equivalence), `make unit-scheduler` (every pick, slot and idle spacing over 400,000 cycles), `make unit-trunk-mh` (21 directed cases and 1,000 mixed frames, every page returned), `make unit-hram` (all 200 read round trips calibrate); each has a planted copy that fails | `make test`, runs/33, runs/35 |
 | Units out of context, a third above their clock | met | uplink 65.94 (52), queue manager 58.59 (52), trunk receive 59.81 (52), LVDS receive 171.23 and transmit 145.62 (114), HyperRAM controller 169.20 (133) MHz | runs/33, runs/35, unit records of the merge commits |
 | Growth in LUT-equivalents against release 1.0 | above plan | uplink 7,820 (6,410), queue manager 9,508 (7,166), trunk receive 15,616 (14,967): about 4,400 more, so the device should be near 89% | runs/33, runs/35 |
-| Full-length run and trace comparison with midhaul | not met | long_midhaul (10 ms) not run whole; its 1.5 ms trial ran at 0.15 simulated ms per minute (about 75 minutes for 10 ms) with every midhaul delay at most 814 cycles, MH_LATE 0 and no drop, and failed on 281 scheduler decisions of e8e80c2 that the model does not know yet; trace_compare: every trunk word equal in its three runs, 5,110 and 7,091 cycles of midhaul words, each run failing on the same decisions | runs/37 |
+| Full-length run and trace comparison with midhaul | not met | long_midhaul (10 ms) not run whole; its 1.5 ms trial ran at 0.15 simulated ms per minute (about 75 minutes for 10 ms) with every midhaul delay at most 814 cycles, MH_LATE 0 and no drop, and failed on 281 scheduler decisions of e8e80c2 that the model does not know yet; trace_compare: every trunk word equal in its three runs, 5,110 and 7,091 cycles of midhaul words, each run failing on the same decisions | runs/38 |
 | CI with midhaul | met | 14.2 minutes from a clean clone of 0e61c21 with an empty HOME, with the benches of the queue manager, scheduler, trunk receive and LVDS bridges and their planted copies; 4 of 4 planted faults caught | 0e61c21 |
 
 ## Known issues
@@ -210,7 +210,7 @@ Function:
     stimulus, the testbench or the model was fixed (runs/36).
   - The reference model does not know the hold on `qh_held` or the deferral of a young midhaul head while slot
     t + 2 is fronthaul (e8e80c2), so long_midhaul and the three trace_compare runs fail on the scheduler's decisions
-    (runs/37). The good figures of long_midhaul in `tests/cases/long_good/` are those of its trial with these errors
+    (runs/38). The good figures of long_midhaul in `tests/cases/long_good/` are those of its trial with these errors
     taken out.
 
 Verification:

@@ -1,4 +1,4 @@
-# Run 37: midhaul in the full-length runs and the trace comparison
+# Run 38: midhaul in the full-length runs and the trace comparison
 
 Tree: the RTL and testbench of e8e80c2, with the scripts and cases of 44a7e99 to 9b55cd5. Both simulations below used
 the profile-guided 128-block build of `run_long.py build --marker 128 --jobs 2` from e8e80c2. Its Verilator build
