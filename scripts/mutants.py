@@ -32,6 +32,20 @@ CONSTRAINT_OPERATORS = ["lpf_site", "lpf_io_type"]
 CHECKS = {
     "design": "lint tb-short",
     "constraints": "pins-check",
+    "queue": "unit-qm",
+    "trunk-midhaul": "unit-trunk-mh",
+    "lvds": "unit-lvds-good",
+}
+
+# A unit kind draws only from the files that its bench compiles. The CI cases of the two-board testbench set no
+# port to midhaul, so faults in midhaul logic are drawn for the benches that run it.
+UNIT_FILES = {
+    "queue": ["rtl/uplink/fap_queue_manager.sv"],
+    "trunk-midhaul": ["rtl/trunk/fap_trunk_rx.sv", "rtl/trunk/fap_trunk_rx_fcs.sv", "rtl/trunk/fap_trunk_rx_lookup.sv",
+                      "rtl/trunk/fap_trunk_rx_midhaul.sv", "rtl/trunk/fap_trunk_rx_read.sv",
+                      "rtl/trunk/fap_trunk_rx_write.sv"],
+    "lvds": ["rtl/trunk/fap_lvds_tx.sv", "rtl/trunk/fap_lvds_rx.sv", "rtl/trunk/fap_lvds_rx_lane.sv",
+             "rtl/trunk/fap_lvds_rx_train.sv", "rtl/trunk/fap_lvds_period.sv"],
 }
 
 
@@ -66,21 +80,36 @@ def write_table(rows):
         writer.writerows(rows)
 
 
+def changed_lines(path, since):
+    """Line numbers of path that are new or changed since a commit."""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], capture_output=True, text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(start, start + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
-    if args.kind == "design":
+    if args.kind == "constraints":
+        files = ["constraints/fap_top.lpf"]
+        operators = CONSTRAINT_OPERATORS
+    else:
         files = sorted(line for line in subprocess.run(
             ["git", "ls-files"] + args.scope, capture_output=True, text=True, check=True).stdout.split()
             if line.endswith(".sv") and "/pkg/" not in line)
+        if args.kind in UNIT_FILES:
+            files = [path for path in files if path in UNIT_FILES[args.kind]]
         operators = DESIGN_OPERATORS
-    else:
-        files = ["constraints/fap_top.lpf"]
-        operators = CONSTRAINT_OPERATORS
     candidates = []
     for path in files:
+        wanted = changed_lines(path, args.since) if args.since else None
         with open(path) as handle:
             for number, text in enumerate(handle, start=1):
+                if wanted is not None and number not in wanted:
+                    continue
                 usable = [op for op in operators if applicable(op, text.rstrip("\n"))]
                 if usable:
                     candidates.append((path, number, text.rstrip("\n"), usable))
@@ -150,7 +179,9 @@ def run(args):
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     active = []
     for row in selected:
-        if row["status"].startswith("equivalent") or row["status"].startswith("removed"):
+        # A listed survivor is run only when named, and must then still be reported as missed.
+        if row["status"].startswith("equivalent") or row["status"].startswith("removed") or \
+                (row["status"].startswith("survived") and not args.ids):
             print(f"mutant {row['id']}: {row['status']}, not run")
         else:
             active.append(row)
@@ -178,6 +209,7 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--kind", choices=sorted(CHECKS), required=True)
     draw_parser.add_argument("--scope", nargs="*", default=["rtl"], help="folders or files to draw design lines from")
+    draw_parser.add_argument("--since", help="draw only lines new or changed since this commit")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build")
     run_parser.add_argument("--python", default=sys.executable)
