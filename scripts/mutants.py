@@ -103,21 +103,28 @@ def draw(args):
         if args.kind in UNIT_FILES:
             files = [path for path in files if path in UNIT_FILES[args.kind]]
         operators = DESIGN_OPERATORS
+    # Lines already in the table are not drawn again, nor the simulation checks under `ifndef SYNTHESIS.
+    taken = {(row["file"], row["line"]) for row in rows}
     candidates = []
     for path in files:
         wanted = changed_lines(path, args.since) if args.since else None
+        checks = 0
         with open(path) as handle:
             for number, text in enumerate(handle, start=1):
-                if wanted is not None and number not in wanted:
+                directive = text.strip()
+                if directive.startswith("`ifndef SYNTHESIS") or (checks and directive.startswith(("`ifdef", "`ifndef"))):
+                    checks += 1
+                elif checks and directive.startswith("`endif"):
+                    checks -= 1
+                if checks or (path, str(number)) in taken or (wanted is not None and number not in wanted):
                     continue
                 usable = [op for op in operators if applicable(op, text.rstrip("\n"))]
                 if usable:
                     candidates.append((path, number, text.rstrip("\n"), usable))
-    if not candidates:
+    if len(candidates) < args.count:
         sys.exit("mutants: nothing to draw from")
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
-    for _ in range(args.count):
-        path, number, text, usable = rng.choice(candidates)
+    for path, number, text, usable in rng.sample(candidates, args.count):
         operator = rng.choice(usable)
         rows.append({
             "id": str(next_id), "file": path, "line": str(number), "operator": operator,
