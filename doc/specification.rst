@@ -131,7 +131,8 @@ output ``clock_on`` is the clock enable of every gated flop and memory port.
      - core
      - 1
      - the free list is being built, a word arrives from the uplink or is being stored, a queue, head or ring holds a
-       frame, a commit is being read out, a head is prefetched, freed cells are spliced, or a drop is being reported
+       frame, a commit is being read out (a midhaul frame until its last word has had its slot), a head or next
+       midhaul frame is prefetched, freed cells are spliced, or a drop is being reported
    * - trace capture, core side
      - core
      - 1
@@ -162,6 +163,13 @@ These rules keep every frame that the specification keeps:
 * ``qm_accept`` is computed on the parent clock, so a cap written while the queue manager is stopped reaches the
   uplink at once.
 * The head age scan stops with the queue manager. It matters only while a head is queued, and then the clock runs.
+
+In the queue manager each queue's class and idle flags (``queue_midhaul``, ``queue_idle``) and the backhaul floor
+behind ``qm_accept`` are also clocked by the parent clock. A stopped queue therefore takes its port's new class and
+reports itself idle to the class rule without waking the unit. The midhaul state is gated with the rest: the second
+head buffer bank, the bank and next-frame flags, the read-out registers of the open midhaul frame and the yield flag.
+The yield flag holds its last value while the gate is closed, which is harmless because ``qh_young`` is masked by
+the head valid and the flag is written again in the cycle the gate opens.
 
 The uplink, the trunk receive unit apart from its client transmitters, the speed bridges and the host bridge are not
 gated. The uplink drives ``trunk_tx_word`` in every cycle, and the trunk receive unit checks and looks up every trunk
@@ -2115,7 +2123,11 @@ RETRAINS at most 1 on both boards. A midhaul port may drop no frame unless the c
 Every case runs with a watch bound into each gated unit (``tb/fap_tb_gate_binds.sv``). In each cycle in which the
 unit's gate is closed, the watch fails the run if any of the unit's gated flops changes or any of its memory ports is
 enabled. It also logs the first close and the first reopen of each gate after the traffic start, which a case can
-require.
+require. ``make gate-watch-check`` fails when a flop clocked by a unit's gated clock is not named in a watch bound
+into the unit, and it rejects the watches of release 1.0, which miss the queue manager's midhaul state.
+``make gates-planted`` clocks the queue manager's yield flag without the gate enable in a copy of the tree
+and passes only if the queue manager's watch then fails mh_bound_65x4. The flag falls with the age of the last
+midhaul head after the gate has closed, so the fault shows within the case.
 
 The USB host model runs the FIFO on its own clock and gives the device that clock 3.0 ns later, which stands for
 the board, the pad and the primary network. It launches RXF#, TXE# and read data 7.15 ns after its rising edge by

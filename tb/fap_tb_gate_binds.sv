@@ -43,7 +43,10 @@ module fap_tb_gate_binds;
                  discard_free_valid, discard_free, discard_free_queue, init_done, init_count, free_head,
                  free_tail, free_cells, reserved, after_valid, after_first, drop_valid, drop_port, drop_reason,
                  late_valid, late_queue, alloc_read, chase_read, ring_read, alloc_mask, chase_mask,
-                 rebuild_state, fence_settled, walk_queue, walk_left, walk_gap}))
+                 rebuild_state, fence_settled, walk_queue, walk_left, walk_gap, commit_midhaul, commit_first,
+                 head_bank, next_ready, next_error, midhaul_cells, pf_next, pf_link_next, out_bank, young, mh_open,
+                 mh_queue, mh_words, mh_assigned, mh_cell, mh_second, mh_link, mh_link_pending, mh_error,
+                 mh_buffer_next, mh_buffer_word, mh_buffer_last, mh_bank}))
   ) u_gate_check (
     .clk, .rst_n, .clock_on,
     .scalars({wr_valid, wr_queue, wr_word, wr_words, wr_stamp, wr_cap_ok, wr_room_ok, in_active, in_store, in_queue,
@@ -54,12 +57,15 @@ module fap_tb_gate_binds;
          out_error, head_valid, head_ready, head_error, next_valid, next_pending, order_next, stale, age_scan,
          commit_free_valid, commit_free, commit_free_queue, discard_free_valid, discard_free,
          discard_free_queue, init_done, init_count, free_head, free_tail, free_cells, reserved, after_valid,
-         after_first, drop_valid, drop_port, drop_reason, late_valid, late_queue, alloc_read, chase_read, ring_read, alloc_mask, chase_mask,
-                 rebuild_state, fence_settled, walk_queue, walk_left, walk_gap}),
+         after_first, drop_valid, drop_port, drop_reason, late_valid, late_queue, alloc_read, chase_read, ring_read,
+         alloc_mask, chase_mask, rebuild_state, fence_settled, walk_queue, walk_left, walk_gap, commit_midhaul,
+         commit_first, head_bank, next_ready, next_error, midhaul_cells, pf_next, pf_link_next, out_bank, young,
+         mh_open, mh_queue, mh_words, mh_assigned, mh_cell, mh_second, mh_link, mh_link_pending, mh_error,
+         mh_buffer_next, mh_buffer_word, mh_buffer_last, mh_bank}),
     .requests({data_wr_en, data_rd_en, link_wr_en, alloc_rd_en, chase_rd_en, ring_wr_en, ring_rd_en}),
     .head_first, .head_last, .head_words, .head_order, .head_stamp, .head_second, .head_since,
-    .next_first, .next_last, .next_words, .next_order, .next_stamp, .ring_wr_ptr, .ring_rd_ptr, .occupancy,
-    .head_buffer
+    .next_first, .next_last, .next_words, .next_order, .next_stamp, .next_second, .ring_wr_ptr, .ring_rd_ptr,
+    .occupancy, .head_buffer, .spare_buffer
   );
 
   // TRACE CAPTURE, core side
