@@ -1,0 +1,64 @@
+`timescale 1ns/1ps
+// Gate watches bound into every gated unit of both boards.
+module fap_tb_gate_binds;
+
+  // CLIENT PORT RECEIVE
+  // The descriptor queue's flops are named through the instance, so their widths are written out.
+  bind fap_client_rx fap_tb_gate_check #(
+    .WIDTH($bits({state, frame_class_q, count_q, crc_q, stamp_q, error_q, full_q, vlan_q, ecpri_q, roe_q, pack_data,
+           pack_addr, pack_valid, pack_full, pack_sof, final_pending, final_last, alloc_ptr, commit_ptr,
+           tail_ptr, cmpl_valid, cmpl_desc, fate_q, head_valid, head_desc}) + 94),
+    .REQUESTS(3), .UNIT("client"), .INDEX(PORT)
+  ) u_gate_check (
+    .clk, .rst_n, .clock_on,
+    .state({state, frame_class_q, count_q, crc_q, stamp_q, error_q, full_q, vlan_q, ecpri_q, roe_q, pack_data,
+        pack_addr, pack_valid, pack_full, pack_sof, final_pending, final_last, alloc_ptr, commit_ptr, tail_ptr,
+        cmpl_valid, cmpl_desc, fate_q, head_valid, head_desc, u_queue.wr_index, u_queue.upper_pending,
+        u_queue.upper_half, u_queue.rd_index, u_queue.fetch_state, u_queue.stage_valid, u_queue.lower_half}),
+    .requests({mem_wr_en, u_queue.mem_wr_en, u_queue.mem_rd_en})
+  );
+
+  // CLIENT TRANSMIT
+  bind fap_client_tx fap_tb_gate_check #(
+    .WIDTH($bits({phase, gap_left, gap_term, frame_words, a_valid, a_lanes, h_valid, h_lane, h_lanes, h_final,
+                  a_data, a_eof, a_last, a_error, h_data, h_eof, h_last, h_error, o_valid, s_valid, o_lane,
+                  s_lane, word_room})),
+    .REQUESTS(1), .UNIT("transmit")
+  ) u_gate_check (
+    .clk, .rst_n, .clock_on,
+    .state({phase, gap_left, gap_term, frame_words, a_valid, a_lanes, h_valid, h_lane, h_lanes, h_final, a_data,
+            a_eof, a_last, a_error, h_data, h_eof, h_last, h_error, o_valid, s_valid, o_lane, s_lane, word_room}),
+    .requests(1'b0)
+  );
+
+  // TRACE CAPTURE, core side
+  bind fap_trace fap_tb_gate_check #(
+    .WIDTH($bits({event_lost_seen, slot_full, slot_time[0], slot_time[1], slot_time[2], slot_time[3], slot_time[4],
+           slot_time[5], slot_time[6], slot_time[7], slot_time[8], slot_time[9], slot_body[0], slot_body[1],
+           slot_body[2], slot_body[3], slot_body[4], slot_body[5], slot_body[6], slot_body[7], slot_body[8],
+           slot_body[9], upper_valid, last_upper, lost_since_marker,
+           loss_pending, client_after})),
+    .REQUESTS(1), .UNIT("capture")
+  ) u_capture_check (
+    .clk, .rst_n, .clock_on(capture_on),
+    .state({event_lost_seen, slot_full, slot_time[0], slot_time[1], slot_time[2], slot_time[3], slot_time[4],
+        slot_time[5], slot_time[6], slot_time[7], slot_time[8], slot_time[9], slot_body[0], slot_body[1],
+        slot_body[2], slot_body[3], slot_body[4], slot_body[5], slot_body[6], slot_body[7], slot_body[8],
+        slot_body[9], upper_valid, last_upper, lost_since_marker,
+           loss_pending, client_after}),
+    .requests(1'b0)
+  );
+
+  // TRACE CAPTURE, HyperRAM side
+  bind fap_trace fap_tb_gate_check #(
+    .WIDTH($bits({entry_valid, entry, fifo_write_pointer, fifo_read_pointer, available, head_valid, fifo_read_pending,
+           write_record, write_pointer, wrapped, flush_count, flush_due, write_left})),
+    .REQUESTS(2), .UNIT("record")
+  ) u_record_check (
+    .clk(hram_clk), .rst_n(hram_local_rst_n), .clock_on(record_on),
+    .state({entry_valid, entry, fifo_write_pointer, fifo_read_pointer, available, head_valid, fifo_read_pending,
+        write_record, write_pointer, wrapped, flush_count, flush_due, write_left}),
+    .requests({fifo_write, fifo_read})
+  );
+
+endmodule
