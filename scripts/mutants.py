@@ -167,8 +167,10 @@ def check(row, tracked, args):
     if root is None:
         return False, notes
     log = os.path.join(root, "check.log")
-    # The copy's make must not join the job server of a make that called this script.
+    # The copy's make must not join the job server of a make that called this script. The copy is no repository,
+    # so git is pointed at the tree's own, or a check that reads an older commit (unit-qm) fails for that alone.
     environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment["GIT_DIR"] = args.git_dir
     with open(log, "w") as handle:
         result = subprocess.run(["make", "-C", root] + row["check"].split() + [f"PYTHON={args.python}"],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment)
@@ -184,6 +186,8 @@ def run(args):
         sys.exit("mutants: the table is empty")
     selected = [row for row in rows if not args.ids or row["id"] in args.ids]
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    args.git_dir = subprocess.run(["git", "rev-parse", "--absolute-git-dir"], capture_output=True, text=True,
+                                  check=True).stdout.strip()
     active = []
     for row in selected:
         # A listed survivor is run only when named, and must then still be reported as missed.
