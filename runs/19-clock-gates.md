@@ -128,3 +128,49 @@ through the ECC correction into a transmitter's word register before and after, 
 Not run here: the whole-device synthesis, place and route (`make full`), the cases accept, r4 and slip, and the
 four-state run. The silicon timing of the gate enables (latch setup before the rising clock edge) is not analysed,
 because the prototype has no gated clock.
+
+## Midhaul state
+
+The midhaul change added 25 flops on the queue manager's gated clock that no watch named: the second head buffer
+bank (`spare_buffer`), `head_bank`, `next_ready`, `next_error`, `next_second`, the thirteen `mh_*` read-out
+registers, `young`, `commit_first`, `commit_midhaul`, `pf_next`, `pf_link_next`, `out_bank` and `midhaul_cells`.
+They are now in the queue manager's watch, so a change of any of them, or a memory enable, with the gate closed
+fails the case. `queue_midhaul`, `queue_idle` and `backhaul_floor` are clocked by `clk` on purpose, so that a
+stopped queue takes its port's class and reports itself idle, and they stay out of the watch.
+
+`make gate-watch-check` now lists the flops on the gated clocks of the four gated units and fails on any that no
+bind names. On the watches of e8e80c2 it reported exactly the 25 above:
+
+```
+fap_queue_manager: 25 of 123 gated flops not watched: commit_first, commit_midhaul, head_bank, mh_assigned, ...
+fap_client_rx: 23 gated flops in 5 blocks, all watched
+```
+
+The runs below used the RTL of e8e80c2 with the new watch, built with `--jobs 2` and then `--jobs 1` on a machine
+loaded to about 17.
+
+| Run | Result | Queue manager gate, board A |
+|---|---|---|
+| gates | pass, 0 errors (381 s after a 14-minute build) | closed 19,549 of 22,430 cycles, reopened at 130.83 µs |
+| mh_bound_65x4 | fail, 22 errors, none from a gate watch | closed 11,091 of 27,041 cycles |
+| `make gates-planted` (mh_bound_65x4 with `young` clocked without `clock_on`) | rejected: 25 errors, 3 from the queue manager's watch | closed 11,091 of 27,041 cycles |
+
+The gates case sets no port to midhaul, so the midhaul flops do not move in it. mh_bound_65x4 runs four midhaul
+ports and was run for that reason. Its 22 errors are the reference model's, in cycles 4,274 to 4,308 of board A
+(`commit of no port, the heads of cycle 4273 (valid 20, gap 0) give port 5`). e8e80c2 defers a young midhaul head
+while slot t+2 is fronthaul, and the scheduler model does not have that rule yet, so the case fails on e8e80c2
+with or without the watch.
+
+In the planted copy the yield flag falls while the gate is closed, once per queue, 25.6 ns apart:
+
+```
+ERROR 520843.916 gate a queue: state changed while the clock gate was closed
+ERROR 520869.513 gate a queue: state changed while the clock gate was closed
+ERROR 520895.110 gate a queue: state changed while the clock gate was closed
+```
+
+Such a fault shows only where a flop's input moves while the unit is stopped. `young` follows the age of the last
+midhaul head, which is below MIDHAUL_YIELD when mh_bound_65x4's last 65-byte frames leave. A missing enable on a flop
+whose input is quiet while the gate is closed, for example the `mh_*` registers, is not seen by the watch.
+
+Not run with the new watch: the other midhaul cases and the rest of `make tb-all`.
