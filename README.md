@@ -16,7 +16,8 @@ It runs, side by side (`make -j8` with output sync):
 
 - the Verilator and read_slang lint of the whole top in its prototype form and in its silicon form (`FAP_SILICON`,
   with clock gate cells and SRAM macro ports);
-- the pin check against the Trellis database, the document check, the I/O timing check of the Trellis cell figures,
+- the pin check against the Trellis database, the document check, the gate watch check (every flop on a gated clock
+  named in a watch, and the release 1.0 watches rejected), the I/O timing check of the Trellis cell figures,
   the flow checks (the place-and-route summary on a good log and on each bad log, and a design routed alone whose
   hold violation the flow must report), the crossing report, the coverage report, the full-length summary and the
   trunk dump comparison, each on its good input and on bad inputs that it must reject;
@@ -54,6 +55,7 @@ Other targets:
 | `make crossing-table` | writes `doc/crossing_table.rst` from the crossings of a seed |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 | `make io-timing` | the I/O cell figures of the Trellis database, a probe route and every margin of the I/O timing budgets; it fails while a window of the design as built is open |
+| `make gates-planted` | mh_bound_65x4 on a copy of the tree whose queue manager clocks its yield flag without the gate enable; passes only if the queue manager's gate watch fails the case (about 40 minutes with the testbench build at one job, runs/19) |
 | `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
 | `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
 | `make hold-case-launch hold-case-capture` | the two hold cases routed alone; the capture case is a listed miss of nextpnr (see known issues) |
@@ -140,6 +142,8 @@ are yet repeated on this RTL.
 | Benches of units alone | met | `make unit-lvds` (64 marker periods of cut midhaul, no check failure or retrain; kind 3 stomps), `make unit-qm` (read-out on announced slots, reserve, ages, release 1.0 equivalence), `make unit-scheduler` (every pick, slot and idle spacing over 400,000 cycles), `make unit-trunk-mh` (21 directed cases and 1,000 mixed frames, every page returned), `make unit-hram` (all 200 read round trips calibrate); each has a planted copy that fails | `make test`, runs/33, runs/35 |
 | Units out of context, a third above their clock | met | uplink 65.94 (52), queue manager 58.59 (52), trunk receive 59.81 (52), LVDS receive 171.23 and transmit 145.62 (114), HyperRAM controller 169.20 (133) MHz | runs/33, runs/35, unit records of the merge commits |
 | Growth in LUT-equivalents against release 1.0 | above plan | uplink 7,820 (6,410), queue manager 9,508 (7,166), trunk receive 15,616 (14,967): about 4,400 more, so the device should be near 89% | runs/33, runs/35 |
+| Clock gates with midhaul | met in the cases run | the queue manager's watch names its 25 midhaul flops (`make gate-watch-check`); gates passes, mh_bound_65x4 shows no gate error, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19 |
+| Planted faults in the midhaul RTL (`make mutants`) | 6 caught, 2 survivors listed | rows 5 to 14 drawn from the lines changed since release 1.0: 6, 7, 8, 10, 12 and 14 caught by the queue manager, trunk receive and LVDS benches, lint and tb-short; 11 and 13 equivalent; 5 and 9 survive their benches (known issues) | runs/37 |
 | CI with midhaul | met | 14.2 minutes from a clean clone of 0e61c21 with an empty HOME, with the benches of the queue manager, scheduler, trunk receive and LVDS bridges and their planted copies; 4 of 4 planted faults caught | 0e61c21 |
 
 ## Known issues
@@ -205,6 +209,12 @@ Function:
     neither page return bank is free, which needs two midhaul drops within a few cycles.
   - No top-level case has exercised the yield (YIELDS read 0 on board A in every midhaul case; only mh_smoke's
     board B and the scheduler's own bench yield), nor a forced idle word (only the scheduler's bench forces them).
+  - The scheduler reference model of the testbench does not yet defer a young midhaul head while slot t+2 is
+    fronthaul (e8e80c2), so mh_bound_65x4 fails on e8e80c2 with 22 model errors; the other midhaul cases were not
+    run on it (runs/19).
+  - Planted faults 5 and 9 survive the benches that they name: the queue manager bench injects no data word error
+    into a midhaul read, and no bench or case makes two midhaul drops within a few cycles at the trunk receive unit
+    (runs/37).
   - The midhaul cases are not yet in `make tb-all`, the coverage run, the trace comparison or the full-length runs,
     and seven of them passed only after their stimulus, the testbench or the model was fixed (runs/36).
 
