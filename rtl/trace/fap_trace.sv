@@ -621,7 +621,7 @@ module fap_trace #(
       burst_valid <= issue;
       if (issue) begin
         burst_write   <= write_due;
-        burst_record  <= write_due ? write_first : read_first;
+        burst_record  <= 20'(write_due ? write_first : read_first);
         burst_records <= write_due ? write_length : read_length;
       end
     end
@@ -724,7 +724,7 @@ module fap_trace #(
                             - (BUFFER_LOG2+2)'(buffer_popped);
 
       if (command_take) begin
-        read_next      <= command_entry[35:16];
+        read_next      <= RING_LOG2'(command_entry[35:16]);
         read_remaining <= command_entry[15:0];
       end else if (issue_read) begin
         read_next      <= read_next + RING_LOG2'(read_length);
@@ -833,7 +833,7 @@ module fap_trace #(
     end else begin
       if (snapshot_request_hram != snapshot_ack) begin
         snapshot     <= {ck_shifted, calibration_failed, calibrating, window_last, window_first, delay_tap, wrapped,
-                         write_pointer};
+                         20'(write_pointer)};
         snapshot_ack <= snapshot_request_hram;
       end
       if (fault_seen) fault_toggle <= !fault_toggle;
