@@ -99,7 +99,7 @@ def run(args):
     failed = 0
     for name in args.cases:
         started = time.time()
-        ok, details = run_tb.test_case(name, args.binary, options)
+        ok, details = run_tb.test_case(name, {None: args.binary}, options)
         level = pin_level(os.path.join(run_tb.BUILD, "runs", name))
         if level != "pins":
             ok = False

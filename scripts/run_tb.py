@@ -57,23 +57,41 @@ def core_has_midhaul():
         return "qm_mh_slot" in handle.read()
 
 
-def build_log(stand_in):
-    return os.path.join(BUILD, "build_stand_in.log" if stand_in else "build.log")
+def build_name(stand_in, ring_log2=None):
+    # A case that asks for a trace ring of its own size gets a build folder of its own.
+    if stand_in:
+        return "stand_in"
+    return f"ring{ring_log2}" if ring_log2 is not None else ""
 
 
-def build_top(stand_in, jobs):
+def build_log(stand_in, ring_log2=None):
+    name = build_name(stand_in, ring_log2)
+    return os.path.join(BUILD, f"build_{name}.log" if name else "build.log")
+
+
+def case_ring(name):
+    if name in ("models", "ref_model"):
+        return None
+    with open(os.path.join(CASES, f"{name}.json")) as handle:
+        return json.load(handle).get("trace_ring_log2")
+
+
+def build_top(stand_in, jobs, ring_log2=None):
     """Verilate the two-board testbench against the RTL, or against a stand-in top for testbench work."""
-    target = os.path.join(BUILD, "stand_in_obj" if stand_in else "obj")
+    name = build_name(stand_in, ring_log2)
+    target = os.path.join(BUILD, f"{name}_obj" if name else "obj")
     command = VERILATOR + ["-j", str(jobs), "--Mdir", target, "-o", "fap_tb", "--top-module", "fap_tb_top"]
     if not stand_in and core_has_midhaul():
         command.append("+define+FAP_TB_MIDHAUL")
+    if ring_log2 is not None:
+        command.append(f"-GTRACE_RING_LOG2={int(ring_log2)}")
     command += packages() + [os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]
     directories = [stand_in] if stand_in else rtl_directories()
     for directory in directories + [os.path.join(ROOT, "tb"), os.path.join(ROOT, "tb", "models")]:
         command += ["-y", directory]
     command.append(os.path.join(ROOT, "tb", "fap_tb_top.sv"))
     os.makedirs(BUILD, exist_ok=True)
-    with open(build_log(stand_in), "w") as log:
+    with open(build_log(stand_in, ring_log2), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
     binary = os.path.join(target, "fap_tb")
     if result.returncode != 0:
@@ -152,12 +170,14 @@ def simulate(binary, case, run_dir, variant, args):
     return errors, elapsed
 
 
-def test_case(name, binary, args):
+def test_case(name, binaries, args):
     path = os.path.join(CASES, f"{name}.json")
     with open(path) as handle:
         case = json.load(handle)
+    ring_log2 = case.get("trace_ring_log2")
+    binary = binaries.get(ring_log2)
     if binary is None:
-        return False, ["the testbench did not build"] + build_errors(build_log(args.stand_in))
+        return False, ["the testbench did not build"] + build_errors(build_log(args.stand_in, ring_log2))
     if "pair" in case:
         details = []
         run_dirs = []
@@ -200,9 +220,11 @@ def main():
     names = list(args.tests) + (LISTS[args.list] if args.list else [])
     if not names:
         parser.error("name tests or a list")
-    binary = None
-    if any(name not in ("models", "ref_model") for name in names):
-        binary = build_top(args.stand_in, args.jobs)
+    binaries = {}
+    for ring_log2 in sorted({case_ring(name) for name in names if name not in ("models", "ref_model")},
+                            key=lambda value: -1 if value is None else value):
+        binaries[ring_log2] = build_top(args.stand_in, args.jobs, ring_log2)
+
     def run_one(name):
         started = time.time()
         if name == "models":
@@ -210,7 +232,7 @@ def main():
         elif name == "ref_model":
             ok, details = test_ref_model(args)
         else:
-            ok, details = test_case(name, binary, args)
+            ok, details = test_case(name, binaries, args)
         return name, ok, details, time.time() - started
 
     passed = failed = 0

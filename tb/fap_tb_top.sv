@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 // Two boards joined by the trunk cable, each with eight PHYs, a HyperRAM and a USB host, run from a command file.
-module fap_tb_top;
+module fap_tb_top #(
+  parameter int TRACE_RING_LOG2 = 20     // trace ring of both boards, smaller in builds that wrap it
+);
   import fap_tb_pkg::*;
+
+  localparam int TRACE_RING = 1 << TRACE_RING_LOG2;
 
   // MODEL SETTINGS
   // The sequencer fills these from the command file and the board blocks copy them into their models at start.
@@ -92,7 +96,12 @@ module fap_tb_top;
 
     fap_tb_oscillator u_osc (.clk(clk_osc));
 
-    fap_top u_top (
+    // A netlist top has no parameters left to set.
+    fap_top #(
+`ifndef FAP_TB_PINS
+      .TRACE_RING_LOG2(TRACE_RING_LOG2)
+`endif
+    ) u_top (
       .clk_osc(clk_osc), .rst_n_pin(rst_pin[b]),
       .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
       .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
@@ -144,7 +153,7 @@ module fap_tb_top;
       .ck(hram_ck), .ck_n(hram_ck_n), .cs_n(hram_cs_n), .reset_n(hram_rst_n), .rwds(hram_rwds), .dq(hram_dq)
     );
 
-    fap_tb_usb_host #(.BOARD(b)) u_usb (
+    fap_tb_usb_host #(.BOARD(b), .RING(TRACE_RING)) u_usb (
       .usb_clk(usb_clk), .usb_data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
       .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
     );
@@ -808,7 +817,7 @@ module fap_tb_top;
 
   task automatic run_command();
     string board_text, name, expect_text, path, access_kind, value_text, status_text, label;
-    int    b, p, count, lane, direction, first, chunk, value, expected_count, domain, level;
+    int    b, p, count, lane, direction, first, chunk, value, expected_count, domain, level, wrapped;
     real   number, base, skew, limit, start_delay, interval;
     logic [63:0] seed;
     logic [31:0] address, data, mask, wanted;
@@ -1090,6 +1099,27 @@ module fap_tb_top;
         usb_trace(b, first, value, status);
         if (status != 8'h00) fail($sformatf("trace read of %s at %0d: status %02h", board_text, first, status));
         first += value;
+      end
+      log_line($sformatf("TRACEEND %s %0d %0.3f", board_text, first, $realtime));
+    end else if (command == "trace_ring") begin
+      // Once the ring has wrapped it is read whole, oldest record first, so one read can cross its end.
+      void'($fscanf(command_fd, "%s %h %h %d", board_text, address, mask, chunk));
+      b = board_of(board_text);
+      usb_read(b, mask[15:0], status, data);
+      if (status != 8'h00) fail($sformatf("trace status of %s: status %02h", board_text, status));
+      wrapped = int'(data[0]);
+      usb_read(b, address[15:0], status, data);
+      if (status != 8'h00) fail($sformatf("trace index of %s: status %02h", board_text, status));
+      first = wrapped != 0 ? int'(data & 32'hFFFFF) : 0;
+      count = wrapped != 0 ? TRACE_RING : int'(data & 32'hFFFFF);
+      log_line($sformatf("TRACERING %s %0d %0d %0d %0d %0.3f", board_text, TRACE_RING, int'(data & 32'hFFFFF),
+                         wrapped, count, $realtime));
+      while (status == 8'h00 && count > 0) begin
+        value = count < chunk ? count : chunk;
+        usb_trace(b, first, value, status);
+        if (status != 8'h00) fail($sformatf("trace read of %s at %0d: status %02h", board_text, first, status));
+        first = (first + value) % TRACE_RING;
+        count -= value;
       end
       log_line($sformatf("TRACEEND %s %0d %0.3f", board_text, first, $realtime));
     end else if (command == "mark") begin

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 // Host behind a synchronous 245 USB FIFO at 60 MHz, with the register and trace requests of the host bridge.
 module fap_tb_usb_host #(
-  parameter int BOARD = 0
+  parameter int BOARD = 0,
+  parameter int RING  = 1048576          // trace ring entries, for the logged index
 ) (
   output logic       usb_clk,
   inout  wire  [7:0] usb_data,
@@ -235,7 +236,7 @@ module fap_tb_usb_host #(
       collect(8, ok);
       if (!ok) return;
       record = {answer[7], answer[6], answer[5], answer[4], answer[3], answer[2], answer[1], answer[0]};
-      log_line($sformatf("TRACE %s %0d %016h", board_name(BOARD), (first + i) % 1048576, record));
+      log_line($sformatf("TRACE %s %0d %016h", board_name(BOARD), (first + i) % RING, record));
     end
   endtask
 
