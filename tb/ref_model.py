@@ -728,6 +728,24 @@ def replay_backhaul(board, clients, backhaul_trunk, calendar, trunk, slack, opti
 
 
 # TRACE
+def trace_fields(frame, uplink):
+    # port, class, length, delay offset, gap and err that the frame record of a trunk frame must carry
+    client = frame.client
+    delay = frame.last - client.stamp
+    if client.fronthaul:
+        expected_class, expected_gap = 0, 0
+    elif frame.kind == KIND_MIDHAUL:
+        expected_class, expected_gap = 1, min(uplink.cuts.get(frame.hash, -1), 63)
+    else:
+        expected_class, expected_gap = 2, uplink.gaps.get(frame.hash, -1)
+    expected_offset = delay & 0x1FFF if client.fronthaul else min(delay, 0x7FFFF)
+    return (client.port, expected_class, client.length, expected_offset, expected_gap, 0)
+
+
+def record_fields(record):
+    return (record["port"], record["class"], record["bytes"], record["offset"], record["gap"], record["err"])
+
+
 def check_trace(records, board, uplink, result):
     # trace records, as 64-bit values, against the trunk
     trunk = sorted(uplink.trunk, key=lambda item: item.last)
@@ -763,20 +781,11 @@ def check_trace(records, board, uplink, result):
             result.error(f"{board}: trace record with egress {egress} has no trunk frame")
             continue
         matched += 1
-        client = frame.client
-        delay = frame.last - client.stamp
-        if client.fronthaul:
-            expected_class, expected_gap = 0, 0
-        elif frame.kind == KIND_MIDHAUL:
-            expected_class, expected_gap = 1, min(uplink.cuts.get(frame.hash, -1), 63)
-        else:
-            expected_class, expected_gap = 2, uplink.gaps.get(frame.hash, -1)
-        expected_offset = delay & 0x1FFF if client.fronthaul else min(delay, 0x7FFFF)
-        found = (record["port"], record["class"], record["bytes"], record["offset"], record["gap"], record["err"])
-        wanted = (client.port, expected_class, client.length, expected_offset, expected_gap, 0)
+        found = record_fields(record)
+        wanted = trace_fields(frame, uplink)
         if found != wanted:
             result.error(f"{board}: trace record {found} for the frame at cycle {frame.last}, the trunk shows {wanted}")
-        elif expected_class == 1:
+        elif wanted[1] == 1:
             midhaul += 1
     if matched + lost < len(trunk):
         result.error(f"{board}: {len(trunk)} frames on the trunk, {matched} trace records and {lost} lost")

@@ -1033,6 +1033,142 @@ def check_client_drop_records(run, board, records, values):
     run.stats[f"trace_{board}"]["dropped"] = dropped
 
 
+def check_trace_ring(run, board, uplink, values):
+    """A ring that the case lets wrap: read oldest first, it must hold exactly the newest records written."""
+    ring_log2 = run.settings["trace_ring_log2"]
+    stats = run.stats.setdefault(f"trace_{board}", {})
+    heads = [fields for fields in run.kind("TRACERING") if fields[1] == board]
+    if len(heads) != 1:
+        run.error(f"{board}: {len(heads)} ring readouts in the log, expected 1")
+        return
+    ring, pointer, wrapped, count = (int(field) for field in heads[0][2:6])
+    if ring != 1 << ring_log2:
+        run.error(f"{board}: the testbench was built with a ring of {ring} records, the case asks for {1 << ring_log2}")
+        return
+    entries = [(int(fields[2]), int(fields[3], 16)) for fields in run.kind("TRACE") if fields[1] == board]
+    wanted_indices = [(pointer + k) % ring for k in range(ring)] if wrapped else list(range(pointer))
+    if [index for index, _ in entries] != wanted_indices or count != len(wanted_indices):
+        run.error(f"{board}: ring read back as {len(entries)} records from index "
+                  f"{entries[0][0] if entries else '-'}, expected {len(wanted_indices)} from {wanted_indices[:1]}")
+        return
+
+    # memory side: every record the HyperRAM model took, and the highest byte written
+    hram = [fields for fields in run.kind("HRAM") if fields[1] == board]
+    if not hram or len(hram[-1]) < 7:
+        run.error(f"{board}: the HyperRAM model gave no write count and no highest address")
+        return
+    written_bytes, write_end = int(hram[-1][3]), int(hram[-1][6])
+    written = written_bytes // 8
+    if written_bytes % 8:
+        run.error(f"{board}: {written_bytes} bytes written to the HyperRAM, not whole records")
+    if write_end > 8 * ring:
+        run.error(f"{board}: the trace wrote byte {write_end - 1}, outside its ring of {8 * ring} bytes")
+    if written % ring != pointer or (written >= ring) != bool(wrapped):
+        run.error(f"{board}: {written} records written, so pointer {written % ring} and wrapped "
+                  f"{int(written >= ring)}, read {pointer} and {wrapped}")
+
+    # whole capture: every frame and drop was captured or counted as lost
+    captured = values.get((board, "trace.captured"))
+    dropped = values.get((board, "trace.dropped"))
+    if captured is None or dropped is None:
+        run.error(f"{board}: CAPTURED or DROPPED was not read")
+        return
+    trunk = sorted(uplink.trunk, key=lambda item: item.last)
+    queue_drops = sum(values.get((board, f"qm{port}.{name}"), 0) for port in range(8)
+                      for name in regmap.QM_DROP_REASONS)
+    client_drops = sum(values.get((board, f"client{port}.{name}"), 0) for port in range(8)
+                       for name in regmap.CLIENT_DROP_REASONS)
+    if captured + dropped != len(trunk) + queue_drops + client_drops:
+        run.error(f"{board}: CAPTURED {captured} and DROPPED {dropped}, but {len(trunk)} frames left and "
+                  f"{queue_drops + client_drops} drops were counted")
+
+    # ring contents, newest first: frame records are the last trunk frames in order, with their own fields
+    records = [regmap.decode_record(value) for _, value in entries]
+    frames = [(position, record) for position, record in enumerate(records) if record["type"] == regmap.RECORD_FRAME]
+    losses = [record["count"] for record in records if record["type"] == regmap.RECORD_LOSS]
+    times = [record["time"] for record in records if record["type"] == regmap.RECORD_TIME]
+    if not frames or not trunk:
+        run.error(f"{board}: {len(frames)} frame records in the ring and {len(trunk)} trunk frames")
+        return
+    offset = (trunk[-1].last - frames[-1][1]["egress"]) % (1 << 20)
+    unlost = dropped == 0
+    for back, (position, record) in enumerate(reversed(frames)):
+        frame = trunk[len(trunk) - 1 - back] if back < len(trunk) else None
+        if frame is None or (frame.last - record["egress"]) % (1 << 20) != offset:
+            run.error(f"{board}: frame record at ring index {entries[position][0]} (egress {record['egress']}) is "
+                      f"not trunk frame {len(trunk) - 1 - back} of {len(trunk)}")
+            if unlost:
+                return
+            continue
+        if ref_model.record_fields(record) != ref_model.trace_fields(frame, uplink):
+            run.error(f"{board}: frame record at ring index {entries[position][0]} shows "
+                      f"{ref_model.record_fields(record)}, the trunk {ref_model.trace_fields(frame, uplink)}")
+    previous = None
+    crossings = 0
+    for position, record in frames:
+        if previous is not None:
+            step = (record["egress"] - previous[1]["egress"]) % (1 << 20)
+            if step == 0 or step >= 1 << 19:
+                run.error(f"{board}: frame record at ring index {entries[position][0]} is older than the one at "
+                          f"{entries[previous[0]][0]}")
+            if entries[position][0] < entries[previous[0]][0]:
+                crossings += 1
+        previous = (position, record)
+    if wrapped and pointer != 0 and crossings != 1:
+        run.error(f"{board}: {crossings} frame record pairs across the end of the ring, expected 1")
+
+    # drop records: never more than counted, and all of them when nothing was overwritten or lost
+    found = {}
+    for position, record in enumerate(records):
+        if record["type"] != regmap.RECORD_DROP:
+            continue
+        names = regmap.QM_DROP_REASONS if record["queue"] else regmap.CLIENT_DROP_REASONS
+        if record["reason"] >= len(names):
+            run.error(f"{board}: drop record at ring index {entries[position][0]} has no valid reason")
+            continue
+        key = f"{'qm' if record['queue'] else 'client'}{record['port']}.{names[record['reason']]}"
+        found[key] = found.get(key, 0) + 1
+        later = [item for item in frames if item[0] > position]
+        if later and (later[0][1]["egress"] - record["cycle"]) % (1 << 20) >= 1 << 19:
+            run.error(f"{board}: drop record at ring index {entries[position][0]} is younger than the frame record "
+                      f"written after it")
+    for key, recorded in sorted(found.items()):
+        counted = values.get((board, key), 0)
+        if recorded > counted or (not wrapped and unlost and recorded != counted):
+            run.error(f"{board}: {recorded} drop records {key} in the ring, {counted} counted")
+    if not wrapped and unlost:
+        for port in range(8):
+            for names, source in ((regmap.QM_DROP_REASONS, "qm"), (regmap.CLIENT_DROP_REASONS, "client")):
+                for name in names:
+                    key = f"{source}{port}.{name}"
+                    if values.get((board, key), 0) and key not in found:
+                        run.error(f"{board}: {values[(board, key)]} drops {key} counted, none in the ring")
+
+    # time and loss records: what the HyperRAM took beyond CAPTURED
+    span = [((frame.last - offset) >> 20) for frame in trunk]
+    windows = len(set(span))
+    extra = written - captured
+    if sum(losses) > dropped:
+        run.error(f"{board}: loss records in the ring add up to {sum(losses)}, DROPPED is {dropped}")
+    if unlost and (losses or extra != windows):
+        run.error(f"{board}: {extra} records written beyond CAPTURED and {len(losses)} loss records with nothing lost, "
+                  f"expected {windows} time records")
+    if not wrapped and times[:1] and (times[0] >> 20) != span[0]:
+        run.error(f"{board}: first time record {times[0]:08x} does not fit the first frame")
+    if not wrapped and not times:
+        run.error(f"{board}: no time record in a ring that has not wrapped")
+
+    limits = run.checks.get("trace_wraps", {}).get(board)
+    if limits is not None and not limits[0] <= written // ring <= limits[1]:
+        run.error(f"{board}: the ring wrapped {written // ring} times, expected {limits[0]} to {limits[1]}")
+
+    stats.update({"ring": ring, "pointer": pointer, "wrapped": wrapped, "written": written,
+                  "wraps": written // ring, "overwritten": max(0, written - ring), "read": len(entries),
+                  "frame_records": len(frames), "drop_records": sum(found.values()), "loss_records": len(losses),
+                  "time_records": len(times), "captured": captured, "dropped": dropped, "trunk_frames": len(trunk),
+                  "end_crossings": crossings, "highest_byte": write_end - 1})
+
+
 # WHOLE RUN
 def check_run(run_dir):
     run = Run(run_dir)
@@ -1084,7 +1220,10 @@ def check_run(run_dir):
     check_marker_faults(run)
     check_core_resets(run, values)
 
-    if run.settings.get("trace"):
+    if run.settings.get("trace") and run.settings.get("trace_ring_log2") is not None:
+        for board in BOARDS:
+            check_trace_ring(run, board, uplink[board], values)
+    elif run.settings.get("trace"):
         for board in BOARDS:
             records = [int(fields[3], 16) for fields in run.kind("TRACE") if fields[1] == board]
             trace_errors = ref_model.Result()

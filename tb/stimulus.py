@@ -867,7 +867,14 @@ def commands(settings, run_dir, per_port):
         board, name = key.split(".", 1)
         if name not in known and name in EXTRA_REGISTERS:
             lines.append(f"read {board} {EXTRA_REGISTERS[name]:04x} {name}")
-    if settings["trace"]:
+    if settings["trace"] and settings.get("trace_ring_log2") is not None:
+        # a ring that can wrap is read whole from its oldest record, and CAPTURED accounts for what it lost
+        for board in BOARDS:
+            lines.append(f"read {board} {regmap.TRACE + 0x010:04x} trace.captured")
+        for board in BOARDS:
+            lines.append(f"trace_ring {board} {regmap.TRACE + regmap.TRACE_WRITE_POINTER:04x} "
+                         f"{regmap.TRACE + regmap.TRACE_STATUS:04x} {settings['trace_chunk']}")
+    elif settings["trace"]:
         for board in BOARDS:
             lines.append(f"trace {board} {regmap.TRACE + regmap.TRACE_WRITE_POINTER:04x} {settings['trace_chunk']}")
     lines.append("finish")

@@ -114,6 +114,7 @@ module fap_tb_hyperram #(
   real         last_dq_change = -1.0e9, last_rwds_change = -1.0e9;
   logic [15:0] register_value;
   int          write_bursts = 0, write_bytes = 0, read_bursts = 0, read_bytes = 0;
+  int          write_end = 0;       // one past the highest byte written
 
   function automatic int latency_of(input logic [3:0] code);
     case (code)
@@ -257,6 +258,7 @@ module fap_tb_hyperram #(
         end
       end else if (rwds !== 1'b1) begin
         memory[byte_address(data_count)] = dq;
+        if (byte_address(data_count) >= write_end) write_end = byte_address(data_count) + 1;
       end
       data_count++;
     end
@@ -343,8 +345,8 @@ module fap_tb_hyperram #(
   endtask
 
   task automatic report();
-    log_line($sformatf("HRAM %s %0d %0d %0d %0d", board_name(BOARD), write_bursts, write_bytes, read_bursts,
-                       read_bytes));
+    log_line($sformatf("HRAM %s %0d %0d %0d %0d %0d", board_name(BOARD), write_bursts, write_bytes, read_bursts,
+                       read_bytes, write_end));
   endtask
 
 endmodule
