@@ -2130,6 +2130,10 @@ The testbench is built with ``FAP_LVDS_SIM_MARKER_BLOCKS=128``, which shortens t
 (275 link cycles) in simulation only, so that the links train quickly. The image always uses 1,024 blocks, and
 simulated training times are not those of the image.
 
+The trace ring has a testbench setting of its own. A case that gives ``trace_ring_log2`` is run on a second build, in
+a folder of its own, in which ``fap_tb_top`` passes ``TRACE_RING_LOG2`` to the trace unit of both boards, so that a
+run of a few hundred microseconds can wrap the ring. Every other case, and the image, keep the ring of 2^20 records.
+
 .. list-table:: Testbench cases
    :header-rows: 1
    :widths: 14 86
@@ -2308,6 +2312,12 @@ simulated training times are not those of the image.
        in reset. During the pull CLOCK_LOSS shows monitor 8 only, and TRAINING and the core-side STATUS are refused
        because the receive domain is in reset. After the links train again LOSS_COUNT_8 reads exactly 1, TRAINING
        answers, and traffic on every port is delivered.
+   * - trace_wrap
+     - A ring of 512 records, which board A wraps three times with 64-byte frames at line rate on all eight ports
+       and some FCS and runt drops. Each ring is read back whole from its write pointer, in reads that cross its end.
+       The frame records must be the last trunk frames in order, with rising egress cycles across the end of the
+       ring. CAPTURED and DROPPED must add up to every frame and drop of the run, and the write pointer, the wrapped
+       bit and the time records must follow from the records that the HyperRAM model took, all inside the ring.
    * - mh_accept
      - The acceptance pair of accept with midhaul on ports a4, a5, b2 and b3 and backhaul on the others, idle and
        saturated. Every fronthaul egress cycle must match the model and be equal in both runs, every midhaul and
