@@ -1095,8 +1095,9 @@ def check_trace_ring(run, board, uplink, values):
     for back, (position, record) in enumerate(reversed(frames)):
         frame = trunk[len(trunk) - 1 - back] if back < len(trunk) else None
         if frame is None or (frame.last - record["egress"]) % (1 << 20) != offset:
-            run.error(f"{board}: frame record at ring index {entries[position][0]} (egress {record['egress']}) is "
-                      f"not trunk frame {len(trunk) - 1 - back} of {len(trunk)}")
+            wanted = f"is not trunk frame {len(trunk) - 1 - back} of {len(trunk)}" if frame else \
+                "is one more than the trunk frames"
+            run.error(f"{board}: frame record at ring index {entries[position][0]} (egress {record['egress']}) {wanted}")
             if unlost:
                 return
             continue
