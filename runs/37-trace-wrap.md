@@ -34,7 +34,9 @@ With the default ring the synthesized netlist of `fap_trace` alone (`synth_ecp5 
 | RING_LOG2 = 9, before | 3,057 | 1,420 | 1,376 | 215 | 40 | 6 |
 | RING_LOG2 = 9, after | 3,065 | 1,428 | 1,376 | 215 | 40 | 6 |
 
-`make lint` passes, and Verilator `-Wall` on `fap_top` with `-GTRACE_RING_LOG2=9` gives no warning.
+`make lint` passes, and Verilator `-Wall` on `fap_top` with `-GTRACE_RING_LOG2=9` gives no warning. On the normal
+build, with the changed testbench top and scoreboard, short passes in 266 s and trace in 1,133 s (255 and 100 frame
+records matched, as before).
 
 ## Case trace_wrap
 
