@@ -1,4 +1,4 @@
-# Run 37: the trace ring wrapped in simulation
+# Run 40: the trace ring wrapped in simulation
 
 Tree: the RTL of e8e80c2 with the trace fix of 7c88612, and the testbench and case trace_wrap of ae546d0. Builds and
 runs were made on this machine (15 cores shared with other simulations) with at most two of its cores.
