@@ -16,6 +16,7 @@ module fap_tb_core_probe #(
   input logic [10:0]  qh_order [8],
   input logic [7:0]   qh_midhaul,
   input logic [7:0]   qh_young,
+  input logic [7:0]   qh_held,
   input logic         qm_commit,
   input logic [2:0]   qm_commit_port,
   input logic [2:0]   qm_mh_slot
@@ -264,8 +265,9 @@ module fap_tb_core_probe #(
   endtask
 
   // QUEUE HEADS AND COMMITS
-  // Heads are logged when they change, with the words and order of an invalid head shown as zero.
-  logic [7:0]  qh_last_valid, qh_last_midhaul, qh_last_young;
+  // Heads are logged when they change, with the words and order of an invalid head shown as zero. A held head
+  // is never valid, so qh_held is logged unmasked.
+  logic [7:0]  qh_last_valid, qh_last_midhaul, qh_last_young, qh_last_held;
   logic [16:0] qh_last_head [8];
   bit          qh_logged = 1'b0;
 
@@ -273,7 +275,7 @@ module fap_tb_core_probe #(
     logic [16:0] head [8];
     bit changed;
     changed = !qh_logged || qh_valid !== qh_last_valid || (qh_midhaul & qh_valid) !== qh_last_midhaul ||
-              (qh_young & qh_valid) !== qh_last_young;
+              (qh_young & qh_valid) !== qh_last_young || qh_held !== qh_last_held;
     for (int q = 0; q < 8; q++) begin
       head[q] = qh_valid[q] === 1'b1 ? {qh_words[q], qh_order[q]} : 17'd0;
       if (head[q] !== qh_last_head[q]) changed = 1'b1;
@@ -282,11 +284,12 @@ module fap_tb_core_probe #(
       qh_last_valid = qh_valid;
       qh_last_midhaul = qh_midhaul & qh_valid;
       qh_last_young = qh_young & qh_valid;
+      qh_last_held = qh_held;
       qh_last_head = head;
       qh_logged = 1'b1;
-      log_line($sformatf("QH %s %0d %02h %02h %02h %h %h %h %h %h %h %h %h", board(), cycle, qh_last_valid,
-                         qh_last_midhaul, qh_last_young, head[0], head[1], head[2], head[3], head[4], head[5],
-                         head[6], head[7]));
+      log_line($sformatf("QH %s %0d %02h %02h %02h %02h %h %h %h %h %h %h %h %h", board(), cycle, qh_last_valid,
+                         qh_last_midhaul, qh_last_young, qh_last_held, head[0], head[1], head[2], head[3], head[4],
+                         head[5], head[6], head[7]));
     end
     if (qm_commit !== 1'b0) log_line($sformatf("QC %s %0d %h", board(), cycle, qm_commit_port));
     if (qm_mh_slot !== 3'b000) log_line($sformatf("QMS %s %0d %h", board(), cycle, qm_mh_slot));

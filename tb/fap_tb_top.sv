@@ -151,7 +151,7 @@ module fap_tb_top;
 
 `ifndef FAP_TB_PINS
     // The probe sees the core's boundary ports and the scheduler's side of the queue manager.
-    logic [7:0] probe_qh_midhaul, probe_qh_young;
+    logic [7:0] probe_qh_midhaul, probe_qh_young, probe_qh_held;
     logic [2:0] probe_mh_slot;
 
     // FAP_TB_MIDHAUL is set by the build when the core has the midhaul signals. Without them the queue manager
@@ -159,10 +159,12 @@ module fap_tb_top;
 `ifdef FAP_TB_MIDHAUL
     assign probe_qh_midhaul = u_top.u_core.qh_midhaul;
     assign probe_qh_young = u_top.u_core.qh_young;
+    assign probe_qh_held = u_top.u_core.qh_held;
     assign probe_mh_slot = u_top.u_core.qm_mh_slot;
 `else
     assign probe_qh_midhaul = '0;
     assign probe_qh_young = '0;
+    assign probe_qh_held = '0;
     assign probe_mh_slot = '0;
 `endif
 
@@ -172,7 +174,7 @@ module fap_tb_top;
       .rx_ctrl(u_top.u_core.client_rx_ctrl), .rx_flush(u_top.u_core.client_rx_flush),
       .tx_valid(u_top.u_core.trunk_tx_valid), .tx_word(u_top.u_core.trunk_tx_word),
       .qh_valid(u_top.u_core.qh_valid), .qh_words(u_top.u_core.qh_words), .qh_order(u_top.u_core.qh_order),
-      .qh_midhaul(probe_qh_midhaul), .qh_young(probe_qh_young),
+      .qh_midhaul(probe_qh_midhaul), .qh_young(probe_qh_young), .qh_held(probe_qh_held),
       .qm_commit(u_top.u_core.qm_commit), .qm_commit_port(u_top.u_core.qm_commit_port), .qm_mh_slot(probe_mh_slot)
     );
 

@@ -170,11 +170,11 @@ def parse_line(log, kind, fields):
     elif kind == "TMHCUT":
         log["TMHCUT"].append((fields[1], int(fields[2]), midhaul_slots(fields[4])))
     elif kind == "QH":
-        heads = tuple((int(value, 16) >> 11, int(value, 16) & 0x7FF) for value in fields[6:14])
-        if len(heads) != 8:
+        if len(fields) != 15:
             raise ValueError(kind)
+        heads = tuple((int(value, 16) >> 11, int(value, 16) & 0x7FF) for value in fields[7:15])
         log["QH"].append((fields[1], int(fields[2]), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16),
-                          heads))
+                          heads, int(fields[6], 16)))
     elif kind in ("QC", "QMS"):
         log[kind].append((fields[1], int(fields[2]), int(fields[3], 16)))
     elif kind in ("CRST", "CLK", "CFLUSH"):

@@ -315,9 +315,9 @@ def midhaul_trunk_line(board, slots, length, digest, error=0):
             f"{slots[0] * 25.6:.3f}")
 
 
-def head_line(board, cycle, valid, midhaul, young, heads):
+def head_line(board, cycle, valid, midhaul, young, heads, held=0):
     values = " ".join(f"{(words << 11) | order:05x}" for words, order in heads)
-    return f"QH {board} {cycle} {valid:02x} {midhaul:02x} {young:02x} {values}"
+    return f"QH {board} {cycle} {valid:02x} {midhaul:02x} {young:02x} {held:02x} {values}"
 
 
 class MidhaulSchedule:
