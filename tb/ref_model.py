@@ -296,7 +296,7 @@ def check_board(log, board, settings, options=None):
     midhaul_limit = options.get("midhaul_bound", MIDHAUL_BOUND)
     stats = {"fronthaul": 0, "backhaul": 0, "bad": 0, "max_delay": 0, "bound": round(limit, 2),
              "fronthaul_ports": fronthaul_ports, "contended": 0, "same_arrival": 0, "adjacent_arrival": 0,
-             "commits": 0, "multi_fit_commits": 0, "idle_checked": 0, "pick_checked": 0}
+             "commits": 0, "multi_fit_commits": 0, "idle_checked": 0, "pick_checked": 0, "deferrals": 0, "holds": 0}
     if midhaul_ports:
         stats.update({"midhaul": 0, "midhaul_ports": midhaul_ports, "mh_max_delay": 0,
                       "mh_target": round(midhaul_target(fronthaul_ever, midhaul_ports, yield_cycles), 1),
@@ -418,10 +418,11 @@ def check_board(log, board, settings, options=None):
 def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, result, stats, counts):
     """Every allowed cycle's decision against the queue heads that the scheduler registered the cycle before.
 
-    A commit in cycle t sees qh_valid, qh_words, qh_order, qh_midhaul and qh_young of t - 1. It is allowed while no
-    backhaul word or its idle word and no midhaul word waits for a slot at t + 2 or later. The oldest valid midhaul
-    head goes first, unless it is young and a backhaul head fits the gap, when the oldest fitting backhaul head
-    goes and counts as a yield. With no midhaul head the oldest fitting backhaul head goes.
+    A commit in cycle t sees qh_valid, qh_words, qh_order, qh_midhaul, qh_young and qh_held of t - 1. It is allowed
+    while no backhaul word or its idle word and no midhaul word waits for a slot at t + 2 or later. The oldest valid
+    midhaul head goes first, unless it is young and a backhaul head fits the gap, when the oldest fitting backhaul
+    head goes and counts as a yield. While it is young and the gap is zero nothing goes. With no midhaul head the
+    oldest fitting backhaul head goes. No backhaul head goes while a bit of qh_held was set.
     """
     frames = {}
     for frame in sorted(trunk, key=lambda item: item.first):
@@ -457,20 +458,26 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
                              f"{busy_until}", "commit not allowed")
             continue
 
-        expected, yielded, candidates = pick(state, calendar.gap(cycle), yield_cycles)
+        expected, rule, candidates = pick(state, calendar.gap(cycle), yield_cycles)
         stats["pick_checked"] += 1
+        if rule == "defer":
+            stats["deferrals"] += 1
+        elif rule == "hold":
+            stats["holds"] += 1
         if expected != port:
-            valid = 0 if state is None else state[2]
+            valid, held = (0, 0) if state is None else (state[2], state[6])
             result.error(f"{board}: cycle {cycle}: commit of {'no port' if port is None else f'port {port}'}, the "
-                         f"heads of cycle {cycle - 1} (valid {valid:02x}, gap {calendar.gap(cycle)}) give "
-                         f"{'none' if expected is None else f'port {expected}'}", "decision")
+                         f"heads of cycle {cycle - 1} (valid {valid:02x}, held {held:02x}, gap {calendar.gap(cycle)}) "
+                         f"give {'none' if expected is None else f'port {expected}'}"
+                         f"{f' by the {rule} rule' if rule else ''}", "decision")
         if port is None:
             continue
         stats["commits"] += 1
         if candidates >= 2:
             stats["multi_fit_commits"] += 1
-        if yielded and expected == port:
+        if rule == "yield" and expected == port:
             counts["yields"] += 1
+            stats["yields"] = stats.get("yields", 0) + 1
         if frame is None:
             continue
         frame.commit = cycle
@@ -498,11 +505,11 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
 
 
 def pick(state, gap, yield_cycles):
-    """Port the scheduler commits from one cycle's registered heads, whether a yield chose it, and how many heads
-    it chose among."""
+    """Port the scheduler commits from one cycle's registered heads, the rule that decided it beyond the plain pick
+    ("yield", "defer", "hold" or None), and how many heads it chose among."""
     if state is None:
-        return None, False, 0
-    valid, midhaul, young, heads = state[2], state[3], state[4], state[5]
+        return None, None, 0
+    valid, midhaul, young, heads, held = state[2], state[3], state[4], state[5], state[6]
 
     def oldest(ports):
         best = None
@@ -514,13 +521,20 @@ def pick(state, gap, yield_cycles):
     midhaul_heads = [port for port in range(8) if valid >> port & 1 and midhaul >> port & 1]
     fitting = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1 and
                heads[port][0] + 1 <= gap]
+    # A held midhaul head keeps every backhaul head back, a yield included.
+    kept = bool(held and fitting)
+    if held:
+        fitting = []
     first = oldest(midhaul_heads)
     candidates = len(midhaul_heads) + len(fitting)
     if first is not None:
-        if yield_cycles and young >> first & 1 and fitting:
-            return oldest(fitting), True, candidates
-        return first, False, candidates
-    return oldest(fitting), False, candidates
+        young_first = bool(yield_cycles and young >> first & 1)
+        if young_first and fitting:
+            return oldest(fitting), "yield", candidates
+        if young_first and gap == 0:
+            return None, "defer", candidates
+        return first, "hold" if kept and young_first else None, candidates
+    return oldest(fitting), "hold" if kept else None, candidates
 
 
 def check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, result, stats, counts):

@@ -2,6 +2,7 @@ import os
 import random
 import tempfile
 import unittest
+import unittest.mock
 
 import frames
 import ref_model
@@ -326,9 +327,12 @@ class MidhaulSchedule:
 
     PREFETCH = 3    # a queue's next head is valid this many cycles after the commit of the one before
 
-    def __init__(self, fronthaul=(), midhaul=(), backhaul=(), yield_cycles=128, horizon=None):
+    def __init__(self, fronthaul=(), midhaul=(), backhaul=(), yield_cycles=128, horizon=None, deferral=True,
+                 hold=True):
         # frames as (port, length, stamp, arrival); queued frames are enqueued 30 cycles after arrival
         self.yield_cycles = yield_cycles
+        self.deferral = deferral
+        self.hold = hold
         self.frames = []
         serial = 100
         for kind, items in (("F", fronthaul), ("M", midhaul), ("B", backhaul)):
@@ -366,6 +370,7 @@ class MidhaulSchedule:
         self.announced = {}
         self.head_lines = []
         self.yields = 0
+        self.deferrals = 0
         self.forced = 0
         queues = {port: [item for item in queued if item["port"] == port] for port in range(8)}
         ready = {port: 0 for port in range(8)}
@@ -382,8 +387,8 @@ class MidhaulSchedule:
                     self.commits.append((cycle, chosen))
                     busy_until = self.place(frame, cycle)
 
-            # heads of this cycle
-            valid = midhaul = young = 0
+            # heads of this cycle; an old midhaul head still being read in is held
+            valid = midhaul = young = held = 0
             heads = []
             for port in range(8):
                 head = queues[port][0] if queues[port] else None
@@ -393,6 +398,9 @@ class MidhaulSchedule:
                     midhaul |= (head["kind"] == "M") << port
                     young |= (head["kind"] == "M" and cycle - head["stamp"] < self.yield_cycles) << port
                     heads.append((head["words"], head["order"] & 0x7FF))
+                elif head is not None and head["enqueue"] <= cycle and not committed:
+                    held |= (head["kind"] == "M" and cycle - head["stamp"] >= self.yield_cycles) << port
+                    heads.append((0, 0))
                 elif committed:
                     last = [item for item in self.frames if item.get("commit") == cycle][0]
                     valid |= 1 << port
@@ -401,24 +409,28 @@ class MidhaulSchedule:
                     heads.append((last["words"], last["order"] & 0x7FF))
                 else:
                     heads.append((0, 0))
-            state = (valid, midhaul, young, tuple(heads))
+            state = (valid, midhaul, young, tuple(heads), held)
             if state != previous:
                 self.head_lines.append(head_line("a", cycle, *state))
                 previous = state
             state_before = state
 
     def decide(self, state, cycle):
-        valid, midhaul, young, heads = state
+        valid, midhaul, young, heads, held = state
         gap = self.known_gap(cycle)
         oldest = lambda ports: min(ports, key=lambda port: heads[port][1]) if ports else None
         mids = [port for port in range(8) if valid >> port & 1 and midhaul >> port & 1]
         fits = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1 and
-                heads[port][0] + 1 <= gap]
+                heads[port][0] + 1 <= gap and not (held and self.hold)]
         first = oldest(mids)
         if first is not None:
-            if self.yield_cycles and young >> first & 1 and fits:
-                self.yields += 1
-                return oldest(fits)
+            if self.yield_cycles and young >> first & 1:
+                if fits:
+                    self.yields += 1
+                    return oldest(fits)
+                if gap == 0 and self.deferral:
+                    self.deferrals += 1
+                    return None
             return first
         return oldest(fits)
 
@@ -549,6 +561,13 @@ class MidhaulTest(unittest.TestCase):
         self.assertTrue(any("give" in text for text in errors), errors)
         errors = check_midhaul(without.lines(), midhaul_yield=128).errors
         self.assertTrue(any("give" in text or "young" in text for text in errors), errors)
+
+    def test_golden_schedule_defers(self):
+        schedule = MidhaulSchedule(*self.traffic())
+        result = check_midhaul(schedule.lines())
+        self.assertGreater(schedule.deferrals, 0)
+        self.assertEqual(result.stats["deferrals"], schedule.deferrals)
+        self.assertEqual(result.stats["yields"], schedule.yields)
 
     def test_midhaul_words_abut(self):
         schedule = MidhaulSchedule(fronthaul=[(0, 700, 100, 320)],
@@ -686,6 +705,98 @@ class MidhaulTest(unittest.TestCase):
         errors = ref_model.Result()
         ref_model.check_trace(bad, "a", result, errors)
         self.assertTrue(errors.errors)
+
+
+
+# A model without one rule: the same pick with the gap never zero, or with qh_held always low.
+def pick_without_deferral(state, gap, yield_cycles):
+    return PICK(state, max(gap, 1), yield_cycles)
+
+
+def pick_without_hold(state, gap, yield_cycles):
+    return PICK(None if state is None else state[:6] + (0,), gap, yield_cycles)
+
+
+PICK = ref_model.pick
+
+
+class MidhaulRuleTest(unittest.TestCase):
+    def deferral_case(self, deferral=True):
+        # a young 64-byte midhaul head and a 64-byte backhaul head both become valid inside a 48-word fronthaul frame
+        return MidhaulSchedule(fronthaul=[(0, 1522, -176, 300)], midhaul=[(4, 64, 340, 360)],
+                               backhaul=[(6, 64, 330, 362)], deferral=deferral)
+
+    def hold_case(self, hold=True):
+        # two old midhaul frames of one port; the backhaul head shows while the second is read in
+        return MidhaulSchedule(midhaul=[(4, 64, 0, 200), (4, 64, 1, 201)], backhaul=[(6, 64, 150, 202)], hold=hold)
+
+    def test_deferral(self):
+        schedule = self.deferral_case()
+        self.assertEqual(schedule.commits, [(398, 6), (401, 4)])
+        result = check_midhaul(schedule.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["deferrals"], 7)
+        self.assertEqual(result.counts["yields"], 1)
+
+        # the midhaul head committed inside the fronthaul frame
+        eager = self.deferral_case(deferral=False)
+        self.assertEqual(eager.commits[0], (391, 4))
+        errors = check_midhaul(eager.lines()).errors
+        self.assertTrue(any("cycle 391: commit of port 4" in text and "defer rule" in text for text in errors), errors)
+
+        # a model without the rule fails the right schedule
+        with unittest.mock.patch.object(ref_model, "pick", pick_without_deferral):
+            self.assertEqual(check_midhaul(eager.lines()).errors, [])
+            errors = check_midhaul(schedule.lines()).errors
+        self.assertTrue(any("cycle 391: commit of no port" in text for text in errors), errors)
+
+    def test_hold(self):
+        schedule = self.hold_case()
+        self.assertEqual(schedule.commits, [(231, 4), (236, 4), (238, 6)])
+        result = check_midhaul(schedule.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["holds"], 3)
+
+        # the backhaul head let in while the old midhaul head is read in
+        eager = self.hold_case(hold=False)
+        self.assertEqual(eager.commits[1], (233, 6))
+        errors = check_midhaul(eager.lines()).errors
+        self.assertTrue(any("cycle 233: commit of port 6" in text and "held 10" in text for text in errors), errors)
+
+        with unittest.mock.patch.object(ref_model, "pick", pick_without_hold):
+            self.assertEqual(check_midhaul(eager.lines()).errors, [])
+            errors = check_midhaul(schedule.lines()).errors
+        self.assertTrue(any("cycle 233: commit of no port" in text for text in errors), errors)
+
+    def test_hold_keeps_the_yield_back(self):
+        # port 5's young head is the oldest valid one and port 6 fits, but port 4's old head is held
+        idle = (0, 0)
+        lines = ["CRST a 1 1 0.0",
+                 client_line("a", 6, 20, 60, 64, 1, ether_type=0x0800),
+                 client_line("a", 5, 70, 90, 64, 2, ether_type=0x0800),
+                 head_line("a", 90, 0, 0, 0, [idle] * 8),
+                 head_line("a", 99, 0x60, 0x20, 0x20, [idle] * 5 + [(2, 5), (2, 6), idle], held=0x10),
+                 head_line("a", 101, 0x40, 0, 0, [idle] * 6 + [(2, 6), idle]),
+                 head_line("a", 104, 0, 0, 0, [idle] * 8),
+                 "QC a 100 5",
+                 midhaul_trunk_line("a", [102, 103], 64, 2), "QMS a 101 3", "QMS a 102 1",
+                 "QC a 102 6",
+                 trunk_line("a", 104, 64, 1)]
+        result = check_midhaul(lines)
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.counts["yields"], 0)
+        with unittest.mock.patch.object(ref_model, "pick", pick_without_hold):
+            errors = check_midhaul(lines).errors
+        self.assertTrue(any("cycle 100: commit of port 5" in text and "give port 6" in text for text in errors),
+                        errors)
+
+    def test_head_line_without_held(self):
+        # a head line of the probe before qh_held, which would replay with no hold, is reported
+        log = self.hold_case().lines()
+        old = [" ".join(line.split()[:6] + line.split()[7:]) if line.startswith("QH a 232 ") else line
+               for line in log]
+        errors = check_midhaul(old).errors
+        self.assertTrue(any("unreadable log line: QH a 232" in text for text in errors), errors)
 
 
 if __name__ == "__main__":
