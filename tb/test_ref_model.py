@@ -709,15 +709,15 @@ class MidhaulTest(unittest.TestCase):
 
 
 # A model without one rule: the same pick with the gap never zero, or with qh_held always low.
+PICK = ref_model.pick
+
+
 def pick_without_deferral(state, gap, yield_cycles):
     return PICK(state, max(gap, 1), yield_cycles)
 
 
 def pick_without_hold(state, gap, yield_cycles):
     return PICK(None if state is None else state[:6] + (0,), gap, yield_cycles)
-
-
-PICK = ref_model.pick
 
 
 class MidhaulRuleTest(unittest.TestCase):
