@@ -24,10 +24,13 @@ LISTS = {
             "r9", "downlink", "trace", "reset_core", "reset_domains", "slip", "marker_fault", "bursty", "bunching",
             "ecc", "rebuild", "class_change", "class_change_1200", "table_update", "reserve_mix", "late_answer",
             "usb_timeout", "mdio", "gates", "rgmii_rx_delay", "hram_moved", "hram_no_window", "first_cycle",
-            "first_cycle_rx", "usb_throttle", "ecc_tables", "cov_registers", "cov_trace_storm", "cov_pull_access"],
+            "first_cycle_rx", "usb_throttle", "ecc_tables", "cov_registers", "cov_trace_storm", "cov_pull_access",
+            "mh_accept", "mh_bound_1522", "mh_bound_65", "mh_bound_512", "mh_bound_65x4", "m3_yield", "mh_receive",
+            "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late", "first_cycle_mh",
+            "mh_smoke", "mh_forced_idle"],
     "midhaul": ["ref_model", "mh_accept", "mh_bound_1522", "mh_bound_65", "mh_bound_512", "mh_bound_65x4", "m3_yield",
                 "mh_receive", "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late",
-                "first_cycle_mh", "mh_smoke"],
+                "first_cycle_mh", "mh_smoke", "mh_forced_idle"],
 }
 # -O3 on the evaluation code instead of Verilator's -Os made the two-board testbench about 1.5 times faster for some
 # 70 s more compile time. Never -march=native, which gcc 12 miscompiles on some hosts.
