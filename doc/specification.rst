@@ -2326,7 +2326,15 @@ simulated training times are not those of the image.
    * - m3_yield
      - Four ports of 512-byte staggered fronthaul, one midhaul port of 64-byte frames at line rate, 736-byte backhaul
        on port 5 and backhaul of up to 672 bytes on ports 6 and 7. Drops of port 5 are reported as a listed miss of
-       requirement 3, ports 6 and 7 must not drop, and midhaul stays inside its bound (M3).
+       requirement 3, ports 6 and 7 must not drop, midhaul stays inside its bound, and board A must count at least
+       one yield, equal to the replay (M3).
+   * - mh_forced_idle
+     - Four fronthaul and four midhaul ports of 65-byte frames at line rate, after the fronthaul ports complete a
+       1522-byte frame together. The 192 words that land at once leave fronthaul and midhaul filling the trunk for
+       about 2,000 cycles, so board A must force at least one idle word, FORCED_IDLE must equal the replay, and
+       every midhaul frame must keep the slots of the model. Board A runs 200 ppm fast and the receiver of board B
+       must drop idle words. The 1522-byte frames carry an unknown destination, so that the client ports of board B
+       see only line-rate traffic.
    * - mh_receive
      - Fronthaul frames inside midhaul frames at the far receiver, some to the port of the suspended frame, which must
        arrive first. Three kind 3 words forced onto the trunk receive input with no frame open, one midhaul frame
