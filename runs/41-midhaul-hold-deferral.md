@@ -1,4 +1,4 @@
-# Run 37: midhaul cases with the hold and the deferral
+# Run 41: midhaul cases with the hold and the deferral
 
 Tree: the RTL of e8e80c2, whose queue manager raises `qh_held` while an old midhaul head is read in and whose
 scheduler commits no backhaul frame while it is high and defers a young midhaul head while slot t + 2 is fronthaul.
