@@ -4,7 +4,7 @@ Fronthaul aggregation port: design review
 
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
-R10 to R14 from the second, which reviewed the changes made after the first. R15 to R26 were raised later against the
+R10 to R14 from the second, which reviewed the changes made after the first. R15 to R30 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way. M1 to M5
 come from a review of the midhaul plan against the design as built.
 
@@ -311,6 +311,44 @@ of the repository.
        ``make unit-lookup-unchecked``, which must fail
      - unit benches pass and the unchecked bench fails as it must; ecc_tables, ecc and rebuild pass on the
        release RTL (run 30)
+   * - R27
+     - high
+     - The queue manager read midhaul frames in by the order of each queue's head, also when it read the frame behind
+       that head. The next frame of an old head took the free read cycles ahead of another queue's head that was
+       needed first, and under a 46-word midhaul frame that head waited 40 cycles for the next free pair.
+     - Midhaul frames are read in oldest first by their own enqueue order.
+     - ``make unit-qm-next`` (lost cycles between two midhaul commits against the 8 that the bound counts)
+     - at most 5 lost cycles per frame on both seeds (run 37)
+   * - R28
+     - high
+     - With no midhaul head valid the scheduler committed backhaul whatever was stored, also while an old midhaul
+       head was read in and in the cycle after every midhaul commit, where the committed head is masked. A backhaul
+       frame went ahead of a midhaul frame stored 842 cycles earlier, against the bound's premise that no backhaul
+       frame delays midhaul later than MIDHAUL_YIELD after its enqueue.
+     - ``qh_held`` marks an old midhaul head being read in and the frame behind a midhaul commit, also while it is
+       on its way from the descriptor ring, and the scheduler then commits no backhaul frame.
+     - ``make unit-qm-next`` (every backhaul commit against the enqueue of every stored midhaul frame),
+       ``make unit-qm-planted`` and ``make unit-scheduler-planted`` (copies without the hold)
+     - backhaul commits at most 96 and 97 cycles after a stored midhaul frame's enqueue, and every planted copy is
+       rejected (run 37)
+   * - R29
+     - medium
+     - A midhaul commit needs no gap, so a young midhaul head that became valid during a fronthaul burst was
+       committed at once and its words took the first slots of the next gap. The yield never applied at the top
+       level, and m3_yield counted no yield on board A.
+     - The scheduler defers a young midhaul head while slot t + 2 is fronthaul. Its first word lands in the same
+       slot as before.
+     - m3_yield (a yield on board A required), mh_forced_idle; ``make unit-scheduler`` and its planted copy without
+       the deferral
+     - m3_yield passes with 73 yields on board A, equal to the model, and no backhaul drop (run 41)
+   * - R30
+     - medium
+     - The placer left the HyperRAM CK enable flop, which feeds the CK and CK# ODDR cells half a hram_clk90 cycle
+       later, in the middle of the device once the CK pads carried delay cells. The estimate was 67.8 to 83.0 MHz
+       against 100 on six seeds.
+     - The floorplan puts the flop and the CK# inverter in the logic tile nearest the CK pad.
+     - ``make full``
+     - 262.61 MHz on a placement of seed 1 (run 37)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte
@@ -332,8 +370,9 @@ of the repository.
        are prefetched ahead of backhaul heads. The bound states its rate condition, 0.113 (F + M) < 1.
      - mh_bound_65x4 (four fronthaul and four midhaul ports of 65-byte frames, backhaul saturated); mh_bound
        patterns
-     - mh_bound_65x4 passes: 2,400 midhaul frames, worst delay 67 cycles against 2,244.2, no drop (run 36);
-       a queue's next midhaul head took up to 44 cycles under random fronthaul in ``make unit-qm-next``, a listed miss
+     - mh_bound_65x4 passes: 2,400 midhaul frames, worst delay 67 cycles against 2,244.2, no drop (run 36), and 64
+       with the hold and the deferral (run 41); the read-in loss per frame is checked in ``make unit-qm-next`` (R27,
+       R28, run 37); mh_forced_idle forces an idle word that board B's rate matching takes (run 41)
    * - M3
      - medium
      - Under four ports of staggered 512-byte fronthaul, one midhaul port of 64-byte frames and backhaul of
@@ -343,8 +382,8 @@ of the repository.
        MIDHAUL_YIELD (128) from its stamp, which adds at most Y to the midhaul bound. The "fits every gap" table is
        rederived with midhaul present.
      - m3_yield
-     - m3_yield passes with no backhaul drop and midhaul at worst 109 cycles, but it counted no yield, so the
-       yield is shown only by ``make unit-scheduler`` (run 36); r3_512 unchanged from release 1.0 (run 33)
+     - m3_yield passes with 73 yields on board A and no backhaul drop, midhaul at worst 131 cycles, after the
+       deferral of R29 (run 41; it counted no yield in run 36); r3_512 unchanged from release 1.0 (runs 33, 41)
    * - M4
      - medium
      - The quiet rule looked at the ingress buffer and the downlink only. A backhaul port with 24 queued 1000-byte
