@@ -195,8 +195,10 @@ Floorplan
 Every block RAM is bound to a site by ``flow/floorplan.py``, which runs before placement: each unit's memories sit on
 a stretch of one EBR row, 36 to 38 to a row, and the trunk receive unit's lookup memories sit on sites 33 to 45 of row
 Y82. The rows and the reasons are in *Pin and bank plan*, Floorplan. The picture ``runs/placement.png`` shows the
-placement of the committed seed, one colour per unit. No other region is constrained, because the heap placer cannot
-take region constraints at this size and the static placer leaves the fabric free.
+placement of the committed seed, one colour per unit. Two groups of flops are bound to the logic tile nearest their
+pad: the three transmit reset flops of each RGMII bridge, and the HyperRAM CK enable flop on the falling edge of
+``hram_clk90`` with the CK# inverter, which feed the CK ODDR cells half a cycle later. No other region is constrained,
+because the heap placer cannot take region constraints at this size and the static placer leaves the fabric free.
 
 Timing sign-off
 ---------------
