@@ -18,11 +18,12 @@ netlist-smoke: $(NETSIM)/fap_top_netlist.v netlist-bram
 
 # The planted netlist inverts the LUT in front of one transmit data flop of RGMII port 2, so every frame
 # that leaves port 2 of either board is damaged on its pins. The target passes only if the smoke test fails.
-NETSIM_PLANT_NET ?= \g_rgmii[2].u_bridge.u_tx.txd_rise_TRELLIS_FF_Q_DI [2]
+# The flop is named by its output, because synthesis renames the net in front of it.
+NETSIM_PLANT_FLOP ?= \g_rgmii[2].u_io.txd_rise [2]
 
 netlist-smoke-planted: $(NETSIM)/fap_top_netlist.v
 	mkdir -p $(NETSIM)/planted
-	$(PYTHON) scripts/netsim.py plant $< --net '$(NETSIM_PLANT_NET)' --output $(NETSIM)/planted/fap_top_netlist.v
+	$(PYTHON) scripts/netsim.py plant $< --flop '$(NETSIM_PLANT_FLOP)' --output $(NETSIM)/planted/fap_top_netlist.v
 	FAP_TB_BUILD=$(abspath $(NETSIM))/planted/tb $(PYTHON) scripts/netsim.py build $(NETSIM)/planted/fap_top_netlist.v \
 	  --obj $(NETSIM)/planted/tb/obj --jobs $(NETSIM_JOBS)
 	@if FAP_TB_BUILD=$(abspath $(NETSIM))/planted/tb $(PYTHON) scripts/netsim.py run $(NETSIM_CASE) \

@@ -41,6 +41,13 @@ def plant(args):
     """Invert the LUT that drives one named net, in a copy of the netlist."""
     with open(args.netlist) as handle:
         text = handle.read()
+    # Synthesis renames the net in front of a flop from run to run, so a flop is found by the net it drives.
+    if args.flop:
+        flops = re.findall(r"  TRELLIS_FF #\([^;]*?\.DI\(([^\n]*?) ?\),\n(?:    \.[A-Z]+\([^\n]*\n)*?    \.Q\("
+                           + re.escape(args.flop) + r" ?\)\n", text)
+        if len(flops) != 1:
+            sys.exit(f"netsim: {len(flops)} TRELLIS_FF cells drive {args.flop}, one is needed")
+        args.net = flops[0]
     driver = re.compile(r"(  LUT4 #\(\n    \.INIT\(16'h)([0-9a-f]{4})(\)\n  \) [^\n]+\n(?:    \.[A-D]\([^\n]*\n)*"
                         r"    \.Z\(" + re.escape(args.net) + r" ?\)\n)")
     found = list(driver.finditer(text))
@@ -134,7 +141,9 @@ def main():
 
     planting = commands.add_parser("plant")
     planting.add_argument("netlist")
-    planting.add_argument("--net", required=True, help="net whose LUT4 driver is inverted")
+    target = planting.add_mutually_exclusive_group(required=True)
+    target.add_argument("--net", help="net whose LUT4 driver is inverted")
+    target.add_argument("--flop", help="output net of a TRELLIS_FF whose data input's LUT4 driver is inverted")
     planting.add_argument("--output", required=True)
 
     building = commands.add_parser("build")
