@@ -91,7 +91,7 @@ Both PLLs take the 25 MHz oscillator on W2 with no reference divider.
 All 16 DCCA of the primary networks are used. nextpnr prints the network number of thirteen of them; ``core_clk``,
 ``hram_clk`` and the core reset take the three that remain. The edge clock groups use 2 of 10 ECLKSYNCB, 2 of 4
 CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log of the committed seed (run record
-``runs/30-release.md``).
+``runs/42-release-2.0.md``).
 
 Reset plan
 ----------

@@ -518,8 +518,8 @@ design.
 
 None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
 figure. The whole design with the pad registers routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
-clock at 95.26 to 103.94 MHz against 60 (run record ``runs/30-release.md``); the paths into the output registers are
-inside that clock and met.
+clock at 98.37 to 103.23 MHz against 60 (run record ``runs/42-release-2.0.md``); the paths into the output registers
+are inside that clock and met.
 
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below
 come from the routed log of commit accb55e, seed 1, and from this note.
