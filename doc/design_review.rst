@@ -348,7 +348,7 @@ of the repository.
        against 100 on six seeds.
      - The floorplan puts the flop and the CK# inverter in the logic tile nearest the CK pad.
      - ``make full``
-     - 262.61 MHz on a placement of seed 1 (run 37)
+     - 262.61 MHz on a placement of seed 1 (run 37); 251.13 MHz routed on all four seeds of release 2.0 (run 42)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte

@@ -660,8 +660,11 @@ SWEEP_UNITS = {
         (0x02C, "calendar_overflow", "clear", 0), (0x030, "hold_inject", "rw", (0, 0x0)),
         (0x034, "cal_inject", "rw", (0, 0x0)), (0x038, "cal_corrected", "clear", 0),
         (0x03C, "cal_uncorrectable", "clear", 0)]
-        + [(0x040 + 4 * index, f"read{index}", "clear", 0) for index in range(16)],
-        [0x080, 0xFFC]),
+        + [(0x040 + 4 * index, f"read{index}", "clear", 0) for index in range(16)]
+        + [(0x080, "midhaul_bound", "rw", (0x762, 0x555)), (0x090, "mh_frames", "clear", 0),
+           (0x094, "mh_cuts", "clear", 0), (0x098, "yields", "clear", 0), (0x09C, "forced_idle", "clear", 0)]
+        + [(0x0A0 + 4 * port, f"mh_late{port}", "clear", 0) for port in range(8)],
+        [0x084, 0x0C0, 0xFFC]),
     "qm": (0x3000, [
         (0x000, "status", "ro", None), (0x004, "free_words", "ro", None), (0x008, "age_limit", "rw", (0x9897, 0x1234)),
         (0x00C, "ecc_inject", "rw", (0, 0x0))]
@@ -669,20 +672,23 @@ SWEEP_UNITS = {
         + [(0x030 + 4 * q, f"queue{q}", "ro", None) for q in range(8)]
         + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x050, 0x070, 4)]
         + [(0x070, "link_inject", "rw", (0, 0x0)), (0x074, "ring_inject", "rw", (0, 0x0))]
+        + [(0x078, "midhaul_reserve", "rw", (0x200, 0x155)), (0x07C, "midhaul_age_limit", "rw", (0x9897, 0x1234)),
+           (0x080, "midhaul_yield", "rw", (0x80, 0x55)), (0x084, "midhaul_status", "ro", None)]
         + [(0x100 + 0x10 * port + 4 * reason, f"drop{port}_{reason}", "clear", 0)
            for port in range(8) for reason in range(4)],
-        [0x078, 0x0FC, 0x180]),
+        [0x088, 0x0FC, 0x180]),
     "trunk_rx": (0x4000, [
         (0x000, "pool_status", "ro", None), (0x004, "fronthaul_reserve", "keep", 12),
+        (0x008, "midhaul_guard", "rw", (12, 5)),
         (0x010, "dest_address_high", "keep", None), (0x014, "dest_address_low", "keep", None),
         (0x018, "dest_port", "keep", None), (0x01C, "dest_command", "keep", None),
         (0x020, "ecc_inject", "rw", (0, 0x0)), (0x024, "table_inject", "rw", (0, 0x0))]
         + [(0x040 + 4 * port, f"backhaul_cap{port}", "rw", (512, 300)) for port in range(8)]
         + [(0x060 + 4 * port, f"port_pages{port}", "ro", None) for port in range(8)]
         + [(0x080 + 4 * port, f"port_queued{port}", "ro", None) for port in range(8)]
-        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x100, 0x130, 4)]
+        + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x100, 0x13C, 4)]
         + [(0x200 + 16 * port + 4 * index, f"tx{port}_{index}", "clear", 0) for port in range(8) for index in range(3)],
-        [0x028, 0x0A0, 0x130, 0x20C, 0x280]),
+        [0x028, 0x0A0, 0x13C, 0x20C, 0x280]),
     "lvds_tx": (0x5000, [
         (0x000, "status", "ro", 1), (0x004, "control", "keep", 0), (0x008, "words_lost", "clear", 0)],
         [0x00C, 0x100]),
