@@ -26,8 +26,10 @@ It runs, side by side (`make -j8` with output sync):
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
   calibration over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and
   transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
-  announced slots, the scheduler alone against a reference pick (and a copy with an inverted yield that must fail),
-  the trunk receive unit alone with midhaul frames cut by kind 1 frames (and a copy that must fail), destination table with a lookup in every cycle (and the same bench without the
+  announced slots and the premises of the midhaul delay bound (and four planted copies that must fail), the
+  scheduler alone against a reference pick with the yield, hold and deferral (and three planted copies that must
+  fail), the trunk receive unit alone with midhaul frames cut by kind 1 frames (and a copy that must fail),
+  destination table with a lookup in every cycle (and the same bench without the
   table's check codes, which must fail), client port drop strobe, trace record merge, and the block RAM model of the
   netlist simulation;
 - synthesis of the whole design with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check
@@ -35,9 +37,9 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 14.5 minutes
-on this machine (commit 8fc256c, runs/31) with other simulations beside it; the longest step is the r9 case at 542 s
-after a testbench build of about five minutes.
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 15.2 minutes
+on this machine (commit 61ed28d, runs/42) with the release runs beside it; the longest steps are the r9 case at 479 s
+after a testbench build of about five minutes, and the planted faults, one of which runs short again.
 
 Other targets:
 
@@ -45,6 +47,7 @@ Other targets:
 |---|---|
 | `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about 3.5 hours, runs/32); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
+| `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make tb-trace-compare` | the saturated acceptance run, with midhaul on ports 4 and 5 of both boards, with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal, and each dump must hold midhaul words |
 | `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period and the three classes together, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
@@ -67,7 +70,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
 
 - [Specification](doc/specification.rst): the design and the derivation of its figures, and the verification plan.
 - [Interface](doc/interface.rst): pins, core boundaries, registers, and the outcome wherever two requests meet.
-- [Design review](doc/design_review.rst): findings R1 to R26 and M1 to M5 with their fixes, covering tests and status.
+- [Design review](doc/design_review.rst): findings R1 to R30 and M1 to M5 with their fixes, covering tests and status.
 - [Prototype map](doc/prototype_map.rst): every silicon memory, clock gate and divider and its prototype form.
 - [Pin and bank plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
 - [Hand-off](doc/handoff.rst): PLL settings, clock resources, the reset plan, the crossing table, the floorplan and
@@ -76,7 +79,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/30-release.md` is the release record and `runs/32-make-release.md` the run of `make release` as one target.
+- [Run records](runs/): the runs that decided something; `runs/42-release-2.0.md` is the record of release 2.0, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
 
@@ -91,10 +94,48 @@ Build products go to `build/`. A stage runs again only when the content of its i
 | `runs/` | records of the runs that decided something, and the placement picture of the committed seed |
 | `scripts/`, `flow/`, `mk/` | checks, generators and flow settings |
 
+## Release 2.0
+
+Release 2.0 is the RTL of commit 530cdeb: release 1.0 with the midhaul class of the specification (Midhaul) in every
+unit that it touches (client port class, read mux, queue manager, scheduler and trunk output, both LVDS bridges,
+trunk receive suspend and resume, downlink guard, registers, counters and trace records), the second sweep of the
+HyperRAM read calibration, and the trace ring size as a parameter for testbench builds. The figures come from the
+release record `runs/42-release-2.0.md`, which names the tree of each run; every commit after 530cdeb changes only
+the testbench, scripts, checks and documents. The changes that the benches and cases of the midhaul RTL called for
+are in runs/37 (read-in order, hold, deferral, CK enable placement), runs/39 (planted faults), runs/40 (trace ring
+wrap) and runs/41 (model and cases).
+
+| Item | State | Figure | Source |
+|---|---|---|---|
+| Midhaul delay bound | derived; met in every run | design worst case 1,740.5 against the target 1,890.3 cycles for four fronthaul and two midhaul clients, at or below the target for every F + M ≤ 8 (`scripts/midhaul_bound.py`); the premises it rests on are checked in `make unit-qm-next` (backhaul commits at most 97 cycles after a stored midhaul frame's enqueue against 128, at most 5 lost cycles per frame against 8) and its fixed path of 20 cycles is 18 in the cases; worst measured 785 cycles in long_midhaul (3,200 midhaul frames over 10.9 ms, 1,163 cut by fronthaul, no drop, MH_LATE 0) and 854 in the list (mh_late; 823 in mh_bound_1522, 730 in mh_bound_512, 671 in mh_bound_65, 64 with four midhaul ports of 65-byte frames against 1,956.1) | specification, Midhaul; runs/37, runs/42 |
+| Requirement 1: fronthaul egress independent of midhaul and backhaul | met in simulation | acceptance pair: every fronthaul egress cycle on both boards equal with backhaul idle and with 4,000 (board A) and 1,200 (board B) backhaul frames, and equal to the reference model; with midhaul (mh_accept): fronthaul egress equal with midhaul and backhaul idle and with 180 and 240 midhaul and 2,000 and 600 backhaul frames, and equal to the model, every midhaul and backhaul frame at the model's slots, 2,380 and 920 trace records matched with 180 and 240 midhaul decisions, no check failure or retrain on either board | runs/42 |
+| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair; 617 against 721.31 in long_midhaul | runs/42 |
+| Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern and the M3 pattern with midhaul, not met for long frames under staggered fronthaul (as release 1.0) | bursty: 1,306 backhaul frames, none dropped; m3_yield: no backhaul drop, with 73 yields on board A (runs/41); 1000-byte backhaul frames: 9 of 10 dropped as unplaceable under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), as in release 1.0 | runs/42, runs/41 |
+| Requirement 4: trace never changes a decision, with midhaul | met in simulation | `make tb-trace-compare` with two midhaul ports on each board: every trunk word and its cycle equal with capture on, off and with the HyperRAM in reset (16,184 and 15,245 word changes, 5,110 and 7,091 midhaul word cycles; 2,403 and 955 records lost in the third run) | runs/42 |
+| Two-board testbench, the list of 58 entries | met: every entry passes | 58 of 58 on one line coverage build of d640854, in about 2 hours 15 minutes eight side by side; cov_registers failed there on its register sweep, which still expected the midhaul registers to be refused, and passed after the sweep was fixed (b18b204, no RTL change), on a rebuild of that coverage build from the same sources; every midhaul case inside its W_MH and target | runs/42 |
+| Full-length runs (`make tb-long`) | met: 5 of 5 | the four of release 1.0 with their figures (long_min64 every port within 0.01% of line rate and trace 11.905 M records/s, DROPPED 0, 88.08 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms) in 28 to 101 minutes, long_min64 whole for the first time on the profile-guided build; long_midhaul 10.9 ms with four fronthaul, two midhaul and two saturated backhaul ports: midhaul delay 50 to 785 cycles against 1,890 (W_MH 1,740.5), no drop on any port, fronthaul 73 to 617 against 721.31, 36 yields, in 55 minutes | runs/42 |
+| Trace ring wrap | met | trace_wrap: a ring of 512 records wraps three times on board A and is read back across its end in order, WRITE_POINTER 65 with the wrapped bit, CAPTURED 1,600 and DROPPED 0; the 88 ms history stays derived from the rate of long_min64 | runs/40 |
+| Line coverage (`make tb-coverage`) | met | 97.9% of the RTL lines (4,898 of 5,002) over the 58 runs of the list on one coverage build of d640854, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the cause table follows the moved lines of the midhaul RTL (b18b204) | runs/42 |
+| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 835 s; the planted LUT fault fails with 122 errors, after the planted target was changed to find its flop by name (the midhaul netlist had renamed the net it named) | runs/42 |
+| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples, none unknown after their domains' release; a flop without its reset is caught | runs/42 |
+| Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 in 6,258 to 6,339 s and no allow-fail option; the bitstream of seed 1 packs (1.77 MB) | runs/42 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 47.92 to 50.50 MHz (39.06), rgmii_tx 160.85 to 167.90 (125), lowest RGMII receive clock 162.26 to 174.16 (125), trunk_tx 127.37 to 140.86 (85.73), trunk_rx 112.25 to 133.73 (85.73), hram 112.71 to 126.18 (100), hram_clk90 251.13 (100), usb 98.37 to 103.23 (60) | runs/42 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/42 |
+| Clock crossings | met, no miss | 121 crossings (4,253 capture pins, 18 from pads) on every seed; worst: Gray pointer skew 1.08 ns against 8.00, handshake level 2.11 against 8.00, register payload 8.93 against 11.67, phase-aligned 1.06 against 7.50 | runs/42, doc/crossing_table.rst |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open; every one of the 200 HyperRAM read round trips calibrates, the 19 without a window in the first sweep at 21 taps or more in the second; RGMII receive 0.09 ns setup and 0.08 ns hold; USB worst 0.83 ns; HyperRAM write hold 0.37 ns with CK delayed | runs/42 |
+| Units out of context, a third above their clock | met | uplink 57.84, queue manager 55.38, client port receive 65.29, trunk receive 59.81 (52); RGMII receive 174.76 and transmit 213.49 (166); LVDS receive 171.23, transmit 145.62 (114); HyperRAM controller 169.20, trace 149.21 (133) | runs/42 |
+| Utilization | fits, above plan | 76,207 of 83,640 LUTs after packing (91%) against 70,403 in release 1.0 and 44,600 planned, 38,824 FF, 147 of 208 EBR; in LUT-equivalents of the units alone the queue manager grew by 2,455 to 9,621 (estimate 2,500), the uplink by 1,389 to 7,799 (5,500) and the trunk receive unit by 649 to 15,616 (5,000) | runs/42 |
+| Benches of units alone (`make test`) | met | queue manager with the bound's premises and four planted copies, scheduler with yield, hold and deferral and three planted copies, trunk receive with midhaul, LVDS bridges, HyperRAM calibration over all 200 round trips, and the benches of release 1.0 | runs/42, runs/37 |
+| Clock gates | met in the cases run | the queue manager's watch names its 25 midhaul flops and `make gate-watch-check` fails on a missing one; gates passes, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19, runs/39 |
+| Design review findings | each has a case or run | R1 to R30 and M1 to M5, statuses in the review table | doc/design_review.rst |
+| Planted faults (`make mutants`) | 10 of 14 rows caught, 2 equivalent, 2 survivors listed | rows 1 to 4 of release 1.0 and 6, 7, 8, 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9 survive their benches (known issues) | runs/39, runs/42 |
+| CI | met | 15.2 minutes (914 s) from a clean clone of 61ed28d with an empty HOME, on a machine loaded to 12 by the release runs; 10 of 10 planted faults caught that are not listed as equivalent or surviving | 61ed28d, runs/42 |
+| `make release` as one target | not run on release 2.0 | its steps ran separately from clean clones (runs/42), because the routed seeds and the list of 58 entries do not fit side by side in one session with a second routing; on release 1.0 it ran as one target in about 3.5 hours (runs/32); it checks its prerequisites first and the full-length runs stop on their own progress | runs/42, runs/32, runs/34 |
+
 ## Release 1.0
 
 Release 1.0 is the RTL of commit 9ab1445, and the table below is that RTL's. Commits from d5241ef on add the midhaul
-class and a second sweep of the HyperRAM read calibration to the RTL (next section).
+class and a second sweep of the HyperRAM read calibration to the RTL (release 2.0 above).
 The release figures come from the release records `runs/30-release.md` and `runs/31-testbench-speed.md`, which name the
 tree of each run; the routed runs used e186dc8, whose RTL differs from 9ab1445 in one comment. `make release` then
 ran as one target from a clean clone of 1cd5b7d, whose RTL is that of 9ab1445, and every step passed with the same
@@ -125,36 +166,15 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 | Planted faults (`make mutants`) | met | 4 of 4 caught: two datapath faults by lint and the CI cases, one pin fault by the pin check, one RGMII receive fault by the bench of the bridge alone | `make test`, e5b83d3, runs/30 |
 | CI | met | 14.7 minutes (880 s) from a clean clone of 1cd5b7d with an empty HOME beside two full-length runs, 4 of 4 planted faults caught (runs/32); 14.5 minutes on 8fc256c; r9 542 s and short 245 s, against 2,202 s and 907 s before the DELAYF model stopped waiting on an expression | 1cd5b7d, runs/32, 8fc256c, runs/31 |
 
-## Midhaul (toward release 2.0)
-
-The midhaul class of the specification (Midhaul) is built in every unit that it touches: client port class, read
-mux, queue manager, scheduler and trunk output, both LVDS bridges, trunk receive suspend and resume, downlink guard,
-registers, counters and trace records. The HyperRAM read calibration has its second sweep. The figures below come
-from the RTL of da4e260 (runs/36) unless a row says otherwise; the units alone and the benches come from their own
-records. The whole device has not been placed and routed with midhaul, so none of the release figures above
-are yet repeated on this RTL.
-
-| Item | State | Figure | Source |
-|---|---|---|---|
-| Midhaul delay bound | derived, met in the cases run | design worst case 1,707.6 against the target 1,890.3 cycles for four fronthaul and two midhaul clients, at or below the target for every F + M ≤ 8 (`scripts/midhaul_bound.py`); worst measured 854 cycles (mh_late), 823 (mh_bound_1522), 730 (mh_bound_512), 671 (mh_bound_65) and 67 with four midhaul ports of 65-byte frames (mh_bound_65x4, target 2,244.2) | specification, Midhaul delay bound; runs/36 |
-| Release 1.0 decisions without midhaul | met | short, r9, accept (saturated) and r3_512: trunk words equal to release 1.0 on both boards; r3_1522 drops 8 of 8 as in release 1.0 | runs/33, runs/36 |
-| Midhaul cases (`run_tb.py run --list midhaul`) | met: 15 of 15 pass | mh_accept: fronthaul egress equal with midhaul and backhaul idle and saturated and equal to the model, 180 and 240 midhaul frames in order at the slots of the model, 2,380 and 920 trace records matched with their class 1 decisions, CHECK_FAILURES 0 and no retrain on either board; the bound cases, m3_yield, receiver outcomes, resets with a midhaul frame open and suspended, class writes, guard, late counter, first cycles and smoke; seven passed only after fixes of the cases, testbench and model, with the RTL unchanged | runs/36 |
-| Benches of units alone | met | `make unit-lvds` (64 marker periods of cut midhaul, no check failure or retrain; kind 3 stomps), `make unit-qm` (read-out on announced slots, reserve, ages, release 1.0 equivalence), `make unit-scheduler` (every pick, slot and idle spacing over 400,000 cycles), `make unit-trunk-mh` (21 directed cases and 1,000 mixed frames, every page returned), `make unit-hram` (all 200 read round trips calibrate); each has a planted copy that fails | `make test`, runs/33, runs/35 |
-| Units out of context, a third above their clock | met | uplink 65.94 (52), queue manager 58.59 (52), trunk receive 59.81 (52), LVDS receive 171.23 and transmit 145.62 (114), HyperRAM controller 169.20 (133) MHz | runs/33, runs/35, unit records of the merge commits |
-| Growth in LUT-equivalents against release 1.0 | above plan | uplink 7,820 (6,410), queue manager 9,508 (7,166), trunk receive 15,616 (14,967): about 4,400 more, so the device should be near 89% | runs/33, runs/35 |
-| Full-length run and trace comparison with midhaul | not met | long_midhaul (10 ms) not run whole; its 1.5 ms trial ran at 0.15 simulated ms per minute (about 75 minutes for 10 ms) with every midhaul delay at most 814 cycles, MH_LATE 0 and no drop, and failed on 281 scheduler decisions of e8e80c2 that the model does not know yet; trace_compare: every trunk word equal in its three runs, 5,110 and 7,091 cycles of midhaul words, each run failing on the same decisions | runs/38 |
-| Clock gates with midhaul | met in the cases run | the queue manager's watch names its 25 midhaul flops (`make gate-watch-check`); gates passes, mh_bound_65x4 shows no gate error, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19 |
-| Planted faults in the midhaul RTL (`make mutants`) | 6 caught, 2 survivors listed | rows 5 to 14 drawn from the lines changed since release 1.0: 6, 7, 8, 10, 12 and 14 caught by the queue manager, trunk receive and LVDS benches, lint and tb-short; 11 and 13 equivalent; 5 and 9 survive their benches (known issues) | runs/39 |
-| CI with midhaul | met | 14.2 minutes from a clean clone of 0e61c21 with an empty HOME, with the benches of the queue manager, scheduler, trunk receive and LVDS bridges and their planted copies; 4 of 4 planted faults caught | 0e61c21 |
-
 ## Known issues
 
 Timing and the flow:
 
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
-  The flow therefore routes with router1, which took 67 to 88 minutes a seed on the release RTL on a machine loaded
-  to 20 to 35 (runs/30), so the flow stops a seed after three hours.
+  The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0 and 104 to 106 minutes
+  on release 2.0, on machines loaded to 9 to 35 (runs/30, runs/42), so the flow stops a seed after three hours, which
+  leaves about 50 minutes to spare on release 2.0.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
   clock, and it applies the delay between two such clocks with the sign reversed: a design whose capture clock is
@@ -162,18 +182,20 @@ Timing and the flow:
   the launch clock delayed, which is safe, is flagged (`make hold-case-capture` fails and stays as a listed miss).
   This design has no such pair of clocks, and the slice hold time of the database is negative, so the 0 reported
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
-- The design is 70,403 LUTs after packing (84% of the device) against the 44,600 planned (runs/30). Above plan,
-  in LUT-equivalents of the units alone: the trunk receive unit (14,967 against 5,000; its eight client
-  transmitters, the FCS over 256 bits, the ECC corrector and encoder and the CAM rebuild and check), the queue
-  manager (7,166 against 2,500, of which the check codes and rebuild take about 1,400), the uplink (6,410 against
-  5,500) and the RGMII bridges (1,033 each against 600). The core clock keeps 28% to 33% above its target on the four
-  seeds (runs/30), with 16% of the LUTs left.
-- The trunk receive unit alone has the least margin of any unit: 59.82 MHz on seed 1 and 60.49 on seed 2 against its
-  out-of-context target of 52 MHz, a third above the core clock (runs/30, runs/26).
+- The design is 76,207 LUTs after packing (91% of the device) against the 44,600 planned (runs/42); release 1.0 had
+  70,403 (84%). Above plan, in LUT-equivalents of the units alone: the trunk receive unit (15,616 against 5,000; its
+  eight client transmitters, the FCS over 256 bits, the ECC corrector and encoder, the CAM rebuild and check and the
+  midhaul context), the queue manager (9,621 against 2,500, of which the check codes and rebuild take about 1,400 and
+  midhaul 2,455), the uplink (7,799 against 5,500) and the RGMII bridges (1,033 each against 600). The core clock
+  keeps 23% to 29% above its target on the four seeds, with 9% of the LUTs left, so little room is left for further
+  function on this device.
+- The queue manager alone has the least margin of any unit: 55.38 MHz against its out-of-context target of 52 MHz,
+  a third above the core clock; the uplink has 57.84 and the trunk receive unit 59.81 (runs/42). Their critical
+  paths are mostly routing.
 
 I/O:
 
-- Every window of the I/O timing budgets closes as built (`make io-timing`, runs/30), but:
+- Every window of the I/O timing budgets closes as built (`make io-timing`, runs/42), but:
   - RGMII receive closes with the PHYs strapped to no receive clock delay and 13 taps of DELAYF, with 0.09 ns of
     setup and 0.08 ns of hold at the two ends of the assumed primary clock insertion of 1.5 to 3.0 ns. The DELAYF
     base delay is taken as zero and its tap step from the Trellis database, and the DELAYF control lines from
@@ -182,9 +204,9 @@ I/O:
   - HyperRAM reads are calibrated after each reset of their domain. The 128 DELAYF taps cover only 3.2 of the 5 ns
     byte, which left no window of 16 taps for 19 of 200 read round trips in release 1.0 (runs/23). The calibration
     now sweeps a second time with CK delayed 24 taps by the DELAYF of its pads, and every round trip calibrates in
-    `make unit-hram` (I/O timing budgets, HyperRAM). The output DELAYF of CK packs, but the design with it has not
-    been placed and routed, so `make io-timing` has not run on it; a calibration that needs the second sweep takes
-    95 instead of 49 µs and leaves 0.37 ns of write hold.
+    `make unit-hram` and in `make io-timing` on the routed design, where the shortest window is 16 taps in the first
+    sweep and 21 in the second (runs/42). A calibration that needs the second sweep takes 95 instead of 49 µs and
+    leaves 0.37 ns of write hold.
   - The USB FIFO inputs are taken in pad registers on the falling edge. nextpnr-ecp5 0.11 times a pad register with
     an inverted clock as a rising-edge register, so the half clock behind them is checked only in the host bridge
     routed alone, with the pad registers moved into slices (1.58 ns left on the worse of two seeds, runs/25).
@@ -194,36 +216,26 @@ I/O:
 
 Function:
 
-- Midhaul (specification, Midhaul) is built but not yet closed or released:
-  - The whole device has not been placed and routed with it. Packing gives 76,208 of 83,640 LUTs (91%) against
-    70,403 (84%) for release 1.0; the queue manager grew by 2,342 LUT-equivalents, the uplink by 1,410 and the
-    trunk receive unit by 649 (runs/33, runs/35).
-  - A queue's next midhaul head is to be valid within 4 cycles of the commit ahead of it. Under random fronthaul
-    the queue manager alone took up to 44 cycles for frames longer than 3 words (`make unit-qm-next` fails and is
-    not in CI). The derived worst case counts 2 lost slots per frame of the burst, so it does not cover that, and
-    the derivation's fixed path of 20 cycles is not checked against the RTL.
+- Midhaul (specification, Midhaul):
+  - The bound's loss of 8 slots per frame while the next frame is read in is argued from three causes, and the
+    queue manager bench measured at most 5; no planted copy drove the bench's lost-cycle count over its limit (the
+    worst reached 7). The premises of the bound are checked in the queue manager bench alone and in the model's
+    replay of every decision at the top level, not by a formal proof (runs/37).
   - The read mux keeps release 1.0's lost read cycle between transfers while no port is set to midhaul, so that
     backhaul decisions stay those of release 1.0, and orders midhaul heads by the low 20 bits of their arrival,
     exact for heads within 13.4 ms of each other.
   - In the trunk receive unit, spare pages held by the kind 1 context cannot serve midhaul, so with the shared pool
     at its limit a midhaul frame can be cut for want of a page; no case reaches it. A midhaul start is refused when
     neither page return bank is free, which needs two midhaul drops within a few cycles.
-  - No top-level case has exercised the yield (YIELDS read 0 on board A in every midhaul case; only mh_smoke's
-    board B and the scheduler's own bench yield), nor a forced idle word (only the scheduler's bench forces them).
-  - The midhaul cases are not yet in `make tb-all` or the coverage run, and seven of them passed only after their
-    stimulus, the testbench or the model was fixed (runs/36).
-  - The reference model does not know the hold on `qh_held` or the deferral of a young midhaul head while slot
-    t + 2 is fronthaul (e8e80c2), so long_midhaul and the three trace_compare runs fail on the scheduler's decisions
-    (runs/38). The good figures of long_midhaul in `tests/cases/long_good/` are those of its trial with these errors
-    taken out.
-  - The scheduler reference model of the testbench does not yet defer a young midhaul head while slot t+2 is
-    fronthaul (e8e80c2), so mh_bound_65x4 fails on e8e80c2 with 22 model errors; the other midhaul cases were not
-    run on it (runs/19).
   - Planted faults 5 and 9 survive the benches that they name: the queue manager bench injects no data word error
     into a midhaul read, and no bench or case makes two midhaul drops within a few cycles at the trunk receive unit
     (runs/39).
-  - The midhaul cases are not yet in `make tb-all`, the coverage run, the trace comparison or the full-length runs,
-    and seven of them passed only after their stimulus, the testbench or the model was fixed (runs/36).
+  - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,021
+    needed, and shows board B's rate matching dropping idle words in the same run, not that word in particular
+    (runs/41).
+  - Seven of the midhaul cases passed only after their stimulus, the testbench or the model was fixed (runs/36), and
+    the good figures of long_midhaul in `tests/cases/long_good/` are those of its 1.5 ms trial with the model errors
+    of the old scheduler rules taken out (runs/38).
 
 Verification:
 
@@ -231,8 +243,8 @@ Verification:
   design: every trunk lane has its own cable delay and DELAYF tap and each of the sixteen RGMII receive clocks its
   own frequency offset, about 24,400 time steps per simulated microsecond. Delay models that launch one process per
   edge and a profile-guided build for the full-length runs halved their wall time (long_trunk65 51 instead of 98
-  minutes, long_train 20 instead of 41, same figures); long_min64 and long_max1522 were not run whole on the new
-  build (runs/34). The 22 first-cycle event processes of the testbench still wait on expressions and cost about 6%
+  minutes, long_train 20 instead of 41, same figures; runs/34). On release 2.0, at a load of 9 to 21, long_train
+  took 28 minutes, long_trunk65 52 and long_max1522 72 (runs/42). The 22 first-cycle event processes of the testbench still wait on expressions and cost about 6%
   directly; with event controls in their place first_cycle and first_cycle_rx never started their events, for a
   reason in Verilator that was not found (runs/31).
 
@@ -251,7 +263,8 @@ Verification:
   run covers one board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27, runs/30).
 - Each line-rate case sends one way through the two boards except long_max1522, so the uplink of board B and the
   downlink of board A were not run at 64 bytes (runs/29).
-- The trace ring has never wrapped in simulation: long_min64 runs 20 ms, and its 88 ms of history is computed from
-  the record rate measured over 19 ms (runs/31).
+- The trace ring wraps in simulation only in a testbench build with a ring of 512 records (trace_wrap, runs/40). No
+  record was lost there, so the loss records were checked only at zero across the wrap. The image's 88 ms of history
+  is computed from the record rate of long_min64 (runs/31).
 - 55 uncovered lines are reachable logic that no case drives, each listed with its cause in
   doc/coverage_causes.csv, among them a CALIBRATION write to a working HyperRAM (runs/31, runs/32).

@@ -106,3 +106,116 @@ io timing: 0 of 10 windows of the design as built do not close
 
 The RGMII receive (0.09 ns setup, 0.08 ns hold) and USB (0.83 ns worst) windows keep the figures of release 1.0 on
 this routed log.
+
+## Testbench list
+
+The list `all` has 58 entries: the 41 of release 1.0, the 16 midhaul cases and trace_wrap, which builds with a ring
+of 512 records in a folder of its own. It ran once, on the line coverage build of `make tb-coverage` (eight side by
+side, `--wall-limit 14400`), from 07:12. 57 of 58 entries passed there, the acceptance
+pairs with 0 differences. cov_registers failed on its register sweep, which still expected the new midhaul registers
+(uplink 0x080 and 0x090 to 0x0BC, queue manager 0x078 to 0x084, trunk receive 0x008 and 0x130 to 0x138) to be
+refused:
+
+```
+testbench: access a sweep_a_uplink_unknown080: status 00, expected 01
+testbench: access a sweep_a_qm_unknown078: status 00, expected 01
+testbench: access a sweep_a_trunk_rx_unknown130: status 00, expected 01
+```
+
+The sweep now reads and checks them as the register documents give them (b18b204), and cov_registers then passed
+(0 errors in 545 s) on a rebuild of the same coverage build from the same sources. The coverage report refuses data
+older than its build, so the coverage figure is the one taken before that rebuild, which includes the failing run's
+data: 4,898 of 5,002 RTL lines, 97.9%, every uncovered block with its cause (55 lines no case, 20 elaboration, 15
+testbench limit, 10 unreachable, 4 tool). The report first failed on nine blocks whose causes had been listed at the
+lines of release 1.0; the cause table now follows the moved lines (b18b204).
+
+Every entry of release 1.0 gives the figures of release 1.0 on this RTL:
+
+| Figure | Value | Case |
+|---|---|---|
+| Fronthaul egress cycles, backhaul idle against saturated | equal on both boards, and equal to the reference model (accept and mh_accept, 0 differences) | accept |
+| Backhaul frames in the saturated run | 4,000 (board A), 1,200 (board B), none dropped | accept |
+| Worst fronthaul delay against the bound, cycles | 910 against 911.55 (bound8), 906 (bunching), 570 against 721.31 and 254 against 626.19 (accept) | |
+| Backhaul without drops, bursty eCPRI | 1,306 backhaul frames, none dropped | bursty |
+| Long backhaul frames under staggered fronthaul | 9 of 10 1000-byte frames dropped as unplaceable (r3_512), 8 of 8 (r3_1522); no other port dropped | r3_512, r3_1522 |
+
+The midhaul cases, with the worst midhaul delay of board A against the design worst case W_MH and the target for
+the clients of each case:
+
+| Case | Midhaul frames (A) | Worst delay | W_MH | Target | Yields | Forced idle | Cuts |
+|---|---|---|---|---|---|---|---|
+| mh_accept (saturated) | 180 | 660 | 1,740.5 | 1,890.3 | 40 (14 on board B) | 0 | 20 |
+| mh_bound_1522 | 112 | 823 | 1,740.5 | 1,890.3 | 5 | 0 | 112 |
+| mh_bound_512 | 132 | 730 | 1,740.5 | 1,890.3 | 4 | 0 | 116 |
+| mh_bound_65 | 120 | 671 | 1,740.5 | 1,890.3 | 3 | 0 | 768 |
+| mh_bound_65x4 | 2,400 | 64 | 1,956.1 | 2,244.2 | 0 | 0 | 0 |
+| m3_yield | 700 | 131 | 1,632.7 | 1,713.4 | 73 | 0 | 23 |
+| mh_forced_idle | 1,200 | 413 | 1,956.1 | 2,244.2 | 0 | 1 | 264 |
+| mh_late | 48 | 854 | 1,740.5 | 1,890.3 | 0 | 0 | 12 |
+| mh_class | 33 | 780 | 1,848.3 | 2,067.2 | 0 | 0 | 15 |
+| mh_receive | 34 | 663 | 1,740.5 | 1,890.3 | 0 | 0 | 8 |
+| mh_reset_open | 69 | 738 | 1,165.9 | 1,283.0 | 0 | 0 | 5 |
+| mh_reset_suspended | 68 | 686 | 1,165.9 | 1,283.0 | 0 | 0 | 26 |
+| mh_pull | 80 | 639 | 1,165.9 | 1,283.0 | 0 | 0 | 3 |
+| mh_guard | 30 | 620 | 792.2 | 853.1 | 0 | 0 | 0 |
+| mh_smoke | 80 | 684 | 1,404.1 | 1,534.8 | 0 (23 on board B) | 0 | 13 |
+| first_cycle_mh | 9 | 588 | 3,122.6 | 3,348.7 | 0 | 0 | 0 |
+
+The fixed path of the derivation, from the event logs of mh_smoke and mh_bound_65 of this run
+(`make tb-fixed-path`), is 18 cycles on both boards against 20. trace_wrap passes with the figures of run 40.
+
+## Full-length runs
+
+`make tb-long` from a clean clone of 530cdeb, four runs side by side from 06:09, and long_midhaul from a clean clone
+of d640854 (same RTL) from 07:12; `scripts/long_summary.py` over the five logs:
+
+```
+run           commit   marker  sim ms  wall min  frames/ms per port  of line rate      trunk frames/ms and load   fronthaul delay min-max/bound  midhaul delay min-max/bound  backhaul drops
+long_min64    530cdeb  128     20.50   101       1487.96..1488.10    0.99991..1.00000  a:11903/60.95%             a:72-75/721                    -                            -
+long_max1522  530cdeb  128     10.41   72        81.06               0.99995..1.00000  a:648/79.69% b:649/79.68%  a:573-580/912                  -                            -
+long_trunk65  530cdeb  128     10.38   52        1470.45..1470.63    0.99991..1.00003  a:11764/90.35%             a:73-92/912                    -                            -
+long_train    530cdeb  1024    4.24    28        -                   -                 -                          a:72-232/626 b:73-233/626      -                            -
+long_midhaul  d640854  128     10.92   55        152.43..157.62      0.99996..1.00000  a:914/78.34%               a:73-617/721                   a:50-785/1890 W1740.5        a6:0 a7:0
+long runs: all figures inside their limits
+```
+
+long_min64 also gives the trace at 11.905 M records/s with DROPPED 0 and 88.08 ms of history, and long_train the
+training (0.794 and 0.717 ms) and relink (0.768 and 0.742 ms) of release 1.0. long_min64 ran whole on the
+profile-guided build in 101 minutes at a load of 9 to 21, against 192 minutes on release 1.0's build (run 32).
+long_midhaul sent 3,200 midhaul frames of 64 to 1,522 bytes, 1,163 of them cut by fronthaul, with 36 yields, no
+forced idle word, MH_LATE 0 and no drop on any port.
+
+## Trace comparison
+
+`make tb-trace-compare` (release step, three runs side by side) with two midhaul ports on each board:
+
+```
+hram_reset: board a lost 2403 trace records
+hram_reset: board b lost 955 trace records
+board a: trace_on 16184 trace_off 16184 hram_reset 16184 word changes
+board a: trace_on 5110 trace_off 5110 hram_reset 5110 kind 3 words
+board b: trace_on 15245 trace_off 15245 hram_reset 15245 word changes
+board b: trace_on 7091 trace_off 7091 hram_reset 7091 kind 3 words
+PASS trunk words equal in trace_on, trace_off, hram_reset
+```
+
+## Netlist smoke test and four-state run
+
+The netlist smoke test passed short at pin level with 0 errors in 835 s. Its planted step failed to plant: the
+target named the net in front of RGMII port 2's transmit data flop, which synthesis of this RTL had renamed. The
+target now finds the flop by its output net (eecfce5), and the planted netlist then failed short with 122 errors,
+as it must. The four-state run saw none of the 87 output pins and pad enables unknown in 491,481 samples after
+their domains' release, and caught the planted flop without its reset (mdio and mdio_oe unknown in every sample).
+
+## CI
+
+`.ci/run` from a clean clone of 61ed28d with an empty HOME passed in 15 minutes 14 s (914 s) on the machine loaded
+to 12 by the runs above; the planted faults gave 10 caught, rows 5 and 9 listed as survivors and rows 11 and 13 as
+equivalent. The CI checks of the release step passed in 16 minutes on d640854.
+
+## Not run or not met
+
+- `make release` as one target (see the top of this record).
+- The list ran only on the coverage build, with cov_registers rerun after its fix on a rebuild of it; release 1.0
+  ran the list on a normal build as well.
+- The stored runs were scored with the scoreboard of d640854, which no later commit changes.
