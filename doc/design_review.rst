@@ -267,7 +267,8 @@ of the repository.
      - ``make unit-hram`` (all 200 round trips, and a build without the second sweep that must fail); hram_moved,
        hram_no_window, trace, reset_domains, short; ``make tb-trace-compare``
      - passes on the release RTL (run 30); every round trip calibrates in ``make unit-hram``, hram_moved and
-       hram_no_window on the RTL with the second sweep, which is not yet placed and routed
+       hram_no_window on the RTL with the second sweep; every round trip calibrates in ``make io-timing`` on the
+       routed seed of release 2.0 (run 42)
    * - R24
      - medium
      - The requirements ask for an access in the first cycle after each reset ends. The host path reaches a unit no
