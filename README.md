@@ -129,7 +129,7 @@ wrap) and runs/41 (model and cases).
 | Clock gates | met in the cases run | the queue manager's watch names its 25 midhaul flops and `make gate-watch-check` fails on a missing one; gates passes, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19, runs/39 |
 | Design review findings | each has a case or run | R1 to R30 and M1 to M5, statuses in the review table | doc/design_review.rst |
 | Planted faults (`make mutants`) | 10 of 14 rows caught, 2 equivalent, 2 survivors listed | rows 1 to 4 of release 1.0 and 6, 7, 8, 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9 survive their benches (known issues) | runs/39, runs/42 |
-| CI | met | 15.2 minutes (914 s) from a clean clone of 61ed28d with an empty HOME, on a machine loaded to 12 by the release runs; 10 of 10 planted faults caught that are not listed as equivalent or surviving | 61ed28d, runs/42 |
+| CI | met | 15.1 minutes (904 s) from a clean clone of b18b204 and 15.2 minutes from 61ed28d, with an empty HOME, on a machine loaded by the release runs; 10 of 10 planted faults caught that are not listed as equivalent or surviving | b18b204, 61ed28d, runs/42 |
 | `make release` as one target | not run on release 2.0 | its steps ran separately from clean clones (runs/42), because the routed seeds and the list of 58 entries do not fit side by side in one session with a second routing; on release 1.0 it ran as one target in about 3.5 hours (runs/32); it checks its prerequisites first and the full-length runs stop on their own progress | runs/42, runs/32, runs/34 |
 
 ## Release 1.0

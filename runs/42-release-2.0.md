@@ -210,7 +210,7 @@ their domains' release, and caught the planted flop without its reset (mdio and 
 ## CI
 
 `.ci/run` from a clean clone of 61ed28d with an empty HOME passed in 15 minutes 14 s (914 s) on the machine loaded
-to 12 by the runs above; the planted faults gave 10 caught, rows 5 and 9 listed as survivors and rows 11 and 13 as
+to 12 by the runs above, and from b18b204, the last tree with a change outside the documents, in 15 minutes 4 s; the planted faults gave 10 caught, rows 5 and 9 listed as survivors and rows 11 and 13 as
 equivalent. The CI checks of the release step passed in 16 minutes on d640854.
 
 ## Not run or not met
