@@ -703,6 +703,90 @@ module fap_trunk_rx_midhaul_tb;
     end_case("midhaul start refused while two drops return their pages");
   endtask
 
+  // PAGE RETURN BANKS
+  // Seen inside the unit, so that a case can show it reached a midhaul start with both banks busy. The select
+  // keeps to the two banks of the design.
+  int busy_starts = 0;
+  int bank_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_write.u_midhaul.bank_free[1:0] != 2'b11) bank_cycles++;
+    if (rst_n && u_dut.u_write.u_midhaul.start && !u_dut.u_write.u_midhaul.abort_now
+        && u_dut.u_write.u_midhaul.bank_free[1:0] == 2'b00) busy_starts++;
+  end
+
+  function automatic logic [269:0] error_word(int id, int index);
+    logic [269:0] word;
+    word          = frame_word(id, index, MIDHAUL_KIND);
+    word[ERR_BIT] = 1'b1;
+    return word;
+  endfunction
+
+  task automatic check_busy_starts(string name, int starts, int cycles);
+    idle(8);
+    $display("%s: %0d midhaul start with both banks busy, pages in a bank for %0d cycles", name,
+             busy_starts - starts, bank_cycles - cycles);
+    if (busy_starts - starts != 1) begin
+      $display("FAIL %s: %0d midhaul starts met both banks busy, expected 1", name, busy_starts - starts);
+      errors++;
+    end
+  endtask
+
+  // Two midhaul drops a few cycles apart fill both banks, and a midhaul start that ends no open frame comes
+  // before they drain. It must be refused whole and leave every other frame intact.
+  task automatic case_busy_banks();
+    int starts, cycles;
+
+    begin_case();
+    starts = busy_starts;
+    cycles = bank_cycles;
+    first  = new_frame(2, 1522);
+    second = new_frame(3, 64);
+    third  = new_frame(2, 1522);
+    fourth = new_frame(3, 300);
+    for (int k = 0; k < words_of_frame(first); k++) begin
+      logic [269:0] word;
+      word = frame_word(first, k, MIDHAUL_KIND);
+      if (k == 20) word[100] = !word[100];
+      put(word);
+    end
+    put(frame_word(second, 0, MIDHAUL_KIND));
+    put(error_word(second, 1));
+    send_words(third, 0, 9, MIDHAUL_KIND, 1'b0);
+    send_frame(new_frame(2, 200));
+    send_words(third, 10, 30, MIDHAUL_KIND, 1'b0);
+    send_frame(new_frame(0, 500));
+    send_words(third, 31, words_of_frame(third) - 1, MIDHAUL_KIND, 1'b0);
+    send_frame(fourth, MIDHAUL_KIND);
+    want[RX_FRAMES] = 6; want[RX_FORWARDED] = 3; want[RX_MH_FRAMES] = 4; want[DROP_FCS] = 1;
+    want[DROP_ERROR] = 1;
+    want_no_room[2] = 1;
+    check_busy_starts("FCS and error drops", starts, cycles);
+    end_case("midhaul start refused after an FCS drop and an error drop");
+
+    // In this one the refused frame ends with an error of its own, so a frame admitted by mistake would be
+    // dropped into a bank that still drains.
+    begin_case();
+    starts = busy_starts;
+    cycles = bank_cycles;
+    first  = new_frame(3, 1522);
+    second = new_frame(2, 600);
+    third  = new_frame(3, 64);
+    fourth = new_frame(2, 1000);
+    send_words(first, 0, 45, MIDHAUL_KIND, 1'b0);
+    put(stomp_word(MIDHAUL_KIND));
+    send_words(second, 0, 1, MIDHAUL_KIND, 1'b0);
+    put(stomp_word(KIND_DATA));
+    put(frame_word(third, 0, MIDHAUL_KIND));
+    put(error_word(third, 1));
+    idle(20);
+    send_frame(fourth, MIDHAUL_KIND);
+    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 4; want[DROP_ERROR] = 2;
+    want_no_room[3] = 1;
+    check_busy_starts("two stomps", starts, cycles);
+    end_case("midhaul start refused after two stomps");
+  endtask
+
   // The shared pool is filled with frames that the blocked client ports hold. With first port set to midhaul,
   // backhaul stops MIDHAUL_GUARD pages earlier than midhaul.
   task automatic fill_shared(int count, int expect_admitted);
@@ -785,6 +869,7 @@ module fap_trunk_rx_midhaul_tb;
     case_end_checks();
     case_lookup_pairs();
     case_quick_aborts();
+    case_busy_banks();
     case_guard();
 
     begin_case();
