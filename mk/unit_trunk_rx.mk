@@ -23,7 +23,8 @@ unit-lookup-unchecked:
 	grep -q "^FAIL .*errors" $(BUILD)/unit/lookup_unchecked.log
 
 # The trunk receive unit alone with midhaul frames cut by kind 1 frames, every midhaul outcome with its counter
-# steps, and all pages free after each case. The bench prints PASS or FAIL.
+# steps, a midhaul start refused while both page return banks drain, and all pages free after each case. The bench
+# prints PASS or FAIL.
 TRUNK_MH_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_mem_sdp.sv \
                      rtl/common/fap_sum_counter.sv rtl/common/fap_counter_bank.sv rtl/common/fap_ecc_encode.sv \
                      rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv rtl/client/fap_client_tx.sv \
