@@ -27,7 +27,7 @@ LISTS = {
             "first_cycle_rx", "usb_throttle", "ecc_tables", "cov_registers", "cov_trace_storm", "cov_pull_access",
             "mh_accept", "mh_bound_1522", "mh_bound_65", "mh_bound_512", "mh_bound_65x4", "m3_yield", "mh_receive",
             "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late", "first_cycle_mh",
-            "mh_smoke", "mh_forced_idle", "trace_wrap"],
+            "mh_smoke", "mh_forced_idle", "trace_wrap", "trace_wrap_loss"],
     "midhaul": ["ref_model", "mh_accept", "mh_bound_1522", "mh_bound_65", "mh_bound_512", "mh_bound_65x4", "m3_yield",
                 "mh_receive", "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late",
                 "first_cycle_mh", "mh_smoke", "mh_forced_idle"],

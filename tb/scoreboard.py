@@ -1033,6 +1033,199 @@ def check_client_drop_records(run, board, records, values):
     run.stats[f"trace_{board}"]["dropped"] = dropped
 
 
+# Loss accounting of a wrapped ring. A drop record carries the cycle of its port's strobe, which the runs show 2
+# cycles after the frame's arrival at the probe; a window of 6 leaves room without reaching the next runt.
+TIME_MASK = (1 << 20) - 1
+DROP_LAG = 2
+DROP_LAG_MAX = 6
+DROP_ORDER_SLACK = 64      # a drop record can follow younger frame records by a few cycles
+
+
+def signed_step(value):
+    value &= TIME_MASK
+    return value - (1 << 20) if value >= 1 << 19 else value
+
+
+def calibration_writes(run, board, trunk):
+    """Probe cycles no later than each CALIBRATION write of the case, from the time its host event starts."""
+    go = [float(fields[1]) for fields in run.kind("GO")]
+    address = regmap.TRACE + regmap.TRACE_CALIBRATION
+    starts = []
+    for event in run.settings.get("events", []):
+        if event.get("board", "a") != board or not go:
+            continue
+        if event["do"] == "write" and event["address"] == address:
+            starts.append(go[0] + 1000.0 * event["at_us"])
+        elif event["do"] == "host" and event["steps"] and int(event["steps"][0].get("write", "-1"), 0) == address:
+            starts.append(go[0] + 1000.0 * event["at_us"])
+    cycles = []
+    for time in sorted(starts):
+        before = [frame for frame in trunk if frame.first_time <= time]
+        if before:
+            cycles.append(before[-1].first + int((time - before[-1].first_time) / CORE_NS))
+    return cycles
+
+
+def ring_view(run, board, ring, pointer, wrapped, entries, trunk, dropped, offset):
+    """What the loss check needs of a run, small enough to keep as a test input."""
+    hashes = {frame.hash for frame in trunk}
+    # frames and drops from a little before the oldest frame record on, as older ones were overwritten anyway
+    egress = {regmap.decode_record(value)["egress"] for _, value in entries
+              if value >> 62 == regmap.RECORD_FRAME}
+    kept = [frame.last for frame in trunk if (frame.last - offset) & TIME_MASK in egress]
+    since = (min(kept) if kept else 0) - 1000
+    trunk = [frame for frame in trunk if frame.last >= since]
+    drops = sorted([frame.arrival, frame.port] for frame in run.log["CIN"]
+                   if frame.board == board and frame.hash not in hashes and frame.arrival >= since)
+    return {"generator": f"tb/scoreboard.py from the run of {run.manifest['name']}, board {board}",
+            "board": board, "ring": ring, "pointer": pointer, "wrapped": wrapped, "dropped": dropped,
+            "offset": offset, "records": [f"{value:016x}" for _, value in entries],
+            "frames": [[frame.last, frame.client.port if frame.client else -1] for frame in trunk],
+            "drops": drops, "holds": calibration_writes(run, board, trunk),
+            "loss_sides": run.checks.get("trace_loss_sides", {}).get(board)}
+
+
+def write_ring_view(view, path):
+    # one field a line, so that an edited copy shows its change in a diff
+    with open(path, "w") as handle:
+        handle.write("{\n" + ",\n".join(f"{json.dumps(key)}: {json.dumps(value)}" for key, value in view.items()) +
+                     "\n}\n")
+
+
+def check_ring_losses(view):
+    """Frame and drop records against the frames and drops of the run, and every loss record against the records
+    that are missing since the loss record before it."""
+    errors = []
+    board, ring, pointer, wrapped = view["board"], view["ring"], view["pointer"], view["wrapped"]
+    offset = view["offset"]
+    values = [int(text, 16) for text in view["records"]]
+    indices = [(pointer + k) % ring for k in range(len(values))] if wrapped else list(range(len(values)))
+    records = [regmap.decode_record(value) for value in values]
+    frames = [tuple(item) for item in view["frames"]]
+    by_egress = {(last - offset) & TIME_MASK: position for position, (last, _) in enumerate(frames)}
+
+    # frame records: trunk frames, each once and in trunk order
+    absolute = {}
+    kept_frames = {}
+    previous = None
+    for position, record in enumerate(records):
+        if record["type"] != regmap.RECORD_FRAME:
+            continue
+        found = by_egress.get(record["egress"])
+        if found is None:
+            errors.append(f"{board}: frame record at ring index {indices[position]} (egress {record['egress']}) "
+                          f"is no trunk frame")
+            continue
+        if found in kept_frames:
+            errors.append(f"{board}: frame record at ring index {indices[position]} repeats the one at "
+                          f"{indices[kept_frames[found]]}")
+            continue
+        if previous is not None and found < previous:
+            errors.append(f"{board}: frame record at ring index {indices[position]} is older than the one before it")
+        kept_frames[found] = position
+        absolute[position] = frames[found][0]
+        previous = found
+    if not absolute:
+        errors.append(f"{board}: no frame record of the ring is a trunk frame")
+        return errors, {}
+
+    # cycles of the other records, from the nearest frame record before them (or after, at the start)
+    reference = None
+    for position, record in enumerate(records):
+        if position in absolute:
+            reference = absolute[position]
+            continue
+        if record["type"] in (regmap.RECORD_DROP, regmap.RECORD_LOSS):
+            base = reference if reference is not None else absolute[min(absolute)]
+            absolute[position] = base + signed_step(record["cycle"] + offset - base)
+
+    # drop records: each a frame that arrived and did not leave, once
+    drops = [tuple(item) for item in view["drops"]]
+    kept_drops = {}
+    for position, record in enumerate(records):
+        if record["type"] != regmap.RECORD_DROP:
+            continue
+        cycle = absolute[position]
+        match = [number for number, (arrival, port) in enumerate(drops) if port == record["port"] and
+                 number not in kept_drops and 0 <= cycle - arrival <= DROP_LAG_MAX]
+        if record["queue"] or not match:
+            errors.append(f"{board}: drop record at ring index {indices[position]} (port {record['port']}, cycle "
+                          f"{cycle}) matches no dropped frame")
+            continue
+        kept_drops[match[0]] = position
+
+    # events of the window that left no record: all lost, since frame records never leave the ring out of order
+    start = absolute[min(kept_frames.values())]
+    events = [(last, "uplink", position in kept_frames) for position, (last, _) in enumerate(frames)
+              if last >= start]
+    uncertain = 0
+    for number, (arrival, port) in enumerate(drops):
+        if arrival + DROP_LAG < start:
+            continue
+        if number not in kept_drops and arrival < start + DROP_ORDER_SLACK:
+            uncertain += 1
+            continue
+        events.append((arrival + DROP_LAG, f"client{port}", number in kept_drops))
+    events.sort()
+    lost = [event for event in events if not event[2]]
+
+    # each loss record counts what was lost at least two cycles before it and after the loss record before it
+    losses = [(position, absolute[position], record["count"]) for position, record in enumerate(records)
+              if record["type"] == regmap.RECORD_LOSS]
+    complete = sum(count for _, _, count in losses) == view["dropped"]
+    bursts = [[] for _ in losses]
+    late = 0
+    for event in lost:
+        number = next((k for k, (_, cycle, _) in enumerate(losses) if cycle >= event[0] + 2), None)
+        if number is None:
+            late += 1
+        else:
+            bursts[number].append(event)
+    if late:
+        errors.append(f"{board}: {late} records missing from the ring after its last loss record")
+    holds = sorted(view.get("holds", []))
+    for number, ((position, cycle, count), burst) in enumerate(zip(losses, bursts)):
+        if number > 0 and cycle <= losses[number - 1][1]:
+            errors.append(f"{board}: loss record at ring index {indices[position]} is older than the one before it")
+        if (number > 0 or complete) and count != len(burst):
+            errors.append(f"{board}: loss record at ring index {indices[position]} counts {count}, but "
+                          f"{len(burst)} records since the loss record before it are missing from the ring")
+        elif count < len(burst):
+            errors.append(f"{board}: loss record at ring index {indices[position]} counts {count}, fewer than the "
+                          f"{len(burst)} records missing before it")
+        if not burst or not holds:
+            continue
+
+        # a hold-off keeps each source's first record: the record kept just before a source's first loss must
+        # come after the write, and nothing of that source is kept between its losses
+        after = losses[number - 1][1] if number > 0 else start
+        hold = [value for value in holds if after <= value <= burst[0][0]]
+        if not hold:
+            errors.append(f"{board}: records lost from cycle {burst[0][0]} with no CALIBRATION write before them")
+            continue
+        for source in sorted({event[1] for event in burst}):
+            own = [event for event in events if event[1] == source]
+            first = min(k for k, event in enumerate(own) if event in burst and not event[2])
+            last = max(k for k, event in enumerate(own) if event in burst and not event[2])
+            if any(event[2] for event in own[first:last + 1]):
+                errors.append(f"{board}: {source} kept a record between records lost in one hold-off")
+            slack = 0 if source == "uplink" else DROP_LAG_MAX - DROP_LAG
+            if first == 0 or own[first - 1][0] + slack < hold[-1]:
+                errors.append(f"{board}: {source} lost records from cycle {own[first][0]} but kept none after the "
+                              f"CALIBRATION write, sent at cycle {hold[-1]}, so the record held through the hold-off "
+                              f"is missing")
+
+    sides = view.get("loss_sides")
+    before = sum(1 for position, _, _ in losses if wrapped and indices[position] >= pointer)
+    if sides is not None and (before < sides[0] or len(losses) - before < sides[1]):
+        errors.append(f"{board}: {before} loss records before the end of the ring and {len(losses) - before} after "
+                      f"it, at least {sides[0]} and {sides[1]} expected")
+    stats = {"loss_records": [[indices[position], count] for position, _, count in losses],
+             "lost_found": len(lost), "bursts": [len(burst) for burst in bursts], "uncertain_drops": uncertain,
+             "kept_frames": len(kept_frames), "kept_drops": len(kept_drops), "complete": complete}
+    return errors, stats
+
+
 def check_trace_ring(run, board, uplink, values):
     """A ring that the case lets wrap: read oldest first, it must hold exactly the newest records written."""
     ring_log2 = run.settings["trace_ring_log2"]
@@ -1092,18 +1285,32 @@ def check_trace_ring(run, board, uplink, values):
         return
     offset = (trunk[-1].last - frames[-1][1]["egress"]) % (1 << 20)
     unlost = dropped == 0
-    for back, (position, record) in enumerate(reversed(frames)):
-        frame = trunk[len(trunk) - 1 - back] if back < len(trunk) else None
-        if frame is None or (frame.last - record["egress"]) % (1 << 20) != offset:
-            wanted = f"is not trunk frame {len(trunk) - 1 - back} of {len(trunk)}" if frame else \
-                "is one more than the trunk frames"
-            run.error(f"{board}: frame record at ring index {entries[position][0]} (egress {record['egress']}) {wanted}")
-            if unlost:
+    if unlost:
+        for back, (position, record) in enumerate(reversed(frames)):
+            frame = trunk[len(trunk) - 1 - back] if back < len(trunk) else None
+            if frame is None or (frame.last - record["egress"]) % (1 << 20) != offset:
+                wanted = f"is not trunk frame {len(trunk) - 1 - back} of {len(trunk)}" if frame else \
+                    "is one more than the trunk frames"
+                run.error(f"{board}: frame record at ring index {entries[position][0]} (egress {record['egress']}) "
+                          f"{wanted}")
                 return
-            continue
-        if ref_model.record_fields(record) != ref_model.trace_fields(frame, uplink):
-            run.error(f"{board}: frame record at ring index {entries[position][0]} shows "
-                      f"{ref_model.record_fields(record)}, the trunk {ref_model.trace_fields(frame, uplink)}")
+            if ref_model.record_fields(record) != ref_model.trace_fields(frame, uplink):
+                run.error(f"{board}: frame record at ring index {entries[position][0]} shows "
+                          f"{ref_model.record_fields(record)}, the trunk {ref_model.trace_fields(frame, uplink)}")
+    else:
+        # With records lost the ring has gaps, so each frame record is found by its egress cycle.
+        by_egress = {(frame.last - offset) % (1 << 20): frame for frame in trunk}
+        for position, record in frames:
+            frame = by_egress.get(record["egress"])
+            if frame is not None and ref_model.record_fields(record) != ref_model.trace_fields(frame, uplink):
+                run.error(f"{board}: frame record at ring index {entries[position][0]} shows "
+                          f"{ref_model.record_fields(record)}, the trunk {ref_model.trace_fields(frame, uplink)}")
+        view = ring_view(run, board, ring, pointer, wrapped, entries, trunk, dropped, offset)
+        write_ring_view(view, os.path.join(run.run_dir, f"ring_view_{board}.json"))
+        loss_errors, stats["losses"] = check_ring_losses(view)
+        run.errors.extend(loss_errors)
+    if unlost and run.checks.get("trace_loss_sides", {}).get(board):
+        run.error(f"{board}: no record was lost, but the case needs loss records on both sides of the ring's end")
     previous = None
     crossings = 0
     for position, record in frames:
@@ -1151,6 +1358,9 @@ def check_trace_ring(run, board, uplink, values):
     extra = written - captured
     if sum(losses) > dropped:
         run.error(f"{board}: loss records in the ring add up to {sum(losses)}, DROPPED is {dropped}")
+    if not unlost and sum(losses) == dropped and extra != windows + len(losses):
+        run.error(f"{board}: {extra} records written beyond CAPTURED, expected {windows} time records and the "
+                  f"{len(losses)} loss records of the ring")
     if unlost and (losses or extra != windows):
         run.error(f"{board}: {extra} records written beyond CAPTURED and {len(losses)} loss records with nothing lost, "
                   f"expected {windows} time records")
@@ -1308,7 +1518,22 @@ def main():
     parser = argparse.ArgumentParser(description="Check one testbench run, or compare the two runs of a pair.")
     parser.add_argument("run_dir")
     parser.add_argument("--pair", help="second run directory of an acceptance pair")
+    parser.add_argument("--ring-view", action="store_true",
+                        help="run_dir is a ring view that a run wrote, whose losses are checked alone")
     args = parser.parse_args()
+    if args.ring_view:
+        try:
+            with open(args.run_dir) as handle:
+                view = json.load(handle)
+            errors, stats = check_ring_losses(view)
+        except (OSError, ValueError, KeyError, TypeError, IndexError) as problem:
+            print(f"FAIL trace ring losses: the view cannot be read ({problem})")
+            return 2
+        print(json.dumps(stats))
+        for text in errors:
+            print(text)
+        print(f"{'FAIL' if errors else 'PASS'} trace ring losses: {len(errors)} errors")
+        return 1 if errors else 0
     if args.pair:
         errors = compare_pair(args.run_dir, args.pair)
     else:
