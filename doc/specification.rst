@@ -2336,6 +2336,12 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
        The frame records must be the last trunk frames in order, with rising egress cycles across the end of the
        ring. CAPTURED and DROPPED must add up to every frame and drop of the run, and the write pointer, the wrapped
        bit and the time records must follow from the records that the HyperRAM model took, all inside the ring.
+   * - trace_wrap_loss
+     - The ring of trace_wrap, which board A wraps twice at about 7.4 M records/s while two CALIBRATION writes
+       hold capture off for one sweep each, so that records are lost and one loss record lands before the end of the
+       ring and one after it. Runts on one port start well inside each hold-off. Every frame and drop record must
+       stand for one frame of the run, once and in order, and each loss record must count exactly the records
+       missing since the loss record before it. Every source must keep the first record it took after the write.
    * - mh_accept
      - The acceptance pair of accept with midhaul on ports a4, a5, b2 and b3 and backhaul on the others, idle and
        saturated. Every fronthaul egress cycle must match the model and be equal in both runs, every midhaul and
@@ -2411,6 +2417,23 @@ For trace_compare the probe writes every trunk word with its core cycle, and ``s
 the three runs and counts the cycles that carry a kind 3 word. It fails on any difference and on a dump that is
 missing, empty, has no end line or holds no kind 3 word, which ``make tb-trace-compare-check`` shows on dumps
 written for the purpose in ``tests/cases/trunk_dump_bad/``.
+
+Where a wrapped ring has lost records, the scoreboard finds each frame record by its egress cycle and each drop
+record by its port and cycle, which lies 2 cycles after the frame's arrival at the probe in the runs (it allows up
+to 6). A frame or drop after the oldest frame record of the ring that has no record is lost, and it belongs to the
+first loss record taken at least 2 cycles after it. A drop without a record in the first 64 cycles after that frame
+record is left out, because its record may have been written ahead of the oldest one and overwritten. Each loss
+record must count exactly the records that belong to it. The first loss record of the ring is held to this only when
+the loss records of the ring add up to DROPPED, because otherwise it also counts records lost before the oldest
+record that was kept. The log gives no cycle for a drop in the queue manager, so a case with losses must have none.
+In a case that writes CALIBRATION, each write starts a hold-off. Records may then be lost only after a write, and
+every source that loses records in a hold-off must have kept a record taken after the write, the one its holding
+register kept, and nothing between its first and last loss. The scoreboard writes what this check reads into
+``ring_view_a.json`` (or ``_b``) of the run folder, and ``make tb-trace-loss-check`` runs the check on the view of
+trace_wrap_loss in ``tests/cases/trace_loss_good/`` and on the copies in ``tests/cases/trace_loss_bad/`` that
+``generate.py`` there derives from it (the loss count after the end of the ring one higher, the one before it one
+lower, the held runt missing, a frame record repeated, a frame lost between the hold-offs). Each copy must be
+rejected for the reason it names.
 
 Full-length runs
 ----------------
