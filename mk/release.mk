@@ -11,7 +11,8 @@
 # folder are ordered: synthesis before the steps that read its netlist, the routed log of seed 1 and the host bridge's
 # out-of-context log before the I/O budgets, and the CI checks (which build the netlist BRAM models and the four-state
 # logs) before the netlist and four-state steps. The list and the trace comparison build the testbench in folders of
-# their own, apart from CI's build/tb.
+# their own, apart from CI's build/tb. The targets of one step run one after another, because the jobserver of the
+# release would otherwise start the fixed path check beside the list whose logs it reads.
 RELEASE       := $(BUILD)/release
 RELEASE_STEPS := tb-long synth full test tb-all tb-coverage tb-trace-compare ooc netlist-smoke four-state io-timing
 RELEASE_JOBS  ?= $(words $(RELEASE_STEPS))
@@ -50,7 +51,7 @@ release:
 
 release-step-%:
 	@echo "release: $* started $$(date -u +%H:%M)"
-	@$(release_nice_$*) env $(release_env_$*) $(MAKE) $(release_target_$*) > $(RELEASE)/$*.log 2>&1; \
+	@$(release_nice_$*) env $(release_env_$*) $(MAKE) -k -j1 $(release_target_$*) > $(RELEASE)/$*.log 2>&1; \
 	  echo $$? > $(RELEASE)/$*.status
 	@echo "release: $* ended $$(date -u +%H:%M) with status $$(cat $(RELEASE)/$*.status)"
 
