@@ -20,7 +20,8 @@ It runs, side by side (`make -j8` with output sync):
   named in a watch, and the release 1.0 watches rejected), the I/O timing check of the Trellis cell figures,
   the flow checks (the place-and-route summary on a good log and on each bad log, and a design routed alone whose
   hold violation the flow must report), the crossing report, the coverage report, the full-length summary and the
-  trunk dump comparison, each on its good input and on bad inputs that it must reject;
+  trunk dump comparison and the loss check of a wrapped trace ring, each on its good input and on bad inputs that
+  it must reject;
 - the CI cases of the two-board testbench (short and r9, with the model self-test and the reference-model unit
   tests), and the four-state check on its logs;
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
@@ -28,7 +29,8 @@ It runs, side by side (`make -j8` with output sync):
   transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
   announced slots and the premises of the midhaul delay bound (and four planted copies that must fail), the
   scheduler alone against a reference pick with the yield, hold and deferral (and three planted copies that must
-  fail), the trunk receive unit alone with midhaul frames cut by kind 1 frames (and a copy that must fail),
+  fail), the trunk receive unit alone with midhaul frames cut by kind 1 frames and a midhaul start refused while
+  both page return banks drain (and a copy that must fail),
   destination table with a lookup in every cycle (and the same bench without the
   table's check codes, which must fail), client port drop strobe, trace record merge, and the block RAM model of the
   netlist simulation;
@@ -62,7 +64,7 @@ Other targets:
 | `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
 | `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
 | `make hold-case-launch hold-case-capture` | the two hold cases routed alone; the capture case is a listed miss of nextpnr (see known issues) |
-| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge` | single checks of `make test` |
+| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge tb-trace-loss-check` | single checks of `make test` |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -114,7 +116,7 @@ wrap) and runs/41 (model and cases).
 | Requirement 4: trace never changes a decision, with midhaul | met in simulation | `make tb-trace-compare` with two midhaul ports on each board: every trunk word and its cycle equal with capture on, off and with the HyperRAM in reset (16,184 and 15,245 word changes, 5,110 and 7,091 midhaul word cycles; 2,403 and 955 records lost in the third run) | runs/42 |
 | Two-board testbench, the list of 58 entries | met: every entry passes | 58 of 58 on one line coverage build of d640854, in about 2 hours 15 minutes eight side by side; cov_registers failed there on its register sweep, which still expected the midhaul registers to be refused, and passed after the sweep was fixed (b18b204, no RTL change), on a rebuild of that coverage build from the same sources; every midhaul case inside its W_MH and target | runs/42 |
 | Full-length runs (`make tb-long`) | met: 5 of 5 | the four of release 1.0 with their figures (long_min64 every port within 0.01% of line rate and trace 11.905 M records/s, DROPPED 0, 88.08 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms) in 28 to 101 minutes, long_min64 whole for the first time on the profile-guided build; long_midhaul 10.9 ms with four fronthaul, two midhaul and two saturated backhaul ports: midhaul delay 50 to 785 cycles against 1,890 (W_MH 1,740.5), no drop on any port, fronthaul 73 to 617 against 721.31, 36 yields, in 55 minutes | runs/42 |
-| Trace ring wrap | met | trace_wrap: a ring of 512 records wraps three times on board A and is read back across its end in order, WRITE_POINTER 65 with the wrapped bit, CAPTURED 1,600 and DROPPED 0; the 88 ms history stays derived from the rate of long_min64 | runs/40 |
+| Trace ring wrap | met | trace_wrap: a ring of 512 records wraps three times on board A and is read back across its end in order, WRITE_POINTER 65 with the wrapped bit, CAPTURED 1,600 and DROPPED 0; trace_wrap_loss: two CALIBRATION writes lose 741 records on board A while the ring wraps twice, and its loss records of 369 and 372, on either side of the ring's end, each equal the frame and drop records missing since the one before (`make tb-trace-loss-check` rejects five edited copies); the 88 ms history stays derived from the rate of long_min64 | runs/40, runs/45 |
 | Line coverage (`make tb-coverage`) | met | 97.9% of the RTL lines (4,898 of 5,002) over the 58 runs of the list on one coverage build of d640854, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the cause table follows the moved lines of the midhaul RTL (b18b204) | runs/42 |
 | Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 835 s; the planted LUT fault fails with 122 errors, after the planted target was changed to find its flop by name (the midhaul netlist had renamed the net it named) | runs/42 |
 | Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples, none unknown after their domains' release; a flop without its reset is caught | runs/42 |
@@ -226,7 +228,8 @@ Function:
     exact for heads within 13.4 ms of each other.
   - In the trunk receive unit, spare pages held by the kind 1 context cannot serve midhaul, so with the shared pool
     at its limit a midhaul frame can be cut for want of a page; no case reaches it. A midhaul start is refused when
-    neither page return bank is free, which needs two midhaul drops within a few cycles.
+    neither page return bank is free. Only the bench of the unit alone makes the two midhaul drops within a few
+    cycles that this needs, timed to the cycle, and it does not check when a start is admitted again (runs/44).
   - Planted faults 5 and 9 survive the benches that they name: the queue manager bench injects no data word error
     into a midhaul read, and no bench or case makes two midhaul drops within a few cycles at the trunk receive unit
     (runs/39).
@@ -263,8 +266,11 @@ Verification:
   run covers one board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27, runs/30).
 - Each line-rate case sends one way through the two boards except long_max1522, so the uplink of board B and the
   downlink of board A were not run at 64 bytes (runs/29).
-- The trace ring wraps in simulation only in a testbench build with a ring of 512 records (trace_wrap, runs/40). No
-  record was lost there, so the loss records were checked only at zero across the wrap. The image's 88 ms of history
-  is computed from the record rate of long_min64 (runs/31).
+- The trace ring wraps in simulation only in testbench builds with a ring of 512 records (trace_wrap and
+  trace_wrap_loss, runs/40 and runs/45). Losses across the wrap are checked for the hold-off of a CALIBRATION write
+  and for client port drops, not for a full record FIFO or for drops in the queue manager, whose cycle the log does
+  not give. The held-record check takes the cycle of the host's register write, about 24 cycles before it lands, so
+  it would not catch the uplink losing its held frame. The image's 88 ms of history is computed from the record rate
+  of long_min64 (runs/31).
 - 55 uncovered lines are reachable logic that no case drives, each listed with its cause in
   doc/coverage_causes.csv, among them a CALIBRATION write to a working HyperRAM (runs/31, runs/32).
