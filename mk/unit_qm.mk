@@ -12,12 +12,14 @@
 # cycle after a midhaul commit is checked like any other. There qh_held must be high for an old frame behind the
 # committed one that is already enqueued or still on its way from the descriptor ring, and a young frame behind
 # counts as shown. The +bound runs add saturated backhaul and fresh midhaul at up to line rate, with a backlog of
-# 64-byte frames every 10,000 cycles. unit-qm-next runs two of them, one with 60% fronthaul.
+# 64-byte frames every 10,000 cycles. unit-qm-next runs three of them, one with 60% fronthaul and one with a backlog
+# every 1,000 cycles, where most lost cycles arise.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
 # only every eighth cycle (queue with no head), qh_held without its term for the frame behind a midhaul commit
-# (flag check or backhaul commits). No planted copy has yet driven the lost-cycle check above its limit.
+# (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame (lost cycles).
+# The last one loses at most 7 cycles with a backlog every 10,000 cycles, so it runs with the backlog every 1,000.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
@@ -27,6 +29,7 @@ QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --top-module fap_queue_manager_tb -o fap_queue_manager_tb
 QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|MISS|DONE|PASS|FAIL)"
 QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100
+QM_HOT_RUN      := $(QM_BOUND_RUN) +backlog_period=1000
 
 .PHONY: unit-qm unit-qm-next unit-qm-planted
 
@@ -68,18 +71,23 @@ unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$< +seed=1 +bound +yield=100 +backhaul=100 > $(QM_UNIT_DIR)/next.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next.log
 	$< +seed=9 +bound +front=60 > $(QM_UNIT_DIR)/next_front60.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_front60.log
+	$< $(QM_HOT_RUN) > $(QM_UNIT_DIR)/next_backlog.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_backlog.log
 	grep -qx PASS $(QM_UNIT_DIR)/next.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_front60.log
+	grep -qx PASS $(QM_UNIT_DIR)/next_backlog.log
 
-QM_PLANTED      := young hold fill behind
+QM_PLANTED      := young hold fill behind prefetch
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/
 QM_PLANT_hold   := s/qh_held\[q\]  = ((queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
 QM_PLANT_fill   := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
 QM_PLANT_behind := s/ || held_behind\[q\]) \&\& !fenced;/) \&\& !fenced;/
+QM_PLANT_prefetch := s/if (head_wanted\[q\] \&\& !queue_midhaul\[q\] \&\& !midhaul_pick_valid) begin/if (head_wanted[q] \&\& !queue_midhaul[q]) begin/
 QM_CAUGHT_young  := held [1-9]
 QM_CAUGHT_hold   := backhaul commit [1-9]
 QM_CAUGHT_fill   := no head [1-9]
 QM_CAUGHT_behind := (held [1-9]|backhaul commit [1-9])
+QM_CAUGHT_prefetch := lost [1-9]
+QM_RUN_prefetch  := $(QM_HOT_RUN)
 
 .PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
 
@@ -92,7 +100,7 @@ $(addprefix unit-qm-planted-,$(QM_PLANTED)): unit-qm-planted-%: $(QM_UNIT_DIR)/o
 	$(QM_UNIT_BUILD) --Mdir $(QM_UNIT_DIR)/planted_$*/obj $(QM_UNIT_COMMON) $(QM_UNIT_DIR)/planted_$*/fap_queue_manager.sv \
 	  $(QM_UNIT_DIR)/fap_queue_manager_release.sv tests/unit/fap_queue_manager_tb.sv \
 	  > $(QM_UNIT_DIR)/planted_$*/build.log 2>&1 || { tail -20 $(QM_UNIT_DIR)/planted_$*/build.log; exit 1; }
-	$(QM_UNIT_DIR)/planted_$*/obj/fap_queue_manager_tb $(QM_BOUND_RUN) > $(QM_UNIT_DIR)/planted_$*.log 2>&1; \
+	$(QM_UNIT_DIR)/planted_$*/obj/fap_queue_manager_tb $(or $(QM_RUN_$*),$(QM_BOUND_RUN)) > $(QM_UNIT_DIR)/planted_$*.log 2>&1; \
 	  grep -E "^(PREMISE misses|PASS|FAIL)" $(QM_UNIT_DIR)/planted_$*.log
 	grep -qx FAIL $(QM_UNIT_DIR)/planted_$*.log
 	grep -Eq "^PREMISE misses: .*$(QM_CAUGHT_$*)" $(QM_UNIT_DIR)/planted_$*.log

@@ -83,6 +83,7 @@ module fap_queue_manager_tb;
   bit  behind_check = 1;         // fail on an old frame behind a midhaul commit that is not held
   int  lost_limit = 8;           // lost cycles allowed per midhaul frame
   int  bound_cycles = 200000;
+  int  backlog_period = 10000;   // cycles between midhaul backlogs of the +bound runs
 
   int  errors = 0, misses = 0, held_misses = 0;
 
@@ -719,8 +720,8 @@ module fap_queue_manager_tb;
 
   // Backhaul ports 4 to 7 always have a frame waiting, and midhaul ports 0 to 3 offer frames at random at up to
   // their line rate, each with the stamp of a frame just received, so midhaul heads are young when they are stored.
-  // Every 10,000 cycles one midhaul port instead stores a backlog of 12 old 64-byte frames behind a blocked head,
-  // which then leaves back to back.
+  // Every backlog_period cycles one midhaul port instead stores a backlog of 12 old 64-byte frames behind a blocked
+  // head, which then leaves back to back.
   task automatic bound_traffic(input int length);
     int start, next_offer [4], backlog_port, backlog_release;
     start           = cycle;
@@ -730,8 +731,8 @@ module fap_queue_manager_tb;
     while (cycle - start < length) begin
       for (int p = 4; p < 8; p++)
         if (offered[p].size() < 2) offer(p, random_bytes(), 0);
-      if (backlog_port < 0 && (cycle - start) % 10000 == 5000) begin
-        backlog_port          = ((cycle - start) / 10000) % 4;
+      if (backlog_port < 0 && (cycle - start) % backlog_period == backlog_period / 2) begin
+        backlog_port          = ((cycle - start) / backlog_period) % 4;
         backlog_release       = cycle + 400;
         blocked[backlog_port] = 1;
         for (int i = 0; i < 12; i++) offer(backlog_port, 64, 400);
@@ -785,6 +786,7 @@ module fap_queue_manager_tb;
     void'($value$plusargs("yield=%d", yield_percent));
     void'($value$plusargs("backhaul=%d", backhaul_percent));
     void'($value$plusargs("bound_cycles=%d", bound_cycles));
+    void'($value$plusargs("backlog_period=%d", backlog_period));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     release_compare    = $test$plusargs("release");
