@@ -5,6 +5,12 @@
 # manager of release 1.0, taken from its commit. A copy of the RTL that reads a midhaul frame one word per cycle,
 # without waiting for its slots, must fail.
 #
+# The +ecc run arms ECC_INJECT for five frames in quiet periods: double flips in words 4 and 1 of midhaul frames and
+# in words 0 and 5 of backhaul frames, and a single flip in word 3 of a midhaul frame. A double flip must leave its
+# word as read and err on the last word of its own frame only, the frame behind and a midhaul frame open while a
+# backhaul head takes the flips must leave intact, and CORRECTED and UNCORRECTABLE must step by the reads of the
+# flipped word.
+#
 # The premises of the midhaul delay bound are checked in every phase that meets its assumptions: at a backhaul commit
 # in t every stored midhaul frame has t < enqueue + MIDHAUL_YIELD, a midhaul queue with a stored frame shows some
 # head (qh_valid, qh_held or qh_young) by 11 cycles after its enqueue, and at most 8 cycles are lost between two
@@ -27,7 +33,7 @@ QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_cloc
                    rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv
 QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module fap_queue_manager_tb -o fap_queue_manager_tb
-QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|MISS|DONE|PASS|FAIL)"
+QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|ECC|MISS|DONE|PASS|FAIL)"
 QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100
 QM_HOT_RUN      := $(QM_BOUND_RUN) +backlog_period=1000
 
@@ -55,6 +61,9 @@ unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	grep -qx PASS $(QM_UNIT_DIR)/bound.log
 	$< +seed=3 +release > $(QM_UNIT_DIR)/release.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/release.log
 	grep -qx PASS $(QM_UNIT_DIR)/release.log
+	$< +seed=4 +ecc > $(QM_UNIT_DIR)/ecc.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/ecc.log
+	grep -qx PASS $(QM_UNIT_DIR)/ecc.log
+	test "$$(grep -c '^ECC ' $(QM_UNIT_DIR)/ecc.log)" -eq 5
 	mkdir -p $(QM_UNIT_DIR)/planted
 	sed 's/midhaul_read     = qm_mh_slot\[2\] && mh_assigned < mh_words;/midhaul_read     = mh_assigned < mh_words;/' \
 	  rtl/uplink/fap_queue_manager.sv > $(QM_UNIT_DIR)/planted/fap_queue_manager.sv

@@ -159,6 +159,9 @@ module fap_queue_manager_tb;
     logic [31:0] stamp;
     int          stored;           // cycle of the last word at the boundary, -1 while in transfer
     int          enqueue;          // cycle in which the queue manager writes the last word
+    int          flip_index;       // word that takes an injected flip, -1 for none
+    logic [269:0] flip_mask;       // bits that leave the queue manager flipped
+    bit          stomp;            // err expected on the last word
   } frame_t;
 
   frame_t offered [8][$];          // waiting in the ingress buffer
@@ -197,8 +200,29 @@ module fap_queue_manager_tb;
     frame.stamp  = now - 32'(age);
     frame.stored  = -1;
     frame.enqueue = -1;
+    frame.flip_index = -1;
+    frame.flip_mask  = '0;
+    frame.stomp      = 0;
     offered[port].push_back(frame);
   endtask
+
+  // A frame that takes the flips armed in ECC_INJECT. A double flip leaves the word as read and err on the last word.
+  task automatic offer_flipped(input int port, input int bytes, input int index, input bit double_flip);
+    offer(port, bytes, 10);
+    offered[port][offered[port].size() - 1].flip_index = index;
+    if (double_flip) begin
+      offered[port][offered[port].size() - 1].flip_mask = (270'(1) << 134) | 270'(1);
+      offered[port][offered[port].size() - 1].stomp     = 1;
+    end
+  endtask
+
+  function automatic fap_word_t sent_word(input frame_t frame, input int index);
+    fap_word_t word;
+    word = frame_word(frame, index);
+    if (index == frame.flip_index) word = word ^ frame.flip_mask;
+    if (frame.stomp && index == frame.words - 1) word.err = 1'b1;
+    return word;
+  endfunction
 
   // TRANSFERS
   // One transfer at a time, midhaul ports first, then backhaul round robin, each only while qm_accept shows
@@ -294,6 +318,7 @@ module fap_queue_manager_tb;
   int          busy_until = 0;        // the next commit may come in this cycle
   int          last_commit [8];
   int          yields = 0, midhaul_commits = 0, backhaul_commits = 0, deferrals = 0, holds = 0;
+  int          flip_reads = 0;        // reads of flipped words committed since the last count check
 
   // Premises of the midhaul delay bound, for frames of queues that the scheduler serves. A backhaul commit in t
   // needs t < enqueue + MIDHAUL_YIELD for every stored midhaul frame, decisions taken in the cycle after a midhaul
@@ -415,6 +440,12 @@ module fap_queue_manager_tb;
           follow_close[pick]   = t - last_commit[pick] < 12;
           last_commit[pick]    = t;
           expect_stamp[t + 1] = frame.stamp;
+          // A midhaul frame takes words 0 and 1 from the head buffer only for slots t+2 and t+3, and reads
+          // them from memory again otherwise.
+          if (frame.flip_index >= 2)
+            flip_reads++;
+          else if (frame.flip_index >= 0)
+            flip_reads += 1 + int'(view_midhaul[pick] && frame.flip_index >= int'(!front[t + 2]) + int'(!front[t + 3]));
           if (view_midhaul[pick]) begin
             int s;
             s = t + 2;
@@ -423,7 +454,7 @@ module fap_queue_manager_tb;
               slot_midhaul[s] = 1;
               slot_commit[s]  = t;
               expect_valid[s - 1] = 1;
-              expect_word[s - 1]  = frame_word(frame, j);
+              expect_word[s - 1]  = sent_word(frame, j);
               s++;
             end
             open_midhaul_end = s - 1;
@@ -438,7 +469,7 @@ module fap_queue_manager_tb;
           end else begin
             for (int i = 0; i < frame.words; i++) begin
               expect_valid[t + 1 + i] = 1;
-              expect_word[t + 1 + i]  = frame_word(frame, i);
+              expect_word[t + 1 + i]  = sent_word(frame, i);
             end
             busy_until = t + frame.words + 1;
             backhaul_commits++;
@@ -777,6 +808,36 @@ module fap_queue_manager_tb;
     if (value[11:0] != 12'd2048) miss($sformatf("FREE_WORDS %0d at rest", value[11:0]));
   endtask
 
+  // ERROR INJECTION
+  // The buffer counters must have moved by exactly the reads of the flipped word, and the flips must be taken.
+  int ecc_cases = 0, ecc_stomped = 0;
+
+  task automatic ecc_check(input string name, input bit double_flip);
+    logic [31:0] corrected, uncorrectable, status;
+    reg_read(12'h058, corrected);
+    reg_read(12'h05C, uncorrectable);
+    reg_read(12'h00C, status);
+    $display("ECC %s: CORRECTED %0d, UNCORRECTABLE %0d, %0d reads of the flipped word", name, corrected,
+             uncorrectable, flip_reads);
+    if (status[0]) miss($sformatf("%s: ECC_INJECT still armed", name));
+    if (flip_reads == 0) miss($sformatf("%s: the flipped word was never committed", name));
+    if (corrected != (double_flip ? 0 : flip_reads) || uncorrectable != (double_flip ? flip_reads : 0))
+      miss($sformatf("%s: CORRECTED %0d and UNCORRECTABLE %0d after %0d reads of a %s flip", name, corrected,
+                     uncorrectable, flip_reads, double_flip ? "double" : "single"));
+    reg_write_check(12'h058, 32'd0);
+    reg_write_check(12'h05C, 32'd0);
+    flip_reads = 0;
+    ecc_cases++;
+    ecc_stomped += double_flip;
+  endtask
+
+  task automatic wait_stored(input int port);
+    while (offered[port].size() != 0 || (transfer_active && transfer.port == port) ||
+           (stored[port].size() != 0 && cycle <= stored[port][stored[port].size() - 1].enqueue))
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
   initial begin
     logic [31:0] value;
     int          phase_start;
@@ -831,6 +892,85 @@ module fap_queue_manager_tb;
       $display("PHASE bound: %0d frames, %0d midhaul and %0d backhaul commits, %0d yields, %0d deferrals, %0d words in %0d cycles, %0d young head cycles, %0d held cycles",
                delivered, midhaul_commits, backhaul_commits, yields, deferrals, words_checked, cycle - phase_start,
                young_seen, held_seen);
+    end else if ($test$plusargs("ecc")) begin
+      // Flips into the shared buffer, each in a quiet period with known frames, then mixed traffic
+      port_midhaul <= 8'h0F;
+      repeat (4) @(posedge clk);
+      phase_start = cycle;
+      reg_write_check(12'h058, 32'd0);
+      reg_write_check(12'h05C, 32'd0);
+
+      // Double flip in word 4 of a midhaul frame, read on its slots. The midhaul frame behind it in the same
+      // queue and a backhaul frame must leave intact.
+      reg_write_check(12'h00C, 32'h0000_4103);
+      offer_flipped(0, 300, 4, 1);
+      offer(0, 300, 10);
+      wait_stored(0);
+      offer(6, 300, 10);
+      wait_drained(20000);
+      ecc_check("midhaul word 4 double", 1);
+
+      // Single flip in word 3 of a midhaul frame, corrected
+      reg_write_check(12'h00C, 32'h0000_3041);
+      offer_flipped(1, 300, 3, 0);
+      wait_drained(20000);
+      ecc_check("midhaul word 3 single", 0);
+
+      // Double flip in word 1 of a midhaul frame, which the head prefetch reads
+      reg_write_check(12'h00C, 32'h0000_1103);
+      offer_flipped(3, 200, 1, 1);
+      offer(3, 100, 10);
+      wait_drained(20000);
+      ecc_check("midhaul word 1 double", 1);
+
+      // Double flip in word 0 of a backhaul head that is prefetched while a long midhaul frame leaves. The midhaul
+      // frame must leave intact. It is old, so that it is committed when released and not deferred.
+      begin
+        int midhaul_last, valid_cycle, busy;
+        blocked[2] = 1;
+        offer(2, 1522, 1000);
+        wait_stored(2);
+        reg_write_check(12'h00C, 32'h0000_0103);
+
+        // The read port is free under an open midhaul frame only in cycles whose slot three ahead is fronthaul,
+        // so the frame is released where the slot map has fronthaul slots after the backhaul frame arrives.
+        do begin
+          busy = 0;
+          @(posedge clk);
+          for (int k = 20; k < 40; k++) busy += int'(front[cycle + k]);
+        end while (busy < 4);
+        blocked[2] = 0;
+        do @(posedge clk); while (!(qm_commit && qm_commit_port == 3'd2));
+        midhaul_last = open_midhaul_end;
+        offer_flipped(4, 100, 0, 1);
+        valid_cycle = cycle;
+        while (!qh_valid[4] && cycle - valid_cycle < 500) @(posedge clk);
+        valid_cycle = cycle;
+        if (valid_cycle >= midhaul_last - 1)
+          miss($sformatf("backhaul head valid in cycle %0d, after the last read of the midhaul frame (slot %0d)",
+                         valid_cycle, midhaul_last));
+        wait_drained(20000);
+        ecc_check("backhaul word 0 double under an open midhaul frame", 1);
+      end
+
+      // Double flip in word 5 of a backhaul frame, with a midhaul frame offered behind it
+      reg_write_check(12'h00C, 32'h0000_5103);
+      offer_flipped(5, 400, 5, 1);
+      wait_stored(5);
+      offer(1, 400, 10);
+      wait_drained(20000);
+      ecc_check("backhaul word 5 double", 1);
+
+      // Mixed traffic after the errors, with no counter moving
+      premise_on = 1;
+      random_traffic(frames_per_phase, 10);
+      wait_drained(200000);
+      reg_read(12'h058, value);
+      if (value != 0) miss($sformatf("CORRECTED %0d with no flip armed", value));
+      reg_read(12'h05C, value);
+      if (value != 0) miss($sformatf("UNCORRECTABLE %0d with no flip armed", value));
+      $display("PHASE ecc: %0d injections, %0d frames sent with err, %0d frames, %0d words in %0d cycles", ecc_cases,
+               ecc_stomped, delivered, words_checked, cycle - phase_start);
     end else if (release_compare) begin
       // Backhaul only, with a flood against the caps and the shared buffer
       phase_start = cycle;
