@@ -1,4 +1,4 @@
-# Run 43: queue manager bench, lost cycles and data word errors
+# Run 46: queue manager bench, lost cycles and data word errors
 
 Tree: the RTL of 530cdeb (release 2.0, unchanged) with the bench and `mk/unit_qm.mk` of 697ea2f and 1b88d86. Builds
 and runs were made on this machine (15 cores shared with a release run, load 8 to 15) with at most two of its cores.
