@@ -319,7 +319,8 @@ of the repository.
        needed first, and under a 46-word midhaul frame that head waited 40 cycles for the next free pair.
      - Midhaul frames are read in oldest first by their own enqueue order.
      - ``make unit-qm-next`` (lost cycles between two midhaul commits against the 8 that the bound counts)
-     - at most 5 lost cycles per frame on both seeds (run 37)
+     - at most 5 lost cycles per frame on both seeds (run 37); 5 with a midhaul backlog every 1,000 cycles, where a
+       copy that lets backhaul prefetches go first loses 10 and fails (run 46)
    * - R28
      - high
      - With no midhaul head valid the scheduler committed backhaul whatever was stored, also while an old midhaul

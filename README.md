@@ -27,7 +27,8 @@ It runs, side by side (`make -j8` with output sync):
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
   calibration over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and
   transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
-  announced slots and the premises of the midhaul delay bound (and four planted copies that must fail), the
+  announced slots, the premises of the midhaul delay bound and data word errors in midhaul and backhaul frames (and
+  five planted copies that must fail), the
   scheduler alone against a reference pick with the yield, hold and deferral (and three planted copies that must
   fail), the trunk receive unit alone with midhaul frames cut by kind 1 frames and a midhaul start refused while
   both page return banks drain (and a copy that must fail),
@@ -127,10 +128,10 @@ wrap) and runs/41 (model and cases).
 | I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open; every one of the 200 HyperRAM read round trips calibrates, the 19 without a window in the first sweep at 21 taps or more in the second; RGMII receive 0.09 ns setup and 0.08 ns hold; USB worst 0.83 ns; HyperRAM write hold 0.37 ns with CK delayed | runs/42 |
 | Units out of context, a third above their clock | met | uplink 57.84, queue manager 55.38, client port receive 65.29, trunk receive 59.81 (52); RGMII receive 174.76 and transmit 213.49 (166); LVDS receive 171.23, transmit 145.62 (114); HyperRAM controller 169.20, trace 149.21 (133) | runs/42 |
 | Utilization | fits, above plan | 76,207 of 83,640 LUTs after packing (91%) against 70,403 in release 1.0 and 44,600 planned, 38,824 FF, 147 of 208 EBR; in LUT-equivalents of the units alone the queue manager grew by 2,455 to 9,621 (estimate 2,500), the uplink by 1,389 to 7,799 (5,500) and the trunk receive unit by 649 to 15,616 (5,000) | runs/42 |
-| Benches of units alone (`make test`) | met | queue manager with the bound's premises and four planted copies, scheduler with yield, hold and deferral and three planted copies, trunk receive with midhaul, LVDS bridges, HyperRAM calibration over all 200 round trips, and the benches of release 1.0 | runs/42, runs/37 |
+| Benches of units alone (`make test`) | met | queue manager with the bound's premises, data word errors and five planted copies, scheduler with yield, hold and deferral and three planted copies, trunk receive with midhaul, LVDS bridges, HyperRAM calibration over all 200 round trips, and the benches of release 1.0 | runs/42, runs/37 |
 | Clock gates | met in the cases run | the queue manager's watch names its 25 midhaul flops and `make gate-watch-check` fails on a missing one; gates passes, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19, runs/39 |
 | Design review findings | each has a case or run | R1 to R30 and M1 to M5, statuses in the review table | doc/design_review.rst |
-| Planted faults (`make mutants`) | 10 of 14 rows caught, 2 equivalent, 2 survivors listed | rows 1 to 4 of release 1.0 and 6, 7, 8, 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9 survive their benches (known issues) | runs/39, runs/42 |
+| Planted faults (`make mutants`) | 12 of 14 rows caught, 2 equivalent | rows 1 to 4 of release 1.0 and 5 to 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9, which survived their benches in runs/39, are caught since the queue manager bench injects data word errors (runs/46) and the trunk receive bench makes two midhaul drops within a few cycles (runs/44) | runs/39, runs/44, runs/46 |
 | CI | met | 15.1 minutes (904 s) from a clean clone of b18b204 and 15.2 minutes from 61ed28d, with an empty HOME, on a machine loaded by the release runs; 10 of 10 planted faults caught that are not listed as equivalent or surviving | b18b204, 61ed28d, runs/42 |
 | `make release` as one target | not run on release 2.0 | its steps ran separately from clean clones (runs/42), because the routed seeds and the list of 58 entries do not fit side by side in one session with a second routing; on release 1.0 it ran as one target in about 3.5 hours (runs/32); it checks its prerequisites first and the full-length runs stop on their own progress | runs/42, runs/32, runs/34 |
 
@@ -220,9 +221,11 @@ Function:
 
 - Midhaul (specification, Midhaul):
   - The bound's loss of 8 slots per frame while the next frame is read in is argued from three causes, and the
-    queue manager bench measured at most 5; no planted copy drove the bench's lost-cycle count over its limit (the
-    worst reached 7). The premises of the bound are checked in the queue manager bench alone and in the model's
-    replay of every decision at the top level, not by a formal proof (runs/37).
+    queue manager bench measured at most 5 in `make unit-qm-next` and 6 over 16 seeds of its heaviest stimulus, a
+    midhaul backlog every 1,000 cycles. That stimulus was needed to see the check fail: a planted copy that lets
+    backhaul head prefetches ahead of a waiting midhaul frame loses 9 to 16 cycles there, and at most 7 on the seed of
+    the normal runs (runs/46). The premises of the bound are checked in the queue manager bench alone and in the
+    model's replay of every decision at the top level, not by a formal proof (runs/37).
   - The read mux keeps release 1.0's lost read cycle between transfers while no port is set to midhaul, so that
     backhaul decisions stay those of release 1.0, and orders midhaul heads by the low 20 bits of their arrival,
     exact for heads within 13.4 ms of each other.
@@ -230,9 +233,9 @@ Function:
     at its limit a midhaul frame can be cut for want of a page; no case reaches it. A midhaul start is refused when
     neither page return bank is free. Only the bench of the unit alone makes the two midhaul drops within a few
     cycles that this needs, timed to the cycle, and it does not check when a start is admitted again (runs/44).
-  - Planted faults 5 and 9 survive the benches that they name: the queue manager bench injects no data word error
-    into a midhaul read, and no bench or case makes two midhaul drops within a few cycles at the trunk receive unit
-    (runs/39).
+  - The queue manager bench has no fronthaul path, so its data word error run does not show that a fronthaul frame
+    is untouched by a midhaul error. At the top level only mh_receive injects such an error, into one midhaul frame, and
+    its scoreboard checks every fronthaul frame of the run (runs/46).
   - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,021
     needed, and shows board B's rate matching dropping idle words in the same run, not that word in particular
     (runs/41).
