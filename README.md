@@ -40,15 +40,15 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 15.2 minutes
-on this machine (commit 61ed28d, runs/42) with the release runs beside it; the longest steps are the r9 case at 479 s
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 18.4 minutes
+on this machine (commit 344c3d3, runs/43) with the release runs beside it; the longest steps are the r9 case at 574 s
 after a testbench build of about five minutes, and the planted faults, one of which runs short again.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about 3.5 hours, runs/32); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about three hours on release 2.0, runs/43); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
@@ -82,7 +82,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/42-release-2.0.md` is the record of release 2.0, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
+- [Run records](runs/): the runs that decided something; `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
 
@@ -115,10 +115,10 @@ wrap) and runs/41 (model and cases).
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair; 617 against 721.31 in long_midhaul | runs/42 |
 | Requirement 3: no backhaul drop under half the free capacity | met for the bursty eCPRI pattern and the M3 pattern with midhaul, not met for long frames under staggered fronthaul (as release 1.0) | bursty: 1,306 backhaul frames, none dropped; m3_yield: no backhaul drop, with 73 yields on board A (runs/41); 1000-byte backhaul frames: 9 of 10 dropped as unplaceable under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), as in release 1.0 | runs/42, runs/41 |
 | Requirement 4: trace never changes a decision, with midhaul | met in simulation | `make tb-trace-compare` with two midhaul ports on each board: every trunk word and its cycle equal with capture on, off and with the HyperRAM in reset (16,184 and 15,245 word changes, 5,110 and 7,091 midhaul word cycles; 2,403 and 955 records lost in the third run) | runs/42 |
-| Two-board testbench, the list of 58 entries | met: every entry passes | 58 of 58 on one line coverage build of d640854, in about 2 hours 15 minutes eight side by side; cov_registers failed there on its register sweep, which still expected the midhaul registers to be refused, and passed after the sweep was fixed (b18b204, no RTL change), on a rebuild of that coverage build from the same sources; every midhaul case inside its W_MH and target | runs/42 |
+| Two-board testbench, the list of 58 entries | met: every entry passes | 59 of 59 with trace_wrap_loss in `make release` on cdec7e0, and 58 of 58 on 0475d4f (runs/43); 58 of 58 on one line coverage build of d640854, in about 2 hours 15 minutes eight side by side; cov_registers failed there on its register sweep, which still expected the midhaul registers to be refused, and passed after the sweep was fixed (b18b204, no RTL change), on a rebuild of that coverage build from the same sources; every midhaul case inside its W_MH and target | runs/42 |
 | Full-length runs (`make tb-long`) | met: 5 of 5 | the four of release 1.0 with their figures (long_min64 every port within 0.01% of line rate and trace 11.905 M records/s, DROPPED 0, 88.08 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms) in 28 to 101 minutes, long_min64 whole for the first time on the profile-guided build; long_midhaul 10.9 ms with four fronthaul, two midhaul and two saturated backhaul ports: midhaul delay 50 to 785 cycles against 1,890 (W_MH 1,740.5), no drop on any port, fronthaul 73 to 617 against 721.31, 36 yields, in 55 minutes | runs/42 |
 | Trace ring wrap | met | trace_wrap: a ring of 512 records wraps three times on board A and is read back across its end in order, WRITE_POINTER 65 with the wrapped bit, CAPTURED 1,600 and DROPPED 0; trace_wrap_loss: two CALIBRATION writes lose 741 records on board A while the ring wraps twice, and its loss records of 369 and 372, on either side of the ring's end, each equal the frame and drop records missing since the one before (`make tb-trace-loss-check` rejects five edited copies); the 88 ms history stays derived from the rate of long_min64 | runs/40, runs/45 |
-| Line coverage (`make tb-coverage`) | met | 97.9% of the RTL lines (4,898 of 5,002) over the 58 runs of the list on one coverage build of d640854, every uncovered block with its cause (55 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the cause table follows the moved lines of the midhaul RTL (b18b204) | runs/42 |
+| Line coverage (`make tb-coverage`) | met | 98.1% of the RTL lines (4,905 of 5,002) over the 59 runs of the list on one coverage build of cdec7e0 in `make release`, every uncovered block with its cause (48 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); 97.9% over the 58 runs before trace_wrap_loss (d640854 and 0475d4f) | runs/43, runs/42 |
 | Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 835 s; the planted LUT fault fails with 122 errors, after the planted target was changed to find its flop by name (the midhaul netlist had renamed the net it named) | runs/42 |
 | Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples, none unknown after their domains' release; a flop without its reset is caught | runs/42 |
 | Place and route of the whole device (`make full`) | met | seeds 1 to 4 route with router1 in 6,258 to 6,339 s and no allow-fail option; the bitstream of seed 1 packs (1.77 MB) | runs/42 |
@@ -132,8 +132,8 @@ wrap) and runs/41 (model and cases).
 | Clock gates | met in the cases run | the queue manager's watch names its 25 midhaul flops and `make gate-watch-check` fails on a missing one; gates passes, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19, runs/39 |
 | Design review findings | each has a case or run | R1 to R30 and M1 to M5, statuses in the review table | doc/design_review.rst |
 | Planted faults (`make mutants`) | 12 of 14 rows caught, 2 equivalent | rows 1 to 4 of release 1.0 and 5 to 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9, which survived their benches in runs/39, are caught since the queue manager bench injects data word errors (runs/46) and the trunk receive bench makes two midhaul drops within a few cycles (runs/44) | runs/39, runs/44, runs/46 |
-| CI | met | 15.1 minutes (904 s) from a clean clone of b18b204 and 15.2 minutes from 61ed28d, with an empty HOME, on a machine loaded by the release runs; 10 of 10 planted faults caught that are not listed as equivalent or surviving | b18b204, 61ed28d, runs/42 |
-| `make release` as one target | not run on release 2.0 | its steps ran separately from clean clones (runs/42), because the routed seeds and the list of 58 entries do not fit side by side in one session with a second routing; on release 1.0 it ran as one target in about 3.5 hours (runs/32); it checks its prerequisites first and the full-length runs stop on their own progress | runs/42, runs/32, runs/34 |
+| CI | met | 18.4 minutes (1,101 s) from a clean clone of 344c3d3 with an empty HOME, beside the list and coverage runs of `make release`; 15.1 minutes from b18b204 and 15.2 from 61ed28d; 12 of 12 planted faults caught that are not listed as equivalent | 344c3d3, runs/43, runs/42 |
+| `make release` as one target | met | from a clean clone of cdec7e0 with an empty build folder: 11 of 11 steps pass in 2 hours 51 minutes, every figure as in runs/42 (the routed seeds byte for byte), the list 59 of 59 and coverage 98.1%; a first run from 0475d4f failed its tb-all step because the fixed path check started beside the list under the release's jobserver, which cdec7e0 fixed (runs/43) | runs/43 |
 
 ## Release 1.0
 
@@ -175,9 +175,9 @@ Timing and the flow:
 
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
-  The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0 and 104 to 106 minutes
-  on release 2.0, on machines loaded to 9 to 35 (runs/30, runs/42), so the flow stops a seed after three hours, which
-  leaves about 50 minutes to spare on release 2.0.
+  The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0 and 71 to 106 minutes
+  on release 2.0, on machines loaded to 9 to 35 (runs/30, runs/42, runs/43). The flow stops a seed after three
+  hours, which leaves about 50 minutes to spare on release 2.0 on this machine and little on one half as fast.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
   clock, and it applies the delay between two such clocks with the sign reversed: a design whose capture clock is
@@ -275,5 +275,5 @@ Verification:
   not give. The held-record check takes the cycle of the host's register write, about 24 cycles before it lands, so
   it would not catch the uplink losing its held frame. The image's 88 ms of history is computed from the record rate
   of long_min64 (runs/31).
-- 55 uncovered lines are reachable logic that no case drives, each listed with its cause in
-  doc/coverage_causes.csv, among them a CALIBRATION write to a working HyperRAM (runs/31, runs/32).
+- 48 uncovered lines are reachable logic that no case drives, each listed with its cause in
+  doc/coverage_causes.csv (runs/43). A CALIBRATION write to a working HyperRAM is covered since trace_wrap_loss.
