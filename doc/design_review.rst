@@ -6,7 +6,8 @@ The plan was reviewed twice on the requirements and the plan alone. Each finding
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
 R10 to R14 from the second, which reviewed the changes made after the first. R15 to R30 were raised later against the
 built design, from its list of known issues, and went through no plan review. Each is fixed the same way. M1 to M5
-come from a review of the midhaul plan against the design as built.
+come from a review of the midhaul plan against the design as built, and S1 to S4 from a review of the split backhaul
+plan against the requirements, the whole plan and the design as built.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
 ``make tb-all`` runs them all; the status column gives the result of their last run, recorded with the run records
@@ -46,11 +47,12 @@ of the repository.
      - Gap-fit cannot place a frame longer than the longest gap. Four ports of 512-byte fronthaul 41.6 cycles apart
        leave gaps of 24 to 27 slots, so a 1000-byte backhaul frame at 10 Mb/s never leaves. It blocks its queue, the
        shared buffer fills and other ports drop.
-     - Requirement 3 is kept as written. The specification derives the largest placeable frame per pattern, and
-       requirement 3 stays a known issue for longer frames. Each queue has a cap, and a head that finds no gap within
-       the head age limit (1 ms) is discarded and counted as unplaceable.
-     - r3_512 and r3_1522 for the listed misses, bursty for a realistic eCPRI pattern at under half of the free
-       capacity
+     - Requirement 3 is kept as written. The specification derives the largest placeable frame per pattern. Each
+       queue has a cap, and a head that finds no gap within the head age limit (1 ms) is discarded and counted as
+       unplaceable. Since release 3.0 a backhaul head that finds no gap within BACKHAUL_SPLIT_WAIT of its enqueue
+       is sent split around fronthaul (specification, Split backhaul).
+     - r3_512 and r3_1522 with split frames and no drop, split_wait0 for the drops of whole-frame gap-fit, the
+       split load cases, bursty for a realistic eCPRI pattern at under half of the free capacity
      - bursty passes with no drop; r3_512 and r3_1522 pass with the drops recorded: 9 of 10 and 8 of 8 backhaul frames of 1000 bytes unplaceable, none on other ports; known issue
    * - R4
      - high
@@ -406,7 +408,49 @@ of the repository.
        in order, and a transmitter without the kind 3 stomp fails it; ``make unit-trunk-mh`` drops the open and
        the suspended frame on the stomp with every page returned; mh_receive, mh_pull, mh_reset_open and
        mh_reset_suspended pass, the last two after fixes of the model and the testbench (run 36)
+   * - S1
+     - high
+     - A split wait counted from the frame's arrival at the head lets one queue send a frame that fits no gap only
+       every W + 2 = 130 cycles. Under four staggered 128-byte fronthaul ports (gaps of 7 to 8 slots) three
+       backhaul ports of 300-byte frames at line rate, 92% of the limit, offer a frame every 100 cycles each, the
+       shared buffer fills in about 0.7 ms and 23% of their frames are dropped.
+     - The wait counts from the frame's enqueue, so a backlog drains at the rate of the trunk. Its reset value is
+       derived against every pattern of the specification's load table.
+     - split_s1 (this pattern, no backhaul drop); the specification's derivation of the wait
+     - open
+   * - S2
+     - medium
+     - The far board admits a backhaul start word only while the shared charge is at most the shared pool less 10
+       pages. With four fronthaul destinations at the any-mix reserve of 27 pages the pool is 20, and three split
+       1522-byte frames about 78 cycles apart to three ports find a charge of 11 at the third, which is refused.
+     - The specification states the downlink condition, a shared pool of at least 10 + 6 pages per busy backhaul
+       destination. The load cases set the far board's reserve for their pattern and check DROP_NO_ROOM on both
+       boards.
+     - split_512, split_1522, split_mh (DROP_NO_ROOM of both boards); split_any_mix at the reserve of 27 pages,
+       with its outcome recorded
+     - open
+   * - S3
+     - medium
+     - The kind 3 receive context takes every page from the free pool and cannot use the spare pages that the kind 1
+       context holds after a dropped frame. With four fronthaul reserves of 27 pages, 6 spares held and a split
+       1522-byte frame admitted at a shared charge of 10, 4 pages are free and the frame is cut at its fifth page.
+     - Admission of a kind 3 start word counts the held spare pages against the shared limit, so an admitted kind 3
+       frame is never cut for want of a page.
+     - ``make unit-trunk-mh`` (a split frame admitted at the shared limit with spares held arrives whole)
+     - open
+   * - S4
+     - low
+     - Row 3 of the load table took 65-byte midhaul at line rate as 10% of the trunk, where it is 11.3%. MH_FRAMES,
+       MH_CUTS, MH_LATE_p and the midhaul record come from the read-out path that split frames share, with the class
+       fixed at midhaul, so split frames would count as midhaul and a backlog would count in MH_LATE of a backhaul
+       port.
+     - Row 3 is recomputed (limit 25.1%, two 1522-byte ports at 79%). The midhaul counters and record follow the
+       frame's class, and a split frame has class 3 in its record and counts in SPLITS_p.
+     - split_mh (MH_FRAMES equal to the midhaul frames sent, MH_LATE_p 0 on every backhaul port while frames are
+       split)
+     - open
 
-R3 stays in the known issues. Under staggered fronthaul with short gaps, backhaul frames longer than the largest
-placeable frame of the pattern are dropped as unplaceable even at loads that requirement 3 covers. In the last run,
-r3_512 lost 9 of 10 backhaul frames of 1000 bytes and r3_1522 lost 8 of 8, and no other port dropped.
+R3 stayed in the known issues through release 2.0. Under staggered fronthaul with short gaps, backhaul frames longer
+than the largest placeable frame of the pattern were dropped as unplaceable even at loads that requirement 3 covers:
+r3_512 lost 9 of 10 backhaul frames of 1000 bytes and r3_1522 lost 8 of 8, and no other port dropped. Split
+backhaul is the fix of release 3.0, and its cases decide the row.

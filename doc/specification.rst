@@ -421,9 +421,10 @@ backhaul up to 30.8% of the trunk. Frames up to 736 bytes fit every gap, and eac
 least one of them, which is 55% of the trunk. The eight-port pattern leaves no backhaul port on the board, so
 requirement 3 cannot be violated by it, and the seven-port pattern is the real case with long fronthaul frames.
 
-Requirement 3 is not met for backhaul frames longer than the "fits every gap" column under these patterns, and no
-scheduler that sends whole frames only into gaps they fit can meet it there. We keep the requirement as written and
-list it as a known issue. Two rules keep such frames from hurting other ports:
+No scheduler that sends whole frames only into gaps they fit can meet requirement 3 for backhaul frames longer than
+the "fits every gap" column under these patterns. A backhaul frame that has found no gap within BACKHAUL_SPLIT_WAIT
+cycles of its enqueue is therefore sent split, its words in the free slots around fronthaul (see Split backhaul).
+Two rules keep a queue that still cannot drain from hurting other ports:
 
 * Each queue has a cap (CAP_q, 768 words or 24 KB at reset). The buffer is kept in cells of two words, so a frame of
   w words takes 2 × ceil(w/2) of them. The read mux starts a backhaul transfer for port p only while ``qm_accept[p]``
@@ -452,8 +453,9 @@ list it as a known issue. Two rules keep such frames from hurting other ports:
      - 8 of 8 dropped as unplaceable
      - no other backhaul port
 
-The figures come from the cases r3_512 and r3_1522 (see Verification) on the release RTL (run record
-``runs/30-release.md``). Each of the 121 backhaul commits of r3_512, the one 1000-byte frame that was placed among
+These are the figures of whole-frame gap-fit alone, from the cases r3_512 and r3_1522 (see Verification) on the
+RTL of release 1.0 (run record ``runs/30-release.md``), and release 2.0 gave the same. With BACKHAUL_SPLIT_WAIT at
+0 the design still makes these decisions. Each of the 121 backhaul commits of r3_512, the one 1000-byte frame that was placed among
 them, matched the pick of the reference model.
 
 Memory words and ECC
@@ -998,6 +1000,249 @@ starts in it. The M3 pattern of the design review (four ports of 512-byte fronth
 frames at line rate and backhaul of 736-byte frames) now sits in the "fits some gaps" row, so its backhaul drops
 are a listed miss of requirement 3 with their measured count, and backhaul of 672 bytes or less under the same
 pattern must see no drop below its load limit (case m3_yield).
+
+
+Split backhaul
+==============
+
+Gap-fit alone cannot place a backhaul frame that is longer than every gap a fronthaul pattern leaves. Such a frame
+waits out the head age limit and is dropped, which is how release 2.0 missed requirement 3 under staggered fronthaul
+(9 of 10 frames of 1000 bytes in r3_512, 8 of 8 in r3_1522). A backhaul frame that has waited long enough is
+therefore sent split: its words take the free slots of the trunk, cut by fronthaul and resumed in the next free slot,
+exactly as a midhaul frame is placed. Gap-fit stays the first rule for every frame that finds a gap within the wait,
+and fronthaul keeps every slot that its calendar gives it. With BACKHAUL_SPLIT_WAIT at 0 no frame is split and every
+decision is that of release 2.0.
+
+Split wait
+----------
+
+A backhaul head is due once BACKHAUL_SPLIT_WAIT (W, 128 at reset) cycles have passed since its frame was enqueued in
+the queue manager. The enqueue cycle e of a frame is the cycle in which its last word is written into the shared
+buffer, the cycle in which its order number is taken. The wait counts from e and not from the cycle in which the
+frame became the head, so a backlog drains at the rate of the trunk: every frame behind a split head has waited
+while the head did, and is due as soon as it reaches the head.
+
+The queue manager keeps bits 19:0 of e for every frame in a table beside the descriptor ring, with a code of its own,
+and reads it with the ring entry. ``qh_due[q]`` is high while head q is a backhaul head with
+(c − 1 − e) mod 2^20 ≥ W in cycle c, so the scheduler, which registers the heads, sees a head as due in decision
+cycle t when t − e ≥ W + 2. Once high it stays high until the head leaves, and it is never high for a midhaul
+queue or while W is 0. A frame that reaches the head 2^20 − W cycles or more after its enqueue (26.7 ms) can be seen
+as due up to W cycles late, once in each 2^20 cycles.
+
+Because every frame waits the same W, due heads are due in their enqueue order: if a head is due, every head older
+than it is due too. The oldest due head is therefore the oldest valid backhaul head whenever that head is due, and
+the scheduler needs no search among due heads.
+
+Pick
+----
+
+The scheduler still keeps at most one non-fronthaul frame open, and a commit is allowed in cycle t under the rule of
+Midhaul, Scheduler. Let O be the oldest valid backhaul head by enqueue order. In a cycle in which a commit is allowed:
+
+#. The midhaul rules come first and are unchanged: the oldest valid midhaul head, the yield, the deferral of a young
+   head at gap zero and the hold flag. Under the yield the pick is the oldest fitting backhaul head, sent whole, as in
+   release 2.0.
+#. With no midhaul head valid and no bit of ``qh_held`` high in the cycle before, a due O goes next. If its w words
+   and idle word fit the gap (w + 1 ≤ gap) it is committed whole, with its idle word, by the rule of Backhaul
+   placement. Otherwise it is committed as a split frame, unless the gap is zero.
+#. With O not due, gap-fit picks the oldest fitting head as in release 2.0.
+
+A due O that does not fit holds back every younger head that would fit, so it cannot be passed forever. A due O is
+not committed while slot t + 2 is a fronthaul slot: its first word would wait for the next free slot in any case, and
+at the start of the gap it is committed whole if it fits that gap, on the same slots. The yield never applies to a
+split frame, and a split frame is never committed while a midhaul head is valid or a hold flag was high in the cycle
+before, the same premises as a backhaul commit outside the yield.
+
+The oldest backhaul head, its due flag and its length are taken from the registered head view and do not depend on
+the gap, so the split pick lies beside the gap compare and not behind it. The fit of O is one of the eight compares
+that gap-fit already makes, and the split commit adds one gate level to ``qm_commit`` and one select, on a
+registered signal, to ``qm_commit_port``. The decision keeps its cycle: no cycle is added.
+
+Placement
+---------
+
+A split frame committed in cycle t is placed like a midhaul frame. It needs no gap, its words take every free slot
+from t + 2 on in order, a free slot being one that is neither a fronthaul slot nor the forced idle slot, and no idle
+word follows it. The next commit may take the free slot after its last word. The scheduler announces each slot on
+``qm_mh_slot`` as for midhaul and raises ``qm_commit_split`` with ``qm_commit`` in the commit cycle. A split frame
+goes out with kind 3 (``KIND_MIDHAUL``), so neither LVDS bridge changes; its sof, eof, last and err bits follow the
+frame.
+
+The forced idle word of Midhaul, Scheduler also cuts a split frame: once 1,021 cycles have passed without an idle
+word, the next free slot that a split word would take is left idle. A whole backhaul frame still carries its own
+idle word, and a split frame carries none, so a split frame costs w slots against the w + 1 of a whole one.
+
+Queue manager read-out
+----------------------
+
+The queue manager reads a split frame out on the announced slots through the midhaul read-out path, which now
+serves any queue: word 0 and word 1 come from the prefetched head buffer, and word j is put on ``qm_rd_word`` in the
+cycle before its slot. Between the words the read port serves prefetches, as under a midhaul frame.
+
+* Prefetch order. A split frame does not change it. The committed backhaul queue's next frame moves into the head in
+  the cycle after the commit and is prefetched as a backhaul head, behind every midhaul head that waits.
+* Hold flag. ``qh_held`` still covers midhaul heads only. A split frame in read-out neither raises nor masks it.
+* Cells and reserve. The cells of a split frame are backhaul cells. They return to the free list as the words are
+  read, as those of any frame, and the count of words allocated to midhaul queues is not touched, so the midhaul
+  reserve is unchanged.
+* ``queue_idle`` of the queue is low while the split frame is open, from the commit to its last word.
+* A split frame counts in FRAMES_OUT at its commit, as any commit does.
+
+Far board
+---------
+
+The far board takes a split frame like any kind 3 frame and admits it by the class of its destination port, as it
+admits every frame: a backhaul destination is charged 6 pages at the start word under its cap and the shared limit,
+and MIDHAUL_GUARD applies to that start word. It counts in RX_FRAMES and in RX_KIND3_FRAMES, the counter named
+RX_MH_FRAMES in release 2.0, which counts kind 3 frames of any class; DROP_KIND3_ABORT and DROP_KIND3_ORPHAN, the
+former DROP_MH_ABORT and DROP_MH_ORPHAN, count kind 3 frames in the same way.
+
+A kind 3 frame is never cut for want of a page once it is admitted. The kind 3 context takes its pages from the free
+pool and cannot use the spare pages that the kind 1 context holds after a dropped frame. Admission of a kind 3 start
+word to a shared-class destination therefore counts those spare pages against the shared limit: the frame is
+admitted while the port's charge plus 6 pages is within its cap and the shared charge plus the spare pages held is at
+most the shared pool less 10 pages (less MIDHAUL_GUARD for a backhaul destination while a port is set to midhaul).
+The pages charged to every class, the held spares and the 4 pages that the read side's return delay takes then leave
+the 6 pages of the frame free in the pool.
+
+Each busy backhaul destination holds up to 6 pages until its 1522-byte frame has left for its client, about 475
+cycles after the frame's end word, and a start word needs the shared charge to be at most the shared pool less 10
+pages. With n backhaul destinations receiving 1522-byte frames at line rate, no frame is refused when
+
+    shared pool ≥ 10 + 6 n pages,
+
+28 pages for three. With four fronthaul destinations at the reserve of 27 pages for any mix, the shared pool is 20
+pages, so three busy backhaul destinations are refused about one frame in three. The reserve for a stream of one
+length is far smaller: four ports of 512-byte frames hold 5 pages each (R = 174 cycles, two pages per frame), so at
+the reset reserve of 12 pages the shared pool is 80. The load cases set FRONTHAUL_RESERVE on the far board to the
+reserve of their pattern and check DROP_NO_ROOM on both boards.
+
+Uplink counters and records
+---------------------------
+
+A split frame leaves a trace record at its last word with class 3 (backhaul, split). Its gap field holds the number
+of fronthaul frames that started while it was open, saturating at 63, and its offset saturates as for backhaul. The
+uplink counts a split frame in BH_FRAMES, as every backhaul frame, and in SPLITS_p of its port. LAST_COMMIT shows a
+split commit with bit 24 set and the gap of the commit cycle.
+
+The midhaul counters and the midhaul frame record follow the class of the frame on the read-out path, so a split
+frame never counts in MH_FRAMES, MH_CUTS or MH_LATE_p and never leaves a record of class 1. NO_FIT does not count a
+cycle with a split commit.
+
+Load and the split wait
+-----------------------
+
+Requirement 3 under the staggered patterns, with the no-drop load read as half of the capacity that fronthaul and
+midhaul leave free (see Midhaul, Backhaul with midhaul). A frame of w words costs w slots split and w + 1 whole, and
+we count the heavier w + 1 where the table gives a whole-frame figure.
+
+.. list-table:: Load limit of requirement 3 under staggered fronthaul
+   :header-rows: 1
+   :widths: 26 10 10 38 16
+
+   * - Fronthaul
+     - Free
+     - Limit
+     - Heaviest case with the longest frames
+     - Share of the limit
+   * - 4 ports of 512 bytes (16 words per 41.56 cycles)
+     - 61.5%
+     - 30.8%
+     - three backhaul ports of 1522-byte frames at line rate, 48 words per 481.9 cycles each, 29.9%
+     - 97%
+   * - 7 ports of 1522 bytes (48 words per 68.84 cycles)
+     - 30.3%
+     - 15.1%
+     - one backhaul port of 1522-byte frames at line rate, 10.0%
+     - 66%
+   * - 4 ports of 512 bytes and one midhaul port of 65-byte frames at line rate (3 words per 26.56 cycles, 11.3%)
+     - 50.2%
+     - 25.1%
+     - two backhaul ports of 1522-byte frames at line rate, 19.9%
+     - 79%
+   * - 4 ports of 128 bytes (4 words per 11.56 cycles, gaps of 7 to 8 slots)
+     - 65.4%
+     - 32.7%
+     - three backhaul ports of 300-byte frames (10 words, which never fit) at line rate, one per 100 cycles each,
+       30.0%
+     - 92%
+
+Each row must pass with no backhaul drop at every length from 64 to 1522 bytes. The split path keeps up if the free
+slots cover the words and the slots lost at each commit. A split frame ends on the slot before the next commit's
+first word, and the losses are those of Midhaul, Queue manager: a head stored too late for the free read cycles, a
+head read in twice and a backhaul prefetch ahead of it, at most 8 slots a frame. Per 481.9 cycles row 1 then needs
+3 × (48 + 8) = 168 of its 296 free slots (57%), row 2 needs 56 of 146 (38%), row 3 needs 112 of 242 (46%), and the
+fourth row needs 3 × (10 + 8) = 54 of 65.4 free slots per 100 cycles (83%). Every row keeps up, so the queues do not
+grow, whatever the wait.
+
+The wait W sets only how long a frame may look for a gap before it is split. It is bounded on both sides:
+
+* Long enough that a frame which fits some gaps of a pattern usually finds one. At 128 cycles a head sees three
+  gaps of the four-port 512-byte pattern (one per 41.56 cycles), one or two of the seven-port 1522-byte pattern
+  (68.84) and eleven of the four-port 128-byte pattern (11.56). A 25-word frame, which fits a 26-slot gap and about
+  half of the gaps of the first pattern, finds one within three gaps seven times in eight.
+* Short enough that every queue keeps up at line rate with the frames that a pattern never fits. Counted from the
+  enqueue, the wait does not slow a queue down. It only keeps the frames enqueued in the last W cycles in the
+  buffer, at most W × 0.1 words for one port at line rate (3.2 bytes a cycle) and W × 0.308 words for all backhaul
+  at the largest limit of the table. Both stay far inside the qm_accept margin under CAP_q and the shared buffer for
+  any W up to 1,000 cycles (100 and 308 words against 656 and 1,536).
+
+.. list-table:: Frames that fit no gap, and the wait
+   :header-rows: 1
+   :widths: 26 22 16 18 18
+
+   * - Pattern
+     - Shortest frame that never fits
+     - Line time
+     - Frames of one port held by W = 128
+     - Words held
+   * - 4 × 128 bytes (gaps 7 to 8)
+     - 8 words (225 bytes)
+     - 76.6 cycles
+     - 3
+     - 24
+   * - 4 × 512 bytes (gaps 24 to 27)
+     - 27 words (833 bytes)
+     - 266.6 cycles
+     - 2
+     - 56
+   * - 7 × 1522 bytes (gaps 19 to 22)
+     - 22 words (673 bytes)
+     - 216.6 cycles
+     - 2
+     - 44
+   * - 8 × 1522 bytes (gaps 11 to 14)
+     - no backhaul port
+     - 
+     - 
+     - 
+
+W = 128 meets both sides, and the reset value is 128. The second side is the condition of the design review's case
+S1: counted from the head, one queue could send a frame that fits no gap only every W + 2 cycles, and three ports of
+300-byte frames under four 128-byte fronthaul ports would fill the buffer at 92% of the limit.
+
+Above the limit the head age limit stays as the last resort, for a backhaul head that midhaul keeps from the trunk.
+Backhaul above the limit is dropped at the ingress buffer (BUFFER_FULL) or in the queue manager by reason, counted
+per port, and fronthaul is untouched.
+
+Midhaul bound with split frames
+-------------------------------
+
+The midhaul bound of Midhaul, Midhaul delay bound holds unchanged. A split commit needs the same premises as a
+backhaul commit outside the yield: no midhaul head valid and no bit of ``qh_held`` high in the cycle before. A
+midhaul frame X therefore waits behind at most one backhaul frame in flight, whole or split, and a split frame of at
+most 48 words in free slots takes no more of the trunk's free slots than the 49 that T2 counts for a backhaul frame
+and its idle word. Its read-out takes the read port only in the cycles before its own slots, as a whole frame's does,
+so the read-in losses that T2 counts for the frames of the midhaul burst are unchanged. The design's worst case stays
+1,740.5 cycles against the target of 1,890.3 for four fronthaul and two midhaul clients.
+
+Where requests meet
+-------------------
+
+The interface description gives the outcome wherever a split frame meets another request (Requests that
+meet), among them a split commit and a midhaul head that becomes valid in the same cycle, a due head and a younger
+head that fits, a split frame and a class write, and resets, flushes and link loss with a split frame open or
+suspended.
 
 
 Trunk link

@@ -96,6 +96,12 @@ the cycle of a clear leaves the counter at 1.
      - Bits 7:0 ``queue_idle`` of queues 0 to 7, bits 15:8 queues that hold the midhaul class, bits 27:16
        words allocated to midhaul queues, the frame being stored included. ``queue_idle`` falls in the cycle after a
        frame's first word arrives, which for a two-word frame is two cycles after its pop from the ingress buffer.
+   * - 0x088
+     - BACKHAUL_SPLIT_WAIT
+     - RW
+     - 0x00000080
+     - Bits 11:0 W, the cycles after its enqueue from which a backhaul head is due and, if it fits no gap, is sent
+       split (128 at reset). 0 never splits, the behaviour of release 2.0. A write takes effect in the next cycle.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -112,7 +118,7 @@ the cycle of a clear leaves the counter at 1.
    * - 0x054
      - FRAMES_OUT
      - RC
-     - Frames committed.
+     - Frames committed, whole or split.
    * - 0x058
      - CORRECTED
      - RC
@@ -159,7 +165,9 @@ the cycle of a clear leaves the counter at 1.
      - at its first word, the shared buffer has too few free words
    * - 2
      - UNPLACEABLE
-     - it was a stale head and was discarded (for a midhaul queue, at MIDHAUL_AGE_LIMIT)
+     - it was a stale head and was discarded (for a midhaul queue, at MIDHAUL_AGE_LIMIT). With split backhaul a
+       backhaul head goes stale only while midhaul keeps it from the trunk above the load of requirement 3, or with
+       BACKHAUL_SPLIT_WAIT at 0 or above AGE_LIMIT
    * - 3
      - UNCORRECTABLE
      - its last word came from the uplink with err set, after an uncorrectable ingress buffer read, or a

@@ -27,8 +27,8 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - LAST_COMMIT
      - RO
      - 0x00000000
-     - The last backhaul commit, updated when its first word leaves: bits 5:0 gap at commit, bits 10:8
-       queue, bits 21:16 words.
+     - The last backhaul commit, whole or split, updated when its first word leaves: bits 5:0 gap at commit,
+       bits 10:8 queue, bits 21:16 words, bit 24 split.
    * - 0x00C
      - GAP
      - RO
@@ -70,12 +70,12 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x014
      - BH_FRAMES
      - RC
-     - Backhaul frames sent, at their last word.
+     - Backhaul frames sent, whole or split, at their last word.
    * - 0x018
      - NO_FIT
      - RC
      - Cycles in which a commit was allowed, the gap was not zero, at least one backhaul head was valid,
-       none fitted, no midhaul head was committed and none was held (see ``qh_held``).
+       none fitted, no midhaul head and no split frame was committed and none was held (see ``qh_held``).
    * - 0x01C
      - IDLE_WORDS
      - RC
@@ -119,11 +119,11 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x090
      - MH_FRAMES
      - RC
-     - Midhaul frames sent, at their last word.
+     - Midhaul frames sent, at their last word. A split backhaul frame is not counted.
    * - 0x094
      - MH_CUTS
      - RC
-     - Fronthaul frames that started while a midhaul frame was open.
+     - Fronthaul frames that started while a midhaul frame was open. Cuts of a split frame are not counted.
    * - 0x098
      - YIELDS
      - RC
@@ -136,7 +136,11 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
      - MH_LATE_p
      - RC
      - Midhaul frames of port p whose stamp-to-egress delay exceeded MIDHAUL_BOUND, counted in the cycle
-       after the frame's last word.
+       after the frame's last word. A split backhaul frame is never counted.
+   * - 0x0C0 + 4p
+     - SPLITS_p
+     - RC
+     - Backhaul frames of port p sent split, at their last word.
 
 Calendar entry
 ~~~~~~~~~~~~~~
@@ -193,7 +197,7 @@ each client port's ``drop_valid`` and ``drop_reason``, and uses type values othe
      - 0, frame sent on the trunk.
    * - 61:60
      - class
-     - 0 fronthaul, 1 midhaul, 2 backhaul.
+     - 0 fronthaul, 1 midhaul, 2 backhaul sent whole, 3 backhaul sent split.
    * - 59:57
      - port
      - Client port of the frame, which is also its queue for backhaul and midhaul.
@@ -205,11 +209,11 @@ each client port's ``drop_valid`` and ``drop_reason``, and uses type values othe
      - Bytes, FCS included: 32 per word before the last, plus the last word's byte count.
    * - 44:39
      - gap
-     - Backhaul: the gap at commit, 0 to 49. Midhaul: the fronthaul frames that started while it was open,
-       saturating at 63. Fronthaul: 0.
+     - Backhaul sent whole: the gap at commit, 0 to 49. Midhaul and backhaul sent split: the fronthaul frames
+       that started while it was open, saturating at 63. Fronthaul: 0.
    * - 38:20
      - offset
-     - Egress cycle minus the ingress stamp. Backhaul and midhaul saturate at 0x7FFFF. Fronthaul is taken over
+     - Egress cycle minus the ingress stamp. Backhaul, split or whole, and midhaul saturate at 0x7FFFF. Fronthaul is taken over
        13 bits, which covers its delay bound.
    * - 19:0
      - egress
