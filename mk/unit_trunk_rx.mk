@@ -23,8 +23,10 @@ unit-lookup-unchecked:
 	grep -q "^FAIL .*errors" $(BUILD)/unit/lookup_unchecked.log
 
 # The trunk receive unit alone with midhaul frames cut by kind 1 frames, every midhaul outcome with its counter
-# steps, a midhaul start refused while both page return banks drain, and all pages free after each case. The bench
-# prints PASS or FAIL.
+# steps, a midhaul start refused while both page return banks drain, and all pages free after each case. A kind 3
+# frame of 1522 bytes for a backhaul destination, started at the shared limit of four 27-page reserves while the
+# kind 1 context holds the 6 spare pages of a dropped frame, must be refused at its start word or arrive whole
+# (release 2.0 admits it and cuts it at its fifth page). The bench prints PASS or FAIL.
 TRUNK_MH_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_mem_sdp.sv \
                      rtl/common/fap_sum_counter.sv rtl/common/fap_counter_bank.sv rtl/common/fap_ecc_encode.sv \
                      rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv rtl/client/fap_client_tx.sv \

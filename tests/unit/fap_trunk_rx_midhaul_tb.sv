@@ -852,6 +852,88 @@ module fap_trunk_rx_midhaul_tb;
     write_register(12'h008, 32'd12);
   endtask
 
+  // KIND 3 FRAME AT THE SHARED LIMIT
+  // Four fronthaul reserves of 27 pages leave a shared pool of 20. The blocked ports hold 108 fronthaul pages and
+  // 10 shared ones, and a kind 1 frame dropped for its FCS leaves its 6 pages with the kind 1 context as spares, so
+  // the free pool has 4 pages when a kind 3 frame of 1522 bytes starts for a backhaul destination. The frame must
+  // be refused at its start word or arrive whole. The start word is sent alone first, so that the shared charge
+  // shows which of the two the unit chose before the fifth page is needed.
+  task automatic case_kind3_at_limit();
+    logic [31:0] value;
+    int          frame, bad, pages_free, admitted;
+
+    port_is_fronthaul = '0;
+    port_is_midhaul   = '0;
+    idle(4);
+    write_register(12'h004, 32'd27);
+    port_is_fronthaul = 8'h0F;
+    idle(4);
+
+    begin_case();
+    tx_ready = 8'b1000_0000;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_frame(new_frame(p, 1522));
+        idle(4);
+      end
+      send_frame(new_frame(p, 700));
+      idle(4);
+    end
+    send_frame(new_frame(4, 1522));
+    idle(4);
+    send_frame(new_frame(5, 1000));
+    idle(4);
+    bad = new_frame(6, 1522);
+    for (int k = 0; k < words_of_frame(bad); k++) begin
+      logic [269:0] word;
+      word = frame_word(bad, k, KIND_DATA);
+      if (k == 30) word[100] = !word[100];
+      put(word);
+    end
+    idle(8);
+
+    read_register(12'h000, value);
+    pages_free = int'(value[7:0]) - 6;
+    $display("kind 3 at the shared limit: POOL_STATUS %08h before the start word, %0d pages in the free pool beside the spares",
+             value, pages_free);
+    if (value[15:8] != 8'd20 || value[23:16] != 8'd10 || pages_free >= 6) begin
+      $display("FAIL kind 3 at the shared limit: the case was not reached (pool %0d, shared charge %0d, %0d pages free)",
+               value[15:8], value[23:16], pages_free);
+      errors++;
+    end
+
+    frame = new_frame(7, 1522);
+    put(frame_word(frame, 0, MIDHAUL_KIND));
+    idle(8);
+    read_register(12'h000, value);
+    admitted = value[23:16] == 8'd16;
+    $display("kind 3 at the shared limit: start word %s, shared charge %0d", admitted ? "admitted" : "refused",
+             value[23:16]);
+    if (!admitted && value[23:16] != 8'd10) begin
+      $display("FAIL kind 3 at the shared limit: shared charge %0d after the start word", value[23:16]);
+      errors++;
+    end
+    send_words(frame, 1, words_of_frame(frame) - 1, MIDHAUL_KIND, admitted);
+    idle(8);
+    read_register(12'h278, value);
+    if (admitted && int'(value) != start_no_room[7]) begin
+      $display("FAIL kind 3 at the shared limit: the frame was admitted at its start word and then cut for want of a page");
+      errors++;
+    end
+    tx_ready = '1;
+
+    want[RX_FRAMES] = 24; want[RX_FORWARDED] = 22 + admitted; want[RX_MH_FRAMES] = 1; want[DROP_FCS] = 1;
+    want_no_room[7] = !admitted;
+    end_case("kind 3 frame for a backhaul destination at the shared limit with spare pages held");
+
+    port_is_fronthaul = '0;
+    idle(4);
+    write_register(12'h004, 32'd12);
+    port_is_fronthaul = FRONTHAUL;
+    port_is_midhaul   = MIDHAUL;
+    idle(4);
+  endtask
+
   // MAIN
   initial begin
     for (int p = 0; p < 8; p++) line[p] = LINE_IDLE;
@@ -875,6 +957,8 @@ module fap_trunk_rx_midhaul_tb;
     begin_case();
     random_mix(MIX_FRAMES);
     end_case("random mix of cut midhaul frames");
+
+    case_kind3_at_limit();
 
     $display("%0d frames delivered and checked", delivered);
     if (errors == 0) $display("PASS");
