@@ -1,8 +1,13 @@
 # Trunk scheduler alone against a random fronthaul calendar and a model of the queue heads: every commit is the
 # reference pick with the hold on qh_held and the deferral of a young midhaul head, no backhaul frame is committed
 # while a held bit was high, a deferred head starts in the slot that an earlier commit would have given it, midhaul
-# words take the free slots in order as announced, and idle words keep their spacing. It runs with queues 0 to 3 set
-# to midhaul and with none. The bench prints PASS or FAIL.
+# words take the free slots in order as announced, and idle words keep their spacing. With split backhaul the bench
+# drives qh_due by the queue manager's rule from each frame's enqueue cycle, with BACKHAUL_SPLIT_WAIT changing every
+# 30,000 cycles (the reset value, 0, 40 and 400): a due oldest head is committed whole if it fits and split
+# otherwise, ahead of younger heads that fit, never at gap zero, with a midhaul head valid or after a held bit, and
+# a split frame takes the free slots like a midhaul frame with no idle word after it. It runs with queues 0 to 3
+# set to midhaul and with none, and once with the wait at 0, where every decision is that of release 2.0. The bench
+# prints PASS or FAIL.
 SCHEDULER_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/uplink/fap_uplink_scheduler.sv
 
 .PHONY: unit-scheduler unit-scheduler-planted
@@ -19,14 +24,18 @@ unit-scheduler:
 	$(BUILD)/unit/scheduler/fap_uplink_scheduler_tb +midhaul=00 > $(BUILD)/unit/scheduler_backhaul.log 2>&1; \
 	  tail -5 $(BUILD)/unit/scheduler_backhaul.log
 	grep -qx PASS $(BUILD)/unit/scheduler_backhaul.log
+	$(BUILD)/unit/scheduler/fap_uplink_scheduler_tb +midhaul=00 +split_wait=0 > $(BUILD)/unit/scheduler_no_split.log 2>&1; \
+	  tail -5 $(BUILD)/unit/scheduler_no_split.log
+	grep -qx PASS $(BUILD)/unit/scheduler_no_split.log
 
 # Copies of the scheduler with a fault that no assertion of the scheduler sees, and on each the bench must fail:
-# the yield inverted, backhaul no longer held back by qh_held, and a young midhaul head committed while the gap is
-# zero.
-SCHEDULER_PLANTED     := yield hold defer
+# the yield inverted, backhaul no longer held back by qh_held, a young midhaul head committed while the gap is
+# zero, and qh_due tied low inside the scheduler, so that no head is ever due and nothing is split.
+SCHEDULER_PLANTED     := yield hold defer split
 SCHEDULER_PLANT_yield := s/assign yield_now      = young \&\& any_fit;/assign yield_now      = !young \&\& any_fit;/
 SCHEDULER_PLANT_hold  := s/fit\[q\] = allow \&\& !held \&\& head_backhaul\[q\]/fit[q] = allow \&\& head_backhaul[q]/
 SCHEDULER_PLANT_defer := s/assign defer          = young \&\& gap == .0;/assign defer          = 1'b0;/
+SCHEDULER_PLANT_split := 0,/^);/!s/\bqh_due\b/due_ignored/g;0,/^);/s/^);/);\n\n  logic [PORTS-1:0] due_ignored;\n  assign due_ignored = '0;/
 
 .PHONY: $(addprefix unit-scheduler-planted-,$(SCHEDULER_PLANTED))
 

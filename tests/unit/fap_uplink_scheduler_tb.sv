@@ -14,10 +14,10 @@ module fap_uplink_scheduler_tb;
   // bench both see the values of the cycle that the edge ends.
   logic [HOLD_CYCLES-2:1] slot_map = '0;
   logic                   horizon_busy = 1'b0;
-  logic [7:0]             qh_valid = '0, qh_midhaul = '0, qh_young = '0, qh_held = '0;
+  logic [7:0]             qh_valid = '0, qh_midhaul = '0, qh_young = '0, qh_held = '0, qh_due = '0;
   logic [5:0]             qh_words [8];
   logic [10:0]            qh_order [8];
-  logic                   qm_commit;
+  logic                   qm_commit, qm_commit_split;
   logic [2:0]             qm_commit_port, qm_mh_slot;
   logic                   out_valid, out_sof, out_eof;
   logic [2:0]             out_port;
@@ -28,11 +28,17 @@ module fap_uplink_scheduler_tb;
   logic [5:0]             gap;
   logic                   no_fit_event, yield_event, forced_idle_event;
 
-  fap_uplink_scheduler dut (.*);
+  fap_uplink_scheduler dut (
+    .clk, .rst_n, .slot_map, .horizon_busy, .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
+    .qh_due, .qm_commit, .qm_commit_port, .qm_commit_split, .qm_mh_slot, .out_valid, .out_sof, .out_eof, .out_port,
+    .out_words, .out_gap, .mh_valid, .mh_sof, .mh_eof, .mh_port, .mh_words, .mh_stamp_valid, .gap, .no_fit_event,
+    .yield_event, .forced_idle_event
+  );
 
   // SETTINGS
   int cycles      = 400000;
   int midhaul_set = 'h0F;        // queues set to midhaul
+  int split_wait  = 128;         // BACKHAUL_SPLIT_WAIT of the phases that use the reset value
   int errors      = 0;
   int now         = 0;           // the cycle whose outputs the edge samples
 
@@ -78,12 +84,17 @@ module fap_uplink_scheduler_tb;
   // Frames carry their enqueue order and stamp. The next head is shown one to four cycles after the
   // commit of the frame ahead of it, and one midhaul head in four takes 6 to 16 cycles to be read in.
   // A midhaul head that is stored but not shown, and not young, drives qh_held.
+  //
+  // qh_due follows the queue manager's rule for the stored head, shown or not: high in cycle c once
+  // c - 1 - e reaches the wait, held until the head leaves, and cleared by a wait of 0. The wait
+  // changes every 30,000 cycles, and a head that is due stays due when it rises.
   typedef struct {
     int          id;
     int          words;
     logic [10:0] order;
     int          stamp;
     int          ready;
+    int          enqueue;
   } frame_t;
 
   frame_t      queue [8][$];
@@ -94,6 +105,11 @@ module fap_uplink_scheduler_tb;
   int          view_id [8];                    // head the scheduler registered from the cycle before
   logic [7:0]  view_valid = '0, view_young = '0;
   bit          view_held = 1'b0;
+  logic [7:0]  view_due = '0;
+  int          wait_now = 128;
+  int          waits [5];
+  bit          due_flag [8];
+  int          due_id [8];
   logic [5:0]  view_words [8];
   logic [10:0] view_order [8];
 
@@ -114,6 +130,7 @@ module fap_uplink_scheduler_tb;
     int sent;
     int committed;
     int first_slot;              // slot of word 0 after a deferral, 0 if none is expected
+    bit split;
   } open_t;
 
   open_t bh_frame, mh_frame;
@@ -134,6 +151,8 @@ module fap_uplink_scheduler_tb;
   int commits_mh = 0, commits_bh = 0, yields = 0, forced = 0, forced_events = 0, cuts = 0, abutting = 0;
   int longest_idle_gap = 0;
   int deferrals = 0, deferred_commits = 0, deferred_compared = 0, deferred_yields = 0, held_blocks = 0;
+  int commits_split = 0, due_whole = 0, due_passed = 0, due_gap_zero = 0, due_midhaul = 0, due_held = 0;
+  int due_yields = 0, split_cuts = 0, split_forced = 0, split_abutting = 0;
 
   function automatic int first_pending_commit();
     if (mh_frame.sent < mh_frame.words) return mh_frame.committed;
@@ -141,10 +160,16 @@ module fap_uplink_scheduler_tb;
     return -1;
   endfunction
 
+  function automatic bit pending_split();
+    if (mh_frame.sent < mh_frame.words) return mh_frame.split;
+    return mh_waiting.size() > 0 && mh_waiting[0].split;
+  endfunction
+
   task automatic check_cycle();
     int  slot, pending;
     bit  fh, allowed, any_fit, any_mh, young, defer, held_fit;
-    int  expect_port, oldest_mh, oldest_fit;
+    int  expect_port, oldest_mh, oldest_fit, oldest_bh;
+    bit  oldest_due, expect_split;
     logic [7:0] fits;
 
     slot = now + 1;
@@ -168,7 +193,10 @@ module fap_uplink_scheduler_tb;
     if (mh_valid != qm_mh_slot[0]) error("midhaul word without its announcement");
 
     if (fh) begin
-      if (!fh_before && mh_frame.sent > 0 && mh_frame.sent < mh_frame.words) cuts++;
+      if (!fh_before && mh_frame.sent > 0 && mh_frame.sent < mh_frame.words) begin
+        if (mh_frame.split) split_cuts++;
+        else                cuts++;
+      end
     end else if (out_valid) begin
       if (out_sof != (bh_frame.sent == 0)) error("backhaul start word out of place");
       if (out_eof != (bh_frame.sent + 1 == bh_frame.words)) error("backhaul end word out of place");
@@ -181,7 +209,8 @@ module fap_uplink_scheduler_tb;
           error("midhaul word with no frame committed");
         end else begin
           mh_frame = mh_waiting.pop_front();
-          if (slot == last_mh_end + 1) abutting++;
+          if (slot == last_mh_end + 1 && mh_frame.split) split_abutting++;
+          else if (slot == last_mh_end + 1)             abutting++;
         end
       end
       if (slot < mh_frame.committed + 2) error("midhaul word ahead of its commit lead");
@@ -201,8 +230,11 @@ module fap_uplink_scheduler_tb;
       // An idle slot while a committed midhaul word waits is allowed only as the forced idle word.
       pending = first_pending_commit();
       if (slot != bh_idle && pending >= 0 && slot >= pending + 2) begin
-        if (slot - last_idle < IDLE_GAP)
+        if (slot - last_idle < IDLE_GAP && pending_split())
+          error($sformatf("idle slot inside a split frame, %0d slots after the last idle word", slot - last_idle));
+        else if (slot - last_idle < IDLE_GAP)
           error($sformatf("idle slot inside midhaul, %0d slots after the last idle word", slot - last_idle));
+        if (pending_split()) split_forced++;
         forced++;
       end
       if (slot - last_idle > longest_idle_gap) longest_idle_gap = slot - last_idle;
@@ -223,11 +255,14 @@ module fap_uplink_scheduler_tb;
     held_fit   = 1'b0;
     oldest_mh  = -1;
     oldest_fit = -1;
+    oldest_bh  = -1;
     for (int q = 0; q < 8; q++) begin
       if (view_valid[q] && midhaul_set[q]) begin
         any_mh = 1'b1;
         if (oldest_mh < 0 || older(view_order[q], view_order[oldest_mh])) oldest_mh = q;
       end
+      if (view_valid[q] && !midhaul_set[q] && (oldest_bh < 0 || older(view_order[q], view_order[oldest_bh])))
+        oldest_bh = q;
       if (allowed && view_valid[q] && !midhaul_set[q] && int'(view_words[q]) + 1 <= int'(gap)) begin
         if (view_held) begin
           held_fit = 1'b1;
@@ -240,19 +275,52 @@ module fap_uplink_scheduler_tb;
     any_fit = fits != '0;
     young   = any_mh && view_young[oldest_mh];
     defer   = young && gap == '0;
-    expect_port = -1;
-    if (allowed && any_mh && !(young && any_fit) && !defer) expect_port = oldest_mh;
-    else if (any_fit)                                         expect_port = oldest_fit;
+
+    // A due oldest backhaul head goes next when no midhaul head is valid and no held bit was high,
+    // whole if it fits and split otherwise, but not while slot t+2 is fronthaul. Younger heads that
+    // fit wait behind it. Under the yield the oldest fitting head goes whole.
+    oldest_due   = oldest_bh >= 0 && view_due[oldest_bh];
+    expect_port  = -1;
+    expect_split = 1'b0;
+    if (allowed && any_mh && !(young && any_fit) && !defer) begin
+      expect_port = oldest_mh;
+    end else if (any_mh) begin
+      if (any_fit) expect_port = oldest_fit;
+    end else if (allowed && !view_held && oldest_due) begin
+      if (int'(view_words[oldest_bh]) + 1 <= int'(gap)) begin
+        expect_port = oldest_bh;
+      end else if (gap != '0) begin
+        expect_port  = oldest_bh;
+        expect_split = 1'b1;
+      end
+    end else if (any_fit) begin
+      expect_port = oldest_fit;
+    end
 
     if (qm_commit != (expect_port >= 0))
-      error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b)",
-                      qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits));
+      error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b, due %b, oldest backhaul %0d)",
+                      qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits, view_due, oldest_bh));
     else if (qm_commit && int'(qm_commit_port) != expect_port)
-      error($sformatf("commit of queue %0d, expected %0d", qm_commit_port, expect_port));
+      error($sformatf("commit of queue %0d, expected %0d (split %0d, due %b, oldest backhaul %0d, gap %0d)",
+                      qm_commit_port, expect_port, expect_split, view_due, oldest_bh, gap));
+    else if (qm_commit_split != (qm_commit && expect_split))
+      error($sformatf("qm_commit_split %0d, expected %0d (queue %0d, %0d words, gap %0d, due %b)", qm_commit_split,
+                      qm_commit && expect_split, qm_commit_port, view_words[qm_commit_port], gap, view_due));
+    if (qm_commit_split && !qm_commit) error("qm_commit_split without qm_commit");
     if (qm_commit && !midhaul_set[qm_commit_port] && view_held) error("backhaul commit while qh_held was high");
+    if (qm_commit_split && any_mh) error("split commit while a midhaul head was valid");
     if (yield_event != (qm_commit && any_mh && !midhaul_set[qm_commit_port])) error("yield event");
     if (no_fit_event != (allowed && !view_held && gap != '0 && (view_valid & ~8'(midhaul_set)) != '0 && !any_fit &&
-                         !(qm_commit && midhaul_set[qm_commit_port]))) error("no-fit event");
+                         !(qm_commit && (midhaul_set[qm_commit_port] || qm_commit_split)))) error("no-fit event");
+
+    if (allowed && oldest_due) begin
+      if (any_mh) due_midhaul++;
+      if (any_mh && expect_port >= 0 && !midhaul_set[expect_port]) due_yields++;
+      if (!any_mh && view_held) due_held++;
+      if (!any_mh && !view_held && gap == '0) due_gap_zero++;
+      if (!any_mh && !view_held && expect_port >= 0 && !expect_split) due_whole++;
+      if (!any_mh && !view_held && expect_split && any_fit) due_passed++;
+    end
     if (gap != 6'(model_gap)) error($sformatf("gap %0d, expected %0d", gap, model_gap));
     if (yield_event) yields++;
     if (held_fit && !(allowed && any_mh && !young)) held_blocks++;
@@ -284,18 +352,22 @@ module fap_uplink_scheduler_tb;
             deferred_commits++;
             if (forced_events == defer_forced && !forced_idle_event) first_slot = defer_slot;
           end
-          mh_waiting.push_back('{frame.id, frame.words, int'(qm_commit_port), 0, now, first_slot});
+          mh_waiting.push_back('{frame.id, frame.words, int'(qm_commit_port), 0, now, first_slot, 1'b0});
           mh_committed += frame.words;
           commits_mh++;
+        end else if (qm_commit_split) begin
+          mh_waiting.push_back('{frame.id, frame.words, int'(qm_commit_port), 0, now, 0, 1'b1});
+          mh_committed += frame.words;
+          commits_split++;
         end else begin
           if (defer_id >= 0) deferred_yields++;
-          bh_frame = '{frame.id, frame.words, int'(qm_commit_port), 0, now, 0};
+          bh_frame = '{frame.id, frame.words, int'(qm_commit_port), 0, now, 0, 1'b0};
           commits_bh++;
         end
       end
       defer_id = -1;
     end
-    mh_commit_before = qm_commit && midhaul_set[qm_commit_port];
+    mh_commit_before = qm_commit && (midhaul_set[qm_commit_port] || qm_commit_split);
     announce_before  = qm_mh_slot;
     fh_before        = fh;
   endtask
@@ -312,6 +384,7 @@ module fap_uplink_scheduler_tb;
       view_id[q]    = shown_id[q];
     end
     view_held = qh_held != '0;
+    view_due  = qh_due;
     model_gap = free_run();
 
     for (int q = 0; q < 8; q++) begin
@@ -322,6 +395,8 @@ module fap_uplink_scheduler_tb;
         frame.order = order_next;
         frame.stamp = now - $urandom_range(0, 200);
         frame.ready = read_in(q);
+        frame.enqueue = now;
+        if (!midhaul_set[q] && $urandom % 4 == 0) frame.words = $urandom_range(31, 48);
         order_next++;
         queue[q].push_back(frame);
       end
@@ -339,6 +414,12 @@ module fap_uplink_scheduler_tb;
       qh_young[q]   <= young;
       qh_held[q]    <= stored && midhaul_set[q] && !shown && !young;
       qh_midhaul[q] <= midhaul_set[q];
+
+      if (!stored || due_id[q] != queue[q][0].id) due_flag[q] = 1'b0;
+      if (stored) due_id[q] = queue[q][0].id;
+      if (stored && !midhaul_set[q] && wait_now != 0 && now - queue[q][0].enqueue >= wait_now) due_flag[q] = 1'b1;
+      if (wait_now == 0) due_flag[q] = 1'b0;
+      qh_due[q] <= due_flag[q];
     end
 
     for (int k = 1; k < HORIZON; k++) busy[k] = busy[k + 1];
@@ -346,6 +427,7 @@ module fap_uplink_scheduler_tb;
     for (int k = 1; k < HORIZON; k++) slot_map[k] <= busy[k];
     horizon_busy <= busy[HORIZON];
 
+    if ((now + 1) % 30000 == 0) wait_now = waits[((now + 1) / 30000) % 5];
     if ((now + 1) % 20000 == 0) begin
       phase = ((now + 1) / 20000) % 6;
       midhaul_rate = ((now + 1) / 120000) % 2 == 0 ? 30 : 150;
@@ -363,15 +445,21 @@ module fap_uplink_scheduler_tb;
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("midhaul=%h", midhaul_set));
+    void'($value$plusargs("split_wait=%d", split_wait));
+    if (split_wait != 0) waits = '{split_wait, 0, 40, split_wait, 400};
+    else                 waits = '{0, 0, 0, 0, 0};
+    wait_now = waits[0];
     for (int k = 1; k <= HORIZON; k++) busy[k] = 1'b0;
     for (int q = 0; q < 8; q++) begin
       qh_words[q] = '0;
       qh_order[q] = '0;
       shown_id[q] = -1;
       view_id[q]  = -1;
+      due_flag[q] = 1'b0;
+      due_id[q]   = -1;
     end
-    bh_frame = '{-1, 0, 0, 0, 0, 0};
-    mh_frame = '{-1, 0, 0, 0, 0, 0};
+    bh_frame = '{-1, 0, 0, 0, 0, 0, 1'b0};
+    mh_frame = '{-1, 0, 0, 0, 0, 0, 1'b0};
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (cycles + 1) @(posedge clk);
@@ -380,11 +468,18 @@ module fap_uplink_scheduler_tb;
     $display("longest stretch without an idle word: %0d slots", longest_idle_gap);
     $display("deferral cycles %0d, deferred heads committed %0d (%0d slots compared), yields after a deferral %0d; backhaul fits held back %0d",
              deferrals, deferred_commits, deferred_compared, deferred_yields, held_blocks);
+    $display("split commits %0d (%0d past a younger fitting head), due heads sent whole %0d; allowed cycles with the oldest backhaul head due: at gap zero %0d, with a midhaul head %0d (%0d yields), held %0d",
+             commits_split, due_passed, due_whole, due_gap_zero, due_midhaul, due_yields, due_held);
+    $display("split frames: cuts %0d, forced idle slots %0d, abutting %0d", split_cuts, split_forced, split_abutting);
     if (forced_events < forced || forced_events > forced + 1) error("forced idle words and choices disagree");
     if (midhaul_set != 0 && (commits_mh < 100 || yields < 10 || forced < 3 || cuts < 100 || abutting < 10 ||
                              deferred_compared < 20 || deferred_yields < 10 || held_blocks < 50))
       error("a case the bench must reach was not reached");
-    if (midhaul_set == 0 && (commits_mh != 0 || forced_events != 0)) error("midhaul activity without midhaul");
+    if (split_wait != 0 && (commits_split < 100 || due_passed < 20 || due_whole < 20 || due_gap_zero < 20 ||
+                            split_cuts < 50 || (midhaul_set == 0 && split_forced < 1) ||
+                            (midhaul_set != 0 && (due_midhaul < 20 || due_yields < 5 || due_held < 20))))
+      error("a split case the bench must reach was not reached");
+    if (midhaul_set == 0 && commits_mh != 0) error("midhaul activity without midhaul");
     $display("errors %0d", errors);
     if (errors == 0) $display("PASS");
     else             $display("FAIL");
