@@ -26,6 +26,15 @@
 # only every eighth cycle (queue with no head), qh_held without its term for the frame behind a midhaul commit
 # (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame (lost cycles).
 # The last one loses at most 7 cycles with a backlog every 10,000 cycles, so it runs with the backlog every 1,000.
+#
+# qh_due is compared in every run and cycle with the rule of the interface, from each frame's enqueue cycle, for the
+# head shown from the second cycle after the commit ahead of it. The +split_cases run checks its rise at the end of
+# BACKHAUL_SPLIT_WAIT at the reset value and after writes of 300, 100, 1000, 0 and 128 with heads waiting, a midhaul
+# head that is never due, split commits read out on the slots of qm_mh_slot with every word and its order, the
+# midhaul word count unchanged by split frames and FREE_WORDS back to 2048, queue_idle low while a split frame is
+# open, FRAMES_OUT, and flips in the enqueue time table through RING_INJECT bit 2: a single flip corrected with the
+# rise still exact, a double flip counted in RING_UNCORRECTABLE, its head due at once and no rebuild. The +split
+# runs commit due backhaul heads split at random, and unit-qm-next checks the premises of the midhaul bound with them.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
@@ -33,7 +42,7 @@ QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_cloc
                    rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv
 QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                    --top-module fap_queue_manager_tb -o fap_queue_manager_tb
-QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|ECC|MISS|DONE|PASS|FAIL)"
+QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|ECC|SPLIT|DUE|MISS|DONE|PASS|FAIL)"
 QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100
 QM_HOT_RUN      := $(QM_BOUND_RUN) +backlog_period=1000
 
@@ -64,6 +73,9 @@ unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$< +seed=4 +ecc > $(QM_UNIT_DIR)/ecc.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/ecc.log
 	grep -qx PASS $(QM_UNIT_DIR)/ecc.log
 	test "$$(grep -c '^ECC ' $(QM_UNIT_DIR)/ecc.log)" -eq 5
+	$< +seed=8 +split_cases > $(QM_UNIT_DIR)/split.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/split.log
+	grep -qx PASS $(QM_UNIT_DIR)/split.log
+	test "$$(grep -c '^SPLIT ' $(QM_UNIT_DIR)/split.log)" -eq 6
 	mkdir -p $(QM_UNIT_DIR)/planted
 	sed 's/midhaul_read     = qm_mh_slot\[2\] && mh_assigned < mh_words;/midhaul_read     = mh_assigned < mh_words;/' \
 	  rtl/uplink/fap_queue_manager.sv > $(QM_UNIT_DIR)/planted/fap_queue_manager.sv
@@ -81,9 +93,11 @@ unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$< +seed=1 +bound +yield=100 +backhaul=100 > $(QM_UNIT_DIR)/next.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next.log
 	$< +seed=9 +bound +front=60 > $(QM_UNIT_DIR)/next_front60.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_front60.log
 	$< $(QM_HOT_RUN) > $(QM_UNIT_DIR)/next_backlog.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_backlog.log
+	$< $(QM_BOUND_RUN) +split=50 > $(QM_UNIT_DIR)/next_split.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_split.log
 	grep -qx PASS $(QM_UNIT_DIR)/next.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_front60.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_backlog.log
+	grep -qx PASS $(QM_UNIT_DIR)/next_split.log
 
 QM_PLANTED      := young hold fill behind prefetch
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/

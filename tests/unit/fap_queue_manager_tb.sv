@@ -29,11 +29,11 @@ module fap_queue_manager_tb;
   logic [269:0]     qm_wr_word = '0;
   fap_desc_t        qm_wr_desc = '0;
   logic [7:0]       qm_accept;
-  logic [7:0]       qh_valid, qh_midhaul, qh_young, qh_held, queue_idle;
+  logic [7:0]       qh_valid, qh_midhaul, qh_young, qh_held, qh_due, queue_idle;
   logic [5:0]       qh_words [8];
   logic [10:0]      qh_order [8];
   logic [7:0]       port_midhaul = 0;
-  logic             qm_commit = 0;
+  logic             qm_commit = 0, qm_commit_split = 0;
   logic [2:0]       qm_commit_port = 0;
   logic [2:0]       qm_mh_slot = 0;
   logic             qm_rd_valid;
@@ -46,8 +46,8 @@ module fap_queue_manager_tb;
   fap_queue_manager dut (
     .clk, .rst_n, .now, .reg_phase, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept, .qh_valid, .qh_words, .qh_order, .qh_midhaul,
-    .qh_young, .qh_held, .port_midhaul, .queue_idle, .qm_commit, .qm_commit_port, .qm_mh_slot, .qm_rd_valid, .qm_rd_word,
-    .qm_rd_stamp, .drop_valid, .drop_port, .drop_reason
+    .qh_young, .qh_held, .qh_due, .port_midhaul, .queue_idle, .qm_commit, .qm_commit_port, .qm_commit_split, .qm_mh_slot,
+    .qm_rd_valid, .qm_rd_word, .qm_rd_stamp, .drop_valid, .drop_port, .drop_reason
   );
 
   // RELEASE 1.0 REFERENCE
@@ -84,8 +84,12 @@ module fap_queue_manager_tb;
   int  lost_limit = 8;           // lost cycles allowed per midhaul frame
   int  bound_cycles = 200000;
   int  backlog_period = 10000;   // cycles between midhaul backlogs of the +bound runs
+  int  split_percent = 0;        // due backhaul heads committed split
+  int  split_wait = 128;         // BACKHAUL_SPLIT_WAIT as last written
+  int  split_asked = 0;
 
   int  errors = 0, misses = 0, held_misses = 0;
+  int  miss_lines = 30;          // misses printed
 
   function automatic string worst_text(input int worst);
     return worst == -1000000 ? "none" : $sformatf("%0d", worst);
@@ -93,7 +97,7 @@ module fap_queue_manager_tb;
 
   function automatic void miss(input string text);
     misses++;
-    if (misses <= 30) $display("MISS %0d: %s", cycle, text);
+    if (misses <= miss_lines) $display("MISS %0d: %s", cycle, text);
   endfunction
 
   function automatic void held_miss(input string text);
@@ -162,6 +166,7 @@ module fap_queue_manager_tb;
     int          flip_index;       // word that takes an injected flip, -1 for none
     logic [269:0] flip_mask;       // bits that leave the queue manager flipped
     bit          stomp;            // err expected on the last word
+    bit          time_lost;        // its enqueue time reads back uncorrectable, so it is due at once
   } frame_t;
 
   frame_t offered [8][$];          // waiting in the ingress buffer
@@ -203,6 +208,7 @@ module fap_queue_manager_tb;
     frame.flip_index = -1;
     frame.flip_mask  = '0;
     frame.stomp      = 0;
+    frame.time_lost  = 0;
     offered[port].push_back(frame);
   endtask
 
@@ -308,7 +314,7 @@ module fap_queue_manager_tb;
   // unless it is young and a yield is drawn, or young while slot t+2 is fronthaul, when nothing is committed. No
   // backhaul frame is committed while a bit of qh_held was high. Backhaul frames are sent whole from t+1 with an idle
   // word after them, and a midhaul frame takes every free slot from t+2 on.
-  logic [7:0]  view_valid = 0, view_midhaul = 0, view_young = 0;
+  logic [7:0]  view_valid = 0, view_midhaul = 0, view_young = 0, view_due = 0;
   logic [5:0]  view_words [8];
   logic [10:0] view_order [8];
   bit          view_held = 0;
@@ -318,6 +324,7 @@ module fap_queue_manager_tb;
   int          busy_until = 0;        // the next commit may come in this cycle
   int          last_commit [8];
   int          yields = 0, midhaul_commits = 0, backhaul_commits = 0, deferrals = 0, holds = 0;
+  int          split_commits = 0, split_words = 0;
   int          flip_reads = 0;        // reads of flipped words committed since the last count check
 
   // Premises of the midhaul delay bound, for frames of queues that the scheduler serves. A backhaul commit in t
@@ -336,6 +343,7 @@ module fap_queue_manager_tb;
   fap_word_t   expect_word [int];
   logic [31:0] expect_stamp [int];
   int          open_midhaul_end = 0;  // last slot of the latest midhaul frame
+  int          split_end [8];         // last slot of the queue's latest split frame
 
   // Next-head delay after a midhaul commit, by frame length. A commit that follows the queue's previous
   // commit within 12 cycles leaves no time to read the frame after next ahead, so it is counted apart.
@@ -350,14 +358,16 @@ module fap_queue_manager_tb;
   endfunction
 
   always @(posedge clk) begin
-    qm_commit <= 1'b0;
+    qm_commit       <= 1'b0;
+    qm_commit_split <= 1'b0;
     if (rst_n) begin
       int t, best_midhaul, best_backhaul, pick;
-      bit allowed, young;
+      bit allowed, young, split;
       t = cycle + 1;                  // the cycle this decision drives
       view_valid   = qh_valid;
       view_midhaul = qh_midhaul;
       view_young   = qh_young;
+      view_due     = qh_due;
       view_held    = qh_held != '0;
       for (int q = 0; q < 8; q++) begin
         view_words[q] = qh_words[q];
@@ -390,9 +400,13 @@ module fap_queue_manager_tb;
         end else if (best_backhaul >= 0 && !view_held && $urandom_range(0, 99) < backhaul_percent) begin
           pick = best_backhaul;
         end
+        // A split needs the premises of a backhaul commit outside the yield, and only a due head is split.
+        split = pick >= 0 && pick == best_backhaul && best_midhaul < 0 && view_due[pick] && split_percent > 0 &&
+                $urandom_range(0, 99) < split_percent;
         if (view_held && best_backhaul >= 0 && (best_midhaul < 0 || young)) holds++;
       end
 
+      if (!allowed) split = 0;
       allowed_ring[t % 4]        = allowed;
       midhaul_commit_ring[t % 4] = pick >= 0 && view_midhaul[pick];
       if (pick >= 0 && view_midhaul[pick]) begin
@@ -434,8 +448,9 @@ module fap_queue_manager_tb;
             miss($sformatf("queue %0d head shows %0d words, frame %0d has %0d", pick, view_words[pick],
                            frame.serial, frame.words));
           if (view_midhaul[pick] != port_midhaul[pick]) miss($sformatf("queue %0d head class wrong", pick));
-          qm_commit      <= 1'b1;
-          qm_commit_port <= 3'(pick);
+          qm_commit       <= 1'b1;
+          qm_commit_port  <= 3'(pick);
+          qm_commit_split <= split;
           follow_pending[pick] = 0;
           follow_close[pick]   = t - last_commit[pick] < 12;
           last_commit[pick]    = t;
@@ -445,8 +460,9 @@ module fap_queue_manager_tb;
           if (frame.flip_index >= 2)
             flip_reads++;
           else if (frame.flip_index >= 0)
-            flip_reads += 1 + int'(view_midhaul[pick] && frame.flip_index >= int'(!front[t + 2]) + int'(!front[t + 3]));
-          if (view_midhaul[pick]) begin
+            flip_reads += 1 + int'((view_midhaul[pick] || split) &&
+                                   frame.flip_index >= int'(!front[t + 2]) + int'(!front[t + 3]));
+          if (view_midhaul[pick] || split) begin
             int s;
             s = t + 2;
             for (int j = 0; j < frame.words; j++) begin
@@ -459,13 +475,19 @@ module fap_queue_manager_tb;
             end
             open_midhaul_end = s - 1;
             busy_until       = t + 1;
-            midhaul_commits++;
-            if (stored[pick].size() != 0 && stored[pick][0].stored >= 0 && stored[pick][0].stored + 60 < t) begin
-              follow_pending[pick] = 1;
-              follow_commit[pick]  = t;
-              follow_words[pick]   = frame.words;
+            if (split) begin
+              split_commits++;
+              split_words += frame.words;
+              split_end[pick] = s - 1;
+            end else begin
+              midhaul_commits++;
+              if (stored[pick].size() != 0 && stored[pick][0].stored >= 0 && stored[pick][0].stored + 60 < t) begin
+                follow_pending[pick] = 1;
+                follow_commit[pick]  = t;
+                follow_words[pick]   = frame.words;
+              end
+              if (frame.words > 3) delivered_midhaul++;
             end
-            if (frame.words > 3) delivered_midhaul++;
           end else begin
             for (int i = 0; i < frame.words; i++) begin
               expect_valid[t + 1 + i] = 1;
@@ -686,6 +708,69 @@ module fap_queue_manager_tb;
     end
   end
 
+  // DUE FLAGS
+  // qh_due of cycle c belongs to the head of the queue from the second cycle after the commit ahead of it, and
+  // must be high exactly while that head is a backhaul frame with c - 1 - e >= BACKHAUL_SPLIT_WAIT, sticky until
+  // it leaves and cleared by a wait of 0. A head whose enqueue time reads back uncorrectable is due at once. A
+  // late flag is a miss only once the head shows on qh_valid, because the bench cannot see when the head is
+  // loaded. The cycles around a wait write and a discard are not compared.
+  int  due_serial [8], due_rise [8], discard_cycle [8];
+  bit  due_state [8];
+  int  due_cycles = 0, due_rises = 0, due_exact = 0, due_lost_heads = 0, due_hidden = 0, due_misses = 0;
+  int  wait_change = -100;
+  bit  wait_pause = 0;
+  int  split_open_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cycle > 20) begin
+      for (int q = 0; q < 8; q++) begin
+        bit known, expect_due;
+        frame_t head;
+        known = !rebuild_expected && !wait_pause && cycle - wait_change >= 4 && cycle >= discard_cycle[q] + 4 &&
+                cycle >= last_commit[q] + 2;
+        expect_due = 0;
+        if (stored[q].size() != 0 && stored[q][0].enqueue >= 0 && cycle > stored[q][0].enqueue) begin
+          head = stored[q][0];
+          if (due_serial[q] != head.serial) begin
+            due_serial[q] = head.serial;
+            due_state[q]  = 0;
+            due_rise[q]   = 0;
+          end
+          if (split_wait == 0 || port_midhaul[q])                           due_state[q] = 0;
+          else if (head.time_lost && qh_valid[q])                           due_state[q] = 1;
+          else if (27'(cycle - 1 - head.enqueue) >= 27'(split_wait))        due_state[q] = 1;
+          expect_due = due_state[q];
+          if (known && qh_due[q] && !expect_due && !(head.time_lost && !qh_valid[q])) begin
+            due_misses++;
+            miss($sformatf("qh_due[%0d] high for frame %0d, %0d cycles after its enqueue, wait %0d%s", q, head.serial,
+                           cycle - head.enqueue, split_wait, port_midhaul[q] ? ", a midhaul queue" : ""));
+          end
+          if (known && !qh_due[q] && expect_due) begin
+            if (qh_valid[q]) begin
+              due_misses++;
+              miss($sformatf("qh_due[%0d] low for frame %0d, %0d cycles after its enqueue, wait %0d%s", q,
+                             head.serial, cycle - head.enqueue, split_wait, head.time_lost ? ", enqueue time lost" : ""));
+            end else begin
+              due_hidden++;
+            end
+          end
+          // First rise of the flag for this head: at the end of the wait, or shown already due
+          if (known && qh_due[q] && expect_due && due_rise[q] == 0) begin
+            due_rise[q] = cycle;
+            due_rises++;
+            if (head.time_lost)                                due_lost_heads++;
+            else if (cycle == head.enqueue + 1 + split_wait)   due_exact++;
+          end
+          if (known) due_cycles++;
+        end else if (known && qh_due[q]) begin
+          due_misses++;
+          miss($sformatf("qh_due[%0d] high with no head", q));
+        end
+        if (split_end[q] > cycle && stored[q].size() == 0) split_open_cycles++;
+      end
+    end
+  end
+
   // DROPS
   int drop_stale_port = -1;
 
@@ -698,6 +783,7 @@ module fap_queue_manager_tb;
         if (stored[p].size() == 0) miss($sformatf("stale drop on empty queue %0d", p));
         else void'(stored[p].pop_front());
         dropped_stale++;
+        discard_cycle[p] = cycle;
       end else if (drop_reason == 2'd3 && rebuild_expected) begin
         dropped_rebuild++;
       end else begin
@@ -716,8 +802,8 @@ module fap_queue_manager_tb;
         same = same && qh_words[q] == ref_qh_words[q] && qh_order[q] == ref_qh_order[q];
       if (qm_rd_valid) same = same && qm_rd_word == ref_rd_word && qm_rd_stamp == ref_rd_stamp;
       if (drop_valid)  same = same && drop_port == ref_drop_port && drop_reason == ref_drop_reason;
-      // Offsets 0x078 to 0x084 are new, and release 1.0 refuses them.
-      if (reg_ack && !(reg_addr >= 12'h078 && reg_addr <= 12'h084))
+      // Offsets 0x078 to 0x088 are new, and release 1.0 refuses them.
+      if (reg_ack && !(reg_addr >= 12'h078 && reg_addr <= 12'h088))
         same = same && reg_error == ref_reg_error && reg_rdata == ref_reg_rdata;
       if (!same) miss("outputs differ from release 1.0");
     end
@@ -838,6 +924,59 @@ module fap_queue_manager_tb;
     repeat (4) @(posedge clk);
   endtask
 
+  // SPLIT BACKHAUL
+  task automatic set_split_wait(input int value);
+    wait_pause = 1;
+    split_wait = value;
+    reg_write_check(12'h088, 32'(value));
+    wait_change = cycle;
+    wait_pause  = 0;
+  endtask
+
+  task automatic wait_age(input int port, input int age);
+    while (stored[port].size() == 0 || stored[port][0].enqueue < 0 || cycle - stored[port][0].enqueue < age)
+      @(posedge clk);
+  endtask
+
+  // The flag of the head of a blocked queue must have risen in the given cycle.
+  task automatic check_rise(input string name, input int port, input int expect_cycle);
+    frame_t head;
+    head = stored[port][0];
+    $display("SPLIT %s: qh_due[%0d] rose %0d cycles after the enqueue, expected %0d", name, port,
+             due_rise[port] - head.enqueue, expect_cycle - head.enqueue);
+    if (due_serial[port] != head.serial || due_rise[port] != expect_cycle)
+      miss($sformatf("%s: qh_due[%0d] rose in cycle %0d, expected %0d", name, port, due_rise[port], expect_cycle));
+  endtask
+
+  function automatic int midhaul_stored_words();
+    int words;
+    words = 0;
+    for (int p = 0; p < 8; p++)
+      if (port_midhaul[p]) foreach (stored[p][i]) words += 2 * ((stored[p][i].words + 1) / 2);
+    return words;
+  endfunction
+
+  task automatic check_midhaul_words(input string name);
+    logic [31:0] value;
+    reg_read(12'h084, value);
+    if (value[27:16] != 12'(midhaul_stored_words()))
+      miss($sformatf("%s: MIDHAUL_STATUS shows %0d midhaul words, %0d stored", name, value[27:16],
+                     midhaul_stored_words()));
+  endtask
+
+  task automatic wait_ports_drained(input logic [7:0] ports, input int limit);
+    int start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = transfer_active || expect_valid.size() != 0;
+      for (int p = 0; p < 8; p++) if (ports[p] && (offered[p].size() != 0 || stored[p].size() != 0)) busy = 1;
+    end while (busy && cycle - start < limit);
+    if (busy) miss("traffic of the released ports did not drain");
+    repeat (20) @(posedge clk);
+  endtask
+
   initial begin
     logic [31:0] value;
     int          phase_start;
@@ -850,6 +989,9 @@ module fap_queue_manager_tb;
     void'($value$plusargs("backlog_period=%d", backlog_period));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("split=%d", split_percent));
+    split_asked = split_percent;
+    void'($value$plusargs("miss_lines=%d", miss_lines));
     release_compare    = $test$plusargs("release");
     first_only         = $test$plusargs("first_only");
     behind_check       = !$test$plusargs("behind_info");
@@ -865,6 +1007,11 @@ module fap_queue_manager_tb;
       busy_since[q]  = 0;
       last_commit[q]  = 0;
       shown_serial[q] = -1;
+      due_serial[q]    = -1;
+      due_state[q]     = 0;
+      due_rise[q]      = 0;
+      discard_cycle[q] = -100;
+      split_end[q]     = 0;
     end
 
     repeat (5) @(posedge clk);
@@ -879,6 +1026,8 @@ module fap_queue_manager_tb;
     if (value != 32'h80) miss($sformatf("MIDHAUL_YIELD reset 0x%08h", value));
     reg_read(12'h084, value);
     if (value != 32'hFF) miss($sformatf("MIDHAUL_STATUS reset 0x%08h", value));
+    reg_read(12'h088, value);
+    if (value != 32'h80) miss($sformatf("BACKHAUL_SPLIT_WAIT reset 0x%08h", value));
     do reg_read(12'h000, value); while (!value[0]);
 
     if ($test$plusargs("bound")) begin
@@ -971,6 +1120,142 @@ module fap_queue_manager_tb;
       if (value != 0) miss($sformatf("UNCORRECTABLE %0d with no flip armed", value));
       $display("PHASE ecc: %0d injections, %0d frames sent with err, %0d frames, %0d words in %0d cycles", ecc_cases,
                ecc_stomped, delivered, words_checked, cycle - phase_start);
+    end else if ($test$plusargs("split_cases")) begin
+      int commits_before;
+      port_midhaul <= 8'h0F;
+      repeat (4) @(posedge clk);
+      phase_start = cycle;
+      reg_write_check(12'h054, 32'd0);
+      reg_write_check(12'h068, 32'd0);
+      reg_write_check(12'h06C, 32'd0);
+      commits_before = delivered;
+
+      // Wait at its reset value, for a backhaul head and a midhaul head that are never committed
+      blocked[5] = 1;
+      blocked[1] = 1;
+      offer(5, 300, 10);
+      offer(1, 300, 10);
+      wait_stored(5);
+      wait_age(5, 160);
+      check_rise("reset wait", 5, stored[5][0].enqueue + 129);
+
+      // Raised to 300 before the head is due
+      blocked[6] = 1;
+      offer(6, 500, 10);
+      wait_age(6, 50);
+      set_split_wait(300);
+      wait_age(6, 330);
+      check_rise("wait raised to 300", 6, stored[6][0].enqueue + 301);
+
+      // Lowered to 100 under a head of 150 cycles, which is due from the cycle after the write
+      blocked[7] = 1;
+      offer(7, 64, 10);
+      wait_age(7, 150);
+      set_split_wait(100);
+      repeat (20) @(posedge clk);
+      if (!qh_due[7]) miss("qh_due[7] low after the wait was lowered below the head's age");
+
+      // Raised to 1000 over due heads, which stay due, and a head of 20 cycles, due at 1000
+      blocked[4] = 1;
+      offer(4, 200, 10);
+      wait_age(4, 20);
+      set_split_wait(1000);
+      repeat (50) @(posedge clk);
+      if (qh_due[7:5] != 3'b111) miss($sformatf("due heads cleared by a higher wait, qh_due %b", qh_due));
+      wait_age(4, 1030);
+      check_rise("wait raised to 1000", 4, stored[4][0].enqueue + 1001);
+
+      // A wait of 0 clears every flag, and 128 sets them again at once
+      set_split_wait(0);
+      repeat (20) @(posedge clk);
+      if (qh_due != 8'd0) miss($sformatf("qh_due %b after a wait of 0", qh_due));
+      repeat (200) @(posedge clk);
+      set_split_wait(128);
+      repeat (20) @(posedge clk);
+      if (qh_due != 8'hF0) miss($sformatf("qh_due %b after the wait of 128 was restored", qh_due));
+
+      // Split read-out of the four heads and of a backlog behind each, with a midhaul frame held in queue 1.
+      // The midhaul word count must never move for split frames.
+      split_percent = 100;
+      for (int p = 4; p < 8; p++)
+        for (int i = 0; i < 5; i++) offer(p, i == 0 ? 1522 : i == 1 ? 64 : random_bytes(), 10);
+      for (int p = 4; p < 8; p++) wait_stored(p);
+      repeat (200) @(posedge clk);
+      check_midhaul_words("backlog stored");
+      for (int p = 4; p < 8; p++) blocked[p] = 0;
+      do @(posedge clk); while (!(qm_commit && qm_commit_split));
+      repeat (10) @(posedge clk);
+      check_midhaul_words("split frame open");
+      wait_ports_drained(8'hF0, 40000);
+      check_midhaul_words("split frames drained");
+      reg_read(12'h004, value);
+      if (value[11:0] != 12'(2048 - midhaul_stored_words()))
+        miss($sformatf("FREE_WORDS %0d with %0d midhaul words stored", value[11:0], midhaul_stored_words()));
+      $display("SPLIT read-out: %0d split commits, %0d words, %0d cycles with a split frame open and its queue empty",
+               split_commits, split_words, split_open_cycles);
+      blocked[1] = 0;
+      wait_drained(20000);
+      check_registers_at_rest(8'h0F);
+
+      // Mixed traffic with most due heads split, under a short wait
+      set_split_wait(40);
+      split_percent = 70;
+      random_traffic(frames_per_phase, 10);
+      wait_drained(200000);
+      check_registers_at_rest(8'h0F);
+      set_split_wait(128);
+      split_percent = 100;
+
+      // FRAMES_OUT counts every commit, whole or split
+      reg_read(12'h054, value);
+      if (int'(value) != delivered - commits_before)
+        miss($sformatf("FRAMES_OUT %0d after %0d commits", value, delivered - commits_before));
+
+      // Enqueue time table: a single flip is corrected and keeps the wait exact, a double flip is counted, makes
+      // the head due at once and starts no rebuild
+      reg_write_check(12'h068, 32'd0);
+      reg_write_check(12'h06C, 32'd0);
+      reg_write_check(12'h074, 32'h0000_0035);
+      blocked[6] = 1;
+      offer(6, 400, 10);
+      wait_stored(6);
+      wait_age(6, 160);
+      check_rise("enqueue time with a corrected flip", 6, stored[6][0].enqueue + 129);
+      reg_read(12'h068, value);
+      if (value != 1) miss($sformatf("RING_CORRECTED %0d after a single flip in the enqueue time", value));
+      reg_read(12'h06C, value);
+      if (value != 0) miss($sformatf("RING_UNCORRECTABLE %0d after a single flip in the enqueue time", value));
+      blocked[6] = 0;
+      wait_drained(20000);
+
+      set_split_wait(2000);
+      reg_write_check(12'h074, 32'h0000_0107);
+      blocked[7] = 1;
+      offer(7, 400, 10);
+      offered[7][offered[7].size() - 1].time_lost = 1;
+      wait_stored(7);
+      wait_age(7, 60);
+      if (!qh_due[7]) miss("qh_due[7] low for a head whose enqueue time is uncorrectable");
+      if (due_serial[7] == stored[7][0].serial && due_rise[7] > 0)
+        $display("SPLIT enqueue time uncorrectable: qh_due[7] rose %0d cycles after the enqueue with a wait of 2000",
+                 due_rise[7] - stored[7][0].enqueue);
+      else
+        $display("SPLIT enqueue time uncorrectable: qh_due[7] did not rise with a wait of 2000");
+      reg_read(12'h06C, value);
+      if (value != 1) miss($sformatf("RING_UNCORRECTABLE %0d after a double flip in the enqueue time", value));
+      reg_read(12'h000, value);
+      if (value[1] || !value[0]) miss($sformatf("STATUS 0x%08h after an uncorrectable enqueue time", value));
+      blocked[7] = 0;
+      wait_drained(20000);
+      set_split_wait(128);
+      reg_read(12'h000, value);
+      if (value[1] || !value[0]) miss($sformatf("STATUS 0x%08h after the frame left", value));
+      check_registers_at_rest(8'h0F);
+
+      if (split_commits < 100 || due_exact < 5 || due_lost_heads != 1 || split_open_cycles < 50)
+        miss("a split case the bench must reach was not reached");
+      $display("PHASE split: %0d frames, %0d split, %0d midhaul and %0d backhaul commits, %0d words in %0d cycles",
+               delivered, split_commits, midhaul_commits, backhaul_commits, words_checked, cycle - phase_start);
     end else if (release_compare) begin
       // Backhaul only, with a flood against the caps and the shared buffer
       phase_start = cycle;
@@ -1096,6 +1381,9 @@ module fap_queue_manager_tb;
              no_head_misses, lost_misses);
     $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit %0d, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
              lost_total, lost_worst, lost_limit, lost_worst_cycle, deferrals, holds);
+    if (split_asked > 0 && split_commits < 50) miss($sformatf("%0d split commits with +split=%0d", split_commits, split_asked));
+    $display("DUE %0d head cycles compared, %0d rises (%0d at the end of the wait, %0d with the enqueue time lost), %0d cycles due but not yet shown, %0d misses; %0d split commits",
+             due_cycles, due_rises, due_exact, due_lost_heads, due_hidden, due_misses, split_commits);
     $display("DONE %0d frames delivered, %0d words checked, %0d misses", delivered, words_checked, misses);
     if (misses == 0 && errors == 0 && words_checked > 1000) $display("PASS");
     else $display("FAIL");
