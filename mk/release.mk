@@ -57,3 +57,11 @@ release-step-%:
 
 release-summary:
 	$(PYTHON) scripts/release_summary.py $(RELEASE) $(RELEASE_STEPS)
+
+# The summary must reject a step that passed without its figure lines.
+.PHONY: release-summary-check
+release-summary-check:
+	$(PYTHON) scripts/release_summary.py tests/cases/release_summary/good four-state
+	@if $(PYTHON) scripts/release_summary.py tests/cases/release_summary/bad four-state >/dev/null; then \
+	  echo "release summary passed a step with no figures"; exit 1; fi
+	@echo "release summary rejects tests/cases/release_summary/bad"

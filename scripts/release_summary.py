@@ -15,7 +15,7 @@ FIGURES = {
     "io-timing": r"^io timing:",
     "tb-trace-compare": r"^(PASS|FAIL) ",
     "netlist-smoke": r"^(PASS|FAIL) |planted netlist|netlist smoke",
-    "four-state": r"(?i)four-state|unknown|planted",
+    "four-state": r"^\d+ signals, \d+ samples|^four-state check|^caught |^planted unknown|^FAIL ",
     "tb-long": r"^long_\w+ +[0-9a-f]{7}|^long runs:|RESULT FAIL",
     "synth": r"End of script|^stage",
 }
@@ -40,6 +40,11 @@ def main():
         pattern = re.compile(FIGURES.get(step, r"$^"))
         lines = [line.strip() for line in log_file.read_text(errors="replace").splitlines() if pattern.search(line)]
         quoted = "<br>".join(line.replace("|", "/") for line in lines[-12:])
+        # A step that passed but left none of its figure lines has not shown what it measured.
+        if status == "0" and not lines:
+            failed.append(step)
+            print(f"| {step} | FAIL (no figures in its log) | |")
+            continue
         print(f"| {step} | {'pass' if status == '0' else 'FAIL (' + status + ')'} | {quoted} |")
     print(f"\nrelease: {len(sys.argv) - 2 - len(failed)} of {len(sys.argv) - 2} steps passed"
           + (f", failed: {' '.join(failed)}" if failed else ""))
