@@ -171,6 +171,14 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 ## Known issues
 
+Requirements:
+
+- Requirement 3 is not met by release 2.0 for long backhaul frames under staggered fronthaul: whole-frame gap-fit
+  cannot place a frame longer than every gap of the pattern, so 1000-byte frames were dropped as unplaceable, 9 of 10
+  under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), with
+  no drop on other ports (runs/42, runs/30). The specification now sends such frames split around fronthaul
+  (specification, Split backhaul); its RTL and cases are not yet on main.
+
 Timing and the flow:
 
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
