@@ -33,6 +33,7 @@ CHECKS = {
     "design": "lint tb-short",
     "constraints": "pins-check",
     "queue": "unit-qm",
+    "scheduler": "unit-scheduler",
     "trunk-midhaul": "unit-trunk-mh",
     "lvds": "unit-lvds-good",
 }
@@ -41,6 +42,7 @@ CHECKS = {
 # port to midhaul, so faults in midhaul logic are drawn for the benches that run it.
 UNIT_FILES = {
     "queue": ["rtl/uplink/fap_queue_manager.sv"],
+    "scheduler": ["rtl/uplink/fap_uplink_scheduler.sv"],
     "trunk-midhaul": ["rtl/trunk/fap_trunk_rx.sv", "rtl/trunk/fap_trunk_rx_fcs.sv", "rtl/trunk/fap_trunk_rx_lookup.sv",
                       "rtl/trunk/fap_trunk_rx_midhaul.sv", "rtl/trunk/fap_trunk_rx_read.sv",
                       "rtl/trunk/fap_trunk_rx_write.sv"],
