@@ -126,6 +126,8 @@ module fap_core
   logic [7:0]       qh_midhaul;
   logic [7:0]       qh_young;
   logic [7:0]       qh_held;
+  logic [7:0]       qh_due;
+  logic             qm_commit_split;
   logic [2:0]       qm_mh_slot;
 
   fap_uplink u_uplink (
@@ -149,9 +151,9 @@ module fap_core
     .reg_addr(unit_addr[UNIT_QUEUE]), .reg_wdata(unit_wdata[UNIT_QUEUE]),
     .reg_ack(reg_ack[UNIT_QUEUE]), .reg_error(reg_error[UNIT_QUEUE]), .reg_rdata(reg_rdata[UNIT_QUEUE]),
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held, .qh_due,
     .port_midhaul(port_is_midhaul), .queue_idle,
-    .qm_commit, .qm_commit_port, .qm_mh_slot,
+    .qm_commit, .qm_commit_split, .qm_commit_port, .qm_mh_slot,
     .qm_rd_valid, .qm_rd_word, .qm_rd_stamp,
     .drop_valid(trace_drop_valid), .drop_port(trace_drop_port), .drop_reason(trace_drop_reason)
   );

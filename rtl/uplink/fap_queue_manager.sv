@@ -5,7 +5,8 @@ module fap_queue_manager
   parameter int CAP_RESET     = 768,     // words per queue, 24 KB
   parameter int AGE_RESET     = 39063,   // cycles a head may wait, 1 ms
   parameter int RESERVE_RESET = 512,     // words kept for midhaul
-  parameter int YIELD_RESET   = 128
+  parameter int YIELD_RESET   = 128,
+  parameter int SPLIT_WAIT_RESET = 128    // cycles from enqueue to a due backhaul head
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,11 +33,13 @@ module fap_queue_manager
   output logic [7:0]       qh_midhaul,
   output logic [7:0]       qh_young,
   output logic [7:0]       qh_held,
+  output logic [7:0]       qh_due,
 
   input  logic [7:0]       port_midhaul,
   output logic [7:0]       queue_idle,
 
   input  logic             qm_commit,
+  input  logic             qm_commit_split,
   input  logic [2:0]       qm_mh_slot,
   input  logic [2:0]       qm_commit_port,
   output logic             qm_rd_valid,
@@ -111,6 +114,7 @@ module fap_queue_manager
   logic [11:0]        midhaul_reserve;
   logic [19:0]        midhaul_age_limit;
   logic [9:0]         midhaul_yield;
+  logic [11:0]        split_wait;
 
   // CLOCK GATE SIGNALS
   logic gated_clk;
@@ -154,7 +158,7 @@ module fap_queue_manager
   logic [8:0]  ring_wr_addr, ring_rd_addr;
   frame_t      ring_wr_data;
   ring_t       ring_wr_stored;
-  logic [71:0] ring_wr_code, ring_rd_code, ring_inject_mask;
+  logic [71:0] ring_wr_code, ring_rd_code, ring_inject_mask, ring_inject_flips;
 
   assign ring_wr_stored = {ring_wr_data.first, ring_wr_data.last, ring_wr_data.words, ring_wr_data.order,
                            ring_wr_data.stamp[STAMP_BITS-1:0]};
@@ -165,18 +169,33 @@ module fap_queue_manager
     .rd_clk(gated_clk), .rd_en(ring_rd_en && clock_on), .rd_addr(ring_rd_addr), .rd_data(ring_rd_code)
   );
 
+  // Enqueue cycles, bits 19:0, beside the ring at the same address. The table has a shortened (72,64) code of
+  // its own, and an uncorrectable entry only makes its head due.
+  logic [27:0] enqueue_wr_code, enqueue_rd_code, enqueue_inject_mask;
+  logic [19:0] enqueue_wr_cycle;
+
+  assign enqueue_wr_cycle = now[19:0];
+  assign enqueue_wr_code  = {fap_ecc_pkg::encode64(64'(enqueue_wr_cycle)), enqueue_wr_cycle} ^ enqueue_inject_mask;
+
+  fap_mem_sdp #(.DEPTH(QUEUES * RING_DEPTH), .WIDTH(28)) u_enqueue (
+    .wr_clk(gated_clk), .wr_en(ring_wr_en && clock_on), .wr_addr(ring_wr_addr), .wr_data(enqueue_wr_code),
+    .rd_clk(gated_clk), .rd_en(ring_rd_en && clock_on), .rd_addr(ring_rd_addr), .rd_data(enqueue_rd_code)
+  );
+
   // TABLE CHECKS
   // LINK_INJECT flips bits of a link as it is read, in the copy that bit 2 names, because a stored link is
-  // read again only after the free list has turned over. RING_INJECT flips bits of a ring entry as written.
-  logic        link_inject_write, ring_inject_write, link_inject_chase;
+  // read again only after the free list has turned over. RING_INJECT flips bits of a ring entry as written,
+  // or of its enqueue cycle when bit 2 is set.
+  logic        link_inject_write, ring_inject_write, link_inject_chase, ring_inject_enqueue;
   logic [14:0] link_inject_mask, alloc_mask, chase_mask;
   logic [31:0] link_inject_status, ring_inject_status;
   logic        alloc_read, chase_read, ring_read;     // the read port shows a word read in the last cycle
   logic [11:0] alloc_checked, chase_checked;          // {uncorrectable, corrected, link}
-  logic [65:0] ring_checked;
+  logic [65:0] ring_checked, enqueue_checked;
   cell_t       alloc_rd_data, chase_rd_data;
   ring_t       ring_stored;
   logic        alloc_lost, chase_lost, ring_lost;
+  logic        enqueue_lost, ring_read_corrected, ring_read_uncorrectable;
 
   fap_ecc_inject #(.WIDTH(15), .FLIP_BIT('{0, 3, 6, 9, 10, 11, 12, 14}), .FRAMED(1'b0)) u_link_inject (
     .clk, .rst_n, .arm(link_inject_write), .arm_data(reg_wdata[17:0]),
@@ -186,12 +205,24 @@ module fap_queue_manager
 
   fap_ecc_inject #(.WIDTH(72), .FLIP_BIT('{0, 21, 42, 63, 64, 66, 69, 71}), .FRAMED(1'b0)) u_ring_inject (
     .clk, .rst_n, .arm(ring_inject_write), .arm_data(reg_wdata[17:0]), .mem_write(ring_wr_en),
-    .mem_first(1'b1), .mask(ring_inject_mask), .status(ring_inject_status)
+    .mem_first(1'b1), .mask(ring_inject_flips), .status(ring_inject_status)
   );
+
+  // Enqueue table positions: cycle bits 0, 7, 13 and 19, check bits 0, 2, 5 and 7
+  assign ring_inject_mask    = ring_inject_enqueue ? '0 : ring_inject_flips;
+  assign enqueue_inject_mask = ring_inject_enqueue ?
+                               {ring_inject_flips[71], 1'b0, ring_inject_flips[69], 2'b0, ring_inject_flips[66], 1'b0,
+                                ring_inject_flips[64], ring_inject_flips[63], 5'b0, ring_inject_flips[42], 5'b0,
+                                ring_inject_flips[21], 6'b0, ring_inject_flips[0]} : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)                 link_inject_chase <= 1'b0;
     else if (link_inject_write) link_inject_chase <= reg_wdata[2];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                 ring_inject_enqueue <= 1'b0;
+    else if (ring_inject_write) ring_inject_enqueue <= reg_wdata[2];
   end
 
   // The read flags are pending state of the gate, so a check event never outlives the cycle after its read.
@@ -220,6 +251,13 @@ module fap_queue_manager
   assign alloc_lost    = alloc_read && alloc_checked[11];
   assign chase_lost    = chase_read && chase_checked[11];
   assign ring_lost     = ring_read && ring_checked[65];
+
+  assign enqueue_checked = fap_ecc_pkg::correct64({enqueue_rd_code[27:20], 44'd0, enqueue_rd_code[19:0]});
+  assign enqueue_lost    = ring_read && enqueue_checked[65];
+
+  // An entry and its enqueue cycle count once, as uncorrectable if either is.
+  assign ring_read_uncorrectable = ring_lost || enqueue_lost;
+  assign ring_read_corrected     = ring_read && !ring_read_uncorrectable && (ring_checked[64] || enqueue_checked[64]);
 
   // REBUILD
   // An uncorrectable link or ring entry leaves the queues and the free list in doubt. The queue manager
@@ -436,6 +474,7 @@ module fap_queue_manager
   // Commit, registered at the boundary: words arrive on qm_rd_word from the next cycle. The head of
   // the committed queue cannot change in between, so its first read address is registered with it.
   logic   commit_go, commit_long, commit_midhaul;
+  logic   commit_slots;           // read out on qm_mh_slot, midhaul or split
   queue_t commit_queue;
   cell_t  commit_first, commit_second;
 
@@ -445,6 +484,7 @@ module fap_queue_manager
       commit_queue   <= '0;
       commit_long    <= 1'b0;
       commit_midhaul <= 1'b0;
+      commit_slots   <= 1'b0;
       commit_first   <= '0;
       commit_second  <= '0;
     end else if (clock_on) begin
@@ -452,6 +492,7 @@ module fap_queue_manager
       commit_queue   <= qm_commit_port;
       commit_long    <= head_words[qm_commit_port] > 6'd2;
       commit_midhaul <= queue_midhaul[qm_commit_port];
+      commit_slots   <= queue_midhaul[qm_commit_port] || qm_commit_split;
       commit_first   <= head_first[qm_commit_port];
       commit_second  <= head_second[qm_commit_port];
     end
@@ -656,7 +697,7 @@ module fap_queue_manager
   logic [1:0] midhaul_buffered;
   cell_t      mh_cell, mh_second, mh_link, midhaul_cell;
 
-  assign midhaul_start = commit_go && commit_midhaul;
+  assign midhaul_start = commit_go && commit_slots;
   assign midhaul_words = midhaul_start ? head_words[commit_queue] : mh_words;
 
   always_comb begin
@@ -731,7 +772,7 @@ module fap_queue_manager
     chase_rd_addr = '0;
     tag_issue     = read_tag(READ_NONE, '0, 1'b0, 1'b0);
     port_busy     = 1'b1;
-    if (commit_go && !commit_midhaul) begin
+    if (commit_go && !commit_slots) begin
       if (commit_long) begin
         data_rd_en    = 1'b1;
         data_rd_addr  = {commit_second, 1'b0};
@@ -791,7 +832,7 @@ module fap_queue_manager
       seq_pf_link   <= 1'b0;
     end else if (clock_on) begin
       seq_pf_link <= 1'b0;
-      if (commit_go && !commit_midhaul) begin
+      if (commit_go && !commit_slots) begin
         logic [5:0] data_left;
         logic [1:0] pf_left;
         data_left = head_words[commit_queue] - 6'd2;
@@ -839,7 +880,8 @@ module fap_queue_manager
       // A backhaul head is marked when it is chosen, as in release 1.0, a midhaul frame when its word 0 is
       // read, so that a better choice can still take the machine.
       if (!pf_active) begin
-        if (midhaul_start && next_valid[commit_queue] && !next_ready[commit_queue] && !fenced) begin
+        // The next frame behind a split frame waits as a backhaul head.
+        if (midhaul_start && commit_midhaul && next_valid[commit_queue] && !next_ready[commit_queue] && !fenced) begin
           pf_active <= 1'b1;
           pf_word   <= 1'b0;
           pf_queue  <= commit_queue;
@@ -915,7 +957,7 @@ module fap_queue_manager
                           mh_buffer_next ? {mh_queue, mh_buffer_word} : {out_queue, 1'b1};
   assign buffer_rd_bank = commit_go ? head_bank[commit_queue] : mh_buffer_next ? mh_bank : out_bank;
   assign buffer_word    = buffer_rd_bank ? spare_buffer[buffer_rd_addr] : head_buffer[buffer_rd_addr];
-  assign qm_rd_valid    = (commit_go && (!commit_midhaul || qm_mh_slot[0])) || out_more || mh_buffer_next ||
+  assign qm_rd_valid    = (commit_go && (!commit_slots || qm_mh_slot[0])) || out_more || mh_buffer_next ||
                           tag_data.kind == READ_MIDHAUL;
   assign out_eof        = out_more && out_left == 6'd1;
 
@@ -937,7 +979,7 @@ module fap_queue_manager
       out_queue  <= '0;
       out_bank   <= 1'b0;
       out_error  <= 1'b0;
-    end else if (clock_on && commit_go && !commit_midhaul) begin
+    end else if (clock_on && commit_go && !commit_slots) begin
       out_more   <= 1'b1;
       out_left   <= head_words[commit_queue] - 6'd1;
       out_second <= 1'b1;
@@ -1039,7 +1081,7 @@ module fap_queue_manager
         // Head
         if (head_load[q]) begin
           head_valid[q] <= next_valid[q];
-          head_ready[q] <= (commit_go && commit_queue == queue_t'(q) && !commit_midhaul && commit_follow) ||
+          head_ready[q] <= (commit_go && commit_queue == queue_t'(q) && !commit_slots && commit_follow) ||
                            bank_flip[q];
           head_error[q] <= bank_flip[q] && next_error[q];
           head_bank[q]  <= head_bank[q] ^ bank_flip[q];
@@ -1138,7 +1180,7 @@ module fap_queue_manager
         commit_free       <= {head_first[commit_queue], head_last[commit_queue],
                               cells_of(head_words[commit_queue])};
         commit_free_queue <= commit_queue;
-        if (commit_midhaul ? midhaul_next == midhaul_words : head_words[commit_queue] <= 6'd3)
+        if (commit_slots ? midhaul_next == midhaul_words : head_words[commit_queue] <= 6'd3)
           commit_free_valid <= 1'b1;
       end else if ((seq_active && seq_data_left == 6'd1) ||
                    (midhaul_read && midhaul_next == midhaul_words)) begin
@@ -1350,6 +1392,47 @@ module fap_queue_manager
 
   assign qh_midhaul = queue_midhaul;
 
+  // DUE FLAG
+  // Like the yield flag, the flag is computed for the head of the next cycle. It is kept once set, so a head
+  // that waits across the wrap of the 20 cycle bits stays due.
+  logic [QUEUES-1:0][19:0] head_enqueue, next_enqueue;
+  logic [QUEUES-1:0]       head_enqueue_lost, next_enqueue_lost;
+  logic [QUEUES-1:0]       due, due_next;
+  logic [19:0]             due_age [QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      due_age[q]  = now[19:0] - (head_load[q] ? next_enqueue[q] : head_enqueue[q]);
+      due_next[q] = !queue_midhaul[q] && split_wait != '0 && !rebuild_clear &&
+                    (head_load[q] ? next_valid[q] && (next_enqueue_lost[q] || due_age[q] >= 20'(split_wait)) :
+                                    head_valid[q] && (due[q] || head_enqueue_lost[q] || due_age[q] >= 20'(split_wait)));
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_enqueue      <= '0;
+      next_enqueue      <= '0;
+      head_enqueue_lost <= '0;
+      next_enqueue_lost <= '0;
+      due               <= '0;
+    end else if (clock_on) begin
+      due <= due_next;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (head_load[q]) begin
+          head_enqueue[q]      <= next_enqueue[q];
+          head_enqueue_lost[q] <= next_enqueue_lost[q];
+        end
+        if (next_pending[q]) begin
+          next_enqueue[q]      <= enqueue_checked[19:0];
+          next_enqueue_lost[q] <= enqueue_checked[65];
+        end
+      end
+    end
+  end
+
+  assign qh_due = due;
+
   // HEAD OUTPUTS
   // In the cycle after a midhaul commit the committed head still fills the registers and is masked, so the
   // frame behind it is held from here unless it is young. Backhaul would otherwise see no midhaul head there.
@@ -1364,7 +1447,7 @@ module fap_queue_manager
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       qh_valid[q] = head_valid[q] && head_ready[q] && !withdrawn[q] && !fenced &&
-                    !(commit_go && commit_midhaul && commit_queue == queue_t'(q));
+                    !(commit_go && commit_slots && commit_queue == queue_t'(q));
       qh_young[q] = young[q] && head_valid[q];
       qh_held[q]  = ((queue_midhaul[q] && head_valid[q] && !head_ready[q] && !young[q]) || held_behind[q]) && !fenced;
       qh_words[q] = head_words[q];
@@ -1437,8 +1520,8 @@ module fap_queue_manager
     traffic_event[CNT_UNCORRECTABLE] = tag_data.kind != READ_NONE && read_uncorrectable;
     traffic_event[CNT_LINK_CORRECTED]     = (alloc_read && alloc_checked[10]) || (chase_read && chase_checked[10]);
     traffic_event[CNT_LINK_UNCORRECTABLE] = alloc_lost || chase_lost;
-    traffic_event[CNT_RING_CORRECTED]     = ring_read && ring_checked[64];
-    traffic_event[CNT_RING_UNCORRECTABLE] = ring_lost;
+    traffic_event[CNT_RING_CORRECTED]     = ring_read_corrected;
+    traffic_event[CNT_RING_UNCORRECTABLE] = ring_read_uncorrectable;
     drop_event = '0;
     if (drop_valid) drop_event[{drop_port, drop_reason}] = 1'b1;
   end
@@ -1505,7 +1588,7 @@ module fap_queue_manager
       read_value = link_inject_status | {29'd0, link_inject_chase, 2'd0};
     end else if (reg_addr == 12'h074) begin
       writable   = 1'b1;
-      read_value = ring_inject_status;
+      read_value = ring_inject_status | {29'd0, ring_inject_enqueue, 2'd0};
     end else if (reg_addr == 12'h078) begin
       writable   = 1'b1;
       read_value = {20'd0, midhaul_reserve};
@@ -1517,6 +1600,9 @@ module fap_queue_manager
       read_value = {22'd0, midhaul_yield};
     end else if (reg_addr == 12'h084) begin
       read_value = {4'd0, midhaul_cells, 1'b0, queue_midhaul, queue_idle};
+    end else if (reg_addr == 12'h088) begin
+      writable   = 1'b1;
+      read_value = {20'd0, split_wait};
     end else if (traffic_hit) begin
       writable   = 1'b1;
       read_value = traffic_count;
@@ -1534,6 +1620,7 @@ module fap_queue_manager
       midhaul_reserve   <= 12'(RESERVE_RESET);
       midhaul_age_limit <= 20'(AGE_RESET);
       midhaul_yield     <= 10'(YIELD_RESET);
+      split_wait        <= 12'(SPLIT_WAIT_RESET);
       for (int q = 0; q < QUEUES; q++) begin
         cap[q]          <= 12'(CAP_RESET);
         accept_limit[q] <= 12'(CAP_RESET / 2 - ACCEPT_CELLS);
@@ -1543,6 +1630,7 @@ module fap_queue_manager
       if (reg_addr == 12'h078) midhaul_reserve <= reg_wdata[11:0];
       if (reg_addr == 12'h07C) midhaul_age_limit <= reg_wdata[19:0];
       if (reg_addr == 12'h080) midhaul_yield <= reg_wdata[9:0];
+      if (reg_addr == 12'h088) split_wait <= reg_wdata[11:0];
       if (reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00) begin
         cap[reg_addr[4:2]]          <= reg_wdata[11:0];
         accept_limit[reg_addr[4:2]] <= $signed({1'b0, reg_wdata[11:1]}) - 12'(ACCEPT_CELLS);
@@ -1600,7 +1688,7 @@ module fap_queue_manager
 
   logic unused;
   assign unused = ^{now[31:20], qm_wr_desc.arrival, qm_wr_desc.class_, qm_wr_desc.bytes, qm_wr_desc.addr,
-                    reg_wdata[31:20], read_word.check, in_active, in_count};
+                    reg_wdata[31:20], read_word.check, in_active, in_count, enqueue_checked[63:20]};
 
 `ifndef SYNTHESIS
   // The checks use the reset as a clocked disable, which lint reports as a mixed reset.
