@@ -14,9 +14,10 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. The whole design as released, synthesized, placed and routed (run record ``runs/42-release-2.0.md``), takes the
-147 DP16KD below; the per-unit counts come from the memory sizes and from the out-of-context syntheses of the
-uplink (10 DP16KD) and of the trunk receive unit (23 DP16KD).
+size. The whole design as released, synthesized, placed and routed (run record ``runs/42-release-2.0.md``), took
+147 DP16KD, and the enqueue cycle table of split backhaul adds one to the 148 below. The per-unit counts come from the
+memory sizes and from the out-of-context syntheses of the uplink (10 DP16KD), the queue manager (37 DP16KD) and the
+trunk receive unit (23 DP16KD).
 
 In silicon ``fap_mem_sdp`` takes an SRAM macro for a memory of more than 4,096 bits and builds a smaller one from
 flops, because a macro that small is mostly periphery. Every macro carries a code. The codes and what an uncorrectable entry does are given under Memory words and ECC in *Fronthaul aggregation
@@ -91,6 +92,14 @@ silicon form.
      - 2
      - 2
      - macro, (72,64)
+   * - Enqueue cycles, beside the descriptor rings
+     - queue manager
+     - 1
+     - 512 × 28
+     - 1 EBR of 512 × 36
+     - 1
+     - 1
+     - macro, (72,64) shortened to the 20 stored bits
    * - Downlink buffer
      - trunk receive
      - 1
@@ -137,12 +146,13 @@ silicon form.
      -
      -
      -
-     - 147
+     - 148
      -
 
 The codes cost no EBR. The descriptor queue and the rings make room for their check bits by storing fewer bits
 (the class comes from the port, the arrival offset has 12 bits and a ring entry keeps 27 stamp bits), and a link of
-15 bits still fits a 1024 × 18 EBR.
+15 bits still fits a 1024 × 18 EBR. The enqueue cycles of split backhaul could not join the full ring entry, so they
+take an EBR of their own, with the 8 check bits of a shortened (72,64) code beside the 20 cycle bits.
 
 Every macro now has a code. The calendar queue gets a second EBR for a copy of the fields that keep a frame's slots,
 because its 36-bit entry cannot shed the 7 bits that a SECDED code needs. The destination CAM keeps its byte parity in
@@ -167,7 +177,7 @@ record replaces the 6 EBR that a mirror took, and the calendar copy adds one.
      - 8
      - 8
    * - Backhaul queue manager
-     - 36
+     - 37
      - 32
      - 36
    * - Trunk receive and downlink
@@ -191,11 +201,11 @@ record replaces the 6 EBR that a mirror took, and the calendar copy adds one.
      - 2
      - 2
    * - Total
-     - 147
+     - 148
      - 136
      - 148
 
-The built total is 147 EBR, 71% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+The built total is 148 EBR, 71% of 208, against the requirements' estimate of 136 (65%). The client ports and the
 queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
 downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
 and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.

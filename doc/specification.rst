@@ -515,6 +515,9 @@ prototype map lists the form of each memory.
    * - Descriptor rings of the queue manager
      - (72,64) per entry
      - rebuild of the queue manager
+   * - Enqueue cycles of the queue manager, beside the rings
+     - (72,64) shortened to the 20 stored bits
+     - The head is due at once (Split backhaul). No rebuild is started, because a split frame is always legal.
    * - Calendar queue of the uplink
      - (72,64) over the entry, and a second (72,64) over a copy of port, first word and words
      - The frame keeps its slots and leaves with err set, read with port, first word and words from the copy.
@@ -567,7 +570,7 @@ register reads as armed until the flips are taken.
   uplink): the flips go into word P of the next frame written that has more than P words, after its check bits.
   The count restarts at every first word.
 * Descriptor queue (``DESC_INJECT``) and rings (``RING_INJECT``): the flips go into the entry written after P
-  others.
+  others. Bit 2 of ``RING_INJECT`` puts them into the entry's enqueue cycle instead.
 * Calendar queue (``CAL_INJECT`` of the uplink): the flips go into the entry written after P others.
 * Destination CAM (``TABLE_INJECT`` of the trunk receive unit): the flips go into the slice words read by the lookup
   after P others, and the stored words are not changed.

@@ -66,10 +66,11 @@ the cycle of a clear leaves the counter at 1.
      - RING_INJECT
      - RW
      - 0x00000000
-     - Error injection into a descriptor ring entry as it is written, laid out as LINK_INJECT without
-       bit 2, bits 17:12 counting the ring writes to let pass first. Positions 0 to 3 are entry bits 0,
-       21, 42 and 63, positions 4 to 7 check bits 0, 2, 5 and 7. The result is counted in RING_CORRECTED
-       or RING_UNCORRECTABLE when the entry is read.
+     - Error injection into a descriptor ring entry as it is written, laid out as LINK_INJECT, with bit 2
+       selecting the table (0 the ring entry, 1 its enqueue cycle) and bits 17:12 counting the ring writes to
+       let pass first. In the ring entry positions 0 to 3 are entry bits 0, 21, 42 and 63, in the enqueue
+       cycle they are cycle bits 0, 7, 13 and 19. Positions 4 to 7 are check bits 0, 2, 5 and 7 of either
+       code. The result is counted in RING_CORRECTED or RING_UNCORRECTABLE when the entry is read.
    * - 0x078
      - MIDHAUL_RESERVE
      - RW
@@ -101,7 +102,8 @@ the cycle of a clear leaves the counter at 1.
      - RW
      - 0x00000080
      - Bits 11:0 W, the cycles after its enqueue from which a backhaul head is due and, if it fits no gap, is sent
-       split (128 at reset). 0 never splits, the behaviour of release 2.0. A write takes effect in the next cycle.
+       split (128 at reset). 0 never splits, the behaviour of release 2.0. A write takes effect in the next cycle,
+       so ``qh_due`` shows it one cycle later. A head already due stays due unless W is written to 0.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -140,11 +142,14 @@ the cycle of a clear leaves the counter at 1.
    * - 0x068
      - RING_CORRECTED
      - RC
-     - Descriptor ring entries read with a corrected error.
+     - Descriptor ring entries read with a corrected error in the entry or in its enqueue cycle, and none
+       uncorrectable. An entry counts once when both are corrected.
    * - 0x06C
      - RING_UNCORRECTABLE
      - RC
-     - Descriptor ring entries read with an uncorrectable error. Each starts a rebuild unless one is running.
+     - Descriptor ring entries read with an uncorrectable error in the entry or in its enqueue cycle, once
+       for both. An uncorrectable entry starts a rebuild unless one is running. An uncorrectable enqueue cycle
+       alone starts none and makes the frame due as soon as it is the head of a backhaul queue.
    * - 0x100 + 0x10p + 4r
      - DROP_p_r
      - RC
