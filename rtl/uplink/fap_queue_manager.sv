@@ -1431,7 +1431,8 @@ module fap_queue_manager
     end
   end
 
-  assign qh_due = due;
+  // A write of 0 clears the flags in its own cycle, so qh_due is never high while the register reads 0.
+  assign qh_due = split_wait != '0 ? due : '0;
 
   // HEAD OUTPUTS
   // In the cycle after a midhaul commit the committed head still fills the registers and is masked, so the
@@ -1732,6 +1733,10 @@ module fap_queue_manager
     else $error("commit read-out while the midhaul frame ahead is still leaving");
   assert property (@(posedge clk) disable iff (!rst_n) !midhaul_read || (!seq_active && !out_more))
     else $error("midhaul read while a backhaul frame is read out");
+  assert property (@(posedge clk) disable iff (!rst_n) !(qm_commit && qm_commit_split && queue_midhaul[qm_commit_port]))
+    else $error("split commit of midhaul queue %0d", qm_commit_port);
+  assert property (@(posedge clk) disable iff (!rst_n) (qh_due & queue_midhaul) == '0 && (split_wait != '0 || qh_due == '0))
+    else $error("qh_due for a midhaul head or with BACKHAUL_SPLIT_WAIT at 0");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

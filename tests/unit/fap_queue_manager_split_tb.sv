@@ -5,7 +5,7 @@ module fap_queue_manager_split_tb;
 
   // CLOCK, RESET AND TIME
   logic        clk = 0, rst_n = 0;
-  logic [31:0] now = 0;
+  logic [31:0] now = 0, now_start = 0;
   int          cycle = 0;
   logic        reg_phase = 0;
 
@@ -13,7 +13,7 @@ module fap_queue_manager_split_tb;
 
   always @(posedge clk) begin
     cycle     <= cycle + 1;
-    now       <= rst_n ? now + 1 : 32'd0;
+    now       <= rst_n ? now + 1 : now_start;
     reg_phase <= (cycle % 4) == 3;
   end
 
@@ -160,7 +160,7 @@ module fap_queue_manager_split_tb;
 
   // DUE FLAG
   // Expected in cycle c for the frame in the head registers: a backhaul head with (c - 1 - e) mod 2^20 >= W,
-  // W taken in cycle c - 1, kept while the same head stays, and low while W is 0.
+  // W taken in cycle c - 1, kept while the same head stays, and low in every cycle in which W reads 0.
   logic [11:0] wait_before = 12'd128;
   logic [7:0]  due_before = '0, head_before = '0;
   logic [10:0] order_before [8];
@@ -174,7 +174,7 @@ module fap_queue_manager_split_tb;
         logic [19:0] age;
         frame    = by_order[dut.head_order[q]];
         age      = 20'(now) - 20'(1) - 20'(frame.enqueue);
-        expected = dut.head_valid[q] && !port_midhaul[q] && wait_before != '0 &&
+        expected = dut.head_valid[q] && !port_midhaul[q] && wait_before != '0 && dut.split_wait != '0 &&
                    (frame.enqueue_lost || age >= 20'(wait_before) ||
                     (due_before[q] && head_before[q] && order_before[q] == dut.head_order[q]));
         if (qh_due[q] !== expected)
@@ -310,6 +310,7 @@ module fap_queue_manager_split_tb;
     int seed;
     int waits [3] = '{5, 40, 300};
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("now_start=%d", now_start)) now_start = 0;
     void'($urandom(seed));
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -386,6 +387,17 @@ module fap_queue_manager_split_tb;
     repeat (30) @(posedge clk);
     reg_expect(12'h054, 32'(frames_out), "FRAMES_OUT");
 
+    // A head that waits longer than 2^20 cycles keeps its flag across the wrap of the stored cycle bits
+    $display("PHASE head kept for 2^20 cycles");
+    commits_on = 0;
+    reg_set(12'h008, 32'd0);
+    store(0, 5);
+    repeat (200) @(posedge clk);
+    if (!qh_due[0]) miss("head not due after 200 cycles");
+    repeat (1 << 20) @(posedge clk);
+    if (!qh_due[0]) miss("head no longer due after the wrap");
+    drain(2000);
+
     $display("DONE %0d frames, %0d split, %0d due checks, %0d rises, %0d on the exact cycle, %0d misses",
              serial, splits, due_checks, due_rises, exact_rises, misses);
     if (exact_rises == 0) miss("no head became due while it was the head");
@@ -395,7 +407,7 @@ module fap_queue_manager_split_tb;
   end
 
   initial begin
-    #50ms;
+    #100ms;
     $display("MISS time-out");
     $display("FAIL");
     $finish;
