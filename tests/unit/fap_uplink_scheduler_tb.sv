@@ -22,7 +22,7 @@ module fap_uplink_scheduler_tb;
   logic                   out_valid, out_sof, out_eof;
   logic [2:0]             out_port;
   logic [5:0]             out_words, out_gap;
-  logic                   mh_valid, mh_sof, mh_eof, mh_stamp_valid;
+  logic                   mh_valid, mh_sof, mh_eof, mh_stamp_valid, mh_split;
   logic [2:0]             mh_port;
   logic [5:0]             mh_words;
   logic [5:0]             gap;
@@ -31,7 +31,7 @@ module fap_uplink_scheduler_tb;
   fap_uplink_scheduler dut (
     .clk, .rst_n, .slot_map, .horizon_busy, .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
     .qh_due, .qm_commit, .qm_commit_port, .qm_commit_split, .qm_mh_slot, .out_valid, .out_sof, .out_eof, .out_port,
-    .out_words, .out_gap, .mh_valid, .mh_sof, .mh_eof, .mh_port, .mh_words, .mh_stamp_valid, .gap, .no_fit_event,
+    .out_words, .out_gap, .mh_valid, .mh_sof, .mh_eof, .mh_port, .mh_words, .mh_stamp_valid, .mh_split, .gap, .no_fit_event,
     .yield_event, .forced_idle_event
   );
 
@@ -223,6 +223,8 @@ module fap_uplink_scheduler_tb;
       if (mh_sof != (mh_frame.sent == 0)) error("midhaul start word out of place");
       if (mh_eof != (mh_frame.sent + 1 == mh_frame.words)) error("midhaul end word out of place");
       if (mh_port != 3'(mh_frame.port)) error("midhaul word of another queue");
+      if (mh_split != mh_frame.split) error($sformatf("mh_split %0d on a word of a %s frame", mh_split,
+                                                      mh_frame.split ? "split" : "midhaul"));
       mh_frame.sent++;
       mh_sent++;
       if (mh_eof) last_mh_end = slot;
