@@ -907,8 +907,8 @@ module fap_trunk_rx_midhaul_tb;
     idle(8);
     read_register(12'h000, value);
     admitted = value[23:16] == 8'd16;
-    $display("kind 3 at the shared limit: start word %s, shared charge %0d", admitted ? "admitted" : "refused",
-             value[23:16]);
+    if (admitted) $display("kind 3 at the shared limit: start word admitted, shared charge %0d", value[23:16]);
+    else          $display("kind 3 at the shared limit: start word refused, shared charge %0d", value[23:16]);
     if (!admitted && value[23:16] != 8'd10) begin
       $display("FAIL kind 3 at the shared limit: shared charge %0d after the start word", value[23:16]);
       errors++;
