@@ -10,9 +10,11 @@ ROWS = {
          (26, 38, r"u_core\.g_client\[6\]\."), (39, 51, r"u_core\.g_client\[3\]\.")],
     46: [(0, 12, r"u_core\.g_client\[0\]\."), (13, 25, r"u_core\.g_client\[1\]\."),
          (26, 38, r"u_core\.g_client\[4\]\."), (39, 51, r"u_core\.g_client\[5\]\.")],
-    70: [(0, 36, r"u_core\.u_queue_manager\."), (37, 51, r"u_core\.u_trunk_rx\.u_buffer\.")],
-    # The hold line sits in the middle of the bottom row, below the read mux and the scheduler.
-    82: [(10, 22, r"u_core\.u_uplink\."), (33, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
+    70: [(0, 35, r"u_core\.u_queue_manager\.(?!u_enqueue)"), (36, 51, r"u_core\.u_trunk_rx\.u_buffer\.")],
+    # The hold line sits in the middle of the bottom row, below the read mux and the scheduler. Row 70 is full, so
+    # the queue manager's enqueue cycle table, which feeds only the due flags, sits beside it.
+    82: [(10, 22, r"u_core\.u_uplink\."), (23, 32, r"u_core\.u_queue_manager\.u_enqueue"),
+         (33, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
          (46, 51, r"u_trace\.")],
 }
 
