@@ -1,4 +1,4 @@
-// Trunk scheduler: gap-fit backhaul commits and midhaul frames spread over the free slots.
+// Trunk scheduler: gap-fit backhaul commits, and midhaul and split backhaul frames spread over the free slots.
 module fap_uplink_scheduler
   import fap_pkg::*;
 (
@@ -14,9 +14,11 @@ module fap_uplink_scheduler
   input  logic [PORTS-1:0]       qh_midhaul,
   input  logic [PORTS-1:0]       qh_young,
   input  logic [PORTS-1:0]       qh_held,
+  input  logic [PORTS-1:0]       qh_due,
 
   output logic                   qm_commit,
   output logic [2:0]             qm_commit_port,
+  output logic                   qm_commit_split,
   output logic [2:0]             qm_mh_slot,
 
   output logic                   out_valid,     // qm_rd_word carries a committed backhaul word this cycle
@@ -26,12 +28,13 @@ module fap_uplink_scheduler
   output logic [5:0]             out_words,
   output logic [5:0]             out_gap,
 
-  output logic                   mh_valid,      // qm_rd_word carries a midhaul word for the next slot
+  output logic                   mh_valid,      // qm_rd_word carries a kind 3 word for the next slot
+  output logic                   mh_split,      // the open kind 3 frame is a split backhaul frame
   output logic                   mh_sof,
   output logic                   mh_eof,
   output logic [2:0]             mh_port,
   output logic [5:0]             mh_words,
-  output logic                   mh_stamp_valid, // qm_rd_stamp belongs to the midhaul frame just committed
+  output logic                   mh_stamp_valid, // qm_rd_stamp belongs to the kind 3 frame just committed
 
   output logic [5:0]             gap,
   output logic                   no_fit_event,
@@ -79,7 +82,7 @@ module fap_uplink_scheduler
   // previous cycle. Frames are enqueued one at a time and fewer than 1024 are ever stored, so the
   // sign of the 11-bit difference of two order numbers is their enqueue order. older[q][p] marks
   // head p as older than head q.
-  logic [PORTS-1:0] head_backhaul, head_midhaul, head_young;
+  logic [PORTS-1:0] head_backhaul, head_midhaul, head_young, head_due;
   logic             held;           // an old midhaul head is still being read in
   logic [5:0]       head_words [PORTS];
   logic [PORTS-1:0] older [PORTS];
@@ -89,6 +92,7 @@ module fap_uplink_scheduler
       head_backhaul <= '0;
       head_midhaul  <= '0;
       head_young    <= '0;
+      head_due      <= '0;
       held          <= 1'b0;
       for (int q = 0; q < PORTS; q++) begin
         head_words[q] <= '0;
@@ -98,6 +102,7 @@ module fap_uplink_scheduler
       head_backhaul <= qh_valid & ~qh_midhaul;
       head_midhaul  <= qh_valid & qh_midhaul;
       head_young    <= qh_young;
+      head_due      <= qh_due & qh_valid & ~qh_midhaul;
       held          <= |qh_held;
       for (int q = 0; q < PORTS; q++) begin
         head_words[q] <= qh_words[q];
@@ -120,7 +125,7 @@ module fap_uplink_scheduler
   logic       idle_due;
 
   // DECISION
-  // A commit needs the slots from t+2 on free of the open frame, backhaul or midhaul. The oldest
+  // A commit needs the slots from t+2 on free of the open frame, backhaul or kind 3. The oldest
   // valid midhaul head goes first with no gap test, unless it is young and a backhaul head fits.
   // Backhaul also waits while a midhaul head that is no longer young has its first words read in,
   // because a backhaul frame let through that gap would delay it by a whole frame.
@@ -128,10 +133,11 @@ module fap_uplink_scheduler
   // next free slot anyway, and the commit would take that gap before a backhaul head could be fitted to it.
   logic             allow, allow_bh;
   logic [5:0]       block;
-  logic [PORTS-1:0] fit, pick, mh_pick;
-  logic [5:0]       pick_words, mh_pick_words;
-  logic [2:0]       pick_port, mh_pick_port;
+  logic [PORTS-1:0] room, fit, pick, mh_pick, oldest_pick;
+  logic [5:0]       pick_words, mh_pick_words, oldest_words, open_words;
+  logic [2:0]       pick_port, mh_pick_port, oldest_port, open_port;
   logic             any_midhaul, any_fit, young, yield_now, defer, mh_commit;
+  logic             oldest_due, due_turn, oldest_fit, gap_open, split_commit, open_commit;
 
   assign allow = allow_bh && unplaced == '0 && announce[2:1] == '0;
 
@@ -140,11 +146,16 @@ module fap_uplink_scheduler
     pick_port     = '0;
     mh_pick_words = '0;
     mh_pick_port  = '0;
-    for (int q = 0; q < PORTS; q++)
-      fit[q] = allow && !held && head_backhaul[q] && head_words[q] < gap;
+    oldest_words  = '0;
+    oldest_port   = '0;
     for (int q = 0; q < PORTS; q++) begin
-      pick[q]    = fit[q] && !(|(fit & older[q]));
-      mh_pick[q] = head_midhaul[q] && !(|(head_midhaul & older[q]));
+      room[q] = head_words[q] < gap;
+      fit[q] = allow && !held && head_backhaul[q] && room[q];
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      pick[q]        = fit[q] && !(|(fit & older[q]));
+      mh_pick[q]     = head_midhaul[q] && !(|(head_midhaul & older[q]));
+      oldest_pick[q] = head_backhaul[q] && !(|(head_backhaul & older[q]));
       if (pick[q]) begin
         pick_words = pick_words | head_words[q];
         pick_port  = pick_port | 3'(q);
@@ -152,6 +163,10 @@ module fap_uplink_scheduler
       if (mh_pick[q]) begin
         mh_pick_words = mh_pick_words | head_words[q];
         mh_pick_port  = mh_pick_port | 3'(q);
+      end
+      if (oldest_pick[q]) begin
+        oldest_words = oldest_words | head_words[q];
+        oldest_port  = oldest_port | 3'(q);
       end
     end
   end
@@ -162,10 +177,25 @@ module fap_uplink_scheduler
   assign young          = |(mh_pick & head_young);
   assign yield_now      = young && any_fit;
   assign mh_commit      = allow && any_midhaul && !yield_now && !defer;
-  assign qm_commit      = any_fit || mh_commit;
-  assign qm_commit_port = (any_midhaul && !yield_now) ? mh_pick_port : pick_port;
 
-  assign no_fit_event = allow && !held && gap != '0 && (|head_backhaul) && !any_fit && !mh_commit;
+  // SPLIT PICK
+  // O, the oldest valid backhaul head, and its due flag come from the head view alone, so due_turn
+  // is ready before the gap compare ends. A due O that fits is also the gap-fit pick and goes whole.
+  // One that does not fit holds back every younger head and goes split, except at gap zero.
+  assign oldest_due   = |(oldest_pick & head_due);
+  assign due_turn     = allow && !held && !any_midhaul && oldest_due;
+  assign oldest_fit   = |(oldest_pick & room);
+  assign gap_open     = gap != '0;
+  assign split_commit = due_turn && gap_open && !oldest_fit;
+  assign open_commit  = mh_commit || split_commit;
+  assign open_words   = due_turn ? oldest_words : mh_pick_words;
+  assign open_port    = due_turn ? oldest_port : mh_pick_port;
+
+  assign qm_commit       = (due_turn ? gap_open : any_fit) || mh_commit;
+  assign qm_commit_port  = (any_midhaul && !yield_now) ? mh_pick_port : due_turn ? oldest_port : pick_port;
+  assign qm_commit_split = split_commit;
+
+  assign no_fit_event = allow && !held && gap_open && (|head_backhaul) && !any_fit && !open_commit;
   assign yield_event  = yield_now;
 
   // TRUNK OCCUPANCY
@@ -173,7 +203,7 @@ module fap_uplink_scheduler
   // cycles ahead follows the committed frame's idle word.
   logic bh_commit;
 
-  assign bh_commit = qm_commit && !mh_commit;
+  assign bh_commit = qm_commit && !open_commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +223,8 @@ module fap_uplink_scheduler
   end
 
   // COMMITTED BACKHAUL FRAME
-  // Word i of a frame committed in cycle t arrives on qm_rd_word in cycle t+1+i.
+  // Word i of a frame committed in cycle t arrives on qm_rd_word in cycle t+1+i. out_gap keeps the gap
+  // of the last backhaul commit, whole or split, until the next commit.
   logic [5:0] out_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,17 +233,20 @@ module fap_uplink_scheduler
       out_sof   <= 1'b0;
       out_port  <= '0;
       out_words <= '0;
-      out_gap   <= '0;
     end else if (bh_commit) begin
       out_left  <= pick_words;
       out_sof   <= 1'b1;
       out_port  <= pick_port;
       out_words <= pick_words;
-      out_gap   <= gap;
     end else if (out_left != '0) begin
       out_left <= out_left - 1'b1;
       out_sof  <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                          out_gap <= '0;
+    else if (bh_commit || split_commit) out_gap <= gap;
   end
 
   assign out_valid = out_left != '0;
@@ -227,8 +261,8 @@ module fap_uplink_scheduler
   assign next_idle = !slot_map[1] && !out_valid && !announce[0];
   assign idle_due  = since_idle >= 11'(IDLE_DUE) && !idle_pending;
 
-  // MIDHAUL SLOTS
-  // A commit in t places the first words in the free slots among t+2 to t+4, all announced in t+1.
+  // KIND 3 SLOTS
+  // Midhaul and split backhaul frames are placed alike. A commit in t places the first words in the free slots among t+2 to t+4, all announced in t+1.
   // After that one slot is placed per cycle, four cycles ahead, so every slot is announced three
   // cycles before it and never withdrawn. A slot left idle is the first free one that a word would
   // have taken.
@@ -240,14 +274,14 @@ module fap_uplink_scheduler
     near_free = ~slot_map[4:2];
     near_open = idle_due ? near_free & (near_free - 3'd1) : near_free;
     near_place = near_open;
-    if (near_open == 3'b111 && mh_pick_words == 6'd2) near_place = 3'b011;
+    if (near_open == 3'b111 && open_words == 6'd2) near_place = 3'b011;
     near_count = 2'(near_place[0]) + 2'(near_place[1]) + 2'(near_place[2]);
   end
 
   assign far_free  = unplaced != '0 && !slot_map[4];
   assign far_place = far_free && !idle_due;
 
-  assign forced_idle_event = idle_due && (mh_commit ? near_free != '0 : far_free);
+  assign forced_idle_event = idle_due && (open_commit ? near_free != '0 : far_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,9 +290,9 @@ module fap_uplink_scheduler
       since_idle   <= '0;
       idle_pending <= 1'b0;
     end else begin
-      if (mh_commit) begin
+      if (open_commit) begin
         announce <= near_place;
-        unplaced <= mh_pick_words - 6'(near_count);
+        unplaced <= open_words - 6'(near_count);
       end else begin
         announce <= {far_place, announce[2:1]};
         unplaced <= unplaced - 6'(far_place);
@@ -271,7 +305,7 @@ module fap_uplink_scheduler
 
   assign qm_mh_slot = announce;
 
-  // COMMITTED MIDHAUL FRAME
+  // COMMITTED KIND 3 FRAME
   logic [5:0] mh_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,13 +313,15 @@ module fap_uplink_scheduler
       mh_left        <= '0;
       mh_port        <= '0;
       mh_words       <= '0;
+      mh_split       <= 1'b0;
       mh_stamp_valid <= 1'b0;
     end else begin
-      mh_stamp_valid <= mh_commit;
-      if (mh_commit) begin
-        mh_left  <= mh_pick_words;
-        mh_port  <= mh_pick_port;
-        mh_words <= mh_pick_words;
+      mh_stamp_valid <= open_commit;
+      if (open_commit) begin
+        mh_left  <= open_words;
+        mh_port  <= open_port;
+        mh_words <= open_words;
+        mh_split <= split_commit;
       end else if (announce[0]) begin
         mh_left <= mh_left - 1'b1;
       end
@@ -306,8 +342,34 @@ module fap_uplink_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !qm_commit || (out_left == '0 && unplaced == '0))
     else $error("commit while a committed frame is still arriving");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !qm_commit || ((mh_commit ? mh_pick_words : pick_words) >= 6'd2))
+                   !qm_commit || ((open_commit ? open_words : pick_words) >= 6'd2))
     else $error("commit of a frame shorter than two words");
+  assert property (@(posedge clk) disable iff (!rst_n) !(mh_commit && split_commit))
+    else $error("midhaul and split commit in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) (head_due & ~head_backhaul) == '0)
+    else $error("due flag on a head that is not a valid backhaul head");
+
+  // SPLIT COMMITS
+  // Only O, the oldest valid backhaul head, is split, only when it is due and does not fit, and never
+  // at gap zero, under the yield, while a midhaul head is valid or after a held cycle. Whenever O is
+  // due and no midhaul head is valid, a whole commit is O too.
+  assert property (@(posedge clk) disable iff (!rst_n) !qm_commit_split || qm_commit)
+    else $error("split flag without a commit");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !split_commit || (!any_midhaul && !held && gap != '0 && !yield_now))
+    else $error("split commit while a midhaul head is valid or held, or at gap zero");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !split_commit || (head_backhaul[qm_commit_port] && head_due[qm_commit_port]
+                                     && (head_backhaul & older[qm_commit_port]) == '0))
+    else $error("split commit of a head other than the oldest due backhaul head");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !split_commit || head_words[qm_commit_port] + 6'd1 > gap)
+    else $error("split commit of a frame that fits the gap");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(bh_commit && !any_midhaul && oldest_due) || qm_commit_port == oldest_port)
+    else $error("younger backhaul head committed past a due oldest head");
+  assert property (@(posedge clk) disable iff (!rst_n) !(due_turn && gap != '0) || qm_commit)
+    else $error("due oldest head not committed in an allowed cycle with a gap");
   assert property (@(posedge clk) disable iff (!rst_n) !(out_valid && announce[0]))
     else $error("backhaul and midhaul word for one slot");
   assert property (@(posedge clk) disable iff (!rst_n) (announce & slot_map[3:1]) == '0)

@@ -15,14 +15,15 @@ module fap_uplink_scheduler_tb;
   logic [HOLD_CYCLES-2:1] slot_map = '0;
   logic                   horizon_busy = 1'b0;
   logic [7:0]             qh_valid = '0, qh_midhaul = '0, qh_young = '0, qh_held = '0;
+  logic [7:0]             qh_due = '0;   // no head is ever due, so every pick is that of release 2.0
   logic [5:0]             qh_words [8];
   logic [10:0]            qh_order [8];
-  logic                   qm_commit;
+  logic                   qm_commit, qm_commit_split;
   logic [2:0]             qm_commit_port, qm_mh_slot;
   logic                   out_valid, out_sof, out_eof;
   logic [2:0]             out_port;
   logic [5:0]             out_words, out_gap;
-  logic                   mh_valid, mh_sof, mh_eof, mh_stamp_valid;
+  logic                   mh_valid, mh_sof, mh_eof, mh_stamp_valid, mh_split;
   logic [2:0]             mh_port;
   logic [5:0]             mh_words;
   logic [5:0]             gap;
