@@ -126,6 +126,8 @@ module fap_core
   logic [7:0]       qh_midhaul;
   logic [7:0]       qh_young;
   logic [7:0]       qh_held;
+  logic [7:0]       qh_due;
+  logic             qm_commit_split;
   logic [2:0]       qm_mh_slot;
 
   fap_uplink u_uplink (
@@ -136,8 +138,8 @@ module fap_core
     .cmpl_valid, .cmpl_desc, .head_valid, .head_desc, .head_pop,
     .buf_rd_en, .buf_rd_addr, .buf_rd_data,
     .qm_wr_valid, .qm_wr_port, .qm_wr_word, .qm_wr_desc, .qm_accept,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held, .qm_commit, .qm_commit_port,
-    .qm_mh_slot, .port_midhaul(port_is_midhaul),
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held, .qh_due, .qm_commit, .qm_commit_port,
+    .qm_commit_split, .qm_mh_slot, .port_midhaul(port_is_midhaul),
     .qm_rd_valid, .qm_rd_word, .qm_rd_stamp,
     .trunk_tx_valid, .trunk_tx_word,
     .trace_valid(trace_frame_valid), .trace_record(trace_frame_record)

@@ -37,8 +37,10 @@ module fap_uplink
   input  logic [7:0]       qh_midhaul,
   input  logic [7:0]       qh_young,
   input  logic [7:0]       qh_held,
+  input  logic [7:0]       qh_due,
   output logic             qm_commit,
   output logic [2:0]       qm_commit_port,
+  output logic             qm_commit_split,
   output logic [2:0]       qm_mh_slot,
   input  logic [7:0]       port_midhaul,
   input  logic             qm_rd_valid,
@@ -52,6 +54,8 @@ module fap_uplink
 );
 
   localparam int HOLD_DELAY = READ_LEAD - 6;   // hold line write to read, in cycles
+
+  localparam logic [1:0] RECORD_SPLIT = 2'd3;  // record class of a backhaul frame sent split
 
   // FRONTHAUL CALENDAR
   logic [HOLD_CYCLES-2:1] slot_map;
@@ -104,7 +108,7 @@ module fap_uplink
   logic       bh_slot, bh_sof, bh_eof;
   logic [2:0] bh_port;
   logic [5:0] bh_words, bh_gap, gap;
-  logic       mh_slot, mh_sof, mh_eof, mh_stamp_valid;
+  logic       mh_slot, mh_sof, mh_eof, mh_split, mh_stamp_valid;
   logic [2:0] mh_port;
   logic [5:0] mh_words;
   logic       no_fit, yield, forced_idle;
@@ -112,11 +116,11 @@ module fap_uplink
   fap_uplink_scheduler u_scheduler (
     .clk, .rst_n,
     .slot_map, .horizon_busy,
-    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held,
-    .qm_commit, .qm_commit_port, .qm_mh_slot,
+    .qh_valid, .qh_words, .qh_order, .qh_midhaul, .qh_young, .qh_held, .qh_due,
+    .qm_commit, .qm_commit_port, .qm_commit_split, .qm_mh_slot,
     .out_valid(bh_slot), .out_sof(bh_sof), .out_eof(bh_eof), .out_port(bh_port),
     .out_words(bh_words), .out_gap(bh_gap),
-    .mh_valid(mh_slot), .mh_sof, .mh_eof, .mh_port, .mh_words, .mh_stamp_valid,
+    .mh_valid(mh_slot), .mh_sof, .mh_eof, .mh_split, .mh_port, .mh_words, .mh_stamp_valid,
     .gap, .no_fit_event(no_fit), .yield_event(yield), .forced_idle_event(forced_idle)
   );
 
@@ -196,7 +200,8 @@ module fap_uplink
 
   // TRUNK OUTPUT
   // The word for slot u is chosen in cycle u-1: the slot map says whether u is a fronthaul slot, and
-  // the scheduler whether a committed backhaul or midhaul word arrives on qm_rd_word.
+  // the scheduler whether a committed backhaul or kind 3 word arrives on qm_rd_word. Midhaul and split
+  // backhaul words both leave as kind 3.
   logic       fh_slot, fh_new, fh_eof, fh_error;
   logic [5:0] fh_left;
   egress_t    fh_info;
@@ -271,13 +276,16 @@ module fap_uplink
     end
   end
 
-  // MIDHAUL CUTS
-  // A midhaul frame is open from its first word to its last. Fronthaul frames that start in between
+  // KIND 3 CUTS
+  // A kind 3 frame is open from its first word to its last. Fronthaul frames that start in between
   // are counted, and their number goes into the frame's record.
   logic       mh_open, mh_cut;
   logic [5:0] mh_cuts;
+  logic       mh_end, split_end;
 
-  assign mh_cut = fh_new && mh_open;
+  assign mh_cut    = fh_new && mh_open;
+  assign mh_end    = !fh_slot && !bh_slot && mh_slot && mh_eof && !mh_split;
+  assign split_end = !fh_slot && !bh_slot && mh_slot && mh_eof && mh_split;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,7 +325,7 @@ module fap_uplink
     end else begin
       offset = mh_offset[31:19] != '0 ? '1 : mh_offset[18:0];
       length = {mh_words - 6'd1, bh_word.last} + 11'd1;
-      record = {2'd0, CLASS_MIDHAUL, mh_port, next_err, length, mh_cuts, offset,
+      record = {2'd0, mh_split ? RECORD_SPLIT : CLASS_MIDHAUL, mh_port, next_err, length, mh_cuts, offset,
                 egress_cycle[19:0]};
     end
   end
@@ -352,7 +360,7 @@ module fap_uplink
 
   always_comb begin
     trunk_event[CNT_FH_FRAMES]          = fh_eof;
-    trunk_event[CNT_BH_FRAMES]          = !fh_slot && bh_slot && bh_eof;
+    trunk_event[CNT_BH_FRAMES]          = (!fh_slot && bh_slot && bh_eof) || split_end;
     trunk_event[CNT_NO_FIT]             = no_fit;
     trunk_event[CNT_IDLE_WORDS]         = !fh_slot && !bh_slot && !mh_slot;
     trunk_event[CNT_STOMPED]            = next_eof && next_err;
@@ -383,6 +391,7 @@ module fap_uplink
   // Offsets 0x090 to 0x0BC: MH_FRAMES, MH_CUTS, YIELDS, FORCED_IDLE, then MH_LATE_0 to MH_LATE_7. None
   // of them counts in two cycles in a row, so twelve counters in one bank cannot overflow their pending
   // count. The delay of a midhaul frame is registered at its last word and compared a cycle later.
+  // Split backhaul frames share the kind 3 path but count in none of them.
   logic [15:0] midhaul_bound;
   logic        late_check;
   logic [2:0]  late_port;
@@ -398,7 +407,7 @@ module fap_uplink
       late_port  <= '0;
       late_delay <= '0;
     end else begin
-      late_check <= !fh_slot && !bh_slot && mh_slot && mh_eof;
+      late_check <= mh_end;
       late_port  <= mh_port;
       late_delay <= mh_offset;
     end
@@ -406,8 +415,8 @@ module fap_uplink
 
   always_comb begin
     midhaul_event    = '0;
-    midhaul_event[0] = !fh_slot && !bh_slot && mh_slot && mh_eof;
-    midhaul_event[1] = mh_cut;
+    midhaul_event[0] = mh_end;
+    midhaul_event[1] = mh_cut && !mh_split;
     midhaul_event[2] = yield;
     midhaul_event[3] = forced_idle;
     if (late_check && (late_delay[31:16] != '0 || late_delay[15:0] > midhaul_bound))
@@ -417,6 +426,22 @@ module fap_uplink
   fap_counter_bank #(.COUNTERS(12)) u_midhaul_counters (
     .clk, .rst_n, .event_in(midhaul_event), .access(midhaul_access), .clear(reg_write),
     .access_index(midhaul_index), .value(midhaul_count)
+  );
+
+  // SPLIT COUNTERS
+  // SPLITS_0 to SPLITS_7 at 0x0C0 + 4p, counted at the last word of a split frame.
+  logic [PORTS-1:0] split_event;
+  logic             split_access;
+  logic [31:0]      split_count;
+
+  always_comb begin
+    split_event          = '0;
+    split_event[mh_port] = split_end;
+  end
+
+  fap_counter_bank #(.COUNTERS(PORTS)) u_split_counters (
+    .clk, .rst_n, .event_in(split_event), .access(split_access), .clear(reg_write),
+    .access_index(reg_addr[4:2]), .value(split_count)
   );
 
   fap_counter u_cal_corrected (
@@ -431,11 +456,15 @@ module fap_uplink
   logic [31:0] last_commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                 last_commit <= '0;
-    else if (bh_slot && bh_sof) last_commit <= {10'd0, bh_words, 5'd0, bh_port, 2'd0, bh_gap};
+    if (!rst_n)
+      last_commit <= '0;
+    else if (bh_slot && bh_sof)
+      last_commit <= {7'd0, 1'b0, 2'd0, bh_words, 5'd0, bh_port, 2'd0, bh_gap};
+    else if (!fh_slot && mh_slot && mh_sof && mh_split)
+      last_commit <= {7'd0, 1'b1, 2'd0, mh_words, 5'd0, mh_port, 2'd0, bh_gap};
   end
 
-  logic        access, known, writable, inject_hit, trunk_hit, read_hit, calendar_hit, midhaul_hit;
+  logic        access, known, writable, inject_hit, trunk_hit, read_hit, calendar_hit, midhaul_hit, split_hit;
   logic [31:0] read_value;
 
   assign access     = reg_req && reg_phase;
@@ -444,6 +473,7 @@ module fap_uplink
   assign calendar_hit = reg_addr == 12'h034 || reg_addr == 12'h038 || reg_addr == 12'h03C;
   assign read_hit   = reg_addr >= 12'h040 && reg_addr < 12'h080 && reg_addr[1:0] == 2'b00;
   assign midhaul_hit = reg_addr >= 12'h090 && reg_addr < 12'h0C0 && reg_addr[1:0] == 2'b00;
+  assign split_hit  = reg_addr >= 12'h0C0 && reg_addr < 12'h0E0 && reg_addr[1:0] == 2'b00;
 
   // Offsets 0x010 to 0x02C hold counters 0 to 7.
   assign trunk_index          = reg_addr[4:2] ^ 3'b100;
@@ -451,11 +481,13 @@ module fap_uplink
   assign corrected_access     = access && read_hit && !reg_addr[2];
   assign uncorrectable_access = access && read_hit && reg_addr[2];
   assign midhaul_access       = access && midhaul_hit;
+  assign split_access         = access && split_hit;
   assign midhaul_index        = reg_addr[5:2] - 4'd4;
 
   always_comb begin
     known      = 1'b1;
-    writable   = inject_hit || trunk_hit || read_hit || calendar_hit || midhaul_hit || reg_addr == 12'h080;
+    writable   = inject_hit || trunk_hit || read_hit || calendar_hit || midhaul_hit || split_hit ||
+                 reg_addr == 12'h080;
     read_value = '0;
     case (reg_addr)
       12'h000: read_value = {8'd0, 8'(READ_LEAD), 4'd0, 4'(COMMIT_LEAD), 8'(HOLD_CYCLES)};
@@ -471,6 +503,7 @@ module fap_uplink
         if (trunk_hit)        read_value = trunk_count;
         else if (read_hit)    read_value = reg_addr[2] ? uncorrectable_count : corrected_count;
         else if (midhaul_hit) read_value = midhaul_count;
+        else if (split_hit)   read_value = split_count;
         else                  known = 1'b0;
       end
     endcase
