@@ -254,15 +254,17 @@ module fap_uplink_scheduler
 
   // IDLE SPACING
   // since_idle counts the cycles since trunk_tx_word last carried an idle word. A forced slot stays
-  // pending until an idle word is sent.
+  // pending until an idle word is sent. No slot is forced while the next slot is idle anyway, which
+  // happens when a kind 3 frame is committed right after a backhaul frame's idle word.
   logic [10:0] since_idle;
   logic        next_idle, idle_pending;
 
   assign next_idle = !slot_map[1] && !out_valid && !announce[0];
-  assign idle_due  = since_idle >= 11'(IDLE_DUE) && !idle_pending;
+  assign idle_due  = since_idle >= 11'(IDLE_DUE) && !idle_pending && !next_idle;
 
   // KIND 3 SLOTS
-  // Midhaul and split backhaul frames are placed alike. A commit in t places the first words in the free slots among t+2 to t+4, all announced in t+1.
+  // Midhaul and split backhaul frames are placed alike. A commit in t places the first words in the
+  // free slots among t+2 to t+4, all announced in t+1.
   // After that one slot is placed per cycle, four cycles ahead, so every slot is announced three
   // cycles before it and never withdrawn. A slot left idle is the first free one that a word would
   // have taken.
