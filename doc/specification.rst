@@ -765,7 +765,9 @@ because its gap is measured from t + 2 and every midhaul word then sits at t + 1
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
 fill every free slot. Once 1,021 cycles have passed without an idle word on ``trunk_tx_word``, the next free slot
 that a midhaul word would take is left idle. The idle word then leaves at least 1,024 cycles after the one before,
-in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word.
+in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word,
+and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
+forced idle slot next to that frame's idle word.
 
 The uplink sends a midhaul word with kind 3 (``KIND_MIDHAUL``). Its sof, eof, last and err bits follow the frame as
 for backhaul. A fronthaul frame may start while a midhaul frame is open. It never starts inside a backhaul frame.

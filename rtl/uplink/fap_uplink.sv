@@ -596,15 +596,15 @@ module fap_uplink
       end
 
       // TRUNK SLOTS
-      // Midhaul takes only slots that fronthaul and backhaul leave, and a backhaul frame still ends
-      // with an idle word.
+      // Kind 3 words take only slots that fronthaul and whole backhaul frames leave, and a whole
+      // backhaul frame still ends with an idle word.
       assert (!(fh_slot && bh_slot)) else $error("fronthaul and backhaul on one trunk slot");
-      assert (!(fh_slot && mh_slot)) else $error("fronthaul and midhaul on one trunk slot");
-      assert (!(bh_slot && mh_slot)) else $error("backhaul and midhaul on one trunk slot");
+      assert (!(fh_slot && mh_slot)) else $error("fronthaul and kind 3 word on one trunk slot");
+      assert (!(bh_slot && mh_slot)) else $error("backhaul and kind 3 word on one trunk slot");
       assert (!was_bh_eof || (!fh_slot && !bh_slot && !mh_slot))
         else $error("backhaul frame not followed by an idle word");
       assert ((bh_slot || mh_slot) == qm_rd_valid) else $error("queue manager read out of step with the commit");
-      assert (!(bh_slot && mh_open)) else $error("backhaul word inside an open midhaul frame");
+      assert (!(bh_slot && mh_open)) else $error("backhaul word inside an open kind 3 frame");
       if (fh_slot && !hold_uncorrectable)
         assert (hold_word.sof == fh_new && hold_word.eof == fh_eof)
           else $error("hold line word out of step with its slot");
@@ -612,20 +612,20 @@ module fap_uplink
         assert (bh_word.sof == bh_sof && bh_word.eof == bh_eof)
           else $error("backhaul word out of step with its commit");
 
-      // MIDHAUL WORDS IN ORDER
-      // Each midhaul frame leaves whole and in order: its words are counted from the start word, and
-      // the queue manager's framing must agree with the count at both ends.
+      // KIND 3 WORDS IN ORDER
+      // Each midhaul or split frame leaves whole and in order: its words are counted from the start
+      // word, and the queue manager's framing must agree with the count at both ends.
       if (mh_slot) begin
-        assert (mh_sof == !model_mh_open) else $error("midhaul word out of order: start %0d while open %0d",
+        assert (mh_sof == !model_mh_open) else $error("kind 3 word out of order: start %0d while open %0d",
                                                       mh_sof, model_mh_open);
-        assert (model_mh_count + 6'd1 <= mh_words) else $error("midhaul frame longer than committed");
+        assert (model_mh_count + 6'd1 <= mh_words) else $error("kind 3 frame longer than committed");
         if (bh_word.kind == KIND_DATA)
           assert (bh_word.sof == mh_sof && bh_word.eof == mh_eof)
-            else $error("midhaul word out of step with its slot");
+            else $error("kind 3 word out of step with its slot");
         model_mh_open  <= !mh_eof;
         model_mh_count <= mh_eof ? '0 : (mh_sof ? 6'd1 : model_mh_count + 6'd1);
         if (mh_eof)
-          assert (model_mh_count + 6'd1 == mh_words) else $error("midhaul frame ended after %0d of %0d words",
+          assert (model_mh_count + 6'd1 == mh_words) else $error("kind 3 frame ended after %0d of %0d words",
                                                                  model_mh_count + 6'd1, mh_words);
       end
       assert (!cal_overflow) else $error("fronthaul calendar overflow");
