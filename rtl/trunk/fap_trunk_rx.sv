@@ -158,7 +158,7 @@ module fap_trunk_rx (
   stage_t       stage1, stage2, stage3, stage_write;
   logic [255:0] data1, data2, data3, data_write;
   logic [5:0]   stage_index;
-  logic         event_orphan;
+  logic         event_kind3_orphan;
 
   assign stage_index = midhaul_ok ? midhaul_index_now : index_now;
 
@@ -168,7 +168,7 @@ module fap_trunk_rx (
       stage2       <= '0;
       stage3       <= '0;
       stage_write  <= '0;
-      event_orphan <= 1'b0;
+      event_kind3_orphan <= 1'b0;
     end else begin
       stage1.valid         <= word_ok || midhaul_ok;
       stage1.midhaul       <= midhaul_ok;
@@ -184,7 +184,7 @@ module fap_trunk_rx (
       stage2               <= stage1;
       stage3               <= stage2;
       stage_write          <= stage3;
-      event_orphan         <= orphan_now;
+      event_kind3_orphan   <= orphan_now;
     end
   end
 
@@ -276,7 +276,7 @@ module fap_trunk_rx (
   logic         event_frame, event_miss, event_abort, event_error, event_runt, event_oversize,
                 event_fcs, event_no_room;
   logic [2:0]   event_port;
-  logic         event_midhaul_frame, event_midhaul_abort;
+  logic         event_kind3_frame, event_kind3_abort;
   logic [7:0]   midhaul_guard;
   logic [7:0]   port_pages [8];
   logic [7:0]   shared_size, shared_used, free_pages;
@@ -297,7 +297,7 @@ module fap_trunk_rx (
     .commit_valid, .commit_port, .commit_fronthaul, .commit_first, .commit_last, .commit_bytes,
     .free_valid, .free_page, .free_port, .free_fronthaul,
     .event_frame, .event_miss, .event_abort, .event_error, .event_runt, .event_oversize,
-    .event_fcs, .event_no_room, .event_port, .event_midhaul_frame, .event_midhaul_abort,
+    .event_fcs, .event_no_room, .event_port, .event_kind3_frame, .event_kind3_abort,
     .port_pages, .shared_size, .shared_used, .free_pages
   );
 
@@ -447,7 +447,7 @@ module fap_trunk_rx (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) port_no_room[p] = event_no_room && event_port == 3'(p);
-    count_event = {port_no_room, sent_valid, 1'b0, event_orphan, event_midhaul_abort, event_midhaul_frame,
+    count_event = {port_no_room, sent_valid, 1'b0, event_kind3_orphan, event_kind3_abort, event_kind3_frame,
                    table_repair, table_check,
                    event_uncorrectable, event_corrected, event_abort, event_miss,
                    event_oversize, event_runt, event_error, event_fcs, commit_valid, event_frame};

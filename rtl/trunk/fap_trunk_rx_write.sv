@@ -53,8 +53,8 @@ module fap_trunk_rx_write (
   output logic         event_fcs,
   output logic         event_no_room,
   output logic [2:0]   event_port,
-  output logic         event_midhaul_frame,
-  output logic         event_midhaul_abort,
+  output logic         event_kind3_frame,
+  output logic         event_kind3_abort,
   // status
   output logic [7:0]   class_ready,      // port p may change its class
   output logic         reserve_idle,     // no page is charged to a fronthaul reserve
@@ -121,12 +121,19 @@ module fap_trunk_rx_write (
   logic [7:0] used [8];
   logic [7:0] shared [8];        // pages of the port's frames admitted as backhaul
   logic [7:0] port_room;         // backhaul: cap and shared pool
+  logic [7:0] room_after_same;   // the same with a kind 3 frame to the port admitted in the cycle before
+  logic [7:0] room_after_other;  // the same with a kind 3 frame to another port admitted in the cycle before
+  logic [7:0] kind3_room;        // backhaul: cap and shared pool less the spare pages
+  logic       kind3_added;       // a kind 3 frame was charged to the shared pool in the previous cycle
+  logic [2:0] kind3_added_port;
+  logic [7:0] data_room;
   logic [7:0] reserve_one;       // fronthaul: one more page fits the reserve
   logic [7:0] reserve_two;       // fronthaul: two more pages fit
   logic       took_last;         // a reserve page was charged in the previous cycle
   logic [2:0] took_port;
   logic [7:0] reserve_room;
   logic       room;
+  logic       midhaul_room;
   logic       abort_now;
   logic [2:0] spare_now;
   logic       start;
@@ -138,8 +145,12 @@ module fap_trunk_rx_write (
   always_comb begin
     for (int p = 0; p < 8; p++)
       reserve_room[p] = (took_last && took_port == 3'(p)) ? reserve_two[p] : reserve_one[p];
+    for (int p = 0; p < 8; p++)
+      data_room[p] = !kind3_added ? port_room[p]
+                   : kind3_added_port == 3'(p) ? room_after_same[p] : room_after_other[p];
     new_fronthaul = port_is_fronthaul[word_port];
-    room          = new_fronthaul ? reserve_room[word_port] : port_room[word_port];
+    room          = new_fronthaul ? reserve_room[word_port] : data_room[word_port];
+    midhaul_room  = new_fronthaul ? reserve_room[word_port] : kind3_room[word_port];
     abort_now     = word_abort && active;
     spare_now     = (abort_now && active_pages > spare) ? active_pages : spare;
     start         = data_valid && word_sof;
@@ -241,7 +252,7 @@ module fap_trunk_rx_write (
     .clk, .rst_n,
     .word_valid(word_valid && word_midhaul), .word_sof, .word_eof, .word_abort(word_midhaul_abort),
     .word_index, .word_hit, .word_port, .word_error, .word_oversize, .word_runt, .word_good,
-    .new_fronthaul, .room, .reserve_room, .pool_valid, .pool_page(pool_page[0]),
+    .new_fronthaul, .room(midhaul_room), .reserve_room, .pool_valid, .pool_page(pool_page[0]),
     .admit(midhaul_admit), .take(midhaul_take), .buffer_write(midhaul_write), .page(midhaul_page),
     .active_page(midhaul_active_page), .next_write(midhaul_next_write),
     .frame_fronthaul(midhaul_frame_fronthaul), .frame_port(midhaul_frame_port),
@@ -249,7 +260,7 @@ module fap_trunk_rx_write (
     .back(midhaul_back), .returned(midhaul_returned),
     .active_port(midhaul_port), .active_fronthaul(midhaul_fronthaul),
     .release_busy(free_valid), .drain_valid, .drain_page, .drain_port, .drain_fronthaul,
-    .event_start(midhaul_start), .event_abort(event_midhaul_abort), .event_miss(midhaul_miss),
+    .event_start(midhaul_start), .event_abort(event_kind3_abort), .event_miss(midhaul_miss),
     .event_no_room(midhaul_no_room), .event_error(midhaul_error), .event_oversize(midhaul_oversize),
     .event_runt(midhaul_runt), .event_fcs(midhaul_fcs), .event_port(midhaul_event_port)
   );
@@ -267,7 +278,7 @@ module fap_trunk_rx_write (
   // word in a cycle, and the midhaul abort that follows a flush meets no kind 1 event but a start.
   always_comb begin
     event_frame         = start || midhaul_start;
-    event_midhaul_frame = midhaul_start;
+    event_kind3_frame   = midhaul_start;
     event_abort         = abort_now;
     event_miss          = (start && !word_hit) || midhaul_miss;
     event_no_room       = (start && !word_eof && word_hit && !admit) || no_page || midhaul_no_room;
@@ -415,10 +426,10 @@ module fap_trunk_rx_write (
     end
   end
 
-  // Room is registered for every port and lags one cycle, which admission can afford because
-  // admitted start words are at least two cycles apart. Back to back they only occur when the first
-  // frame is aborted, and its charge is returned in the cycle the second is admitted. The shared
-  // charges are summed as a tree to keep the path short.
+  // Room is registered for every port and lags one cycle. Admitted start words of one kind are at
+  // least two cycles apart unless the first frame is aborted, and then its charge is returned in the
+  // cycle the second is admitted. A kind 1 start word right after a kind 3 one is allowed for below.
+  // The shared charges are summed as a tree to keep the path short.
   logic [7:0] pool_charge [8];
   logic [7:0] pair_sum [4];
   logic [7:0] quad_sum [2];
@@ -482,18 +493,38 @@ module fap_trunk_rx_write (
   // Backhaul stops 4 pages short of the shared pool size, because a page that the read side has
   // freed takes two cycles to reach the pool. A fronthaul page within its reserve then always finds
   // a page in the pool, and the reserves need no check on the whole buffer.
-  logic       shared_fits, guard_fits;
-  logic [7:0] guarded;          // a backhaul port while some port is midhaul
+  // The kind 3 context draws every page from the pool, so its limits also leave room for the spare
+  // pages that the kind 1 context holds. A kind 1 start word can follow a kind 3 start word in the
+  // next cycle, before the registered room has seen that charge, so the limits one frame lower are
+  // kept ready for it.
+  logic signed [11:0] shared_limit, shared_limit_kind3;
+  logic signed [12:0] guard_limit, guard_limit_kind3;
+  logic               shared_fits, guard_fits, shared_fits_after, guard_fits_after;
+  logic               shared_fits_kind3, guard_fits_kind3;
+  logic [7:0]         guarded;          // a backhaul port while some port is midhaul
 
   always_comb begin
-    shared_fits = $signed({4'd0, shared_sum}) <= limit_for[fronthaul_count];
-    guard_fits  = $signed({5'd0, shared_sum}) <= guard_for[fronthaul_count];
+    shared_limit       = limit_for[fronthaul_count];
+    guard_limit        = guard_for[fronthaul_count];
+    shared_limit_kind3 = shared_limit - 12'(spare);
+    guard_limit_kind3  = guard_limit - 13'(spare);
+    shared_fits        = $signed({4'd0, shared_sum}) <= shared_limit;
+    guard_fits         = $signed({5'd0, shared_sum}) <= guard_limit;
+    shared_fits_after  = $signed({4'd0, shared_sum}) + 12'sd6 <= shared_limit;
+    guard_fits_after   = $signed({5'd0, shared_sum}) + 13'sd6 <= guard_limit;
+    shared_fits_kind3  = $signed({4'd0, shared_sum}) <= shared_limit_kind3;
+    guard_fits_kind3   = $signed({5'd0, shared_sum}) <= guard_limit_kind3;
     for (int p = 0; p < 8; p++) guarded[p] = port_is_midhaul != '0 && !port_is_midhaul[p];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_room    <= '0;
+      room_after_same  <= '0;
+      room_after_other <= '0;
+      kind3_room   <= '0;
+      kind3_added  <= 1'b0;
+      kind3_added_port <= '0;
       reserve_one  <= '0;
       reserve_two  <= '0;
       reserve_idle <= 1'b1;
@@ -508,7 +539,15 @@ module fap_trunk_rx_write (
         reserve_two[p] <= 9'(reserve_used[p]) + 9'd2 <= 9'(reserve_pages);
         port_room[p]   <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p])
                        && (guarded[p] ? guard_fits : shared_fits);
+        room_after_same[p]  <= 9'(used[p]) + 9'(2 * FRAME_PAGES) <= 9'(cap_pages[p])
+                            && (guarded[p] ? guard_fits_after : shared_fits_after);
+        room_after_other[p] <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p])
+                            && (guarded[p] ? guard_fits_after : shared_fits_after);
+        kind3_room[p]  <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p])
+                       && (guarded[p] ? guard_fits_kind3 : shared_fits_kind3);
       end
+      kind3_added      <= midhaul_admit && !new_fronthaul;
+      kind3_added_port <= word_port;
 
       reserve_idle <= 1'b1;
       for (int p = 0; p < 8; p++) if (reserve_used[p] != 8'd0) reserve_idle <= 1'b0;
