@@ -105,7 +105,7 @@ TRUNK_RX_COUNTERS = {
     "miss": 0x118,
     "abort": 0x11C,
 }
-TRUNK_RX_MIDHAUL_COUNTERS = {"mh_frames": 0x130, "mh_abort": 0x134, "mh_orphan": 0x138}
+TRUNK_RX_KIND3_COUNTERS = {"kind3_frames": 0x130, "kind3_abort": 0x134, "kind3_orphan": 0x138}
 DOWNLINK_NO_ROOM = 0x208    # + 16 p
 
 
@@ -209,7 +209,7 @@ def midhaul_reads():
     """Counters and status of the midhaul class, read on both boards of a case with a midhaul port."""
     reads = [(f"uplink.{name}", UPLINK + offset) for name, offset in UPLINK_MIDHAUL_COUNTERS.items()]
     reads += [(f"uplink.mh_late{port}", UPLINK + UPLINK_MH_LATE + 4 * port) for port in range(8)]
-    reads += [(f"trunk_rx.{name}", TRUNK_RX + offset) for name, offset in TRUNK_RX_MIDHAUL_COUNTERS.items()]
+    reads += [(f"trunk_rx.{name}", TRUNK_RX + offset) for name, offset in TRUNK_RX_KIND3_COUNTERS.items()]
     reads += [(f"lvds_rx.{name}", LVDS_RX + offset) for name, offset in LVDS_RX_COUNTERS.items()]
     reads += [("trunk_rx.pool_status", TRUNK_RX + POOL_STATUS), ("qm.midhaul_status", QM + QM_MIDHAUL_STATUS),
               ("qm.free_words", QM + QM_FREE_WORDS)]

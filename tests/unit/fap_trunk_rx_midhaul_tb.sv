@@ -11,18 +11,18 @@ module fap_trunk_rx_midhaul_tb;
   localparam int          MISS_PORT    = 8;       // an address with no table entry
 
   // counter offsets
-  localparam int RX_FRAMES      = 0;
-  localparam int RX_FORWARDED   = 1;
-  localparam int DROP_FCS       = 2;
-  localparam int DROP_ERROR     = 3;
-  localparam int DROP_RUNT      = 4;
-  localparam int DROP_OVERSIZE  = 5;
-  localparam int DROP_MISS      = 6;
-  localparam int DROP_ABORT     = 7;
-  localparam int RX_MH_FRAMES   = 12;
-  localparam int DROP_MH_ABORT  = 13;
-  localparam int DROP_MH_ORPHAN = 14;
-  localparam int COUNTS         = 15;
+  localparam int RX_FRAMES         = 0;
+  localparam int RX_FORWARDED      = 1;
+  localparam int DROP_FCS          = 2;
+  localparam int DROP_ERROR        = 3;
+  localparam int DROP_RUNT         = 4;
+  localparam int DROP_OVERSIZE     = 5;
+  localparam int DROP_MISS         = 6;
+  localparam int DROP_ABORT        = 7;
+  localparam int RX_KIND3_FRAMES   = 12;
+  localparam int DROP_KIND3_ABORT  = 13;
+  localparam int DROP_KIND3_ORPHAN = 14;
+  localparam int COUNTS            = 15;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -464,7 +464,7 @@ module fap_trunk_rx_midhaul_tb;
     tx_ready = '1;
     want[RX_FRAMES]    = frames;
     want[RX_FORWARDED] = frames;
-    want[RX_MH_FRAMES] = midhaul_frames;
+    want[RX_KIND3_FRAMES] = midhaul_frames;
     $display("mix: %0d kind 1 and %0d midhaul frames, %0d kind 1 frames inside a midhaul frame, %0d of them to its port",
              k1_frames, midhaul_frames, cuts, same_port);
   endtask
@@ -478,7 +478,7 @@ module fap_trunk_rx_midhaul_tb;
     second = new_frame(3, 300);
     send_words(first, 0, 9);
     send_frame(second, MIDHAUL_KIND);
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 2; want[DROP_MH_ABORT] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 2; want[DROP_KIND3_ABORT] = 1;
     end_case("midhaul start over an open midhaul frame");
 
     begin_case();
@@ -489,7 +489,7 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(second);
     idle(3);
     send_frame(third, MIDHAUL_KIND);
-    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 2; want[RX_MH_FRAMES] = 2; want[DROP_MH_ABORT] = 1;
+    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 2; want[RX_KIND3_FRAMES] = 2; want[DROP_KIND3_ABORT] = 1;
     end_case("midhaul start over a suspended midhaul frame");
   endtask
 
@@ -506,7 +506,7 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(third, MIDHAUL_KIND);
     put(frame_word(first, 6, MIDHAUL_KIND));
     put(stomp_word(MIDHAUL_KIND));
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 2; want[RX_MH_FRAMES] = 1; want[DROP_MH_ORPHAN] = 2;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 2; want[RX_KIND3_FRAMES] = 1; want[DROP_KIND3_ORPHAN] = 2;
     end_case("orphan kind 3 words");
   endtask
 
@@ -515,7 +515,7 @@ module fap_trunk_rx_midhaul_tb;
     first = new_frame(2, 900);
     send_words(first, 0, 10);
     put(stomp_word(MIDHAUL_KIND));
-    want[RX_FRAMES] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ERROR] = 1;
+    want[RX_FRAMES] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ERROR] = 1;
     end_case("kind 3 stomp on an open midhaul frame");
 
     begin_case();
@@ -524,7 +524,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(first, 0, 8);
     send_frame(second);
     put(stomp_word(MIDHAUL_KIND));
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ERROR] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ERROR] = 1;
     end_case("kind 3 stomp on a suspended midhaul frame");
 
     // The words of the cut frame that follow are orphans, counted once.
@@ -535,8 +535,8 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(second);
     put(stomp_word(KIND_DATA));
     send_words(first, 17, 20, MIDHAUL_KIND, 1'b0);
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ERROR] = 1;
-    want[DROP_MH_ORPHAN] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ERROR] = 1;
+    want[DROP_KIND3_ORPHAN] = 1;
     end_case("kind 1 stomp outside a kind 1 frame ends the midhaul frame");
 
     begin_case();
@@ -553,7 +553,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(second, 0, 9, KIND_DATA, 1'b0);
     put(stomp_word(KIND_DATA));
     send_words(first, 6, words_of_frame(first) - 1);
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ERROR] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ERROR] = 1;
     end_case("kind 1 stomp inside a kind 1 frame");
   endtask
 
@@ -568,8 +568,8 @@ module fap_trunk_rx_midhaul_tb;
     flush(4);
     send_frame(third);
     send_frame(fourth, MIDHAUL_KIND);
-    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 2; want[RX_MH_FRAMES] = 2; want[DROP_ABORT] = 1;
-    want[DROP_MH_ABORT] = 1;
+    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 2; want[RX_KIND3_FRAMES] = 2; want[DROP_ABORT] = 1;
+    want[DROP_KIND3_ABORT] = 1;
     end_case("flush with both contexts open");
 
     // A flush of one cycle, with first kind 1 start in the next: the midhaul drop comes first cycle late.
@@ -581,8 +581,8 @@ module fap_trunk_rx_midhaul_tb;
     send_words(second, 0, 12, KIND_DATA, 1'b0);
     flush(1);
     send_frame(third);
-    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ABORT] = 1;
-    want[DROP_MH_ABORT] = 1;
+    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ABORT] = 1;
+    want[DROP_KIND3_ABORT] = 1;
     end_case("flush of one cycle with both contexts open");
 
     begin_case();
@@ -592,8 +592,8 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(second);
     flush(3);
     send_words(first, 8, 9, MIDHAUL_KIND, 1'b0);
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_MH_ABORT] = 1;
-    want[DROP_MH_ORPHAN] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_KIND3_ABORT] = 1;
+    want[DROP_KIND3_ORPHAN] = 1;
     end_case("flush with a suspended midhaul frame");
   endtask
 
@@ -608,7 +608,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(first, 11, 30);
     send_frame(third);
     send_words(first, 31, words_of_frame(first) - 1);
-    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 3; want[RX_MH_FRAMES] = 1;
+    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 3; want[RX_KIND3_FRAMES] = 1;
     end_case("fronthaul frames to the port of a suspended midhaul frame");
 
     begin_case();
@@ -617,7 +617,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(first, 0, 0);
     send_frame(second);
     send_words(first, 1, words_of_frame(first) - 1);
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 2; want[RX_MH_FRAMES] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 2; want[RX_KIND3_FRAMES] = 1;
     end_case("kind 1 frame to the midhaul port of a suspended frame");
   endtask
 
@@ -631,7 +631,7 @@ module fap_trunk_rx_midhaul_tb;
       put(word);
       if (k == 5) send_frame(new_frame(5, 100));
     end
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_ERROR] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_ERROR] = 1;
     end_case("error bit on a midhaul frame's last word");
 
     // The FCS state of each context is its own: first bad byte in the midhaul frame fails only that frame.
@@ -646,7 +646,7 @@ module fap_trunk_rx_midhaul_tb;
       if (k == 7) word[100] = !word[100];
       put(word);
     end
-    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 1; want[DROP_FCS] = 1;
+    want[RX_FRAMES] = 2; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 1; want[DROP_FCS] = 1;
     end_case("bad FCS of a midhaul frame");
 
     begin_case();
@@ -657,7 +657,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(first, 4, words_of_frame(first) - 1, MIDHAUL_KIND, 1'b0);
     third = new_frame(2, 40);
     send_frame(third, MIDHAUL_KIND, 1'b0);
-    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 2; want[DROP_MISS] = 1;
+    want[RX_FRAMES] = 3; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 2; want[DROP_MISS] = 1;
     want[DROP_RUNT] = 1;
     end_case("midhaul frame with no table entry, and a runt");
   endtask
@@ -682,7 +682,7 @@ module fap_trunk_rx_midhaul_tb;
       end
       idle(300);
     end
-    want[RX_FRAMES] = 32; want[RX_FORWARDED] = 32; want[RX_MH_FRAMES] = 16;
+    want[RX_FRAMES] = 32; want[RX_FORWARDED] = 32; want[RX_KIND3_FRAMES] = 16;
     end_case("lookups of a midhaul start and a kind 1 start in adjacent cycles");
   endtask
 
@@ -698,7 +698,7 @@ module fap_trunk_rx_midhaul_tb;
     send_words(third, 0, words_of_frame(third) - 1, MIDHAUL_KIND, 1'b0);
     idle(40);
     send_frame(fourth, MIDHAUL_KIND);
-    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 4; want[DROP_MH_ABORT] = 2;
+    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 4; want[DROP_KIND3_ABORT] = 2;
     want_no_room[2] = 1;
     end_case("midhaul start refused while two drops return their pages");
   endtask
@@ -758,7 +758,7 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(new_frame(0, 500));
     send_words(third, 31, words_of_frame(third) - 1, MIDHAUL_KIND, 1'b0);
     send_frame(fourth, MIDHAUL_KIND);
-    want[RX_FRAMES] = 6; want[RX_FORWARDED] = 3; want[RX_MH_FRAMES] = 4; want[DROP_FCS] = 1;
+    want[RX_FRAMES] = 6; want[RX_FORWARDED] = 3; want[RX_KIND3_FRAMES] = 4; want[DROP_FCS] = 1;
     want[DROP_ERROR] = 1;
     want_no_room[2] = 1;
     check_busy_starts("FCS and error drops", starts, cycles);
@@ -781,7 +781,7 @@ module fap_trunk_rx_midhaul_tb;
     put(error_word(third, 1));
     idle(20);
     send_frame(fourth, MIDHAUL_KIND);
-    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 1; want[RX_MH_FRAMES] = 4; want[DROP_ERROR] = 2;
+    want[RX_FRAMES] = 4; want[RX_FORWARDED] = 1; want[RX_KIND3_FRAMES] = 4; want[DROP_ERROR] = 2;
     want_no_room[3] = 1;
     check_busy_starts("two stomps", starts, cycles);
     end_case("midhaul start refused after two stomps");
@@ -831,7 +831,7 @@ module fap_trunk_rx_midhaul_tb;
     send_frame(third, MIDHAUL_KIND, 1'b0);
     idle(4);
     tx_ready = '1;
-    want[RX_FRAMES] = 18; want[RX_FORWARDED] = 16; want[RX_MH_FRAMES] = 2;
+    want[RX_FRAMES] = 18; want[RX_FORWARDED] = 16; want[RX_KIND3_FRAMES] = 2;
     want_no_room[2] += 1;
     end_case("midhaul guard");
 
