@@ -805,10 +805,10 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Event
      - Outcome
    * - Kind 3 start word while a midhaul frame is open or suspended
-     - The open frame is dropped, its pages are returned and it counts in DROP_MH_ABORT. The new frame starts.
+     - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
      - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
-       DROP_MH_ORPHAN.
+       DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
    * - Kind 1 stomp, or a block that failed its check code (passed on as a kind 1 stomp), while no kind 1 frame is
@@ -817,13 +817,13 @@ and the order of drop reasons are those of the frame path in the trunk receive r
        word is ignored as before.
    * - Link loss (``rx_flush``)
      - Both contexts are dropped. The kind 1 frame counts in DROP_ABORT as before, the midhaul frame in
-       DROP_MH_ABORT.
+       DROP_KIND3_ABORT.
    * - Fronthaul frame to the port of a suspended midhaul frame
      - Both frames proceed. Each joins the port's queue at its own end word, so the fronthaul frame is sent first.
    * - Uncorrectable word of a midhaul frame in the sending board's queue manager
      - The frame leaves with err set on its last word and counts in DROP_ERROR.
 
-A midhaul frame counts in RX_FRAMES once, like any frame, and once in RX_MH_FRAMES.
+A midhaul frame counts in RX_FRAMES once, like any frame, and once in RX_KIND3_FRAMES.
 
 The receiver as built adds three rules to the table. A flush drops the midhaul frame one cycle after the
 kind 1 frame. The pages of a dropped midhaul frame return to the free list one per cycle, in cycles in
@@ -1102,8 +1102,30 @@ pool and cannot use the spare pages that the kind 1 context holds after a droppe
 word to a shared-class destination therefore counts those spare pages against the shared limit: the frame is
 admitted while the port's charge plus 6 pages is within its cap and the shared charge plus the spare pages held is at
 most the shared pool less 10 pages (less MIDHAUL_GUARD for a backhaul destination while a port is set to midhaul).
-The pages charged to every class, the held spares and the 4 pages that the read side's return delay takes then leave
-the 6 pages of the frame free in the pool.
+A kind 1 start word is admitted by the rule of Downlink, without the spares, because the kind 1 context reuses its
+spares before it takes a page from the pool. Both rules read the charges and the spare count of the cycle before the
+start word. A kind 1 start word can follow a kind 3 start word in the next cycle, when fronthaul cuts a kind 3 frame
+after its first word, and it is then checked as if the kind 3 frame's 6 pages were already charged.
+
+The pool then always holds the frame's pages. Let S be the shared charge, H the spare pages that no open frame has taken
+yet, F the fronthaul ports and R the reserve, and let U be the part of an open kind 1 frame's shared charge that it has not yet taken.
+Every page outside the free pool is charged, held as a spare, or in a return bank, where it stays charged until it
+reaches the free list. The pool has to serve every charged page not yet taken and each reserve up to R, so it never
+runs short while
+
+    S − U + max(U, H) ≤ 128 − 4 − F R.
+
+The maximum counts once the spares that the open kind 1 frame will take in place of pool pages. A kind 3 start word
+leaves the left side at most S + H + 6, and a kind 1 start word at most S + 6, since its 6 pages cover every spare.
+Both are within the limit by their rules. A page taken by either context, a frame end and a drop never raise the left
+side: a dropped kind 1 frame gives back 6 pages of charge and leaves at most 6 spares. A page that the read side
+returns leaves the charge at once and reaches the pool three cycles later. With the pool empty at most 2 such pages
+are on their way, so 2 pages of margin would do and the 4 pages leave 2 more. One of them covers a kind 3 start word
+that aborts the kind 3 frame admitted in the cycle before, because it is checked on the charge of the cycle before
+and the first frame's page waits in a return bank.
+
+The rule is conservative in one respect. The spare count keeps the spares that an open kind 1 frame has taken until
+that frame ends, so a kind 3 start word in that time can be refused with up to 6 pages to spare.
 
 Each busy backhaul destination holds up to 6 pages until its 1522-byte frame has left for its client, about 475
 cycles after the frame's end word, and a start word needs the shared charge to be at most the shared pool less 10

@@ -42,8 +42,8 @@ destination port, class and pages. A word updates only the context of its kind, 
 is suspended while kind 1 frames pass and resumes at its next kind 3 word. The lookup result, the
 FCS result and the checks travel with each word through the pipeline, so a midhaul start word and
 a kind 1 start word in the next cycle each get their own lookup. The checks and their order are
-those of the list above, per context. A midhaul frame is counted in ``RX_FRAMES`` and in
-``RX_MH_FRAMES`` at its start word.
+those of the list above, per context. A kind 3 frame, midhaul or split backhaul, is counted in
+``RX_FRAMES`` and in ``RX_KIND3_FRAMES`` at its start word.
 
 .. list-table:: Midhaul events at the receiver
    :header-rows: 1
@@ -52,11 +52,11 @@ those of the list above, per context. A midhaul frame is counted in ``RX_FRAMES`
    * - Event
      - Result
    * - Kind 3 start word while a midhaul frame is open or suspended
-     - The old frame is dropped and counted in ``DROP_MH_ABORT`` if it had been admitted. The new
+     - The old frame is dropped and counted in ``DROP_KIND3_ABORT`` if it had been admitted. The new
        frame starts in the same cycle.
    * - Kind 3 word other than a start with no midhaul frame open
      - Discarded. The first such word after reset or after a kind 3 start word counts once in
-       ``DROP_MH_ORPHAN``, so a run of them counts once even when kind 1 frames pass inside it.
+       ``DROP_KIND3_ORPHAN``, so a run of them counts once even when kind 1 frames pass inside it.
        A kind 3 stomp with no midhaul frame open is such a word.
    * - Kind 3 word with eof and err set (a stomp, or an uncorrectable word at the far queue manager)
      - Ends the midhaul frame, which is dropped and counted in ``DROP_ERROR``.
@@ -66,7 +66,7 @@ those of the list above, per context. A midhaul frame is counted in ``RX_FRAMES`
        in this form. With no midhaul frame open the word is ignored.
    * - ``rx_flush``
      - Both contexts are closed. The kind 1 frame is dropped in that cycle and counted in
-       ``DROP_ABORT``, the midhaul frame one cycle later and counted in ``DROP_MH_ABORT``, both only
+       ``DROP_ABORT``, the midhaul frame one cycle later and counted in ``DROP_KIND3_ABORT``, both only
        if admitted.
    * - Kind 1 frame to the port of a suspended midhaul frame
      - Both are written. Each joins the port's queue at its own end word.
@@ -218,10 +218,19 @@ and counted in ``DROP_NO_ROOM`` of its port. That takes a second midhaul drop wh
 the first are still in a bank, which a working link does not cause.
 
 The kind 1 context keeps the spare pages of a dropped frame as before, and the midhaul context
-cannot use them. With the shared charge at its limit and up to 6 spare pages held, a midhaul frame
-can run short of a page, and it is then cut and counted in ``DROP_NO_ROOM`` as a fronthaul frame
-beyond its reserve is. Kind 1 fronthaul frames take those spares first, so the reserves still
-decide for them.
+cannot use them. A kind 3 start word to a backhaul or midhaul port therefore counts the spare pages
+against the shared pool. It is admitted while the port's charge plus 6 pages is within the cap and
+the shared charge plus the spare pages is at most the shared pool size less 10 pages, less
+``MIDHAUL_GUARD`` as well for a backhaul port while a port is set to midhaul. A kind 1 start word
+is checked without the spares, because the kind 1 context reuses them before it takes a page from
+the pool. An admitted kind 3 frame then always finds a free page, so it is never cut for want of
+one. The spare count keeps the spares that an open kind 1 frame has reused until that frame ends,
+so a kind 3 start word can be refused meanwhile with up to 6 pages to spare.
+
+Fronthaul can cut a kind 3 frame right after its start word, so a kind 1 start word can arrive in
+the cycle after an admitted kind 3 start word, before the registered room has seen its charge. The
+room flags are kept ready for that cycle as well, with the kind 3 frame's 6 pages charged to the
+shared pool and to the cap of its port.
 
 The shared pool is 128 pages less ``FRONTHAUL_RESERVE`` for each fronthaul port. Backhaul stops 4
 pages short of it because a page freed by the read side reaches the free pool two cycles later, so
@@ -249,7 +258,8 @@ where F counts the fronthaul ports before the change. The client port folds this
 status and refuses the write otherwise. The reserve is kept for the new fronthaul port, and the 12
 pages are a margin for backhaul frames admitted under the old shared limit. The flag is computed in the cycle
 before the write is taken, and admission meets the new shared limit two cycles after it, so three
-cycles of admissions use the old limit. Admitted start words are at least two cycles apart, so at
+cycles of admissions use the old limit. Frames of either kind are at least two words long, and a
+start word inside an open frame of its own kind aborts that frame and returns its charge, so at
 most two frames (12 pages) slip in. A change to fronthaul therefore finds its reserve free at once.
 
 Every frame is charged under the class that its port had at the frame's start word, and it keeps
@@ -436,20 +446,20 @@ with an error.
      - 0
      - repairs of a failed lookup's slice words, both copies
    * - 0x130
-     - RX_MH_FRAMES
+     - RX_KIND3_FRAMES
      - RC
      - 0
-     - start words of midhaul (kind 3) frames, also counted in RX_FRAMES
+     - start words of kind 3 frames of any class, also counted in RX_FRAMES
    * - 0x134
-     - DROP_MH_ABORT
+     - DROP_KIND3_ABORT
      - RC
      - 0
-     - midhaul frames dropped open or suspended by a new midhaul start word or a flush
+     - kind 3 frames dropped open or suspended by a new kind 3 start word or a flush
    * - 0x138
-     - DROP_MH_ORPHAN
+     - DROP_KIND3_ORPHAN
      - RC
      - 0
-     - runs of kind 3 words with no midhaul frame open, counted at the first word of each run
+     - runs of kind 3 words with no kind 3 frame open, counted at the first word of each run
    * - 0x200 + 16p
      - TX_FRAMES[p]
      - RC
