@@ -1103,26 +1103,34 @@ word to a shared-class destination therefore counts those spare pages against th
 admitted while the port's charge plus 6 pages is within its cap and the shared charge plus the spare pages held is at
 most the shared pool less 10 pages (less MIDHAUL_GUARD for a backhaul destination while a port is set to midhaul).
 A kind 1 start word is admitted by the rule of Downlink, without the spares, because the kind 1 context reuses its
-spares before it takes a page from the pool. Both rules read the charges and the spare count of the cycle before the
-start word. A kind 1 start word can follow a kind 3 start word in the next cycle, when fronthaul cuts a kind 3 frame
-after its first word, and it is then checked as if the kind 3 frame's 6 pages were already charged.
+spares before it takes a page from the pool. A kind 3 start word to a fronthaul destination is admitted within the
+port's reserve as before, and also needs the shared charge plus the spare pages held to be at most the shared pool
+less 4 pages. Every rule reads the charges and the spare count of the cycle before the start word. A kind 1 start
+word can follow a kind 3 start word in the next cycle, when fronthaul cuts a kind 3 frame after its first word, and
+it is then checked as if the kind 3 frame's 6 pages were already charged.
 
-The pool then always holds the frame's pages. Let S be the shared charge, H the spare pages that no open frame has taken
-yet, F the fronthaul ports and R the reserve, and let U be the part of an open kind 1 frame's shared charge that it has not yet taken.
-Every page outside the free pool is charged, held as a spare, or in a return bank, where it stays charged until it
-reaches the free list. The pool has to serve every charged page not yet taken and each reserve up to R, so it never
-runs short while
+The pool then always holds the pages of an admitted kind 3 frame. Let S be the shared charge, H the spare pages that
+no open frame has taken yet, F the fronthaul ports and R the reserve. Let U be the part of an open kind 1 frame's
+shared charge that it has not taken yet, and G the pages left in the reserves, F R less the reserve charge. Every
+page outside the free pool is charged, held as a spare, or in a return bank, where it stays charged until it reaches
+the free list. Kind 1 frames take the spares before the pool, so while a kind 3 frame to a shared-class destination
+is open the pool serves its own untaken pages and at most U + G − H more. It never runs short while
 
-    S − U + max(U, H) ≤ 128 − 4 − F R.
+    S + max(0, H − U − G) ≤ 128 − 4 − F R.
 
-The maximum counts once the spares that the open kind 1 frame will take in place of pool pages. A kind 3 start word
-leaves the left side at most S + H + 6, and a kind 1 start word at most S + 6, since its 6 pages cover every spare.
-Both are within the limit by their rules. A page taken by either context, a frame end and a drop never raise the left
-side: a dropped kind 1 frame gives back 6 pages of charge and leaves at most 6 spares. A page that the read side
-returns leaves the charge at once and reaches the pool three cycles later. With the pool empty at most 2 such pages
-are on their way, so 2 pages of margin would do and the 4 pages leave 2 more. One of them covers a kind 3 start word
-that aborts the kind 3 frame admitted in the cycle before, because it is checked on the charge of the cycle before
-and the first frame's page waits in a return bank.
+A kind 3 start word leaves the left side at most S + H + 6, and a kind 1 start word at most S + 6, because its
+6 pages cover every spare. Both are within the limit by their rules. A page taken by either context, a frame end, a
+page returned and a drop never raise the left side. A dropped backhaul frame gives back its 6 pages of charge and
+leaves at most 6 spares, and a dropped fronthaul frame moves its pages from the reserve to the spares, which raises
+H and G alike. A kind 3 frame to a fronthaul destination takes at most G pages from the pool, and the same count gives
+S + max(0, H − U) ≤ 128 − 4 − F R at its start word, which its own rule meets. After that, a kind 1 start word leaves
+at most S + 6, and a dropped fronthaul frame changes neither the free pages nor the pages that the pool still has
+to serve.
+
+A page that the read side returns leaves the charge at once and reaches the pool three cycles later. With the pool
+empty at most 2 such pages are on their way, so 2 pages of margin would do and the 4 pages leave 2 more. One of them
+covers a kind 3 start word that aborts the kind 3 frame admitted in the cycle before, because it is checked on the
+charge of the cycle before and the first frame's page waits in a return bank.
 
 The rule is conservative in one respect. The spare count keeps the spares that an open kind 1 frame has taken until
 that frame ends, so a kind 3 start word in that time can be refused with up to 6 pages to spare.

@@ -223,7 +223,10 @@ against the shared pool. It is admitted while the port's charge plus 6 pages is 
 the shared charge plus the spare pages is at most the shared pool size less 10 pages, less
 ``MIDHAUL_GUARD`` as well for a backhaul port while a port is set to midhaul. A kind 1 start word
 is checked without the spares, because the kind 1 context reuses them before it takes a page from
-the pool. An admitted kind 3 frame then always finds a free page, so it is never cut for want of
+the pool. A kind 3 start word to a fronthaul port is admitted within its reserve as before, and
+also needs the shared charge plus the spare pages to be at most the shared pool size less 4
+pages, because the pages that a dropped fronthaul frame leaves as spares are no longer charged to
+its reserve. An admitted kind 3 frame then always finds a free page, so it is never cut for want of
 one. The spare count keeps the spares that an open kind 1 frame has reused until that frame ends,
 so a kind 3 start word can be refused meanwhile with up to 6 pages to spare.
 

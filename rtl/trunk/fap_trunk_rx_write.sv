@@ -124,6 +124,7 @@ module fap_trunk_rx_write (
   logic [7:0] room_after_same;   // the same with a kind 3 frame to the port admitted in the cycle before
   logic [7:0] room_after_other;  // the same with a kind 3 frame to another port admitted in the cycle before
   logic [7:0] kind3_room;        // backhaul: cap and shared pool less the spare pages
+  logic       kind3_reserve_fits; // fronthaul: the spare pages fit beside the shared charge
   logic       kind3_added;       // a kind 3 frame was charged to the shared pool in the previous cycle
   logic [2:0] kind3_added_port;
   logic [7:0] data_room;
@@ -150,7 +151,7 @@ module fap_trunk_rx_write (
                    : kind3_added_port == 3'(p) ? room_after_same[p] : room_after_other[p];
     new_fronthaul = port_is_fronthaul[word_port];
     room          = new_fronthaul ? reserve_room[word_port] : data_room[word_port];
-    midhaul_room  = new_fronthaul ? reserve_room[word_port] : kind3_room[word_port];
+    midhaul_room  = new_fronthaul ? reserve_room[word_port] && kind3_reserve_fits : kind3_room[word_port];
     abort_now     = word_abort && active;
     spare_now     = (abort_now && active_pages > spare) ? active_pages : spare;
     start         = data_valid && word_sof;
@@ -496,11 +497,13 @@ module fap_trunk_rx_write (
   // The kind 3 context draws every page from the pool, so its limits also leave room for the spare
   // pages that the kind 1 context holds. A kind 1 start word can follow a kind 3 start word in the
   // next cycle, before the registered room has seen that charge, so the limits one frame lower are
-  // kept ready for it.
+  // kept ready for it. A kind 3 frame for a fronthaul port also needs the spares to fit beside the
+  // shared charge, because the pages that a dropped fronthaul frame leaves as spares are no longer
+  // charged to its reserve.
   logic signed [11:0] shared_limit, shared_limit_kind3;
   logic signed [12:0] guard_limit, guard_limit_kind3;
   logic               shared_fits, guard_fits, shared_fits_after, guard_fits_after;
-  logic               shared_fits_kind3, guard_fits_kind3;
+  logic               shared_fits_kind3, guard_fits_kind3, reserve_fits_kind3;
   logic [7:0]         guarded;          // a backhaul port while some port is midhaul
 
   always_comb begin
@@ -514,6 +517,7 @@ module fap_trunk_rx_write (
     guard_fits_after   = $signed({5'd0, shared_sum}) + 13'sd6 <= guard_limit;
     shared_fits_kind3  = $signed({4'd0, shared_sum}) <= shared_limit_kind3;
     guard_fits_kind3   = $signed({5'd0, shared_sum}) <= guard_limit_kind3;
+    reserve_fits_kind3 = $signed({4'd0, shared_sum}) <= shared_limit_kind3 + 12'sd6;
     for (int p = 0; p < 8; p++) guarded[p] = port_is_midhaul != '0 && !port_is_midhaul[p];
   end
 
@@ -524,6 +528,7 @@ module fap_trunk_rx_write (
       room_after_other <= '0;
       kind3_room   <= '0;
       kind3_added  <= 1'b0;
+      kind3_reserve_fits <= 1'b0;
       kind3_added_port <= '0;
       reserve_one  <= '0;
       reserve_two  <= '0;
@@ -546,6 +551,7 @@ module fap_trunk_rx_write (
         kind3_room[p]  <= 9'(used[p]) + 9'(FRAME_PAGES) <= 9'(cap_pages[p])
                        && (guarded[p] ? guard_fits_kind3 : shared_fits_kind3);
       end
+      kind3_reserve_fits <= reserve_fits_kind3;
       kind3_added      <= midhaul_admit && !new_fronthaul;
       kind3_added_port <= word_port;
 
