@@ -28,7 +28,8 @@ unit-scheduler:
 	  tail -5 $(BUILD)/unit/scheduler_no_split.log
 	grep -qx PASS $(BUILD)/unit/scheduler_no_split.log
 
-# Copies of the scheduler with a fault that no assertion of the scheduler sees, and on each the bench must fail:
+# Copies of the scheduler with a fault, and on each the bench must fail. They are built without the scheduler's
+# assertions, because the split assertions stop the inverted yield before the bench can report it:
 # the yield inverted, backhaul no longer held back by qh_held, a young midhaul head committed while the gap is
 # zero, and qh_due tied low inside the scheduler, so that no head is ever due and nothing is split.
 SCHEDULER_PLANTED     := yield hold defer split
@@ -45,7 +46,7 @@ $(addprefix unit-scheduler-planted-,$(SCHEDULER_PLANTED)): unit-scheduler-plante
 	mkdir -p $(BUILD)/unit/scheduler_planted_$*
 	sed "$(SCHEDULER_PLANT_$*)" rtl/uplink/fap_uplink_scheduler.sv > $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv
 	! cmp -s rtl/uplink/fap_uplink_scheduler.sv $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	verilator --binary --timing --timescale 1ns/1ps --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
 	  --Mdir $(BUILD)/unit/scheduler_planted_$*/obj -o fap_uplink_scheduler_tb --top-module fap_uplink_scheduler_tb \
 	  rtl/pkg/fap_pkg.sv $(BUILD)/unit/scheduler_planted_$*/fap_uplink_scheduler.sv tests/unit/fap_uplink_scheduler_tb.sv \
 	  > $(BUILD)/unit/scheduler_planted_$*/build.log 2>&1 || { tail -20 $(BUILD)/unit/scheduler_planted_$*/build.log; exit 1; }
