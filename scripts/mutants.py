@@ -34,6 +34,7 @@ CHECKS = {
     "constraints": "pins-check",
     "queue": "unit-qm",
     "scheduler": "unit-scheduler",
+    "queue-split": "unit-qm-split",
     "trunk-midhaul": "unit-trunk-mh",
     "lvds": "unit-lvds-good",
 }
@@ -43,6 +44,7 @@ CHECKS = {
 UNIT_FILES = {
     "queue": ["rtl/uplink/fap_queue_manager.sv"],
     "scheduler": ["rtl/uplink/fap_uplink_scheduler.sv"],
+    "queue-split": ["rtl/uplink/fap_queue_manager.sv"],
     "trunk-midhaul": ["rtl/trunk/fap_trunk_rx.sv", "rtl/trunk/fap_trunk_rx_fcs.sv", "rtl/trunk/fap_trunk_rx_lookup.sv",
                       "rtl/trunk/fap_trunk_rx_midhaul.sv", "rtl/trunk/fap_trunk_rx_read.sv",
                       "rtl/trunk/fap_trunk_rx_write.sv"],
