@@ -60,6 +60,11 @@ def core_has_midhaul():
         return "qm_mh_slot" in handle.read()
 
 
+def core_has_split():
+    with open(os.path.join(ROOT, "rtl", "top", "fap_core.sv")) as handle:
+        return "qm_commit_split" in handle.read()
+
+
 def build_name(stand_in, ring_log2=None):
     # A case that asks for a trace ring of its own size gets a build folder of its own.
     if stand_in:
@@ -86,6 +91,8 @@ def build_top(stand_in, jobs, ring_log2=None):
     command = VERILATOR + ["-j", str(jobs), "--Mdir", target, "-o", "fap_tb", "--top-module", "fap_tb_top"]
     if not stand_in and core_has_midhaul():
         command.append("+define+FAP_TB_MIDHAUL")
+    if not stand_in and core_has_split():
+        command.append("+define+FAP_TB_SPLIT")
     if ring_log2 is not None:
         command.append(f"-GTRACE_RING_LOG2={int(ring_log2)}")
     command += packages() + [os.path.join(ROOT, "tb", "fap_tb_pkg.sv")]

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 // Observer of the core boundary and the queue heads, written to the event log as frames and decisions.
 module fap_tb_core_probe #(
-  parameter int BOARD = 0
+  parameter int BOARD = 0,
+  parameter int SPLIT_WAIT_RESET = 128     // 0 for a core without split backhaul
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -17,9 +18,16 @@ module fap_tb_core_probe #(
   input logic [7:0]   qh_midhaul,
   input logic [7:0]   qh_young,
   input logic [7:0]   qh_held,
+  input logic [7:0]   qh_due,
   input logic         qm_commit,
   input logic [2:0]   qm_commit_port,
-  input logic [2:0]   qm_mh_slot
+  input logic         qm_commit_split,
+  input logic [2:0]   qm_mh_slot,
+  input logic         enqueue_valid,      // last word of a good frame written, its order number taken
+  input logic [2:0]   enqueue_queue,
+  input logic [10:0]  enqueue_order,
+  input logic         split_wait_write,   // BACKHAUL_SPLIT_WAIT written at the queue manager's register port
+  input logic [11:0]  split_wait_data
 );
   import fap_tb_pkg::*;
 
@@ -266,8 +274,8 @@ module fap_tb_core_probe #(
 
   // QUEUE HEADS AND COMMITS
   // Heads are logged when they change, with the words and order of an invalid head shown as zero. A held head
-  // is never valid, so qh_held is logged unmasked.
-  logic [7:0]  qh_last_valid, qh_last_midhaul, qh_last_young, qh_last_held;
+  // is never valid, so qh_held is logged unmasked, and so is qh_due, which the model only compares.
+  logic [7:0]  qh_last_valid, qh_last_midhaul, qh_last_young, qh_last_held, qh_last_due;
   logic [16:0] qh_last_head [8];
   bit          qh_logged = 1'b0;
 
@@ -275,7 +283,7 @@ module fap_tb_core_probe #(
     logic [16:0] head [8];
     bit changed;
     changed = !qh_logged || qh_valid !== qh_last_valid || (qh_midhaul & qh_valid) !== qh_last_midhaul ||
-              (qh_young & qh_valid) !== qh_last_young || qh_held !== qh_last_held;
+              (qh_young & qh_valid) !== qh_last_young || qh_held !== qh_last_held || qh_due !== qh_last_due;
     for (int q = 0; q < 8; q++) begin
       head[q] = qh_valid[q] === 1'b1 ? {qh_words[q], qh_order[q]} : 17'd0;
       if (head[q] !== qh_last_head[q]) changed = 1'b1;
@@ -285,14 +293,22 @@ module fap_tb_core_probe #(
       qh_last_midhaul = qh_midhaul & qh_valid;
       qh_last_young = qh_young & qh_valid;
       qh_last_held = qh_held;
+      qh_last_due = qh_due;
       qh_last_head = head;
       qh_logged = 1'b1;
-      log_line($sformatf("QH %s %0d %02h %02h %02h %02h %h %h %h %h %h %h %h %h", board(), cycle, qh_last_valid,
-                         qh_last_midhaul, qh_last_young, qh_last_held, head[0], head[1], head[2], head[3], head[4],
-                         head[5], head[6], head[7]));
+      log_line($sformatf("QH %s %0d %02h %02h %02h %02h %02h %h %h %h %h %h %h %h %h", board(), cycle, qh_last_valid,
+                         qh_last_midhaul, qh_last_young, qh_last_held, qh_last_due, head[0], head[1], head[2],
+                         head[3], head[4], head[5], head[6], head[7]));
     end
-    if (qm_commit !== 1'b0) log_line($sformatf("QC %s %0d %h", board(), cycle, qm_commit_port));
+    if (qm_commit !== 1'b0)
+      log_line($sformatf("QC %s %0d %h %0d", board(), cycle, qm_commit_port, qm_commit_split === 1'b1));
     if (qm_mh_slot !== 3'b000) log_line($sformatf("QMS %s %0d %h", board(), cycle, qm_mh_slot));
+
+    // The enqueue cycle is the cycle of the frame's last write. A wait written now is held from the next cycle,
+    // which is the cycle the line names.
+    if (enqueue_valid === 1'b1)
+      log_line($sformatf("QE %s %0d %0d %0d", board(), cycle, enqueue_queue, enqueue_order));
+    if (split_wait_write === 1'b1) log_line($sformatf("QW %s %0d %0d", board(), cycle + 1, split_wait_data));
   endtask
 
   // SAMPLING
@@ -316,6 +332,8 @@ module fap_tb_core_probe #(
       mh_open = 1'b0;
       qh_logged = 1'b0;
       reset_age = 0;
+      // the queue manager leaves reset with the wait at its reset value
+      if (out_of_reset) log_line($sformatf("QW %s %0d %0d", board(), cycle, SPLIT_WAIT_RESET));
       if (dump_fd != 0) $fdisplay(dump_fd, "RESET %0d %0d", cycle, out_of_reset);
       dump_last = 'x;
     end

@@ -160,8 +160,9 @@ module fap_tb_top #(
 
 `ifndef FAP_TB_PINS
     // The probe sees the core's boundary ports and the scheduler's side of the queue manager.
-    logic [7:0] probe_qh_midhaul, probe_qh_young, probe_qh_held;
+    logic [7:0] probe_qh_midhaul, probe_qh_young, probe_qh_held, probe_qh_due;
     logic [2:0] probe_mh_slot;
+    logic       probe_commit_split;
 
     // FAP_TB_MIDHAUL is set by the build when the core has the midhaul signals. Without them the queue manager
     // has no midhaul heads, so the probe sees zeros.
@@ -177,14 +178,32 @@ module fap_tb_top #(
     assign probe_mh_slot = '0;
 `endif
 
-    fap_tb_core_probe #(.BOARD(b)) u_probe (
+    // FAP_TB_SPLIT likewise for split backhaul. Without it no head is ever due, which the probe tells the model
+    // with a wait of 0.
+`ifdef FAP_TB_SPLIT
+    localparam int PROBE_SPLIT_WAIT = 128;
+    assign probe_qh_due = u_top.u_core.qh_due;
+    assign probe_commit_split = u_top.u_core.qm_commit_split;
+`else
+    localparam int PROBE_SPLIT_WAIT = 0;
+    assign probe_qh_due = '0;
+    assign probe_commit_split = 1'b0;
+`endif
+
+    fap_tb_core_probe #(.BOARD(b), .SPLIT_WAIT_RESET(PROBE_SPLIT_WAIT)) u_probe (
       .clk(u_top.u_core.clk), .rst_n(u_top.u_core.rst_n),
       .rx_valid(u_top.u_core.client_rx_valid), .rx_data(u_top.u_core.client_rx_data),
       .rx_ctrl(u_top.u_core.client_rx_ctrl), .rx_flush(u_top.u_core.client_rx_flush),
       .tx_valid(u_top.u_core.trunk_tx_valid), .tx_word(u_top.u_core.trunk_tx_word),
       .qh_valid(u_top.u_core.qh_valid), .qh_words(u_top.u_core.qh_words), .qh_order(u_top.u_core.qh_order),
-      .qh_midhaul(probe_qh_midhaul), .qh_young(probe_qh_young), .qh_held(probe_qh_held),
-      .qm_commit(u_top.u_core.qm_commit), .qm_commit_port(u_top.u_core.qm_commit_port), .qm_mh_slot(probe_mh_slot)
+      .qh_midhaul(probe_qh_midhaul), .qh_young(probe_qh_young), .qh_held(probe_qh_held), .qh_due(probe_qh_due),
+      .qm_commit(u_top.u_core.qm_commit), .qm_commit_port(u_top.u_core.qm_commit_port),
+      .qm_commit_split(probe_commit_split), .qm_mh_slot(probe_mh_slot),
+      .enqueue_valid(u_top.u_core.u_queue_manager.good_eof), .enqueue_queue(u_top.u_core.u_queue_manager.in_queue),
+      .enqueue_order(u_top.u_core.u_queue_manager.order_next),
+      .split_wait_write(u_top.u_core.u_queue_manager.reg_req && u_top.u_core.u_queue_manager.reg_phase &&
+                        u_top.u_core.u_queue_manager.reg_write && u_top.u_core.u_queue_manager.reg_addr == 12'h088),
+      .split_wait_data(u_top.u_core.u_queue_manager.reg_wdata[11:0])
     );
 
     // Domain resets are only watched, in SOFT_RESET bit order, so the sequencer can act at the pins when one

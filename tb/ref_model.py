@@ -20,6 +20,8 @@ KIND_DATA, KIND_MIDHAUL = 1, 3
 IDLE_SPACING = 1024  # the forced idle word leaves at least this many cycles after the idle word before it
 MIDHAUL_BOUND = 1890  # reset value of MIDHAUL_BOUND
 MIDHAUL_YIELD = 128   # reset value of MIDHAUL_YIELD
+SPLIT_WAIT = 128      # reset value of BACKHAUL_SPLIT_WAIT
+DUE_MODULO = 1 << 20  # the queue manager keeps bits 19:0 of the enqueue cycle
 # qh_young is registered in the queue manager and again in the scheduler, so its edge may sit a cycle or two
 # from the stamp plus Y as the probe counts it.
 YOUNG_TOLERANCE = 2
@@ -88,8 +90,9 @@ class TrunkFrame:
     first_time: float
     client: ClientFrame = None
     kind: int = KIND_DATA
-    slots: tuple = ()            # cycles of a midhaul frame's words
+    slots: tuple = ()            # cycles of a kind 3 frame's words
     commit: int = None
+    split: bool = False          # a backhaul frame committed split
 
     @property
     def cycles(self):
@@ -102,7 +105,7 @@ class Result:
     stats: dict = field(default_factory=dict)
     egress: dict = field(default_factory=dict)     # hash -> (stamp, arrival, first, last) of fronthaul frames
     gaps: dict = field(default_factory=dict)       # hash -> gap at commit of backhaul frames
-    cuts: dict = field(default_factory=dict)       # hash -> fronthaul frames started inside a midhaul frame
+    cuts: dict = field(default_factory=dict)       # hash -> fronthaul frames started inside a kind 3 frame
     trunk: list = field(default_factory=list)      # trunk frames matched to client frames
     counts: dict = field(default_factory=dict)     # counter values of the last epoch
     reported: dict = field(default_factory=dict)
@@ -131,9 +134,13 @@ def midhaul_slots(runs):
     return tuple(slots)
 
 
+def empty_log():
+    return {"CIN": [], "TRK": [], "TMHCUT": [], "CRST": [], "CLK": [], "CFLUSH": [], "QH": [], "QC": [], "QMS": [],
+            "QE": [], "QW": [], "bad": [], "other": []}
+
+
 def parse_log(path):
-    log = {"CIN": [], "TRK": [], "TMHCUT": [], "CRST": [], "CLK": [], "CFLUSH": [], "QH": [], "QC": [], "QMS": [],
-           "bad": [], "other": []}
+    log = empty_log()
     with open(path) as handle:
         for line in handle:
             # A line without its newline is the cut end of a simulation that was stopped; the run's own checks
@@ -170,13 +177,26 @@ def parse_line(log, kind, fields):
     elif kind == "TMHCUT":
         log["TMHCUT"].append((fields[1], int(fields[2]), midhaul_slots(fields[4])))
     elif kind == "QH":
-        if len(fields) != 15:
+        # board, cycle, then valid, midhaul, young, held and due as hex masks, then the eight heads
+        if len(fields) != 16:
             raise ValueError(kind)
-        heads = tuple((int(value, 16) >> 11, int(value, 16) & 0x7FF) for value in fields[7:15])
+        heads = tuple((int(value, 16) >> 11, int(value, 16) & 0x7FF) for value in fields[8:16])
         log["QH"].append((fields[1], int(fields[2]), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16),
-                          heads, int(fields[6], 16)))
-    elif kind in ("QC", "QMS"):
+                          heads, int(fields[6], 16), int(fields[7], 16)))
+    elif kind == "QC":
+        if len(fields) != 5 or fields[4] not in ("0", "1"):
+            raise ValueError(kind)
+        log["QC"].append((fields[1], int(fields[2]), int(fields[3], 16), fields[4] == "1"))
+    elif kind == "QMS":
         log[kind].append((fields[1], int(fields[2]), int(fields[3], 16)))
+    elif kind == "QE":
+        if len(fields) != 5:
+            raise ValueError(kind)
+        log["QE"].append((fields[1], int(fields[2]), int(fields[3]), int(fields[4])))
+    elif kind == "QW":
+        if len(fields) != 4:
+            raise ValueError(kind)
+        log["QW"].append((fields[1], int(fields[2]), int(fields[3])))
     elif kind in ("CRST", "CLK", "CFLUSH"):
         log[kind].append(fields[1:])
     else:
@@ -296,7 +316,8 @@ def check_board(log, board, settings, options=None):
     midhaul_limit = options.get("midhaul_bound", MIDHAUL_BOUND)
     stats = {"fronthaul": 0, "backhaul": 0, "bad": 0, "max_delay": 0, "bound": round(limit, 2),
              "fronthaul_ports": fronthaul_ports, "contended": 0, "same_arrival": 0, "adjacent_arrival": 0,
-             "commits": 0, "multi_fit_commits": 0, "idle_checked": 0, "pick_checked": 0, "deferrals": 0, "holds": 0}
+             "commits": 0, "multi_fit_commits": 0, "idle_checked": 0, "pick_checked": 0, "deferrals": 0, "holds": 0,
+             "split": 0, "due_whole": 0, "due_waits": 0, "split_passed": 0, "due_checked": 0}
     if midhaul_ports:
         stats.update({"midhaul": 0, "midhaul_ports": midhaul_ports, "mh_max_delay": 0,
                       "mh_target": round(midhaul_target(fronthaul_ever, midhaul_ports, yield_cycles), 1),
@@ -338,9 +359,11 @@ def check_board(log, board, settings, options=None):
                              f"trunk against {client.length} bytes")
             if frame.error:
                 result.error(f"{board}: frame {frame.hash} left with its err bit set")
-            if not client.optional and (frame.kind == KIND_MIDHAUL) != client.midhaul:
+            # A backhaul frame may leave with kind 3 only when it was committed split, which the replay decides.
+            if not client.optional and (client.midhaul or client.fronthaul) and \
+                    (frame.kind == KIND_MIDHAUL) != client.midhaul:
                 result.error(f"{board}: frame of port {client.port} left in cycle {frame.first} with kind "
-                             f"{frame.kind}, its port is {'midhaul' if client.midhaul else 'not midhaul'}")
+                             f"{frame.kind}, its port is {'midhaul' if client.midhaul else 'fronthaul'}")
 
         # fronthaul calendar; frames near a configuration change count only if they left
         fronthaul = [frame for frame in clients if frame.fronthaul and frame.eligible and
@@ -394,17 +417,28 @@ def check_board(log, board, settings, options=None):
                 result.error(f"{board}: backhaul frame of {frame.words} words committed into a gap of {gap}")
         stats["bad"] += sum(1 for frame in clients if not frame.eligible)
 
-        # midhaul placement and the decisions, replayed from the queue heads where the probe logged them
-        midhaul_trunk = sorted((frame for frame in trunk if frame.kind == KIND_MIDHAUL), key=lambda item: item.first)
+        # kind 3 placement and the decisions, replayed from the queue heads where the probe logged them
+        kind3_trunk = sorted((frame for frame in trunk if frame.kind == KIND_MIDHAUL), key=lambda item: item.first)
+        midhaul_trunk = [frame for frame in kind3_trunk if frame.client is None or frame.client.midhaul]
         heads = [item for item in log["QH"] if item[0] == board and start <= item[1] < end]
         commits = [item for item in log["QC"] if item[0] == board and start <= item[1] < end]
-        counts = {"mh_frames": 0, "mh_cuts": 0, "forced_idle": 0, "yields": 0, "mh_late": [0] * 8}
+        counts = {"mh_frames": 0, "mh_cuts": 0, "forced_idle": 0, "yields": 0, "mh_late": [0] * 8,
+                  "splits": [0] * 8, "bh_frames": len(backhaul_trunk)}
         if heads:
-            replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, result, stats, counts)
+            due = DueFlags(board, log, start, end, result)
+            replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, due, result, stats, counts)
         else:
             replay_backhaul(board, clients, backhaul_trunk, calendar, trunk, slack, options, result, stats)
+        for frame in kind3_trunk:
+            client = frame.client
+            if client is None or client.midhaul or client.fronthaul or client.optional or frame.split:
+                continue
+            result.error(f"{board}: backhaul frame of port {client.port} left with kind 3 in cycle {frame.first} "
+                         f"{'without a split commit' if heads else 'and the log has no queue heads to replay'}",
+                         "kind 3 backhaul")
+        if kind3_trunk or midhaul_ports:
+            check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, result, stats, counts)
         if midhaul_trunk or midhaul_ports:
-            check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, result, stats, counts)
             check_midhaul_delay(board, midhaul_trunk, midhaul_limit, fronthaul_ever, midhaul_ports, yield_cycles,
                                 options, result, stats, counts)
         if last_epoch:
@@ -415,14 +449,87 @@ def check_board(log, board, settings, options=None):
     return result
 
 
-def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, result, stats, counts):
+# SPLIT WAIT
+class DueFlags:
+    """qh_due as the queue manager must drive it, from each frame's enqueue cycle e and BACKHAUL_SPLIT_WAIT.
+
+    A backhaul head is due in cycle c once (c - 1 - e) mod 2^20 >= W, with W as held in cycle c - 1. The flag stays
+    up until the head leaves and every flag drops while W is 0. The scheduler sees the flag of the cycle before.
+    """
+
+    def __init__(self, board, log, start, end, result):
+        self.board = board
+        self.result = result
+        self.enqueues = {}
+        for item_board, cycle, port, order in log["QE"]:
+            if item_board == board and start <= cycle < end:
+                self.enqueues.setdefault((port, order), []).append(cycle)
+        for cycles in self.enqueues.values():
+            cycles.sort()
+        # A wait logged in the release cycle is the reset value and holds from the start.
+        waits = sorted((start - 1 if cycle == start else cycle, value) for item_board, cycle, value in log["QW"]
+                       if item_board == board and start <= cycle < end)
+        self.wait_cycles = [cycle for cycle, _ in waits]
+        self.wait_values = [value for _, value in waits]
+        self.flags = [None] * 8       # (order, due) of the head last seen valid
+        self.reported = set()
+
+    def wait(self, cycle):
+        index = bisect.bisect_right(self.wait_cycles, cycle) - 1
+        return self.wait_values[index] if index >= 0 else None
+
+    def enqueue(self, port, order, cycle):
+        cycles = self.enqueues.get((port, order), [])
+        index = bisect.bisect_right(cycles, cycle) - 1
+        return cycles[index] if index >= 0 else None
+
+    def step(self, cycle, state):
+        """Due mask of cycle `cycle` for the heads of that cycle. Called for every cycle in order."""
+        wait = self.wait(cycle - 1)
+        if wait is None:
+            if "wait" not in self.reported:
+                self.reported.add("wait")
+                self.result.error(f"{self.board}: no BACKHAUL_SPLIT_WAIT logged before cycle {cycle}")
+            wait = 0
+        if state is None:
+            return 0
+        valid, midhaul, heads = state[2], state[3], state[5]
+        if wait == 0:
+            self.flags = [None] * 8
+            return 0
+        mask = 0
+        for port in range(8):
+            if not valid >> port & 1:
+                continue
+            if midhaul >> port & 1:
+                self.flags[port] = None
+                continue
+            order = heads[port][1]
+            flag = self.flags[port]
+            if flag is not None and flag[0] == order and flag[1]:
+                mask |= 1 << port
+                continue
+            enqueued = self.enqueue(port, order, cycle)
+            if enqueued is None:
+                if (port, order) not in self.reported:
+                    self.reported.add((port, order))
+                    self.result.error(f"{self.board}: head of port {port} with order {order} in cycle {cycle} has "
+                                      f"no enqueue logged", "no enqueue")
+                due = False
+            else:
+                age = cycle - 1 - enqueued
+                due = age >= 0 and age % DUE_MODULO >= wait
+            self.flags[port] = (order, due)
+            mask |= due << port
+        return mask
+
+
+def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, due_flags, result, stats, counts):
     """Every allowed cycle's decision against the queue heads that the scheduler registered the cycle before.
 
-    A commit in cycle t sees qh_valid, qh_words, qh_order, qh_midhaul, qh_young and qh_held of t - 1. It is allowed
-    while no backhaul word or its idle word and no midhaul word waits for a slot at t + 2 or later. The oldest valid
-    midhaul head goes first, unless it is young and a backhaul head fits the gap, when the oldest fitting backhaul
-    head goes and counts as a yield. While it is young and the gap is zero nothing goes. With no midhaul head the
-    oldest fitting backhaul head goes. No backhaul head goes while a bit of qh_held was set.
+    A commit in cycle t sees qh_valid, qh_words, qh_order, qh_midhaul, qh_young, qh_held and qh_due of t - 1. It is
+    allowed while no backhaul word or its idle word and no kind 3 word waits for a slot at t + 2 or later. The pick
+    is that of pick(), with qh_due computed here and the logged one only compared.
     """
     frames = {}
     for frame in sorted(trunk, key=lambda item: item.first):
@@ -430,10 +537,10 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
             frames.setdefault(frame.client.port, []).append(frame)
     taken = {port: 0 for port in range(8)}
     by_cycle = {}
-    for _, cycle, port in commits:
+    for _, cycle, port, split in commits:
         if cycle in by_cycle:
             result.error(f"{board}: two commits logged in cycle {cycle}")
-        by_cycle[cycle] = port
+        by_cycle[cycle] = (port, split)
     last_word = max([frame.last for frame in trunk] + [heads[0][1]])
 
     state = None
@@ -443,7 +550,16 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
         while index < len(heads) and heads[index][1] <= cycle - 1:
             state = heads[index]
             index += 1
-        port = by_cycle.get(cycle)
+        due = due_flags.step(cycle - 1, state)
+        if state is not None:
+            backhaul = state[2] & ~state[3] & 0xFF
+            if backhaul:
+                stats["due_checked"] += 1
+            if (state[7] ^ due) & backhaul or state[7] & state[2] & state[3] & 0xFF or \
+                    (state[7] and due_flags.wait(cycle - 2) == 0):
+                result.error(f"{board}: qh_due {state[7]:02x} in cycle {cycle - 1}, the enqueue cycles and the "
+                             f"wait give {due:02x} for the valid backhaul heads {backhaul:02x}", "due")
+        port, logged_split = by_cycle.get(cycle, (None, False))
         frame = None
         if port is not None:
             queue = frames.get(port, [])
@@ -458,26 +574,34 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
                              f"{busy_until}", "commit not allowed")
             continue
 
-        expected, rule, candidates = pick(state, calendar.gap(cycle), yield_cycles)
+        expected, rule, candidates, split = pick(state, calendar.gap(cycle), yield_cycles, due)
         stats["pick_checked"] += 1
         if rule == "defer":
             stats["deferrals"] += 1
         elif rule == "hold":
             stats["holds"] += 1
-        if expected != port:
+        elif rule == "due wait":
+            stats["due_waits"] += 1
+        if expected != port or (port is not None and split != logged_split):
             valid, held = (0, 0) if state is None else (state[2], state[6])
-            result.error(f"{board}: cycle {cycle}: commit of {'no port' if port is None else f'port {port}'}, the "
-                         f"heads of cycle {cycle - 1} (valid {valid:02x}, held {held:02x}, gap {calendar.gap(cycle)}) "
-                         f"give {'none' if expected is None else f'port {expected}'}"
+            found = "no port" if port is None else f"port {port}{' split' if logged_split else ''}"
+            wanted = "none" if expected is None else f"port {expected}{' split' if split else ''}"
+            result.error(f"{board}: cycle {cycle}: commit of {found}, the heads of cycle {cycle - 1} (valid "
+                         f"{valid:02x}, held {held:02x}, due {due:02x}, gap {calendar.gap(cycle)}) give {wanted}"
                          f"{f' by the {rule} rule' if rule else ''}", "decision")
         if port is None:
             continue
         stats["commits"] += 1
         if candidates >= 2:
             stats["multi_fit_commits"] += 1
-        if rule == "yield" and expected == port:
-            counts["yields"] += 1
-            stats["yields"] = stats.get("yields", 0) + 1
+        if expected == port and split == logged_split:
+            if rule == "yield":
+                counts["yields"] += 1
+                stats["yields"] = stats.get("yields", 0) + 1
+            elif rule == "due":
+                stats["due_whole"] += 1
+            elif rule == "split passed":
+                stats["split_passed"] += 1
         if frame is None:
             continue
         frame.commit = cycle
@@ -485,14 +609,20 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
         if valid >> port & 1 and words != frame.words:
             result.error(f"{board}: commit of port {port} in cycle {cycle} saw a head of {words} words and sent "
                          f"{frame.words}", "head words")
-        if valid >> port & 1 and bool(midhaul >> port & 1) != (frame.kind == KIND_MIDHAUL):
-            result.error(f"{board}: commit of port {port} in cycle {cycle}: qh_midhaul and the frame's kind differ",
+        if valid >> port & 1 and bool(midhaul >> port & 1) != frame.client.midhaul:
+            result.error(f"{board}: commit of port {port} in cycle {cycle}: qh_midhaul and the frame's class differ",
                          "head class")
+        if frame.kind == KIND_MIDHAUL and not frame.client.midhaul:
+            frame.split = logged_split
+        if logged_split and frame.kind != KIND_MIDHAUL:
+            result.error(f"{board}: split commit of port {port} in cycle {cycle} left whole in cycle {frame.first}",
+                         "split sent whole")
         if frame.kind == KIND_MIDHAUL:
-            age = cycle - 1 - frame.client.stamp
-            if bool(young >> port & 1) != (age < yield_cycles) and abs(age - yield_cycles) > YOUNG_TOLERANCE:
-                result.error(f"{board}: midhaul head of port {port} was {age} cycles old in cycle {cycle - 1} with "
-                             f"qh_young {young >> port & 1}", "young")
+            if frame.client.midhaul:
+                age = cycle - 1 - frame.client.stamp
+                if bool(young >> port & 1) != (age < yield_cycles) and abs(age - yield_cycles) > YOUNG_TOLERANCE:
+                    result.error(f"{board}: midhaul head of port {port} was {age} cycles old in cycle {cycle - 1} "
+                                 f"with qh_young {young >> port & 1}", "young")
             busy_until = frame.last
         else:
             if frame.first != cycle + COMMIT_LEAD:
@@ -504,11 +634,12 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
             result.error(f"{board}: {len(queue) - taken[port]} frames of port {port} left with no commit")
 
 
-def pick(state, gap, yield_cycles):
+def pick(state, gap, yield_cycles, due=0):
     """Port the scheduler commits from one cycle's registered heads, the rule that decided it beyond the plain pick
-    ("yield", "defer", "hold" or None), and how many heads it chose among."""
+    ("yield", "defer", "hold", "due", "due wait", "split", "split passed" or None), how many heads it chose among,
+    and whether the frame goes split."""
     if state is None:
-        return None, None, 0
+        return None, None, 0, False
     valid, midhaul, young, heads, held = state[2], state[3], state[4], state[5], state[6]
 
     def oldest(ports):
@@ -519,10 +650,12 @@ def pick(state, gap, yield_cycles):
         return best
 
     midhaul_heads = [port for port in range(8) if valid >> port & 1 and midhaul >> port & 1]
-    fitting = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1 and
-               heads[port][0] + 1 <= gap]
-    # A held midhaul head keeps every backhaul head back, a yield included.
-    kept = bool(held and fitting)
+    backhaul_heads = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1]
+    fitting = [port for port in backhaul_heads if heads[port][0] + 1 <= gap]
+    first_backhaul = oldest(backhaul_heads)
+    first_due = first_backhaul is not None and bool(due >> first_backhaul & 1)
+    # A held midhaul head keeps every backhaul head back, a yield and a split included.
+    kept = bool(held and (fitting or first_due))
     if held:
         fitting = []
     first = oldest(midhaul_heads)
@@ -530,17 +663,28 @@ def pick(state, gap, yield_cycles):
     if first is not None:
         young_first = bool(yield_cycles and young >> first & 1)
         if young_first and fitting:
-            return oldest(fitting), "yield", candidates
+            return oldest(fitting), "yield", candidates, False
         if young_first and gap == 0:
-            return None, "defer", candidates
-        return first, "hold" if kept and young_first else None, candidates
-    return oldest(fitting), "hold" if kept else None, candidates
+            return None, "defer", candidates, False
+        return first, "hold" if kept and young_first else None, candidates, False
+    if held:
+        return None, "hold" if kept else None, candidates, False
+
+    # The oldest backhaul head, once due, goes whole if it fits and split otherwise, never at gap zero.
+    if first_due:
+        if heads[first_backhaul][0] + 1 <= gap:
+            return first_backhaul, "due", candidates, False
+        if gap == 0:
+            return None, "due wait", candidates, False
+        return first_backhaul, "split passed" if fitting else "split", max(candidates, 1), True
+    return oldest(fitting), None, candidates, False
 
 
-def check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, result, stats, counts):
-    """Midhaul words take every free slot from two cycles after their commit: a slot that is neither fronthaul nor
-    the forced idle slot. Only one non-fronthaul frame is open at a time, and an idle word leaves within 1,024
-    cycles of the one before wherever a midhaul word would otherwise take the slot."""
+def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, result, stats, counts):
+    """Kind 3 words, of midhaul frames and of split backhaul frames, take every free slot from two cycles after
+    their commit: a slot that is neither fronthaul nor the forced idle slot. Only one non-fronthaul frame is open at
+    a time, and an idle word leaves within 1,024 cycles of the one before wherever a kind 3 word would otherwise
+    take the slot."""
     fronthaul_slots = set()
     fronthaul_starts = []
     word_of = {}
@@ -578,36 +722,46 @@ def check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, 
 
     # one non-fronthaul frame open at a time
     others = sorted([(frame.first, frame.last + 1, frame) for frame in backhaul_trunk] +
-                    [(frame.first, frame.last, frame) for frame in midhaul_trunk], key=lambda item: item[0])
+                    [(frame.first, frame.last, frame) for frame in kind3_trunk], key=lambda item: item[0])
     for (first0, last0, frame0), (first1, last1, frame1) in zip(others, others[1:]):
         if first1 <= last0:
             result.error(f"{board}: frame of port {frame1.client.port if frame1.client else '?'} starts in cycle "
                          f"{first1} while the frame from cycle {first0} is still open", "two frames open")
 
     # words in every free slot
-    for frame in midhaul_trunk:
-        counts["mh_frames"] += 1
-        stats["midhaul"] += 1
+    for frame in kind3_trunk:
+        midhaul = frame.client is None or frame.client.midhaul
+        if midhaul:
+            counts["mh_frames"] += 1
+            stats["midhaul"] = stats.get("midhaul", 0) + 1
+        else:
+            counts["splits"][frame.client.port] += 1
+            counts["bh_frames"] += 1
+            stats["split"] += 1
+            stats[f"split{frame.client.port}"] = stats.get(f"split{frame.client.port}", 0) + 1
         begin = frame.first if frame.commit is None else frame.commit + COMMIT_LEAD
         own = set(frame.slots)
         for slot in range(begin, frame.last + 1):
             if slot in own or slot in fronthaul_slots:
                 continue
             if slot in word_of:
-                result.error(f"{board}: slot {slot} inside the midhaul frame of cycles {frame.first}-{frame.last} "
+                result.error(f"{board}: slot {slot} inside the kind 3 frame of cycles {frame.first}-{frame.last} "
                              f"carries another frame", "midhaul slot taken")
                 continue
             previous = idle_before(slot)
             if slot != forced_slot(previous):
-                result.error(f"{board}: slot {slot} left idle inside the midhaul frame of cycles {frame.first}-"
+                result.error(f"{board}: slot {slot} left idle inside the kind 3 frame of cycles {frame.first}-"
                              f"{frame.last}, {slot - previous} cycles after the idle word before", "midhaul idle")
                 continue
             counts["forced_idle"] += 1
-            stats["forced_idle"] += 1
+            stats["forced_idle"] = stats.get("forced_idle", 0) + 1
         cuts = bisect.bisect_left(fronthaul_starts, frame.last) - bisect.bisect_right(fronthaul_starts, frame.first)
         result.cuts[frame.hash] = cuts
-        counts["mh_cuts"] += cuts
-        stats["mh_cuts"] += cuts
+        if midhaul:
+            counts["mh_cuts"] += cuts
+            stats["mh_cuts"] = stats.get("mh_cuts", 0) + cuts
+        else:
+            stats["split_cuts"] = stats.get("split_cuts", 0) + cuts
 
     # no midhaul word where the forced idle slot falls
     for first, last in stretches:
@@ -623,12 +777,12 @@ def check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, 
     # cut frame sent before it come from the probe's TMHCUT line.
     announced = {cycle: bits for item_board, cycle, bits in log["QMS"] if item_board == board and
                  start <= cycle < end}
-    if midhaul_trunk and log["QH"] and not announced:
-        result.error(f"{board}: midhaul frames left but no slot was announced on qm_mh_slot")
+    if kind3_trunk and log["QH"] and not announced:
+        result.error(f"{board}: kind 3 frames left but no slot was announced on qm_mh_slot")
         return
-    if not announced and not any(frame.commit is not None for frame in midhaul_trunk):
+    if not announced and not any(frame.commit is not None for frame in kind3_trunk):
         return
-    for frame in midhaul_trunk:
+    for frame in kind3_trunk:
         if frame.commit is None:
             continue
         for slot in frame.slots:
@@ -637,7 +791,7 @@ def check_midhaul(board, trunk, midhaul_trunk, backhaul_trunk, start, end, log, 
                 if cycle >= frame.commit + 1 and not announced.get(cycle, 0) >> (ahead - 1) & 1:
                     result.error(f"{board}: midhaul slot {slot} not announced on qm_mh_slot in cycle {cycle}",
                                  "slot announcement")
-    midhaul_slots_all = {slot for frame in midhaul_trunk for slot in frame.slots}
+    midhaul_slots_all = {slot for frame in kind3_trunk for slot in frame.slots}
     midhaul_slots_all.update(slot for item_board, first, slots in log["TMHCUT"] if item_board == board and
                              start <= first < end for slot in slots)
     for cycle, bits in announced.items():
@@ -749,7 +903,7 @@ def trace_fields(frame, uplink):
     if client.fronthaul:
         expected_class, expected_gap = 0, 0
     elif frame.kind == KIND_MIDHAUL:
-        expected_class, expected_gap = 1, min(uplink.cuts.get(frame.hash, -1), 63)
+        expected_class, expected_gap = 1 if client.midhaul else 3, min(uplink.cuts.get(frame.hash, -1), 63)
     else:
         expected_class, expected_gap = 2, uplink.gaps.get(frame.hash, -1)
     expected_offset = delay & 0x1FFF if client.fronthaul else min(delay, 0x7FFFF)
@@ -781,6 +935,7 @@ def check_trace(records, board, uplink, result):
             lost += record["count"]
     matched = 0
     midhaul = 0
+    split = 0
     offset = None
     for egress, record in decoded:
         if offset is None:
@@ -801,9 +956,12 @@ def check_trace(records, board, uplink, result):
             result.error(f"{board}: trace record {found} for the frame at cycle {frame.last}, the trunk shows {wanted}")
         elif wanted[1] == 1:
             midhaul += 1
+        elif wanted[1] == 3:
+            split += 1
     if matched + lost < len(trunk):
         result.error(f"{board}: {len(trunk)} frames on the trunk, {matched} trace records and {lost} lost")
-    return {"records": len(decoded), "matched": matched, "midhaul": midhaul, "drops": drops, "lost": lost}
+    return {"records": len(decoded), "matched": matched, "midhaul": midhaul, "split": split, "drops": drops,
+            "lost": lost}
 
 
 def main():

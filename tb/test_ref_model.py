@@ -316,23 +316,26 @@ def midhaul_trunk_line(board, slots, length, digest, error=0):
             f"{slots[0] * 25.6:.3f}")
 
 
-def head_line(board, cycle, valid, midhaul, young, heads, held=0):
+def head_line(board, cycle, valid, midhaul, young, heads, held=0, due=0):
     values = " ".join(f"{(words << 11) | order:05x}" for words, order in heads)
-    return f"QH {board} {cycle} {valid:02x} {midhaul:02x} {young:02x} {held:02x} {values}"
+    return f"QH {board} {cycle} {valid:02x} {midhaul:02x} {young:02x} {held:02x} {due:02x} {values}"
 
 
 class MidhaulSchedule:
-    """A cycle-by-cycle scheduler with midhaul, written from the rules and apart from the model, which makes the
-    log of the probe: client frames, trunk frames, queue heads, commits and slot announcements."""
+    """A cycle-by-cycle scheduler with midhaul and split backhaul, written from the rules and apart from the model,
+    which makes the log of the probe: client frames, trunk frames, queue heads, enqueues, commits and slot
+    announcements."""
 
     PREFETCH = 3    # a queue's next head is valid this many cycles after the commit of the one before
 
     def __init__(self, fronthaul=(), midhaul=(), backhaul=(), yield_cycles=128, horizon=None, deferral=True,
-                 hold=True):
-        # frames as (port, length, stamp, arrival); queued frames are enqueued 30 cycles after arrival
+                 hold=True, split_wait=128, due_rule="enqueue", enqueue_delay=30):
+        # frames as (port, length, stamp, arrival); queued frames are enqueued enqueue_delay cycles after arrival
         self.yield_cycles = yield_cycles
         self.deferral = deferral
         self.hold = hold
+        self.split_wait = split_wait
+        self.due_rule = due_rule    # "enqueue" as specified; "head" counts the wait from the head, "now" is no wait
         self.frames = []
         serial = 100
         for kind, items in (("F", fronthaul), ("M", midhaul), ("B", backhaul)):
@@ -352,7 +355,7 @@ class MidhaulSchedule:
         queued = sorted((item for item in self.frames if item["kind"] != "F"),
                         key=lambda item: (item["arrival"], item["port"]))
         for order, frame in enumerate(queued):
-            frame["enqueue"], frame["order"] = frame["arrival"] + 30, order
+            frame["enqueue"], frame["order"] = frame["arrival"] + enqueue_delay, order
         self.horizon = horizon or max([item["arrival"] for item in self.frames] + [0]) + 6000
         self.run(queued)
 
@@ -372,6 +375,9 @@ class MidhaulSchedule:
         self.yields = 0
         self.deferrals = 0
         self.forced = 0
+        self.splits = 0
+        self.due_waits = 0
+        self.passed = 0         # split commits that held back a younger head that fitted
         queues = {port: [item for item in queued if item["port"] == port] for port in range(8)}
         ready = {port: 0 for port in range(8)}
         busy_until = -1
@@ -380,23 +386,26 @@ class MidhaulSchedule:
         for cycle in range(self.horizon):
             # decision from the heads of the cycle before
             if state_before is not None and cycle + ref_model.COMMIT_LEAD > busy_until:
-                chosen = self.decide(state_before, cycle)
+                chosen, split = self.decide(state_before, cycle)
                 if chosen is not None:
                     frame = queues[chosen].pop(0)
                     ready[chosen] = cycle + 1 + self.PREFETCH
-                    self.commits.append((cycle, chosen))
-                    busy_until = self.place(frame, cycle)
+                    self.commits.append((cycle, chosen, split))
+                    busy_until = self.place(frame, cycle, split)
+                    if queues[chosen]:
+                        queues[chosen][0]["head_from"] = cycle + 1
 
             # heads of this cycle; an old midhaul head still being read in is held
-            valid = midhaul = young = held = 0
+            valid = midhaul = young = held = due = 0
             heads = []
             for port in range(8):
                 head = queues[port][0] if queues[port] else None
-                committed = self.commits and self.commits[-1] == (cycle, port)
+                committed = self.commits and self.commits[-1][:2] == (cycle, port)
                 if head is not None and head["enqueue"] <= cycle and cycle >= ready[port] and not committed:
                     valid |= 1 << port
                     midhaul |= (head["kind"] == "M") << port
                     young |= (head["kind"] == "M" and cycle - head["stamp"] < self.yield_cycles) << port
+                    due |= self.due(head, cycle) << port
                     heads.append((head["words"], head["order"] & 0x7FF))
                 elif head is not None and head["enqueue"] <= cycle and not committed:
                     held |= (head["kind"] == "M" and cycle - head["stamp"] >= self.yield_cycles) << port
@@ -406,43 +415,66 @@ class MidhaulSchedule:
                     valid |= 1 << port
                     midhaul |= (last["kind"] == "M") << port
                     young |= (last["kind"] == "M" and cycle - last["stamp"] < self.yield_cycles) << port
+                    due |= self.due(last, cycle) << port
                     heads.append((last["words"], last["order"] & 0x7FF))
                 else:
                     heads.append((0, 0))
-            state = (valid, midhaul, young, tuple(heads), held)
+            state = (valid, midhaul, young, tuple(heads), held, due)
             if state != previous:
                 self.head_lines.append(head_line("a", cycle, *state))
                 previous = state
             state_before = state
 
+    def due(self, frame, cycle):
+        # qh_due of a backhaul head in this cycle
+        if frame["kind"] != "B" or not self.split_wait:
+            return False
+        if self.due_rule == "now":
+            return True
+        since = frame.get("head_from", frame["enqueue"]) if self.due_rule == "head" else frame["enqueue"]
+        return cycle - 1 - since >= self.split_wait
+
     def decide(self, state, cycle):
-        valid, midhaul, young, heads, held = state
+        valid, midhaul, young, heads, held, due = state
         gap = self.known_gap(cycle)
         oldest = lambda ports: min(ports, key=lambda port: heads[port][1]) if ports else None
         mids = [port for port in range(8) if valid >> port & 1 and midhaul >> port & 1]
-        fits = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1 and
-                heads[port][0] + 1 <= gap and not (held and self.hold)]
+        backs = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1]
+        fits = [port for port in backs if heads[port][0] + 1 <= gap and not (held and self.hold)]
         first = oldest(mids)
         if first is not None:
             if self.yield_cycles and young >> first & 1:
                 if fits:
                     self.yields += 1
-                    return oldest(fits)
+                    return oldest(fits), False
                 if gap == 0 and self.deferral:
                     self.deferrals += 1
-                    return None
-            return first
-        return oldest(fits)
+                    return None, False
+            return first, False
+        if held and self.hold:
+            return None, False
+        due_head = oldest(backs)
+        if due_head is not None and due >> due_head & 1:
+            if heads[due_head][0] + 1 <= gap:
+                return due_head, False
+            if gap == 0:
+                self.due_waits += 1
+                return None, False
+            self.splits += 1
+            self.passed += bool(fits)
+            return due_head, True
+        return oldest(fits), False
 
     def last_idle(self, slot):
         while slot in self.planned or slot in self.fronthaul_slots:
             slot -= 1
         return slot
 
-    def place(self, frame, cycle):
+    def place(self, frame, cycle, split=False):
         frame["commit"] = cycle
+        frame["split"] = split
         start = cycle + ref_model.COMMIT_LEAD
-        if frame["kind"] == "B":
+        if frame["kind"] == "B" and not split:
             frame["slots"] = list(range(start, start + frame["words"]))
             for slot in frame["slots"]:
                 self.planned[slot] = frame
@@ -465,7 +497,7 @@ class MidhaulSchedule:
         return frame["slots"][-1]
 
     def lines(self):
-        result = ["CRST a -5000 1 0.0"]
+        result = ["CRST a -5000 1 0.0", f"QW a -5000 {self.split_wait}"]
         for frame in self.frames:
             result.append(client_line("a", frame["port"], frame["stamp"], frame["arrival"], frame["length"],
                                       frame["digest"], ether_type=0xAEFE if frame["kind"] == "F" else 0x0800))
@@ -473,14 +505,18 @@ class MidhaulSchedule:
         for frame in self.frames:
             if "slots" not in frame:
                 continue
-            if frame["kind"] == "M":
+            if frame["kind"] == "M" or frame.get("split"):
                 result.append(midhaul_trunk_line("a", frame["slots"], frame["length"], frame["digest"]))
             else:
                 after = frame["slots"][-1] + 1
-                next_kind = 0 if after not in occupied else 3 if self.planned.get(after, {}).get("kind") == "M" else 1
+                following = self.planned.get(after, {})
+                next_kind = 0 if after not in occupied else 3 if following.get("kind") == "M" or \
+                    following.get("split") else 1
                 result.append(trunk_line("a", frame["slots"][0], frame["length"], frame["digest"], next_kind))
+            if frame["kind"] != "F":
+                result.append(f"QE a {frame['enqueue']} {frame['port']} {frame['order'] & 0x7FF}")
         result += self.head_lines
-        result += [f"QC a {cycle} {port}" for cycle, port in self.commits]
+        result += [f"QC a {cycle} {port} {int(split)}" for cycle, port, split in self.commits]
         result += [f"QMS a {cycle} {bits}" for cycle, bits in sorted(self.announced.items())]
         return result
 
@@ -618,7 +654,7 @@ class MidhaulTest(unittest.TestCase):
     def test_midhaul_head_in_the_cycle_of_a_backhaul_commit(self):
         # the backhaul head is valid from cycle 99; the midhaul head shows first in cycle 100, the commit cycle
         idle = (0, 0)
-        lines = ["CRST a 1 1 0.0",
+        lines = ["CRST a 1 1 0.0", "QW a 1 0",
                  client_line("a", 6, 20, 60, 64, 1, ether_type=0x0800),
                  client_line("a", 4, 30, 70, 64, 2, ether_type=0x0800),
                  head_line("a", 90, 0, 0, 0, [idle] * 8),
@@ -626,24 +662,25 @@ class MidhaulTest(unittest.TestCase):
                  head_line("a", 100, 0x50, 0x10, 0x10, [idle] * 4 + [(2, 6), idle, (2, 5), idle]),
                  head_line("a", 101, 0x10, 0x10, 0x10, [idle] * 4 + [(2, 6), idle, idle, idle]),
                  head_line("a", 104, 0, 0, 0, [idle] * 8),
-                 "QC a 100 6",
+                 "QC a 100 6 0",
                  trunk_line("a", 102, 64, 1),
-                 "QC a 103 4",
+                 "QC a 103 4 0",
                  midhaul_trunk_line("a", [105, 106], 64, 2),
                  "QMS a 104 3", "QMS a 105 1"]
         self.assertEqual(check_midhaul(lines).errors, [])
         # the midhaul head taken in the cycle it became valid, as a scheduler using that cycle's heads would
-        wrong = lines[:8] + ["QC a 100 4", midhaul_trunk_line("a", [102, 103], 64, 2), "QMS a 101 3", "QMS a 102 1",
-                             "QC a 102 6", trunk_line("a", 104, 64, 1)]
+        wrong = lines[:9] + ["QC a 100 4 0", midhaul_trunk_line("a", [102, 103], 64, 2), "QMS a 101 3",
+                             "QMS a 102 1", "QC a 102 6 0", trunk_line("a", 104, 64, 1)]
         errors = check_midhaul(wrong).errors
         self.assertTrue(any("give port 6" in text for text in errors), errors)
         # the midhaul frame committed while the backhaul frame still waits for its idle word
-        early = lines[:10] + ["QC a 102 4", midhaul_trunk_line("a", [105, 106], 64, 2), "QMS a 104 3", "QMS a 105 1"]
+        early = lines[:11] + ["QC a 102 4 0", midhaul_trunk_line("a", [105, 106], 64, 2), "QMS a 104 3",
+                              "QMS a 105 1"]
         errors = check_midhaul(early).errors
         self.assertTrue(any("while a frame waits" in text for text in errors), errors)
 
     def test_one_frame_open_at_a_time(self):
-        lines = ["CRST a 1 1 0.0",
+        lines = ["CRST a 1 1 0.0", "QW a 1 0",
                  client_line("a", 6, 20, 60, 64, 1, ether_type=0x0800),
                  client_line("a", 4, 30, 70, 128, 2, ether_type=0x0800),
                  trunk_line("a", 201, 64, 1),
@@ -662,7 +699,8 @@ class MidhaulTest(unittest.TestCase):
 
     def test_slot_announcements_at_core_reset(self):
         # frame committed in cycle 100, words in 102 and 103, core reset in 104
-        lines = ["CRST a 1 1 0.0", client_line("a", 4, 30, 70, 1522, 2, ether_type=0x0800), "QC a 100 4",
+        lines = ["CRST a 1 1 0.0", "QW a 1 0", client_line("a", 4, 30, 70, 1522, 2, ether_type=0x0800),
+                 "QC a 100 4 0",
                  "QMS a 101 7", "QMS a 102 7", "QMS a 103 7", "CRST a 104 0 2662.400 0 1", "TMHCUT a 102 2 102:2"]
         errors = check_midhaul(lines).errors
         self.assertFalse(any("carries no midhaul word" in text for text in errors), errors)
@@ -712,12 +750,12 @@ class MidhaulTest(unittest.TestCase):
 PICK = ref_model.pick
 
 
-def pick_without_deferral(state, gap, yield_cycles):
-    return PICK(state, max(gap, 1), yield_cycles)
+def pick_without_deferral(state, gap, yield_cycles, due=0):
+    return PICK(state, max(gap, 1), yield_cycles, due)
 
 
-def pick_without_hold(state, gap, yield_cycles):
-    return PICK(None if state is None else state[:6] + (0,), gap, yield_cycles)
+def pick_without_hold(state, gap, yield_cycles, due=0):
+    return PICK(None if state is None else state[:6] + (0,) + state[7:], gap, yield_cycles, due)
 
 
 class MidhaulRuleTest(unittest.TestCase):
@@ -732,7 +770,7 @@ class MidhaulRuleTest(unittest.TestCase):
 
     def test_deferral(self):
         schedule = self.deferral_case()
-        self.assertEqual(schedule.commits, [(398, 6), (401, 4)])
+        self.assertEqual(schedule.commits, [(398, 6, False), (401, 4, False)])
         result = check_midhaul(schedule.lines())
         self.assertEqual(result.errors, [])
         self.assertEqual(result.stats["deferrals"], 7)
@@ -740,7 +778,7 @@ class MidhaulRuleTest(unittest.TestCase):
 
         # the midhaul head committed inside the fronthaul frame
         eager = self.deferral_case(deferral=False)
-        self.assertEqual(eager.commits[0], (391, 4))
+        self.assertEqual(eager.commits[0], (391, 4, False))
         errors = check_midhaul(eager.lines()).errors
         self.assertTrue(any("cycle 391: commit of port 4" in text and "defer rule" in text for text in errors), errors)
 
@@ -752,14 +790,14 @@ class MidhaulRuleTest(unittest.TestCase):
 
     def test_hold(self):
         schedule = self.hold_case()
-        self.assertEqual(schedule.commits, [(231, 4), (236, 4), (238, 6)])
+        self.assertEqual(schedule.commits, [(231, 4, False), (236, 4, False), (238, 6, False)])
         result = check_midhaul(schedule.lines())
         self.assertEqual(result.errors, [])
         self.assertEqual(result.stats["holds"], 3)
 
         # the backhaul head let in while the old midhaul head is read in
         eager = self.hold_case(hold=False)
-        self.assertEqual(eager.commits[1], (233, 6))
+        self.assertEqual(eager.commits[1], (233, 6, False))
         errors = check_midhaul(eager.lines()).errors
         self.assertTrue(any("cycle 233: commit of port 6" in text and "held 10" in text for text in errors), errors)
 
@@ -771,16 +809,16 @@ class MidhaulRuleTest(unittest.TestCase):
     def test_hold_keeps_the_yield_back(self):
         # port 5's young head is the oldest valid one and port 6 fits, but port 4's old head is held
         idle = (0, 0)
-        lines = ["CRST a 1 1 0.0",
+        lines = ["CRST a 1 1 0.0", "QW a 1 0",
                  client_line("a", 6, 20, 60, 64, 1, ether_type=0x0800),
                  client_line("a", 5, 70, 90, 64, 2, ether_type=0x0800),
                  head_line("a", 90, 0, 0, 0, [idle] * 8),
                  head_line("a", 99, 0x60, 0x20, 0x20, [idle] * 5 + [(2, 5), (2, 6), idle], held=0x10),
                  head_line("a", 101, 0x40, 0, 0, [idle] * 6 + [(2, 6), idle]),
                  head_line("a", 104, 0, 0, 0, [idle] * 8),
-                 "QC a 100 5",
+                 "QC a 100 5 0",
                  midhaul_trunk_line("a", [102, 103], 64, 2), "QMS a 101 3", "QMS a 102 1",
-                 "QC a 102 6",
+                 "QC a 102 6 0",
                  trunk_line("a", 104, 64, 1)]
         result = check_midhaul(lines)
         self.assertEqual(result.errors, [])
