@@ -329,13 +329,17 @@ class MidhaulSchedule:
     PREFETCH = 3    # a queue's next head is valid this many cycles after the commit of the one before
 
     def __init__(self, fronthaul=(), midhaul=(), backhaul=(), yield_cycles=128, horizon=None, deferral=True,
-                 hold=True, split_wait=128, due_rule="enqueue", enqueue_delay=30):
+                 hold=True, split_wait=128, due_rule="enqueue", enqueue_delay=30, faults=()):
         # frames as (port, length, stamp, arrival); queued frames are enqueued enqueue_delay cycles after arrival
         self.yield_cycles = yield_cycles
         self.deferral = deferral
         self.hold = hold
         self.split_wait = split_wait
         self.due_rule = due_rule    # "enqueue" as specified; "head" counts the wait from the head, "now" is no wait
+        # rules broken on purpose: "gap zero" splits at gap zero, "premises" splits over a valid or held midhaul
+        # head, "yield" splits under the yield
+        self.faults = set(faults)
+        self.yield_due = 0      # yields while the oldest backhaul head was due and did not fit
         self.frames = []
         serial = 100
         for kind, items in (("F", fronthaul), ("M", midhaul), ("B", backhaul)):
@@ -442,10 +446,18 @@ class MidhaulSchedule:
         backs = [port for port in range(8) if valid >> port & 1 and not midhaul >> port & 1]
         fits = [port for port in backs if heads[port][0] + 1 <= gap and not (held and self.hold)]
         first = oldest(mids)
+        due_head = oldest(backs)
+        waiting = due_head is not None and bool(due >> due_head & 1) and heads[due_head][0] + 1 > gap
+        if waiting and gap and "premises" in self.faults:
+            self.splits += 1
+            return due_head, True
         if first is not None:
             if self.yield_cycles and young >> first & 1:
                 if fits:
                     self.yields += 1
+                    self.yield_due += waiting
+                    if waiting and "yield" in self.faults:
+                        return due_head, True
                     return oldest(fits), False
                 if gap == 0 and self.deferral:
                     self.deferrals += 1
@@ -453,11 +465,10 @@ class MidhaulSchedule:
             return first, False
         if held and self.hold:
             return None, False
-        due_head = oldest(backs)
         if due_head is not None and due >> due_head & 1:
             if heads[due_head][0] + 1 <= gap:
                 return due_head, False
-            if gap == 0:
+            if gap == 0 and "gap zero" not in self.faults:
                 self.due_waits += 1
                 return None, False
             self.splits += 1
@@ -836,6 +847,267 @@ class MidhaulRuleTest(unittest.TestCase):
         errors = check_midhaul(old).errors
         self.assertTrue(any("unreadable log line: QH a 232" in text for text in errors), errors)
 
+
+
+# SPLIT BACKHAUL
+def staggered(ports=(0, 1, 2, 3), length=512, count=12, start=200):
+    # fronthaul at line rate, the ports evenly staggered
+    period = (length + 20) / 3.2
+    reception = (length * 8 + 100) // 256 + 2
+    result = []
+    for index in range(count):
+        for slot, port in enumerate(ports):
+            arrival = start + round(index * period + slot * period / len(ports))
+            result.append((port, length, arrival - reception, arrival))
+    return result
+
+
+def queued(port, length, first, spacing, count):
+    reception = (length * 8 + 100) // 256 + 2
+    return [(port, length, first + index * spacing - reception, first + index * spacing) for index in range(count)]
+
+
+def check_split(lines, midhaul_ports=(), **options):
+    return check_midhaul(lines, fronthaul_ports=(0, 1, 2, 3), midhaul_ports=midhaul_ports, **options)
+
+
+def with_wait(lines, value):
+    return [f"QW a -5000 {value}" if line.startswith("QW a -5000 ") else line for line in lines]
+
+
+class SplitTest(unittest.TestCase):
+    def passing_case(self, **settings):
+        # 1000-byte frames never fit the gaps of 24 to 27 slots; 64-byte frames of port 7 fit every gap
+        backhaul = queued(6, 1000, 420, 300, 3) + queued(7, 64, 430, 27, 40)
+        return MidhaulSchedule(fronthaul=staggered(), backhaul=backhaul, **settings)
+
+    def midhaul_case(self, **settings):
+        backhaul = queued(6, 1000, 420, 300, 3) + queued(7, 64, 430, 61, 20)
+        return MidhaulSchedule(fronthaul=staggered(), midhaul=queued(5, 64, 425, 53, 25), backhaul=backhaul,
+                               **settings)
+
+    def test_due_head_that_fits_goes_whole(self):
+        # four 1522-byte fronthaul frames hold the trunk from slot 352 to 543, so the head waits out W at gap zero
+        schedule = MidhaulSchedule(fronthaul=[(port, 1522, -176, 300) for port in range(4)],
+                                   backhaul=[(6, 64, 316, 320), (7, 64, 326, 330)])
+        self.assertEqual(schedule.commits[0], (542, 6, False))
+        self.assertGreater(schedule.due_waits, 0)
+        result = check_split(schedule.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["due_whole"], 2)
+        self.assertEqual(result.stats["due_waits"], schedule.due_waits)
+        self.assertEqual(result.stats["split"], 0)
+
+    def test_due_head_split_at_gap_zero_fails(self):
+        schedule = MidhaulSchedule(fronthaul=[(port, 1522, -176, 300) for port in range(4)],
+                                   backhaul=[(6, 64, 316, 320)], faults=("gap zero",))
+        self.assertTrue(schedule.commits[0][2])
+        errors = check_split(schedule.lines()).errors
+        self.assertTrue(any("commit of port 6 split" in text and "due wait rule" in text for text in errors), errors)
+
+    def test_due_head_that_does_not_fit_goes_split(self):
+        schedule = self.passing_case()
+        self.assertEqual(schedule.splits, 3)
+        self.assertGreater(schedule.passed, 0)
+        result = check_split(schedule.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["split"], 3)
+        self.assertEqual(result.stats["split6"], 3)
+        self.assertEqual(result.stats["split_passed"], schedule.passed)
+        self.assertEqual(result.counts["splits"], [0, 0, 0, 0, 0, 0, 3, 0])
+        self.assertEqual(result.counts["bh_frames"], 43)
+        self.assertEqual(result.counts["mh_frames"], 0)
+        self.assertEqual(result.counts["mh_cuts"], 0)
+        self.assertGreater(result.stats["split_cuts"], 0)
+        # each split frame is cut by fronthaul and resumes in the next free slot
+        frame = next(item for item in schedule.frames if item.get("split"))
+        self.assertGreater(frame["slots"][-1] - frame["slots"][0] + 1, frame["words"])
+
+    def test_younger_fitting_head_passing_a_due_head_fails(self):
+        # the gap-fit pick of release 2.0 on a log that says the wait is 128
+        lines = with_wait(self.passing_case(split_wait=0).lines(), 128)
+        errors = check_split(lines).errors
+        self.assertTrue(any("commit of port 7" in text and "give port 6 split by the split passed rule" in text
+                            for text in errors), errors)
+
+    def test_split_word_moved_fails(self):
+        schedule = self.passing_case()
+        lines = schedule.lines()
+        frame = next(item for item in schedule.frames if item.get("split"))
+        slots = frame["slots"][:-1] + [frame["slots"][-1] + 1]
+        while slots[-1] in schedule.fronthaul_slots:
+            slots[-1] += 1
+        replace_line(lines, "TMH", frame["digest"], midhaul_trunk_line("a", slots, 1000, frame["digest"]))
+        errors = check_split(lines).errors
+        self.assertTrue(any("left idle inside the kind 3 frame" in text for text in errors), errors)
+
+    def test_split_flag_and_kind(self):
+        schedule = self.passing_case()
+        lines = schedule.lines()
+        cycle, port, _ = next(item for item in schedule.commits if item[2])
+        # the commit logged whole while its frame left split
+        whole = [f"QC a {cycle} {port} 0" if line == f"QC a {cycle} {port} 1" else line for line in lines]
+        errors = check_split(whole).errors
+        self.assertTrue(any(f"cycle {cycle}: commit of port {port}, the heads" in text for text in errors), errors)
+        self.assertTrue(any("left with kind 3" in text and "without a split commit" in text for text in errors),
+                        errors)
+        # a whole commit logged split
+        cycle, port, _ = next(item for item in schedule.commits if not item[2])
+        split = [f"QC a {cycle} {port} 1" if line == f"QC a {cycle} {port} 0" else line for line in lines]
+        errors = check_split(split).errors
+        self.assertTrue(any(f"split commit of port {port} in cycle {cycle} left whole" in text for text in errors),
+                        errors)
+
+    def test_no_split_while_midhaul_is_valid_or_held(self):
+        schedule = self.midhaul_case()
+        self.assertGreater(schedule.splits, 0)
+        result = check_split(schedule.lines(), midhaul_ports=(5,))
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.counts["mh_frames"], 25)
+        self.assertEqual(result.stats["split"], schedule.splits)
+        eager = self.midhaul_case(faults=("premises",))
+        errors = check_split(eager.lines(), midhaul_ports=(5,)).errors
+        self.assertTrue(any("split, the heads" in text for text in errors), errors)
+
+    def test_yield_never_splits(self):
+        schedule = self.midhaul_case()
+        self.assertGreater(schedule.yield_due, 0)
+        self.assertEqual(check_split(schedule.lines(), midhaul_ports=(5,)).errors, [])
+        splitting = self.midhaul_case(faults=("yield",))
+        errors = check_split(splitting.lines(), midhaul_ports=(5,)).errors
+        self.assertTrue(any("split, the heads" in text and "by the yield rule" in text for text in errors), errors)
+
+    def test_wait_zero_gives_the_picks_of_release_2(self):
+        release2 = self.passing_case(split_wait=0)
+        self.assertEqual(release2.splits, 0)
+        self.assertTrue(all(not split for _, _, split in release2.commits))
+        result = check_split(release2.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["split"], 0)
+        # the port 6 frames fit no gap and leave whole once the fronthaul has ended
+        end = max(release2.fronthaul_slots)
+        self.assertTrue(all(frame.kind == ref_model.KIND_DATA and frame.first > end for frame in result.trunk
+                            if frame.client.port == 6))
+        errors = check_split(with_wait(self.passing_case().lines(), 0)).errors
+        self.assertTrue(any("qh_due" in text for text in errors), errors)
+        self.assertTrue(any("commit of port 6 split" in text for text in errors), errors)
+
+    def test_wait_counted_from_the_head_fails(self):
+        # a backlog of five 1000-byte frames: counted from the enqueue, each is due as soon as it is the head
+        backhaul = queued(6, 1000, 420, 40, 5)
+        schedule = MidhaulSchedule(fronthaul=staggered(count=16), backhaul=backhaul)
+        self.assertEqual(schedule.splits, 5)
+        self.assertEqual(check_split(schedule.lines()).errors, [])
+        late = MidhaulSchedule(fronthaul=staggered(count=16), backhaul=backhaul, due_rule="head")
+        self.assertNotEqual(late.commits, schedule.commits)
+        errors = check_split(late.lines()).errors
+        self.assertTrue(any("qh_due 00" in text for text in errors), errors)
+        eager = MidhaulSchedule(fronthaul=staggered(count=16), backhaul=backhaul, due_rule="now")
+        errors = check_split(eager.lines()).errors
+        self.assertTrue(any("qh_due 40" in text for text in errors), errors)
+
+    def test_forced_idle_cuts_a_split_frame(self):
+        backhaul = queued(5, 1522, 300, 1, 10) + queued(6, 1522, 301, 1, 10) + queued(7, 1522, 302, 1, 10)
+        schedule = MidhaulSchedule(fronthaul=staggered(count=24), backhaul=backhaul)
+        self.assertEqual(schedule.splits, 30)
+        self.assertGreater(schedule.forced, 0)
+        result = check_split(schedule.lines())
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.counts["forced_idle"], schedule.forced)
+        # the frame around the forced slot sent without it
+        lines = schedule.lines()
+        frame = next(item for item in schedule.frames if item.get("split") and any(
+            slot not in schedule.fronthaul_slots for slot in range(item["slots"][0], item["slots"][-1])
+            if slot not in item["slots"]))
+        slots = []
+        slot = frame["slots"][0]
+        while len(slots) < frame["words"]:
+            if slot not in schedule.fronthaul_slots:
+                slots.append(slot)
+            slot += 1
+        replace_line(lines, "TMH", frame["digest"], midhaul_trunk_line("a", slots, 1522, frame["digest"]))
+        errors = check_split(lines).errors
+        self.assertTrue(any("forced idle" in text or "after the last idle" in text for text in errors), errors)
+
+    def test_trace_of_a_split_frame(self):
+        schedule = self.passing_case()
+        result = check_split(schedule.lines())
+        values = [regmap.RECORD_TIME << 62]
+        for frame in sorted(result.trunk, key=lambda item: item.last):
+            client = frame.client
+            if client.fronthaul:
+                code, gap, offset = 0, 0, (frame.last - client.stamp) & 0x1FFF
+            elif frame.kind == ref_model.KIND_MIDHAUL:
+                code, gap, offset = 3, result.cuts[frame.hash], frame.last - client.stamp
+            else:
+                code, gap, offset = 2, result.gaps[frame.hash], frame.last - client.stamp
+            values.append(regmap.encode_frame_record(client.port, code, client.length, gap, offset, frame.last))
+        errors = ref_model.Result()
+        summary = ref_model.check_trace(values, "a", result, errors)
+        self.assertEqual(errors.errors, [])
+        self.assertEqual(summary["split"], 3)
+        # a split frame recorded as whole backhaul
+        bad = [value ^ (1 << 60) if value >> 60 == 3 else value for value in values]
+        errors = ref_model.Result()
+        ref_model.check_trace(bad, "a", result, errors)
+        self.assertTrue(errors.errors)
+
+
+class DueFlagsTest(unittest.TestCase):
+    """qh_due from the enqueue cycle, sticky, mod 2^20 and cleared by a wait of 0, called at chosen cycles."""
+
+    def flags(self, enqueues, waits):
+        log = ref_model.empty_log()
+        log["QE"] = [("a", cycle, port, order) for cycle, port, order in enqueues]
+        log["QW"] = [("a", cycle, value) for cycle, value in waits]
+        return ref_model.DueFlags("a", log, 0, 1 << 40, ref_model.Result())
+
+    @staticmethod
+    def state(cycle, order=5, port=6, midhaul=False):
+        heads = [(0, 0)] * 8
+        heads[port] = (32, order)
+        return ("a", cycle, 1 << port, (1 << port) if midhaul else 0, 0, tuple(heads), 0, 0)
+
+    def test_due_from_the_enqueue(self):
+        flags = self.flags([(1000, 6, 5)], [(0, 128)])
+        # due in cycle c when c - 1 - e >= W, so the scheduler commits it in t = e + W + 2
+        self.assertEqual(flags.step(1128, self.state(1128)), 0)
+        self.assertEqual(flags.step(1129, self.state(1129)), 0x40)
+        self.assertEqual(flags.result.errors, [])
+
+    def test_midhaul_head_is_never_due(self):
+        flags = self.flags([(1000, 6, 5)], [(0, 128)])
+        self.assertEqual(flags.step(5000, self.state(5000, midhaul=True)), 0)
+
+    def test_modulo_and_sticky(self):
+        wrap = ref_model.DUE_MODULO
+        # seen as the head on both sides of the wrap: due stays up
+        flags = self.flags([(1000, 6, 5)], [(0, 128)])
+        self.assertEqual(flags.step(1200, self.state(1200)), 0x40)
+        self.assertEqual(flags.step(1000 + wrap + 10, self.state(1000 + wrap + 10)), 0x40)
+        # first seen after the wrap: up to W cycles late
+        flags = self.flags([(1000, 6, 5)], [(0, 128)])
+        self.assertEqual(flags.step(1001 + wrap + 10, self.state(1001 + wrap + 10)), 0)
+        self.assertEqual(flags.step(1001 + wrap + 128, self.state(1001 + wrap + 128)), 0x40)
+
+    def test_wait_writes(self):
+        # a raised wait keeps a due head due, a wait of 0 clears it, and a lowered wait applies at once
+        flags = self.flags([(1000, 6, 5), (2000, 6, 6)], [(0, 128), (1300, 1000), (1400, 0), (1500, 128),
+                                                          (2100, 50)])
+        self.assertEqual(flags.step(1200, self.state(1200)), 0x40)
+        self.assertEqual(flags.step(1350, self.state(1350)), 0x40)
+        self.assertEqual(flags.step(1450, self.state(1450)), 0)
+        self.assertEqual(flags.step(1550, self.state(1550)), 0x40)
+        self.assertEqual(flags.step(2051, self.state(2051, order=6)), 0)
+        self.assertEqual(flags.step(2101, self.state(2101, order=6)), 0x40)
+
+    def test_missing_enqueue_and_wait_fail(self):
+        flags = self.flags([], [(0, 128)])
+        self.assertEqual(flags.step(1200, self.state(1200)), 0)
+        self.assertTrue(any("no enqueue logged" in text for text in flags.result.errors))
+        flags = self.flags([(1000, 6, 5)], [])
+        flags.step(1200, self.state(1200))
+        self.assertTrue(any("no BACKHAUL_SPLIT_WAIT" in text for text in flags.result.errors))
 
 if __name__ == "__main__":
     unittest.main()
