@@ -57,6 +57,7 @@ UPLINK_READ_UNCORRECTABLE = 0x044   # + 8 p
 UPLINK_MIDHAUL_BOUND = 0x080        # [15:0] cycles, stamp to egress
 UPLINK_MIDHAUL_COUNTERS = {"mh_frames": 0x090, "mh_cuts": 0x094, "yields": 0x098, "forced_idle": 0x09C}
 UPLINK_MH_LATE = 0x0A0              # + 4 p
+UPLINK_SPLITS = 0x0C0               # + 4 p
 
 # QUEUE MANAGER
 QM = 0x3000
@@ -77,6 +78,7 @@ QM_MIDHAUL_RESERVE = 0x078  # [11:0] words
 QM_MIDHAUL_AGE_LIMIT = 0x07C  # [19:0] cycles
 QM_MIDHAUL_YIELD = 0x080    # [9:0] cycles
 QM_MIDHAUL_STATUS = 0x084   # [7:0] queue_idle, [15:8] midhaul queues, [27:16] words allocated to midhaul
+QM_SPLIT_WAIT = 0x088       # [11:0] cycles, BACKHAUL_SPLIT_WAIT
 QM_DROP = 0x100             # + 0x10 p + 4 r
 QM_DROP_REASONS = ("cap", "full", "unplaceable", "uncorrectable")
 
@@ -105,7 +107,7 @@ TRUNK_RX_COUNTERS = {
     "miss": 0x118,
     "abort": 0x11C,
 }
-TRUNK_RX_MIDHAUL_COUNTERS = {"mh_frames": 0x130, "mh_abort": 0x134, "mh_orphan": 0x138}
+TRUNK_RX_KIND3_COUNTERS = {"kind3_frames": 0x130, "kind3_abort": 0x134, "kind3_orphan": 0x138}
 DOWNLINK_NO_ROOM = 0x208    # + 16 p
 
 
@@ -178,7 +180,7 @@ NAMED = {"qm_age_limit": QM + QM_AGE_LIMIT, "qm_ecc_inject": QM + QM_ECC_INJECT,
          "hold_inject": UPLINK + UPLINK_HOLD_INJECT, "downlink_ecc_inject": TRUNK_RX + TRUNK_RX_ECC_INJECT,
          "midhaul_bound": UPLINK + UPLINK_MIDHAUL_BOUND, "qm_midhaul_reserve": QM + QM_MIDHAUL_RESERVE,
          "qm_midhaul_age_limit": QM + QM_MIDHAUL_AGE_LIMIT, "qm_midhaul_yield": QM + QM_MIDHAUL_YIELD,
-         "midhaul_guard": TRUNK_RX + MIDHAUL_GUARD}
+         "midhaul_guard": TRUNK_RX + MIDHAUL_GUARD, "qm_split_wait": QM + QM_SPLIT_WAIT}
 for _port in range(8):
     NAMED[f"qm_cap{_port}"] = QM + QM_CAP + 4 * _port
     NAMED[f"backhaul_cap{_port}"] = TRUNK_RX + BACKHAUL_CAP + 4 * _port
@@ -200,6 +202,11 @@ def counter_reads():
         reads.append((f"trunk_rx.{name}", TRUNK_RX + offset))
     for name, offset in UPLINK_COUNTERS.items():
         reads.append((f"uplink.{name}", UPLINK + offset))
+    # split backhaul can leave kind 3 frames in any case
+    for port in range(8):
+        reads.append((f"uplink.splits{port}", UPLINK + UPLINK_SPLITS + 4 * port))
+    for name, offset in TRUNK_RX_KIND3_COUNTERS.items():
+        reads.append((f"trunk_rx.{name}", TRUNK_RX + offset))
     reads.append(("lvds_tx.words_lost", LVDS_TX + LVDS_TX_WORDS_LOST))
     reads.append(("trace.dropped", TRACE + TRACE_DROPPED))
     return reads
@@ -209,7 +216,7 @@ def midhaul_reads():
     """Counters and status of the midhaul class, read on both boards of a case with a midhaul port."""
     reads = [(f"uplink.{name}", UPLINK + offset) for name, offset in UPLINK_MIDHAUL_COUNTERS.items()]
     reads += [(f"uplink.mh_late{port}", UPLINK + UPLINK_MH_LATE + 4 * port) for port in range(8)]
-    reads += [(f"trunk_rx.{name}", TRUNK_RX + offset) for name, offset in TRUNK_RX_MIDHAUL_COUNTERS.items()]
+    reads += [(f"trunk_rx.{name}", TRUNK_RX + offset) for name, offset in TRUNK_RX_KIND3_COUNTERS.items()]
     reads += [(f"lvds_rx.{name}", LVDS_RX + offset) for name, offset in LVDS_RX_COUNTERS.items()]
     reads += [("trunk_rx.pool_status", TRUNK_RX + POOL_STATUS), ("qm.midhaul_status", QM + QM_MIDHAUL_STATUS),
               ("qm.free_words", QM + QM_FREE_WORDS)]

@@ -29,8 +29,7 @@ class Run:
         if os.path.exists(path):
             self.log = ref_model.parse_log(path)
         else:
-            self.log = {"CIN": [], "TRK": [], "CRST": [], "CLK": [], "CFLUSH": [], "QH": [], "QC": [], "QMS": [],
-                        "bad": [], "other": []}
+            self.log = ref_model.empty_log()
             self.error("the simulation wrote no event log")
         self.stats = {}
         self.lines = {}
@@ -384,10 +383,55 @@ def midhaul_loss_allowed(run, board, port):
     return f"{board}{port}" in run.checks.get("midhaul_drop_allowed", [])
 
 
+# Drop reasons that a case may allow per port in "drops_allowed", as "a4.unplaceable": 10 (at most) or [low, high]
+SOURCE_REASONS = ("buffer_full", "disabled", "desc_uncorrectable") + regmap.QM_DROP_REASONS
+DROP_REASONS = SOURCE_REASONS + ("no_room",)
+
+
+def drop_counter(board, port, reason):
+    if reason in regmap.QM_DROP_REASONS:
+        return (board, f"qm{port}.{reason}")
+    if reason == "no_room":
+        return (board, f"downlink{port}.no_room")
+    return (board, f"client{port}.{reason}")
+
+
+def drop_allowances(run):
+    """(board, port, reason) -> (low, high) from the case, with every key checked."""
+    allowances = {}
+    for key, value in run.checks.get("drops_allowed", {}).items():
+        name, _, reason = key.partition(".")
+        if len(name) != 2 or name[0] not in BOARDS or not name[1].isdigit() or int(name[1]) > 7 or \
+                reason not in DROP_REASONS:
+            run.error(f"drops_allowed: {key} names no port and drop reason")
+            continue
+        low, high = (0, value) if isinstance(value, int) else value
+        allowances[(name[0], int(name[1]), reason)] = (low, high)
+    return allowances
+
+
+def check_drop_allowances(run, values, allowances):
+    for (board, port, reason), (low, high) in allowances.items():
+        found = values.get(drop_counter(board, port, reason))
+        if found is None:
+            run.error(f"{board}{port}: the {reason} drop counter was not read")
+        elif not low <= found <= high:
+            run.error(f"{board}{port}: {found} {reason} drops, {low} to {high} allowed")
+
+
+def allowed_drops(values, allowances, board, port, reasons):
+    return sum(min(values.get(drop_counter(board, port, reason), 0), allowances[(board, port, reason)][1])
+               for reason in reasons if (board, port, reason) in allowances)
+
+
 def check_counters(run, values, missing, lost_in_windows, windows, ecc):
     frames = run.manifest["frames"]
     tolerance = lost_in_windows + sum(1 for frame in frames if frame["state"] == "cut")
+    named = set(run.checks.get("values", {}))
+    allowances = drop_allowances(run)
+    check_drop_allowances(run, values, allowances)
     drops = {}
+    excused = {}        # drops of a port that its allowances cover, source and far downlink
     for board in BOARDS:
         far = other(board)
         for port in range(8):
@@ -415,6 +459,9 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
             if run.settings["classes"][board].get(str(port), "backhaul") != "fronthaul":
                 source_drops += values.get((board, f"client{port}.desc_uncorrectable"), 0)
             drops[f"{board}{port}"] = source_drops
+            destinations = {frame["dest_port"] for frame in port_frames}
+            excused[f"{board}{port}"] = allowed_drops(values, allowances, board, port, SOURCE_REASONS) + \
+                sum(allowed_drops(values, allowances, far, destination, ("no_room",)) for destination in destinations)
             allowed = run.window_lost.get((board, port), 0)
             if run.settings["classes"][board].get(str(port), "backhaul") == "fronthaul" and source_drops > allowed:
                 run.error(f"{board}{port}: fronthaul port dropped {source_drops} frames, {allowed} in reset windows")
@@ -426,9 +473,13 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
                           f"{missing.get(board, {}).get(port, 0)} frames missing")
         downlink = sum(values.get((far, f"downlink{port}.no_room"), 0) for port in range(8))
         for port in range(8):
-            if run.settings["classes"][far].get(str(port), "backhaul") == "fronthaul" and \
-                    values.get((far, f"downlink{port}.no_room"), 0):
+            no_room = values.get((far, f"downlink{port}.no_room"), 0)
+            run.stats.setdefault("no_room", {})[f"{far}{port}"] = no_room
+            if run.settings["classes"][far].get(str(port), "backhaul") == "fronthaul" and no_room:
                 run.error(f"{far}{port}: fronthaul destination dropped frames for a full downlink queue")
+            elif no_room and (far, port, "no_room") not in allowances and \
+                    f"{far}.downlink{port}.no_room" not in named:
+                run.error(f"{far}{port}: DROP_NO_ROOM is {no_room}, the case allows no drop for room")
         misses = sum(1 for frame in frames if frame["board"] == board and frame["fate"] == "unknown_destination"
                      and frame["state"] == "sent") + ecc.table_misses[board]
         found_misses = values.get((far, "trunk_rx.miss"), 0)
@@ -461,14 +512,16 @@ def check_counters(run, values, missing, lost_in_windows, windows, ecc):
         elif words_lost and not trunk_tx_reset:
             run.error(f"{board}: the trunk transmit bridge counted {words_lost} words lost without a trunk_tx reset")
     run.stats["drops"] = drops
+    run.stats["drops_excused"] = {key: count for key, count in excused.items() if count}
     for spec in run.checks.get("no_drop", []):
         for key, count in drops.items():
-            if key.startswith(spec) and count:
-                run.error(f"{key}: {count} drops where none are allowed")
+            if key.startswith(spec) and count > excused.get(key, 0):
+                run.error(f"{key}: {count} drops where {excused.get(key) or 'none'} are allowed")
         for board, ports in missing.items():
             for port, count in ports.items():
-                if f"{board}{port}".startswith(spec) and count:
-                    run.error(f"{board}{port}: {count} frames missing where none are allowed")
+                if f"{board}{port}".startswith(spec) and count > excused.get(f"{board}{port}", 0):
+                    run.error(f"{board}{port}: {count} frames missing where "
+                              f"{excused.get(f'{board}{port}') or 'none'} are allowed")
 
 
 def check_core_resets(run, values):
@@ -537,32 +590,33 @@ def open_at_resets(run, board, after):
     return data, midhaul
 
 
+def expect_counter(run, values, board, name, low, high=None):
+    # a counter against its range, unless the case gives the range itself in "values"
+    high = low if high is None else high
+    if f"{board}.{name}" in run.checks.get("values", {}):
+        return
+    found = values.get((board, name))
+    if found is None:
+        run.error(f"{board}: {name} was not read")
+    elif not low <= found <= high:
+        wanted = f"{low}" if low == high else f"{low} to {high}"
+        run.error(f"{board}: {name} is {found}, {wanted} expected")
+
+
 def check_midhaul_counters(run, values, uplink, ecc):
-    """The midhaul counters of both boards against the model, the far receiver's counts, the link and the
-    pages and cells that must all be back once the traffic has drained."""
+    """The midhaul counters of both boards against the model, and the pages and cells that must all be back once
+    the traffic has drained."""
     named = set(run.checks.get("values", {}))
     pins = run.stats.get("level") == "pins"
-    go = [float(fields[1]) for fields in run.kind("GO")]
-    start = go[0] if go else 0.0
 
     def expect(board, name, low, high=None):
-        high = low if high is None else high
-        if f"{board}.{name}" in named:
-            return
-        found = values.get((board, name))
-        if found is None:
-            run.error(f"{board}: {name} was not read")
-        elif not low <= found <= high:
-            wanted = f"{low}" if low == high else f"{low} to {high}"
-            run.error(f"{board}: {name} is {found}, {wanted} expected")
+        expect_counter(run, values, board, name, low, high)
 
     faults = link_events(run)
     for board in BOARDS:
-        far = other(board)
         result = uplink[board]
-        data_open, midhaul_open = open_at_resets(run, board, start)
-        run.stats.setdefault(board, {}).update({"reset_data_open": data_open, "reset_midhaul_open": midhaul_open})
         if not pins:
+            # split frames never count here, only frames of a midhaul port
             counts = result.counts
             expect(board, "uplink.mh_frames", counts.get("mh_frames", 0))
             expect(board, "uplink.mh_cuts", counts.get("mh_cuts", 0))
@@ -570,30 +624,6 @@ def check_midhaul_counters(run, values, uplink, ecc):
             expect(board, "uplink.yields", counts.get("yields", 0))
             for port in range(8):
                 expect(board, f"uplink.mh_late{port}", counts.get("mh_late", [0] * 8)[port])
-
-            # start words at the far receiver since its own last core reset, a frame cut by a reset of this
-            # board included, less the frames that a link event may have taken
-            releases = core_releases(run, far)
-            release = max(releases) if releases else start
-            sent = [frame for frame in result.trunk if frame.kind == ref_model.KIND_MIDHAUL]
-            sure = sum(1 for frame in sent if frame.first_time > release + 2000.0)
-            unsure = sum(1 for frame in sent if release - 2000.0 <= frame.first_time <= release + 2000.0)
-            _, cut_midhaul = open_at_resets(run, board, release)
-            lost = sum(1 for frame in sent if any(item[0] == board and item[1] <= frame.first_time <= item[2]
-                                                  for item in run.windows.link))
-            expect(far, "trunk_rx.mh_frames", max(0, sure - lost), sure + unsure + cut_midhaul)
-            run.stats.setdefault(board, {})["mh_sent"] = len(sent)
-
-            # a midhaul frame stomped by a core reset of this board is dropped as an error at the far end
-            found = values.get((far, "trunk_rx.error"))
-            if found is not None and found < cut_midhaul + ecc.stomps[board] and \
-                    f"{far}.trunk_rx.error" not in named:
-                run.error(f"{far}: {found} frames dropped for err, {cut_midhaul} midhaul frames stomped by a core "
-                          f"reset of {board} and {ecc.stomps[board]} stomped frames")
-
-        allowance = faults + len(core_releases(run, far))
-        expect(far, "trunk_rx.mh_abort", 0, allowance)
-        expect(far, "trunk_rx.mh_orphan", 0, allowance)
         if not faults:
             expect(board, "lvds_rx.check_failures", 0)
             expect(board, "lvds_rx.retrains", 0, 1)
@@ -610,6 +640,61 @@ def check_midhaul_counters(run, values, uplink, ecc):
             run.error(f"{board}: MIDHAUL_STATUS {status:08x} after the drain, every queue idle and no word "
                       f"allocated to midhaul expected")
         expect(board, "qm.free_words", 2048)
+
+
+def check_kind3_counters(run, values, uplink, ecc):
+    """Kind 3 frames, midhaul and split backhaul alike, at the far receiver: RX_KIND3_FRAMES against the frames
+    sent, less those a link event may have taken, DROP_KIND3_ABORT and DROP_KIND3_ORPHAN only where a link event or
+    a core reset explains them, and a frame stomped by a core reset dropped for err."""
+    named = set(run.checks.get("values", {}))
+    pins = run.stats.get("level") == "pins"
+    go = [float(fields[1]) for fields in run.kind("GO")]
+    start = go[0] if go else 0.0
+    faults = link_events(run)
+    for board in BOARDS:
+        far = other(board)
+        result = uplink[board]
+        data_open, kind3_open = open_at_resets(run, board, start)
+        run.stats.setdefault(board, {}).update({"reset_data_open": data_open, "reset_midhaul_open": kind3_open})
+        if not pins:
+            # start words at the far receiver since its own last core reset, a frame cut by a reset of this
+            # board included, less the frames that a link event may have taken
+            releases = core_releases(run, far)
+            release = max(releases) if releases else start
+            sent = [frame for frame in result.trunk if frame.kind == ref_model.KIND_MIDHAUL]
+            sure = sum(1 for frame in sent if frame.first_time > release + 2000.0)
+            unsure = sum(1 for frame in sent if release - 2000.0 <= frame.first_time <= release + 2000.0)
+            _, cut_kind3 = open_at_resets(run, board, release)
+            lost = sum(1 for frame in sent if any(item[0] == board and item[1] <= frame.first_time <= item[2]
+                                                  for item in run.windows.link))
+            expect_counter(run, values, far, "trunk_rx.kind3_frames", max(0, sure - lost), sure + unsure + cut_kind3)
+            run.stats.setdefault(board, {})["mh_sent"] = sum(1 for frame in sent if not frame.split)
+            run.stats[board]["split_sent"] = sum(1 for frame in sent if frame.split)
+
+            # a kind 3 frame stomped by a core reset of this board is dropped as an error at the far end
+            found = values.get((far, "trunk_rx.error"))
+            if found is not None and found < cut_kind3 + ecc.stomps[board] and f"{far}.trunk_rx.error" not in named:
+                run.error(f"{far}: {found} frames dropped for err, {cut_kind3} kind 3 frames stomped by a core "
+                          f"reset of {board} and {ecc.stomps[board]} stomped frames")
+
+        allowance = faults + len(core_releases(run, far))
+        expect_counter(run, values, far, "trunk_rx.kind3_abort", 0, allowance)
+        expect_counter(run, values, far, "trunk_rx.kind3_orphan", 0, allowance)
+
+
+def check_split_counters(run, values, uplink, ecc):
+    """BH_FRAMES counts every backhaul frame sent, whole or split, and SPLITS_p the split frames of port p, both
+    against the model since the last core reset. An ECC stomp may be the one frame the count misses."""
+    if run.stats.get("level") == "pins":
+        return
+    for board in BOARDS:
+        counts = uplink[board].counts
+        if not counts:
+            continue
+        backhaul = counts.get("bh_frames", 0)
+        expect_counter(run, values, board, "uplink.backhaul_frames", max(0, backhaul - ecc.stomps[board]), backhaul)
+        for port in range(8):
+            expect_counter(run, values, board, f"uplink.splits{port}", counts.get("splits", [0] * 8)[port])
 
 
 def check_cut_deliveries(run, uplink):
@@ -1421,9 +1506,13 @@ def check_run(run_dir):
     if values:
         check_counters(run, values, missing, lost, windows, ecc)
         ecc.check_counts(values, windows)
+        kind3 = any(frame.kind == ref_model.KIND_MIDHAUL for board in BOARDS for frame in uplink[board].trunk)
         if stimulus.has_midhaul(run.settings):
             check_midhaul_counters(run, values, uplink, ecc)
+        if stimulus.has_midhaul(run.settings) or kind3:
+            check_kind3_counters(run, values, uplink, ecc)
             check_cut_deliveries(run, uplink)
+        check_split_counters(run, values, uplink, ecc)
     else:
         run.error("no counters were read")
     check_values(run, values)
@@ -1448,9 +1537,11 @@ def check_run(run_dir):
                         run.error(f"{board}{port}: {summary['drops'].get(port, 0)} drop records in the trace, "
                                   f"{counted} drops counted by the queue manager")
             check_client_drop_records(run, board, records, values)
-            if any(frame.kind == ref_model.KIND_MIDHAUL for frame in uplink[board].trunk) and \
+            if any(frame.kind == ref_model.KIND_MIDHAUL and not frame.split for frame in uplink[board].trunk) and \
                     not summary.get("midhaul"):
                 run.error(f"{board}: midhaul frames left but the trace shows no midhaul record")
+            if any(frame.split for frame in uplink[board].trunk) and not summary.get("split"):
+                run.error(f"{board}: split frames left but the trace shows no record of class 3")
             written = [int(fields[3]) for fields in run.kind("HRAM") if fields[1] == board]
             if not written or written[0] == 0:
                 run.error(f"{board}: no trace burst reached the HyperRAM")
