@@ -2347,28 +2347,51 @@ trace back, every trace record against the trunk. WORDS_LOST of the trunk transm
 whose trunk_tx domain the case does not reset.
 
 The core probe logs the queue heads as the scheduler sees them (``qh_valid``, ``qh_words``, ``qh_order``,
-``qh_midhaul`` and ``qh_young``) whenever they change, every commit and every nonzero ``qm_mh_slot``. From these the
-model replays the decision of every cycle in which a commit is allowed, from the heads of the cycle before: the
-oldest midhaul head, the yield to the oldest fitting backhaul head while that midhaul head is young, or the oldest
-fitting backhaul head. A commit in another cycle, a missed commit and a different port are all errors. For midhaul
-it also checks that:
+``qh_midhaul``, ``qh_young``, ``qh_held`` and ``qh_due``) whenever they change, every commit with its
+``qm_commit_split``, every nonzero ``qm_mh_slot``, the cycle and order number of every frame the queue manager
+stores, and BACKHAUL_SPLIT_WAIT at each release of the core and at each write that reaches the queue manager. The
+model derives the due flag of every backhaul head itself, by the rule of Split backhaul, Split wait, and compares
+the logged ``qh_due`` with it only as a check. From these the model replays the decision of every cycle in which a
+commit is allowed, from the heads of the cycle before: the oldest midhaul head, the yield to the oldest fitting
+backhaul head while that midhaul head is young, the oldest backhaul head once it is due (whole if it fits, split
+otherwise, nothing while the gap is zero), or the oldest fitting backhaul head. A commit in another cycle, a missed
+commit, a different port and a split where the model sends the frame whole, or the reverse, are all errors, and a
+backhaul frame may leave with kind 3 only from a split commit. For midhaul and split frames, the kind 3 frames, it
+also checks that:
 
-* the words of a frame committed in cycle t take every free slot from t + 2 on, so midhaul frames abut,
-* a free slot inside a midhaul frame is left idle only as the forced idle slot, the first free slot at least 1,024
-  cycles after the idle word before it, and no midhaul word takes that slot,
-* only one backhaul or midhaul frame is open at a time, and each backhaul frame is followed by its idle word,
-* every midhaul slot is announced on ``qm_mh_slot`` in each of the three cycles before it from the cycle after the
-  commit on, and every announced slot carries a midhaul word,
+* the words of a frame committed in cycle t take every free slot from t + 2 on, so kind 3 frames abut,
+* a free slot inside a kind 3 frame is left idle only as the forced idle slot, the first free slot at least 1,024
+  cycles after the idle word before it, and no kind 3 word takes that slot,
+* only one backhaul or midhaul frame is open at a time, each whole backhaul frame is followed by its idle word and a
+  split frame by none,
+* every kind 3 slot is announced on ``qm_mh_slot`` in each of the three cycles before it from the cycle after the
+  commit on, and every announced slot carries a kind 3 word,
 * every midhaul delay from stamp to egress lies at or below the design's worst case W_MH(F, M) and the target
   Bound_MH(F, M), with F and M counted from the ports that the case ever sets to each class.
 
+The model's unit tests (``tb/test_ref_model.py``) run it on logs of a small scheduler written apart from it from
+the same rules, and on edited copies of those logs that it must reject. ``make model-planted`` runs them on two
+copies of the model without the split wait, one that takes every backhaul head as due once it is valid and one that
+ignores the logged BACKHAUL_SPLIT_WAIT for its reset value, and passes only if the tests fail on both.
+
 The counters MH_FRAMES, MH_CUTS, YIELDS, FORCED_IDLE and MH_LATE_p of the uplink must equal the model's counts since the
-last core reset, MH_LATE_p taken against the MIDHAUL_BOUND that the case writes. RX_MH_FRAMES of the far receiver must
-equal the midhaul frames sent, less those a link event may have taken. DROP_MH_ABORT and DROP_MH_ORPHAN must read 0
-unless a link event or a core reset can explain them, or the case gives their value. At the end of a case with a
+last core reset, MH_LATE_p taken against the MIDHAUL_BOUND that the case writes, and a split frame counts in none of
+them. In every case BH_FRAMES must equal the backhaul frames sent whole or split and SPLITS_p the split frames of
+port p. RX_KIND3_FRAMES of the far receiver must equal the midhaul and split frames sent, less those a link event may
+have taken. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN must read 0 unless a link event or a core reset can explain them,
+or the case gives their value. Where the case reads the trace back, every split frame must have its record of class
+3, with the fronthaul frames that cut it in the gap field. At the end of a case with a
 midhaul port, every downlink page must be free (POOL_STATUS), every queue of the queue manager idle with no word
 allocated to midhaul (MIDHAUL_STATUS, FREE_WORDS 2048), and without a link event CHECK_FAILURES must read 0 and
 RETRAINS at most 1 on both boards. A midhaul port may drop no frame unless the case allows it.
+
+DROP_NO_ROOM of every downlink port must read 0 unless the case allows drops there. A case allows drops of one port
+and reason in ``drops_allowed``, as at most a count (``"b4.no_room": 5``) or within a range
+(``"a4.unplaceable": [1, 10]``), and the counter must then lie in that range. The reasons are those of the client
+port (``buffer_full``, ``disabled``, ``desc_uncorrectable``), of the queue manager (``cap``, ``full``,
+``unplaceable``, ``uncorrectable``) and of the downlink (``no_room``). A port named in ``no_drop`` may then lose
+the frames that its allowed drops account for, those for room counted at each of its destinations. A case requires
+split frames through ``require``, for a board (``"a.split": 9``) or for one port (``"a.split4": 9``).
 
 Every case runs with a watch bound into each gated unit (``tb/fap_tb_gate_binds.sv``). In each cycle in which the
 unit's gate is closed, the watch fails the run if any of the unit's gated flops changes or any of its memory ports is
@@ -2617,14 +2640,14 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - mh_receive
      - Fronthaul frames inside midhaul frames at the far receiver, some to the port of the suspended frame, which must
        arrive first. Three kind 3 words forced onto the trunk receive input with no frame open, one midhaul frame
-       between the second and the third, so DROP_MH_ORPHAN counts 2. An uncorrectable word in a midhaul frame in the
+       between the second and the third, so DROP_KIND3_ORPHAN counts 2. An uncorrectable word in a midhaul frame in the
        queue manager sends the frame with err set, and the far board counts it in DROP_ERROR.
    * - mh_pull
-     - A cable pull both ways under midhaul at line rate. DROP_MH_ABORT and DROP_MH_ORPHAN count at most once each
+     - A cable pull both ways under midhaul at line rate. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN count at most once each
        per receiver, only frames in flight are lost and every page is returned.
    * - mh_reset_open, mh_reset_suspended
      - A core reset of each board forced while its uplink has a midhaul frame open, or suspended by a fronthaul
-       frame. The far board drops each cut frame once in DROP_ERROR, DROP_MH_ABORT stays 0, every page is returned
+       frame. The far board drops each cut frame once in DROP_ERROR, DROP_KIND3_ABORT stays 0, every page is returned
        and neither link retrains (M5).
    * - mh_class
      - Class writes to and from midhaul while the port is quiet and its queue manager queue holds a frame are refused,
