@@ -1109,5 +1109,36 @@ class DueFlagsTest(unittest.TestCase):
         flags.step(1200, self.state(1200))
         self.assertTrue(any("no BACKHAUL_SPLIT_WAIT" in text for text in flags.result.errors))
 
+
+class DropAllowanceTest(unittest.TestCase):
+    class Case:
+        def __init__(self, checks):
+            self.checks = checks
+            self.errors = []
+
+        def error(self, text):
+            self.errors.append(text)
+
+    def test_allowances(self):
+        case = self.Case({"drops_allowed": {"b4.no_room": 5, "a4.unplaceable": [1, 10], "a9.cap": 1, "a4.late": 2}})
+        allowances = scoreboard.drop_allowances(case)
+        self.assertEqual(allowances, {("b", 4, "no_room"): (0, 5), ("a", 4, "unplaceable"): (1, 10)})
+        self.assertEqual(len(case.errors), 2)
+        values = {("b", "downlink4.no_room"): 7, ("a", "qm4.unplaceable"): 0}
+        case.errors = []
+        scoreboard.check_drop_allowances(case, values, allowances)
+        self.assertEqual(case.errors, ["b4: 7 no_room drops, 0 to 5 allowed",
+                                       "a4: 0 unplaceable drops, 1 to 10 allowed"])
+        self.assertEqual(scoreboard.allowed_drops(values, allowances, "b", 4, ("no_room",)), 5)
+        values[("a", "qm4.unplaceable")] = 3
+        case.errors = []
+        scoreboard.check_drop_allowances(case, values, allowances)
+        self.assertEqual(case.errors, ["b4: 7 no_room drops, 0 to 5 allowed"])
+        self.assertEqual(scoreboard.allowed_drops(values, allowances, "a", 4, scoreboard.SOURCE_REASONS), 3)
+        # a counter that was not read is an error, not a zero
+        case.errors = []
+        scoreboard.check_drop_allowances(case, {}, allowances)
+        self.assertEqual(len(case.errors), 2)
+
 if __name__ == "__main__":
     unittest.main()
