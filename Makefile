@@ -82,6 +82,9 @@ clean:
 
 -include mk/*.mk
 
+# the reference model's planted copies (mk/model.mk)
+ci-checks: model-planted
+
 docs-check:
 	$(PYTHON) scripts/check_docs.py doc
 	$(PYTHON) scripts/midhaul_bound.py --check doc/specification.rst
