@@ -122,6 +122,12 @@ def lost_records(run_dir, board):
     return None
 
 
+def split_commits(run_dir, board):
+    if not os.path.exists(os.path.join(run_dir, "manifest.json")):
+        return None
+    return sum(1 for fields in scoreboard.Run(run_dir).kind("QC") if fields[1] == board and fields[4] == "1")
+
+
 def records_written(run_dir, board):
     if not os.path.exists(os.path.join(run_dir, "manifest.json")):
         return None
@@ -176,6 +182,16 @@ def run_all(args):
             print(f"{name}: board {board} wrote {count} trace bursts to the HyperRAM")
             if not count:
                 print(f"    FAIL {name}: board {board} wrote no trace burst")
+                failed = True
+
+    # Split backhaul frames are kind 3 words like midhaul, so the dumps cannot tell them apart; the commits that the
+    # core probe logs with the split flag can.
+    for board in plan.get("checks", {}).get("split_frames", []):
+        counts = [split_commits(run_dir, board) for run_dir in run_dirs]
+        print(f"board {board}: {' '.join(f'{name} {count}' for name, count in zip(names, counts))} split frames")
+        for name, count in zip(names, counts):
+            if not count:
+                print(f"    FAIL {name}: board {board} sent no split frame, so the run shows nothing of them")
                 failed = True
 
     midhaul = bool(plan.get("checks", {}).get("midhaul_words"))
