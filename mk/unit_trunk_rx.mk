@@ -26,7 +26,9 @@ unit-lookup-unchecked:
 # steps, a midhaul start refused while both page return banks drain, and all pages free after each case. A kind 3
 # frame of 1522 bytes for a backhaul destination, started at the shared limit of four 27-page reserves while the
 # kind 1 context holds the 6 spare pages of a dropped frame, must be refused at its start word or arrive whole
-# (release 2.0 admits it and cuts it at its fifth page). The bench prints PASS or FAIL.
+# (release 2.0 admits it and cuts it at its fifth page). A kind 1 start word in the cycle after a kind 3 start word
+# is checked at the shared limit, with the kind 3 frame admitted to a backhaul port, refused for the spare pages, and
+# admitted to a fronthaul port after a fronthaul drop left spares. The bench prints PASS or FAIL.
 TRUNK_MH_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_mem_sdp.sv \
                      rtl/common/fap_sum_counter.sv rtl/common/fap_counter_bank.sv rtl/common/fap_ecc_encode.sv \
                      rtl/common/fap_ecc_inject.sv rtl/common/fap_ecc_correct.sv rtl/client/fap_client_tx.sv \

@@ -852,6 +852,108 @@ module fap_trunk_rx_midhaul_tb;
     write_register(12'h008, 32'd12);
   endtask
 
+  // KIND 1 START AFTER A KIND 3 START
+  // With no port set to midhaul the shared pool is 104 pages, so a kind 1 start word to a backhaul port is admitted
+  // up to a shared charge of 94, a kind 3 start word to a backhaul port up to 94 less the spares, and one to a
+  // fronthaul port up to 100 less the spares. The blocked ports 4 to 6 hold the charge at the value of each case.
+  int held;
+
+  task automatic hold_shared(int pages);
+    int left, port;
+    left = pages;
+    port = 4;
+    while (left > 0) begin
+      send_frame(new_frame(port, left >= 6 ? 1522 : 256 * left - 40));
+      idle(4);
+      left -= left >= 6 ? 6 : left;
+      port  = port == 6 ? 4 : port + 1;
+      held++;
+    end
+    idle(8);
+  endtask
+
+  // A kind 1 frame of 1522 bytes dropped for its FCS leaves its 6 pages with the kind 1 context as spares.
+  task automatic drop_to_spares(int port);
+    first = new_frame(port, 1522);
+    for (int k = 0; k < words_of_frame(first); k++) begin
+      logic [269:0] word;
+      word = frame_word(first, k, KIND_DATA);
+      if (k == 30) word[100] = !word[100];
+      put(word);
+    end
+    want[DROP_FCS]++;
+    held++;
+    idle(8);
+  endtask
+
+  // The kind 1 start word follows the kind 3 start word in the next cycle, as when fronthaul cuts a kind 3 frame
+  // after its first word.
+  task automatic kind3_then_kind1(string name, int charge, int spares, int kind3_port, bit kind3_pass,
+                                  int kind1_port, bit kind1_pass);
+    logic [31:0] value;
+    read_register(12'h000, value);
+    $display("%s: POOL_STATUS %08h, %0d spare pages", name, value, u_dut.u_write.spare);
+    if (int'(value[23:16]) != charge || int'(u_dut.u_write.spare) != spares) begin
+      $display("FAIL %s: the case was not reached (shared charge %0d, %0d spares, expected %0d and %0d)", name,
+               value[23:16], u_dut.u_write.spare, charge, spares);
+      errors++;
+    end
+
+    first  = new_frame(kind3_port, 1522);
+    second = new_frame(kind1_port, 300);
+    send_words(first, 0, 0, MIDHAUL_KIND, kind3_pass);
+    send_frame(second, KIND_DATA, kind1_pass);
+    send_words(first, 1, words_of_frame(first) - 1, MIDHAUL_KIND, kind3_pass);
+    idle(8);
+    tx_ready = '1;
+
+    want[RX_FRAMES]       += held + 2;
+    want[RX_FORWARDED]    += held - want[DROP_FCS] + kind3_pass + kind1_pass;
+    want[RX_KIND3_FRAMES] += 1;
+    if (!kind3_pass) want_no_room[kind3_port]++;
+    if (!kind1_pass) want_no_room[kind1_port]++;
+    end_case(name);
+  endtask
+
+  task automatic begin_held(int charge);
+    begin_case();
+    held     = 0;
+    tx_ready = 8'b1000_1111;
+    hold_shared(charge);
+  endtask
+
+  task automatic case_kind1_after_kind3();
+    port_is_midhaul = '0;
+    idle(4);
+
+    begin_held(88);
+    kind3_then_kind1("kind 1 start admitted beside a kind 3 start with 6 pages to spare", 88, 0, 7, 1'b1, 3, 1'b1);
+
+    begin_held(89);
+    kind3_then_kind1("kind 1 start refused beside a kind 3 start with 5 pages to spare", 89, 0, 7, 1'b1, 3, 1'b0);
+
+    begin_held(88);
+    drop_to_spares(7);
+    kind3_then_kind1("kind 1 start beside a kind 3 start admitted with the spares at the limit", 88, 6, 7, 1'b1, 3,
+                     1'b1);
+
+    begin_held(89);
+    drop_to_spares(7);
+    kind3_then_kind1("kind 1 start admitted beside a kind 3 start refused for the spares", 89, 6, 7, 1'b0, 3, 1'b1);
+
+    begin_held(94);
+    drop_to_spares(0);
+    kind3_then_kind1("kind 3 start to a fronthaul port admitted with the spares at the limit", 94, 6, 0, 1'b1, 3,
+                     1'b1);
+
+    begin_held(95);
+    drop_to_spares(0);
+    kind3_then_kind1("kind 3 start to a fronthaul port refused for the spares", 95, 6, 0, 1'b0, 1, 1'b1);
+
+    port_is_midhaul = MIDHAUL;
+    idle(4);
+  endtask
+
   // KIND 3 FRAME AT THE SHARED LIMIT
   // Four fronthaul reserves of 27 pages leave a shared pool of 20. The blocked ports hold 108 fronthaul pages and
   // 10 shared ones, and a kind 1 frame dropped for its FCS leaves its 6 pages with the kind 1 context as spares, so
@@ -953,6 +1055,7 @@ module fap_trunk_rx_midhaul_tb;
     case_quick_aborts();
     case_busy_banks();
     case_guard();
+    case_kind1_after_kind3();
 
     begin_case();
     random_mix(MIX_FRAMES);
