@@ -54,7 +54,10 @@ def prove(row, tracked, build):
         counts = [line.strip() for line in handle if line.strip().startswith("Of those cells")]
     if not counts:
         return False, notes + [f"mutant {row['id']}: no equiv_status count in {log}"]
-    summary = f"{counts[0]} Then: {counts[-1] if len(counts) > 1 else 'no cell left'}"
+    if len(counts) > 1:
+        summary = f"{counts[0]} Then: {counts[-1]}"
+    else:
+        summary = f"{counts[0]} Then: {'no cell left' if result.returncode == 0 else 'no count, see the log'}"
     if result.returncode == 0:
         return True, notes + [f"mutant {row['id']}: equivalent ({summary})"]
     return False, notes + [f"mutant {row['id']}: NOT proven equivalent ({summary}), see {log}"]
