@@ -28,6 +28,13 @@ EXTRA_REGISTERS["lvds_rx.idles_dropped"] = regmap.LVDS_RX + regmap.LVDS_RX_COUNT
 EXTRA_REGISTERS.update({name: address for name, address in regmap.midhaul_reads()})
 for _port in range(8):
     EXTRA_REGISTERS[f"client{_port}.flushes"] = regmap.client(_port, regmap.CLIENT_COUNTERS["flushes"])
+    EXTRA_REGISTERS.setdefault(f"uplink.splits{_port}", regmap.UPLINK + 0x0C0 + 4 * _port)
+EXTRA_REGISTERS.setdefault("qm.split_wait", regmap.QM + 0x088)
+
+# Settings of the "registers" entry, with the split wait and the downlink reserve where regmap does not name them
+REGISTERS = dict(regmap.NAMED)
+REGISTERS.setdefault("qm_split_wait", regmap.QM + 0x088)
+REGISTERS.setdefault("fronthaul_reserve", regmap.TRUNK_RX + 0x004)
 
 # The downlink buffer counters are not in regmap yet, so their offsets are taken from the trunk receive table here.
 DOWNLINK_ECC_CORRECTED = regmap.TRUNK_RX + 0x120
@@ -71,6 +78,12 @@ def merged(case, variant=None):
     if variant is not None:
         drop = set(case["pair"][variant].get("without_roles", []))
         settings["streams"] = [dict(stream, skipped=stream.get("role") in drop) for stream in settings["streams"]]
+        # checks that hold in one run of a pair only, such as a minimum of split frames
+        for key, value in case["pair"][variant].get("checks", {}).items():
+            if isinstance(value, dict) and isinstance(settings["checks"].get(key), dict):
+                settings["checks"][key] = dict(settings["checks"][key], **value)
+            else:
+                settings["checks"][key] = copy.deepcopy(value)
     return settings
 
 
@@ -212,6 +225,10 @@ def write_stimulus(path, port_frames):
 def configuration(settings, board):
     """Register writes that set one board up: classes, destination table, trace, then enables."""
     writes = []
+    registers = settings.get("registers", {}).get(board, {})
+    # A larger reserve is refused once a port is fronthaul, so it goes ahead of the class writes.
+    if "fronthaul_reserve" in registers:
+        writes.append((REGISTERS["fronthaul_reserve"], registers["fronthaul_reserve"]))
     for port in range(8):
         code = regmap.CLASS_CODE[port_class(settings, board, port)]
         writes.append((regmap.client(port, regmap.CLIENT_CLASS), code))
@@ -220,8 +237,9 @@ def configuration(settings, board):
         for alias in range(2):
             writes.extend(regmap.table_writes(index, frames.mac(BOARDS.index(board), port, alias), port))
             index += 1
-    for name, value in settings.get("registers", {}).get(board, {}).items():
-        writes.append((regmap.NAMED[name], value))
+    for name, value in registers.items():
+        if name != "fronthaul_reserve":
+            writes.append((REGISTERS[name], value))
     if settings["trace"] or settings.get("trace_capture"):
         writes.append((regmap.TRACE + regmap.TRACE_CONTROL, 1))
     elif settings.get("trace_capture") is False:
