@@ -2415,10 +2415,11 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
      - Eight backhaul ports of 64-byte frames at 0.6 Gb/s each, no fronthaul. No drop, no overlap, no idle slot
        while a head fits.
    * - r3_512
-     - Four staggered 512-byte fronthaul ports. 1000-byte backhaul is dropped as unplaceable, and backhaul frames of
-       up to 736 bytes on the other ports are not dropped.
+     - Four staggered 512-byte fronthaul ports. The 1000-byte backhaul frames of port 4 fit no gap and at least 9 of
+       the 10 are sent split, and no backhaul port drops, including the ports of frames of up to 736 bytes.
    * - r3_1522
-     - Seven staggered 1522-byte fronthaul ports, 1000-byte backhaul on the eighth.
+     - Seven staggered 1522-byte fronthaul ports, 1000-byte backhaul on the eighth. All 8 frames are sent split and
+       none is dropped.
    * - bound8
      - Eight fronthaul ports complete 1522-byte frames in nearly the same cycle, the worst case of the bound at F = 8.
    * - r4
@@ -2637,6 +2638,43 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - first_cycle_mh
      - The releases of first_cycle with midhaul frames at the trunk transmit FIFO, at the receive lanes and on the
        pins of the core release.
+   * - split_512, split_1522, split_mh, split_s1
+     - The rows of the load table of Split backhaul, each at line rate with its longest frames and then, except in
+       split_s1, with frames of 64 to 1522 bytes: three 1522-byte backhaul ports under four staggered 512-byte
+       fronthaul ports (97% of the limit), one under seven 1522-byte ports (66%), two under four 512-byte ports and
+       one midhaul port (79%), and three ports of 300-byte frames under four 128-byte ports (92%) for 1.02 ms, long
+       enough for a wait counted from the head to fill the buffer (S1). The far board keeps the reset reserve of 12
+       pages, the reserve of these patterns. No port drops on either board, DROP_NO_ROOM of the far backhaul
+       destinations stays 0 (S2), and each port splits at least its frames that never fit. In split_mh MH_FRAMES
+       equals the midhaul frames sent and MH_LATE_p reads 0 on every backhaul port (S4).
+   * - split_any_mix
+     - The traffic of split_512 with the far board at the any-mix reserve of 27 pages, a shared pool of 20. Only
+       DROP_NO_ROOM of the three backhaul destinations may count, about one frame in three while all three are busy,
+       and the figure is recorded (S2).
+   * - split_over
+     - The fronthaul of split_512 with four 1522-byte backhaul ports at line rate, 129% of the limit. Drops are
+       counted per port by reason and recorded, and no fronthaul port drops or moves.
+   * - split_accept
+     - The acceptance pair of accept with saturated backhaul of 1000 and 1522-byte frames on ports 4 to 7 of both
+       boards, so that frames are split. Every fronthaul egress cycle must match the model and be equal in both runs,
+       every decision must match the replay, and the trace must show class 3 records with their cut counts.
+   * - split_mh_bound
+     - The pattern of mh_bound_512 with backhaul of 1000 and 1522-byte frames at line rate, split ahead of midhaul
+       whenever no midhaul head is valid. Every midhaul delay must lie at or below W_MH(4, 2) = 1,740.5 cycles, and no
+       port drops.
+   * - split_reset_open, split_reset_suspended
+     - A core reset of each board forced while its uplink has a split frame open, or suspended by a fronthaul frame.
+       The far board drops each cut frame once in DROP_ERROR, DROP_KIND3_ABORT stays 0, every page is returned and
+       neither link retrains.
+   * - split_pull
+     - A cable pull both ways under split frames at 97% of the limit. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN count at
+       most once each per receiver, only frames in flight are lost and every page is returned.
+   * - split_class
+     - A class write of a quiet backhaul port to midhaul while its split frame is open is refused, and accepted once
+       the frame has left.
+   * - split_wait0
+     - The traffic of r3_512 with BACKHAUL_SPLIT_WAIT at 0. No frame is split, and 9 of the 10 frames of 1000 bytes
+       are dropped as unplaceable, as in release 2.0.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
