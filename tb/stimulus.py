@@ -227,9 +227,13 @@ def configuration(settings, board):
     writes = []
     registers = settings.get("registers", {}).get(board, {})
     # A larger reserve is refused once a port is fronthaul, so it goes ahead of the class writes.
+    order = list(range(8))
     if "fronthaul_reserve" in registers:
         writes.append((REGISTERS["fronthaul_reserve"], registers["fronthaul_reserve"]))
-    for port in range(8):
+        # Reserves that fill the pool leave no room for another, which makes every other port fail the quiet rule,
+        # so the fronthaul ports take their class last.
+        order.sort(key=lambda port: port_class(settings, board, port) == "fronthaul")
+    for port in order:
         code = regmap.CLASS_CODE[port_class(settings, board, port)]
         writes.append((regmap.client(port, regmap.CLIENT_CLASS), code))
     index = 0
