@@ -125,7 +125,7 @@ def lost_records(run_dir, board):
 def split_commits(run_dir, board):
     if not os.path.exists(os.path.join(run_dir, "manifest.json")):
         return None
-    return sum(1 for fields in scoreboard.Run(run_dir).kind("QC") if fields[1] == board and fields[4] == "1")
+    return sum(1 for item in scoreboard.Run(run_dir).log["QC"] if item[0] == board and item[3])
 
 
 def records_written(run_dir, board):
