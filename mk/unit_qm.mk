@@ -33,8 +33,12 @@
 # head that is never due, split commits read out on the slots of qm_mh_slot with every word and its order, the
 # midhaul word count unchanged by split frames and FREE_WORDS back to 2048, queue_idle low while a split frame is
 # open, FRAMES_OUT, and flips in the enqueue time table through RING_INJECT bit 2: a single flip corrected with the
-# rise still exact, a double flip counted in RING_UNCORRECTABLE, its head due at once and no rebuild. The +split
-# runs commit due backhaul heads split at random, and unit-qm-next checks the premises of the midhaul bound with them.
+# rise still exact, a double flip counted in RING_UNCORRECTABLE, its head due at once and no rebuild. The double flip
+# is then taken in check bits only on every queue set to backhaul, under a wait of 2000, and the flags must clear at a
+# wait of 0 and rise again at once. A flip in the cycle bits can move the cycle back far enough for the wait alone to
+# make the head due, so only these cases need the lost enqueue time. A midhaul head with its enqueue time lost is
+# never due. The +split runs commit due backhaul heads split at random, and unit-qm-next checks the premises of the
+# midhaul bound with them.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445
 QM_UNIT_COMMON  := rtl/pkg/fap_pkg.sv rtl/pkg/fap_ecc_pkg.sv rtl/common/fap_clock_gate.sv rtl/common/fap_counter.sv \
@@ -75,7 +79,7 @@ unit-qm: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	test "$$(grep -c '^ECC ' $(QM_UNIT_DIR)/ecc.log)" -eq 5
 	$< +seed=8 +split_cases > $(QM_UNIT_DIR)/split.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/split.log
 	grep -qx PASS $(QM_UNIT_DIR)/split.log
-	test "$$(grep -c '^SPLIT ' $(QM_UNIT_DIR)/split.log)" -eq 6
+	test "$$(grep -c '^SPLIT ' $(QM_UNIT_DIR)/split.log)" -eq 8
 	mkdir -p $(QM_UNIT_DIR)/planted
 	sed 's/midhaul_read     = qm_mh_slot\[2\] && mh_assigned < mh_words;/midhaul_read     = mh_assigned < mh_words;/' \
 	  rtl/uplink/fap_queue_manager.sv > $(QM_UNIT_DIR)/planted/fap_queue_manager.sv

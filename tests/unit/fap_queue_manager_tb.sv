@@ -1247,12 +1247,77 @@ module fap_queue_manager_tb;
       if (value[1] || !value[0]) miss($sformatf("STATUS 0x%08h after an uncorrectable enqueue time", value));
       blocked[7] = 0;
       wait_drained(20000);
+
+      // Every queue as backhaul, each with a double flip in check bits only. The cycle then reads back exact, so
+      // under the wait of 2000 nothing but the lost enqueue time can make these heads due. The flips in cycle bits
+      // above can move the cycle far enough back for the wait alone to make the head due.
+      port_midhaul <= 8'h00;
+      repeat (4) @(posedge clk);
+      begin
+        int    first_flip [8], second_flip [8], oldest;
+        string rises;
+        first_flip  = '{4, 4, 4, 5, 5, 6, 4, 6};
+        second_flip = '{5, 6, 7, 6, 7, 7, 5, 7};
+        rises       = "";
+        for (int q = 0; q < 8; q++) begin
+          reg_write_check(12'h06C, 32'd0);
+          reg_write_check(12'h074, 32'h7 | (32'(first_flip[q]) << 4) | (32'(second_flip[q]) << 8));
+          blocked[q] = 1;
+          offer(q, 400, 10);
+          offered[q][offered[q].size() - 1].time_lost = 1;
+          wait_stored(q);
+          wait_age(q, 60);
+          if (!qh_due[q]) miss($sformatf("qh_due[%0d] low for a head whose enqueue time is uncorrectable", q));
+          if (due_serial[q] != stored[q][0].serial || due_rise[q] == 0) rises = {rises, " none"};
+          else rises = {rises, $sformatf(" %0d", due_rise[q] - stored[q][0].enqueue)};
+          reg_read(12'h06C, value);
+          if (value != 1)
+            miss($sformatf("RING_UNCORRECTABLE %0d after a double flip in the enqueue time of queue %0d", value, q));
+          reg_read(12'h000, value);
+          if (value[1] || !value[0]) miss($sformatf("STATUS 0x%08h after an uncorrectable enqueue time in queue %0d",
+                                                    value, q));
+        end
+
+        // A wait of 0 clears the flags, and the wait of 2000 sets them again at once from the stored loss
+        oldest = cycle - stored[0][0].enqueue;
+        set_split_wait(0);
+        repeat (20) @(posedge clk);
+        if (qh_due != 8'd0) miss($sformatf("qh_due %b after a wait of 0 over heads with lost enqueue times", qh_due));
+        set_split_wait(2000);
+        repeat (20) @(posedge clk);
+        if (qh_due != 8'hFF)
+          miss($sformatf("qh_due %b after the wait of 2000 was restored over heads with lost enqueue times", qh_due));
+        if (oldest >= 1900) miss($sformatf("oldest head %0d cycles old, too close to the wait of 2000", oldest));
+        $display("SPLIT enqueue time uncorrectable on every queue: qh_due rose%s cycles after the enqueue, oldest head %0d cycles with a wait of 2000",
+                 rises, oldest);
+        for (int q = 0; q < 8; q++) blocked[q] = 0;
+        wait_drained(20000);
+      end
+
+      // A midhaul head is never due, even with its enqueue time lost
+      port_midhaul <= 8'h0F;
+      repeat (4) @(posedge clk);
+      reg_write_check(12'h06C, 32'd0);
+      reg_write_check(12'h074, 32'h0000_0547);
+      blocked[0] = 1;
+      offer(0, 400, 10);
+      offered[0][offered[0].size() - 1].time_lost = 1;
+      wait_stored(0);
+      wait_age(0, 60);
+      reg_read(12'h06C, value);
+      $display("SPLIT enqueue time uncorrectable in a midhaul queue: qh_due[0] %b, qh_valid[0] %b, RING_UNCORRECTABLE %0d",
+               qh_due[0], qh_valid[0], value);
+      if (qh_due[0] || !qh_valid[0]) miss("midhaul head with a lost enqueue time shown due or not shown");
+      if (value != 1) miss($sformatf("RING_UNCORRECTABLE %0d after a double flip in a midhaul enqueue time", value));
+      blocked[0] = 0;
+      wait_drained(20000);
+
       set_split_wait(128);
       reg_read(12'h000, value);
       if (value[1] || !value[0]) miss($sformatf("STATUS 0x%08h after the frame left", value));
       check_registers_at_rest(8'h0F);
 
-      if (split_commits < 100 || due_exact < 5 || due_lost_heads != 1 || split_open_cycles < 50)
+      if (split_commits < 100 || due_exact < 5 || due_lost_heads != 9 || split_open_cycles < 50)
         miss("a split case the bench must reach was not reached");
       $display("PHASE split: %0d frames, %0d split, %0d midhaul and %0d backhaul commits, %0d words in %0d cycles",
                delivered, split_commits, midhaul_commits, backhaul_commits, words_checked, cycle - phase_start);
