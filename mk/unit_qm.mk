@@ -35,9 +35,9 @@
 # open, FRAMES_OUT, and flips in the enqueue time table through RING_INJECT bit 2: a single flip corrected with the
 # rise still exact, a double flip counted in RING_UNCORRECTABLE, its head due at once and no rebuild. The double flip
 # is then taken in check bits only on every queue set to backhaul, under a wait of 2000, and the flags must clear at a
-# wait of 0 and rise again at once. A flip in the cycle bits can move the cycle back far enough for the wait alone to
-# make the head due, so only these cases need the lost enqueue time. A midhaul head with its enqueue time lost is
-# never due. The +split runs commit due backhaul heads split at random, and unit-qm-next checks the premises of the
+# wait of 0 and rise again at once. A flip in the cycle bits can put the cycle read back ahead of the present, and its
+# age then wraps past any wait, so only the check bit cases need the lost enqueue time. A midhaul head with its
+# enqueue time lost is never due. The +split runs commit due backhaul heads split at random, and unit-qm-next checks the premises of the
 # midhaul bound with them.
 QM_UNIT_DIR     := $(BUILD)/unit/qm
 QM_RELEASE      := 9ab1445

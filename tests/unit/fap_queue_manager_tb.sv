@@ -1250,7 +1250,7 @@ module fap_queue_manager_tb;
 
       // Every queue as backhaul, each with a double flip in check bits only. The cycle then reads back exact, so
       // under the wait of 2000 nothing but the lost enqueue time can make these heads due. The flips in cycle bits
-      // above can move the cycle far enough back for the wait alone to make the head due.
+      // above can put the cycle read back ahead of the present, and its age then wraps past the wait.
       port_midhaul <= 8'h00;
       repeat (4) @(posedge clk);
       begin
