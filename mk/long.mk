@@ -2,8 +2,8 @@
 # Both builds of the testbench, every full-length case side by side, then the table of figures.
 # A case that fails still leaves its figures, and the summary then fails on them.
 LONG_BUILD    ?= $(abspath $(BUILD))/long
-LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train long_midhaul
-LONG_PARALLEL ?= 5
+LONG_CASES    := long_min64 long_max1522 long_trunk65 long_train long_midhaul long_split
+LONG_PARALLEL ?= 6
 LONG_RUN       = FAP_TB_BUILD=$(LONG_BUILD) $(TB_PYTHON) scripts/run_long.py
 
 # A run is stopped when its simulated time stands still for LONG_STALL seconds, or when its finish, projected from

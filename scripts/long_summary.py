@@ -21,6 +21,12 @@ RUNS = {
                      "delivered_by_count": True,
                      "delay": ["a"], "midhaul": {"a": {"bound": 1890, "worst": MIDHAUL_WORST}},
                      "drops": [f"a{port}" for port in range(8)], "no_drop": [f"a{port}" for port in range(6)]},
+    "long_split": {"length_ms": 10.0, "ports": [f"a{port}" for port in range(7)] + [f"b{port}" for port in range(8)],
+                   "delivered_by_count": ["a4", "a5", "a6"], "delay": ["a", "b"], "split": ["a"], "load": ["a"],
+                   "backhaul": ["a", "b"], "drops": [f"{board}{port}" for board in "ab" for port in range(8)],
+                   "no_drop": [f"{board}{port}" for board in "ab" for port in range(8)],
+                   "drop_reasons": ("buffer_full", "disabled", "cap", "full", "unplaceable", "uncorrectable",
+                                    "no_room")},
 }
 RATE_TOLERANCE = 0.001
 TRACE_TOLERANCE = 0.005
@@ -30,6 +36,11 @@ MIDHAUL_FIELDS = ("frames", "sent", "min", "max", "late", "over_worst", "bound",
                   "mh_cuts", "yields", "forced_idle", "late_counted")
 DROP_REASONS = ("buffer_full", "disabled", "cap", "full", "unplaceable", "uncorrectable")
 TRACE_HISTORY_MS = (87.0, 89.0)
+SPLIT_FIELDS = ("counted", "model", "trunk")
+LOAD_FIELDS = ("fronthaul", "backhaul_slots", "limit", "trunk", "expected_trunk")
+# Backhaul is offered at the limit of requirement 3 and not above it, and the trunk must carry what was offered.
+LOAD_SHARE_MIN = 0.99
+TRUNK_TOLERANCE = 0.005
 
 
 def fields_of(words):
@@ -40,7 +51,7 @@ def fields_of(words):
 
 def parse(path):
     log = {"ports": {}, "trunk": {}, "delay": {}, "trace": {}, "training": {}, "recovery": {}, "midhaul": {},
-           "drops": {}, "errors": [], "unparsed": []}
+           "drops": {}, "load": {}, "split": {}, "backhaul": {}, "errors": [], "unparsed": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -61,7 +72,8 @@ def parse(path):
                     fields = fields_of(words[2:])
                     values = {key: float(value) for key, value in fields.items() if key != "class"}
                     log["drops"][words[1]] = dict(values, **{"class": fields["class"]})
-                elif kind in ("TRUNK", "DELAY", "TRACE", "TRAINING", "RECOVERY", "MIDHAUL"):
+                elif kind in ("TRUNK", "DELAY", "TRACE", "TRAINING", "RECOVERY", "MIDHAUL", "LOAD", "SPLIT",
+                              "BACKHAUL"):
                     values = {key: float(value) for key, value in fields_of(words[2:]).items()}
                     log[kind.lower()][words[1]] = values
                 elif kind == "ERROR":
@@ -104,12 +116,12 @@ def check(name, need, log, length_from_log=False):
             if row is None or "line_frames_per_ms" not in row:
                 problems.append(f"{port}: no {where} rate")
                 continue
-            if where == "delivered" and need.get("delivered_by_count"):
+            if where == "delivered" and by_count(need, port):
                 offered = log["ports"][port].get("offered", {}).get("frames")
                 if row["frames"] != offered:
                     problems.append(f"{port}: {row['frames']:.0f} of {offered} frames delivered")
                 continue
-            ratio = row["frames_per_ms"] / row["line_frames_per_ms"]
+            ratio = row["frames_per_ms"] / (row["line_frames_per_ms"] * row.get("rate", 1.0))
             if abs(ratio - 1.0) > RATE_TOLERANCE:
                 problems.append(f"{port}: {where} rate {ratio:.5f} of line rate")
             if row["span_ms"] < need["length_ms"] * (1.0 - RATE_TOLERANCE):
@@ -165,14 +177,50 @@ def check(name, need, log, length_from_log=False):
             problems.append(f"{board}: MH_LATE counts {row['late_counted']:.0f} frames")
 
     # drops by reason; only the listed ports must have none
+    reasons = need.get("drop_reasons", DROP_REASONS)
     for port in need.get("drops", []):
         row = log["drops"].get(port)
-        absent = [name for name in DROP_REASONS if row is None or name not in row]
+        absent = [name for name in reasons if row is None or name not in row]
         if absent:
             problems.append(f"{port}: no drop count {', '.join(absent)}")
-        elif port in need.get("no_drop", []) and any(row[name] for name in DROP_REASONS):
+        elif port in need.get("no_drop", []) and any(row[name] for name in reasons):
             problems.append(f"{port}: {row['class']} port dropped " +
-                            ", ".join(f"{row[name]:.0f} {name}" for name in DROP_REASONS if row[name]))
+                            ", ".join(f"{row[name]:.0f} {name}" for name in reasons if row[name]))
+
+    # split frames as counted by SPLITS_p, decided by the model and seen on the trunk
+    for board in need.get("split", []):
+        row = log["split"].get(board)
+        absent = [name for name in SPLIT_FIELDS if row is None or name not in row]
+        if absent:
+            problems.append(f"{board}: no split count {', '.join(absent)}")
+            continue
+        if row["counted"] <= 0:
+            problems.append(f"{board}: no frame was split")
+        if not row["counted"] == row["model"] == row["trunk"]:
+            problems.append(f"{board}: SPLITS counts {row['counted']:.0f} split frames, the model {row['model']:.0f}, "
+                            f"the trunk carried {row['trunk']:.0f}")
+
+    # offered load at the limit of requirement 3, and the trunk load that carries it
+    for board in need.get("load", []):
+        row = log["load"].get(board)
+        absent = [name for name in LOAD_FIELDS if row is None or name not in row]
+        if absent:
+            problems.append(f"{board}: no load figures {', '.join(absent)}")
+            continue
+        share = row["backhaul_slots"] / row["limit"]
+        if not LOAD_SHARE_MIN <= share <= 1.0:
+            problems.append(f"{board}: backhaul offers {row['backhaul_slots']:.5f} of the trunk, {share:.4f} of the "
+                            f"limit {row['limit']:.5f}")
+        if abs(row["trunk"] / row["expected_trunk"] - 1.0) > TRUNK_TOLERANCE:
+            problems.append(f"{board}: trunk load {row['trunk']:.5f} against {row['expected_trunk']:.5f} offered")
+
+    # backhaul delivered at the far board
+    for board in need.get("backhaul", []):
+        row = log["backhaul"].get(board)
+        if row is None or "offered" not in row or "delivered" not in row:
+            problems.append(f"{board}: no backhaul delivered")
+        elif row["offered"] <= 0 or row["delivered"] != row["offered"]:
+            problems.append(f"{board}: {row['delivered']:.0f} of {row['offered']:.0f} backhaul frames delivered")
 
     # trace
     for board in need.get("trace", []):
@@ -200,6 +248,11 @@ def check(name, need, log, length_from_log=False):
     return problems
 
 
+def by_count(need, port):
+    listed = need.get("delivered_by_count", False)
+    return port in listed if isinstance(listed, list) else listed
+
+
 def span(values, digits):
     if not values:
         return "-"
@@ -209,8 +262,8 @@ def span(values, digits):
 
 def row_of(name, log, need):
     # far ports judged by their count of frames show no rate here
-    shown = [row for port in log["ports"].values() for where, row in port.items()
-             if "line_frames_per_ms" in row and not (where == "delivered" and need.get("delivered_by_count"))]
+    shown = [row for name, port in log["ports"].items() for where, row in port.items()
+             if "line_frames_per_ms" in row and not (where == "delivered" and by_count(need, name))]
     ratios = [row["frames_per_ms"] / row["line_frames_per_ms"] for row in shown]
     rates = [row["frames_per_ms"] for row in shown]
     trunk = " ".join(f"{board}:{row['frames_per_ms']:.0f}/{100 * row['load']:.2f}%"
@@ -224,12 +277,16 @@ def row_of(name, log, need):
                      sorted(log["training"].items()) + sorted(log["recovery"].items()))
     midhaul = " ".join(f"{board}:{row.get('min', 0):.0f}-{row.get('max', 0):.0f}/{row.get('bound', 0):.0f} "
                        f"W{row.get('worst', 0):g}" for board, row in sorted(log["midhaul"].items()))
-    drops = " ".join(f"{port}:" + (",".join(f"{reason} {row[reason]:.0f}" for reason in DROP_REASONS
-                                             if row.get(reason)) or "0")
+    reasons = need.get("drop_reasons", DROP_REASONS)
+    drops = " ".join(f"{port}:" + (",".join(f"{reason} {row[reason]:.0f}" for reason in reasons if row.get(reason))
+                                   or "0")
                      for port, row in sorted(log["drops"].items()) if row["class"] == "backhaul")
+    split = " ".join(f"{board}:{row.get('counted', 0):.0f}" for board, row in sorted(log["split"].items()))
+    load = " ".join(f"{board}:{100 * row.get('backhaul_slots', 0):.2f}/{100 * row.get('limit', 0):.2f}%"
+                    for board, row in sorted(log["load"].items()))
     return [name, log.get("commit", "-"), str(log.get("marker", "-")), f"{log.get('sim_ms', 0):.2f}",
             f"{log.get('wall_s', 0) / 60:.0f}", span(rates, 2), span(ratios, 5), trunk or "-", delay or "-",
-            midhaul or "-", drops or "-", trace or "-", times or "-"]
+            midhaul or "-", drops or "-", split or "-", load or "-", trace or "-", times or "-"]
 
 
 def logs_in(folders):
@@ -257,7 +314,7 @@ def main():
     args = parser.parse_args()
     header = ["run", "commit", "marker", "sim ms", "wall min", "frames/ms per port", "of line rate",
               "trunk frames/ms and load", "fronthaul delay min-max/bound", "midhaul delay min-max/bound",
-              "backhaul drops", "trace", "training and recovery ms"]
+              "backhaul drops", "split frames", "backhaul load/limit", "trace", "training and recovery ms"]
     rows = [header]
     failures = []
     paths = logs_in(args.folders)

@@ -13,12 +13,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 sys.path.insert(0, os.path.join(ROOT, "tb"))
 
+import regmap      # noqa: E402
 import run_tb      # noqa: E402
 import scoreboard  # noqa: E402
 import stimulus    # noqa: E402
 
 BUILD = run_tb.BUILD
-CASES = ["long_min64", "long_max1522", "long_trunk65", "long_train", "long_midhaul"]
+CASES = ["long_min64", "long_max1522", "long_trunk65", "long_train", "long_midhaul", "long_split"]
 
 # WALL-CLOCK LIMITS
 # A run is stopped when its simulated time has not moved for STALL_S, or when its finish, projected from its own
@@ -145,7 +146,7 @@ def write_figures(path, case, plan, marker_blocks, wall, errors, figures, finish
                 lines.append(f"PORT {key} {where} frames {found['frames']} span_ms {found['span_ms']} "
                              f"frames_per_ms {found['frames_per_ms']:.3f} bytes_per_ms {found['bytes_per_ms']:.1f}"
                              + (f" line_frames_per_ms {row['line_frames_per_ms']:.3f}" if "line_frames_per_ms" in row
-                                else ""))
+                                else "") + (f" rate {row['rate']:g}" if "rate" in row else ""))
     for board, row in sorted(figures["trunk"].items()):
         line = (f"TRUNK {board} frames {row['frames']} span_ms {row['span_ms']} frames_per_ms "
                 f"{row['frames_per_ms']:.2f} bytes_per_ms {row['bytes_per_ms']:.1f} load {row['load']:.5f}")
@@ -164,6 +165,12 @@ def write_figures(path, case, plan, marker_blocks, wall, errors, figures, finish
     for key, row in sorted(figures["drops"].items()):
         counts = " ".join(f"{name} {value}" for name, value in row.items() if name != "class")
         lines.append(f"DROPS {key} class {row['class']} {counts}")
+    for board, row in sorted(figures.get("load", {}).items()):
+        lines.append(f"LOAD {board} " + " ".join(f"{name} {value:.5f}" for name, value in row.items()))
+    for board, row in sorted(figures.get("split", {}).items()):
+        lines.append(f"SPLIT {board} " + " ".join(f"{name} {value}" for name, value in row.items()))
+    for board, row in sorted(figures.get("backhaul", {}).items()):
+        lines.append(f"BACKHAUL {board} " + " ".join(f"{name} {value}" for name, value in row.items()))
     for board, row in sorted(figures["trace"].items()):
         lines.append(f"TRACE {board} span_ms {row['span_ms']} records {row['records']} frames_at_core "
                      f"{row['frames_at_core']} records_per_s {row['records_per_s']:.0f} bytes_per_s "
@@ -273,6 +280,8 @@ def simulate(binary, case, run_dir, limits):
     if os.path.exists(run_dir):
         shutil.rmtree(run_dir)
     time_limit = stimulus.prepare(case, run_dir)
+    if "split" in case.get("long", {}):
+        add_split_reads(run_dir)
     progress = os.path.join(run_dir, "progress.txt")
     command = [binary, f"+commands={os.path.join(run_dir, 'commands.txt')}",
                f"+log={os.path.join(run_dir, 'run.log')}", f"+timeout_ns={time_limit:.0f}", f"+progress={progress}"]
@@ -286,6 +295,178 @@ def simulate(binary, case, run_dir, limits):
     if reason:
         errors.insert(0, f"stopped: {reason}")
     return errors, elapsed
+
+
+# SPLIT BACKHAUL
+# The backhaul of long_split is offered at a share of line rate, so every port is judged against that share at
+# the mean length of its counted frames. Requirement 3 is read as half of the trunk slots that fronthaul leaves free,
+# with a whole backhaul frame costing its words and its idle word.
+SPLITS = 0x0C0
+SLOT_NS = 1.0e6 / scoreboard.CORE_CYCLES_PER_MS
+TRUNK_TOLERANCE = 0.005
+
+
+def add_split_reads(run_dir):
+    """Reads of SPLITS_p on both boards ahead of the finish, where the counter reads of the run do not hold them."""
+    path = os.path.join(run_dir, "commands.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    present = {(words[1], words[3]) for words in map(str.split, lines) if len(words) == 4 and words[0] == "read"}
+    reads = [f"read {board} {regmap.UPLINK + SPLITS + 4 * port:04x} uplink.splits{port}"
+             for board in stimulus.BOARDS for port in range(8) if (board, f"uplink.splits{port}") not in present]
+    end = lines.index("finish")
+    lines[end:end] = reads
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def frame_words(length):
+    return (length + 31) // 32
+
+
+def split_figures(run_dir, figures):
+    """Port rates against their share of line rate, the offered loads against the limit of requirement 3, the
+    trunk load, split frames as counted, modelled and seen on the trunk, and the backhaul delivered and dropped on
+    both boards. Returns the errors."""
+    with open(os.path.join(run_dir, "manifest.json")) as handle:
+        manifest = json.load(handle)
+    settings = manifest["settings"]
+    path = os.path.join(run_dir, "run.log")
+    if not os.path.exists(path):
+        return ["the simulation wrote no event log"]
+    events = scoreboard.long_events(path)
+    values = {(fields[1], fields[2]): int(fields[5], 16) for fields in events["REGR"] if fields[4] == "00"}
+    lengths = {(frame["board"], frame["port"], frame["seq"]): frame["length"] for frame in manifest["frames"]}
+    shares = {(stream["board"], port): stream.get("rate", 1.0) for stream in manifest["streams"]
+              for port in stream["ports"]}
+    classes = {(board, port): stimulus.port_class(settings, board, port) for board in stimulus.BOARDS
+               for port in range(8)}
+    errors = []
+    for key in ("load", "split", "backhaul"):
+        figures.setdefault(key, {})
+
+    # rates, each port against its share of line rate
+    sent = {}
+    for fields in events["PTX"]:
+        sent.setdefault((fields[1], int(fields[2])), []).append((float(fields[4]), int(fields[3])))
+    offered = {}
+    for (board, port), items in sorted(sent.items()):
+        items.sort()
+        counted = [lengths[(board, port, seq)] for _, seq in items[:-1]]
+        row = figures["ports"].get(f"{board}{port}")
+        if row is None or not counted:
+            errors.append(f"{board}{port}: no port figures")
+            continue
+        row["line_frames_per_ms"] = scoreboard.line_frames_per_ms(sum(counted) / len(counted))
+        row["rate"] = shares[(board, port)]
+        planned = row["line_frames_per_ms"] * row["rate"]
+        mixed = len(set(counted)) > 1
+        for where in ("offered", "core", "delivered"):
+            found = row.get(where)
+            if found is None:
+                errors.append(f"{board}{port}: no {where} rate")
+                continue
+            # Mixed lengths reach the far port after delays that vary with their wait, so there the count decides.
+            if where == "delivered" and mixed:
+                if found["frames"] != row["offered"]["frames"]:
+                    errors.append(f"{board}{port}: {found['frames']} of {row['offered']['frames']} frames delivered")
+                continue
+            if abs(found["frames_per_ms"] / planned - 1.0) > scoreboard.RATE_TOLERANCE:
+                errors.append(f"{board}{port}: {where} {found['frames_per_ms']:.3f} frames/ms against {planned:.3f}")
+            if found["span_ms"] < settings["long"]["length_ms"] * (1.0 - scoreboard.RATE_TOLERANCE):
+                errors.append(f"{board}{port}: {where} frames span {found['span_ms']} ms")
+        cycles = (items[-1][0] - items[0][0]) / SLOT_NS
+        whole = 0 if classes[(board, port)] == "fronthaul" else 1
+        offered[(board, port)] = {"words": sum(frame_words(length) for length in counted) / cycles,
+                                  "slots": sum(frame_words(length) + whole for length in counted) / cycles,
+                                  "first": items[0][0], "last": items[-1][0]}
+
+    # offered loads and the trunk, over the window in which every port of the board offers traffic
+    for board in settings["long"]["split"]:
+        ports = {port: row for (name, port), row in offered.items() if name == board}
+        fronthaul = sum(row["words"] for port, row in ports.items() if classes[(board, port)] == "fronthaul")
+        backhaul = sum(row["slots"] for port, row in ports.items() if classes[(board, port)] == "backhaul")
+        limit = (1.0 - fronthaul) / 2.0
+        start = max(row["first"] for row in ports.values())
+        end = min(row["last"] for row in ports.values())
+        trunk = [(float(fields[9]), int(fields[2]), int(fields[4])) for kind in ("TRK", "TMH")
+                 for fields in events[kind] if fields[1] == board and start <= float(fields[9]) < end]
+        trunk.sort()
+        if len(trunk) < 2:
+            errors.append(f"{board}: no trunk traffic in the window of the offered load")
+            continue
+        measured = sum(item[2] for item in trunk[:-1]) / (trunk[-1][1] - trunk[0][1])
+        expected = sum(row["words"] for row in ports.values())
+        figures["load"][board] = {"fronthaul": fronthaul, "backhaul_slots": backhaul, "limit": limit,
+                                  "of_limit": backhaul / limit, "trunk": measured, "expected_trunk": expected,
+                                  "window_ms": (end - start) / 1.0e6}
+        if backhaul > limit:
+            errors.append(f"{board}: backhaul offers {backhaul:.5f} of the trunk, above the limit {limit:.5f}")
+        if abs(measured / expected - 1.0) > TRUNK_TOLERANCE:
+            errors.append(f"{board}: trunk load {measured:.5f} against {expected:.5f} offered")
+
+    # split frames: SPLITS_p, the model and the kind 3 frames of backhaul ports on the trunk
+    result_path = os.path.join(run_dir, "result.json")
+    stats = {}
+    if os.path.exists(result_path):
+        with open(result_path) as handle:
+            stats = json.load(handle)["stats"]
+    hashes = {}
+    for fields in events["CIN"]:
+        hashes[(fields[1], fields[6])] = int(fields[2])
+    for board in stimulus.BOARDS:
+        counters = [values.get((board, f"uplink.splits{port}")) for port in range(8)]
+        if None in counters:
+            errors.append(f"{board}: SPLITS was not read on every port")
+            continue
+        seen = [0] * 8
+        for fields in events["TMH"]:
+            port = hashes.get((board, fields[7]))
+            if fields[1] == board and port is not None and classes[(board, port)] == "backhaul":
+                seen[port] += 1
+        model = stats.get(board, {}).get("splits")
+        row = {"counted": sum(counters), "trunk": sum(seen)}
+        if model is not None:
+            row["model"] = model
+        row.update({f"port{port}": counters[port] for port in range(8)})
+        figures["split"][board] = row
+        if model is None:
+            errors.append(f"{board}: the model gave no count of split frames")
+        elif model != row["counted"]:
+            errors.append(f"{board}: SPLITS counts {row['counted']} split frames, the model {model}")
+        if seen != counters:
+            errors.append(f"{board}: SPLITS counts {counters}, the trunk carried {seen}")
+
+    # backhaul delivered and drops by reason, the far port's downlink included
+    received = {}
+    for fields in events["PRX"]:
+        if fields[7] == "1" and fields[8] == "0" and fields[9] == "1":
+            received[(fields[1], int(fields[2]))] = received.get((fields[1], int(fields[2])), 0) + 1
+    for board in stimulus.BOARDS:
+        far = stimulus.other(board)
+        ports = [port for (name, port) in sent if name == board and classes[(board, port)] == "backhaul"]
+        frames = sum(len(sent[(board, port)]) for port in ports)
+        delivered = sum(received.get((far, port), 0) for port in ports)
+        size = sum(lengths[(board, port, seq)] for port in ports for _, seq in sent[(board, port)])
+        figures["backhaul"][board] = {"ports": len(ports), "offered": frames, "delivered": delivered,
+                                      "offered_bytes": size}
+        if delivered != frames:
+            errors.append(f"{board}: {delivered} of {frames} backhaul frames delivered")
+    reasons = ("buffer_full", "disabled") + regmap.QM_DROP_REASONS
+    for board in stimulus.BOARDS:
+        for port in range(8):
+            found = {name: values.get((board, f"client{port}.{name}" if name in ("buffer_full", "disabled") else
+                                       f"qm{port}.{name}")) for name in reasons}
+            found["no_room"] = values.get((board, f"downlink{port}.no_room"))
+            absent = [name for name, value in found.items() if value is None]
+            if absent:
+                errors.append(f"{board}{port}: drop counters {', '.join(absent)} were not read")
+                continue
+            figures["drops"][f"{board}{port}"] = dict(found, **{"class": classes[(board, port)]})
+            if any(found.values()):
+                errors.append(f"{board}{port}: drops " + ", ".join(f"{value} {name}" for name, value in found.items()
+                                                                   if value))
+    return errors
 
 
 # LIMIT CHECK
@@ -367,6 +548,8 @@ def run_case(name, limits, length_ms=None):
     started = time.time()
     errors, elapsed = simulate(binary, case, run_dir, limits)
     figures, long_errors = scoreboard.long_figures(run_dir)
+    if "split" in case.get("long", {}):
+        long_errors += split_figures(run_dir, figures)
     wall = time.time() - started
     finish = None
     for line in scoreboard.long_events(os.path.join(run_dir, "run.log"))["FINISH"] if \
@@ -395,6 +578,8 @@ def figures_again(name, length_ms, wall):
     figures_path = os.path.join(BUILD, "runs" if length_ms is None else f"runs_{length_ms:g}ms", f"{name}.long.log")
     errors, _ = scoreboard.check_run(run_dir)
     figures, long_errors = scoreboard.long_figures(run_dir)
+    if "split" in case.get("long", {}):
+        long_errors += split_figures(run_dir, figures)
     finish = None
     for line in scoreboard.long_events(os.path.join(run_dir, "run.log"))["FINISH"]:
         finish = float(line[1])

@@ -105,6 +105,14 @@ def lengths(spec, random_source):
     return random_source.randint(int(low), int(high))
 
 
+def long_share_length(spec, random_source, index):
+    # Every n-th frame of a port takes the long length, so its share holds over any count of frames.
+    if index % spec["every"] == 0:
+        return int(spec["long"])
+    low, high = spec["range"]
+    return random_source.randint(int(low), int(high))
+
+
 def destination_port(stream, port, index):
     target = stream.get("to", "mirror")
     if target == "mirror":
@@ -126,7 +134,11 @@ def expand_stream(settings, number, stream):
         period = stream.get("period_ns")
         dither = stream.get("dither_ns", [0.0])
         for index in range(stream["count"]):
-            length = lengths(stream.get("length", [64, 1522]), random_source)
+            spec = stream.get("length", [64, 1522])
+            if isinstance(spec, dict) and "every" in spec:
+                length = long_share_length(spec, random_source, index)
+            else:
+                length = lengths(spec, random_source)
             fate = stream.get("fate", "deliver")
             draw = random_source.random()
             for name in ("bad_fcs", "runt", "oversize", "rx_error", "unknown_destination", "wrong_type"):
