@@ -36,7 +36,7 @@ MIDHAUL_FIELDS = ("frames", "sent", "min", "max", "late", "over_worst", "bound",
                   "mh_cuts", "yields", "forced_idle", "late_counted")
 DROP_REASONS = ("buffer_full", "disabled", "cap", "full", "unplaceable", "uncorrectable")
 TRACE_HISTORY_MS = (87.0, 89.0)
-SPLIT_FIELDS = ("counted", "model", "trunk")
+SPLIT_FIELDS = ("counted", "model", "trunk", "never_fit")
 LOAD_FIELDS = ("fronthaul", "backhaul_slots", "limit", "trunk", "expected_trunk")
 # Backhaul is offered at the limit of requirement 3 and not above it, and the trunk must carry what was offered.
 LOAD_SHARE_MIN = 0.99
@@ -119,7 +119,7 @@ def check(name, need, log, length_from_log=False):
             if where == "delivered" and by_count(need, port):
                 offered = log["ports"][port].get("offered", {}).get("frames")
                 if row["frames"] != offered:
-                    problems.append(f"{port}: {row['frames']:.0f} of {offered} frames delivered")
+                    problems.append(f"{port}: {row['frames']:.0f} of {offered:.0f} frames delivered")
                 continue
             ratio = row["frames_per_ms"] / (row["line_frames_per_ms"] * row.get("rate", 1.0))
             if abs(ratio - 1.0) > RATE_TOLERANCE:
@@ -196,6 +196,8 @@ def check(name, need, log, length_from_log=False):
             continue
         if row["counted"] <= 0:
             problems.append(f"{board}: no frame was split")
+        if row["counted"] < row["never_fit"]:
+            problems.append(f"{board}: {row['counted']:.0f} frames split, {row['never_fit']:.0f} fit no gap")
         if not row["counted"] == row["model"] == row["trunk"]:
             problems.append(f"{board}: SPLITS counts {row['counted']:.0f} split frames, the model {row['model']:.0f}, "
                             f"the trunk carried {row['trunk']:.0f}")

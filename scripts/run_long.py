@@ -280,8 +280,6 @@ def simulate(binary, case, run_dir, limits):
     if os.path.exists(run_dir):
         shutil.rmtree(run_dir)
     time_limit = stimulus.prepare(case, run_dir)
-    if "split" in case.get("long", {}):
-        add_split_reads(run_dir)
     progress = os.path.join(run_dir, "progress.txt")
     command = [binary, f"+commands={os.path.join(run_dir, 'commands.txt')}",
                f"+log={os.path.join(run_dir, 'run.log')}", f"+timeout_ns={time_limit:.0f}", f"+progress={progress}"]
@@ -300,24 +298,10 @@ def simulate(binary, case, run_dir, limits):
 # SPLIT BACKHAUL
 # The backhaul of long_split is offered at a share of line rate, so every port is judged against that share at
 # the mean length of its counted frames. Requirement 3 is read as half of the trunk slots that fronthaul leaves free,
-# with a whole backhaul frame costing its words and its idle word.
-SPLITS = 0x0C0
+# with a whole backhaul frame costing its words and its idle word. The plan names, for each board, the shortest
+# frame that fits no gap of its fronthaul pattern, and every frame of that length or more must be split.
 SLOT_NS = 1.0e6 / scoreboard.CORE_CYCLES_PER_MS
 TRUNK_TOLERANCE = 0.005
-
-
-def add_split_reads(run_dir):
-    """Reads of SPLITS_p on both boards ahead of the finish, where the counter reads of the run do not hold them."""
-    path = os.path.join(run_dir, "commands.txt")
-    with open(path) as handle:
-        lines = handle.read().splitlines()
-    present = {(words[1], words[3]) for words in map(str.split, lines) if len(words) == 4 and words[0] == "read"}
-    reads = [f"read {board} {regmap.UPLINK + SPLITS + 4 * port:04x} uplink.splits{port}"
-             for board in stimulus.BOARDS for port in range(8) if (board, f"uplink.splits{port}") not in present]
-    end = lines.index("finish")
-    lines[end:end] = reads
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
 
 
 def frame_words(length):
@@ -424,8 +408,13 @@ def split_figures(run_dir, figures):
             port = hashes.get((board, fields[7]))
             if fields[1] == board and port is not None and classes[(board, port)] == "backhaul":
                 seen[port] += 1
-        model = stats.get(board, {}).get("splits")
+        model = stats.get(board, {}).get("split")
         row = {"counted": sum(counters), "trunk": sum(seen)}
+        if board in settings["long"]["split"]:
+            shortest = settings["long"]["split"][board]
+            row["never_fit"] = sum(1 for (name, port), items in sent.items() if name == board and
+                                   classes[(board, port)] == "backhaul" for _, seq in items
+                                   if lengths[(board, port, seq)] >= shortest)
         if model is not None:
             row["model"] = model
         row.update({f"port{port}": counters[port] for port in range(8)})
@@ -436,6 +425,8 @@ def split_figures(run_dir, figures):
             errors.append(f"{board}: SPLITS counts {row['counted']} split frames, the model {model}")
         if seen != counters:
             errors.append(f"{board}: SPLITS counts {counters}, the trunk carried {seen}")
+        if row.get("never_fit", 0) > row["counted"]:
+            errors.append(f"{board}: {row['counted']} frames split, {row['never_fit']} fit no gap")
 
     # backhaul delivered and drops by reason, the far port's downlink included
     received = {}
