@@ -2683,9 +2683,9 @@ rejected for the reason it names.
 Full-length runs
 ----------------
 
-The stated rates are shown by five cases that run far longer than the others, outside CI. ``make tb-long`` builds
+The stated rates are shown by six cases that run far longer than the others, outside CI. ``make tb-long`` builds
 the testbench twice, once with the simulation marker period of 128 blocks and once with the image's 1,024, runs the
-five cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
+six cases side by side through ``scripts/run_long.py`` and prints their figures with ``scripts/long_summary.py``.
 Both builds leave out coverage and the trunk word dump. Every run must first pass all the checks of an ordinary case
 (every frame accounted for, every fronthaul egress cycle as the model predicts, the counters), and the summary then
 fails on a missing run, a missing figure or a figure outside its limit.
@@ -2723,6 +2723,16 @@ fails on a missing run, a missing figure or a figure outside its limit.
        delay at or below MIDHAUL_BOUND (1,890 cycles) and W_MH(4, 2), every midhaul frame on the trunk and counted
        in MH_FRAMES, MH_LATE 0 on every port, and no drop on a fronthaul or midhaul port. Backhaul drops are
        reported by reason.
+   * - long_split
+     - 10 ms on board A of ports 0 to 3 as staggered fronthaul of 512-byte frames at line rate and ports 4 to 6 as
+       backhaul of 64 to 1522 bytes, every third frame 1522 bytes, at 99.7% of line rate. The backhaul then offers
+       30.68% of the trunk against the limit of 30.75% (Split backhaul, Load and the split wait). Board B sends
+       64-byte frames at line rate on every port to board A, ports 0 to 3 as fronthaul and 4 to 7 as backhaul.
+     - Rate at every port against its share of line rate, and by count at the far port where the lengths are
+       mixed. Backhaul offered at 99% to 100% of the limit in slots, idle words included, and the trunk load of
+       board A within 0.5% of the words offered. SPLITS_p, the model and the trunk agree on the split frames,
+       which include every frame of 833 bytes or more. No drop on either board, at the ingress buffer, in the queue
+       manager or at the far downlink, and every fronthaul delay of both boards inside its bound.
 
 A port's rate is taken from the first to the last frame start of its traffic and must lie within 0.1% of the line
 rate, 125,000 / (n + 20) frames per ms for n-byte frames, where n is the mean length of the counted frames when the

@@ -117,7 +117,7 @@ def check(name, need, log, length_from_log=False):
                 problems.append(f"{port}: no {where} rate")
                 continue
             if where == "delivered" and by_count(need, port):
-                offered = log["ports"][port].get("offered", {}).get("frames")
+                offered = log["ports"][port].get("offered", {}).get("frames", 0.0)
                 if row["frames"] != offered:
                     problems.append(f"{port}: {row['frames']:.0f} of {offered:.0f} frames delivered")
                 continue
