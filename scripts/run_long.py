@@ -303,6 +303,10 @@ def simulate(binary, case, run_dir, limits):
 SLOT_NS = 1.0e6 / scoreboard.CORE_CYCLES_PER_MS
 TRUNK_TOLERANCE = 0.005
 
+# The trunk load is taken from SETTLE_NS after the last port starts, when the frames in flight at either end of
+# the window balance. A port that starts with the window would otherwise leave its first wait uncounted.
+SETTLE_NS = 20000.0
+
 
 def frame_words(length):
     return (length + 31) // 32
@@ -371,7 +375,7 @@ def split_figures(run_dir, figures):
         fronthaul = sum(row["words"] for port, row in ports.items() if classes[(board, port)] == "fronthaul")
         backhaul = sum(row["slots"] for port, row in ports.items() if classes[(board, port)] == "backhaul")
         limit = (1.0 - fronthaul) / 2.0
-        start = max(row["first"] for row in ports.values())
+        start = max(row["first"] for row in ports.values()) + SETTLE_NS
         end = min(row["last"] for row in ports.values())
         trunk = [(float(fields[9]), int(fields[2]), int(fields[4])) for kind in ("TRK", "TMH")
                  for fields in events[kind] if fields[1] == board and start <= float(fields[9]) < end]
