@@ -515,6 +515,9 @@ prototype map lists the form of each memory.
    * - Descriptor rings of the queue manager
      - (72,64) per entry
      - rebuild of the queue manager
+   * - Enqueue cycles of the queue manager, beside the rings
+     - (72,64) shortened to the 20 stored bits
+     - The head is due at once (Split backhaul). No rebuild is started, because a split frame is always legal.
    * - Calendar queue of the uplink
      - (72,64) over the entry, and a second (72,64) over a copy of port, first word and words
      - The frame keeps its slots and leaves with err set, read with port, first word and words from the copy.
@@ -567,7 +570,7 @@ register reads as armed until the flips are taken.
   uplink): the flips go into word P of the next frame written that has more than P words, after its check bits.
   The count restarts at every first word.
 * Descriptor queue (``DESC_INJECT``) and rings (``RING_INJECT``): the flips go into the entry written after P
-  others.
+  others. Bit 2 of ``RING_INJECT`` puts them into the entry's enqueue cycle instead.
 * Calendar queue (``CAL_INJECT`` of the uplink): the flips go into the entry written after P others.
 * Destination CAM (``TABLE_INJECT`` of the trunk receive unit): the flips go into the slice words read by the lookup
   after P others, and the stored words are not changed.
@@ -765,7 +768,9 @@ because its gap is measured from t + 2 and every midhaul word then sits at t + 1
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
 fill every free slot. Once 1,021 cycles have passed without an idle word on ``trunk_tx_word``, the next free slot
 that a midhaul word would take is left idle. The idle word then leaves at least 1,024 cycles after the one before,
-in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word.
+in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word,
+and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
+forced idle slot next to that frame's idle word.
 
 The uplink sends a midhaul word with kind 3 (``KIND_MIDHAUL``). Its sof, eof, last and err bits follow the frame as
 for backhaul. A fronthaul frame may start while a midhaul frame is open. It never starts inside a backhaul frame.
@@ -805,10 +810,10 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Event
      - Outcome
    * - Kind 3 start word while a midhaul frame is open or suspended
-     - The open frame is dropped, its pages are returned and it counts in DROP_MH_ABORT. The new frame starts.
+     - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
      - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
-       DROP_MH_ORPHAN.
+       DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
    * - Kind 1 stomp, or a block that failed its check code (passed on as a kind 1 stomp), while no kind 1 frame is
@@ -817,13 +822,13 @@ and the order of drop reasons are those of the frame path in the trunk receive r
        word is ignored as before.
    * - Link loss (``rx_flush``)
      - Both contexts are dropped. The kind 1 frame counts in DROP_ABORT as before, the midhaul frame in
-       DROP_MH_ABORT.
+       DROP_KIND3_ABORT.
    * - Fronthaul frame to the port of a suspended midhaul frame
      - Both frames proceed. Each joins the port's queue at its own end word, so the fronthaul frame is sent first.
    * - Uncorrectable word of a midhaul frame in the sending board's queue manager
      - The frame leaves with err set on its last word and counts in DROP_ERROR.
 
-A midhaul frame counts in RX_FRAMES once, like any frame, and once in RX_MH_FRAMES.
+A midhaul frame counts in RX_FRAMES once, like any frame, and once in RX_KIND3_FRAMES.
 
 The receiver as built adds three rules to the table. A flush drops the midhaul frame one cycle after the
 kind 1 frame. The pages of a dropped midhaul frame return to the free list one per cycle, in cycles in
@@ -1102,8 +1107,38 @@ pool and cannot use the spare pages that the kind 1 context holds after a droppe
 word to a shared-class destination therefore counts those spare pages against the shared limit: the frame is
 admitted while the port's charge plus 6 pages is within its cap and the shared charge plus the spare pages held is at
 most the shared pool less 10 pages (less MIDHAUL_GUARD for a backhaul destination while a port is set to midhaul).
-The pages charged to every class, the held spares and the 4 pages that the read side's return delay takes then leave
-the 6 pages of the frame free in the pool.
+A kind 1 start word is admitted by the rule of Downlink, without the spares, because the kind 1 context reuses its
+spares before it takes a page from the pool. A kind 3 start word to a fronthaul destination is admitted within the
+port's reserve as before, and also needs the shared charge plus the spare pages held to be at most the shared pool
+less 4 pages. Every rule reads the charges and the spare count of the cycle before the start word. A kind 1 start
+word can follow a kind 3 start word in the next cycle, when fronthaul cuts a kind 3 frame after its first word, and
+it is then checked as if the kind 3 frame's 6 pages were already charged.
+
+The pool then always holds the pages of an admitted kind 3 frame. Let S be the shared charge, H the spare pages that
+no open frame has taken yet, F the fronthaul ports and R the reserve. Let U be the part of an open kind 1 frame's
+shared charge that it has not taken yet, and G the pages left in the reserves, F R less the reserve charge. Every
+page outside the free pool is charged, held as a spare, or in a return bank, where it stays charged until it reaches
+the free list. Kind 1 frames take the spares before the pool, so while a kind 3 frame to a shared-class destination
+is open the pool serves its own untaken pages and at most U + G − H more. It never runs short while
+
+    S + max(0, H − U − G) ≤ 128 − 4 − F R.
+
+A kind 3 start word leaves the left side at most S + H + 6, and a kind 1 start word at most S + 6, because its
+6 pages cover every spare. Both are within the limit by their rules. A page taken by either context, a frame end, a
+page returned and a drop never raise the left side. A dropped backhaul frame gives back its 6 pages of charge and
+leaves at most 6 spares, and a dropped fronthaul frame moves its pages from the reserve to the spares, which raises
+H and G alike. A kind 3 frame to a fronthaul destination takes at most G pages from the pool, and the same count gives
+S + max(0, H − U) ≤ 128 − 4 − F R at its start word, which its own rule meets. After that, a kind 1 start word leaves
+at most S + 6, and a dropped fronthaul frame changes neither the free pages nor the pages that the pool still has
+to serve.
+
+A page that the read side returns leaves the charge at once and reaches the pool three cycles later. With the pool
+empty at most 2 such pages are on their way, so 2 pages of margin would do and the 4 pages leave 2 more. One of them
+covers a kind 3 start word that aborts the kind 3 frame admitted in the cycle before, because it is checked on the
+charge of the cycle before and the first frame's page waits in a return bank.
+
+The rule is conservative in one respect. The spare count keeps the spares that an open kind 1 frame has taken until
+that frame ends, so a kind 3 start word in that time can be refused with up to 6 pages to spare.
 
 Each busy backhaul destination holds up to 6 pages until its 1522-byte frame has left for its client, about 475
 cycles after the frame's end word, and a start word needs the shared charge to be at most the shared pool less 10
@@ -2347,28 +2382,51 @@ trace back, every trace record against the trunk. WORDS_LOST of the trunk transm
 whose trunk_tx domain the case does not reset.
 
 The core probe logs the queue heads as the scheduler sees them (``qh_valid``, ``qh_words``, ``qh_order``,
-``qh_midhaul`` and ``qh_young``) whenever they change, every commit and every nonzero ``qm_mh_slot``. From these the
-model replays the decision of every cycle in which a commit is allowed, from the heads of the cycle before: the
-oldest midhaul head, the yield to the oldest fitting backhaul head while that midhaul head is young, or the oldest
-fitting backhaul head. A commit in another cycle, a missed commit and a different port are all errors. For midhaul
-it also checks that:
+``qh_midhaul``, ``qh_young``, ``qh_held`` and ``qh_due``) whenever they change, every commit with its
+``qm_commit_split``, every nonzero ``qm_mh_slot``, the cycle and order number of every frame the queue manager
+stores, and BACKHAUL_SPLIT_WAIT at each release of the core and at each write that reaches the queue manager. The
+model derives the due flag of every backhaul head itself, by the rule of Split backhaul, Split wait, and compares
+the logged ``qh_due`` with it only as a check. From these the model replays the decision of every cycle in which a
+commit is allowed, from the heads of the cycle before: the oldest midhaul head, the yield to the oldest fitting
+backhaul head while that midhaul head is young, the oldest backhaul head once it is due (whole if it fits, split
+otherwise, nothing while the gap is zero), or the oldest fitting backhaul head. A commit in another cycle, a missed
+commit, a different port and a split where the model sends the frame whole, or the reverse, are all errors, and a
+backhaul frame may leave with kind 3 only from a split commit. For midhaul and split frames, the kind 3 frames, it
+also checks that:
 
-* the words of a frame committed in cycle t take every free slot from t + 2 on, so midhaul frames abut,
-* a free slot inside a midhaul frame is left idle only as the forced idle slot, the first free slot at least 1,024
-  cycles after the idle word before it, and no midhaul word takes that slot,
-* only one backhaul or midhaul frame is open at a time, and each backhaul frame is followed by its idle word,
-* every midhaul slot is announced on ``qm_mh_slot`` in each of the three cycles before it from the cycle after the
-  commit on, and every announced slot carries a midhaul word,
+* the words of a frame committed in cycle t take every free slot from t + 2 on, so kind 3 frames abut,
+* a free slot inside a kind 3 frame is left idle only as the forced idle slot, the first free slot at least 1,024
+  cycles after the idle word before it, and no kind 3 word takes that slot,
+* only one backhaul or midhaul frame is open at a time, each whole backhaul frame is followed by its idle word and a
+  split frame by none,
+* every kind 3 slot is announced on ``qm_mh_slot`` in each of the three cycles before it from the cycle after the
+  commit on, and every announced slot carries a kind 3 word,
 * every midhaul delay from stamp to egress lies at or below the design's worst case W_MH(F, M) and the target
   Bound_MH(F, M), with F and M counted from the ports that the case ever sets to each class.
 
+The model's unit tests (``tb/test_ref_model.py``) run it on logs of a small scheduler written apart from it from
+the same rules, and on edited copies of those logs that it must reject. ``make model-planted`` runs them on two
+copies of the model without the split wait, one that takes every backhaul head as due once it is valid and one that
+ignores the logged BACKHAUL_SPLIT_WAIT for its reset value, and passes only if the tests fail on both.
+
 The counters MH_FRAMES, MH_CUTS, YIELDS, FORCED_IDLE and MH_LATE_p of the uplink must equal the model's counts since the
-last core reset, MH_LATE_p taken against the MIDHAUL_BOUND that the case writes. RX_MH_FRAMES of the far receiver must
-equal the midhaul frames sent, less those a link event may have taken. DROP_MH_ABORT and DROP_MH_ORPHAN must read 0
-unless a link event or a core reset can explain them, or the case gives their value. At the end of a case with a
+last core reset, MH_LATE_p taken against the MIDHAUL_BOUND that the case writes, and a split frame counts in none of
+them. In every case BH_FRAMES must equal the backhaul frames sent whole or split and SPLITS_p the split frames of
+port p. RX_KIND3_FRAMES of the far receiver must equal the midhaul and split frames sent, less those a link event may
+have taken. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN must read 0 unless a link event or a core reset can explain them,
+or the case gives their value. Where the case reads the trace back, every split frame must have its record of class
+3, with the fronthaul frames that cut it in the gap field. At the end of a case with a
 midhaul port, every downlink page must be free (POOL_STATUS), every queue of the queue manager idle with no word
 allocated to midhaul (MIDHAUL_STATUS, FREE_WORDS 2048), and without a link event CHECK_FAILURES must read 0 and
 RETRAINS at most 1 on both boards. A midhaul port may drop no frame unless the case allows it.
+
+DROP_NO_ROOM of every downlink port must read 0 unless the case allows drops there. A case allows drops of one port
+and reason in ``drops_allowed``, as at most a count (``"b4.no_room": 5``) or within a range
+(``"a4.unplaceable": [1, 10]``), and the counter must then lie in that range. The reasons are those of the client
+port (``buffer_full``, ``disabled``, ``desc_uncorrectable``), of the queue manager (``cap``, ``full``,
+``unplaceable``, ``uncorrectable``) and of the downlink (``no_room``). A port named in ``no_drop`` may then lose
+the frames that its allowed drops account for, those for room counted at each of its destinations. A case requires
+split frames through ``require``, for a board (``"a.split": 9``) or for one port (``"a.split4": 9``).
 
 Every case runs with a watch bound into each gated unit (``tb/fap_tb_gate_binds.sv``). In each cycle in which the
 unit's gate is closed, the watch fails the run if any of the unit's gated flops changes or any of its memory ports is
@@ -2617,14 +2675,14 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - mh_receive
      - Fronthaul frames inside midhaul frames at the far receiver, some to the port of the suspended frame, which must
        arrive first. Three kind 3 words forced onto the trunk receive input with no frame open, one midhaul frame
-       between the second and the third, so DROP_MH_ORPHAN counts 2. An uncorrectable word in a midhaul frame in the
+       between the second and the third, so DROP_KIND3_ORPHAN counts 2. An uncorrectable word in a midhaul frame in the
        queue manager sends the frame with err set, and the far board counts it in DROP_ERROR.
    * - mh_pull
-     - A cable pull both ways under midhaul at line rate. DROP_MH_ABORT and DROP_MH_ORPHAN count at most once each
+     - A cable pull both ways under midhaul at line rate. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN count at most once each
        per receiver, only frames in flight are lost and every page is returned.
    * - mh_reset_open, mh_reset_suspended
      - A core reset of each board forced while its uplink has a midhaul frame open, or suspended by a fronthaul
-       frame. The far board drops each cut frame once in DROP_ERROR, DROP_MH_ABORT stays 0, every page is returned
+       frame. The far board drops each cut frame once in DROP_ERROR, DROP_KIND3_ABORT stays 0, every page is returned
        and neither link retrains (M5).
    * - mh_class
      - Class writes to and from midhaul while the port is quiet and its queue manager queue holds a frame are refused,
