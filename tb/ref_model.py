@@ -603,6 +603,11 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
             elif rule == "split passed":
                 stats["split_passed"] += 1
         if frame is None:
+            # A frame committed this close to the end of the epoch and never seen whole was cut by the core
+            # reset. It stays open until the reset, so the registered heads, which still show it in the cycle of
+            # its commit, must not be taken for another commit.
+            if cycle >= end - 1100 or cycle >= last_word - 60:
+                busy_until = end + COMMIT_LEAD
             continue
         frame.commit = cycle
         valid, midhaul, young, words = state[2], state[3], state[4], state[5][port][0]

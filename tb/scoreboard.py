@@ -117,8 +117,9 @@ class Windows:
                     # A long frame that starts before the enable write lands is dropped whole.
                     self.overlap.append((board, port_number, begin - 40000.0, end + 2000.0))
                 self.link.append((far, begin - 40000.0, end + 2000.0))
-                # the transmit bridge stomps an open data frame and an open midhaul frame, one each
-                self.link_errors[far] += 2 if midhaul_ports(run, board) else 1
+                # The transmit bridge stomps an open data frame and an open kind 3 frame, one each. A board
+                # without midhaul ports has kind 3 frames open only when it splits backhaul.
+                self.link_errors[far] += 2 if midhaul_ports(run, board) or sends_kind3(run, board) else 1
             elif domain == "rgmii_rx":
                 # Reception restarts at the first frame start after the FIFO handshake, so a frame that began on
                 # the wire before then is in flight.
@@ -574,6 +575,11 @@ def link_events(run):
                event.get("domain") in ("trunk_tx", "trunk_rx"))
 
 
+def sends_kind3(run, board):
+    return any(frame.board == board and frame.kind == ref_model.KIND_MIDHAUL for frame in run.log["TRK"]) or \
+        any(item[0] == board for item in run.log["TMHCUT"])
+
+
 def core_releases(run, board):
     go = [float(fields[1]) for fields in run.kind("GO")]
     return [float(fields[4]) for fields in run.kind("DRST") if fields[1] == board and fields[2] == "0" and
@@ -671,11 +677,17 @@ def check_kind3_counters(run, values, uplink, ecc):
             run.stats.setdefault(board, {})["mh_sent"] = sum(1 for frame in sent if not frame.split)
             run.stats[board]["split_sent"] = sum(1 for frame in sent if frame.split)
 
-            # a kind 3 frame stomped by a core reset of this board is dropped as an error at the far end
+            # A kind 3 frame cut by a core reset of this board is dropped as an error at the far end once its
+            # start word has left the transmit bridge. A frame whose words were all still in the bridge's FIFO is
+            # flushed there with no stomp, and then its start word is missing from RX_KIND3_FRAMES as well.
             found = values.get((far, "trunk_rx.error"))
-            if found is not None and found < cut_kind3 + ecc.stomps[board] and f"{far}.trunk_rx.error" not in named:
-                run.error(f"{far}: {found} frames dropped for err, {cut_kind3} kind 3 frames stomped by a core "
-                          f"reset of {board} and {ecc.stomps[board]} stomped frames")
+            started = values.get((far, "trunk_rx.kind3_frames"))
+            arrived = cut_kind3 if started is None else min(cut_kind3, max(0, started - sure - unsure))
+            run.stats[board]["cut_kind3"] = cut_kind3
+            run.stats[board]["cut_kind3_started"] = arrived
+            if found is not None and found < arrived + ecc.stomps[board] and f"{far}.trunk_rx.error" not in named:
+                run.error(f"{far}: {found} frames dropped for err, {arrived} of the {cut_kind3} kind 3 frames cut by "
+                          f"a core reset of {board} started at {far}, and {ecc.stomps[board]} stomped frames")
 
         allowance = faults + len(core_releases(run, far))
         expect_counter(run, values, far, "trunk_rx.kind3_abort", 0, allowance)
