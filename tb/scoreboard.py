@@ -1010,6 +1010,16 @@ def check_values(run, values):
         found = [values.get(tuple(key.split(".", 1)), accessed.get(tuple(key.split(".", 1)))) for key in (first, second)]
         if None in found or found[0] != found[1]:
             run.error(f"value {first} is {found[0]} and {second} is {found[1]}, expected equal")
+    for total in run.checks.get("sums", []):
+        found = [values.get(tuple(key.split(".", 1)), accessed.get(tuple(key.split(".", 1)))) for key in total["values"]]
+        name = " + ".join(total["values"])
+        if None in found:
+            run.error(f"sum {name}: {total['values'][found.index(None)]} was never read")
+            continue
+        low, high = total["range"]
+        if not low <= sum(found) <= high:
+            run.error(f"sum {name} is {sum(found)}, expected {low} to {high}")
+        run.stats[f"sum {name}"] = sum(found)
 
 
 def check_slips(run):
