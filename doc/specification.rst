@@ -2707,15 +2707,18 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
        equals the midhaul frames sent and MH_LATE_p reads 0 on every backhaul port (S4).
    * - split_any_mix
      - The traffic of split_512 with the far board at the any-mix reserve of 27 pages, a shared pool of 20. Only
-       DROP_NO_ROOM of the three backhaul destinations may count, about one frame in three while all three are busy,
-       and the figure is recorded (S2).
+       DROP_NO_ROOM of the three backhaul destinations may count, about one frame in three while all three are busy.
+       Their sum must lie between one in five and two in five of the 180 frames (36 to 72), and any one port may lose
+       up to all of its frames (S2).
    * - split_over
      - The fronthaul of split_512 with four 1522-byte backhaul ports at line rate, 129% of the limit. Drops are
        counted per port by reason and recorded, and no fronthaul port drops or moves.
    * - split_accept
      - The acceptance pair of accept with saturated backhaul of 1000 and 1522-byte frames on ports 4 to 7 of both
        boards, so that frames are split. Every fronthaul egress cycle must match the model and be equal in both runs,
-       every decision must match the replay, and the trace must show class 3 records with their cut counts.
+       every decision must match the replay, and the trace must show class 3 records with their cut counts. Each
+       board must split at least one frame in the saturated run, on whichever ports hold the oldest heads that do
+       not fit.
    * - split_mh_bound
      - The pattern of mh_bound_512 with backhaul of 1000 and 1522-byte frames at line rate, split ahead of midhaul
        whenever no midhaul head is valid. Every midhaul delay must lie at or below W_MH(4, 2) = 1,740.5 cycles, and no
@@ -2723,7 +2726,9 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - split_reset_open, split_reset_suspended
      - A core reset of each board forced while its uplink has a split frame open, or suspended by a fronthaul frame.
        The far board drops each cut frame once in DROP_ERROR, DROP_KIND3_ABORT stays 0, every page is returned and
-       neither link retrains.
+       neither link retrains. A frame cut within its first words can lie whole in the transmit FIFO at the reset,
+       which flushes it with no stomp, and the far board then never sees it. DROP_ERROR is therefore required only
+       for the cut frames whose start words RX_KIND3_FRAMES of the far board shows.
    * - split_pull
      - A cable pull both ways under split frames at 97% of the limit. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN count at
        most once each per receiver, only frames in flight are lost and every page is returned.
