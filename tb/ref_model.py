@@ -606,7 +606,7 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
             # A frame committed this close to the end of the epoch and never seen whole was cut by the core
             # reset. It stays open until the reset, so the registered heads, which still show it in the cycle of
             # its commit, must not be taken for another commit.
-            if cycle >= end - 1100 or cycle >= last_word - 60:
+            if end < 1 << 62 and cycle >= end - 1100:
                 busy_until = end + COMMIT_LEAD
             continue
         frame.commit = cycle
