@@ -697,8 +697,9 @@ SWEEP_UNITS = {
         + [(0x040 + 4 * index, f"read{index}", "clear", 0) for index in range(16)]
         + [(0x080, "midhaul_bound", "rw", (0x762, 0x555)), (0x090, "mh_frames", "clear", 0),
            (0x094, "mh_cuts", "clear", 0), (0x098, "yields", "clear", 0), (0x09C, "forced_idle", "clear", 0)]
-        + [(0x0A0 + 4 * port, f"mh_late{port}", "clear", 0) for port in range(8)],
-        [0x084, 0x0C0, 0xFFC]),
+        + [(0x0A0 + 4 * port, f"mh_late{port}", "clear", 0) for port in range(8)]
+        + [(0x0C0 + 4 * port, f"splits{port}", "volatile", None) for port in range(8)],
+        [0x084, 0x0E0, 0xFFC]),
     "qm": (0x3000, [
         (0x000, "status", "ro", None), (0x004, "free_words", "ro", None), (0x008, "age_limit", "rw", (0x9897, 0x1234)),
         (0x00C, "ecc_inject", "rw", (0, 0x0))]
@@ -707,10 +708,11 @@ SWEEP_UNITS = {
         + [(offset, f"counter{offset:03x}", "clear", 0) for offset in range(0x050, 0x070, 4)]
         + [(0x070, "link_inject", "rw", (0, 0x0)), (0x074, "ring_inject", "rw", (0, 0x0))]
         + [(0x078, "midhaul_reserve", "rw", (0x200, 0x155)), (0x07C, "midhaul_age_limit", "rw", (0x9897, 0x1234)),
-           (0x080, "midhaul_yield", "rw", (0x80, 0x55)), (0x084, "midhaul_status", "ro", None)]
+           (0x080, "midhaul_yield", "rw", (0x80, 0x55)), (0x084, "midhaul_status", "ro", None),
+           (0x088, "backhaul_split_wait", "rw", (0x80, 0x55))]
         + [(0x100 + 0x10 * port + 4 * reason, f"drop{port}_{reason}", "clear", 0)
            for port in range(8) for reason in range(4)],
-        [0x088, 0x0FC, 0x180]),
+        [0x08C, 0x0FC, 0x180]),
     "trunk_rx": (0x4000, [
         (0x000, "pool_status", "ro", None), (0x004, "fronthaul_reserve", "keep", 12),
         (0x008, "midhaul_guard", "rw", (12, 5)),
