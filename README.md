@@ -20,18 +20,20 @@ It runs, side by side (`make -j8` with output sync):
   named in a watch, and the release 1.0 watches rejected), the I/O timing check of the Trellis cell figures,
   the flow checks (the place-and-route summary on a good log and on each bad log, and a design routed alone whose
   hold violation the flow must report), the crossing report, the coverage report, the full-length summary and the
-  trunk dump comparison and the loss check of a wrapped trace ring, each on its good input and on bad inputs that
-  it must reject;
+  trunk dump comparison, the loss check of a wrapped trace ring and the release summary, each on its good input and
+  on bad inputs that it must reject;
 - the CI cases of the two-board testbench (short and r9, with the model self-test and the reference-model unit
-  tests), and the four-state check on its logs;
+  tests, and two planted copies of the model without the split wait that the unit tests must reject), and the
+  four-state check on its logs;
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
   calibration over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and
   transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
-  announced slots, the premises of the midhaul delay bound and data word errors in midhaul and backhaul frames (and
-  five planted copies that must fail), the
-  scheduler alone against a reference pick with the yield, hold and deferral (and three planted copies that must
-  fail), the trunk receive unit alone with midhaul frames cut by kind 1 frames and a midhaul start refused while
-  both page return banks drain (and a copy that must fail),
+  announced slots, the premises of the midhaul delay bound, data word errors, due flags, split read-out and the
+  enqueue cycle table's code (and five planted copies that must fail), the queue manager's split bench with every
+  cycle of its due flags (and four planted copies), the scheduler alone against a reference pick with the yield,
+  hold, deferral and split rule (and four planted copies that must fail, one without the split rule), the trunk
+  receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while both page return banks
+  drain and kind 3 admission at the shared limit with spare pages held (and a copy that must fail),
   destination table with a lookup in every cycle (and the same bench without the
   table's check codes, which must fail), client port drop strobe, trace record merge, and the block RAM model of the
   netlist simulation;
@@ -52,8 +54,8 @@ Other targets:
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
-| `make tb-trace-compare` | the saturated acceptance run, with midhaul on ports 4 and 5 of both boards, with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal, and each dump must hold midhaul words |
-| `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period and the three classes together, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
+| `make tb-trace-compare` | the saturated acceptance run, with midhaul on ports 4 and 5 and saturated backhaul of 64 to 1522 bytes on ports 6 and 7 of both boards, with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal, each dump must hold midhaul words and each run split frames on both boards |
+| `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period, the three classes together and split backhaul at the load limit of requirement 3, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
 | `make tb-coverage` | every case on a build with Verilator line coverage, and the RTL line coverage with each uncovered block and its cause |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1 and its crossing table |
@@ -96,6 +98,27 @@ Build products go to `build/`. A stage runs again only when the content of its i
 | `doc/` | the documents above |
 | `runs/` | records of the runs that decided something, and the placement picture of the committed seed |
 | `scripts/`, `flow/`, `mk/` | checks, generators and flow settings |
+
+## Split backhaul (main, toward release 3.0)
+
+Main carries split backhaul (specification, Split backhaul): a backhaul head that has waited BACKHAUL_SPLIT_WAIT
+cycles (128 at reset) since its enqueue and fits no gap is sent split, its words in the free slots around fronthaul
+as kind 3, so no scheduler rule waits out the head age limit for a frame longer than every gap. The RTL of the change
+is that of 63ef8ba; later commits change benches, cases and documents only. Release 3.0 is not made yet: `make
+release` has not run on this RTL, and the steps it needs that are not listed below have not run either.
+
+| Item | State | Figure | Source |
+|---|---|---|---|
+| Requirement 3 under staggered fronthaul | met in simulation for every pattern of the load table | r3_512 and r3_1522: 10 of 10 and 8 of 8 frames of 1000 bytes split, no drop (release 2.0 dropped 9 and 8); split_512, three 1522-byte backhaul ports under four 512-byte fronthaul ports at 97% of the limit, 120 split, no drop on either board; split_1522 (66%), 48 split, no drop; split_mh (79%, with midhaul), 86 split, no drop, MH_FRAMES equal to the midhaul frames and MH_LATE 0 on every backhaul port; split_s1 (S1's pattern at 92%, 1.02 ms), 1,200 of 1,200 split, no drop; long_split, 10.66 ms at 99.8% of the limit with frames of 64 to 1522 bytes, 2,437 of 3,645 split, no drop on either board | runs/47 |
+| Requirement 3 above the limit | drops counted per port | split_over at 129% of the limit: no drop on either board; split_any_mix (far board at the any-mix reserve of 27 pages): 55 of 180 refused in DROP_NO_ROOM at board B, as the downlink condition predicts | runs/47 |
+| Requirement 1 with split frames | met in simulation | split_accept: every fronthaul egress cycle equal with backhaul idle and saturated and to the model, split and whole backhaul frames at the model's slots, 464 and 344 trace records matched with 4 and 1 of class 3 | runs/47 |
+| Requirement 4 with split frames | met in simulation | `make tb-trace-compare`: every trunk word and cycle equal with capture on, off and the HyperRAM in reset, with 1 and 8 split frames in each run on boards A and B | runs/47 |
+| Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47 |
+| BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0 | runs/47 |
+| Units alone, a third above the core clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000) | runs/47 |
+| Place and route of the whole device | met on seeds 1 to 4 | core 48.94 to 50.74 MHz (39.06), every clock met, 0 hold violations, 77,819 LUTs (93%), 148 EBR, router1 7,469 to 7,680 s a seed; bitstream of seed 1 packs | runs/48 |
+| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins, seed 1 | runs/48, doc/crossing_table.rst |
+| Planted faults | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47 |
 
 ## Release 2.0
 
@@ -173,19 +196,42 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 Requirements:
 
-- Requirement 3 is not met by release 2.0 for long backhaul frames under staggered fronthaul: whole-frame gap-fit
-  cannot place a frame longer than every gap of the pattern, so 1000-byte frames were dropped as unplaceable, 9 of 10
-  under four ports of 512-byte fronthaul (r3_512) and 8 of 8 under seven ports of 1522-byte fronthaul (r3_1522), with
-  no drop on other ports (runs/42, runs/30). The specification now sends such frames split around fronthaul
-  (specification, Split backhaul); its RTL and cases are not yet on main.
+- Requirement 3 is met only in simulation, for the patterns of the specification's load table, S1's pattern and the
+  10.66 ms run long_split (runs/47). Release 2.0 did not meet it for long backhaul frames under staggered fronthaul
+  (9 of 10 frames of 1000 bytes dropped in r3_512, 8 of 8 in r3_1522, runs/42); that RTL is still the last release.
+- The far board meets the downlink condition of requirement 3 (a shared pool of 10 + 6 pages per busy backhaul
+  destination) only with a fronthaul reserve sized for its pattern. At the any-mix reserve of 27 pages for four
+  fronthaul destinations the pool is 20 pages against the 28 that three busy backhaul destinations need, and
+  split_any_mix refuses 55 of 180 backhaul frames at board B (runs/47).
+
+Split backhaul:
+
+- long_split ran in full on the RTL of cb6b280, a merge whose RTL differs from 63ef8ba in assertion messages and in
+  the kind 3 admission to a fronthaul port, which the case never sends; on main only its 0.5 ms trial ran, with the
+  same figures (runs/47). Board B never splits in it.
+- r9, rebuild and mh_class set BACKHAUL_SPLIT_WAIT to 4,000 or 0, because their premise is a frame that waits in the
+  queue manager; with the reset wait their frames leave split. Split frames are not run through a queue manager
+  rebuild at the top level.
+- The scoreboard asks the far board's DROP_ERROR for a frame cut by a sending core reset only when the frame's start
+  word left the transmit FIFO, which it infers from RX_KIND3_FRAMES; in split_reset_open the cut frame never left the
+  FIFO, and the interface description's row for that reset still promises a stomp unconditionally.
+- split_accept needs at least one split frame on each board, and board B sends exactly one; the trace comparison
+  has one split frame on board A.
+- Planted fault 25 (the forced idle slot one cycle later) survives its check, the CI cases short and r9, which force
+  no idle word; the scheduler bench checks the spacing but is not that row's check.
+- The queue manager alone gave 52.90 MHz on one build of nearly the same RTL and 56.91 on the final one, against 52.
+- The kind 3 admission with held spare pages rests on a page-count argument in the specification, checked by six bench
+  cases at the limit, not by a proof. Its refusal can come up to 6 pages early when an open kind 1 frame has reused
+  spares.
 
 Timing and the flow:
 
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
-  The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0 and 71 to 106 minutes
-  on release 2.0, on machines loaded to 9 to 35 (runs/30, runs/42, runs/43). The flow stops a seed after three
-  hours, which leaves about 50 minutes to spare on release 2.0 on this machine and little on one half as fast.
+  The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
+  on release 2.0 (runs/30, runs/42, runs/43) and 125 to 128 minutes on the split RTL, whose seeds took about 2 hours
+  30 minutes each on this machine loaded to 10 to 20 (runs/48). The flow stops a seed after three hours, which left
+  about 30 minutes on the split RTL here and would not be enough on a machine half as fast.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
   clock, and it applies the delay between two such clocks with the sign reversed: a design whose capture clock is
@@ -193,8 +239,8 @@ Timing and the flow:
   the launch clock delayed, which is safe, is flagged (`make hold-case-capture` fails and stays as a listed miss).
   This design has no such pair of clocks, and the slice hold time of the database is negative, so the 0 reported
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
-- The design is 76,207 LUTs after packing (91% of the device) against the 44,600 planned (runs/42); release 1.0 had
-  70,403 (84%). Above plan, in LUT-equivalents of the units alone: the trunk receive unit (15,616 against 5,000; its
+- The split RTL is 77,819 LUTs after packing (93% of the device, runs/48), release 2.0 76,207 (91%, runs/42) and
+  release 1.0 70,403 (84%), against the 44,600 planned. Above plan, in LUT-equivalents of the units alone: the trunk receive unit (15,616 against 5,000; its
   eight client transmitters, the FCS over 256 bits, the ECC corrector and encoder, the CAM rebuild and check and the
   midhaul context), the queue manager (9,621 against 2,500, of which the check codes and rebuild take about 1,400 and
   midhaul 2,455), the uplink (7,799 against 5,500) and the RGMII bridges (1,033 each against 600). The core clock
@@ -237,8 +283,8 @@ Function:
   - The read mux keeps release 1.0's lost read cycle between transfers while no port is set to midhaul, so that
     backhaul decisions stay those of release 1.0, and orders midhaul heads by the low 20 bits of their arrival,
     exact for heads within 13.4 ms of each other.
-  - In the trunk receive unit, spare pages held by the kind 1 context cannot serve midhaul, so with the shared pool
-    at its limit a midhaul frame can be cut for want of a page; no case reaches it. A midhaul start is refused when
+  - A kind 3 start word now counts the spare pages held by the kind 1 context against the shared limit, so an
+    admitted midhaul or split frame is no longer cut for want of a page (runs/47). A midhaul start is refused when
     neither page return bank is free. Only the bench of the unit alone makes the two midhaul drops within a few
     cycles that this needs, timed to the cycle, and it does not check when a start is admitted again (runs/44).
   - The queue manager bench has no fronthaul path, so its data word error run does not show that a fronthaul frame
@@ -275,8 +321,8 @@ Verification:
 - The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe, the watches
   and the first-cycle events need the design hierarchy, and the netlist runs without delays (runs/27). The four-state
   run covers one board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27, runs/30).
-- Each line-rate case sends one way through the two boards except long_max1522, so the uplink of board B and the
-  downlink of board A were not run at 64 bytes (runs/29).
+- Board B's uplink and board A's downlink ran at 64-byte line rate only in long_split, on the RTL of cb6b280
+  (runs/47); before it every line-rate case except long_max1522 sent one way (runs/29).
 - The trace ring wraps in simulation only in testbench builds with a ring of 512 records (trace_wrap and
   trace_wrap_loss, runs/40 and runs/45). Losses across the wrap are checked for the hold-off of a CALIBRATION write
   and for client port drops, not for a full record FIFO or for drops in the queue manager, whose cycle the log does
