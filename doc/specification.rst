@@ -1256,6 +1256,40 @@ W = 128 meets both sides, and the reset value is 128. The second side is the con
 S1: counted from the head, one queue could send a frame that fits no gap only every W + 2 cycles, and three ports of
 300-byte frames under four 128-byte fronthaul ports would fill the buffer at 92% of the limit.
 
+.. list-table:: Requirement 3 with split backhaul, measured
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Pattern and load
+     - Outcome
+   * - r3_512, r3_1522
+     - the cases of release 2.0 (Backhaul without drops)
+     - 10 of 10 and 8 of 8 frames of 1000 bytes split, no drop
+   * - split_512
+     - row 1 at 97% of the limit, with frames of 64 to 1522 bytes
+     - 120 frames split, no drop on either board
+   * - split_1522
+     - row 2 at 66%
+     - 48 split, no drop
+   * - split_mh
+     - row 3 at 79%, midhaul of 65 to 1522 bytes
+     - 86 split, no drop, MH_FRAMES 90, MH_LATE 0 on every backhaul port
+   * - split_s1
+     - row 4 at 92% for 1.02 ms
+     - 1,200 of 1,200 split, no drop
+   * - long_split
+     - row 1 at 99.8% for 10.66 ms, frames of 64 to 1522 bytes, every third of 1522
+     - 2,437 of 3,645 split, no drop on either board
+   * - split_over
+     - row 1's fronthaul with four 1522-byte backhaul ports, 129%
+     - no drop on either board
+   * - split_any_mix
+     - split_512 with the far board at the any-mix reserve of 27 pages
+     - 55 of 180 refused in DROP_NO_ROOM at the far board
+
+The figures come from the cases of run record ``runs/47-split-backhaul.md`` on the RTL of 63ef8ba.
+
 Above the limit the head age limit stays as the last resort, for a backhaul head that midhaul keeps from the trunk.
 Backhaul above the limit is dropped at the ingress buffer (BUFFER_FULL) or in the queue manager by reason, counted
 per port, and fronthaul is untouched.

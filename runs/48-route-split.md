@@ -48,7 +48,17 @@ Router1 took 7,469 to 7,680 s a seed against 4,897 to 4,955 s for release 2.0, a
 minutes in all (placement 566 s). The overuse stayed between 13,000 and 18,000 wires from about 5,000 s to 6,600 s
 before it cleared. The flow stops a seed after three hours, so on this loaded machine about 30 minutes were left.
 
+## I/O timing
+
+`make io-timing` on the routed log of seed 1: every window of the design as built closes, with the figures of
+release 2.0 (RGMII receive 0.09 ns of setup and 0.08 ns of hold with 13 DELAYF taps, trunk receive lanes
+0.17 ns each side after training, HyperRAM reads 0.08 ns each side at the shortest accepted window and every one of
+the 200 round trips calibrating, USB output 0.83 ns).
+
+```
+io timing: 0 of 10 windows of the design as built do not close
+```
+
 ## Not run
 
-The I/O timing budgets (`make io-timing`), the netlist smoke test and the four-state run were not rerun on this
-RTL. The seeds were not routed on an idle machine, so the routing time under a lighter load is not known.
+The netlist smoke test and the four-state run were not rerun on this RTL. The seeds were not routed on an idle machine, so the routing time under a lighter load is not known.
