@@ -42,9 +42,10 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 18.4 minutes
-on this machine (commit 344c3d3, runs/43) with the release runs beside it; the longest steps are the r9 case at 574 s
-after a testbench build of about five minutes, and the planted faults, one of which runs short again.
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 15.7 minutes
+on this machine (commit 010578e, runs/47) with testbench runs beside it at a load of 10 to 15, and 18.4 minutes from
+344c3d3 (runs/43); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
+faults, two of which run short and r9 again.
 
 Other targets:
 
@@ -155,7 +156,7 @@ wrap) and runs/41 (model and cases).
 | Clock gates | met in the cases run | the queue manager's watch names its 25 midhaul flops and `make gate-watch-check` fails on a missing one; gates passes, and a yield flag clocked without the gate enable is caught (`make gates-planted`) | runs/19, runs/39 |
 | Design review findings | each has a case or run | R1 to R30 and M1 to M5, statuses in the review table | doc/design_review.rst |
 | Planted faults (`make mutants`) | 12 of 14 rows caught, 2 equivalent | rows 1 to 4 of release 1.0 and 5 to 10, 12 and 14 of the midhaul RTL caught; 11 and 13 equivalent; 5 and 9, which survived their benches in runs/39, are caught since the queue manager bench injects data word errors (runs/46) and the trunk receive bench makes two midhaul drops within a few cycles (runs/44) | runs/39, runs/44, runs/46 |
-| CI | met | 18.4 minutes (1,101 s) from a clean clone of 344c3d3 with an empty HOME, beside the list and coverage runs of `make release`; 15.1 minutes from b18b204 and 15.2 from 61ed28d; 12 of 12 planted faults caught that are not listed as equivalent | 344c3d3, runs/43, runs/42 |
+| CI | met | 15.7 minutes from a clean clone of 010578e with split backhaul (runs/47); 18.4 minutes (1,101 s) from a clean clone of 344c3d3 with an empty HOME, beside the list and coverage runs of `make release`; 15.1 minutes from b18b204 and 15.2 from 61ed28d; 12 of 12 planted faults caught that are not listed as equivalent | 344c3d3, runs/43, runs/42 |
 | `make release` as one target | met | from a clean clone of cdec7e0 with an empty build folder: 11 of 11 steps pass in 2 hours 51 minutes, every figure as in runs/42 (the routed seeds byte for byte), the list 59 of 59 and coverage 98.1%; a first run from 0475d4f failed its tb-all step because the fixed path check started beside the list under the release's jobserver, which cdec7e0 fixed (runs/43) | runs/43 |
 
 ## Release 1.0
