@@ -2772,6 +2772,10 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - split_wait0
      - The traffic of r3_512 with BACKHAUL_SPLIT_WAIT at 0. No frame is split, and 9 of the 10 frames of 1000 bytes
        are dropped as unplaceable, as in release 2.0.
+   * - accept_wait0
+     - The acceptance pair with BACKHAUL_SPLIT_WAIT at 0 on both boards. No frame is split, every backhaul decision
+       is whole-frame gap-fit in the model's replay, and the fronthaul egress cycles are those of the model in both
+       runs.
 
 The far uplink never sends a frame shorter than two words, so no case puts a start word into every cycle of a
 trunk receiver. ``make unit-lookup`` therefore runs the destination table alone, with a lookup in every cycle, while
