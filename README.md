@@ -45,7 +45,7 @@ CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys
 Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 15.7 minutes
 on this machine (commit 010578e, runs/47) with testbench runs beside it at a load of 10 to 15, and 18.4 minutes from
 344c3d3 (runs/43); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
-faults, two of which run short and r9 again.
+faults, four of which run short and r9 again.
 
 Other targets:
 
@@ -85,7 +85,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
+- [Run records](runs/): the runs that decided something; `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
 
