@@ -217,6 +217,10 @@ Split backhaul:
 - The scoreboard asks the far board's DROP_ERROR for a frame cut by a sending core reset only when the frame's start
   word left the transmit FIFO, which it infers from RX_KIND3_FRAMES; in split_reset_open the cut frame never left the
   FIFO, and the interface description's row for that reset still promises a stomp unconditionally.
+- The cable pull was run with a split frame open (split_pull), not with one suspended by fronthaul; the suspended
+  case is run only for a sending core reset (split_reset_suspended) and, for midhaul, by mh_pull (runs/47).
+- The two queue manager benches (`make unit-qm` and `make unit-qm-split`) were written apart from each other and
+  overlap in their split read-out and due flag checks.
 - split_accept needs at least one split frame on each board, and board B sends exactly one; the trace comparison
   has one split frame on board A.
 - Planted fault 25 (the forced idle slot one cycle later) survives its check, the CI cases short and r9, which force
