@@ -117,7 +117,7 @@ release` has not run on this RTL, and the steps it needs that are not listed bel
 | Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47 |
 | BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0 | runs/47 |
 | Units alone, a third above the core clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000) | runs/47 |
-| Two-board testbench, the list of 73 entries | every entry run passes | 72 of 73 on main with the RTL of 63ef8ba: the 16 split cases, the rerun cases and the 51 entries of release 2.0 that needed no change; r9, rebuild and mh_class now set the split wait, class_change and class_change_1200 allow the refusals that release 2.0's RTL also makes, and the register sweep knows the new registers; accept_wait0 was still running when this table was written | runs/47 |
+| Two-board testbench, the list of 73 entries | met: every entry passes | 73 of 73 on main with the RTL of 63ef8ba: the 16 split cases, the rerun cases and the 51 entries of release 2.0 that needed no change; r9, rebuild and mh_class now set the split wait, class_change and class_change_1200 allow the refusals that release 2.0's RTL also makes, and the register sweep knows the new registers; accept_wait0, the acceptance pair with the wait at 0, passes with no split frame and every decision that of whole-frame gap-fit | runs/47 |
 | Place and route of the whole device | met on seeds 1 to 4 | core 48.94 to 50.74 MHz (39.06), every clock met, 0 hold violations, 77,819 LUTs (93%), 148 EBR, router1 7,469 to 7,680 s a seed; bitstream of seed 1 packs | runs/48 |
 | Clock crossings | met, no miss | 121 crossings, 4,253 capture pins, seed 1 | runs/48, doc/crossing_table.rst |
 | Planted faults | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47 |

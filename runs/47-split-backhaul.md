@@ -84,7 +84,7 @@ Of the cases of release 2.0 rerun on this tree, these needed a change, none of t
 | class_change, class_change_1200 | DROP_NO_ROOM 82 and 69 on B5 and B6, now checked | allowed; the RTL of release 2.0 gives the same counts |
 | cov_registers | BACKHAUL_SPLIT_WAIT and SPLITS_p answered where the sweep expected no register | sweep updated |
 
-The other 51 entries of the list (49 cases and the two model self-tests) passed unchanged; mh_receive, mh_pull, mh_reset_open and mh_reset_suspended were scored with `scoreboard.check_run` on their finished logs after their run script had been stopped. accept_wait0 (the acceptance pair with the wait at 0) was still running when this record was committed; its outcome is in the README.
+The other 51 entries of the list (49 cases and the two model self-tests) passed unchanged; mh_receive, mh_pull, mh_reset_open and mh_reset_suspended were scored with `scoreboard.check_run` on their finished logs after their run script had been stopped. accept_wait0 (the acceptance pair with the wait at 0) passes: no frame split, every decision whole-frame gap-fit in the model's replay, 0 differences between the runs (2,471 s).
 
 ## Full-length run
 
