@@ -86,12 +86,12 @@ Both PLLs take the 25 MHz oscillator on W2 with no reference divider.
      - primary 1, from a PCLK pin
    * - core reset
      - none
-     - primary, through a DCCA, loads about 18,000 reset pins
+     - primary, through a DCCA, loads the reset pins of 23,087 flops
 
 All 16 DCCA of the primary networks are used. nextpnr prints the network number of thirteen of them; ``core_clk``,
 ``hram_clk`` and the core reset take the three that remain. The edge clock groups use 2 of 10 ECLKSYNCB, 2 of 4
-CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log of the committed seed (run record
-``runs/42-release-2.0.md``).
+CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log and netlist of the committed seed (run
+record ``runs/48-route-split.md``); the clock resources are those of release 2.0.
 
 Reset plan
 ----------
@@ -193,8 +193,9 @@ Floorplan
 ---------
 
 Every block RAM is bound to a site by ``flow/floorplan.py``, which runs before placement: each unit's memories sit on
-a stretch of one EBR row, 36 to 38 to a row, and the trunk receive unit's lookup memories sit on sites 33 to 45 of row
-Y82. The rows and the reasons are in *Pin and bank plan*, Floorplan. The picture ``runs/placement.png`` shows the
+a stretch of one EBR row. The queue manager's ring and cell memories fill sites 0 to 35 of row
+Y70, and its enqueue cycle table, which feeds only the due flags of split backhaul, sits on row Y82 between the
+uplink's hold line and the trunk receive unit's lookup memories. The rows and the reasons are in *Pin and bank plan*, Floorplan. The picture ``runs/placement.png`` shows the
 placement of the committed seed, one colour per unit. Two groups of flops are bound to the logic tile nearest their
 pad: the three transmit reset flops of each RGMII bridge, and the HyperRAM CK enable flop on the falling edge of
 ``hram_clk90`` with the CK# inverter, which feed the CK ODDR cells half a cycle later. No other region is constrained,

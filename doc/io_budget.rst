@@ -517,9 +517,9 @@ log of ``make ooc-host``). This margin is an estimate built from two runs and is
 design.
 
 None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
-figure. The whole design with the pad registers routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
-clock at 98.37 to 103.23 MHz against 60 (run record ``runs/42-release-2.0.md``); the paths into the output registers
-are inside that clock and met.
+figure. The whole design with split backhaul routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
+clock at 102.94 to 107.93 MHz against 60 (run record ``runs/48-route-split.md``). The paths into the output
+registers are inside that clock and met.
 
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below
 come from the routed log of commit accb55e, seed 1, and from this note.

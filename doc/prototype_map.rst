@@ -14,8 +14,8 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. The whole design as released, synthesized, placed and routed (run record ``runs/42-release-2.0.md``), took
-147 DP16KD, and the enqueue cycle table of split backhaul adds one to the 148 below. The per-unit counts come from the
+size. The whole design, synthesized, placed and routed with split backhaul (run record ``runs/48-route-split.md``),
+takes 148 DP16KD, the 147 of release 2.0 and one for the enqueue cycle table. The per-unit counts come from the
 memory sizes and from the out-of-context syntheses of the uplink (10 DP16KD), the queue manager (37 DP16KD) and the
 trunk receive unit (23 DP16KD).
 
