@@ -6,7 +6,7 @@ RTL_FILES := $(shell cat flow/rtl_files.f)
 STAGE     := $(PYTHON) scripts/stage.py --stamps $(BUILD)/stamps
 ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: test ci-checks lint pins-check docs-check synth pack pnr full clean
+.PHONY: test ci-checks lint pins-check docs-check synth pack pnr full utilization clean
 
 # CI: lint, pin and document checks, the short top-level testbench, synthesis and packing, and the planted faults.
 # The checks share nothing but their inputs, so they run side by side; each one's output is printed when it ends.
@@ -71,6 +71,12 @@ full: synth
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed-1.json $(BUILD)/pnr/placement-1.png
 	$(MAKE) bitstream SEED=1
 	$(MAKE) crossings SEED=1
+	$(MAKE) utilization SEED=1
+
+# Logic cells, flops and block RAMs of each unit in a routed seed; the total must equal the log's.
+utilization:
+	$(PYTHON) scripts/unit_utilization.py $(BUILD)/pnr/routed-$(SEED).json --log $(BUILD)/pnr/nextpnr-$(SEED).log \
+	  > $(BUILD)/pnr/utilization-$(SEED).txt; status=$$?; cat $(BUILD)/pnr/utilization-$(SEED).txt; exit $$status
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
@@ -131,3 +137,9 @@ flow-checks: hold-case-launch
 	done
 	@if $(PYTHON) scripts/stage.py flow-check-missing --stamps $(BUILD)/stamps --inputs tests/cases/flow_bad/absent.v -- true >/dev/null 2>&1; then \
 	  echo "stage passed a missing input"; exit 1; fi; echo "rejected a stage with a missing input"
+	$(PYTHON) scripts/unit_utilization.py tests/cases/utilization/routed.json --log tests/cases/utilization/good.log > /dev/null
+	@for bad in tests/cases/utilization/bad_*.log; do \
+	  if $(PYTHON) scripts/unit_utilization.py tests/cases/utilization/routed.json --log $$bad >/dev/null 2>&1; then \
+	    echo "unit utilization passed bad case $$bad"; exit 1; fi; \
+	  echo "rejected $$bad"; \
+	done
