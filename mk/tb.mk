@@ -3,7 +3,7 @@ TB_JOBS   ?= 8
 # Wall-clock limit of one simulation of the list; make release raises it, as its steps share the machine.
 TB_ALL_WALL ?= 3600
 
-.PHONY: tb-build tb-short tb-accept tb-all tb-models tb-fixed-path
+.PHONY: tb-build tb-short tb-accept tb-all tb-score tb-models tb-fixed-path
 
 # The build and every run go below build/tb. A test whose RTL is missing fails at the build.
 tb-build:
@@ -17,6 +17,10 @@ tb-accept:
 
 tb-all:
 	$(TB_PYTHON) scripts/run_tb.py run --list all --jobs $(TB_JOBS) --parallel 7 --wall-limit $(TB_ALL_WALL)
+
+# Every stored run of the list scored again with this tree's scoreboard; a missing run fails.
+tb-score:
+	$(TB_PYTHON) scripts/run_tb.py score --list all
 
 tb-models:
 	$(TB_PYTHON) scripts/run_tb.py run models ref_model

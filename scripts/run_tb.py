@@ -216,9 +216,36 @@ def test_case(name, binaries, args):
     return not errors, [f"{len(errors)} errors in {elapsed:.0f} s"] + errors[:20]
 
 
+# Stored runs are scored again with the scoreboard of this tree, so a later scoreboard change reaches them.
+def score_case(name):
+    path = os.path.join(CASES, f"{name}.json")
+    if not os.path.exists(path):
+        return False, [f"no case {path}"]
+    with open(path) as handle:
+        case = json.load(handle)
+    variants = case.get("pair", [None])
+    run_dirs = [os.path.join(BUILD, "runs", name if variant is None else f"{name}.{variant}") for variant in variants]
+    missing = [run_dir for run_dir in run_dirs if not os.path.exists(os.path.join(run_dir, "run.log"))]
+    if missing:
+        return False, [f"no stored run in {run_dir}" for run_dir in missing]
+    details = []
+    passed = True
+    for run_dir in run_dirs:
+        errors, stats = scoreboard.check_run(run_dir)
+        details.append(f"{os.path.basename(run_dir)}: {len(errors)} errors")
+        details += errors[:10]
+        passed = passed and not errors
+    if len(run_dirs) == 2:
+        errors = scoreboard.compare_pair(*run_dirs)
+        details.append(f"pair: {len(errors)} differences")
+        details += errors[:10]
+        passed = passed and not errors
+    return passed, details
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Build and run the two-board testbench.")
-    parser.add_argument("command", choices=["build", "run"])
+    parser = argparse.ArgumentParser(description="Build and run the two-board testbench, or score its stored runs.")
+    parser.add_argument("command", choices=["build", "run", "score"])
     parser.add_argument("tests", nargs="*")
     parser.add_argument("--list", choices=sorted(LISTS))
     parser.add_argument("--stand-in", help="directory with a stand-in fap_top and fap_core, for testbench work only")
@@ -235,6 +262,20 @@ def main():
     names = list(args.tests) + (LISTS[args.list] if args.list else [])
     if not names:
         parser.error("name tests or a list")
+    if args.command == "score":
+        passed = failed = 0
+        for name in names:
+            if name in ("models", "ref_model"):
+                continue
+            ok, details = score_case(name)
+            print(f"{'PASS' if ok else 'FAIL'} {name} (scored again)")
+            for line in details:
+                print(f"    {line}")
+            passed += ok
+            failed += not ok
+        print(f"{passed} passed, {failed} failed")
+        return 0 if failed == 0 and passed > 0 else 1
+
     binaries = {}
     for ring_log2 in sorted({case_ring(name) for name in names if name not in ("models", "ref_model")},
                             key=lambda value: -1 if value is None else value):
