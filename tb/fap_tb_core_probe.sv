@@ -27,7 +27,11 @@ module fap_tb_core_probe #(
   input logic [2:0]   enqueue_queue,
   input logic [10:0]  enqueue_order,
   input logic         split_wait_write,   // BACKHAUL_SPLIT_WAIT written at the queue manager's register port
-  input logic [11:0]  split_wait_data
+  input logic [11:0]  split_wait_data,
+  input logic         qm_rebuilding,      // queue manager rebuild from its fence to the end of the free list
+  input logic         trunk_rx_valid,
+  input logic [269:0] trunk_rx_word,
+  input logic         trunk_rx_flush
 );
   import fap_tb_pkg::*;
 
@@ -311,6 +315,66 @@ module fap_tb_core_probe #(
     if (split_wait_write === 1'b1) log_line($sformatf("QW %s %0d %0d", board(), cycle + 1, split_wait_data));
   endtask
 
+  // QUEUE MANAGER REBUILD
+  bit qm_rebuild_seen = 1'b0;
+
+  task automatic rebuild_state();
+    if ((qm_rebuilding === 1'b1) != qm_rebuild_seen) begin
+      qm_rebuild_seen = qm_rebuilding === 1'b1;
+      log_line($sformatf("QRB %s %0d %0d %0.3f", board(), cycle, qm_rebuild_seen, $realtime));
+    end
+  endtask
+
+  // TRUNK RECEIVE CONTEXTS
+  // The frames open at the core's trunk receive input when a flush arrives, and the first kind 3 word after it.
+  bit  trunk_data_open = 1'b0, trunk_kind3_open = 1'b0;
+  int  trunk_data_first = 0, trunk_kind3_first = 0;
+  real trunk_data_first_time = 0.0, trunk_kind3_first_time = 0.0;
+  real trunk_last_time = 0.0;           // last valid word ahead of the flush
+  bit  trunk_flushing = 1'b0;
+  bit  kind3_after_flush = 1'b0;
+
+  task automatic trunk_receive();
+    logic [1:0] kind;
+    logic       sof, eof, err;
+    if (trunk_rx_flush === 1'b1) begin
+      if (!trunk_flushing)
+        log_line($sformatf("RXFLUSH %s %0d %0d %0d %0d %0d %0.3f %0.3f %0.3f %0.3f", board(), cycle, trunk_data_open,
+                           trunk_kind3_open, trunk_data_first, trunk_kind3_first, trunk_data_first_time,
+                           trunk_kind3_first_time, trunk_last_time, $realtime));
+      trunk_flushing = 1'b1;
+      kind3_after_flush = 1'b1;
+      trunk_data_open = 1'b0;
+      trunk_kind3_open = 1'b0;
+      return;
+    end
+    trunk_flushing = 1'b0;
+    if (trunk_rx_valid !== 1'b1) return;
+
+    kind = trunk_rx_word[257:256];
+    sof = trunk_rx_word[258];
+    eof = trunk_rx_word[259];
+    err = trunk_rx_word[265];
+    if (kind != 2'd0) trunk_last_time = $realtime;
+    if (kind == 2'd3 && kind3_after_flush) begin
+      log_line($sformatf("RXK3 %s %0d %0d %0.3f", board(), cycle, sof, $realtime));
+      kind3_after_flush = 1'b0;
+    end
+    if (sof && kind == 2'd1) begin
+      trunk_data_first = cycle;
+      trunk_data_first_time = $realtime;
+    end
+    if (sof && kind == 2'd3) begin
+      trunk_kind3_first = cycle;
+      trunk_kind3_first_time = $realtime;
+    end
+
+    // a kind 1 stomp with no kind 1 frame open ends the kind 3 frame
+    if (kind == 2'd1 && !trunk_data_open && !sof && eof && err) trunk_kind3_open = 1'b0;
+    if (kind == 2'd1) trunk_data_open = sof ? !eof : trunk_data_open && !eof;
+    if (kind == 2'd3) trunk_kind3_open = sof ? !eof : trunk_kind3_open && !eof;
+  endtask
+
   // SAMPLING
   // Everything is sampled at the rising edge, before the edge's own updates, which is the value accepted there.
   always @(posedge clk) begin
@@ -327,6 +391,8 @@ module fap_tb_core_probe #(
         log_line($sformatf("TMHCUT %s %0d %0d %s%0d:%0d", board(), mh_first, mh_words, mh_runs, mh_run_start,
                            mh_run_length));
       for (int p = 0; p < 8; p++) rx_state[p] = 0;
+      trunk_data_open = 1'b0;
+      trunk_kind3_open = 1'b0;
       tx_in_frame = 1'b0;
       tx_pending = 1'b0;
       mh_open = 1'b0;
@@ -348,6 +414,8 @@ module fap_tb_core_probe #(
       end
 
       queue_state();
+      rebuild_state();
+      trunk_receive();
       if (reset_age < 1000) reset_age++;
       if (tx_valid !== 1'b1) begin
         if (!tx_valid_missing && reset_age > 4) begin

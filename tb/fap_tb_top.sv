@@ -203,7 +203,10 @@ module fap_tb_top #(
       .enqueue_order(u_top.u_core.u_queue_manager.order_next),
       .split_wait_write(u_top.u_core.u_queue_manager.reg_req && u_top.u_core.u_queue_manager.reg_phase &&
                         u_top.u_core.u_queue_manager.reg_write && u_top.u_core.u_queue_manager.reg_addr == 12'h088),
-      .split_wait_data(u_top.u_core.u_queue_manager.reg_wdata[11:0])
+      .split_wait_data(u_top.u_core.u_queue_manager.reg_wdata[11:0]),
+      .qm_rebuilding(u_top.u_core.u_queue_manager.fenced),
+      .trunk_rx_valid(u_top.u_core.trunk_rx_valid), .trunk_rx_word(u_top.u_core.trunk_rx_word),
+      .trunk_rx_flush(u_top.u_core.trunk_rx_flush)
     );
 
     // Domain resets are only watched, in SOFT_RESET bit order, so the sequencer can act at the pins when one
