@@ -736,6 +736,170 @@ def check_cut_deliveries(run, uplink):
         run.stats.setdefault(board, {})["mh_cut_same_port"] = same_port
 
 
+# CABLE PULL AT THE RECEIVER
+def pull_state(run, board, after):
+    """The frames open at the board's trunk receive input at its first flush after a time, from the probe."""
+    for fields in run.kind("RXFLUSH"):
+        try:
+            if fields[1] != board or float(fields[10]) < after:
+                continue
+            return {"cycle": int(fields[2]), "data_open": fields[3] == "1", "kind3_open": fields[4] == "1",
+                    "data_first": int(fields[5]), "kind3_first": int(fields[6]), "data_first_time": float(fields[7]),
+                    "kind3_first_time": float(fields[8]), "last_word_time": float(fields[9]), "time": float(fields[10])}
+        except (IndexError, ValueError):
+            run.error(f"unparsed probe line: {' '.join(fields)}")
+            return None
+    return None
+
+
+def sent_frame(uplink, board, kind, arrived, latency=None):
+    # the frame of that kind whose first word left the board last before it reached the far receiver
+    frames = [frame for frame in uplink[board].trunk if frame.kind == kind and frame.first_time <= arrived and
+              (latency is None or abs(arrived - frame.first_time - latency) <= CORE_NS)]
+    return max(frames, key=lambda frame: frame.first_time) if frames else None
+
+
+def check_pull_state(run, uplink, values):
+    """The state that a case names for its cable pull at a receiver, suspended meaning a kind 3 frame started and a
+    kind 1 frame open inside it at the first flush after the pull, and then the counts that the interface gives for
+    what was open: DROP_ABORT for the kind 1 frame, DROP_KIND3_ABORT for the kind 3 frame, DROP_KIND3_ORPHAN once
+    if the first kind 3 word after the flush is not a start word, and no DROP_ERROR."""
+    wanted = run.checks.get("pull_state")
+    if not wanted:
+        return
+    pulls = run.kind("PULL")
+    if len(pulls) != 1:
+        run.error(f"pull state: {len(pulls)} cable pulls in the log, one expected")
+        return
+    pulled = float(pulls[0][2])
+    for board in BOARDS:
+        state = pull_state(run, board, pulled)
+        if state is None:
+            run.error(f"{board}: no trunk receive flush after the cable pull at {pulled:.0f} ns")
+            continue
+        sender = other(board)
+        found = "closed"
+        if state["kind3_open"] and state["data_open"]:
+            found = "suspended" if state["data_first"] > state["kind3_first"] else "open after a kind 1 start"
+        elif state["kind3_open"]:
+            found = "open"
+        elif state["data_open"]:
+            found = "kind 1 only"
+        summary = {"flush_cycle": state["cycle"], "flush_ns": state["time"], "state": found,
+                   "flush_after_pull_ns": round(state["time"] - pulled, 3)}
+        if state["kind3_open"]:
+            kind3 = sent_frame(uplink, sender, ref_model.KIND_MIDHAUL, state["kind3_first_time"])
+            if kind3 is None:
+                run.error(f"{board}: the kind 3 frame open at the flush matches no kind 3 frame sent by {sender}")
+            else:
+                latency = state["kind3_first_time"] - kind3.first_time
+                summary["kind3"] = {"sender_port": kind3.client.port if kind3.client else None, "split": kind3.split,
+                                    "sent_cycle": kind3.first, "received_cycle": state["kind3_first"],
+                                    "latency_ns": round(latency, 3)}
+                if state["data_open"]:
+                    data = sent_frame(uplink, sender, ref_model.KIND_DATA, state["data_first_time"], latency)
+                    if data is None or not kind3.first < data.first < kind3.last:
+                        run.error(f"{board}: the kind 1 frame open at the flush, received in cycle "
+                                  f"{state['data_first']}, is no kind 1 frame that {sender} sent inside the kind 3 "
+                                  f"frame of cycles {kind3.first} to {kind3.last}")
+                    else:
+                        summary["data"] = {"sender_port": data.client.port if data.client else None,
+                                           "sent_cycle": data.first, "received_cycle": state["data_first"]}
+        run.stats.setdefault(board, {})["pull"] = summary
+        if board in wanted and found != wanted[board]:
+            run.error(f"{board}: the cable pull found the receiver {found} at its flush in cycle {state['cycle']}, "
+                      f"{wanted[board]} expected")
+        elif board in wanted:
+            kind3, data = summary.get("kind3", {}), summary.get("data", {})
+            run.stats[board]["pull_used"] = (
+                f"flush in cycle {state['cycle']} of {board}: kind 3 frame of {sender}{kind3.get('sender_port')} sent "
+                f"from cycle {kind3.get('sent_cycle')} (split {kind3.get('split')}), suspended by the kind 1 frame of "
+                f"{sender}{data.get('sender_port')} sent from cycle {data.get('sent_cycle')}")
+
+        # counts of what was open
+        after = [fields for fields in run.kind("RXK3") if fields[1] == board and float(fields[4]) >= state["time"]]
+        orphan = int(bool(after) and after[0][3] == "0" and state["kind3_first"] > 0)
+        expected = {"trunk_rx.abort": int(state["data_open"]), "trunk_rx.kind3_abort": int(state["kind3_open"]),
+                    "trunk_rx.kind3_orphan": orphan, "trunk_rx.error": 0}
+        summary["expected"] = expected
+        for name, count in expected.items():
+            value = values.get((board, name))
+            if value != count:
+                run.error(f"{board}: {name} is {value} after the cable pull, {count} expected for the receiver "
+                          f"{found} at its flush")
+
+
+# QUEUE MANAGER REBUILD
+def rebuild_span(run, board):
+    """First and last cycle of the one rebuild of a board, from the probe."""
+    edges = []
+    for fields in run.kind("QRB"):
+        if fields[1] != board:
+            continue
+        try:
+            edges.append((int(fields[2]), fields[3] == "1"))
+        except (IndexError, ValueError):
+            run.error(f"unparsed probe line: {' '.join(fields)}")
+            return None
+    if [up for _, up in edges] != [True, False]:
+        run.error(f"{board}: {sum(up for _, up in edges)} rebuild starts and {sum(not up for _, up in edges)} ends "
+                  f"in the log, one of each expected")
+        return None
+    return edges[0][0], edges[1][0]
+
+
+def check_rebuild(run, uplink, values):
+    """Frames across a queue manager rebuild. A frame committed before the rebuild, or in its first cycle, keeps its
+    slots and leaves without err, a frame queued when it starts is dropped as UNCORRECTABLE of its port with the
+    frame being stored, no frame is committed until the free list is built again, and split frames are counted
+    before the rebuild, open across its start and after it."""
+    wanted = run.checks.get("rebuild")
+    if not wanted:
+        return
+    board = wanted["board"]
+    span = rebuild_span(run, board)
+    if span is None:
+        return
+    start, end = span
+    enqueues = [item for item in run.log["QE"] if item[0] == board and item[1] < start]
+    commits = [item for item in run.log["QC"] if item[0] == board]
+    stored = {}
+    for _, cycle, queue, order in enqueues:
+        stored.setdefault(queue, []).append(cycle)
+    kept = {}
+    for _, cycle, port, split in commits:
+        if cycle <= start:
+            kept[port] = kept.get(port, 0) + 1
+        elif cycle < end:
+            run.error(f"{board}: commit of port {port} in cycle {cycle}, inside the rebuild of cycles {start} to {end}")
+
+    # queued at the start, and the frame being stored
+    targets = [event["target"] for event in run.settings.get("events", []) if event["do"] == "ecc"]
+    stored_at_start = {frame["port"] for frame in run.manifest["frames"] if frame["role"] in targets}
+    queued = {}
+    for port in range(8):
+        queued[port] = max(0, len(stored.get(port, [])) - kept.get(port, 0))
+        expected = queued[port] + (port in stored_at_start)
+        found = values.get((board, f"qm{port}.uncorrectable"))
+        if found != expected:
+            run.error(f"{board}{port}: {found} frames dropped as UNCORRECTABLE, {queued[port]} queued at the "
+                      f"rebuild in cycle {start} and {int(port in stored_at_start)} being stored expected")
+
+    # split frames before, across and after the start
+    splits = [frame for frame in uplink[board].trunk if frame.split]
+    across = [frame for frame in splits if frame.slots and frame.slots[0] < start <= frame.slots[-1]]
+    for frame in across:
+        if frame.error:
+            run.error(f"{board}: the split frame on the trunk across the rebuild, cycles {frame.slots[0]} to "
+                      f"{frame.slots[-1]}, left with err set")
+    run.stats.setdefault(board, {}).update({
+        "rebuild_start": start, "rebuild_end": end,
+        "rebuild_splits_before": sum(1 for frame in splits if frame.slots and frame.slots[-1] < start),
+        "rebuild_splits_across": len(across),
+        "rebuild_splits_after": sum(1 for frame in splits if frame.slots and frame.slots[0] > end),
+        "rebuild_queued": {port: count for port, count in queued.items() if count}})
+
+
 # ECC INJECTION
 CORE_NS = 25.6
 CONTROL_MARGIN_NS = 1000.0
@@ -979,10 +1143,16 @@ class EccInjections:
             if not stomped <= errors <= stomped + windows.link_errors[other(board)]:
                 run.error(f"ecc: {other(board)} dropped {errors} frames for err, {stomped} stomped frames sent")
             for port in range(8):
-                # A rebuild also drops the frames queued at the time, which an event names as queue_drops.
-                drops = sum(result["queue_drops"] for result in self.results if result["fate"] == "dropped" and
-                            result["client"] is not None and (result["client"].board, result["client"].port) ==
-                            (board, port))
+                # A rebuild also drops the frames queued at the time, which an event names as queue_drops, as a
+                # count for the target's port or as counts by port.
+                drops = 0
+                for result in self.results:
+                    if result["fate"] != "dropped" or result["client"] is None or result["client"].board != board:
+                        continue
+                    if isinstance(result["queue_drops"], dict):
+                        drops += result["queue_drops"].get(str(port), 0)
+                    elif result["client"].port == port:
+                        drops += result["queue_drops"]
                 found = values.get((board, f"qm{port}.uncorrectable"), 0)
                 if found != drops:
                     run.error(f"ecc: {board}{port} queue manager dropped {found} frames as uncorrectable, {drops} "
@@ -1538,6 +1708,8 @@ def check_run(run_dir):
     else:
         run.error("no counters were read")
     check_values(run, values)
+    check_pull_state(run, uplink, values)
+    check_rebuild(run, uplink, values)
     check_slips(run)
     check_marker_faults(run)
     check_core_resets(run, values)
