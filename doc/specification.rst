@@ -2766,6 +2766,21 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - split_pull
      - A cable pull both ways under split frames at 97% of the limit. DROP_KIND3_ABORT and DROP_KIND3_ORPHAN count at
        most once each per receiver, only frames in flight are lost and every page is returned.
+   * - split_pull_suspended
+     - The traffic of split_pull with the pull at 149.706 µs, a time taken from a run of split_pull so that each
+       receiver is flushed inside a fronthaul frame that cuts a split frame. The probe logs the frames open at each
+       receiver's first flush after the pull, and the case fails unless both are suspended, naming the split frame
+       and the flush cycle. Each receiver must count its open kind 1 frame once in DROP_ABORT and its open kind 3
+       frame once in DROP_KIND3_ABORT, DROP_KIND3_ORPHAN once only if the first kind 3 word after the relink is not
+       a start word, and nothing in DROP_ERROR. Every page is returned.
+   * - split_rebuild
+     - The fronthaul of rebuild with backhaul of 1000 and 1522 bytes split at the reset wait. Ports 5 to 7 complete a
+       1522-byte frame together, and a double flip into the allocation link read of the next frame, of port 4,
+       starts a rebuild while the second of the three is on the trunk and the third waits. The probe logs the first
+       and last cycle of the rebuild. A frame committed before it, or in its first cycle, must arrive without err,
+       each frame queued at its start and the frame being stored must be dropped as UNCORRECTABLE of its own port,
+       and no commit may fall inside it. At least 6 split frames must end before the rebuild, one must be open
+       across its start and 4 must start after it, and SPLITS_4 must read 10.
    * - split_class
      - A class write of a quiet backhaul port to midhaul while its split frame is open is refused, and accepted once
        the frame has left.

@@ -29,13 +29,14 @@ LISTS = {
             "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late", "first_cycle_mh",
             "mh_smoke", "mh_forced_idle", "trace_wrap", "trace_wrap_loss", "split_512", "split_1522", "split_mh",
             "split_any_mix", "split_s1", "split_over", "split_accept", "split_mh_bound", "split_reset_open",
-            "split_reset_suspended", "split_pull", "split_class", "split_wait0", "accept_wait0"],
+            "split_reset_suspended", "split_pull", "split_pull_suspended", "split_rebuild", "split_class",
+            "split_wait0", "accept_wait0"],
     "midhaul": ["ref_model", "mh_accept", "mh_bound_1522", "mh_bound_65", "mh_bound_512", "mh_bound_65x4", "m3_yield",
                 "mh_receive", "mh_pull", "mh_reset_open", "mh_reset_suspended", "mh_class", "mh_guard", "mh_late",
                 "first_cycle_mh", "mh_smoke", "mh_forced_idle"],
     "split": ["r3_512", "r3_1522", "split_512", "split_1522", "split_mh", "split_any_mix", "split_s1", "split_over",
               "split_accept", "split_mh_bound", "split_reset_open", "split_reset_suspended", "split_pull",
-              "split_class", "split_wait0", "accept_wait0"],
+              "split_pull_suspended", "split_rebuild", "split_class", "split_wait0", "accept_wait0"],
 }
 # -O3 on the evaluation code instead of Verilator's -Os made the two-board testbench about 1.5 times faster for some
 # 70 s more compile time. Never -march=native, which gcc 12 miscompiles on some hosts.
