@@ -42,24 +42,26 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 15.7 minutes
-on this machine (commit 010578e, runs/47) with testbench runs beside it at a load of 10 to 15, and 18.4 minutes from
-344c3d3 (runs/43); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 16.7 minutes
+on this machine (commit 67f6a2b, runs/49) beside the list and coverage runs of `make release` at a load of 15 to 24,
+and 15.7 minutes from 010578e (runs/47); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
 faults, four of which run short and r9 again.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (about three hours on release 2.0, runs/43); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (@RELTIME@ on release 3.0, runs/49); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
+| `make tb-score` | every stored run of the list scored again with the scoreboard of the tree (`FAP_TB_BUILD` names the build whose runs are scored); a missing run fails |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
 | `make tb-accept` | the acceptance pair: identical fronthaul with backhaul idle and saturated |
 | `make tb-trace-compare` | the saturated acceptance run, with midhaul on ports 4 and 5 and saturated backhaul of 64 to 1522 bytes on ports 6 and 7 of both boards, with trace capture on, off and with the HyperRAM held in reset; every trunk word and its cycle must be equal, each dump must hold midhaul words and each run split frames on both boards |
 | `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period, the three classes together and split backhaul at the load limit of requirement 3, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
 | `make tb-coverage` | every case on a build with Verilator line coverage, and the RTL line coverage with each uncovered block and its cause |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1 and its crossing table |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1, its crossing table and its utilization by unit |
+| `make utilization SEED=n` | logic cells, flops and block RAMs of each unit in the routed netlist of a seed, with the total held to the log's count |
 | `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound |
 | `make crossing-table` | writes `doc/crossing_table.rst` from the crossings of a seed |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
@@ -85,7 +87,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
+- [Run records](runs/): the runs that decided something; `runs/49-release-3.0.md` is the run of `make release` on release 3.0, `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
 
@@ -100,27 +102,44 @@ Build products go to `build/`. A stage runs again only when the content of its i
 | `runs/` | records of the runs that decided something, and the placement picture of the committed seed |
 | `scripts/`, `flow/`, `mk/` | checks, generators and flow settings |
 
-## Split backhaul (main, toward release 3.0)
+## Release 3.0
 
-Main carries split backhaul (specification, Split backhaul): a backhaul head that has waited BACKHAUL_SPLIT_WAIT
-cycles (128 at reset) since its enqueue and fits no gap is sent split, its words in the free slots around fronthaul
-as kind 3, so no scheduler rule waits out the head age limit for a frame longer than every gap. The RTL of the change
-is that of 63ef8ba; later commits change benches, cases and documents only. Release 3.0 is not made yet: `make
-release` has not run on this RTL, and the steps it needs that are not listed below have not run either.
+Release 3.0 is the RTL of commit 63ef8ba: release 2.0 with split backhaul (specification, Split backhaul). A
+backhaul head that has waited BACKHAUL_SPLIT_WAIT cycles (128 at reset) since its enqueue and fits no gap is sent
+split, its words in the free slots around fronthaul as kind 3, so no scheduler rule waits out the head age limit for
+a frame longer than every gap. The change touches the queue manager (enqueue cycle table, due flags and split
+read-out), the scheduler's pick, the uplink's SPLITS_p counters and class 3 trace records, and the trunk receive
+unit's kind 3 admission, which now counts the spare pages that an open kind 1 frame holds. The floorplan is that of
+b122fb6. The figures come from `make release`, run as one target from a clean clone of be66270, whose RTL,
+constraints and flow are those of 63ef8ba (runs/49), and from the records of the change (runs/47 and runs/48).
+Later commits change documents, scripts and testbench cases only; runs/49 names them and what was run on them.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Requirement 3 under staggered fronthaul | met in simulation for every pattern of the load table | r3_512 and r3_1522: 10 of 10 and 8 of 8 frames of 1000 bytes split, no drop (release 2.0 dropped 9 and 8); split_512, three 1522-byte backhaul ports under four 512-byte fronthaul ports at 97% of the limit, 120 split, no drop on either board; split_1522 (66%), 48 split, no drop; split_mh (79%, with midhaul), 86 split, no drop, MH_FRAMES equal to the midhaul frames and MH_LATE 0 on every backhaul port; split_s1 (S1's pattern at 92%, 1.02 ms), 1,200 of 1,200 split, no drop; long_split, 10.66 ms at 99.8% of the limit with frames of 64 to 1522 bytes, 2,437 of 3,645 split, no drop on either board | runs/47 |
-| Requirement 3 above the limit | drops counted per port | split_over at 129% of the limit: no drop on either board; split_any_mix (far board at the any-mix reserve of 27 pages): 55 of 180 refused in DROP_NO_ROOM at board B, as the downlink condition predicts | runs/47 |
-| Requirement 1 with split frames | met in simulation | split_accept: every fronthaul egress cycle equal with backhaul idle and saturated and to the model, split and whole backhaul frames at the model's slots, 464 and 344 trace records matched with 4 and 1 of class 3 | runs/47 |
-| Requirement 4 with split frames | met in simulation | `make tb-trace-compare`: every trunk word and cycle equal with capture on, off and the HyperRAM in reset, with 1 and 8 split frames in each run on boards A and B | runs/47 |
-| Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47 |
-| BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0 | runs/47 |
-| Units alone, a third above the core clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000) | runs/47 |
-| Two-board testbench, the list of 73 entries | met: every entry passes | 73 of 73 on main with the RTL of 63ef8ba: the 16 split cases, the rerun cases and the 51 entries of release 2.0 that needed no change; r9, rebuild and mh_class now set the split wait, class_change and class_change_1200 allow the refusals that release 2.0's RTL also makes, and the register sweep knows the new registers; accept_wait0, the acceptance pair with the wait at 0, passes with no split frame and every decision that of whole-frame gap-fit | runs/47 |
-| Place and route of the whole device | met on seeds 1 to 4 | core 48.94 to 50.74 MHz (39.06), every clock met, 0 hold violations, 77,819 LUTs (93%), 148 EBR, router1 7,469 to 7,680 s a seed; bitstream of seed 1 packs | runs/48 |
-| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins, seed 1 | runs/48, doc/crossing_table.rst |
-| Planted faults | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47 |
+| Requirement 1: fronthaul egress independent of midhaul and backhaul | met in simulation | accept: every fronthaul egress cycle on both boards equal with backhaul idle and with 4,000 (board A) and 1,200 (board B) backhaul frames, and equal to the reference model; mh_accept with midhaul and backhaul, as in release 2.0; split_accept: equal with split and whole backhaul frames at the model's slots, 464 and 344 trace records matched with 4 and 1 of class 3 | runs/49, runs/47 |
+| Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair; 617 against 721.31 in long_midhaul, 227 in long_split | runs/49 |
+| Requirement 3 under staggered fronthaul | met in simulation for every pattern of the load table | r3_512 and r3_1522: 10 of 10 and 8 of 8 frames of 1000 bytes split, no drop (release 2.0 dropped 9 and 8); split_512, three 1522-byte backhaul ports under four 512-byte fronthaul ports at 97% of the limit, 120 split, no drop on either board; split_1522 (66%), 48 split, no drop; split_mh (79%, with midhaul), 86 split, no drop, MH_FRAMES equal to the midhaul frames and MH_LATE 0 on every backhaul port; split_s1 (S1's pattern at 92%, 1.02 ms), 1,200 of 1,200 split, no drop; long_split, 10.66 ms at 99.8% of the limit with frames of 64 to 1522 bytes (a third of 1522), 2,437 of 3,645 split, no drop on either board; bursty eCPRI: 1,306 backhaul frames, none dropped; m3_yield: no drop | runs/49, runs/47 |
+| Requirement 3 above the limit | drops counted per port | split_over at 129% of the limit: no drop on either board; split_any_mix (far board at the any-mix reserve of 27 pages): 55 of 180 refused in DROP_NO_ROOM at board B, as the downlink condition predicts (known issues) | runs/47 |
+| Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare` with midhaul and split frames: every trunk word and its cycle equal with capture on, off and the HyperRAM in reset (15,701 and 22,148 word changes, 5,045 and 7,126 kind 3 words, 1 and 8 split frames on boards A and B in each run; 609 and 1,053 records lost in the third run) | runs/49 |
+| Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; long_midhaul 50 to 785; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47, runs/49 |
+| BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0; accept_wait0: no split frame, every decision whole-frame gap-fit | runs/47 |
+| Two-board testbench, the list | @LISTSTATE@ | @LISTFIG@ | runs/49 |
+| Full-length runs (`make tb-long`) | met: 6 of 6 | the five of release 2.0 with its figures (long_min64 every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.1 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms; long_midhaul midhaul 50 to 785 against 1,890, no drop) and long_split (10.66 ms, four staggered 512-byte fronthaul ports and three backhaul ports of 64 to 1522 bytes on board A at 99.8% of the limit, 2,437 split, no drop, trunk 67.39%; board B's four backhaul ports at 64-byte line rate, so its uplink and board A's downlink run at 64 bytes) in 23 to 99 minutes | runs/49 |
+| Line coverage (`make tb-coverage`) | @COVSTATE@ | @COVFIG@ | runs/49 |
+| Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 801 s; the planted LUT fault fails with 122 errors | runs/49 |
+| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples, none unknown after their domains' release; a flop without its reset is caught | runs/49 |
+| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); each seed ended 8,949 to 9,121 s after its start against the flow's stop at 10,800 s (router1 7,754 to 7,918 s), 28 to 31 minutes left at a load of 20 to 30 | runs/49, runs/48 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 48.94 to 50.74 MHz (39.06), rgmii_tx 170.56 to 191.75 (125), lowest RGMII receive clock 162.42 to 187.27 (125), trunk_tx 123.11 to 143.53 (85.73), trunk_rx 115.46 to 131.35 (85.73), hram 112.88 to 129.20 (100), hram_clk90 246.67 to 251.13 (100), usb 102.94 to 107.93 (60) | runs/49, runs/48 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/49 |
+| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1 | runs/49, doc/crossing_table.rst |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open, with the figures of release 2.0 | runs/49 |
+| Units out of context, a third above their clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000); client port receive 65.29 (52); the other units as in release 2.0 | runs/49, runs/47 |
+| Utilization | fits, above plan | 77,819 of 83,640 LUTs after packing (93%) against 76,207 in release 2.0 and 44,600 planned, 39,264 FF, 148 of 208 EBR; by unit in the routed netlist: client ports 17,468, trunk receive 15,798, queue manager 10,812, RGMII bridges 8,655, uplink 8,339, and 4,298 cells that carry no unit's name | runs/49 |
+| Benches of units alone (`make test`) | met | the scheduler with the split rule, the queue manager with due flags, split read-out and the enqueue cycle table's code, its split bench, trunk receive kind 3 admission with held spares, and the benches of release 2.0 | runs/47, runs/49 |
+| Design review findings | each has a case or run | R1 to R30, M1 to M5 and S1 to S4, statuses in the review table | doc/design_review.rst |
+| Planted faults (`make mutants`) | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught with the 10 of earlier releases; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47, runs/49 |
+| CI | met | 16.7 minutes from a clean clone of 67f6a2b with an empty HOME, beside the list and coverage runs of `make release` at a load of 15 to 24; 15.7 minutes from 010578e | runs/49, runs/47 |
+| `make release` as one target | @RELSTATE@ | @RELFIG@ | runs/49 |
 
 ## Release 2.0
 
@@ -196,11 +215,23 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 ## Known issues
 
+Closed since release 2.0:
+
+- Requirement 3 under staggered fronthaul, which release 2.0 missed for long backhaul frames (9 of 10 frames of
+  1000 bytes dropped in r3_512, 8 of 8 in r3_1522, runs/42), is met in simulation with split backhaul (runs/47,
+  runs/49).
+- A midhaul or split frame admitted at the far board's shared limit could be cut for want of a page, because the
+  kind 3 admission did not count the spare pages that an open kind 1 frame holds (S3); the admission counts them
+  now (runs/47).
+- A slot could be forced idle right after a backhaul frame's own idle word, a fault latent in release 2.0; no slot
+  is forced now while the next slot is idle anyway (runs/47).
+- Board B's uplink and board A's downlink had never run at 64-byte line rate; long_split runs them (runs/49).
+
 Requirements:
 
 - Requirement 3 is met only in simulation, for the patterns of the specification's load table, S1's pattern and the
-  10.66 ms run long_split (runs/47). Release 2.0 did not meet it for long backhaul frames under staggered fronthaul
-  (9 of 10 frames of 1000 bytes dropped in r3_512, 8 of 8 in r3_1522, runs/42); that RTL is still the last release.
+  10.66 ms run long_split (runs/47, runs/49), and not on hardware. The other requirements are likewise met in
+  simulation only.
 - The far board meets the downlink condition of requirement 3 (a shared pool of 10 + 6 pages per busy backhaul
   destination) only with a fronthaul reserve sized for its pattern. At the any-mix reserve of 27 pages for four
   fronthaul destinations the pool is 20 pages against the 28 that three busy backhaul destinations need, and
@@ -208,24 +239,27 @@ Requirements:
 
 Split backhaul:
 
-- long_split ran in full on the RTL of cb6b280, a merge whose RTL differs from 63ef8ba in assertion messages and in
-  the kind 3 admission to a fronthaul port, which the case never sends; on main only its 0.5 ms trial ran, with the
-  same figures (runs/47). Board B never splits in it.
+- Board B never splits in long_split, because its 64-byte frames fit every gap, so split frames run one way in the
+  full-length runs (runs/49).
 - r9, rebuild and mh_class set BACKHAUL_SPLIT_WAIT to 4,000 or 0, because their premise is a frame that waits in the
-  queue manager; with the reset wait their frames leave split. Split frames are not run through a queue manager
-  rebuild at the top level.
+  queue manager; with the reset wait their frames leave split. split_rebuild runs split frames through a queue
+  manager rebuild at the reset wait on board A only, with one queued frame, and its register writes have about
+  0.5 µs of margin on the cycle they must hit. A commit in the rebuild's first cycle and a split frame whose
+  read-out fails are not run (runs/49).
 - The scoreboard asks the far board's DROP_ERROR for a frame cut by a sending core reset only when the frame's start
   word left the transmit FIFO, which it infers from RX_KIND3_FRAMES; in split_reset_open the cut frame never left the
-  FIFO, and the interface description's row for that reset still promises a stomp unconditionally.
-- The cable pull was run with a split frame open (split_pull), not with one suspended by fronthaul; the suspended
-  case is run only for a sending core reset (split_reset_suspended) and, for midhaul, by mh_pull (runs/47).
+  FIFO, so that branch of the interface description's row is the one run.
+- split_pull_suspended lands its cable pull at a fixed time, chosen from a run of split_pull, with a split frame
+  suspended by fronthaul at both receivers. Its scoreboard check fails the case if the state at the flush is not
+  the suspended one, so a change of latency makes it fail rather than pass on the open state. Its DROP_KIND3_ORPHAN
+  of 1 is seen on board A only, and the abort counts are expected from the open frames without a check of their
+  admission (runs/49).
 - The two queue manager benches (`make unit-qm` and `make unit-qm-split`) were written apart from each other and
   overlap in their split read-out and due flag checks.
 - split_accept needs at least one split frame on each board, and board B sends exactly one; the trace comparison
   has one split frame on board A.
 - Planted fault 25 (the forced idle slot one cycle later) survives its check, the CI cases short and r9, which force
   no idle word; the scheduler bench checks the spacing but is not that row's check.
-- The queue manager alone gave 52.90 MHz on one build of nearly the same RTL and 56.91 on the final one, against 52.
 - The kind 3 admission with held spare pages rests on a page-count argument in the specification, checked by six bench
   cases at the limit, not by a proof. Its refusal can come up to 6 pages early when an open kind 1 frame has reused
   spares.
@@ -235,9 +269,9 @@ Timing and the flow:
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
   The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
-  on release 2.0 (runs/30, runs/42, runs/43) and 125 to 128 minutes on the split RTL, whose seeds took about 2 hours
-  30 minutes each on this machine loaded to 10 to 20 (runs/48). The flow stops a seed after three hours, which left
-  about 30 minutes on the split RTL here and would not be enough on a machine half as fast.
+  on release 2.0 (runs/30, runs/42, runs/43) and 129 to 132 minutes on release 3.0 in `make release`, whose seeds
+  ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49). The flow stops a seed after
+  three hours, which left 28 to 31 minutes on release 3.0 here, so a machine a fifth slower would reach the stop.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
   clock, and it applies the delay between two such clocks with the sign reversed: a design whose capture clock is
@@ -245,20 +279,22 @@ Timing and the flow:
   the launch clock delayed, which is safe, is flagged (`make hold-case-capture` fails and stays as a listed miss).
   This design has no such pair of clocks, and the slice hold time of the database is negative, so the 0 reported
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
-- The split RTL is 77,819 LUTs after packing (93% of the device, runs/48), release 2.0 76,207 (91%, runs/42) and
-  release 1.0 70,403 (84%), against the 44,600 planned. Above plan, in LUT-equivalents of the units alone: the trunk receive unit (15,616 against 5,000; its
-  eight client transmitters, the FCS over 256 bits, the ECC corrector and encoder, the CAM rebuild and check and the
-  midhaul context), the queue manager (9,621 against 2,500, of which the check codes and rebuild take about 1,400 and
-  midhaul 2,455), the uplink (7,799 against 5,500) and the RGMII bridges (1,033 each against 600). The core clock
-  keeps 23% to 29% above its target on the four seeds, with 9% of the LUTs left, so little room is left for further
-  function on this device.
-- The queue manager alone has the least margin of any unit: 55.38 MHz against its out-of-context target of 52 MHz,
-  a third above the core clock; the uplink has 57.84 and the trunk receive unit 59.81 (runs/42). Their critical
-  paths are mostly routing.
+- Release 3.0 is 77,819 LUTs after packing (93% of the device, runs/49), release 2.0 76,207 (91%, runs/42) and
+  release 1.0 70,403 (84%), against the 44,600 planned. Above plan, in LUT-equivalents of the units alone: the
+  trunk receive unit (16,104 against 5,000; its eight client transmitters, the FCS over 256 bits, the ECC corrector
+  and encoder, the CAM rebuild and check, the midhaul context and the kind 3 admission), the queue manager (10,263
+  against 2,500, of which the check codes and rebuild take about 1,400, midhaul 2,455 and split backhaul 642), the
+  uplink (8,267 against 5,500) and the RGMII bridges (1,033 each against 600). In the routed netlist 4,298 logic
+  cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 25% to 30% above
+  its target on the four seeds, with 7% of the LUTs left, so little room is left for further function on this
+  device.
+- The queue manager alone has the least margin of any unit: 56.91 MHz against its out-of-context target of 52 MHz,
+  a third above the core clock, and 52.90 on one build of nearly the same RTL; the uplink has 66.64 and the trunk
+  receive unit 58.94 (runs/47, runs/49). Their critical paths are mostly routing.
 
 I/O:
 
-- Every window of the I/O timing budgets closes as built (`make io-timing`, runs/42), but:
+- Every window of the I/O timing budgets closes as built (`make io-timing`, runs/42, runs/49), but:
   - RGMII receive closes with the PHYs strapped to no receive clock delay and 13 taps of DELAYF, with 0.09 ns of
     setup and 0.08 ns of hold at the two ends of the assumed primary clock insertion of 1.5 to 3.0 ns. The DELAYF
     base delay is taken as zero and its tap step from the Trellis database, and the DELAYF control lines from
@@ -327,8 +363,9 @@ Verification:
 - The netlist smoke test runs short at pin level only: the scheduler reference model, the core probe, the watches
   and the first-cycle events need the design hierarchy, and the netlist runs without delays (runs/27). The four-state
   run covers one board at rest after a reset pulse, with no traffic and no HyperRAM transfer (runs/27, runs/30).
-- Board B's uplink and board A's downlink ran at 64-byte line rate only in long_split, on the RTL of cb6b280
-  (runs/47); before it every line-rate case except long_max1522 sent one way (runs/29).
+- Board B's uplink and board A's downlink run at 64-byte line rate only in long_split (runs/49), where board A's
+  uplink carries split backhaul at the load limit rather than 64-byte line rate; every other line-rate case except
+  long_max1522 sends one way (runs/29).
 - The trace ring wraps in simulation only in testbench builds with a ring of 512 records (trace_wrap and
   trace_wrap_loss, runs/40 and runs/45). Losses across the wrap are checked for the hold-off of a CALIBRATION write
   and for client port drops, not for a full record FIFO or for drops in the queue manager, whose cycle the log does
