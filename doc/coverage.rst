@@ -61,13 +61,13 @@ annotated sources stay in the same folder and are not committed.
 Results
 =======
 
-We measured the release RTL (9ab1445) over every run of the list ``all``: 40 runs, the acceptance pair counting as
-two and ``ref_model`` carrying no coverage. ``make tb-coverage COVERAGE_PARALLEL=8 COVERAGE_WALL=14400`` ran on the
-testbench of c999062, eight cases side by side. 39 runs passed their scoreboards in 64 minutes after the build
-(accept 3,147 s and r4 3,073 s the longest). first_cycle and first_cycle_rx did not start their events on that
-testbench, whose event controls 8fc256c took back, and were stopped; they ran again on a coverage build of 8fc256c
-and passed, and their coverage files took the place of the stopped ones. The RTL of both builds is the same. The
-report then passes with every uncovered block explained (run record 31).
+We measured release 3.0 (RTL of 63ef8ba) in ``make release`` from a clean clone of be66270, over every run of its
+list ``all``: 75 runs, each acceptance pair counting as two and ``models`` and ``ref_model`` carrying no coverage. The
+73 entries passed their scoreboards, eight side by side at nice 10 beside the other steps of the release, in about
+four hours (accept_wait0 and split_accept the longest). The report first failed, because the queue manager's rows
+of the cause table still held the line numbers of release 2.0, and it passed on the same runs with the table of
+1e99c11, which moves those rows and adds the enqueue cycle table as an injection target (run record 49).
+split_pull_suspended and split_rebuild joined the list after that run and are not in the figure.
 
 .. list-table::
    :header-rows: 1
@@ -98,24 +98,25 @@ report then passes with every uncovered block explained (run record 31).
      - 30
      - 100.0
    * - trace
-     - 660
-     - 637
-     - 96.5
-   * - trunk
-     - 1,385
-     - 1,340
-     - 96.8
-   * - uplink
-     - 1,000
-     - 980
-     - 98.0
-   * - total
-     - 4,503
-     - 4,399
+     - 690
+     - 674
      - 97.7
+   * - trunk
+     - 1,563
+     - 1,518
+     - 97.1
+   * - uplink
+     - 1,377
+     - 1,355
+     - 98.4
+   * - total
+     - 5,088
+     - 4,989
+     - 98.1
 
-The uncovered lines by cause: 55 no case, 20 elaboration, 15 testbench limit, 10 unreachable and 4 tool. The first
-measurement, on 150d7ce over 20 of the 33 runs of its list, gave 97.3% (run record 28).
+The uncovered lines by cause: 50 no case, 20 elaboration, 15 testbench limit, 10 unreachable and 4 tool. Release
+1.0 gave 97.7% (4,399 of 4,503 lines, run record 31) and release 2.0 98.1% (4,905 of 5,002, run record 43). The
+first measurement, on 150d7ce over 20 of the 33 runs of its list, gave 97.3% (run record 28).
 
 Causes
 ======

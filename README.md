@@ -4,7 +4,9 @@ Pre-silicon prototype of the fronthaul aggregation port of a 5G transport switch
 Eight gigabit RGMII client ports are aggregated into one 10 Gb/s trunk of 18 LVDS lanes at 600 Mb/s each way to a
 second board. The core is silicon RTL in SystemVerilog with a 256-bit datapath at 39.0625 MHz, one tenth of silicon
 speed. Fronthaul frames are held for a fixed 52 cycles after they arrive, and a look-ahead scheduler places backhaul
-frames only into trunk gaps they fit, so fronthaul delay does not depend on backhaul load.
+frames only into trunk gaps they fit, so fronthaul delay does not depend on backhaul load. A backhaul frame that has
+waited and fits no gap is sent split, in the free slots around fronthaul. The current release is 3.0, the RTL of
+63ef8ba (Release 3.0 below); what it does not meet is in the known issues.
 
 ## Test command
 
@@ -51,7 +53,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (@RELTIME@ on release 3.0, runs/49); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (4 hours 9 minutes, 10 of 11 steps, on release 3.0, runs/49); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-score` | every stored run of the list scored again with the scoreboard of the tree (`FAP_TB_BUILD` names the build whose runs are scored); a missing run fails |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
@@ -123,9 +125,9 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare` with midhaul and split frames: every trunk word and its cycle equal with capture on, off and the HyperRAM in reset (15,701 and 22,148 word changes, 5,045 and 7,126 kind 3 words, 1 and 8 split frames on boards A and B in each run; 609 and 1,053 records lost in the third run) | runs/49 |
 | Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; long_midhaul 50 to 785; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47, runs/49 |
 | BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0; accept_wait0: no split frame, every decision whole-frame gap-fit | runs/47 |
-| Two-board testbench, the list | @LISTSTATE@ | @LISTFIG@ | runs/49 |
+| Two-board testbench, the list | met: every entry passes | 73 of 73 in `make release` on be66270, the 16 split cases among them, seven side by side in about four hours beside the other steps; the 71 cases among them scored again from their stored runs with the final scoreboard (`run_tb.py score`), 71 pass; split_pull_suspended (a cable pull with a split frame suspended by fronthaul at both receivers) and split_rebuild (split frames through a queue manager rebuild), added after, pass on the final testbench; the other 71 were not run again on the final testbench | runs/49 |
 | Full-length runs (`make tb-long`) | met: 6 of 6 | the five of release 2.0 with its figures (long_min64 every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.1 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms; long_midhaul midhaul 50 to 785 against 1,890, no drop) and long_split (10.66 ms, four staggered 512-byte fronthaul ports and three backhaul ports of 64 to 1522 bytes on board A at 99.8% of the limit, 2,437 split, no drop, trunk 67.39%; board B's four backhaul ports at 64-byte line rate, so its uplink and board A's downlink run at 64 bytes) in 23 to 99 minutes | runs/49 |
-| Line coverage (`make tb-coverage`) | @COVSTATE@ | @COVFIG@ | runs/49 |
+| Line coverage (`make tb-coverage`) | met, after a fix of the cause table | 98.1% of the RTL lines (4,989 of 5,088) over the 75 runs of the list on one coverage build in `make release`, every uncovered block with its cause (50 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the step failed there because the queue manager's rows of the cause table still held release 2.0's line numbers, and its report passed on the same runs with the table of 1e99c11 | runs/49 |
 | Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 801 s; the planted LUT fault fails with 122 errors | runs/49 |
 | Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables of one board, 491,481 samples, none unknown after their domains' release; a flop without its reset is caught | runs/49 |
 | Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); each seed ended 8,949 to 9,121 s after its start against the flow's stop at 10,800 s (router1 7,754 to 7,918 s), 28 to 31 minutes left at a load of 20 to 30 | runs/49, runs/48 |
@@ -139,7 +141,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Design review findings | each has a case or run | R1 to R30, M1 to M5 and S1 to S4, statuses in the review table | doc/design_review.rst |
 | Planted faults (`make mutants`) | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught with the 10 of earlier releases; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47, runs/49 |
 | CI | met | 16.7 minutes from a clean clone of 67f6a2b with an empty HOME, beside the list and coverage runs of `make release` at a load of 15 to 24; 15.7 minutes from 010578e | runs/49, runs/47 |
-| `make release` as one target | @RELSTATE@ | @RELFIG@ | runs/49 |
+| `make release` as one target | not met: 10 of 11 steps pass | from a clean clone of be66270 in 4 hours 9 minutes on this machine loaded to 20 to 37: every step but tb-coverage passes with the figures above, the routed seeds, bitstream, placement picture and crossing table byte for byte those of run 48; tb-coverage failed on its cause table and passed its report on the same runs after the fix; the whole target was not run again (known issues) | runs/49 |
 
 ## Release 2.0
 
@@ -147,8 +149,8 @@ Release 2.0 is the RTL of commit 530cdeb: release 1.0 with the midhaul class of 
 unit that it touches (client port class, read mux, queue manager, scheduler and trunk output, both LVDS bridges,
 trunk receive suspend and resume, downlink guard, registers, counters and trace records), the second sweep of the
 HyperRAM read calibration, and the trace ring size as a parameter for testbench builds. The figures come from the
-release record `runs/42-release-2.0.md`, which names the tree of each run; every commit after 530cdeb changes only
-the testbench, scripts, checks and documents. The changes that the benches and cases of the midhaul RTL called for
+release record `runs/42-release-2.0.md`, which names the tree of each run; the commits after 530cdeb up to ccad06f
+change only the testbench, scripts, checks and documents, and later ones add split backhaul (release 3.0 above). The changes that the benches and cases of the midhaul RTL called for
 are in runs/37 (read-in order, hold, deferral, CK enable placement), runs/39 (planted faults), runs/40 (trace ring
 wrap) and runs/41 (model and cases).
 
@@ -372,5 +374,10 @@ Verification:
   not give. The held-record check takes the cycle of the host's register write, about 24 cycles before it lands, so
   it would not catch the uplink losing its held frame. The image's 88 ms of history is computed from the record rate
   of long_min64 (runs/31).
-- 48 uncovered lines are reachable logic that no case drives, each listed with its cause in
-  doc/coverage_causes.csv (runs/43). A CALIBRATION write to a working HyperRAM is covered since trace_wrap_loss.
+- 50 uncovered lines are reachable logic that no case drives, each listed with its cause in
+  doc/coverage_causes.csv (runs/49). split_pull_suspended and split_rebuild joined the list after the coverage run of
+  release 3.0 and are not in its figure.
+- `make release` as one target passed 10 of 11 steps on release 3.0. Its coverage step failed on a cause table that
+  still held release 2.0's line numbers for the queue manager; the report passed on the same runs once the table was
+  fixed (1e99c11), but the whole target was not run again from the fixed tree, which takes about four hours here
+  (runs/49).
