@@ -118,7 +118,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Requirement 1: fronthaul egress independent of midhaul and backhaul | met in simulation | accept: every fronthaul egress cycle on both boards equal with backhaul idle and with 4,000 (board A) and 1,200 (board B) backhaul frames, and equal to the reference model; mh_accept with midhaul and backhaul, as in release 2.0; split_accept: equal with split and whole backhaul frames at the model's slots, 464 and 344 trace records matched with 4 and 1 of class 3 | runs/49, runs/47 |
+| Requirement 1: fronthaul egress independent of midhaul and backhaul | met in simulation | accept: every fronthaul egress cycle on both boards equal with backhaul idle and with 4,000 (board A) and 1,200 (board B) backhaul frames, and equal to the reference model; mh_accept: equal with midhaul and backhaul idle and with 180 and 240 midhaul frames and 2,000 and 600 backhaul frames, one of them split on board A; split_accept: equal with split and whole backhaul frames at the model's slots, 464 and 344 trace records matched with 4 and 1 of class 3 | runs/49, runs/47 |
 | Requirement 2: delay inside the aggregation bound | met in simulation | worst 910 cycles against 911.55 for eight fronthaul ports of 1522-byte frames (bound8), 906 in bunching; 570 against 721.31 and 254 against 626.19 in the acceptance pair; 617 against 721.31 in long_midhaul, 227 in long_split | runs/49 |
 | Requirement 3 under staggered fronthaul | met in simulation for every pattern of the load table | r3_512 and r3_1522: 10 of 10 and 8 of 8 frames of 1000 bytes split, no drop (release 2.0 dropped 9 and 8); split_512, three 1522-byte backhaul ports under four 512-byte fronthaul ports at 97% of the limit, 120 split, no drop on either board; split_1522 (66%), 48 split, no drop; split_mh (79%, with midhaul), 86 split, no drop, MH_FRAMES equal to the midhaul frames and MH_LATE 0 on every backhaul port; split_s1 (S1's pattern at 92%, 1.02 ms), 1,200 of 1,200 split, no drop; long_split, 10.66 ms at 99.8% of the limit with frames of 64 to 1522 bytes (a third of 1522), 2,437 of 3,645 split, no drop on either board; bursty eCPRI: 1,306 backhaul frames, none dropped; m3_yield: no drop | runs/49, runs/47 |
 | Requirement 3 above the limit | drops counted per port | split_over at 129% of the limit: no drop on either board; split_any_mix (far board at the any-mix reserve of 27 pages): 55 of 180 refused in DROP_NO_ROOM at board B, as the downlink condition predicts (known issues) | runs/47 |
