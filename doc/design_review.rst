@@ -417,7 +417,7 @@ of the repository.
      - The wait counts from the frame's enqueue, so a backlog drains at the rate of the trunk. Its reset value is
        derived against every pattern of the specification's load table.
      - split_s1 (this pattern, no backhaul drop); the specification's derivation of the wait
-     - split_s1 passes: 1,200 of 1,200 frames of 300 bytes split over 1.02 ms at 92% of the limit, no drop; the wait's derivation is in the specification (run 47)
+     - split_s1 passes: 1,200 of 1,200 frames of 300 bytes split over 1.02 ms at 92% of the limit, no drop; the wait's derivation is in the specification (runs 47 and 49)
    * - S2
      - medium
      - The far board admits a backhaul start word only while the shared charge is at most the shared pool less 10
@@ -428,7 +428,7 @@ of the repository.
        boards.
      - split_512, split_1522, split_mh (DROP_NO_ROOM of both boards); split_any_mix at the reserve of 27 pages,
        with its outcome recorded
-     - split_512, split_1522 and split_mh pass with DROP_NO_ROOM 0 on both boards at the reserve of 12 pages; split_any_mix at 27 pages refuses 55 of 180 at board B, a listed miss of the any-mix reserve (run 47)
+     - split_512, split_1522 and split_mh pass with DROP_NO_ROOM 0 on both boards at the reserve of 12 pages; split_any_mix at 27 pages refuses 55 of 180 at board B, a listed miss of the any-mix reserve (runs 47 and 49)
    * - S3
      - medium
      - The kind 3 receive context takes every page from the free pool and cannot use the spare pages that the kind 1
@@ -437,7 +437,7 @@ of the repository.
      - Admission of a kind 3 start word counts the held spare pages against the shared limit, so an admitted kind 3
        frame is never cut for want of a page.
      - ``make unit-trunk-mh`` (a split frame admitted at the shared limit with spares held arrives whole)
-     - ``make unit-trunk-mh``: release 2.0 admits the frame and cuts it at its fifth page, the split RTL refuses it at its start word; six more cases of a kind 1 start after a kind 3 start at the limit, which catch planted fault 19 (run 47)
+     - ``make unit-trunk-mh``: release 2.0 admits the frame and cuts it at its fifth page, the split RTL refuses it at its start word; six more cases of a kind 1 start after a kind 3 start at the limit, which catch planted fault 19 (runs 47 and 49)
    * - S4
      - low
      - Row 3 of the load table took 65-byte midhaul at line rate as 10% of the trunk, where it is 11.3%. MH_FRAMES,
@@ -448,7 +448,7 @@ of the repository.
        frame's class, and a split frame has class 3 in its record and counts in SPLITS_p.
      - split_mh (MH_FRAMES equal to the midhaul frames sent, MH_LATE_p 0 on every backhaul port while frames are
        split)
-     - split_mh passes: MH_FRAMES equal to the 90 midhaul frames, MH_LATE 0 on every backhaul port while 86 frames are split (run 47)
+     - split_mh passes: MH_FRAMES equal to the 90 midhaul frames, MH_LATE 0 on every backhaul port while 86 frames are split (runs 47 and 49)
 
 R3 stayed in the known issues through release 2.0. Under staggered fronthaul with short gaps, backhaul frames longer
 than the largest placeable frame of the pattern were dropped as unplaceable even at loads that requirement 3 covers:
