@@ -125,7 +125,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Requirement 4: trace never changes a decision | met in simulation | `make tb-trace-compare` with midhaul and split frames: every trunk word and its cycle equal with capture on, off and the HyperRAM in reset (15,701 and 22,148 word changes, 5,045 and 7,126 kind 3 words, 1 and 8 split frames on boards A and B in each run; 609 and 1,053 records lost in the third run) | runs/49 |
 | Midhaul bound with split frames ahead | met | split_mh_bound: worst 763 cycles against W_MH 1,740.5 and the target 1,890; long_midhaul 50 to 785; unit-qm-next with split commits: backhaul commits at most 99 cycles after a midhaul enqueue (premise 128), at most 5 lost cycles (premise 8) | runs/47, runs/49 |
 | BACKHAUL_SPLIT_WAIT 0 | release 2.0's decisions | split_wait0: 9 of 10 unplaceable, as release 2.0; accept_wait0: no split frame, every decision whole-frame gap-fit | runs/47 |
-| Two-board testbench, the list | met: every entry passes | 73 of 73 in `make release` on be66270, the 16 split cases among them, seven side by side in about four hours beside the other steps; the 71 cases among them scored again from their stored runs with the final scoreboard (`run_tb.py score`), 71 pass; split_pull_suspended (a cable pull with a split frame suspended by fronthaul at both receivers) and split_rebuild (split frames through a queue manager rebuild), added after, pass on the final testbench; the other 71 were not run again on the final testbench | runs/49 |
+| Two-board testbench, the list | met: every entry passes | 73 of 73 in `make release` on be66270, the 16 split cases among them, seven side by side in about four hours beside the other steps; the 71 cases among them scored again from their stored runs with the final scoreboard (`run_tb.py score`), 71 pass; split_pull_suspended (a cable pull with a split frame suspended by fronthaul at both receivers) and split_rebuild (split frames through a queue manager rebuild), added after, pass on the final testbench; the whole list of 75 entries passes on the final testbench of 67f6a2b, on one build, scored with `make tb-score` (73 of 73 cases and the two model entries) | runs/49 |
 | Full-length runs (`make tb-long`) | met: 6 of 6 | the five of release 2.0 with its figures (long_min64 every port within 0.01% of line rate, trace 11.905 M records/s with DROPPED 0, 88.1 ms of history; long_max1522 trunk 79.69% and 79.68%; long_trunk65 trunk 90.35%, delay 73 to 92 against 911.55; long_train training 0.794 and 0.717 ms, relink 0.768 and 0.742 ms; long_midhaul midhaul 50 to 785 against 1,890, no drop) and long_split (10.66 ms, four staggered 512-byte fronthaul ports and three backhaul ports of 64 to 1522 bytes on board A at 99.8% of the limit, 2,437 split, no drop, trunk 67.39%; board B's four backhaul ports at 64-byte line rate, so its uplink and board A's downlink run at 64 bytes) in 23 to 99 minutes | runs/49 |
 | Line coverage (`make tb-coverage`) | met, after a fix of the cause table | 98.1% of the RTL lines (4,989 of 5,088) over the 75 runs of the list on one coverage build in `make release`, every uncovered block with its cause (50 lines no case, 20 elaboration, 15 testbench limit, 10 unreachable, 4 tool); the step failed there because the queue manager's rows of the cause table still held release 2.0's line numbers, and its report passed on the same runs with the table of 1e99c11 | runs/49 |
 | Netlist smoke test (`make netlist-smoke`) | met at pin level | short on the synthesized netlist of both boards: 0 errors in 801 s; the planted LUT fault fails with 122 errors | runs/49 |

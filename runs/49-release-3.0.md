@@ -97,7 +97,14 @@ scoreboard checks (67f6a2b) and the cause table (1e99c11). On them:
 - split_pull_suspended and split_rebuild passed on the testbench of 67f6a2b (756 s and 677 s).
 - CI from a clean clone of 67f6a2b with an empty HOME passed in 16 minutes 42 seconds, beside the list and coverage
   runs of the release at a load of 15 to 24; 16 planted faults caught.
-- The other cases of the list were not run again on the testbench of 67f6a2b.
+- The whole list of 75 entries ran again on one build of the testbench of 67f6a2b (the RTL of 63ef8ba), up to
+  twelve side by side on the machine after the release: split_pull_suspended and split_rebuild first, then models,
+  ref_model and 17 cases in an invocation that was stopped to run the other 54 with more cases side by side.
+  `make tb-score` on that build then scored every stored run of the list with the final scoreboard:
+
+```
+73 passed, 0 failed
+```
 
 ## Routing time
 
