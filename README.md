@@ -140,7 +140,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Benches of units alone (`make test`) | met | the scheduler with the split rule, the queue manager with due flags, split read-out and the enqueue cycle table's code, its split bench, trunk receive kind 3 admission with held spares, and the benches of release 2.0 | runs/47, runs/49 |
 | Design review findings | each has a case or run | R1 to R30, M1 to M5 and S1 to S4, statuses in the review table | doc/design_review.rst |
 | Planted faults (`make mutants`) | 16 of 25 rows caught, 5 equivalent, 3 removed, 1 survived | rows 15, 19, 20, 22, 23 and 24 of the split RTL caught with the 10 of earlier releases; 16 to 18 proved equivalent (`scripts/mutant_equiv.py`); 6 and 7 removed because the change rewrote their lines and 21 because it does not build; 25 survives its check (known issues) | runs/47, runs/49 |
-| CI | met | 16.7 minutes from a clean clone of 67f6a2b with an empty HOME, beside the list and coverage runs of `make release` at a load of 15 to 24; 15.7 minutes from 010578e | runs/49, runs/47 |
+| CI | met | 16.8 minutes from a clean clone of ac7369d with an empty HOME on the machine with nothing else running, 16 planted faults caught; 16.7 minutes from 67f6a2b beside the list and coverage runs of `make release` at a load of 15 to 24; 15.7 minutes from 010578e | ac7369d, runs/49, runs/47 |
 | `make release` as one target | not met: 10 of 11 steps pass | from a clean clone of be66270 in 4 hours 9 minutes on this machine loaded to 20 to 37: every step but tb-coverage passes with the figures above, the routed seeds, bitstream, placement picture and crossing table byte for byte those of run 48; tb-coverage failed on its cause table and passed its report on the same runs after the fix; the whole target was not run again (known issues) | runs/49 |
 
 ## Release 2.0
