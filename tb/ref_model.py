@@ -760,6 +760,9 @@ def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, re
                 continue
             counts["forced_idle"] += 1
             stats["forced_idle"] = stats.get("forced_idle", 0) + 1
+            # a slot forced while the frame streams, not at the first slot of its commit
+            if slot > frame.first:
+                stats["forced_idle_open"] = stats.get("forced_idle_open", 0) + 1
         cuts = bisect.bisect_left(fronthaul_starts, frame.last) - bisect.bisect_right(fronthaul_starts, frame.first)
         result.cuts[frame.hash] = cuts
         if midhaul:

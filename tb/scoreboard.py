@@ -1192,6 +1192,33 @@ def check_values(run, values):
         run.stats[f"sum {name}"] = sum(found)
 
 
+def check_mark_order(run):
+    # Frames of a port that must leave the trunk after a mark, such as a cap write that releases them, or before it.
+    # Frames that never left are judged by the delivery checks.
+    times = marks(run)
+    for key in ("left_before", "left_after"):
+        for name, mark in run.checks.get(key, {}).items():
+            if mark not in times:
+                run.error(f"{key} {name}: mark {mark} was never reached")
+                continue
+            port_frames = [frame for frame in run.manifest["frames"] if f"{frame['board']}{frame['port']}" == name and
+                           frame.get("trunk_time") is not None]
+            if not port_frames:
+                run.error(f"{key} {name}: no frame of the port left on the trunk")
+                continue
+            wrong = [frame for frame in port_frames if (frame["trunk_time"] < times[mark]) != (key == "left_before")]
+            for frame in wrong[:5]:
+                run.error(f"{name}: frame {frame['seq']} left the trunk at {frame['trunk_time']:.1f} ns, "
+                          f"{'after' if key == 'left_before' else 'before'} {mark} at {times[mark]:.1f} ns")
+            if len(wrong) > 5:
+                run.error(f"{name}: {len(wrong) - 5} more frames left on the wrong side of {mark}")
+            # A frame that reached its port after the mark proves nothing about a hold before it.
+            waited = sum(1 for frame in port_frames if frame.get("sent_end", 1.0e18) < times[mark])
+            run.stats[f"{name}.{key}"] = {"frames": len(port_frames), "arrived_before_mark": waited}
+            if key == "left_after" and waited == 0:
+                run.error(f"{key} {name}: no frame of the port arrived before {mark}")
+
+
 def check_slips(run):
     # Each slip must take the link down by the receiver's own rule and bring it back inside the recovery limit.
     slips = run.kind("SLIP")
@@ -1708,6 +1735,7 @@ def check_run(run_dir):
     else:
         run.error("no counters were read")
     check_values(run, values)
+    check_mark_order(run)
     check_pull_state(run, uplink, values)
     check_rebuild(run, uplink, values)
     check_slips(run)
