@@ -1547,11 +1547,12 @@ module fap_queue_manager
   // REGISTERS
   logic        access, known, writable, traffic_hit, drop_hit;
   logic [31:0] read_value;
-  queue_t      status_queue;
+  queue_t      status_queue, cap_queue;
   logic [6:0]  status_frames [QUEUES];
 
   assign access       = reg_req && reg_phase;
   assign status_queue = reg_addr[4:2] - 3'd4;
+  assign cap_queue    = reg_addr[4:2] - 3'd4;
   assign traffic_hit  = reg_addr >= 12'h050 && reg_addr < 12'h070 && reg_addr[1:0] == 2'b00;
   assign drop_hit     = reg_addr >= 12'h100 && reg_addr < 12'h180 && reg_addr[1:0] == 2'b00;
 
@@ -1581,7 +1582,7 @@ module fap_queue_manager
       read_value = inject_status;
     end else if (reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00) begin
       writable   = 1'b1;
-      read_value = {20'd0, cap[reg_addr[4:2]]};
+      read_value = {20'd0, cap[cap_queue]};
     end else if (reg_addr >= 12'h030 && reg_addr < 12'h050 && reg_addr[1:0] == 2'b00) begin
       read_value = {9'd0, status_frames[status_queue], 4'd0, occupancy[status_queue], 1'b0};
     end else if (reg_addr == 12'h070) begin
@@ -1633,8 +1634,8 @@ module fap_queue_manager
       if (reg_addr == 12'h080) midhaul_yield <= reg_wdata[9:0];
       if (reg_addr == 12'h088) split_wait <= reg_wdata[11:0];
       if (reg_addr >= 12'h010 && reg_addr < 12'h030 && reg_addr[1:0] == 2'b00) begin
-        cap[reg_addr[4:2]]          <= reg_wdata[11:0];
-        accept_limit[reg_addr[4:2]] <= $signed({1'b0, reg_wdata[11:1]}) - 12'(ACCEPT_CELLS);
+        cap[cap_queue]          <= reg_wdata[11:0];
+        accept_limit[cap_queue] <= $signed({1'b0, reg_wdata[11:1]}) - 12'(ACCEPT_CELLS);
       end
     end
   end
