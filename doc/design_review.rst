@@ -370,8 +370,8 @@ of the repository.
      - With an idle word after every midhaul frame, four fronthaul and four midhaul ports of 65-byte frames offer
        1.054 slots per cycle and the midhaul backlog grows until BUFFER_FULL drops. A head became eligible only
        after its words 0 and 1 were prefetched, and back-to-back backhaul left one read cycle per frame for it.
-     - Midhaul frames abut like fronthaul, and an idle word is forced after 1,021 cycles without one. Midhaul heads
-       are prefetched ahead of backhaul heads. The bound states its rate condition, 0.113 (F + M) < 1.
+     - Midhaul frames abut like fronthaul, and a free slot is left idle 1,024 cycles after the last idle word.
+       Midhaul heads are prefetched ahead of backhaul heads. The bound states its rate condition, 0.113 (F + M) < 1.
      - mh_bound_65x4 (four fronthaul and four midhaul ports of 65-byte frames, backhaul saturated); mh_bound
        patterns
      - mh_bound_65x4 passes: 2,400 midhaul frames, worst delay 67 cycles against 2,244.2, no drop (run 36), and 64

@@ -766,9 +766,9 @@ the trunk at most 90.4%, as fronthaul alone did. A backhaul frame after a midhau
 because its gap is measured from t + 2 and every midhaul word then sits at t + 1 or earlier.
 
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
-fill every free slot. Once 1,021 cycles have passed without an idle word on ``trunk_tx_word``, the next free slot
-that a midhaul word would take is left idle. The idle word then leaves at least 1,024 cycles after the one before,
-in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word,
+fill every free slot. No midhaul word leaves on ``trunk_tx_word`` 1,024 or more cycles after the last idle word. The
+first free slot 1,024 cycles after it, or later if fronthaul holds that slot, is left idle, and at most one such slot
+is pending at a time. Backhaul frames carry their own idle word,
 and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
 forced idle slot next to that frame's idle word.
 
@@ -1073,8 +1073,8 @@ word follows it. The next commit may take the free slot after its last word. The
 goes out with kind 3 (``KIND_MIDHAUL``), so neither LVDS bridge changes; its sof, eof, last and err bits follow the
 frame.
 
-The forced idle word of Midhaul, Scheduler also cuts a split frame: once 1,021 cycles have passed without an idle
-word, the next free slot that a split word would take is left idle. A whole backhaul frame still carries its own
+The forced idle word of Midhaul, Scheduler also cuts a split frame: no split word leaves 1,024 or more cycles after
+the last idle word, and the first free slot from then on is left idle. A whole backhaul frame still carries its own
 idle word, and a split frame carries none, so a split frame costs w slots against the w + 1 of a whole one.
 
 Queue manager read-out

@@ -131,7 +131,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x09C
      - FORCED_IDLE
      - RC
-     - Free slots left idle because no idle word had been sent for 1,021 cycles.
+     - Free slots left idle because a kind 3 word would have left 1,024 or more cycles after the last idle word.
    * - 0x0A0 + 4p
      - MH_LATE_p
      - RC

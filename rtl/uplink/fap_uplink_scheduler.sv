@@ -45,9 +45,10 @@ module fap_uplink_scheduler
   localparam int GAP_MAX = HOLD_CYCLES - 1 - COMMIT_LEAD;   // free slots from t+2 to the horizon
   localparam int GAP_LSB = COMMIT_LEAD + 1;                 // slot_map index of slot t+2 in cycle t-1
 
-  // An idle word must follow the one before within 1,024 slots. The forced slot is at least two
-  // cycles ahead of the decision, which sees the trunk of the cycle before.
-  localparam int IDLE_DUE = 1022;
+  // A kind 3 word never takes a slot 1,024 or more cycles after the last idle word. Slot c+k is decided
+  // in cycle c, when since_idle counts from that idle word to slot c, so it is late once since_idle + k
+  // reaches the limit.
+  localparam int IDLE_LIMIT = 1024;
 
   // GAP
   // The gap used in cycle t is measured in cycle t-1 over slots t+2 to t+50. The last of these is the
@@ -123,6 +124,7 @@ module fap_uplink_scheduler
   logic [2:0] announce;
   logic [5:0] unplaced;
   logic       idle_due;
+  logic [2:0] near_late;
 
   // DECISION
   // A commit needs the slots from t+2 on free of the open frame, backhaul or kind 3. The oldest
@@ -260,21 +262,24 @@ module fap_uplink_scheduler
   logic        next_idle, idle_pending;
 
   assign next_idle = !slot_map[1] && !out_valid && !announce[0];
-  assign idle_due  = since_idle >= 11'(IDLE_DUE) && !idle_pending && !next_idle;
+  assign idle_due  = since_idle >= 11'(IDLE_LIMIT - 4) && !idle_pending && !next_idle;
+  assign near_late = {since_idle >= 11'(IDLE_LIMIT - 4), since_idle >= 11'(IDLE_LIMIT - 3),
+                      since_idle >= 11'(IDLE_LIMIT - 2)};
 
   // KIND 3 SLOTS
   // Midhaul and split backhaul frames are placed alike. A commit in t places the first words in the
   // free slots among t+2 to t+4, all announced in t+1.
   // After that one slot is placed per cycle, four cycles ahead, so every slot is announced three
-  // cycles before it and never withdrawn. A slot left idle is the first free one that a word would
-  // have taken.
-  logic [2:0] near_free, near_open, near_place;
+  // cycles before it and never withdrawn. A slot left idle is the first free one at or past the limit.
+  logic [2:0] near_free, near_forced, near_open, near_place;
   logic [1:0] near_count;
   logic       far_free, far_place;
 
   always_comb begin
-    near_free = ~slot_map[4:2];
-    near_open = idle_due ? near_free & (near_free - 3'd1) : near_free;
+    near_free   = ~slot_map[4:2];
+    near_forced = near_free & near_late;
+    near_forced = near_forced & ~(near_forced - 3'd1);
+    near_open   = idle_due ? near_free & ~near_forced : near_free;
     near_place = near_open;
     if (near_open == 3'b111 && open_words == 6'd2) near_place = 3'b011;
     near_count = 2'(near_place[0]) + 2'(near_place[1]) + 2'(near_place[2]);
@@ -283,7 +288,7 @@ module fap_uplink_scheduler
   assign far_free  = unplaced != '0 && !slot_map[4];
   assign far_place = far_free && !idle_due;
 
-  assign forced_idle_event = idle_due && (open_commit ? near_free != '0 : far_free);
+  assign forced_idle_event = idle_due && (open_commit ? near_forced != '0 : far_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,6 +383,8 @@ module fap_uplink_scheduler
     else $error("midhaul slot announced on a fronthaul slot");
   assert property (@(posedge clk) disable iff (!rst_n) !mh_valid || mh_left != '0)
     else $error("midhaul slot with no word left");
+  assert property (@(posedge clk) disable iff (!rst_n) !mh_valid || since_idle <= 11'(IDLE_LIMIT - 2))
+    else $error("kind 3 word 1,024 or more cycles after the last idle word");
 
   // A forced idle slot is sent within four cycles of its choice.
   logic [2:0] pending_age;

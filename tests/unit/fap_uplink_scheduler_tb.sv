@@ -214,6 +214,8 @@ module fap_uplink_scheduler_tb;
         end
       end
       if (slot < mh_frame.committed + 2) error("midhaul word ahead of its commit lead");
+      if (slot - last_idle >= IDLE_GAP)
+        error($sformatf("midhaul word %0d slots after the last idle word", slot - last_idle));
       if (mh_frame.sent == 0 && mh_frame.first_slot != 0) begin
         if (slot != mh_frame.first_slot)
           error($sformatf("deferred midhaul frame starts in slot %0d, an earlier commit gave slot %0d", slot,

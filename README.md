@@ -334,7 +334,7 @@ Function:
   - The queue manager bench has no fronthaul path, so its data word error run does not show that a fronthaul frame
     is untouched by a midhaul error. At the top level only mh_receive injects such an error, into one midhaul frame, and
     its scoreboard checks every fronthaul frame of the run (runs/46).
-  - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,021
+  - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,024
     needed, and shows board B's rate matching dropping idle words in the same run, not that word in particular
     (runs/41).
   - Seven of the midhaul cases passed only after their stimulus, the testbench or the model was fixed (runs/36), and
