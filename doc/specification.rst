@@ -2114,10 +2114,13 @@ Crossing FIFOs
 Each crossing is a ``fap_async_fifo`` or a ``fap_sync`` with a handshake. A crossing FIFO resets as a unit, because a
 reset of one side alone would leave the other side's Gray pointer in place and replay stale words as frames.
 
-* The side that is reset clears its pointer asynchronously, since its logic is in reset too.
-* It raises a clear request, synchronized to the far side. The far side blocks its interface first (the reader reports
-  empty, the writer full), clears its pointer synchronously and acknowledges. The request and acknowledge then fall in
-  turn (a four-phase handshake).
+* The side that is reset raises a clear request, synchronized to the far side, and holds its pointer.
+* The far side blocks its interface first (the reader reports empty, the writer full), clears its pointer
+  synchronously and acknowledges.
+* The side that was reset clears its own pointer synchronously once it sees the acknowledge, and its request falls a
+  cycle later. The acknowledge then falls (a four-phase handshake). The far side samples the pointer and the request
+  through separate synchronizers with no order between them, so the pointer must not move before that side is blocked.
+* Both pointers are cleared asynchronously only while both sides are in reset, when neither side's logic runs.
 * The reader reports empty and the writer full until both sides are out of reset and the handshake is done.
 * ``rd_flush`` and ``wr_flush`` are high while the handshake runs, and ``rd_flush`` tells the reader's logic to drop a
   partial frame.

@@ -30,31 +30,49 @@ module fap_async_fifo #(
 
   // RESET HANDSHAKE
   // A reset on one side raises that side's request. The far side, which may keep running, blocks its
-  // interface, clears its own pointer synchronously and acknowledges. The request falls once its side is
-  // out of reset and has seen the acknowledge; each side resumes only when the four phases are complete.
+  // interface, clears its own pointer synchronously and acknowledges. The side in reset holds its pointer
+  // and clears it synchronously only once it sees the acknowledge, because the far side samples the pointer
+  // and the request through separate synchronizers and must be blocked before the pointer moves. The
+  // request falls a cycle after that clear. Each side resumes only when the four phases are complete.
+  // Both pointers are cleared asynchronously only while both sides are in reset.
   logic wr_request, rd_request;
   logic wr_ack, rd_ack;
   logic rd_request_at_wr, rd_ack_at_wr;
   logic wr_request_at_rd, wr_ack_at_rd;
+  logic wr_clear, rd_clear;
+  logic wr_cleared, rd_cleared;
+  logic both_rst_n;
+
+  assign both_rst_n = wr_rst_n || rd_rst_n;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n)         wr_request <= 1'b1;
-    else if (rd_ack_at_wr) wr_request <= 1'b0;
+    if (!wr_rst_n)                       wr_request <= 1'b1;
+    else if (rd_ack_at_wr && wr_cleared) wr_request <= 1'b0;
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n)         rd_request <= 1'b1;
-    else if (wr_ack_at_rd) rd_request <= 1'b0;
+    if (!rd_rst_n)                       rd_request <= 1'b1;
+    else if (wr_ack_at_rd && rd_cleared) rd_request <= 1'b0;
   end
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) wr_ack <= 1'b0;
-    else           wr_ack <= rd_request_at_wr;
+    if (!wr_rst_n) begin
+      wr_ack     <= 1'b0;
+      wr_cleared <= 1'b0;
+    end else begin
+      wr_ack     <= rd_request_at_wr;
+      wr_cleared <= wr_clear;
+    end
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) rd_ack <= 1'b0;
-    else           rd_ack <= wr_request_at_rd;
+    if (!rd_rst_n) begin
+      rd_ack     <= 1'b0;
+      rd_cleared <= 1'b0;
+    end else begin
+      rd_ack     <= wr_request_at_rd;
+      rd_cleared <= rd_clear;
+    end
   end
 
   fap_sync #(.WIDTH(2)) u_sync_at_wr (
@@ -69,15 +87,17 @@ module fap_async_fifo #(
 
   assign wr_flush = wr_request || wr_ack || rd_request_at_wr || rd_ack_at_wr;
   assign rd_flush = rd_request || rd_ack || wr_request_at_rd || wr_ack_at_rd;
+  assign wr_clear = wr_request ? rd_ack_at_wr : wr_flush;
+  assign rd_clear = rd_request ? wr_ack_at_rd : rd_flush;
 
   // WRITE SIDE
   logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge wr_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       wr_binary <= '0;
       wr_gray   <= '0;
-    end else if (wr_flush) begin
+    end else if (wr_clear) begin
       wr_binary <= '0;
       wr_gray   <= '0;
     end else if (wr_en && wr_ready) begin
@@ -128,11 +148,11 @@ module fap_async_fifo #(
 
   // READ SIDE
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       rd_binary <= '0;
       rd_gray   <= '0;
-    end else if (rd_flush) begin
+    end else if (rd_clear) begin
       rd_binary <= '0;
       rd_gray   <= '0;
     end else if (rd_en && rd_valid) begin
