@@ -1346,7 +1346,7 @@ an idle word (0), data (1), a fill block (2) or midhaul data (3). Sof, eof, last
 uplink. The receiver finds the marker by its position in the period, so no kind is kept for it, and it passes a
 kind 3 block to the core exactly as it passes a kind 1 block.
 
-* A fill block has kind 2, last 31 and all other payload bits zero. The transmitter sends one in every block slot in
+* A fill block has kind 2 and all other payload bits zero. The transmitter sends one in every block slot in
   which its FIFO from the core is empty, and the receiver drops every fill block.
 * A frame cut by a reset of the transmitter's core side is closed with a stomp block of its own kind (kind 1 or 3,
   eof, last 31 and err set, data zero).
