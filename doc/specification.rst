@@ -1740,7 +1740,8 @@ Client port drops
 Each client port has a drop strobe, ``drop_valid`` with a 4-bit ``drop_reason``, that is high once for every drop
 its counters count. Reason r is the counter at offset 0x018 + 4r, so the nine reasons run from FCS_ERRORS (0) to
 FLUSHES (8). Frames refused on a disabled port and start words with a bad preamble or SFD are drops of the port too,
-and get records like the others.
+and get records like the others. Frames that the RGMII bridge drops whole (port down, receive FIFO overflow, a
+preamble error in the first four bytes) never reach the client port and give no record.
 
 A port counts two drops in one cycle when a start character ends or refuses something at the same time, for example
 a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS or DISABLED count of the start word
@@ -1785,8 +1786,8 @@ the loss records must add up to DROPPED, and each client port's records must sta
 Record rate
 -----------
 
-Every uplink frame gives exactly one record, sent or dropped, so the rate follows from the frame rate of the client
-wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
+Every frame that reaches its client port gives exactly one record, sent or dropped, so the rate follows from the frame
+rate of the client wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
 
 .. list-table::
    :header-rows: 1
