@@ -29,11 +29,11 @@ All transmit registers are on the core side.
        Bit 1: send a fill block in place of each alignment marker (test).
    * - 0x008
      - WORDS_LOST
-     - RO
+     - RC
      - 0x0
      - Core words offered while the crossing FIFO could not take them. Idle words are not counted
        until the FIFO has first completed its reset since the core side left reset, so the counter
-       reads 0 after a clean reset. A write of any value clears it.
+       reads 0 after a clean reset.
 
 Receive bridge (base 0x6000)
 ----------------------------
@@ -75,31 +75,31 @@ that are one link cycle old.
        return 0.
    * - 0x010
      - MARKERS_MISSED
-     - RO
+     - RC
      - 0x0
      - Marker periods, while the link is up, in which at least one lane's marker was missing or
-       wrong. A write of any value clears it.
+       wrong.
    * - 0x014
      - CHECK_FAILURES
-     - RO
+     - RC
      - 0x0
      - Blocks, while the link is up, whose check code failed, of any kind. Each is passed on as a
-       kind 1 word with eof and err set. A write of any value clears it.
+       kind 1 word with eof and err set.
    * - 0x018
      - FILL_DROPPED
-     - RO
+     - RC
      - 0x0
-     - Fill blocks dropped while the link is up. A write of any value clears it.
+     - Fill blocks dropped while the link is up.
    * - 0x01C
      - IDLES_DROPPED
-     - RO
+     - RC
      - 0x0
-     - Idle words dropped for rate matching. A write of any value clears it.
+     - Idle words dropped for rate matching.
    * - 0x020
      - RETRAINS
-     - RO
+     - RC
      - 0x0
-     - Starts of training, the first one after reset included. A write of any value clears it.
+     - Starts of training, the first one after reset included.
    * - 0x040 + 4n
      - LANE_n (n = 0 to 17)
      - RO
