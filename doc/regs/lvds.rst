@@ -20,7 +20,8 @@ All transmit registers are on the core side.
      - RO
      - 0x0
      - Bit 0: the link side is out of reset. Bit 1: the crossing FIFO is being reset, so core
-       words are not taken. A write completes with an error.
+       words are not taken. A write completes with an error. Like every other register, STATUS
+       is refused with an error while the link side is in reset.
    * - 0x004
      - CONTROL
      - RW
@@ -59,7 +60,8 @@ that are one link cycle old.
      - RO
      - 0x0
      - Bit 0: link_up. Bit 1: the link side is out of reset. Bit 2: core_flush. A write
-       completes with an error.
+       completes with an error. Like every other register, STATUS is refused with an error
+       while the link side is in reset.
    * - 0x004
      - TRAINING
      - RO
