@@ -32,7 +32,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x00C
      - GAP
      - RO
-     - 0x00000000
+     - 0x00000031
      - Bits 5:0 free slots from two cycles ahead to the next fronthaul slot or the horizon, 0 to 49, as
        used by the decision in the cycle of the read.
    * - 0x030
