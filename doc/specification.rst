@@ -812,7 +812,7 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Kind 3 start word while a midhaul frame is open or suspended
      - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
-     - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
+     - The word is discarded. The first such word after reset or after a kind 3 start word counts once in
        DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
