@@ -44,9 +44,10 @@ the cycle of a clear leaves the counter at 1.
      - CAP_q
      - RW
      - 0x00000300
-     - Bits 11:0 words queue q may hold, bit 0 ignored (768 at reset, 24 KB). A frame of w words
-       takes 2 × ceil(w/2) words. ``qm_accept`` for q is high while the queue holds at most CAP - 112
-       words, the shared buffer has 112 free words and the queue's descriptor ring at most 60 frames.
+     - Bits 11:0 words queue q may hold, bit 0 ignored and reads back as written (768 at reset,
+       24 KB). A frame of w words takes 2 × ceil(w/2) words. ``qm_accept`` for q is high while the
+       queue holds at most CAP - 112 words, the shared buffer has 112 free words and the queue's
+       descriptor ring at most 60 frames.
    * - 0x030 + 4q
      - QUEUE_q
      - RO
@@ -77,7 +78,7 @@ the cycle of a clear leaves the counter at 1.
      - 0x00000200
      - Bits 11:0 words of the shared buffer kept for midhaul while a port is set to midhaul (512 at reset).
        ``qm_accept`` of a backhaul queue also needs this many free words less the words allocated to midhaul
-       queues, with the midhaul words of the cycle before. Bit 0 is ignored.
+       queues, with the midhaul words of the cycle before. Bit 0 is ignored and reads back as written.
    * - 0x07C
      - MIDHAUL_AGE_LIMIT
      - RW
