@@ -812,7 +812,7 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Kind 3 start word while a midhaul frame is open or suspended
      - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
-     - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
+     - The word is discarded. The first such word after reset or after a kind 3 start word counts once in
        DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
@@ -1346,7 +1346,7 @@ an idle word (0), data (1), a fill block (2) or midhaul data (3). Sof, eof, last
 uplink. The receiver finds the marker by its position in the period, so no kind is kept for it, and it passes a
 kind 3 block to the core exactly as it passes a kind 1 block.
 
-* A fill block has kind 2, last 31 and all other payload bits zero. The transmitter sends one in every block slot in
+* A fill block has kind 2 and all other payload bits zero. The transmitter sends one in every block slot in
   which its FIFO from the core is empty, and the receiver drops every fill block.
 * A frame cut by a reset of the transmitter's core side is closed with a stomp block of its own kind (kind 1 or 3,
   eof, last 31 and err set, data zero).
@@ -1740,7 +1740,8 @@ Client port drops
 Each client port has a drop strobe, ``drop_valid`` with a 4-bit ``drop_reason``, that is high once for every drop
 its counters count. Reason r is the counter at offset 0x018 + 4r, so the nine reasons run from FCS_ERRORS (0) to
 FLUSHES (8). Frames refused on a disabled port and start words with a bad preamble or SFD are drops of the port too,
-and get records like the others.
+and get records like the others. Frames that the RGMII bridge drops whole (port down, receive FIFO overflow, a
+preamble error in the first four bytes) never reach the client port and give no record.
 
 A port counts two drops in one cycle when a start character ends or refuses something at the same time, for example
 a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS or DISABLED count of the start word
@@ -1785,8 +1786,8 @@ the loss records must add up to DROPPED, and each client port's records must sta
 Record rate
 -----------
 
-Every uplink frame gives exactly one record, sent or dropped, so the rate follows from the frame rate of the client
-wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
+Every frame that reaches its client port gives exactly one record, sent or dropped, so the rate follows from the frame
+rate of the client wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
 
 .. list-table::
    :header-rows: 1
