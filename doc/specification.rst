@@ -766,9 +766,9 @@ the trunk at most 90.4%, as fronthaul alone did. A backhaul frame after a midhau
 because its gap is measured from t + 2 and every midhaul word then sits at t + 1 or earlier.
 
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
-fill every free slot. Once 1,021 cycles have passed without an idle word on ``trunk_tx_word``, the next free slot
-that a midhaul word would take is left idle. The idle word then leaves at least 1,024 cycles after the one before,
-in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word,
+fill every free slot. No midhaul word leaves on ``trunk_tx_word`` 1,024 or more cycles after the last idle word. The
+first free slot 1,024 cycles after it, or later if fronthaul holds that slot, is left idle, and at most one such slot
+is pending at a time. Backhaul frames carry their own idle word,
 and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
 forced idle slot next to that frame's idle word.
 
@@ -812,7 +812,7 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Kind 3 start word while a midhaul frame is open or suspended
      - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
-     - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
+     - The word is discarded. The first such word after reset or after a kind 3 start word counts once in
        DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
@@ -1073,8 +1073,8 @@ word follows it. The next commit may take the free slot after its last word. The
 goes out with kind 3 (``KIND_MIDHAUL``), so neither LVDS bridge changes; its sof, eof, last and err bits follow the
 frame.
 
-The forced idle word of Midhaul, Scheduler also cuts a split frame: once 1,021 cycles have passed without an idle
-word, the next free slot that a split word would take is left idle. A whole backhaul frame still carries its own
+The forced idle word of Midhaul, Scheduler also cuts a split frame: no split word leaves 1,024 or more cycles after
+the last idle word, and the first free slot from then on is left idle. A whole backhaul frame still carries its own
 idle word, and a split frame carries none, so a split frame costs w slots against the w + 1 of a whole one.
 
 Queue manager read-out
@@ -1346,7 +1346,7 @@ an idle word (0), data (1), a fill block (2) or midhaul data (3). Sof, eof, last
 uplink. The receiver finds the marker by its position in the period, so no kind is kept for it, and it passes a
 kind 3 block to the core exactly as it passes a kind 1 block.
 
-* A fill block has kind 2, last 31 and all other payload bits zero. The transmitter sends one in every block slot in
+* A fill block has kind 2 and all other payload bits zero. The transmitter sends one in every block slot in
   which its FIFO from the core is empty, and the receiver drops every fill block.
 * A frame cut by a reset of the transmitter's core side is closed with a stomp block of its own kind (kind 1 or 3,
   eof, last 31 and err set, data zero).
@@ -1740,7 +1740,8 @@ Client port drops
 Each client port has a drop strobe, ``drop_valid`` with a 4-bit ``drop_reason``, that is high once for every drop
 its counters count. Reason r is the counter at offset 0x018 + 4r, so the nine reasons run from FCS_ERRORS (0) to
 FLUSHES (8). Frames refused on a disabled port and start words with a bad preamble or SFD are drops of the port too,
-and get records like the others.
+and get records like the others. Frames that the RGMII bridge drops whole (port down, receive FIFO overflow, a
+preamble error in the first four bytes) never reach the client port and give no record.
 
 A port counts two drops in one cycle when a start character ends or refuses something at the same time, for example
 a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS or DISABLED count of the start word
@@ -1785,8 +1786,8 @@ the loss records must add up to DROPPED, and each client port's records must sta
 Record rate
 -----------
 
-Every uplink frame gives exactly one record, sent or dropped, so the rate follows from the frame rate of the client
-wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
+Every frame that reaches its client port gives exactly one record, sent or dropped, so the rate follows from the frame
+rate of the client wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
 
 .. list-table::
    :header-rows: 1
@@ -2114,10 +2115,13 @@ Crossing FIFOs
 Each crossing is a ``fap_async_fifo`` or a ``fap_sync`` with a handshake. A crossing FIFO resets as a unit, because a
 reset of one side alone would leave the other side's Gray pointer in place and replay stale words as frames.
 
-* The side that is reset clears its pointer asynchronously, since its logic is in reset too.
-* It raises a clear request, synchronized to the far side. The far side blocks its interface first (the reader reports
-  empty, the writer full), clears its pointer synchronously and acknowledges. The request and acknowledge then fall in
-  turn (a four-phase handshake).
+* The side that is reset raises a clear request, synchronized to the far side, and holds its pointer.
+* The far side blocks its interface first (the reader reports empty, the writer full), clears its pointer
+  synchronously and acknowledges.
+* The side that was reset clears its own pointer synchronously once it sees the acknowledge, and its request falls a
+  cycle later. The acknowledge then falls (a four-phase handshake). The far side samples the pointer and the request
+  through separate synchronizers with no order between them, so the pointer must not move before that side is blocked.
+* Both pointers are cleared asynchronously only while both sides are in reset, when neither side's logic runs.
 * The reader reports empty and the writer full until both sides are out of reset and the handshake is done.
 * ``rd_flush`` and ``wr_flush`` are high while the handshake runs, and ``rd_flush`` tells the reader's logic to drop a
   partial frame.
