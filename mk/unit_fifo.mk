@@ -11,17 +11,17 @@
 # request. The other runs put the request and acknowledge nets 0.5 ns behind the pointer nets. The depth 4 build of
 # the command FIFOs runs the USB clock against the core clock.
 FIFO_UNIT_DIR   := $(BUILD)/unit/fifo
-FIFO_UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-                   -Wno-MULTIDRIVEN -j 2 --top-module fap_async_fifo_tb -o fap_async_fifo_tb
+FIFO_UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 2 \
+                   --top-module fap_async_fifo_tb -o fap_async_fifo_tb
 FIFO_UNIT_LINES := grep -E "^(SETTINGS|RESETS|SYNC|WORDS|MISS|ERROR|PASS|FAIL)"
 
 FIFO_RUNS                := writer_faster reader_faster near_equal routed pointer_late
-FIFO_RUN_writer_faster   := +wr_period=8.0 +rd_period=25.6 +seed=1
+FIFO_RUN_writer_faster   := +wr_period=8.0008 +rd_period=25.6 +seed=1
 FIFO_RUN_reader_faster   := +wr_period=25.6 +rd_period=16.667 +seed=2
 FIFO_RUN_near_equal      := +wr_period=25.6 +rd_period=25.63 +seed=3
 FIFO_RUN_routed          := +wr_period=11.667 +rd_period=25.6 +handshake_delay=1.31 +seed=4
 FIFO_RUN_pointer_late    := +wr_period=25.6 +rd_period=11.667 +pointer_delay=1.78 +handshake_delay=1.28 +seed=5
-FIFO_RUN_depth4          := +wr_period=16.667 +rd_period=25.6 +seed=6
+FIFO_RUN_depth4          := +wr_period=16.6667 +rd_period=25.6 +seed=6
 
 .PHONY: unit-fifo $(addprefix unit-fifo-,$(FIFO_RUNS) depth4)
 
@@ -44,3 +44,35 @@ $(addprefix unit-fifo-,$(FIFO_RUNS)): unit-fifo-%: $(FIFO_UNIT_DIR)/depth16/fap_
 unit-fifo-depth4: $(FIFO_UNIT_DIR)/depth4/fap_async_fifo_tb
 	timeout 300 $< $(FIFO_RUN_depth4) > $(FIFO_UNIT_DIR)/depth4.log 2>&1; $(FIFO_UNIT_LINES) $(FIFO_UNIT_DIR)/depth4.log | head -30
 	grep -qx PASS $(FIFO_UNIT_DIR)/depth4.log
+
+# Two copies of the cell must fail the writer-faster run: the cell with each side's pointer cleared asynchronously
+# by its own reset again, and the cell of release 3.0, which did that before the handshake was changed. Both pop a
+# word of the last run again after a write reset.
+FIFO_PLANTED         := async release
+FIFO_PLANT_async     := /posedge wr_clk or negedge both_rst_n/{s/both_rst_n/wr_rst_n/;n;s/both_rst_n/wr_rst_n/};/posedge rd_clk or negedge both_rst_n/{s/both_rst_n/rd_rst_n/;n;s/both_rst_n/rd_rst_n/}
+FIFO_RELEASE         := accb55e
+
+.PHONY: unit-fifo-planted $(addprefix unit-fifo-planted-,$(FIFO_PLANTED))
+
+unit-fifo-planted: $(addprefix unit-fifo-planted-,$(FIFO_PLANTED))
+
+$(FIFO_UNIT_DIR)/planted_async/fap_async_fifo.sv: rtl/common/fap_async_fifo.sv
+	mkdir -p $(@D)
+	sed "$(FIFO_PLANT_async)" $< > $@
+	! cmp -s $< $@
+	! grep -q "negedge both_rst_n" $@
+
+$(FIFO_UNIT_DIR)/planted_release/fap_async_fifo.sv:
+	mkdir -p $(@D)
+	git show $(FIFO_RELEASE):rtl/common/fap_async_fifo.sv > $@
+	! cmp -s rtl/common/fap_async_fifo.sv $@
+
+$(addprefix unit-fifo-planted-,$(FIFO_PLANTED)): unit-fifo-planted-%: $(FIFO_UNIT_DIR)/planted_%/fap_async_fifo.sv \
+                                                 tests/unit/fap_async_fifo_tb.sv
+	$(FIFO_UNIT_BUILD) --Mdir $(FIFO_UNIT_DIR)/planted_$*/obj tests/unit/fap_async_fifo_tb.sv $< \
+	  > $(FIFO_UNIT_DIR)/planted_$*/build.log 2>&1 || { tail -20 $(FIFO_UNIT_DIR)/planted_$*/build.log; exit 1; }
+	timeout 300 $(FIFO_UNIT_DIR)/planted_$*/obj/fap_async_fifo_tb $(FIFO_RUN_writer_faster) > $(FIFO_UNIT_DIR)/planted_$*.log 2>&1; \
+	  grep -E "^(MISS|PASS|FAIL)" $(FIFO_UNIT_DIR)/planted_$*.log | head -4
+	if grep -qx PASS $(FIFO_UNIT_DIR)/planted_$*.log; then echo "the bench passed the planted fault $*"; exit 1; fi
+	grep -q "^MISS .*write reset.*(twice or out of order)" $(FIFO_UNIT_DIR)/planted_$*.log
+	@echo "the bench rejected the planted fault $*"

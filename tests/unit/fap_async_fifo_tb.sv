@@ -76,11 +76,15 @@ module fap_async_fifo_tb;
 
   // MISSES
   int    misses = 0;
+  int    misses_of [string];
   string case_name = "start";
 
-  task automatic miss(input string text);
+  // The first 40 misses are printed, and the first of each kind after them.
+  task automatic miss(input string kind, input string text);
     misses++;
-    if (misses <= 40) $display("MISS %0.3f ns %s: %s", $realtime, case_name, text);
+    if (misses <= 40 || !misses_of.exists(kind)) $display("MISS %0.3f ns %s: %s", $realtime, case_name, text);
+    if (misses_of.exists(kind)) misses_of[kind]++;
+    else                        misses_of[kind] = 1;
   endtask
 
   // WORDS
@@ -110,8 +114,8 @@ module fap_async_fifo_tb;
   endfunction
 
   // WRITER
-  // The writer's epoch steps at each writer edge where it sees wr_flush rise (its own reset included). A word is
-  // dropped by the FIFO only behind such a flush, so two words of one epoch must both arrive.
+  // The writer's epoch steps at each writer edge where it sees wr_flush rise (its own reset included). The FIFO
+  // drops words only behind such a flush, so a word may be skipped only by a word of a later epoch.
   mode_t            wr_mode = IDLE;
   int               wr_budget = -1;
   int               wr_epoch = 0;
@@ -122,11 +126,11 @@ module fap_async_fifo_tb;
   logic [WIDTH-1:0] accepted_word [$];   // by serial, from 1
 
   always @(posedge wr_clk) begin
-    if (!wr_rst_n && wr_ready) miss("wr_ready high while the write side is in reset");
-    if (wr_flush && wr_ready)  miss("wr_ready high with wr_flush");
+    if (!wr_rst_n && wr_ready) miss("reset_ready", "wr_ready high while the write side is in reset");
+    if (wr_flush && wr_ready)  miss("flush_ready", "wr_ready high with wr_flush");
 
     if (wr_rst_n && wr_en && wr_ready) begin
-      if (wr_first_cycle) miss("write accepted in the first cycle after the release");
+      if (wr_first_cycle) miss("first_write", "write accepted in the first cycle after the release");
       accepted_word.push_back(wr_data);
       next_serial++;
       accepted++;
@@ -164,40 +168,40 @@ module fap_async_fifo_tb;
     pops++;
     pops_since_mark++;
     if ($isunknown(data)) begin
-      miss($sformatf("popped an entry that was never written (%h)", data));
+      miss("unwritten", $sformatf("popped an entry that was never written (%h)", data));
       return;
     end
     epoch  = epoch_of(data);
     serial = serial_of(data);
     if (data[7:0] != code(EPOCH_BITS'(epoch), SERIAL_BITS'(serial)) || serial < 1 || serial >= accepted_word.size()
         || accepted_word[serial] !== data) begin
-      miss($sformatf("popped word %h, which the writer never accepted", data));
+      miss("unaccepted", $sformatf("popped word %h, which the writer never accepted", data));
       return;
     end
     if (serial <= last_popped) begin
-      miss($sformatf("popped serial %0d of epoch %0d after serial %0d (twice or out of order)", serial, epoch,
-                     last_popped));
+      miss("repeated", $sformatf("popped serial %0d of epoch %0d after serial %0d (twice or out of order)",
+                                 serial, epoch, last_popped));
       return;
     end
     if (epoch < required_epoch)
-      miss($sformatf("popped stale serial %0d of epoch %0d after a flush that drops epochs up to %0d", serial,
-                     epoch, required_epoch - 1));
+      miss("stale", $sformatf("popped stale serial %0d of epoch %0d after a flush that drops epochs up to %0d",
+                              serial, epoch, required_epoch - 1));
     for (int skipped = last_popped + 1; skipped < serial; skipped++)
       if (epoch_of(accepted_word[skipped]) == epoch) begin
-        miss($sformatf("serial %0d of epoch %0d lost before serial %0d (overwritten or skipped)", skipped, epoch,
-                       serial));
+        miss("lost", $sformatf("serial %0d of epoch %0d lost before serial %0d (overwritten or skipped)",
+                               skipped, epoch, serial));
         break;
       end
     last_popped = serial;
   endtask
 
   always @(posedge rd_clk) begin
-    if (!rd_rst_n && rd_valid) miss("rd_valid high while the read side is in reset");
-    if (rd_valid && rd_flush)  miss("rd_valid and rd_flush high together");
+    if (!rd_rst_n && rd_valid) miss("reset_valid", "rd_valid high while the read side is in reset");
+    if (rd_valid && rd_flush)  miss("valid_flush", "rd_valid and rd_flush high together");
     if ((rd_flush || !rd_rst_n) && required_epoch < doom_epoch + 1) required_epoch = doom_epoch + 1;
 
     if (rd_rst_n && rd_en && rd_valid) begin
-      if (rd_first_cycle) miss("pop in the first cycle after the release");
+      if (rd_first_cycle) miss("first_pop", "pop in the first cycle after the release");
       check_pop(rd_data);
     end
     rd_first_cycle = 0;
@@ -220,7 +224,7 @@ module fap_async_fifo_tb;
       @(posedge rd_clk);
       quiet = rd_valid ? 0 : quiet + 1;
       if ($realtime > limit) begin
-        miss("the FIFO did not drain");
+        miss("drain", "the FIFO did not drain");
         break;
       end
     end
@@ -238,7 +242,7 @@ module fap_async_fifo_tb;
     while (wr_budget > 0) begin
       @(posedge wr_clk);
       if ($realtime > limit) begin
-        miss($sformatf("%0d of %0d words not accepted", wr_budget, count));
+        miss("refused", $sformatf("%0d of %0d words not accepted", wr_budget, count));
         break;
       end
     end
@@ -252,7 +256,8 @@ module fap_async_fifo_tb;
     rd_mode   = IDLE;
     wr_mode   = ALWAYS;
     slow_cycles(DEPTH + 16);
-    if (wr_budget != 2) miss($sformatf("an empty FIFO took %0d words, expected %0d", DEPTH + 2 - wr_budget, DEPTH));
+    if (wr_budget != 2)
+      miss("depth", $sformatf("an empty FIFO took %0d words, expected %0d", DEPTH + 2 - wr_budget, DEPTH));
     wr_mode   = IDLE;
     wr_budget = -1;
   endtask
@@ -275,7 +280,7 @@ module fap_async_fifo_tb;
     while (last_popped < first_serial) begin
       @(posedge rd_clk);
       if ($realtime > limit) begin
-        miss("no word passed within 64 cycles of the slower clock after the release");
+        miss("deadlock", "no word passed within 64 cycles of the slower clock after the release");
         break;
       end
     end
@@ -283,6 +288,15 @@ module fap_async_fifo_tb;
     rd_mode = RANDOM;
     slow_cycles(32);
   endtask
+
+  // A reset that lands in the time step of its own clock edge races the bench's sampling of that edge, so it is
+  // moved 3 ps later.
+  function automatic realtime off_edge(input realtime target, input realtime next_edge, input real period);
+    realtime edge_time;
+    off_edge = target;
+    for (edge_time = next_edge - period; edge_time < target + 0.01; edge_time += period)
+      if (off_edge - edge_time > -0.002 && off_edge - edge_time < 0.002) off_edge = edge_time + 0.003;
+  endfunction
 
   task automatic release_write(input int hold);
     repeat (hold) @(posedge wr_clk);
@@ -311,7 +325,7 @@ module fap_async_fifo_tb;
     @(posedge rd_clk);
     rd_mode  = ALWAYS;
     far_edge = rd_next_edge;
-    #(far_edge - offset - $realtime);
+    #(off_edge(far_edge - offset, wr_next_edge, wr_period) - $realtime);
     wr_rst_n = 0;
     mark_reset();
     wr_mode  = ALWAYS;
@@ -329,7 +343,7 @@ module fap_async_fifo_tb;
     @(posedge wr_clk);
     wr_mode  = ALWAYS;
     far_edge = wr_next_edge;
-    #(far_edge - offset - $realtime);
+    #(off_edge(far_edge - offset, rd_next_edge, rd_period) - $realtime);
     rd_rst_n = 0;
     mark_reset();
     rd_mode  = ALWAYS;
@@ -364,31 +378,32 @@ module fap_async_fifo_tb;
     start = rd_next_edge - (sweep_from + draw(1000) * (sweep_to - sweep_from) / 1000.0);
     fork
       begin
-        #(start - $realtime);
+        #(off_edge(start, wr_next_edge, wr_period) - $realtime);
         wr_rst_n = 0;
         mark_reset();
       end
       begin
-        #(start + delta - $realtime);
+        #(off_edge(start + delta, rd_next_edge, rd_period) - $realtime);
         rd_rst_n = 0;
         mark_reset();
       end
     join
     wr_mode = IDLE;
+    pops_since_mark = 0;
     fork
       release_write(2 + draw(6));
       release_read(2 + draw(6));
     join
-    pops_since_mark = 0;
     wait_handshake();
     slow_cycles(8);
-    if (pops_since_mark != 0) miss($sformatf("%0d words popped after both sides were reset", pops_since_mark));
+    if (pops_since_mark != 0)
+      miss("not_empty", $sformatf("%0d words popped after both sides were reset", pops_since_mark));
     first = next_serial;
     fill_up();
     drain();
     if (last_popped != next_serial - 1 || next_serial - first != DEPTH)
-      miss($sformatf("serials %0d to %0d written after both resets, last popped %0d", first, next_serial - 1,
-                     last_popped));
+      miss("both_order", $sformatf("serials %0d to %0d written after both resets, last popped %0d", first,
+                                   next_serial - 1, last_popped));
     both_done++;
   endtask
 
@@ -398,7 +413,7 @@ module fap_async_fifo_tb;
     while (wr_flush || rd_flush) begin
       @(posedge rd_clk);
       if ($realtime > limit) begin
-        miss("the clear handshake did not end within 64 cycles of the slower clock");
+        miss("handshake", "the clear handshake did not end within 64 cycles of the slower clock");
         break;
       end
     end
@@ -433,8 +448,9 @@ module fap_async_fifo_tb;
     slow_period = wr_period > rd_period ? wr_period : rd_period;
     steps       = $rtoi((sweep_to - sweep_from) / sweep_step + 0.5);
 
-    $display("SETTINGS depth %0d, write clock %0.3f ns, read clock %0.3f ns, pointer nets %0.2f ns, request and acknowledge nets %0.2f ns, spread %0.2f ns, window %0.2f ns, seed %0d",
-             DEPTH, wr_period, rd_period, pointer_delay, handshake_delay, bit_spread, window, seed);
+    $display("SETTINGS depth %0d, write clock %0.3f ns, read clock %0.3f ns, ", DEPTH, wr_period, rd_period,
+             "pointer nets %0.2f ns, request and acknowledge nets %0.2f ns, ", pointer_delay, handshake_delay,
+             "spread %0.2f ns, window %0.2f ns, seed %0d", bit_spread, window, seed);
     configured  = 1;
 
     // Both resets assert after time zero, so that every flop sees the edge.
@@ -444,8 +460,8 @@ module fap_async_fifo_tb;
 
     #0.3;
     if (pointer_syncs != 2 || handshake_syncs != 2 || unknown_syncs != 0) begin
-      $display("ERROR the cell has %0d pointer and %0d handshake synchronizers of the model and %0d others, expected 2 and 2",
-               pointer_syncs, handshake_syncs, unknown_syncs);
+      $display("ERROR the cell has %0d pointer and %0d handshake synchronizers of the model and %0d others, ",
+               pointer_syncs, handshake_syncs, unknown_syncs, "expected 2 and 2");
       $display("FAIL");
       $finish;
     end
@@ -480,17 +496,22 @@ module fap_async_fifo_tb;
     drain();
 
     for (int side = 0; side < 2; side++)
-      $display("RESETS %s side alone: %0d with the FIFO empty, %0d part full and %0d full, each at %0d offsets from %0.2f ns after to %0.2f ns before a %s edge, %0d of them between the pointer and request net delays and %0d within the window of either",
-               sides[side], resets_done[side][EMPTY], resets_done[side][PART], resets_done[side][FULL], steps + 1,
-               -sweep_from, sweep_to, sides[1 - side], between_arrivals[side], near_arrival[side]);
+      $display("RESETS %s side alone: %0d with the FIFO empty, %0d part full and %0d full, ", sides[side],
+               resets_done[side][EMPTY], resets_done[side][PART], resets_done[side][FULL],
+               "each at %0d offsets from %0.2f ns after to %0.2f ns before a %s edge, ", steps + 1, -sweep_from,
+               sweep_to, sides[1 - side],
+               "%0d of them between the pointer and request net delays and %0d within the window of either",
+               between_arrivals[side], near_arrival[side]);
     $display("RESETS both sides together: %0d", both_done);
     $display("SYNC first flop resolved at random: pointer nets %0d, request and acknowledge nets %0d",
              pointer_random, handshake_random);
     $display("WORDS %0d accepted, %0d popped, %0.3f ms simulated", accepted, pops, $realtime / 1.0e6);
 
-    if (pointer_random == 0 || handshake_random == 0) miss("the synchronizer model never resolved a sample at random");
-    if (pops == 0) miss("no word popped");
+    if (pointer_random == 0 || handshake_random == 0)
+      miss("model", "the synchronizer model never resolved a sample at random");
+    if (pops == 0) miss("no_pops", "no word popped");
     $display("MISSES %0d", misses);
+    foreach (misses_of[kind]) $display("MISSES %s %0d", kind, misses_of[kind]);
     if (misses == 0) $display("PASS");
     else             $display("FAIL");
     $finish;
@@ -498,7 +519,7 @@ module fap_async_fifo_tb;
 
   initial begin
     #(200.0e6);
-    miss("simulation time limit");
+    miss("time_limit", "simulation time limit");
     $display("FAIL");
     $finish;
   end
