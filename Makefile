@@ -15,7 +15,7 @@ CI_JOBS ?= 8
 test:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: lint lint-silicon pins-check docs-check release-summary-check flow-checks gate-watch-check io-timing-check tb-short unit-rgmii unit-hram unit-lvds unit-qm unit-qm-next unit-scheduler unit-scheduler-planted unit-qm-planted unit-qm-split unit-qm-split-planted unit-lookup unit-lookup-unchecked unit-trunk-mh unit-trunk-mh-planted unit-client-drop unit-trace-merge tb-trace-compare-check tb-trace-loss-check crossings-check four-state-logs netlist-bram coverage-report-check tb-long-check synth pack mutants
+ci-checks: lint lint-silicon pins-check docs-check release-summary-check flow-checks gate-watch-check io-timing-check tb-short unit-rgmii unit-hram unit-lvds unit-qm unit-qm-next unit-scheduler unit-scheduler-planted unit-qm-planted unit-qm-split unit-qm-split-planted unit-lookup unit-lookup-unchecked unit-trunk-mh unit-trunk-mh-planted unit-client-drop unit-trace-merge unit-fifo unit-fifo-planted tb-trace-compare-check tb-trace-loss-check crossings-check four-state-logs netlist-bram coverage-report-check tb-long-check synth pack mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps flow/lint.vlt -y sim/ecp5 $(RTL_FILES) --top-module $(TOP)

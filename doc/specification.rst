@@ -2128,6 +2128,26 @@ reset of one side alone would leave the other side's Gray pointer in place and r
 
 If the far clock is stopped, the handshake completes when that clock returns.
 
+Zero-delay simulation never shows the order of the two synchronizers, so ``make unit-fifo`` runs the cell alone
+with a bench model of ``fap_sync``. The model delays every input bit by its net delay plus up to 0.04 ns, and its
+first flop takes the old or new value at random when the bit changes within 0.15 ns of the edge. The request and
+acknowledge nets are 0.5 ns slower than the pointer nets, or 0.03 ns as routed on the trunk receive crossing, or
+0.5 ns faster. Each side is reset alone at 91 offsets from 1 ns after to 3.5 ns before a far edge, with the FIFO
+empty, part full and full and the far side trying to transfer. Then both sides are reset within 3 ns of each other.
+The runs cover the writer faster, the reader faster, clocks about 0.1% apart and a depth of 4, as in the command
+FIFOs. The bench fails a run on any of these:
+
+* a word popped twice or out of order, or lost behind a later word that the writer accepted with no flush between
+* a word older than the last reset, popped after the reader has seen ``rd_flush`` or its own reset
+* ``rd_valid`` and ``rd_flush`` high together, or a transfer in reset or in the first cycle after a release
+* no new word within 64 cycles of the slower clock after a release
+* a FIFO that does not come back empty after a reset of both sides, or then takes more or fewer words than its depth
+
+The release 3.0 cell, whose reset cleared its own pointer asynchronously, fails the bench. A write reset of an empty or
+part full FIFO at most offsets from 1.15 to 1.95 ns before a read edge pops a word of the last run again with
+``rd_flush`` low, and only the run with the slower pointer nets passes. ``make unit-fifo-planted`` builds that cell and a copy of the present one with the asynchronous clear put back,
+and both must fail.
+
 First cycles after a release
 ----------------------------
 

@@ -37,8 +37,10 @@ It runs, side by side (`make -j8` with output sync):
   receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while both page return banks
   drain and kind 3 admission at the shared limit with spare pages held (and a copy that must fail),
   destination table with a lookup in every cycle (and the same bench without the
-  table's check codes, which must fail), client port drop strobe, trace record merge, and the block RAM model of the
-  netlist simulation;
+  table's check codes, which must fail), client port drop strobe, trace record merge, the crossing FIFO cell alone
+  under resets of one side swept around the far clock edge, with a synchronizer model that skews and resolves its
+  inputs at random (and two copies that must fail, the release 3.0 cell and one whose side in reset clears its
+  pointer asynchronously), and the block RAM model of the netlist simulation;
 - synthesis of the whole design with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check
   that every USB FIFO pin sits in a pad register;
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
@@ -72,7 +74,7 @@ Other targets:
 | `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
 | `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
 | `make hold-case-launch hold-case-capture` | the two hold cases routed alone; the capture case is a listed miss of nextpnr (see known issues) |
-| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge tb-trace-loss-check` | single checks of `make test` |
+| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge unit-fifo unit-fifo-planted tb-trace-loss-check` | single checks of `make test` |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
