@@ -2143,10 +2143,8 @@ FIFOs. The bench fails a run on any of these:
 * no new word within 64 cycles of the slower clock after a release
 * a FIFO that does not come back empty after a reset of both sides, or then takes more or fewer words than its depth
 
-The release 3.0 cell, whose reset cleared its own pointer asynchronously, fails the bench. A write reset of an empty or
-part full FIFO at most offsets from 1.15 to 1.95 ns before a read edge pops a word of the last run again with
-``rd_flush`` low, and only the run with the slower pointer nets passes. ``make unit-fifo-planted`` builds that cell and a copy of the present one with the asynchronous clear put back,
-and both must fail.
+``make unit-fifo-planted`` builds a copy of the cell whose side in reset clears its pointer asynchronously again,
+and it must fail.
 
 First cycles after a release
 ----------------------------

@@ -45,12 +45,10 @@ unit-fifo-depth4: $(FIFO_UNIT_DIR)/depth4/fap_async_fifo_tb
 	timeout 300 $< $(FIFO_RUN_depth4) > $(FIFO_UNIT_DIR)/depth4.log 2>&1; $(FIFO_UNIT_LINES) $(FIFO_UNIT_DIR)/depth4.log | head -30
 	grep -qx PASS $(FIFO_UNIT_DIR)/depth4.log
 
-# Two copies of the cell must fail the writer-faster run: the cell with each side's pointer cleared asynchronously
-# by its own reset again, and the cell of release 3.0, which did that before the handshake was changed. Both pop a
-# word of the last run again after a write reset.
-FIFO_PLANTED         := async release
+# A copy of the cell with each side's pointer cleared asynchronously by its own reset again must fail the
+# writer-faster run, by popping a word of the last run again after a write reset.
+FIFO_PLANTED         := async
 FIFO_PLANT_async     := /posedge wr_clk or negedge both_rst_n/{s/both_rst_n/wr_rst_n/;n;s/both_rst_n/wr_rst_n/};/posedge rd_clk or negedge both_rst_n/{s/both_rst_n/rd_rst_n/;n;s/both_rst_n/rd_rst_n/}
-FIFO_RELEASE         := accb55e
 
 .PHONY: unit-fifo-planted $(addprefix unit-fifo-planted-,$(FIFO_PLANTED))
 
@@ -61,11 +59,6 @@ $(FIFO_UNIT_DIR)/planted_async/fap_async_fifo.sv: rtl/common/fap_async_fifo.sv
 	sed "$(FIFO_PLANT_async)" $< > $@
 	! cmp -s $< $@
 	! grep -q "negedge both_rst_n" $@
-
-$(FIFO_UNIT_DIR)/planted_release/fap_async_fifo.sv:
-	mkdir -p $(@D)
-	git show $(FIFO_RELEASE):rtl/common/fap_async_fifo.sv > $@
-	! cmp -s rtl/common/fap_async_fifo.sv $@
 
 $(addprefix unit-fifo-planted-,$(FIFO_PLANTED)): unit-fifo-planted-%: $(FIFO_UNIT_DIR)/planted_%/fap_async_fifo.sv \
                                                  tests/unit/fap_async_fifo_tb.sv

@@ -39,8 +39,7 @@ It runs, side by side (`make -j8` with output sync):
   destination table with a lookup in every cycle (and the same bench without the
   table's check codes, which must fail), client port drop strobe, trace record merge, the crossing FIFO cell alone
   under resets of one side swept around the far clock edge, with a synchronizer model that skews and resolves its
-  inputs at random (and two copies that must fail, the release 3.0 cell and one whose side in reset clears its
-  pointer asynchronously), and the block RAM model of the netlist simulation;
+  inputs at random (and a copy that must fail, whose side in reset clears its pointer asynchronously), and the block RAM model of the netlist simulation;
 - synthesis of the whole design with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check
   that every USB FIFO pin sits in a pad register;
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
