@@ -155,11 +155,15 @@ of the repository.
      - The fix of R4 cleared both pointers of a crossing FIFO asynchronously on a reset of either side. The far
        side's logic keeps running, so the clear lands at any point of its cycle. Its empty or full flag can come from a
        half-cleared pointer, and the reader then takes a stale word or the pointer goes metastable.
-     - The far side blocks its interface first and clears its pointers synchronously after a four-phase handshake.
-       Asynchronous clear is used only where the logic using those pointers is also in reset. The reader reports
-       empty and the writer full until both sides are out of reset and the handshake is done.
-     - The design of ``rtl/common/fap_async_fifo.sv`` (four-phase handshake), and r4
-     - r4 passes
+     - The far side blocks its interface first and clears its pointer synchronously after a four-phase handshake.
+       The side that was reset holds its pointer until it sees the far side's acknowledge and then clears it
+       synchronously, because the far side samples pointer and request through separate synchronizers. Both
+       pointers are cleared asynchronously only while both sides are in reset. The reader reports empty and the
+       writer full until both sides are out of reset and the handshake is done.
+     - ``make unit-fifo`` (the cell alone, one side reset at 91 offsets around a far clock edge, with skewed and
+       randomly resolving synchronizer inputs) and ``make unit-fifo-planted``; r4, reset_core and reset_domains
+     - unit-fifo passes and its planted copy fails; release 3.0's cell, which cleared the pointer of the side in
+       reset asynchronously, failed 5 of its 6 runs (run 50); r4, reset_core and reset_domains pass (run 50)
    * - R14
      - medium
      - The fix of R5 refused a class write only while the port was enabled. Disabling a backhaul port leaves its

@@ -2151,7 +2151,7 @@ First cycles after a release
 
 Every side of a crossing FIFO starts the clear handshake when its own reset flops release, so a transfer offered in
 its first cycle is never accepted, whatever the far side does. The handshake needs two synchronizer stages each way
-and ends 6 to 13 cycles of the released side's clock after the release. Words that the logic behind a port offers
+and ends 7 to 16 cycles of the released side's clock after the release. Words that the logic behind a port offers
 until then are handled as while the port was in reset: the trunk transmit FIFO's writer counts them in WORDS_LOST,
 and the RGMII receive logic and the client ports drop the partial frame.
 
@@ -2179,39 +2179,39 @@ The host path itself puts at least 13 core edges between the release write and i
      - Register access after the release
    * - core
      - core side of all 24 crossings
-     - cycle 6 or 7
-     - cycle 7 to 16
-     - the SCRATCH read that waited leaves the command crossing in cycle 8, is issued at core edge 12 and is
+     - cycle 7 or 8
+     - cycle 8 to 16
+     - the SCRATCH read that waited leaves the command crossing in cycle 9, is issued at core edge 12 and is
        served
    * - rgmii_rx 1
      - write side of the receive FIFO
      - cycle 13
-     - cycle 857, the next frame start
+     - cycle 858, the next frame start
      - RX_PREAMBLE_ERRORS read at core edge 2, refused; at edge 14, served
    * - rgmii_tx
      - read side of the eight transmit FIFOs
-     - cycle 12
-     - cycle 16 on the ports with a frame waiting
+     - cycle 16
+     - cycle 19 on the ports with a frame waiting
      - no register unit in this domain
    * - trunk_tx
      - read side of the transmit FIFO
-     - cycle 11
      - cycle 13
+     - cycle 16
      - STATUS read at core edge 1, refused; at edge 13, served
    * - trunk_rx
      - write side of the receive FIFO, once training releases the link side
-     - cycle 10
+     - cycle 12 or 14
      - cycle 552, after training
      - STATUS read at core edge 2, refused; at edge 14, served
    * - hram
      - read side of the record and command FIFOs
      - cycle 12
-     - cycle 15
+     - cycle 20,059, the first record after the release
      - CONTROL read at core edge 1, refused; at edge 13, served
    * - usb
      - write side of the command FIFO, read side of the response FIFO
-     - cycle 9
-     - cycle 9, the request that waited
+     - cycle 10
+     - cycle 10, the request that waited
      - the SCRATCH read that waited is served
 
 In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
@@ -2256,7 +2256,7 @@ fail rather than pass without reaching the cycle. Loss and counters are checked 
      - RX_CTL high on port 1. The RGMII receive FIFOs report empty until their handshake ends, the ports are
        disabled until the board is configured again, and frames that start before then are counted in DISABLED.
      - write side of the trunk transmit FIFO, of port 0's transmit FIFO, of the readout command FIFO and of the host
-       response FIFO: cycle 6 (transmit FIFO 0) or 7
+       response FIFO: cycle 7 (transmit FIFO 0) or 8
      - SCRATCH, taken at edge 3, issued at edge 4, reads 0
    * - rgmii_rx p (each port alone)
      - RX_CTL high in the first cycle of the receive logic, inside a frame. No word of that frame is written, the
@@ -2285,7 +2285,7 @@ fail rather than pass without reaching the cycle. Loss and counters are checked 
      - trace CONTROL at edge 3, capture enable 1
    * - usb
      - no frames
-     - write side of the command FIFO: cycle 9; read side of the response FIFO: cycle 9
+     - write side of the command FIFO: cycle 10; read side of the response FIFO: cycle 10
      - SCRATCH at edge 3, the value written before the reset
 
 The trunk receive side of the core (receive FIFO read side and token FIFO write side) is not forced, because both
