@@ -766,9 +766,9 @@ the trunk at most 90.4%, as fronthaul alone did. A backhaul frame after a midhau
 because its gap is measured from t + 2 and every midhaul word then sits at t + 1 or earlier.
 
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
-fill every free slot. Once 1,021 cycles have passed without an idle word on ``trunk_tx_word``, the next free slot
-that a midhaul word would take is left idle. The idle word then leaves at least 1,024 cycles after the one before,
-in the first free slot, and at most one such slot is pending at a time. Backhaul frames carry their own idle word,
+fill every free slot. No midhaul word leaves on ``trunk_tx_word`` 1,024 or more cycles after the last idle word. The
+first free slot 1,024 cycles after it, or later if fronthaul holds that slot, is left idle, and at most one such slot
+is pending at a time. Backhaul frames carry their own idle word,
 and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
 forced idle slot next to that frame's idle word.
 
@@ -812,7 +812,7 @@ and the order of drop reasons are those of the frame path in the trunk receive r
    * - Kind 3 start word while a midhaul frame is open or suspended
      - The open frame is dropped, its pages are returned and it counts in DROP_KIND3_ABORT. The new frame starts.
    * - Kind 3 word other than a start while no midhaul frame is open
-     - The word is discarded. The first such word after a midhaul frame ends, or after reset, counts once in
+     - The word is discarded. The first such word after reset or after a kind 3 start word counts once in
        DROP_KIND3_ORPHAN.
    * - Kind 3 stomp (eof and err set)
      - The open or suspended midhaul frame is dropped and counts in DROP_ERROR, every page returned.
@@ -1073,8 +1073,8 @@ word follows it. The next commit may take the free slot after its last word. The
 goes out with kind 3 (``KIND_MIDHAUL``), so neither LVDS bridge changes; its sof, eof, last and err bits follow the
 frame.
 
-The forced idle word of Midhaul, Scheduler also cuts a split frame: once 1,021 cycles have passed without an idle
-word, the next free slot that a split word would take is left idle. A whole backhaul frame still carries its own
+The forced idle word of Midhaul, Scheduler also cuts a split frame: no split word leaves 1,024 or more cycles after
+the last idle word, and the first free slot from then on is left idle. A whole backhaul frame still carries its own
 idle word, and a split frame carries none, so a split frame costs w slots against the w + 1 of a whole one.
 
 Queue manager read-out
@@ -1346,7 +1346,7 @@ an idle word (0), data (1), a fill block (2) or midhaul data (3). Sof, eof, last
 uplink. The receiver finds the marker by its position in the period, so no kind is kept for it, and it passes a
 kind 3 block to the core exactly as it passes a kind 1 block.
 
-* A fill block has kind 2, last 31 and all other payload bits zero. The transmitter sends one in every block slot in
+* A fill block has kind 2 and all other payload bits zero. The transmitter sends one in every block slot in
   which its FIFO from the core is empty, and the receiver drops every fill block.
 * A frame cut by a reset of the transmitter's core side is closed with a stomp block of its own kind (kind 1 or 3,
   eof, last 31 and err set, data zero).
@@ -1740,7 +1740,8 @@ Client port drops
 Each client port has a drop strobe, ``drop_valid`` with a 4-bit ``drop_reason``, that is high once for every drop
 its counters count. Reason r is the counter at offset 0x018 + 4r, so the nine reasons run from FCS_ERRORS (0) to
 FLUSHES (8). Frames refused on a disabled port and start words with a bad preamble or SFD are drops of the port too,
-and get records like the others.
+and get records like the others. Frames that the RGMII bridge drops whole (port down, receive FIFO overflow, a
+preamble error in the first four bytes) never reach the client port and give no record.
 
 A port counts two drops in one cycle when a start character ends or refuses something at the same time, for example
 a frame's fate in the cycle after its terminate together with the FRAMING_ERRORS or DISABLED count of the start word
@@ -1785,8 +1786,8 @@ the loss records must add up to DROPPED, and each client port's records must sta
 Record rate
 -----------
 
-Every uplink frame gives exactly one record, sent or dropped, so the rate follows from the frame rate of the client
-wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
+Every frame that reaches its client port gives exactly one record, sent or dropped, so the rate follows from the frame
+rate of the client wire. A frame of n bytes occupies n + 20 bytes of line time (preamble, SFD and the 12-byte gap).
 
 .. list-table::
    :header-rows: 1
@@ -2114,22 +2115,43 @@ Crossing FIFOs
 Each crossing is a ``fap_async_fifo`` or a ``fap_sync`` with a handshake. A crossing FIFO resets as a unit, because a
 reset of one side alone would leave the other side's Gray pointer in place and replay stale words as frames.
 
-* The side that is reset clears its pointer asynchronously, since its logic is in reset too.
-* It raises a clear request, synchronized to the far side. The far side blocks its interface first (the reader reports
-  empty, the writer full), clears its pointer synchronously and acknowledges. The request and acknowledge then fall in
-  turn (a four-phase handshake).
+* The side that is reset raises a clear request, synchronized to the far side, and holds its pointer.
+* The far side blocks its interface first (the reader reports empty, the writer full), clears its pointer
+  synchronously and acknowledges.
+* The side that was reset clears its own pointer synchronously once it sees the acknowledge, and its request falls a
+  cycle later. The acknowledge then falls (a four-phase handshake). The far side samples the pointer and the request
+  through separate synchronizers with no order between them, so the pointer must not move before that side is blocked.
+* Both pointers are cleared asynchronously only while both sides are in reset, when neither side's logic runs.
 * The reader reports empty and the writer full until both sides are out of reset and the handshake is done.
 * ``rd_flush`` and ``wr_flush`` are high while the handshake runs, and ``rd_flush`` tells the reader's logic to drop a
   partial frame.
 
 If the far clock is stopped, the handshake completes when that clock returns.
 
+Zero-delay simulation never shows the order of the two synchronizers, so ``make unit-fifo`` runs the cell alone
+with a bench model of ``fap_sync``. The model delays every input bit by its net delay plus up to 0.04 ns, and its
+first flop takes the old or new value at random when the bit changes within 0.15 ns of the edge. The request and
+acknowledge nets are 0.5 ns slower than the pointer nets, or 0.03 ns as routed on the trunk receive crossing, or
+0.5 ns faster. Each side is reset alone at 91 offsets from 1 ns after to 3.5 ns before a far edge, with the FIFO
+empty, part full and full and the far side trying to transfer. Then both sides are reset within 3 ns of each other.
+The runs cover the writer faster, the reader faster, clocks about 0.1% apart and a depth of 4, as in the command
+FIFOs. The bench fails a run on any of these:
+
+* a word popped twice or out of order, or lost behind a later word that the writer accepted with no flush between
+* a word older than the last reset, popped after the reader has seen ``rd_flush`` or its own reset
+* ``rd_valid`` and ``rd_flush`` high together, or a transfer in reset or in the first cycle after a release
+* no new word within 64 cycles of the slower clock after a release
+* a FIFO that does not come back empty after a reset of both sides, or then takes more or fewer words than its depth
+
+``make unit-fifo-planted`` builds a copy of the cell whose side in reset clears its pointer asynchronously again,
+and it must fail.
+
 First cycles after a release
 ----------------------------
 
 Every side of a crossing FIFO starts the clear handshake when its own reset flops release, so a transfer offered in
 its first cycle is never accepted, whatever the far side does. The handshake needs two synchronizer stages each way
-and ends 6 to 13 cycles of the released side's clock after the release. Words that the logic behind a port offers
+and ends 7 to 16 cycles of the released side's clock after the release. Words that the logic behind a port offers
 until then are handled as while the port was in reset: the trunk transmit FIFO's writer counts them in WORDS_LOST,
 and the RGMII receive logic and the client ports drop the partial frame.
 
@@ -2157,39 +2179,39 @@ The host path itself puts at least 13 core edges between the release write and i
      - Register access after the release
    * - core
      - core side of all 24 crossings
-     - cycle 6 or 7
-     - cycle 7 to 16
-     - the SCRATCH read that waited leaves the command crossing in cycle 8, is issued at core edge 12 and is
+     - cycle 7 or 8
+     - cycle 8 to 16
+     - the SCRATCH read that waited leaves the command crossing in cycle 9, is issued at core edge 12 and is
        served
    * - rgmii_rx 1
      - write side of the receive FIFO
      - cycle 13
-     - cycle 857, the next frame start
+     - cycle 858, the next frame start
      - RX_PREAMBLE_ERRORS read at core edge 2, refused; at edge 14, served
    * - rgmii_tx
      - read side of the eight transmit FIFOs
-     - cycle 12
-     - cycle 16 on the ports with a frame waiting
+     - cycle 16
+     - cycle 19 on the ports with a frame waiting
      - no register unit in this domain
    * - trunk_tx
      - read side of the transmit FIFO
-     - cycle 11
      - cycle 13
+     - cycle 16
      - STATUS read at core edge 1, refused; at edge 13, served
    * - trunk_rx
      - write side of the receive FIFO, once training releases the link side
-     - cycle 10
+     - cycle 12 or 14
      - cycle 552, after training
      - STATUS read at core edge 2, refused; at edge 14, served
    * - hram
      - read side of the record and command FIFOs
      - cycle 12
-     - cycle 15
+     - cycle 20,059, the first record after the release
      - CONTROL read at core edge 1, refused; at edge 13, served
    * - usb
      - write side of the command FIFO, read side of the response FIFO
-     - cycle 9
-     - cycle 9, the request that waited
+     - cycle 10
+     - cycle 10, the request that waited
      - the SCRATCH read that waited is served
 
 In none of these was a transfer accepted in the first cycle, and every access was refused or served as the rule
@@ -2234,7 +2256,7 @@ fail rather than pass without reaching the cycle. Loss and counters are checked 
      - RX_CTL high on port 1. The RGMII receive FIFOs report empty until their handshake ends, the ports are
        disabled until the board is configured again, and frames that start before then are counted in DISABLED.
      - write side of the trunk transmit FIFO, of port 0's transmit FIFO, of the readout command FIFO and of the host
-       response FIFO: cycle 6 (transmit FIFO 0) or 7
+       response FIFO: cycle 7 (transmit FIFO 0) or 8
      - SCRATCH, taken at edge 3, issued at edge 4, reads 0
    * - rgmii_rx p (each port alone)
      - RX_CTL high in the first cycle of the receive logic, inside a frame. No word of that frame is written, the
@@ -2263,7 +2285,7 @@ fail rather than pass without reaching the cycle. Loss and counters are checked 
      - trace CONTROL at edge 3, capture enable 1
    * - usb
      - no frames
-     - write side of the command FIFO: cycle 9; read side of the response FIFO: cycle 9
+     - write side of the command FIFO: cycle 10; read side of the response FIFO: cycle 10
      - SCRATCH at edge 3, the value written before the reset
 
 The trunk receive side of the core (receive FIFO read side and token FIFO write side) is not forced, because both

@@ -32,7 +32,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x00C
      - GAP
      - RO
-     - 0x00000000
+     - 0x00000031
      - Bits 5:0 free slots from two cycles ahead to the next fronthaul slot or the horizon, 0 to 49, as
        used by the decision in the cycle of the read.
    * - 0x030
@@ -131,7 +131,7 @@ the count before that cycle's event, and an event in the cycle of a clear leaves
    * - 0x09C
      - FORCED_IDLE
      - RC
-     - Free slots left idle because no idle word had been sent for 1,021 cycles.
+     - Free slots left idle because a kind 3 word would have left 1,024 or more cycles after the last idle word.
    * - 0x0A0 + 4p
      - MH_LATE_p
      - RC

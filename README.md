@@ -37,8 +37,9 @@ It runs, side by side (`make -j8` with output sync):
   receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while both page return banks
   drain and kind 3 admission at the shared limit with spare pages held (and a copy that must fail),
   destination table with a lookup in every cycle (and the same bench without the
-  table's check codes, which must fail), client port drop strobe, trace record merge, and the block RAM model of the
-  netlist simulation;
+  table's check codes, which must fail), client port drop strobe, trace record merge, the crossing FIFO cell alone
+  under resets of one side swept around the far clock edge, with a synchronizer model that skews and resolves its
+  inputs at random (and a copy that must fail, whose side in reset clears its pointer asynchronously), and the block RAM model of the netlist simulation;
 - synthesis of the whole design with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check
   that every USB FIFO pin sits in a pad register;
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
@@ -72,7 +73,7 @@ Other targets:
 | `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
 | `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
 | `make hold-case-launch hold-case-capture` | the two hold cases routed alone; the capture case is a listed miss of nextpnr (see known issues) |
-| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge tb-trace-loss-check` | single checks of `make test` |
+| `make lint-silicon`, `make unit-rgmii unit-hram unit-lvds unit-qm unit-scheduler unit-lookup unit-lookup-unchecked unit-trunk-mh unit-client-drop unit-trace-merge unit-fifo unit-fifo-planted tb-trace-loss-check` | single checks of `make test` |
 
 Build products go to `build/`. A stage runs again only when the content of its inputs changes.
 
@@ -334,7 +335,7 @@ Function:
   - The queue manager bench has no fronthaul path, so its data word error run does not show that a fronthaul frame
     is untouched by a midhaul error. At the top level only mh_receive injects such an error, into one midhaul frame, and
     its scoreboard checks every fronthaul frame of the run (runs/46).
-  - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,021
+  - mh_forced_idle forces one idle word on board A, from a full trunk of about 2,000 cycles against the 1,024
     needed, and shows board B's rate matching dropping idle words in the same run, not that word in particular
     (runs/41).
   - Seven of the midhaul cases passed only after their stimulus, the testbench or the model was fixed (runs/36), and
