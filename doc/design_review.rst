@@ -5,7 +5,8 @@ Fronthaul aggregation port: design review
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
 R10 to R14 from the second, which reviewed the changes made after the first. R15 to R30 were raised later against the
-built design, from its list of known issues, and went through no plan review. Each is fixed the same way. M1 to M5
+built design, from its list of known issues, and R31 and R32 against release 3.0; these went through no plan
+review. Each is fixed the same way. M1 to M5
 come from a review of the midhaul plan against the design as built, and S1 to S4 from a review of the split backhaul
 plan against the requirements, the whole plan and the design as built.
 
@@ -357,6 +358,26 @@ of the repository.
      - The floorplan puts the flop and the CK# inverter in the logic tile nearest the CK pad.
      - ``make full``
      - 262.61 MHz on a placement of seed 1 (run 37); 251.13 MHz routed on all four seeds of release 2.0 (run 42)
+   * - R31
+     - high
+     - CAP_q at 0x010 + 4q was decoded with address bits 4:2, which are q XOR 4 at those offsets. CAP_2 = 2 left
+       queue 2 uncapped and capped queue 6, whose frames were then dropped with reason CAP, and read-back went
+       through the same index, so it looked right.
+     - The cap index subtracts 4 from the address bits, as QUEUE_q does.
+     - qm_cap (CAP_2 = 2 and CAP_4 = 0 hold their ports' frames in the ingress buffers, and the frames leave in
+       order once the caps are set back to 0x300)
+     - qm_cap passes; on release 3.0 it failed with 20 drops on port 0 and frames of ports 2 and 4 sent under their
+       caps (run 50)
+   * - R32
+     - high
+     - While a midhaul frame streamed, the forced idle decision came at 1,022 cycles and left idle the slot four
+       cycles ahead, so midhaul words left 1,024 and 1,025 cycles after the last idle word and the idle word at
+       1,026, against the rate matching's spacing.
+     - The open-frame placement decides from 1,020 cycles on, and a commit leaves idle the first free slot among
+       t + 2 to t + 4 that is 1,024 or more cycles after the last idle word. An assertion checks every kind 3 word.
+     - mh_idle_stream (five crossings of the limit inside streaming 1522-byte frames) and ``make unit-scheduler``
+     - both pass; on release 3.0 mh_idle_stream failed with midhaul words at 1,024 cycles and idle slots at 1,026
+       to 1,029, and the scheduler bench with 172 errors (run 50)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte
