@@ -158,9 +158,9 @@ of the repository.
        half-cleared pointer, and the reader then takes a stale word or the pointer goes metastable.
      - The far side blocks its interface first and clears its pointer synchronously after a four-phase handshake.
        The side that was reset holds its pointer until it sees the far side's acknowledge and then clears it
-       synchronously, because the far side samples pointer and request through separate synchronizers. Both
-       pointers are cleared asynchronously only while both sides are in reset. The reader reports empty and the
-       writer full until both sides are out of reset and the handshake is done.
+       synchronously, because the far side samples pointer and request through separate synchronizers. The
+       pointers have no reset of their own, and the handshake after every reset clears both. The reader reports
+       empty and the writer full until both sides are out of reset and the handshake is done.
      - ``make unit-fifo`` (the cell alone, one side reset at 91 offsets around a far clock edge, with skewed and
        randomly resolving synchronizer inputs) and ``make unit-fifo-planted``; r4, reset_core and reset_domains
      - unit-fifo passes and its planted copy fails; release 3.0's cell, which cleared the pointer of the side in

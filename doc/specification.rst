@@ -2121,7 +2121,8 @@ reset of one side alone would leave the other side's Gray pointer in place and r
 * The side that was reset clears its own pointer synchronously once it sees the acknowledge, and its request falls a
   cycle later. The acknowledge then falls (a four-phase handshake). The far side samples the pointer and the request
   through separate synchronizers with no order between them, so the pointer must not move before that side is blocked.
-* Both pointers are cleared asynchronously only while both sides are in reset, when neither side's logic runs.
+* The pointers have no reset of their own. The handshake that follows every reset, power-up included, clears both,
+  and a reset from the far clock would otherwise reach a pointer flop without a synchronizer.
 * The reader reports empty and the writer full until both sides are out of reset and the handshake is done.
 * ``rd_flush`` and ``wr_flush`` are high while the handshake runs, and ``rd_flush`` tells the reader's logic to drop a
   partial frame.

@@ -48,7 +48,7 @@ unit-fifo-depth4: $(FIFO_UNIT_DIR)/depth4/fap_async_fifo_tb
 # A copy of the cell with each side's pointer cleared asynchronously by its own reset again must fail the
 # writer-faster run, by popping a word of the last run again after a write reset.
 FIFO_PLANTED         := async
-FIFO_PLANT_async     := /posedge wr_clk or negedge both_rst_n/{s/both_rst_n/wr_rst_n/;n;s/both_rst_n/wr_rst_n/};/posedge rd_clk or negedge both_rst_n/{s/both_rst_n/rd_rst_n/;n;s/both_rst_n/rd_rst_n/}
+FIFO_PLANT_async     := /always_ff @(posedge \(wr\|rd\)_clk) begin/{N;s/always_ff @(posedge \(wr\|rd\)_clk) begin\n    if (\(wr\|rd\)_clear) begin/always_ff @(posedge \1_clk or negedge \1_rst_n) begin\n    if (!\1_rst_n) begin\n      \1_binary <= '0;\n      \1_gray   <= '0;\n    end else if (\1_clear) begin/}
 
 .PHONY: unit-fifo-planted $(addprefix unit-fifo-planted-,$(FIFO_PLANTED))
 
@@ -58,7 +58,7 @@ $(FIFO_UNIT_DIR)/planted_async/fap_async_fifo.sv: rtl/common/fap_async_fifo.sv
 	mkdir -p $(@D)
 	sed "$(FIFO_PLANT_async)" $< > $@
 	! cmp -s $< $@
-	! grep -q "negedge both_rst_n" $@
+	test "$$(grep -c 'negedge .._rst_n) begin' $@)" -gt "$$(grep -c 'negedge .._rst_n) begin' $<)"
 
 $(addprefix unit-fifo-planted-,$(FIFO_PLANTED)): unit-fifo-planted-%: $(FIFO_UNIT_DIR)/planted_%/fap_async_fifo.sv \
                                                  tests/unit/fap_async_fifo_tb.sv

@@ -34,16 +34,14 @@ module fap_async_fifo #(
   // and clears it synchronously only once it sees the acknowledge, because the far side samples the pointer
   // and the request through separate synchronizers and must be blocked before the pointer moves. The
   // request falls a cycle after that clear. Each side resumes only when the four phases are complete.
-  // Both pointers are cleared asynchronously only while both sides are in reset.
+  // The pointers have no reset of their own, since a reset from the far clock would need a synchronizer of
+  // its own; the handshake that follows every reset, power-up included, clears both.
   logic wr_request, rd_request;
   logic wr_ack, rd_ack;
   logic rd_request_at_wr, rd_ack_at_wr;
   logic wr_request_at_rd, wr_ack_at_rd;
   logic wr_clear, rd_clear;
   logic wr_cleared, rd_cleared;
-  logic both_rst_n;
-
-  assign both_rst_n = wr_rst_n || rd_rst_n;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n)                       wr_request <= 1'b1;
@@ -93,11 +91,8 @@ module fap_async_fifo #(
   // WRITE SIDE
   logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge wr_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-    end else if (wr_clear) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
       wr_binary <= '0;
       wr_gray   <= '0;
     end else if (wr_en && wr_ready) begin
@@ -148,11 +143,8 @@ module fap_async_fifo #(
 
   // READ SIDE
 
-  always_ff @(posedge rd_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-    end else if (rd_clear) begin
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
       rd_binary <= '0;
       rd_gray   <= '0;
     end else if (rd_en && rd_valid) begin
