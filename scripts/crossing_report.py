@@ -8,12 +8,15 @@ from another clock, with the latest arrival over all paths. Records are sorted i
            in delay by a destination or source period, whichever is shorter
   level    first synchronizer stage of a level, toggle or handshake signal; the delay must stay below one
            destination period, which the round trips in the clock and reset plan assume
-  payload  data held still by a FIFO or a handshake while the pointer or request crosses; it is taken at least
-           one destination period after the synchronizer's first stage, so the delay must stay below that
+  payload  data held still while a pointer or a flag crosses, which the record must show from the netlist: the
+           memory of a crossing FIFO read behind its synchronized pointer, or a handshake register taken under
+           the synchronized request; it is taken at least one destination period after the synchronizer's first
+           stage, so the delay must stay below that
   reset    asynchronous assertion into a reset synchronizer stage; no bound, the release is synchronized
   phase    the two outputs of PLL B, whose edges are a fixed 2.5 ns apart
 Paths from input pads go to the I/O timing budgets and are only counted here. A synchronizer stage fed through
-logic, a reset pin of an ordinary flop driven from another clock, an unknown clock or a bound exceeded fails.
+logic, a payload without that evidence, a reset pin of an ordinary flop driven from another clock, an unknown
+clock or a bound exceeded fails.
 """
 import argparse
 import collections
@@ -31,6 +34,7 @@ PHASE_BOUND_NS = {("hram_clk", "posedge hram_clk90"): 2.5, ("hram_clk", "negedge
 GRAY = re.compile(r"\.(u_rd_pointer_at_wr|u_wr_pointer_at_rd|u_gray_sync|u_event\.u_sync)\.meta$")
 META = re.compile(r"\.meta(\[\d+\])?$")
 MANGLED = re.compile(r"(_LUT4|_TRELLIS|_CCU2|_DO_|\$).*$")
+HELD_KINDS = ("fifo", "handshake")
 
 
 def clock(domain):
@@ -69,6 +73,7 @@ def main():
     parser.add_argument("paths", help="output of flow/crossing_paths.py")
     parser.add_argument("--rst", help="write the crossing table as a reStructuredText list table")
     parser.add_argument("--run", default="", help="commit and seed named in the table's caption")
+    parser.add_argument("--excerpt", help="write the latest record of every row, the good case of the check")
     args = parser.parse_args()
 
     try:
@@ -79,17 +84,21 @@ def main():
         sys.exit("crossing report: no crossing in the input, which cannot be right for this design")
 
     misses = []
+    unheld = set()
     groups = collections.OrderedDict()
     io_paths = 0
+    latest_io = None
     for record in sorted(records, key=lambda r: (r["from"], r["to"], r["sink_net"])):
         for key in ("from", "to", "sink_net", "sink_port", "source_cell", "delay_ns", "from_flop", "source_pad",
-                    "reset_chain"):
+                    "reset_chain", "held_by", "unheld_source"):
             if key not in record:
                 sys.exit(f"crossing report: record without {key}: {record}")
         kind = classify(record)
         source, destination = clock(record["from"]), clock(record["to"])
         if kind == "io":
             io_paths += 1
+            if latest_io is None or record["delay_ns"] > latest_io["delay_ns"]:
+                latest_io = record
             continue
         if destination not in PERIOD_NS or (source not in PERIOD_NS and record["from"] != "<async>"):
             misses.append(f"unknown clock in {record['from']} -> {record['to']}")
@@ -101,6 +110,17 @@ def main():
         instance = group_name(record, kind)
         key = (record["from"], record["to"], kind, instance)
         groups.setdefault(key, []).append(record)
+        if kind == "payload":
+            held = record["held_by"]
+            if not held:
+                unheld.add(key)
+                misses.append(f"payload {record['sink_cell']} takes {record['unheld_source'] or record['source_cell']} "
+                              f"from {record['from']} with nothing to hold it still")
+            elif held.get("kind") not in HELD_KINDS or (held.get("launch_clock"), held.get("capture_clock")) != \
+                    (source, destination):
+                unheld.add(key)
+                misses.append(f"payload {record['sink_cell']} from {record['from']}: {held.get('kind')} evidence for "
+                              f"{held.get('launch_clock')} -> {held.get('capture_clock')}")
 
     # One row per kind, clock pair and group, the eight RGMII ports folded together at their worst
     rows = collections.OrderedDict()
@@ -122,9 +142,11 @@ def main():
             bound, figure, ok = None, worst, True
         if not ok:
             misses.append(f"{kind} {instance} {launch} -> {capture}: {figure:.2f} ns against {bound:.2f} ns")
+        ok = ok and (launch, capture, kind, instance) not in unheld
         row_key = (port_free(launch), port_free(capture), kind, port_free(instance))
         row = rows.setdefault(row_key, {"paths": 0, "instances": 0, "worst": 0.0, "figure": 0.0, "bound": bound,
-                                        "ok": True})
+                                        "ok": True, "latest": members[0]})
+        row["latest"] = max([row["latest"]] + members, key=lambda member: member["delay_ns"])
         row["paths"] += len(members)
         row["instances"] += 1
         row["worst"] = max(row["worst"], worst)
@@ -151,6 +173,10 @@ def main():
                 out.write(f"   * - {launch}\n     - {capture}\n     - {kind}\n     - ``{instance}``\n"
                           f"     - {row['paths']}\n     - {row['worst']:.2f}\n     - {row['figure']:.2f}\n"
                           f"     - {bound}{'' if row['ok'] else ' (miss)'}\n")
+
+    if args.excerpt:
+        with open(args.excerpt, "w") as out:
+            json.dump([row["latest"] for row in rows.values()] + ([latest_io] if latest_io else []), out, indent=0)
 
     for miss in misses:
         print(f"MISS {miss}")
