@@ -161,7 +161,8 @@ synchronizer.
      - the delay is below one destination period, so a change is seen at the second destination edge at the
        latest, which the round trips below assume
    * - payload
-     - none of its own; the data stays still while a Gray pointer or a handshake crosses
+     - none of its own; the netlist must show that the data stays still while a Gray pointer or a handshake flag
+       crosses (below)
      - the delay is below one destination period, because the data is taken at least one destination period after
        the pointer or request reaches the first synchronizer flop
    * - reset
@@ -172,10 +173,31 @@ synchronizer.
      - none; ``hram_clk`` to ``hram_clk90`` of PLL B, a fixed 2.5 ns apart
      - 2.5 ns to a rising ``hram_clk90`` edge, 7.5 ns to a falling one
 
-A first synchronizer flop whose data passes through logic that can glitch is a miss, and so is a bound exceeded or
-a clock without a period. An inverter of a single flop counts as straight from the flop. Paths that start at an
-input pad belong to the I/O budgets and are only counted. The check ran on an excerpt of a routed seed and on five
-planted faults in CI (``make crossings-check``).
+A payload pin passes only where ``flow/crossing_paths.py`` finds, for every cell of the launch clock behind it, one
+of two structures in the netlist:
+
+* the LUT RAM of a crossing FIFO, written under a Gray pointer synchronized from the capture clock and read at an
+  address whose registers are on the capture clock and advance under a Gray pointer synchronized from the launch
+  clock, each pointer moving on the synchronized copy of the other;
+* a handshake register, which changes together with a flag that a synchronizer brings to the capture clock, while
+  the flag's answer comes back through a second synchronizer, and a capture that takes its update from the flag's
+  synchronizer.
+
+A synchronizer here is two always enabled flops of one clock, the first fed straight from a flop of another clock
+and feeding only the second, and a Gray pointer is two or more of them whose source flops share a clock enable.
+Net names decide nothing, because synthesis often names a flop after an unrelated net. The search follows logic
+and up to three registers on the launch side and one on the capture side, the depths of the register crossing of
+the trunk receive unit, whose link side answers three registers after its request synchronizer. The evidence is
+structural: it shows which synchronizers govern each end of the path, not that the data stays still for the whole
+round trip, which rests on the design of each handshake below. A FIFO memory in flops or block RAM would need the
+handshake form, and this design has none.
+
+A payload without this evidence is a miss, as is a first synchronizer flop whose data passes through logic that
+can glitch, a bound exceeded or a clock without a period. An inverter of a single flop counts as straight from the
+flop. Paths that start at an input pad belong to the I/O budgets and are only counted. CI runs the check on an
+excerpt of the crossing list of release 3.0, on seven planted faults and on a small design with a crossing FIFO,
+the register crossing and one level taken into the core without a synchronizer, which must be its only miss
+(``make crossings-check``).
 
 The handshakes and their round trips, in cycles of the two clocks:
 

@@ -21,7 +21,8 @@ It runs, side by side (`make -j8` with output sync):
 - the pin check against the Trellis database, the document check, the gate watch check (every flop on a gated clock
   named in a watch, and the release 1.0 watches rejected), the I/O timing check of the Trellis cell figures,
   the flow checks (the place-and-route summary on a good log and on each bad log, and a design routed alone whose
-  hold violation the flow must report), the crossing report, the coverage report, the full-length summary and the
+  hold violation the flow must report), the crossing report (also on a small packed design whose one level taken
+  without a synchronizer must be its only miss), the coverage report, the full-length summary and the
   trunk dump comparison, the loss check of a wrapped trace ring and the release summary, each on its good input and
   on bad inputs that it must reject;
 - the CI cases of the two-board testbench (short and r9, with the model self-test and the reference-model unit
@@ -64,8 +65,9 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1, its crossing table and its utilization by unit |
 | `make utilization SEED=n` | logic cells, flops and block RAMs of each unit in the routed netlist of a seed, with the total held to the log's count |
-| `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound |
+| `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound, and on a payload that the netlist does not show held still by a crossing FIFO or a handshake |
 | `make crossing-table` | writes `doc/crossing_table.rst` from the crossings of a seed |
+| `make crossing-excerpt SEED=n` | writes `tests/cases/crossings/good.json`, the good case of the crossing check, from the latest record of every row of a seed |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 | `make io-timing` | the I/O cell figures of the Trellis database, a probe route and every margin of the I/O timing budgets; it fails while a window of the design as built is open |
 | `make gates-planted` | mh_bound_65x4 on a copy of the tree whose queue manager clocks its yield flag without the gate enable; passes only if the queue manager's gate watch fails the case (about 40 minutes with the testbench build at one job, runs/19) |
