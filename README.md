@@ -135,7 +135,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); each seed ended 8,949 to 9,121 s after its start against the flow's stop at 10,800 s (router1 7,754 to 7,918 s), 28 to 31 minutes left at a load of 20 to 30 | runs/49, runs/48 |
 | Routed timing, setup, every clock of the specification by name | met on all four seeds | core 48.94 to 50.74 MHz (39.06), rgmii_tx 170.56 to 191.75 (125), lowest RGMII receive clock 162.42 to 187.27 (125), trunk_tx 123.11 to 143.53 (85.73), trunk_rx 115.46 to 131.35 (85.73), hram 112.88 to 129.20 (100), hram_clk90 246.67 to 251.13 (100), usb 102.94 to 107.93 (60) | runs/49, runs/48 |
 | Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/49 |
-| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1 | runs/49, doc/crossing_table.rst |
+| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1; with the payload rule, every one of the 3,420 payload pins held by a crossing FIFO or a handshake on the packed netlist, the routed seeds not checked again (known issues) | runs/49, runs/50, doc/crossing_table.rst |
 | I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open, with the figures of release 2.0 | runs/49 |
 | Units out of context, a third above their clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000); client port receive 65.29 (52); the other units as in release 2.0 | runs/49, runs/47 |
 | Utilization | fits, above plan | 77,819 of 83,640 LUTs after packing (93%) against 76,207 in release 2.0 and 44,600 planned, 39,264 FF, 148 of 208 EBR; by unit in the routed netlist: client ports 17,468, trunk receive 15,798, queue manager 10,812, RGMII bridges 8,655, uplink 8,339, and 4,298 cells that carry no unit's name | runs/49 |
@@ -270,6 +270,10 @@ Split backhaul:
 
 Timing and the flow:
 
+- The crossing check's payload rule ran on the packed netlist of release 3.0, where every payload pin is held by a
+  crossing FIFO or a handshake, and not on its routed seeds (runs/50). Its evidence is structural and does not show
+  that the data stays still for the whole round trip, and Gray and level rows are still sorted by the net name of
+  the first synchronizer flop.
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
   The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
