@@ -21,7 +21,8 @@ It runs, side by side (`make -j8` with output sync):
 - the pin check against the Trellis database, the document check, the gate watch check (every flop on a gated clock
   named in a watch, and the release 1.0 watches rejected), the I/O timing check of the Trellis cell figures,
   the flow checks (the place-and-route summary on a good log and on each bad log, and a design routed alone whose
-  hold violation the flow must report), the crossing report, the coverage report, the full-length summary and the
+  hold violation the flow must report), the crossing report (also on a small packed design whose one level taken
+  without a synchronizer must be its only miss), the coverage report, the full-length summary and the
   trunk dump comparison, the loss check of a wrapped trace ring and the release summary, each on its good input and
   on bad inputs that it must reject;
 - the CI cases of the two-board testbench (short and r9, with the model self-test and the reference-model unit
@@ -65,8 +66,9 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1, its crossing table and its utilization by unit |
 | `make utilization SEED=n` | logic cells, flops and block RAMs of each unit in the routed netlist of a seed, with the total held to the log's count |
-| `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound |
+| `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound, and on a payload that the netlist does not show held still by a crossing FIFO or a handshake |
 | `make crossing-table` | writes `doc/crossing_table.rst` from the crossings of a seed |
+| `make crossing-excerpt SEED=n` | writes `tests/cases/crossings/good.json`, the good case of the crossing check, from the latest record of every row of a seed |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
 | `make io-timing` | the I/O cell figures of the Trellis database, a probe route and every margin of the I/O timing budgets; it fails while a window of the design as built is open |
 | `make gates-planted` | mh_bound_65x4 on a copy of the tree whose queue manager clocks its yield flag without the gate enable; passes only if the queue manager's gate watch fails the case (about 40 minutes with the testbench build at one job, runs/19) |
@@ -134,7 +136,7 @@ Later commits change documents, scripts and testbench cases only; runs/49 names 
 | Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); each seed ended 8,949 to 9,121 s after its start against the flow's stop at 10,800 s (router1 7,754 to 7,918 s), 28 to 31 minutes left at a load of 20 to 30 | runs/49, runs/48 |
 | Routed timing, setup, every clock of the specification by name | met on all four seeds | core 48.94 to 50.74 MHz (39.06), rgmii_tx 170.56 to 191.75 (125), lowest RGMII receive clock 162.42 to 187.27 (125), trunk_tx 123.11 to 143.53 (85.73), trunk_rx 115.46 to 131.35 (85.73), hram 112.88 to 129.20 (100), hram_clk90 246.67 to 251.13 (100), usb 102.94 to 107.93 (60) | runs/49, runs/48 |
 | Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/49 |
-| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1 | runs/49, doc/crossing_table.rst |
+| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1; with the payload rule, every one of the 3,420 payload pins held by a crossing FIFO or a handshake on the packed netlist, the routed seeds not checked again (known issues) | runs/49, runs/50, doc/crossing_table.rst |
 | I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open, with the figures of release 2.0 | runs/49 |
 | Units out of context, a third above their clock | met | uplink 66.64 MHz, 8,267 LUT-equivalents (7,799 in release 2.0, estimate 5,500); queue manager 56.91 MHz, 10,263 (9,621, estimate 2,500); trunk receive 58.94 MHz, 16,104 (15,616, estimate 5,000); client port receive 65.29 (52); the other units as in release 2.0 | runs/49, runs/47 |
 | Utilization | fits, above plan | 77,819 of 83,640 LUTs after packing (93%) against 76,207 in release 2.0 and 44,600 planned, 39,264 FF, 148 of 208 EBR; by unit in the routed netlist: client ports 17,468, trunk receive 15,798, queue manager 10,812, RGMII bridges 8,655, uplink 8,339, and 4,298 cells that carry no unit's name | runs/49 |
@@ -269,6 +271,10 @@ Split backhaul:
 
 Timing and the flow:
 
+- The crossing check's payload rule ran on the packed netlist of release 3.0, where every payload pin is held by a
+  crossing FIFO or a handshake, and not on its routed seeds (runs/50). Its evidence is structural and does not show
+  that the data stays still for the whole round trip, and Gray and level rows are still sorted by the net name of
+  the first synchronizer flop.
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
   The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
