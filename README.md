@@ -5,8 +5,8 @@ Eight gigabit RGMII client ports are aggregated into one 10 Gb/s trunk of 18 LVD
 second board. The core is silicon RTL in SystemVerilog with a 256-bit datapath at 39.0625 MHz, one tenth of silicon
 speed. Fronthaul frames are held for a fixed 52 cycles after they arrive, and a look-ahead scheduler places backhaul
 frames only into trunk gaps they fit, so fronthaul delay does not depend on backhaul load. A backhaul frame that has
-waited and fits no gap is sent split, in the free slots around fronthaul. The current release is 3.0, the RTL of
-63ef8ba (Release 3.0 below); what it does not meet is in the known issues.
+waited and fits no gap is sent split, in the free slots around fronthaul. The current release is 3.1, the RTL of
+13443e1 (Release 3.1 below); what it does not meet is in the known issues.
 
 ## Test command
 
@@ -92,7 +92,8 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/49-release-3.0.md` is the run of `make release` on release 3.0, `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
+- [Run records](runs/): the runs that decided something; `runs/51-release-3.1.md` is the record of release 3.1 and
+  its layout, `runs/50-crossing-payload.md` that of the crossing check's payload rule, `runs/49-release-3.0.md` is the run of `make release` on release 3.0, `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
 
@@ -106,6 +107,35 @@ Build products go to `build/`. A stage runs again only when the content of its i
 | `doc/` | the documents above |
 | `runs/` | records of the runs that decided something, and the placement picture of the committed seed |
 | `scripts/`, `flow/`, `mk/` | checks, generators and flow settings |
+
+## Release 3.1
+
+Release 3.1 is the RTL of commit 13443e1: release 3.0 with three faults repaired. CAP_q now caps queue q (it capped
+queue q XOR 4). A midhaul or split word no longer leaves 1,024 or more cycles after the last idle word, and the
+forced idle word takes the first free slot from there (it came two cycles late while a frame streamed). The side of
+a crossing FIFO that is reset now holds its Gray pointer until the far side has acknowledged its clear request, and
+the pointers have no reset of their own (a one-sided reset could show the far side a cleared pointer before it had
+blocked, and pop a stale word). The floorplan and constraints are those of release 3.0. The layout figures come from
+`make full` on a clean clone of 13443e1 (runs/51); `make release` was not run as one target on this RTL.
+
+| Item | State | Figure | Source |
+|---|---|---|---|
+| Queue caps (CAP_q) | met in simulation | qm_cap: CAP_2 = 2 and CAP_4 = 0 hold their ports' frames in the ingress buffers (40 and 480 words held, 20 BUFFER_FULL drops on port 4, no other drop) and the frames leave in order once the caps are set back to 0x300; release 3.0 fails it with 25 errors | runs/51 |
+| Forced idle slot | met in simulation | mh_idle_stream: five forced idle slots inside streaming 1522-byte frames, FORCED_IDLE 5 equal to the model, no midhaul word 1,024 cycles after an idle word; release 3.0 fails it with midhaul words at 1,024 and idle slots at 1,026 to 1,029; the scheduler bench with its new check passes (172 errors on release 3.0) | runs/51 |
+| Crossing FIFO reset | met in the cell bench | `make unit-fifo`: six runs of one-sided resets at 91 offsets around a far clock edge with skewed, randomly resolving synchronizer inputs, 0 misses; the release 3.0 cell fails 5 of the 6; the planted copy with the asynchronous clear fails | runs/51 |
+| Place and route of the whole device (`make full`) | met on seeds 1 and 4; seeds 2 and 3 still routing when this landed | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); router1 6,781 s (seed 1) and 6,280 s (seed 4), each seed about two hours from its start against the flow's stop at 10,800 s, at a load of 10 to 33 | runs/51 |
+| Routed timing, setup, every clock of the specification by name | met on seeds 1 and 4 | core 48.80 and 47.20 MHz (39.06), rgmii_tx 172.95 to 174.86 (125), lowest RGMII receive clock 157.26 to 160.41 (125), trunk_tx 122.94 to 133.62 (85.73), trunk_rx 120.89 to 136.48 (85.73), hram 111.05 to 129.68 (100), hram_clk90 246.67 to 251.13 (100), usb 100.67 to 103.63 (60) | runs/51 |
+| Routed timing, hold | 0 violations on seeds 1 and 4, coverage of the check limited (known issues) | | runs/51 |
+| Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1, with the payload rule: every payload pin held by a crossing FIFO or a handshake, worst payloads 6.85 ns against 25.60 (trunk receive FIFO) and 9.17 against 11.67 (register stage to the link side) | runs/51, doc/crossing_table.rst |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 1; the USB half-clock path leaves 1.16 ns (2.13 on release 2.0's host bridge run) | runs/51 |
+| Units out of context, a third above their clock | met | uplink 72.43 MHz, 8,302 LUT-equivalents (66.64 and 8,267 in release 3.0, estimate 5,500); queue manager 55.67 MHz, 10,272 (56.91 and 10,263, estimate 2,500); LVDS receive 164.58 (link) and 170.65 (core), transmit 157.51 and 209.78; RGMII bridge 197.67 receive and 181.09 transmit (166); host bridge usb 91.56 (80); trunk receive and client port units unchanged | runs/51 |
+| Utilization | fits, above plan | 77,859 of 83,640 LUTs after packing (93%) against 77,819 in release 3.0 and 44,600 planned, 39,312 FF, 148 of 208 EBR; by unit in the routed netlist: client ports 17,915, trunk receive 16,704, queue manager 10,872, RGMII bridges 8,326, uplink 8,222, and 4,152 cells that carry no unit's name | runs/51 |
+| Design review findings | each has a case or run | R1 to R32, M1 to M5 and S1 to S4, statuses in the review table | doc/design_review.rst |
+| Two-board testbench | the reset cases and both new cases pass on 13443e1; the list passes on 8799b3e | on 13443e1: qm_cap, mh_idle_stream, reset_core, reset_domains, first_cycle, first_cycle_rx, short, r9, r4, slip, marker_fault, usb_timeout and mh_forced_idle, 13 of 13; the list of release 3.0 (75 entries) on 8799b3e, whose crossing FIFO pointers still had a reset while both sides were in reset: 75 of 75 | runs/51 |
+| Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables, 491,481 samples, none unknown after their domains' release, on 13443e1 | runs/51 |
+| Planted faults (`make mutants`) | 17 of 28 rows caught, 6 equivalent, 4 removed, 1 survived | row 26 of the repaired scheduler caught; 28 proved equivalent; 25 removed with its line; 27 survives (known issues) | runs/51 |
+| CI | met | 33.7 minutes from a clean clone of 823c124 with an empty HOME at nice 10 beside the routing and testbench runs (load 18 to 33) | runs/51 |
+| Not run on release 3.1 | | `make release` as one target, the full-length runs, the trace comparison, line coverage, the netlist smoke test; none of the full-length runs writes a cap or forces an idle slot | runs/51 |
 
 ## Release 3.0
 
@@ -220,6 +250,17 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 ## Known issues
 
+Closed since release 3.0:
+
+- CAP_q capped queue q XOR 4, so lowering one port's cap left it uncapped and dropped another port's frames with
+  reason CAP (review R31, qm_cap, runs/51).
+- While a midhaul or split frame streamed, its words left 1,024 and 1,025 cycles after the last idle word and the
+  forced idle word at 1,026 (review R32, mh_idle_stream, runs/51).
+- A reset of one side of a crossing FIFO cleared its pointer asynchronously, so the far side could see the cleared
+  pointer before the clear request and pop a stale word (review R13, `make unit-fifo`, runs/51).
+- The crossing check passed any capture from another clock whose delay was under its bound; a payload now needs
+  netlist evidence of a crossing FIFO or a handshake that holds it still (runs/50, runs/51).
+
 Closed since release 2.0:
 
 - Requirement 3 under staggered fronthaul, which release 2.0 missed for long backhaul frames (9 of 10 frames of
@@ -263,23 +304,34 @@ Split backhaul:
   overlap in their split read-out and due flag checks.
 - split_accept needs at least one split frame on each board, and board B sends exactly one; the trace comparison
   has one split frame on board A.
-- Planted fault 25 (the forced idle slot one cycle later) survives its check, the CI cases short and r9, which force
-  no idle word; the scheduler bench checks the spacing but is not that row's check.
+- Planted fault 27 survives the scheduler bench. It moves the threshold of slot t + 4 from 1,020 to 1,019 cycles, a
+  term that is read only while the forced idle decision already needs 1,020, so the term is redundant in the RTL;
+  `scripts/mutant_equiv.py` leaves 2 cells unproven, so the row is listed as survived, not as equivalent (runs/51).
+- mh_idle_stream forces its idle slots inside open frames only with fronthaul ports running during the midhaul
+  drain. A drain of midhaul alone loses one slot between frames, because the queue manager reads each head in during
+  the two cycles before that head's commit, so midhaul frames do not abut there as the specification's Midhaul,
+  Scheduler says; the loss is inside the 8 slots per frame of the midhaul bound. The case's timing is set by its
+  fixed frame lengths, so other seeds give the same slots, and its five crossings of the limit rest on the 17-cycle
+  shift between them against the 48-cycle commit period (runs/51).
+- qm_cap sets its caps before any traffic, so a cap written while frames arrive is not run, and the mark that its
+  order check compares with is logged before the cap write lands, about 0.6 µs earlier (runs/51).
 - The kind 3 admission with held spare pages rests on a page-count argument in the specification, checked by six bench
   cases at the limit, not by a proof. Its refusal can come up to 6 pages early when an open kind 1 frame has reused
   spares.
 
 Timing and the flow:
 
-- The crossing check's payload rule ran on the packed netlist of release 3.0, where every payload pin is held by a
-  crossing FIFO or a handshake, and not on its routed seeds (runs/50). Its evidence is structural and does not show
+- The crossing check's payload rule ran on the packed netlist of release 3.0 and on routed seed 1 of release 3.1,
+  where every payload pin is held by a crossing FIFO or a handshake (runs/50, runs/51). Its evidence is structural and does not show
   that the data stays still for the whole round trip, and Gray and level rows are still sorted by the net name of
   the first synchronizer flop.
 - Router2 does not converge on this design: since the register bus was staged its overuse bottoms out at a few
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
   The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
-  on release 2.0 (runs/30, runs/42, runs/43) and 129 to 132 minutes on release 3.0 in `make release`, whose seeds
-  ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49). The flow stops a seed after
+  on release 2.0 (runs/30, runs/42, runs/43), 129 to 132 minutes on release 3.0 in `make release`, whose seeds
+  ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49), and 105 and 113 minutes on
+  seeds 4 and 1 of release 3.1 at a load of 10 to 33, where seeds 2 and 3 were still routing after 117 minutes when
+  this landed (runs/51). The flow stops a seed after
   three hours, which left 28 to 31 minutes on release 3.0 here, so a machine a fifth slower would reach the stop.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
@@ -288,18 +340,19 @@ Timing and the flow:
   the launch clock delayed, which is safe, is flagged (`make hold-case-capture` fails and stays as a listed miss).
   This design has no such pair of clocks, and the slice hold time of the database is negative, so the 0 reported
   violations say little. I/O paths are not checked at all; the I/O timing budgets cover them.
-- Release 3.0 is 77,819 LUTs after packing (93% of the device, runs/49), release 2.0 76,207 (91%, runs/42) and
+- Release 3.1 is 77,859 LUTs after packing (93% of the device, runs/51), release 3.0 77,819 (runs/49), release 2.0 76,207 (91%, runs/42) and
   release 1.0 70,403 (84%), against the 44,600 planned. Above plan, in LUT-equivalents of the units alone: the
   trunk receive unit (16,104 against 5,000; its eight client transmitters, the FCS over 256 bits, the ECC corrector
   and encoder, the CAM rebuild and check, the midhaul context and the kind 3 admission), the queue manager (10,263
   against 2,500, of which the check codes and rebuild take about 1,400, midhaul 2,455 and split backhaul 642), the
   uplink (8,267 against 5,500) and the RGMII bridges (1,033 each against 600). In the routed netlist 4,298 logic
-  cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 25% to 30% above
-  its target on the four seeds, with 7% of the LUTs left, so little room is left for further function on this
+  cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 21% and 25% above
+  its target on the two routed seeds of release 3.1 (25% to 30% on the four of release 3.0), with 7% of the LUTs
+  left, so little room is left for further function on this
   device.
-- The queue manager alone has the least margin of any unit: 56.91 MHz against its out-of-context target of 52 MHz,
-  a third above the core clock, and 52.90 on one build of nearly the same RTL; the uplink has 66.64 and the trunk
-  receive unit 58.94 (runs/47, runs/49). Their critical paths are mostly routing.
+- The queue manager alone has the least margin of any unit: 55.67 MHz on release 3.1 (56.91 on release 3.0)
+  against its out-of-context target of 52 MHz, a third above the core clock, and 52.90 on one build of nearly the
+  same RTL; the uplink has 72.43 and the trunk receive unit 58.94 (runs/47, runs/51). Their critical paths are mostly routing.
 
 I/O:
 
@@ -384,6 +437,17 @@ Verification:
 - 50 uncovered lines are reachable logic that no case drives, each listed with its cause in
   doc/coverage_causes.csv (runs/49). split_pull_suspended and split_rebuild joined the list after the coverage run of
   release 3.0 and are not in its figure.
+- `make release` was not run as one target on release 3.1, nor the full-length runs, the trace comparison, line
+  coverage and the netlist smoke test. The whole list ran on 8799b3e, whose crossing FIFO pointers were still
+  cleared asynchronously while both sides were in reset, and only the reset cases, the CI cases and the two new
+  cases ran on 13443e1 (runs/51). qm_cap and mh_idle_stream joined the list after the coverage run of release 3.0.
+- The crossing FIFO bench (`make unit-fifo`) models a metastable sample that resolves within one cycle, an ideal
+  second flop and no reset skew or clock jitter. A reset of the read side alone never failed it on the release 3.0
+  cell, so that direction of the fault is argued from the cell, not shown. Its checks for a drain, a handshake
+  time-out and a run without pops were never seen to fail (runs/51).
+- The documents do not yet say that a frame whose RX_DV falls before any SFD counts in PREAMBLE_ERRORS, or that an
+  access to a trunk LVDS unit whose link side is in reset is refused at once by the decoder, not after the 64 core
+  cycles that the receive bridge's register notes give.
 - `make release` as one target passed 10 of 11 steps on release 3.0. Its coverage step failed on a cause table that
   still held release 2.0's line numbers for the queue manager; the report passed on the same runs once the table was
   fixed (1e99c11), but the whole target was not run again from the fixed tree, which takes about four hours here
