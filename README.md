@@ -123,9 +123,9 @@ blocked, and pop a stale word). The floorplan and constraints are those of relea
 | Queue caps (CAP_q) | met in simulation | qm_cap: CAP_2 = 2 and CAP_4 = 0 hold their ports' frames in the ingress buffers (40 and 480 words held, 20 BUFFER_FULL drops on port 4, no other drop) and the frames leave in order once the caps are set back to 0x300; release 3.0 fails it with 25 errors | runs/51 |
 | Forced idle slot | met in simulation | mh_idle_stream: five forced idle slots inside streaming 1522-byte frames, FORCED_IDLE 5 equal to the model, no midhaul word 1,024 cycles after an idle word; release 3.0 fails it with midhaul words at 1,024 and idle slots at 1,026 to 1,029; the scheduler bench with its new check passes (172 errors on release 3.0) | runs/51 |
 | Crossing FIFO reset | met in the cell bench | `make unit-fifo`: six runs of one-sided resets at 91 offsets around a far clock edge with skewed, randomly resolving synchronizer inputs, 0 misses; the release 3.0 cell fails 5 of the 6; the planted copy with the asynchronous clear fails | runs/51 |
-| Place and route of the whole device (`make full`) | met on seeds 1 and 4; seeds 2 and 3 still routing when this landed | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); router1 6,781 s (seed 1) and 6,280 s (seed 4), each seed about two hours from its start against the flow's stop at 10,800 s, at a load of 10 to 33 | runs/51 |
-| Routed timing, setup, every clock of the specification by name | met on seeds 1 and 4 | core 48.80 and 47.20 MHz (39.06), rgmii_tx 172.95 to 174.86 (125), lowest RGMII receive clock 157.26 to 160.41 (125), trunk_tx 122.94 to 133.62 (85.73), trunk_rx 120.89 to 136.48 (85.73), hram 111.05 to 129.68 (100), hram_clk90 246.67 to 251.13 (100), usb 100.67 to 103.63 (60) | runs/51 |
-| Routed timing, hold | 0 violations on seeds 1 and 4, coverage of the check limited (known issues) | | runs/51 |
+| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 and no allow-fail option; the bitstream of seed 1 packs (1.79 MB); router1 6,280 to 7,783 s, each seed ended about 7,200 to 8,900 s after its start against the flow's stop at 10,800 s, at a load of 10 to 33 | runs/51 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 46.55 to 48.80 MHz (39.06), rgmii_tx 164.23 to 174.86 (125), lowest RGMII receive clock 157.26 to 175.41 (125), trunk_tx 120.63 to 133.62 (85.73), trunk_rx 120.89 to 136.48 (85.73), hram 111.05 to 129.68 (100), hram_clk90 246.67 to 251.13 (100), usb 100.67 to 103.63 (60) | runs/51 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/51 |
 | Clock crossings | met, no miss | 121 crossings, 4,253 capture pins (18 from pads), seed 1, with the payload rule: every payload pin held by a crossing FIFO or a handshake, worst payloads 6.85 ns against 25.60 (trunk receive FIFO) and 9.17 against 11.67 (register stage to the link side) | runs/51, doc/crossing_table.rst |
 | I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 1; the USB half-clock path leaves 1.16 ns (2.13 on release 2.0's host bridge run) | runs/51 |
 | Units out of context, a third above their clock | met | uplink 72.43 MHz, 8,302 LUT-equivalents (66.64 and 8,267 in release 3.0, estimate 5,500); queue manager 55.67 MHz, 10,272 (56.91 and 10,263, estimate 2,500); LVDS receive 164.58 (link) and 170.65 (core), transmit 157.51 and 209.78; RGMII bridge 197.67 receive and 181.09 transmit (166); host bridge usb 91.56 (80); trunk receive and client port units unchanged | runs/51 |
@@ -329,9 +329,9 @@ Timing and the flow:
   hundred to about 1,300 wires and grows again, on every seed, weight growth and floorplan tried (runs/09, runs/11).
   The flow therefore routes with router1, which took 67 to 88 minutes a seed on release 1.0, 71 to 106 minutes
   on release 2.0 (runs/30, runs/42, runs/43), 129 to 132 minutes on release 3.0 in `make release`, whose seeds
-  ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49), and 105 and 113 minutes on
-  seeds 4 and 1 of release 3.1 at a load of 10 to 33, where seeds 2 and 3 were still routing after 117 minutes when
-  this landed (runs/51). The flow stops a seed after
+  ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49), and 105 to 130 minutes on
+  release 3.1 at a load of 10 to 33, whose slowest seed ended about 8,900 s after its start, some 30 minutes before
+  the stop (runs/51). The flow stops a seed after
   three hours, which left 28 to 31 minutes on release 3.0 here, so a machine a fifth slower would reach the stop.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
@@ -346,8 +346,8 @@ Timing and the flow:
   and encoder, the CAM rebuild and check, the midhaul context and the kind 3 admission), the queue manager (10,263
   against 2,500, of which the check codes and rebuild take about 1,400, midhaul 2,455 and split backhaul 642), the
   uplink (8,267 against 5,500) and the RGMII bridges (1,033 each against 600). In the routed netlist 4,298 logic
-  cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 21% and 25% above
-  its target on the two routed seeds of release 3.1 (25% to 30% on the four of release 3.0), with 7% of the LUTs
+  cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 19% to 25% above
+  its target on the four seeds of release 3.1 (25% to 30% on release 3.0), with 7% of the LUTs
   left, so little room is left for further function on this
   device.
 - The queue manager alone has the least margin of any unit: 55.67 MHz on release 3.1 (56.91 on release 3.0)

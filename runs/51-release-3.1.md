@@ -3,8 +3,8 @@
 Release 3.1 is the RTL of 13443e1: release 3.0 (63ef8ba) with the cap index of the queue manager, the forced idle
 slot of the scheduler and the clear handshake of the crossing FIFO repaired. The floorplan and constraints are those
 of release 3.0. `make full` ran from `git clone` of 13443e1 into an empty folder, on this machine (15 cores, 47 GB),
-from 22:38; seeds 1 and 4 ended at 00:57 and 00:49, and seeds 2 and 3 were still routing when this
-record was written. It ran beside testbench runs and a CI dry run (load 10 to 33).
+from 22:38 to 01:15, the seeds from about 22:46 to 00:46 (seed 4), 00:55 (1), 01:11 (3) and 01:15 (2),
+so the slowest ended about 8,900 s after its start against the stop at 10,800 s. It ran beside testbench runs and a CI dry run (load 10 to 33).
 
 ## Causes and fixes
 
@@ -45,19 +45,19 @@ handshake of 8799b3e, all passing, and its six runs and the planted copy on 1344
 
 ## Layout
 
-Seeds 1 and 4 of 13443e1, against the four seeds of release 3.0 (run 49) and of 8799b3e, the first handshake
+The four seeds of 13443e1, against the four seeds of release 3.0 (run 49) and of 8799b3e, the first handshake
 repair, routed the same way from 20:13:
 
-| Figure | Release 3.0 (run 49) | 8799b3e, seeds 1 to 4 | 13443e1, seeds 1 and 4 |
+| Figure | Release 3.0 (run 49) | 8799b3e, seeds 1 to 4 | 13443e1, seeds 1 to 4 |
 |---|---|---|---|
-| core_clk (MHz, target 39.06) | 48.94 to 50.74 | 50.22 to 51.55 | 48.80, 47.20 |
-| lowest RGMII receive clock (125) | 162.42 to 187.27 | 164.37 to 174.37 | 160.41, 157.26 |
-| rgmii_tx_clk (125) | 170.56 to 191.75 | 142.33 to 160.49 | 174.86, 172.95 |
-| trunk_tx_clk, trunk_rx_clk (85.73) | 123.11 to 143.53, 115.46 to 131.35 | 109.99 to 118.67, 123.89 to 131.46 | 122.94 to 133.62, 120.89 to 136.48 |
+| core_clk (MHz, target 39.06) | 48.94 to 50.74 | 50.22 to 51.55 | 46.55 to 48.80 |
+| lowest RGMII receive clock (125) | 162.42 to 187.27 | 164.37 to 174.37 | 157.26 to 175.41 |
+| rgmii_tx_clk (125) | 170.56 to 191.75 | 142.33 to 160.49 | 164.23 to 174.86 |
+| trunk_tx_clk, trunk_rx_clk (85.73) | 123.11 to 143.53, 115.46 to 131.35 | 109.99 to 118.67, 123.89 to 131.46 | 120.63 to 133.62, 120.89 to 136.48 |
 | hram_clk, hram_clk90 (100) | 112.88 to 129.20, 246.67 to 251.13 | 105.72 to 127.29, 246.67 to 251.13 | 111.05 to 129.68, 246.67 to 251.13 |
 | usb_clk (60) | 102.94 to 107.93 | 89.97 to 101.70 | 100.67 to 103.63 |
 | hold violations | 0 | 0 | 0 |
-| router1 (s) | 7,754 to 7,918 | 6,735 to 7,421 | 6,781, 6,280 |
+| router1 (s) | 7,754 to 7,918 | 6,735 to 7,421 | 6,280 to 7,783 |
 | LUTs after packing, FF, EBR | 77,819, 39,264, 148 | 78,080, 39,312, 148 | 77,859, 39,312, 148 |
 | crossings, capture pins, misses | 121, 4,253, 0 | 142, 4,461, 208 | 121, 4,253, 0 |
 
@@ -89,9 +89,8 @@ Utilization of seed 1 by unit (`make utilization`): client ports 17,915 LUTs, tr
 Units alone, a third above their clock: uplink 72.43 MHz and 8,302 LUT-equivalents (LUT4 + 2 CCU2C + 2 DPR16X4;
 66.64 and 8,267 in release 3.0), queue manager 55.67 MHz and 10,272 (56.91 and 10,263), LVDS receive 164.58 MHz link
 and 170.65 core, transmit 157.51 and 209.78, RGMII bridge 197.67 receive and 181.09 transmit against 166, host bridge
-usb 91.56 against 80. The core clock of the whole device lost 1 to 3 MHz against release 3.0 on these two seeds
-while the units alone did not, which points at placement rather than logic depth; the other two seeds were not
-finished to show the spread.
+usb 91.56 against 80. The core clock of the whole device lost about 2 MHz against release 3.0 on every seed while
+the units alone did not, which points at placement rather than logic depth; it was not analysed further.
 
 ## Testbench
 
