@@ -134,7 +134,7 @@ blocked, and pop a stale word). The floorplan and constraints are those of relea
 | Two-board testbench | the reset cases and both new cases pass on 13443e1; the list passes on 8799b3e | on 13443e1: qm_cap, mh_idle_stream, reset_core, reset_domains, first_cycle, first_cycle_rx, short, r9, r4, slip, marker_fault, usb_timeout and mh_forced_idle, 13 of 13; the list of release 3.0 (75 entries) on 8799b3e, whose crossing FIFO pointers still had a reset while both sides were in reset: 75 of 75 | runs/51 |
 | Four-state run (`make four-state`) | met at rest | 87 output pins and pad enables, 491,481 samples, none unknown after their domains' release, on 13443e1 | runs/51 |
 | Planted faults (`make mutants`) | 17 of 28 rows caught, 6 equivalent, 4 removed, 1 survived | row 26 of the repaired scheduler caught; 28 proved equivalent; 25 removed with its line; 27 survives (known issues) | runs/51 |
-| CI | met | 33.7 minutes from a clean clone of 823c124 with an empty HOME at nice 10 beside the routing and testbench runs (load 18 to 33) | runs/51 |
+| CI | met | 17.4 minutes from a clean clone of e58c6dd with an empty HOME beside two routing seeds, 17 planted rows caught; 33.7 minutes from 823c124 at nice 10 beside the routing and testbench runs (load 18 to 33) | e58c6dd, runs/51 |
 | Not run on release 3.1 | | `make release` as one target, the full-length runs, the trace comparison, line coverage, the netlist smoke test; none of the full-length runs writes a cap or forces an idle slot | runs/51 |
 
 ## Release 3.0

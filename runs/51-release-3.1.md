@@ -122,8 +122,9 @@ unproven, so it is listed as survived.
 
 From a clean clone of 823c124 with an empty HOME, at nice 10 beside the routing and testbench runs (load 18 to 33):
 passed in 33 minutes 39 seconds, 17 planted rows caught, the crossing FIFO and the other bench copies rejected.
-Later commits change the crossing check's good excerpt, documents and this record only; on them `make crossings-check`
-and `make docs-check` were run, not the whole CI.
+From a clean clone of e58c6dd, whose good excerpt of the crossing check is written from routed seed 1, with an empty
+HOME beside the last two routing seeds: passed in 17 minutes 26 seconds, 17 planted rows caught. Later commits change
+documents and this record only.
 
 ## Not run
 
