@@ -46,9 +46,8 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 16.7 minutes
-on this machine (commit 67f6a2b, runs/49) beside the list and coverage runs of `make release` at a load of 15 to 24,
-and 15.7 minutes from 010578e (runs/47); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 17.4 minutes
+on this machine (commit e58c6dd, runs/51) beside two routing seeds, and 16.7 minutes from 67f6a2b (runs/49); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
 faults, four of which run short and r9 again.
 
 Other targets:
