@@ -40,8 +40,9 @@ Receive bridge (base 0x6000)
 ----------------------------
 
 STATUS is on the core side. Every other register is on the link side and is reached through a
-handshake, so its acknowledge comes 8 to 16 core cycles after the request. An access that finds
-the link side in reset or without a clock completes with an error after 64 core cycles. The
+handshake, so its acknowledge comes 8 to 16 core cycles after the request. While the link side
+is in reset the decoder refuses every access at once. An access that finds the link side without a
+clock completes with an error after 64 core cycles. The
 counters and the word-lost flag are reset by the core side reset only. TRAINING and the lane
 registers are reset by the link side reset. Both read copies of the training and lane state
 that are one link cycle old.

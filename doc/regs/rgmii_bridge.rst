@@ -64,7 +64,8 @@ either side of their crossing is in reset are not counted.
    * - 0x018
      - PREAMBLE_ERRORS
      - WC
-     - Frames whose preamble held a byte other than 0x55 before the SFD, a wrong SFD included, or RX_ER.
+     - Frames whose preamble held a byte other than 0x55 before the SFD, a wrong SFD included, or RX_ER,
+       or that ended before their SFD.
    * - 0x01C
      - RX_OVERFLOWS
      - WC
