@@ -123,7 +123,7 @@ module fap_uplink_scheduler
   // words of that frame that have no slot yet.
   logic [2:0] announce;
   logic [5:0] unplaced;
-  logic       idle_due;
+  logic       idle_due, idle_hold;
   logic [2:0] near_late;
 
   // DECISION
@@ -141,7 +141,10 @@ module fap_uplink_scheduler
   logic             any_midhaul, any_fit, young, yield_now, defer, mh_commit;
   logic             oldest_due, due_turn, oldest_fit, gap_open, split_commit, open_commit;
 
-  assign allow = allow_bh && unplaced == '0 && announce[2:1] == '0;
+  // A slot forced idle after the last word of a two-word kind 3 frame is still pending when the next commit is
+  // allowed, two cycles after that commit, and it is then slot t+2. No commit is made in that cycle, which costs
+  // nothing because the slot is not free for either kind of frame.
+  assign allow = allow_bh && unplaced == '0 && announce[2:1] == '0 && !idle_hold;
 
   always_comb begin
     pick_words    = '0;
@@ -262,6 +265,7 @@ module fap_uplink_scheduler
   logic        next_idle, idle_pending;
 
   assign next_idle = !slot_map[1] && !out_valid && !announce[0];
+  assign idle_hold = idle_pending && !next_idle;
   assign idle_due  = since_idle >= 11'(IDLE_LIMIT - 4) && !idle_pending && !next_idle;
   assign near_late = {since_idle >= 11'(IDLE_LIMIT - 4), since_idle >= 11'(IDLE_LIMIT - 3),
                       since_idle >= 11'(IDLE_LIMIT - 2)};
@@ -386,15 +390,21 @@ module fap_uplink_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !mh_valid || since_idle <= 11'(IDLE_LIMIT - 2))
     else $error("kind 3 word 1,024 or more cycles after the last idle word");
 
-  // A forced idle slot is sent within four cycles of its choice.
-  logic [2:0] pending_age;
+  // A forced idle slot is sent within four cycles of its choice, and it is the slot that was chosen.
+  logic [2:0] pending_age, forced_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_age <= '0;
+      forced_in   <= '0;
     end else begin
       pending_age <= idle_pending ? pending_age + 3'(pending_age != '1) : '0;
       assert (pending_age <= 3'd4) else $error("forced idle slot not sent");
+      if (forced_in == 3'd1) assert (next_idle) else $error("forced idle slot carries a word");
+      if (forced_idle_event)
+        forced_in <= !open_commit ? 3'd3 : near_forced[0] ? 3'd1 : near_forced[1] ? 3'd2 : 3'd3;
+      else
+        forced_in <= forced_in - 3'(forced_in != '0);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
