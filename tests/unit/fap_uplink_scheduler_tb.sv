@@ -39,12 +39,13 @@ module fap_uplink_scheduler_tb;
   int cycles      = 400000;
   int midhaul_set = 'h0F;        // queues set to midhaul
   int split_wait  = 128;         // BACKHAUL_SPLIT_WAIT of the phases that use the reset value
+  bit directed    = 1'b0;        // +forced_idle: the forced idle cases in place of the random stimulus
   int errors      = 0;
   int now         = 0;           // the cycle whose outputs the edge samples
 
   task automatic error(input string text);
     errors++;
-    if (errors <= 20) $display("ERROR cycle %0d: %s", now, text);
+    if (errors <= 20 || directed) $display("ERROR cycle %0d: %s", now, text);
   endtask
 
   // FRONTHAUL CALENDAR
@@ -55,6 +56,7 @@ module fap_uplink_scheduler_tb;
   int gap_high [6] = '{0, 200, 40, 8, 2, 1};
 
   function automatic bit next_horizon();
+    if (directed) return case_fronthaul(now + 1 + HORIZON);
     if (gap_high[phase] == 0) return 1'b0;
     if (fh_left > 0) begin
       fh_left--;
@@ -118,6 +120,7 @@ module fap_uplink_scheduler_tb;
   endfunction
 
   function automatic int read_in(input int q);
+    if (directed) return now + 1;
     if (midhaul_set[q] && $urandom % 4 == 0) return now + $urandom_range(6, 16);
     return now + $urandom_range(2, 5);
   endfunction
@@ -165,11 +168,107 @@ module fap_uplink_scheduler_tb;
     return mh_waiting.size() > 0 && mh_waiting[0].split;
   endfunction
 
+  // FORCED IDLE CASES
+  // Each case starts on an idle trunk with no fronthaul. Queue 0 fills every slot from the idle word in slot L
+  // with kind 3 frames, so that a two-word midhaul frame is committed in t = L + 1,020 with its words in t+2 and
+  // t+3. Slot t+4 is then the first free slot 1,024 cycles after the idle word and must stay idle. The head shown
+  // for t+2 is another midhaul frame, a due backhaul frame that does not fit the gap, or a backhaul frame that
+  // fits it. In the split case fronthaul takes 20 slots from t+10, so the gap in t+2 is 6.
+  localparam int CASE_CYCLES = 1400;
+  localparam int CASE_FILL   = 1021;           // kind 3 words ahead of the two-word frame
+  localparam int CASE_SHORT  = 1020;           // cycles from the idle word to the two-word commit
+  localparam int CASE_GAP    = 6;
+  localparam int CASE_FH     = 20;
+
+  string case_names [3] = '{"midhaul", "split", "whole backhaul"};
+  int    case_index = -1;
+  int    fill_idle = -1;                       // slot L
+  int    short_id = -1, short_commit = -1;
+  int    next_id = -1, next_commit = -1, next_first = -1;
+  int    forced_slot = -1;
+  int    case_forced = 0, case_events = 0;
+  bit    forced_slot_idle = 1'b0;
+
+  function automatic bit case_fronthaul(input int slot);
+    int first;
+    if (case_index != 1 || fill_idle < 0) return 1'b0;
+    first = fill_idle + IDLE_GAP + CASE_GAP;
+    return slot >= first && slot < first + CASE_FH;
+  endfunction
+
+  function automatic frame_t case_frame(input int words, input int enqueue);
+    frame_t frame;
+    frame.id      = frame_id++;
+    frame.words   = words;
+    frame.order   = order_next++;
+    frame.stamp   = now - 100000;
+    frame.ready   = now + 1;
+    frame.enqueue = enqueue;
+    return frame;
+  endfunction
+
+  task automatic start_case();
+    int left;
+    case_index++;
+    fill_idle        = -1;
+    short_commit     = -1;
+    next_id          = -1;
+    next_commit      = -1;
+    next_first       = -1;
+    forced_slot      = -1;
+    case_forced      = 0;
+    case_events      = 0;
+    forced_slot_idle = 1'b0;
+
+    for (left = CASE_FILL; left > 0; left -= MAX_RUN)
+      queue[0].push_back(case_frame(left > MAX_RUN ? MAX_RUN : left, now));
+    queue[0].push_back(case_frame(2, now));
+    short_id = queue[0][$].id;
+  endtask
+
+  // The head for t+2 is stored at the two-word commit and shown in t+1. The split case's head carries an enqueue
+  // cycle 1,000 cycles back, so it is due when shown.
+  task automatic short_committed();
+    short_commit = now;
+    forced_slot  = last_idle + IDLE_GAP;
+    if (now - last_idle != CASE_SHORT || fill_idle != last_idle)
+      error($sformatf("case %s: two-word frame committed %0d cycles after the idle word in slot %0d, expected %0d after slot %0d",
+                      case_names[case_index], now - last_idle, last_idle, CASE_SHORT, fill_idle));
+    if (busy[2] || busy[3] || busy[4])
+      error($sformatf("case %s: fronthaul among slots t+2 to t+4 of the two-word commit",
+                      case_names[case_index]));
+    case (case_index)
+      0: queue[0].push_back(case_frame(10, now));
+      1: queue[4].push_back(case_frame(20, now - 1000));
+      2: queue[4].push_back(case_frame(10, now));
+    endcase
+    next_id = case_index == 0 ? queue[0][$].id : queue[4][$].id;
+  endtask
+
+  task automatic end_case();
+    string name;
+    name = case_names[case_index];
+    $display("case %s: two-word frame committed in cycle %0d, forced idle slot %0d, next frame committed in %0d from slot %0d; forced idle slots %0d, forced_idle_event %0d",
+             name, short_commit, forced_slot, next_commit, next_first, case_forced, case_events);
+    if (short_commit < 0) error($sformatf("case %s: the two-word frame was not committed", name));
+    if (next_commit < 0 || next_first < 0)
+      error($sformatf("case %s: the frame after the two-word frame was not sent", name));
+    if (!forced_slot_idle)
+      error($sformatf("case %s: slot %0d, 1,024 cycles after the idle word, was not left idle", name, forced_slot));
+    if (next_first >= 0 && next_first != forced_slot + 1)
+      error($sformatf("case %s: the frame after the two-word frame starts in slot %0d, not in slot %0d after the forced idle slot",
+                      name, next_first, forced_slot + 1));
+    if (case_events != case_forced)
+      error($sformatf("case %s: forced_idle_event %0d times for %0d forced idle slots", name, case_events, case_forced));
+    if (bh_frame.sent != bh_frame.words || mh_frame.sent != mh_frame.words || mh_waiting.size() != 0)
+      error($sformatf("case %s: a committed frame was not sent whole", name));
+  endtask
+
   task automatic check_cycle();
     int  slot, pending;
     bit  fh, allowed, any_fit, any_mh, young, defer, held_fit;
     int  expect_port, oldest_mh, oldest_fit, oldest_bh;
-    bit  oldest_due, expect_split;
+    bit  oldest_due, expect_split, compare;
     logic [7:0] fits;
 
     slot = now + 1;
@@ -192,6 +291,17 @@ module fap_uplink_scheduler_tb;
     if (int'(fh) + int'(out_valid) + int'(mh_valid) > 1) error("two sources for one slot");
     if (mh_valid != qm_mh_slot[0]) error("midhaul word without its announcement");
 
+    // FORCED IDLE SLOT
+    if (directed && !fh && slot - last_idle >= IDLE_GAP) begin
+      if (out_valid)
+        error($sformatf("backhaul word in the forced idle slot, %0d slots after the last idle word", slot - last_idle));
+      else if (!mh_valid) begin
+        case_forced++;
+        if (slot == forced_slot) forced_slot_idle = 1'b1;
+      end
+    end
+    if (directed && forced_idle_event) case_events++;
+
     if (fh) begin
       if (!fh_before && mh_frame.sent > 0 && mh_frame.sent < mh_frame.words) begin
         if (mh_frame.split) split_cuts++;
@@ -201,6 +311,7 @@ module fap_uplink_scheduler_tb;
       if (out_sof != (bh_frame.sent == 0)) error("backhaul start word out of place");
       if (out_eof != (bh_frame.sent + 1 == bh_frame.words)) error("backhaul end word out of place");
       if (out_port != 3'(bh_frame.port)) error("backhaul word of another queue");
+      if (bh_frame.sent == 0 && bh_frame.id == next_id) next_first = slot;
       bh_frame.sent++;
       if (out_eof) bh_idle = slot + 1;
     end else if (mh_valid) begin
@@ -213,8 +324,11 @@ module fap_uplink_scheduler_tb;
           else if (slot == last_mh_end + 1)             abutting++;
         end
       end
+      if (mh_frame.sent == 0 && mh_frame.id == next_id) next_first = slot;
       if (slot < mh_frame.committed + 2) error("midhaul word ahead of its commit lead");
-      if (slot - last_idle >= IDLE_GAP)
+      if (slot - last_idle >= IDLE_GAP && mh_frame.split)
+        error($sformatf("split word %0d slots after the last idle word", slot - last_idle));
+      else if (slot - last_idle >= IDLE_GAP)
         error($sformatf("midhaul word %0d slots after the last idle word", slot - last_idle));
       if (mh_frame.sent == 0 && mh_frame.first_slot != 0) begin
         if (slot != mh_frame.first_slot)
@@ -301,21 +415,26 @@ module fap_uplink_scheduler_tb;
       expect_port = oldest_fit;
     end
 
-    if (qm_commit != (expect_port >= 0))
+    // In the forced idle cases the decisions of t+1 and t+2 after the two-word commit are not compared. The
+    // reference would send a fitting backhaul head in t+2 onto the forced idle slot, and no rule gives the cycle
+    // that takes it instead, so the trunk slots are checked in their place.
+    compare = !(directed && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot);
+    if (compare && qm_commit != (expect_port >= 0))
       error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b, due %b, oldest backhaul %0d)",
                       qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits, view_due, oldest_bh));
-    else if (qm_commit && int'(qm_commit_port) != expect_port)
+    else if (compare && qm_commit && int'(qm_commit_port) != expect_port)
       error($sformatf("commit of queue %0d, expected %0d (split %0d, due %b, oldest backhaul %0d, gap %0d)",
                       qm_commit_port, expect_port, expect_split, view_due, oldest_bh, gap));
-    else if (qm_commit_split != (qm_commit && expect_split))
+    else if (compare && qm_commit_split != (qm_commit && expect_split))
       error($sformatf("qm_commit_split %0d, expected %0d (queue %0d, %0d words, gap %0d, due %b)", qm_commit_split,
                       qm_commit && expect_split, qm_commit_port, view_words[qm_commit_port], gap, view_due));
     if (qm_commit_split && !qm_commit) error("qm_commit_split without qm_commit");
     if (qm_commit && !midhaul_set[qm_commit_port] && view_held) error("backhaul commit while qh_held was high");
     if (qm_commit_split && any_mh) error("split commit while a midhaul head was valid");
-    if (yield_event != (qm_commit && any_mh && !midhaul_set[qm_commit_port])) error("yield event");
-    if (no_fit_event != (allowed && !view_held && gap != '0 && (view_valid & ~8'(midhaul_set)) != '0 && !any_fit &&
-                         !(qm_commit && (midhaul_set[qm_commit_port] || qm_commit_split)))) error("no-fit event");
+    if (compare && yield_event != (qm_commit && any_mh && !midhaul_set[qm_commit_port])) error("yield event");
+    if (compare && no_fit_event != (allowed && !view_held && gap != '0 && (view_valid & ~8'(midhaul_set)) != '0 &&
+                                    !any_fit && !(qm_commit && (midhaul_set[qm_commit_port] || qm_commit_split))))
+      error("no-fit event");
 
     if (allowed && oldest_due) begin
       if (any_mh) due_midhaul++;
@@ -349,6 +468,16 @@ module fap_uplink_scheduler_tb;
       end else begin
         frame = queue[qm_commit_port].pop_front();
         if (queue[qm_commit_port].size() > 0) queue[qm_commit_port][0].ready = read_in(qm_commit_port);
+        if (directed) begin
+          if (fill_idle < 0) fill_idle = last_idle;
+          if (frame.id == short_id) short_committed();
+          if (frame.id == next_id) begin
+            next_commit = now;
+            if (qm_commit_split != (case_index == 1) || midhaul_set[qm_commit_port] != (case_index == 0))
+              error($sformatf("case %s: the frame after the two-word frame was committed with split %0d from queue %0d",
+                              case_names[case_index], qm_commit_split, qm_commit_port));
+          end
+        end
         if (midhaul_set[qm_commit_port]) begin
           int first_slot;
           first_slot = 0;
@@ -391,7 +520,10 @@ module fap_uplink_scheduler_tb;
     view_due  = qh_due;
     model_gap = free_run();
 
-    for (int q = 0; q < 8; q++) begin
+    if (directed && now % CASE_CYCLES == 0 && case_index >= 0) end_case();
+    if (directed && now % CASE_CYCLES == 0 && case_index < 2) start_case();
+
+    for (int q = 0; q < 8 && !directed; q++) begin
       if (queue[q].size() < 6 && $urandom % 10000 < (midhaul_set[q] ? midhaul_rate : backhaul_rate)) begin
         frame_t frame;
         frame.id    = frame_id++;
@@ -431,8 +563,8 @@ module fap_uplink_scheduler_tb;
     for (int k = 1; k < HORIZON; k++) slot_map[k] <= busy[k];
     horizon_busy <= busy[HORIZON];
 
-    if ((now + 1) % 30000 == 0) wait_now = waits[((now + 1) / 30000) % 5];
-    if ((now + 1) % 20000 == 0) begin
+    if (!directed && (now + 1) % 30000 == 0) wait_now = waits[((now + 1) / 30000) % 5];
+    if (!directed && (now + 1) % 20000 == 0) begin
       phase = ((now + 1) / 20000) % 6;
       midhaul_rate = ((now + 1) / 120000) % 2 == 0 ? 30 : 150;
     end
@@ -450,6 +582,11 @@ module fap_uplink_scheduler_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("midhaul=%h", midhaul_set));
     void'($value$plusargs("split_wait=%d", split_wait));
+    if ($test$plusargs("forced_idle")) begin
+      directed    = 1'b1;
+      cycles      = 3 * CASE_CYCLES + 10;
+      midhaul_set = 'h01;
+    end
     if (split_wait != 0) waits = '{split_wait, 0, 40, split_wait, 400};
     else                 waits = '{0, 0, 0, 0, 0};
     wait_now = waits[0];
@@ -475,13 +612,17 @@ module fap_uplink_scheduler_tb;
     $display("split commits %0d (%0d past a younger fitting head), due heads sent whole %0d; allowed cycles with the oldest backhaul head due: at gap zero %0d, with a midhaul head %0d (%0d yields), held %0d",
              commits_split, due_passed, due_whole, due_gap_zero, due_midhaul, due_yields, due_held);
     $display("split frames: cuts %0d, forced idle slots %0d, abutting %0d", split_cuts, split_forced, split_abutting);
-    if (forced_events < forced || forced_events > forced + 1) error("forced idle words and choices disagree");
-    if (midhaul_set != 0 && (commits_mh < 100 || yields < 10 || forced < 3 || cuts < 100 || abutting < 10 ||
-                             deferred_compared < 20 || deferred_yields < 10 || held_blocks < 50))
+    if (!directed && (forced_events < forced || forced_events > forced + 1))
+      error("forced idle words and choices disagree");
+    if (!directed && midhaul_set != 0 && (commits_mh < 100 || yields < 10 || forced < 3 || cuts < 100 ||
+                                          abutting < 10 || deferred_compared < 20 || deferred_yields < 10 ||
+                                          held_blocks < 50))
       error("a case the bench must reach was not reached");
-    if (split_wait != 0 && (commits_split < 100 || due_passed < 20 || due_whole < 20 || due_gap_zero < 20 ||
-                            split_cuts < 50 || (midhaul_set == 0 && split_forced < 1) ||
-                            (midhaul_set != 0 && (due_midhaul < 20 || due_yields < 5 || due_held < 20))))
+    if (!directed && split_wait != 0 && (commits_split < 100 || due_passed < 20 || due_whole < 20 ||
+                                         due_gap_zero < 20 || split_cuts < 50 ||
+                                         (midhaul_set == 0 && split_forced < 1) ||
+                                         (midhaul_set != 0 && (due_midhaul < 20 || due_yields < 5 ||
+                                                               due_held < 20))))
       error("a split case the bench must reach was not reached");
     if (midhaul_set == 0 && commits_mh != 0) error("midhaul activity without midhaul");
     $display("errors %0d", errors);
