@@ -8,6 +8,13 @@
 # a split frame takes the free slots like a midhaul frame with no idle word after it. It runs with queues 0 to 3
 # set to midhaul and with none, and once with the wait at 0, where every decision is that of release 2.0. The bench
 # prints PASS or FAIL.
+#
+# The forced idle cases (+forced_idle) fill every slot with kind 3 frames and commit a two-word midhaul frame 1,020
+# cycles after the idle word, then a midhaul frame, a due backhaul frame that does not fit and a backhaul frame that
+# fits. Slot 1,024 must stay idle, the next frame must start right after it, and forced_idle_event must pulse once
+# for each slot left idle 1,024 or more cycles after the idle word. They run with the scheduler's assertions, which
+# report without stopping the run so that the bench's own checks report too, and any assertion line fails the run.
+# A second build without the assertions runs them again, so the bench's checks alone must catch the fault.
 SCHEDULER_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/uplink/fap_uplink_scheduler.sv
 
 .PHONY: unit-scheduler unit-scheduler-planted
@@ -27,6 +34,20 @@ unit-scheduler:
 	$(BUILD)/unit/scheduler/fap_uplink_scheduler_tb +midhaul=00 +split_wait=0 > $(BUILD)/unit/scheduler_no_split.log 2>&1; \
 	  tail -5 $(BUILD)/unit/scheduler_no_split.log
 	grep -qx PASS $(BUILD)/unit/scheduler_no_split.log
+	$(BUILD)/unit/scheduler/fap_uplink_scheduler_tb +forced_idle +verilator+error+limit+1000 \
+	  > $(BUILD)/unit/scheduler_forced_idle.log 2>&1; \
+	  grep -m 20 -E '^ERROR|%Error' $(BUILD)/unit/scheduler_forced_idle.log; \
+	  grep -E '^(case|errors|PASS|FAIL)' $(BUILD)/unit/scheduler_forced_idle.log
+	verilator --binary --timing --timescale 1ns/1ps --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --Mdir $(BUILD)/unit/scheduler_no_assert -o fap_uplink_scheduler_tb --top-module fap_uplink_scheduler_tb \
+	  $(SCHEDULER_UNIT_RTL) tests/unit/fap_uplink_scheduler_tb.sv > $(BUILD)/unit/scheduler_no_assert_build.log 2>&1 \
+	  || { tail -20 $(BUILD)/unit/scheduler_no_assert_build.log; exit 1; }
+	$(BUILD)/unit/scheduler_no_assert/fap_uplink_scheduler_tb +forced_idle > $(BUILD)/unit/scheduler_forced_idle_no_assert.log 2>&1; \
+	  grep -m 20 '^ERROR' $(BUILD)/unit/scheduler_forced_idle_no_assert.log; \
+	  grep -E '^(case|errors|PASS|FAIL)' $(BUILD)/unit/scheduler_forced_idle_no_assert.log
+	grep -qx PASS $(BUILD)/unit/scheduler_forced_idle.log
+	! grep -q %Error $(BUILD)/unit/scheduler_forced_idle.log
+	grep -qx PASS $(BUILD)/unit/scheduler_forced_idle_no_assert.log
 
 # Copies of the scheduler with a fault, and on each the bench must fail. They are built without the scheduler's
 # assertions, because the split assertions stop the inverted yield before the bench can report it:
