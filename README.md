@@ -34,7 +34,8 @@ It runs, side by side (`make -j8` with output sync):
   announced slots, the premises of the midhaul delay bound, data word errors, due flags, split read-out and the
   enqueue cycle table's code (and five planted copies that must fail), the queue manager's split bench with every
   cycle of its due flags (and four planted copies), the scheduler alone against a reference pick with the yield,
-  hold, deferral and split rule (and four planted copies that must fail, one without the split rule), the trunk
+  hold, deferral and split rule (and four planted copies that must fail, one without the split rule) and in three
+  directed cases of the forced idle slot after a two-word kind 3 frame, with and without its assertions, the trunk
   receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while both page return banks
   drain and kind 3 admission at the shared limit with spare pages held (and a copy that must fail),
   destination table with a lookup in every cycle (and the same bench without the
@@ -376,6 +377,13 @@ I/O:
 
 Function:
 
+- `make unit-scheduler`, and with it `make test`, fails on the RTL of this tree. A two-word kind 3 frame committed
+  1,020 cycles after the last idle word ends in t + 3, and its commit picks slot t + 4 as the forced idle slot and
+  counts it in FORCED_IDLE. The next commit, in t + 2, does not see that slot, so a midhaul or split frame's first
+  word takes it, 1,024 cycles after the idle word. A whole backhaul frame takes it too, and its idle word comes only
+  after the frame. The forced idle cases of the scheduler bench fail on all three, with 46 errors with and without
+  the scheduler's assertions. The random runs of the bench pass, so their seeds do not reach the case. While the
+  bench fails, every planted fault whose check is `unit-scheduler` counts as caught whether or not the bench sees it.
 - Midhaul (specification, Midhaul):
   - The bound's loss of 8 slots per frame while the next frame is read in is argued from three causes, and the
     queue manager bench measured at most 5 in `make unit-qm-next` and 6 over 16 seeds of its heaviest stimulus, a
