@@ -415,10 +415,10 @@ module fap_uplink_scheduler_tb;
       expect_port = oldest_fit;
     end
 
-    // In the forced idle cases the decisions of t+1 and t+2 after the two-word commit are not compared. The
+    // In the forced idle cases the scheduler may hold back a commit in t+1 and t+2 after the two-word commit. The
     // reference would send a fitting backhaul head in t+2 onto the forced idle slot, and no rule gives the cycle
-    // that takes it instead, so the trunk slots are checked in their place.
-    compare = !(directed && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot);
+    // that takes it instead, so the trunk slots are checked in its place. A commit made there is compared.
+    compare = !(directed && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot && !qm_commit);
     if (compare && qm_commit != (expect_port >= 0))
       error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b, due %b, oldest backhaul %0d)",
                       qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits, view_due, oldest_bh));
