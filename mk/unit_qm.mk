@@ -19,13 +19,16 @@
 # committed one that is already enqueued or still on its way from the descriptor ring, and a young frame behind
 # counts as shown. The +bound runs add saturated backhaul and fresh midhaul at up to line rate, with a backlog of
 # 64-byte frames every 10,000 cycles. unit-qm-next runs three of them, one with 60% fronthaul and one with a backlog
-# every 1,000 cycles, where most lost cycles arise.
+# every 1,000 cycles, where most lost cycles arise. Its +abut run sets every port to midhaul with 65-byte frames at
+# line rate, then drains a backlog of 1522-byte frames from three queues, and fails on any cycle lost while old frames
+# of two queues or more wait, which is where frames must abut.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
 # only every eighth cycle (queue with no head), qh_held without its term for the frame behind a midhaul commit
 # (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame (lost cycles).
 # The last one loses at most 7 cycles with a backlog every 10,000 cycles, so it runs with the backlog every 1,000.
+# A copy whose read-ahead takes its next pick only in the cycle after word 1 must fail the +abut run.
 #
 # qh_due is compared in every run and cycle with the rule of the interface, from each frame's enqueue cycle, for the
 # head shown from the second cycle after the commit ahead of it. The +split_cases run checks its rise at the end of
@@ -49,6 +52,7 @@ QM_UNIT_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 QM_UNIT_LINES   := grep -E "^(PHASE|NEXT|PREMISE|ECC|SPLIT|DUE|MISS|DONE|PASS|FAIL)"
 QM_BOUND_RUN    := +seed=6 +bound +yield=100 +backhaul=100
 QM_HOT_RUN      := $(QM_BOUND_RUN) +backlog_period=1000
+QM_ABUT_RUN     := +seed=11 +abut +front=0
 
 .PHONY: unit-qm unit-qm-next unit-qm-planted
 
@@ -102,8 +106,10 @@ unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	grep -qx PASS $(QM_UNIT_DIR)/next_front60.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_backlog.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_split.log
+	$< $(QM_ABUT_RUN) > $(QM_UNIT_DIR)/next_abut.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_abut.log
+	grep -qx PASS $(QM_UNIT_DIR)/next_abut.log
 
-QM_PLANTED      := young hold fill behind prefetch
+QM_PLANTED      := young hold fill behind prefetch readahead
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/
 QM_PLANT_hold   := s/qh_held\[q\]  = ((queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
 QM_PLANT_fill   := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
@@ -115,6 +121,9 @@ QM_CAUGHT_fill   := no head [1-9]
 QM_CAUGHT_behind := (held [1-9]|backhaul commit [1-9])
 QM_CAUGHT_prefetch := lost [1-9]
 QM_RUN_prefetch  := $(QM_HOT_RUN)
+QM_PLANT_readahead := s/if (!pf_active || (pf_last \&\& (pf_follow || midhaul_pick_valid))) begin/if (!pf_active) begin/
+QM_CAUGHT_readahead := abut [1-9]
+QM_RUN_readahead := $(QM_ABUT_RUN)
 
 .PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
 

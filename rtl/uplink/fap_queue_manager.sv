@@ -608,6 +608,7 @@ module fap_queue_manager
   logic       seq_pf_link;
 
   logic       pf_active, pf_word, pf_link, pf_next, pf_link_next;
+  logic       pf_last, pf_follow;     // word 1 is read this cycle, the frame behind a midhaul commit is read as a head
   queue_t     pf_queue;
 
   read_tag_t  tag_issue, tag_read, tag_data;
@@ -866,6 +867,10 @@ module fap_queue_manager
   end
 
   // Prefetch of heads that did not come with a commit, in cycles the commit sequence leaves free.
+  assign pf_last   = pf_active && pf_word && !port_busy;
+  assign pf_follow = midhaul_start && commit_midhaul && next_valid[commit_queue] && !next_ready[commit_queue] &&
+                     !fenced;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_active    <= 1'b0;
@@ -879,9 +884,12 @@ module fap_queue_manager
       pf_link <= 1'b0;
       // A backhaul head is marked when it is chosen, as in release 1.0, a midhaul frame when its word 0 is
       // read, so that a better choice can still take the machine.
-      if (!pf_active) begin
+      // A midhaul pick is taken in the cycle that reads word 1, so the port reads in every free cycle. Under a
+      // stream of 3-word midhaul frames it has only those cycles. Backhaul heads keep the timing of release 1.0.
+      if (!pf_active || (pf_last && (pf_follow || midhaul_pick_valid))) begin
+        pf_active <= 1'b0;
         // The next frame behind a split frame waits as a backhaul head.
-        if (midhaul_start && commit_midhaul && next_valid[commit_queue] && !next_ready[commit_queue] && !fenced) begin
+        if (pf_follow) begin
           pf_active <= 1'b1;
           pf_word   <= 1'b0;
           pf_queue  <= commit_queue;
@@ -893,6 +901,8 @@ module fap_queue_manager
           pf_next   <= pf_start_next;
           if (!queue_midhaul[pf_start]) prefetching[pf_start] <= 1'b1;
         end
+      end else if (pf_last) begin
+        pf_active <= 1'b0;
       end else if (pf_next && next_move[pf_queue]) begin
         // The next frame moved up before both words were read, so it is read again as a head.
         pf_active <= 1'b0;
@@ -901,10 +911,9 @@ module fap_queue_manager
         pf_next  <= midhaul_pick_next;
       end else if (!port_busy) begin
         pf_word      <= 1'b1;
-        pf_link      <= !pf_word;
+        pf_link      <= 1'b1;
         pf_link_next <= pf_next;
-        if (pf_word) pf_active <= 1'b0;
-        if (!pf_word && !pf_next) prefetching[pf_queue] <= 1'b1;
+        if (!pf_next) prefetching[pf_queue] <= 1'b1;
       end
       if (tag_data.kind == READ_PREFETCH && tag_data.mark_ready) prefetching[tag_data.target] <= 1'b0;
     end
@@ -1102,7 +1111,7 @@ module fap_queue_manager
         if (error_to_head[q]) head_error[q] <= 1'b1;
         // A midhaul head is offered, and a midhaul next frame marked ready, as soon as its word 1 is read,
         // because no commit can reach the head buffer before both words are in.
-        if (pf_active && pf_word && !port_busy && pf_queue == queue_t'(q) && queue_midhaul[q] && !pf_next)
+        if (pf_last && pf_queue == queue_t'(q) && queue_midhaul[q] && !pf_next)
           head_ready[q] <= 1'b1;
         if ((pf_link && !pf_link_next && pf_queue == queue_t'(q)) || (seq_pf_link && seq_queue == queue_t'(q)))
           head_second[q] <= chase_rd_data;
@@ -1112,7 +1121,7 @@ module fap_queue_manager
           next_ready[q] <= 1'b0;
           next_error[q] <= 1'b0;
         end else begin
-          if (pf_active && pf_word && !port_busy && pf_next && pf_queue == queue_t'(q)) next_ready[q] <= 1'b1;
+          if (pf_last && pf_next && pf_queue == queue_t'(q)) next_ready[q] <= 1'b1;
           if (error_to_next[q]) next_error[q] <= 1'b1;
         end
         if (pf_link && pf_link_next && pf_queue == queue_t'(q)) next_second[q] <= chase_rd_data;

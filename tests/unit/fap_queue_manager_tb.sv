@@ -83,6 +83,7 @@ module fap_queue_manager_tb;
   bit  behind_check = 1;         // fail on an old frame behind a midhaul commit that is not held
   int  lost_limit = 8;           // lost cycles allowed per midhaul frame
   int  bound_cycles = 200000;
+  int  abut_cycles = 100000;
   int  backlog_period = 10000;   // cycles between midhaul backlogs of the +bound runs
   int  split_percent = 0;        // due backhaul heads committed split
   int  split_wait = 128;         // BACKHAUL_SPLIT_WAIT as last written
@@ -330,13 +331,16 @@ module fap_queue_manager_tb;
   // Premises of the midhaul delay bound, for frames of queues that the scheduler serves. A backhaul commit in t
   // needs t < enqueue + MIDHAUL_YIELD for every stored midhaul frame, decisions taken in the cycle after a midhaul
   // commit included. A cycle in which a commit is allowed, no midhaul head is valid and a midhaul frame has been
-  // stored for 12 cycles or more is lost, and at most lost_limit are lost between two midhaul commits.
+  // stored for 12 cycles or more is lost, and at most lost_limit are lost between two midhaul commits. A lost
+  // cycle with such frames in two queues or more is a miss under +abut, where the frames must abut.
   int          premise_commits = 0, backhaul_age_worst = -1000000;
   int          after_commit_commits = 0, after_commit_age_worst = -1000000;
   int          lost = 0, lost_total = 0, lost_worst = 0, lost_worst_cycle = 0;
   int          midhaul_commit_cycle = -10, midhaul_commit_queue = -1;
   bit          allowed_ring [4], midhaul_commit_ring [4];     // by decision cycle
   int          backhaul_misses = 0, no_head_misses = 0, lost_misses = 0;
+  int          lost_shared = 0;            // lost cycles with old frames in two queues or more
+  bit          abut_check = 0;
 
   // Expected read-out, by the cycle in which the word is on qm_rd_word
   bit          expect_valid [int];
@@ -548,17 +552,22 @@ module fap_queue_manager_tb;
         end
         lost = 0;
       end else if (allowed_ring[cycle % 4]) begin
-        bit valid, waiting;
+        bit valid;
+        int waiting;
         valid   = 0;
         waiting = 0;
         for (int q = 0; q < 8; q++) begin
           if (port_midhaul[q] && !blocked[q] && qh_valid[q]) valid = 1;
           if (port_midhaul[q] && !blocked[q] && stored[q].size() != 0 && stored[q][0].enqueue >= 0 &&
-              cycle - stored[q][0].enqueue >= 12) waiting = 1;
+              cycle - stored[q][0].enqueue >= 12) waiting++;
         end
-        if (!valid && waiting) begin
+        if (!valid && waiting != 0) begin
           lost++;
           lost_total++;
+        end
+        if (!valid && waiting > 1) begin
+          lost_shared++;
+          if (abut_check) miss($sformatf("cycle lost with old midhaul frames in %0d queues", waiting));
         end
       end
     end
@@ -869,6 +878,22 @@ module fap_queue_manager_tb;
     end
   endtask
 
+  // Every port midhaul with 65-byte frames at line rate, one every 26.56 cycles, the ports started apart
+  task automatic abut_traffic(input int length);
+    int start, next_offer [8];
+    start = cycle;
+    for (int p = 0; p < 8; p++) next_offer[p] = 100 * (cycle + $urandom_range(0, 20));
+    while (cycle - start < length) begin
+      for (int p = 0; p < 8; p++) begin
+        if (100 * cycle >= next_offer[p]) begin
+          offer(p, 65, 27);
+          next_offer[p] += 2656;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // Midhaul frames queue up behind blocked heads, then are served back to back from one queue, so every
   // commit has a stored next frame.
   task automatic midhaul_runs();
@@ -990,6 +1015,8 @@ module fap_queue_manager_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($value$plusargs("split=%d", split_percent));
+    void'($value$plusargs("lost_limit=%d", lost_limit));
+    void'($value$plusargs("abut_cycles=%d", abut_cycles));
     split_asked = split_percent;
     void'($value$plusargs("miss_lines=%d", miss_lines));
     release_compare    = $test$plusargs("release");
@@ -1041,6 +1068,24 @@ module fap_queue_manager_tb;
       $display("PHASE bound: %0d frames, %0d midhaul and %0d backhaul commits, %0d yields, %0d deferrals, %0d words in %0d cycles, %0d young head cycles, %0d held cycles",
                delivered, midhaul_commits, backhaul_commits, yields, deferrals, words_checked, cycle - phase_start,
                young_seen, held_seen);
+    end else if ($test$plusargs("abut")) begin
+      // Midhaul frames that must abut: eight ports at line rate, then a drained backlog on three ports
+      port_midhaul <= 8'hFF;
+      repeat (4) @(posedge clk);
+      premise_on  = 1;
+      abut_check  = 1;
+      phase_start = cycle;
+      abut_traffic(abut_cycles);
+      wait_drained(200000);
+      for (int p = 0; p < 3; p++) begin
+        blocked[p] = 1;
+        for (int i = 0; i < 12; i++) offer(p, 1522, 400);
+      end
+      repeat (3000) @(posedge clk);
+      for (int p = 0; p < 3; p++) blocked[p] = 0;
+      wait_drained(200000);
+      $display("PHASE abut: %0d frames, %0d midhaul commits, %0d words in %0d cycles, lost cycles %0d (%0d with old frames in two queues or more), at most %0d before one commit",
+               delivered, midhaul_commits, words_checked, cycle - phase_start, lost_total, lost_shared, lost_worst);
     end else if ($test$plusargs("ecc")) begin
       // Flips into the shared buffer, each in a quiet period with known frames, then mixed traffic
       port_midhaul <= 8'h0F;
@@ -1442,8 +1487,8 @@ module fap_queue_manager_tb;
              worst_text(after_commit_age_worst));
     $display("PREMISE no head: at most %0d cycles after the enqueue (limit 11); cycles after a midhaul commit with qh_held %0d, with a young frame behind %0d, with an old frame behind not held %0d (at most %0d cycles after its enqueue)",
              no_head_worst, behind_held, behind_young, behind_missed, behind_missed_worst);
-    $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d", held_misses, backhaul_misses,
-             no_head_misses, lost_misses);
+    $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d, abut %0d", held_misses,
+             backhaul_misses, no_head_misses, lost_misses, abut_check ? lost_shared : 0);
     $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit %0d, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
              lost_total, lost_worst, lost_limit, lost_worst_cycle, deferrals, holds);
     if (split_asked > 0 && split_commits < 50) miss($sformatf("%0d split commits with +split=%0d", split_commits, split_asked));
