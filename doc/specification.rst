@@ -713,16 +713,20 @@ set to midhaul, the buffer keeps a midhaul reserve of MIDHAUL_RESERVE words (512
 
 The heads change in three ways.
 
-* Prefetch order. The read port serves commit reads first, as before. Of the frames that wait for their words 0
-  and 1, midhaul frames go ahead of every backhaul head, oldest first by their own enqueue order, so a run of
-  back-to-back backhaul commits cannot keep a midhaul head from becoming eligible. A midhaul queue offers its head
-  or, once the head is in, the frame behind it, which is read into a second head buffer bank and moves up ready.
-  Under a midhaul frame that takes every free slot, the read port is free only in the two cycles before the next
-  commit, and these read the oldest frame that is not yet in, which is the one needed after the next commit.
-  Three things can still keep the frame needed next from being valid in the first cycle that allows its commit.
-  It was stored too late for the two free read cycles (2 slots lost). It moved up while its word 1 was being read
-  into the other bank, and is read again as a head (3 slots). A backhaul head prefetch had started before it was
-  wanted and ends first (3 slots). The delay bound counts all three, 8 slots, for each frame of the burst.
+* Prefetch order. The read port serves commit reads first, as before. Of the frames that wait for their words 0 and 1,
+  midhaul frames go ahead of every backhaul head, oldest first by their own enqueue order, so a run of back-to-back
+  backhaul commits cannot keep a midhaul head from becoming eligible. A midhaul queue offers its head or, once the
+  head is in, the frame behind it, which is read into a second head buffer bank and moves up ready. Under a midhaul
+  frame that takes every free slot, the read port is free only in the two cycles before the next commit, and these
+  read the oldest frame that is not yet in, which is the one needed after the next commit. The next midhaul frame is
+  chosen in the cycle that reads word 1 of the one before, so no read cycle is left idle between two of them. Three
+  things can still keep the frame needed next from being valid in the first cycle that allows its commit. It was
+  stored too late for the two free read cycles (2 slots lost), as happens while the queue manager holds less than a
+  frame ahead of the trunk, or while frames of one queue follow each other with no other queue waiting, because the
+  frame after the next one is taken from the descriptor ring only when the next one moves up (frames of three words
+  lose most). It moved up while its word 1 was being read into the other bank, and is read again as a head (3 slots).
+  A backhaul head prefetch had started before it was wanted and ends first (3 slots). The delay bound counts all
+  three, 8 slots, for each frame of the burst.
 * Hold flag. ``qh_held[q]`` is high while head q is a midhaul head whose words 0 and 1 are still being read and
   whose ``qh_young`` is low. In the cycle after a midhaul commit the committed head still fills the head registers
   and is masked from ``qh_valid``, so ``qh_held[q]`` is then high when the frame behind it is stored and not young,

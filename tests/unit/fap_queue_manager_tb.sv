@@ -84,6 +84,7 @@ module fap_queue_manager_tb;
   int  lost_limit = 8;           // lost cycles allowed per midhaul frame
   int  bound_cycles = 200000;
   int  abut_cycles = 100000;
+  int  abut_bytes = 65;
   int  backlog_period = 10000;   // cycles between midhaul backlogs of the +bound runs
   int  split_percent = 0;        // due backhaul heads committed split
   int  split_wait = 128;         // BACKHAUL_SPLIT_WAIT as last written
@@ -878,16 +879,17 @@ module fap_queue_manager_tb;
     end
   endtask
 
-  // Every port midhaul with 65-byte frames at line rate, one every 26.56 cycles, the ports started apart
-  task automatic abut_traffic(input int length);
+  // Every port midhaul with frames of one length at line rate, 65 bytes one every 26.56 cycles, the ports
+  // started apart
+  task automatic abut_traffic(input int length, input int bytes);
     int start, next_offer [8];
     start = cycle;
     for (int p = 0; p < 8; p++) next_offer[p] = 100 * (cycle + $urandom_range(0, 20));
     while (cycle - start < length) begin
       for (int p = 0; p < 8; p++) begin
         if (100 * cycle >= next_offer[p]) begin
-          offer(p, 65, 27);
-          next_offer[p] += 2656;
+          offer(p, bytes, (bytes + 20) * 10 / 32);
+          next_offer[p] += (bytes + 20) * 1000 / 32;
         end
       end
       @(posedge clk);
@@ -1017,6 +1019,7 @@ module fap_queue_manager_tb;
     void'($value$plusargs("split=%d", split_percent));
     void'($value$plusargs("lost_limit=%d", lost_limit));
     void'($value$plusargs("abut_cycles=%d", abut_cycles));
+    void'($value$plusargs("abut_bytes=%d", abut_bytes));
     split_asked = split_percent;
     void'($value$plusargs("miss_lines=%d", miss_lines));
     release_compare    = $test$plusargs("release");
@@ -1075,7 +1078,7 @@ module fap_queue_manager_tb;
       premise_on  = 1;
       abut_check  = 1;
       phase_start = cycle;
-      abut_traffic(abut_cycles);
+      abut_traffic(abut_cycles, abut_bytes);
       wait_drained(200000);
       for (int p = 0; p < 3; p++) begin
         blocked[p] = 1;
