@@ -26,6 +26,9 @@ DUE_MODULO = 1 << 20  # the queue manager keeps bits 19:0 of the enqueue cycle
 # from the stamp plus Y as the probe counts it.
 YOUNG_TOLERANCE = 2
 REPORTED = 20         # errors of one kind printed before the rest are only counted
+HEAD_ALONE = 4        # enqueue to the descriptor in the head, the fixed path's 6 to a valid head less two reads
+RING_AHEAD = 7        # most ring reads of other queues ahead of a queue's own
+FREE_READS = 2        # read cycles left free by a streaming midhaul frame, just before the next commit
 
 # The enqueue cycle is inside the core. The read mux can spend 8 x 48 cycles on fronthaul before it copies a
 # backhaul frame of up to 48 words, so a backhaul frame counts as queued only 450 cycles after its arrival.
@@ -93,6 +96,7 @@ class TrunkFrame:
     slots: tuple = ()            # cycles of a kind 3 frame's words
     commit: int = None
     split: bool = False          # a backhaul frame committed split
+    enqueue: int = None          # enqueue cycle of the head that the commit took
 
     @property
     def cycles(self):
@@ -441,6 +445,8 @@ def check_board(log, board, settings, options=None):
         if midhaul_trunk or midhaul_ports:
             check_midhaul_delay(board, midhaul_trunk, midhaul_limit, fronthaul_ever, midhaul_ports, yield_cycles,
                                 options, result, stats, counts)
+        if options.get("midhaul_abut"):
+            check_midhaul_abut(board, TrunkSlots(trunk, start), kind3_trunk, backhaul_trunk, result, stats)
         if last_epoch:
             result.counts = counts
 
@@ -611,6 +617,8 @@ def replay_decisions(board, trunk, heads, commits, calendar, end, yield_cycles, 
             continue
         frame.commit = cycle
         valid, midhaul, young, words = state[2], state[3], state[4], state[5][port][0]
+        if valid >> port & 1:
+            frame.enqueue = due_flags.enqueue(port, state[5][port][1], cycle)
         if valid >> port & 1 and words != frame.words:
             result.error(f"{board}: commit of port {port} in cycle {cycle} saw a head of {words} words and sent "
                          f"{frame.words}", "head words")
@@ -685,45 +693,56 @@ def pick(state, gap, yield_cycles, due=0):
     return oldest(fitting), None, candidates, False
 
 
+class TrunkSlots:
+    """Slots of one epoch's trunk: fronthaul slots, the frame in each busy slot (None for a backhaul idle word) and
+    the forced idle slot that follows from the idle words."""
+
+    def __init__(self, trunk, start):
+        self.start = start
+        self.fronthaul = set()
+        self.fronthaul_starts = []
+        self.word_of = {}
+        for frame in trunk:
+            if frame.client is not None and frame.client.fronthaul:
+                self.fronthaul.update(frame.cycles)
+                self.fronthaul_starts.append(frame.first)
+            for cycle in frame.cycles:
+                self.word_of[cycle] = frame
+            if frame.kind == KIND_DATA and frame.client is not None and not frame.client.fronthaul:
+                self.word_of.setdefault(frame.last + 1, None)
+        self.fronthaul_starts.sort()
+
+        # busy stretches, so that the idle word before any slot is found at once
+        self.stretches = []
+        for cycle in sorted(cycle for cycle in self.word_of if self.word_of[cycle] is not None):
+            if self.stretches and self.stretches[-1][1] == cycle - 1:
+                self.stretches[-1][1] = cycle
+            else:
+                self.stretches.append([cycle, cycle])
+        self.stretch_starts = [item[0] for item in self.stretches]
+
+    def idle_before(self, slot):
+        index = bisect.bisect_right(self.stretch_starts, slot - 1) - 1
+        if index >= 0 and self.stretches[index][1] >= slot - 1:
+            return self.stretches[index][0] - 1
+        return slot - 1
+
+    def forced_slot(self, previous):
+        slot = max(previous + IDLE_SPACING, self.start + 1)
+        while slot in self.fronthaul:
+            slot += 1
+        return slot
+
+    def forced_idle(self, slot):
+        return slot not in self.word_of and slot == self.forced_slot(self.idle_before(slot))
+
+
 def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, result, stats, counts):
     """Kind 3 words, of midhaul frames and of split backhaul frames, take every free slot from two cycles after
     their commit: a slot that is neither fronthaul nor the forced idle slot. Only one non-fronthaul frame is open at
     a time, and an idle word leaves within 1,024 cycles of the one before wherever a kind 3 word would otherwise
     take the slot."""
-    fronthaul_slots = set()
-    fronthaul_starts = []
-    word_of = {}
-    for frame in trunk:
-        if frame.client is not None and frame.client.fronthaul:
-            fronthaul_slots.update(frame.cycles)
-            fronthaul_starts.append(frame.first)
-        for cycle in frame.cycles:
-            word_of[cycle] = frame
-        if frame.kind == KIND_DATA and frame.client is not None and not frame.client.fronthaul:
-            word_of.setdefault(frame.last + 1, None)
-    fronthaul_starts.sort()
-    busy = sorted(cycle for cycle in word_of if word_of[cycle] is not None)
-
-    # busy stretches, so that the idle word before any slot is found at once
-    stretches = []
-    for cycle in busy:
-        if stretches and stretches[-1][1] == cycle - 1:
-            stretches[-1][1] = cycle
-        else:
-            stretches.append([cycle, cycle])
-    stretch_starts = [item[0] for item in stretches]
-
-    def idle_before(slot):
-        index = bisect.bisect_right(stretch_starts, slot - 1) - 1
-        if index >= 0 and stretches[index][1] >= slot - 1:
-            return stretches[index][0] - 1
-        return slot - 1
-
-    def forced_slot(previous):
-        slot = max(previous + IDLE_SPACING, start + 1)
-        while slot in fronthaul_slots:
-            slot += 1
-        return slot
+    trunk_slots = TrunkSlots(trunk, start)
 
     # one non-fronthaul frame open at a time
     others = sorted([(frame.first, frame.last + 1, frame) for frame in backhaul_trunk] +
@@ -747,14 +766,14 @@ def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, re
         begin = frame.first if frame.commit is None else frame.commit + COMMIT_LEAD
         own = set(frame.slots)
         for slot in range(begin, frame.last + 1):
-            if slot in own or slot in fronthaul_slots:
+            if slot in own or slot in trunk_slots.fronthaul:
                 continue
-            if slot in word_of:
+            if slot in trunk_slots.word_of:
                 result.error(f"{board}: slot {slot} inside the kind 3 frame of cycles {frame.first}-{frame.last} "
                              f"carries another frame", "midhaul slot taken")
                 continue
-            previous = idle_before(slot)
-            if slot != forced_slot(previous):
+            previous = trunk_slots.idle_before(slot)
+            if slot != trunk_slots.forced_slot(previous):
                 result.error(f"{board}: slot {slot} left idle inside the kind 3 frame of cycles {frame.first}-"
                              f"{frame.last}, {slot - previous} cycles after the idle word before", "midhaul idle")
                 continue
@@ -763,7 +782,8 @@ def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, re
             # a slot forced while the frame streams, not at the first slot of its commit
             if slot > frame.first:
                 stats["forced_idle_open"] = stats.get("forced_idle_open", 0) + 1
-        cuts = bisect.bisect_left(fronthaul_starts, frame.last) - bisect.bisect_right(fronthaul_starts, frame.first)
+        starts = trunk_slots.fronthaul_starts
+        cuts = bisect.bisect_left(starts, frame.last) - bisect.bisect_right(starts, frame.first)
         result.cuts[frame.hash] = cuts
         if midhaul:
             counts["mh_cuts"] += cuts
@@ -772,11 +792,12 @@ def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, re
             stats["split_cuts"] = stats.get("split_cuts", 0) + cuts
 
     # no midhaul word where the forced idle slot falls
-    for first, last in stretches:
+    for first, last in trunk_slots.stretches:
         if last - first + 1 < IDLE_SPACING:
             continue
-        slot = forced_slot(first - 1)
-        if slot <= last and word_of.get(slot) is not None and word_of[slot].kind == KIND_MIDHAUL:
+        slot = trunk_slots.forced_slot(first - 1)
+        word = trunk_slots.word_of.get(slot)
+        if slot <= last and word is not None and word.kind == KIND_MIDHAUL:
             result.error(f"{board}: midhaul word in slot {slot}, {slot - first + 1} cycles after the last idle word",
                          "forced idle missing")
 
@@ -807,6 +828,85 @@ def check_midhaul(board, trunk, kind3_trunk, backhaul_trunk, start, end, log, re
             if bits >> (ahead - 1) & 1 and cycle + ahead < end and cycle + ahead not in midhaul_slots_all:
                 result.error(f"{board}: slot {cycle + ahead}, announced on qm_mh_slot in cycle {cycle}, carries no "
                              f"midhaul word", "slot withdrawn")
+
+
+def slot_spans(slots):
+    spans = []
+    for slot in slots:
+        if spans and spans[-1][1] == slot - 1:
+            spans[-1][1] = slot
+        else:
+            spans.append([slot, slot])
+    return ", ".join(f"{first}" if first == last else f"{first}-{last}" for first, last in spans)
+
+
+def check_midhaul_abut(board, trunk_slots, kind3_trunk, backhaul_trunk, result, stats):
+    """A midhaul frame N that was waiting when the midhaul frame P ahead of it was committed takes the first slot
+    after P's last word that is neither fronthaul nor the forced idle slot.
+
+    N was waiting when P and N follow each other among the non-fronthaul frames of the trunk, N comes right after P
+    in enqueue order, no backhaul frame sat in the queue manager between N's enqueue and its commit, and N was
+    stored early enough for its words 0 and 1 to be read in the two free read cycles before P's commit: at least
+    HEAD_ALONE + k + FREE_READS cycles before it, where k, at most RING_AHEAD, counts the other queues that held a
+    stored frame at N's enqueue and so may have had their ring reads first. When N is of P's own queue, the
+    committed head fills the head registers in the cycle after P's commit, so N cannot start before the fifth
+    slot after that commit.
+    """
+    for name in ("abut_checked", "abut_lost", "abut_slots_lost"):
+        stats.setdefault(name, 0)
+    midhaul = [frame for frame in kind3_trunk if frame.client is not None and frame.client.midhaul]
+    unknown = [frame for frame in midhaul if frame.commit is None or frame.enqueue is None]
+    if unknown:
+        result.error(f"{board}: the abut check has no commit or enqueue cycle for {len(unknown)} midhaul frames, the "
+                     f"first in slot {unknown[0].first}")
+    known = [frame for frame in midhaul if frame.commit is not None and frame.enqueue is not None]
+    judged = {id(frame) for frame in known}
+    stored = sorted(known, key=lambda frame: frame.enqueue)
+    next_stored = {id(first): second for first, second in zip(stored, stored[1:])}
+
+    # Every queued frame from its enqueue to its commit; its arrival and last word stand in where the replay has
+    # neither.
+    queued = [frame for frame in backhaul_trunk + kind3_trunk if frame.client is not None]
+    spans = [(frame.client.arrival if frame.enqueue is None else frame.enqueue,
+              frame.last if frame.commit is None else frame.commit, frame) for frame in queued]
+    backhaul = [(begin, end) for begin, end, frame in spans if not frame.client.midhaul]
+
+    # queues holding a stored frame at each enqueue, in one sweep
+    events = sorted([(begin, 0, frame.client.port) for begin, end, frame in spans] +
+                    [(end, 1, frame.client.port) for begin, end, frame in spans])
+    holding = {}
+    held_at = {}
+    index = 0
+    for frame in stored:
+        while index < len(events) and events[index][:2] <= (frame.enqueue, 0):
+            cycle, leaving, port = events[index]
+            holding[port] = holding.get(port, 0) + (-1 if leaving else 1)
+            index += 1
+        held_at[id(frame)] = sum(1 for port, count in holding.items() if count > 0 and port != frame.client.port)
+
+    others = sorted(backhaul_trunk + kind3_trunk, key=lambda frame: frame.first)
+    for ahead, frame in zip(others, others[1:]):
+        if id(ahead) not in judged or id(frame) not in judged or next_stored.get(id(ahead)) is not frame:
+            continue
+        lead = ahead.commit - frame.enqueue
+        if lead < HEAD_ALONE + min(held_at[id(frame)], RING_AHEAD) + FREE_READS:
+            continue
+        if any(begin <= frame.commit and end >= frame.enqueue for begin, end in backhaul):
+            continue
+        stats["abut_checked"] += 1
+        earliest = ahead.last + 1
+        if frame.client.port == ahead.client.port:
+            earliest = max(earliest, ahead.commit + 3 + COMMIT_LEAD)
+        lost = [slot for slot in range(earliest, frame.first)
+                if slot not in trunk_slots.fronthaul and not trunk_slots.forced_idle(slot)]
+        if not lost:
+            continue
+        stats["abut_lost"] += 1
+        stats["abut_slots_lost"] += len(lost)
+        result.error(f"{board}: midhaul frame of port {frame.client.port} in slots {frame.first}-{frame.last} was "
+                     f"stored {lead} cycles before the commit of the port {ahead.client.port} frame ahead of it in "
+                     f"slots {ahead.first}-{ahead.last}, and {len(lost)} free slots were lost between them "
+                     f"({slot_spans(lost)})", "midhaul abut")
 
 
 def check_midhaul_delay(board, midhaul_trunk, midhaul_limit, fronthaul_ports, midhaul_ports, yield_cycles, options,

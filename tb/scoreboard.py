@@ -1707,8 +1707,11 @@ def check_run(run_dir):
     # A pin-level run has no core probe, so the uplink is judged only by what reaches the far PHYs.
     pins = ["LEVEL", "pins"] in run.kind("LEVEL")
     run.stats["level"] = "pins" if pins else "core"
+    # The abut check runs only where a case asks for it: true for both boards, or a list of boards.
+    abut = run.checks.get("midhaul_abut", False)
     for board in BOARDS:
         options["fronthaul_loss_allowed"] = windows.fronthaul_loss_allowed(board)
+        options["midhaul_abut"] = abut is True or isinstance(abut, list) and board in abut
         registers = run.settings.get("registers", {}).get(board, {})
         options["midhaul_bound"] = registers.get("midhaul_bound", ref_model.MIDHAUL_BOUND)
         options["midhaul_yield"] = registers.get("qm_midhaul_yield", ref_model.MIDHAUL_YIELD)

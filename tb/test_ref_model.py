@@ -757,6 +757,87 @@ class MidhaulTest(unittest.TestCase):
 
 
 
+class PromptSchedule(MidhaulSchedule):
+    # the next head of a port shows in the second cycle after the commit, the first that the rules allow
+    PREFETCH = 1
+
+
+class MidhaulAbutTest(unittest.TestCase):
+    # MidhaulSchedule takes in every head as soon as it is stored, except the next head of the port just committed,
+    # which shows three cycles after the commit. Frames of one port of three words or fewer therefore lose slots.
+    LOST = "free slots were lost"
+
+    def test_waiting_frames_abut(self):
+        # full-size frames of two ports, all stored at once, cut by the frames of a fronthaul port
+        midhaul = [(4 + index % 2, 1522, index, 500 + index) for index in range(16)]
+        fronthaul = [(0, 200, 600 + 150 * index, 610 + 150 * index) for index in range(4)]
+        schedule = MidhaulSchedule(fronthaul=fronthaul, midhaul=midhaul)
+        result = check_midhaul(schedule.lines(), midhaul_abut=True)
+        self.assertEqual(result.errors, [])
+        # every pair but the first, whose second frame is stored as the first is committed
+        self.assertEqual(result.stats["abut_checked"], 15 - 1)
+        self.assertGreater(result.stats["mh_cuts"], 0)
+
+    def test_lost_slots_fail(self):
+        # 65-byte frames of one port, stored two cycles apart
+        schedule = MidhaulSchedule(midhaul=[(4, 65, 2 * index, 60 + 2 * index) for index in range(10)])
+        lines = schedule.lines()
+        self.assertEqual(check_midhaul(lines).errors, [])
+        result = check_midhaul(lines, midhaul_abut=True)
+        lost = [text for text in result.errors if self.LOST in text]
+        self.assertEqual(len(lost), result.stats["abut_checked"])
+        self.assertGreater(len(lost), 3)
+        self.assertEqual(result.stats["abut_slots_lost"], 2 * len(lost))
+        self.assertTrue(any("2 free slots were lost between them" in text for text in lost), lost)
+        self.assertEqual(check_midhaul(PromptSchedule(midhaul=[(4, 65, 2 * index, 60 + 2 * index)
+                                                               for index in range(10)]).lines(),
+                                       midhaul_abut=True).errors, [])
+
+    def test_two_word_frames_of_one_queue(self):
+        # The next head shows at the earliest in the second cycle after the commit, so a 64-byte frame of the same
+        # port starts one slot after the frame ahead of it.
+        midhaul = [(4, 64, index, 60 + index) for index in range(10)]
+        schedule = PromptSchedule(midhaul=midhaul)
+        first, second = schedule.frame("M", 4), schedule.frame("M", 5)
+        self.assertEqual(second["slots"][0], first["slots"][-1] + 2)
+        result = check_midhaul(schedule.lines(), midhaul_abut=True)
+        self.assertEqual(result.errors, [])
+        self.assertGreater(result.stats["abut_checked"], 3)
+        errors = check_midhaul(MidhaulSchedule(midhaul=midhaul).lines(), midhaul_abut=True).errors
+        self.assertTrue(any("2 free slots were lost" in text for text in errors), errors)
+
+    def test_frame_stored_late_is_not_judged(self):
+        # each frame stored after the commit of the one ahead of it
+        schedule = MidhaulSchedule(midhaul=[(4, 65, 40 * index, 60 + 40 * index) for index in range(10)])
+        result = check_midhaul(schedule.lines(), midhaul_abut=True)
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["abut_checked"], 0)
+
+    def test_backhaul_in_the_queue_manager(self):
+        # old frames of one port, as in test_lost_slots_fail, and a backhaul frame stored among them that the hold
+        # flag keeps back until they have gone
+        midhaul = [(4, 65, -300 + 2 * index, 60 + 2 * index) for index in range(10)]
+        schedule = MidhaulSchedule(midhaul=midhaul, backhaul=[(6, 1522, -414, 62)])
+        self.assertGreater(schedule.frame("B")["commit"], schedule.frame("M", 9)["commit"])
+        result = check_midhaul(schedule.lines(), midhaul_abut=True)
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["abut_checked"], 0)
+        alone = MidhaulSchedule(midhaul=midhaul)
+        errors = check_midhaul(alone.lines(), midhaul_abut=True).errors
+        self.assertTrue(any(self.LOST in text for text in errors), errors)
+
+    def test_waiting_counts_the_queues_ahead(self):
+        # Eight ports of 65-byte frames stored one cycle apart, each frame stored two cycles longer before the commit
+        # of the one ahead than the frame before it. Those stored 6 and 8 cycles ahead are not judged, because three
+        # other queues then hold frames whose ring reads may come first. Those stored 10 and 12 cycles ahead, with
+        # four and five such queues, are judged.
+        midhaul = [(port, 65, port, 60 + port) for port in range(8)]
+        result = check_midhaul(MidhaulSchedule(midhaul=midhaul).lines(), fronthaul_ports=(),
+                               midhaul_ports=tuple(range(8)), midhaul_abut=True)
+        self.assertEqual(result.errors, [])
+        self.assertEqual(result.stats["abut_checked"], 2)
+
+
 # A model without one rule: the same pick with the gap never zero, or with qh_held always low.
 PICK = ref_model.pick
 
