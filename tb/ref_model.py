@@ -905,8 +905,9 @@ def check_midhaul_abut(board, trunk_slots, kind3_trunk, backhaul_trunk, result, 
         stats["abut_slots_lost"] += len(lost)
         result.error(f"{board}: midhaul frame of port {frame.client.port} in slots {frame.first}-{frame.last} was "
                      f"stored {lead} cycles before the commit of the port {ahead.client.port} frame ahead of it in "
-                     f"slots {ahead.first}-{ahead.last}, and {len(lost)} free slots were lost between them "
-                     f"({slot_spans(lost)})", "midhaul abut")
+                     f"slots {ahead.first}-{ahead.last}, and {len(lost)} free "
+                     f"{'slot was' if len(lost) == 1 else 'slots were'} lost between them ({slot_spans(lost)})",
+                     "midhaul abut")
 
 
 def check_midhaul_delay(board, midhaul_trunk, midhaul_limit, fronthaul_ports, midhaul_ports, yield_cycles, options,

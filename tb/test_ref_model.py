@@ -765,7 +765,7 @@ class PromptSchedule(MidhaulSchedule):
 class MidhaulAbutTest(unittest.TestCase):
     # MidhaulSchedule takes in every head as soon as it is stored, except the next head of the port just committed,
     # which shows three cycles after the commit. Frames of one port of three words or fewer therefore lose slots.
-    LOST = "free slots were lost"
+    LOST = "lost between them"
 
     def test_waiting_frames_abut(self):
         # full-size frames of two ports, all stored at once, cut by the frames of a fronthaul port
