@@ -2461,6 +2461,24 @@ also checks that:
 * every midhaul delay from stamp to egress lies at or below the design's worst case W_MH(F, M) and the target
   Bound_MH(F, M), with F and M counted from the ports that the case ever sets to each class.
 
+A case can also ask for the abut check (``midhaul_abut``, for both boards or a list of boards). It judges each
+midhaul frame N that follows a midhaul frame P among the non-fronthaul frames of the trunk, and takes N as waiting
+when all of these hold:
+
+* N comes right after P in enqueue order,
+* no backhaul frame, whole or split, is in the queue manager between N's enqueue and its commit, so no backhaul
+  head read can come first,
+* N was stored at least 4 + k + 2 cycles before P's commit. The 4 cycles take its descriptor into the head (the 6
+  from enqueue to valid head of the fixed path, less the reads of words 0 and 1), k counts the other queues that
+  held a stored frame at N's enqueue, at most 7, whose ring reads may come first, and the 2 are the free read cycles
+  before P's commit in which words 0 and 1 are read.
+
+A waiting frame must start in the first slot after P's last word that is neither a fronthaul slot nor the forced
+idle slot. A frame of P's own queue cannot show as a head in the cycle after P's commit, so it may start as late as
+the fifth slot after that commit. Every other slot left idle is an error that names both frames and the slots
+lost. A frame stored later may lose slots, as the three causes of Midhaul, Queue manager allow. The check reports
+the frames it judged (``abut_checked``), and a case sets their minimum with ``require``.
+
 The model's unit tests (``tb/test_ref_model.py``) run it on logs of a small scheduler written apart from it from
 the same rules, and on edited copies of those logs that it must reject. ``make model-planted`` runs them on two
 copies of the model without the split wait, one that takes every backhaul head as due once it is valid and one that
@@ -2750,6 +2768,15 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
        the flooded ports do.
    * - mh_late
      - MIDHAUL_BOUND lowered to 700 cycles. MH_LATE_p must equal the midhaul frames of port p that took longer.
+   * - mh_abut_65
+     - All eight ports of board A midhaul, with 65-byte frames at line rate for 400 µs, 0.904 of the trunk, and
+       MIDHAUL_BOUND at 1532. No port drops, every midhaul delay lies at or below W_MH(0, 8) = 1,205.6 cycles,
+       MH_LATE_p reads 0 and the abut check is on. A frame is stored only about five cycles before the commit ahead
+       of it, so the check judges frames only where the queue manager has fallen behind.
+   * - mh_abut_1522
+     - Three midhaul ports whose caps of 0 hold nine frames each in the ingress buffers, 1522 bytes on two ports and
+       64 bytes on the third, until the caps return to 0x300. The drain sends a short frame after every two long
+       ones, and the abut check must judge at least eight frames, the short frames and the long frames after them.
    * - first_cycle_mh
      - The releases of first_cycle with midhaul frames at the trunk transmit FIFO, at the receive lanes and on the
        pins of the core release.

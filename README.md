@@ -306,12 +306,24 @@ Split backhaul:
 - Planted fault 27 survives the scheduler bench. It moves the threshold of slot t + 4 from 1,020 to 1,019 cycles, a
   term that is read only while the forced idle decision already needs 1,020, so the term is redundant in the RTL;
   `scripts/mutant_equiv.py` leaves 2 cells unproven, so the row is listed as survived, not as equivalent (runs/51).
+- The queue manager reads each midhaul head in during the two cycles before that head's own commit, however long
+  before the frame was stored, so every midhaul frame leaves the free slot after the frame ahead of it idle and
+  midhaul frames do not abut as the specification's Midhaul, Scheduler says. mh_abut_65 and mh_abut_1522 fail on
+  this, and `make tb-all` with them. With eight midhaul ports of 65-byte frames at line rate the trunk needs 1.2
+  slots per cycle, so the midhaul bound is not met for F = 0 and M = 8: in mh_abut_65 all 4,699 frames that the
+  abut check judges are a slot late, 2,525 frames take longer than Bound_MH(0, 8) = 1,532.1 cycles from about
+  184 µs after the input starts (the longest 3,258), and MH_LATE_p reads 314 to 318 on each port. mh_abut_1522
+  loses a slot at all 17 frames that its check judges (runs/52).
+- The abut check judges a frame only if it was stored long enough before the commit of the frame ahead for its head
+  to be read in (specification, Verification). In mh_abut_65 the read mux keeps pace with the trunk, so a design
+  that keeps up stores each frame only about five cycles ahead, and the check may judge none of its frames there.
+  mh_abut_1522 requires at least eight judged frames, which the short frames give once a long frame has lost the
+  slots that the specification allows a frame stored too late. Neither case has passed on any RTL yet, so these
+  counts are estimates (runs/52).
 - mh_idle_stream forces its idle slots inside open frames only with fronthaul ports running during the midhaul
-  drain. A drain of midhaul alone loses one slot between frames, because the queue manager reads each head in during
-  the two cycles before that head's commit, so midhaul frames do not abut there as the specification's Midhaul,
-  Scheduler says; the loss is inside the 8 slots per frame of the midhaul bound. The case's timing is set by its
-  fixed frame lengths, so other seeds give the same slots, and its five crossings of the limit rest on the 17-cycle
-  shift between them against the 48-cycle commit period (runs/51).
+  drain, because a drain of midhaul alone leaves a slot idle between frames. The case's timing is set by its fixed
+  frame lengths, so other seeds give the same slots, and its five crossings of the limit rest on the 17-cycle shift
+  between them against the 48-cycle commit period (runs/51).
 - qm_cap sets its caps before any traffic, so a cap written while frames arrive is not run, and the mark that its
   order check compares with is logged before the cap write lands, about 0.6 µs earlier (runs/51).
 - The kind 3 admission with held spare pages rests on a page-count argument in the specification, checked by six bench

@@ -1,0 +1,53 @@
+# Run 52: midhaul frames that must abut
+
+Tree: the RTL of release 3.1 (13443e1) with the abut check of the model and the cases mh_abut_65 and mh_abut_1522.
+The testbench was built and run with three compile jobs at nice 15 on a machine shared with other testbench runs
+(load 4 to 6 on 15 cores).
+
+## Cause
+
+The specification lets the next midhaul commit take the free slot right after the last word of the frame ahead, so
+midhaul frames abut, and it names the three cases in which a frame may still lose slots (Midhaul, Queue manager).
+No check held the design to it. The model checked the slots inside each kind 3 frame, and a slot left idle between
+two frames passed as long as every decision matched the replay of the logged heads. The queue manager of release
+3.1 reads a midhaul head in only during the two cycles before that head's own commit, so each frame shows as a valid
+head one cycle late and leaves one slot idle, however long before it was stored.
+
+## Check
+
+The model now judges each midhaul frame that follows a midhaul frame on the trunk and was stored early enough for
+its head to be read in before the commit ahead of it, with no backhaul frame in the queue manager meanwhile. Such a
+frame must start in the first slot after the frame ahead that is neither fronthaul nor the forced idle slot. The rule
+is given in the specification, Verification. A case turns the check on with `midhaul_abut`.
+
+```
+FAP_TB_BUILD=/var/cache/fap-wt-abuttest/build/tb python3 scripts/run_tb.py run mh_abut_65 mh_abut_1522 --jobs 3 --parallel 2 --wall-limit 3000
+```
+
+## Results on release 3.1
+
+| Case | Result | Errors | Judged frames | Slots lost | Other figures |
+|---|---|---|---|---|---|
+| mh_abut_65 | fail, 391 s | 4,699 abut, 2,525 over Bound_MH(0, 8), 481 over W_MH(0, 8), MH_LATE sum | 4,699 of 4,703 | 1 each | longest delay 3,258 cycles, MH_LATE_p 314 to 318, no drop |
+| mh_abut_1522 | fail, 235 s | 17 abut | 17 of 26 | 1 each | no drop |
+
+```
+a: midhaul frame of port 5 in slots 4851-4853 was stored 9 cycles before the commit of the port 4 frame ahead of it in slots 4847-4849, and 1 free slot was lost between them (4850)
+a: midhaul frame of port 7 took 1534 cycles, target 1532.1
+sum a.uplink.mh_late0 + ... + a.uplink.mh_late7 is 2525, expected 0 to 0
+a: midhaul frame of port 5 in slots 9649-9650 was stored 8 cycles before the commit of the port 2 frame ahead of it in slots 9600-9647, and 1 free slot was lost between them (9648)
+```
+
+In mh_abut_65 each 3-word frame takes 4 slots, 18,815 slots for 14,112 words, so the eight ports need 1.2 slots per
+cycle. The first frame over 1,532.1 cycles was stamped 184 µs after the input started. In mh_abut_1522 the long
+frames after a long frame lose two slots each. They were stored 8 to 40 cycles after the commit ahead of them, too
+late for the two free read cycles, so the check does not judge them.
+
+## Not checked
+
+- No queue manager that abuts was run, so how many frames the check judges on one is estimated, not measured. In
+  mh_abut_65 a design that keeps up stores each frame only about five cycles before the commit ahead of it, so the
+  check may judge none. In mh_abut_1522 the judged frames rest on the slots that the long frames lose.
+- The rule counts one ring read ahead for every other queue that holds a stored frame, which overstates the wait
+  when those queues need no ring read, so frames stored 6 to 12 cycles ahead can go unjudged.
+- A backhaul frame that the queue manager drops before its commit is not seen by the check's backhaul condition.
