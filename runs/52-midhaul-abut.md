@@ -43,6 +43,16 @@ cycle. The first frame over 1,532.1 cycles was stamped 184 µs after the input s
 frames after a long frame lose two slots each. They were stored 8 to 40 cycles after the commit ahead of them, too
 late for the two free read cycles, so the check does not judge them.
 
+The midhaul cases mh_bound_65, mh_idle_stream, mh_forced_idle and mh_smoke, which do not ask for the check, pass
+with the new model (433, 556, 288 and 415 s), and so do the model's unit tests. With the check turned on by hand,
+release 3.1 loses no slot at the 501 frames that it judges in mh_forced_idle, where fronthaul slots leave the read
+port free ahead of each commit. It judges no frame in mh_bound_65, whose saturated backhaul ports always keep a
+frame in the queue manager, nor in mh_idle_stream.
+
+```
+FAP_TB_BUILD=/var/cache/fap-wt-abuttest/build/tb python3 scripts/run_tb.py run mh_bound_65 mh_idle_stream mh_forced_idle mh_smoke --jobs 3 --parallel 3 --wall-limit 3000
+```
+
 ## Not checked
 
 - No queue manager that abuts was run, so how many frames the check judges on one is estimated, not measured. In
@@ -50,4 +60,6 @@ late for the two free read cycles, so the check does not judge them.
   check may judge none. In mh_abut_1522 the judged frames rest on the slots that the long frames lose.
 - The rule counts one ring read ahead for every other queue that holds a stored frame, which overstates the wait
   when those queues need no ring read, so frames stored 6 to 12 cycles ahead can go unjudged.
-- A backhaul frame that the queue manager drops before its commit is not seen by the check's backhaul condition.
+- Any backhaul frame in the queue manager keeps the check from judging the midhaul frames stored meanwhile, so
+  it judges nothing under saturated backhaul. A backhaul frame that the queue manager drops before its commit is
+  not seen by that condition.
