@@ -5,10 +5,10 @@ Fronthaul aggregation port: design review
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
 R10 to R14 from the second, which reviewed the changes made after the first. R15 to R30 were raised later against the
-built design, from its list of known issues, and R31 and R32 against release 3.0; these went through no plan
-review. Each is fixed the same way. M1 to M5
-come from a review of the midhaul plan against the design as built, and S1 to S4 from a review of the split backhaul
-plan against the requirements, the whole plan and the design as built.
+built design, from its list of known issues, R31 and R32 against release 3.0, and R33 and R34 against release 3.1;
+these went through no plan review. Each is fixed the same way. M1 to M5 come from a review of the midhaul plan against
+the design as built, and S1 to S4 from a review of the split backhaul plan against the requirements, the whole plan
+and the design as built.
 
 The tests named below are the cases in ``tests/cases/tb/``, described under Verification in the specification.
 ``make tb-all`` runs them all; the status column gives the result of their last run, recorded with the run records
@@ -378,6 +378,27 @@ of the repository.
      - mh_idle_stream (five crossings of the limit inside streaming 1522-byte frames) and ``make unit-scheduler``
      - both pass; on release 3.0 mh_idle_stream failed with midhaul words at 1,024 cycles and idle slots at 1,026
        to 1,029, and the scheduler bench with 172 errors (run 50)
+   * - R33
+     - high
+     - The queue manager's read-ahead picked its next midhaul frame only in the cycle after it read word 1 of the
+       one before, and that cycle read nothing. Under a stream of 3-word midhaul frames the read port has exactly
+       three cycles a frame, so each frame left one slot idle: eight midhaul ports of 65-byte frames at line rate
+       needed 1.2 slots per cycle, the queues grew and midhaul delays passed Bound_MH(0, 8) = 1,532.1 cycles.
+     - The read-ahead takes its next midhaul pick in the cycle that reads word 1. Backhaul picks keep their timing.
+     - mh_abut_65 (eight midhaul ports at line rate for 400 µs); mh_abut_1522 (abut check on a drained backlog);
+       ``make unit-qm-next`` (+abut run) and its planted copy in ``make unit-qm-planted``
+     - pass; on release 3.1 mh_abut_65 failed with 2,525 frames over 1,532.1 cycles and 4,699 abut errors, the
+       bench's +abut run with 14,840 lost cycles while two queues or more waited (run 52)
+   * - R34
+     - high
+     - A two-word kind 3 frame committed 1,020 cycles after the last idle word ends in t + 3 and leaves t + 4 as the
+       forced idle slot. The next commit was allowed in t + 2 and took that slot, with a midhaul or split word
+       1,024 cycles after the idle word or with a backhaul frame, whose idle word then came late.
+     - No commit is made while the pending forced idle slot is t + 2, which costs no slot. An assertion checks that
+       the forced slot itself leaves idle.
+     - ``make unit-scheduler`` (three directed cases: a midhaul, a split and a whole backhaul commit two cycles
+       after the two-word frame, with and without the assertions)
+     - passes; on release 3.1 each case failed with 46 errors (run 52)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte

@@ -1,6 +1,7 @@
-# Run 52: midhaul frames that must abut
+# Run 52: midhaul frames that must abut, and the forced idle slot after a two-word frame
 
-Tree: the RTL of release 3.1 (13443e1) with the abut check of the model and the cases mh_abut_65 and mh_abut_1522.
+Tree: the RTL of release 3.1 (13443e1) with the abut check of the model and the cases mh_abut_65 and mh_abut_1522,
+then the repaired RTL of acb3c80 (release 3.2).
 The testbench was built and run with three compile jobs at nice 15 on a machine shared with other testbench runs
 (load 4 to 6 on 15 cores).
 
@@ -63,3 +64,58 @@ FAP_TB_BUILD=/var/cache/fap-wt-abuttest/build/tb python3 scripts/run_tb.py run m
 - Any backhaul frame in the queue manager keeps the check from judging the midhaul frames stored meanwhile, so
   it judges nothing under saturated backhaul. A backhaul frame that the queue manager drops before its commit is
   not seen by that condition.
+
+## Cause in the queue manager
+
+The read-ahead machine of `fap_queue_manager` dropped `pf_active` in the cycle that read word 1 of a head and took
+its next pick only in the cycle after, which read nothing. A 3-word midhaul frame under a streaming midhaul frame
+needs word 2 of the open frame and words 0 and 1 of the frame after the next commit, three of its three read
+cycles, so the idle cycle made every such frame one slot late. The machine now takes the next midhaul pick, or the
+frame behind a midhaul commit, in the cycle that reads word 1 (7bca713). Backhaul picks keep their old timing, so
+the bench's run without midhaul still matches the queue manager of release 1.0 in every cycle.
+
+The long frames of mh_abut_1522 that follow a long frame still lose two slots each. The read mux moves a 1522-byte
+frame into the queue manager in 48 cycles, as fast as the trunk sends the frame ahead, so each is stored 8 to 40
+cycles after the commit ahead of it. Its head can then be read in only in the two free read cycles before its own
+commit, because the open frame takes every other read cycle. This is the first loss that the specification allows
+(stored too late), and it ends once the queue manager holds a frame ahead of the trunk, as after each short frame.
+Removing it needs a design change, either a head offered on word 0 with the corrected words passed straight to the
+trunk, or words 0 and 1 taken from the write side, and is left open.
+
+A unit bench run found a third case: frames of one queue, with no other queue waiting, committed one after another.
+The frame after the next one is taken from the descriptor ring only when the next one moves up, so a frame of three
+words is in the next register only one cycle before it must be read, and loses up to two slots. The bench run
+`+abut` counts these separately.
+
+## Cause in the scheduler
+
+A two-word kind 3 frame committed in t with `since_idle` at 1,020 takes t + 2 and t + 3, and its commit forces
+t + 4 (since cf17460). The next commit is allowed in t + 2, where `idle_pending` had switched `idle_due` off, so it
+took t + 4. `allow` now also needs `idle_hold` low, which is `idle_pending` while slot t + 1 is not idle and is high
+only in that cycle. No slot is lost, because t + 2 of that cycle is the forced slot (e749996). A new assertion
+checks that the forced slot itself leaves idle.
+
+## Results on the repaired RTL
+
+```
+FAP_TB_BUILD=<build> python3 scripts/run_tb.py run mh_abut_65 mh_abut_1522 mh_smoke --jobs 6 --parallel 3 --wall-limit 4000
+FAP_TB_BUILD=<build> python3 scripts/run_tb.py run mh_idle_stream mh_forced_idle mh_bound_65 --jobs 8 --parallel 4 --wall-limit 3000
+make unit-qm unit-qm-next unit-qm-split unit-qm-planted-readahead unit-scheduler
+```
+
+| Check | Release 3.1 | Repaired |
+|---|---|---|
+| mh_abut_65 | fail: 2,525 frames over 1,532.1 cycles, longest 3,258, MH_LATE_p 314 to 318, 4,699 abut errors | pass: longest midhaul delay 60 cycles, MH_LATE 0, no drop; the abut check judges no frame (each is stored about five cycles before the commit ahead) |
+| mh_abut_1522 | fail: 17 abut errors | pass: 17 frames judged, none late; the 9 long frames after a long frame lose 2 slots each (stored too late) |
+| mh_smoke, mh_idle_stream, mh_forced_idle, mh_bound_65 | pass | pass |
+| `make unit-qm-next`, +abut run (lost cycles while two queues or more wait) | 14,840 of 15,980 lost cycles | 0 of 1,015 |
+| `make unit-qm`, the run without midhaul against release 1.0 | pass | pass |
+| `make unit-scheduler`, forced idle cases with and without assertions | 46 errors each | pass |
+
+With `+abut_bytes` the bench's +abut run loses, with one queue waiting, 1,015 cycles in 150,436 at 3-word frames
+(65 bytes, at most 2 before one commit), 4 at 4-word frames, none at 5 and 6 words, and 330 at 10-word frames (at
+most 1). None is lost while two queues or more wait.
+
+The repaired scheduler with the bench's own checks passes the three directed cases; the release 3.1 scheduler fails
+them with the midhaul word at 1,024 cycles, the split words at 1,024 to 1,029, and the backhaul word in the forced
+slot. The random runs of the bench give the same figures on both, so their seeds do not reach the case.
