@@ -31,8 +31,8 @@ It runs, side by side (`make -j8` with output sync):
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
   calibration over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and
   transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
-  announced slots, the premises of the midhaul delay bound, data word errors, due flags, split read-out and the
-  enqueue cycle table's code (and five planted copies that must fail), the queue manager's split bench with every
+  announced slots, the premises of the midhaul delay bound, midhaul frames of several queues that must abut, data
+  word errors, due flags, split read-out and the enqueue cycle table's code (and six planted copies that must fail), the queue manager's split bench with every
   cycle of its due flags (and four planted copies), the scheduler alone against a reference pick with the yield,
   hold, deferral and split rule (and four planted copies that must fail, one without the split rule) and in three
   directed cases of the forced idle slot after a two-word kind 3 frame, with and without its assertions, the trunk
@@ -83,7 +83,7 @@ Build products go to `build/`. A stage runs again only when the content of its i
 
 - [Specification](doc/specification.rst): the design and the derivation of its figures, and the verification plan.
 - [Interface](doc/interface.rst): pins, core boundaries, registers, and the outcome wherever two requests meet.
-- [Design review](doc/design_review.rst): findings R1 to R30, M1 to M5 and S1 to S4 with their fixes, covering tests and status.
+- [Design review](doc/design_review.rst): findings R1 to R34, M1 to M5 and S1 to S4 with their fixes, covering tests and status.
 - [Prototype map](doc/prototype_map.rst): every silicon memory, clock gate and divider and its prototype form.
 - [Pin and bank plan](doc/pin_plan.rst): pins, banks and clock pins, checked against the Trellis database.
 - [Hand-off](doc/handoff.rst): PLL settings, clock resources, the reset plan, the crossing table, the floorplan and
@@ -307,22 +307,33 @@ Split backhaul:
 - Planted fault 27 survives the scheduler bench. It moves the threshold of slot t + 4 from 1,020 to 1,019 cycles, a
   term that is read only while the forced idle decision already needs 1,020, so the term is redundant in the RTL;
   `scripts/mutant_equiv.py` leaves 2 cells unproven, so the row is listed as survived, not as equivalent (runs/51).
-- The queue manager reads each midhaul head in during the two cycles before that head's own commit, however long
-  before the frame was stored, so every midhaul frame leaves the free slot after the frame ahead of it idle and
-  midhaul frames do not abut as the specification's Midhaul, Scheduler says. mh_abut_65 and mh_abut_1522 fail on
-  this, and `make tb-all` with them. With eight midhaul ports of 65-byte frames at line rate the trunk needs 1.2
-  slots per cycle, so the midhaul bound is not met for F = 0 and M = 8: in mh_abut_65 all 4,699 frames that the
-  abut check judges are a slot late, 2,525 frames take longer than Bound_MH(0, 8) = 1,532.1 cycles from about
-  184 µs after the input starts (the longest 3,258), and MH_LATE_p reads 314 to 318 on each port. mh_abut_1522
-  loses a slot at all 17 frames that its check judges (runs/52).
+- Midhaul frames still do not abut in two cases, against the specification's Midhaul, Scheduler ("midhaul frames
+  abut each other"). Both are losses of a frame stored too late, which the specification's Queue manager allows
+  and the bound counts, but they are not mended:
+  - While the read mux fills the queue manager only as fast as the trunk empties it, as in a drain of 1522-byte
+    frames from the ingress buffers, each frame is stored after the commit of the frame ahead and its head can be
+    read in only in the two free read cycles before its own commit, so it loses two slots. In mh_abut_1522 the 9
+    long frames that follow a long frame lose 2 slots each. The open frame takes every other read cycle, so a mend
+    needs a design change: a head offered once its word 0 is read, with the corrected words passed straight to
+    the trunk, or words 0 and 1 taken from the write side (runs/52).
+  - Frames of one queue committed one after another, with no other queue waiting, lose up to two slots each when
+    they are three words long, because the frame after the next one is taken from the descriptor ring only when
+    the next one moves up. The queue manager bench's +abut run loses 1,015 cycles in 150,436 this way at 65 bytes
+    and 330 at 300 bytes, and none while two queues or more wait (runs/52).
 - The abut check judges a frame only if it was stored long enough before the commit of the frame ahead for its head
-  to be read in (specification, Verification). In mh_abut_65 the read mux keeps pace with the trunk, so a design
-  that keeps up stores each frame only about five cycles ahead, and the check may judge none of its frames there.
-  mh_abut_1522 requires at least eight judged frames, which the short frames give once a long frame has lost the
-  slots that the specification allows a frame stored too late. Neither case has passed on any RTL yet, so these
-  counts are estimates (runs/52).
+  to be read in (specification, Verification), and not while any backhaul frame is in the queue manager. On the
+  repaired design it judges no frame of mh_abut_65, whose frames are stored about five cycles before the commit
+  ahead, so that case passes on its delays (longest 60 cycles against 1,532.1) and MH_LATE, and 17 frames of
+  mh_abut_1522. The rule's figures (4 + k + 2 cycles) are a reading of the specification, which does not say when a
+  frame is stored too late with several queues active (runs/52).
+- The scheduler bench reaches the forced idle slot after a two-word kind 3 frame only in its three directed cases,
+  with the commit at 1,020 cycles and slot t + 4 free; its random runs give the same figures on release 3.1 and on
+  the repaired scheduler, and a forced slot moved later by fronthaul is not among the directed cases. The
+  specification gives no commit cycle for a fitting backhaul frame whose slots would reach a pending forced slot,
+  so the directed cases let the scheduler hold a commit back in t + 1 and t + 2 (runs/52).
 - mh_idle_stream forces its idle slots inside open frames only with fronthaul ports running during the midhaul
-  drain, because a drain of midhaul alone leaves a slot idle between frames. The case's timing is set by its fixed
+  drain, because a drain of long midhaul frames alone loses two slots between frames, stored too late (above). The
+  case's timing is set by its fixed
   frame lengths, so other seeds give the same slots, and its five crossings of the limit rest on the 17-cycle shift
   between them against the 48-cycle commit period (runs/51).
 - qm_cap sets its caps before any traffic, so a cap written while frames arrive is not run, and the mark that its
@@ -389,13 +400,6 @@ I/O:
 
 Function:
 
-- `make unit-scheduler`, and with it `make test`, fails on the RTL of this tree. A two-word kind 3 frame committed
-  1,020 cycles after the last idle word ends in t + 3, and its commit picks slot t + 4 as the forced idle slot and
-  counts it in FORCED_IDLE. The next commit, in t + 2, does not see that slot, so a midhaul or split frame's first
-  word takes it, 1,024 cycles after the idle word. A whole backhaul frame takes it too, and its idle word comes only
-  after the frame. The forced idle cases of the scheduler bench fail on all three, with 46 errors with and without
-  the scheduler's assertions. The random runs of the bench pass, so their seeds do not reach the case. While the
-  bench fails, every planted fault whose check is `unit-scheduler` counts as caught whether or not the bench sees it.
 - Midhaul (specification, Midhaul):
   - The bound's loss of 8 slots per frame while the next frame is read in is argued from three causes, and the
     queue manager bench measured at most 5 in `make unit-qm-next` and 6 over 16 seeds of its heaviest stimulus, a
