@@ -170,30 +170,49 @@ module fap_uplink_scheduler_tb;
 
   // FORCED IDLE CASES
   // Each case starts on an idle trunk with no fronthaul. Queue 0 fills every slot from the idle word in slot L
-  // with kind 3 frames, so that a two-word midhaul frame is committed in t = L + 1,020 with its words in t+2 and
-  // t+3. Slot t+4 is then the first free slot 1,024 cycles after the idle word and must stay idle. The head shown
-  // for t+2 is another midhaul frame, a due backhaul frame that does not fit the gap, or a backhaul frame that
-  // fits it. In the split case fronthaul takes 20 slots from t+10, so the gap in t+2 is 6.
+  // with kind 3 frames, so that a short midhaul frame of two or three words is committed in t = L + 1,020,
+  // L + 1,021 or L + 1,022. Fronthaul may take slot t+4, or t+4 and t+5. The first slot from L + 1,024 on that
+  // fronthaul leaves free must stay idle, the short frame's words take the other free slots from t+2 on, and the
+  // next frame must start in the free slot right after them. The head shown for t+2 is another midhaul frame, a
+  // due backhaul frame that does not fit the gap, or a backhaul frame that fits it. In the split cases fronthaul
+  // also takes 20 slots from L + 1,030, so the due frame of 20 words fits no gap and goes split.
   localparam int CASE_CYCLES = 1400;
-  localparam int CASE_FILL   = 1021;           // kind 3 words ahead of the two-word frame
-  localparam int CASE_SHORT  = 1020;           // cycles from the idle word to the two-word commit
   localparam int CASE_GAP    = 6;
   localparam int CASE_FH     = 20;
 
-  string case_names [3] = '{"midhaul", "split", "whole backhaul"};
+  typedef enum int {NEXT_MIDHAUL, NEXT_SPLIT, NEXT_WHOLE} next_kind_t;
+
+  typedef struct {
+    int         words;                         // short midhaul frame
+    int         since;                         // cycles from the idle word to its commit
+    int         near_fronthaul;                // fronthaul slots from t+4
+    next_kind_t next;
+  } case_t;
+
+  case_t case_list [$];
+  case_t this_case;
+  string case_name;
+  string next_names [3] = '{"midhaul", "split", "whole backhaul"};
   int    case_index = -1;
   int    fill_idle = -1;                       // slot L
   int    short_id = -1, short_commit = -1;
-  int    next_id = -1, next_commit = -1, next_first = -1;
+  int    next_id = -1, next_commit = -1, next_first = -1, expected_first = -1;
   int    forced_slot = -1;
   int    case_forced = 0, case_events = 0;
   bit    forced_slot_idle = 1'b0;
 
+  task automatic add_cases(input int words, input int since, input int near_fronthaul);
+    for (int next = NEXT_MIDHAUL; next <= NEXT_WHOLE; next++)
+      case_list.push_back('{words, since, near_fronthaul, next_kind_t'(next)});
+  endtask
+
   function automatic bit case_fronthaul(input int slot);
     int first;
-    if (case_index != 1 || fill_idle < 0) return 1'b0;
+    if (case_index < 0 || fill_idle < 0) return 1'b0;
+    first = fill_idle + this_case.since + 4;
+    if (slot >= first && slot < first + this_case.near_fronthaul) return 1'b1;
     first = fill_idle + IDLE_GAP + CASE_GAP;
-    return slot >= first && slot < first + CASE_FH;
+    return this_case.next == NEXT_SPLIT && slot >= first && slot < first + CASE_FH;
   endfunction
 
   function automatic frame_t case_frame(input int words, input int enqueue);
@@ -208,60 +227,88 @@ module fap_uplink_scheduler_tb;
   endfunction
 
   task automatic start_case();
-    int left;
+    int    left;
+    string fronthaul;
     case_index++;
+    this_case = case_list[case_index];
+    case (this_case.near_fronthaul)
+      0:       fronthaul = "no fronthaul";
+      1:       fronthaul = "fronthaul in t+4";
+      default: fronthaul = "fronthaul in t+4 and t+5";
+    endcase
+    case_name        = $sformatf("%0d words at %0d, %s, then %s", this_case.words, this_case.since, fronthaul,
+                                 next_names[this_case.next]);
     fill_idle        = -1;
     short_commit     = -1;
     next_id          = -1;
     next_commit      = -1;
     next_first       = -1;
+    expected_first   = -1;
     forced_slot      = -1;
     case_forced      = 0;
     case_events      = 0;
     forced_slot_idle = 1'b0;
 
-    for (left = CASE_FILL; left > 0; left -= MAX_RUN)
+    for (left = this_case.since + 1; left > 0; left -= MAX_RUN)
       queue[0].push_back(case_frame(left > MAX_RUN ? MAX_RUN : left, now));
-    queue[0].push_back(case_frame(2, now));
+    queue[0].push_back(case_frame(this_case.words, now));
     short_id = queue[0][$].id;
   endtask
 
-  // The head for t+2 is stored at the two-word commit and shown in t+1. The split case's head carries an enqueue
+  // The head for t+2 is stored at the short commit and shown in t+1. The split case's head carries an enqueue
   // cycle 1,000 cycles back, so it is due when shown.
   task automatic short_committed();
+    int         k, placed;
+    logic [4:0] seen, planned;
     short_commit = now;
-    forced_slot  = last_idle + IDLE_GAP;
-    if (now - last_idle != CASE_SHORT || fill_idle != last_idle)
-      error($sformatf("case %s: two-word frame committed %0d cycles after the idle word in slot %0d, expected %0d after slot %0d",
-                      case_names[case_index], now - last_idle, last_idle, CASE_SHORT, fill_idle));
-    if (busy[2] || busy[3] || busy[4])
-      error($sformatf("case %s: fronthaul among slots t+2 to t+4 of the two-word commit",
-                      case_names[case_index]));
-    case (case_index)
-      0: queue[0].push_back(case_frame(10, now));
-      1: queue[4].push_back(case_frame(20, now - 1000));
-      2: queue[4].push_back(case_frame(10, now));
+    if (now - last_idle != this_case.since || fill_idle != last_idle)
+      error($sformatf("case %s: short frame committed %0d cycles after the idle word in slot %0d, expected %0d after slot %0d",
+                      case_name, now - last_idle, last_idle, this_case.since, fill_idle));
+    seen    = '0;
+    planned = '0;
+    for (k = 2; k <= 6; k++) begin
+      seen[k - 2]    = busy[k];
+      planned[k - 2] = k >= 4 && k < 4 + this_case.near_fronthaul;
+    end
+    if (seen != planned)
+      error($sformatf("case %s: fronthaul in slots t+6 to t+2 of the short commit %b, expected %b", case_name, seen,
+                      planned));
+
+    // Expected slots
+    k = last_idle + IDLE_GAP - now;
+    if (k < 2)       k = 2;
+    if (k > HORIZON) k = HORIZON;
+    while (busy[k] && k < HORIZON) k++;
+    forced_slot = now + k;
+    placed = 0;
+    for (k = 2; (placed < this_case.words || busy[k] || now + k == forced_slot) && k < HORIZON; k++)
+      if (!busy[k] && now + k != forced_slot) placed++;
+    expected_first = now + k;
+
+    case (this_case.next)
+      NEXT_MIDHAUL: queue[0].push_back(case_frame(10, now));
+      NEXT_SPLIT:   queue[4].push_back(case_frame(20, now - 1000));
+      NEXT_WHOLE:   queue[4].push_back(case_frame(10, now));
     endcase
-    next_id = case_index == 0 ? queue[0][$].id : queue[4][$].id;
+    next_id = this_case.next == NEXT_MIDHAUL ? queue[0][$].id : queue[4][$].id;
   endtask
 
   task automatic end_case();
-    string name;
-    name = case_names[case_index];
-    $display("case %s: two-word frame committed in cycle %0d, forced idle slot %0d, next frame committed in %0d from slot %0d; forced idle slots %0d, forced_idle_event %0d",
-             name, short_commit, forced_slot, next_commit, next_first, case_forced, case_events);
-    if (short_commit < 0) error($sformatf("case %s: the two-word frame was not committed", name));
+    $display("case %s: short frame committed in cycle %0d, forced idle slot %0d, next frame committed in %0d from slot %0d (expected %0d); forced idle slots %0d, forced_idle_event %0d",
+             case_name, short_commit, forced_slot, next_commit, next_first, expected_first, case_forced, case_events);
+    if (short_commit < 0) error($sformatf("case %s: the short frame was not committed", case_name));
     if (next_commit < 0 || next_first < 0)
-      error($sformatf("case %s: the frame after the two-word frame was not sent", name));
+      error($sformatf("case %s: the frame after the short frame was not sent", case_name));
     if (!forced_slot_idle)
-      error($sformatf("case %s: slot %0d, 1,024 cycles after the idle word, was not left idle", name, forced_slot));
-    if (next_first >= 0 && next_first != forced_slot + 1)
-      error($sformatf("case %s: the frame after the two-word frame starts in slot %0d, not in slot %0d after the forced idle slot",
-                      name, next_first, forced_slot + 1));
+      error($sformatf("case %s: slot %0d, the first free slot 1,024 cycles or more after the idle word, was not left idle",
+                      case_name, forced_slot));
+    if (next_first >= 0 && next_first != expected_first)
+      error($sformatf("case %s: the frame after the short frame starts in slot %0d, not in slot %0d, the first free slot after its words and the forced idle slot",
+                      case_name, next_first, expected_first));
     if (case_events != case_forced)
-      error($sformatf("case %s: forced_idle_event %0d times for %0d forced idle slots", name, case_events, case_forced));
+      error($sformatf("case %s: forced_idle_event %0d times for %0d forced idle slots", case_name, case_events, case_forced));
     if (bh_frame.sent != bh_frame.words || mh_frame.sent != mh_frame.words || mh_waiting.size() != 0)
-      error($sformatf("case %s: a committed frame was not sent whole", name));
+      error($sformatf("case %s: a committed frame was not sent whole", case_name));
   endtask
 
   task automatic check_cycle();
@@ -415,9 +462,10 @@ module fap_uplink_scheduler_tb;
       expect_port = oldest_fit;
     end
 
-    // In the forced idle cases the scheduler may hold back a commit in t+1 and t+2 after the two-word commit. The
-    // reference would send a fitting backhaul head in t+2 onto the forced idle slot, and no rule gives the cycle
-    // that takes it instead, so the trunk slots are checked in its place. A commit made there is compared.
+    // In the forced idle cases the scheduler may hold back a commit from t+1 after the short commit until slot t+2
+    // is past the forced idle slot. The reference would send a fitting backhaul head onto that slot, and no rule
+    // gives the cycle that takes it instead, so the trunk slots are checked in its place. A commit made there is
+    // compared.
     compare = !(directed && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot && !qm_commit);
     if (compare && qm_commit != (expect_port >= 0))
       error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b, due %b, oldest backhaul %0d)",
@@ -473,9 +521,10 @@ module fap_uplink_scheduler_tb;
           if (frame.id == short_id) short_committed();
           if (frame.id == next_id) begin
             next_commit = now;
-            if (qm_commit_split != (case_index == 1) || midhaul_set[qm_commit_port] != (case_index == 0))
-              error($sformatf("case %s: the frame after the two-word frame was committed with split %0d from queue %0d",
-                              case_names[case_index], qm_commit_split, qm_commit_port));
+            if (qm_commit_split != (this_case.next == NEXT_SPLIT) ||
+                midhaul_set[qm_commit_port] != (this_case.next == NEXT_MIDHAUL))
+              error($sformatf("case %s: the frame after the short frame was committed with split %0d from queue %0d",
+                              case_name, qm_commit_split, qm_commit_port));
           end
         end
         if (midhaul_set[qm_commit_port]) begin
@@ -521,7 +570,7 @@ module fap_uplink_scheduler_tb;
     model_gap = free_run();
 
     if (directed && now % CASE_CYCLES == 0 && case_index >= 0) end_case();
-    if (directed && now % CASE_CYCLES == 0 && case_index < 2) start_case();
+    if (directed && now % CASE_CYCLES == 0 && case_index + 1 < case_list.size()) start_case();
 
     for (int q = 0; q < 8 && !directed; q++) begin
       if (queue[q].size() < 6 && $urandom % 10000 < (midhaul_set[q] ? midhaul_rate : backhaul_rate)) begin
@@ -584,8 +633,9 @@ module fap_uplink_scheduler_tb;
     void'($value$plusargs("split_wait=%d", split_wait));
     if ($test$plusargs("forced_idle")) begin
       directed    = 1'b1;
-      cycles      = 3 * CASE_CYCLES + 10;
       midhaul_set = 'h01;
+      add_cases(2, 1020, 0);
+      cycles = case_list.size() * CASE_CYCLES + 10;
     end
     if (split_wait != 0) waits = '{split_wait, 0, 40, split_wait, 400};
     else                 waits = '{0, 0, 0, 0, 0};
