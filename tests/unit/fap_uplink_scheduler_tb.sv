@@ -635,6 +635,12 @@ module fap_uplink_scheduler_tb;
       directed    = 1'b1;
       midhaul_set = 'h01;
       add_cases(2, 1020, 0);
+      add_cases(2, 1020, 1);
+      add_cases(2, 1020, 2);
+      add_cases(2, 1021, 0);
+      add_cases(3, 1021, 0);
+      add_cases(2, 1022, 0);
+      add_cases(3, 1022, 0);
       cycles = case_list.size() * CASE_CYCLES + 10;
     end
     if (split_wait != 0) waits = '{split_wait, 0, 40, split_wait, 400};
