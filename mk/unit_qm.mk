@@ -26,8 +26,10 @@
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
 # only every eighth cycle (queue with no head), qh_held without its term for the frame behind a midhaul commit
-# (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame (lost cycles).
-# The last one loses at most 7 cycles with a backlog every 10,000 cycles, so it runs with the backlog every 1,000.
+# (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame. The last one
+# costs at most 5 lost cycles before a commit since the read-ahead takes its next pick in the cycle of word 1, inside
+# the bound's 8, so the bench catches it by the queue manager's pick, which must never offer a backhaul head while
+# a midhaul frame waits. It runs with a midhaul backlog every 1,000 cycles.
 # A copy whose read-ahead takes its next pick only in the cycle after word 1 must fail the +abut run.
 #
 # qh_due is compared in every run and cycle with the rule of the interface, from each frame's enqueue cycle, for the
@@ -119,7 +121,7 @@ QM_CAUGHT_young  := held [1-9]
 QM_CAUGHT_hold   := backhaul commit [1-9]
 QM_CAUGHT_fill   := no head [1-9]
 QM_CAUGHT_behind := (held [1-9]|backhaul commit [1-9])
-QM_CAUGHT_prefetch := lost [1-9]
+QM_CAUGHT_prefetch := order [1-9]
 QM_RUN_prefetch  := $(QM_HOT_RUN)
 QM_PLANT_readahead := s/if (!pf_active || (pf_last \&\& (pf_follow || midhaul_pick_valid))) begin/if (!pf_active) begin/
 QM_CAUGHT_readahead := abut [1-9]

@@ -537,6 +537,21 @@ module fap_queue_manager_tb;
     end
   end
 
+  // PREFETCH ORDER
+  // Midhaul frames are read in ahead of every backhaul head, so the read-ahead never picks a backhaul head while a
+  // midhaul frame waits for its words. The check looks at the queue manager's pick: since the next pick is taken in
+  // the cycle of word 1, a backhaul head read first costs the midhaul frame no more cycles than the losses the bound
+  // allows, and the lost cycle count cannot tell them apart.
+  int order_misses = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && premise_on && dut.clock_on && dut.midhaul_pick_valid && dut.pf_start_valid &&
+        !dut.queue_midhaul[dut.pf_start]) begin
+      order_misses++;
+      miss($sformatf("backhaul head %0d offered to the read-ahead while a midhaul frame waits", dut.pf_start));
+    end
+  end
+
   // LOST CYCLES
   // Cycle t is lost when a commit was allowed in it, no midhaul head of a served queue is valid in it and a
   // midhaul frame of a served queue has been stored for 12 cycles or more.
@@ -1490,8 +1505,8 @@ module fap_queue_manager_tb;
              worst_text(after_commit_age_worst));
     $display("PREMISE no head: at most %0d cycles after the enqueue (limit 11); cycles after a midhaul commit with qh_held %0d, with a young frame behind %0d, with an old frame behind not held %0d (at most %0d cycles after its enqueue)",
              no_head_worst, behind_held, behind_young, behind_missed, behind_missed_worst);
-    $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d, abut %0d", held_misses,
-             backhaul_misses, no_head_misses, lost_misses, abut_check ? lost_shared : 0);
+    $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d, abut %0d, order %0d", held_misses,
+             backhaul_misses, no_head_misses, lost_misses, abut_check ? lost_shared : 0, order_misses);
     $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit %0d, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
              lost_total, lost_worst, lost_limit, lost_worst_cycle, deferrals, holds);
     if (split_asked > 0 && split_commits < 50) miss($sformatf("%0d split commits with +split=%0d", split_commits, split_asked));
