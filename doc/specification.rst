@@ -772,9 +772,10 @@ because its gap is measured from t + 2 and every midhaul word then sits at t + 1
 Idle words are needed by the far receiver's rate matching (see Trunk link, Rate matching), and midhaul alone could
 fill every free slot. No midhaul word leaves on ``trunk_tx_word`` 1,024 or more cycles after the last idle word. The
 first free slot 1,024 cycles after it, or later if fronthaul holds that slot, is left idle, and at most one such slot
-is pending at a time. Backhaul frames carry their own idle word,
-and the count restarts at it, so a midhaul or split frame committed right after a backhaul frame never gets a
-forced idle slot next to that frame's idle word.
+is pending at a time. A slot is forced only where a kind 3 word would take it, and once forced no frame takes it.
+Backhaul frames carry their own idle word, and the count restarts at it, so a whole backhaul frame may start at or
+after 1,024 cycles, and a midhaul or split frame committed right after a backhaul frame never gets a forced idle
+slot next to that frame's idle word.
 
 The uplink sends a midhaul word with kind 3 (``KIND_MIDHAUL``). Its sof, eof, last and err bits follow the frame as
 for backhaul. A fronthaul frame may start while a midhaul frame is open. It never starts inside a backhaul frame.
