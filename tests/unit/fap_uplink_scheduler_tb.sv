@@ -176,6 +176,10 @@ module fap_uplink_scheduler_tb;
   // next frame must start in the free slot right after them. The head shown for t+2 is another midhaul frame, a
   // due backhaul frame that does not fit the gap, or a backhaul frame that fits it. In the split cases fronthaul
   // also takes 20 slots from L + 1,030, so the due frame of 20 words fits no gap and goes split.
+  //
+  // A whole backhaul frame carries its own idle word, so when no forced_idle_event is pending at its commit it may
+  // start in the first free slot after the short frame's words, even 1,024 or more cycles after the idle word.
+  // That choice is open only where none of the short frame's words would take the forced slot.
   localparam int CASE_CYCLES = 1400;
   localparam int CASE_GAP    = 6;
   localparam int CASE_FH     = 20;
@@ -198,8 +202,11 @@ module fap_uplink_scheduler_tb;
   int    short_id = -1, short_commit = -1;
   int    next_id = -1, next_commit = -1, next_first = -1, expected_first = -1;
   int    forced_slot = -1;
+  int    unforced_first = -1;                  // whole backhaul start with no slot forced, -1 if a word needs one
   int    case_forced = 0, case_events = 0;
+  int    next_events = -1;                     // forced_idle_event count at the next frame's commit
   bit    forced_slot_idle = 1'b0;
+  bit    forced_pending = 1'b0;                // a forced_idle_event whose idle slot has not gone out
 
   task automatic add_cases(input int words, input int since, input int near_fronthaul);
     for (int next = NEXT_MIDHAUL; next <= NEXT_WHOLE; next++)
@@ -245,9 +252,12 @@ module fap_uplink_scheduler_tb;
     next_first       = -1;
     expected_first   = -1;
     forced_slot      = -1;
+    unforced_first   = -1;
     case_forced      = 0;
     case_events      = 0;
+    next_events      = -1;
     forced_slot_idle = 1'b0;
+    forced_pending   = 1'b0;
 
     for (left = this_case.since + 1; left > 0; left -= MAX_RUN)
       queue[0].push_back(case_frame(left > MAX_RUN ? MAX_RUN : left, now));
@@ -285,6 +295,11 @@ module fap_uplink_scheduler_tb;
       if (!busy[k] && now + k != forced_slot) placed++;
     expected_first = now + k;
 
+    placed = 0;
+    for (k = 2; (placed < this_case.words || busy[k]) && k < HORIZON; k++)
+      if (!busy[k]) placed++;
+    unforced_first = now + k <= forced_slot ? now + k : -1;
+
     case (this_case.next)
       NEXT_MIDHAUL: queue[0].push_back(case_frame(10, now));
       NEXT_SPLIT:   queue[4].push_back(case_frame(20, now - 1000));
@@ -294,17 +309,26 @@ module fap_uplink_scheduler_tb;
   endtask
 
   task automatic end_case();
+    bit unforced;
+    unforced = this_case.next == NEXT_WHOLE && next_events == 0 && unforced_first >= 0;
     $display("case %s: short frame committed in cycle %0d, forced idle slot %0d, next frame committed in %0d from slot %0d (expected %0d); forced idle slots %0d, forced_idle_event %0d",
-             case_name, short_commit, forced_slot, next_commit, next_first, expected_first, case_forced, case_events);
+             case_name, short_commit, unforced ? -1 : forced_slot, next_commit, next_first,
+             unforced ? unforced_first : expected_first, case_forced, case_events);
     if (short_commit < 0) error($sformatf("case %s: the short frame was not committed", case_name));
     if (next_commit < 0 || next_first < 0)
       error($sformatf("case %s: the frame after the short frame was not sent", case_name));
-    if (!forced_slot_idle)
+    if (!unforced && !forced_slot_idle)
       error($sformatf("case %s: slot %0d, the first free slot 1,024 cycles or more after the idle word, was not left idle",
                       case_name, forced_slot));
-    if (next_first >= 0 && next_first != expected_first)
+    if (next_first >= 0 && unforced && next_first != unforced_first)
+      error($sformatf("case %s: the whole backhaul frame, committed with no forced slot pending, starts in slot %0d, not in slot %0d, the first free slot after the short frame's words",
+                      case_name, next_first, unforced_first));
+    else if (next_first >= 0 && !unforced && next_first != expected_first)
       error($sformatf("case %s: the frame after the short frame starts in slot %0d, not in slot %0d, the first free slot after its words and the forced idle slot",
                       case_name, next_first, expected_first));
+    if (this_case.next == NEXT_WHOLE && next_first >= 0 && next_first != next_commit + 2)
+      error($sformatf("case %s: the whole backhaul frame committed in cycle %0d starts in slot %0d", case_name,
+                      next_commit, next_first));
     if (case_events != case_forced)
       error($sformatf("case %s: forced_idle_event %0d times for %0d forced idle slots", case_name, case_events, case_forced));
     if (bh_frame.sent != bh_frame.words || mh_frame.sent != mh_frame.words || mh_waiting.size() != 0)
@@ -339,15 +363,16 @@ module fap_uplink_scheduler_tb;
     if (mh_valid != qm_mh_slot[0]) error("midhaul word without its announcement");
 
     // FORCED IDLE SLOT
+    // A backhaul word may take a slot 1,024 or more cycles after the idle word only while no forced slot is
+    // pending, and the idle word after that frame is its own, not a forced one. Kind 3 words are checked below.
     if (directed && !fh && slot - last_idle >= IDLE_GAP) begin
-      if (out_valid)
+      if (out_valid && forced_pending)
         error($sformatf("backhaul word in the forced idle slot, %0d slots after the last idle word", slot - last_idle));
-      else if (!mh_valid) begin
+      else if (!out_valid && !mh_valid && slot != bh_idle) begin
         case_forced++;
         if (slot == forced_slot) forced_slot_idle = 1'b1;
       end
     end
-    if (directed && forced_idle_event) case_events++;
 
     if (fh) begin
       if (!fh_before && mh_frame.sent > 0 && mh_frame.sent < mh_frame.words) begin
@@ -403,12 +428,19 @@ module fap_uplink_scheduler_tb;
         forced++;
       end
       if (slot - last_idle > longest_idle_gap) longest_idle_gap = slot - last_idle;
-      last_idle = slot;
+      last_idle      = slot;
+      forced_pending = 1'b0;
     end
     if (slot - last_idle > IDLE_GAP + MAX_RUN + 4 && slot - last_idle == IDLE_GAP + MAX_RUN + 5)
       error("no idle word within 1,076 slots");
     if (bh_idle == slot && (fh || out_valid || mh_valid)) error("backhaul frame without its idle word");
     if (forced_idle_event) forced_events++;
+
+    // The slot that forced_idle_event chooses is at least one cycle past the one checked above.
+    if (directed && forced_idle_event) begin
+      case_events++;
+      forced_pending = 1'b1;
+    end
 
     // DECISION
     // The reference decision from the heads that the scheduler registered in the cycle before. Backhaul
@@ -462,11 +494,12 @@ module fap_uplink_scheduler_tb;
       expect_port = oldest_fit;
     end
 
-    // In the forced idle cases the scheduler may hold back a commit from t+1 after the short commit until slot t+2
-    // is past the forced idle slot. The reference would send a fitting backhaul head onto that slot, and no rule
-    // gives the cycle that takes it instead, so the trunk slots are checked in its place. A commit made there is
-    // compared.
-    compare = !(directed && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot && !qm_commit);
+    // In the forced idle cases the scheduler may hold back a commit while a forced slot is pending, from t+1 after
+    // the short commit until slot t+2 is past that slot. The reference would send a fitting backhaul head onto it,
+    // and no rule gives the cycle that takes it instead, so the trunk slots are checked in its place. A commit made
+    // there is compared.
+    compare = !(directed && forced_pending && short_commit >= 0 && now > short_commit && now + 2 <= forced_slot &&
+                !qm_commit);
     if (compare && qm_commit != (expect_port >= 0))
       error($sformatf("commit %0d, expected %0d (allowed %0d, midhaul %0d, young %0d, gap %0d, held %0d, fit %b, due %b, oldest backhaul %0d)",
                       qm_commit, expect_port >= 0, allowed, any_mh, young, gap, view_held, fits, view_due, oldest_bh));
@@ -521,6 +554,7 @@ module fap_uplink_scheduler_tb;
           if (frame.id == short_id) short_committed();
           if (frame.id == next_id) begin
             next_commit = now;
+            next_events = case_events;
             if (qm_commit_split != (this_case.next == NEXT_SPLIT) ||
                 midhaul_set[qm_commit_port] != (this_case.next == NEXT_MIDHAUL))
               error($sformatf("case %s: the frame after the short frame was committed with split %0d from queue %0d",
