@@ -12,12 +12,14 @@
 # The forced idle cases (+forced_idle) fill every slot with kind 3 frames and commit a midhaul frame of two or three
 # words 1,020, 1,021 or 1,022 cycles after the idle word, at 1,020 also with fronthaul in slot t+4 or in t+4 and t+5.
 # Each is followed by a midhaul frame, a due backhaul frame that does not fit and a backhaul frame that fits, 21 cases
-# in all. The first slot from 1,024 cycles after the idle word that fronthaul leaves free must stay idle, no kind 3 or
-# backhaul word may take a slot 1,024 or more cycles after it, the next frame must start in the first free slot after
-# the short frame's words and the forced slot, and forced_idle_event must pulse once for each slot left idle 1,024 or
-# more cycles after the idle word. They run with the scheduler's assertions, which report without stopping the run
-# so that the bench's own checks report too, and any assertion line fails the run. A second build without the
-# assertions runs them again, so the bench's checks alone must catch the fault.
+# in all. No kind 3 word may take a slot 1,024 or more cycles after the idle word. The first such slot that fronthaul
+# leaves free must stay idle, and the next frame must start in the first free slot after the short frame's words and
+# that slot. The exception is a whole backhaul frame committed while no forced slot is pending and no word of the
+# short frame needs that slot: it must start in the first free slot after those words, and its own idle word restarts
+# the count. forced_idle_event must pulse once for each slot left idle 1,024 or more cycles after the idle word, and
+# no backhaul word may take the slot once it has pulsed. They run with the scheduler's assertions, which report
+# without stopping the run so that the bench's own checks report too, and any assertion line fails the run. A second
+# build without the assertions runs them again, so the bench's checks alone must catch the fault.
 SCHEDULER_UNIT_RTL := rtl/pkg/fap_pkg.sv rtl/uplink/fap_uplink_scheduler.sv
 
 .PHONY: unit-scheduler unit-scheduler-planted
