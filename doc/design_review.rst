@@ -396,9 +396,10 @@ of the repository.
        1,024 cycles after the idle word or with a backhaul frame, whose idle word then came late.
      - No commit is made while the pending forced idle slot is t + 2, which costs no slot. An assertion checks that
        the forced slot itself leaves idle.
-     - ``make unit-scheduler`` (three directed cases: a midhaul, a split and a whole backhaul commit two cycles
-       after the two-word frame, with and without the assertions)
-     - passes; on release 3.1 each case failed with 46 errors (run 52)
+     - ``make unit-scheduler`` (21 directed cases: a midhaul, a split and a whole backhaul commit after a two- or
+       three-word frame at 1,020 to 1,022 cycles, with fronthaul on the slot at 1,024 in some, with and without the
+       assertions)
+     - passes; on release 3.1 the three cases at 1,020 with every slot free failed with 46 errors (run 52)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte

@@ -28,20 +28,21 @@ It runs, side by side (`make -j8` with output sync):
 - the CI cases of the two-board testbench (short and r9, with the model self-test and the reference-model unit
   tests, and two planted copies of the model without the split wait that the unit tests must reject), and the
   four-state check on its logs;
-- the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read
-  calibration over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and
-  transmit core resets (and two planted copies that must fail), the queue manager alone with midhaul read out on
-  announced slots, the premises of the midhaul delay bound, midhaul frames of several queues that must abut, data
-  word errors, due flags, split read-out and the enqueue cycle table's code (and six planted copies that must fail), the queue manager's split bench with every
-  cycle of its due flags (and four planted copies), the scheduler alone against a reference pick with the yield,
-  hold, deferral and split rule (and four planted copies that must fail, one without the split rule) and in 21
-  directed cases of the forced idle slot after a short kind 3 frame, with and without its assertions, the trunk
-  receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while both page return banks
-  drain and kind 3 admission at the shared limit with spare pages held (and a copy that must fail),
-  destination table with a lookup in every cycle (and the same bench without the
-  table's check codes, which must fail), client port drop strobe, trace record merge, the crossing FIFO cell alone
-  under resets of one side swept around the far clock edge, with a synchronizer model that skews and resolves its
-  inputs at random (and a copy that must fail, whose side in reset clears its pointer asynchronously), and the block RAM model of the netlist simulation;
+- the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read calibration
+  over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and transmit core
+  resets (and two planted copies that must fail), the queue manager alone with midhaul read out on announced slots,
+  the premises of the midhaul delay bound, midhaul frames of several queues that must abut, data word errors, due
+  flags, split read-out and the enqueue cycle table's code (and six planted copies that must fail), the queue
+  manager's split bench with every cycle of its due flags (and four planted copies), the scheduler alone against a
+  reference pick with the yield, hold, deferral and split rule (and four planted copies that must fail, one without
+  the split rule) and in 21 directed cases of the forced idle slot after a short kind 3 frame, with and without its
+  assertions, the trunk receive unit alone with midhaul frames cut by kind 1 frames, a midhaul start refused while
+  both page return banks drain and kind 3 admission at the shared limit with spare pages held (and a copy that must
+  fail), destination table with a lookup in every cycle (and the same bench without the table's check codes, which
+  must fail), client port drop strobe, trace record merge, the crossing FIFO cell alone under resets of one side swept
+  around the far clock edge, with a synchronizer model that skews and resolves its inputs at random (and a copy that
+  must fail, whose side in reset clears its pointer asynchronously), and the block RAM model of the netlist
+  simulation;
 - synthesis of the whole design with `synth_ecp5 -nowidelut`, packing with `nextpnr-ecp5 --pack-only` and a check
   that every USB FIFO pin sits in a pad register;
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
@@ -333,11 +334,10 @@ Split backhaul:
   so the directed cases let the scheduler hold a commit back while a forced slot is pending, from t + 1 until
   slot t + 2 is past it (runs/52). Before a whole backhaul frame the cases accept the slot either forced or taken
   by that frame, so they do not check that a slot is forced only where a kind 3 word would take it.
-- mh_idle_stream forces its idle slots inside open frames only with fronthaul ports running during the midhaul
-  drain, because a drain of long midhaul frames alone loses two slots between frames, stored too late (above). The
-  case's timing is set by its fixed
-  frame lengths, so other seeds give the same slots, and its five crossings of the limit rest on the 17-cycle shift
-  between them against the 48-cycle commit period (runs/51).
+- mh_idle_stream forces its idle slots inside open frames only with fronthaul ports running during the midhaul drain,
+  because a drain of long midhaul frames alone loses two slots between frames, stored too late (above). The case's
+  timing is set by its fixed frame lengths, so other seeds give the same slots, and its five crossings of the limit
+  rest on the 17-cycle shift between them against the 48-cycle commit period (runs/51).
 - qm_cap sets its caps before any traffic, so a cap written while frames arrive is not run, and the mark that its
   order check compares with is logged before the cap write lands, about 0.6 µs earlier (runs/51).
 - The kind 3 admission with held spare pages rests on a page-count argument in the specification, checked by six bench

@@ -119,3 +119,23 @@ most 1). None is lost while two queues or more wait.
 The repaired scheduler with the bench's own checks passes the three directed cases; the release 3.1 scheduler fails
 them with the midhaul word at 1,024 cycles, the split words at 1,024 to 1,029, and the backhaul word in the forced
 slot. The random runs of the bench give the same figures on both, so their seeds do not reach the case.
+
+## More directed cases of the forced idle slot
+
+The scheduler bench's directed run now has 21 cases: two- and three-word frames at 1,020 to 1,022 cycles after the
+idle word, some with fronthaul on the slot at 1,024 cycles (and the one after), each followed by a midhaul, a split
+and a whole backhaul commit. All pass on the repaired scheduler with and without its assertions. With fronthaul on
+the slot at 1,024 no kind 3 word wants a slot, nothing is forced, and a whole backhaul frame committed next starts
+in the first free slot after the fronthaul, 1,025 cycles after the idle word, with its own idle word after it. That
+is the design since release 2.0 and what the rate matching derivation assumes; the specification now says that a
+slot is forced only where a kind 3 word would take it. Scratch copies of the scheduler with faults in the forced
+slot choice (the release 3.1 allow, the fronthaul mask taken after the choice, slot t + 3 late only from 1,022, far
+placement blind to the pending slot, the idle decision a cycle early) each fail some of the cases.
+
+## The planted prefetch fault
+
+`make test` on acb3c80, the release's tree, failed at `unit-qm-planted-prefetch`: the copy that lets backhaul head
+prefetches ahead of a waiting midhaul frame now loses at most 5 cycles before a commit, inside the limit of 8, so
+the lost-cycle check passed it. Since the read-ahead picks in the cycle of word 1, a backhaul read taken first costs
+no more than the losses the bound allows. The bench now checks the queue manager's pick itself, which must never
+offer a backhaul head while a midhaul frame waits: the planted copy gives 2,682 misses, the repaired RTL none.
