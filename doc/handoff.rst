@@ -91,7 +91,7 @@ Both PLLs take the 25 MHz oscillator on W2 with no reference divider.
 All 16 DCCA of the primary networks are used. nextpnr prints the network number of thirteen of them; ``core_clk``,
 ``hram_clk`` and the core reset take the three that remain. The edge clock groups use 2 of 10 ECLKSYNCB, 2 of 4
 CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log and netlist of the committed seed (run
-record ``runs/51-release-3.1.md``); the clock resources are those of release 2.0.
+record ``runs/53-release-3.2.md``); the clock resources are those of release 2.0.
 
 Reset plan
 ----------
@@ -195,7 +195,7 @@ handshake form, and this design has none.
 A payload without this evidence is a miss, as is a first synchronizer flop whose data passes through logic that
 can glitch, a bound exceeded or a clock without a period. An inverter of a single flop counts as straight from the
 flop. Paths that start at an input pad belong to the I/O budgets and are only counted. CI runs the check on an
-excerpt of the crossing list of release 3.0, on seven planted faults and on a small design with a crossing FIFO,
+excerpt of the crossing list of release 3.2, on seven planted faults and on a small design with a crossing FIFO,
 the register crossing and one level taken into the core without a synchronizer, which must be its only miss
 (``make crossings-check``).
 
