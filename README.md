@@ -5,8 +5,8 @@ Eight gigabit RGMII client ports are aggregated into one 10 Gb/s trunk of 18 LVD
 second board. The core is silicon RTL in SystemVerilog with a 256-bit datapath at 39.0625 MHz, one tenth of silicon
 speed. Fronthaul frames are held for a fixed 52 cycles after they arrive, and a look-ahead scheduler places backhaul
 frames only into trunk gaps they fit, so fronthaul delay does not depend on backhaul load. A backhaul frame that has
-waited and fits no gap is sent split, in the free slots around fronthaul. The current release is 3.1, the RTL of
-13443e1 (Release 3.1 below); what it does not meet is in the known issues.
+waited and fits no gap is sent split, in the free slots around fronthaul. The current release is 3.2, the RTL of
+acb3c80 (Release 3.2 below); what it does not meet is in the known issues.
 
 ## Test command
 
@@ -48,15 +48,16 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 17.4 minutes
-on this machine (commit e58c6dd, runs/51) beside two routing seeds, and 16.7 minutes from 67f6a2b (runs/49); the longest steps are the r9 case after a testbench build of about five minutes, and the planted
-faults, four of which run short and r9 again.
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 18.8 minutes
+on this machine (commit 139ba5f, runs/53) beside the line coverage runs and the end of the list, and 17.4 minutes
+from e58c6dd (runs/51); the longest steps are the r9 case after a testbench build of about five minutes, and the
+planted faults, four of which run short and r9 again.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (4 hours 9 minutes, 10 of 11 steps, on release 3.0, runs/49); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (4 hours 9 minutes, 10 of 11 steps, on release 3.0, runs/49; 8 of 11 as run on release 3.2, runs/53); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-score` | every stored run of the list scored again with the scoreboard of the tree (`FAP_TB_BUILD` names the build whose runs are scored); a missing run fails |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
@@ -93,7 +94,8 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/51-release-3.1.md` is the record of release 3.1 and
+- [Run records](runs/): the runs that decided something; `runs/53-release-3.2.md` is the run of `make release` on
+  release 3.2 and `runs/52-midhaul-abut.md` that of its two repairs, `runs/51-release-3.1.md` is the record of release 3.1 and
   its layout, `runs/50-crossing-payload.md` that of the crossing check's payload rule, `runs/49-release-3.0.md` is the run of `make release` on release 3.0, `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
 ## Layout
@@ -108,6 +110,35 @@ Build products go to `build/`. A stage runs again only when the content of its i
 | `doc/` | the documents above |
 | `runs/` | records of the runs that decided something, and the placement picture of the committed seed |
 | `scripts/`, `flow/`, `mk/` | checks, generators and flow settings |
+
+## Release 3.2
+
+Release 3.2 is the RTL of commit acb3c80: release 3.1 with two faults repaired. The queue manager's read-ahead now
+takes its next midhaul pick in the cycle that reads word 1 (it idled a cycle there, so every 3-word midhaul frame in
+a backlog left a slot idle and eight midhaul ports at line rate broke the midhaul bound). The scheduler no longer
+commits in the cycle whose slot t + 2 is a pending forced idle slot (a frame committed after a two-word kind 3 frame
+took the slot). The floorplan and constraints are those of release 3.1. `make release` ran as one target from a
+clean clone of acb3c80 (runs/53); three of its eleven steps did not pass as run, as the table says.
+
+| Item | State | Figure | Source |
+|---|---|---|---|
+| Midhaul frames abut (specification, Midhaul, Scheduler) | met for frames of several queues; two losses of frames stored too late remain (known issues) | mh_abut_65: eight midhaul ports of 65-byte frames at line rate for 400 µs, longest midhaul delay 60 cycles against Bound_MH(0, 8) = 1,532.1, MH_LATE 0, no drop (release 3.1: 2,525 frames over the bound, MH_LATE_p 314 to 318); mh_abut_1522: 17 judged frames, none late; queue manager bench +abut: no cycle lost while two queues or more wait (14,840 on release 3.1) | runs/52 |
+| Forced idle slot after a two-word kind 3 frame | met in the scheduler bench | 21 directed cases with and without assertions pass; release 3.1 fails the three with every slot free, 46 errors each | runs/52 |
+| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 7,307 to 8,122 s, the slowest seed ended about 9,350 s after its start against the flow's stop at 10,800 s, at a load of 15 to 45; the bitstream of seed 1 packs (1.79 MB) | runs/53 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 50.34 to 52.16 MHz (39.06), rgmii_tx 150.81 to 172.15 (125), lowest RGMII receive clock 155.33 to 163.75 (125), trunk_tx 121.54 to 129.13 (85.73), trunk_rx 121.37 to 139.00 (85.73), hram 112.70 to 125.33 (100), hram_clk90 246.67 to 251.13 (100), usb 98.31 to 107.00 (60) | runs/53 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/53 |
+| Clock crossings | met, no miss | 122 crossings, 4,253 capture pins (18 from pads), seed 1, every payload pin held by a crossing FIFO or a handshake | runs/53, doc/crossing_table.rst |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 1; the USB half-clock path leaves 1.16 ns | runs/53 |
+| Units out of context, a third above their clock | met | uplink 62.09 MHz, 8,260 LUT-equivalents (72.43 and 8,302 in release 3.1); queue manager 54.05 MHz, 10,260 (55.67 and 10,272); other units unchanged | runs/53 |
+| Utilization | fits, above plan | 77,753 of 83,640 LUTs after packing (93%), 39,312 FF, 148 of 208 EBR; client ports 17,449, trunk receive 15,799, queue manager 11,829, RGMII bridges 8,453, uplink 7,269, 4,335 cells that carry no unit's name | runs/53 |
+| Full-length runs (`make tb-long`) | met | 6 of 6 inside their limits; long_midhaul midhaul delay 50 to 785 against 1,890; long_split 2,437 split frames, no drop | runs/53 |
+| Trace comparison | met | every trunk word equal with trace on, off and the HyperRAM in reset | runs/53 |
+| Netlist smoke test, four-state run | met | short at pin level, 0 errors, planted LUT fault rejected; 87 signals, 491,481 samples, none unknown after release, planted flop caught | runs/53 |
+| Two-board testbench list | met: every entry passes | 77 of 77 entries of acb3c80's list (75 cases, the models and the reference model), 15 of them scored from the release's stored runs and 60 in a second invocation; fixed path 18 cycles against 20; mh_abut_65 and mh_abut_1522 on the same RTL (runs/52) | runs/53 |
+| Line coverage | not run on this release | the coverage step was stopped during the release (runs/53); the last figure is release 3.0's, 98.1% | runs/49 |
+| `make test` | met on the fixed bench | failed in the release at the planted prefetch copy, which the repaired read-ahead makes too mild for the lost-cycle check; with the pick check, CI from a clean clone of f1f0373 (the same RTL) with an empty HOME passed in 21.8 minutes, 16 planted rows caught | runs/53 |
+| Planted faults (`make mutants`) | 16 of 28 rows caught, 6 equivalent, 5 removed, 1 survived | row 23 removed with its line, which became pf_follow | runs/52 |
+| Design review findings | each has a case or run | R1 to R34, M1 to M5 and S1 to S4 | doc/design_review.rst |
 
 ## Release 3.1
 
@@ -250,6 +281,22 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 | CI | met | 14.7 minutes (880 s) from a clean clone of 1cd5b7d with an empty HOME beside two full-length runs, 4 of 4 planted faults caught (runs/32); 14.5 minutes on 8fc256c; r9 542 s and short 245 s, against 2,202 s and 907 s before the DELAYF model stopped waiting on an expression | 1cd5b7d, runs/32, 8fc256c, runs/31 |
 
 ## Known issues
+
+Open against release 3.2 and not run on it:
+
+- Line coverage was not run on release 3.2; the coverage step of `make release` was stopped (runs/53). The cause
+  table has been moved to the new line numbers of the queue manager but not checked against a coverage run.
+- `make release` did not pass as one target on release 3.2: its test step failed on the planted prefetch copy
+  (passing on the fixed bench), the list ran partly outside the step after a wrong kill, and the coverage step was
+  stopped (runs/53).
+
+Closed since release 3.1:
+
+- Every 3-word midhaul frame of a backlog left the slot after the frame ahead idle, because the read-ahead idled a
+  cycle between two prefetches; eight midhaul ports of 65-byte frames at line rate broke Bound_MH(0, 8) (review R33,
+  mh_abut_65, runs/52).
+- A commit two cycles after a two-word kind 3 frame took the slot that frame's commit had forced idle (review R34,
+  `make unit-scheduler`, runs/52).
 
 Closed since release 3.0:
 
