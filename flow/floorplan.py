@@ -10,11 +10,12 @@ ROWS = {
          (26, 38, r"u_core\.g_client\[6\]\."), (39, 51, r"u_core\.g_client\[3\]\.")],
     46: [(0, 12, r"u_core\.g_client\[0\]\."), (13, 25, r"u_core\.g_client\[1\]\."),
          (26, 38, r"u_core\.g_client\[4\]\."), (39, 51, r"u_core\.g_client\[5\]\.")],
-    70: [(0, 35, r"u_core\.u_queue_manager\.(?!u_enqueue)"), (36, 51, r"u_core\.u_trunk_rx\.u_buffer\.")],
+    70: [(0, 35, r"u_core\.u_queue_manager\.(?!u_enqueue|u_data_fetch|u_link_fetch)"),
+         (36, 51, r"u_core\.u_trunk_rx\.u_buffer\.")],
     # The hold line sits in the middle of the bottom row, below the read mux and the scheduler. Row 70 is full, so
     # the queue manager's enqueue cycle table, which feeds only the due flags, sits beside it.
     82: [(10, 22, r"u_core\.u_uplink\."), (23, 32, r"u_core\.u_queue_manager\.u_enqueue"),
-         (33, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
+         (39, 45, r"u_core\.u_trunk_rx\.u_(lookup|read)\."),
          (46, 51, r"u_trace\.")],
 }
 
@@ -56,6 +57,23 @@ for y, spans in ROWS.items():
             ctx.cells[name].setAttr("BEL", site)  # noqa: F821
         placed += len(group)
         print(f"floorplan: {len(group)} block RAMs of {pattern} on sites {first} to {last} of Y{y}")
+
+# The queue manager's fetch copy of its buffer and links does not fit beside it, so it takes the sites left free,
+# those of row Y82 below the queue manager first, from the left, then those of row Y46.
+FETCH = r"u_core\.u_queue_manager\.u_(data|link)_fetch"
+FETCH_ROWS = (82, 46)
+
+group = [name for name in memories if re.match(FETCH, name.replace("\\", ""))]
+free = [site for y in FETCH_ROWS for _, site in sites[y] if site not in taken]
+if not group:
+    raise SystemExit(f"floorplan: no block RAM matches {FETCH}")
+if len(group) > len(free):
+    raise SystemExit(f"floorplan: {len(group)} block RAMs of {FETCH} for {len(free)} free sites")
+for name, site in zip(group, free):
+    taken.add(site)
+    ctx.cells[name].setAttr("BEL", site)  # noqa: F821
+placed += len(group)
+print(f"floorplan: {len(group)} block RAMs of {FETCH} on free sites from {free[0]} to {free[len(group) - 1]}")
 
 if placed != len(memories):
     raise SystemExit(f"floorplan: {len(memories) - placed} block RAMs have no site")

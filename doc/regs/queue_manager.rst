@@ -60,7 +60,8 @@ the cycle of a clear leaves the counter at 1.
      - 0x00000000
      - Error injection into a link as it is read, laid out as the client port's ECC_INJECT, with bit 2
        selecting the copy (0 allocation, 1 read-out) and bits 17:12 counting the reads of that copy to
-       let pass first. Positions 0 to 3 are link bits 0, 3, 6 and 9, positions 4 to 7 check bits 0, 1,
+       let pass first. The read-out copy includes the head fetch copy, and the read-out port takes the
+       flips when both read in one cycle. Positions 0 to 3 are link bits 0, 3, 6 and 9, positions 4 to 7 check bits 0, 1,
        2 and 4. The stored link is not changed. The result is counted in LINK_CORRECTED or
        LINK_UNCORRECTABLE.
    * - 0x074
@@ -134,7 +135,7 @@ the cycle of a clear leaves the counter at 1.
    * - 0x060
      - LINK_CORRECTED
      - RC
-     - Link reads, of either copy, with a corrected error. A stored error is corrected and counted at every
+     - Link reads, of any copy, with a corrected error. A stored error is corrected and counted at every
        read, because it is not written back.
    * - 0x064
      - LINK_UNCORRECTABLE

@@ -127,19 +127,26 @@ module fap_queue_manager
   // MEMORIES
   // The data words sit in cells of two words. Each cell links to the next cell of its frame or of the
   // free list. The link memory is kept twice so that allocation and read-out each have a read port.
-  logic         data_wr_en, data_rd_en;
-  logic [10:0]  data_wr_addr, data_rd_addr;
-  logic [287:0] data_wr_data, data_rd_data;
+  // The data and the read-out links are kept once more for the head fetch port, which reads words 0 and 1
+  // of the heads, so that a head can be read in while a frame streams out on the read-out port.
+  logic         data_wr_en, data_rd_en, fetch_rd_en;
+  logic [10:0]  data_wr_addr, data_rd_addr, fetch_rd_addr;
+  logic [287:0] data_wr_data, data_rd_data, fetch_rd_data;
 
   fap_mem_sdp #(.DEPTH(2 * CELLS), .WIDTH(MEM_BITS)) u_data (
     .wr_clk(gated_clk), .wr_en(data_wr_en && clock_on), .wr_addr(data_wr_addr), .wr_data(data_wr_data),
     .rd_clk(gated_clk), .rd_en(data_rd_en && clock_on), .rd_addr(data_rd_addr), .rd_data(data_rd_data)
   );
 
+  fap_mem_sdp #(.DEPTH(2 * CELLS), .WIDTH(MEM_BITS)) u_data_fetch (
+    .wr_clk(gated_clk), .wr_en(data_wr_en && clock_on), .wr_addr(data_wr_addr), .wr_data(data_wr_data),
+    .rd_clk(gated_clk), .rd_en(fetch_rd_en && clock_on), .rd_addr(fetch_rd_addr), .rd_data(fetch_rd_data)
+  );
+
   // Each link carries a (15,10) code.
-  logic        link_wr_en, alloc_rd_en, chase_rd_en;
-  cell_t       link_wr_addr, link_wr_data, alloc_rd_addr, chase_rd_addr;
-  logic [14:0] link_wr_code, alloc_rd_code, chase_rd_code;
+  logic        link_wr_en, alloc_rd_en, chase_rd_en, fetch_chase_rd_en;
+  cell_t       link_wr_addr, link_wr_data, alloc_rd_addr, chase_rd_addr, fetch_chase_rd_addr;
+  logic [14:0] link_wr_code, alloc_rd_code, chase_rd_code, fetch_chase_rd_code;
 
   assign link_wr_code = {fap_ecc_pkg::encode10(link_wr_data), link_wr_data};
 
@@ -151,6 +158,12 @@ module fap_queue_manager
   fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(15)) u_link_chase (
     .wr_clk(gated_clk), .wr_en(link_wr_en && clock_on), .wr_addr(link_wr_addr), .wr_data(link_wr_code),
     .rd_clk(gated_clk), .rd_en(chase_rd_en && clock_on), .rd_addr(chase_rd_addr), .rd_data(chase_rd_code)
+  );
+
+  fap_mem_sdp #(.DEPTH(CELLS), .WIDTH(15)) u_link_fetch (
+    .wr_clk(gated_clk), .wr_en(link_wr_en && clock_on), .wr_addr(link_wr_addr), .wr_data(link_wr_code),
+    .rd_clk(gated_clk), .rd_en(fetch_chase_rd_en && clock_on), .rd_addr(fetch_chase_rd_addr),
+    .rd_data(fetch_chase_rd_code)
   );
 
   // Descriptor rings, one region of RING_DEPTH entries per queue.
@@ -184,22 +197,23 @@ module fap_queue_manager
 
   // TABLE CHECKS
   // LINK_INJECT flips bits of a link as it is read, in the copy that bit 2 names, because a stored link is
-  // read again only after the free list has turned over. RING_INJECT flips bits of a ring entry as written,
-  // or of its enqueue cycle when bit 2 is set.
+  // read again only after the free list has turned over. The two read-out copies count as one, and the
+  // read-out port takes the flips when both read in one cycle. RING_INJECT flips bits of a ring entry as
+  // written, or of its enqueue cycle when bit 2 is set.
   logic        link_inject_write, ring_inject_write, link_inject_chase, ring_inject_enqueue;
-  logic [14:0] link_inject_mask, alloc_mask, chase_mask;
+  logic [14:0] link_inject_mask, alloc_mask, chase_mask, fetch_chase_mask;
   logic [31:0] link_inject_status, ring_inject_status;
-  logic        alloc_read, chase_read, ring_read;     // the read port shows a word read in the last cycle
-  logic [11:0] alloc_checked, chase_checked;          // {uncorrectable, corrected, link}
+  logic        alloc_read, chase_read, fetch_chase_read, ring_read;     // the read port shows a word read in the last cycle
+  logic [11:0] alloc_checked, chase_checked, fetch_chase_checked;       // {uncorrectable, corrected, link}
   logic [65:0] ring_checked, enqueue_checked;
-  cell_t       alloc_rd_data, chase_rd_data;
+  cell_t       alloc_rd_data, chase_rd_data, fetch_chase_data;
   ring_t       ring_stored;
-  logic        alloc_lost, chase_lost, ring_lost;
+  logic        alloc_lost, chase_lost, fetch_chase_lost, ring_lost;
   logic        enqueue_lost, ring_read_corrected, ring_read_uncorrectable;
 
   fap_ecc_inject #(.WIDTH(15), .FLIP_BIT('{0, 3, 6, 9, 10, 11, 12, 14}), .FRAMED(1'b0)) u_link_inject (
     .clk, .rst_n, .arm(link_inject_write), .arm_data(reg_wdata[17:0]),
-    .mem_write(link_inject_chase ? chase_rd_en : alloc_rd_en), .mem_first(1'b1),
+    .mem_write(link_inject_chase ? chase_rd_en || fetch_chase_rd_en : alloc_rd_en), .mem_first(1'b1),
     .mask(link_inject_mask), .status(link_inject_status)
   );
 
@@ -228,29 +242,36 @@ module fap_queue_manager
   // The read flags are pending state of the gate, so a check event never outlives the cycle after its read.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_read <= 1'b0;
-      chase_read <= 1'b0;
-      ring_read  <= 1'b0;
-      alloc_mask <= '0;
-      chase_mask <= '0;
+      alloc_read       <= 1'b0;
+      chase_read       <= 1'b0;
+      fetch_chase_read <= 1'b0;
+      ring_read        <= 1'b0;
+      alloc_mask       <= '0;
+      chase_mask       <= '0;
+      fetch_chase_mask <= '0;
     end else if (clock_on) begin
-      alloc_read <= alloc_rd_en;
-      chase_read <= chase_rd_en;
-      ring_read  <= ring_rd_en;
-      if (alloc_rd_en) alloc_mask <= link_inject_chase ? '0 : link_inject_mask;
-      if (chase_rd_en) chase_mask <= link_inject_chase ? link_inject_mask : '0;
+      alloc_read       <= alloc_rd_en;
+      chase_read       <= chase_rd_en;
+      fetch_chase_read <= fetch_chase_rd_en;
+      ring_read        <= ring_rd_en;
+      if (alloc_rd_en)       alloc_mask       <= link_inject_chase ? '0 : link_inject_mask;
+      if (chase_rd_en)       chase_mask       <= link_inject_chase ? link_inject_mask : '0;
+      if (fetch_chase_rd_en) fetch_chase_mask <= link_inject_chase && !chase_rd_en ? link_inject_mask : '0;
     end
   end
 
-  assign alloc_checked = fap_ecc_pkg::correct10(alloc_rd_code ^ alloc_mask);
-  assign chase_checked = fap_ecc_pkg::correct10(chase_rd_code ^ chase_mask);
-  assign ring_checked  = fap_ecc_pkg::correct64(ring_rd_code);
-  assign alloc_rd_data = alloc_checked[9:0];
-  assign chase_rd_data = chase_checked[9:0];
-  assign ring_stored   = ring_checked[63:0];
-  assign alloc_lost    = alloc_read && alloc_checked[11];
-  assign chase_lost    = chase_read && chase_checked[11];
-  assign ring_lost     = ring_read && ring_checked[65];
+  assign alloc_checked       = fap_ecc_pkg::correct10(alloc_rd_code ^ alloc_mask);
+  assign chase_checked       = fap_ecc_pkg::correct10(chase_rd_code ^ chase_mask);
+  assign fetch_chase_checked = fap_ecc_pkg::correct10(fetch_chase_rd_code ^ fetch_chase_mask);
+  assign ring_checked        = fap_ecc_pkg::correct64(ring_rd_code);
+  assign alloc_rd_data       = alloc_checked[9:0];
+  assign chase_rd_data       = chase_checked[9:0];
+  assign fetch_chase_data    = fetch_chase_checked[9:0];
+  assign ring_stored         = ring_checked[63:0];
+  assign alloc_lost          = alloc_read && alloc_checked[11];
+  assign chase_lost          = chase_read && chase_checked[11];
+  assign fetch_chase_lost    = fetch_chase_read && fetch_chase_checked[11];
+  assign ring_lost           = ring_read && ring_checked[65];
 
   assign enqueue_checked = fap_ecc_pkg::correct64({enqueue_rd_code[27:20], 44'd0, enqueue_rd_code[19:0]});
   assign enqueue_lost    = ring_read && enqueue_checked[65];
@@ -574,11 +595,14 @@ module fap_queue_manager
     end
   end
 
-  // READ PORT
+  // READ PORTS
   // Commit reads come first and never wait. A frame committed in cycle t has its words 0 and 1 in
   // the head buffer. Word i >= 2 is read in cycle t+i-1 and corrected two cycles later, in t+i+1.
   // The next head's first two words are read right after, in t+w-1 and t+w, in time for a commit
-  // in t+w+1, the earliest the trunk allows.
+  // in t+w+1, the earliest the trunk allows. Head words go through the fetch port. A backhaul head is
+  // fetched only in cycles that the read-out port leaves free, which keeps the timing of release 1.0,
+  // unless a midhaul frame waits. A midhaul frame is fetched in any cycle that the backhaul commit
+  // sequence leaves the fetch port.
   typedef enum logic [1:0] { READ_NONE, READ_COMMIT, READ_PREFETCH, READ_MIDHAUL } read_e;
 
   typedef struct packed {
@@ -612,12 +636,14 @@ module fap_queue_manager
   queue_t     pf_queue;
 
   read_tag_t  tag_issue, tag_read, tag_data;
-  logic       port_busy;
+  read_tag_t  tag_fetch_issue, tag_fetch_read, tag_fetch_data;
+  logic       port_busy, fetch_busy, pf_free;
+  logic [QUEUES-1:0] pf_moving;       // the next frame moves up while the read-ahead reads it
   cell_t      pf_cell;
 
-  logic [287:0] read_raw;
-  fap_word_t    read_word;
-  logic         read_corrected, read_uncorrectable;
+  logic [287:0] read_raw, fetch_raw;
+  fap_word_t    read_word, fetch_word;
+  logic         read_corrected, read_uncorrectable, fetch_corrected, fetch_uncorrectable;
   logic       pf_start_valid, pf_start_next;
   queue_t     pf_start;
 
@@ -628,9 +654,8 @@ module fap_queue_manager
   // Midhaul frames are read oldest first by their own enqueue order, each queue offering its head or, once
   // the head is in, the frame behind it, and backhaul heads only when no midhaul frame waits. The next frame
   // of an old head can be younger than another queue's head, which is then needed first. A next frame is read into the bank
-  // that its head does not use, so that it is ready as soon as it moves up. Under a midhaul frame that
-  // takes every slot the read port is free only for the two cycles before the next commit, so the choice
-  // of a midhaul frame stays open until its word 0 is read.
+  // that its head does not use, so that it is ready as soon as it moves up. A better choice can still
+  // take the machine until word 0 of a midhaul frame is read.
   logic [QUEUES-1:0] head_wanted, next_wanted, midhaul_wanted;
   logic [10:0]       wanted_order [QUEUES];     // order of the frame that a queue would read
   logic              midhaul_pick_valid, midhaul_pick_next;
@@ -767,12 +792,18 @@ module fap_queue_manager
   end
 
   always_comb begin
-    data_rd_en    = 1'b0;
-    data_rd_addr  = '0;
-    chase_rd_en   = 1'b0;
-    chase_rd_addr = '0;
-    tag_issue     = read_tag(READ_NONE, '0, 1'b0, 1'b0);
-    port_busy     = 1'b1;
+    data_rd_en          = 1'b0;
+    data_rd_addr        = '0;
+    chase_rd_en         = 1'b0;
+    chase_rd_addr       = '0;
+    tag_issue           = read_tag(READ_NONE, '0, 1'b0, 1'b0);
+    fetch_rd_en         = 1'b0;
+    fetch_rd_addr       = '0;
+    fetch_chase_rd_en   = 1'b0;
+    fetch_chase_rd_addr = '0;
+    tag_fetch_issue     = read_tag(READ_NONE, '0, 1'b0, 1'b0);
+    port_busy           = 1'b1;
+    fetch_busy          = 1'b0;
     if (commit_go && !commit_slots) begin
       if (commit_long) begin
         data_rd_en    = 1'b1;
@@ -781,11 +812,12 @@ module fap_queue_manager
         chase_rd_addr = commit_second;
         tag_issue     = read_tag(READ_COMMIT, commit_queue, 1'b0, 1'b0);
       end else if (commit_follow) begin
-        data_rd_en    = 1'b1;
-        data_rd_addr  = {next_first[commit_queue], 1'b0};
-        chase_rd_en   = 1'b1;
-        chase_rd_addr = next_first[commit_queue];
-        tag_issue     = read_tag(READ_PREFETCH, commit_queue, 1'b0, 1'b0, head_bank[commit_queue]);
+        fetch_busy          = 1'b1;
+        fetch_rd_en         = 1'b1;
+        fetch_rd_addr       = {next_first[commit_queue], 1'b0};
+        fetch_chase_rd_en   = 1'b1;
+        fetch_chase_rd_addr = next_first[commit_queue];
+        tag_fetch_issue     = read_tag(READ_PREFETCH, commit_queue, 1'b0, 1'b0, head_bank[commit_queue]);
       end
     end else if (midhaul_read) begin
       data_rd_en    = 1'b1;
@@ -802,21 +834,26 @@ module fap_queue_manager
         chase_rd_addr = seq_cell;
         tag_issue     = read_tag(READ_COMMIT, seq_queue, 1'b0, 1'b0);
       end else begin
-        data_rd_en    = 1'b1;
-        data_rd_addr  = {seq_pf_cell, seq_pf_left == 2'd1};
-        chase_rd_en   = seq_pf_left == 2'd2;
-        chase_rd_addr = seq_pf_cell;
-        tag_issue     = read_tag(READ_PREFETCH, seq_queue, seq_pf_left == 2'd1, 1'b0, head_bank[seq_queue]);
+        fetch_busy          = 1'b1;
+        fetch_rd_en         = 1'b1;
+        fetch_rd_addr       = {seq_pf_cell, seq_pf_left == 2'd1};
+        fetch_chase_rd_en   = seq_pf_left == 2'd2;
+        fetch_chase_rd_addr = seq_pf_cell;
+        tag_fetch_issue     = read_tag(READ_PREFETCH, seq_queue, seq_pf_left == 2'd1, 1'b0, head_bank[seq_queue]);
       end
     end else begin
       port_busy = 1'b0;
-      if (pf_active) begin
-        data_rd_en    = 1'b1;
-        data_rd_addr  = {pf_cell, pf_word};
-        chase_rd_en   = !pf_word;
-        chase_rd_addr = pf_cell;
-        tag_issue     = read_tag(READ_PREFETCH, pf_queue, pf_word, pf_word && !pf_next, head_bank[pf_queue] ^ pf_next);
-      end
+    end
+
+    // A backhaul head read under way finishes at once when a midhaul frame waits for the machine.
+    pf_free = queue_midhaul[pf_queue] || midhaul_pick_valid ? !fetch_busy : !port_busy;
+    if (pf_active && pf_free) begin
+      fetch_rd_en         = 1'b1;
+      fetch_rd_addr       = {pf_cell, pf_word};
+      fetch_chase_rd_en   = !pf_word;
+      fetch_chase_rd_addr = pf_cell;
+      tag_fetch_issue     = read_tag(READ_PREFETCH, pf_queue, pf_word, pf_word && !pf_next,
+                                     head_bank[pf_queue] ^ pf_next);
     end
   end
 
@@ -866,10 +903,15 @@ module fap_queue_manager
     end
   end
 
-  // Prefetch of heads that did not come with a commit, in cycles the commit sequence leaves free.
-  assign pf_last   = pf_active && pf_word && !port_busy;
+  // Prefetch of heads that did not come with a commit
+  assign pf_last   = pf_active && pf_word && pf_free;
   assign pf_follow = midhaul_start && commit_midhaul && next_valid[commit_queue] && !next_ready[commit_queue] &&
-                     !fenced;
+                     !pf_moving[commit_queue] && !fenced;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      pf_moving[q] = pf_active && pf_next && pf_queue == queue_t'(q) && next_move[q] && (pf_word || pf_free);
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -884,8 +926,8 @@ module fap_queue_manager
       pf_link <= 1'b0;
       // A backhaul head is marked when it is chosen, as in release 1.0, a midhaul frame when its word 0 is
       // read, so that a better choice can still take the machine.
-      // A midhaul pick is taken in the cycle that reads word 1, so the port reads in every free cycle. Under a
-      // stream of 3-word midhaul frames it has only those cycles. Backhaul heads keep the timing of release 1.0.
+      // A midhaul pick is taken in the cycle that reads word 1, so that no fetch cycle idles between two.
+      // Backhaul heads keep the timing of release 1.0.
       if (!pf_active || (pf_last && (pf_follow || midhaul_pick_valid))) begin
         pf_active <= 1'b0;
         // The next frame behind a split frame waits as a backhaul head.
@@ -904,18 +946,25 @@ module fap_queue_manager
       end else if (pf_last) begin
         pf_active <= 1'b0;
       end else if (pf_next && next_move[pf_queue]) begin
-        // The next frame moved up before both words were read, so it is read again as a head.
-        pf_active <= 1'b0;
-      end else if (!pf_word && port_busy && (pf_next || queue_midhaul[pf_queue]) && midhaul_pick_valid) begin
+        // The next frame moves up before both words are read. Its bank goes with it once word 0 is read,
+        // and the rest is read as a head.
+        pf_next <= 1'b0;
+        if (pf_word || pf_free) prefetching[pf_queue] <= 1'b1;
+        if (pf_free) begin
+          pf_word      <= 1'b1;
+          pf_link      <= 1'b1;
+          pf_link_next <= 1'b0;
+        end
+      end else if (!pf_word && !pf_free && (pf_next || queue_midhaul[pf_queue]) && midhaul_pick_valid) begin
         pf_queue <= midhaul_pick;
         pf_next  <= midhaul_pick_next;
-      end else if (!port_busy) begin
+      end else if (pf_free) begin
         pf_word      <= 1'b1;
         pf_link      <= 1'b1;
         pf_link_next <= pf_next;
         if (!pf_next) prefetching[pf_queue] <= 1'b1;
       end
-      if (tag_data.kind == READ_PREFETCH && tag_data.mark_ready) prefetching[tag_data.target] <= 1'b0;
+      if (tag_fetch_data.kind == READ_PREFETCH && tag_fetch_data.mark_ready) prefetching[tag_fetch_data.target] <= 1'b0;
     end
   end
 
@@ -923,18 +972,28 @@ module fap_queue_manager
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_read <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
-      tag_data <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
-      read_raw <= '0;
+      tag_read       <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
+      tag_data       <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
+      tag_fetch_read <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
+      tag_fetch_data <= read_tag(READ_NONE, '0, 1'b0, 1'b0);
+      read_raw       <= '0;
+      fetch_raw      <= '0;
     end else if (clock_on) begin
-      tag_read <= tag_issue;
-      tag_data <= tag_read;
-      read_raw <= data_rd_data;
+      tag_read       <= tag_issue;
+      tag_data       <= tag_read;
+      tag_fetch_read <= tag_fetch_issue;
+      tag_fetch_data <= tag_fetch_read;
+      read_raw       <= data_rd_data;
+      fetch_raw      <= fetch_rd_data;
     end
   end
 
   fap_ecc_correct u_correct (
     .mem_word(read_raw), .word(read_word), .corrected(read_corrected), .uncorrectable(read_uncorrectable)
+  );
+
+  fap_ecc_correct u_fetch_correct (
+    .mem_word(fetch_raw), .word(fetch_word), .corrected(fetch_corrected), .uncorrectable(fetch_uncorrectable)
   );
 
   // HEAD BUFFER
@@ -947,13 +1006,13 @@ module fap_queue_manager
   fap_word_t  buffer_word;
 
   always_ff @(posedge gated_clk) begin
-    if (clock_on && tag_data.kind == READ_PREFETCH && !tag_data.bank)
-      head_buffer[{tag_data.target, tag_data.word}] <= read_word;
+    if (clock_on && tag_fetch_data.kind == READ_PREFETCH && !tag_fetch_data.bank)
+      head_buffer[{tag_fetch_data.target, tag_fetch_data.word}] <= fetch_word;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (clock_on && tag_data.kind == READ_PREFETCH && tag_data.bank)
-      spare_buffer[{tag_data.target, tag_data.word}] <= read_word;
+    if (clock_on && tag_fetch_data.kind == READ_PREFETCH && tag_fetch_data.bank)
+      spare_buffer[{tag_fetch_data.target, tag_fetch_data.word}] <= fetch_word;
   end
 
   // READ-OUT
@@ -1029,18 +1088,20 @@ module fap_queue_manager
     if (commit_go && fill_request[commit_queue]) fill_queue = commit_queue;
   end
 
-  // A midhaul next frame whose words are in takes its bank with it when it moves up. A prefetch error
-  // goes to the frame that owns the bank after this cycle.
+  // A midhaul next frame whose words are in, or are being read, takes its bank with it when it moves up. A
+  // prefetch error goes to the frame that owns the bank after this cycle.
   logic [QUEUES-1:0] bank_flip, error_to_head, error_to_next;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic data_error, link_error;
-      data_error       = tag_data.kind == READ_PREFETCH && tag_data.target == queue_t'(q) && read_uncorrectable;
-      link_error       = tag_read.kind == READ_PREFETCH && tag_read.target == queue_t'(q) && chase_lost;
-      bank_flip[q]     = head_load[q] && next_ready[q];
-      error_to_head[q] = (data_error && tag_data.bank == (head_bank[q] ^ bank_flip[q])) ||
-                         (link_error && tag_read.bank == (head_bank[q] ^ bank_flip[q]));
+      data_error       = tag_fetch_data.kind == READ_PREFETCH && tag_fetch_data.target == queue_t'(q) &&
+                         fetch_uncorrectable;
+      link_error       = tag_fetch_read.kind == READ_PREFETCH && tag_fetch_read.target == queue_t'(q) &&
+                         fetch_chase_lost;
+      bank_flip[q]     = head_load[q] && (next_ready[q] || pf_moving[q]);
+      error_to_head[q] = (data_error && tag_fetch_data.bank == (head_bank[q] ^ bank_flip[q])) ||
+                         (link_error && tag_fetch_read.bank == (head_bank[q] ^ bank_flip[q]));
       error_to_next[q] = (data_error || link_error) && !error_to_head[q];
     end
   end
@@ -1091,10 +1152,11 @@ module fap_queue_manager
         if (head_load[q]) begin
           head_valid[q] <= next_valid[q];
           head_ready[q] <= (commit_go && commit_queue == queue_t'(q) && !commit_slots && commit_follow) ||
-                           bank_flip[q];
+                           next_ready[q] || (pf_last && pf_next && pf_queue == queue_t'(q));
           head_error[q] <= bank_flip[q] && next_error[q];
           head_bank[q]  <= head_bank[q] ^ bank_flip[q];
-          if (bank_flip[q]) head_second[q] <= next_second[q];
+          if (bank_flip[q]) head_second[q] <= pf_link && pf_link_next && pf_queue == queue_t'(q) ? fetch_chase_data :
+                                              next_second[q];
           head_first[q] <= next_first[q];
           head_last[q]  <= next_last[q];
           head_words[q] <= next_words[q];
@@ -1106,7 +1168,7 @@ module fap_queue_manager
                      age_bound != '0 && age >= age_bound) begin
           stale[q] <= 1'b1;
         end
-        if (tag_data.kind == READ_PREFETCH && tag_data.target == queue_t'(q) && tag_data.mark_ready)
+        if (tag_fetch_data.kind == READ_PREFETCH && tag_fetch_data.target == queue_t'(q) && tag_fetch_data.mark_ready)
           head_ready[q] <= 1'b1;
         if (error_to_head[q]) head_error[q] <= 1'b1;
         // A midhaul head is offered, and a midhaul next frame marked ready, as soon as its word 1 is read,
@@ -1114,7 +1176,7 @@ module fap_queue_manager
         if (pf_last && pf_queue == queue_t'(q) && queue_midhaul[q] && !pf_next)
           head_ready[q] <= 1'b1;
         if ((pf_link && !pf_link_next && pf_queue == queue_t'(q)) || (seq_pf_link && seq_queue == queue_t'(q)))
-          head_second[q] <= chase_rd_data;
+          head_second[q] <= fetch_chase_data;
 
         // Next frame's words
         if (next_pending[q] || next_move[q]) begin
@@ -1124,7 +1186,7 @@ module fap_queue_manager
           if (pf_last && pf_next && pf_queue == queue_t'(q)) next_ready[q] <= 1'b1;
           if (error_to_next[q]) next_error[q] <= 1'b1;
         end
-        if (pf_link && pf_link_next && pf_queue == queue_t'(q)) next_second[q] <= chase_rd_data;
+        if (pf_link && pf_link_next && pf_queue == queue_t'(q)) next_second[q] <= fetch_chase_data;
 
         // Next
         if (next_pending[q]) begin
@@ -1213,7 +1275,8 @@ module fap_queue_manager
   // A commit decided from the heads of the cycle before the fence still arrives, so the queue manager waits
   // for it and for every read, splice and discard in flight before it counts the frames.
   assign quiet = fence_settled && !qm_commit && !commit_go && !seq_active && !out_more && !mh_open && !pf_active &&
-                 tag_read.kind == READ_NONE && tag_data.kind == READ_NONE && discard_state == DISCARD_IDLE &&
+                 tag_read.kind == READ_NONE && tag_data.kind == READ_NONE && tag_fetch_read.kind == READ_NONE &&
+                 tag_fetch_data.kind == READ_NONE && discard_state == DISCARD_IDLE &&
                  !commit_free_valid && !discard_free_valid;
 
   assign walk_drop     = rebuild_state == REBUILD_DROP && walk_left != '0 && !walk_gap &&
@@ -1233,7 +1296,7 @@ module fap_queue_manager
       case (rebuild_state)
         REBUILD_IDLE: begin
           fence_settled <= 1'b0;
-          if (init_done && (alloc_lost || chase_lost || ring_lost)) rebuild_state <= REBUILD_FENCE;
+          if (init_done && (alloc_lost || chase_lost || fetch_chase_lost || ring_lost)) rebuild_state <= REBUILD_FENCE;
         end
         REBUILD_FENCE: begin
           fence_settled <= 1'b1;
@@ -1523,13 +1586,40 @@ module fap_queue_manager
   logic                traffic_access, drop_low_access, drop_high_access;
   logic [31:0]         traffic_count, drop_low_count, drop_high_count;
 
+  // Error events of the read ports
+  // Two or three ports can find an error in one cycle, so the events beyond one wait in a carry.
+  logic [1:0] error_sources [4];
+  logic [1:0] error_carry [4];
+  logic [2:0] error_sum [4];
+
+  assign error_sources[0] = 2'(tag_data.kind != READ_NONE && read_corrected) +
+                            2'(tag_fetch_data.kind != READ_NONE && fetch_corrected);
+  assign error_sources[1] = 2'(tag_data.kind != READ_NONE && read_uncorrectable) +
+                            2'(tag_fetch_data.kind != READ_NONE && fetch_uncorrectable);
+  assign error_sources[2] = 2'(alloc_read && alloc_checked[10]) + 2'(chase_read && chase_checked[10]) +
+                            2'(fetch_chase_read && fetch_chase_checked[10]);
+  assign error_sources[3] = 2'(alloc_lost) + 2'(chase_lost) + 2'(fetch_chase_lost);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) error_sum[k] = 3'(error_sources[k]) + 3'(error_carry[k]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) error_carry[k] <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        error_carry[k] <= error_sum[k] > 3'd4 ? 2'd3 : error_sum[k] == '0 ? 2'd0 : 2'(error_sum[k] - 3'd1);
+    end
+  end
+
   always_comb begin
     traffic_event[CNT_FRAMES_IN]     = good_eof;
     traffic_event[CNT_FRAMES_OUT]    = commit_go;
-    traffic_event[CNT_CORRECTED]     = tag_data.kind != READ_NONE && read_corrected;
-    traffic_event[CNT_UNCORRECTABLE] = tag_data.kind != READ_NONE && read_uncorrectable;
-    traffic_event[CNT_LINK_CORRECTED]     = (alloc_read && alloc_checked[10]) || (chase_read && chase_checked[10]);
-    traffic_event[CNT_LINK_UNCORRECTABLE] = alloc_lost || chase_lost;
+    traffic_event[CNT_CORRECTED]     = error_sum[0] != '0;
+    traffic_event[CNT_UNCORRECTABLE] = error_sum[1] != '0;
+    traffic_event[CNT_LINK_CORRECTED]     = error_sum[2] != '0;
+    traffic_event[CNT_LINK_UNCORRECTABLE] = error_sum[3] != '0;
     traffic_event[CNT_RING_CORRECTED]     = ring_read_corrected;
     traffic_event[CNT_RING_UNCORRECTABLE] = ring_read_uncorrectable;
     drop_event = '0;
@@ -1691,6 +1781,7 @@ module fap_queue_manager
                          head_valid != '0 || next_valid != '0 || next_pending != '0 || prefetching != '0 ||
                          stale != '0 || commit_go || seq_active || seq_pf_link || pf_active || pf_link ||
                          out_more || mh_open || mh_buffer_next || tag_read.kind != READ_NONE || tag_data.kind != READ_NONE ||
+                         tag_fetch_read.kind != READ_NONE || tag_fetch_data.kind != READ_NONE || fetch_chase_read ||
                          commit_free_valid || discard_free_valid || discard_state != DISCARD_IDLE ||
                          drop_valid || late_valid || alloc_read || chase_read || ring_read ||
                          rebuild_state != REBUILD_IDLE || walk_gap;
@@ -1699,7 +1790,7 @@ module fap_queue_manager
 
   logic unused;
   assign unused = ^{now[31:20], qm_wr_desc.arrival, qm_wr_desc.class_, qm_wr_desc.bytes, qm_wr_desc.addr,
-                    reg_wdata[31:20], read_word.check, in_active, in_count, enqueue_checked[63:20]};
+                    reg_wdata[31:20], read_word.check, fetch_word.check, in_active, in_count, enqueue_checked[63:20]};
 
 `ifndef SYNTHESIS
   // The checks use the reset as a clocked disable, which lint reports as a mixed reset.
