@@ -14,10 +14,9 @@ Memories
 The device has 208 EBR of 18 kbit. An EBR is 512 × 36 as a pseudo dual-port memory, or 1024 × 18 or 2048 × 9 as a
 dual-port memory, so a 288-bit word takes 8 EBR up to 512 words deep, 16 up to 1024 and 32 up to 2048. The EBR
 figures below follow from the memory sizes in the RTL and from the form that yosys (``synth_ecp5``) chooses for each
-size. The whole design, synthesized, placed and routed with split backhaul (run record ``runs/48-route-split.md``),
-takes 148 DP16KD, the 147 of release 2.0 and one for the enqueue cycle table. The per-unit counts come from the
-memory sizes and from the out-of-context syntheses of the uplink (10 DP16KD), the queue manager (37 DP16KD) and the
-trunk receive unit (23 DP16KD).
+size. The whole design takes 181 DP16KD, the 148 of release 3.2 and 33 for the queue manager's head fetch copy of
+its buffer and read-out links. The per-unit counts come from the memory sizes and from the out-of-context syntheses
+of the uplink (10 DP16KD), the queue manager (70 DP16KD) and the trunk receive unit (23 DP16KD).
 
 In silicon ``fap_mem_sdp`` takes an SRAM macro for a memory of more than 4,096 bits and builds a smaller one from
 flops, because a macro that small is mostly periphery. Every macro carries a code. The codes and what an uncorrectable entry does are given under Memory words and ECC in *Fronthaul aggregation
@@ -68,21 +67,21 @@ silicon form.
      - 2
      - 2
      - macro, (72,64) over the entry and (72,64) over a copy of port, address and words
-   * - Shared buffer
+   * - Shared buffer, read-out and head fetch copies
      - queue manager
-     - 1
+     - 2
      - 2048 × 288
      - 32 EBR of 2048 × 9
      - 32
-     - 32
-     - macro, two (144,135)
-   * - Cell links, allocation and read-out copies
+     - 64
+     - two macros, two (144,135) each
+   * - Cell links, allocation, read-out and head fetch copies
      - queue manager
-     - 2
+     - 3
      - 1024 × 15
      - 1 EBR of 1024 × 18
      - 1
-     - 2
+     - 3
      - macro, (15,10)
    * - Descriptor rings
      - queue manager
@@ -146,13 +145,15 @@ silicon form.
      -
      -
      -
-     - 148
+     - 181
      -
 
 The codes cost no EBR. The descriptor queue and the rings make room for their check bits by storing fewer bits
 (the class comes from the port, the arrival offset has 12 bits and a ring entry keeps 27 stamp bits), and a link of
 15 bits still fits a 1024 × 18 EBR. The enqueue cycles of split backhaul could not join the full ring entry, so they
-take an EBR of their own, with the 8 check bits of a shortened (72,64) code beside the 20 cycle bits.
+take an EBR of their own, with the 8 check bits of a shortened (72,64) code beside the 20 cycle bits. The head fetch
+copy gives the queue manager a second read port for words 0 and 1 of its heads, so that a head is read in while a
+frame streams out. A silicon macro with two read ports would serve as well.
 
 Every macro now has a code. The calendar queue gets a second EBR for a copy of the fields that keep a frame's slots,
 because its 36-bit entry cannot shed the 7 bits that a SECDED code needs. The destination CAM keeps its byte parity in
@@ -177,7 +178,7 @@ record replaces the 6 EBR that a mirror took, and the calendar copy adds one.
      - 8
      - 8
    * - Backhaul queue manager
-     - 37
+     - 70
      - 32
      - 36
    * - Trunk receive and downlink
@@ -201,13 +202,13 @@ record replaces the 6 EBR that a mirror took, and the calendar copy adds one.
      - 2
      - 2
    * - Total
-     - 148
+     - 181
      - 136
      - 148
 
-The built total is 148 EBR, 71% of 208, against the requirements' estimate of 136 (65%). The client ports and the
-queue manager carry the descriptor memories that the estimate leaves out, the uplink adds its calendar queue and the
-downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
+The built total is 181 EBR, 87% of 208, against the requirements' estimate of 136 (65%). The client ports and the
+queue manager carry the descriptor memories that the estimate leaves out, the queue manager its head fetch copy,
+the uplink adds its calendar queue and the downlink its larger buffer, its page links and the destination CAM. The crossing FIFOs of the RGMII and LVDS bridges
 and of the host bridge are 16 words deep or less and sit in distributed RAM, which saves 18 EBR against the estimate.
 
 Distributed RAM

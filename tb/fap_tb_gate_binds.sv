@@ -47,7 +47,8 @@ module fap_tb_gate_binds;
                  head_bank, next_ready, next_error, midhaul_cells, pf_next, pf_link_next, out_bank, young, mh_open,
                  mh_queue, mh_words, mh_assigned, mh_cell, mh_second, mh_link, mh_link_pending, mh_error,
                  mh_buffer_next, mh_buffer_word, mh_buffer_last, mh_bank, commit_slots, head_enqueue, next_enqueue,
-                 head_enqueue_lost, next_enqueue_lost, due}))
+                 head_enqueue_lost, next_enqueue_lost, due, fetch_wr_en, fetch_wr_addr, fetch_wr_data, tag_fetch_read,
+                 tag_fetch_data, fetch_raw, fetch_chase_read, fetch_chase_mask}))
   ) u_gate_check (
     .clk, .rst_n, .clock_on,
     .scalars({wr_valid, wr_queue, wr_word, wr_words, wr_stamp, wr_cap_ok, wr_room_ok, in_active, in_store, in_queue,
@@ -63,8 +64,10 @@ module fap_tb_gate_binds;
          commit_first, head_bank, next_ready, next_error, midhaul_cells, pf_next, pf_link_next, out_bank, young,
          mh_open, mh_queue, mh_words, mh_assigned, mh_cell, mh_second, mh_link, mh_link_pending, mh_error,
          mh_buffer_next, mh_buffer_word, mh_buffer_last, mh_bank, commit_slots, head_enqueue, next_enqueue,
-         head_enqueue_lost, next_enqueue_lost, due}),
-    .requests({data_wr_en, data_rd_en, link_wr_en, alloc_rd_en, chase_rd_en, ring_wr_en, ring_rd_en}),
+         head_enqueue_lost, next_enqueue_lost, due, fetch_wr_en, fetch_wr_addr, fetch_wr_data, tag_fetch_read,
+         tag_fetch_data, fetch_raw, fetch_chase_read, fetch_chase_mask}),
+    .requests({data_wr_en, data_rd_en, link_wr_en, alloc_rd_en, chase_rd_en, ring_wr_en, ring_rd_en, fetch_wr_en,
+               fetch_rd_en, fetch_chase_rd_en}),
     .head_first, .head_last, .head_words, .head_order, .head_stamp, .head_second, .head_since,
     .next_first, .next_last, .next_words, .next_order, .next_stamp, .next_second, .ring_wr_ptr, .ring_rd_ptr,
     .occupancy, .head_buffer, .spare_buffer

@@ -9,7 +9,7 @@ module fap_tb_gate_queue
   input logic                   rst_n,
   input logic                   clock_on,
   input logic [SCALAR_BITS-1:0] scalars,
-  input logic [6:0]             requests,
+  input logic [9:0]             requests,
   input logic [9:0]             head_first [8],
   input logic [9:0]             head_last [8],
   input logic [5:0]             head_words [8],
@@ -50,7 +50,7 @@ module fap_tb_gate_queue
     end
   end
 
-  fap_tb_gate_check #(.WIDTH(WIDTH), .REQUESTS(7), .UNIT("queue")) u_check (
+  fap_tb_gate_check #(.WIDTH(WIDTH), .REQUESTS(10), .UNIT("queue")) u_check (
     .clk, .rst_n, .clock_on, .state, .requests
   );
 

@@ -138,8 +138,27 @@ module fap_queue_manager
     .rd_clk(gated_clk), .rd_en(data_rd_en && clock_on), .rd_addr(data_rd_addr), .rd_data(data_rd_data)
   );
 
+  // The fetch copy takes each write a cycle late, so that its block RAMs, which sit apart from the queue manager,
+  // do not lengthen the allocation path into the write address. A word is fetched only once its frame's descriptor
+  // has reached the head registers, several cycles after the frame's last word.
+  logic         fetch_wr_en;
+  logic [10:0]  fetch_wr_addr;
+  logic [287:0] fetch_wr_data;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_wr_en   <= 1'b0;
+      fetch_wr_addr <= '0;
+      fetch_wr_data <= '0;
+    end else if (clock_on) begin
+      fetch_wr_en   <= data_wr_en;
+      fetch_wr_addr <= data_wr_addr;
+      fetch_wr_data <= data_wr_data;
+    end
+  end
+
   fap_mem_sdp #(.DEPTH(2 * CELLS), .WIDTH(MEM_BITS)) u_data_fetch (
-    .wr_clk(gated_clk), .wr_en(data_wr_en && clock_on), .wr_addr(data_wr_addr), .wr_data(data_wr_data),
+    .wr_clk(gated_clk), .wr_en(fetch_wr_en && clock_on), .wr_addr(fetch_wr_addr), .wr_data(fetch_wr_data),
     .rd_clk(gated_clk), .rd_en(fetch_rd_en && clock_on), .rd_addr(fetch_rd_addr), .rd_data(fetch_rd_data)
   );
 
@@ -1779,7 +1798,7 @@ module fap_queue_manager
 
   assign clock_request = !init_done || qm_wr_valid || wr_valid || in_active || resolve || ring_busy ||
                          head_valid != '0 || next_valid != '0 || next_pending != '0 || prefetching != '0 ||
-                         stale != '0 || commit_go || seq_active || seq_pf_link || pf_active || pf_link ||
+                         stale != '0 || commit_go || seq_active || seq_pf_link || pf_active || pf_link || fetch_wr_en ||
                          out_more || mh_open || mh_buffer_next || tag_read.kind != READ_NONE || tag_data.kind != READ_NONE ||
                          tag_fetch_read.kind != READ_NONE || tag_fetch_data.kind != READ_NONE || fetch_chase_read ||
                          commit_free_valid || discard_free_valid || discard_state != DISCARD_IDLE ||
@@ -1834,6 +1853,10 @@ module fap_queue_manager
     else $error("commit read-out while the midhaul frame ahead is still leaving");
   assert property (@(posedge clk) disable iff (!rst_n) !midhaul_read || (!seq_active && !out_more))
     else $error("midhaul read while a backhaul frame is read out");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !fetch_rd_en || !((fetch_wr_en && fetch_wr_addr == fetch_rd_addr) ||
+                                     (data_wr_en && data_wr_addr == fetch_rd_addr)))
+    else $error("head fetch of word %0d before its write reached the fetch copy", fetch_rd_addr);
   assert property (@(posedge clk) disable iff (!rst_n) !(qm_commit && qm_commit_split && queue_midhaul[qm_commit_port]))
     else $error("split commit of midhaul queue %0d", qm_commit_port);
   assert property (@(posedge clk) disable iff (!rst_n) (qh_due & queue_midhaul) == '0 && (split_wait != '0 || qh_due == '0))
