@@ -1809,7 +1809,8 @@ module fap_queue_manager
 
   logic unused;
   assign unused = ^{now[31:20], qm_wr_desc.arrival, qm_wr_desc.class_, qm_wr_desc.bytes, qm_wr_desc.addr,
-                    reg_wdata[31:20], read_word.check, fetch_word.check, in_active, in_count, enqueue_checked[63:20]};
+                    reg_wdata[31:20], read_word.check, fetch_word.check, tag_data.target, tag_data.mark_ready,
+                    tag_data.bank, in_active, in_count, enqueue_checked[63:20]};
 
 `ifndef SYNTHESIS
   // The checks use the reset as a clocked disable, which lint reports as a mixed reset.
