@@ -1083,7 +1083,9 @@ module fap_queue_manager
 
   // QUEUE STATE
   // Ring reads fill the next-frame register. The queue just committed goes first, because its next
-  // frame moves into the head at the end of this cycle.
+  // frame moves into the head at the end of this cycle. A midhaul queue reads its ring in the commit cycle
+  // itself, so that the frame after the next one arrives as the next one moves up and can be read in before
+  // the next one ends, even for a frame of three words.
   logic [QUEUES-1:0] fill_request;
   logic              fill_valid;
   queue_t            fill_queue;
@@ -1094,7 +1096,9 @@ module fap_queue_manager
                      (discard_now && discard_queue == queue_t'(q)) ||
                      (!head_valid[q] && next_valid[q]);
       next_move[q] = next_valid[q] && head_load[q];
-      fill_request[q] = (!next_valid[q] || next_move[q]) && !next_pending[q] && ring_count[q] != '0 && !fenced;
+      fill_request[q] = (!next_valid[q] || next_move[q] ||
+                         (qm_commit && qm_commit_port == queue_t'(q) && queue_midhaul[q])) &&
+                        !next_pending[q] && ring_count[q] != '0 && !fenced;
     end
     fill_valid = 1'b0;
     fill_queue = '0;
@@ -1104,6 +1108,7 @@ module fap_queue_manager
         fill_queue = queue_t'(q);
       end
     end
+    if (qm_commit && queue_midhaul[qm_commit_port] && fill_request[qm_commit_port]) fill_queue = qm_commit_port;
     if (commit_go && fill_request[commit_queue]) fill_queue = commit_queue;
   end
 
