@@ -75,6 +75,7 @@ module fap_queue_manager_tb;
   int  seed = 1;
   int  front_percent = 40;       // fronthaul share of the trunk slots
   int  pause_percent = 10;       // read mux cycles lost to fronthaul in a transfer
+  int  gap_most = 3;             // longest gap between two transfers
   int  frames_per_phase = 600;
   bit  first_only = 0;           // announce each slot once, with bits 0 and 1 only after a commit
   int  yield_cycles = 128;
@@ -169,6 +170,7 @@ module fap_queue_manager_tb;
     logic [269:0] flip_mask;       // bits that leave the queue manager flipped
     bit          stomp;            // err expected on the last word
     bit          time_lost;        // its enqueue time reads back uncorrectable, so it is due at once
+    int          ahead_queues;     // other queues holding a stored frame at its enqueue, -1 before it
   } frame_t;
 
   frame_t offered [8][$];          // waiting in the ingress buffer
@@ -211,6 +213,7 @@ module fap_queue_manager_tb;
     frame.flip_mask  = '0;
     frame.stomp      = 0;
     frame.time_lost  = 0;
+    frame.ahead_queues = -1;
     offered[port].push_back(frame);
   endtask
 
@@ -275,7 +278,7 @@ module fap_queue_manager_tb;
       end
       if (transfer_index == transfer.words - 1) begin
         transfer_active = 0;
-        transfer_gap    = $urandom_range(release_compare, 3);
+        transfer_gap    = $urandom_range(release_compare, gap_most);
         transfer.stored = cycle;
         transfer.enqueue = cycle + 2;   // on qm_wr_valid in the next cycle, written after the boundary register
         stored[transfer.port].push_back(transfer);
@@ -332,8 +335,7 @@ module fap_queue_manager_tb;
   // Premises of the midhaul delay bound, for frames of queues that the scheduler serves. A backhaul commit in t
   // needs t < enqueue + MIDHAUL_YIELD for every stored midhaul frame, decisions taken in the cycle after a midhaul
   // commit included. A cycle in which a commit is allowed, no midhaul head is valid and a midhaul frame has been
-  // stored for 12 cycles or more is lost, and at most lost_limit are lost between two midhaul commits. A lost
-  // cycle with such frames in two queues or more is a miss under +abut, where the frames must abut.
+  // stored for 12 cycles or more is lost, and at most lost_limit are lost between two midhaul commits.
   int          premise_commits = 0, backhaul_age_worst = -1000000;
   int          after_commit_commits = 0, after_commit_age_worst = -1000000;
   int          lost = 0, lost_total = 0, lost_worst = 0, lost_worst_cycle = 0;
@@ -342,6 +344,21 @@ module fap_queue_manager_tb;
   int          backhaul_misses = 0, no_head_misses = 0, lost_misses = 0;
   int          lost_shared = 0;            // lost cycles with old frames in two queues or more
   bit          abut_check = 0;
+
+  // Abut rule, under +abut. A midhaul frame enqueued in e, while k other queues hold a stored frame, must be
+  // shown for a commit in every allowed cycle t >= e + 10 + min(k, 7) whose slot t+2 is free. The frame behind a
+  // commit in c shows only from c+2, so the commit allowed in c+2 after a two-word frame of its own queue is
+  // excused. The run has no backhaul, whose fetch reads could come first.
+  localparam int READ_IN_CYCLES = 10;      // descriptor into the head 4, read-ahead 6
+  localparam int RING_AHEAD_MOST = 7;
+  int          abut_misses = 0;
+  int          abut_frames = 0, abut_judged = 0, abut_slots_lost = 0, abut_excused = 0;   // this phase
+  int          abut_lead_least = 0, abut_lead_most = 0;
+  int          abut_lost_start = 0;
+
+  function automatic int abut_lead(input frame_t frame);
+    return READ_IN_CYCLES + (frame.ahead_queues > RING_AHEAD_MOST ? RING_AHEAD_MOST : frame.ahead_queues);
+  endfunction
 
   // Expected read-out, by the cycle in which the word is on qm_rd_word
   bit          expect_valid [int];
@@ -419,6 +436,50 @@ module fap_queue_manager_tb;
         midhaul_commit_queue = pick;
       end
 
+      // ABUT RULE
+      for (int q = 0; q < 8; q++) begin
+        foreach (stored[q][i]) begin
+          if (stored[q][i].enqueue == t) begin
+            int holding;
+            holding = 0;
+            for (int r = 0; r < 8; r++)
+              if (r != q && stored[r].size() != 0 && stored[r][0].enqueue < t) holding++;
+            stored[q][i].ahead_queues = holding;
+          end
+        end
+      end
+
+      if (abut_check && allowed && !front[t + 2]) begin
+        bit shown;
+        int required, excused, late_queue;
+        shown      = 0;
+        required   = 0;
+        excused    = 0;
+        late_queue = -1;
+        for (int q = 0; q < 8; q++)
+          if (port_midhaul[q] && !blocked[q] && view_valid[q]) shown = 1;
+        for (int q = 0; q < 8; q++) begin
+          if (!shown && port_midhaul[q] && !blocked[q] && stored[q].size() != 0 && stored[q][0].ahead_queues >= 0 &&
+              t - stored[q][0].enqueue >= abut_lead(stored[q][0])) begin
+            if (t < last_commit[q] + 3) begin
+              excused++;
+            end else begin
+              required++;
+              if (late_queue < 0) late_queue = q;
+            end
+          end
+        end
+        if (required != 0) begin
+          abut_misses++;
+          abut_slots_lost++;
+          miss($sformatf("slot %0d lost: frame %0d of queue %0d enqueued %0d cycles before with %0d other queues holding frames, no head shown",
+                         t + 2, stored[late_queue][0].serial, late_queue, t - stored[late_queue][0].enqueue,
+                         stored[late_queue][0].ahead_queues));
+        end else if (excused != 0) begin
+          abut_excused++;
+        end
+      end
+
       // BACKHAUL COMMIT AGAINST THE YIELD WINDOW
       if (premise_on && pick >= 0 && !view_midhaul[pick]) begin
         bit after_commit;
@@ -449,6 +510,14 @@ module fap_queue_manager_tb;
           miss($sformatf("head of queue %0d offered with no frame stored", pick));
         end else begin
           frame = stored[pick].pop_front();
+          if (abut_check && view_midhaul[pick]) begin
+            abut_frames++;
+            if (frame.ahead_queues >= 0 && t - frame.enqueue >= abut_lead(frame)) begin
+              if (abut_judged == 0 || t - frame.enqueue < abut_lead_least) abut_lead_least = t - frame.enqueue;
+              if (abut_judged == 0 || t - frame.enqueue > abut_lead_most)  abut_lead_most  = t - frame.enqueue;
+              abut_judged++;
+            end
+          end
           if (view_words[pick] != 6'(frame.words))
             miss($sformatf("queue %0d head shows %0d words, frame %0d has %0d", pick, view_words[pick],
                            frame.serial, frame.words));
@@ -581,10 +650,7 @@ module fap_queue_manager_tb;
           lost++;
           lost_total++;
         end
-        if (!valid && waiting > 1) begin
-          lost_shared++;
-          if (abut_check) miss($sformatf("cycle lost with old midhaul frames in %0d queues", waiting));
-        end
+        if (!valid && waiting > 1) lost_shared++;
       end
     end
   end
@@ -926,6 +992,33 @@ module fap_queue_manager_tb;
     end
   endtask
 
+  // PHASES OF THE ABUT RUN
+  task automatic abut_phase_end(input string name, input int judged_least);
+    $display("PHASE abut %s: %0d frames, %0d judged, %0d slots lost, %0d excused after a two-word frame of the same queue, judged frames committed %0d to %0d cycles after their enqueue, %0d lost cycles",
+             name, abut_frames, abut_judged, abut_slots_lost, abut_excused, abut_lead_least, abut_lead_most,
+             lost_total - abut_lost_start);
+    if (abut_judged < judged_least) miss($sformatf("phase %s judged %0d frames, fewer than %0d", name, abut_judged,
+                                                   judged_least));
+    abut_frames     = 0;
+    abut_judged     = 0;
+    abut_slots_lost = 0;
+    abut_excused    = 0;
+    abut_lost_start = lost_total;
+  endtask
+
+  // The frame waits until the read mux has taken it, so that frames are stored in the order drawn and not in the
+  // bench's port order.
+  task automatic offer_in_turn(input int port, input int bytes, input int age);
+    offer(port, bytes, age);
+    do @(posedge clk); while (offered[port].size() != 0);
+  endtask
+
+  function automatic bit any_enqueued(input logic [7:0] ports);
+    for (int p = 0; p < 8; p++)
+      if (ports[p] && stored[p].size() != 0 && cycle >= stored[p][0].enqueue) return 1;
+    return 0;
+  endfunction
+
   task automatic check_registers_at_rest(input logic [7:0] midhaul_ports);
     logic [31:0] value;
     reg_read(12'h084, value);
@@ -1087,7 +1180,7 @@ module fap_queue_manager_tb;
                delivered, midhaul_commits, backhaul_commits, yields, deferrals, words_checked, cycle - phase_start,
                young_seen, held_seen);
     end else if ($test$plusargs("abut")) begin
-      // Midhaul frames that must abut: eight ports at line rate, then a drained backlog on three ports
+      // Eight ports at line rate, then a drained backlog on three ports
       port_midhaul <= 8'hFF;
       repeat (4) @(posedge clk);
       premise_on  = 1;
@@ -1102,6 +1195,64 @@ module fap_queue_manager_tb;
       repeat (3000) @(posedge clk);
       for (int p = 0; p < 3; p++) blocked[p] = 0;
       wait_drained(200000);
+      abut_phase_end("line rate and long backlog", 30);
+
+      // Three-word frames of one queue with no other queue waiting
+      for (int r = 0; r < 24; r++) begin
+        int port;
+        port          = r % 8;
+        blocked[port] = 1;
+        for (int i = 0; i < 50; i++) offer(port, 65, 400);
+        wait_stored(port);
+        blocked[port] = 0;
+        wait_drained(20000);
+      end
+      abut_phase_end("one queue", 1000);
+
+      // Rate-matched drain from three queues. With no fronthaul the read mux moves a word in every cycle and
+      // starts the next transfer at once, as fast as the trunk sends, so each frame is stored while the frame
+      // ahead streams out. The trunk is held 10 to 50 cycles after the first store of a round, which sets how
+      // long before the end of the frame ahead the later frames of the round are stored.
+      pause_percent = 0;
+      gap_most      = 0;
+      for (int r = 0; r < 40; r++) begin
+        int ports [12], bytes [12], hold;
+        for (int i = 0; i < 12; i++) begin
+          ports[i] = $urandom_range(0, 2);
+          bytes[i] = $urandom_range(0, 1) == 0 ? 1400 : 1522;
+        end
+        hold       = $urandom_range(10, 50);
+        commits_on = 0;
+        fork
+          for (int i = 0; i < 12; i++) offer_in_turn(ports[i], bytes[i], 481);
+          begin
+            do @(posedge clk); while (!any_enqueued(8'h07));
+            repeat (hold) @(posedge clk);
+            commits_on = 1;
+          end
+        join
+        wait_drained(20000);
+      end
+      pause_percent = 10;
+      gap_most      = 3;
+      abut_phase_end("rate-matched drain", 200);
+
+      // Two-word frames of two to four queues in a random enqueue order. A frame may lose the slot after a frame
+      // of its own queue only while no other queue shows a head.
+      for (int r = 0; r < 30; r++) begin
+        int queues, first;
+        logic [7:0] ports;
+        queues = $urandom_range(2, 4);
+        first  = $urandom_range(0, 7);
+        ports  = '0;
+        for (int k = 0; k < queues; k++) ports[(first + k) % 8] = 1'b1;
+        for (int p = 0; p < 8; p++) blocked[p] = ports[p];
+        for (int i = 0; i < 40; i++) offer_in_turn((first + $urandom_range(0, queues - 1)) % 8, 64, 400);
+        for (int p = 0; p < 8; p++) if (ports[p]) wait_stored(p);
+        for (int p = 0; p < 8; p++) blocked[p] = 0;
+        wait_drained(20000);
+      end
+      abut_phase_end("two-word frames", 1000);
       $display("PHASE abut: %0d frames, %0d midhaul commits, %0d words in %0d cycles, lost cycles %0d (%0d with old frames in two queues or more), at most %0d before one commit",
                delivered, midhaul_commits, words_checked, cycle - phase_start, lost_total, lost_shared, lost_worst);
     end else if ($test$plusargs("ecc")) begin
@@ -1506,7 +1657,7 @@ module fap_queue_manager_tb;
     $display("PREMISE no head: at most %0d cycles after the enqueue (limit 11); cycles after a midhaul commit with qh_held %0d, with a young frame behind %0d, with an old frame behind not held %0d (at most %0d cycles after its enqueue)",
              no_head_worst, behind_held, behind_young, behind_missed, behind_missed_worst);
     $display("PREMISE misses: held %0d, backhaul commit %0d, no head %0d, lost %0d, abut %0d, order %0d", held_misses,
-             backhaul_misses, no_head_misses, lost_misses, abut_check ? lost_shared : 0, order_misses);
+             backhaul_misses, no_head_misses, lost_misses, abut_misses, order_misses);
     $display("PREMISE lost cycles %0d: at most %0d between two midhaul commits (limit %0d, cycle %0d); %0d deferrals, %0d held cycles with a backhaul head",
              lost_total, lost_worst, lost_limit, lost_worst_cycle, deferrals, holds);
     if (split_asked > 0 && split_commits < 50) miss($sformatf("%0d split commits with +split=%0d", split_commits, split_asked));
