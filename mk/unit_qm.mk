@@ -19,9 +19,20 @@
 # committed one that is already enqueued or still on its way from the descriptor ring, and a young frame behind
 # counts as shown. The +bound runs add saturated backhaul and fresh midhaul at up to line rate, with a backlog of
 # 64-byte frames every 10,000 cycles. unit-qm-next runs three of them, one with 60% fronthaul and one with a backlog
-# every 1,000 cycles, where most lost cycles arise. Its +abut run sets every port to midhaul with 65-byte frames at
-# line rate, then drains a backlog of 1522-byte frames from three queues, and fails on any cycle lost while old frames
-# of two queues or more wait, which is where frames must abut.
+# every 1,000 cycles, where most lost cycles arise.
+#
+# The +abut run sets every port to midhaul and has no backhaul. A midhaul frame enqueued in e must show a head for a
+# commit in any allowed cycle t from e + 10 + k on whose slot t+2 is free, k being the other queues that held a
+# stored frame at e (at most 7). Every such cycle with no head shown counts in the abut field of the misses. A frame
+# of the queue committed in c shows only from c + 2, so a cycle lost in c + 2 after a two-word frame of its own queue
+# is excused. The run has four phases, and each prints the frames it judged and the slots lost:
+# - 65-byte frames at line rate on every port, then a backlog of 1522-byte frames on three queues
+# - backlogs of 65-byte frames in one queue with no other queue waiting
+# - a drain of 1400- and 1522-byte frames from three queues with the read mux as fast as the trunk (one word a
+#   cycle, no gap) and the trunk held 10 to 50 cycles at the start of each round, so each frame is stored a few tens
+#   of cycles before the frame ahead ends
+# - backlogs of 64-byte frames in two to four queues in a random enqueue order
+# A phase that judges fewer frames than 30, 1,000, 200 and 1,000 in that order fails.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
@@ -29,8 +40,9 @@
 # (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame. The last one
 # costs at most 5 lost cycles before a commit since the read-ahead takes its next pick in the cycle of word 1, inside
 # the bound's 8, so the bench catches it by the queue manager's pick, which must never offer a backhaul head while
-# a midhaul frame waits. It runs with a midhaul backlog every 1,000 cycles.
-# A copy whose read-ahead takes its next pick only in the cycle after word 1 must fail the +abut run.
+# a midhaul frame waits. It runs with a midhaul backlog every 1,000 cycles. Two copies must fail the +abut run: one
+# whose read-ahead takes its next pick only in the cycle after word 1, and one whose midhaul head reads wait for
+# cycles that the read-out port leaves free.
 #
 # qh_due is compared in every run and cycle with the rule of the interface, from each frame's enqueue cycle, for the
 # head shown from the second cycle after the commit ahead of it. The +split_cases run checks its rise at the end of
@@ -111,7 +123,7 @@ unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$< $(QM_ABUT_RUN) > $(QM_UNIT_DIR)/next_abut.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_abut.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_abut.log
 
-QM_PLANTED      := young hold fill behind prefetch readahead
+QM_PLANTED      := young hold fill behind prefetch readahead fetchport
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/
 QM_PLANT_hold   := s/qh_held\[q\]  = ((queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
 QM_PLANT_fill   := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
@@ -126,6 +138,9 @@ QM_RUN_prefetch  := $(QM_HOT_RUN)
 QM_PLANT_readahead := s/if (!pf_active || (pf_last \&\& (pf_follow || midhaul_pick_valid))) begin/if (!pf_active) begin/
 QM_CAUGHT_readahead := abut [1-9]
 QM_RUN_readahead := $(QM_ABUT_RUN)
+QM_PLANT_fetchport := s/pf_free = queue_midhaul\[pf_queue\] || midhaul_pick_valid ? !fetch_busy : !port_busy;/pf_free = !port_busy;/
+QM_CAUGHT_fetchport := abut [1-9]
+QM_RUN_fetchport := $(QM_ABUT_RUN)
 
 .PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
 
