@@ -724,7 +724,9 @@ The heads change in three ways.
   the frames that wait for their words 0 and 1, midhaul frames go ahead of every backhaul head, oldest first by their
   own enqueue order, so a run of back-to-back backhaul commits cannot keep a midhaul head from becoming eligible. A
   midhaul queue offers its head or, once the head is in, the frame behind it, which is read into a second head buffer
-  bank and moves up ready. A frame that moves up while it is being read takes that bank with it. The read-ahead picks
+  bank and moves up ready. A frame that moves up while it is being read takes that bank with it. A midhaul queue
+  reads its descriptor ring in the commit cycle, so the frame after the next one reaches the next register as the
+  next one moves into the head, and frames of one queue follow each other as those of several do. The read-ahead picks
   a frame in the cycle after its descriptor reaches the head or the frame behind it, or in the cycle that reads word
   1 of the frame before, reads word 0 and word 1 in the next two cycles, and offers a midhaul head from the cycle
   after its word 1 is read. A backhaul head is read only in cycles that the read-out port leaves free, which keeps the
