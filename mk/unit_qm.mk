@@ -138,7 +138,7 @@ QM_RUN_prefetch  := $(QM_HOT_RUN)
 QM_PLANT_readahead := s/if (!pf_active || (pf_last \&\& (pf_follow || midhaul_pick_valid))) begin/if (!pf_active) begin/
 QM_CAUGHT_readahead := abut [1-9]
 QM_RUN_readahead := $(QM_ABUT_RUN)
-QM_PLANT_fetchport := s/pf_free = queue_midhaul\[pf_queue\] || midhaul_pick_valid ? !fetch_busy : !port_busy;/pf_free = !port_busy;/
+QM_PLANT_fetchport := s/pf_free = queue_midhaul\[pf_queue\] || midhaul_wanted != '0 ? !fetch_busy :/pf_free = !port_busy \&\&/
 QM_CAUGHT_fetchport := abut [1-9]
 QM_RUN_fetchport := $(QM_ABUT_RUN)
 

@@ -680,16 +680,18 @@ module fap_queue_manager
   logic              midhaul_pick_valid, midhaul_pick_next;
   queue_t            midhaul_pick;
 
+  // A pick carries its order and its kind along the tree, so each level is one compare and a two-way choice.
   typedef struct packed {
-    logic   valid;
-    queue_t index;
+    logic        valid;
+    queue_t      index;
+    logic [10:0] order;
+    logic        next;      // the frame behind the head
   } pick_t;
 
-  function automatic pick_t older_pick(input pick_t a, input pick_t b, input logic [10:0] order_a,
-                                       input logic [10:0] order_b);
+  function automatic pick_t older_pick(input pick_t a, input pick_t b);
     if (!a.valid) return b;
     if (!b.valid) return a;
-    return $signed(order_b - order_a) < 0 ? b : a;
+    return $signed(b.order - a.order) < 0 ? b : a;
   endfunction
 
   always_comb begin
@@ -704,14 +706,14 @@ module fap_queue_manager
       wanted_order[q]   = head_wanted[q] ? head_order[q] : next_order[q];
     end
     for (int k = 0; k < 4; k++)
-      pair[k] = older_pick('{midhaul_wanted[2*k], queue_t'(2*k)}, '{midhaul_wanted[2*k+1], queue_t'(2*k+1)},
-                           wanted_order[2*k], wanted_order[2*k+1]);
+      pair[k] = older_pick('{midhaul_wanted[2*k], queue_t'(2*k), wanted_order[2*k], !head_wanted[2*k]},
+                           '{midhaul_wanted[2*k+1], queue_t'(2*k+1), wanted_order[2*k+1], !head_wanted[2*k+1]});
     for (int k = 0; k < 2; k++)
-      quad[k] = older_pick(pair[2*k], pair[2*k+1], wanted_order[pair[2*k].index], wanted_order[pair[2*k+1].index]);
-    best               = older_pick(quad[0], quad[1], wanted_order[quad[0].index], wanted_order[quad[1].index]);
+      quad[k] = older_pick(pair[2*k], pair[2*k+1]);
+    best               = older_pick(quad[0], quad[1]);
     midhaul_pick_valid = best.valid;
     midhaul_pick       = best.index;
-    midhaul_pick_next  = !head_wanted[best.index];
+    midhaul_pick_next  = best.next;
 
     pf_start_valid = midhaul_pick_valid;
     pf_start_next  = midhaul_pick_next;
@@ -864,8 +866,11 @@ module fap_queue_manager
       port_busy = 1'b0;
     end
 
-    // A backhaul head read under way finishes at once when a midhaul frame waits for the machine.
-    pf_free = queue_midhaul[pf_queue] || midhaul_pick_valid ? !fetch_busy : !port_busy;
+    // A backhaul head read under way finishes at once when a midhaul frame waits for the machine. Without midhaul
+    // the read-out port reads no midhaul word, so leaving those reads out of the backhaul condition keeps the
+    // release 1.0 timing and the slot compare off this path.
+    pf_free = queue_midhaul[pf_queue] || midhaul_wanted != '0 ? !fetch_busy :
+              !((commit_go && !commit_slots) || seq_active);
     if (pf_active && pf_free) begin
       fetch_rd_en         = 1'b1;
       fetch_rd_addr       = {pf_cell, pf_word};
