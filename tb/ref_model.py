@@ -28,7 +28,7 @@ YOUNG_TOLERANCE = 2
 REPORTED = 20         # errors of one kind printed before the rest are only counted
 HEAD_ALONE = 4        # enqueue to the descriptor in the head, the fixed path's 6 to a valid head less two reads
 RING_AHEAD = 7        # most ring reads of other queues ahead of a queue's own
-FREE_READS = 2        # read cycles left free by a streaming midhaul frame, just before the next commit
+READ_AHEAD = 6        # a read under way, the pick, words 0 and 1, and the head seen by the scheduler
 
 # The enqueue cycle is inside the core. The read mux can spend 8 x 48 cycles on fronthaul before it copies a
 # backhaul frame of up to 48 words, so a backhaul frame counts as queued only 450 cycles after its arrival.
@@ -841,16 +841,15 @@ def slot_spans(slots):
 
 
 def check_midhaul_abut(board, trunk_slots, kind3_trunk, backhaul_trunk, result, stats):
-    """A midhaul frame N that was waiting when the midhaul frame P ahead of it was committed takes the first slot
-    after P's last word that is neither fronthaul nor the forced idle slot.
+    """A midhaul frame N that waits for the midhaul frame P ahead of it takes the first free slot after P's last
+    word, a slot that is neither fronthaul nor the forced idle slot.
 
-    N was waiting when P and N follow each other among the non-fronthaul frames of the trunk, N comes right after P
-    in enqueue order, no backhaul frame sat in the queue manager between N's enqueue and its commit, and N was
-    stored early enough for its words 0 and 1 to be read in the two free read cycles before P's commit: at least
-    HEAD_ALONE + k + FREE_READS cycles before it, where k, at most RING_AHEAD, counts the other queues that held a
-    stored frame at N's enqueue and so may have had their ring reads first. When N is of P's own queue, the
-    committed head fills the head registers in the cycle after P's commit, so N cannot start before the fifth
-    slot after that commit.
+    N waits when P and N follow each other among the non-fronthaul frames of the trunk, N comes right after P in
+    enqueue order, no backhaul frame sat in the queue manager between N's enqueue and its commit, and N was stored
+    at least HEAD_ALONE + k + READ_AHEAD cycles before the first cycle that allows its commit, two cycles before
+    that free slot. k, at most RING_AHEAD, counts the other queues that held a stored frame at N's enqueue and so
+    may have had their ring reads first. When N is of P's own queue, the committed head fills the head registers in
+    the cycle after P's commit, so N may start as late as the fifth slot after that commit.
     """
     for name in ("abut_checked", "abut_lost", "abut_slots_lost"):
         stats.setdefault(name, 0)
@@ -888,13 +887,16 @@ def check_midhaul_abut(board, trunk_slots, kind3_trunk, backhaul_trunk, result, 
     for ahead, frame in zip(others, others[1:]):
         if id(ahead) not in judged or id(frame) not in judged or next_stored.get(id(ahead)) is not frame:
             continue
-        lead = ahead.commit - frame.enqueue
-        if lead < HEAD_ALONE + min(held_at[id(frame)], RING_AHEAD) + FREE_READS:
+        free = ahead.last + 1
+        while free in trunk_slots.fronthaul or trunk_slots.forced_idle(free):
+            free += 1
+        lead = free - COMMIT_LEAD - frame.enqueue
+        if lead < HEAD_ALONE + min(held_at[id(frame)], RING_AHEAD) + READ_AHEAD:
             continue
         if any(begin <= frame.commit and end >= frame.enqueue for begin, end in backhaul):
             continue
         stats["abut_checked"] += 1
-        earliest = ahead.last + 1
+        earliest = free
         if frame.client.port == ahead.client.port:
             earliest = max(earliest, ahead.commit + 3 + COMMIT_LEAD)
         lost = [slot for slot in range(earliest, frame.first)
@@ -904,8 +906,8 @@ def check_midhaul_abut(board, trunk_slots, kind3_trunk, backhaul_trunk, result, 
         stats["abut_lost"] += 1
         stats["abut_slots_lost"] += len(lost)
         result.error(f"{board}: midhaul frame of port {frame.client.port} in slots {frame.first}-{frame.last} was "
-                     f"stored {lead} cycles before the commit of the port {ahead.client.port} frame ahead of it in "
-                     f"slots {ahead.first}-{ahead.last}, and {len(lost)} free "
+                     f"stored {lead} cycles before the first cycle that allows its commit, after the port "
+                     f"{ahead.client.port} frame in slots {ahead.first}-{ahead.last}, and {len(lost)} free "
                      f"{'slot was' if len(lost) == 1 else 'slots were'} lost between them ({slot_spans(lost)})",
                      "midhaul abut")
 

@@ -774,9 +774,47 @@ class MidhaulAbutTest(unittest.TestCase):
         schedule = MidhaulSchedule(fronthaul=fronthaul, midhaul=midhaul)
         result = check_midhaul(schedule.lines(), midhaul_abut=True)
         self.assertEqual(result.errors, [])
-        # every pair but the first, whose second frame is stored as the first is committed
-        self.assertEqual(result.stats["abut_checked"], 15 - 1)
+        # every pair, the first too, whose second frame is stored as the first is committed and long before it ends
+        self.assertEqual(result.stats["abut_checked"], 15)
         self.assertGreater(result.stats["mh_cuts"], 0)
+
+    @staticmethod
+    def behind_a_long_frame(lead):
+        # a full-size frame of port 5 stored lead cycles before the cycle two before the slot after the full-size
+        # frame of port 4 ahead of it, which is committed long before
+        ahead = MidhaulSchedule(midhaul=[(4, 1522, 0, 100)]).frame("M")
+        arrival = ahead["slots"][-1] + 1 - ref_model.COMMIT_LEAD - lead - 30
+        return MidhaulSchedule(midhaul=[(4, 1522, 0, 100), (5, 1522, arrival - 50, arrival)])
+
+    def test_frame_stored_while_the_frame_ahead_streams(self):
+        # judged from 4 + 0 + 6 cycles ahead, though stored after the commit of the frame ahead
+        needed = ref_model.HEAD_ALONE + ref_model.READ_AHEAD
+        for lead, judged in ((needed, 1), (needed - 1, 0)):
+            schedule = self.behind_a_long_frame(lead)
+            first, second = schedule.frame("M", 0), schedule.frame("M", 1)
+            self.assertGreater(second["enqueue"], first["commit"] + 30)
+            self.assertEqual(second["slots"][0], first["slots"][-1] + 1)
+            result = check_midhaul(schedule.lines(), midhaul_abut=True)
+            self.assertEqual(result.errors, [])
+            self.assertEqual(result.stats["abut_checked"], judged)
+
+    def test_judged_frame_one_slot_late_fails(self):
+        schedule = self.behind_a_long_frame(ref_model.HEAD_ALONE + ref_model.READ_AHEAD)
+        lines = schedule.lines()
+        self.assertEqual(check_midhaul(lines, midhaul_abut=True).stats["abut_checked"], 1)
+
+        # the slot after the frame ahead left idle, the frame otherwise whole
+        first, second = schedule.frame("M", 0), schedule.frame("M", 1)
+        slots = second["slots"][1:] + [second["slots"][-1] + 1]
+        replace_line(lines, "TMH", second["digest"], midhaul_trunk_line("a", slots, 1522, second["digest"]))
+        result = check_midhaul(lines, midhaul_abut=True)
+        without = check_midhaul(lines).errors
+        lost = [text for text in result.errors if text not in without]
+        self.assertEqual(len(lost), 1, result.errors)
+        self.assertIn(f"midhaul frame of port 5 in slots {slots[0]}-{slots[-1]}", lost[0])
+        self.assertIn(f"after the port 4 frame in slots {first['slots'][0]}-{first['slots'][-1]}", lost[0])
+        self.assertIn(f"1 free slot was lost between them ({second['slots'][0]})", lost[0])
+        self.assertEqual((result.stats["abut_lost"], result.stats["abut_slots_lost"]), (1, 1))
 
     def test_lost_slots_fail(self):
         # 65-byte frames of one port, stored two cycles apart
@@ -827,15 +865,15 @@ class MidhaulAbutTest(unittest.TestCase):
         self.assertTrue(any(self.LOST in text for text in errors), errors)
 
     def test_waiting_counts_the_queues_ahead(self):
-        # Eight ports of 65-byte frames stored one cycle apart, each frame stored two cycles longer before the commit
-        # of the one ahead than the frame before it. Those stored 6 and 8 cycles ahead are not judged, because three
-        # other queues then hold frames whose ring reads may come first. Those stored 10 and 12 cycles ahead, with
-        # four and five such queues, are judged.
-        midhaul = [(port, 65, port, 60 + port) for port in range(8)]
+        # Eight ports of 128-byte frames stored one cycle apart, each frame stored three cycles longer before the
+        # first cycle that allows its commit than the frame before it. The one stored 10 cycles ahead is not judged,
+        # because two other queues then hold frames whose ring reads may come first. Those stored 13 to 22 cycles
+        # ahead, with three to five such queues, are judged.
+        midhaul = [(port, 128, port, 60 + port) for port in range(8)]
         result = check_midhaul(MidhaulSchedule(midhaul=midhaul).lines(), fronthaul_ports=(),
                                midhaul_ports=tuple(range(8)), midhaul_abut=True)
         self.assertEqual(result.errors, [])
-        self.assertEqual(result.stats["abut_checked"], 2)
+        self.assertEqual(result.stats["abut_checked"], 4)
 
 
 # A model without one rule: the same pick with the gap never zero, or with qh_held always low.
