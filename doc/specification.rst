@@ -2787,12 +2787,13 @@ run of a few hundred microseconds can wrap the ring. Every other case, and the i
    * - mh_abut_65
      - All eight ports of board A midhaul, with 65-byte frames at line rate for 400 µs, 0.904 of the trunk, and
        MIDHAUL_BOUND at 1532. No port drops, every midhaul delay lies at or below W_MH(0, 8) = 1,205.6 cycles,
-       MH_LATE_p reads 0 and the abut check is on. A frame is stored only about five cycles before the commit ahead
-       of it, so the check judges frames only where the queue manager has fallen behind.
+       MH_LATE_p reads 0 and the abut check is on. A frame is stored only about eight cycles before the first cycle
+       that allows its commit, so the check judges frames only where the queue manager has fallen behind.
    * - mh_abut_1522
      - Three midhaul ports whose caps of 0 hold nine frames each in the ingress buffers, 1522 bytes on two ports and
        64 bytes on the third, until the caps return to 0x300. The drain sends a short frame after every two long
-       ones, and the abut check must judge at least eight frames, the short frames and the long frames after them.
+       ones, and the abut check must judge at least nine frames. A long frame is stored only about eight cycles
+       before the first cycle that allows its commit, so on a design that keeps up these are the short frames.
    * - first_cycle_mh
      - The releases of first_cycle with midhaul frames at the trunk transmit FIFO, at the receive lanes and on the
        pins of the core release.
