@@ -5,7 +5,7 @@ Fronthaul aggregation port: design review
 The plan was reviewed twice on the requirements and the plan alone. Each finding below comes with a concrete case
 worked through by hand, and the plan and the specification now carry its fix. R1 to R9 come from the first review and
 R10 to R14 from the second, which reviewed the changes made after the first. R15 to R30 were raised later against the
-built design, from its list of known issues, R31 and R32 against release 3.0, and R33 and R34 against release 3.1;
+built design, from its list of known issues, R31 and R32 against release 3.0, R33 and R34 against release 3.1, and R35 against release 3.2;
 these went through no plan review. Each is fixed the same way. M1 to M5 come from a review of the midhaul plan against
 the design as built, and S1 to S4 from a review of the split backhaul plan against the requirements, the whole plan
 and the design as built.
@@ -400,6 +400,19 @@ of the repository.
        three-word frame at 1,020 to 1,022 cycles, with fronthaul on the slot at 1,024 in some, with and without the
        assertions)
      - passes; on release 3.1 the three cases at 1,020 with every slot free failed with 46 errors (run 52)
+   * - R35
+     - medium
+     - Release 3.2 read heads on the read-out port in the two cycles a streaming midhaul frame leaves free. A frame
+       stored while the frame ahead streamed, as in a drain that the read mux fills as fast as the trunk empties it,
+       missed those cycles and lost two slots, and frames of one queue with no other waiting lost up to two slots
+       each, because the frame after the next was taken from the descriptor ring only when the next moved up.
+     - Words 0 and 1 of the heads are read through a head fetch port, a copy of the buffer and of the read-out links
+       (33 EBR). A next frame that moves up while it is read takes its bank with it, and a midhaul queue reads its
+       ring in the commit cycle.
+     - ``make unit-qm-next`` (+abut run with one-queue backlogs, a rate-matched drain of long frames and two-word
+       frames of several queues, judged by the rule of Midhaul, Queue manager) and its planted copies in ``make
+       unit-qm-planted``; mh_abut_1522 and mh_abut_65
+     - pending
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte
