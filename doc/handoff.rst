@@ -217,7 +217,8 @@ Floorplan
 Every block RAM is bound to a site by ``flow/floorplan.py``, which runs before placement: each unit's memories sit on
 a stretch of one EBR row. The queue manager's ring and cell memories fill sites 0 to 35 of row
 Y70, and its enqueue cycle table, which feeds only the due flags of split backhaul, sits on row Y82 between the
-uplink's hold line and the trunk receive unit's lookup memories. The rows and the reasons are in *Pin and bank plan*, Floorplan. The picture ``runs/placement.png`` shows the
+uplink's hold line and the trunk receive unit's lookup memories. The head fetch copy of the queue manager's buffer
+and links takes the free sites of row Y82 and then of row Y46. The rows and the reasons are in *Pin and bank plan*, Floorplan. The picture ``runs/placement.png`` shows the
 placement of the committed seed, one colour per unit. Two groups of flops are bound to the logic tile nearest their
 pad: the three transmit reset flops of each RGMII bridge, and the HyperRAM CK enable flop on the falling edge of
 ``hram_clk90`` with the CK# inverter, which feed the CK ODDR cells half a cycle later. No other region is constrained,

@@ -132,7 +132,7 @@ button (with a pull-up) and the four LEDs.
 Floorplan
 ---------
 
-The device has four rows of 52 block RAM sites, at Y22, Y46, Y70 and Y82, and the design uses 148 of the 208.
+The device has four rows of 52 block RAM sites, at Y22, Y46, Y70 and Y82, and the design uses 181 of the 208.
 Every 288-bit buffer is eight or more block RAMs side by side, and the wires into and out of a row all have to pass
 the few tiles next to it. When the placer chose the sites itself it filled the two upper rows and the router could
 not get the buffers' data through them (run 06). ``flow/floorplan.py`` therefore binds every block RAM to a site
@@ -143,10 +143,12 @@ stretch of one row.
 Row    Sites  Units, left to right
 =====  =====  ===========================================================================
 Y22    36     client ports 2, 7, 6 and 3
-Y46    36     client ports 0, 1, 4 and 5
+Y46    36+5   client ports 0, 1, 4 and 5, and the last 5 block RAMs of the queue manager's head fetch copy
+              on the first five free sites, in the stretches of client ports 0 and 1
 Y70    36+16  queue manager (sites 0 to 35), downlink buffer (36 to 51)
-Y82    10+1+  uplink hold line and calendar queue (10 to 22), queue manager enqueue cycle table (23 to 32),
-       7+6    destination CAM and page links (33 to 45), trace (46 to 51)
+Y82    28+10  queue manager head fetch copy (the free sites from 0 to 38), uplink hold line and calendar queue
+       +1+7   (10 to 22), queue manager enqueue cycle table (23), destination CAM and page links (39 to 45),
+       +6     trace (46 to 51)
 =====  =====  ===========================================================================
 
 The hold line sits in the middle of the bottom row, so the read mux and the scheduler end up between the ingress
@@ -154,7 +156,11 @@ buffers above and the queue manager below, with the trunk transmit bridge on the
 on the right, next to the trunk receive pairs. The script stops with an error when a unit's block RAMs do not fit
 their stretch or when a block RAM has no site, so a renamed memory cannot slip through. The queue manager's
 enqueue cycle table of split backhaul no longer fits row Y70 beside the other 36, so it sits on row Y82 next to the
-uplink, whose scheduler reads the due flags that the table feeds (run 48).
+uplink, whose scheduler reads the due flags that the table feeds (run 48). The head fetch copy of the queue
+manager's buffer and read-out links (33 block RAMs) fits no stretch of its own, so it takes the free sites of row
+Y82, just below the queue manager, and the rest from row Y46. The destination CAM and page links were packed to the
+right of their stretch to leave the fetch copy one run of free sites. The copy takes its writes a cycle after the
+buffer, so that its distance adds nothing to the allocation path (run 54).
 
 The bridges are otherwise left to the placer. Region constraints that kept them next to their banks needed the heap
 placer, which could not legalise the design with them. The script does bind the three transmit reset flops of each
