@@ -45,9 +45,10 @@ SEEDS ?= 1 2 3 4
 # 50 to 90 iterations and then let it grow again, whatever its weights, seeds or floorplans (runs/09, runs/11);
 # router1 finishes a seed in 16 to 27 minutes (runs/11, runs/12).
 PNR_ROUTER   ?= router1
-# A seed that does not route is stopped after three hours, and its summary says it did not route. Four seeds side
-# by side on a machine shared with testbench runs took 50 minutes to place and over an hour to route.
-PNR_TIMEOUT  ?= 10800
+# A seed that does not route is stopped after four hours, and its summary says it did not route. Four seeds side
+# by side on a machine shared with testbench runs took about 20 minutes to place and, with the queue manager's head
+# fetch copy, 9,566 to 10,583 s to route (runs/55).
+PNR_TIMEOUT  ?= 14400
 # More nextpnr options, for instance --no-tmdriv (run 09 names the runs that used it).
 PNR_EXTRA    ?=
 

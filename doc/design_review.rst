@@ -412,7 +412,8 @@ of the repository.
      - ``make unit-qm-next`` (+abut run with one-queue backlogs, a rate-matched drain of long frames and two-word
        frames of several queues, judged by the rule of Midhaul, Queue manager) and its planted copies in ``make
        unit-qm-planted``; mh_abut_1522 and mh_abut_65
-     - pending
+     - pass; on release 3.2 the +abut run lost 7,170 slots over its four phases and mh_abut_1522 had 8 frames two
+       slots late (runs 54 and 55)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte

@@ -86,12 +86,12 @@ Both PLLs take the 25 MHz oscillator on W2 with no reference divider.
      - primary 1, from a PCLK pin
    * - core reset
      - none
-     - primary, through a DCCA, loads the reset pins of 22,903 flops
+     - primary, through a DCCA, loads the reset pins of 23,507 flops
 
 All 16 DCCA of the primary networks are used. nextpnr prints the network number of thirteen of them; ``core_clk``,
 ``hram_clk`` and the core reset take the three that remain. The edge clock groups use 2 of 10 ECLKSYNCB, 2 of 4
 CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log and netlist of the committed seed (run
-record ``runs/53-release-3.2.md``); the clock resources are those of release 2.0.
+record ``runs/55-release-3.3.md``); the clock resources are those of release 2.0.
 
 Reset plan
 ----------

@@ -510,15 +510,15 @@ The half-clock path needs a figure of its own. nextpnr-ecp5 0.11 treats a pad in
 register even when its clock is inverted, so in the routed design it checks the path from that register against a
 full clock. We route the host bridge alone, where the same registers sit in slices and the path is checked against
 half a clock. The longest one, from a data input register through five LUTs to the request state, takes 5.46 ns
-on seed 1 of release 3.2 (``make ooc-host``; 4.49 and 5.04 ns on seeds 1 and 2 of release 2.0). In the device the
+on seed 1 of release 3.3 (``make ooc-host``; 4.49 and 5.04 ns on seeds 1 and 2 of release 2.0). In the device the
 register sits in the pad cell, one pad-to-slice route of 0.78 ns further away, so the path takes about 6.24 ns of
 the 7.5 ns low time less 0.1 ns of clock skew, which leaves 1.16 ns, the figure that ``make io-timing`` prints with
 the log of ``make ooc-host``. This margin is an estimate built from runs of the bridge alone and is not checked by a tool on the routed
 design.
 
 None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
-figure. The whole design of release 3.2 routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
-clock at 98.31 to 107.00 MHz against 60 (run record ``runs/53-release-3.2.md``). The paths into the output
+figure. The whole design of release 3.3 routed on seeds 2, 3 and 4 with all 14 pins in pad cells and the USB
+clock at 97.99 to 101.79 MHz against 60 (run record ``runs/55-release-3.3.md``). The paths into the output
 registers are inside that clock and met.
 
 Before the registers moved into the pad cells the interface did not close in either direction. The figures below

@@ -21,8 +21,8 @@ crossing-excerpt: crossings
 	$(PYTHON) scripts/crossing_report.py $(BUILD)/pnr/crossings-$(SEED).json --excerpt tests/cases/crossings/good.json \
 	  > /dev/null
 
-# The report passes its excerpt and fails each of seven planted faults. The committed excerpt is of routed seed 1
-# of release 3.2. The case design is synthesized, packed and searched for
+# The report passes its excerpt and fails each of seven planted faults. The committed excerpt is of routed seed 4
+# of release 3.3. The case design is synthesized, packed and searched for
 # crossings like the whole device, and only its level taken into the core without a synchronizer may fail.
 CROSSING_CASE := rtl/common/fap_sync.sv rtl/common/fap_reset_sync.sv rtl/common/fap_async_fifo.sv \
   rtl/trunk/fap_lvds_reg_cross.sv tests/cases/crossings/crossing_case.sv
