@@ -68,10 +68,10 @@ index at each level. The unit has 70 DP16KD (37), 8,706 LUT4 (7,820) and 4,238 f
 
 ## Top level
 
-With the new abut rule the model judges 9 frames of mh_abut_1522 on 337a9ea, none late, and 24 on release 3.2, 8 of
-them two slots late. Each long frame of the drain is stored 8 cycles before the cycle that allows its commit, under
-the 10 that the rule asks, so only the short frames are judged there; all 27 frames take the first free slot.
-mh_abut_65 judges no frame on either RTL for the same reason and passes on its delays (longest 59 cycles).
+With the new abut rule the model judges 24 frames of mh_abut_1522 on release 3.2, 8 of them two slots late, and 9
+on 337a9ea and on 0aab4f0 (run 55), none late. Each long frame of the drain is stored 8 cycles before the cycle that
+allows its commit, under the 10 that the rule asks, so only the short frames are judged there. mh_abut_65 judges no
+frame on either RTL for the same reason and passes on its delays (longest 60 cycles on release 3.2, 59 on 0aab4f0).
 
 ## Not checked
 
