@@ -517,7 +517,7 @@ the log of ``make ooc-host``. This margin is an estimate built from runs of the 
 design.
 
 None of the USB windows above depends on a routed fabric path any more, so the routed log gives the USB FIFO no
-figure. The whole design of release 3.3 routed on seeds 2, 3 and 4 with all 14 pins in pad cells and the USB
+figure. The whole design of release 3.3 routed on seeds 1 to 4 with all 14 pins in pad cells and the USB
 clock at 97.99 to 101.79 MHz against 60 (run record ``runs/55-release-3.3.md``). The paths into the output
 registers are inside that clock and met.
 

@@ -125,10 +125,10 @@ as one target, as the table and the known issues say.
 | Item | State | Figure | Source |
 |---|---|---|---|
 | Midhaul frames abut (specification, Midhaul, Scheduler and Queue manager) | met in the queue manager bench and at the top level | queue manager bench +abut run: 0 slots lost against the rule of Prefetch order in four phases (36, 1,200, 473 and 1,200 judged frames; release 3.2 lost 4,356, 1,728, 673 and 413); bound runs 0 lost cycles (371 to 2,848 on release 3.2); mh_abut_1522: 9 judged frames, none late; mh_abut_65: 4,704 frames, longest midhaul delay 59 cycles against 1,532.1, MH_LATE 0 | runs/54, runs/55 |
-| Place and route of the whole device (`make full`) | met on seeds 2, 3 and 4, seed 1 not routed in the session | router1 9,566, 10,583 and 10,223 s; the seeds ended 10,834 to 11,815 s after their start, past the flow's stop at 10,800 s, which was held by hand (known issues); seed 1 still had 13,413 wires over after 10,805 s of routing; the bitstream of seed 4 packs (1,887,882 bytes) | runs/55 |
-| Routed timing, setup, every clock of the specification by name | met on seeds 2, 3 and 4 | core 44.02 to 45.46 MHz (39.06), rgmii_tx 149.79 to 168.32 (125), lowest RGMII receive clock 152.91 to 169.75 (125), trunk_tx 115.09 to 143.74 (85.73), trunk_rx 111.98 to 114.94 (85.73), hram 113.74 to 118.69 (100), hram_clk90 246.67 to 251.13 (100), usb 97.99 to 101.79 (60); the core's longest path now runs from the scheduler's commit decision into the ring read of the queue manager (known issues) | runs/55 |
-| Routed timing, hold | 0 violations on seeds 2, 3 and 4, coverage of the check limited (known issues) | | runs/55 |
-| Clock crossings | met, no miss | 122 crossings, 4,253 capture pins (18 from pads) on seeds 2 and 4, every payload pin held by a crossing FIFO or a handshake; table and excerpt from seed 4 | runs/55, doc/crossing_table.rst |
+| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 about 11,700, 9,566, 10,583 and 10,223 s on seeds 1 to 4; the seeds ended 10,834 to about 12,900 s after their start, past the flow's stop at 10,800 s, which was held by hand (known issues); the bitstream of seed 4 packs (1,887,882 bytes) | runs/55 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 44.02 to 45.46 MHz (39.06), rgmii_tx 140.57 to 168.32 (125), lowest RGMII receive clock 152.91 to 169.81 (125), trunk_tx 115.09 to 143.74 (85.73), trunk_rx 111.98 to 131.53 (85.73), hram 113.74 to 119.89 (100), hram_clk90 246.67 to 251.13 (100), usb 97.99 to 101.79 (60); the core's longest path now runs from the scheduler's commit decision into the ring read of the queue manager (known issues) | runs/55 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/55 |
+| Clock crossings | met, no miss | 122 crossings, 4,253 capture pins (18 from pads) on seeds 1, 2 and 4, every payload pin held by a crossing FIFO or a handshake; table and excerpt from seed 4 | runs/55, doc/crossing_table.rst |
 | I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 4; the USB half-clock path leaves 1.16 ns | runs/55 |
 | Units out of context, a third above their clock | met | queue manager 52.88 MHz, 11,114 LUT-equivalents and 70 DP16KD (52.57 to 55.06 MHz on seeds 1 to 4); uplink 62.09; other units unchanged | runs/54, runs/55 |
 | Utilization | fits, above plan | 78,583 of 83,640 LUTs after packing (94%), 39,916 FF, 181 of 208 EBR; client ports 17,649, trunk receive 16,099, queue manager 13,045, RGMII bridges 8,304, uplink 6,862, 4,164 cells that carry no unit's name (seed 4) | runs/55 |
@@ -319,17 +319,19 @@ Open against release 3.3 and not run on it:
   not checked against a coverage run; release 3.2 had no coverage run either.
 - `make release` did not pass as one target on release 3.3. Its test step failed on two Verilator warnings of unused
   queue manager signals, which flow/lint.vlt now waives by name without an RTL change (86edd49, and `.ci/run` from a
-  clean clone of 86edd49 passed); the coverage step was stopped; seed 1 had not routed when the session ended, so
-  the full step and the I/O budget step have no result of their own, and the crossing check, utilization,
-  bitstream, placement picture and I/O budgets were run by hand on seed 4 (runs/55).
+  clean clone of 86edd49 passed); the coverage step was stopped; and the full and I/O budget steps failed after
+  all four seeds had routed, because the held stop (below) left the pnr stages without their stamps, so the full
+  step's `make bitstream SEED=1` placed seed 1 again and overwrote its routed log before it was stopped. The
+  crossing check, utilization, bitstream, placement picture and I/O budgets were run by hand on seed 4, and the
+  crossing check on seeds 1 and 2 (runs/55).
 - The two waived signals are `port_busy`, now read only by the queue manager bench's trace and the planted fetchport
   copy, and the order field of the last pick of the read-ahead tree. Removing them changes the netlist's source
   attributes and so the routing, which is why the RTL still carries them.
-- Routing takes about a quarter longer with the head fetch copy: router1 9,566 to 10,583 s on seeds 2 to 4 against
-  7,307 to 8,122 s on release 3.2, and seed 1 still had 13,413 wires over after 10,805 s. The seeds ended up to
-  17 minutes past the flow's three-hour stop, which was held by stopping the stop's timer processes at 12:12 while
-  nextpnr ran on unchanged (runs/55). PNR_TIMEOUT is now four hours.
-- The core clock keeps 13% to 16% above its target on seeds 2 to 4 (44.02 to 45.46 MHz against 39.06; 50.34 to
+- Routing takes a quarter to a half longer with the head fetch copy: router1 9,566 to about 11,700 s against 7,307
+  to 8,122 s on release 3.2. The seeds ended 34 s to 35 minutes past the flow's three-hour stop, which was held by
+  stopping the stop's timer processes at 12:12 while nextpnr ran on unchanged (runs/55). PNR_TIMEOUT is now four
+  hours, which seed 1 came within 25 minutes of on a loaded machine.
+- The core clock keeps 13% to 16% above its target on the four seeds (44.02 to 45.46 MHz against 39.06; 50.34 to
   52.16 on release 3.2). Its longest path now runs from the scheduler's commit decision through the queue manager's
   ring read in the commit cycle, which a midhaul queue makes so that frames of one queue abut (22.72 ns on seed 2).
   Reading the ring from a per-queue address chosen before the commit would take the decision off that path.
@@ -435,7 +437,7 @@ Timing and the flow:
   on release 2.0 (runs/30, runs/42, runs/43), 129 to 132 minutes on release 3.0 in `make release`, whose seeds
   ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49), and 105 to 130 minutes on
   release 3.1 at a load of 10 to 33, whose slowest seed ended about 8,900 s after its start, some 30 minutes before
-  the stop (runs/51), and 9,566 to 10,583 s on release 3.3 (runs/55). The flow stops a seed after four hours
+  the stop (runs/51), and 9,566 to about 11,700 s on release 3.3 (runs/55). The flow stops a seed after four hours
   since release 3.3; three hours left 28 to 31 minutes on release 3.0 here and were passed on release 3.3.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
@@ -451,7 +453,7 @@ Timing and the flow:
   against 2,500, of which the check codes and rebuild take about 1,400, midhaul 2,455 and split backhaul 642), the
   uplink (8,267 against 5,500) and the RGMII bridges (1,033 each against 600). In the routed netlist 4,298 logic
   cells carry no unit's name, so the units' figures there are lower bounds. The core clock keeps 13% to 16% above
-  its target on seeds 2 to 4 of release 3.3 (19% to 25% on release 3.1, 25% to 30% on release 3.0), with 6% of the
+  its target on the four seeds of release 3.3 (19% to 25% on release 3.1, 25% to 30% on release 3.0), with 6% of the
   LUTs left, so little room is left for further function on this
   device.
 - The queue manager alone has the least margin of any unit: 52.57 to 55.06 MHz on four seeds of release 3.3 against
