@@ -64,15 +64,26 @@ pnr: synth
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/nextpnr-$(SEED).log > $(BUILD)/pnr/summary-$(SEED).txt; \
 	  status=$$?; cat $(BUILD)/pnr/summary-$(SEED).txt; exit $$status
 
-bitstream: pnr
+# Packs the routed configuration of SEED and never places again: a seed stopped at PNR_TIMEOUT leaves no stamp, and a
+# dependency on pnr would place it anew and overwrite its log. A seed without a configuration fails here.
+bitstream:
+	test -f $(BUILD)/pnr/$(TOP)-$(SEED).config || { echo "no routed configuration of seed $(SEED)"; exit 1; }
 	ecppack --compress $(BUILD)/pnr/$(TOP)-$(SEED).config $(BUILD)/pnr/$(TOP)-$(SEED).bit
 
+# The bitstream, crossing check, utilization and placement picture are made from the released seed: the first of SEEDS
+# whose summary passes (routed, every clock met, no hold violation). Its number is left in $(BUILD)/pnr/release-seed
+# for the I/O budgets. With no such seed the step fails.
 full: synth
 	-$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
-	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed-1.json $(BUILD)/pnr/placement-1.png
-	$(MAKE) bitstream SEED=1
-	$(MAKE) crossings SEED=1
-	$(MAKE) utilization SEED=1
+	rm -f $(BUILD)/pnr/release-seed
+	for seed in $(SEEDS); do \
+	  if $(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/nextpnr-$$seed.log > /dev/null 2>&1; then \
+	    echo $$seed > $(BUILD)/pnr/release-seed; break; fi; \
+	done; \
+	test -s $(BUILD)/pnr/release-seed || { echo "full: no seed of $(SEEDS) passed its summary"; exit 1; }; \
+	seed=$$(cat $(BUILD)/pnr/release-seed); echo "full: released seed $$seed"; \
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed-$$seed.json $(BUILD)/pnr/placement-$$seed.png && \
+	$(MAKE) bitstream SEED=$$seed && $(MAKE) crossings SEED=$$seed && $(MAKE) utilization SEED=$$seed
 
 # Logic cells, flops and block RAMs of each unit in a routed seed; the total must equal the log's.
 utilization:

@@ -1,6 +1,8 @@
 # The host bridge routed alone (mk/ooc_host.mk, read after this file) gives the USB half-clock path.
 HOST_BUILD     ?= build/host
-IO_TIMING_LOG  ?= $(BUILD)/pnr/nextpnr-$(SEED).log
+# The released seed of make full when it has left one, otherwise SEED.
+IO_TIMING_SEED ?= $(or $(shell cat $(BUILD)/pnr/release-seed 2>/dev/null),$(SEED))
+IO_TIMING_LOG  ?= $(BUILD)/pnr/nextpnr-$(IO_TIMING_SEED).log
 IO_TIMING_BAD  := tests/cases/io_timing_bad
 IO_TIMING_GOOD := tests/cases/io_timing_good
 IO_TIMING_RGMII := tests/cases/io_timing_rgmii
