@@ -298,6 +298,14 @@ module fap_queue_manager_tb;
   int     slot_commit [SLOTS];
   bit     slot_midhaul [SLOTS];
 
+  // A run that outgrows the slot map would commit on slots it never drew
+  always @(posedge clk) begin
+    if (cycle == SLOTS - 1000) begin
+      $display("FAIL the run outgrew the slot map of %0d cycles", SLOTS);
+      $finish;
+    end
+  end
+
   task automatic draw_slots();
     int s;
     s = 0;
@@ -327,7 +335,7 @@ module fap_queue_manager_tb;
   bit          blocked [8];
   int          yield_percent = 30, backhaul_percent = 70;
   int          busy_until = 0;        // the next commit may come in this cycle
-  int          last_commit [8];
+  int          last_commit [8], previous_commit [8];
   int          yields = 0, midhaul_commits = 0, backhaul_commits = 0, deferrals = 0, holds = 0;
   int          split_commits = 0, split_words = 0;
   int          flip_reads = 0;        // reads of flipped words committed since the last count check
@@ -348,13 +356,31 @@ module fap_queue_manager_tb;
   // Abut rule, under +abut. A midhaul frame enqueued in e, while k other queues hold a stored frame, must be
   // shown for a commit in every allowed cycle t >= e + 10 + min(k, 7) whose slot t+2 is free. The frame behind a
   // commit in c shows only from c+2, so the commit allowed in c+2 after a two-word frame of its own queue is
-  // excused. The run has no backhaul, whose fetch reads could come first.
+  // excused. The fetch reads of backhaul commits can come first, each pair by two cycles (see ABUT RULE).
   localparam int READ_IN_CYCLES = 10;      // descriptor into the head 4, read-ahead 6
   localparam int RING_AHEAD_MOST = 7;
   int          abut_misses = 0;
   int          abut_frames = 0, abut_judged = 0, abut_slots_lost = 0, abut_excused = 0;   // this phase
+  int          abut_excused_backhaul = 0, abut_backhaul_commits = 0, abut_fetch_pairs = 0;
+  int          abut_judged_behind_pairs = 0;      // judged frames with a fetch pair ahead of their read
   int          abut_lead_least = 0, abut_lead_most = 0;
   int          abut_lost_start = 0;
+  int          fetch_pair_start [$];              // first fetch read of each backhaul commit with a next frame
+  int          last_backhaul_commit = -1, last_backhaul_queue = -1, last_backhaul_words = 0;
+
+  function automatic int fetch_pairs_between(input int first, input int last);
+    int pairs;
+    pairs = 0;
+    foreach (fetch_pair_start[i])
+      if (fetch_pair_start[i] >= first && fetch_pair_start[i] <= last) pairs++;
+    return pairs;
+  endfunction
+
+  // Pairs that can come before the read of the frame at the front of queue q for a commit in t
+  function automatic int fetch_pairs_ahead(input int q, input int t);
+    return fetch_pairs_between(stored[q][0].enqueue > previous_commit[q] ? stored[q][0].enqueue : previous_commit[q],
+                               t - 2);
+  endfunction
 
   function automatic int abut_lead(input frame_t frame);
     return READ_IN_CYCLES + (frame.ahead_queues > RING_AHEAD_MOST ? RING_AHEAD_MOST : frame.ahead_queues);
@@ -449,20 +475,33 @@ module fap_queue_manager_tb;
         end
       end
 
+      // A backhaul commit in b of w words reads the new head's words 0 and 1 in b+w-1 and b+w when a further frame
+      // of its queue is stored (Uplink, Backhaul placement), and the fetch port serves that pair first. A frame is
+      // shown for a commit in t if its word 1 is read by t-2, and it can be read only once it is enqueued (e) and
+      // its descriptor has left the ring, which for the frame behind a commit in c happens at the commit before c.
+      // Every pair that starts from the later of the two up to t-2 can hold the read back by two cycles, so the
+      // slot is excused while t < max(e + lead, c + 3) + 2n for n such pairs. An earlier pair ends before the
+      // frame can be picked.
       if (abut_check && allowed && !front[t + 2]) begin
         bit shown;
-        int required, excused, late_queue;
-        shown      = 0;
-        required   = 0;
-        excused    = 0;
-        late_queue = -1;
+        int required, excused, excused_backhaul, late_queue;
+        shown            = 0;
+        required         = 0;
+        excused          = 0;
+        excused_backhaul = 0;
+        late_queue       = -1;
         for (int q = 0; q < 8; q++)
           if (port_midhaul[q] && !blocked[q] && view_valid[q]) shown = 1;
         for (int q = 0; q < 8; q++) begin
           if (!shown && port_midhaul[q] && !blocked[q] && stored[q].size() != 0 && stored[q][0].ahead_queues >= 0 &&
               t - stored[q][0].enqueue >= abut_lead(stored[q][0])) begin
+            int bound;
+            bound = stored[q][0].enqueue + abut_lead(stored[q][0]);
+            if (bound < last_commit[q] + 3) bound = last_commit[q] + 3;
             if (t < last_commit[q] + 3) begin
               excused++;
+            end else if (t < bound + 2 * fetch_pairs_ahead(q, t)) begin
+              excused_backhaul++;
             end else begin
               required++;
               if (late_queue < 0) late_queue = q;
@@ -470,13 +509,21 @@ module fap_queue_manager_tb;
           end
         end
         if (required != 0) begin
+          frame_t late;
+          string  backhaul;
+          late = stored[late_queue][0];
           abut_misses++;
           abut_slots_lost++;
-          miss($sformatf("slot %0d lost: frame %0d of queue %0d enqueued %0d cycles before with %0d other queues holding frames, no head shown",
-                         t + 2, stored[late_queue][0].serial, late_queue, t - stored[late_queue][0].enqueue,
-                         stored[late_queue][0].ahead_queues));
+          backhaul = last_backhaul_commit < 0 ? "" :
+                     $sformatf("; %0d backhaul fetch pairs ahead of its read, last backhaul commit in cycle %0d of queue %0d with %0d words",
+                               fetch_pairs_ahead(late_queue, t), last_backhaul_commit, last_backhaul_queue,
+                               last_backhaul_words);
+          miss($sformatf("slot %0d lost: frame %0d of queue %0d enqueued %0d cycles before with %0d other queues holding frames, no head shown%s",
+                         t + 2, late.serial, late_queue, t - late.enqueue, late.ahead_queues, backhaul));
         end else if (excused != 0) begin
           abut_excused++;
+        end else if (excused_backhaul != 0) begin
+          abut_excused_backhaul++;
         end
       end
 
@@ -516,6 +563,20 @@ module fap_queue_manager_tb;
               if (abut_judged == 0 || t - frame.enqueue < abut_lead_least) abut_lead_least = t - frame.enqueue;
               if (abut_judged == 0 || t - frame.enqueue > abut_lead_most)  abut_lead_most  = t - frame.enqueue;
               abut_judged++;
+              if (fetch_pairs_between(frame.enqueue > previous_commit[pick] ? frame.enqueue : previous_commit[pick],
+                                      t - 2) != 0)
+                abut_judged_behind_pairs++;
+            end
+          end
+          if (abut_check && !view_midhaul[pick] && !split) begin
+            abut_backhaul_commits++;
+            last_backhaul_commit = t;
+            last_backhaul_queue  = pick;
+            last_backhaul_words  = frame.words;
+            if (stored[pick].size() != 0 && stored[pick][0].enqueue <= t) begin
+              abut_fetch_pairs++;
+              fetch_pair_start.push_back(t + frame.words - 1);
+              while (fetch_pair_start[0] < t - 4000) void'(fetch_pair_start.pop_front());
             end
           end
           if (view_words[pick] != 6'(frame.words))
@@ -527,6 +588,7 @@ module fap_queue_manager_tb;
           qm_commit_split <= split;
           follow_pending[pick] = 0;
           follow_close[pick]   = t - last_commit[pick] < 12;
+          previous_commit[pick] = last_commit[pick];
           last_commit[pick]    = t;
           expect_stamp[t + 1] = frame.stamp;
           // A midhaul frame takes words 0 and 1 from the head buffer only for slots t+2 and t+3, and reads
@@ -994,17 +1056,41 @@ module fap_queue_manager_tb;
 
   // PHASES OF THE ABUT RUN
   task automatic abut_phase_end(input string name, input int judged_least);
-    $display("PHASE abut %s: %0d frames, %0d judged, %0d slots lost, %0d excused after a two-word frame of the same queue, judged frames committed %0d to %0d cycles after their enqueue, %0d lost cycles",
-             name, abut_frames, abut_judged, abut_slots_lost, abut_excused, abut_lead_least, abut_lead_most,
-             lost_total - abut_lost_start);
+    $display("PHASE abut %s: %0d frames, %0d judged, %0d slots lost, %0d excused after a two-word frame of the same queue, %0d excused for backhaul fetch reads, judged frames committed %0d to %0d cycles after their enqueue, %0d lost cycles",
+             name, abut_frames, abut_judged, abut_slots_lost, abut_excused, abut_excused_backhaul, abut_lead_least,
+             abut_lead_most, lost_total - abut_lost_start);
+    if (abut_backhaul_commits != 0)
+      $display("PHASE abut %s: %0d backhaul commits, %0d with fetch reads of a next head, %0d judged frames with a fetch pair ahead of their read",
+               name, abut_backhaul_commits, abut_fetch_pairs, abut_judged_behind_pairs);
     if (abut_judged < judged_least) miss($sformatf("phase %s judged %0d frames, fewer than %0d", name, abut_judged,
                                                    judged_least));
-    abut_frames     = 0;
-    abut_judged     = 0;
-    abut_slots_lost = 0;
-    abut_excused    = 0;
-    abut_lost_start = lost_total;
+    abut_frames              = 0;
+    abut_judged              = 0;
+    abut_slots_lost          = 0;
+    abut_excused             = 0;
+    abut_excused_backhaul    = 0;
+    abut_backhaul_commits    = 0;
+    abut_fetch_pairs         = 0;
+    abut_judged_behind_pairs = 0;
+    abut_lost_start          = lost_total;
   endtask
+
+  // Backhaul backlogs of the abut run: a third two-word frames, the rest 3 to 48 words
+  function automatic int backhaul_bytes();
+    int pick;
+    pick = $urandom_range(0, 2);
+    if (pick == 0) return 64;
+    if (pick == 1) return $urandom_range(65, 600);
+    return $urandom_range(601, 1522);
+  endfunction
+
+  // Every port has stored its offered frames or is refused room
+  function automatic bit backlog_settled(input logic [7:0] ports);
+    if (transfer_active && ports[transfer.port]) return 0;
+    for (int p = 0; p < 8; p++)
+      if (ports[p] && offered[p].size() != 0 && qm_accept[p]) return 0;
+    return 1;
+  endfunction
 
   // The frame waits until the read mux has taken it, so that frames are stored in the order drawn and not in the
   // bench's port order.
@@ -1144,6 +1230,7 @@ module fap_queue_manager_tb;
       empty_since[q] = 0;
       busy_since[q]  = 0;
       last_commit[q]  = 0;
+      previous_commit[q] = 0;
       shown_serial[q] = -1;
       due_serial[q]    = -1;
       due_state[q]     = 0;
@@ -1253,6 +1340,40 @@ module fap_queue_manager_tb;
         wait_drained(20000);
       end
       abut_phase_end("two-word frames", 1000);
+
+      // Midhaul beside backhaul. Each round sets two to five ports to midhaul and stores a backlog of backhaul
+      // frames of 2 to 48 words on the others, as far as qm_accept lets it, then offers midhaul frames while that
+      // backlog is committed. A quarter of the midhaul frames are old, so qh_held stops backhaul while they are
+      // read in. The young ones let backhaul be committed while they are read in, and the yield lets it go
+      // ahead of them once they are valid.
+      for (int r = 0; r < 60; r++) begin
+        logic [7:0] midhaul_ports;
+        int         midhaul_count;
+        midhaul_ports = '0;
+        midhaul_count = $urandom_range(2, 5);
+        while ($countones(midhaul_ports) < midhaul_count) midhaul_ports[$urandom_range(0, 7)] = 1'b1;
+        port_midhaul <= midhaul_ports;
+        repeat (4) @(posedge clk);
+
+        for (int p = 0; p < 8; p++) begin
+          if (!midhaul_ports[p]) begin
+            blocked[p] = 1;
+            for (int i = 0; i < 12; i++) offer(p, backhaul_bytes(), 10);
+          end
+        end
+        do @(posedge clk); while (!backlog_settled(~midhaul_ports));
+        for (int p = 0; p < 8; p++) blocked[p] = 0;
+
+        for (int i = 0; i < 60; i++) begin
+          int port, bytes;
+          do port = $urandom_range(0, 7); while (!midhaul_ports[port]);
+          bytes = $urandom_range(0, 2) == 0 ? random_bytes() : $urandom_range(0, 1) == 0 ? 64 : 65;
+          offer(port, bytes, $urandom_range(0, 3) == 0 ? $urandom_range(200, 600) : $urandom_range(10, 60));
+          repeat ($urandom_range(0, 40)) @(posedge clk);
+        end
+        wait_drained(20000);
+      end
+      abut_phase_end("beside backhaul", 1000);
       $display("PHASE abut: %0d frames, %0d midhaul commits, %0d words in %0d cycles, lost cycles %0d (%0d with old frames in two queues or more), at most %0d before one commit",
                delivered, midhaul_commits, words_checked, cycle - phase_start, lost_total, lost_shared, lost_worst);
     end else if ($test$plusargs("ecc")) begin
