@@ -21,18 +21,24 @@
 # 64-byte frames every 10,000 cycles. unit-qm-next runs three of them, one with 60% fronthaul and one with a backlog
 # every 1,000 cycles, where most lost cycles arise.
 #
-# The +abut run sets every port to midhaul and has no backhaul. A midhaul frame enqueued in e must show a head for a
-# commit in any allowed cycle t from e + 10 + k on whose slot t+2 is free, k being the other queues that held a
+# The +abut run sets every port to midhaul in its first four phases. A midhaul frame enqueued in e must show a head
+# for a commit in any allowed cycle t from e + 10 + k on whose slot t+2 is free, k being the other queues that held a
 # stored frame at e (at most 7). Every such cycle with no head shown counts in the abut field of the misses. A frame
 # of the queue committed in c shows only from c + 2, so a cycle lost in c + 2 after a two-word frame of its own queue
-# is excused. The run has four phases, and each prints the frames it judged and the slots lost:
+# is excused. The run has five phases, and each prints the frames it judged and the slots lost:
 # - 65-byte frames at line rate on every port, then a backlog of 1522-byte frames on three queues
 # - backlogs of 65-byte frames in one queue with no other queue waiting
 # - a drain of 1400- and 1522-byte frames from three queues with the read mux as fast as the trunk (one word a
 #   cycle, no gap) and the trunk held 10 to 50 cycles at the start of each round, so each frame is stored a few tens
 #   of cycles before the frame ahead ends
 # - backlogs of 64-byte frames in two to four queues in a random enqueue order
-# A phase that judges fewer frames than 30, 1,000, 200 and 1,000 in that order fails.
+# - two to five midhaul ports beside backlogs of 2- to 48-word backhaul frames on the other ports, with young and
+#   old midhaul frames offered while the backlog is committed
+# A backhaul commit of w words in b reads the next head's two words in b + w - 1 and b + w, and each such pair can
+# hold a midhaul frame's read back by two cycles. The frame then need not show before max(e + 10 + k, c + 3) + 2n, n
+# counting the pairs that start from the later of e and the commit before c (when it left the descriptor ring) up
+# to t - 2. The slots this excuses are counted apart. A phase that judges fewer frames than 30, 1,000, 200, 1,000
+# and 1,000 in that order fails. A run longer than the bench's slot map of 2^19 cycles fails.
 #
 # The checks of the flag and of the premises fail on planted copies in unit-qm-planted: qh_held without the young
 # condition (flag check), qh_held never raised (backhaul commits against the yield window), a descriptor ring read
@@ -40,9 +46,10 @@
 # (flag check or backhaul commits), and backhaul head prefetches let ahead of a waiting midhaul frame. The last one
 # costs at most 5 lost cycles before a commit since the read-ahead takes its next pick in the cycle of word 1, inside
 # the bound's 8, so the bench catches it by the queue manager's pick, which must never offer a backhaul head while
-# a midhaul frame waits. It runs with a midhaul backlog every 1,000 cycles. Two copies must fail the +abut run: one
-# whose read-ahead takes its next pick only in the cycle after word 1, and one whose midhaul head reads wait for
-# cycles that the read-out port leaves free.
+# a midhaul frame waits. It runs with a midhaul backlog every 1,000 cycles. Three copies must fail the +abut run: one
+# whose read-ahead takes its next pick only in the cycle after word 1, one whose midhaul head reads wait for cycles
+# that the read-out port leaves free, and one whose backhaul head read under way keeps waiting for such cycles while
+# a midhaul frame waits. Only the phase beside backhaul catches the last one.
 #
 # qh_due is compared in every run and cycle with the rule of the interface, from each frame's enqueue cycle, for the
 # head shown from the second cycle after the commit ahead of it. The +split_cases run checks its rise at the end of
@@ -123,7 +130,7 @@ unit-qm-next: $(QM_UNIT_DIR)/obj/fap_queue_manager_tb
 	$< $(QM_ABUT_RUN) > $(QM_UNIT_DIR)/next_abut.log 2>&1; $(QM_UNIT_LINES) $(QM_UNIT_DIR)/next_abut.log
 	grep -qx PASS $(QM_UNIT_DIR)/next_abut.log
 
-QM_PLANTED      := young hold fill behind prefetch readahead fetchport
+QM_PLANTED      := young hold fill behind prefetch readahead fetchport backhaulread
 QM_PLANT_young  := s/!head_ready\[q\] \&\& !young\[q\]) || held_behind\[q\])/!head_ready[q]) || held_behind[q])/
 QM_PLANT_hold   := s/qh_held\[q\]  = ((queue_midhaul\[q\] \&\& .*;/qh_held[q]  = 1'b0;/
 QM_PLANT_fill   := s/if (fill_request\[q\]) begin/if (fill_request[q] \&\& age_scan == 3'd0) begin/
@@ -141,6 +148,9 @@ QM_RUN_readahead := $(QM_ABUT_RUN)
 QM_PLANT_fetchport := s/pf_free = queue_midhaul\[pf_queue\] || midhaul_wanted != '0 ? !fetch_busy :/pf_free = !port_busy \&\&/
 QM_CAUGHT_fetchport := abut [1-9]
 QM_RUN_fetchport := $(QM_ABUT_RUN)
+QM_PLANT_backhaulread := s/pf_free = queue_midhaul\[pf_queue\] || midhaul_wanted != '0 ? !fetch_busy :/pf_free = queue_midhaul[pf_queue] ? !fetch_busy :/
+QM_CAUGHT_backhaulread := abut [1-9]
+QM_RUN_backhaulread := $(QM_ABUT_RUN)
 
 .PHONY: $(addprefix unit-qm-planted-,$(QM_PLANTED))
 
