@@ -409,11 +409,11 @@ of the repository.
      - Words 0 and 1 of the heads are read through a head fetch port, a copy of the buffer and of the read-out links
        (33 EBR). A next frame that moves up while it is read takes its bank with it, and a midhaul queue reads its
        ring in the commit cycle.
-     - ``make unit-qm-next`` (+abut run with one-queue backlogs, a rate-matched drain of long frames and two-word
-       frames of several queues, judged by the rule of Midhaul, Queue manager) and its planted copies in ``make
-       unit-qm-planted``; mh_abut_1522 and mh_abut_65
-     - pass; on release 3.2 the +abut run lost 7,170 slots over its four phases and mh_abut_1522 had 8 frames two
-       slots late (runs 54 and 55)
+     - ``make unit-qm-next`` (+abut run with one-queue backlogs, a rate-matched drain of long frames, two-word
+       frames of several queues and midhaul ports beside backhaul backlogs, judged by the rule of Midhaul, Queue
+       manager) and its planted copies in ``make unit-qm-planted``; mh_abut_1522 and mh_abut_65
+     - pass; on release 3.2 the +abut run lost 7,170 slots over its first four phases and 1,382 in the phase beside
+       backhaul, and mh_abut_1522 had 8 frames two slots late (runs 54, 55 and 56)
    * - M1
      - high
      - Kind 3 was the marker code, and the LVDS receiver took every checked block of kind 3 as bad. One 1522-byte

@@ -31,9 +31,9 @@ It runs, side by side (`make -j8` with output sync):
 - the benches of units alone: RGMII bridge against a stalling core clock, HyperRAM burst lengths and read calibration
   over all 200 read round trips, the two trunk LVDS bridges back to back with preempted midhaul and transmit core
   resets (and two planted copies that must fail), the queue manager alone with midhaul read out on announced slots,
-  the premises of the midhaul delay bound, midhaul frames that must abut (backlogs of one queue and of several, and a
-  rate-matched drain), data word errors, due flags, split read-out and the enqueue cycle table's code (and seven
-  planted copies that must fail), the queue manager's split bench with every cycle of its due flags (and four planted
+  the premises of the midhaul delay bound, midhaul frames that must abut (backlogs of one queue and of several, a
+  rate-matched drain, and midhaul ports beside backhaul backlogs), data word errors, due flags, split read-out and
+  the enqueue cycle table's code (and nine planted copies that must fail), the queue manager's split bench with every cycle of its due flags (and four planted
   copies), the scheduler alone against a reference pick with the yield, hold, deferral and split rule (and four
   planted copies that must fail, one without the split rule) and in 21 directed cases of the forced idle slot after a
   short kind 3 frame, with and without its assertions, the trunk receive unit alone with midhaul frames cut by kind 1
