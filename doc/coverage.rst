@@ -61,61 +61,71 @@ annotated sources stay in the same folder and are not committed.
 Results
 =======
 
-We measured release 3.0 (RTL of 63ef8ba) in ``make release`` from a clean clone of be66270, over every run of its
-list ``all``: 75 runs, each acceptance pair counting as two and ``models`` and ``ref_model`` carrying no coverage. The
-73 entries passed their scoreboards, eight side by side at nice 10 beside the other steps of the release, in about
-four hours (accept_wait0 and split_accept the longest). The report first failed, because the queue manager's rows
-of the cause table still held the line numbers of release 2.0, and it passed on the same runs with the table of
-1e99c11, which moves those rows and adds the enqueue cycle table as an injection target (run record 49).
-split_pull_suspended and split_rebuild joined the list after that run and are not in the figure.
+We measured release 3.3 (RTL of 0aab4f0) in ``make release`` from a clean clone of fa36e75, over every run of its
+list ``all``: 81 runs, each acceptance pair counting as two and ``models`` and ``ref_model`` carrying no coverage. All
+79 entries passed their scoreboards, eight side by side at nice 10 beside the other steps of the release, in 3 hours
+37 minutes with the build (accept the longest). The report failed on one uncovered block without a cause, lines 982 to 984 of the
+queue manager, where the head read machine of the head fetch port takes a new midhaul pick while its word 0 read
+waits; it passed on the same runs once the table gave that block its cause (run record 56). The last column gives
+release 3.0, measured the same way on the RTL of 63ef8ba (run record 49).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14
+   :widths: 16 14 14 14 24
 
    * - Folder
      - Lines
      - Covered
      - Per cent
+     - Release 3.0
    * - client
      - 421
      - 420
      - 99.8
+     - 420 of 421, 99.8
    * - common
-     - 124
-     - 124
+     - 128
+     - 128
      - 100.0
+     - 124 of 124, 100.0
    * - host
      - 482
      - 476
      - 98.8
+     - 476 of 482, 98.8
    * - rgmii
      - 401
      - 392
      - 97.8
+     - 392 of 401, 97.8
    * - top
      - 30
      - 30
      - 100.0
+     - 30 of 30, 100.0
    * - trace
      - 690
      - 674
      - 97.7
+     - 674 of 690, 97.7
    * - trunk
      - 1,563
      - 1,518
      - 97.1
+     - 1,518 of 1,563, 97.1
    * - uplink
-     - 1,377
-     - 1,355
-     - 98.4
+     - 1,432
+     - 1,407
+     - 98.3
+     - 1,355 of 1,377, 98.4
    * - total
-     - 5,088
-     - 4,989
-     - 98.1
+     - 5,147
+     - 5,045
+     - 98.0
+     - 4,989 of 5,088, 98.1
 
-The uncovered lines by cause: 50 no case, 20 elaboration, 15 testbench limit, 10 unreachable and 4 tool. Release
-1.0 gave 97.7% (4,399 of 4,503 lines, run record 31) and release 2.0 98.1% (4,905 of 5,002, run record 43). The
+The uncovered lines by cause: 53 no case, 20 elaboration, 15 testbench limit, 10 unreachable and 4 tool (release
+3.0: 50 no case, the rest the same). Release 1.0 gave 97.7% (4,399 of 4,503 lines, run record 31) and release 2.0 98.1% (4,905 of 5,002, run record 43). The
 first measurement, on 150d7ce over 20 of the 33 runs of its list, gave 97.3% (run record 28).
 
 Causes
