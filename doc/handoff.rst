@@ -90,8 +90,9 @@ Both PLLs take the 25 MHz oscillator on W2 with no reference divider.
 
 All 16 DCCA of the primary networks are used. nextpnr prints the network number of thirteen of them; ``core_clk``,
 ``hram_clk`` and the core reset take the three that remain. The edge clock groups use 2 of 10 ECLKSYNCB, 2 of 4
-CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log and netlist of the committed seed (run
-record ``runs/55-release-3.3.md``); the clock resources are those of release 2.0.
+CLKDIVF and 3 of 8 edge clock buffers. The figures come from the routed log and netlist of the committed seed, seed 1 of
+release 3.3, the seed that ``make full`` released (run record ``runs/56-release-3.3-make-release.md``); the clock
+resources are those of release 2.0.
 
 Reset plan
 ----------
