@@ -57,7 +57,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (4 hours 9 minutes, 10 of 11 steps, on release 3.0, runs/49; 8 of 11 as run on release 3.2, runs/53; on release 3.3 the routed seeds alone took over three hours, runs/55); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
+| `make release` | every check and run of the release below from a clean checkout, all side by side with the full-length runs first, and a summary that fails on any step that failed or left no status (3 hours 43 minutes, 10 of 11 steps, on release 3.3 from fa36e75, runs/56; 4 hours 9 minutes, 10 of 11 steps, on release 3.0, runs/49); it first checks its prerequisites with `scripts/prerequisites.sh` and stops with the list of what is missing, so on a machine with only the image's tools run `sudo apt-get install python3-docutils make` (the package step of `.ci/run`) first |
 | `make tb-all` | every testbench case in `tests/cases/tb/` |
 | `make tb-score` | every stored run of the list scored again with the scoreboard of the tree (`FAP_TB_BUILD` names the build whose runs are scored); a missing run fails |
 | `make tb-fixed-path` | the fixed path of the midhaul delay derivation, from the event logs of mh_smoke and mh_bound_65 of a list run (`FAP_TB_BUILD` names its folder) |
@@ -66,13 +66,14 @@ Other targets:
 | `make tb-long` | the full-length cases at line rate, the trunk at 90.4%, the image's marker period, the three classes together and split backhaul at the load limit of requirement 3, on profile-guided testbench builds of their own, and the table of their figures against their limits (hours); a run stops when its simulated time stands still for 15 minutes or its projected finish passes 12 hours (runs/34) |
 | `make tb-coverage` | every case on a build with Verilator line coverage, and the RTL line coverage with each uncovered block and its cause |
 | `make pnr SEED=n` | place and route of the whole device on one seed with the block RAM floorplan of `flow/floorplan.py`, timing-driven placement and router1; the summary checks every clock of the specification by name and target, and hold |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side, the bitstream and placement picture of seed 1, its crossing table and its utilization by unit |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side, then on the released seed, the first whose summary passes (its number left in `build/pnr/release-seed` for `make io-timing`): bitstream, placement picture, crossing check and utilization by unit |
+| `make bitstream SEED=n` | packs the routed configuration of a seed with `ecppack`; it never places again and fails when the seed has no routed configuration |
 | `make utilization SEED=n` | logic cells, flops and block RAMs of each unit in the routed netlist of a seed, with the total held to the log's count |
 | `make crossings SEED=n` | every capture pin fed from another clock in the routed design, grouped by crossing, each against the bound that its synchronizer needs; fails on a crossing with no synchronizer or over its bound, and on a payload that the netlist does not show held still by a crossing FIFO or a handshake |
 | `make crossing-table` | writes `doc/crossing_table.rst` from the crossings of a seed |
 | `make crossing-excerpt SEED=n` | writes `tests/cases/crossings/good.json`, the good case of the crossing check, from the latest record of every row of a seed |
 | `make ooc-uplink ooc-qm ooc-client ooc-rgmii ooc-trunk ooc-lvds ooc-host` | each unit alone, out of context, a third faster than its clock |
-| `make io-timing` | the I/O cell figures of the Trellis database, a probe route and every margin of the I/O timing budgets; it fails while a window of the design as built is open |
+| `make io-timing` | the I/O cell figures of the Trellis database, a probe route and every margin of the I/O timing budgets, on the routed log of the released seed of `make full` (or of SEED where there is none); it fails while a window of the design as built is open |
 | `make gates-planted` | mh_bound_65x4 on a copy of the tree whose queue manager clocks its yield flag without the gate enable; passes only if the queue manager's gate watch fails the case (about 40 minutes with the testbench build at one job, runs/19) |
 | `make netlist-smoke` | the short case on the synthesized netlist of both boards, at pin level (`make netlist-smoke-planted` shows it failing on a planted LUT fault) |
 | `make four-state` | one board at rest under Icarus from the converted RTL: no output pin or pad enable unknown after its domain's release (`make four-state-planted` shows it failing on a flop without its reset) |
@@ -94,8 +95,9 @@ Build products go to `build/`. A stage runs again only when the content of its i
   and marked assumed figures, with the margin at each edge.
 - [Line coverage](doc/coverage.rst): how the RTL line coverage is measured, the figure and the cause of every
   uncovered block.
-- [Run records](runs/): the runs that decided something; `runs/55-release-3.3.md` is the run of `make release` on
-  release 3.3 and `runs/54-head-fetch-port.md` that of its change, `runs/53-release-3.2.md` the run of `make release` on
+- [Run records](runs/): the runs that decided something; `runs/56-release-3.3-make-release.md` is the second run of
+  `make release` on release 3.3, with the flow's released seed and the queue manager bench's phase beside backhaul,
+  `runs/55-release-3.3.md` the first and `runs/54-head-fetch-port.md` that of its change, `runs/53-release-3.2.md` the run of `make release` on
   release 3.2 and `runs/52-midhaul-abut.md` that of its two repairs, `runs/51-release-3.1.md` is the record of release 3.1 and
   its layout, `runs/50-crossing-payload.md` that of the crossing check's payload rule, `runs/49-release-3.0.md` is the run of `make release` on release 3.0, `runs/47-split-backhaul.md` and `runs/48-route-split.md` are those of split backhaul, `runs/42-release-2.0.md` is the record of release 2.0 and `runs/43-make-release-2.0.md` its run of `make release` as one target, `runs/30-release.md` that of release 1.0 and `runs/32-make-release.md` the run of `make release` as one target on release 1.0.
 
@@ -119,25 +121,28 @@ every head are read through a copy of the buffer and of the read-out links (33 E
 while the frame ahead streams out, a frame that moves up while it is read keeps its bank, and a midhaul queue reads
 its descriptor ring in the commit cycle. Release 3.2 lost two slots before a frame stored while the frame ahead
 streamed and up to two between frames of one queue (runs/54). The floorplan places the copy on the free block RAM
-sites of rows Y82 and Y46. `make release` ran as one target from a clean clone of 0a4276e (runs/55); it did not pass
-as one target, as the table and the known issues say.
+sites of rows Y82 and Y46. `make release` ran twice as one target on this RTL: from a clean clone of 0a4276e (runs/55)
+and from a clean clone of fa36e75, where 10 of 11 steps passed and the coverage step failed on one uncovered block
+that the cause table did not list yet (runs/56). The table below gives the figures of the second run, which are
+those of the first wherever both ran.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Midhaul frames abut (specification, Midhaul, Scheduler and Queue manager) | met in the queue manager bench and at the top level | queue manager bench +abut run: 0 slots lost against the rule of Prefetch order in four phases (36, 1,200, 473 and 1,200 judged frames; release 3.2 lost 4,356, 1,728, 673 and 413); bound runs 0 lost cycles (371 to 2,848 on release 3.2); mh_abut_1522: 9 judged frames, none late; mh_abut_65: 4,704 frames, longest midhaul delay 59 cycles against 1,532.1, MH_LATE 0 | runs/54, runs/55 |
-| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 about 11,700, 9,566, 10,583 and 10,223 s on seeds 1 to 4; the seeds ended 10,834 to about 12,900 s after their start, past the flow's stop at 10,800 s, which was held by hand (known issues); the bitstream of seed 4 packs (1,887,882 bytes) | runs/55 |
-| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 44.02 to 45.46 MHz (39.06), rgmii_tx 140.57 to 168.32 (125), lowest RGMII receive clock 152.91 to 169.81 (125), trunk_tx 115.09 to 143.74 (85.73), trunk_rx 111.98 to 131.53 (85.73), hram 113.74 to 119.89 (100), hram_clk90 246.67 to 251.13 (100), usb 97.99 to 101.79 (60); the core's longest path now runs from the scheduler's commit decision into the ring read of the queue manager (known issues) | runs/55 |
-| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/55 |
-| Clock crossings | met, no miss | 122 crossings, 4,253 capture pins (18 from pads) on seeds 1, 2 and 4, every payload pin held by a crossing FIFO or a handshake; table and excerpt from seed 4 | runs/55, doc/crossing_table.rst |
-| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 4; the USB half-clock path leaves 1.16 ns | runs/55 |
-| Units out of context, a third above their clock | met | queue manager 52.88 MHz, 11,114 LUT-equivalents and 70 DP16KD (52.57 to 55.06 MHz on seeds 1 to 4); uplink 62.09; other units unchanged | runs/54, runs/55 |
-| Utilization | fits, above plan | 78,583 of 83,640 LUTs after packing (94%), 39,916 FF, 181 of 208 EBR; client ports 17,649, trunk receive 16,099, queue manager 13,045, RGMII bridges 8,304, uplink 6,862, 4,164 cells that carry no unit's name (seed 4) | runs/55 |
-| Full-length runs (`make tb-long`) | met | 6 of 6 inside their limits; long_midhaul midhaul delay 50 to 785 cycles against 1,890; long_split 2,436 split frames, every backhaul frame delivered | runs/55 |
-| Trace comparison | met | every trunk word equal with trace on, off and the HyperRAM in reset (15,649 and 22,124 word changes, 5,045 and 7,100 kind 3 words, 1 and 7 split frames on boards A and B) | runs/55 |
-| Netlist smoke test, four-state run | met | short at pin level, 0 errors, planted LUT fault rejected (122 errors); 87 signals, 491,481 samples, none unknown after release, planted flop caught | runs/55 |
-| Two-board testbench list | met: every entry passes | 79 of 79 entries of the release's list (77 cases, the models and the reference model) in the release's own step; fixed path 18 cycles against 20 | runs/55 |
-| Line coverage | not run on this release | the coverage step of `make release` was stopped at 11:25 so that the list could finish in the session; the cause table follows the queue manager's new line numbers but was not checked against a run; the last figure is release 3.0's, 98.1% | runs/49, runs/55 |
-| `make test` | met on 86edd49 | failed in the release on two Verilator warnings of unused queue manager signals, now waived by name without an RTL change; `.ci/run` from a clean clone of 86edd49 with an empty HOME passed in 45.2 minutes beside the release, 16 planted rows caught | runs/55 |
+| Midhaul frames abut (specification, Midhaul, Scheduler and Queue manager) | met in the queue manager bench and at the top level | queue manager bench +abut run: 0 slots lost against the rule of Prefetch order in five phases (36, 1,200, 473, 1,200 and 2,896 judged frames, the last with midhaul ports beside backhaul backlogs; release 3.2 lost 4,356, 1,728, 673, 413 and 1,382); bound runs 0 lost cycles (371 to 2,848 on release 3.2); mh_abut_1522: 9 judged frames, none late; mh_abut_65: 4,704 frames, longest midhaul delay 59 cycles against 1,532.1, MH_LATE 0 | runs/54, runs/55, runs/56 |
+| Place and route of the whole device (`make full`) | met on seeds 1 to 4 | router1 10,384, 8,116, 9,122 and 8,991 s on seeds 1 to 4; the seeds ended 2 h 37 min to 3 h 13 min after their start, inside the four-hour stop; `make full` released seed 1, whose bitstream packs (1,889,927 bytes) | runs/56 |
+| Routed timing, setup, every clock of the specification by name | met on all four seeds | core 44.02 to 45.46 MHz (39.06), rgmii_tx 140.57 to 168.32 (125), lowest RGMII receive clock 152.91 to 169.81 (125), trunk_tx 115.09 to 143.74 (85.73), trunk_rx 111.98 to 131.53 (85.73), hram 113.74 to 119.89 (100), hram_clk90 246.67 to 251.13 (100), usb 97.99 to 101.79 (60); the core's longest path now runs from the scheduler's commit decision into the ring read of the queue manager (known issues) | runs/55, runs/56 |
+| Routed timing, hold | 0 violations on every seed, coverage of the check limited (known issues) | | runs/56 |
+| Clock crossings | met, no miss | 122 crossings, 4,253 capture pins (18 from pads) on seed 1 in `make full` (and on seeds 1, 2 and 4 in runs/55), every payload pin held by a crossing FIFO or a handshake; table from seed 1, the check's good excerpt from seed 4 | runs/56, doc/crossing_table.rst |
+| I/O timing budgets (`make io-timing`) | every window closes as built, on assumed part and board figures | 0 of 10 windows open on seed 1; the USB half-clock path leaves 1.16 ns | runs/56 |
+| Units out of context, a third above their clock | met | queue manager 52.88 MHz, 11,114 LUT-equivalents and 70 DP16KD (52.57 to 55.06 MHz on seeds 1 to 4); uplink 62.09; other units unchanged | runs/54, runs/56 |
+| Utilization | fits, above plan | 78,583 of 83,640 LUTs after packing (94%), 39,916 FF, 181 of 208 EBR; client ports 17,649, trunk receive 16,099, queue manager 13,045, RGMII bridges 8,304, uplink 6,862, 4,164 cells that carry no unit's name (seed 1) | runs/56 |
+| Full-length runs (`make tb-long`) | met | 6 of 6 inside their limits; long_midhaul midhaul delay 50 to 785 cycles against 1,890; long_split 2,436 split frames, every backhaul frame delivered | runs/56 |
+| Trace comparison | met | every trunk word equal with trace on, off and the HyperRAM in reset (15,649 and 22,124 word changes, 5,045 and 7,100 kind 3 words, 1 and 7 split frames on boards A and B) | runs/56 |
+| Netlist smoke test, four-state run | met | short at pin level, 0 errors, planted LUT fault rejected (122 errors); 87 signals, 491,481 samples, none unknown after release, planted flop caught | runs/56 |
+| Two-board testbench list | met: every entry passes | 79 of 79 entries of the release's list (77 cases, the models and the reference model) in the release's own step, and 79 of 79 on the coverage build; fixed path 17 and 18 cycles against 20 | runs/56 |
+| Line coverage | met, the report passing only with a cause row added after the run | 98.0%, 5,045 of 5,147 lines over 81 runs (target 90%); the release's coverage step failed on lines 982 to 984 of the queue manager, a branch of the head fetch port that no case reaches and the cause table did not list; with that row the report passes on the same runs | runs/56, doc/coverage.rst |
+| `make test` | met | passed in the release's test step on fa36e75 (20 minutes), 16 planted rows caught; `.ci/run` from a clean clone of fa36e75 with an empty HOME passed in 79.7 minutes at nice 12 beside the release | runs/56 |
+| `make release` as one target | not met: 10 of 11 steps | every step passed but the coverage step, which failed on the cause table (above); the target was not run again from the fixed tree, about 3 hours 45 minutes here | runs/56 |
 | Planted faults (`make mutants`) | 16 of 31 rows caught, 8 equivalent, 6 removed, 1 survived | rows 29 to 31 drawn on the fetch port's lines: 30 caught by unit-qm, 29 and 31 proved equivalent; row 2 removed with its line | runs/54, runs/55 |
 | Design review findings | each has a case or run | R1 to R35, M1 to M5 and S1 to S4 | doc/design_review.rst |
 
@@ -312,29 +317,26 @@ figures (`runs/32-make-release.md`, about 3.5 hours, bounded by long_min64).
 
 ## Known issues
 
-Open against release 3.3 and not run on it:
+Open against release 3.3:
 
-- Line coverage was not run on release 3.3: the coverage step of `make release` was stopped at 11:25 so that the
-  list could finish in the session (runs/55). The cause table follows the queue manager's new line numbers but was
-  not checked against a coverage run; release 3.2 had no coverage run either.
-- `make release` did not pass as one target on release 3.3. Its test step failed on two Verilator warnings of unused
-  queue manager signals, which flow/lint.vlt now waives by name without an RTL change (86edd49, and `.ci/run` from a
-  clean clone of 86edd49 passed); the coverage step was stopped; and the full and I/O budget steps failed after
-  all four seeds had routed, because the held stop (below) left the pnr stages without their stamps, so the full
-  step's `make bitstream SEED=1` placed seed 1 again and overwrote its routed log before it was stopped. The
-  crossing check, utilization, bitstream, placement picture and I/O budgets were run by hand on seed 4, and the
-  crossing check on seeds 1 and 2 (runs/55).
+- `make release` has not passed as one target on release 3.3. Its second run, from a clean clone of fa36e75,
+  passed 10 of 11 steps; the coverage step failed because lines 982 to 984 of the queue manager, a branch of the
+  head fetch port that no case of the list reaches (the queue manager bench does), had no row in
+  doc/coverage_causes.csv. The row is there now and the report passes on the same 81 runs, but the whole target was
+  not run again from the fixed tree, which takes about 3 hours 45 minutes here (runs/56). Its first run (runs/55)
+  failed on two lint warnings, since waived, and on a flow fault that placed a routed seed again, since removed.
 - The two waived signals are `port_busy`, now read only by the queue manager bench's trace and the planted fetchport
   copy, and the order field of the last pick of the read-ahead tree. Removing them changes the netlist's source
   attributes and so the routing, which is why the RTL still carries them.
-- Routing takes a quarter to a half longer with the head fetch copy: router1 9,566 to about 11,700 s against 7,307
-  to 8,122 s on release 3.2. The seeds ended 34 s to 35 minutes past the flow's three-hour stop, which was held by
-  stopping the stop's timer processes at 12:12 while nextpnr ran on unchanged (runs/55). PNR_TIMEOUT is now four
-  hours, which seed 1 came within 25 minutes of on a loaded machine.
+- Routing takes longer with the head fetch copy: router1 8,116 to 10,384 s in runs/56 (9,566 to
+  about 11,700 s at a higher load in runs/55) against 7,307 to 8,122 s on release 3.2. The seeds of runs/56 ended
+  47 to 83 minutes inside the flow's four-hour stop; in runs/55, under the three-hour stop of that time, they ended
+  up to 35 minutes past it, which was held by hand.
 - The core clock keeps 13% to 16% above its target on the four seeds (44.02 to 45.46 MHz against 39.06; 50.34 to
   52.16 on release 3.2). Its longest path now runs from the scheduler's commit decision through the queue manager's
-  ring read in the commit cycle, which a midhaul queue makes so that frames of one queue abut (22.72 ns on seed 2).
-  Reading the ring from a per-queue address chosen before the commit would take the decision off that path.
+  ring read in the commit cycle, which a midhaul queue makes so that frames of one queue abut (22.72 ns on seed 2,
+  22.40 ns on seed 1). Reading the ring from a per-queue address chosen before the commit would take the decision
+  off that path.
 
 Closed since release 3.2:
 
@@ -342,7 +344,8 @@ Closed since release 3.2:
   waiting lost up to two slots each, because heads were read in only in the read-out port's two free cycles and the
   frame after the next left the descriptor ring only after a commit (review R35, `make unit-qm-next`, mh_abut_1522,
   runs/54).
-- Line coverage of release 3.2 and `make release` as one target on release 3.2 are superseded by release 3.3 above.
+- Line coverage, the full-length runs, the trace comparison and the netlist smoke test, which releases 3.1 and 3.2
+  lacked in part, ran on release 3.3 (runs/56), and its `make release` run supersedes those of releases 3.0 to 3.2.
 
 Closed since release 3.0:
 
@@ -409,6 +412,12 @@ Split backhaul:
   delays the head path by a fixed time would show at the first long frame of that drain, which is not judged; the
   queue manager bench's +abut run, which judges every frame against the same rule, is the check that catches it
   (runs/54).
+- The +abut run's allowance of two cycles for each pair of backhaul fetch reads ahead of a midhaul frame's read is
+  never used on release 3.3 (0 slots excused by it on seeds 1 to 24), since the rule's lead counts backhaul queues
+  with stored frames in k and the queue manager starts no backhaul head read while a midhaul head is to be read; a
+  copy whose backhaul fetch reads took three cycles could pass. The planted copy backhaulread is caught only by the
+  phase beside backhaul, by 9 slots in 3,600 frames, and that phase does not catch the copy readahead, which the
+  earlier phases do (runs/56).
 - The scheduler bench reaches the forced idle slot after a short kind 3 frame only in its directed cases, with the
   commit 1,020 to 1,022 cycles after the idle word; its random runs give the same figures on release 3.1 and on the
   repaired scheduler, and they check backhaul words only against an idle word within 1,076 slots. The
@@ -437,8 +446,9 @@ Timing and the flow:
   on release 2.0 (runs/30, runs/42, runs/43), 129 to 132 minutes on release 3.0 in `make release`, whose seeds
   ended 8,949 to 9,121 s after their start on this machine loaded to 20 to 30 (runs/49), and 105 to 130 minutes on
   release 3.1 at a load of 10 to 33, whose slowest seed ended about 8,900 s after its start, some 30 minutes before
-  the stop (runs/51), and 9,566 to about 11,700 s on release 3.3 (runs/55). The flow stops a seed after four hours
-  since release 3.3; three hours left 28 to 31 minutes on release 3.0 here and were passed on release 3.3.
+  the stop (runs/51), and 9,566 to about 11,700 s on release 3.3 (runs/55) and 8,116 to 10,384 s in its second run at a load of
+  about 30 falling to 5, whose slowest seed ended 47 minutes before the stop (runs/56). The flow stops a seed after
+  four hours since release 3.3; three hours left 28 to 31 minutes on release 3.0 here and were passed on release 3.3.
 - nextpnr-ecp5 0.11 checks hold only on register-to-register paths inside one clock, and between two clocks that one
   net drives through logic, with the hold times of its timing database. It adds no clock network skew inside a
   clock, and it applies the delay between two such clocks with the sign reversed: a design whose capture clock is
@@ -541,18 +551,13 @@ Verification:
   not give. The held-record check takes the cycle of the host's register write, about 24 cycles before it lands, so
   it would not catch the uplink losing its held frame. The image's 88 ms of history is computed from the record rate
   of long_min64 (runs/31).
-- 50 uncovered lines are reachable logic that no case drives, each listed with its cause in
-  doc/coverage_causes.csv (runs/49). split_pull_suspended and split_rebuild joined the list after the coverage run of
-  release 3.0 and are not in its figure.
-- `make release` was not run as one target on release 3.1, nor the full-length runs, the trace comparison, line
-  coverage and the netlist smoke test. The whole list ran on 8799b3e, whose crossing FIFO pointers were still
-  cleared asynchronously while both sides were in reset, and only the reset cases, the CI cases and the two new
-  cases ran on 13443e1 (runs/51). qm_cap and mh_idle_stream joined the list after the coverage run of release 3.0.
+- 53 uncovered lines are reachable logic that no case drives, each listed with its cause in
+  doc/coverage_causes.csv, among them the head fetch port's retargeting of a waiting word 0 read, which only the
+  queue manager bench reaches (runs/56).
 - The crossing FIFO bench (`make unit-fifo`) models a metastable sample that resolves within one cycle, an ideal
   second flop and no reset skew or clock jitter. A reset of the read side alone never failed it on the release 3.0
   cell, so that direction of the fault is argued from the cell, not shown. Its checks for a drain, a handshake
   time-out and a run without pops were never seen to fail (runs/51).
-- `make release` as one target passed 10 of 11 steps on release 3.0. Its coverage step failed on a cause table that
-  still held release 2.0's line numbers for the queue manager; the report passed on the same runs once the table was
-  fixed (1e99c11), but the whole target was not run again from the fixed tree, which takes about four hours here
-  (runs/49).
+- The coverage step of `make release` has now failed twice on the cause table alone (release 3.0 on line numbers
+  that had moved, release 3.3 on a new branch): the table is keyed by line numbers of the measured RTL and is checked
+  only against a coverage run, which CI does not make.
