@@ -48,9 +48,10 @@ It runs, side by side (`make -j8` with output sync):
 - the planted faults of `tests/mutants.csv`, each of which a check must catch.
 
 CI runs it through `.ci/run`, which installs the Debian packages it needs; yosys with read_slang, nextpnr-ecp5,
-Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 45.2 minutes
-on this machine (commit 86edd49, runs/55) beside four routed seeds, the full-length runs and the list, 18.8 minutes
-from 139ba5f beside the line coverage runs (runs/53) and 17.4 minutes from e58c6dd (runs/51); the longest steps are the r9 case after a testbench build of about five minutes, and the
+Verilator and Icarus come with the machine image. A run from a clean clone with an empty HOME took 14.7 minutes
+on this machine with nothing else running (commit a09b09b, runs/56), 79.7 minutes from fa36e75 at nice 12 beside a
+whole `make release` (runs/56) and 45.2 minutes from 86edd49 beside four routed seeds, the full-length runs and the
+list (runs/55); the longest steps are the r9 case after a testbench build of about five minutes, and the
 planted faults, four of which run short and r9 again.
 
 Other targets:

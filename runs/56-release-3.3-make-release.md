@@ -163,5 +163,9 @@ gained 55 lines, 52 of them covered, and the common folder four, all covered.
 - `make release` passed 10 of 11 steps as one target. The coverage step failed on the cause table, which now holds
   the new block; the report passes on the same runs, but the whole target was not run again from the fixed tree,
   which takes about 3 hours 45 minutes here.
-- CI (`.ci/run` from a clean clone of fa36e75 with an empty HOME) passed in 79.7 minutes at nice 12 beside this
-  release, with 16 planted rows caught.
+
+## CI
+
+`.ci/run` from a clean clone with an empty HOME passed from fa36e75 in 79.7 minutes at nice 12 beside this release,
+and from a09b09b, which holds this record, in 14.7 minutes with nothing else running (16 planted rows caught in
+each).
