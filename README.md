@@ -418,7 +418,7 @@ Split backhaul:
   with stored frames in k and the queue manager starts no backhaul head read while a midhaul head is to be read; a
   copy whose backhaul fetch reads took three cycles could pass. The planted copy backhaulread is caught only by the
   phase beside backhaul, by 9 slots in 3,600 frames, and that phase does not catch the copy readahead, which the
-  earlier phases do (runs/56).
+  two-word phase does (runs/56).
 - The scheduler bench reaches the forced idle slot after a short kind 3 frame only in its directed cases, with the
   commit 1,020 to 1,022 cycles after the idle word; its random runs give the same figures on release 3.1 and on the
   repaired scheduler, and they check backhaul words only against an idle word within 1,076 slots. The

@@ -18,7 +18,7 @@ Release 3.3 is still the RTL of 0aab4f0 (run 55). Two changes outside the RTL ca
 
 The +abut run of `make unit-qm-next` (`+seed=11 +abut +front=0`), from the test step of the release below on
 fa36e75, and the same bench built with the queue manager of release 3.2 (rtl/uplink/fap_queue_manager.sv of 11413ec,
-the bench of fa36e75, Verilator 5.046), run by hand in this session:
+the bench of fa36e75, Verilator 5.046), run outside the make targets on the same machine:
 
 | Phase | Release 3.2 | Release 3.3 |
 |---|---|---|
@@ -36,13 +36,14 @@ took 349,248 cycles (the bench's slot map holds 2^19) and lost no cycle between 
 
 Planted copies in `make unit-qm-planted` on fa36e75 (abut and order fields of the bench's miss line): backhaulread
 abut 9, readahead abut 860, fetchport abut 2,424, prefetch order 73; young, hold, fill and behind fail on the flag
-and premise counts. Only the phase beside backhaul catches backhaulread, and by a thin margin (9 slots in 3,600
-frames); the phase does not catch readahead, which the earlier phases do.
+and premise counts. Only the phase beside backhaul catches backhaulread, and by a thin margin (9 slots lost, 2,960 judged
+frames of 3,600, and 3 slots excused for backhaul fetch reads); that phase loses no slot on readahead, which the
+two-word phase catches (860 slots).
 
 What the phase does not show:
 
 - The allowance for backhaul fetch reads is never used on release 3.3: the +abut run on seeds 1 to 24 of the same
-  binary, run by hand in this session, passed on every seed with 0 slots lost and 0 excused for backhaul fetch reads
+  binary, run outside the make targets, passed on every seed with 0 slots lost and 0 excused for backhaul fetch reads
   in the phase (2,834 to 2,965 judged frames, 87 to 119 excused after a two-word frame). The rule's lead
   e + 10 + k reaches 17 cycles because k counts every queue with a stored frame, backhaul queues among them, and the
   queue manager starts no backhaul head's fetch reads while a midhaul head is to be read (`midhaul_pick_valid`). So a copy whose backhaul fetch reads took three cycles
